@@ -1,0 +1,42 @@
+// SRAM model 256 x 64
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg  [63:0]  rd_out;
+  input  wire [7:0]   addr_in;
+  input  wire         we_in;
+  input  wire [63:0]  wd_in;
+  input  wire         clk;
+  input  wire         ce_in;
+
+  reg [63:0] mem [0:255];
+
+  integer word;
+
+  // Read data lasts one cycle, a write replaces the word
+  always @(posedge clk) begin
+    rd_out <= {64{1'bx}};
+    if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
+      rd_out <= mem[addr_in];
+    end else if (ce_in === 1'b1 && we_in === 1'b1 && ^addr_in !== 1'bx) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+      // An unknown write may have hit any word
+      if (^addr_in !== 1'bx) begin
+        mem[addr_in] <= {64{1'bx}};
+      end else begin
+        for (word = 0; word < 256; word = word + 1) begin
+          mem[word] <= {64{1'bx}};
+        end
+      end
+    end
+  end
+
+endmodule
