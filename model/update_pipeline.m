@@ -1,0 +1,782 @@
+-- Flow-table update pipeline
+
+const
+  WAY_COUNT: 1;
+  FLOW_COUNT: 2;
+  SLOT_COUNT: 4;
+
+  -- Scaled time rules
+  TIME_COUNT: 2;
+  AGE_LIMIT: 1;
+  NEGATIVE_LIMIT: 1;
+  IDLE_LIMIT: 0;
+
+  -- Event mix, narrowed for each run
+  WITH_CE: true;
+  WITH_TRACKED: true;
+  WITH_CNP: true;
+  WITH_SCRUB: false;
+  WITH_CONFIG: true;
+
+  -- Scaled regression limits
+  GAP_LIMIT: 1;
+  SAMPLE_LIMIT: 2;
+  MIN_SAMPLES: 2;
+  THRESHOLD_RESET: 256;
+
+type
+  Way: 0..WAY_COUNT - 1;
+  Flow: scalarset(FLOW_COUNT);
+  Time: 0..TIME_COUNT - 1;
+  Samples: 0..SAMPLE_LIMIT;
+  SumY: 0..SAMPLE_LIMIT * GAP_LIMIT;
+  SumXY: 0..GAP_LIMIT * SAMPLE_LIMIT * (SAMPLE_LIMIT + 1) / 2;
+  Threshold: 0..THRESHOLD_RESET;
+  SlotIndex: 0..SLOT_COUNT - 1;
+  Kind: enum { EMPTY, DATA, CNP, CONFIG, SCRUB };
+
+  Entry: record
+    valid: boolean;
+    tag: Flow;
+    ce_valid: boolean;
+    ce_time: Time;
+    cnp_valid: boolean;
+    cnp_time: Time;
+    last_valid: boolean;
+    last_time: Time;
+    n: Samples;
+    sum_y: SumY;
+    sum_xy: SumXY;
+  end;
+
+  Row: array[Way] of Entry;
+  WayMask: array[Way] of boolean;
+  WayTags: array[Way] of Flow;
+  WayTimes: array[Way] of Time;
+
+  -- One granted slot and the stage registers it owns on its way down
+  Slot: record
+    kind: Kind;
+    flow: Flow;
+    stamp: Time;
+    ce: boolean;
+    tracked: boolean;
+    threshold: Threshold;
+
+    -- A3 registers
+    line_valid: WayMask;
+    line_tag: WayTags;
+    line_last: WayTimes;
+    read_hit: boolean;
+    read_way: Way;
+    read_word: Entry;
+
+    -- A4 choice
+    hit: boolean;
+    way: Way;
+    evicted: Flow;
+    idle: WayMask;
+
+    -- A5 to A8 results
+    word: Entry;
+    pending_kept: boolean;
+    join: Time;
+    cut: Time;
+    cut_n: Samples;
+  end;
+
+  Retired: record
+    present: boolean;
+    kind: Kind;
+    way: Way;
+    word: Entry;
+    idle: WayMask;
+  end;
+
+var
+  -- Slot i is in stage A(2i+2) in the even cycle and A(2i+3) in the odd one
+  slot: array[SlotIndex] of Slot;
+  table: Row;
+  retired: Retired;
+  threshold: Threshold;
+
+  reference: Row;
+  reference_threshold: Threshold;
+
+-- Measure time differences
+
+function distance(later: Time; earlier: Time): Time;
+begin
+  return (later + TIME_COUNT - earlier) % TIME_COUNT;
+end;
+
+function is_negative(d: Time): boolean;
+begin
+  return d > NEGATIVE_LIMIT;
+end;
+
+function is_expired(d: Time): boolean;
+begin
+  return d > AGE_LIMIT & d <= NEGATIVE_LIMIT;
+end;
+
+-- Edit and compare entries
+
+procedure clear_entry(var e: Entry);
+begin
+  undefine e;
+  e.valid := false;
+end;
+
+procedure restart_regression(var e: Entry; t: Time);
+begin
+  e.cnp_valid := true;
+  e.cnp_time := t;
+  e.n := 0;
+  e.sum_y := 0;
+  e.sum_xy := 0;
+end;
+
+procedure drop_cnp(var e: Entry);
+begin
+  e.cnp_valid := false;
+  undefine e.cnp_time;
+end;
+
+function same_entry(a: Entry; b: Entry): boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  end;
+  if !a.valid then
+    return true;
+  end;
+  if a.tag != b.tag | a.ce_valid != b.ce_valid | a.cnp_valid != b.cnp_valid then
+    return false;
+  end;
+  if a.ce_valid & a.ce_time != b.ce_time then
+    return false;
+  end;
+  if a.cnp_valid & a.cnp_time != b.cnp_time then
+    return false;
+  end;
+  return a.last_valid = b.last_valid & a.last_time = b.last_time
+       & a.n = b.n & a.sum_y = b.sum_y & a.sum_xy = b.sum_xy;
+end;
+
+function same_optional_time(a: Time; b: Time): boolean;
+begin
+  if isundefined(a) | isundefined(b) then
+    return isundefined(a) & isundefined(b);
+  end;
+  return a = b;
+end;
+
+function same_optional_flow(a: Flow; b: Flow): boolean;
+begin
+  if isundefined(a) | isundefined(b) then
+    return isundefined(a) & isundefined(b);
+  end;
+  return a = b;
+end;
+
+-- Allocate a victim way
+
+procedure allocate(var e: Entry; s: Slot);
+begin
+  undefine e;
+  e.valid := true;
+  e.tag := s.flow;
+  e.ce_valid := false;
+  e.cnp_valid := false;
+  e.last_valid := false;
+  e.last_time := s.stamp;
+  e.n := 0;
+  e.sum_y := 0;
+  e.sum_xy := 0;
+end;
+
+-- Apply the join rules of one event before the cut test
+
+procedure touch(var e: Entry; s: Slot; var join: Time; var pending_kept: boolean);
+var
+  d: Time;
+  gap: Time;
+begin
+  undefine join;
+  pending_kept := false;
+
+  -- Expire old marks
+  if e.ce_valid then
+    if is_expired(distance(s.stamp, e.ce_time)) then
+      e.ce_valid := false;
+      undefine e.ce_time;
+    end;
+  end;
+  if e.cnp_valid then
+    if is_expired(distance(s.stamp, e.cnp_time)) then
+      drop_cnp(e);
+    end;
+  end;
+
+  switch s.kind
+  case DATA:
+    -- Keep the first unanswered mark
+    if s.ce & !e.ce_valid then
+      e.ce_valid := true;
+      e.ce_time := s.stamp;
+    end;
+
+    -- Sample the gap unless the stamp is out of order
+    d := distance(s.stamp, e.last_time);
+    if !(e.last_valid & is_negative(d)) then
+      if s.tracked & e.last_valid then
+        gap := d;
+        if gap > GAP_LIMIT then
+          gap := GAP_LIMIT;
+        end;
+        if e.n < SAMPLE_LIMIT then
+          e.n := e.n + 1;
+          e.sum_y := e.sum_y + gap;
+          e.sum_xy := e.sum_xy + e.n * gap;
+        end;
+      end;
+      e.last_valid := true;
+      e.last_time := s.stamp;
+    end;
+
+  case CNP:
+    -- Join the pending mark
+    if e.ce_valid then
+      d := distance(s.stamp, e.ce_time);
+      if !is_negative(d) then
+        join := d;
+        e.ce_valid := false;
+        undefine e.ce_time;
+      end;
+    end;
+
+    -- Restart the regression unless a notification is pending
+    if e.cnp_valid then
+      pending_kept := true;
+    else
+      restart_regression(e, s.stamp);
+    end;
+
+  else
+    error "touch called for an event that does not use the table";
+  end;
+end;
+
+-- Test the slope and cut
+
+function slope_over(n: Samples; sum_y: SumY; sum_xy: SumXY; limit: Threshold): boolean;
+var
+  sum_x: 0..SAMPLE_LIMIT * (SAMPLE_LIMIT + 1) / 2;
+begin
+  if n < MIN_SAMPLES | n < 2 then
+    return false;
+  end;
+  sum_x := n * (n + 1) / 2;
+  return 3072 * (n * sum_xy - sum_x * sum_y) > limit * n * n * (n * n - 1);
+end;
+
+procedure decide_cut(var e: Entry; s: Slot; limit: Threshold; var cut: Time; var cut_n: Samples);
+var
+  d: Time;
+begin
+  undefine cut;
+  undefine cut_n;
+  if s.kind != DATA | !s.tracked | !e.cnp_valid then
+    return;
+  end;
+
+  -- Skip a data stamp that is older than the notification
+  d := distance(s.stamp, e.cnp_time);
+  if is_negative(d) then
+    return;
+  end;
+
+  if slope_over(e.n, e.sum_y, e.sum_xy, limit) then
+    cut := d;
+    cut_n := e.n;
+    drop_cnp(e);
+  end;
+end;
+
+-- Choose the victim way
+
+-- Ways are aged against the count of the event's A4. Here that count is the event's own stamp,
+-- because time only moves in slots without an event.
+
+function victim(valid: WayMask; last: WayTimes; now: Time): Way;
+var
+  best: Way;
+  found: boolean;
+begin
+  for w: Way do
+    if !valid[w] then
+      return w;
+    end;
+  end;
+  found := false;
+  for w: Way do
+    if !found then
+      best := w;
+      found := true;
+    elsif distance(now, last[w]) > distance(now, last[best]) then
+      best := w;
+    end;
+  end;
+  return best;
+end;
+
+-- Apply the reference in grant order at write-back
+
+procedure reference_step(s: Slot);
+var
+  valid: WayMask;
+  last: WayTimes;
+  hit: boolean;
+  way: Way;
+  evicted: Flow;
+  e: Entry;
+  join: Time;
+  kept: boolean;
+  cut: Time;
+  cut_n: Samples;
+  idle: boolean;
+begin
+  switch s.kind
+  case EMPTY:
+
+  case CONFIG:
+    reference_threshold := s.threshold;
+
+  case SCRUB:
+    for w: Way do
+      idle := false;
+      if reference[w].valid then
+        idle := distance(s.stamp, reference[w].last_time) > IDLE_LIMIT;
+      end;
+      assert idle = s.idle[w] "scrub invalidated other ways than the reference";
+      if idle then
+        clear_entry(reference[w]);
+      end;
+    end;
+
+  case DATA, CNP:
+    -- Find the flow
+    hit := false;
+    for w: Way do
+      valid[w] := reference[w].valid;
+      if valid[w] then
+        last[w] := reference[w].last_time;
+        if reference[w].tag = s.flow then
+          hit := true;
+          way := w;
+        end;
+      else
+        undefine last[w];
+      end;
+    end;
+    undefine evicted;
+    if hit then
+      e := reference[way];
+    else
+      way := victim(valid, last, s.stamp);
+      if valid[way] then
+        evicted := reference[way].tag;
+      end;
+      allocate(e, s);
+    end;
+    assert hit = s.hit & way = s.way "hit or way differs from the reference";
+    assert same_optional_flow(evicted, s.evicted) "eviction record differs from the reference";
+
+    -- Apply the event
+    touch(e, s, join, kept);
+    decide_cut(e, s, reference_threshold, cut, cut_n);
+    assert same_optional_time(join, s.join) "join record differs from the reference";
+    assert same_optional_time(cut, s.cut) "rate-cut record differs from the reference";
+    if !isundefined(cut) then
+      assert cut_n = s.cut_n "rate-cut sample count differs from the reference";
+    end;
+    reference[way] := e;
+  end;
+
+  -- Compare every way after the write-back
+  for w: Way do
+    assert same_entry(table[w], reference[w]) "stored entry differs from the reference";
+  end;
+end;
+
+-- A2 read and A3 tag compare
+
+procedure read_row(var s: Slot);
+begin
+  if s.kind != DATA & s.kind != CNP & s.kind != SCRUB then
+    return;
+  end;
+  s.read_hit := false;
+  for w: Way do
+    s.line_valid[w] := table[w].valid;
+    if table[w].valid then
+      s.line_tag[w] := table[w].tag;
+      s.line_last[w] := table[w].last_time;
+      if s.kind != SCRUB then
+        if table[w].tag = s.flow then
+          assert !s.read_hit "two ways of the row hold one flow";
+          s.read_hit := true;
+          s.read_way := w;
+          s.read_word := table[w];
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A4 overlay, hit and victim
+
+procedure lay_over(var valid: WayMask; var tag: WayTags; var last: WayTimes;
+                   kind: Kind; way: Way; word: Entry; idle: WayMask);
+begin
+  switch kind
+  case DATA, CNP:
+    valid[way] := true;
+    tag[way] := word.tag;
+    last[way] := word.last_time;
+  case SCRUB:
+    for w: Way do
+      if idle[w] then
+        valid[w] := false;
+        undefine tag[w];
+        undefine last[w];
+      end;
+    end;
+  else
+  end;
+end;
+
+procedure choose_way(var s: Slot);
+var
+  valid: WayMask;
+  tag: WayTags;
+  last: WayTimes;
+begin
+  if s.kind != DATA & s.kind != CNP & s.kind != SCRUB then
+    return;
+  end;
+
+  -- Lay the in-flight writes over the row, oldest first
+  valid := s.line_valid;
+  tag := s.line_tag;
+  last := s.line_last;
+  if retired.present then
+    lay_over(valid, tag, last, retired.kind, retired.way, retired.word, retired.idle);
+  end;
+  lay_over(valid, tag, last, slot[3].kind, slot[3].way, slot[3].word, slot[3].idle);
+  lay_over(valid, tag, last, slot[2].kind, slot[2].way, slot[2].word, slot[2].idle);
+
+  -- Check ownership over the overlaid row
+  for a: Way do
+    for b: Way do
+      if a < b & valid[a] & valid[b] then
+        assert tag[a] != tag[b] "two ways hold one flow after the overlay";
+      end;
+    end;
+  end;
+
+  if s.kind = SCRUB then
+    for w: Way do
+      s.idle[w] := false;
+      if valid[w] then
+        s.idle[w] := distance(s.stamp, last[w]) > IDLE_LIMIT;
+      end;
+    end;
+  else
+    s.hit := false;
+    for w: Way do
+      if valid[w] then
+        if tag[w] = s.flow then
+          s.hit := true;
+          s.way := w;
+        end;
+      end;
+    end;
+    undefine s.evicted;
+    if !s.hit then
+      s.way := victim(valid, last, s.stamp);
+      if valid[s.way] then
+        s.evicted := tag[s.way];
+      end;
+    end;
+  end;
+
+  undefine s.line_valid;
+  undefine s.line_tag;
+  undefine s.line_last;
+end;
+
+-- A5 forwarding by set and way, newest first, then the join rules
+
+procedure forward_and_touch(var s: Slot);
+var
+  e: Entry;
+  older: Slot;
+begin
+  if s.kind != DATA & s.kind != CNP then
+    return;
+  end;
+
+  if !s.hit then
+    allocate(e, s);
+  elsif (slot[2].kind = DATA | slot[2].kind = CNP) & slot[2].way = s.way then
+    e := slot[2].word;
+
+    -- Redo a notification that kept its older state while its own predecessor cut.
+    -- That cut is decided in the A8 that runs beside the notification's A6.
+    older := slot[3];
+    if slot[2].kind = CNP & slot[2].pending_kept
+       & (older.kind = DATA | older.kind = CNP) & older.way = slot[2].way then
+      if !older.word.cnp_valid then
+        restart_regression(e, slot[2].stamp);
+      end;
+    end;
+  elsif (slot[3].kind = DATA | slot[3].kind = CNP) & slot[3].way = s.way then
+    e := slot[3].word;
+  elsif retired.present & (retired.kind = DATA | retired.kind = CNP) & retired.way = s.way then
+    e := retired.word;
+  elsif s.read_hit & s.read_way = s.way then
+    e := s.read_word;
+  else
+    error "hit way has no data source";
+  end;
+
+  touch(e, s, s.join, s.pending_kept);
+  s.word := e;
+
+  undefine s.read_hit;
+  undefine s.read_way;
+  undefine s.read_word;
+end;
+
+-- A8 fix-up from the previous event and rate cut
+
+procedure fix_up_and_cut(var s: Slot);
+var
+  e: Entry;
+  previous_same: boolean;
+begin
+  if s.kind != DATA & s.kind != CNP then
+    return;
+  end;
+
+  -- The previous event retired in the last cycle, so its final word is in the retired register
+  previous_same := retired.present & (retired.kind = DATA | retired.kind = CNP) & retired.way = s.way;
+  e := s.word;
+  if previous_same then
+    if s.kind = DATA & !retired.word.cnp_valid & e.cnp_valid then
+      drop_cnp(e);
+    end;
+    if s.kind = CNP & s.pending_kept & !retired.word.cnp_valid then
+      restart_regression(e, s.stamp);
+    end;
+  end;
+
+  decide_cut(e, s, threshold, s.cut, s.cut_n);
+  s.word := e;
+  undefine s.pending_kept;
+end;
+
+-- A9 write-back and retired-write register
+
+procedure write_back(var s: Slot);
+begin
+  switch s.kind
+  case DATA, CNP:
+    table[s.way] := s.word;
+  case SCRUB:
+    for w: Way do
+      if s.idle[w] then
+        clear_entry(table[w]);
+      end;
+    end;
+  else
+  end;
+
+  reference_step(s);
+
+  undefine retired;
+  retired.present := false;
+  if s.kind = DATA | s.kind = CNP | s.kind = SCRUB then
+    retired.present := true;
+    retired.kind := s.kind;
+    if s.kind = SCRUB then
+      retired.idle := s.idle;
+    else
+      retired.way := s.way;
+      retired.word := s.word;
+    end;
+  end;
+end;
+
+-- Rebase the time count
+
+procedure age_time(var t: Time);
+begin
+  if !isundefined(t) then
+    t := (t + TIME_COUNT - 1) % TIME_COUNT;
+  end;
+end;
+
+procedure age_entry(var e: Entry);
+begin
+  if !isundefined(e.valid) then
+    age_time(e.ce_time);
+    age_time(e.cnp_time);
+    age_time(e.last_time);
+  end;
+end;
+
+-- Keep the current count at 0 by moving every stored time back one step
+procedure advance_time();
+begin
+  for w: Way do
+    age_entry(table[w]);
+    age_entry(reference[w]);
+  end;
+  age_entry(retired.word);
+  for i: SlotIndex do
+    age_time(slot[i].stamp);
+    age_entry(slot[i].read_word);
+    age_entry(slot[i].word);
+    for w: Way do
+      age_time(slot[i].line_last[w]);
+    end;
+  end;
+end;
+
+-- Run one even and one odd cycle
+
+procedure run_cycles(s: Slot);
+begin
+  -- Even cycle: A2 read, A4 overlay, A8 cut
+  slot[0] := s;
+  read_row(slot[0]);
+  choose_way(slot[1]);
+  fix_up_and_cut(slot[3]);
+
+  -- Odd cycle: A5 forwarding, A7 register write, A9 write-back
+  forward_and_touch(slot[1]);
+
+  -- Write the top registers in A7, not A1. The three events granted before the configuration
+  -- reach A8 after its A1, and they must still cut with the old threshold.
+  if slot[2].kind = CONFIG then
+    threshold := slot[2].threshold;
+  end;
+  write_back(slot[3]);
+
+  -- Move every slot down two stages
+  for i := SLOT_COUNT - 1 to 1 by -1 do
+    slot[i] := slot[i - 1];
+  end;
+  undefine slot[0];
+  slot[0].kind := EMPTY;
+end;
+
+-- Pick the events reaching A2
+
+-- Each rule picks the event that was granted two cycles earlier. Nothing in A0 or A1 reads it,
+-- so picking it late explores the same grant sequences with one stage register fewer.
+
+ruleset f: Flow; ce: boolean; tracked: boolean do
+  rule "data"
+    (ce | tracked) & (!ce | WITH_CE) & (!tracked | WITH_TRACKED)
+  ==>
+  var
+    s: Slot;
+  begin
+    undefine s;
+    s.kind := DATA;
+    s.flow := f;
+    s.stamp := 0;
+    s.ce := ce;
+    s.tracked := tracked;
+    run_cycles(s);
+  end;
+end;
+
+ruleset f: Flow do
+  rule "cnp"
+    WITH_CNP
+  ==>
+  var
+    s: Slot;
+  begin
+    undefine s;
+    s.kind := CNP;
+    s.flow := f;
+    s.stamp := 0;
+    run_cycles(s);
+  end;
+end;
+
+rule "scrub"
+  WITH_SCRUB
+==>
+var
+  s: Slot;
+begin
+  undefine s;
+  s.kind := SCRUB;
+  s.stamp := 0;
+  run_cycles(s);
+end;
+
+ruleset low: boolean do
+  rule "configuration"
+    WITH_CONFIG
+  ==>
+  var
+    s: Slot;
+  begin
+    undefine s;
+    s.kind := CONFIG;
+    if low then
+      s.threshold := 0;
+    else
+      s.threshold := THRESHOLD_RESET;
+    end;
+    run_cycles(s);
+  end;
+end;
+
+rule "no event"
+  true
+==>
+var
+  s: Slot;
+begin
+  undefine s;
+  s.kind := EMPTY;
+  run_cycles(s);
+  advance_time();
+end;
+
+-- Start after the sweep
+
+startstate "after sweep"
+begin
+  for i: SlotIndex do
+    undefine slot[i];
+    slot[i].kind := EMPTY;
+  end;
+  for w: Way do
+    clear_entry(table[w]);
+    clear_entry(reference[w]);
+  end;
+  undefine retired;
+  retired.present := false;
+  threshold := THRESHOLD_RESET;
+  reference_threshold := THRESHOLD_RESET;
+end;
