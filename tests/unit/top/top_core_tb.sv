@@ -1,0 +1,573 @@
+// Top core unit testbench
+
+`timescale 1ns / 1ps
+
+module top_core_tb
+  import cnla_pkg::*;
+  import top_flow_model_pkg::*;
+#(
+  parameter int SEED = 1,
+  parameter int RANDOM_EVENTS = 4000
+);
+
+  // Clock, reset, DUT
+
+  logic clk;
+  logic rst_n;
+  logic [7:0] evt_valid;
+  logic [8*EVT_W-1:0] evt_data;
+  logic [7:0] evt_pop;
+  logic [23:0] tc_gray;
+  logic [511:0] ft_in_data;
+  logic ft_in_valid;
+  logic [511:0] ft_out_data;
+  logic ft_out_valid;
+  logic [127:0] exp_tdata;
+  logic exp_tvalid;
+  logic exp_tlast;
+  logic exp_tready;
+
+  initial clk = 1'b0;
+  always #1 clk = ~clk;
+
+  top_core dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .evt_valid   (evt_valid),
+    .evt_data    (evt_data),
+    .evt_pop     (evt_pop),
+    .tc_gray     (tc_gray),
+    .ft_in_data  (ft_in_data),
+    .ft_in_valid (ft_in_valid),
+    .ft_out_data (ft_out_data),
+    .ft_out_valid(ft_out_valid),
+    .exp_tdata   (exp_tdata),
+    .exp_tvalid  (exp_tvalid),
+    .exp_tlast   (exp_tlast),
+    .exp_tready  (exp_tready)
+  );
+
+  int checks_passed;
+  int checks_failed;
+
+  function automatic void check(bit condition, string what);
+    if (condition) begin
+      checks_passed++;
+    end else begin
+      checks_failed++;
+      $display("FAIL: %s", what);
+    end
+  endfunction
+
+  function automatic void fail(string what);
+    checks_failed++;
+    $display("FAIL: %s", what);
+  endfunction
+
+  // Time count
+
+  longint cycle;
+  logic [23:0] tc_seen;
+  logic [23:0] tc_previous;
+  bit tc_started;
+
+  function automatic logic [23:0] gray_to_binary(logic [23:0] gray);
+    logic [23:0] binary;
+    binary[23] = gray[23];
+    for (int i = 22; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // Check that the Gray count moves by one code every cycle
+  always @(posedge clk) begin
+    cycle++;
+    tc_seen = gray_to_binary(tc_gray);
+    if (rst_n && tc_started) begin
+      if (tc_seen != tc_previous + 24'd1 || $countones(tc_gray ^ (tc_previous ^ (tc_previous >> 1))) != 1) begin
+        fail($sformatf("time count stepped from %0d to %0d", tc_previous, tc_seen));
+      end
+    end
+    tc_started = rst_n && tc_seen != 0;
+    tc_previous = tc_seen;
+  end
+
+  // Reference model, fed in grant order
+
+  flow_model #(24) model;
+  bit [127:0] side_evictions [$];
+  longint hist_count [2][256];
+  longint expected_packets [$][256];
+  bit expected_packet_id [$];
+  longint drops_sent [8];
+  longint drops_at_readout [$][8];
+
+  // Move the model's histogram updates into the bin counts
+  function automatic void take_hist_updates();
+    bit [8:0] update;
+    while (model.expected_hist.size() > 0) begin
+      update = model.expected_hist.pop_front();
+      hist_count[update[8]][update[7:0]]++;
+    end
+  endfunction
+
+  // Snapshot and clear a histogram when its read-out is commanded
+  function automatic void take_readout(bit id);
+    longint counts [256];
+    for (int b = 0; b < 256; b++) begin
+      counts[b] = hist_count[id][b];
+      hist_count[id][b] = 0;
+    end
+    expected_packets.push_back(counts);
+    expected_packet_id.push_back(id);
+  endfunction
+
+  function automatic void grant_event(bit [EVT_W-1:0] e, int port);
+    bit [1:0] kind;
+    bit [15:0] address;
+    kind = e[EVT_TYPE_HI:EVT_TYPE_LO];
+    drops_sent[port] += e[EVT_DROPS_HI:EVT_DROPS_LO];
+    if (kind == EVT_DATA || kind == EVT_CNP) begin
+      model.apply_event(kind == EVT_CNP, e[EVT_CE], e[EVT_TRACKED], e[EVT_TIME_LO +: 24], e[EVT_KEY_HI:EVT_KEY_LO], 3'(port));
+      take_hist_updates();
+    end else if (kind == EVT_CONFIG) begin
+      address = e[63:48];
+      model.configure(address, e[47:0]);
+      if (address == REG_READOUT) begin
+        if (e[0]) begin
+          take_readout(1'b0);
+        end
+        if (e[1]) begin
+          take_readout(1'b1);
+        end
+        if (e[2]) begin
+          drops_at_readout.push_back(drops_sent);
+        end
+      end
+    end
+  endfunction
+
+  // Turn a scrub's idle ways into the eviction records it queues, lowest way first
+  function automatic void take_scrub();
+    scrub_t s;
+    while (model.expected_scrubs.size() > 0) begin
+      s = model.expected_scrubs.pop_front();
+      for (int w = 0; w < 8; w++) begin
+        if (s.mask[w]) begin
+          side_evictions.push_back(make_record(REC_EVICTION, 3'd0, s.time_value, s.tags[w*24 +: 24], s.set, '0));
+        end
+      end
+    end
+  endfunction
+
+  // Port models
+
+  // A port shows its head entry, and the next one by the cycle after a pop
+  bit [EVT_W-1:0] port_queue [8][$];
+  longint pops;
+  longint pops_in_window;
+  longint port_pops [8];
+  longint scrubs;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.scrub_grant) begin
+      model.apply_scrub(longint'(dut.tc));
+      take_scrub();
+      scrubs++;
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (rst_n && evt_pop[p]) begin
+        if (!evt_valid[p]) begin
+          fail($sformatf("pop of port %0d with nothing valid", p));
+        end else begin
+          grant_event(port_queue[p].pop_front(), p);
+          pops++;
+          pops_in_window++;
+          port_pops[p]++;
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      evt_valid[p] <= rst_n && port_queue[p].size() > 0;
+      evt_data[p*EVT_W +: EVT_W] <= (port_queue[p].size() > 0) ? port_queue[p][0] : '0;
+    end
+  end
+
+  // Export sink
+
+  int ready_percent;
+  bit hold_ready_low;
+  logic held_valid;
+  logic [127:0] held_data;
+  logic held_last;
+  longint records;
+  longint scrub_records;
+  int record_counts [8];
+  int packet_bin;
+  bit packet_good;
+
+  function automatic void take_record(bit [127:0] r, bit last);
+    bit [3:0] kind;
+    kind = r[REC_TYPE_LO +: 4];
+    records++;
+    record_counts[kind % 8]++;
+
+    // Event records come in grant order; scrub evictions join them from the side queue
+    if (kind == REC_JOIN || kind == REC_RATE_CUT || kind == REC_EVICTION) begin
+      if (model.expected_records.size() > 0 && model.expected_records[0] == r) begin
+        void'(model.expected_records.pop_front());
+      end else if (kind == REC_EVICTION && side_evictions.size() > 0 && side_evictions[0] == r) begin
+        void'(side_evictions.pop_front());
+        scrub_records++;
+      end else begin
+        fail($sformatf("record %h, expected %h", r,
+                       (model.expected_records.size() > 0) ? model.expected_records[0] : 128'd0));
+      end
+      check(last, "an event record ends its packet");
+    end else if (kind == REC_HISTOGRAM) begin
+      // Bins arrive in order as one packet with the counts of the read-out's grant
+      if (expected_packets.size() == 0) begin
+        fail("histogram bin without a read-out");
+      end else begin
+        if (r[REC_INDEX_LO +: 8] != 8'(packet_bin) || r[32] != expected_packet_id[0]
+            || longint'(r[31:0]) != expected_packets[0][packet_bin] || last != (packet_bin == 255)) begin
+          packet_good = 1'b0;
+          $display("  bin %0d of histogram %0d: got index %0d id %0d count %0d last %0d, expected count %0d",
+                   packet_bin, expected_packet_id[0], r[REC_INDEX_LO +: 8], r[32], r[31:0], last,
+                   expected_packets[0][packet_bin]);
+        end
+        packet_bin++;
+        if (packet_bin == 256) begin
+          check(packet_good, $sformatf("read-out of histogram %0d matches as one packet", expected_packet_id[0]));
+          void'(expected_packets.pop_front());
+          void'(expected_packet_id.pop_front());
+          packet_bin = 0;
+          packet_good = 1'b1;
+        end
+      end
+    end else if (kind == REC_DROP_TOTAL) begin
+      check(drops_at_readout.size() > 0 && longint'(r[31:0]) == drops_at_readout[0][r[REC_PORT_LO +: 3]],
+            $sformatf("drop total of port %0d is %0d", r[REC_PORT_LO +: 3], r[31:0]));
+      check(last, "a drop total ends its packet");
+      if (r[REC_PORT_LO +: 3] == 3'd7 && drops_at_readout.size() > 0) begin
+        void'(drops_at_readout.pop_front());
+      end
+    end else begin
+      fail($sformatf("record of unknown type %0d", kind));
+    end
+
+    // No other record may split a histogram packet
+    if (kind != REC_HISTOGRAM && packet_bin != 0) begin
+      fail("a record inside a histogram packet");
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // Data and last hold while valid and not ready
+      if (held_valid && (!exp_tvalid || exp_tdata !== held_data || exp_tlast !== held_last)) begin
+        fail($sformatf("export changed while stalled at cycle %0d", cycle));
+      end
+      if (exp_tvalid && exp_tready) begin
+        take_record(exp_tdata, exp_tlast);
+      end
+      held_valid <= exp_tvalid && !exp_tready;
+      held_data <= exp_tdata;
+      held_last <= exp_tlast;
+    end else begin
+      held_valid <= 1'b0;
+    end
+    exp_tready <= !hold_ready_low && ($urandom_range(99) < ready_percent);
+  end
+
+  // Feed-through
+
+  logic [512:0] ft_sent [$];
+
+  always @(posedge clk) begin
+    ft_in_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    ft_in_valid <= $urandom_range(1);
+  end
+
+  // The bus leaves two cycles after it enters
+  always @(posedge clk) begin
+    ft_sent.push_back({ft_in_valid, ft_in_data});
+    if (ft_sent.size() > 3) begin
+      void'(ft_sent.pop_front());
+    end
+    if (ft_sent.size() == 3 && {ft_out_valid, ft_out_data} !== ft_sent[0]) begin
+      fail($sformatf("feed-through mismatch at cycle %0d", cycle));
+    end
+  end
+
+  // Sweep window
+
+  // Nothing is granted and no record leaves while the SRAMs are cleared
+  int sweep_cycles;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_cycles = 0;
+    end else if (dut.sweep_active) begin
+      sweep_cycles++;
+      if (evt_pop != 8'd0 || exp_tvalid) begin
+        fail($sformatf("grant or record during the sweep at cycle %0d", cycle));
+      end
+    end
+  end
+
+  // Helpers
+
+  function automatic bit [EVT_W-1:0] make_event(bit [1:0] kind, bit ce, bit tracked, longint t, bit [15:0] drops,
+                                                bit [63:0] key);
+    return {kind, ce, tracked, 4'd0, 24'(t), drops, key};
+  endfunction
+
+  function automatic bit [EVT_W-1:0] make_config(bit [15:0] address, bit [47:0] value);
+    return make_event(EVT_CONFIG, 1'b0, 1'b0, 0, 16'd0, {address, value});
+  endfunction
+
+  function automatic longint now();
+    return longint'(gray_to_binary(tc_gray));
+  endfunction
+
+  task automatic wait_idle();
+    int quiet;
+    quiet = 0;
+    while (quiet < 64) begin
+      @(posedge clk);
+      quiet++;
+      for (int p = 0; p < 8; p++) begin
+        if (port_queue[p].size() > 0) begin
+          quiet = 0;
+        end
+      end
+      if (exp_tvalid || dut.fifo_count != 0 || dut.readout_request || dut.side_queued != 0) begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  // Phases
+
+  // Every port full, export always ready: one grant per even slot
+  task automatic phase_throughput();
+    longint start_cycle;
+    longint granted;
+    $display("phase: throughput with eight loaded ports");
+    for (int i = 0; i < 400; i++) begin
+      for (int p = 0; p < 8; p++) begin
+        port_queue[p].push_back(make_event(EVT_DATA, 1'b0, 1'b1, now(), 16'($urandom_range(3)),
+                                           {32'hC0A8_0000 + 32'(p), 32'(i % 97)}));
+      end
+    end
+    repeat (40) @(posedge clk);
+    pops_in_window = 0;
+    for (int p = 0; p < 8; p++) begin
+      port_pops[p] = 0;
+    end
+    start_cycle = cycle;
+    repeat (2000) @(posedge clk);
+    granted = pops_in_window;
+
+    // Round robin gives every loaded port the same share
+    for (int p = 0; p < 8; p++) begin
+      check(port_pops[p] >= 124 && port_pops[p] <= 126, $sformatf("port %0d granted %0d of 1000", p, port_pops[p]));
+    end
+    $display("granted %0d events in %0d cycles: %0.3f cycles per event", granted, cycle - start_cycle,
+             real'(cycle - start_cycle) / real'(granted));
+    check(granted >= 999, $sformatf("one event every two cycles (%0d in 2000 cycles)", granted));
+    wait_idle();
+  endtask
+
+  // CE marks, then CNPs on other ports with the export stalled
+  task automatic phase_joins();
+    longint base;
+    $display("phase: CE marks and CNPs joined under export backpressure");
+    base = now();
+    for (int f = 0; f < 200; f++) begin
+      port_queue[f % 8].push_back(make_event(EVT_DATA, 1'b1, 1'b0, base, 16'd0, {32'h0A0A_0000 + 32'(f), 32'h0B0B_0000}));
+    end
+    wait_idle();
+    for (int f = 0; f < 200; f++) begin
+      port_queue[(f + 3) % 8].push_back(make_event(EVT_CNP, 1'b0, 1'b0, base + 3 + f * 97, 16'd0,
+                                                   {32'h0A0A_0000 + 32'(f), 32'h0B0B_0000}));
+    end
+    ready_percent = 30;
+    hold_ready_low = 1'b1;
+    repeat (3000) @(posedge clk);
+    check(dut.fifo_count == 5'd16, $sformatf("the FIFO fills under a stall (%0d entries)", dut.fifo_count));
+    hold_ready_low = 1'b0;
+    wait_idle();
+    ready_percent = 100;
+    check(record_counts[REC_JOIN] == 200, $sformatf("200 joins came out (%0d)", record_counts[REC_JOIN]));
+  endtask
+
+  // Cuts on three tracked flows
+  task automatic phase_cuts();
+    $display("phase: rate cuts on three flows");
+    for (int f = 0; f < 3; f++) begin
+      bit [63:0] key;
+      longint t;
+      key = {32'h0C0C_0000 + 32'(f), 32'h0D0D_0000};
+      t = now() - 100000;
+      port_queue[f].push_back(make_event(EVT_CNP, 1'b0, 1'b1, t, 16'd0, key));
+      t += 10;
+      port_queue[f].push_back(make_event(EVT_DATA, 1'b0, 1'b1, t, 16'd0, key));
+      for (int i = 1; i <= 8; i++) begin
+        t += 200 * i + 1000 * f;
+        port_queue[f].push_back(make_event(EVT_DATA, 1'b0, 1'b1, t, 16'd0, key));
+      end
+    end
+    wait_idle();
+    check(record_counts[REC_RATE_CUT] == 3, $sformatf("three rate cuts (%0d)", record_counts[REC_RATE_CUT]));
+  endtask
+
+  // A read-out with events offered behind it, which may not split the packet
+  task automatic phase_readout(bit [2:0] command, string name);
+    $display("phase: read-out of %s", name);
+    ready_percent = 60;
+    port_queue[5].push_back(make_config(REG_READOUT, 48'(command)));
+    for (int i = 0; i < 300; i++) begin
+      port_queue[i % 8].push_back(make_event(i % 3 == 0 ? EVT_CNP : EVT_DATA, 1'b1, 1'b0, now(), 16'd0,
+                                             {32'h0E0E_0000 + 32'(i % 40), 32'(i % 40)}));
+    end
+    wait_idle();
+    ready_percent = 100;
+    check(expected_packets.size() == 0 && packet_bin == 0, "every commanded histogram packet came out whole");
+  endtask
+
+  // Random traffic on few sets under random backpressure, with new settings between rounds
+  task automatic phase_random(int count);
+    bit [63:0] keys [80];
+    $display("phase: %0d random events on 80 flows in 8 sets, random backpressure", count);
+    for (int i = 0; i < 80; i++) begin
+      keys[i] = {32'h0F0F_0000 + 32'(i), 32'h0};
+      for (int j = 0; j < 100000; j++) begin
+        keys[i][31:0] = 32'(j);
+        if (crc32(keys[i]) % 256 == 200 + i % 8) begin
+          break;
+        end
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      bit [15:0] threshold;
+      threshold = 16'($urandom_range(16'h0200));
+      port_queue[round].push_back(make_config(REG_CUT_THRESHOLD, 48'(threshold)));
+      port_queue[round].push_back(make_config(REG_CUT_MIN_SAMPLES, 48'($urandom_range(6))));
+      port_queue[round].push_back(make_config(REG_HIST_SHIFT, 48'({$urandom_range(15), 4'd0, 4'($urandom_range(15))})));
+      ready_percent = 40 + 20 * round;
+      for (int i = 0; i < count / 4; i++) begin
+        int kind;
+        int pick;
+        int port;
+        kind = $urandom_range(9);
+        pick = $urandom_range(79);
+        port = $urandom_range(7);
+        port_queue[port].push_back(make_event(kind < 3 ? EVT_CNP : EVT_DATA, kind >= 6, kind >= 3 && kind != 9,
+                                              now() - $urandom_range(3000), 16'($urandom_range(2)), keys[pick]));
+
+        // Swing the threshold in mid-traffic; events granted before the write must keep the old value
+        if ($urandom_range(63) == 0) begin
+          port_queue[port].push_back(make_config(REG_CUT_THRESHOLD, 48'($urandom_range(1) ? 16'hFFFF : 16'h0000)));
+        end
+        if ($urandom_range(15) == 0) begin
+          repeat ($urandom_range(20)) @(posedge clk);
+        end
+      end
+      wait_idle();
+    end
+    ready_percent = 100;
+  endtask
+
+  // Run
+
+  initial begin
+    void'($urandom(SEED));
+    model = new();
+    checks_passed = 0;
+    checks_failed = 0;
+    cycle = 0;
+    pops = 0;
+    scrubs = 0;
+    records = 0;
+    scrub_records = 0;
+    packet_bin = 0;
+    packet_good = 1'b1;
+    ready_percent = 100;
+    hold_ready_low = 1'b0;
+    tc_started = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      drops_sent[p] = 0;
+      record_counts[p] = 0;
+    end
+    for (int b = 0; b < 256; b++) begin
+      hist_count[0][b] = 0;
+      hist_count[1][b] = 0;
+    end
+    $display("top_core bench");
+    rst_n = 1'b0;
+
+    // Offer an event during reset and the sweep; it may be granted only after the sweep
+    port_queue[0].push_back(make_event(EVT_DATA, 1'b1, 1'b0, 0, 16'd5, 64'h1111_2222_3333_4444));
+    repeat (16) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    while (dut.sweep_active !== 1'b0) begin
+      @(posedge clk);
+    end
+    check(sweep_cycles == 256, $sformatf("the sweep lasts 256 cycles (%0d)", sweep_cycles));
+    wait_idle();
+    check(pops == 1, "the event offered during the sweep is granted after it");
+
+    phase_throughput();
+    phase_joins();
+    phase_readout(3'b001, "the notification histogram");
+    phase_cuts();
+    phase_readout(3'b110, "the reaction histogram and the drop totals");
+    phase_random(RANDOM_EVENTS);
+    phase_readout(3'b111, "both histograms and the drop totals");
+    phase_readout(3'b001, "the cleared notification histogram");
+
+    // Let the scrubber run through a few sets. Three flows in each of the five sets after the
+    // next one are stamped 9,000,000 counts back, beyond the idle limit, so the scrubber
+    // evicts them through the side queue.
+    $display("phase: scrubber");
+    for (int s = 1; s <= 5; s++) begin
+      for (int f = 0; f < 3; f++) begin
+        bit [63:0] key;
+        key = {32'h1D1D_0000 + 32'(3 * s + f), 32'h0};
+        for (int j = 0; j < 100000; j++) begin
+          key[31:0] = 32'(j);
+          if (crc32(key) % 256 == (model.scrub_set + s) % 256) begin
+            break;
+          end
+        end
+        port_queue[f].push_back(make_event(EVT_DATA, 1'b0, 1'b1, now() - 9000000, 16'd0, key));
+      end
+    end
+    repeat (7 * 16384) @(posedge clk);
+    wait_idle();
+    check(scrubs >= 6, $sformatf("the scrubber took its slots (%0d)", scrubs));
+    check(scrub_records >= 15, $sformatf("the scrubber evicted the idle flows (%0d records)", scrub_records));
+
+    check(model.expected_records.size() == 0, $sformatf("%0d event records never came", model.expected_records.size()));
+    check(side_evictions.size() == 0, $sformatf("%0d scrub evictions never came", side_evictions.size()));
+    check(model.errors == 0, "the model never held a tag twice in one set");
+    $display("events %0d, scrubs %0d, records %0d: %0d joins, %0d cuts, %0d evictions (%0d by the scrubber), %0d bins, %0d drop totals",
+             pops, scrubs, records, record_counts[REC_JOIN], record_counts[REC_RATE_CUT], record_counts[REC_EVICTION],
+             scrub_records, record_counts[REC_HISTOGRAM], record_counts[REC_DROP_TOTAL]);
+    $display("top_core bench: %0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+      $fatal(1, "top_core bench failed");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1003 @@
+// Update pipeline unit testbench
+
+`timescale 1ns / 1ps
+
+module top_update_tb
+  import cnla_pkg::*;
+  import top_flow_model_pkg::*;
+#(
+  parameter int TIME_WIDTH = 24,
+  parameter int SCRUB_INTERVAL = 16384,
+  parameter int RANDOM_EVENTS = 3000,
+  parameter int SEED = 1
+);
+
+  localparam longint TIME_RANGE = longint'(1) << TIME_WIDTH;
+  localparam longint AGE_LIMIT = TIME_RANGE / 16;
+  localparam longint IDLE_LIMIT = TIME_RANGE / 2;
+  localparam longint NEGATIVE_LIMIT = TIME_RANGE / 8 * 7;
+
+  // Clock, reset, DUT
+
+  logic clk;
+  logic rst_n;
+  logic slot_odd;
+  logic [TIME_WIDTH-1:0] tc;
+  logic [TIME_WIDTH-1:0] scrub_time;
+  logic sweep_active;
+  logic [7:0] sweep_address;
+  logic next_sweep_active;
+  logic [7:0] next_sweep_address;
+  logic a1_event_valid;
+  logic [EVT_W-1:0] a1_event;
+  logic [2:0] a1_port;
+  logic a1_scrub;
+  logic scrub_request;
+  logic [15:0] cut_threshold;
+  logic [7:0] cut_min_samples;
+  logic [3:0] notify_shift;
+  logic [3:0] react_shift;
+  logic [7:0] way_enable;
+  logic [7:0] way_write;
+  logic [7:0] way_address_west;
+  logic [7:0] way_address_east;
+  logic [127:0] way_entry_wdata_west;
+  logic [127:0] way_entry_wdata_east;
+  logic [63:0] way_sums_wdata_west;
+  logic [63:0] way_sums_wdata_east;
+  logic [8*128-1:0] way_entry_rdata;
+  logic [8*64-1:0] way_sums_rdata;
+  logic hist_read;
+  logic hist_read_id;
+  logic [7:0] hist_read_bin;
+  logic hist_update;
+  logic hist_id;
+  logic [7:0] hist_bin;
+  logic record_valid;
+  logic [127:0] record;
+  logic scrub_evict_valid;
+  logic [7:0] scrub_evict_mask;
+  logic [8*24-1:0] scrub_evict_tags;
+  logic [7:0] scrub_evict_set;
+  logic [23:0] scrub_evict_time;
+
+  initial clk = 1'b0;
+  always #1 clk = ~clk;
+
+  top_update #(
+    .TIME_WIDTH    (TIME_WIDTH),
+    .SCRUB_INTERVAL(SCRUB_INTERVAL)
+  ) dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .slot_odd            (slot_odd),
+    .scrub_time          (scrub_time),
+    .sweep_active        (sweep_active),
+    .next_sweep_active   (next_sweep_active),
+    .next_sweep_address  (next_sweep_address),
+    .a1_event_valid      (a1_event_valid),
+    .a1_event            (a1_event),
+    .a1_port             (a1_port),
+    .a1_scrub            (a1_scrub),
+    .scrub_request       (scrub_request),
+    .cut_threshold       (cut_threshold),
+    .cut_min_samples     (cut_min_samples),
+    .notify_shift        (notify_shift),
+    .react_shift         (react_shift),
+    .way_enable          (way_enable),
+    .way_write           (way_write),
+    .way_address_west    (way_address_west),
+    .way_address_east    (way_address_east),
+    .way_entry_wdata_west(way_entry_wdata_west),
+    .way_entry_wdata_east(way_entry_wdata_east),
+    .way_sums_wdata_west (way_sums_wdata_west),
+    .way_sums_wdata_east (way_sums_wdata_east),
+    .way_entry_rdata     (way_entry_rdata),
+    .way_sums_rdata      (way_sums_rdata),
+    .hist_read           (hist_read),
+    .hist_read_id        (hist_read_id),
+    .hist_read_bin       (hist_read_bin),
+    .hist_update         (hist_update),
+    .hist_id             (hist_id),
+    .hist_bin            (hist_bin),
+    .record_valid        (record_valid),
+    .record              (record),
+    .scrub_evict_valid   (scrub_evict_valid),
+    .scrub_evict_mask    (scrub_evict_mask),
+    .scrub_evict_tags    (scrub_evict_tags),
+    .scrub_evict_set     (scrub_evict_set),
+    .scrub_evict_time    (scrub_evict_time)
+  );
+
+  // Check counters
+
+  int checks_passed;
+  int checks_failed;
+
+  function automatic void check(bit condition, string what);
+    if (condition) begin
+      checks_passed++;
+    end else begin
+      checks_failed++;
+      $display("FAIL: %s", what);
+    end
+  endfunction
+
+  // SRAM model
+
+  // A write replaces the word; read data is valid only in the cycle after the read edge.
+  // Ways 0 to 3 take the west copy of the controls, ways 4 to 7 the east copy.
+  logic [127:0] entry_memory [8][256];
+  logic [63:0] sums_memory [8][256];
+  logic [127:0] entry_read [8];
+  logic [63:0] sums_read [8];
+
+  function automatic logic [7:0] address_of(int w);
+    return (w < 4) ? way_address_west : way_address_east;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int w = 0; w < 8; w++) begin
+      if (way_enable[w] && way_write[w]) begin
+        entry_memory[w][address_of(w)] <= (w < 4) ? way_entry_wdata_west : way_entry_wdata_east;
+        sums_memory[w][address_of(w)] <= (w < 4) ? way_sums_wdata_west : way_sums_wdata_east;
+      end
+      if (way_enable[w] && !way_write[w]) begin
+        entry_read[w] <= entry_memory[w][address_of(w)];
+        sums_read[w] <= sums_memory[w][address_of(w)];
+      end else begin
+        entry_read[w] <= 'x;
+        sums_read[w] <= 'x;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : sram
+    assign way_entry_rdata[w*128 +: 128] = entry_read[w];
+    assign way_sums_rdata[w*64 +: 64] = sums_read[w];
+  end
+
+  // Reference model
+
+  flow_model #(TIME_WIDTH) model;
+  bit [127:0] seen_records [$];
+
+  // Slot driver
+
+  typedef struct {
+    bit idle;
+    bit is_cnp;
+    bit ce;
+    bit tracked;
+    bit [63:0] key;
+    bit [2:0] port;
+    longint jump;
+    longint lag;
+    bit absolute;
+    longint stamp;
+  } slot_t;
+
+  // SRAM accesses that the granted slots must make, by cycle
+  typedef struct {
+    longint at;
+    bit [7:0] ways;
+    bit [7:0] set;
+    bit [127:0] entry;
+    bit [63:0] sums;
+  } access_t;
+
+  access_t expected_reads [$];
+  access_t expected_writes [$];
+
+  slot_t slots [$];
+  longint cycle;
+  longint events_granted;
+  longint scrubs_granted;
+  longint last_grant_time;
+  bit hold_scrubs;
+  int scrub_evictions;
+
+  // Sweep like the slot control, which also hands its next state to the pipeline
+  assign next_sweep_active = !rst_n || (sweep_active && sweep_address != 8'hFF);
+  assign next_sweep_address = (rst_n && sweep_active) ? sweep_address + 8'd1 : 8'd0;
+
+  always @(posedge clk) begin
+    sweep_active <= next_sweep_active;
+    sweep_address <= next_sweep_address;
+  end
+
+  // Expect a read of every way at A2 and the write at A9 of a slot granted now
+  function automatic void expect_accesses(bit [7:0] set, bit [7:0] ways, bit [127:0] entry, bit [63:0] sums);
+    access_t a;
+    a.at = cycle + 1;
+    a.ways = 8'hFF;
+    a.set = set;
+    a.entry = '0;
+    a.sums = '0;
+    expected_reads.push_back(a);
+    a.at = cycle + 8;
+    a.ways = ways;
+    a.entry = entry;
+    a.sums = sums;
+    expected_writes.push_back(a);
+  endfunction
+
+  always @(posedge clk) begin
+    longint next_tc;
+    slot_t s;
+    if (!rst_n) begin
+      slot_odd <= 1'b0;
+      tc <= '0;
+      a1_event_valid <= 1'b0;
+      a1_scrub <= 1'b0;
+      a1_event <= '0;
+      a1_port <= '0;
+      scrub_time <= '0;
+    end else begin
+      cycle++;
+      slot_odd <= ~slot_odd;
+      next_tc = longint'(tc) + 1;
+      a1_event_valid <= 1'b0;
+      a1_scrub <= 1'b0;
+
+      // Grant at the end of an even cycle: the scrubber first, then the next scripted slot
+      if (!sweep_active && !slot_odd) begin
+        if (scrub_request && !hold_scrubs) begin
+          a1_scrub <= 1'b1;
+          scrub_time <= tc;
+          model.apply_scrub(longint'(tc));
+          expect_accesses(model.expected_scrubs[$].set, model.expected_scrubs[$].mask, '0, '0);
+          scrubs_granted++;
+        end else if (slots.size() > 0) begin
+          s = slots.pop_front();
+          next_tc = next_tc + s.jump;
+          if (!s.idle) begin
+            longint t;
+            t = (s.absolute ? s.stamp : next_tc - s.lag) & (TIME_RANGE - 1);
+            a1_event_valid <= 1'b1;
+            a1_event <= {s.is_cnp ? EVT_CNP : EVT_DATA, s.ce & !s.is_cnp, s.tracked, 4'd0, 24'(t), 16'd0, s.key};
+            a1_port <= s.port;
+            model.apply_event(s.is_cnp, s.ce, s.tracked, t, s.key, s.port);
+            expect_accesses(model.last_set, 8'(1) << model.last_way,
+                            pack_entry(model.table_model[model.last_set][model.last_way]),
+                            pack_sums(model.table_model[model.last_set][model.last_way]));
+            events_granted++;
+            last_grant_time = t;
+          end
+        end
+      end
+      tc <= TIME_WIDTH'(next_tc);
+    end
+  end
+
+  // Output checks
+
+  bit announced_read;
+  bit announced_id;
+  bit [7:0] announced_bin;
+  longint announced_reads;
+  longint hist_updates;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // Reads on even cycles, writes on odd cycles, outside the sweep
+      for (int w = 0; w < 8; w++) begin
+        if (!sweep_active && way_enable[w]) begin
+          if (way_write[w] != slot_odd) begin
+            checks_failed++;
+            $display("FAIL: way %0d accessed on the wrong cycle parity at cycle %0d", w, cycle);
+          end
+        end
+      end
+
+      if (record_valid) begin
+        seen_records.push_back(record);
+        if (model.expected_records.size() == 0) begin
+          checks_failed++;
+          $display("FAIL: unexpected record %h", record);
+        end else begin
+          bit [127:0] expected;
+          expected = model.expected_records.pop_front();
+          check(record == expected, $sformatf("record %h, expected %h", record, expected));
+        end
+      end
+
+      // Every histogram update was announced in the cycle before, with its histogram and bin
+      if (hist_update && !(announced_read && announced_id == hist_id && announced_bin == hist_bin)) begin
+        checks_failed++;
+        $display("FAIL: histogram update %0d bin %0d was not announced a cycle ahead", hist_id, hist_bin);
+      end
+      if (announced_read) begin
+        announced_reads++;
+      end
+
+      if (hist_update) begin
+        if (model.expected_hist.size() == 0) begin
+          checks_failed++;
+          $display("FAIL: unexpected histogram update %0d bin %0d", hist_id, hist_bin);
+        end else begin
+          bit [8:0] expected;
+          hist_updates++;
+          expected = model.expected_hist.pop_front();
+          check({hist_id, hist_bin} == expected, $sformatf("histogram %0d bin %0d, expected %0d bin %0d",
+                hist_id, hist_bin, expected[8], expected[7:0]));
+        end
+      end
+
+      if (scrub_evict_valid) begin
+        if (model.expected_scrubs.size() == 0) begin
+          checks_failed++;
+          $display("FAIL: unexpected scrub");
+        end else begin
+          scrub_t expected;
+          bit tags_match;
+          expected = model.expected_scrubs.pop_front();
+          tags_match = 1'b1;
+          scrub_evictions += $countones(scrub_evict_mask);
+          for (int w = 0; w < 8; w++) begin
+            if (expected.mask[w] && scrub_evict_tags[w*24 +: 24] != expected.tags[w*24 +: 24]) begin
+              tags_match = 1'b0;
+            end
+          end
+          check(scrub_evict_mask == expected.mask && scrub_evict_set == expected.set && tags_match
+                && scrub_evict_time == 24'(expected.time_value),
+                $sformatf("scrub set %0d mask %b, expected set %0d mask %b", scrub_evict_set, scrub_evict_mask,
+                          expected.set, expected.mask));
+        end
+      end
+    end
+    announced_read = hist_read;
+    announced_id = hist_read_id;
+    announced_bin = hist_read_bin;
+  end
+
+  // SRAM schedule
+
+  // Check the SRAM pins in the middle of every cycle: the sweep writes zero at its own
+  // address, a granted slot reads every way at its set in A2 and writes its ways in A9, and
+  // no way is enabled in any other cycle. Only the halves that a write touches are compared.
+  longint pin_cycles;
+  longint pin_faults;
+
+  function automatic void pin_fault(string what);
+    pin_faults++;
+    checks_failed++;
+    if (pin_faults <= 10) begin
+      $display("FAIL: cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    bit [7:0] expected_enable;
+    bit [7:0] expected_write;
+    access_t a;
+    if (rst_n) begin
+      pin_cycles++;
+      expected_enable = '0;
+      expected_write = '0;
+      if (sweep_active) begin
+        expected_enable = 8'hFF;
+        expected_write = 8'hFF;
+        if (way_address_west !== sweep_address || way_address_east !== sweep_address
+            || way_entry_wdata_west !== '0 || way_entry_wdata_east !== '0
+            || way_sums_wdata_west !== '0 || way_sums_wdata_east !== '0) begin
+          pin_fault($sformatf("sweep of address %0d shows address %0d/%0d or nonzero data", sweep_address,
+                              way_address_west, way_address_east));
+        end
+      end
+      if (expected_reads.size() > 0 && expected_reads[0].at == cycle) begin
+        a = expected_reads.pop_front();
+        expected_enable = a.ways;
+        if (way_address_west !== a.set || way_address_east !== a.set) begin
+          pin_fault($sformatf("read of set %0d shows address %0d/%0d", a.set, way_address_west, way_address_east));
+        end
+      end
+      if (expected_writes.size() > 0 && expected_writes[0].at == cycle) begin
+        a = expected_writes.pop_front();
+        expected_enable = a.ways;
+        expected_write = a.ways;
+        if (|a.ways[3:0] && (way_address_west !== a.set || way_entry_wdata_west !== a.entry
+                             || way_sums_wdata_west !== a.sums)) begin
+          pin_fault($sformatf("write of set %0d ways %b: west address %0d, entry %h, sums %h, expected %h %h",
+                              a.set, a.ways, way_address_west, way_entry_wdata_west, way_sums_wdata_west,
+                              a.entry, a.sums));
+        end
+        if (|a.ways[7:4] && (way_address_east !== a.set || way_entry_wdata_east !== a.entry
+                             || way_sums_wdata_east !== a.sums)) begin
+          pin_fault($sformatf("write of set %0d ways %b: east address %0d, entry %h, sums %h, expected %h %h",
+                              a.set, a.ways, way_address_east, way_entry_wdata_east, way_sums_wdata_east,
+                              a.entry, a.sums));
+        end
+      end
+      if (way_enable !== expected_enable || way_write !== expected_write) begin
+        pin_fault($sformatf("enable %b write %b, expected %b %b", way_enable, way_write, expected_enable,
+                            expected_write));
+      end
+    end
+  end
+
+  // Scenario helpers
+
+  function automatic bit [63:0] key_in_set(int set, int index);
+    bit [63:0] key;
+    int found;
+    found = 0;
+    key = {32'h0A00_0000 + 32'(set), 32'h0B00_0000};
+    for (int i = 0; i < 100000; i++) begin
+      key[31:0] = 32'h0B00_0000 + 32'(i) + 32'(index) * 32'h0010_0000;
+      if (crc32(key) % 256 == set) begin
+        return key;
+      end
+    end
+    return key;
+  endfunction
+
+  function automatic void push_event(bit is_cnp, bit ce, bit tracked, bit [63:0] key, bit [2:0] port,
+                                     longint jump, longint lag);
+    slot_t s;
+    s.idle = 1'b0;
+    s.is_cnp = is_cnp;
+    s.ce = ce;
+    s.tracked = tracked;
+    s.key = key;
+    s.port = port;
+    s.jump = jump;
+    s.lag = lag;
+    s.absolute = 1'b0;
+    s.stamp = 0;
+    slots.push_back(s);
+  endfunction
+
+  // Push an event with a given stamp rather than one taken from the count
+  function automatic void push_event_at(bit is_cnp, bit ce, bit tracked, bit [63:0] key, bit [2:0] port,
+                                        longint stamp);
+    slot_t s;
+    s = '{default: 0};
+    s.is_cnp = is_cnp;
+    s.ce = ce;
+    s.tracked = tracked;
+    s.key = key;
+    s.port = port;
+    s.absolute = 1'b1;
+    s.stamp = stamp;
+    slots.push_back(s);
+  endfunction
+
+  function automatic void push_idle(int count);
+    slot_t s;
+    s = '{default: 0};
+    s.idle = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      slots.push_back(s);
+    end
+  endfunction
+
+  task automatic drain();
+    while (slots.size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (24) @(posedge clk);
+  endtask
+
+  // Find a flow in the SRAM contents
+  function automatic int find_way(bit [63:0] key);
+    bit [31:0] hash;
+    hash = crc32(key);
+    for (int w = 0; w < 8; w++) begin
+      if (entry_memory[w][hash[7:0]][ENTRY_VALID] && entry_memory[w][hash[7:0]][ENTRY_TAG_LO +: 24] == hash[31:8]) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit [127:0] stored_entry(bit [63:0] key);
+    int w;
+    w = find_way(key);
+    return (w < 0) ? '0 : entry_memory[w][crc32(key) % 256];
+  endfunction
+
+  function automatic bit [63:0] stored_sums(bit [63:0] key);
+    int w;
+    w = find_way(key);
+    return (w < 0) ? '0 : sums_memory[w][crc32(key) % 256];
+  endfunction
+
+  function automatic int count_records(bit [3:0] kind, bit [63:0] key, int from);
+    int count;
+    count = 0;
+    for (int i = from; i < seen_records.size(); i++) begin
+      if (seen_records[i][REC_TYPE_LO +: 4] == kind && (kind == REC_EVICTION || seen_records[i][63:0] == key)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int count_kind(bit [3:0] kind);
+    int count;
+    count = 0;
+    foreach (seen_records[i]) begin
+      if (seen_records[i][REC_TYPE_LO +: 4] == kind) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit tag_evicted(bit [63:0] key, int from);
+    for (int i = from; i < seen_records.size(); i++) begin
+      if (seen_records[i][REC_TYPE_LO +: 4] == REC_EVICTION && seen_records[i][REC_VALUE_LO +: 24] == crc32(key) >> 8) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint stored_last_time(bit [63:0] key);
+    return longint'(stored_entry(key)[ENTRY_LAST_TIME_LO +: 24]);
+  endfunction
+
+  // Scenarios
+
+  task automatic scenario_r1();
+    bit [63:0] flow_a;
+    bit [63:0] flow_b;
+    bit [63:0] old_flows [8];
+    bit [63:0] flow_g;
+    bit [63:0] flow_h;
+    int mark;
+    $display("scenario R1: two new flows in one set, stale hit on an evicted flow");
+
+    // Two new flows in an empty set, granted back to back
+    flow_a = key_in_set(5, 0);
+    flow_b = key_in_set(5, 1);
+    push_event(1'b0, 1'b1, 1'b0, flow_a, 3'd1, 0, 4);
+    push_event(1'b0, 1'b1, 1'b0, flow_b, 3'd2, 0, 4);
+    drain();
+    check(find_way(flow_a) >= 0 && find_way(flow_b) >= 0 && find_way(flow_a) != find_way(flow_b),
+          "R1: both new flows hold their own way");
+    check(stored_entry(flow_b)[ENTRY_CE_VALID] && stored_entry(flow_a)[ENTRY_CE_VALID], "R1: both CE marks kept");
+
+    // Fill set 9 with eight flows of different ages, then two new flows back to back
+    for (int i = 0; i < 8; i++) begin
+      old_flows[i] = key_in_set(9, 10 + i);
+      push_event(1'b0, 1'b0, 1'b1, old_flows[i], 3'd3, 40, 0);
+    end
+    drain();
+    mark = seen_records.size();
+    flow_g = key_in_set(9, 30);
+    flow_h = key_in_set(9, 31);
+    push_event(1'b0, 1'b1, 1'b0, flow_g, 3'd4, 40, 0);
+    push_event(1'b0, 1'b1, 1'b0, flow_h, 3'd5, 0, 0);
+
+    // The oldest flow comes back right behind its eviction
+    push_event(1'b0, 1'b1, 1'b1, old_flows[0], 3'd6, 0, 0);
+    drain();
+    check(count_records(REC_EVICTION, '0, mark) == 3, "R1: three evictions in the full set");
+    check(tag_evicted(old_flows[0], mark) && tag_evicted(old_flows[1], mark) && tag_evicted(old_flows[2], mark),
+          "R1: the three oldest flows were evicted");
+    check(find_way(flow_g) >= 0 && find_way(flow_h) >= 0 && find_way(flow_g) != find_way(flow_h),
+          "R1: the two new flows took different ways");
+    check(find_way(old_flows[0]) >= 0 && find_way(old_flows[0]) != find_way(flow_g)
+          && find_way(old_flows[0]) != find_way(flow_h), "R1: the stale flow was allocated afresh");
+    check(stored_sums(old_flows[0]) == '0 && !stored_entry(old_flows[0])[ENTRY_CNP_VALID],
+          "R1: the stale flow starts from an empty entry");
+  endtask
+
+  task automatic scenario_r2();
+    bit [63:0] flow;
+    int mark;
+    bit [63:0] sums;
+    longint step;
+    $display("scenario R2: back-to-back events on one flow after a CNP");
+    flow = key_in_set(17, 0);
+
+    // Keep the whole run inside the CNP age limit
+    step = AGE_LIMIT / 200;
+    mark = seen_records.size();
+
+    // A CNP, then samples with a growing gap
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd0, 100, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 20, 0);
+    for (int i = 1; i <= 7; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, step * i, 0);
+    end
+    drain();
+    check(count_records(REC_RATE_CUT, flow, mark) == 0, "R2: no cut before the minimum sample count");
+
+    // Three tracked data events in consecutive slots; the first reaches eight samples and cuts
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 10 * step, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 20 * step, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 30 * step, 0);
+    drain();
+    check(count_records(REC_RATE_CUT, flow, mark) == 1, "R2: exactly one cut for the burst");
+    check(!stored_entry(flow)[ENTRY_CNP_VALID], "R2: the pending CNP is cleared after the cut");
+
+    // Build up to a cut again, then a CNP and a sample right behind the cutting event
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd0, 10, 0);
+    for (int i = 1; i <= 7; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, step * i, 0);
+    end
+    drain();
+    mark = seen_records.size();
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 50 * step, 0);
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd0, 0, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 0, 0);
+    drain();
+    sums = stored_sums(flow);
+    check(count_records(REC_RATE_CUT, flow, mark) == 1, "R2: the event ahead of the CNP cuts");
+    check(stored_entry(flow)[ENTRY_CNP_VALID], "R2: the CNP behind a cut is pending");
+    check(sums[SUMS_N_LO +: 8] == 8'd1, $sformatf("R2: one sample after the new CNP, n = %0d", sums[SUMS_N_LO +: 8]));
+  endtask
+
+  task automatic scenario_r3();
+    bit [63:0] flows [3];
+    bit [63:0] sums;
+    $display("scenario R3: three flows in rotation");
+    flows[0] = key_in_set(33, 0);
+    flows[1] = key_in_set(33, 1);
+    flows[2] = key_in_set(40, 2);
+    for (int round = 0; round < 6; round++) begin
+      for (int f = 0; f < 3; f++) begin
+        push_event(1'b0, 1'b0, 1'b1, flows[f], 3'(f), (round == 0 && f == 0) ? 50 : 7, 0);
+      end
+    end
+    drain();
+    for (int f = 0; f < 3; f++) begin
+      sums = stored_sums(flows[f]);
+      check(sums[SUMS_N_LO +: 8] == 8'd5, $sformatf("R3: flow %0d has five samples, n = %0d", f, sums[SUMS_N_LO +: 8]));
+    end
+  endtask
+
+  task automatic scenario_out_of_order();
+    bit [63:0] flow;
+    bit [63:0] sums_before;
+    bit [127:0] entry_before;
+    int mark;
+    longint step;
+    $display("scenario: out-of-order stamps");
+    flow = key_in_set(50, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd2, 30, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd2, 30, 0);
+    drain();
+    sums_before = stored_sums(flow);
+    entry_before = stored_entry(flow);
+
+    // A data stamp older than the last time gives no sample
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd3, 0, 200);
+    drain();
+    check(stored_sums(flow) == sums_before, "out of order: no sample taken");
+    check(stored_entry(flow)[ENTRY_LAST_TIME_LO +: 24] == entry_before[ENTRY_LAST_TIME_LO +: 24],
+          "out of order: the newer last time is kept");
+
+    // A CNP stamped before the CE mark does not join
+    mark = seen_records.size();
+    push_event(1'b0, 1'b1, 1'b0, flow, 3'd2, 50, 0);
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd4, 0, 100);
+    drain();
+    check(count_records(REC_JOIN, flow, mark) == 0, "out of order: no join to a newer CE mark");
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd4, 300, 0);
+    drain();
+    check(count_records(REC_JOIN, flow, mark) == 1, "out of order: the next CNP in order joins");
+
+    // Samples stamped after the last time but before the pending CNP give no rate cut
+    flow = key_in_set(52, 0);
+    step = AGE_LIMIT / 200;
+    mark = seen_records.size();
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd2, 10, 0);
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd4, 0, -100 * step);
+    for (int i = 1; i <= 9; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flow, 3'd2, step * i, 0);
+    end
+    drain();
+    check(count_records(REC_RATE_CUT, flow, mark) == 0, "out of order: no cut before the pending CNP");
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd2, 60 * step, 0);
+    drain();
+    check(count_records(REC_RATE_CUT, flow, mark) == 1, "out of order: the first sample after the CNP cuts");
+  endtask
+
+  task automatic scenario_expiry();
+    bit [63:0] at_limit;
+    bit [63:0] past_limit;
+    longint marked;
+    int mark;
+    $display("scenario: CE times expire after %0d counts", AGE_LIMIT);
+    at_limit = key_in_set(90, 0);
+    past_limit = key_in_set(91, 0);
+    mark = seen_records.size();
+    push_event(1'b0, 1'b1, 1'b0, at_limit, 3'd1, 20, 0);
+    push_event(1'b0, 1'b1, 1'b0, past_limit, 3'd1, 0, 0);
+    drain();
+
+    // A CNP exactly at the limit joins; one count later the mark is gone
+    marked = longint'(stored_entry(at_limit)[ENTRY_CE_TIME_LO +: 24]);
+    push_event_at(1'b1, 1'b0, 1'b0, at_limit, 3'd2, marked + AGE_LIMIT);
+    marked = longint'(stored_entry(past_limit)[ENTRY_CE_TIME_LO +: 24]);
+    push_event_at(1'b1, 1'b0, 1'b0, past_limit, 3'd2, marked + AGE_LIMIT + 1);
+    drain();
+    check(count_records(REC_JOIN, at_limit, mark) == 1, "expiry: a CNP at the age limit joins");
+    check(count_records(REC_JOIN, past_limit, mark) == 0, "expiry: a CNP one count past the age limit does not join");
+    check(!stored_entry(past_limit)[ENTRY_CE_VALID], "expiry: the expired CE mark is cleared");
+  endtask
+
+  task automatic scenario_newest_way();
+    bit [63:0] flows [8];
+    bit [63:0] newcomer;
+    bit [63:0] in_way_zero;
+    longint newest;
+    int mark;
+    $display("scenario: an out-of-order stamp in a full set does not evict the newest flow");
+
+    // Fill set 80, the last flow newest, then a new flow stamped five counts before it
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = key_in_set(80, 20 + i);
+      push_event(1'b0, 1'b0, 1'b1, flows[i], 3'd1, 40, 0);
+    end
+    drain();
+    mark = seen_records.size();
+    newest = stored_last_time(flows[7]);
+    newcomer = key_in_set(80, 40);
+    push_event_at(1'b0, 1'b0, 1'b1, newcomer, 3'd2, newest - 5);
+    drain();
+    check(count_records(REC_EVICTION, '0, mark) == 1, "newest way: one eviction");
+    check(!tag_evicted(flows[7], mark) && find_way(flows[7]) >= 0, "newest way: the newest flow stays");
+    check(tag_evicted(flows[0], mark) && find_way(flows[0]) < 0, "newest way: the oldest flow by true age goes");
+    check(find_way(newcomer) >= 0, "newest way: the new flow holds a way");
+
+    // Fill set 81 and stamp a new flow before every last time: all ways count as youngest,
+    // so the lowest way goes
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = key_in_set(81, 20 + i);
+      push_event(1'b0, 1'b0, 1'b1, flows[i], 3'd1, 40, 0);
+    end
+    drain();
+    mark = seen_records.size();
+    in_way_zero = flows[0];
+    for (int i = 0; i < 8; i++) begin
+      if (find_way(flows[i]) == 0) begin
+        in_way_zero = flows[i];
+      end
+    end
+    newcomer = key_in_set(81, 40);
+    push_event_at(1'b0, 1'b0, 1'b1, newcomer, 3'd2, stored_last_time(flows[0]) - 5);
+    drain();
+    check(count_records(REC_EVICTION, '0, mark) == 1 && tag_evicted(in_way_zero, mark),
+          "newest way: with every way newer than the stamp, way 0 goes");
+    check(find_way(newcomer) == 0, "newest way: the new flow takes way 0");
+  endtask
+
+  function automatic bit scenario_set(int set);
+    int sets [] = '{5, 9, 17, 33, 40, 50, 52, 60, 61, 70, 80, 81, 90, 91, 100, 101, 102, 103, 104, 105};
+    foreach (sets[i]) begin
+      if (sets[i] == set) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic scenario_scrub_newer();
+    bit [63:0] flow;
+    int set;
+    int ahead;
+    int scrub_mark;
+    $display("scenario: the scrubber keeps a way stamped after its own time");
+
+    // Stamp a flow 1/16 of the count range ahead in a set, clear of the other scenarios, that
+    // the scrubber visits within some 30 of its slots, well before the count gets there
+    ahead = 20;
+    while (scenario_set((model.scrub_set + ahead) % 256)) begin
+      ahead++;
+    end
+    set = (model.scrub_set + ahead) % 256;
+    flow = key_in_set(set, 0);
+    scrub_mark = scrubs_granted;
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd3, 0, -TIME_RANGE / 16);
+    push_idle(300);
+    drain();
+    check(scrubs_granted - scrub_mark > ahead, $sformatf("scrub newer: set %0d was visited", set));
+    check(find_way(flow) >= 0, "scrub newer: the flow stamped ahead of the scrub stays");
+  endtask
+
+  task automatic scenario_r9();
+    bit [63:0] flow;
+    bit [63:0] sums;
+    int mark;
+    $display("scenario R9: steady slow flow with saturating gaps");
+    flow = key_in_set(60, 0);
+    mark = seen_records.size();
+
+    // A CNP, then a steady spacing of 100,000 counts, well above the 65,535 cap
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd0, 1000, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 10, 0);
+    for (int i = 0; i < 300; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 100000, 0);
+    end
+    drain();
+    sums = stored_sums(flow);
+    check(count_records(REC_RATE_CUT, flow, mark) == 0, "R9: no cut on a steady slow flow");
+    check(sums[SUMS_N_LO +: 8] == 8'd255, "R9: the sample count stops at 255");
+    check(sums[SUMS_Y_LO +: 24] == 24'd16711425, $sformatf("R9: sum of gaps %0d", sums[SUMS_Y_LO +: 24]));
+    check(sums[SUMS_XY_LO +: 32] == 32'd2139062400, $sformatf("R9: sum of index times gap %0d", sums[SUMS_XY_LO +: 32]));
+
+    // A sender cut to a gap beyond the cap still shows as a cut
+    flow = key_in_set(61, 0);
+    mark = seen_records.size();
+    push_event(1'b1, 1'b0, 1'b0, flow, 3'd0, 1000, 0);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 10, 0);
+    for (int i = 0; i < 6; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 2000, 0);
+    end
+    for (int i = 0; i < 3; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flow, 3'd1, 300000, 0);
+    end
+    drain();
+    check(count_records(REC_RATE_CUT, flow, mark) == 1, "R9: a cut to a long gap is reported once");
+  endtask
+
+  task automatic scenario_r8();
+    bit [63:0] idle_flow;
+    bit [63:0] busy_flow;
+    bit [63:0] sums;
+    int mark;
+    int scrub_mark;
+    $display("scenario R8: a flow idled across a count wrap");
+    idle_flow = key_in_set(70, 0);
+    busy_flow = key_in_set(70, 1);
+    mark = seen_records.size();
+    push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd2, 20, 0);
+    push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd2, 20, 0);
+    drain();
+    scrub_mark = scrubs_granted;
+
+    // Keep the other flow of the set busy across the wrap
+    for (int i = 0; i < 2 * TIME_RANGE / 400; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, busy_flow, 3'd3, 0, 0);
+      push_idle(199);
+    end
+    drain();
+    check(find_way(idle_flow) < 0, "R8: the idle flow was scrubbed before the wrap");
+    check(find_way(busy_flow) >= 0, "R8: the busy flow stayed");
+    push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd2, 0, 0);
+    drain();
+    sums = stored_sums(idle_flow);
+    check(find_way(idle_flow) >= 0 && sums == '0, "R8: the resumed flow starts again with no gap sample");
+    check(count_records(REC_EVICTION, '0, mark) == 0, "R8: no event evicted a flow of the set");
+  endtask
+
+  task automatic scenario_random(int count);
+    bit [63:0] keys [64];
+    $display("scenario: %0d random events on 64 flows in 6 sets", count);
+    for (int i = 0; i < 64; i++) begin
+      keys[i] = key_in_set(100 + (i % 6), 50 + i);
+    end
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      int kind;
+      longint jump;
+      pick = $urandom_range(63);
+      kind = $urandom_range(9);
+      if (kind == 0) begin
+        push_idle(1);
+      end
+      if ($urandom_range(63) == 0) begin
+        jump = $urandom_range(32'(TIME_RANGE / 4));
+      end else if ($urandom_range(7) == 0) begin
+        jump = $urandom_range(32'(TIME_RANGE / 512));
+      end else begin
+        jump = $urandom_range(8);
+      end
+      push_event(kind < 3, kind >= 6, kind >= 3 && kind != 9, keys[pick], 3'($urandom_range(7)), jump, $urandom_range(60));
+    end
+    drain();
+  endtask
+
+  // Run
+
+  initial begin
+    void'($urandom(SEED));
+    checks_passed = 0;
+    checks_failed = 0;
+    cycle = 0;
+    events_granted = 0;
+    scrubs_granted = 0;
+    model = new();
+    hold_scrubs = 1'b0;
+    scrub_evictions = 0;
+    pin_cycles = 0;
+    pin_faults = 0;
+    announced_reads = 0;
+    hist_updates = 0;
+    cut_threshold = 16'h0100;
+    cut_min_samples = 8'd8;
+    notify_shift = 4'd6;
+    react_shift = 4'd6;
+    model.configure(REG_CUT_THRESHOLD, 48'(cut_threshold));
+    model.configure(REG_CUT_MIN_SAMPLES, 48'(cut_min_samples));
+    model.configure(REG_HIST_SHIFT, {36'd0, react_shift, 4'd0, notify_shift});
+    $display("top_update bench: count width %0d, scrub interval %0d", TIME_WIDTH, SCRUB_INTERVAL);
+
+    // Check the hash against the published CRC-32/MPEG-2 value of "123456789"
+    check(crc32_bytes(72'h31_32_33_34_35_36_37_38_39) == 32'h0376_E6E7, "reference CRC check value");
+
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    while (sweep_active !== 1'b0) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    $display("sweep done at cycle %0d", cycle);
+
+    scenario_r1();
+    scenario_r2();
+    scenario_r3();
+    scenario_out_of_order();
+    if (TIME_WIDTH >= 17) begin
+      scenario_r9();
+    end
+    if (TIME_WIDTH <= 16) begin
+      scenario_r8();
+      scenario_scrub_newer();
+    end
+    scenario_expiry();
+    scenario_newest_way();
+    scenario_random(RANDOM_EVENTS);
+
+    // Tighten the cut settings so that random traffic reaches the slope test often
+    cut_threshold = 16'h0010;
+    cut_min_samples = 8'd0;
+    notify_shift = 4'd0;
+    react_shift = 4'd3;
+    model.configure(REG_CUT_THRESHOLD, 48'(cut_threshold));
+    model.configure(REG_CUT_MIN_SAMPLES, 48'(cut_min_samples));
+    model.configure(REG_HIST_SHIFT, {36'd0, react_shift, 4'd0, notify_shift});
+    scenario_random(RANDOM_EVENTS);
+
+    // Stop the scrubber and let the last slots leave
+    hold_scrubs = 1'b1;
+    repeat (24) @(posedge clk);
+
+    // Compare every SRAM word with the model
+    begin
+      int mismatches;
+      mismatches = 0;
+      for (int s = 0; s < 256; s++) begin
+        for (int w = 0; w < 8; w++) begin
+          if (entry_memory[w][s] !== pack_entry(model.table_model[s][w]) || sums_memory[w][s] !== pack_sums(model.table_model[s][w])) begin
+            if (mismatches < 8) begin
+              $display("FAIL: set %0d way %0d holds %h %h, model %h %h", s, w, entry_memory[w][s], sums_memory[w][s],
+                       pack_entry(model.table_model[s][w]), pack_sums(model.table_model[s][w]));
+            end
+            mismatches++;
+          end
+        end
+      end
+      check(mismatches == 0, $sformatf("SRAM contents match the model (%0d words differ)", mismatches));
+    end
+    check(model.expected_records.size() == 0, $sformatf("%0d expected records never came", model.expected_records.size()));
+    check(model.expected_hist.size() == 0, $sformatf("%0d expected histogram updates never came", model.expected_hist.size()));
+    check(model.expected_scrubs.size() == 0, $sformatf("%0d expected scrubs never came", model.expected_scrubs.size()));
+    check(model.errors == 0, "the model never held a tag twice in one set");
+    check(expected_reads.size() == 0 && expected_writes.size() == 0,
+          $sformatf("%0d expected SRAM reads and %0d writes never came", expected_reads.size(), expected_writes.size()));
+    check(pin_faults == 0, $sformatf("SRAM pins matched the schedule in %0d cycles (%0d faults)", pin_cycles, pin_faults));
+
+    $display("events %0d, scrubs %0d, scrub evictions %0d, cycles %0d", events_granted, scrubs_granted, scrub_evictions, cycle);
+    $display("SRAM pins checked in %0d cycles; histogram: %0d updates, %0d reads announced", pin_cycles, hist_updates,
+             announced_reads);
+    $display("records: %0d joins, %0d rate cuts, %0d evictions", count_kind(REC_JOIN), count_kind(REC_RATE_CUT),
+             count_kind(REC_EVICTION));
+    $display("top_update bench: %0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+      $fatal(1, "top_update bench failed");
+    end
+    $finish;
+  end
+
+endmodule
