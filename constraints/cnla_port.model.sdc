@@ -1,0 +1,4 @@
+# Port partition, timing views
+
+set ::timing_view 1
+source [file join [file dirname [info script]] cnla_port.func.sdc]
