@@ -1,0 +1,69 @@
+# Partition settings
+
+# Design
+set design cnla_port
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set level_dir $build_root/cnla_port
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_root/synth/cnla_port/netlist.v"}]
+set sdc_file constraints/cnla_port.sdc
+set model_sdc_file constraints/cnla_port.model.sdc
+set thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set liberty_files [kit_liberty $platform_dir SS {R L SL}]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set site asap7sc7p5t
+
+# Constraints
+set fatal_setup_checks {unconstrained {no clock} loop generated}
+
+# Floorplan
+# Size the die with room for the clock tree and repair buffers, which the 58% must still hold
+set target_utilisation 0.58
+set growth_allowance 0.10
+set aspect_ratio [expr {75.0 / 80.0}]
+set core_margin 1.08
+# Keep the die on whole sites and M5 tracks across, whole rows and M4 tracks up
+set width_step 0.432
+set height_step 2.16
+
+# Pins
+set pin_layer M5
+set mac_ports {mac_tdata* mac_tkeep* mac_tvalid mac_tlast mac_tuser mac_tready}
+set test_ports {scan_clk scan_en test_mode scan_in* scan_out*}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.08
+
+# Scan
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*sync_q1* *sync_q2*}
+set scan_enable scan_en
+set scan_chains {rx_clk 3 core_clk 1}
+set scan_first_bit 0
+set scan_band 5.4
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set signal_layers M2-M5
+set clock_layers M4-M5
+set placement_density 0.65
+
+# Reports
+set report_path_count 10
+set congestion_iterations 10

@@ -1,0 +1,100 @@
+# Top settings
+
+# Design
+set design cnla_top
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set level_dir $build_root/cnla_top
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_root/synth/cnla_top/netlist.v"}]
+set sdc_file constraints/cnla_top.sdc
+set thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
+set partition cnla_port
+set partition_dir $build_root/cnla_port
+
+# Kit, memories and the hardened partition
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeram_256x128.lef \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $partition_dir/$partition.lef]
+set liberty_files [concat [kit_liberty $platform_dir SS {R L SL}] [list \
+  $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $platform_dir/lib/NLDM/fakeram_256x64.lib \
+  $partition_dir/${partition}_SS.lib]]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set site asap7sc7p5t
+
+# Constraints
+set fatal_setup_checks {unconstrained {no clock} loop generated}
+
+# Outline
+# Count top cells, taps and memories against the die less the partition footprints
+set target_utilisation 0.46
+# Allow for the buffers on the long wires across the spine, which grew the cells by about half at placement
+set growth_allowance 0.50
+set channel_width 10.0
+set side_margin 5.0
+set outer_margin 1.62
+set core_margin 1.08
+# Leave each strip beside the band room for half the feed-through and its registers
+set strip_minimum 12.0
+set width_step 0.432
+set height_step 2.16
+
+# Memory band
+set tag_sram fakeram_256x128
+set sum_sram fakeram_256x64
+set way_channel 6.0
+# Share the band's spare width in these proportions, at least a micron a share
+set band_gaps {west 1 pair 1 middle 5 east 5}
+set macro_halo 1.0
+
+# Pins
+set outer_pin_layer M5
+set side_pin_layer M4
+set feedthrough_in {ft_in_data* ft_in_valid}
+set feedthrough_out {ft_out_data* ft_out_valid}
+set export_ports {exp_tdata* exp_tvalid exp_tlast exp_tready}
+set control_ports {core_clk core_rst_n scan_clk scan_en test_mode}
+
+# Feed-through stages
+set feedthrough_stages {0.333 0.667}
+set feedthrough_region 12.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.08
+set mesh_width 1.6
+set mesh_pitch 25.0
+set mesh_offset 6.0
+
+# Scan
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {*sync_q1* *sync_q2*}
+set scan_enable scan_en
+set scan_chains {core_clk 4}
+set scan_first_bit 32
+set scan_band 5.4
+set scan_buffer BUFx2_ASAP7_75t_R
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set placement_density 0.60
+
+# Reports
+set report_path_count 10
+set congestion_iterations 10
+set crossing_layers {M2 M4 M6}
+set crossing_step 5.0
