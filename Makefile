@@ -1,0 +1,48 @@
+# CNLA build
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+BUILD ?= build
+THREADS ?= 4
+export TMPDIR ?= /tmp
+
+include tools/tools.mk
+include mk/synth.mk
+include mk/flow.mk
+-include mk/backend.mk
+include mk/sim.mk
+include mk/model.mk
+include mk/port_unit.mk
+include mk/top_unit.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: help test ci-bench ci-early ci-summary signoff
+
+help:
+	@echo "make test      landing checks: bench, unit benches, partition through placement,"
+	@echo "               equivalence, early sign-off of both levels, floorplan checks"
+	@echo "make sim       the top-level testbench, every run"
+	@echo "make model     the protocol models (needs rumur)"
+	@echo "make signoff   both levels from a clean checkout as far as the flow goes, then sign-off"
+
+# Landing checks, in the order CI runs them
+test: tools-check ci-bench unit-port unit-top ci-flow equiv-port ci-early ci-check check-top
+	@echo "test: every landing check passed"
+
+# Run the bench through sign-off on the RTL
+ci-bench:
+	$(SIGNOFF) run signoff/cnla_top.toml --only lock,design,bench --out $(BUILD)/signoff/cnla_top.bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cnla_port.toml --only lock,design --out $(BUILD)/signoff/cnla_port.design -j $(SIGNOFF_JOBS)
+
+# Judge each level's constraints on its placed database
+ci-early: $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
+	$(SIGNOFF) run signoff/cnla_port.toml --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cnla_port.early -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cnla_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/cnla_top.early -j $(SIGNOFF_JOBS)
+
+# Build every level as far as the flow goes, then run sign-off on each
+signoff: gds-port flow-top
+	$(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS)
