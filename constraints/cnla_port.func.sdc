@@ -70,14 +70,14 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[3]}]
 # Time count
 # The Gray time count has 800 ps from the top's core_clk register to the
 # first synchronizer stage. The top keeps 550 ps of it for clock to output,
-# 190 um of wire and the fan-out to eight partitions, given here as the input
-# delay; the bound counts it, so 250 ps remain from the pin. The input delay
-# names rx_clk, the clock that samples the bus at any phase, only so that
-# the synchronizer inputs keep a hold check.
-set_input_delay -clock rx_clk -max 550 [get_ports tc_gray*]
-set_input_delay -clock rx_clk -min 0 [get_ports tc_gray*]
-# Bound the time count as a Gray bus, in place of its setup check.
-set_max_delay 800 -ignore_clock_latency -from [get_ports tc_gray*]
+# 190 um of wire and the fan-out to eight partitions, so 250 ps remain from
+# the pin. The bus is sampled at any phase of rx_clk, so it is timed as an
+# asynchronous input.
+# Bound the time count from the pin as a Gray bus.
+set_max_delay 250 -ignore_clock_latency -from [get_ports tc_gray*]
+# Drop hold on the time count: each bit enters a synchronizer, where a value
+# taken one edge early is as good as one taken on time.
+set_false_path -hold -from [get_ports tc_gray*]
 
 # Resets
 # Bound each asynchronous reset from the pin to the clear pins of its

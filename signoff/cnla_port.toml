@@ -43,11 +43,6 @@ input_ns = [0.0, 0.290]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
-name = "tc_gray*"
-modes = ["func"]
-input_ns = [0.0, 0.550]
-
-[[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.444]
