@@ -58,9 +58,14 @@ proc report_clock_slack {report_file path_count moment} {
     set slack [get_property $end slack]
     set startpoint [get_full_name [get_property $end startpoint]]
     set endpoint [get_full_name [get_property $end endpoint]]
-    set failing [llength [find_timing_paths -path_group $name -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-    puts [format "Timing: %s, %-9s worst slack %8.1f ps, %d failing endpoints, from %s to %s" \
-      $moment $name $slack $failing $startpoint $endpoint]
+    set failing_paths [find_timing_paths -path_group $name -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set failing [llength $failing_paths]
+    set total 0.0
+    foreach path $failing_paths {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    puts [format "Timing: %s, %-9s worst slack %8.1f ps, total %.1f ps, %d failing endpoints, from %s to %s" \
+      $moment $name $slack $total $failing $startpoint $endpoint]
     report_checks -path_group $name -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
       -fields {fanout capacitance slew} -digits 1 >> $report_file
   }
