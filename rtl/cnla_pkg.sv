@@ -1,4 +1,4 @@
-// CNLA shared definitions
+// CNLA common definitions
 
 package cnla_pkg;
 

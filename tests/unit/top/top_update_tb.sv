@@ -417,7 +417,7 @@ module top_update_tb
     end
   end
 
-  // Scenario helpers
+  // Scenario tasks
 
   function automatic bit [63:0] key_in_set(int set, int index);
     bit [63:0] key;
