@@ -1,0 +1,96 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst setup slack of
+``core_clk`` at SS with 5% derates and uncertainty, in ps; TNS sums the failing
+endpoints. Hold is the worst hold slack at FF, where the stage has a clock
+tree. Overflow is global-route overflow, DRC the router's violations (the DRC
+deck has not been run yet). Area is standard-cell area without fill. A dash
+means that the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - ``synth_first``
+     - both
+     - synthesis
+     - met (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 1,406 / 21,887
+   * - ``synth_sram_controls``
+     - top
+     - synthesis
+     - -205.2 to -41.3 (ideal clocks)
+     - -17,488 to -4,496
+     - -
+     - -
+     - -
+     - 22,049
+   * - ``place_port_first``
+     - partition
+     - placement
+     - +170.0
+     - 0
+     - -
+     - 0
+     - -
+     - 1,634 (with scan)
+   * - ``place_top_second_repair``
+     - top
+     - placement
+     - -45.0 to +50.1
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - ``place_top_repository``
+     - top
+     - placement
+     - +39.8
+     - 0
+     - -
+     - 0
+     - -
+     - 4,719 (with scan)
+   * - ``early_signoff_first``
+     - both
+     - placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``route_port_time_count``
+     - partition
+     - GDS
+     - +14.5 to +107.7
+     - 0
+     - -72.9 to +5.4
+     - 0
+     - 0
+     - 1,767
+   * - ``models_first``
+     - update rules
+     - model check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Each run has a record of its own in this folder, under the run's name.
