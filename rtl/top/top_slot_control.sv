@@ -53,8 +53,15 @@ module top_slot_control (
   assign event_room = free >= pending + 7'd1;
   assign scrub_room = free >= pending + 7'd8;
   assign scrub_grant = even_slot & scrub_request & side_scrub_empty & scrub_room;
-  assign readout_grant = even_slot & ~scrub_request & readout_request & event_room;
-  assign grant_enable = even_slot & ~scrub_request & ~readout_request & event_room;
+
+  // Let a waiting scrub hold off other slots only while it can still be admitted. The last
+  // scrub's evictions cannot leave while a histogram packet is open, so the read-out must be
+  // let on to close it, or the three rules would wait on each other forever.
+  logic scrub_hold;
+
+  assign scrub_hold = scrub_request & ~(hist_open & ~side_scrub_empty);
+  assign readout_grant = even_slot & ~scrub_hold & readout_request & event_room;
+  assign grant_enable = even_slot & ~scrub_hold & ~readout_request & event_room;
 
   // Weigh the slot granted now
   always_comb begin
