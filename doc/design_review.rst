@@ -2,11 +2,16 @@
 Design review
 =============
 
-The plan of the CNLA was reviewed twice by working concrete cases through it.
-Each row below is a fault that a review showed with a failing case. R1 to R11
-come from the first review and S1 to S5 from the second.
-Each fault was fixed in the plan, and the specification and the interface
-state the rule that followed.
+The plan of the CNLA was reviewed twice by working concrete cases through it,
+and its update rules were then model-checked. Each row below is a fault shown
+with a failing case. R1 to R11 come from the first review, S1 to S5 from the
+second, and M1 to M5 from the first model check of the update rules. Each fault
+was fixed, and the specification and the interface state the rule that
+followed. The last column names the model run, unit bench case or testbench run
+that covers the fault. Unit bench cases are those of the top's update-pipeline
+and core benches and of the partition's bench. Testbench runs are named as the
+testbench names them, and a case that no run carries yet is marked as not
+covered.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +33,10 @@ state the rule that followed.
      - Hazards are resolved by set. In A4 each write in flight to the set is
        laid over the registered row, newest first, before the hit and the victim
        are chosen, and data is forwarded by set and way.
-     - Update-pipeline model (two new flows in one set, stale hit on an evicted
-       flow). Testbench cases of both forms.
+     - Pipeline model runs ``pipeline_placement`` and
+       ``pipeline_notification``. Update-pipeline unit bench, case R1 (both
+       forms). Testbench run review, case of two new flows and a stale hit in
+       one full set.
    * - R2
      - Three data events of one flow two cycles apart. e1 decides a cut in its
        A8, e2 suppresses its cut, and e3 forwards e2's A6 sums, which
@@ -38,8 +45,10 @@ state the rule that followed.
      - high
      - Event k applies the final state of k - 1, after the fix-up of k - 1, in
        its A8.
-     - Update-pipeline model with three or more back-to-back events on one
-       flow. Testbench case of a long burst of one flow after a CNP.
+     - Pipeline model run ``pipeline_regression``, where the fix-up left out
+       fails. Update-pipeline unit bench, case R2 (exactly one cut for a burst).
+       Testbench run review, case of a burst of one flow after its
+       notification.
    * - R3
      - Event k reads at 2k + 2 and k - 3 writes at 2k + 3, and at k's A4 only
        k - 1 and k - 2 are in stage registers. With three ports carrying flows
@@ -48,8 +57,10 @@ state the rule that followed.
      - medium
      - A retired-write register keeps the last write (set, way and word) for
        two cycles and joins the overlay of R1.
-     - Update-pipeline model. Testbench case of three flows granted in
-       rotation.
+     - Pipeline model run ``pipeline_placement``, where the retired write left
+       out fails. Update-pipeline unit bench, case R3 (three flows in
+       rotation). Testbench run review, case of forwarding from one, two and
+       three events back. The order A, B, B, A in one set is not covered yet.
    * - R4
      - The kit's SRAM model reloads its output at each enabled edge, writes
        included, and drives X when not enabled. At the edge that ends
@@ -59,8 +70,11 @@ state the rule that followed.
      - Tag compare and AND-OR select run in A3, and the selected word, the hit
        vector and each way's valid bit, tag and last time are registered at the
        end of A3.
-     - RTL and netlist simulation with the project's SRAM model, which drives X
-       outside the valid cycle. Placed timing of the A3 path at SS.
+     - Every RTL simulation with the project's SRAM model, which drives X
+       outside the valid cycle. The update-pipeline unit bench checks every
+       SRAM pin in every cycle. The top met setup at SS after placement (run
+       record Top through placement). Netlist simulation and signed-off timing
+       are not run yet.
    * - R5
      - The kit's SRAM model ORs a write into the word. A way holding tag
        0x00A5C3 overwritten with 0x1B0004 stores 0x1BA5C7, a valid bit never
@@ -69,8 +83,9 @@ state the rule that followed.
      - The project's model of each SRAM replaces the word on a write and is
        used in RTL and netlist simulation. The specification records the kit
        model's behaviour.
-     - Testbench case that overwrites a way with a tag that shares no bits with
-       the old one, and a histogram bin counted past 1.
+     - Testbench run review, case of a way rewritten with a tag that shares no
+       bits. Histogram bins counted past 1 in the core unit bench's read-outs
+       and in the testbench run config.
    * - R6
      - The SRAMs have no reset. After power-up the valid bits are X in a
        four-state simulation (the hit vector and ``exp_tvalid`` go X) and
@@ -81,8 +96,10 @@ state the rule that followed.
      - After ``core_rst_n`` is released, a sweep of 256 cycles writes zero to
        all 18 SRAMs, and nothing is granted or sent until it ends. The first
        access rule includes it.
-     - Four-state reset simulation, first access after a core reset, netlist
-       runs from random start states.
+     - The testbench's four-state run. Testbench run reset_min (tables read
+       back empty after power-up). Core unit bench (an event offered during the
+       sweep is granted after it). Netlist runs from random start states are
+       not run yet.
    * - R7
      - Port 2 is part way through a 9,000-byte frame stamped 8,000,000 when
        ``core_rst_n`` pulses. The count restarts at 0 and the buffer is
@@ -93,8 +110,8 @@ state the rule that followed.
      - When the core reset reaches a receive domain, the frame in progress is
        discarded, and only frames that start after the reset has ended are
        committed.
-     - Reset test that pulses ``core_rst_n`` in mid-frame on each port and
-       checks the first joined latency after it.
+     - Testbench run resets (core reset with every port in mid-frame, then
+       the first joins). Partition unit bench, core reset in mid-frame.
    * - R8
      - The count wraps every 2^24 counts (14.9 ms). A flow idle since T0 looks
        100 counts old at T0 + 2^24 + 100. An active flow is then evicted in its
@@ -104,9 +121,11 @@ state the rule that followed.
      - A scrubber takes one even slot every 16,384 cycles, visits all 256 sets
        in 2^22 cycles and invalidates ways idle for more than 2^23 counts, with
        an eviction record. Each valid entry is then younger than 3/4 of 2^24.
-     - Update-pipeline model at a small count width. Unit bench of the update
-       pipeline at a reduced count width that idles a flow across a wrap.
-       Directed scrubber test.
+     - Model runs with the scrubber (``join_two_ways``,
+       ``pipeline_notification``, ``pipeline_placement``). Update-pipeline unit
+       bench at a 14-bit count, case R8 (a flow idled across a wrap) and the
+       case of a way stamped after the scrub's time. Core unit bench, scrubber
+       phase.
    * - R9
      - A flow at a steady 100 us spacing has gaps of 112,500 counts. The 24-bit
        gap sum wraps at n = 150 and the slope numerator becomes 1.87e11 instead
@@ -115,8 +134,8 @@ state the rule that followed.
      - high
      - Each gap saturates at 65,535 counts and n stops at 255, so the sums stay
        under 16,711,425 and 2.14e9.
-     - Testbench cases of a steady slow flow (no cut) and of a sender cut to a
-       long gap.
+     - Update-pipeline unit bench, case R9 (both). Testbench run review, case
+       of a steady slow flow, then a long gap.
    * - R10
      - The outer partitions' pins are about 190 um from the arbiter. Clock to
        output, two wire runs of about 140 ps, the round-robin logic, fan-out,
@@ -126,8 +145,9 @@ state the rule that followed.
      - ``evt_pop`` is registered in the top, and the read side keeps the
        following entry ready so that one port can still be granted in
        consecutive even slots.
-     - Placed timing at SS of the ``evt_*`` paths. Testbench case of
-       minimum-size tracked frames on one port alone, with no drops.
+     - The routed partition meets setup at SS with +107.7 ps on ``core_clk``
+       (run record Partition routed: hold on the time count). Testbench run
+       review, case of one port alone at its peak rate of minimum frames.
    * - R11
      - ``exp_tready`` is low for 1 us and the grants stop. A port with 2-beat
        tracked frames receives 390 events, 16 fit, 374 are dropped, and a 3-bit
@@ -135,15 +155,14 @@ state the rule that followed.
      - medium
      - The drop count is 16 bits and saturates, and the top keeps a total for
        each port.
-     - Backpressure test that compares the reported drops with the events
-       sent.
+     - Testbench run overflow.
    * - S1
      - A packet both CE-marked and tracked had only one event type. Either
        its gap was counted twice or its CE time was lost.
      - high
      - The event carries independent ``ce`` and ``tracked`` flags, and one
        event sets the CE time and adds a gap sample.
-     - Testbench case of CE-marked tracked data.
+     - Testbench run cases, case of CE and tracked on one frame.
    * - S2
      - Events granted out of time order (from two ports, or a long frame
        committed after a later short one) gave a difference of 16,777,214
@@ -151,14 +170,15 @@ state the rule that followed.
      - high
      - A difference above 7/8 of 2^24 is negative. Such an event takes no
        sample and the newer last time is kept. A negative CE age gives no join.
-     - Testbench case of a long frame on one port committed after a later
-       short frame on another. Update-pipeline model with stamps out of order.
+     - Update-pipeline unit bench, out-of-order case. Testbench run cases,
+       cases of an older stamp granted after a newer one and of a notification
+       older than the mark. Message model runs (stamps one step late).
    * - S3
      - The address-pair key merged all queue pairs between two hosts.
      - high
      - Configuration loads both QPNs of a tracked connection into the tracking
        filter, and the key is formed from that pair.
-     - Testbench case of two tracked connections between one pair of hosts.
+     - Testbench run cases, case of queue pairs between two hosts.
    * - S4
      - CE and CNP times of an active flow outlived the count's wrap, so a CE
        mark 14.9 ms old read as 0.9 us.
@@ -166,8 +186,9 @@ state the rule that followed.
      - CE and CNP times have valid bits and expire after 2^20 counts at the
        next event that touches the entry. The scrubber then bounds every age
        that an event reads at 13/16 of 2^24, below the 7/8 limit.
-     - Unit bench at a reduced count width with a CE mark aged past the limit
-       before its CNP. Update-pipeline model.
+     - Update-pipeline unit bench at both count widths, a CE mark at and one
+       count past the limit. The message model checks the rule, but still at
+       the former limit of 2^21.
    * - S5
      - The port budgets had no stated clock reference. Referenced to the port,
        ``ft_out`` fails. Referenced to the registers, MAC hold fails in silicon
@@ -177,8 +198,70 @@ state the rule that followed.
        integration notes give each clock's latency range per corner as a
        condition that integration must balance and check, with the planned
        caps of 350 ps and 595 ps until the clock tree run gives the figures.
-     - Sign-off timing of the port budgets, flat timing of both levels, and
-       the latency table after the clock tree.
+     - Early sign-off of the port budgets (run record First early sign-off of
+       both levels). The partition's measured latencies in the integration
+       notes (run record Partition routed: hold on the time count). The top's
+       latencies wait for its clock tree, and flat timing of both levels is not
+       covered yet.
+   * - M1
+     - Data event e1 of flow F cuts in its A8. CNP e2 of F, granted in the next
+       slot, found the old notification pending in its A5 and kept its time
+       and sums. Fixed up only in its valid bit, e2 writes the answered
+       notification back as pending. A later data event of F can cut against it
+       again, and e2's notification is lost.
+     - medium
+     - Event k applies the cut of k - 1 in its A6, the cycle of k - 1's A8. A
+       CNP behind a cut starts a new notification at its own time, with n and
+       both sums at 0.
+     - Pipeline model run ``pipeline_regression``. Update-pipeline unit bench,
+       case R2 (a CNP and a sample right behind the cutting event). The
+       testbench case TB1 is not covered yet.
+   * - M2
+     - ``CUT_THRESHOLD`` is written in A1 of configuration event c. The three
+       data events granted before c reach their slope test after that and
+       test against the new value, so a cut that grant order gives is missed,
+       or one that it does not give is reported.
+     - low
+     - The registers are written in the configuration slot's A5 and read by
+       each event in its A6, so they take effect in grant order.
+     - Pipeline model run ``pipeline_regression``. Core unit bench, random
+       phase with threshold writes in mid-traffic. The testbench case TB2 is
+       not covered yet.
+   * - M3
+     - Set S is full and flow G was last touched at count 1,000. A new flow's
+       event from another port, stamped 995 and granted after G's, ages G at
+       (995 - 1,000) mod 2^24 = 16,777,211, the greatest in the set, and evicts
+       G, the flow that was active most recently.
+     - medium
+     - A negative age counts as 0. If every way is newer than the stamp, way 0
+       is the victim.
+     - Message model run ``join_two_ways``, which checks age against the
+       current count instead. Update-pipeline unit bench, case of the newest
+       way (both forms). The testbench case TB3 is not covered yet.
+   * - M4
+     - A CNP of flow F at count 5,000 is pending. Tracked data of F from
+       another port, stamped 4,990 and granted after it, passes the slope
+       test. It reports a reaction latency of 16,777,206 counts (14.9 ms) into
+       bin 255 and clears the CNP, so the real reaction is lost.
+     - high
+     - A cut needs d(CNP time) not negative.
+     - Message model run ``join_one_way``. Update-pipeline unit bench,
+       out-of-order case (samples before the pending CNP). The testbench case
+       TB4 is not covered yet.
+   * - M5
+     - ``exp_tready`` is held low, the export FIFO fills and a due scrub waits
+       while the count runs on. An idle entry outlives 3/4 of 2^24. With CE
+       and CNP times expiring after 2^21, the age that an event reads could
+       already reach 2^21 + 3 × 2^22 = 7/8 of 2^24, so any delay of a scrub let
+       a stored time read as negative.
+     - high
+     - CE and CNP times expire after 2^20 counts, which bounds the age read at
+       13/16 of 2^24 and leaves 2^20 counts (0.93 ms). The interface limits
+       ``exp_tready`` low to 0.93 ms, alone or added up within 3.7 ms, as a
+       condition on the export receiver.
+     - Message model run ``join_one_way`` with the scrub held off shows the
+       failure. The limit itself is not covered yet (TB5, a unit bench at a
+       reduced count width, is open).
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM

@@ -13,8 +13,8 @@ ports are given in the interface document.
 Views
 -----
 
-``make views`` builds the hand-off views of both levels under ``build/``. They
-are not kept in the repository.
+The hand-off views of both levels are built under ``build/`` and are not kept
+in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -45,6 +45,11 @@ are not kept in the repository.
      - constraints for the ``func`` and ``scan`` modes
 
 Timing is signed off at SS (0.63 V, 100 C) with OCV, with hold also at FF.
+Neither level is signed off yet. The partition has been taken through routing
+to GDS, and the top through placement (run records Partition routed: hold on
+the time count and Top through placement). The partition's LEF and its Liberty
+views at SS, TT and FF are written today from its placed database, with
+estimated parasitics, for the top's flow.
 
 
 Clocks
@@ -79,45 +84,58 @@ run again for at least 8 cycles.
 Clock latency
 ~~~~~~~~~~~~~
 
-.. list-table:: Planned caps, to be replaced by the clock tree run's figures
+The partition's figures below are measured on its routed layout (run record
+Partition routed: hold on the time count), from its clock pin to its registers.
+The minimum is the insertion less the skew. TT was not reported. The top's
+``core_clk`` tree is not built yet, so its rows still give the planned caps,
+which hold at each corner.
+
+.. list-table::
    :header-rows: 1
-   :widths: 22 20 30 14 14
+   :widths: 20 22 22 12 12 12
 
    * - Clock
      - From
      - To
-     - Latency cap
-     - Skew cap
-   * - ``core_clk``
-     - ``cnla_top`` pin ``core_clk``
-     - each register and SRAM clock pin of both levels
-     - 595 ps
-     - 100 ps
+     - SS (ps)
+     - FF (ps)
+     - Skew (ps)
    * - ``core_clk`` in a partition
      - ``cnla_port`` pin ``core_clk``
      - the partition's registers
-     - 350 ps
-     - within the 100 ps above
-   * - ``rx_clkN``
-     - ``cnla_top`` pin ``rx_clkN``
-     - registers of ``u_portN``
-     - 350 ps and the wire from the die edge
-     - 80 ps
+     - 169.2 to 173.9, mean 171.3
+     - 90.0 to 94.3, mean 92.0
+     - 4.7 at SS, 4.3 at FF
    * - ``rx_clk`` in a partition
      - ``cnla_port`` pin ``rx_clk``
      - the partition's registers
-     - 350 ps
-     - 80 ps
+     - 224.6 to 238.6, mean 231.3
+     - 120.8 to 129.9, mean 125.8
+     - 14.0 at SS, 9.1 at FF
+   * - ``rx_clkN``
+     - ``cnla_top`` pin ``rx_clkN``
+     - registers of ``u_portN``
+     - the partition's, plus the wire from the die edge (about 1.6 um)
+     - as SS
+     - as above
+   * - ``core_clk``
+     - ``cnla_top`` pin ``core_clk``
+     - each register and SRAM clock pin of both levels
+     - planned cap 595
+     - planned cap 595
+     - planned cap 100
    * - ``scan_clk``
      - ``cnla_top`` pin ``scan_clk``
      - each register, in scan mode
      - none planned
      - none planned
+     - none planned
 
-These are the planned caps, which hold at each corner. They are not
-measurements. After the clock tree of each level is built, the measured minimum
-and maximum latency at SS, TT and FF replace each row, and the record of that
-clock tree run gives the figures. Until then, plan your trees with the caps.
+The planned caps inside a partition are 350 ps of insertion and 80 ps of skew
+for each clock. The partition's FF figures come from the log of the same run.
+When the top's clock tree is built, its measured range at SS, TT and FF
+replaces the planned row, and the record of that run gives the figures. Until
+then, plan your ``core_clk`` tree with the caps.
 
 Balancing
 ~~~~~~~~~
@@ -141,27 +159,28 @@ least m + (L_out - L).
 Two cases show what the balance prevents.
 
 * Feed-through out. If the 445 ps budget were counted from the ``core_clk``
-  port, the 595 ps of insertion would leave the last stage 889 - 445 - 25 - 595
-  = -176 ps. Counted from the registers, the stage has 419 ps, but only if the
-  neighbouring block's capture register is also clocked about 595 ps after the
-  port.
+  port, the planned 595 ps of insertion would leave the last stage
+  889 - 445 - 25 - 595 = -176 ps. Counted from the registers, the stage has
+  419 ps, but only if the neighbouring block's capture register is also clocked
+  about as late after the port as the CNLA's registers.
 * MAC hold. The 60 ps minimum counts from the mean arrival at the partition's
-  registers. A MAC clocked at the root of ``rx_clkN``, up to 350 ps ahead of
-  those registers, would have to hold its data for about 410 ps after its clock
-  edge, which a MAC output does not do. Integration must delay the MAC's launch
-  clock to the partition's ``rx_clk`` latency.
+  registers, about 126 ps (FF) to 231 ps (SS) after the ``rx_clkN`` pin. A MAC
+  clocked at the root of ``rx_clkN`` would have to hold its data for 60 ps plus
+  that latency after its clock edge, which a MAC output does not do.
+  Integration must delay the MAC's launch clock to the partition's ``rx_clk``
+  latency.
 
 
 Port budgets
 ------------
 
-The budgets are those of the ``func`` mode unless the table says otherwise. Each
-input is assumed to be driven by a BUFx2 and each output to load 5 fF. The top's
-budgets for the MAC, feed-through and export data are the specification's
-locked limits. The budgets for the two ready signals, the resets and scan are
-set by the specification.
+Each input is assumed to be driven by a BUFx2 and each output to load 5 fF. The
+top's budgets for the MAC, feed-through and export data are the
+specification's locked limits. The other budgets are set by the design and
+derived below. ``test_mode`` is held by case analysis in each mode and is not
+timed. ``scan_en`` is held at 0 in ``func`` mode.
 
-.. list-table:: ``cnla_top``
+.. list-table:: ``cnla_top``, ``func`` mode
    :header-rows: 1
    :widths: 34 8 14 11 11 22
 
@@ -183,7 +202,7 @@ set by the specification.
      - ``rx_clkN``
      - 580 ps
      - 0 ps
-     - changes only around a reset
+     - mirrors the MAC inputs, changes only around a reset
    * - ``ft_in_data``, ``ft_in_valid``
      - in
      - ``core_clk``
@@ -207,35 +226,65 @@ set by the specification.
      - ``core_clk``
      - 400 ps
      - 0 ps
-     - mirrors the export outputs
+     - mirrors the export outputs, and leaves about 460 ps for the FIFO's pop
+       and the output register's load
+   * - ``scan_in``, ``scan_out`` bits 4N to 4N + 2
+     - in, out
+     - ``rx_clkN``
+     - 512 ps
+     - 0 ps
+     - 40% of the period. The chains carry only shift data in this mode.
+   * - ``scan_in``, ``scan_out`` bits 4N + 3 and 32 to 35
+     - in, out
+     - ``core_clk``
+     - 356 ps
+     - 0 ps
+     - 40% of the period
    * - ``core_rst_n``, ``rx_rst_nN``
      - in
      - asynchronous
-     - 800 ps
+     - 500 ps
      -
-     - to the reset synchronizer
-   * - ``scan_in``, ``scan_en``
+     - bound from the port to the top's synchronizer and the partitions' pins,
+       no hold check
+
+.. list-table:: ``cnla_top``, ``scan`` mode
+   :header-rows: 1
+   :widths: 34 8 14 11 11 22
+
+   * - Ports
+     - Dir
+     - Clock
+     - Max
+     - Min
+     - Note
+   * - MAC, feed-through and export data, ``exp_tready``, ``scan_en``,
+       ``scan_in``
      - in
      - ``scan_clk``
-     - 2.0 ns
+     - 2,000 ps
      - 0 ps
-     - scan mode
-   * - ``scan_out``
+     - the tester's share of the 5 ns period
+   * - ``macN_tready``, feed-through and export outputs, ``scan_out``
      - out
      - ``scan_clk``
-     - 2.0 ns
+     - 2,000 ps
      - 0 ps
-     - scan mode
+     - as the inputs
+   * - ``core_rst_n``, ``rx_rst_nN``
+     - in
+     - asynchronous
+     - 500 ps
+     -
+     - as in ``func`` mode
 
-``test_mode`` is static in each mode and is not timed.
+The partition's budgets are derived from the top's floorplan and are not
+locked. The internal minimums are 0, except at the MAC inputs, because flat
+timing of both levels checks hold across the boundary.
 
-The partition's budgets are derived from the top's floorplan and are not locked.
-The internal minimums are 0, because flat timing of both levels checks hold
-across the boundary.
-
-.. list-table:: ``cnla_port``
+.. list-table:: ``cnla_port``, ``func`` mode
    :header-rows: 1
-   :widths: 26 8 14 14 38
+   :widths: 24 8 14 14 40
 
    * - Ports
      - Dir
@@ -245,43 +294,64 @@ across the boundary.
    * - ``mac_*`` inputs
      - in
      - ``rx_clk``
-     - 600 ps
-     - the top's 580 ps and 20 ps of wire from the die edge. The minimum stays
-       60 ps.
+     - 610 ps
+     - the top's 580 ps and 30 ps for the top's input buffer and about 10 um
+       of wire from the die edge. The minimum stays 60 ps.
    * - ``mac_tready``
      - out
      - ``rx_clk``
-     - 600 ps
-     - as the inputs
-   * - ``evt_data``, ``evt_valid``
-     - out
-     - ``core_clk``
-     - 600 ps
-     - up to 190 um of wire to the arbiter (about 140 ps) and the grant logic.
-       The partition keeps 264 ps.
+     - 610 ps
+     - the MAC's 580 ps and 30 ps for the top's output buffer
    * - ``evt_pop``
      - in
      - ``core_clk``
-     - 350 ps
-     - the top's register, wire and buffers. The partition keeps 514 ps for the
-       read pointer and head multiplexer.
+     - 290 ps
+     - the top's register (about 100 ps), up to 190 um of buffered wire (140
+       ps) and 50 ps of ``core_clk`` skew. The partition keeps about 570 ps
+       for the read pointer and the head select.
+   * - ``evt_data``, ``evt_valid``
+     - out
+     - ``core_clk``
+     - 550 ps
+     - the same wire and skew, the round-robin grant and the event select
+       (about 330 ps) and the setup at the top (30 ps). The partition keeps
+       314 ps.
    * - ``tc_gray``
      - in
      - Gray bus
-     - 200 ps, 50 ps skew
-     - inside the partition, from the pin to the first synchronizer stage. The
-       top keeps 600 ps and 100 ps of the 800 ps and 150 ps limits, and an
-       arrival spread of 250 ps across the partitions.
+     - 250 ps
+     - bound from the pin to the first synchronizer stage, no hold check. The
+       top keeps 550 ps of the 800 ps limit for its register, 190 um of wire
+       and the fan-out to eight partitions.
    * - ``core_rst_n``, ``rx_rst_n``
      - in
      - asynchronous
-     - 200 ps
-     - inside the partition, of the top's 800 ps
-   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 300 ps
+     - bound from the pin to the synchronizers, no hold check. The top keeps
+       500 ps of the 800 ps.
+   * - ``scan_in``, ``scan_out`` bits 0 to 2
      - in, out
-     - ``scan_clk``
-     - 3.0 ns
-     - the top's 2.0 ns and the wire to the north middle channel
+     - ``rx_clk``
+     - 640 ps
+     - half the period, the top's 40% and a tenth for its wire
+   * - ``scan_in``, ``scan_out`` bit 3
+     - in, out
+     - ``core_clk``
+     - 444 ps
+     - half the period, as above
+
+In ``scan`` mode every data and scan port of the partition (``mac_*``,
+``evt_*``, ``tc_gray``, ``scan_en``, ``scan_in``, ``scan_out``) has 2,250 ps on
+``scan_clk``, the top's 2,000 ps and 250 ps for its wire, and the resets keep
+their 300 ps bound. In that mode the top defines ``scan_clk`` at its
+``core_clk`` and ``rx_clkN`` ports as well, because the partition's timing view
+knows only those clock pins. This assumes that ``scan_clk`` reaches each
+partition's ``scan_clk`` pin at about the time that ``core_clk`` and ``rx_clkN``
+reach its clock pins, which is checked only once the top's clock tree exists.
+
+The Gray bus limits of the specification (800 ps delay, 150 ps bit skew) and
+the 250 ps arrival spread of the time count across the partitions are targets
+of the project's own scripts. The constraints bound the delay only.
 
 
 Resets
@@ -308,8 +378,8 @@ Pins
 ----
 
 The top's signal pins lie on its four edges. The MAC groups lie on the outer
-edge directly over or under their partitions, and the wire from the die edge to
-the partition's pins is a few microns long.
+edge directly over or under their partitions, across from the partition's own
+pins, and the wire from the die edge to the partition is about 1.6 um long.
 
 .. list-table:: ``cnla_top``
    :header-rows: 1
@@ -320,13 +390,14 @@ the partition's pins is a few microns long.
      - Count
      - Layer
    * - north, over partitions 0 to 3
-     - ``macN_*``, ``rx_clkN`` and ``rx_rst_nN`` for N = 0 to 3, each group over
-       its partition
+     - ``macN_*``, ``rx_clkN`` and ``rx_rst_nN`` for N = 0 to 3, each group of
+       294 across from its partition
      - 1,176
      - M5
-   * - north, middle channel
-     - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
-       ``scan_in[35:0]``, ``scan_out[35:0]``
+   * - north, channel between partitions 1 and 2
+     - ``scan_in[35:0]``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
+       ``scan_en``, ``test_mode``, ``scan_out[35:0]``, west to east, over x
+       142.63 to 151.56 um
      - 77
      - M5
    * - south, under partitions 4 to 7
@@ -334,16 +405,18 @@ the partition's pins is a few microns long.
      - 1,176
      - M5
    * - west, spine
-     - ``ft_in_data``, ``ft_in_valid``
+     - ``ft_in_data``, ``ft_in_valid``, spread over the spine (y 58.78 to 224.18
+       um)
      - 513
-     - M6
+     - M4
    * - east, spine
-     - ``ft_out_data``, ``ft_out_valid``, ``exp_tdata``, ``exp_tvalid``,
-       ``exp_tlast``, ``exp_tready``
+     - ``ft_out_data`` and ``ft_out_valid`` in two halves, with ``exp_tdata``,
+       ``exp_tvalid``, ``exp_tlast`` and ``exp_tready`` between them at the
+       middle of the band (y 125.64 to 157.08 um)
      - 644
-     - M6
+     - M4
 
-.. list-table:: ``cnla_port``
+.. list-table:: ``cnla_port``, as drawn
    :header-rows: 1
    :widths: 18 62 10 10
 
@@ -351,26 +424,27 @@ the partition's pins is a few microns long.
      - Pins
      - Count
      - Layer
-   * - outer
+   * - outer (north)
      - ``mac_tdata``, ``mac_tkeep``, ``mac_tvalid``, ``mac_tlast``,
-       ``mac_tuser``, ``mac_tready``, ``rx_clk``, ``rx_rst_n``
+       ``mac_tuser``, ``mac_tready`` in two halves, with ``rx_clk`` and
+       ``rx_rst_n`` between them
      - 294
      - M5
-   * - inner
-     - ``evt_data``, ``evt_valid``, ``evt_pop``, ``tc_gray``, ``core_clk``,
-       ``core_rst_n``
+   * - inner (south)
+     - ``tc_gray`` at the west end, ``evt_data`` in two halves around
+       ``evt_pop``, ``core_rst_n``, ``core_clk`` and ``evt_valid``
      - 140
      - M5
-   * - inner
+   * - inner (south)
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
-       ``scan_out[3:0]``
+       ``scan_out[3:0]`` at the east end
      - 11
      - M5
 
-The partition uses M1 to M5. Its power pins are on M5, where the top's grid
-joins it. The north partitions are placed R0 and the south partitions MX, with the
-outer edge of each at the die edge. Channels between partitions are 10 um
-wide.
+The partition is 60.048 um wide and 56.160 um tall and uses M1 to M5. Its power
+pins are on M5, where the top's grid joins it. The north partitions are placed
+R0 and the south partitions MX, 1.62 um from the die edge. Channels between
+partitions are 9.94 um wide. The die is 293.760 um by 282.960 um.
 
 
 Feed-through
@@ -380,22 +454,34 @@ The 512-bit bus and its valid bit cross the spine from west to east in two
 ``core_clk`` register stages, as the neighbouring block's protocol requires.
 ``ft_out_*`` equals ``ft_in_*`` two cycles earlier, with no reset and no other
 logic. The bus keeps flowing through a core reset of the CNLA. The stages lie
-at about one third and two thirds of the width, and the wires run on M6 in the
-strips beside the SRAM band and over the partitions. The neighbouring block's
-launch and capture registers must be balanced to the CNLA's ``core_clk``
-latency, as in section Balancing. In scan mode the stages are part of the scan
-chains, and ``ft_out_*`` shows shift data that the neighbouring block must
-ignore.
+in the strips beside the SRAM band at one third and two thirds of the width
+(x 97.8 and 195.9 um), so each segment is about 98 um long. The neighbouring
+block's launch and capture registers must be balanced to the CNLA's
+``core_clk`` latency, as in section Balancing. In scan mode the stages are part
+of the scan chains, and ``ft_out_*`` shows shift data that the neighbouring
+block must ignore.
+
+
+Export stream
+-------------
+
+The export receiver must honour AXI4-Stream and treat a core reset as the end
+of a stream. It may hold ``exp_tready`` low, and the CNLA then drops events at
+its elastic buffers and counts them. The low stretches must stay within 0.93
+ms (2^20 ``core_clk`` cycles), alone and added up over any 3.7 ms. Beyond that
+the scrubber falls too far behind, and the flow table's time differences are
+no longer exact (interface, section Backpressure).
 
 
 Power
 -----
 
-The top's mesh is on M8 and M9 and must be fed from bumps on a 50 um pitch for
-each rail. The static drop within the CNLA is shared out as 1% of the supply in
-each partition and 2% at the top, 3% in all. The chip's drop up to the bumps
-comes on top of that. The 18 SRAMs are estimated at 1.5 mW each, and the
-measured power of the workload run is kept in the run records.
+The top's mesh is on M8 and M9 (1.6 um straps on a 25 um pitch) and must be fed
+from bumps on a 50 um pitch for each rail. The static drop within the CNLA is
+shared out as 1% of the supply in each partition and 2% at the top, 3% in all.
+The chip's drop up to the bumps comes on top of that. The 18 SRAMs are
+estimated at 1.5 mW each, and the measured power of the workload run will be
+kept in the run records. No power has been measured yet.
 
 
 Scan
@@ -405,8 +491,9 @@ The CNLA has 36 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 belong to ``u_portN``, and ``scan_in[35:32]`` and ``scan_out[35:32]`` to the
 top's chains. Drive ``test_mode`` high and keep it static in scan mode, in
 which all registers are clocked by ``scan_clk``. ``scan_en`` has a buffer
-tree inside the CNLA. Chain lengths are estimated in the specification, section
-Test.
+tree inside the CNLA. Each partition has three chains of 967 flip-flops and one
+of 230, and the top has four of about 1,913, so the longest shift takes about
+9.6 us at 200 MHz (specification, section Test).
 
 
 What you must provide
@@ -417,7 +504,6 @@ What you must provide
 * The resets as in section Resets.
 * MAC streams that keep ``tkeep`` all ones except in the ``tlast`` beat and give
   the frame error on ``tuser`` with ``tlast``. The CNLA does not stall a MAC.
-* An export receiver that honours AXI4-Stream and treats a core reset as the
-  end of a stream.
+* An export receiver as in section Export stream.
 * The neighbouring block's feed-through registers on ``core_clk``.
 * Power bumps on a 50 um pitch for each rail over the M8 and M9 mesh.

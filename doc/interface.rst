@@ -392,6 +392,8 @@ Event word
      - Field
    * - [111:110]
      - type: 2'b00 data, 2'b01 CNP, 2'b10 configuration. 2'b11 is not sent.
+       If the top is given one, the event takes its slot and adds its drops
+       to the port's total, and does nothing else.
    * - [109]
      - ``ce`` (data only, 0 otherwise)
    * - [108]
@@ -420,7 +422,9 @@ cycles.
 Events of one port are granted in the order in which their frames ended. An
 event that finds the buffer full is dropped and counted, and the next event
 written carries the count, which then restarts at 0. The buffer holds
-``EB_DEPTH`` events (8 to 16, even, fixed at synthesis).
+``EB_DEPTH`` + 2 events, because the ``evt_data`` register and the register of
+the following entry hold one each. ``EB_DEPTH`` is even, from 8 to 16, fixed at
+synthesis, and 16 as built, so a port holds 18 events.
 
 
 Registers
@@ -437,9 +441,11 @@ Partition registers
 These are in the ``rx_clk`` domain of each partition and are written only by
 configuration frames received on that port. They reset to 0 on the port's
 receive reset and keep their value through a core reset. A write takes effect
-for frames that start after the configuration frame has ended. The write
-happens when the frame is committed, even if the buffer is full and its event
-is dropped.
+for frames that start after the configuration frame has ended, including a
+frame whose first beat follows its last beat directly. The write happens when
+the frame is committed, even if the buffer is full and its event is dropped. A
+configuration frame that is discarded by a core reset writes nothing (section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -464,11 +470,10 @@ is dropped.
 Top registers
 ~~~~~~~~~~~~~
 
-These are in the ``core_clk`` domain and are written when the configuration
-event is granted. Events granted after the configuration event use the new
-value. Events granted more than three slots before it use the old value. An
-event granted in the three slots just before it can use either, so a test must
-not depend on that case. Addresses 0x0000 to 0x000F and any address not
+These are in the ``core_clk`` domain. A write takes effect in grant order. Every
+event granted before the configuration event uses the old value, and every
+event granted after it uses the new value. A ``READOUT`` command acts when its
+configuration event is granted. Addresses 0x0000 to 0x000F and any address not
 listed are ignored by the top.
 
 .. list-table::
@@ -528,15 +533,18 @@ expired.
 Event rules
 ~~~~~~~~~~~
 
-Configuration events do not use the table. For a data event or a CNP:
+Configuration events, and events of type 2'b11, do not use the table. For a
+data event or a CNP:
 
 1. Lookup. The event hits the way whose entry is valid and holds its tag.
 2. Allocation. On a miss the event takes the first invalid way (lowest index),
    or else the way with the greatest age d(last time), the lowest index on a
    tie. A negative age counts as 0 here, so a stamp that arrives out of order
-   never evicts the flow that was active most recently. If that way was valid, an eviction record is sent. The new entry has
-   the tag, no CE time, no CNP time, n = 0, both sums 0 and last time t, and
-   has a valid last time only if the event is data.
+   never evicts the flow that was active most recently. When every way's last
+   time is newer than t, all count as 0 and way 0 is taken. If the way taken
+   was valid, an eviction record is sent. The new entry has the tag, no CE
+   time, no CNP time, n = 0, both sums 0 and last time t, and has a valid last
+   time only if the event is data.
 3. Expiry. An expired CE time or CNP time of the entry is cleared.
 4. Data event.
 
@@ -573,10 +581,18 @@ Scrubber
 
 Every 16,384 ``core_clk`` cycles the scrubber takes one even slot, in which no
 event is granted, and visits the next set (0 to 255 in turn, each set once
-in 2^22 cycles). Its time t_s is the time count of its slot. A valid way
-whose last time has an age above 2^23 (8,388,608 counts, 7.46 ms) at t_s is
-invalidated, and an eviction record is sent for it. The cycle of the first
-visit after a core reset is not part of the interface.
+in 2^22 cycles). Its time t_s is the time count in the cycle in which its slot
+is granted. A valid way whose last time has an age above 2^23 (8,388,608
+counts, 7.46 ms) at t_s is invalidated, and an eviction record is sent for it.
+A negative age counts as 0, so a way stamped after t_s stays. The cycle of the
+first visit after a core reset is not part of the interface.
+
+The scrubber's slot comes before read-out slots and events, and a scrub that
+waits for room in the export FIFO holds them off until it is granted. A scrub
+that is still waiting when the next one is due is merged with it, and that
+visit is lost. The scrubber then keeps the bounds of the specification,
+section Scrubber and modular time, only under the limit on ``exp_tready`` in
+section Backpressure.
 
 
 Histograms and read-out
@@ -593,17 +609,21 @@ A ``READOUT`` write starts a read-out of what its bits ask for.
 * A histogram is read out as one packet of 256 records, bins 0 to 255 in
   order, with no other record between them. Each bin is cleared as it is read.
   A bin's record counts the events granted before that bin was read, and
-  events granted later count from 0. While a histogram is read out, no event
-  is granted.
+  events granted later count from 0. A histogram read-out takes one even slot
+  for each bin, and no event is granted from the ``READOUT`` grant until its
+  last bin has been granted. Events therefore wait at least 512 ``core_clk``
+  cycles for each histogram, and a busy port can drop events meanwhile.
 * The notification histogram goes first when both are asked for. Whether other
   records fall between the two packets is free.
-* Drop totals give eight records, one for each port, in any order. A total is
+* Drop totals give eight records, for ports 0 to 7 in that order. A total is
   the 32-bit saturating sum of the drops reported by that port's granted
   events, including configuration events. It counts all of that port's events
   granted before the ``READOUT`` event and may count those granted after it.
   Totals are not cleared by a read-out.
-* A ``READOUT`` write that arrives while an earlier read-out is still running
-  is ignored.
+* A ``READOUT`` write that arrives while a read-out is running is ignored as a
+  whole. A read-out is running from the grant of a ``READOUT`` until its last
+  histogram record and its last drop total have been written to the export
+  FIFO.
 
 
 Export stream
@@ -651,8 +671,9 @@ Stream rules and order
 The export stream follows AXI4-Stream. Once ``exp_tvalid`` is 1 it stays 1,
 and ``exp_tdata`` and ``exp_tlast`` hold, until the transfer. Records of events
 and of read-out slots leave in grant order. Eviction records of the scrubber
-and drop totals leave in the order in which they were produced, and their order
-against other records is free, except that nothing enters a histogram packet.
+and drop totals leave in the order in which they were produced, the evictions
+of one scrub lowest way first, and their order against other records is free,
+except that nothing enters a histogram packet.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -662,6 +683,13 @@ for all records that the slots in flight may still produce, so while
 ``exp_tready`` is low the grants stop, the elastic buffers fill, and further
 events are dropped and counted at the buffers. The scrubber stops too, and its
 visits resume when the FIFO has room.
+
+``exp_tready`` must not stay low for more than 0.93 ms (2^20 ``core_clk``
+cycles), and its low stretches must not add up to more than that within any
+3.7 ms (2^22 cycles, one round of the scrubber). Beyond that the scrubber falls
+too far behind, an idle entry can outlive 3/4 of 2^24 counts, and a stored
+time can read as negative. The rules of section Flow table then no longer
+hold for that entry. This is a condition on the export receiver.
 
 
 Feed-through
@@ -694,7 +722,9 @@ Where requests meet
        earlier event has evicted.
    * - Events on one flow
      - Applied in grant order. A rate cut by one event is seen by the next, so
-       one notification gives at most one rate cut.
+       one notification gives at most one rate cut. A CNP granted right behind
+       a data event that cuts finds no notification pending and starts a new
+       one at its own time.
    * - Events whose stamps are out of order
      - A data event older than the entry's last time takes no sample and keeps
        the last time. A CNP older than the CE time gives no join. A data event
@@ -707,8 +737,13 @@ Where requests meet
      - The visit is applied at its place in the grant order. An event granted
        after it misses an evicted flow and allocates again.
    * - Writes to one top register
-     - The last write granted wins. Events near the write see the value given
-       in section Top registers.
+     - The last write granted wins. Events see the values in grant order, as in
+       section Top registers.
+   * - A scrub, a read-out and events in one slot
+     - The scrub is granted first, then a read-out slot, then an event. A
+       waiting scrub holds the others off until it is granted.
+   * - A ``READOUT`` while a read-out runs
+     - Ignored, as in section Histograms and read-out.
    * - Writes to one partition register
      - Applied in frame order on that port.
    * - Full export FIFO
@@ -743,14 +778,18 @@ transfer while the logic behind it is in reset.
      - the top (time count 0, pipeline, FIFO, top registers to reset values,
        drop totals 0) and the read sides of all eight buffers. Each receive
        side discards its frame in progress and holds its buffer empty while it
-       sees the reset.
+       sees the reset. An event already formed but not yet written is lost,
+       without a drop count.
      - partition filter registers and drop counts, the feed-through
      - ``exp_tvalid`` = 0, ``evt_valid`` = 0. ``macN_tready`` stays 1.
 
 Events waiting in a buffer when it is flushed are lost and are not counted as
-drops. An event granted before the top sees a receive reset is processed
-normally. A core reset can end an export packet early, and the receiver must
-treat the reset as the end of the stream.
+drops. The same holds for a frame that has already been committed but whose
+event has not yet been written when its partition sees the core reset, and a
+configuration frame in that position writes its register only if it has passed
+classification. An event granted before the top sees a receive reset is
+processed normally. A core reset can end an export packet early, and the
+receiver must treat the reset as the end of the stream.
 
 .. list-table::
    :header-rows: 1

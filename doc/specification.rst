@@ -17,28 +17,34 @@ margins, floorplan and clocking.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 30 36
+   :widths: 16 14 24 20 26
 
    * - Level
      - Module
      - Instances
      - Cells (estimate)
+     - Cells (measured)
    * - port partition
      - ``cnla_port``
      - ``u_port0`` to ``u_port7`` in ``cnla_top``
      - 22,000
+     - 7,666 synthesized, 9,215 routed
    * - top
      - ``cnla_top``
      - 1
      - 17,000 besides the partitions, and 18 SRAMs
+     - 26,498 synthesized
    * - placed total
      -
      -
      - 193,000
+     -
 
 Ports 0 to 3 are the north partitions and ports 4 to 7 the south partitions,
-each row from west to east. The cell counts are planning estimates, and the
-measured counts are kept in the run records.
+each row from west to east. The estimates are those of the plan. The measured
+counts come from the run records First synthesis of both levels (partition),
+Registered SRAM controls at the top (top) and Partition routed: hold on the
+time count (routed partition).
 
 
 Clocks and modes
@@ -117,29 +123,40 @@ The receive pipeline runs on ``rx_clk`` in five steps.
 
 All fields lie in the first three beats, because the last byte that the parser
 reads is byte 85 (a VLAN-tagged IPv6 configuration frame). Configuration frames
-also write the partition's tracking filter, in the ``rx_clk`` domain. A tracked
-connection is keyed by its QP pair, which configuration loads into the filter.
-This keeps the queue pairs between two hosts apart. A tap sees the reaction
-point's QPN in CNPs and the notification point's QPN in data, and it cannot pair
-the two without the filter. Untracked traffic is keyed by the address pair
-alone.
+also write the partition's tracking filter, in the ``rx_clk`` domain. The write
+is made from the classification stage, one cycle before the event register, so
+a frame that starts in the cycle after the configuration frame's last beat is
+already compared with the new value. A tracked connection is keyed by its QP
+pair, which configuration loads into the filter. This keeps the queue pairs
+between two hosts apart. A tap sees the reaction point's QPN in CNPs and the
+notification point's QPN in data, and it cannot pair the two without the
+filter. Untracked traffic is keyed by the address pair alone.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
 
 The buffer holds ``EB_DEPTH`` entries of 108 bits in flip-flops (the four
 reserved event bits are not stored). It is written on ``rx_clk`` and read on
-``core_clk``. ``EB_DEPTH`` is even, from 8 to 16, and 16 as planned. It is set
+``core_clk``. ``EB_DEPTH`` is even, from 8 to 16, and the plan was to set it
 after the first synthesis to the value that brings the partition nearest 22,000
-cells, and the value used is kept in the run records.
+cells. That synthesis gave 7,666 cells at a depth of 16 and 6,211 at a depth of
+8 (run record First synthesis of both levels), so no accepted depth comes near
+the estimate. ``EB_DEPTH`` is therefore 16, the largest accepted value, which
+also absorbs the longest bursts. No logic was added to reach the estimate.
 
 The read side holds the head entry in the ``evt_data`` and ``evt_valid``
-registers and keeps the following entry ready in a second register. ``evt_pop``
-is registered in the top before it reaches the partition, because the round
-trip of about 950 ps from the partition's registers to the arbiter and back
-does not fit one cycle. With the following entry ready, the head register is
-reloaded in the cycle after ``evt_pop``, so one port can still be granted in
-consecutive even slots.
+registers and keeps the following entry ready in a second register. An entry
+leaves the array, and its place is free for the write side, when it moves into
+that second register. The buffer therefore holds ``EB_DEPTH`` + 2 events, 18 as
+built. ``evt_pop`` is registered in the top before it reaches the partition,
+because the round trip of about 950 ps from the partition's registers to the
+arbiter and back does not fit one cycle. With the following entry ready, the
+head register is reloaded in the cycle after ``evt_pop``, so one port can still
+be granted in consecutive even slots.
+
+The drop count of the write side is receive-domain state. It is cleared by a
+receive reset and by the write of the event that carries it, and it survives a
+core reset.
 
 Gray pointer crossing
 ^^^^^^^^^^^^^^^^^^^^^
@@ -174,17 +191,25 @@ crossing is late but not wrong, so the write side can only see the buffer
 fuller than it is and the read side only emptier. A late pointer costs latency
 and not an entry.
 
+A reset zeroes a pointer, and that jump is not a Gray step. Each side therefore
+clears its own pointer only after the other side can see the reset level. The
+write side clears its pointer one ``rx_clk`` cycle after a receive reset starts,
+and the read side two ``core_clk`` cycles after a core reset starts. The reset
+level leaves first and crosses through the same kind of synchronizer, so the
+other side is already flushing, and ignores the pointer, when the jump arrives.
+A side that is flushed by the other domain's reset clears its pointer at once.
+
 Depth and burst absorption
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A single port can produce an event every 2.56 ns (two-beat frames), which is
 about one every 2.9 core cycles. From the write of an entry until the write
 side sees it free again takes about 11 ns (estimate), made up of three core
-cycles for the write pointer to cross, one to load the head register, up to
-three for the grant slot and ``evt_pop``, one for the read pointer's Gray
-register, three receive cycles back and one for the write side's compare. A
-single port at its peak therefore holds about five entries, and the smallest
-accepted depth of 8 carries one port alone without loss.
+cycles for the write pointer to cross, one to load the following-entry
+register, up to three for the grant slot and ``evt_pop``, one for the read
+pointer's Gray register, three receive cycles back and one for the write side's
+compare. A single port at its peak therefore holds about five entries, and the
+smallest accepted depth of 8 carries one port alone without loss.
 
 The top grants one event every 1.78 ns for all eight ports together, which is
 70 million events per second for each port when all are busy, or about a
@@ -192,8 +217,9 @@ quarter of the minimum-size packet rate of a 200GbE port. When several ports
 are busy at once the buffers absorb the difference. With all eight ports
 producing minimum-size tracked events at their peak, each port is granted once
 in eight slots (every 14.2 ns), and its buffer fills at about 0.32 entries per
-ns. A depth of 16 then absorbs such a burst for about 50 ns and a depth of 8 for
-about 25 ns. Beyond that, events are dropped and counted.
+ns. The 18 events that a depth of 16 holds then absorb such a burst for about
+56 ns, and the 10 of a depth of 8 for about 31 ns. Beyond that, events are
+dropped and counted.
 
 
 Top
@@ -209,15 +235,30 @@ wraps every 2^24 counts (14.9 ms). A slot parity toggle, 0 in reset, marks the
 even cycles. Event k is granted in cycle 2k (A0), reads the flow table in cycle
 2k + 2 (A2) and writes it back in cycle 2k + 9 (A9).
 
-Arbiter
-~~~~~~~
+Slots and arbiter
+~~~~~~~~~~~~~~~~~
 
-In each even slot the arbiter grants one port with ``evt_valid`` in
-round-robin order, and its pointer moves past the granted port. It grants
-nothing while the SRAM sweep runs, while the export FIFO admission fails, and in
-a slot that the scrubber or a read-out takes. The granted event and its 3-bit
-port number are registered, and a one-hot ``evt_pop`` register goes back to the
-ports.
+Each even cycle after the SRAM sweep is one slot, and it goes to at most one of
+three users, in this order of priority.
+
+1. The scrubber, which asks for one slot every 16,384 cycles.
+2. A histogram read-out, which asks for one slot for each bin.
+3. The events of the eight ports.
+
+A request of a higher user holds off the lower ones until it is admitted, even
+in a slot where it is not admitted itself. A scrub that waits for room in the
+export FIFO therefore also stops read-out slots and events. A histogram
+read-out takes every slot that the scrubber does not take until its bin 255
+has been granted, so events wait at least 512 cycles for each histogram and
+can be dropped at the elastic buffers meanwhile.
+
+In a slot that is left to the events, the arbiter grants one port with
+``evt_valid`` in round-robin order, and its pointer moves past the granted port.
+The granted event and its 3-bit port number are registered, and a one-hot
+``evt_pop`` register goes back to the ports. Every event takes its slot,
+whatever its type. A configuration event uses no table entry, and an event of
+type 2'b11, which the partitions never send, only adds its drops to the port's
+total.
 
 Event pipeline
 ~~~~~~~~~~~~~~
@@ -231,39 +272,59 @@ Each stage is one ``core_clk`` cycle.
    * - Stage
      - Work
    * - A0
-     - grant, ``evt_pop``, event register with its port number
+     - slot choice, grant, ``evt_pop``, event register with its port number
    * - A1
-     - hash of the key to set and tag (CRC-32). A configuration event writes the
-       top registers and can start the read-out. The port's drop total adds the
-       event's drops.
+     - hash of the key to set and tag (CRC-32), or the scrubber's set. A
+       configuration event is decoded, and a ``READOUT`` command starts the
+       read-out. The port's drop total adds the event's drops.
    * - A2
-     - read of all eight way pairs at the set (even cycle)
+     - read of all eight way pairs at the set (even cycle), and compare of the
+       set with the three slots ahead
    * - A3
-     - tag compare beside each way and AND-OR select of the hit way's 192 bits.
-       The selected word, the hit vector and each way's valid bit, tag and last
-       time are registered.
+     - tag compare and age of the last time beside each way, AND-OR select of
+       the hit way's 192 bits, and the ages and tag compares of the three
+       writes ahead. The results are registered.
    * - A4
      - overlay of the writes in flight to the same set, newest first, then hit
-       and victim choice
+       and victim choice. A scrub finds its idle ways and hands them to the
+       side queue.
    * - A5
-     - forwarding by set and way, gap, join decision, age checks, index times gap
-       (carry-save, finished in A6)
+     - forwarding by set and way, expiry of CE and CNP times, join decision,
+       gap, both latencies
    * - A6
-     - sums update, latencies, histogram bin
+     - fix-up from the cut of the event ahead, sum of gaps, index times gap
+       (radix-4 Booth, carry-save, prefix adder), threshold times n, Booth
+       digits of the slope test, cut precondition, histogram bins. The top
+       registers are read here.
    * - A7
-     - slope test partial products (radix-4 Booth) and carry-save reduction
+     - slope test rows (radix-4 Booth) reduced to two by carry-save adders,
+       histogram read announced
    * - A8
-     - final addition and compare, rate-cut decision, fix-up from the previous
-       event, write data, histogram read at the bin (even cycle)
+     - final addition and sign of the slope test, rate-cut decision, CNP time
+       cleared on a cut, write data, record, histogram read at the bin (even
+       cycle)
    * - A9
      - flow-table write of the hit or victim way and histogram write (odd
        cycle), record to the export FIFO
 
-The multipliers of A5 and A7 follow the radix-4 recoding of Implementation of
+The multipliers of A6 and A7 follow the radix-4 recoding of Implementation of
 Radix-4 (32 bit) Booth Multiplier using VHDL, section Modified Radix-4 Booth
 Multiplier, and reduce their partial products with carry-save adders as in
 Design and Implementation of Efficient Adder Based Floating Point Multiplier,
 section 3.3.7 (Carry save adder).
+
+Top registers
+~~~~~~~~~~~~~
+
+A configuration event is decoded in A1, but ``CUT_THRESHOLD``,
+``CUT_MIN_SAMPLES`` and ``HIST_SHIFT`` are written only at the end of the
+configuration slot's A5. Every event reads them in its A6 and carries what it
+needs (threshold times n, the cut precondition, the bins) down the pipeline.
+An event granted before the configuration event reaches its A6 before the
+write and keeps the old values, and an event granted after it sees the new
+ones, so the registers take effect in grant order. ``CUT_MIN_SAMPLES`` is
+stored already raised to 2, because it is never read back. A ``READOUT`` write
+acts in A1.
 
 Flow table
 ~~~~~~~~~~
@@ -310,12 +371,36 @@ index are functions of n and are not stored.
    * - 31:0
      - ``sum_xy``, the sum of index times gap
 
+A new entry stores 0 in its CE and CNP time fields unless the event sets them,
+and its last time is the event's time. A scrub writes a zero word to each way
+that it invalidates.
+
 Each way SRAM is single-ported and sees one read and one write per event, so
 reads use even cycles and writes odd cycles. The read data of the kit's SRAM is
 valid only in the cycle after the read edge, because the model reloads its
 output at each enabled edge, writes included, and drives X when not enabled.
 Nothing uses the read data after A3 for that reason, and the A3 registers hold
 what later stages need.
+
+Every pin of the flow-table SRAMs is driven from a register, because the
+controls cross the whole band. The next cycle's enables, write enables,
+address and write data are worked out one cycle ahead (the read of the slot in
+A1, the write of the slot in A8, or the sweep) and registered, with one copy of
+the address and the write data for the west half of the band (ways 0 to 3) and
+one for the east half (ways 4 to 7). The run record Registered SRAM controls
+at the top gives the slack that this recovered.
+
+Victim choice
+~~~~~~~~~~~~~
+
+On a miss an invalid way is taken first, the lowest index among them.
+Otherwise the way with the greatest age d(last time) against the event's stamp
+is taken, the lowest index on a tie. A way whose last time is newer than the
+stamp (a negative age) counts as age 0, so a stamp that arrives out of order
+never evicts the flow that was active most recently. When every way is newer
+than the stamp, all count as 0 and way 0 is the victim. The ages of the row
+are formed in A3 and those of the writes ahead in A3 as well, so A4 only
+overlays and selects.
 
 Update hazards
 ~~~~~~~~~~~~~~
@@ -332,15 +417,15 @@ resolves these hazards by set, not by tag, in three places.
   cycles, and a scrub from its invalidation mask. Two new flows in one set
   therefore cannot take the same way, and an event cannot hit a flow that an
   older event is evicting.
-* In A5, the entry's data is forwarded by set and way, newest first: the A6
-  result of k - 1, the final write word of k - 2, the retired word of k - 3,
-  and otherwise the registered row.
-* In A8, event k applies the final notification state of k - 1, after k - 1's
-  fix-up, when both wrote the same way. The rate-cut decision of k - 1 is
-  ready only in its A8, after k has taken k - 1's sums in A5. A data event drops
-  the CNP time that k - 1 has just answered, and a CNP that found a
-  notification pending starts a new one at its time if k - 1 has cleared
-  it.
+* In A5, a hit takes its word from the write that A4 found for it, newest
+  first: the A6 result of k - 1, the final write word of k - 2, the retired
+  word of k - 3, and otherwise the registered row.
+* In A6, event k applies the cut of k - 1 when k hit the way that k - 1 writes.
+  The cut is decided in k - 1's A8, which is the same cycle, so the select is
+  the last gate before k's A6 register. A data event then finds no CNP pending
+  and cannot cut again. A CNP that found a notification pending in A5 starts a
+  new one instead: its time becomes the CNP time, and n and both sums restart
+  at 0. Cuts of k - 2 and older are already in the word that k forwarded.
 
 With these, each event sees the entry as if the events before it had finished,
 which is the rule in the interface, section Flow table.
@@ -367,26 +452,40 @@ counts per sample exactly when
 
    3072 (n ``sum_xy`` - sx ``sum_y``) > ``CUT_THRESHOLD`` n² (n² - 1),
 
-since 3072 = 256 × 12. This comparison needs no division. Its widths are as
-follows.
+since 3072 = 256 × 12. This comparison needs no division. A cut needs n ≥ 2,
+so the hardware divides both sides by n and tests the sign of
 
-* n ``sum_xy`` and sx ``sum_y`` are each at most 255 × 2,139,062,400
-  = 5.45e11, under 2^39, and their difference fits in 40 signed bits.
-* 3072 times that difference is at most 1.68e15, under 2^51.
-* n² (n² - 1) is at most 4,228,185,600, and times a threshold of 65,535 it is
-  at most 2.77e14, under 2^48.
+   3072 ``sum_xy`` - 1536 (n + 1) ``sum_y`` - ``CUT_THRESHOLD`` n (n² - 1) - 1,
 
-The compare therefore runs over 52 signed bits, and both products stay within
-51 bits of magnitude.
+which is not negative exactly when the slope is above the threshold. Its terms
+are bounded as follows.
+
+* 3072 ``sum_xy`` and 1536 (n + 1) ``sum_y`` are each at most 6.57e12.
+* ``CUT_THRESHOLD`` n (n² - 1) is at most 65,535 × 255 × 65,024 = 1.09e12.
+
+Every partial result stays under 2^43 in magnitude, and the test runs over 48
+bits. A6 forms ``CUT_THRESHOLD`` × n (at most 16,711,425, 24 bits) and the
+radix-4 digits of 3(n + 1) and n² - 1. A7 lays out 19 rows (``sum_xy`` shifted
+by 11 and by 10, six digit rows of 512 × 3(n + 1) × ``sum_y``, nine digit rows
+of the threshold term, the Booth corrections and the -1) and reduces them to
+two. A8 adds the two rows and takes the sign.
+
+A cut also needs a CNP pending that is not newer than the data event
+(d(CNP time) not negative) and n ≥ ``CUT_MIN_SAMPLES``. A data event stamped
+before the pending CNP would otherwise report a reaction latency of nearly
+2^24 counts.
 
 Scrubber and modular time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Times are compared modulo 2^24, and a difference is exact only while both
-times lie within one wrap. The scrubber keeps them there. It takes one even
-slot every 16,384 cycles and visits the 256 sets in turn, each set once in 2^22
-cycles (3.7 ms). At a visit it invalidates the ways whose last time is
-older than 2^23 counts, with an eviction record.
+times lie within one wrap. The scrubber keeps them there. Its timer starts when
+the SRAM sweep ends and asks for a slot every 16,384 cycles. The granted scrub
+visits the next set (0 to 255 in turn, each set once in 2^22 cycles, 3.7 ms),
+with the time count of its grant cycle as its time. In A4 it finds the ways
+whose age over the overlaid row is above 2^23 counts (a negative age counts as
+0), hands them to the side queue for their eviction records, and writes a zero
+word to them in A9.
 
 * A valid entry's last time is younger than 2^23 + 2^22 = 12,582,912 counts
   (3/4 of 2^24), because a way that is just under the idle limit at one visit is
@@ -401,46 +500,90 @@ older than 2^23 counts, with an eviction record.
   come from two ports, or from a long frame committed after a later short one,
   and differ by far less.
 
-The bounds assume that each scrub slot comes on time. A scrub that waits for a
-histogram read-out (up to 1,024 cycles for both histograms) or for room in a
-full export FIFO moves both bounds by its delay. The gap of 2^20 counts
-(0.93 ms) between 13/16 and 7/8 of 2^24 covers such a wait. A stop of
-``exp_tready`` longer than 0.93 ms stops the scrubber for as long, and a CE or
-CNP time at the very end of its life can then read as negative.
+The bounds assume that each scrub slot comes on time. A read-out does not
+delay a scrub, because the scrubber comes first. A scrub waits only for room
+for eight records in the export FIFO and for the last scrub's eviction records
+to be sent, and both wait for ``exp_tready``. While ``exp_tready`` is 1 the
+wait is a few cycles. A request that is still waiting when the next interval
+ends merges with it, so one visit is lost and the round of the sets slips by
+the time that the scrubber was held off. The 2^20 counts (0.93 ms) between
+13/16 and 7/8 of 2^24 cover such slips while they add up to less than 0.93 ms
+within one round of 3.7 ms. A longer stop of ``exp_tready`` is outside the
+guarantee. An idle entry can then outlive 3/4 of 2^24, and a stored time can
+read as negative, which keeps a CE or CNP time that should have expired and
+skips a gap sample. The interface states this limit as a condition on the
+export receiver.
 
 Histograms
 ~~~~~~~~~~
 
-Each histogram is one 256x64 SRAM, with the 32-bit count in bits [31:0]. The
-bin is read in A8 (even) and written in A9 (odd) with the read data plus one,
-formed from the SRAM output in the same cycle. The next slot's read comes after
-that write, and back-to-back events on one bin need no forwarding. A read-out
-slot reads the bin in A8 and writes 0 in A9 in the same way.
+Each histogram is one 256x64 SRAM, with the 32-bit count in bits [31:0]. An
+event reads its bin in A8 if it joins or if it may cut (the cut precondition
+of A6 holds), because whether it cuts is decided in A8 itself and the SRAM's
+controls are registered a cycle ahead. The bin is written in A9 only when the
+event joins or cuts, with the read data plus one, saturating. The write data is
+formed from the SRAM output in that cycle, and it is the one SRAM input that
+does not come from a register. The address and the enables do. The next slot's
+read comes after that write, and back-to-back events on one bin need no
+forwarding. A read-out slot reads the bin in A8 and writes 0 in A9 in the same
+way.
 
 Export FIFO and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The export FIFO holds 16 records of 128 bits. Records of events and read-out
-slots are written in A9 (odd cycles). Scrub evictions and drop totals wait in a
-small side queue and are written on even cycles.
+The export FIFO holds 16 records of 128 bits, and the output register of the
+stream holds one more. Records of events and read-out slots are written in A9
+(odd cycles). Scrub evictions and drop totals wait in a side queue and are
+written on even cycles. A scrub's evictions enter the queue in its A4 and leave
+lowest way first. Drop totals leave for ports 0 to 7 in order.
 
-A slot produces a bounded number of records.
+Each slot is admitted against a weight, the most records that it can produce.
 
-* A data event or CNP produces at most one. A miss can evict but cannot join or
-  cut, because the new entry has no CE or CNP time. A hit can join (CNP) or cut
-  (data) but evicts nothing.
-* A histogram read-out slot produces one, and a configuration event none,
-  except that a ``READOUT`` for drop totals adds eight side records.
-* A scrub produces up to eight, one for each way.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
 
-The arbiter grants an event or read-out slot only if the free entries are at
-least the records that the slots in flight and the side queue may still
-produce, plus the records of the new slot. A scrub needs room for eight more.
-An empty FIFO does not block a grant, because at most five slots are in
-flight between A0 and A9. While ``exp_tready`` is 1 the FIFO drains one record
-per cycle, faster than the pipeline fills it, and admission binds only under
-backpressure.
-Loss therefore happens only at the elastic buffers, where it is counted.
+   * - Slot
+     - Weight
+     - Records
+   * - data event, CNP
+     - 1
+     - A miss can evict but cannot join or cut, because the new entry has no
+       CE or CNP time. A hit can join (CNP) or cut (data) but evicts nothing.
+   * - configuration event, type 2'b11
+     - 1
+     - none. A ``READOUT`` for drop totals queues eight side records.
+   * - histogram read-out slot
+     - 1
+     - one
+   * - scrub
+     - 8
+     - up to eight, one for each way
+
+The arbiter admits an event or a read-out slot only if the free FIFO entries
+are at least the weights of the slots still in flight, plus the side records
+still queued, plus 1. A scrub needs room for 8 instead of 1, and it also waits
+until the previous scrub's evictions have all been sent. A side record is
+written on an even cycle only while the free entries exceed the weights in
+flight and no histogram packet is open, so it never takes room that a slot was
+admitted on, and it never falls inside a histogram packet. The count is
+conservative. A scrub's evictions, for example, count both in its weight and in
+the queue until the scrub retires, which can hold off a slot or two while the
+queue drains. While ``exp_tready`` is 1 the FIFO drains one record per cycle,
+faster than the pipeline fills it, and admission binds only under
+backpressure. Loss therefore happens only at the elastic buffers, where it is
+counted.
+
+Read-out
+~~~~~~~~
+
+A ``READOUT`` write is taken in A1 of its configuration event. A histogram
+read-out runs one slot for each bin, bins 0 to 255, the notification histogram
+first when both are asked for. Drop totals are queued as eight side records at
+once and are written when the FIFO has room and no histogram packet is open.
+A ``READOUT`` that arrives while a read-out is running is ignored as a whole. A
+read-out is running while a histogram is asked for, is being read out or has a
+slot in flight, and while drop totals are still queued.
 
 Throughput
 ~~~~~~~~~~
@@ -474,8 +617,9 @@ edge, X otherwise. All RTL and netlist simulations use it.
 
 The SRAMs have no reset. After the core reset is released, a sweep writes zero
 to addresses 0 to 255 of all 18 SRAMs, one address per cycle (256 cycles). No
-event is granted, no scrub runs and no record is sent until it ends. The sweep
-also removes entries stamped with the time count from before the reset.
+event is granted, no scrub runs and no record is sent until it ends, and the
+scrubber's timer starts only then. The sweep also removes entries stamped with
+the time count from before the reset.
 
 
 Resets
@@ -491,7 +635,9 @@ keeps, and what the ports show, is given in the interface, section Resets.
 The minimum lengths come from the flush handshake of the elastic buffers. A
 reset level that crosses to the other clock arrives within three of that
 clock's cycles (see Gray pointer crossing), and the zeroed pointer that the
-other side then holds comes back within three cycles of the first clock.
+other side then holds comes back within three cycles of the first clock. The
+delayed clear of a side's own pointer (one receive or two core cycles) runs
+beside this and does not lengthen it.
 
 * A receive reset of port N must last while the core side sees it (three core
   cycles) and while the zeroed read pointer returns (three receive cycles):
@@ -512,7 +658,10 @@ A core reset alone restarts the time count, and a sample of ``tc_gray`` taken
 while it jumps to 0 can be a value that was not present. Each receive side
 therefore discards the frame in progress when the core reset reaches it, and
 commits only frames that start after it has seen the reset end. No stamp then
-comes from the jump.
+comes from the jump. A frame that has already reached the last two stages of
+the receive pipeline (classification or the event register) when the flush
+arrives is dropped as well, without a drop count, and a configuration frame
+that is still in classification writes no register.
 
 
 Deskew
@@ -536,68 +685,77 @@ The outline is a rectangle. Four partitions sit on the north edge and four on
 the south edge, with their MAC pins on the outer edge and their core side
 (``evt_*``, ``tc_gray``, ``core_clk``) on the inner edge facing the spine. The
 south partitions are mirrored (MX) copies. The spine between the rows holds the
-top's logic and SRAMs. The figures below are the first floorplan. The final
-outline is derived at RTL freeze from the synthesized areas, with the partition
-at 58% and the top at 46%.
+top's logic and SRAMs. The outline was derived from the synthesized areas, with
+the partition at 58% and the top at 46%, and the figures below are those of the
+placed design (run records Partition through placement and Top through
+placement).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 46
+   :widths: 20 34 46
 
    * - Object
      - Size
      - Place
    * - die
-     - about 360 × 270 um
-     - four partitions and three channels per row (4 × 80 + 3 × 10 = 350 um
-       wide), 75 + 117 + 75 = 267 um tall
+     - 293.760 × 282.960 um
+     - width set by the SRAM band, height by the top's utilization
    * - partition
-     - about 80 × 75 um (6,000 um²)
-     - north row R0, south row MX, outer edge at the die edge
+     - 60.048 × 56.160 um (3,372 um²)
+     - north row R0, south row MX, 1.62 um from the die edge
    * - channel
-     - 10 um
+     - 9.94 um
      - between partitions, within the limit of 12 um
    * - spine
-     - about 360 × 117 um
+     - 293.760 × 167.40 um
      - between the rows
    * - SRAM band
-     - 13 columns of 16.72 um (217 um), 84 um tall
+     - 265.36 × 84 um
      - middle of the spine
    * - strips
-     - about 16.5 um tall
+     - 41.6 um (south) and 41.8 um (north)
      - above and below the band
 
 Partition area
 ~~~~~~~~~~~~~~
 
-At an average of about 0.16 um² for each placed cell, with the growth of the
-clock tree and repair, 22,000 cells take about 3,480 um² (estimate). At 58%
-utilization that is 6,000 um², or 80 um by 75 um.
+At a depth of 16 the partition synthesizes to 1,406 um² of cells, and the swap
+to scan flip-flops adds 228 um². With 10% for the clock tree and repair, at 58%
+utilization, the core needs 3,100 um². The die keeps the planned aspect of 75
+to 80 and a core margin of 1.08 um, and it is rounded up to whole sites and M5
+tracks across (0.432 um) and whole row pairs up (2.16 um), which gives 60.048
+by 56.160 um. After routing the partition has 9,215 cells in 1,767 um², 56.5%
+of its core (run record Partition routed: hold on the time count).
 
 Top area
 ~~~~~~~~
 
-The die of 97,200 um² less the eight partitions (48,000 um²) leaves 49,200 um².
-Utilization of the top counts the top's cells and the SRAMs over that area. The
-eight 256x128 SRAMs (16.72 × 84 um) and ten 256x64 SRAMs (16.72 × 42 um) take
-18,258 um², or 37%. At 46%, about 4,370 um² is left for the top's cells
-(estimate). That is about 0.26 um² per cell for 17,000 cells, which suits a
-top made mostly of pipeline registers, the export FIFO and the feed-through
-registers.
+The width is set by the SRAM band. Four partitions, three channels and 5 um
+side margins need 280.19 um, and the band of 13 columns and eight way channels
+needs 265.36 um, which with its gaps and margins gives 293.760 um. The die less
+the eight partitions leaves 83,122 - 26,978 = 56,144 um². Utilization of the
+top counts the top's cells and the SRAMs over that area. The eight 256x128
+SRAMs (16.72 × 84 um) and ten 256x64 SRAMs (16.72 × 42 um) take 18,258 um², or
+33%. The top's cells take 4,719 um² with scan as synthesized, and the outline
+allows 50% more for the buffers on the long spine wires, which grew the cells
+by about half at the first placement. The spine height for 46% is then 166.34
+um, and rounding gives a die 282.960 um tall. After placement the top's own
+area is 45.7% used (run record Top through placement).
 
 SRAM band
 ~~~~~~~~~
 
-The 18 SRAMs stand upright in one band of 13 columns. Ways 0 to 3 lie west of
-the middle and ways 4 to 7 east. Each side has four columns of one 256x128 SRAM
-and two columns of two stacked 256x64 SRAMs, and the two histogram SRAMs are
-stacked in the middle column. The kit's SRAM pins are all on one edge, on M4.
-Columns are paired with their pin edges facing a logic channel (west edge, or
-east when mirrored), and the channel holds those ways' tag compare, data
-qualification and write drivers. The middle holds the arbiter, hash,
-forwarding, regression and histogram logic, and the export FIFO sits at the
-east end. The way multiplexer is an AND-OR tree folded along the band, and at
-most one 192-bit read bus and one 192-bit write bus cross any column.
+The 18 SRAMs stand upright in one band of 13 columns of 16.72 um. The kit's
+SRAM pins are all on one edge, on M4, and each way has a channel of 6 um that
+both its SRAMs face with their pins. A macro is mirrored (MY) where its pins
+must face east. West to east the band holds ways 0 and 1 (way 0's 256x128, a
+column with the 256x64 SRAMs of ways 0 and 1 stacked, way 1's 256x128), ways 2
+and 3 in the same way, the column of the two histogram SRAMs, then ways 4 and 5
+and ways 6 and 7. The spare width is shared out around the band, most of it on
+both sides of the histogram column and at the east end. The placer puts the
+logic in the strips above and below the band, in the way channels and in the
+gaps. The way multiplexer is an AND-OR tree, and the SRAM controls are
+registered with one copy for each half of the band.
 
 Routing layers and tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,30 +763,34 @@ Routing layers and tracks
 Signals use M1 to M5 in the partition and up to M7 at the top. Power is on M8
 and M9. The SRAMs block M1 to M4, and M5 and M7 run north to south, so over the
 band only M6 (64 nm pitch) runs east to west, with 84 um / 0.064 um = 1,312
-tracks. The buses of the band take about 430 of them.
+tracks. The plan estimated that the buses of the band take about 430 of them.
 
-The feed-through (513 wires) therefore stays off the band. It runs on M6 in the
-strips and over the partitions, which end at M5, and comes down to its two
-register stages in the strips at about one third and two thirds of the width.
-Each stage is then about 120 um from the next register or port. The input
-segment has 889 - 490 - 25 = 374 ps and the output segment 889 - 445 - 25 =
-419 ps for that distance, which buffered M6 covers with margin (estimate).
-Keep the worst east-west crossing under 60% of its tracks, as measured at
-global route.
+The feed-through (513 wires) therefore stays off the band. Its pins are on the
+spine's west and east edges, and its two register stages are held in 12 um
+wide regions of the strips at one third and two thirds of the width (x 97.8 and
+195.9 um). Each stage is then about 98 um from the next register or port. The
+input segment has 889 - 490 - 25 = 374 ps and the output segment 889 - 445 - 25
+= 419 ps for that distance. After placement the worst ``core_clk`` path is a
+feed-through output, at +39.8 ps, and the worst east-west crossing takes 31% of
+the tracks of M2, M4 and M6 at x 140 um, under the 60% target (run record Top
+through placement).
 
 
 Pins
 ----
 
-The partition has 294 pins on its outer edge (the MAC stream, ``rx_clk`` and
-``rx_rst_n``) and 151 on its inner edge (the event handshake, ``tc_gray``,
-``core_clk``, ``core_rst_n`` and the scan pins). On an 80 um edge at the 48 nm
-pitch of M5 that is one pin in about six tracks on the outer edge. At the top,
-the west edge of the spine holds the 513 feed-through inputs, and the east edge
-holds the 513 feed-through outputs and the 131 export pins, about one pin in
-three M6 tracks over 117 um. ``core_clk``, ``core_rst_n`` and the test pins (77
-in all) enter in the north middle channel. The pin list and layers are in the
-integration notes, section Pins.
+The partition has 294 pins on its outer edge (the MAC stream in two halves,
+with ``rx_clk`` and ``rx_rst_n`` between them) and 151 on its inner edge
+(``tc_gray`` at the west end, ``evt_data`` in two halves around ``evt_pop``,
+``core_rst_n``, ``core_clk`` and ``evt_valid``, and the 11 test pins at the east
+end), all on M5. On a 60.048 um edge at the 48 nm pitch of M5 that is one pin in
+about four tracks on the outer edge. At the top, the MAC pins sit on the die
+edge directly across from the partition's pins. The west edge of the spine
+holds the 513 feed-through inputs, and the east edge holds the 513 feed-through
+outputs in two halves around the 131 export pins, on M4, one pin in about five
+tracks over the spine's 167 um. ``core_clk``, ``core_rst_n`` and the test pins
+(77 in all) enter on M5 in the north channel between partitions 1 and 2. The
+pin list is in the integration notes, section Pins.
 
 
 Clock trees
@@ -639,14 +801,19 @@ spine, and from there in a balanced tree along the spine to the eight
 partitions' ``core_clk`` pins, the SRAMs and the top's registers. The SRAM
 clock pins hang on the register tree, because a separate macro tree clocks the
 SRAMs well ahead of the flip-flops and costs hold buffers. Insertion is at most
-595 ps from the top's port to any register, of which at most 350 ps lies
-inside a partition. The top's tree therefore reaches the partition pins in
-about 245 ps. Skew is at most 100 ps across both levels.
+595 ps from the top's port to any register, and skew is at most 100 ps across
+both levels. The top's tree is not built yet.
 
-Each ``rx_clkN`` enters at its partition's outer edge and is built inside the
-partition, with at most 350 ps insertion and 80 ps skew. The top adds only the
-short wire from the die edge. ``scan_clk`` reaches all registers through the
-same trees behind the clock muxes.
+Each partition builds its ``core_clk`` and ``rx_clk`` trees from BUFx12 and
+BUFx12f buffers with a skew bound of 40 ps, and keeps the one clock mux and the
+clock gates of its netlist. The routed partition measures 173.9 ps of
+``core_clk`` insertion with 4.7 ps of skew, and 238.6 ps of ``rx_clk`` insertion
+with 14.0 ps of skew, at SS (run record Partition routed: hold on the time
+count), against caps of 350 ps and 80 ps. The top's tree may therefore take up
+to about 420 ps to the partitions' ``core_clk`` pins. Each ``rx_clkN`` is built
+inside its partition, and the top adds only the short wire from the die edge.
+``scan_clk`` reaches all registers through the same trees behind the clock
+muxes.
 
 Port budgets are counted from the mean clock arrival at the registers, and the
 insertion delay is not charged to them. The integration notes give each
@@ -657,19 +824,21 @@ and check.
 Power grid and IR drop
 ----------------------
 
-The top's power mesh is on M8 and M9, fed from bumps on a 50 um pitch for each
-rail. The partition's grid ends at M5, where the top joins it. The drop of a
-partition adds to the drop of the top above it, so the specification's 3%
-static drop per rail is shared out as 1% in the partition and 2% at the top (7
-mV and 14 mV of a 0.7 V supply).
+Both levels have rails on M1 and M2 and straps on M5 (0.12 um wide, on a 5.4
+um pitch). The top adds a mesh on M8 and M9 (1.6 um wide, on a 25 um pitch),
+fed from bumps on a 50 um pitch for each rail. The SRAMs' M4 power pins join the
+M5 straps that cross them, and the partitions' M5 straps join the mesh from
+above. The drop of a partition adds to the drop of the top above it, so the
+specification's 3% static drop per rail is shared out as 1% in the partition
+and 2% at the top (7 mV and 14 mV of a 0.7 V supply).
 
 The analysis takes 1.5 mW for each SRAM, 27 mW for the 18 SRAMs in the spine,
 and this figure is an estimate. The kit's SRAM view is abstract and typical
 only. Note that it charges 1.345 pJ on each clock edge, which with SRAM clocks
 that are not gated comes to about 3.0 mW per SRAM at 1.125 GHz, plus 0.13 mW
 of leakage. If the power analysis takes that figure, the spine's SRAM current is
-about twice the estimate. The power of the logic comes from the workload run,
-and the measured power and drop are kept in the run records.
+about twice the estimate. The power of the logic comes from the workload run.
+No power or drop has been measured yet.
 
 
 Cell thresholds
@@ -677,6 +846,8 @@ Cell thresholds
 
 At most 32% of the cells of each level may be SLVT, which bounds the leakage
 of the fastest cells. A project script counts the share on the placed design.
+The first synthesis gave 0.2% in the partition and 8.4% at the top (run record
+First synthesis of both levels).
 
 
 Test
@@ -685,8 +856,11 @@ Test
 All registers but the synchronizer stages (``sync_2ff`` and ``reset_sync``) are
 on scan chains, with chains per clock domain. The flow swaps flip-flops to
 SDFH after the floorplan and stitches the chains by location after global
-placement. Clock gates take ``scan_en`` as their test enable, and the reset
-synchronizers hold their outputs released in scan mode.
+placement. Each domain is cut into strips of equal count, and each chain runs
+up one half of its strip and back down the other, so that both of its ends sit
+at the south end of the strip (the inner edge of the partition). Clock gates
+take ``scan_en`` as their test enable, and the reset synchronizers hold their
+outputs released in scan mode.
 
 .. list-table::
    :header-rows: 1
@@ -695,53 +869,173 @@ synchronizers hold their outputs released in scan mode.
    * - Level
      - Chains
      - Domain
-     - Length (estimate)
+     - Length as stitched
    * - partition, each
      - 3
      - ``rx_clk``
-     - about 1,200 flip-flops
+     - 967 flip-flops
    * - partition, each
      - 1
      - ``core_clk``
-     - about 250 flip-flops
+     - 230 flip-flops
    * - top
      - 4
      - ``core_clk``
-     - about 1,600 flip-flops
+     - 1,913 flip-flops (one chain 1,914)
 
-Each partition's four chains and the top's four reach top ports, 36 chains in
-all. The longest chain shifts in about 8 us at 200 MHz (estimate). In RTL the
-``scan_out`` ports are tied low, because the chains are stitched by the flow.
+The lengths come from the placement runs of both levels (run records Partition
+through placement and Top through placement). Each partition's four chains and
+the top's four reach top ports, 36 chains in all. The longest chain shifts in
+about 9.6 us at 200 MHz. In RTL the ``scan_out`` ports are tied low, because the
+chains are stitched by the flow.
+
+In scan mode the partitions' timing views know only their ``core_clk`` and
+``rx_clk`` pins, while inside each partition its clock muxes pass its own
+``scan_clk`` pin. The top therefore defines ``scan_clk`` at its ``core_clk`` and
+``rx_clkN`` ports as well as at ``scan_clk``, and times each partition on it.
+This assumes that ``scan_clk`` reaches each partition's ``scan_clk`` pin at about
+the time that the top's ``core_clk`` and ``rx_clkN`` nets reach its ``core_clk``
+and ``rx_clk`` pins, which is not checked until the top's clock tree exists.
+Hold in scan mode is not yet closed on the partition (run record Partition
+routed: hold on the time count).
 
 
-Model of the update pipeline
-----------------------------
 
-The flow-table update pipeline reads the table's state and writes it seven
-cycles later. It is therefore model-checked in Murphi before its RTL is written
-(``make model``, outside CI). The model steps the pipeline cycle by cycle, with
-the A4 overlay, the A5 forwarding, the retired-write register and the A8
-fix-up, and compares each write-back with a reference that applies the same
-event in grant order. It checks ownership (no two ways hold one flow), data and
-order (each write-back and record equals the reference's) and deadlock.
+Model of the update rules
+-------------------------
 
-To stay small, the model holds one set of two ways, three flows, the five slots
-in flight and a time count of four values, with the age, idle and negative
-limits and the regression limits scaled to that count. It leaves out the hash,
-the histograms, the export FIFO and its admission, the partitions and their
-crossings, the sweep (it starts with all ways invalid) and read-out slots.
-The model fixes four rules that the interface states.
+The flow-table rules and the update pipeline, which reads an entry and writes
+it seven cycles later, are model-checked in Murphi (``make model``, outside CI,
+with ``make model-faults`` to show each fault below failing). There are two
+models.
 
-* A top register write takes effect between the A8 stages of two events,
-  in grant order. This lies within what the interface allows.
-* A data event stamped before the pending CNP makes no rate cut.
-* A data event whose age against the last time is negative keeps the last
-  time, tracked or not.
-* A CNP that found a notification pending starts a new one if the event ahead
-  of it on the same way has just cut.
+* The message model delivers data events, CNPs, configuration writes, scrubs and
+  ticks of the time count to one set, one event at a time, and compares the
+  table with a reference that keeps exact ages. Its count has 16 steps, each
+  standing for 2^20 counts, and a message may be stamped one step late. It
+  checks that no two ways hold one flow, the victim, each join and rate-cut
+  record, the scrub's evictions, the wrap bound and the number of records
+  outstanding.
+* The pipeline model steps A2 to A9 cycle by cycle, with four slots in flight,
+  the A4 overlay, the A5 forwarding, the retired-write register, the fix-up
+  from the event ahead and the register write. It compares each write-back and
+  record with a reference that applies the same events in grant order at
+  write-back, and checks ownership over the overlaid row.
 
-The results of the model are kept in the run records, and each counterexample
-becomes a testbench case.
+Both are run in five mixes, each kept under five minutes on two threads. The
+figures come from the run record First model check of the update rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 38 12 12
+
+   * - Run
+     - Model
+     - Mix
+     - States
+     - Time
+   * - ``join_one_way``
+     - messages
+     - 2 flows, 1 way, every message
+     - 28,630
+     - 2 s
+   * - ``join_two_ways``
+     - messages
+     - 3 flows, 2 ways, data, notifications, scrub
+     - 489,761
+     - 37 s
+   * - ``pipeline_notification``
+     - pipeline
+     - 3 flows, 2 ways, CE marks, notifications, scrub
+     - 807,100
+     - 69 s
+   * - ``pipeline_placement``
+     - pipeline
+     - 3 flows, 2 ways, tracked data, scrub
+     - 180,702
+     - 10 s
+   * - ``pipeline_regression``
+     - pipeline
+     - 2 flows, 1 way, CE, data, notifications, configuration
+     - 1,284,398
+     - 116 s
+
+To stay small, the models hold one set with at most two ways and three flows,
+and scale the time count, the age, idle and negative limits and the regression
+limits down with it. They leave out the hash, the histograms and read-out
+slots, the export FIFO and its admission (the message model only bounds the
+records outstanding), drop totals, the sweep (they start with every way
+invalid), and the partitions with their crossings. The pipeline model takes
+stamps in grant order. It applies the cut of the event ahead in A8, from the
+retired word, and corrects a word forwarded from A6 for the cut decided beside
+it, and it writes the registers in the configuration slot's A7. The RTL applies
+the cut in A6 and writes the registers in A5. Both give the same grant order,
+but the RTL's timing of these two steps is checked only by simulation. The
+message model ages the ways
+for the victim against the current count rather than against the event's
+stamp, and it expires CE and CNP times after two steps (2^21 counts), the limit
+before the last fault below lowered it.
+
+The first runs found five faults in the rules as first written. Each fixed
+rule is stated in the interface, and each fault has a row in the review table
+(M1 to M5).
+
+* A notification granted right behind a data event of its flow that cuts kept
+  the old notification time and sums. It now starts a new notification.
+* A configuration write in A1 reached the three events granted before it. The
+  top registers now take effect in grant order.
+* The victim's age against a late stamp made the newest flow look oldest. A
+  negative age now counts as 0.
+* A data event stamped before the pending notification could cut with a
+  latency of about 2^24. A cut now needs a notification age that is not
+  negative.
+* A scrub can be held off by export backpressure while the count runs on. The
+  expiry of CE and CNP times was lowered from 2^21 to 2^20 counts, which leaves
+  0.93 ms of margin, and the interface limits a stop of ``exp_tready`` to that
+  time.
+
+Each counterexample becomes a testbench case, and the cases below are the ones
+that the testbench must carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Case
+     - Name
+     - Stimulus and check
+   * - TB1
+     - notification after a cut
+     - A tracked data event that cuts, a CNP of the same flow granted right
+       behind it, then data. The CNP starts a new notification at its own time
+       with n and the sums at 0.
+   * - TB2
+     - configuration after a deciding event
+     - A ``CUT_THRESHOLD`` write granted right behind the data events that
+       decide a cut. The events granted before the write cut with the old
+       threshold.
+   * - TB3
+     - victim with an out-of-order stamp
+     - A new flow stamped before the last time of the newest flow of a full
+       set. The newest flow stays, and with every way newer than the stamp,
+       way 0 goes.
+   * - TB4
+     - data stamped before the CNP
+     - Tracked data stamped before a pending CNP of its flow, with a slope
+       above the threshold. No rate cut.
+   * - TB5
+     - scrub held off
+     - ``exp_tready`` low across a scrub interval with an entry near the idle
+       limit, at a reduced count width. The entry's ages stay exact within the
+       0.93 ms limit.
+   * - TB6
+     - the k - 3 retired write
+     - Flows A, B, B and A granted back to back in one set. The second A
+       event sees the first A event's write.
+   * - TB7
+     - R2
+     - A burst of tracked data of one flow after a cut. Exactly one rate-cut
+       record.
 
 
 Targets checked by the project's scripts
@@ -749,28 +1043,38 @@ Targets checked by the project's scripts
 
 The sign-off command checks timing, the power grid, IR drop, DRC and LVS
 against the specification's limits, and the slack it measures at each corner is
-kept in the run records. The targets below are checked by the
-project's scripts, and their results are kept in the run records.
+kept in the run records. The targets below are left to the project's own
+scripts, and their results are kept in the run records. Some of these scripts
+are not written yet, as the last column says.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 30 26 44
 
    * - Target
      - Limit
+     - Check
    * - utilization
      - 58% in the partition, 46% at the top
+     - floorplan check of the placed design
    * - clock skew
      - 80 ps per partition domain, 100 ps for ``core_clk`` across both levels
+     - reported by the clock tree stage, no script compares it yet
    * - clock insertion
      - 350 ps in a partition, 595 ps for ``core_clk`` from the top
+     - as clock skew
    * - Gray bus bit skew, and time count arrival spread across partitions
      - 150 ps, and 250 ps
+     - no script yet
    * - SLVT share
      - 32% of cells
+     - floorplan check of the placed design
    * - flat timing across both levels
      - no negative slack
+     - no script yet
    * - scan shift through each of the 36 chains
      - the pattern comes out intact
+     - no script yet. The floorplan check counts the chains of each clock.
    * - four-state reset simulation
      - no control output unknown after reset
+     - the testbench's four-state run (``make sim-4state``)

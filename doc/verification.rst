@@ -3,37 +3,38 @@ Verification plan
 =================
 
 The CNLA is verified against the interface document by a self-checking
-testbench at the top level, a reference model, unit benches for each level, a
-Murphi model of the flow-table update pipeline, and the checks of the
+testbench at the top level with its reference model, unit benches for each
+level, two Murphi models of the update rules, and the checks of the
 ``signoff`` command on the RTL and the netlists. This document is the plan. It
 reports no result, and results are kept in the run records.
 
-Parts of the plan are not built yet. Coverage joins the sign-off runs at RTL
-freeze, and mutants join from the first landing whose testbench passes. Until a
-check passes, it stands in ``tb/pending`` or ``signoff/pending`` with its
-figure.
+Parts of the plan are not built yet, and the sections below say which.
+Coverage joins the sign-off runs at RTL freeze, and mutants join from the first
+landing whose testbench passes. Until a check passes, it stands in
+``tb/pending`` or ``signoff/pending`` with its figure.
 
 
 Reference model
 ---------------
 
 The reference model is a SystemVerilog package of the testbench, written from
-the interface document before the RTL. It has two halves.
+the interface document. It has two halves.
 
 * The port half takes frames as the MAC sends them and predicts each event:
   classification, filter match, flow key, drop count and the partition's
-  register writes. It checks the stamp against the window of time count values
-  that the partition can have sampled, which covers the Gray register, the two
-  synchronizer stages and one count of skew.
+  register writes.
 * The top half takes events in grant order and applies the rules of the
   interface, section Flow table, one event at a time. It predicts the table,
   both histograms, the drop totals and each record.
 
-Because the order of grants among ports depends on the clock crossings, the
-testbench never looks inside the design for it. It learns the order from the
-records, where one exists, and compares order-free where the interface says
-that the order is free. Scrub evictions and drop totals are compared as a set,
-because their place among other records is free.
+Because the order of grants among ports and the sampling edge of each stamp
+depend on the clock crossings, the testbench never looks inside the design for
+them. The scoreboard keeps every alignment of stamps to clock edges that the
+records seen so far allow, each with its own copy of the model, and drops
+those that a record contradicts. It learns the grant order among ports from
+the records. Frames that end close to a reset are optional, as the interface
+allows. Scrub evictions and drop totals
+are compared as a set, because their place among other records is free.
 
 
 Top-level testbench
@@ -41,77 +42,113 @@ Top-level testbench
 
 The testbench ``cnla_tb`` instantiates ``cnla_top`` with the project's SRAM
 models and drives eight MAC streams on eight receive clocks, each at a random
-offset within ±100 ppm. It is written from the interface document, independently
-of the RTL. It runs in the simulator and in Verilator, which
-is what the sign-off command runs it in, and each run takes a seed. Besides the
-records, it checks with assertions that ``exp_tdata`` and ``exp_tlast`` hold
-while ``exp_tvalid`` is 1 and ``exp_tready`` is 0, that ``macN_tready`` is 0
-in reset, and that the drops each port reports match the events that it
-formed and could not write.
+phase and a random offset within ±100 ppm. It is written from the interface
+document, independently of the RTL. It runs in Verilator, which is what the
+sign-off command runs it in, and each run takes a test name and a seed
+(``make sim`` runs them all). Besides the records, it checks that
+``exp_tdata`` and ``exp_tlast`` hold while ``exp_tvalid`` is 1 and
+``exp_tready`` is 0, that ``macN_tready`` is 0 in reset, and that the drops
+each port reports match the events that it formed and could not write. The
+testbench is still being finished, and its runs below are the plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 44 38
+   :widths: 14 46 40
 
    * - Run
      - Stimulus
      - Checks
    * - workload
      - sustained mixed traffic on all eight ports: tracked connections with
-       CNPs and slowing senders, CE marks, untracked frames and configuration
-     - all records, cycles per event (goal at most 2.0, with scrub slots
-       counted as slots in use), activity for the power analysis
+       CNPs on their own port and on another, CE marks, untracked frames and
+       filler, after an opening burst held behind a read-out
+     - all records, cycles per event between marker records (goal at most
+       2.0, with scrub slots counted as slots in use), activity for the power
+       analysis
    * - deskew
-     - one packet into all eight ports at random phase, repeated at random
-       clock offsets
+     - one CNP into all eight ports at one instant, repeated at random phases
      - largest stamp difference of one packet (goal at most 3 counts, 2
        expected)
-   * - parser
-     - IPv4 with and without options, IPv6, one VLAN tag, 0x88A8 and two tags,
-       wrong UDP port, frames one byte either side of each length limit,
-       ``tuser`` on the last beat, each ``tkeep`` ending
-     - event or no event, and each field
-   * - filter and key
-     - four filter entries, two tracked connections between one pair of hosts,
-       data and CNPs of each, filter writes between frames
-     - keys, ``tracked`` flag, writes taking effect from the next frame
-   * - join and cut
-     - CE then CNP, repeated CE marks, a CNP with a notification pending,
-       steady and slowing flows, gaps above 65,535 counts, CE-marked tracked
-       data
-     - latencies, rate cuts and their n, histogram bins
-   * - hazards
-     - new flows in one set back to back, one flow back to back, three flows
-       granted in rotation, a long burst of one flow after a CNP
-     - records and final table state against the model
-   * - out of order
-     - a long frame on one port committed after a later short frame on
-       another, for data and for CNPs
-     - no sample, no join and no cut where the age is negative
-   * - registers and read-out
-     - each top register, read-out of each histogram and of the drop totals, a
-       ``READOUT`` while a read-out runs
-     - packets of 256 bins, clearing, totals, register timing outside the
-       three-slot window
-   * - backpressure
-     - ``exp_tready`` low for long and random stretches
-     - no record lost, drops counted, stream hold rule
-   * - single port
-     - minimum-size tracked frames on one port alone
-     - no drops
-   * - SRAM overwrite
-     - a way overwritten with a tag that shares no bits with the old one, a
-       histogram bin counted past 1
-     - table and bins against the model
-   * - feed-through
-     - random data on ``ft_in_*``, through a core reset
-     - two-cycle delay
    * - resets
-     - as in section Resets
-     - as in section Resets
+     - each receive reset and the core reset alone in mid-traffic, the core
+       reset with every port in mid-frame and filter writes inside it, a
+       frame in the first receive cycle after each reset
+     - what each reset clears and keeps, the first joins after a core reset
+   * - reset_min
+     - power-up from a random state, each reset at its minimum length alone
+       and together, and in each cycle of an event crossing
+     - tables empty after power-up, records and drops after each reset
+   * - overflow
+     - ``exp_tready`` held low while every port sends back-to-back
+       notifications, a receive reset between rounds, random stalls under
+       traffic and read-out
+     - no record lost, drops and totals against the events sent, totals kept
+       over a receive reset
+   * - config
+     - filter entries, priority and enable, a filter write right before a
+       frame, addresses that neither level decodes, the cut registers,
+       histogram shifts and read-outs, header and length cases, configuration
+       frames at the edges of the rules
+     - events, keys, ``tracked``, cuts and their n, histogram packets and
+       clearing, totals
+   * - review
+     - the review cases: one port at its peak rate, two new flows and a stale
+       hit in a full set, forwarding from one, two and three events back,
+       victims by age, a burst of one flow after its notification, a way
+       rewritten with a tag that shares no bits, a steady slow flow then a long
+       gap
+     - records and final state against the model
+   * - cases
+     - CE and tracked on one frame, an older stamp granted after a newer one, a
+       notification older than the mark, queue pairs between two hosts
+     - no sample, no join and no cut where the age is negative, keys
+   * - scan
+     - functional clocks stopped and ``scan_clk`` selected, resets in test
+       mode
+     - every domain runs on ``scan_clk``, the resets are held released
 
-Each counterexample of the Murphi model becomes a directed case in
-``tests/cases``.
+The testbench's four-state run (``make sim-4state``) is described under
+Resets.
+
+Cases from the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the Murphi models becomes a directed case. The
+specification, section Model of the update rules, lists the cases TB1 to TB7
+that the testbench must carry. Until a testbench run carries a case, the unit
+bench case below stands for it where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Case
+     - Testbench run
+     - Unit bench case
+   * - TB1
+     - planned
+     - update pipeline, case R2 (a CNP and a sample right behind the cutting
+       event)
+   * - TB2
+     - planned
+     - core bench, random phase (threshold writes in mid-traffic)
+   * - TB3
+     - planned
+     - update pipeline, case of the newest way (both forms)
+   * - TB4
+     - planned
+     - update pipeline, out-of-order case (samples before the pending CNP)
+   * - TB5
+     - planned
+     - open. It needs the update-pipeline bench at a reduced count width with
+       the scrubber held off.
+   * - TB6
+     - review, forwarding from one, two and three events back, covers the
+       retired write in the order A, B, C, A. The order A, B, B, A is planned.
+     - update pipeline, case R3 (A and B in one set, C in another)
+   * - TB7
+     - review, a burst of one flow after its notification
+     - update pipeline, case R2 (exactly one cut for the burst)
 
 
 Resets
@@ -124,59 +161,76 @@ Each reset is tested in the following ways.
 * With ``core_rst_n`` pulsed in mid-frame on each port, checking the first
   joined latency after it.
 * With an access in the first cycle after the reset ends: a transfer offered
-  in each cycle after ``rx_rst_nN`` rises, and an event waiting when the SRAM
-  sweep ends.
+  in the first receive cycle after each reset rises, and an event waiting when
+  the SRAM sweep ends.
 * At the minimum length (8 receive cycles, 16 core cycles), alone and
   together, from a random start state, and with the assertion placed in each
-  cycle of a pointer transfer between the clocks.
+  cycle of an event's transfer between the clocks.
 
 Four-state reset run
 ~~~~~~~~~~~~~~~~~~~~
 
-A short run of the simulator in four states applies the resets at their minimum
-length with all inputs known and checks that no control output is unknown
-after reset. The outputs checked are ``macN_tready``, ``exp_tvalid``,
-``exp_tlast`` while ``exp_tvalid`` is 1, and, inside, ``evt_valid`` and
-``evt_pop`` of each partition. ``ft_out_valid`` has no reset and must be known
-two cycles after ``ft_in_valid`` is known. This is one of the project's
-scripts.
+A short run of the testbench in the four-state simulator applies the resets at
+their minimum length with all inputs known and checks that no control output
+is unknown after reset. The outputs checked are ``macN_tready``,
+``exp_tvalid``, ``exp_tlast`` while ``exp_tvalid`` is 1, and, inside,
+``evt_valid`` and ``evt_pop`` of each partition. ``ft_out_valid`` has no reset
+and must be known two cycles after ``ft_in_valid`` is known.
 
 Netlist runs
 ~~~~~~~~~~~~
 
 The sign-off command runs the testbench on the synthesized and the final
 netlists of each level, from three random start states and from all ones.
+None has been run yet.
 
 
 Unit benches
 ------------
 
-The partition's unit bench drives the parser and the elastic buffer at each
-depth from 8 to 16, with random ratios between the receive and core clocks. It
-checks full and empty, drop counting, the read side's following entry, and the
-flush of each reset.
+The partition's unit bench drives one ``cnla_port`` at a fixed ratio of the
+receive and core clocks and at the depth set for the build (16 by default). It
+covers configuration frames, IPv4, IPv6 and VLAN data, CNPs, errored, short
+and malformed frames, a full buffer with its drop count (``EB_DEPTH`` + 2 events
+held), a core reset in mid-frame, a receive reset that clears the filter, and a
+configuration frame that applies to the next frame. Other depths and random
+clock ratios are planned.
 
-The top's unit bench drives the update pipeline with its time count width
-reduced, so that a flow can idle across a wrap, a CE mark can age past the
-expiry limit before its CNP, and the scrubber visits each set in a short run.
-The limits scale with the width as in the Murphi model.
+The top has two unit benches, both run in Verilator and in the four-state
+simulator (``make unit-top``).
+
+* The update-pipeline bench drives ``top_update`` directly, once at the full
+  24-bit count with the real scrub interval and once at a 14-bit count with a
+  scrub every 16 cycles, so that a flow can idle across a wrap and the
+  scrubber visits each set in a short run. Its limits scale with the width.
+  It checks every SRAM pin in every cycle, each record and the final table
+  against its model, with the cases R1, R2, R3, R8, R9, out-of-order stamps,
+  expiry at the limit, the newest way, a way stamped after the scrub's time,
+  and random traffic.
+* The core bench drives ``top_core`` with eight event queues and checks the
+  sweep, throughput with eight loaded ports, joins under export backpressure,
+  rate cuts, each kind of read-out with events offered behind it, random
+  traffic with register writes under random backpressure, and the scrubber.
 
 
 Scan shift
 ----------
 
-A project script loads the scan-stitched netlist of each level in the simulator
-with ``test_mode`` and ``scan_en`` at 1, shifts a pattern through each of the 36
-chains, and checks each chain's length and that the pattern comes out intact.
+A project script is to load the scan-stitched netlist of each level in the
+simulator with ``test_mode`` and ``scan_en`` at 1, shift a pattern through each
+of the 36 chains, and check each chain's length and that the pattern comes out
+intact. It is not written yet. The floorplan check counts the chains of each
+clock domain on the placed design.
 
 
 Model checking
 --------------
 
-``make model`` runs the Murphi model of the update pipeline outside CI. The
-model and what it leaves out are described in the specification, section Model
-of the update pipeline. A model that runs past five minutes is cut down, and the
-specification then says what was left out.
+``make model`` runs the two Murphi models outside CI, and ``make model-faults``
+applies each recorded fault to a copy and expects its counterexample. The
+models, their runs and what they leave out are described in the
+specification, section Model of the update rules. A model that runs past five
+minutes is cut down, and the specification then says what was left out.
 
 
 Coverage and mutants
@@ -205,46 +259,6 @@ through ``sync_2ff``, and each reset through ``reset_sync``.
 Review findings and their tests
 -------------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 92
-
-   * - ID
-     - Tests
-   * - R1
-     - Murphi model, testbench run hazards (new flows in one set, stale hit on
-       an evicted flow)
-   * - R2
-     - Murphi model, testbench run hazards (long burst of one flow after a CNP)
-   * - R3
-     - Murphi model, testbench run hazards (three flows in rotation)
-   * - R4
-     - all RTL and netlist runs with the project's SRAM models, placed timing
-       of the A3 path at SS
-   * - R5
-     - testbench run SRAM overwrite
-   * - R6
-     - four-state reset run, reset test of the first access after a core reset,
-       netlist runs from random start states
-   * - R7
-     - reset test with ``core_rst_n`` pulsed in mid-frame on each port
-   * - R8
-     - Murphi model, top unit bench at a reduced count width, scrubber test in
-       the same bench
-   * - R9
-     - testbench run join and cut (steady slow flow, sender cut to a long gap)
-   * - R10
-     - placed timing of the ``evt_*`` paths at SS, testbench run single port
-   * - R11
-     - testbench run backpressure
-   * - S1
-     - testbench run join and cut (CE-marked tracked data)
-   * - S2
-     - testbench run out of order, Murphi model
-   * - S3
-     - testbench run filter and key
-   * - S4
-     - top unit bench at a reduced count width, Murphi model
-   * - S5
-     - sign-off timing of the port budgets, flat timing across both levels,
-       the clock latency table after the clock tree
+The review table lists, for each fault R1 to R11, S1 to S5 and M1 to M5, the
+model run, unit bench case or testbench run that covers it, and says where a
+fault is not covered yet.
