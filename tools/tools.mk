@@ -28,7 +28,7 @@ SIM_RUN = $(SIMULATOR) sim -f $(1) --top $(2) $(addprefix -G,$(3)) --seed 1 --th
 
 # Four-state run of the top-level testbench from an unknown start:
 # $(call SIM_FOUR_STATE,list,top,plusargs)
-SIM_FOUR_STATE = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(3)
+SIM_FOUR_STATE = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(THREADS) $(3)
 
 # Stop at once when one of the four tools is missing
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
