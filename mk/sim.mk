@@ -1,0 +1,64 @@
+# Top-level testbench
+
+SIM_BUILD := $(BUILD)/sim
+SIM_PERIOD_NS := 0.8889
+
+SIM_RTL := rtl/cnla_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SIM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v tb/models/kit_cells.sv
+SIM_BENCH := tb/cnla_model_pkg.sv tb/cnla_frame_pkg.sv tb/cnla_scoreboard_pkg.sv tb/cnla_clock_source.sv \
+  tb/cnla_mac_driver.sv tb/cnla_export_monitor.sv tb/cnla_feedthrough_check.sv tb/cnla_tb.sv
+
+# One line per run, as the sign-off configuration lists them
+define SIM_RUNS
++test=workload +seed=1
++test=deskew +seed=2
++test=resets +seed=3
++test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4
++test=overflow +seed=5
++test=config +seed=6
++test=review +seed=7
++test=cases +seed=8
++test=scan +seed=9
+endef
+export SIM_RUNS
+
+SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: sim sim-build sim-4state
+
+sim-build: $(SIM_BUILD)/obj/bench
+
+$(SIM_BUILD)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(SIM_BUILD)
+	$(SIM_VERILATOR) --top-module cnla_tb -Mdir $(SIM_BUILD)/obj -o bench $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	  > $(SIM_BUILD)/build.log 2>&1 || (tail -20 $(SIM_BUILD)/build.log; exit 1)
+
+# Run every entry as the sign-off does, the core period last
+sim: $(SIM_BUILD)/obj/bench
+	@failed=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(SIM_BUILD)/run.$$name.log; \
+	  $(SIM_BUILD)/obj/bench $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	  figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' '); \
+	  printf '%-60s %-12s %6s s  %s\n' "$$name" "$${verdict:-NO VERDICT}" "$$cpu" "$$figures"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done <<< "$$SIM_RUNS"; \
+	echo "$$failed run(s) failed"; \
+	[ $$failed -eq 0 ]
+
+# Four-state start: no control output may stay unknown once reset has acted
+sim-4state: $(SIM_BUILD)/four_state.f
+	@test -n "$(SIM_FOUR_STATE)" || (echo "tools/tools.mk defines no SIM_FOUR_STATE"; exit 1)
+	$(call SIM_FOUR_STATE,$(SIM_BUILD)/four_state.f,cnla_tb,+test=xcheck +seed=11 +period_ns=$(SIM_PERIOD_NS)) \
+	  > $(SIM_BUILD)/four_state.log 2>&1; status=$$?; tail -3 $(SIM_BUILD)/four_state.log; \
+	  grep -q '^BENCH PASS' $(SIM_BUILD)/four_state.log && [ $$status -eq 0 ]
+
+$(SIM_BUILD)/four_state.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $@

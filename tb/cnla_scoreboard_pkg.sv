@@ -1,0 +1,746 @@
+// CNLA scoreboard
+
+package cnla_scoreboard_pkg;
+
+  import cnla_model_pkg::*;
+  import cnla_frame_pkg::*;
+
+  typedef enum int {
+    ACTION_FRAME,
+    ACTION_RECORD,
+    ACTION_CORE_ASSERT,
+    ACTION_RX_ASSERT,
+    ACTION_LAZY
+  } action_kind_e;
+
+  typedef enum int {
+    FRAME_CERTAIN,
+    FRAME_OPTIONAL,
+    FRAME_DISCARDED
+  } frame_status_e;
+
+  class action;
+    action_kind_e kind;
+    longint time_ps;
+    frame item;
+    bit [127:0] word;
+    bit last;
+    int port;
+    bit flag;
+  endclass
+
+  class expected_record;
+    bit [127:0] word;
+    bit [127:0] care;
+    bit last;
+    bit optional;
+    int histogram_id;
+    int bin;
+    longint window_from_ps;
+    string what;
+  endclass
+
+  // One alignment of stamps to clock edges, with its own model
+  class candidate;
+    int rx_back;
+    int count_offset;
+    flow_model model;
+    expected_record pipeline[8][$];
+    expected_record histograms[$];
+    expected_record drops[$];
+    bit alive;
+    string failure;
+    int matched;
+
+    function new(int rx_back_in, int count_offset_in);
+      rx_back = rx_back_in;
+      count_offset = count_offset_in;
+      model = new();
+      alive = 1;
+      matched = 0;
+    endfunction
+
+    function string name();
+      return $sformatf("stamp from rx edge -%0d, count offset %0d", rx_back, count_offset);
+    endfunction
+
+    function int outstanding();
+      int total;
+      total = histograms.size() + drops.size();
+      for (int p = 0; p < 8; p++) begin
+        foreach (pipeline[p][i]) if (!pipeline[p][i].optional) total++;
+      end
+      return total;
+    endfunction
+
+    function void clear_expectations();
+      for (int p = 0; p < 8; p++) pipeline[p].delete();
+      histograms.delete();
+      drops.delete();
+    endfunction
+  endclass
+
+  typedef struct {
+    port_event item;
+    frame source;
+  } pending_t;
+
+  function automatic string record_text(bit [127:0] word);
+    case (word[127:124])
+      RECORD_JOIN: return $sformatf("join port %0d time %0d latency %0d key %016h", word[122:120], word[119:96], word[95:72], word[63:0]);
+      RECORD_CUT: return $sformatf("rate cut port %0d time %0d latency %0d n %0d key %016h", word[122:120], word[119:96], word[95:72], word[71:64], word[63:0]);
+      RECORD_EVICTION: return $sformatf("eviction port %0d time %0d tag %06h set %0d", word[122:120], word[119:96], word[95:72], word[71:64]);
+      RECORD_HISTOGRAM: return $sformatf("histogram %0d bin %0d count %0d time %0d", word[32], word[71:64], word[31:0], word[119:96]);
+      RECORD_DROP: return $sformatf("drop total port %0d total %0d time %0d", word[122:120], word[31:0], word[119:96]);
+      default: return $sformatf("record %032h", word);
+    endcase
+  endfunction
+
+  class scoreboard;
+    longint delay_ps;
+    longint core_window_ps;
+    longint rx_window_ps;
+    longint release_window_ps;
+
+    longint core_edge_ps[$];
+    longint rx_edge_ps[8][$];
+    longint core_assert_ps[$];
+    longint core_release_ps[$];
+    longint rx_assert_ps[8][$];
+    longint rx_release_ps[8][$];
+
+    action actions[$];
+    port_parser parsers[8];
+    candidate candidates[$];
+
+    bit lazy;
+    pending_t pending[8][$];
+    bit [15:0] drop_count[8];
+    frame held[8][$];
+    bit processed[longint];
+    bit tainted[bit [63:0]];
+
+    frame outbox[8][$];
+    bit driver_busy[8];
+    bit in_frame[8];
+    longint frames_done[8];
+    longint last_eof_ps[8];
+    int ready_mode;
+    int ready_percent;
+
+    int errors;
+    int bench_errors;
+    int records_seen;
+    int events_by_phase[int];
+    int optional_events;
+    int discarded_frames;
+    longint record_edge[$];
+    bit [127:0] record_word_seen[$];
+    bit packet_open;
+    int packet_id;
+    int packet_next_bin;
+    bit all_dead_reported;
+    bit verbose;
+
+    function new();
+      delay_ps = 100_000;
+      core_window_ps = 80_000;
+      rx_window_ps = 60_000;
+      release_window_ps = 6_000;
+      for (int p = 0; p < 8; p++) begin
+        parsers[p] = new();
+        drop_count[p] = 0;
+        driver_busy[p] = 0;
+        in_frame[p] = 0;
+        frames_done[p] = 0;
+        last_eof_ps[p] = 0;
+      end
+      ready_mode = 0;
+      ready_percent = 100;
+      // Keep every alignment of stamps that the records allow, since the sampling edge is not seen at the ports
+      for (int back = 0; back <= 3; back++) begin
+        for (int offset = 1; offset <= 5; offset++) begin
+          candidate c;
+          c = new(back, offset);
+          candidates.push_back(c);
+        end
+      end
+      lazy = 0;
+      errors = 0;
+      bench_errors = 0;
+      records_seen = 0;
+      optional_events = 0;
+      discarded_frames = 0;
+      packet_open = 0;
+      all_dead_reported = 0;
+      verbose = $test$plusargs("verbose");
+    endfunction
+
+    function void error(string text);
+      errors++;
+      if (errors <= 20) $display("ERROR: %s", text);
+    endfunction
+
+    // A test asked for something the model cannot follow
+    function void bench_error(string text);
+      bench_errors++;
+      error({"bench: ", text});
+    endfunction
+
+    // Clock edges and resets, as the bench drives them
+
+    function void core_edge(longint time_ps);
+      core_edge_ps.push_back(time_ps);
+    endfunction
+
+    function void rx_edge(int port, longint time_ps);
+      rx_edge_ps[port].push_back(time_ps);
+    endfunction
+
+    function void core_reset_asserted(longint time_ps);
+      core_assert_ps.push_back(time_ps);
+    endfunction
+
+    // The export registers reset on the first edge, so a record can still leave on it
+    function void core_reset_applied(longint time_ps);
+      action step;
+      step = new();
+      step.kind = ACTION_CORE_ASSERT;
+      step.time_ps = time_ps;
+      actions.push_back(step);
+    endfunction
+
+    function void core_reset_released(longint time_ps);
+      core_release_ps.push_back(time_ps);
+    endfunction
+
+    function void rx_reset_asserted(int port, longint time_ps);
+      action step;
+      rx_assert_ps[port].push_back(time_ps);
+      step = new();
+      step.kind = ACTION_RX_ASSERT;
+      step.time_ps = time_ps;
+      step.port = port;
+      actions.push_back(step);
+    endfunction
+
+    function void rx_reset_released(int port, longint time_ps);
+      rx_release_ps[port].push_back(time_ps);
+    endfunction
+
+    function void set_lazy(bit on, longint time_ps);
+      action step;
+      step = new();
+      step.kind = ACTION_LAZY;
+      step.time_ps = time_ps;
+      step.flag = on;
+      actions.push_back(step);
+    endfunction
+
+    function void frame_done(frame item, longint time_ps);
+      action step;
+      step = new();
+      step.kind = ACTION_FRAME;
+      step.time_ps = time_ps;
+      step.item = item;
+      actions.push_back(step);
+    endfunction
+
+    function void record_seen(bit [127:0] word, bit last, longint edge_index, longint time_ps);
+      action step;
+      bit [3:0] kind;
+      int bin;
+      kind = word[127:124];
+      bin = word[71:64];
+      records_seen++;
+      if (verbose) $display("%0d ps: record %s", time_ps, record_text(word));
+      record_edge.push_back(edge_index);
+      record_word_seen.push_back(word);
+
+      // Check the record's frame
+      if (word[123] != 0) error($sformatf("record bit 123 set: %s", record_text(word)));
+      if (kind < RECORD_JOIN || kind > RECORD_DROP) error($sformatf("unknown record type %0d: %032h", kind, word));
+      if (kind == RECORD_HISTOGRAM) begin
+        if (last != (bin == 255)) error($sformatf("tlast %0d on %s", last, record_text(word)));
+        if (packet_open && (word[32] != packet_id || bin != packet_next_bin)) begin
+          error($sformatf("histogram packet broken: bin %0d of histogram %0d expected, got %s", packet_next_bin, packet_id, record_text(word)));
+        end
+        if (!packet_open && bin != 0) error($sformatf("histogram packet starts at %s", record_text(word)));
+        packet_open = !last;
+        packet_id = word[32];
+        packet_next_bin = bin + 1;
+      end else begin
+        if (!last) error($sformatf("tlast low on %s", record_text(word)));
+        if (packet_open) error($sformatf("record inside a histogram packet: %s", record_text(word)));
+        packet_open = 0;
+      end
+
+      step = new();
+      step.kind = ACTION_RECORD;
+      step.time_ps = time_ps;
+      step.word = word;
+      step.last = last;
+      actions.push_back(step);
+    endfunction
+
+    // Core edges after the last core reset release and before a time
+
+    function int count_below(const ref longint times[$], input longint limit);
+      int low;
+      int high;
+      int middle;
+      low = 0;
+      high = times.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (times[middle] < limit) low = middle + 1;
+        else high = middle;
+      end
+      return low;
+    endfunction
+
+    // The count holds at zero while the core reset is applied
+    function longint core_count_before(longint time_ps);
+      longint origin;
+      origin = -1;
+      foreach (core_assert_ps[i]) begin
+        if (core_assert_ps[i] <= time_ps && (i >= core_release_ps.size() || core_release_ps[i] > time_ps)) return 0;
+      end
+      foreach (core_release_ps[i]) if (core_release_ps[i] <= time_ps) origin = core_release_ps[i];
+      return count_below(core_edge_ps, time_ps) - (origin < 0 ? 0 : count_below(core_edge_ps, origin + 1));
+    endfunction
+
+    function bit [23:0] stamp_of(candidate c, frame item);
+      longint index;
+      longint count;
+      index = item.sof_edge - c.rx_back;
+      if (index < 0) index = 0;
+      count = core_count_before(rx_edge_ps[item.port][index]) - c.count_offset;
+      if (count < 0) count = 0;
+      return count[23:0];
+    endfunction
+
+    function longint time_count_at(candidate c, longint time_ps);
+      longint count;
+      count = core_count_before(time_ps) - c.count_offset + 1;
+      return count < 0 ? 0 : count;
+    endfunction
+
+    // Whether a frame reaches the top, given the resets around it
+    function frame_status_e status_of(frame item);
+      frame_status_e status;
+      longint release_ps;
+      status = FRAME_CERTAIN;
+      foreach (core_assert_ps[i]) begin
+        release_ps = i < core_release_ps.size() ? core_release_ps[i] : 64'h7FFF_FFFF_FFFF_FFFF;
+        if (item.eof_ps >= core_assert_ps[i] && item.sof_ps < release_ps) return FRAME_DISCARDED;
+        if (item.eof_ps >= core_assert_ps[i] && item.sof_ps < release_ps + release_window_ps) status = FRAME_OPTIONAL;
+        if (item.eof_ps < core_assert_ps[i] && item.eof_ps >= core_assert_ps[i] - core_window_ps) status = FRAME_OPTIONAL;
+      end
+      foreach (rx_assert_ps[item.port][i]) begin
+        if (item.eof_ps < rx_assert_ps[item.port][i] && item.eof_ps >= rx_assert_ps[item.port][i] - rx_window_ps) status = FRAME_OPTIONAL;
+      end
+      return status;
+    endfunction
+
+    // Feed one event to every live alignment
+    function void apply(port_event item, frame source, bit optional);
+      model_record produced[$];
+      expected_record expected;
+      flow_model shadow;
+      bit [23:0] stamp;
+
+      if (item.kind != KIND_CONFIG && tainted.exists(item.key) && !optional) begin
+        bench_error($sformatf("flow %016h used again after an uncertain event (frame %0d)", item.key, source.serial));
+      end
+      if (optional) begin
+        optional_events++;
+        if (item.kind == KIND_CONFIG) bench_error($sformatf("configuration frame %0d falls in a reset window", source.serial));
+        tainted[item.key] = 1;
+      end
+
+      foreach (candidates[i]) begin
+        candidate c;
+        c = candidates[i];
+        if (!c.alive) continue;
+        stamp = stamp_of(c, source);
+        produced.delete();
+        if (optional) begin
+          shadow = c.model.copy();
+          shadow.process(item, stamp, produced);
+          if (verbose && c == preferred()) begin
+            $display("uncertain frame %0d: stamp %0d, %0d records, flow present %0d", source.serial, stamp, produced.size(), c.model.key_present(item.key));
+          end
+        end else begin
+          c.model.process(item, stamp, produced);
+        end
+        foreach (produced[r]) begin
+          expected = new();
+          expected.word = produced[r].word;
+          expected.care = '1;
+          expected.last = 1;
+          expected.optional = optional;
+          expected.histogram_id = optional ? produced[r].histogram_id : -1;
+          expected.bin = produced[r].bin;
+          expected.what = $sformatf("frame %0d on port %0d (%s, stamp %0d)", source.serial, source.port, item.describe(), stamp);
+          c.pipeline[source.port].push_back(expected);
+        end
+        if (!optional && c.model.readout_request != 0) add_readout(c, c.model.readout_request, source);
+      end
+    endfunction
+
+    function void add_readout(candidate c, bit [2:0] request, frame source);
+      model_record histogram_records[$];
+      model_record drop_records[$];
+      expected_record expected;
+      bit [127:0] care;
+      care = '1;
+      care[119:96] = 0;
+      c.model.take_readout(request, histogram_records, drop_records);
+      foreach (histogram_records[i]) begin
+        expected = new();
+        expected.word = histogram_records[i].word;
+        expected.care = care;
+        expected.last = histogram_records[i].word[71:64] == 255;
+        expected.window_from_ps = source.eof_ps;
+        expected.what = $sformatf("read-out requested by frame %0d", source.serial);
+        c.histograms.push_back(expected);
+      end
+      foreach (drop_records[i]) begin
+        expected = new();
+        expected.word = drop_records[i].word;
+        expected.care = care;
+        expected.last = 1;
+        expected.window_from_ps = source.eof_ps;
+        expected.what = $sformatf("read-out requested by frame %0d", source.serial);
+        c.drops.push_back(expected);
+      end
+    endfunction
+
+    function void handle_frame(frame item);
+      frame_status_e status;
+      port_event found;
+      pending_t entry;
+      int p;
+      p = item.port;
+      processed[item.serial] = 1;
+      status = status_of(item);
+      if (status == FRAME_DISCARDED) begin
+        discarded_frames++;
+        return;
+      end
+      found = parsers[p].parse(item.bytes, item.error);
+      if (verbose) begin
+        $display("%0d ps: frame %0d port %0d, %s, %s", item.eof_ps, item.serial, p, status.name(),
+                 found == null ? "no event" : found.describe());
+      end
+      if (found == null) return;
+      found.port = p;
+      if (status == FRAME_CERTAIN) events_by_phase[item.phase] = events_by_phase.exists(item.phase) ? events_by_phase[item.phase] + 1 : 1;
+      if (lazy) begin
+        if (status != FRAME_CERTAIN) bench_error($sformatf("frame %0d is uncertain while grants are learned from records", item.serial));
+        entry.item = found;
+        entry.source = item;
+        pending[p].push_back(entry);
+        return;
+      end
+      found.drops = drop_count[p];
+      drop_count[p] = 0;
+      apply(found, item, status == FRAME_OPTIONAL);
+    endfunction
+
+    // Learn the grant order from a record, and count earlier events of its port without one as dropped
+    function void learn_from_record(bit [127:0] word);
+      int p;
+      int found;
+      bit [16:0] dropped;
+      pending_t entry;
+      p = word[122:120];
+      if (word[127:124] != RECORD_JOIN && word[127:124] != RECORD_CUT) return;
+      found = -1;
+      foreach (pending[p][i]) if (found < 0 && pending[p][i].item.key == word[63:0]) found = i;
+      if (found < 0) return;
+      for (int i = 0; i < found; i++) begin
+        dropped = {1'b0, drop_count[p]} + 1;
+        drop_count[p] = dropped[16] ? 16'hFFFF : dropped[15:0];
+        void'(pending[p].pop_front());
+      end
+      entry = pending[p].pop_front();
+      if (verbose) $display("grant order: frame %0d of port %0d after %0d dropped", entry.source.serial, p, found);
+      entry.item.drops = drop_count[p];
+      drop_count[p] = 0;
+      apply(entry.item, entry.source, 0);
+    endfunction
+
+    function bit record_matches(expected_record expected, bit [127:0] word, bit last);
+      return ((expected.word ^ word) & expected.care) == 0 && expected.last == last;
+    endfunction
+
+    function bit match_record(candidate c, bit [127:0] word, bit last, longint time_ps);
+      expected_record expected;
+      expected_record skipped;
+      int p;
+      longint count_low;
+      longint count_high;
+      bit [23:0] seen_time;
+      p = word[122:120];
+      seen_time = word[119:96];
+      skipped = null;
+      case (word[127:124])
+        RECORD_JOIN, RECORD_CUT, RECORD_EVICTION: begin
+          while (c.pipeline[p].size() > 0) begin
+            expected = c.pipeline[p][0];
+            if (record_matches(expected, word, last)) begin
+              void'(c.pipeline[p].pop_front());
+              if (expected.optional && expected.histogram_id >= 0) c.model.count(expected.histogram_id, expected.bin);
+              c.matched++;
+              return 1;
+            end
+            if (!expected.optional) begin
+              c.failure = $sformatf("port %0d: expected %s from %s, got %s", p, record_text(expected.word), expected.what, record_text(word));
+              return 0;
+            end
+            skipped = c.pipeline[p].pop_front();
+          end
+          c.failure = $sformatf("unexpected record %s", record_text(word));
+          if (skipped != null) begin
+            c.failure = $sformatf("%s (uncertain %s from %s passed over)", c.failure, record_text(skipped.word), skipped.what);
+          end
+          return 0;
+        end
+        RECORD_HISTOGRAM, RECORD_DROP: begin
+          expected = null;
+          if (word[127:124] == RECORD_HISTOGRAM) begin
+            if (c.histograms.size() > 0) expected = c.histograms.pop_front();
+          end else begin
+            foreach (c.drops[i]) begin
+              if (expected == null && c.drops[i].word[122:120] == p) begin
+                expected = c.drops[i];
+                c.drops.delete(i);
+              end
+            end
+          end
+          if (expected == null) begin
+            c.failure = $sformatf("unexpected record %s", record_text(word));
+            return 0;
+          end
+          if (!record_matches(expected, word, last)) begin
+            c.failure = $sformatf("expected %s from %s, got %s", record_text(expected.word), expected.what, record_text(word));
+            return 0;
+          end
+          count_low = time_count_at(c, expected.window_from_ps) - 6;
+          count_high = time_count_at(c, time_ps) + 6;
+          if (longint'(seen_time) < count_low || longint'(seen_time) > count_high) begin
+            c.failure = $sformatf("%s: time outside %0d..%0d", record_text(word), count_low, count_high);
+            return 0;
+          end
+          c.matched++;
+          return 1;
+        end
+        default: begin
+          c.failure = $sformatf("unexpected record %s", record_text(word));
+          return 0;
+        end
+      endcase
+    endfunction
+
+    function void handle_record(action step);
+      int alive;
+      if (lazy) learn_from_record(step.word);
+      alive = 0;
+      foreach (candidates[i]) begin
+        if (!candidates[i].alive) continue;
+        if (!match_record(candidates[i], step.word, step.last, step.time_ps)) candidates[i].alive = 0;
+        else alive++;
+      end
+      if (alive == 0) report_all_dead();
+    endfunction
+
+    function candidate preferred();
+      candidate best;
+      best = null;
+      foreach (candidates[i]) begin
+        if (best == null || candidates[i].matched > best.matched) best = candidates[i];
+      end
+      return best;
+    endfunction
+
+    function void report_all_dead();
+      candidate best;
+      if (all_dead_reported) return;
+      all_dead_reported = 1;
+      best = preferred();
+      error($sformatf("record mismatch (%s): %s", best.name(), best.failure));
+    endfunction
+
+    function void handle_core_assert();
+      foreach (candidates[i]) begin
+        candidate c;
+        c = candidates[i];
+        if (!c.alive) continue;
+        for (int p = 0; p < 8; p++) begin
+          foreach (c.pipeline[p][r]) begin
+            if (!c.pipeline[p][r].optional && c.alive) begin
+              c.alive = 0;
+              c.failure = $sformatf("%s from %s not seen before core reset", record_text(c.pipeline[p][r].word), c.pipeline[p][r].what);
+            end
+          end
+        end
+        if (c.alive && (c.histograms.size() > 0 || c.drops.size() > 0)) begin
+          c.alive = 0;
+          c.failure = "read-out records not seen before core reset";
+        end
+        c.clear_expectations();
+        c.model.reset();
+      end
+      tainted.delete();
+      for (int p = 0; p < 8; p++) pending[p].delete();
+      if (live_count() == 0) report_all_dead();
+    endfunction
+
+    function int live_count();
+      int alive;
+      alive = 0;
+      foreach (candidates[i]) if (candidates[i].alive) alive++;
+      return alive;
+    endfunction
+
+    function bit must_wait(frame item);
+      return item.after_serial >= 0 && !processed.exists(item.after_serial);
+    endfunction
+
+    // Frames that the arbiter is known to take after another port's frame
+    function void release_held();
+      bit moved;
+      frame item;
+      do begin
+        moved = 0;
+        for (int p = 0; p < 8; p++) begin
+          while (held[p].size() > 0 && !must_wait(held[p][0])) begin
+            item = held[p].pop_front();
+            handle_frame(item);
+            moved = 1;
+          end
+        end
+      end while (moved);
+    endfunction
+
+    function void handle(action step);
+      case (step.kind)
+        ACTION_FRAME: begin
+          if (held[step.item.port].size() > 0 || must_wait(step.item)) begin
+            held[step.item.port].push_back(step.item);
+          end else begin
+            handle_frame(step.item);
+          end
+          release_held();
+        end
+        ACTION_RECORD: handle_record(step);
+        ACTION_CORE_ASSERT: handle_core_assert();
+        ACTION_RX_ASSERT: begin
+          parsers[step.port].reset();
+          drop_count[step.port] = 0;
+          pending[step.port].delete();
+        end
+        ACTION_LAZY: begin
+          if (!step.flag) begin
+            for (int p = 0; p < 8; p++) begin
+              if (verbose && pending[p].size() > 0) $display("grant order: %0d events of port %0d left no record", pending[p].size(), p);
+              foreach (pending[p][i]) drop_count[p] = drop_count[p] == 16'hFFFF ? drop_count[p] : drop_count[p] + 1;
+              pending[p].delete();
+            end
+          end
+          lazy = step.flag;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Work through every action older than the delay
+    function void advance(longint now_ps);
+      while (actions.size() > 0 && actions[0].time_ps <= now_ps - delay_ps) begin
+        handle(actions.pop_front());
+      end
+    endfunction
+
+    function bit settled();
+      return actions.size() == 0;
+    endfunction
+
+    function int outstanding();
+      int most;
+      most = 0;
+      foreach (candidates[i]) if (candidates[i].alive && candidates[i].outstanding() > most) most = candidates[i].outstanding();
+      return most;
+    endfunction
+
+    function int pending_events();
+      int total;
+      total = 0;
+      for (int p = 0; p < 8; p++) total += pending[p].size() + held[p].size();
+      return total;
+    endfunction
+
+    // Where the bench stands, for a run that stops waiting
+    function void dump_state();
+      candidate best;
+      $display("state: %0d actions queued, %0d events pending, %0d records seen, %0d alignments left",
+               actions.size(), pending_events(), records_seen, live_count());
+      for (int p = 0; p < 8; p++) begin
+        $display("state: port %0d outbox %0d busy %0d in frame %0d frames %0d pending %0d held %0d",
+                 p, outbox[p].size(), driver_busy[p], in_frame[p], frames_done[p], pending[p].size(), held[p].size());
+      end
+      best = preferred();
+      for (int p = 0; p < 8; p++) begin
+        if (best.pipeline[p].size() > 0) begin
+          $display("state: port %0d waits for %s from %s", p, record_text(best.pipeline[p][0].word), best.pipeline[p][0].what);
+        end
+      end
+      if (best.histograms.size() > 0) $display("state: %0d histogram records awaited", best.histograms.size());
+      if (best.drops.size() > 0) $display("state: %0d drop total records awaited", best.drops.size());
+    endfunction
+
+    // Final verdict of the records
+    function void finish();
+      candidate best;
+      int kinds[16];
+      foreach (kinds[k]) kinds[k] = 0;
+      advance(64'h7FFF_FFFF_FFFF_FFFF);
+      if (pending_events() > 0) bench_error($sformatf("%0d events never placed in grant order", pending_events()));
+      foreach (candidates[i]) begin
+        candidate c;
+        c = candidates[i];
+        if (!c.alive) continue;
+        for (int p = 0; p < 8; p++) begin
+          foreach (c.pipeline[p][r]) begin
+            if (!c.pipeline[p][r].optional && c.alive) begin
+              c.alive = 0;
+              c.failure = $sformatf("missing %s from %s", record_text(c.pipeline[p][r].word), c.pipeline[p][r].what);
+            end
+          end
+        end
+        if (c.alive && c.histograms.size() > 0) begin
+          c.alive = 0;
+          c.failure = $sformatf("missing %0d histogram records, first %s", c.histograms.size(), record_text(c.histograms[0].word));
+        end
+        if (c.alive && c.drops.size() > 0) begin
+          c.alive = 0;
+          c.failure = $sformatf("missing %0d drop total records, first %s", c.drops.size(), record_text(c.drops[0].word));
+        end
+      end
+      if (live_count() == 0) begin
+        report_all_dead();
+        return;
+      end
+      best = preferred();
+      foreach (record_word_seen[i]) kinds[record_word_seen[i][127:124]]++;
+      $display("records: %0d seen, %0d matched (%s, %0d alignments left), %0d uncertain events, %0d frames lost to resets",
+               records_seen, best.matched, best.name(), live_count(), optional_events, discarded_frames);
+      $display("records: %0d joins, %0d rate cuts, %0d evictions, %0d histogram bins, %0d drop totals",
+               kinds[RECORD_JOIN], kinds[RECORD_CUT], kinds[RECORD_EVICTION], kinds[RECORD_HISTOGRAM], kinds[RECORD_DROP]);
+    endfunction
+  endclass
+
+  scoreboard board = new();
+
+endpackage

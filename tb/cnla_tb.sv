@@ -1,0 +1,1472 @@
+// CNLA top-level testbench
+
+module cnla_tb;
+
+  import cnla_model_pkg::*;
+  import cnla_frame_pkg::*;
+  import cnla_scoreboard_pkg::*;
+
+  // Clocks, resets and test pins
+  logic core_clk;
+  logic scan_clk;
+  logic [7:0] rx_clk;
+  logic core_eff;
+  logic core_rst_n = 1;
+  logic [7:0] rx_rst_n = 8'hFF;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  bit functional_on = 0;
+  bit scan_on = 0;
+  longint core_half_fs = 444_450;
+  longint core_phase_fs = 0;
+  longint rx_half_fs[8];
+  longint rx_phase_fs[8];
+  longint scan_half_fs = 2_500_000;
+
+  // Stream and bus signals
+  logic [255:0] mac_tdata[8];
+  logic [31:0] mac_tkeep[8];
+  logic [7:0] mac_tvalid;
+  logic [7:0] mac_tlast;
+  logic [7:0] mac_tuser;
+  wire [7:0] mac_tready;
+  logic [511:0] ft_in_data;
+  logic ft_in_valid;
+  wire [511:0] ft_out_data;
+  wire ft_out_valid;
+  wire [127:0] exp_tdata;
+  wire exp_tvalid;
+  wire exp_tlast;
+  logic exp_tready;
+
+  assign core_eff = test_mode ? scan_clk : core_clk;
+
+  cnla_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk0(rx_clk[0]), .rx_rst_n0(rx_rst_n[0]),
+    .rx_clk1(rx_clk[1]), .rx_rst_n1(rx_rst_n[1]),
+    .rx_clk2(rx_clk[2]), .rx_rst_n2(rx_rst_n[2]),
+    .rx_clk3(rx_clk[3]), .rx_rst_n3(rx_rst_n[3]),
+    .rx_clk4(rx_clk[4]), .rx_rst_n4(rx_rst_n[4]),
+    .rx_clk5(rx_clk[5]), .rx_rst_n5(rx_rst_n[5]),
+    .rx_clk6(rx_clk[6]), .rx_rst_n6(rx_rst_n[6]),
+    .rx_clk7(rx_clk[7]), .rx_rst_n7(rx_rst_n[7]),
+    .mac0_tdata(mac_tdata[0]), .mac0_tkeep(mac_tkeep[0]), .mac0_tvalid(mac_tvalid[0]), .mac0_tlast(mac_tlast[0]), .mac0_tuser(mac_tuser[0]), .mac0_tready(mac_tready[0]),
+    .mac1_tdata(mac_tdata[1]), .mac1_tkeep(mac_tkeep[1]), .mac1_tvalid(mac_tvalid[1]), .mac1_tlast(mac_tlast[1]), .mac1_tuser(mac_tuser[1]), .mac1_tready(mac_tready[1]),
+    .mac2_tdata(mac_tdata[2]), .mac2_tkeep(mac_tkeep[2]), .mac2_tvalid(mac_tvalid[2]), .mac2_tlast(mac_tlast[2]), .mac2_tuser(mac_tuser[2]), .mac2_tready(mac_tready[2]),
+    .mac3_tdata(mac_tdata[3]), .mac3_tkeep(mac_tkeep[3]), .mac3_tvalid(mac_tvalid[3]), .mac3_tlast(mac_tlast[3]), .mac3_tuser(mac_tuser[3]), .mac3_tready(mac_tready[3]),
+    .mac4_tdata(mac_tdata[4]), .mac4_tkeep(mac_tkeep[4]), .mac4_tvalid(mac_tvalid[4]), .mac4_tlast(mac_tlast[4]), .mac4_tuser(mac_tuser[4]), .mac4_tready(mac_tready[4]),
+    .mac5_tdata(mac_tdata[5]), .mac5_tkeep(mac_tkeep[5]), .mac5_tvalid(mac_tvalid[5]), .mac5_tlast(mac_tlast[5]), .mac5_tuser(mac_tuser[5]), .mac5_tready(mac_tready[5]),
+    .mac6_tdata(mac_tdata[6]), .mac6_tkeep(mac_tkeep[6]), .mac6_tvalid(mac_tvalid[6]), .mac6_tlast(mac_tlast[6]), .mac6_tuser(mac_tuser[6]), .mac6_tready(mac_tready[6]),
+    .mac7_tdata(mac_tdata[7]), .mac7_tkeep(mac_tkeep[7]), .mac7_tvalid(mac_tvalid[7]), .mac7_tlast(mac_tlast[7]), .mac7_tuser(mac_tuser[7]), .mac7_tready(mac_tready[7]),
+    .ft_in_data(ft_in_data),
+    .ft_in_valid(ft_in_valid),
+    .ft_out_data(ft_out_data),
+    .ft_out_valid(ft_out_valid),
+    .exp_tdata(exp_tdata),
+    .exp_tvalid(exp_tvalid),
+    .exp_tlast(exp_tlast),
+    .exp_tready(exp_tready),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clock sources
+  cnla_clock_source u_core_clock (.run(functional_on), .half_fs(core_half_fs), .phase_fs(core_phase_fs), .clk(core_clk));
+  cnla_clock_source u_scan_clock (.run(scan_on), .half_fs(scan_half_fs), .phase_fs(64'd1_000_000), .clk(scan_clk));
+
+  for (genvar p = 0; p < 8; p++) begin : port
+    cnla_clock_source u_rx_clock (.run(functional_on), .half_fs(rx_half_fs[p]), .phase_fs(rx_phase_fs[p]), .clk(rx_clk[p]));
+
+    cnla_mac_driver #(.PORT(p)) u_driver (
+      .rx_clk(rx_clk[p]),
+      .scan_clk(scan_clk),
+      .rst_n(rx_rst_n[p]),
+      .test_mode(test_mode),
+      .tdata(mac_tdata[p]),
+      .tkeep(mac_tkeep[p]),
+      .tvalid(mac_tvalid[p]),
+      .tlast(mac_tlast[p]),
+      .tuser(mac_tuser[p]),
+      .tready(mac_tready[p])
+    );
+  end
+
+  cnla_export_monitor u_monitor (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .tdata(exp_tdata),
+    .tvalid(exp_tvalid),
+    .tlast(exp_tlast),
+    .tready(exp_tready)
+  );
+
+  cnla_feedthrough_check u_feedthrough (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .ft_in_data(ft_in_data),
+    .ft_in_valid(ft_in_valid),
+    .ft_out_data(ft_out_data),
+    .ft_out_valid(ft_out_valid)
+  );
+
+  random_source random;
+  frame_builder builder;
+  longint next_serial = 1;
+  int phase = 0;
+  int set_load[256];
+  string test_name;
+  longint seed;
+
+  // Read the time into a variable first: the simulator scales an expression of $realtime as whole units
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Flow between a sender (reaction point) and a receiver (notification point)
+  typedef struct {
+    host_t rp;
+    host_t np;
+    bit [23:0] rp_qpn;
+    bit [23:0] np_qpn;
+  } flow_t;
+
+  function automatic flow_t make_flow(bit v6 = 0);
+    flow_t flow;
+    flow.rp = host4({8'h0A, 24'(random.word())});
+    flow.np = host4({8'h0A, 24'(random.word())});
+    if (v6) begin
+      flow.rp.v6 = 1;
+      flow.rp.address = {32'hFD00_0000, random.word(), random.word(), random.word()};
+      flow.np.v6 = 1;
+      flow.np.address = {32'hFD00_0000, random.word(), random.word(), random.word()};
+    end
+    flow.rp_qpn = 24'(random.word());
+    flow.np_qpn = 24'(random.word());
+    return flow;
+  endfunction
+
+  function automatic bit [63:0] plain_key(flow_t flow);
+    return {host_fold(flow.rp), host_fold(flow.np)};
+  endfunction
+
+  function automatic bit [63:0] tracked_key(flow_t flow);
+    return {host_fold(flow.rp), host_fold(flow.np) ^ {8'h00, flow.np_qpn}};
+  endfunction
+
+  function automatic int set_of(bit [63:0] key);
+    bit [31:0] hash;
+    hash = key_hash(key);
+    return hash[7:0];
+  endfunction
+
+  function automatic bit [23:0] tag_of(bit [63:0] key);
+    bit [31:0] hash;
+    hash = key_hash(key);
+    return hash[31:8];
+  endfunction
+
+  // New flow whose key lands in a set with room, so no set overflows
+  function automatic flow_t roomy_flow(bit tracked, bit v6 = 0);
+    flow_t flow;
+    int set;
+    int tries;
+    tries = 0;
+    do begin
+      flow = make_flow(v6);
+      set = set_of(tracked ? tracked_key(flow) : plain_key(flow));
+      tries++;
+    end while (set_load[set] >= 5 && tries < 100_000);
+    if (tries >= 100_000) board.bench_error("no set has room for another flow");
+    set_load[set]++;
+    return flow;
+  endfunction
+
+  // New untracked flow whose key lands in a given set
+  function automatic flow_t flow_in_set(int set);
+    flow_t flow;
+    do flow = make_flow(); while (set_of(plain_key(flow)) != set);
+    return flow;
+  endfunction
+
+  // A set length grows by a beat for IPv6, whose headers are 20 bytes longer
+  function automatic frame data_of(flow_t flow, bit ce, int length = 0);
+    if (length > 0 && flow.rp.v6) length += 32;
+    return builder.data(flow.rp, flow.np, flow.np_qpn, ce, length, random.chance(15));
+  endfunction
+
+  function automatic frame cnp_of(flow_t flow, int length = 0);
+    if (length > 0 && flow.rp.v6) length += 32;
+    return builder.cnp(flow.np, flow.rp, flow.rp_qpn, length, random.chance(15));
+  endfunction
+
+  function automatic void send(int port_index, frame item, int idle = 0);
+    item.idle_before = idle;
+    item.phase = phase;
+    item.serial = next_serial++;
+    board.outbox[port_index].push_back(item);
+  endfunction
+
+  // Put a frame ahead of everything queued on a port
+  function automatic void send_first(int port_index, frame item);
+    item.idle_before = 0;
+    item.phase = phase;
+    item.serial = next_serial++;
+    board.outbox[port_index].push_front(item);
+  endfunction
+
+  // Pad some configuration frames past the minimum, so later beats pass the captured fields
+  function automatic void write_register(int port_index, bit [15:0] address, bit [47:0] value, int idle = 2);
+    send(port_index, builder.configuration(address, value, random.chance(50) ? random.range(65, 160) : 0), idle);
+  endfunction
+
+  // Load filter entry e of a port with a flow
+  function automatic void track(int port_index, int entry, flow_t flow, bit enable = 1);
+    write_register(port_index, 16'(4 * entry + 0), {16'h0, host_fold(flow.rp)});
+    write_register(port_index, 16'(4 * entry + 1), {16'h0, host_fold(flow.np)});
+    write_register(port_index, 16'(4 * entry + 2), {flow.rp_qpn, flow.np_qpn});
+    write_register(port_index, 16'(4 * entry + 3), {47'h0, enable});
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_eff);
+  endtask
+
+  function automatic bit drivers_busy();
+    for (int p = 0; p < 8; p++) begin
+      if (board.outbox[p].size() > 0 || board.driver_busy[p]) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_sent(int limit = 100_000);
+    int waited;
+    waited = 0;
+    while (drivers_busy() && waited < limit) begin
+      @(posedge core_eff);
+      waited++;
+    end
+    if (drivers_busy()) begin
+      board.error("frames still queued at the MAC streams");
+      board.dump_state();
+    end
+  endtask
+
+  // Wait until every expected record has been seen and the stream has been quiet for a while
+  task automatic settle(int limit = 60_000, bit allow_pending = 0);
+    int waited;
+    int seen;
+    longint quiet_from;
+    bit done;
+    wait_sent();
+    waited = 0;
+    seen = board.records_seen;
+    quiet_from = now_ps();
+    done = 0;
+    while (!done && waited < limit) begin
+      wait_core(8);
+      waited += 8;
+      if (board.records_seen != seen) begin
+        seen = board.records_seen;
+        quiet_from = now_ps();
+      end
+      done = now_ps() - quiet_from > board.delay_ps + 50_000 && board.settled() && board.outstanding() == 0
+             && (allow_pending || board.pending_events() == 0);
+    end
+    if (!done) begin
+      board.error($sformatf("%0d expected records still missing after %0d cycles", board.outstanding(), waited));
+      board.dump_state();
+    end
+  endtask
+
+  task automatic core_reset(int cycles, bit aligned = 1);
+    if (aligned) @(negedge core_clk);
+    core_rst_n = 0;
+    board.core_reset_asserted(now_ps());
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    board.core_reset_released(now_ps());
+  endtask
+
+  task automatic rx_reset(int port_index, int cycles, bit aligned = 1);
+    if (aligned) @(negedge rx_clk[port_index]);
+    rx_rst_n[port_index] = 0;
+    board.rx_reset_asserted(port_index, now_ps());
+    repeat (cycles) @(posedge rx_clk[port_index]);
+    @(negedge rx_clk[port_index]);
+    rx_rst_n[port_index] = 1;
+    board.rx_reset_released(port_index, now_ps());
+  endtask
+
+  task automatic release_rx(int port_index, int cycles);
+    repeat (cycles) @(posedge rx_clk[port_index]);
+    @(negedge rx_clk[port_index]);
+    rx_rst_n[port_index] = 1;
+    board.rx_reset_released(port_index, now_ps());
+  endtask
+
+  // Start from power-up with every reset applied together
+  task automatic start_up(int core_cycles = 20, int rx_cycles = 12);
+    $display("start-up: core reset %0d cycles, receive resets %0d cycles", core_cycles, rx_cycles);
+
+    // Assert after time zero, so the synchronisers see a falling edge before any clock runs
+    #0.1;
+    core_rst_n = 0;
+    rx_rst_n = 8'h00;
+    board.core_reset_asserted(now_ps());
+    for (int p = 0; p < 8; p++) board.rx_reset_asserted(p, now_ps());
+    functional_on = 1;
+    fork
+      begin
+        repeat (core_cycles) @(posedge core_clk);
+        @(negedge core_clk);
+        core_rst_n = 1;
+        board.core_reset_released(now_ps());
+      end
+      release_rx(0, rx_cycles);
+      release_rx(1, rx_cycles);
+      release_rx(2, rx_cycles);
+      release_rx(3, rx_cycles);
+      release_rx(4, rx_cycles);
+      release_rx(5, rx_cycles);
+      release_rx(6, rx_cycles);
+      release_rx(7, rx_cycles);
+    join
+    wait_core(300);
+  endtask
+
+  // Index of the first histogram record with this bin seen after a given record
+  function automatic int find_bin(int from, int bin);
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] == RECORD_HISTOGRAM && board.record_word_seen[i][71:64] == bin) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_bin(int from, int bin, output int index);
+    int waited;
+    waited = 0;
+    index = find_bin(from, bin);
+    while (index < 0 && waited < 5000) begin
+      wait_core(4);
+      waited += 4;
+      index = find_bin(from, bin);
+    end
+    if (index < 0) board.error($sformatf("read-out bin %0d never seen", bin));
+  endtask
+
+  // Start a histogram read-out, which takes every slot for a while, and wait until it runs
+  task automatic block_grants(int port_index, output int first_bin, input bit [2:0] which = 3'b001);
+    int from;
+    from = board.record_word_seen.size();
+    write_register(port_index, 16'h0103, {45'h0, which}, 0);
+    wait_bin(from, 0, first_bin);
+  endtask
+
+  function automatic int count_records(int from, bit [3:0] kind);
+    int total;
+    total = 0;
+    for (int i = from; i < board.record_word_seen.size(); i++) if (board.record_word_seen[i][127:124] == kind) total++;
+    return total;
+  endfunction
+
+  // Background traffic for the reset tests
+  bit streams_on = 0;
+  flow_t armed[8][$];
+  flow_t steady[8];
+  int stream_mode = 0;
+
+  function automatic frame stream_frame(int port_index);
+    int choice;
+    frame item;
+    choice = random.range(0, 99);
+    if (stream_mode == 1) return data_of(steady[port_index], 1, 32 * random.range(7, 10));
+    if (choice < 25 && armed[port_index].size() > 0) return cnp_of(armed[port_index].pop_front(), 32 * random.range(2, 12));
+    if (choice < 60) return data_of(make_flow(random.chance(20)), 1, 32 * random.range(4, 14));
+    item = builder.filler(32 * random.range(4, 14));
+    return item;
+  endfunction
+
+  task automatic stream_port(int port_index);
+    while (streams_on) begin
+      if (board.outbox[port_index].size() == 0) send(port_index, stream_frame(port_index), random.range(0, 4));
+      @(posedge rx_clk[port_index]);
+    end
+  endtask
+
+  task automatic start_streams(int mode);
+    stream_mode = mode;
+    streams_on = 1;
+    fork
+      stream_port(0);
+      stream_port(1);
+      stream_port(2);
+      stream_port(3);
+      stream_port(4);
+      stream_port(5);
+      stream_port(6);
+      stream_port(7);
+    join_none
+  endtask
+
+  task automatic stop_streams();
+    streams_on = 0;
+    wait_core(4);
+  endtask
+
+  // Arm flows with a pending CE mark, for joins later
+  task automatic arm_flows(int count);
+    flow_t flow;
+    for (int i = 0; i < count; i++) begin
+      for (int p = 0; p < 8; p++) begin
+        flow = roomy_flow(0);
+        armed[p].push_back(flow);
+        send(p, data_of(flow, 1), random.range(4, 12));
+      end
+    end
+    settle();
+  endtask
+
+  task automatic wait_all_in_frame(int limit = 2000);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      all = 1;
+      for (int p = 0; p < 8; p++) if (!board.in_frame[p]) all = 0;
+    end while (!all && waited < limit);
+  endtask
+
+  // Wait for the end of the next frame on a port, then step a number of negative edges
+  task automatic after_frame_end(int port_index, longint done_before, int rx_edges);
+    while (board.frames_done[port_index] == done_before) begin
+      @(negedge rx_clk[port_index]);
+      #0.002;
+    end
+    repeat (rx_edges) @(negedge rx_clk[port_index]);
+  endtask
+
+  task automatic finish_test();
+    settle();
+    board.finish();
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", board.errors);
+    end
+    $finish;
+  endtask
+
+  // Sustained load on all eight ports
+  localparam int WORK_SLOTS = 300;
+  localparam int GUARD_SLOTS = 24;
+
+  frame plan[8][WORK_SLOTS];
+
+  function automatic int place(int port_index, int slot, frame item);
+    while (slot < WORK_SLOTS - 1 && plan[port_index][slot] != null) slot++;
+    if (slot >= WORK_SLOTS - 1) return WORK_SLOTS;
+    plan[port_index][slot] = item;
+    return slot;
+  endfunction
+
+  // Tracked flow whose notifications come back on its own port
+  function automatic void plan_local_loop(int port_index, flow_t flow);
+    int slot;
+    int count;
+    int mark;
+    slot = random.range(1, 4);
+    while (slot < WORK_SLOTS - 1) begin
+      count = random.range(5, 8);
+      mark = random.range(0, count - 2);
+      for (int i = 0; i < count && slot < WORK_SLOTS - 1; i++) begin
+        slot = place(port_index, slot, data_of(flow, i == mark || random.chance(8), random.range(64, 96))) + random.range(3, 4);
+      end
+      slot = place(port_index, slot, cnp_of(flow, random.range(64, 96))) + 2;
+      for (int gap = 3; gap <= 11 && slot < WORK_SLOTS - 1; gap++) begin
+        slot = place(port_index, slot, data_of(flow, 0, random.range(64, 96))) + gap;
+      end
+    end
+  endfunction
+
+  // Tracked flow whose notifications come back on another port. The notification keeps GUARD_SLOTS
+  // slots away from the flow's data, because two ports' events are granted in arrival order only at that distance.
+  function automatic void plan_crossing(int port_index, flow_t flow);
+    int slot;
+    int count;
+    int mark;
+    int last;
+    int back_port;
+    back_port = (port_index + 3) % 8;
+    slot = random.range(1, 6);
+    while (slot < WORK_SLOTS - 1) begin
+      count = random.range(5, 8);
+      mark = random.range(0, count - 1);
+      last = slot;
+      for (int i = 0; i < count && slot < WORK_SLOTS - 1; i++) begin
+        last = place(port_index, slot, data_of(flow, i == mark, random.range(64, 96)));
+        slot = last + random.range(3, 5);
+      end
+      if (last >= WORK_SLOTS - 1) break;
+      slot = place(back_port, last + GUARD_SLOTS, cnp_of(flow, random.range(64, 96))) + GUARD_SLOTS;
+    end
+  endfunction
+
+  task automatic test_workload();
+    flow_t loop_flow[8];
+    flow_t crossing[8];
+    flow_t local_flow[8][6];
+    flow_t start_marker[8];
+    flow_t end_marker[8];
+    bit [63:0] marker_key[bit [63:0]];
+    int first_bin;
+    int last_bin;
+    int first_record;
+    int last_record;
+    int events;
+    int used;
+    int length;
+    longint cycles;
+    real per_event;
+    frame item;
+
+    start_up();
+    $display("workload: tracking 16 flows and arming markers");
+    for (int p = 0; p < 8; p++) begin
+      loop_flow[p] = roomy_flow(1);
+      crossing[p] = roomy_flow(1, p == 2);
+      for (int j = 0; j < 6; j++) local_flow[p][j] = roomy_flow(0, j < 2);
+      start_marker[p] = roomy_flow(0);
+      end_marker[p] = roomy_flow(0);
+    end
+    for (int p = 0; p < 8; p++) begin
+      track(p, 0, loop_flow[p]);
+      track(p, 1, crossing[p]);
+      track(p, 2, crossing[(p + 5) % 8]);
+      send(p, data_of(start_marker[p], 1), 8);
+      send(p, data_of(end_marker[p], 1), 8);
+    end
+    settle();
+
+    // Plan every port's event slots
+    foreach (plan[p, s]) plan[p][s] = null;
+    for (int p = 0; p < 8; p++) begin
+      plan[p][0] = cnp_of(start_marker[p], 64);
+      plan[p][WORK_SLOTS - 1] = cnp_of(end_marker[p], 64);
+    end
+    for (int p = 0; p < 8; p++) plan_crossing(p, crossing[p]);
+    for (int p = 0; p < 8; p++) plan_local_loop(p, loop_flow[p]);
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 1; s < WORK_SLOTS - 1; s++) begin
+        if (plan[p][s] == null) begin
+          int j;
+          j = random.range(0, 5);
+          plan[p][s] = random.chance(65) ? data_of(local_flow[p][j], 1, random.range(64, 128)) : cnp_of(local_flow[p][j], random.range(64, 96));
+        end
+      end
+    end
+
+    // Queue an opening burst while a read-out holds the arbiter
+    $display("workload: %0d event slots per port, opening burst behind a read-out", WORK_SLOTS);
+    block_grants(0, first_bin);
+    phase = 1;
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 5; s++) send(p, plan[p][s], 0);
+    end
+    wait_bin(first_bin, 255, last_bin);
+
+    // Then one event every 11 or 12 receive cycles, with other traffic between
+    for (int p = 0; p < 8; p++) begin
+      used = 0;
+      for (int s = 5; s < WORK_SLOTS; s++) begin
+        length = s % 10 == 9 ? 12 : 11;
+        send(p, plan[p][s], s == 5 ? 0 : length - used);
+        used = plan[p][s].beats();
+        if (s < WORK_SLOTS - 1 && random.chance(30)) begin
+          item = builder.filler(random.range(64, 96));
+          send(p, item, 0);
+          used += item.beats();
+        end
+      end
+    end
+    wait_sent();
+    phase = 2;
+    settle();
+
+    // Measure between the first and last records of the loaded phase
+    for (int p = 0; p < 8; p++) begin
+      marker_key[plain_key(start_marker[p])] = 1;
+      marker_key[plain_key(end_marker[p])] = 2;
+    end
+    first_record = last_bin + 1;
+    last_record = board.record_word_seen.size() - 1;
+    events = board.events_by_phase.exists(1) ? board.events_by_phase[1] : 0;
+    if (last_record <= first_record || events < 2) begin
+      board.error("workload: no records to measure");
+    end else begin
+      if (!marker_key.exists(board.record_word_seen[first_record][63:0]) || marker_key[board.record_word_seen[first_record][63:0]] != 1) begin
+        board.error($sformatf("workload: first record is not an opening marker: %s", record_text(board.record_word_seen[first_record])));
+      end
+      if (!marker_key.exists(board.record_word_seen[last_record][63:0]) || marker_key[board.record_word_seen[last_record][63:0]] != 2) begin
+        board.error($sformatf("workload: last record is not a closing marker: %s", record_text(board.record_word_seen[last_record])));
+      end
+      cycles = board.record_edge[last_record] - board.record_edge[first_record];
+      per_event = real'(cycles) / real'(events - 1);
+      $display("workload: %0d events granted in %0d core cycles, %0d records", events, cycles, last_record - first_record + 1);
+      $display("FIGURE core_cycles_per_event %0.4f", per_event);
+    end
+
+    // Read back both histograms and the drop totals
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // One frame into all eight ports at once
+  localparam int DESKEW_REPEATS = 20;
+
+  task automatic test_deskew();
+    flow_t base;
+    flow_t flows[8];
+    bit [63:0] key;
+    frame probe;
+    frame item;
+    longint start;
+    int from;
+    int waited;
+    int worst;
+    int low;
+    int high;
+    bit [23:0] stamp;
+    int found;
+
+    start_up();
+    base = roomy_flow(1);
+    for (int p = 0; p < 8; p++) begin
+      flows[p] = base;
+      flows[p].np_qpn = base.np_qpn ^ (24'h01_0101 * (p + 1));
+      track(p, 0, flows[p]);
+    end
+    settle();
+    worst = 0;
+    for (int repeat_index = 0; repeat_index < DESKEW_REPEATS; repeat_index++) begin
+      for (int p = 0; p < 8; p++) send(p, data_of(flows[p], 1), random.range(0, 30));
+      wait_sent();
+      wait_core(80);
+
+      // Drive the same notification into every port
+      from = board.record_word_seen.size();
+      probe = cnp_of(base);
+      start = now_ps() + random.range(2_000, 12_000);
+      for (int p = 0; p < 8; p++) begin
+        item = probe.copy();
+        item.start_ps = start;
+        send(p, item, 0);
+      end
+      waited = 0;
+      while (count_records(from, RECORD_JOIN) < 8 && waited < 3000) begin
+        wait_core(8);
+        waited += 8;
+      end
+
+      // Compare the eight stamps
+      low = 1 << 24;
+      high = -1;
+      found = 0;
+      for (int i = from; i < board.record_word_seen.size(); i++) begin
+        if (board.record_word_seen[i][127:124] != RECORD_JOIN) continue;
+        key = board.record_word_seen[i][63:0];
+        for (int p = 0; p < 8; p++) begin
+          if (key == tracked_key(flows[p])) begin
+            stamp = board.record_word_seen[i][119:96];
+            found++;
+            if (int'(stamp) < low) low = stamp;
+            if (int'(stamp) > high) high = stamp;
+          end
+        end
+      end
+      if (found != 8) begin
+        board.error($sformatf("deskew: %0d of 8 joins seen in repeat %0d", found, repeat_index));
+      end else begin
+        if (high - low > worst) worst = high - low;
+        if (repeat_index % 5 == 4) $display("deskew: %0d repeats, largest stamp difference %0d", repeat_index + 1, worst);
+      end
+    end
+    settle();
+    $display("FIGURE deskew_counts %0d", worst);
+    if (worst > 3) board.error($sformatf("deskew: stamps of one frame differ by %0d counts", worst));
+  endtask
+
+  // Reset one domain in mid traffic, then use it in the first cycle after
+  task automatic rx_reset_in_traffic(int target, int length);
+    start_streams(0);
+    wait_core(random.range(150, 300));
+    while (!board.in_frame[target]) @(posedge core_clk);
+    $display("resets: receive reset of port %0d for %0d cycles in mid frame", target, length);
+    @(negedge rx_clk[target]);
+    rx_rst_n[target] = 0;
+    board.rx_reset_asserted(target, now_ps());
+    if (armed[target].size() > 0) send_first(target, cnp_of(armed[target].pop_front()));
+    repeat (length) @(posedge rx_clk[target]);
+    @(negedge rx_clk[target]);
+    rx_rst_n[target] = 1;
+    board.rx_reset_released(target, now_ps());
+    wait_core(300);
+    stop_streams();
+    settle();
+  endtask
+
+  task automatic core_reset_in_traffic(int mode, int length);
+    frame item;
+    flow_t hidden[8];
+    start_streams(mode);
+    wait_core(random.range(150, 300));
+    wait_all_in_frame();
+    $display("resets: core reset for %0d cycles with every port in mid frame", length);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    board.core_reset_asserted(now_ps());
+    repeat (length - 40) @(posedge core_clk);
+    stop_streams();
+    for (int p = 0; p < 8; p++) board.outbox[p].delete();
+
+    // Filter writes that end inside the reset are discarded with their frames
+    for (int p = 0; p < 8; p++) begin
+      hidden[p] = steady[p];
+      hidden[p].rp_qpn = 24'(random.word());
+      hidden[p].np_qpn = 24'(random.word());
+      send(p, builder.configuration(16'h000C, {16'h0, host_fold(hidden[p].rp)}, 64), 0);
+      send(p, builder.configuration(16'h000D, {16'h0, host_fold(hidden[p].np)}, 64), 0);
+      send(p, builder.configuration(16'h000E, {hidden[p].rp_qpn, hidden[p].np_qpn}, 64), 0);
+      send(p, builder.configuration(16'h000F, 48'h1, 64), 0);
+    end
+    repeat (40) @(posedge core_clk);
+    @(negedge core_clk);
+
+    // Present a frame on every port in the first receive cycle after the release
+    for (int p = 0; p < 8; p++) begin
+      item = data_of(roomy_flow(0), 1);
+      item.start_ps = now_ps();
+      send(p, item, 0);
+    end
+    core_rst_n = 1;
+    board.core_reset_released(now_ps());
+    for (int p = 0; p < 8; p++) armed[p].delete();
+    foreach (set_load[s]) set_load[s] = 0;
+    wait_core(300);
+
+    // The first joins after the reset carry fresh stamps
+    for (int p = 0; p < 8; p++) begin
+      send(p, data_of(steady[p], 1), random.range(2, 10));
+      send(p, cnp_of(steady[p]), random.range(20, 60));
+    end
+    settle();
+
+    // Entry 3 was never written, so its flow stays untracked
+    for (int p = 0; p < 8; p++) join_pair(p, hidden[p], 8);
+    settle();
+    write_register(0, 16'h0103, 48'h7, 0);
+    settle();
+  endtask
+
+  task automatic test_resets();
+    int target;
+    start_up();
+    for (int p = 0; p < 8; p++) begin
+      steady[p] = roomy_flow(1);
+      track(p, 0, steady[p]);
+    end
+    settle();
+    for (int round = 0; round < 5; round++) begin
+      arm_flows(6);
+      if (round == 1 || round == 3) begin
+        core_reset_in_traffic(round == 3 ? 1 : 0, random.range(56, 72));
+      end else begin
+        target = random.range(0, 7);
+        rx_reset_in_traffic(target, random.range(8, 24));
+
+        // The receive reset cleared the port's filter
+        send(target, data_of(steady[target], 1), 2);
+        send(target, cnp_of(steady[target]), 8);
+        settle();
+        track(target, 0, steady[target]);
+        settle();
+      end
+    end
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  function automatic int offset_port(int offset, int together);
+    return (offset + together) % 8;
+  endfunction
+
+  // Shortest resets, alone, together and in every cycle of a crossing
+  task automatic test_reset_min();
+    flow_t flow;
+    flow_t probe;
+    longint done_before;
+    int target;
+
+    start_up(16, 8);
+    $display("reset_min: tables read back empty after power-up");
+    write_register(0, 16'h0103, 48'h7, 0);
+    settle();
+    arm_flows(2);
+    for (int p = 0; p < 8; p++) send(p, cnp_of(armed[p].pop_front()), 4);
+    settle();
+
+    $display("reset_min: receive reset alone, 8 cycles");
+    arm_flows(3);
+    rx_reset_in_traffic(2, 8);
+    $display("reset_min: core reset alone, 16 cycles");
+    arm_flows(3);
+    start_streams(0);
+    wait_core(200);
+    core_reset(16);
+    stop_streams();
+    for (int p = 0; p < 8; p++) armed[p].delete();
+    foreach (set_load[s]) set_load[s] = 0;
+    wait_core(300);
+    settle();
+
+    $display("reset_min: receive reset in each cycle of an event crossing");
+    for (int offset = 0; offset < 10; offset++) begin
+      target = offset % 8;
+      flow = roomy_flow(0);
+      probe = roomy_flow(0);
+      send(target, data_of(flow, 1), 0);
+      send(target, data_of(probe, 1), 4);
+      wait_sent();
+      wait_core(100);
+      done_before = board.frames_done[target];
+      send(target, cnp_of(flow), 0);
+      after_frame_end(target, done_before, offset);
+      rx_reset(target, 8, 0);
+      send(target, cnp_of(probe), 0);
+      wait_sent();
+      wait_core(80);
+    end
+    settle();
+
+    for (int together = 0; together < 2; together++) begin
+      if (together) $display("reset_min: core reset with a receive reset in each cycle of an event crossing");
+      else $display("reset_min: core reset in each cycle of an event crossing");
+      flow = roomy_flow(0);
+      send(offset_port(0, together), data_of(flow, 1), 0);
+      wait_sent();
+      wait_core(30);
+      for (int offset = 0; offset < 14; offset++) begin
+        target = offset_port(offset, together);
+        done_before = board.frames_done[target];
+        send(target, cnp_of(flow), 0);
+        after_frame_end(target, done_before, 0);
+        repeat (offset) @(negedge core_clk);
+        if (together) begin
+          fork
+            core_reset(16, 0);
+            rx_reset(target, 8, 0);
+          join
+        end else begin
+          core_reset(16, 0);
+        end
+        foreach (set_load[s]) set_load[s] = 0;
+
+        // The probe and the next mark wait in the buffers until the sweep ends
+        probe = roomy_flow(0);
+        flow = roomy_flow(0);
+        send(target, data_of(probe, 1), 6);
+        send(target, cnp_of(probe), 12);
+        send(offset_port(offset + 1, together), data_of(flow, 1), 4);
+        wait_core(310);
+      end
+      settle();
+    end
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Stall the export, send a burst of notifications on every port, then one more that carries the drops left
+  task automatic overflow_round(ref flow_t flows[8][$], input int first, input int count);
+    int quiet;
+    int seen;
+    $display("overflow: export stalled, %0d notifications per port back to back", count);
+    board.set_lazy(1, now_ps());
+    board.ready_mode = 2;
+    for (int p = 0; p < 8; p++) begin
+      for (int i = first; i < first + count; i++) send(p, cnp_of(flows[p][i], 64), 0);
+    end
+    wait_sent();
+    wait_core(300);
+    board.ready_mode = 1;
+    board.ready_percent = 50;
+    quiet = 0;
+    seen = board.records_seen;
+    while (quiet < 400) begin
+      wait_core(16);
+      if (board.records_seen != seen) begin
+        seen = board.records_seen;
+        quiet = 0;
+      end else begin
+        quiet += 16;
+      end
+    end
+    for (int p = 0; p < 8; p++) send(p, cnp_of(flows[p][first + count], 64), 4);
+    settle(60_000, 1);
+    board.set_lazy(0, now_ps());
+    board.ready_mode = 0;
+    wait_core(200);
+    settle();
+  endtask
+
+  // Stall the export until the buffers overflow, then hold the drops against what was sent
+  task automatic test_overflow();
+    flow_t flows[8][$];
+    flow_t flow;
+    candidate best;
+    int dropped;
+
+    start_up();
+    $display("overflow: arming 41 flows per port");
+    for (int i = 0; i <= 40; i++) begin
+      for (int p = 0; p < 8; p++) begin
+        flow = roomy_flow(0);
+        flows[p].push_back(flow);
+        send(p, data_of(flow, 1), 16);
+      end
+    end
+    settle();
+
+    overflow_round(flows, 0, 40);
+
+    // Shorter rounds move the carried counts into other buffer entries
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 8; p++) begin
+        flows[p].delete();
+        for (int i = 0; i <= 25 + 3 * round; i++) begin
+          flow = roomy_flow(0);
+          flows[p].push_back(flow);
+          send(p, data_of(flow, 1), 12);
+        end
+      end
+      settle();
+      overflow_round(flows, 0, 25 + 3 * round);
+    end
+
+    best = board.preferred();
+    for (int p = 0; p < 8; p++) begin
+      dropped = best.model.drop_total[p];
+      $display("overflow: port %0d sent 121 in three rounds, %0d granted, %0d dropped", p, 121 - dropped, dropped);
+      if (dropped < 3) board.error($sformatf("overflow: port %0d dropped only %0d", p, dropped));
+      if (121 - dropped < 27) board.error($sformatf("overflow: port %0d kept only %0d events", p, 121 - dropped));
+    end
+    write_register(0, 16'h0103, 48'h4, 0);
+    settle();
+
+    $display("overflow: totals kept over a receive reset");
+    rx_reset(3, 10);
+    wait_core(40);
+    write_register(0, 16'h0103, 48'h4, 0);
+    settle();
+
+    $display("overflow: random export stalls under traffic and read-out");
+    board.ready_mode = 1;
+    board.ready_percent = 30;
+    arm_flows(3);
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < 8; p++) send(p, cnp_of(armed[p].pop_front()), 6);
+    end
+    settle();
+    write_register(1, 16'h0103, 48'h7, 0);
+    settle();
+    board.ready_mode = 0;
+  endtask
+
+  // Data, notification and a growing gap, for the cut registers
+  task automatic ramp(int port_index, flow_t flow, int count);
+    send(port_index, data_of(flow, 0, 64), 2);
+    send(port_index, cnp_of(flow, 64), 4);
+    for (int i = 0; i < count; i++) send(port_index, data_of(flow, 0, 64), 2 * i + 3);
+    settle();
+  endtask
+
+  task automatic join_pair(int port_index, flow_t flow, int spacing);
+    send(port_index, data_of(flow, 1), 2);
+    send(port_index, cnp_of(flow), spacing);
+  endtask
+
+  task automatic test_config();
+    flow_t first;
+    flow_t second;
+    flow_t second_alias;
+    flow_t disabled;
+    flow_t cutter;
+    flow_t flow;
+    fault_e fault;
+    frame item;
+
+    start_up();
+    $display("config: filter entries, priority and enable");
+    first = roomy_flow(1);
+    second = roomy_flow(1);
+    second_alias = second;
+    second_alias.np_qpn = second.np_qpn ^ 24'h5A_5A5A;
+    disabled = roomy_flow(1);
+    track(1, 0, first);
+    track(1, 1, second);
+    track(1, 2, second_alias);
+    track(1, 3, disabled, 0);
+    settle();
+    join_pair(1, first, 8);
+    send(1, data_of(second, 1), 4);
+    send(1, data_of(second_alias, 1), 4);
+    send(1, cnp_of(second), 8);
+    join_pair(1, disabled, 8);
+    join_pair(2, first, 8);
+    settle();
+
+    $display("config: a filter write applies from the next frame on");
+    write_register(1, 16'h000F, 48'h1, 0);
+    send(1, data_of(disabled, 1), 0);
+    send(1, cnp_of(disabled), 6);
+    write_register(1, 16'h000F, 48'h0, 0);
+    send(1, data_of(disabled, 1), 0);
+    send(1, cnp_of(disabled), 6);
+    settle();
+
+    $display("config: addresses that neither level decodes");
+    write_register(1, 16'h0010, 48'hFFFF_FFFF_FFFF);
+    write_register(1, 16'h00FF, 48'hFFFF_FFFF_FFFF);
+    write_register(1, 16'h0104, 48'h0);
+    write_register(1, 16'h1103, 48'h7);
+    write_register(2, 16'h0003, 48'h1);
+    join_pair(1, first, 8);
+    settle();
+
+    $display("config: cut threshold and minimum samples");
+    cutter = roomy_flow(1);
+    track(3, 0, cutter);
+    settle();
+    ramp(3, cutter, 12);
+    write_register(3, 16'h0101, 48'd20);
+    ramp(3, cutter, 24);
+    write_register(3, 16'h0101, 48'd1);
+    ramp(3, cutter, 4);
+    write_register(3, 16'h0101, 48'd0);
+    ramp(3, cutter, 4);
+    write_register(3, 16'h0101, 48'd8);
+    write_register(3, 16'h0100, 48'hFFFF);
+    ramp(3, cutter, 12);
+    write_register(3, 16'h0100, 48'h0040);
+    ramp(3, cutter, 12);
+    write_register(3, 16'h0100, 48'h0100);
+    settle();
+
+    $display("config: histogram shifts and read-outs");
+    write_register(0, 16'h0103, 48'h3, 0);
+    settle();
+    write_register(0, 16'h0102, 48'h0300, 0);
+    for (int i = 0; i < 6; i++) join_pair(5, roomy_flow(0), random.range(1, 40));
+    ramp(3, cutter, 10);
+    settle();
+
+    // Latencies past the last bin land in bin 255
+    write_register(0, 16'h0102, 48'h0000, 0);
+    join_pair(5, roomy_flow(0), 400);
+    ramp(3, cutter, 12);
+    write_register(0, 16'h0103, 48'h1, 0);
+    settle();
+    write_register(0, 16'h0103, 48'h2, 0);
+    settle();
+    write_register(0, 16'h0102, 48'h0F0F, 0);
+    for (int i = 0; i < 4; i++) join_pair(6, roomy_flow(0), random.range(1, 200));
+    ramp(3, cutter, 10);
+    write_register(0, 16'h0103, 48'h0, 0);
+    write_register(0, 16'h0103, 48'h7, 0);
+    settle();
+    write_register(0, 16'h0102, 48'h0606, 0);
+    write_register(0, 16'h0103, 48'h4, 0);
+    settle();
+
+    $display("config: header cases");
+    for (int i = 0; i < 8; i++) begin
+      fault = fault_e'(i);
+      flow = roomy_flow(0, fault == FAULT_VERSION);
+      send(4, builder.data(flow.rp, flow.np, flow.np_qpn, 1, 0, random.chance(50), fault), 2);
+      send(4, cnp_of(flow), 6);
+    end
+    flow = roomy_flow(0);
+    send(4, builder.data(flow.rp, flow.np, flow.np_qpn, 1, 0, 0, FAULT_NONE, 2'b11, 1), 2);
+    send(4, cnp_of(flow), 6);
+    for (int ecn = 1; ecn <= 2; ecn++) begin
+      flow = roomy_flow(0);
+      send(4, builder.data(flow.rp, flow.np, flow.np_qpn, 0, 0, 0, FAULT_NONE, 2'(ecn)), 2);
+      send(4, cnp_of(flow), 6);
+    end
+    flow = roomy_flow(0, 1);
+    send(4, builder.data(flow.rp, flow.np, flow.np_qpn, 1, 0, 1), 2);
+    send(4, cnp_of(flow), 6);
+    flow = roomy_flow(0);
+    send(4, builder.data(flow.rp, flow.np, flow.np_qpn, 1, 54, 0), 2);
+    send(4, builder.cnp(flow.np, flow.rp, flow.rp_qpn, 54, 0), 6);
+    settle();
+
+    $display("config: configuration frames at the edges of the rules");
+    flow = roomy_flow(1);
+    track(4, 0, flow, 0);
+    write_register(4, 16'h0003, 48'h1, 0);
+    item = builder.configuration(16'h0003, 48'h0, 0, 0, 0, FAULT_NONE, 1);
+    send(4, item, 2);
+    item = builder.configuration(16'h0003, 48'h0, 0, 0, 0, FAULT_SHORT);
+    send(4, item, 2);
+    join_pair(4, flow, 8);
+    item = builder.configuration(16'h0003, 48'h0, 86, 1, 1);
+    send(4, item, 2);
+    join_pair(4, flow, 8);
+    item = builder.configuration(16'h0003, 48'h1, 62);
+    send(4, item, 2);
+    join_pair(4, flow, 8);
+    write_register(4, 16'h0103, 48'h4, 0);
+    settle();
+    write_register(0, 16'h0103, 48'h3, 0);
+  endtask
+
+  // Back-to-back events that meet in the pipeline, queued behind a read-out
+  task automatic burst_behind_readout(int port_index, frame items[$], int idle[$]);
+    int first_bin;
+    int last_bin;
+    block_grants(0, first_bin);
+    foreach (items[i]) send(port_index, items[i], idle[i]);
+    wait_bin(first_bin, 255, last_bin);
+    settle();
+  endtask
+
+  function automatic int quiet_set();
+    int set;
+    do set = random.range(0, 255); while (set_load[set] != 0);
+    set_load[set] = 8;
+    return set;
+  endfunction
+
+  task automatic test_review();
+    flow_t full[8];
+    flow_t fresh[8];
+    flow_t flow;
+    flow_t candidates_in_set[$];
+    flow_t kept;
+    flow_t replacement;
+    frame items[$];
+    int idle[$];
+    int set;
+    int found;
+
+    start_up();
+    $display("review: one port alone at its peak rate of minimum frames");
+    for (int i = 0; i < 100; i++) begin
+      flow = roomy_flow(0);
+      send(6, data_of(flow, 1, 64), 0);
+      send(6, cnp_of(flow, 64), 0);
+    end
+    settle();
+    write_register(0, 16'h0103, 48'h4, 0);
+    settle();
+
+    $display("review: two new flows and a stale hit in one full set");
+    set = quiet_set();
+    for (int i = 0; i < 8; i++) begin
+      full[i] = flow_in_set(set);
+      send(2, data_of(full[i], 1), 30);
+    end
+    for (int i = 0; i < 2; i++) fresh[i] = flow_in_set(set);
+    settle();
+    items = '{data_of(fresh[0], 1), cnp_of(full[0]), data_of(fresh[1], 1), cnp_of(full[1]), cnp_of(full[4])};
+    idle = '{0, 0, 0, 0, 0};
+    burst_behind_readout(2, items, idle);
+
+    $display("review: forwarding from one, two and three events back");
+    set = quiet_set();
+    for (int i = 0; i < 7; i++) fresh[i] = flow_in_set(set);
+    items = '{data_of(fresh[0], 1), data_of(fresh[1], 1), data_of(fresh[2], 1), cnp_of(fresh[0]),
+              cnp_of(fresh[1]), cnp_of(fresh[2]), data_of(fresh[3], 1), cnp_of(fresh[3])};
+    idle = '{0, 0, 0, 0, 0, 0, 0, 0};
+    burst_behind_readout(5, items, idle);
+    items = '{data_of(fresh[4], 1), data_of(fresh[5], 1), cnp_of(fresh[4]), cnp_of(fresh[5]),
+              data_of(fresh[6], 1), cnp_of(fresh[6])};
+    idle = '{0, 0, 0, 0, 0, 0};
+    burst_behind_readout(5, items, idle);
+
+    $display("review: victims chosen by age in full sets");
+    for (int round = 0; round < 3; round++) begin
+      set = quiet_set();
+      for (int i = 0; i < 8; i++) begin
+        full[i] = flow_in_set(set);
+        send(3, data_of(full[i], 1), random.range(4, 40));
+      end
+
+      // Touch some ways again so the ages come in every order
+      for (int i = 0; i < 16; i++) begin
+        for (int touch = random.range(0, 3); touch > 0; touch--) send(3, data_of(full[random.range(0, 7)], 0), random.range(2, 16));
+        flow = flow_in_set(set);
+        send(3, random.chance(50) ? data_of(flow, 1) : cnp_of(flow), random.range(2, 16));
+        full[random.range(0, 7)] = flow;
+      end
+      settle();
+    end
+
+    $display("review: a burst of one flow after its notification");
+    flow = roomy_flow(1);
+    track(4, 0, flow);
+    write_register(4, 16'h0101, 48'd2);
+    send(4, data_of(flow, 0, 64), 4);
+    settle();
+    items = '{data_of(flow, 0, 64), cnp_of(flow, 64), data_of(flow, 0, 64), data_of(flow, 0, 64),
+              data_of(flow, 0, 64), data_of(flow, 0, 64), data_of(flow, 0, 64), data_of(flow, 0, 64)};
+    idle = '{0, 0, 1, 3, 6, 10, 15, 21};
+    burst_behind_readout(4, items, idle);
+    write_register(4, 16'h0101, 48'd8);
+    settle();
+
+    $display("review: a way rewritten with a tag that shares no bits");
+    set = quiet_set();
+    found = 0;
+    for (int i = 0; i < 200 && !found; i++) begin
+      flow = flow_in_set(set);
+      foreach (candidates_in_set[j]) begin
+        if (!found && (tag_of(plain_key(flow)) & tag_of(plain_key(candidates_in_set[j]))) == 0) begin
+          kept = candidates_in_set[j];
+          replacement = flow;
+          found = 1;
+        end
+      end
+      candidates_in_set.push_back(flow);
+    end
+    if (!found) board.bench_error("no pair of tags without common bits");
+    send(7, data_of(kept, 1), 4);
+    for (int i = 0; i < 7; i++) begin
+      full[i] = flow_in_set(set);
+      send(7, data_of(full[i], 1), 30);
+    end
+    settle();
+    send(7, cnp_of(replacement), 4);
+    send(7, cnp_of(replacement), 30);
+    for (int i = 0; i < 7; i++) send(7, data_of(full[i], 1), 30);
+    send(7, data_of(flow_in_set(set), 1), 30);
+    settle();
+
+    $display("review: a steady slow flow, then a long gap");
+    flow = roomy_flow(1);
+    track(5, 0, flow);
+    send(5, data_of(flow, 0, 64), 4);
+    send(5, cnp_of(flow, 64), 20);
+    for (int i = 0; i < 9; i++) send(5, data_of(flow, 0, 64), 100 + random.range(0, 2));
+    send(5, data_of(flow, 0, 64), 1000);
+    settle();
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Stamps out of order, marks on tracked data and queue pairs of one host pair
+  task automatic test_cases();
+    flow_t flow;
+    flow_t first;
+    flow_t second;
+    flow_t other;
+    host_t left;
+    host_t right;
+    frame older;
+    frame newer;
+    frame items[$];
+    longint done_before;
+    int first_bin;
+    int last_bin;
+
+    start_up();
+    $display("cases: CE and tracked on one frame");
+    flow = roomy_flow(1);
+    track(1, 0, flow);
+    settle();
+    send(1, data_of(flow, 0, 64), 2);
+    send(1, data_of(flow, 1, 64), 20);
+    send(1, cnp_of(flow, 64), 30);
+    for (int i = 0; i < 10; i++) send(1, data_of(flow, 0, 64), 10 * (i + 1));
+    settle();
+
+    $display("cases: an older stamp granted after a newer one");
+    flow = roomy_flow(1);
+    track(2, 0, flow);
+    track(3, 0, flow);
+    write_register(3, 16'h0101, 48'd2);
+    write_register(3, 16'h0100, 48'h1);
+    send(3, cnp_of(flow, 64), 4);
+    send(3, data_of(flow, 0, 64), 10);
+    settle();
+    block_grants(0, first_bin);
+    done_before = board.frames_done[2];
+    for (int i = 0; i < 5; i++) send(2, data_of(roomy_flow(0), 1, 64), 0);
+    older = data_of(flow, 0, 64);
+    send(2, older, 0);
+    while (board.frames_done[2] < done_before + 6) @(posedge core_clk);
+    newer = data_of(flow, 0, 64);
+    send(3, newer, 2);
+    older.after_serial = newer.serial;
+    wait_bin(first_bin, 255, last_bin);
+    send(3, data_of(flow, 0, 64), 400);
+    settle();
+
+    $display("cases: a notification older than the mark");
+    flow = roomy_flow(1);
+    track(2, 1, flow);
+    track(3, 1, flow);
+    settle();
+    block_grants(0, first_bin);
+    done_before = board.frames_done[2];
+    for (int i = 0; i < 5; i++) send(2, data_of(roomy_flow(0), 1, 64), 0);
+    older = cnp_of(flow, 64);
+    send(2, older, 0);
+    while (board.frames_done[2] < done_before + 6) @(posedge core_clk);
+    newer = data_of(flow, 1, 64);
+    send(3, newer, 2);
+    older.after_serial = newer.serial;
+    wait_bin(first_bin, 255, last_bin);
+    send(3, cnp_of(flow, 64), 100);
+    settle();
+    write_register(3, 16'h0101, 48'd8);
+    write_register(3, 16'h0100, 48'h100);
+    settle();
+
+    $display("cases: queue pairs between two hosts");
+    first = roomy_flow(1);
+    second = first;
+    second.rp_qpn = 24'(random.word());
+    second.np_qpn = 24'(random.word());
+    other = first;
+    other.rp_qpn = 24'(random.word());
+    other.np_qpn = 24'(random.word());
+    track(4, 0, first);
+    track(4, 1, second);
+    track(5, 0, first);
+    track(5, 1, second);
+    settle();
+    send(4, data_of(first, 1), 4);
+    send(4, data_of(second, 1), 4);
+    send(4, data_of(other, 1), 4);
+    settle();
+    send(5, cnp_of(second), 4);
+    send(5, cnp_of(other), 4);
+    send(5, cnp_of(first), 4);
+    settle();
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Short run for the four-state start
+  task automatic test_xcheck();
+    flow_t flow;
+    start_up(16, 8);
+    for (int p = 0; p < 8; p++) begin
+      flow = roomy_flow(0);
+      join_pair(p, flow, 6);
+    end
+    settle();
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Every domain on scan_clk in test mode
+  task automatic test_scan();
+    flow_t flows[8];
+    start_up();
+    for (int p = 0; p < 8; p++) begin
+      flows[p] = roomy_flow(0);
+      send(p, data_of(flows[p], 1), 4);
+    end
+    settle();
+
+    $display("scan: stopping the functional clocks and selecting scan_clk");
+    functional_on = 0;
+    #10;
+    test_mode = 1;
+    #1;
+    scan_on = 1;
+    #20;
+    functional_on = 1;
+    wait_core(10);
+    for (int p = 0; p < 8; p++) send(p, cnp_of(flows[p]), 4);
+    settle();
+
+    $display("scan: resets are held released in test mode");
+    core_rst_n = 0;
+    rx_rst_n = 8'h00;
+    wait_core(20);
+    for (int p = 0; p < 8; p++) begin
+      flows[p] = roomy_flow(0);
+      join_pair(p, flows[p], 6);
+    end
+    wait_core(20);
+    core_rst_n = 1;
+    rx_rst_n = 8'hFF;
+    settle();
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Watchdog and early stop
+  initial begin
+    #60_000;
+    $display("ERROR: watchdog after %0t", $realtime);
+    board.dump_state();
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  always @(posedge core_clk) begin
+    if (board.errors >= 20) begin
+      $display("BENCH FAIL %0d errors", board.errors);
+      $finish;
+    end
+  end
+
+  // Pick the test
+  initial begin
+    real period_ns;
+    int ppm;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    period_ns = 0.8889;
+    if ($value$plusargs("period_ns=%f", period_ns)) core_half_fs = longint'(period_ns * 500_000.0);
+    random = new(seed);
+    builder = new(random);
+    foreach (set_load[s]) set_load[s] = 0;
+
+    // Place the clocks at random phases and frequency offsets
+    core_phase_fs = random.range(1_000, 888_000);
+    for (int p = 0; p < 8; p++) begin
+      ppm = random.range(-100, 100);
+      rx_half_fs[p] = 640_000 + (640_000 * ppm) / 1_000_000;
+      rx_phase_fs[p] = random.range(1_000, 1_279_000);
+    end
+    $display("test %s seed %0d: core period %0.4f ns", test_name, seed, 2.0 * core_half_fs / 1.0e6);
+
+    case (test_name)
+      "workload": test_workload();
+      "deskew": test_deskew();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "overflow": test_overflow();
+      "config": test_config();
+      "review": test_review();
+      "cases": test_cases();
+      "scan": test_scan();
+      "xcheck": test_xcheck();
+      default: board.error($sformatf("no test named %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
