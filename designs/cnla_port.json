@@ -107,7 +107,10 @@
  },
  "spec": "doc/interface.rst",
  "model": "tb/cnla_model_pkg.sv",
- "macros": [],
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "flow/cnla_port/settings.tcl",

@@ -59,3 +59,59 @@ output_ns = [0.0, 2.250]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["tc_gray"]
+to = ["u_time_sync.u_tc_sync.sync_q1"]
+reason = "Gray-coded time count from the top's core_clk register, one bit changing per count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb_read.read_gray", "u_eb_write.write_gray"]
+reason = "Gray-coded buffer pointers, each crossing to the other side through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb_array.g_entry[*].stored"]
+to = ["u_eb_read.next"]
+reason = "buffer words, read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.sync_q1", "u_rx_reset_sync.sync_q2"]
+reason = "receive reset, asserted at any time and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_q1", "u_core_reset_sync.sync_q2"]
+reason = "core reset, asserted at any time and released through its synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.sync_q2", "u_rx_reset_sync.sync_q2"]
+reason = "each domain's synchronised reset flushes the buffer side of the other domain through a synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["rx_rst_n", "core_rst_n"]
+to = ["u_rx_reset_sync.sync_q2", "u_core_reset_sync.sync_q2"]
+reason = "in scan mode test_mode holds every synchronised reset released, so the raw resets reach no scan flip-flop"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["evt_data[104]", "evt_data[105]", "evt_data[106]", "evt_data[107]"]
+reason = "reserved bits of the event word, 0 by the interface and not stored in the buffer"
+
+[[allow]]
+what = "unread_input"
+names = ["mac_tkeep"]
+reason = "tkeep is contiguous from byte 0, so the parser reads only the bits that mark the last byte of the transport header and of the configuration payload in each header format"
