@@ -60,7 +60,13 @@ module top_slot_control (
   logic scrub_hold;
 
   assign scrub_hold = scrub_request & ~(hist_open & ~side_scrub_empty);
-  assign readout_grant = even_slot & ~scrub_hold & readout_request & event_room;
+
+  // Leave queued side records out of a read-out slot's room while its packet is open. They
+  // cannot leave before the packet closes, so counting them could stop the packet for good.
+  logic readout_room;
+
+  assign readout_room = hist_open ? (free > in_flight) : event_room;
+  assign readout_grant = even_slot & ~scrub_hold & readout_request & readout_room;
   assign grant_enable = even_slot & ~scrub_hold & ~readout_request & event_room;
 
   // Weigh the slot granted now

@@ -170,12 +170,30 @@ module top_core_tb
   longint pops_in_window;
   longint port_pops [8];
   longint scrubs;
+  longint last_scrub_cycle;
+  bit last_scrub_in_packet;
+  int last_scrub_idle_ways;
+  bit scrub_due_in_packet;
+  longint last_scrub_due;
+  logic scrub_request_before;
+
+  // Note when each scrub comes due, and whether inside a histogram read-out
+  always @(posedge clk) begin
+    if (rst_n && dut.scrub_request && !scrub_request_before) begin
+      scrub_due_in_packet = dut.hist_open && dut.readout_request;
+      last_scrub_due = cycle;
+    end
+    scrub_request_before = rst_n && dut.scrub_request;
+  end
 
   always @(posedge clk) begin
     if (rst_n && dut.scrub_grant) begin
       model.apply_scrub(longint'(dut.tc));
+      last_scrub_idle_ways = $countones(model.expected_scrubs[$].mask);
       take_scrub();
       scrubs++;
+      last_scrub_cycle = cycle;
+      last_scrub_in_packet = dut.hist_open && dut.readout_request;
     end
     for (int p = 0; p < 8; p++) begin
       if (rst_n && evt_pop[p]) begin
@@ -207,6 +225,7 @@ module top_core_tb
   int record_counts [8];
   int packet_bin;
   bit packet_good;
+  int packets_done;
 
   function automatic void take_record(bit [127:0] r, bit last);
     bit [3:0] kind;
@@ -241,6 +260,7 @@ module top_core_tb
         packet_bin++;
         if (packet_bin == 256) begin
           check(packet_good, $sformatf("read-out of histogram %0d matches as one packet", expected_packet_id[0]));
+          packets_done++;
           void'(expected_packets.pop_front());
           void'(expected_packet_id.pop_front());
           packet_bin = 0;
@@ -319,6 +339,54 @@ module top_core_tb
     end
   end
 
+  // Watchdog
+
+  // Stop the bench when work waits and nothing moves for a long stretch: no grant, no scrub and
+  // no record taken. A stall of the export held on purpose does not count.
+  localparam int WATCHDOG_CYCLES = 4096;
+  int quiet_cycles;
+  bit work_waiting;
+
+  always @(posedge clk) begin
+    work_waiting = exp_tvalid || dut.fifo_count != 0 || dut.readout_request || dut.hist_open
+                   || dut.side_queued != 0 || dut.scrub_request;
+    for (int p = 0; p < 8; p++) begin
+      if (port_queue[p].size() > 0) begin
+        work_waiting = 1'b1;
+      end
+    end
+    if (!rst_n || hold_ready_low || !work_waiting || evt_pop != 8'd0 || (exp_tvalid && exp_tready) || dut.scrub_grant) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    if (quiet_cycles == WATCHDOG_CYCLES) begin
+      fail($sformatf("no progress for %0d cycles at cycle %0d: scrub request %0d, read-out request %0d, packet open %0d at bin %0d, side queue %0d (scrub evictions %0d), FIFO %0d, events offered %0d",
+                     WATCHDOG_CYCLES, cycle, dut.scrub_request, dut.readout_request, dut.hist_open, packet_bin,
+                     dut.side_queued, !dut.side_scrub_empty, dut.fifo_count,
+                     port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size()
+                     + port_queue[4].size() + port_queue[5].size() + port_queue[6].size() + port_queue[7].size()));
+      finish_bench();
+    end
+  end
+
+  // Waits that the slot rules must break
+
+  // Note a due scrub that cannot be admitted while a packet is open and the last scrub's
+  // evictions wait behind it, and a packet open with none of the drop totals sent
+  bit scrub_behind_packet_seen;
+  bit drops_behind_packet_seen;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.scrub_request && dut.readout_request && dut.hist_open && !dut.side_scrub_empty) begin
+      scrub_behind_packet_seen = 1'b1;
+    end
+    if (rst_n && dut.readout_request && dut.hist_open && dut.side_scrub_empty && dut.drops_running
+        && dut.drop_port == 3'd0) begin
+      drops_behind_packet_seen = 1'b1;
+    end
+  end
+
   // Helpers
 
   function automatic bit [EVT_W-1:0] make_event(bit [1:0] kind, bit ce, bit tracked, longint t, bit [15:0] drops,
@@ -332,6 +400,19 @@ module top_core_tb
 
   function automatic longint now();
     return longint'(gray_to_binary(tc_gray));
+  endfunction
+
+  // Find a key of the given upper half that hashes to a set
+  function automatic bit [63:0] key_in_set(bit [31:0] upper, int set);
+    bit [63:0] key;
+    key = {upper, 32'd0};
+    for (int j = 0; j < 100000; j++) begin
+      key[31:0] = 32'(j);
+      if (crc32(key) % 256 == set) begin
+        break;
+      end
+    end
+    return key;
   endfunction
 
   task automatic wait_idle();
@@ -483,6 +564,186 @@ module top_core_tb
     ready_percent = 100;
   endtask
 
+  // Scrubs inside a histogram packet
+
+  localparam int SCRUB_INTERVAL = 16384;
+
+  typedef struct {
+    longint scrubs;
+    longint pops;
+    longint scrub_records;
+    int joins;
+    int drops;
+    int packets;
+  } progress_t;
+
+  function automatic progress_t progress_now();
+    progress_t now_seen;
+    now_seen.scrubs = scrubs;
+    now_seen.pops = pops;
+    now_seen.scrub_records = scrub_records;
+    now_seen.joins = record_counts[REC_JOIN];
+    now_seen.drops = record_counts[REC_DROP_TOTAL];
+    now_seen.packets = packets_done;
+    return now_seen;
+  endfunction
+
+  // Find the next scrub due at least 1,000 cycles ahead. The scrubber keeps its own period,
+  // however late its slots are granted.
+  function automatic longint next_scrub_due();
+    longint due;
+    due = last_scrub_due;
+    while (due < cycle + 1000) begin
+      due += SCRUB_INTERVAL;
+    end
+    return due;
+  endfunction
+
+  // Name the set that the scrub due at a cycle visits, one set per interval
+  function automatic int scrub_set_at(longint due);
+    return (model.scrub_set + int'((due - last_scrub_due) / SCRUB_INTERVAL) - 1) % 256;
+  endfunction
+
+  // Leave flows in a set, stamped 9,000,000 counts back, so that its scrub finds them idle
+  task automatic place_idle_flows(int count, int set, bit [31:0] key_base);
+    for (int f = 0; f < count; f++) begin
+      port_queue[f % 7].push_back(make_event(EVT_DATA, 1'b0, 1'b1, now() - 9000000 + f, 16'd0,
+                                             key_in_set(key_base + 32'(f), set)));
+    end
+  endtask
+
+  // Offer twenty CE marks and their CNPs
+  task automatic offer_joins(bit [31:0] key_base);
+    for (int i = 0; i < 20; i++) begin
+      bit [63:0] key;
+      key = {key_base + 32'(i), 32'h0};
+      port_queue[i % 7].push_back(make_event(EVT_DATA, 1'b1, 1'b0, now() - 200, 16'd0, key));
+      port_queue[i % 7].push_back(make_event(EVT_CNP, 1'b0, 1'b0, now() - 150 + i, 16'd0, key));
+    end
+  endtask
+
+  // Hold the export low long enough for the next scrub to come due inside the packet
+  task automatic stall_export(int stall_cycles);
+    longint scrubs_at_stall;
+    scrubs_at_stall = scrubs;
+    hold_ready_low = 1'b1;
+    repeat (stall_cycles) @(posedge clk);
+    check(dut.readout_request && dut.hist_open, $sformatf("the packet is still open after the stall, at bin %0d", packet_bin));
+    check(scrubs == scrubs_at_stall && dut.scrub_request && scrub_due_in_packet,
+          "the next scrub came due inside the packet and waits");
+    $display("export released at cycle %0d with the packet at bin %0d", cycle, packet_bin);
+    hold_ready_low = 1'b0;
+  endtask
+
+  // Check that the packet closed and that everything offered or queued came out
+  task automatic check_outcome(progress_t start, int offered, int evictions, bit [2:0] command, int scrubs_taken);
+    int histograms;
+    histograms = command[0] + command[1];
+    check(packets_done == start.packets + histograms && packet_bin == 0 && expected_packets.size() == 0,
+          $sformatf("%0d histogram packets came out whole (%0d)", histograms, packets_done - start.packets));
+    check(scrub_records == start.scrub_records + evictions && side_evictions.size() == 0,
+          $sformatf("every scrub eviction came out (%0d of %0d)", scrub_records - start.scrub_records, evictions));
+    check(pops == start.pops + offered, $sformatf("every offered event was granted (%0d of %0d)", pops - start.pops, offered));
+    check(record_counts[REC_JOIN] == start.joins + 20, $sformatf("20 joins came out (%0d)", record_counts[REC_JOIN] - start.joins));
+    check(record_counts[REC_DROP_TOTAL] == start.drops + (command[2] ? 8 : 0),
+          $sformatf("the drop totals came out (%0d)", record_counts[REC_DROP_TOTAL] - start.drops));
+    check(model.expected_records.size() == 0, $sformatf("%0d event records never came", model.expected_records.size()));
+    check(scrubs >= start.scrubs + scrubs_taken,
+          $sformatf("the scrub held behind the packet was granted (%0d scrubs)", scrubs - start.scrubs));
+  endtask
+
+  // A scrub finds three idle ways in the middle of a notification read-out, commanded 300
+  // cycles ahead of it, and its evictions wait for bin 255. The export is then stalled until
+  // the next scrub is due with the packet still open.
+  task automatic phase_scrub_behind_packet();
+    longint due;
+    longint scrub_cycle;
+    progress_t start;
+    $display("phase: scrub inside a read-out, export stalled until the next scrub is due");
+    wait_idle();
+    due = next_scrub_due();
+    start = progress_now();
+    scrub_behind_packet_seen = 1'b0;
+    place_idle_flows(3, scrub_set_at(due), 32'h2E2E_0000);
+
+    // Command the read-out 300 cycles before the scrub
+    while (cycle < due - 300) begin
+      @(posedge clk);
+    end
+    port_queue[7].push_back(make_config(REG_READOUT, 48'h1));
+    while (scrubs == start.scrubs && cycle < due + 1000) begin
+      @(posedge clk);
+    end
+    scrub_cycle = last_scrub_cycle;
+    check(scrubs == start.scrubs + 1 && scrub_due_in_packet && last_scrub_in_packet,
+          $sformatf("the scrub due at cycle %0d was granted inside the histogram packet (at %0d)", due, scrub_cycle));
+    check(last_scrub_idle_ways == 3, $sformatf("the scrub found three idle ways (%0d)", last_scrub_idle_ways));
+
+    repeat (8) @(posedge clk);
+    offer_joins(32'h2E2F_0000);
+    stall_export(20000);
+    check(scrub_behind_packet_seen, "the scrub came due behind the packet and the last scrub's evictions");
+    wait_idle();
+    check_outcome(start, 3 + 1 + 40, 3, 3'b001, 2);
+    $display("scrub at cycle %0d, %0d scrubs up to cycle %0d, %0d evictions by the scrubber",
+             scrub_cycle, scrubs - start.scrubs, last_scrub_cycle, scrub_records - start.scrub_records);
+  endtask
+
+  // A read-out of the notification histogram and the drop totals is granted two slots after a
+  // scrub that finds one idle way. That eviction takes the side write of the slot that opens the
+  // packet, so all eight drop totals are still queued inside it. The export is stalled until the
+  // next scrub is due, and that scrub finds all eight ways of its set idle.
+  task automatic phase_drops_behind_packet();
+    longint due;
+    int set;
+    progress_t start;
+    $display("phase: read-out with the drop totals, a scrub of eight idle ways inside the packet");
+    wait_idle();
+    due = next_scrub_due();
+    set = scrub_set_at(due);
+    start = progress_now();
+    drops_behind_packet_seen = 1'b0;
+    place_idle_flows(1, set, 32'h3E3E_0000);
+    place_idle_flows(8, (set + 1) % 256, 32'h3E3F_0000);
+
+    // Offer the command one cycle after the first scrub's grant is seen
+    while (model.scrub_set != (set + 1) % 256 && cycle < due + 1000) begin
+      @(posedge clk);
+    end
+    start = progress_now();
+    check(model.scrub_set == (set + 1) % 256 && last_scrub_idle_ways == 1,
+          $sformatf("the scrub of set %0d found one idle way (%0d)", set, last_scrub_idle_ways));
+    @(posedge clk);
+    port_queue[7].push_back(make_config(REG_READOUT, 48'h5));
+    repeat (16) @(posedge clk);
+    check(drops_behind_packet_seen, "the packet opened with all eight drop totals queued");
+
+    offer_joins(32'h3E40_0000);
+    stall_export(17000);
+    wait_idle();
+    check(last_scrub_idle_ways == 8, $sformatf("the second scrub found eight idle ways (%0d)", last_scrub_idle_ways));
+    check_outcome(start, 1 + 40, 1 + 8, 3'b101, 1);
+  endtask
+
+  // Summary
+
+  task automatic finish_bench();
+    check(model.expected_records.size() == 0, $sformatf("%0d event records never came", model.expected_records.size()));
+    check(side_evictions.size() == 0, $sformatf("%0d scrub evictions never came", side_evictions.size()));
+    check(model.errors == 0, "the model never held a tag twice in one set");
+    $display("events %0d, scrubs %0d, records %0d: %0d joins, %0d cuts, %0d evictions (%0d by the scrubber), %0d bins, %0d drop totals",
+             pops, scrubs, records, record_counts[REC_JOIN], record_counts[REC_RATE_CUT], record_counts[REC_EVICTION],
+             scrub_records, record_counts[REC_HISTOGRAM], record_counts[REC_DROP_TOTAL]);
+    $display("top_core bench: %0d passed, %0d failed", checks_passed, checks_failed);
+    if (checks_failed == 0) begin
+      $display("PASS");
+    end else begin
+      $display("FAIL");
+      $fatal(1, "top_core bench failed");
+    end
+    $finish;
+  endtask
+
   // Run
 
   initial begin
@@ -497,6 +758,10 @@ module top_core_tb
     scrub_records = 0;
     packet_bin = 0;
     packet_good = 1'b1;
+    packets_done = 0;
+    last_scrub_cycle = 0;
+    last_scrub_due = 0;
+    quiet_cycles = 0;
     ready_percent = 100;
     hold_ready_low = 1'b0;
     tc_started = 1'b0;
@@ -554,20 +819,9 @@ module top_core_tb
     check(scrubs >= 6, $sformatf("the scrubber took its slots (%0d)", scrubs));
     check(scrub_records >= 15, $sformatf("the scrubber evicted the idle flows (%0d records)", scrub_records));
 
-    check(model.expected_records.size() == 0, $sformatf("%0d event records never came", model.expected_records.size()));
-    check(side_evictions.size() == 0, $sformatf("%0d scrub evictions never came", side_evictions.size()));
-    check(model.errors == 0, "the model never held a tag twice in one set");
-    $display("events %0d, scrubs %0d, records %0d: %0d joins, %0d cuts, %0d evictions (%0d by the scrubber), %0d bins, %0d drop totals",
-             pops, scrubs, records, record_counts[REC_JOIN], record_counts[REC_RATE_CUT], record_counts[REC_EVICTION],
-             scrub_records, record_counts[REC_HISTOGRAM], record_counts[REC_DROP_TOTAL]);
-    $display("top_core bench: %0d passed, %0d failed", checks_passed, checks_failed);
-    if (checks_failed == 0) begin
-      $display("PASS");
-    end else begin
-      $display("FAIL");
-      $fatal(1, "top_core bench failed");
-    end
-    $finish;
+    phase_scrub_behind_packet();
+    phase_drops_behind_packet();
+    finish_bench();
   end
 
 endmodule
