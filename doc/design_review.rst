@@ -5,7 +5,8 @@ Design review
 The plan of the CNLA was reviewed twice by working concrete cases through it,
 and its update rules were then model-checked. Each row below is a fault shown
 with a failing case. R1 to R11 come from the first review, S1 to S5 from the
-second, and M1 to M5 from the first model check of the update rules. Each fault
+second, M1 to M5 from the first model check of the update rules, and D1 and D2
+from reading the admission rules of the RTL. Each fault
 was fixed, and the specification and the interface state the rule that
 followed. The last column names the model run, unit bench case or testbench run
 that covers the fault. Unit bench cases are those of the top's update-pipeline
@@ -262,6 +263,29 @@ covered.
      - Message model run ``join_one_way`` with the scrub held off shows the
        failure. The limit itself is not covered yet (TB5, a unit bench at a
        reduced count width, is open).
+   * - D1
+     - A scrub that finds idle ways is granted inside a histogram read-out,
+       and ``exp_tready`` is then low for about 16,000 cycles, so the next
+       scrub falls due before the packet closes. The waiting scrub holds off
+       the read-out slots, it waits for the last scrub's evictions to leave,
+       and those wait for the packet to close. The top stops until a core
+       reset (the read-out stopped at bin 163 of 256).
+     - high
+     - A waiting scrub holds off other slots only while it can still be
+       admitted.
+     - Core unit bench, phase of a scrub behind an open packet, with a
+       progress watchdog. It failed at bin 162 with the old rule.
+   * - D2
+     - A read-out with drop totals is granted two slots after a scrub with one
+       idle way, so all eight totals stay queued inside the packet, and a
+       later scrub in the packet queues eight evictions. The side queue holds
+       16, every read-out slot waits for room that the queue cannot free
+       while the packet is open, and the top stops.
+     - high
+     - Inside an open packet a read-out slot leaves the queued side records
+       out of its room.
+     - Core unit bench, phase of drop totals behind an open packet. It failed
+       at bin 10 before the change.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM

@@ -741,7 +741,9 @@ Where requests meet
        section Top registers.
    * - A scrub, a read-out and events in one slot
      - The scrub is granted first, then a read-out slot, then an event. A
-       waiting scrub holds the others off until it is granted.
+       waiting scrub holds the others off until it is granted, except that
+       read-out slots go on while a histogram packet is open and the previous
+       scrub's evictions are still queued.
    * - A ``READOUT`` while a read-out runs
      - Ignored, as in section Histograms and read-out.
    * - Writes to one partition register

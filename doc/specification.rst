@@ -247,7 +247,10 @@ three users, in this order of priority.
 
 A request of a higher user holds off the lower ones until it is admitted, even
 in a slot where it is not admitted itself. A scrub that waits for room in the
-export FIFO therefore also stops read-out slots and events. A histogram
+export FIFO therefore also stops read-out slots and events. The one exception
+keeps the slots from waiting on each other: while a histogram packet is open
+and the previous scrub's evictions are still queued, a waiting scrub cannot be
+admitted before the packet closes, so it lets the read-out slots go on. A histogram
 read-out takes every slot that the scrubber does not take until its bin 255
 has been granted, so events wait at least 512 cycles for each histogram and
 can be dropped at the elastic buffers meanwhile.
@@ -562,7 +565,10 @@ Each slot is admitted against a weight, the most records that it can produce.
 
 The arbiter admits an event or a read-out slot only if the free FIFO entries
 are at least the weights of the slots still in flight, plus the side records
-still queued, plus 1. A scrub needs room for 8 instead of 1, and it also waits
+still queued, plus 1. Inside an open histogram packet a read-out slot leaves the
+queued side records out of that sum, because they cannot leave before the
+packet closes. Counting them stopped the top for good when a scrub inside a
+packet filled the queue to 16. A scrub needs room for 8 instead of 1, and it also waits
 until the previous scrub's evictions have all been sent. A side record is
 written on an even cycle only while the free entries exceed the weights in
 flight and no histogram packet is open, so it never takes room that a slot was
