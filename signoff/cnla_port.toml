@@ -102,7 +102,7 @@ reason = "each domain's synchronised reset flushes the buffer side of the other 
 scheme = "other"
 modes = ["scan"]
 from = ["rx_rst_n", "core_rst_n"]
-to = ["u_rx_reset_sync.sync_q2", "u_core_reset_sync.sync_q2"]
+to = ["u_rx_reset_sync.sync_q1", "u_rx_reset_sync.sync_q2", "u_core_reset_sync.sync_q1", "u_core_reset_sync.sync_q2"]
 reason = "in scan mode test_mode holds every synchronised reset released, so the raw resets reach no scan flip-flop"
 
 # Structure
