@@ -112,7 +112,10 @@ proc drive_port_from {block port_name net buffer_master} {
     if {$driver ne ""} {
       $driver disconnect
     }
-    set buffer [odb::dbInst_create $block $buffer_master "${port_name}_buffer"]
+    # Name the buffer without brackets: parasitics and power tools read a
+    # bracket in an instance name as a bus index and lose the instance.
+    set buffer_name "[string map {\[ _ \] {}} $port_name]_buffer"
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
     [$buffer findITerm Y] connect $port_net
   }
   [$buffer findITerm A] connect $net
