@@ -40,4 +40,30 @@ bound ends at the pin's own check, listing each one.
 The worst path at global placement runs from ``a5_way`` to
 ``a6_victim_tag`` in the update pipeline. After repair the worst is a
 feed-through output against its 445 ps budget. The floorplan check passed 48
-of 48 items. The clock trees and routing of the top are not built yet.
+of 48 items.
+
+The top was placed again after the two admission fixes of the slot control
+(synthesized 26,661 cells, 7,655 flip-flops, SLVT 8.0%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global placement
+     - After repair
+   * - ``core_clk`` worst slack
+     - +0.1 ps
+     - +51.4 ps
+   * - Utilisation of the top's own area
+     - 
+     - 45.5%
+   * - Worst east-west crossing
+     - 
+     - 32% of tracks at x 160 um
+   * - SLVT share of placed cells
+     - 
+     - 8.4%
+
+The worst path after repair is now the Booth product of the sample count and
+the gap into ``a7_sums`` (A6 to A7). The clock trees and routing of the top are
+not built yet.

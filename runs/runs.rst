@@ -59,7 +59,7 @@ means that the stage does not give the figure.
    * - ``place_top_repository``
      - top
      - placement
-     - +39.8
+     - +39.8, then +51.4
      - 0
      - -
      - 0
@@ -83,6 +83,15 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 1,767
+   * - ``signoff_port_first``
+     - partition
+     - sign-off
+     - +115.5
+     - 0
+     - -48.0 (scan mode, SS)
+     - 0
+     - 0
+     - 1,750
    * - ``models_first``
      - update rules
      - model check
