@@ -45,7 +45,14 @@ report_corner_slack min FF $level_dir/reports/4_hold_built.rpt "clock tree"
 # mostly on scan shift paths) would take the partition over 58% utilisation.
 set hold_margin 0
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Free the kit's largest hold buffer (about 34 ps at FF) for this repair
+# alone, since each MAC input misses by about 35 ps at FF in scan mode. Pad
+# only the ends that miss: padding the shift paths that meet took about 560
+# more buffers and the partition over 58%.
+set hold_buffer HB4xp67_ASAP7_75t_R
+unset_dont_use $hold_buffer
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_buffer
 detailed_placement
 global_connect
 require_connected_supplies
