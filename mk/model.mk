@@ -3,7 +3,7 @@
 MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 2
-MODEL_TIME_LIMIT ?= 600
+MODEL_TIME_LIMIT ?= 300
 RUMUR ?= rumur
 MODEL_CC ?= cc
 

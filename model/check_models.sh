@@ -7,7 +7,7 @@ mode=${1:?usage: check_models.sh runs|faults}
 model_dir=${MODEL_DIR:-model}
 build_dir=${MODEL_BUILD:-build/model}
 threads=${MODEL_THREADS:-2}
-time_limit=${MODEL_TIME_LIMIT:-600}
+time_limit=${MODEL_TIME_LIMIT:-300}
 rumur=${RUMUR:-rumur}
 compiler=${MODEL_CC:-cc}
 
@@ -92,9 +92,19 @@ faults)
     for patch in "$model_dir"/faults/*.patch; do
         fault=$(basename "$patch" .patch)
         run=$(sed -n 's/^Run: //p' "$patch" | head -n 1)
-        expect=$(sed -n 's/^Expect: //p' "$patch" | head -n 1)
         work="$build_dir/faults/$fault"
-        echo "model: fault $fault on $run, expecting '$expect'"
+
+        # Take every counterexample that the fault can give; the threads decide which comes first
+        expects=()
+        while IFS= read -r line; do
+            expects+=("$line")
+        done < <(sed -n 's/^Expect: //p' "$patch")
+        if [ ${#expects[@]} -eq 0 ]; then
+            echo "model: fault $fault: no Expect line"
+            failed=$((failed + 1))
+            continue
+        fi
+        echo "model: fault $fault on $run, expecting '${expects[0]}'$(printf " or '%s'" "${expects[@]:1}" | sed "s/ or ''$//")"
 
         # Patch a copy, never the models themselves
         rm -rf "$work"
@@ -109,8 +119,15 @@ faults)
         source=$(source_of "$run") || { echo "model: fault $fault: unknown run '$run'"; failed=$((failed + 1)); continue; }
         elapsed=0
         check "$run" "$work/model/$source" "$work/model/runs/$run.sed" "$work"
-        if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && grep -qF "$expect" "$work/$run.log"; then
-            echo "model: fault $fault caught in $elapsed s: $(summary "$work/$run.log")"
+        caught=""
+        for expect in "${expects[@]}"; do
+            if grep -qF "$expect" "$work/$run.log" 2>/dev/null; then
+                caught=$expect
+                break
+            fi
+        done
+        if [ "$status" -ne 0 ] && [ "$status" -ne 124 ] && [ -n "$caught" ]; then
+            echo "model: fault $fault caught in $elapsed s by '$caught': $(summary "$work/$run.log")"
             passed=$((passed + 1))
         else
             echo "model: fault $fault MISSED (status $status), see $work/$run.log"

@@ -6,9 +6,10 @@ const
 
   -- Time count of 16 steps, each step standing for 2^20 core cycles
   TIME_COUNT: 16;
-  AGE_LIMIT: 2;
+  AGE_LIMIT: 1;
   IDLE_LIMIT: 8;
   SCRUB_PERIOD: 4;
+  READ_LIMIT: 13;
   NEGATIVE_LIMIT: 14;
   LAG_LIMIT: 1;
   AGE_CAP: 31;
@@ -19,14 +20,17 @@ const
   MIN_SAMPLES: 2;
   THRESHOLD_RESET: 256;
 
-  -- Export FIFO entries that this set may fill
+  -- Export FIFO entries, bins of one histogram packet and drop totals of one read-out
   RECORD_DEPTH: 2;
+  BIN_COUNT: 2;
+  DROP_COUNT: 1;
 
   -- Message mix
   WITH_CE: true;
   WITH_TRACKED: true;
   WITH_CNP: true;
   WITH_CONFIG: true;
+  WITH_READOUT: true;
   SCRUB_HELD_OFF: false;
 
 type
@@ -41,6 +45,7 @@ type
   Threshold: 0..THRESHOLD_RESET;
   Kind: enum { DATA, CNP };
   Records: 0..RECORD_DEPTH;
+  Setting: enum { THRESHOLD_LOW, THRESHOLD_HIGH, HISTOGRAM, DROP_TOTALS, BOTH };
 
   -- Way word as stored, times relative to the current count
   Entry: record
@@ -93,6 +98,9 @@ var
   threshold: Threshold;
   since_scrub: 0..SCRUB_PERIOD;
   records: Records;
+  evictions: 0..WAY_COUNT;
+  drops_left: 0..DROP_COUNT;
+  bins_left: 0..BIN_COUNT;
 
 -- Measure modular time
 
@@ -109,6 +117,18 @@ end;
 function is_expired(d: Time): boolean;
 begin
   return d > AGE_LIMIT & d <= NEGATIVE_LIMIT;
+end;
+
+-- Age a way as the way compare does, a last time newer than the stamp counting as 0
+function way_age(t: Time; last: Time): Time;
+var
+  d: Time;
+begin
+  d := distance(t, last);
+  if is_negative(d) then
+    return 0;
+  end;
+  return d;
 end;
 
 function stamp_of(lag: Lag): Time;
@@ -223,7 +243,7 @@ begin
   -- Expire old marks, within the wrap bound
   if r.ce_valid then
     d := exact(r.ce_age, m.lag);
-    assert d <= NEGATIVE_LIMIT "CE time read past the wrap bound";
+    assert d < READ_LIMIT "CE time read at 13/16 of the count or later";
     if d > AGE_LIMIT then
       r.ce_valid := false;
       undefine r.ce_age;
@@ -231,7 +251,7 @@ begin
   end;
   if r.cnp_valid then
     d := exact(r.cnp_age, m.lag);
-    assert d <= NEGATIVE_LIMIT "CNP time read past the wrap bound";
+    assert d < READ_LIMIT "CNP time read at 13/16 of the count or later";
     if d > AGE_LIMIT then
       r.cnp_valid := false;
       undefine r.cnp_age;
@@ -342,6 +362,14 @@ begin
   truth[f].present := false;
 end;
 
+function youngest_if_negative(d: 0 - LAG_LIMIT..AGE_CAP): Age;
+begin
+  if d < 0 then
+    return 0;
+  end;
+  return d;
+end;
+
 function same_latency(a: Age; b: Age): boolean;
 begin
   if isundefined(a) | isundefined(b) then
@@ -392,19 +420,28 @@ begin
       end;
     end;
     if !found then
-      -- Age the ways against the current count, not the event stamp. A stamp can be older than the
-      -- last time of a flow granted just before it, and that flow would then look the oldest.
+      -- Take the oldest way against the event's own stamp, the lowest on a tie
       way := 0;
       for w: Way do
-        if distance(0, table[w].last_time) > distance(0, table[way].last_time) then
+        if way_age(t, table[w].last_time) > way_age(t, table[way].last_time) then
           way := w;
         end;
       end;
 
-      -- The reference picks by exact age
+      -- Never evict a flow newer than the stamp while one older than the stamp is held. A flow
+      -- last seen at the stamp itself also has age 0 and ties with the newer one.
+      if exact(truth[table[way].tag].last_age, m.lag) < 0 then
+        for w: Way do
+          assert exact(truth[table[w].tag].last_age, m.lag) <= 0
+            "evicted a flow newer than the stamp while an older one is held";
+        end;
+      end;
+
+      -- The reference picks by exact age, way 0 when every flow is newer than the stamp
       best := 0;
       for w: Way do
-        if truth[table[w].tag].last_age > truth[table[best].tag].last_age then
+        if youngest_if_negative(exact(truth[table[w].tag].last_age, m.lag))
+           > youngest_if_negative(exact(truth[table[best].tag].last_age, m.lag)) then
           best := w;
         end;
       end;
@@ -463,11 +500,60 @@ begin
   check_table();
 end;
 
+-- Admit slots as the slot control does
+
+function hist_open(): boolean;
+begin
+  return bins_left > 0 & bins_left < BIN_COUNT;
+end;
+
+function scrub_due(): boolean;
+begin
+  return since_scrub = SCRUB_PERIOD;
+end;
+
+function free(): Records;
+begin
+  return RECORD_DEPTH - records;
+end;
+
+-- Hold off other slots for a waiting scrub only while it can still be admitted. The last
+-- scrub's evictions cannot leave while a histogram packet is open, so the read-out goes on.
+function scrub_hold(): boolean;
+begin
+  return scrub_due() & !(hist_open() & evictions > 0);
+end;
+
+function event_room(): boolean;
+begin
+  return free() >= evictions + drops_left + 1;
+end;
+
+-- Leave the side records out of a read-out slot's room inside an open packet, because they
+-- cannot leave before it closes
+function readout_room(): boolean;
+begin
+  if hist_open() then
+    return free() >= 1;
+  end;
+  return event_room();
+end;
+
+function scrub_admitted(): boolean;
+begin
+  return scrub_due() & evictions = 0 & free() >= evictions + drops_left + WAY_COUNT;
+end;
+
+function event_granted(): boolean;
+begin
+  return !scrub_hold() & bins_left = 0 & event_room();
+end;
+
 -- Send messages
 
 ruleset f: Flow; ce: boolean; tracked: boolean; lag: Lag do
   rule "data"
-    (ce | tracked) & (!ce | WITH_CE) & (!tracked | WITH_TRACKED) & records < RECORD_DEPTH
+    (ce | tracked) & (!ce | WITH_CE) & (!tracked | WITH_TRACKED) & event_granted()
   ==>
   var
     m: Message;
@@ -484,7 +570,7 @@ end;
 
 ruleset f: Flow; lag: Lag do
   rule "cnp"
-    WITH_CNP & records < RECORD_DEPTH
+    WITH_CNP & event_granted()
   ==>
   var
     m: Message;
@@ -499,32 +585,54 @@ ruleset f: Flow; lag: Lag do
   end;
 end;
 
-ruleset low: boolean do
+ruleset setting: Setting do
   rule "configuration"
-    WITH_CONFIG
+    ((setting = THRESHOLD_LOW | setting = THRESHOLD_HIGH) ? WITH_CONFIG : WITH_READOUT)
+    & ((setting != DROP_TOTALS & setting != BOTH) | DROP_COUNT > 0) & event_granted()
   ==>
   begin
-    if low then
+    switch setting
+    case THRESHOLD_LOW:
       threshold := 0;
-    else
+    case THRESHOLD_HIGH:
       threshold := THRESHOLD_RESET;
+    else
+      -- Ignore a read-out command while the drop totals of the last are still queued
+      if drops_left = 0 then
+        if setting != DROP_TOTALS then
+          bins_left := BIN_COUNT;
+        end;
+        if setting != HISTOGRAM then
+          drops_left := DROP_COUNT;
+        end;
+      end;
     end;
   end;
 end;
 
+-- Read out the bins in consecutive slots, one record each
+rule "read-out bin"
+  bins_left > 0 & !scrub_hold() & readout_room()
+==>
+begin
+  bins_left := bins_left - 1;
+  records := records + 1;
+  assert records <= RECORD_DEPTH "export FIFO overrun";
+end;
+
 rule "scrub"
-  since_scrub = SCRUB_PERIOD & records + WAY_COUNT <= RECORD_DEPTH
+  scrub_admitted()
 ==>
 begin
   for w: Way do
     if table[w].valid then
       assert truth[table[w].tag].present "scrub found a flow without an entry";
-      if distance(0, table[w].last_time) > IDLE_LIMIT then
+      if way_age(0, table[w].last_time) > IDLE_LIMIT then
         assert truth[table[w].tag].last_age > IDLE_LIMIT "scrub evicted a flow that is not idle";
         drop_truth(table[w].tag);
         undefine table[w];
         table[w].valid := false;
-        records := records + 1;
+        evictions := evictions + 1;
       else
         assert truth[table[w].tag].last_age <= IDLE_LIMIT "scrub kept an idle flow";
       end;
@@ -534,10 +642,23 @@ begin
   check_table();
 end;
 
--- Hold the count while the scrub is due. With SCRUB_HELD_OFF the count runs on while a full
--- export FIFO keeps the scrub out, as the hardware count does.
+-- Send the side records between packets, evictions ahead of drop totals
+rule "side record"
+  (evictions > 0 | drops_left > 0) & !hist_open() & records < RECORD_DEPTH
+==>
+begin
+  if evictions > 0 then
+    evictions := evictions - 1;
+  else
+    drops_left := drops_left - 1;
+  end;
+  records := records + 1;
+end;
+
+-- Hold the count while the scrub is due. With SCRUB_HELD_OFF the count runs on while the
+-- scrub cannot be admitted, as the hardware count does.
 rule "tick"
-  since_scrub < SCRUB_PERIOD | (SCRUB_HELD_OFF & records + WAY_COUNT > RECORD_DEPTH)
+  since_scrub < SCRUB_PERIOD | (SCRUB_HELD_OFF & !scrub_admitted())
 ==>
 begin
   for w: Way do
@@ -595,4 +716,7 @@ begin
   threshold := THRESHOLD_RESET;
   since_scrub := 0;
   records := 0;
+  evictions := 0;
+  drops_left := 0;
+  bins_left := 0;
 end;

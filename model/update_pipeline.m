@@ -10,6 +10,7 @@ const
   AGE_LIMIT: 1;
   NEGATIVE_LIMIT: 1;
   IDLE_LIMIT: 0;
+  LAG_LIMIT: 0;
 
   -- Event mix, narrowed for each run
   WITH_CE: true;
@@ -33,6 +34,7 @@ type
   SumXY: 0..GAP_LIMIT * SAMPLE_LIMIT * (SAMPLE_LIMIT + 1) / 2;
   Threshold: 0..THRESHOLD_RESET;
   SlotIndex: 0..SLOT_COUNT - 1;
+  Lag: 0..LAG_LIMIT;
   Kind: enum { EMPTY, DATA, CNP, CONFIG, SCRUB };
 
   Entry: record
@@ -74,12 +76,12 @@ type
     -- A4 choice
     hit: boolean;
     way: Way;
+    same_entry: boolean;
     evicted: Flow;
     idle: WayMask;
 
     -- A5 to A8 results
     word: Entry;
-    pending_kept: boolean;
     join: Time;
     cut: Time;
     cut_n: Samples;
@@ -196,15 +198,14 @@ begin
   e.sum_xy := 0;
 end;
 
--- Apply the join rules of one event before the cut test
+-- Apply the A5 rules of one event
 
-procedure touch(var e: Entry; s: Slot; var join: Time; var pending_kept: boolean);
+procedure touch(var e: Entry; s: Slot; var join: Time);
 var
   d: Time;
   gap: Time;
 begin
   undefine join;
-  pending_kept := false;
 
   -- Expire old marks
   if e.ce_valid then
@@ -256,19 +257,21 @@ begin
       end;
     end;
 
-    -- Restart the regression unless a notification is pending
-    if e.cnp_valid then
-      pending_kept := true;
-    else
-      restart_regression(e, s.stamp);
-    end;
-
   else
     error "touch called for an event that does not use the table";
   end;
 end;
 
--- Test the slope and cut
+-- Restart the regression at a CNP unless a notification is pending
+
+procedure start_notification(var e: Entry; s: Slot);
+begin
+  if s.kind = CNP & !e.cnp_valid then
+    restart_regression(e, s.stamp);
+  end;
+end;
+
+-- Test the slope
 
 function slope_over(n: Samples; sum_y: SumY; sum_xy: SumXY; limit: Threshold): boolean;
 var
@@ -281,7 +284,7 @@ begin
   return 3072 * (n * sum_xy - sum_x * sum_y) > limit * n * n * (n * n - 1);
 end;
 
-procedure decide_cut(var e: Entry; s: Slot; limit: Threshold; var cut: Time; var cut_n: Samples);
+procedure decide_cut(e: Entry; s: Slot; limit: Threshold; var cut: Time; var cut_n: Samples);
 var
   d: Time;
 begin
@@ -300,16 +303,24 @@ begin
   if slope_over(e.n, e.sum_y, e.sum_xy, limit) then
     cut := d;
     cut_n := e.n;
-    drop_cnp(e);
   end;
 end;
 
 -- Choose the victim way
 
--- Ways are aged against the count of the event's A4. Here that count is the event's own stamp,
--- because time only moves in slots without an event.
+-- Age a way against the event's own stamp, a last time newer than the stamp counting as 0
+function way_age(t: Time; last: Time): Time;
+var
+  d: Time;
+begin
+  d := distance(t, last);
+  if is_negative(d) then
+    return 0;
+  end;
+  return d;
+end;
 
-function victim(valid: WayMask; last: WayTimes; now: Time): Way;
+function victim(valid: WayMask; last: WayTimes; t: Time): Way;
 var
   best: Way;
   found: boolean;
@@ -324,7 +335,7 @@ begin
     if !found then
       best := w;
       found := true;
-    elsif distance(now, last[w]) > distance(now, last[best]) then
+    elsif way_age(t, last[w]) > way_age(t, last[best]) then
       best := w;
     end;
   end;
@@ -342,7 +353,6 @@ var
   evicted: Flow;
   e: Entry;
   join: Time;
-  kept: boolean;
   cut: Time;
   cut_n: Samples;
   idle: boolean;
@@ -357,7 +367,7 @@ begin
     for w: Way do
       idle := false;
       if reference[w].valid then
-        idle := distance(s.stamp, reference[w].last_time) > IDLE_LIMIT;
+        idle := way_age(s.stamp, reference[w].last_time) > IDLE_LIMIT;
       end;
       assert idle = s.idle[w] "scrub invalidated other ways than the reference";
       if idle then
@@ -394,8 +404,12 @@ begin
     assert same_optional_flow(evicted, s.evicted) "eviction record differs from the reference";
 
     -- Apply the event
-    touch(e, s, join, kept);
+    touch(e, s, join);
+    start_notification(e, s);
     decide_cut(e, s, reference_threshold, cut, cut_n);
+    if !isundefined(cut) then
+      drop_cnp(e);
+    end;
     assert same_optional_time(join, s.join) "join record differs from the reference";
     assert same_optional_time(cut, s.cut) "rate-cut record differs from the reference";
     if !isundefined(cut) then
@@ -490,7 +504,7 @@ begin
     for w: Way do
       s.idle[w] := false;
       if valid[w] then
-        s.idle[w] := distance(s.stamp, last[w]) > IDLE_LIMIT;
+        s.idle[w] := way_age(s.stamp, last[w]) > IDLE_LIMIT;
       end;
     end;
   else
@@ -510,6 +524,9 @@ begin
         s.evicted := tag[s.way];
       end;
     end;
+
+    -- Note a hit on the write of the event just ahead, which may still cut
+    s.same_entry := s.hit & (slot[2].kind = DATA | slot[2].kind = CNP) & slot[2].way = s.way;
   end;
 
   undefine s.line_valid;
@@ -517,12 +534,11 @@ begin
   undefine s.line_last;
 end;
 
--- A5 forwarding by set and way, newest first, then the join rules
+-- A5 forwarding by set and way, newest first, then the event rules
 
 procedure forward_and_touch(var s: Slot);
 var
   e: Entry;
-  older: Slot;
 begin
   if s.kind != DATA & s.kind != CNP then
     return;
@@ -532,16 +548,6 @@ begin
     allocate(e, s);
   elsif (slot[2].kind = DATA | slot[2].kind = CNP) & slot[2].way = s.way then
     e := slot[2].word;
-
-    -- Redo a notification that kept its older state while its own predecessor cut.
-    -- That cut is decided in the A8 that runs beside the notification's A6.
-    older := slot[3];
-    if slot[2].kind = CNP & slot[2].pending_kept
-       & (older.kind = DATA | older.kind = CNP) & older.way = slot[2].way then
-      if !older.word.cnp_valid then
-        restart_regression(e, slot[2].stamp);
-      end;
-    end;
   elsif (slot[3].kind = DATA | slot[3].kind = CNP) & slot[3].way = s.way then
     e := slot[3].word;
   elsif retired.present & (retired.kind = DATA | retired.kind = CNP) & retired.way = s.way then
@@ -552,7 +558,7 @@ begin
     error "hit way has no data source";
   end;
 
-  touch(e, s, s.join, s.pending_kept);
+  touch(e, s, s.join);
   s.word := e;
 
   undefine s.read_hit;
@@ -560,32 +566,41 @@ begin
   undefine s.read_word;
 end;
 
--- A8 fix-up from the previous event and rate cut
+-- A6 fix-up from the event just ahead, registers and slope test
 
-procedure fix_up_and_cut(var s: Slot);
+procedure fix_up(var s: Slot; previous_cut: boolean);
 var
   e: Entry;
-  previous_same: boolean;
 begin
   if s.kind != DATA & s.kind != CNP then
     return;
   end;
 
-  -- The previous event retired in the last cycle, so its final word is in the retired register
-  previous_same := retired.present & (retired.kind = DATA | retired.kind = CNP) & retired.way = s.way;
+  -- Clear the pending notification when the event just ahead cut on this entry
   e := s.word;
-  if previous_same then
-    if s.kind = DATA & !retired.word.cnp_valid & e.cnp_valid then
-      drop_cnp(e);
-    end;
-    if s.kind = CNP & s.pending_kept & !retired.word.cnp_valid then
-      restart_regression(e, s.stamp);
-    end;
+  if previous_cut then
+    drop_cnp(e);
   end;
+  start_notification(e, s);
 
+  -- Read the top registers here and carry the decision to A8
   decide_cut(e, s, threshold, s.cut, s.cut_n);
   s.word := e;
-  undefine s.pending_kept;
+  undefine s.same_entry;
+end;
+
+-- A8 rate cut
+
+function cuts(s: Slot): boolean;
+begin
+  return (s.kind = DATA | s.kind = CNP) & !isundefined(s.cut);
+end;
+
+procedure apply_cut(var s: Slot);
+begin
+  if cuts(s) then
+    drop_cnp(s.word);
+  end;
 end;
 
 -- A9 write-back and retired-write register
@@ -659,20 +674,27 @@ end;
 -- Run one even and one odd cycle
 
 procedure run_cycles(s: Slot);
+var
+  previous_cut: boolean;
 begin
-  -- Even cycle: A2 read, A4 overlay, A8 cut
+  -- Even cycle: A2 read, A4 overlay, A6 fix-up beside the A8 cut it takes
   slot[0] := s;
   read_row(slot[0]);
   choose_way(slot[1]);
-  fix_up_and_cut(slot[3]);
+  previous_cut := false;
+  if (slot[2].kind = DATA | slot[2].kind = CNP) & cuts(slot[3]) then
+    previous_cut := slot[2].same_entry;
+  end;
+  apply_cut(slot[3]);
+  fix_up(slot[2], previous_cut);
 
-  -- Odd cycle: A5 forwarding, A7 register write, A9 write-back
+  -- Odd cycle: A5 forwarding, register write, A9 write-back
   forward_and_touch(slot[1]);
 
-  -- Write the top registers in A7, not A1. The three events granted before the configuration
-  -- reach A8 after its A1, and they must still cut with the old threshold.
-  if slot[2].kind = CONFIG then
-    threshold := slot[2].threshold;
+  -- Write the top registers at the end of the configuration's A5. Events granted before it have
+  -- read them in their A6 by then, and every later event reads them after.
+  if slot[1].kind = CONFIG then
+    threshold := slot[1].threshold;
   end;
   write_back(slot[3]);
 
@@ -687,9 +709,10 @@ end;
 -- Pick the events reaching A2
 
 -- Each rule picks the event that was granted two cycles earlier. Nothing in A0 or A1 reads it,
--- so picking it late explores the same grant sequences with one stage register fewer.
+-- so picking it late explores the same grant sequences with one stage register fewer. A stamp
+-- may lag the count, so that events from other ports arrive out of order.
 
-ruleset f: Flow; ce: boolean; tracked: boolean do
+ruleset f: Flow; ce: boolean; tracked: boolean; lag: Lag do
   rule "data"
     (ce | tracked) & (!ce | WITH_CE) & (!tracked | WITH_TRACKED)
   ==>
@@ -699,14 +722,14 @@ ruleset f: Flow; ce: boolean; tracked: boolean do
     undefine s;
     s.kind := DATA;
     s.flow := f;
-    s.stamp := 0;
+    s.stamp := (TIME_COUNT - lag) % TIME_COUNT;
     s.ce := ce;
     s.tracked := tracked;
     run_cycles(s);
   end;
 end;
 
-ruleset f: Flow do
+ruleset f: Flow; lag: Lag do
   rule "cnp"
     WITH_CNP
   ==>
@@ -716,7 +739,7 @@ ruleset f: Flow do
     undefine s;
     s.kind := CNP;
     s.flow := f;
-    s.stamp := 0;
+    s.stamp := (TIME_COUNT - lag) % TIME_COUNT;
     run_cycles(s);
   end;
 end;

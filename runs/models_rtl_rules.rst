@@ -4,11 +4,12 @@ Model check of the rules as built
 The two Murphi models (``make model``) now follow the rules as the top's RTL
 implements them. The messages model keeps one set of the flow table with exact
 ages beside it, and now also admits slots as the slot control does, with the
-export FIFO, the side queue of scrub evictions and histogram read-out packets.
-The pipeline model runs the stages cycle by cycle at the RTL's timing and
-compares every write-back with a reference that applies the events in grant
-order. Every run stays under the 300 s limit that ``make model`` now enforces,
-on two threads pinned to two cores of a busy machine.
+export FIFO, the side queue of scrub evictions and drop totals, and histogram
+read-out packets. The pipeline model runs the stages cycle by cycle at the
+RTL's timing and compares every write-back with a reference that applies the
+events in grant order. Every run stays under the 300 s limit that
+``make model`` now enforces, on two threads pinned to two cores of a busy
+machine.
 
 .. list-table::
    :header-rows: 1
@@ -18,29 +19,34 @@ on two threads pinned to two cores of a busy machine.
      - States
      - Time
    * - ``join_one_way``
-     - 2 flows, 1 way, every message, read-out, FIFO of 2
-     - 80,974
-     - 4 s
+     - 2 flows, 1 way, every message, read-out of both kinds, FIFO of 2
+     - 157,646
+     - 3 s
    * - ``join_readout``
-     - 3 flows, 2 ways, data, notifications, scrub, read-out, FIFO of 3
-     - 3,812,363
-     - 80 s
+     - 3 flows, 2 ways, no samples, scrub, read-out of both kinds, FIFO of 3
+     - 2,855,106
+     - 62 s
    * - ``join_two_ways``
      - 3 flows, 2 ways, data, notifications, scrub
      - 482,466
-     - 30 s
+     - 27 s
    * - ``pipeline_notification``
      - 3 flows, 2 ways, CE marks, notifications, scrub
      - 807,100
-     - 91 s
+     - 71 s
    * - ``pipeline_placement``
      - 3 flows, 2 ways, tracked data with stamps one step late, scrub
      - 1,202,564
-     - 157 s
+     - 114 s
    * - ``pipeline_regression``
      - 2 flows, 1 way, CE, data, notifications, configuration
      - 1,280,086
-     - 168 s
+     - 128 s
+
+A drop read-out queues one side record in the messages model and a scrub at
+most one per way, so the FIFO of ``join_one_way`` and ``join_readout`` holds
+exactly one scrub's evictions and one drop read-out, as the 16 entries do for
+8 ways and 8 ports.
 
 Changes to the models
 ---------------------
@@ -65,7 +71,8 @@ Changes to the models
   overlay and the victim choice see stamps out of order.
 * A waiting scrub holds off other slots only while it can still be admitted,
   that is, unless a histogram packet is open and the last scrub's evictions
-  are still queued.
+  are still queued. Inside an open packet a read-out slot needs room for its
+  own record only, and the queued side records are left out of its sum.
 
 Findings
 --------
@@ -85,23 +92,36 @@ The earlier scrub rule, in which a waiting scrub held off every other slot,
 deadlocks in ``join_one_way`` within a trace of 20 rules. A read-out packet is
 opened and stalled by the export stream, a scrub queues an eviction that
 cannot enter the open packet, and the next scrub then waits for that eviction
-while holding off the read-out slots that would close the packet. The current
-rule passes in every run. The same deadlock follows in ``join_readout`` when
-the FIFO holds only one scrub's evictions, because a read-out slot then never
-fits beside them. The FIFO must therefore hold the evictions of one scrub and
-one record more, which the RTL's 16 entries do for 8 ways.
+while holding off the read-out slots that would close the packet.
 
-With the earlier expiry of 2^21 counts, ``join_one_way`` reads a CE time
-13 steps old. The mark is kept by a data event 2 steps after it, and the flow
-then idles until the scrub.
+The earlier read-out room, which counted the queued side records inside an
+open packet, also deadlocks in ``join_one_way``. A read-out of the histogram
+and the drop totals together opens its packet with the drop totals still
+queued, a scrub inside the packet adds its eviction, and the read-out slot
+then waits for room that only the closed packet can free. The first version of
+this model left out the drop totals and did not find this case, which the core
+unit bench found first. With the drop totals in, both current rules pass in
+every run.
+
+The FIFO has no entry to spare. With one entry less than a scrub's evictions
+and a drop read-out, ``join_readout`` deadlocks. The packet opens with the
+drop totals queued, and a scrub that falls due never finds its room while it
+holds off the read-out slots that would let them leave. The RTL's 16 entries
+are exactly 8 evictions and 8 drop totals, so the export FIFO must not be made
+smaller, and a wider table or more ports would need a larger FIFO.
+
+With the earlier expiry of 2^21 counts, ``join_one_way`` reads a CE or
+notification time 13 steps old. In one trace a CE mark is kept by a data event
+2 steps after it, and the flow then idles until the scrub.
 
 Every fault in ``model/faults`` was updated to the new text and is still
 caught by ``make model-faults``. New patches cover a register write at A9, an
 overlay that ages the event just ahead by its stamp, the expiry of 2^21
-counts, the earlier scrub rule, the FIFO sized for one scrub alone and the
-victim tie. The times below are from one run. The two threads reach a
-counterexample by a different path each time, so the number of states explored
-before it varies.
+counts, the earlier scrub rule, the earlier read-out room, a FIFO one entry
+short and the victim tie. A patch may name more than one counterexample when
+the same fault shows in several ways. The times below are from one run. The
+two threads reach a counterexample by a different path each time, so the
+number of states explored before it varies.
 
 .. list-table::
    :header-rows: 1
@@ -113,23 +133,23 @@ before it varies.
    * - ``cnp-fixup-as-written``
      - ``pipeline_regression``
      - stored entry differs
-     - 105 s
+     - 63 s
    * - ``cut-before-cnp``
      - ``join_one_way``
      - rate-cut record differs
      - 0 s
    * - ``expiry-two-steps``
      - ``join_one_way``
-     - CE time read at 13/16
-     - 2 s
-   * - ``fifo-below-scrub``
+     - time read at 13/16
+     - 4 s
+   * - ``fifo-below-side-queue``
      - ``join_readout``
      - deadlock
-     - 39 s
+     - 1 s
    * - ``no-fixup``
      - ``pipeline_regression``
      - rate-cut record differs
-     - 67 s
+     - 66 s
    * - ``no-retired-overlay``
      - ``pipeline_placement``
      - hit or way differs
@@ -137,15 +157,19 @@ before it varies.
    * - ``overlay-event-time``
      - ``pipeline_placement``
      - hit or way differs
-     - 2 s
+     - 0 s
+   * - ``readout-counts-side-queue``
+     - ``join_one_way``
+     - deadlock
+     - 4 s
    * - ``registers-at-a1``
      - ``pipeline_regression``
      - rate-cut record differs
-     - 12 s
+     - 15 s
    * - ``registers-at-a9``
      - ``pipeline_regression``
      - rate-cut record differs
-     - 25 s
+     - 30 s
    * - ``scrub-held-off``
      - ``join_one_way``
      - entry older than 3/4 of the count
@@ -153,7 +177,7 @@ before it varies.
    * - ``scrub-holds-readout``
      - ``join_one_way``
      - deadlock
-     - 1 s
+     - 3 s
    * - ``victim-by-stamp``
      - ``join_two_ways``
      - victim differs from the oldest flow
@@ -173,7 +197,7 @@ counts appears only in scaled form. The messages model applies each slot at
 once, so it has no records in flight and no read-out bins still in the
 pipeline when the last bin is granted. The few cycles after that grant, in
 which the RTL lets events pass a waiting scrub, are therefore not modelled. It
-also leaves out the drop-total read-out and the histogram contents. The
+also leaves out the histogram contents and the drop totals' values. The
 pipeline model writes only ``CUT_THRESHOLD`` among the registers, and it
 treats read-out slots like empty slots and lets the scrub in whenever it is
 due. Time in the messages model moves in steps of 2^20 counts, so an age bound

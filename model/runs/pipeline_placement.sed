@@ -1,9 +1,10 @@
-# Three flows in two ways: overlay, victim, eviction and scrub, with the sample count as a version
+# Three flows in two ways: overlay, victim, eviction and scrub with stamps out of order, the sample count as a version
 s/^  FLOW_COUNT: .*/  FLOW_COUNT: 3;/
 s/^  WAY_COUNT: .*/  WAY_COUNT: 2;/
 s/^  TIME_COUNT: .*/  TIME_COUNT: 4;/
 s/^  AGE_LIMIT: .*/  AGE_LIMIT: 1;/
 s/^  NEGATIVE_LIMIT: .*/  NEGATIVE_LIMIT: 2;/
+s/^  LAG_LIMIT: .*/  LAG_LIMIT: 1;/
 s/^  IDLE_LIMIT: .*/  IDLE_LIMIT: 1;/
 s/^  GAP_LIMIT: .*/  GAP_LIMIT: 0;/
 s/^  SAMPLE_LIMIT: .*/  SAMPLE_LIMIT: 4;/

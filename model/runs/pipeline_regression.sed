@@ -4,6 +4,7 @@ s/^  WAY_COUNT: .*/  WAY_COUNT: 1;/
 s/^  TIME_COUNT: .*/  TIME_COUNT: 2;/
 s/^  AGE_LIMIT: .*/  AGE_LIMIT: 1;/
 s/^  NEGATIVE_LIMIT: .*/  NEGATIVE_LIMIT: 1;/
+s/^  LAG_LIMIT: .*/  LAG_LIMIT: 0;/
 s/^  IDLE_LIMIT: .*/  IDLE_LIMIT: 0;/
 s/^  GAP_LIMIT: .*/  GAP_LIMIT: 1;/
 s/^  SAMPLE_LIMIT: .*/  SAMPLE_LIMIT: 2;/
