@@ -46,3 +46,10 @@ ci-early: $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 signoff: gds-port flow-top
 	$(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS)
+
+# Scale the top's placement picture down for the README
+IMAGE_CONVERT ?= /usr/bin/convert
+
+.PHONY: pictures
+pictures: $(TOP_DIR)/3_place.png
+	$(IMAGE_CONVERT) $(TOP_DIR)/3_place.png -resize 640x640 -colors 64 -strip doc/pictures/cnla_top_placed.png

@@ -5,8 +5,8 @@ Design review
 The plan of the CNLA was reviewed twice by working concrete cases through it,
 and its update rules were then model-checked. Each row below is a fault shown
 with a failing case. R1 to R11 come from the first review, S1 to S5 from the
-second, M1 to M5 from the first model check of the update rules, and D1 and D2
-from reading the admission rules of the RTL. Each fault
+second, M1 to M6 from the model checks of the update rules, and D1 and D2
+from reading the admission rules of the RTL. Each fault but M6
 was fixed, and the specification and the interface state the rule that
 followed. The last column names the model run, unit bench case or testbench run
 that covers the fault. Unit bench cases are those of the top's update-pipeline
@@ -286,6 +286,17 @@ covered.
        out of its room.
      - Core unit bench, phase of drop totals behind an open packet. It failed
        at bin 10 before the change.
+   * - M6
+     - Every way of a set has a last time at or after an event's stamp, and
+       the newest flow sits in a lower way than a flow last seen exactly at
+       the stamp. Both ages read 0, the tie goes to the lower way, and the
+       newest flow is evicted with its pending CE and CNP state.
+     - low
+     - Not fixed yet. Counting a negative age below 0 (a flag bit above the
+       age) would remove the tie. The case needs all eight ways of one set
+       stamped at or after the event, so it is rare.
+     - Message model run ``join_two_ways`` finds it, and the fault patch
+       ``victim-tie-at-stamp`` keeps the counterexample. No bench case yet.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM

@@ -535,7 +535,9 @@ Export FIFO and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The export FIFO holds 16 records of 128 bits, and the output register of the
-stream holds one more. Records of events and read-out slots are written in A9
+stream holds one more. Sixteen is the least depth that works, because a scrub
+needs room for eight evictions while eight drop totals can still be queued.
+With one entry fewer, the messages model finds a scrub that is never admitted. Records of events and read-out slots are written in A9
 (odd cycles). Scrub evictions and drop totals wait in a side queue and are
 written on even cycles. A scrub's evictions enter the queue in its A4 and leave
 lowest way first. Drop totals leave for ports 0 to 7 in order.

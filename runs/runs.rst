@@ -101,5 +101,14 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``models_rtl_rules``
+     - update rules
+     - model check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run has a record of its own in this folder, under the run's name.
