@@ -14,7 +14,7 @@ package cnla_model_pkg;
 
   localparam bit [23:0] TIME_MASK = 24'hFF_FFFF;
   localparam int unsigned NEGATIVE_LIMIT = 14680064;
-  localparam int unsigned EXPIRY_LIMIT = 2097152;
+  localparam int unsigned EXPIRY_LIMIT = 1048576;
   localparam int unsigned GAP_LIMIT = 65535;
 
   // Pack a record word
@@ -272,7 +272,7 @@ package cnla_model_pkg;
       return age > EXPIRY_LIMIT && !is_negative(age);
     endfunction
 
-    function bit cut_due(const ref flow_entry_t entry);
+    function bit cut_due(const ref flow_entry_t entry, input bit [23:0] t);
       longint n;
       longint sum_x;
       longint left;
@@ -281,6 +281,7 @@ package cnla_model_pkg;
       minimum = cut_min_samples < 2 ? 2 : int'(cut_min_samples);
       n = entry.n;
       if (!entry.cnp_valid || n < minimum) return 0;
+      if (is_negative(time_difference(t, entry.cnp_time))) return 0;
       sum_x = n * (n + 1) / 2;
       left = 3072 * (n * longint'(entry.sum_xy) - sum_x * longint'(entry.sum_y));
       right = longint'(cut_threshold) * n * n * (n * n - 1);
@@ -337,10 +338,12 @@ package cnla_model_pkg;
           if (way < 0 && !ways[set][w].valid) way = w;
         end
         if (way < 0) begin
+          // Count a way stamped after the event as the youngest
           way = 0;
-          oldest = time_difference(t, ways[set][0].last_time);
-          for (int w = 1; w < 8; w++) begin
+          oldest = 0;
+          for (int w = 0; w < 8; w++) begin
             age = time_difference(t, ways[set][w].last_time);
+            if (is_negative(age)) age = 0;
             if (age > oldest) begin
               oldest = age;
               way = w;
@@ -385,7 +388,7 @@ package cnla_model_pkg;
           end
 
           // Test the slope
-          if (event_in.tracked && cut_due(entry)) begin
+          if (event_in.tracked && cut_due(entry, t)) begin
             latency = time_difference(t, entry.cnp_time);
             record = new();
             record.word = record_word(RECORD_CUT, event_in.port[2:0], t, latency, entry.n, event_in.key);

@@ -119,6 +119,7 @@ package cnla_scoreboard_pkg;
     frame held[8][$];
     bit processed[longint];
     bit tainted[bit [63:0]];
+    bit ignored_key[bit [63:0]];
 
     frame outbox[8][$];
     bit driver_busy[8];
@@ -424,6 +425,16 @@ package cnla_scoreboard_pkg;
       int p;
       p = item.port;
       processed[item.serial] = 1;
+
+      // Leave out frames whose outcome the test judges itself
+      if (item.unchecked) return;
+
+      // Count a frame that the test filled the buffer against
+      if (item.dropped) begin
+        drop_count[p] = drop_count[p] == 16'hFFFF ? drop_count[p] : drop_count[p] + 1;
+        return;
+      end
+
       status = status_of(item);
       if (status == FRAME_DISCARDED) begin
         discarded_frames++;
@@ -546,6 +557,7 @@ package cnla_scoreboard_pkg;
 
     function void handle_record(action step);
       int alive;
+      if ((step.word[127:124] == RECORD_JOIN || step.word[127:124] == RECORD_CUT) && ignored_key.exists(step.word[63:0])) return;
       if (lazy) learn_from_record(step.word);
       alive = 0;
       foreach (candidates[i]) begin

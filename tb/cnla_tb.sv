@@ -264,7 +264,7 @@ module cnla_tb;
   endtask
 
   // Wait until every expected record has been seen and the stream has been quiet for a while
-  task automatic settle(int limit = 60_000, bit allow_pending = 0);
+  task automatic settle(int limit = 60_000, bit allow_pending = 0, longint margin_ps = 10_000);
     int waited;
     int seen;
     longint quiet_from;
@@ -281,7 +281,7 @@ module cnla_tb;
         seen = board.records_seen;
         quiet_from = now_ps();
       end
-      done = now_ps() - quiet_from > board.delay_ps + 50_000 && board.settled() && board.outstanding() == 0
+      done = now_ps() - quiet_from > board.delay_ps + margin_ps && board.settled() && board.outstanding() == 0
              && (allow_pending || board.pending_events() == 0);
     end
     if (!done) begin
@@ -382,6 +382,103 @@ module cnla_tb;
     return total;
   endfunction
 
+  // Records of one kind and flow key seen since an index
+  function automatic void flow_records(int from, bit [3:0] kind, bit [63:0] key, ref bit [127:0] found[$]);
+    found.delete();
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] == kind && board.record_word_seen[i][63:0] == key) found.push_back(board.record_word_seen[i]);
+    end
+  endfunction
+
+  // Eviction records of one set seen since an index
+  function automatic void set_evictions(int from, int set, ref bit [127:0] found[$]);
+    found.delete();
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] == RECORD_EVICTION && board.record_word_seen[i][71:64] == set) found.push_back(board.record_word_seen[i]);
+    end
+  endfunction
+
+  // Stamp of an accepted frame under the leading alignment
+  function automatic int stamp_of(frame item);
+    return int'(board.stamp_of(board.preferred(), item));
+  endfunction
+
+  // Stamp that a frame accepted at a given receive edge will carry under one alignment
+  function automatic longint predicted_stamp(candidate c, int port_index, longint edge_index);
+    longint index;
+    longint last;
+    longint core_last;
+    longint count;
+    real edge_ps;
+    real core_period_ps;
+    index = edge_index - c.rx_back;
+    last = board.rx_edge_ps[port_index].size() - 1;
+    if (index <= last) edge_ps = board.rx_edge_ps[port_index][index];
+    else edge_ps = board.rx_edge_ps[port_index][last] + real'(index - last) * (2.0 * rx_half_fs[port_index] / 1000.0);
+    core_last = board.core_edge_ps[board.core_edge_ps.size() - 1];
+    core_period_ps = 2.0 * core_half_fs / 1000.0;
+    if (edge_ps <= core_last) begin
+      count = board.core_count_before(longint'(edge_ps));
+    end else begin
+      count = board.core_count_before(core_last + 1) + longint'($ceil((edge_ps - core_last) / core_period_ps)) - 1;
+    end
+    return count - c.count_offset;
+  endfunction
+
+  // Whether every live alignment predicts the same stamp differences for three edges
+  function automatic bit alignments_agree(int port_index, longint first, longint second, longint third);
+    candidate best;
+    longint gap_a;
+    longint gap_b;
+    best = board.preferred();
+    gap_a = predicted_stamp(best, port_index, second) - predicted_stamp(best, port_index, first);
+    gap_b = predicted_stamp(best, port_index, third) - predicted_stamp(best, port_index, second);
+    foreach (board.candidates[i]) begin
+      if (!board.candidates[i].alive) continue;
+      if (predicted_stamp(board.candidates[i], port_index, second) - predicted_stamp(board.candidates[i], port_index, first) != gap_a) return 0;
+      if (predicted_stamp(board.candidates[i], port_index, third) - predicted_stamp(board.candidates[i], port_index, second) != gap_b) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Drive a frame so that its first beat is accepted at a given receive edge. The frame is queued one falling
+  // edge early, because the driver takes a frame at the falling edge and the same edge would race with it.
+  task automatic send_at_edge(int port_index, frame item, longint edge_index, bit wait_accept = 1);
+    while (board.rx_edge_ps[port_index].size() < edge_index - 1 || drivers_busy_on(port_index)) begin
+      @(negedge rx_clk[port_index]);
+      #0.002;
+    end
+    if (board.rx_edge_ps[port_index].size() != edge_index - 1) begin
+      board.bench_error($sformatf("port %0d: receive edge %0d passed before its frame was queued", port_index, edge_index));
+    end
+    item.idle_before = 0;
+    item.start_ps = 0;
+    item.phase = phase;
+    item.serial = next_serial++;
+    board.outbox[port_index].push_back(item);
+    if (wait_accept) begin
+      do begin
+        @(posedge rx_clk[port_index]);
+        #0.002;
+      end while (board.rx_edge_ps[port_index].size() <= edge_index);
+      if (item.sof_edge != edge_index) board.bench_error($sformatf("port %0d: frame %0d started at edge %0d, planned %0d", port_index, item.serial, item.sof_edge, edge_index));
+    end
+  endtask
+
+  function automatic bit drivers_busy_on(int port_index);
+    return board.outbox[port_index].size() > 0 || board.driver_busy[port_index];
+  endfunction
+
+  // Send a frame a number of time counts after the start of an earlier one
+  function automatic void send_later(int port_index, frame item, frame reference, int counts);
+    item.start_ps = reference.sof_ps + longint'(counts * 2.0 * core_half_fs / 1000.0);
+    send(port_index, item, 0);
+  endfunction
+
+  task automatic wait_accepted(frame item);
+    while (item.sof_ps == 0) @(posedge core_clk);
+  endtask
+
   // Background traffic for the reset tests
   bit streams_on = 0;
   flow_t armed[8][$];
@@ -461,7 +558,7 @@ module cnla_tb;
   endtask
 
   task automatic finish_test();
-    settle();
+    settle(60_000, 0, 50_000);
     board.finish();
     if (board.errors == 0) begin
       $display("BENCH PASS");
@@ -471,8 +568,9 @@ module cnla_tb;
     $finish;
   endtask
 
-  // Sustained load on all eight ports
-  localparam int WORK_SLOTS = 300;
+  // Sustained load on all eight ports, over more than one scrub interval
+  localparam int WORK_SLOTS = 1040;
+  localparam int SCRUB_INTERVAL = 16384;
   localparam int GUARD_SLOTS = 24;
 
   frame plan[8][WORK_SLOTS];
@@ -626,12 +724,14 @@ module cnla_tb;
       end
       cycles = board.record_edge[last_record] - board.record_edge[first_record];
       per_event = real'(cycles) / real'(events - 1);
-      $display("workload: %0d events granted in %0d core cycles, %0d records", events, cycles, last_record - first_record + 1);
+      $display("workload: %0d events granted in %0d core cycles (%0.2f scrub intervals), %0d records", events, cycles,
+               real'(cycles) / SCRUB_INTERVAL, last_record - first_record + 1);
+      if (cycles < SCRUB_INTERVAL) board.bench_error($sformatf("workload: window of %0d cycles holds no whole scrub interval", cycles));
       $display("FIGURE core_cycles_per_event %0.4f", per_event);
     end
 
-    // Read back both histograms and the drop totals
-    write_register(0, 16'h0103, 48'h7, 0);
+    // Read back the notification histogram and the drop totals
+    write_register(0, 16'h0103, 48'h5, 0);
   endtask
 
   // One frame into all eight ports at once
@@ -781,6 +881,76 @@ module cnla_tb;
     settle();
   endtask
 
+  // A filter write whose frame ends around a core reset. With the reset applied in the half cycle before receive edge
+  // E + offset (E takes the last beat), the flush reaches the partition two or three edges later. The write is made
+  // from classification, which holds the frame between E + 2 and E + 3, so offset 0 never writes, offset 1 may
+  // write, and offsets from 2 on always write.
+  task automatic config_flush_sweep();
+    flow_t flow;
+    frame item;
+    frame probe;
+    longint first_edge;
+    int from;
+    int waited;
+    int key_seen;
+    bit wrote[int];
+    string pattern;
+
+    $display("resets: filter write ending at each receive cycle around a core reset");
+    flow = roomy_flow(1);
+    write_register(0, 16'h000C, {16'h0, host_fold(flow.rp)});
+    write_register(0, 16'h000D, {16'h0, host_fold(flow.np)});
+    write_register(0, 16'h000E, {flow.rp_qpn, flow.np_qpn});
+    write_register(0, 16'h000F, 48'h0);
+    settle();
+    board.ignored_key[tracked_key(flow)] = 1;
+    board.ignored_key[plain_key(flow)] = 1;
+    pattern = "";
+    for (int offset = 0; offset <= 4; offset++) begin
+      item = builder.configuration(16'h000F, 48'h1, 64);
+      item.unchecked = 1;
+      first_edge = board.rx_edge_ps[0].size() + 4;
+      send_at_edge(0, item, first_edge, 0);
+      while (board.rx_edge_ps[0].size() < first_edge + 1 + offset) @(negedge rx_clk[0]);
+      core_reset(16, 0);
+      foreach (set_load[s]) set_load[s] = 0;
+      wait_core(300);
+
+      // Probe the entry with a marked data frame and its notification
+      from = board.record_word_seen.size();
+      probe = data_of(flow, 1, 64);
+      probe.unchecked = 1;
+      send(0, probe, 4);
+      probe = cnp_of(flow, 64);
+      probe.unchecked = 1;
+      send(0, probe, 8);
+      key_seen = 0;
+      waited = 0;
+      while (key_seen == 0 && waited < 2000) begin
+        wait_core(8);
+        waited += 8;
+        for (int i = from; i < board.record_word_seen.size(); i++) begin
+          if (board.record_word_seen[i][127:124] == RECORD_JOIN && board.record_word_seen[i][63:0] == tracked_key(flow)) key_seen = 2;
+          if (board.record_word_seen[i][127:124] == RECORD_JOIN && board.record_word_seen[i][63:0] == plain_key(flow)) key_seen = 1;
+        end
+      end
+      if (key_seen == 0) board.error($sformatf("resets: no join from the probe after offset %0d", offset));
+      wrote[offset] = key_seen == 2;
+      pattern = {pattern, wrote[offset] ? "1" : "0"};
+      if (offset <= 0 && wrote[offset]) board.error($sformatf("resets: filter written with the core reset %0d cycles after the last beat", offset));
+      if (offset >= 2 && !wrote[offset]) board.error($sformatf("resets: filter not written with the core reset %0d cycles after the last beat", offset));
+      if (offset > 0 && wrote[offset - 1] && !wrote[offset]) board.error($sformatf("resets: filter write lost at offset %0d but kept at %0d", offset, offset - 1));
+
+      // Put the entry back the way the model has it
+      write_register(0, 16'h000F, 48'h0);
+      settle();
+    end
+    $display("resets: filter written at offsets 0 to 4: %s", pattern);
+    core_reset(16);
+    foreach (set_load[s]) set_load[s] = 0;
+    wait_core(300);
+  endtask
+
   task automatic test_resets();
     int target;
     start_up();
@@ -805,6 +975,7 @@ module cnla_tb;
         settle();
       end
     end
+    config_flush_sweep();
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
@@ -929,6 +1100,68 @@ module cnla_tb;
     settle();
   endtask
 
+  int sweep_drops[8];
+
+  // Fill every buffer while a read-out holds the arbiter, drop 16 to 31 more events, and let the next event carry
+  // the count. Each port's carried count lands in a different buffer entry each round (EB_DEPTH of 16 as built).
+  task automatic carried_drops_sweep();
+    flow_t flows[8];
+    int written[8];
+    bit [15:0] reached[8];
+    int first_bin;
+    int last_bin;
+    int dropped;
+    frame item;
+
+    for (int p = 0; p < 8; p++) begin
+      flows[p] = roomy_flow(0);
+      send(p, data_of(flows[p], 1, 64), 4);
+      written[p] = 1;
+      reached[p] = 0;
+    end
+    settle();
+
+    for (int round = 0; round < 16; round++) begin
+      dropped = 16 + (7 * round) % 16;
+      block_grants(0, first_bin);
+      written[0]++;
+
+      // Let the read side take the first two into its registers, then fill the entries and overflow
+      for (int p = 0; p < 8; p++) for (int i = 0; i < 2; i++) send(p, data_of(flows[p], 1, 64), 0);
+      wait_core(40);
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < 16; i++) send(p, data_of(flows[p], 1, 64), 0);
+        for (int i = 0; i < dropped; i++) begin
+          item = data_of(flows[p], 1, 64);
+          item.dropped = 1;
+          send(p, item, 0);
+        end
+        reached[p][(written[p] + 18) % 16] = 1;
+        written[p] += 18;
+      end
+      wait_sent();
+      if (find_bin(first_bin, 255) >= 0) board.bench_error("overflow: read-out ended before the buffers overflowed");
+      wait_bin(first_bin, 255, last_bin);
+      wait_core(40);
+
+      // Carry the count, and shift port 0, which also sends the read-out command, to another step
+      for (int p = 0; p < 8; p++) begin
+        send(p, data_of(flows[p], 1, 64), 0);
+        written[p]++;
+      end
+      send(0, data_of(flows[0], 1, 64), 0);
+      written[0]++;
+    end
+    settle();
+    for (int p = 0; p < 8; p++) begin
+      if (reached[p] != 16'hFFFF) board.bench_error($sformatf("overflow: carried counts reached entries %04h of port %0d", reached[p], p));
+    end
+    $display("overflow: carried counts of 16 to 31 written to all 16 entries of every port");
+    write_register(0, 16'h0103, 48'h4, 0);
+    settle();
+    for (int p = 0; p < 8; p++) sweep_drops[p] = board.preferred().model.drop_total[p];
+  endtask
+
   // Stall the export until the buffers overflow, then hold the drops against what was sent
   task automatic test_overflow();
     flow_t flows[8][$];
@@ -937,6 +1170,9 @@ module cnla_tb;
     int dropped;
 
     start_up();
+    $display("overflow: carried drop counts through every buffer entry");
+    carried_drops_sweep();
+
     $display("overflow: arming 41 flows per port");
     for (int i = 0; i <= 40; i++) begin
       for (int p = 0; p < 8; p++) begin
@@ -949,26 +1185,12 @@ module cnla_tb;
 
     overflow_round(flows, 0, 40);
 
-    // Shorter rounds move the carried counts into other buffer entries
-    for (int round = 0; round < 2; round++) begin
-      for (int p = 0; p < 8; p++) begin
-        flows[p].delete();
-        for (int i = 0; i <= 25 + 3 * round; i++) begin
-          flow = roomy_flow(0);
-          flows[p].push_back(flow);
-          send(p, data_of(flow, 1), 12);
-        end
-      end
-      settle();
-      overflow_round(flows, 0, 25 + 3 * round);
-    end
-
     best = board.preferred();
     for (int p = 0; p < 8; p++) begin
-      dropped = best.model.drop_total[p];
-      $display("overflow: port %0d sent 121 in three rounds, %0d granted, %0d dropped", p, 121 - dropped, dropped);
+      dropped = best.model.drop_total[p] - sweep_drops[p];
+      $display("overflow: port %0d sent 41 in the stalled round, %0d granted, %0d dropped", p, 41 - dropped, dropped);
       if (dropped < 3) board.error($sformatf("overflow: port %0d dropped only %0d", p, dropped));
-      if (121 - dropped < 27) board.error($sformatf("overflow: port %0d kept only %0d events", p, 121 - dropped));
+      if (41 - dropped < 19) board.error($sformatf("overflow: port %0d kept only %0d events", p, 41 - dropped));
     end
     write_register(0, 16'h0103, 48'h4, 0);
     settle();
@@ -987,7 +1209,7 @@ module cnla_tb;
       for (int p = 0; p < 8; p++) send(p, cnp_of(armed[p].pop_front()), 6);
     end
     settle();
-    write_register(1, 16'h0103, 48'h7, 0);
+    write_register(1, 16'h0103, 48'h5, 0);
     settle();
     board.ready_mode = 0;
   endtask
@@ -1158,6 +1380,60 @@ module cnla_tb;
     return set;
   endfunction
 
+  // Victim choice for every ordered pair of oldest and next oldest way, with age differences of many sizes
+  task automatic victim_pairs(int port_index);
+    flow_t way_flow[8];
+    int next_out[8];
+    int stack[$];
+    int order[$];
+    int set;
+    int oldest;
+    int second;
+    int spread;
+    int vertex;
+
+    // Walk every ordered pair of ways once
+    foreach (next_out[w]) next_out[w] = 0;
+    stack.push_back(0);
+    while (stack.size() > 0) begin
+      vertex = stack[stack.size() - 1];
+      if (next_out[vertex] < 8) begin
+        next_out[vertex]++;
+        if (next_out[vertex] - 1 != vertex) stack.push_back(next_out[vertex] - 1);
+      end else begin
+        order.push_front(vertex);
+        void'(stack.pop_back());
+      end
+    end
+    if (order.size() != 57) board.bench_error($sformatf("victim pairs: walk of %0d ways", order.size()));
+
+    // Fill an empty set, so flow i takes way i
+    set = quiet_set();
+    for (int w = 0; w < 8; w++) begin
+      way_flow[w] = flow_in_set(set);
+      send(port_index, data_of(way_flow[w], 1, 64), 4);
+    end
+    settle();
+
+    for (int step = 0; step + 1 < order.size(); step++) begin
+      oldest = order[step];
+      second = order[step + 1];
+      case (step % 3)
+        0: spread = random.range(0, 3);
+        1: spread = random.range(22, 28);
+        default: spread = random.range(44, 50);
+      endcase
+      send(port_index, data_of(way_flow[oldest], 1, 64), 2);
+      send(port_index, data_of(way_flow[second], 1, 64), spread);
+      for (int w = 0; w < 8; w++) begin
+        if (w != oldest && w != second) send(port_index, data_of(way_flow[w], 1, 64), 0);
+      end
+      way_flow[oldest] = flow_in_set(set);
+      send(port_index, data_of(way_flow[oldest], 1, 64), random.range(0, 6));
+    end
+    settle();
+  endtask
+
   task automatic test_review();
     flow_t full[8];
     flow_t fresh[8];
@@ -1205,23 +1481,24 @@ module cnla_tb;
     idle = '{0, 0, 0, 0, 0, 0};
     burst_behind_readout(5, items, idle);
 
-    $display("review: victims chosen by age in full sets");
-    for (int round = 0; round < 3; round++) begin
-      set = quiet_set();
-      for (int i = 0; i < 8; i++) begin
-        full[i] = flow_in_set(set);
-        send(3, data_of(full[i], 1), random.range(4, 40));
-      end
-
-      // Touch some ways again so the ages come in every order
-      for (int i = 0; i < 16; i++) begin
-        for (int touch = random.range(0, 3); touch > 0; touch--) send(3, data_of(full[random.range(0, 7)], 0), random.range(2, 16));
-        flow = flow_in_set(set);
-        send(3, random.chance(50) ? data_of(flow, 1) : cnp_of(flow), random.range(2, 16));
-        full[random.range(0, 7)] = flow;
-      end
-      settle();
+    $display("review: victims chosen by age in a full set");
+    set = quiet_set();
+    for (int i = 0; i < 8; i++) begin
+      full[i] = flow_in_set(set);
+      send(3, data_of(full[i], 1), random.range(4, 40));
     end
+
+    // Touch some ways again so the ages come in every order
+    for (int i = 0; i < 16; i++) begin
+      for (int touch = random.range(0, 3); touch > 0; touch--) send(3, data_of(full[random.range(0, 7)], 0), random.range(2, 16));
+      flow = flow_in_set(set);
+      send(3, random.chance(50) ? data_of(flow, 1) : cnp_of(flow), random.range(2, 16));
+      full[random.range(0, 7)] = flow;
+    end
+    settle();
+
+    $display("review: every ordered pair of oldest and next oldest way");
+    victim_pairs(3);
 
     $display("review: a burst of one flow after its notification");
     flow = roomy_flow(1);
@@ -1272,6 +1549,292 @@ module cnla_tb;
     send(5, data_of(flow, 0, 64), 1000);
     settle();
     write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Hold a case's records against its intent, as well as against the model
+  function automatic void expect_cuts(string name, int from, bit [63:0] key, int count, frame cutter = null, int n = 0,
+                                      frame notification = null);
+    bit [127:0] found[$];
+    flow_records(from, RECORD_CUT, key, found);
+    foreach (found[i]) $display("%s: %s", name, record_text(found[i]));
+    if (found.size() != count) begin
+      board.error($sformatf("%s: %0d rate cuts, %0d expected", name, found.size(), count));
+    end else if (cutter != null) begin
+      if (found[count - 1][119:96] != stamp_of(cutter) || found[count - 1][71:64] != n
+          || found[count - 1][95:72] != (stamp_of(cutter) - stamp_of(notification)) % (1 << 24)) begin
+        board.error($sformatf("%s: last rate cut %s, expected time %0d, n %0d, latency %0d", name, record_text(found[count - 1]),
+                              stamp_of(cutter), n, stamp_of(cutter) - stamp_of(notification)));
+      end
+    end
+  endfunction
+
+  task automatic set_cut_registers(bit [15:0] threshold, bit [7:0] minimum);
+    write_register(0, 16'h0100, {32'h0, threshold});
+    write_register(0, 16'h0101, {40'h0, minimum});
+    settle();
+  endtask
+
+  // A notification granted in the slot after the data event that cuts starts a new notification
+  task automatic case_notification_after_cut();
+    flow_t flow;
+    frame data[4];
+    frame notification[2];
+    frame late[2];
+    int from;
+    int first_bin;
+    int last_bin;
+
+    $display("cases: a notification in the slot after a rate cut");
+    flow = roomy_flow(1);
+    track(6, 0, flow);
+    set_cut_registers(16'h0000, 8'd2);
+    from = board.record_word_seen.size();
+    data[0] = data_of(flow, 0, 64);
+    send(6, data[0], 4);
+    wait_accepted(data[0]);
+    notification[0] = cnp_of(flow, 64);
+    send_later(6, notification[0], data[0], 100);
+    data[1] = data_of(flow, 0, 64);
+    send_later(6, data[1], data[0], 200);
+    data[2] = data_of(flow, 0, 64);
+    send_later(6, data[2], data[0], 500);
+    notification[1] = cnp_of(flow, 64);
+    send_later(6, notification[1], data[0], 510);
+    late[0] = data_of(flow, 0, 64);
+    send_later(6, late[0], data[0], 700);
+    late[1] = data_of(flow, 0, 64);
+    send_later(6, late[1], data[0], 1000);
+
+    // Hold the arbiter from after the third event until past the notification
+    wait_accepted(data[1]);
+    wait_core(30);
+    block_grants(0, first_bin);
+    wait_accepted(notification[1]);
+    if (find_bin(first_bin, 255) >= 0) board.bench_error("cases: read-out ended before the notification was queued");
+    wait_bin(first_bin, 255, last_bin);
+    settle();
+    expect_cuts("cut then notification", from, tracked_key(flow), 2, late[1], 2, notification[1]);
+  endtask
+
+  // Three data stamps whose gaps differ by exactly one count, on a port from a given receive edge
+  task automatic plan_gaps(int port_index, longint base, output longint edges[3]);
+    candidate best;
+    longint stamps[3];
+    bit found;
+    best = board.preferred();
+    found = 0;
+    for (longint first = base; first < base + 60 && !found; first++) begin
+      edges[0] = first;
+      stamps[0] = predicted_stamp(best, port_index, first);
+      edges[1] = first + 100;
+      while (predicted_stamp(best, port_index, edges[1]) - stamps[0] < 200) edges[1]++;
+      stamps[1] = predicted_stamp(best, port_index, edges[1]);
+      edges[2] = edges[1] + 100;
+      while (predicted_stamp(best, port_index, edges[2]) - stamps[1] < stamps[1] - stamps[0] + 1) edges[2]++;
+      stamps[2] = predicted_stamp(best, port_index, edges[2]);
+      found = stamps[2] - stamps[1] == stamps[1] - stamps[0] + 1 && alignments_agree(port_index, edges[0], edges[1], edges[2]);
+    end
+    if (!found) board.bench_error($sformatf("cases: no receive edges on port %0d give gaps one count apart", port_index));
+  endtask
+
+  // A threshold write granted one, two and three slots after data events at the threshold does not change their
+  // decisions. Three flows on one port take the three distances in one read-out.
+  task automatic case_threshold_after_decision();
+    flow_t flows[3];
+    frame data[3][4];
+    frame notification[3];
+    longint edges[3][3];
+    longint base;
+    int from;
+    int first_bin;
+    int last_bin;
+
+    $display("cases: threshold written 3, 2 and 1 slots after data events at the threshold");
+    for (int i = 0; i < 3; i++) begin
+      flows[i] = roomy_flow(1);
+      track(7, i, flows[i]);
+    end
+    set_cut_registers(16'h0100, 8'd2);
+    from = board.record_word_seen.size();
+    base = board.rx_edge_ps[7].size() + 8;
+    for (int i = 0; i < 3; i++) plan_gaps(7, base + 10 * i, edges[i]);
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (edges[i][j] + 4 > edges[i + 1][j]) board.bench_error("cases: planned frames of two flows overlap");
+      end
+    end
+
+    // Two data events and a notification per flow, granted as they come
+    for (int i = 0; i < 3; i++) begin
+      data[i][0] = data_of(flows[i], 0, 64);
+      send_at_edge(7, data[i][0], edges[i][0]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      notification[i] = cnp_of(flows[i], 64);
+      send_at_edge(7, notification[i], edges[i][0] + 35);
+    end
+    for (int i = 0; i < 3; i++) begin
+      data[i][1] = data_of(flows[i], 0, 64);
+      send_at_edge(7, data[i][1], edges[i][1]);
+    end
+
+    // The deciding events and the write queue behind a read-out, so they take consecutive slots
+    wait_core(30);
+    block_grants(0, first_bin);
+    for (int i = 0; i < 3; i++) begin
+      data[i][2] = data_of(flows[i], 0, 64);
+      send_at_edge(7, data[i][2], edges[i][2]);
+    end
+    send(7, builder.configuration(16'h0100, 48'h0, 64), 0);
+    for (int i = 0; i < 3; i++) begin
+      data[i][3] = data_of(flows[i], 0, 64);
+      send_later(7, data[i][3], data[i][2], 210);
+    end
+    wait_accepted(data[2][3]);
+    if (find_bin(first_bin, 255) >= 0) board.bench_error("cases: read-out ended before the threshold write was queued");
+    wait_bin(first_bin, 255, last_bin);
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      $display("cases: stamps %0d %0d %0d %0d", stamp_of(data[i][0]), stamp_of(data[i][1]), stamp_of(data[i][2]), stamp_of(data[i][3]));
+      if (stamp_of(data[i][2]) - stamp_of(data[i][1]) != stamp_of(data[i][1]) - stamp_of(data[i][0]) + 1) begin
+        board.bench_error("cases: gaps are not one count apart");
+      end
+      expect_cuts($sformatf("threshold %0d slots later", 3 - i), from, tracked_key(flows[i]), 1, data[i][3], 3, notification[i]);
+    end
+  endtask
+
+  // A new flow stamped before the last event of a full set's newest flow does not evict that flow
+  task automatic case_victim_out_of_order();
+    flow_t full[8];
+    flow_t fresh;
+    frame newer;
+    frame older;
+    bit [127:0] found[$];
+    int set;
+    int from;
+    int first_bin;
+    int last_bin;
+
+    $display("cases: a victim chosen for a stamp older than the newest way");
+    set = quiet_set();
+    for (int i = 0; i < 8; i++) begin
+      full[i] = flow_in_set(set);
+      send(3, data_of(full[i], 1, 64), 20);
+    end
+    settle();
+    from = board.record_word_seen.size();
+    block_grants(0, first_bin);
+
+    // The old stamp goes first on port 0, the newest way's event follows on port 1
+    fresh = flow_in_set(set);
+    older = data_of(fresh, 1, 64);
+    send(0, older, 0);
+    wait_accepted(older);
+    newer = data_of(full[5], 1, 64);
+    send_later(1, newer, older, 300);
+    wait_accepted(newer);
+    wait_core(20);
+    if (find_bin(first_bin, 255) >= 0) board.bench_error("cases: read-out ended before the newest way's event was queued");
+    wait_bin(first_bin, 255, last_bin);
+    settle();
+    set_evictions(from, set, found);
+    foreach (found[i]) $display("cases: %s", record_text(found[i]));
+    if (found.size() != 1 || found[0][95:72] != tag_of(plain_key(full[0])) || found[0][122:120] != 0) begin
+      board.error($sformatf("cases: %0d evictions in set %0d, expected one of tag %06h from port 0", found.size(), set, tag_of(plain_key(full[0]))));
+    end
+  endtask
+
+  // Data stamped before the pending notification takes samples but gives no rate cut
+  task automatic case_data_before_notification();
+    flow_t flow;
+    frame data[4];
+    frame notification;
+    int from;
+    int first_bin;
+    int last_bin;
+
+    $display("cases: data stamped before a notification granted ahead of it");
+    flow = roomy_flow(1);
+    track(2, 2, flow);
+    track(1, 1, flow);
+    set_cut_registers(16'h0000, 8'd2);
+    from = board.record_word_seen.size();
+    data[0] = data_of(flow, 0, 64);
+    send(2, data[0], 2);
+    wait_accepted(data[0]);
+    wait_core(40);
+    block_grants(0, first_bin);
+
+    // Five events ahead on port 2 let the notification on port 1 pass the two older data events
+    for (int i = 0; i < 5; i++) send(2, data_of(roomy_flow(0), 1, 64), 0);
+    data[1] = data_of(flow, 0, 64);
+    send_later(2, data[1], data[0], 100);
+    data[2] = data_of(flow, 0, 64);
+    send_later(2, data[2], data[0], 300);
+    notification = cnp_of(flow, 64);
+    send_later(1, notification, data[0], 400);
+    data[1].after_serial = notification.serial;
+    data[3] = data_of(flow, 0, 64);
+    send_later(2, data[3], data[0], 500);
+    wait_accepted(data[3]);
+    if (find_bin(first_bin, 255) >= 0) board.bench_error("cases: read-out ended before the notification was queued");
+    wait_bin(first_bin, 255, last_bin);
+    settle();
+    expect_cuts("data before notification", from, tracked_key(flow), 1, data[3], 3, notification);
+  endtask
+
+  // Two new flows of one set granted A, B, B, A: the fourth event finds the first one's way
+  task automatic case_retired_write();
+    flow_t filler;
+    flow_t first;
+    flow_t second;
+    frame items[$];
+    int idle[$];
+    bit [127:0] found[$];
+    int set;
+    int from;
+
+    $display("cases: two new flows of one set in the order A, B, B, A");
+    set = quiet_set();
+    for (int i = 0; i < 6; i++) begin
+      filler = flow_in_set(set);
+      send(3, data_of(filler, 1, 64), 12);
+    end
+    settle();
+    first = flow_in_set(set);
+    second = flow_in_set(set);
+    from = board.record_word_seen.size();
+    items = '{data_of(first, 1, 64), data_of(second, 1, 64), cnp_of(second, 64), cnp_of(first, 64)};
+    idle = '{0, 0, 0, 0};
+    burst_behind_readout(3, items, idle);
+    set_evictions(from, set, found);
+    if (found.size() != 0) board.error($sformatf("cases: %0d evictions in set %0d, none expected", found.size(), set));
+    flow_records(from, RECORD_JOIN, plain_key(first), found);
+    if (found.size() != 1) board.error($sformatf("cases: flow A gave %0d joins, one expected", found.size()));
+    flow_records(from, RECORD_JOIN, plain_key(second), found);
+    if (found.size() != 1) board.error($sformatf("cases: flow B gave %0d joins, one expected", found.size()));
+  endtask
+
+  // A same-flow burst after a notification, the first event cutting and the rest in the following slots
+  task automatic case_burst_after_cut();
+    flow_t flow;
+    frame items[$];
+    int idle[$];
+    int from;
+
+    $display("cases: a burst whose first event cuts");
+    flow = roomy_flow(1);
+    track(6, 1, flow);
+    set_cut_registers(16'h0000, 8'd2);
+    send(6, data_of(flow, 0, 64), 2);
+    send(6, cnp_of(flow, 64), 20);
+    send(6, data_of(flow, 0, 64), 60);
+    settle();
+    from = board.record_word_seen.size();
+    items = '{data_of(flow, 0, 64), data_of(flow, 0, 64), data_of(flow, 0, 64), data_of(flow, 0, 64), data_of(flow, 0, 64)};
+    idle = '{0, 0, 0, 0, 0};
+    burst_behind_readout(6, items, idle);
+    expect_cuts("burst after cut", from, tracked_key(flow), 1);
   endtask
 
   // Stamps out of order, marks on tracked data and queue pairs of one host pair
@@ -1364,6 +1927,14 @@ module cnla_tb;
     send(5, cnp_of(other), 4);
     send(5, cnp_of(first), 4);
     settle();
+
+    case_notification_after_cut();
+    case_threshold_after_decision();
+    case_victim_out_of_order();
+    case_data_before_notification();
+    case_retired_write();
+    case_burst_after_cut();
+    set_cut_registers(16'h0100, 8'd8);
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
