@@ -61,7 +61,7 @@ covered.
      - Pipeline model run ``pipeline_placement``, where the retired write left
        out fails. Update-pipeline unit bench, case R3 (three flows in
        rotation). Testbench run review, case of forwarding from one, two and
-       three events back. The order A, B, B, A in one set is not covered yet.
+       three events back. Testbench run cases, A, B, B, A in one set.
    * - R4
      - The kit's SRAM model reloads its output at each enabled edge, writes
        included, and drives X when not enabled. At the edge that ends
@@ -216,7 +216,7 @@ covered.
        both sums at 0.
      - Pipeline model run ``pipeline_regression``. Update-pipeline unit bench,
        case R2 (a CNP and a sample right behind the cutting event). The
-       testbench case TB1 is not covered yet.
+       testbench case TB1 is in the cases run.
    * - M2
      - ``CUT_THRESHOLD`` is written in A1 of configuration event c. The three
        data events granted before c reach their slope test after that and
@@ -227,7 +227,7 @@ covered.
        each event in its A6, so they take effect in grant order.
      - Pipeline model run ``pipeline_regression``. Core unit bench, random
        phase with threshold writes in mid-traffic. The testbench case TB2 is
-       not covered yet.
+       in the cases run.
    * - M3
      - Set S is full and flow G was last touched at count 1,000. A new flow's
        event from another port, stamped 995 and granted after G's, ages G at
@@ -238,7 +238,7 @@ covered.
        is the victim.
      - Message model run ``join_two_ways``, which checks age against the
        current count instead. Update-pipeline unit bench, case of the newest
-       way (both forms). The testbench case TB3 is not covered yet.
+       way (both forms). The testbench case TB3 is in the cases run.
    * - M4
      - A CNP of flow F at count 5,000 is pending. Tracked data of F from
        another port, stamped 4,990 and granted after it, passes the slope
@@ -248,7 +248,7 @@ covered.
      - A cut needs d(CNP time) not negative.
      - Message model run ``join_one_way``. Update-pipeline unit bench,
        out-of-order case (samples before the pending CNP). The testbench case
-       TB4 is not covered yet.
+       TB4 is in the cases run.
    * - M5
      - ``exp_tready`` is held low, the export FIFO fills and a due scrub waits
        while the count runs on. An idle entry outlives 3/4 of 2^24. With CE

@@ -115,8 +115,9 @@ Cases from the model check
 
 Each counterexample of the Murphi models becomes a directed case. The
 specification, section Model of the update rules, lists the cases TB1 to TB7
-that the testbench must carry. Until a testbench run carries a case, the unit
-bench case below stands for it where there is one.
+that the testbench must carry. Each case checks exact records against the
+reference model, and the unit bench case beside it checks the same rule inside
+the pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +127,27 @@ bench case below stands for it where there is one.
      - Testbench run
      - Unit bench case
    * - TB1
-     - planned
+     - cases
      - update pipeline, case R2 (a CNP and a sample right behind the cutting
        event)
    * - TB2
-     - planned
+     - cases
      - core bench, random phase (threshold writes in mid-traffic)
    * - TB3
-     - planned
+     - cases
      - update pipeline, case of the newest way (both forms)
    * - TB4
-     - planned
+     - cases
      - update pipeline, out-of-order case (samples before the pending CNP)
    * - TB5
      - planned
      - open. It needs the update-pipeline bench at a reduced count width with
        the scrubber held off.
    * - TB6
-     - review, forwarding from one, two and three events back, covers the
-       retired write in the order A, B, C, A. The order A, B, B, A is planned.
+     - cases (A, B, B, A in one set), and review (A, B, C, A)
      - update pipeline, case R3 (A and B in one set, C in another)
    * - TB7
-     - review, a burst of one flow after its notification
+     - cases, and review (a burst of one flow after its notification)
      - update pipeline, case R2 (exactly one cut for the burst)
 
 
@@ -241,6 +241,13 @@ toggles) and plants mutants (85% of 30 over all modules caught, and 70% of 20
 more in control logic). Coverage is part of CI from RTL freeze. Mutants are part
 of it from the first landing whose testbench passes, and a surviving mutant
 leads to a better test.
+
+One mutant survives the current draw: in the partition, the flush term of the
+filter write (``~flush`` in ``config_write``) held at 1. It changes the outcome
+only for a configuration frame that ends within the cycle or two in which a
+core reset reaches the receive domain, where the interface leaves the outcome
+open, so no test at the ports can tell it apart. Catching it would need the
+interface to fix that cycle against both clocks.
 
 
 Equivalence and crossings

@@ -92,6 +92,15 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 1,750
+   * - ``bench_first``
+     - top
+     - RTL simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - ``models_first``
      - update rules
      - model check
