@@ -38,7 +38,7 @@ ci-bench:
 	$(SIGNOFF) run signoff/cnla_port.toml --only lock,design --out $(BUILD)/signoff/cnla_port.design -j $(SIGNOFF_JOBS)
 
 # Judge each level's constraints on its placed database
-ci-early: $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
+ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/cnla_port.toml --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cnla_port.early -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/cnla_top.early -j $(SIGNOFF_JOBS)
 
