@@ -904,8 +904,11 @@ In scan mode the partitions' timing views know only their ``core_clk`` and
 This assumes that ``scan_clk`` reaches each partition's ``scan_clk`` pin at about
 the time that the top's ``core_clk`` and ``rx_clkN`` nets reach its ``core_clk``
 and ``rx_clk`` pins, which is not checked until the top's clock tree exists.
-Hold in scan mode is not yet closed on the partition (run record Partition
-routed: hold on the time count).
+In scan mode both of the partition's clock trees hang on ``scan_clk``, so the
+receive registers that feed core registers become hold paths that functional
+mode does not time. The partition's layout flow therefore adds ``scan_clk``
+with the scan mode's port budgets once the trees stand, and its hold repair
+covers both modes (run record Partition routed: hold in scan mode).
 
 
 
