@@ -92,6 +92,15 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 1,750
+   * - ``route_port_scan_hold``
+     - partition
+     - sign-off (PASS)
+     - +137.4
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 1,786
    * - ``bench_first``
      - top
      - RTL simulation
