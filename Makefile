@@ -29,7 +29,7 @@ help:
 	@echo "make signoff   both levels from a clean checkout as far as the flow goes, then sign-off"
 
 # Landing checks, in the order CI runs them
-test: tools-check ci-bench unit-port unit-top ci-flow equiv-port ci-early ci-check check-top
+test: tools-check ci-bench unit-port unit-top ci-flow equiv-placed-port ci-early ci-check check-top
 	@echo "test: every landing check passed"
 
 # Run the bench through sign-off on the RTL

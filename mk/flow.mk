@@ -149,3 +149,24 @@ check-top: $(TOP_DIR)/3_place.odb
 # Landing checks: the partition through placement, then its floorplan and scan targets
 ci-flow: place-port
 ci-check: check-port
+
+# Write the placed partition's netlist, the last netlist of the landing flow
+$(PORT_DIR)/3_place.v: $(PORT_DIR)/3_place.odb flow/lib/write_netlist.tcl
+	@mkdir -p $(PORT_DIR)/logs
+	@PLACED_DB=$(PORT_DIR)/3_place.odb PLACED_NETLIST=$@ $(PNR) -exit flow/lib/write_netlist.tcl \
+	  > $(PORT_DIR)/logs/3_place_netlist.log 2>&1 || { tail -n 20 $(PORT_DIR)/logs/3_place_netlist.log; exit 1; }
+
+# Prove the placed netlist equal to the RTL. Scan flip-flops are held in
+# functional mode, and synthesis's stage hints relate its registers.
+PORT_PLACED_EQUIV_DIR = $(PORT_DIR)/equiv_placed
+
+.PHONY: equiv-placed-port
+equiv-placed-port: $(PORT_DIR)/3_place.v $(PORT_SYNTH_DIR)/netlist.v
+	@rm -rf $(PORT_PLACED_EQUIV_DIR)
+	@mkdir -p $(PORT_PLACED_EQUIV_DIR)
+	@cp $(PORT_DIR)/3_place.v $(PORT_PLACED_EQUIV_DIR)/netlist.v
+	@cp -r $(PORT_SYNTH_DIR)/stages $(PORT_PLACED_EQUIV_DIR)/stages
+	@EQUIV_LIBS="$(strip $(SLOW_LIBS))" EQUIV_SOURCES="$(PORT_RTL)" \
+	  EQUIV_CLOCKS="rx_clk core_clk scan_clk" EQUIV_PARAMETERS="$(PORT_PARAMETERS)" \
+	  EQUIV_DROP_PORTS="scan_out" EQUIV_BUDGET_S=3600 THREADS=$(THREADS) \
+	  $(call EQUIV_LEVEL,cnla_port,$(PORT_PLACED_EQUIV_DIR))

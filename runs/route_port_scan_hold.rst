@@ -53,4 +53,5 @@ The whole sign-off run that followed gave:
    rebuilt, levels, goals, faults
 
 Its figures are in ``runs/signoff.csv``: setup slack +137.4 ps, hold slack
-+4.4 ps, power 1.19 mW.
++4.4 ps, power 1.19 mW, static drop 0.11% (0.80 mV) on VSS, clock latency
+241 ps and skew 67 ps across both trees.

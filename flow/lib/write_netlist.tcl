@@ -1,0 +1,5 @@
+# Placed netlist
+
+read_db $::env(PLACED_DB)
+write_verilog $::env(PLACED_NETLIST)
+puts "Netlist: wrote $::env(PLACED_NETLIST)"

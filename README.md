@@ -42,7 +42,7 @@ at FF.
 | Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 4.7 / 14.0 ps partition; top not built | route_port_time_count |
 | Routing layers | M1-M5 partition, M7 top | partition: no wire above M5 | route_port_time_count |
 | SLVT share | 32% of cells at most | 0.0% partition, 8.4% top | route_port_scan_hold, place_top_repository |
-| Static IR drop | 1% partition, 2% top | partition passes sign-off's drop check; top not run | signoff_port_first |
+| Static IR drop | 1% partition, 2% top | 0.11% partition (0.80 mV); top not run | route_port_scan_hold |
 | Gray bus skew and delay, time-count spread | 150 ps, 800 ps, 250 ps | not measured yet | |
 | Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: early run only (PARTIAL, nothing failed) | route_port_scan_hold |
 
