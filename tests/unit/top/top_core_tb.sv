@@ -387,7 +387,7 @@ module top_core_tb
     end
   end
 
-  // Helpers
+  // Common tasks
 
   function automatic bit [EVT_W-1:0] make_event(bit [1:0] kind, bit ce, bit tracked, longint t, bit [15:0] drops,
                                                 bit [63:0] key);
