@@ -30,6 +30,13 @@ SIM_RUN = $(SIMULATOR) sim -f $(1) --top $(2) $(addprefix -G,$(3)) --seed 1 --th
 # $(call SIM_FOUR_STATE,list,top,plusargs)
 SIM_FOUR_STATE = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(THREADS) $(3)
 
+# Hooks that the layout scripts source for steps that only this router has
+ROUTE_HOOKS = tools/hooks/route_repair.tcl
+
+# Gate-level run of a file list with the cells' specify blocks left out:
+# $(call SIM_NETLIST,list,top,plusargs)
+SIM_NETLIST = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --seed 1 --threads $(THREADS) $(3)
+
 # Stop at once when one of the four tools is missing
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 
