@@ -23,17 +23,19 @@ source [file join $here drive_load.tcl]
 source /opt/signoff/sdc.tcl
 
 # MAC stream
-# The top gives the MAC 580 ps (max) and 60 ps (min) after the mean rx_clk
-# arrival. The partition's MAC edge lies on the die edge, so the top's input
-# buffer and about 10 um of wire add 30 ps to the maximum and nothing to the
-# minimum. mac_tready gets the mirror of the MAC's own 580 ps, plus the same
-# 30 ps for the top's output buffer.
-set outside [at_mean_arrival rx_clk]
+# The MAC launches on rx_clk as it reaches the top's port, where the top has
+# no register of its own on that clock, so the stream is timed from the clock
+# at this pin rather than from the registers' mean arrival. The top's clock
+# path to the pin (its tree buffer, about 50 ps at FF) is longer than its data
+# path, so the top's 60 ps minimum leaves 10 ps here, and hold repair pads each
+# input past this tree's insertion. The maximum adds 30 ps to the top's 580 ps
+# for the top's input buffer and about 10 um of wire. mac_tready gets the
+# mirror of the MAC's own 580 ps, plus the same 30 ps.
 set mac_inputs [get_ports {mac_tdata* mac_tkeep* mac_tvalid mac_tlast mac_tuser}]
-set_input_delay {*}$outside -max 610 $mac_inputs
-set_input_delay {*}$outside -min 60 $mac_inputs
-set_output_delay {*}$outside -max 610 [get_ports mac_tready]
-set_output_delay {*}$outside -min 0 [get_ports mac_tready]
+set_input_delay -clock rx_clk -max 610 $mac_inputs
+set_input_delay -clock rx_clk -min 10 $mac_inputs
+set_output_delay -clock rx_clk -max 610 [get_ports mac_tready]
+set_output_delay -clock rx_clk -min 0 [get_ports mac_tready]
 
 # Event interface
 # evt_pop leaves a top register (clock to output about 100 ps at SS), crosses

@@ -30,11 +30,14 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
 
 # Partition budgets, derived in the functional constraints from the top's
+# The MAC stream counts from rx_clk at this pin, as it does at the top,
+# where no register of the receive clocks stands
 [[timing.port]]
 name = "mac_t*"
 modes = ["func"]
-input_ns = [0.060, 0.610]
+input_ns = [0.010, 0.610]
 output_ns = [0.0, 0.610]
+against = "pin"
 
 [[timing.port]]
 name = "evt_*"

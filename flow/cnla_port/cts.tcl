@@ -16,6 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Give every input port a buffer of its own
 # Constant inputs and clock roots are left as they are.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+keep_input_buffers
 detailed_placement
 
 # Price clock wires as M5, where the trunks run

@@ -25,8 +25,9 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 
 # Floorplan
 # Size the die with room for the clock tree and repair buffers, which the 58% must still hold
+# The hold buffers on the MAC inputs alone take about 5% of the cell area.
 set target_utilisation 0.58
-set growth_allowance 0.10
+set growth_allowance 0.15
 set aspect_ratio [expr {75.0 / 80.0}]
 set core_margin 1.08
 # Keep the die on whole sites and M5 tracks across, whole rows and M4 tracks up

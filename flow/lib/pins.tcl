@@ -104,3 +104,24 @@ proc place_pins_facing {inst_name edge layer} {
   }
   puts "Pins: $placed ports on the $edge edge across from $inst_name"
 }
+
+# Keep the buffer on each input port through later repairs
+# Setup repair may otherwise remove a port buffer on a short path, such as a
+# reset into its synchronizer.
+proc keep_input_buffers {} {
+  set kept 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "Ports: kept $kept input buffers out of later repairs"
+}
