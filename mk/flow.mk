@@ -93,11 +93,11 @@ $(PORT_DIR)/3_place.odb: $(PORT_DIR)/3_place.sha256
 $(PORT_DIR)/3_place.def: $(PORT_DIR)/3_place.odb
 	@test -f $@
 
-# Timing views, one corner a session, and the abstract from the slow one
+# Timing views of the routed partition, one corner a session, and the abstract from the slow one
 .PRECIOUS: $(PORT_DIR)/views_%.sha256
 
-$(PORT_DIR)/views_%.sha256: $(PORT_DIR)/3_place.odb flow-always
-	$(call flow_stamp,$@,$(PORT_DIR)/3_place.odb $(PORT_MODEL_SDC) $(PORT_SETUP) flow/cnla_port/views.tcl)
+$(PORT_DIR)/views_%.sha256: $(PORT_DIR)/6_final.odb flow-always
+	$(call flow_stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_MODEL_SDC) $(PORT_SETUP) flow/lib/clock.tcl flow/cnla_port/views.tcl)
 
 $(PORT_DIR)/cnla_port_%.lib: $(PORT_DIR)/views_%.sha256
 	$(call flow_stage,cnla_port,views,views_$*,$(PORT_NETLIST),VIEW_CORNER=$*)

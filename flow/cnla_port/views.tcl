@@ -1,19 +1,24 @@
 # Partition views for the top
 
 source flow/lib/flow.tcl
+source flow/lib/clock.tcl
 source flow/cnla_port/settings.tcl
 set_thread_count $thread_count
 
 # Load one corner per session, because with several loaded the fast view takes the slow clock-to-output times
+# The routed partition is used, so that the views carry its built clock
+# trees and extracted wires. A view of the placement would give the top
+# ideal clocks inside the partition.
 set corner $::env(VIEW_CORNER)
-set corner_liberty [kit_liberty $platform_dir $corner {R L SL}]
-open_stage $level_dir 3_place $corner_liberty $dont_use $model_sdc_file
+set corner_liberty [corner_liberty $platform_dir $corner {R L SL}]
+open_stage $level_dir 6_final $corner_liberty $dont_use $model_sdc_file
+read_constraints_on_tree $model_sdc_file func
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner $level_dir/${design}_$corner.lib
-puts "Views: wrote $level_dir/${design}_$corner.lib"
+puts "Views: wrote $level_dir/${design}_$corner.lib from the routed partition"
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {
