@@ -2,18 +2,23 @@
 
 include tools/tools.mk
 
-.PHONY: cts-port route-port gds-port backend-always
+.PHONY: cts-port route-port gds-port cts-top route-top gds-top backend-always
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 BACKEND_PORT_DIR = $(BUILD)/cnla_port
+BACKEND_TOP_DIR = $(BUILD)/cnla_top
 
 # Inputs that every stage after placement reads
-BACKEND_COMMON = $(sort $(wildcard flow/lib/*.tcl)) flow/cnla_port/settings.tcl tools/tools.mk
-BACKEND_PORT_SDC = constraints/cnla_port.sdc constraints/cnla_port.func.sdc constraints/derates.tcl \
-  constraints/drive_load.tcl /opt/signoff/sdc.tcl
+BACKEND_LIB = $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk $(ROUTE_HOOKS)
+BACKEND_SDC_COMMON = constraints/derates.tcl constraints/drive_load.tcl /opt/signoff/sdc.tcl
+BACKEND_PORT_INPUTS = $(BACKEND_LIB) flow/cnla_port/settings.tcl constraints/cnla_port.sdc \
+  constraints/cnla_port.func.sdc $(BACKEND_SDC_COMMON)
+BACKEND_TOP_INPUTS = $(BACKEND_LIB) flow/cnla_top/settings.tcl constraints/cnla_top.sdc \
+  constraints/cnla_top.func.sdc $(BACKEND_SDC_COMMON) \
+  $(BACKEND_PORT_DIR)/cnla_port.lef $(BACKEND_PORT_DIR)/cnla_port_SS.lib $(BACKEND_PORT_DIR)/cnla_port_FF.lib
 
 # Record a hash of a stage's inputs, renewed only when their content changes
 # $(1): stamp file, $(2): input files
@@ -23,53 +28,86 @@ define backend_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "backend: inputs of $(basename $(notdir $(1))) changed"; fi
 endef
 
-# Run one stage script of the partition and show its progress lines
+# Run one stage script of a level and show its progress lines
 # Remove the target of a failed stage, since the scripts save it ahead of their last checks and reports.
-# $(1): script, $(2): log name
+# $(1): level, $(2): script, $(3): log name
 define backend_stage
-	@mkdir -p $(BACKEND_PORT_DIR)/logs
-	@echo "backend: cnla_port $(2), log in $(BACKEND_PORT_DIR)/logs/$(2).log"
-	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) KLAYOUT="$(KLAYOUT)" $(PNR) -exit flow/cnla_port/$(1).tcl \
-	  > $(BACKEND_PORT_DIR)/logs/$(2).log 2>&1 \
-	  || { grep -E '^(Error|\[ERROR)' $(BACKEND_PORT_DIR)/logs/$(2).log | tail -n 30; rm -f $@; exit 1; }
-	@grep -E '^[A-Z][a-z]+: ' $(BACKEND_PORT_DIR)/logs/$(2).log | grep -v '^Note: ' || true
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "backend: $(1) $(3), log in $(BUILD)/$(1)/logs/$(3).log"
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) KLAYOUT="$(KLAYOUT)" ROUTE_HOOKS="$(ROUTE_HOOKS)" \
+	  $(PNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/logs/$(3).log | tail -n 30; rm -f $@; exit 1; }
+	@grep -E '^[A-Z][a-z]+: ' $(BUILD)/$(1)/logs/$(3).log | grep -v '^Note: ' || true
 endef
 
-# Clock trees
+# Draw the final layout of a level
+# $(1): level, $(2): width in pixels
+define backend_picture
+	@FLOW_LEVEL=$(1) FLOW_STAGE=6_final PICTURE_WIDTH=$(2) BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
+	  > $(BUILD)/$(1)/logs/6_final_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/6_final_picture.log; exit 1; }
+	@grep '^Picture: ' $(BUILD)/$(1)/logs/6_final_picture.log
+endef
+
+# Partition: clock trees, routing and fill, final database and GDS
 cts-port: $(BACKEND_PORT_DIR)/4_cts.odb
-
-$(BACKEND_PORT_DIR)/4_cts.sha256: $(BACKEND_PORT_DIR)/3_place.odb backend-always
-	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/3_place.odb $(BACKEND_PORT_SDC) $(BACKEND_COMMON) flow/cnla_port/cts.tcl)
-
-$(BACKEND_PORT_DIR)/4_cts.odb: $(BACKEND_PORT_DIR)/4_cts.sha256
-	$(call backend_stage,cts,4_cts)
-
-# Routing and fill
 route-port: $(BACKEND_PORT_DIR)/5_route.odb
-
-$(BACKEND_PORT_DIR)/5_route.sha256: $(BACKEND_PORT_DIR)/4_cts.odb backend-always
-	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/4_cts.odb $(BACKEND_PORT_SDC) $(BACKEND_COMMON) flow/cnla_port/route.tcl)
-
-$(BACKEND_PORT_DIR)/5_route.odb: $(BACKEND_PORT_DIR)/5_route.sha256
-	$(call backend_stage,route,5_route)
-
-# Final database, DEF, netlist and GDS, and a picture of the routed partition
 gds-port: $(BACKEND_PORT_DIR)/final.gds $(BACKEND_PORT_DIR)/6_final.png
 
+$(BACKEND_PORT_DIR)/4_cts.sha256: $(BACKEND_PORT_DIR)/3_place.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/3_place.odb $(BACKEND_PORT_INPUTS) flow/cnla_port/cts.tcl)
+
+$(BACKEND_PORT_DIR)/4_cts.odb: $(BACKEND_PORT_DIR)/4_cts.sha256
+	$(call backend_stage,cnla_port,cts,4_cts)
+
+$(BACKEND_PORT_DIR)/5_route.sha256: $(BACKEND_PORT_DIR)/4_cts.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/4_cts.odb $(BACKEND_PORT_INPUTS) flow/cnla_port/route.tcl)
+
+$(BACKEND_PORT_DIR)/5_route.odb: $(BACKEND_PORT_DIR)/5_route.sha256
+	$(call backend_stage,cnla_port,route,5_route)
+
 $(BACKEND_PORT_DIR)/6_final.sha256: $(BACKEND_PORT_DIR)/5_route.odb backend-always
-	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_route.odb $(BACKEND_PORT_SDC) $(BACKEND_COMMON) \
+	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_route.odb $(BACKEND_PORT_INPUTS) \
 	  flow/cnla_port/finish.tcl flow/lib/merge_gds.py)
 
 $(BACKEND_PORT_DIR)/final.gds: $(BACKEND_PORT_DIR)/6_final.sha256
-	$(call backend_stage,finish,6_final)
+	$(call backend_stage,cnla_port,finish,6_final)
 
 $(BACKEND_PORT_DIR)/6_final.odb $(BACKEND_PORT_DIR)/6_final.def $(BACKEND_PORT_DIR)/6_final.v $(BACKEND_PORT_DIR)/final.def: \
   $(BACKEND_PORT_DIR)/final.gds
 	@test -f $@
 
 $(BACKEND_PORT_DIR)/6_final.png: $(BACKEND_PORT_DIR)/6_final.def flow/lib/picture.tcl
-	@FLOW_LEVEL=cnla_port FLOW_STAGE=6_final PICTURE_WIDTH=800 BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/lib/picture.tcl \
-	  > $(BACKEND_PORT_DIR)/logs/6_final_picture.log 2>&1 \
-	  || { tail -n 20 $(BACKEND_PORT_DIR)/logs/6_final_picture.log; exit 1; }
-	@grep '^Picture: ' $(BACKEND_PORT_DIR)/logs/6_final_picture.log
+	$(call backend_picture,cnla_port,800)
+
+# Top: clock trees, routing and fill, final database and GDS with the partitions' layouts
+cts-top: $(BACKEND_TOP_DIR)/4_cts.odb
+route-top: $(BACKEND_TOP_DIR)/5_route.odb
+gds-top: $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/6_final.png
+
+$(BACKEND_TOP_DIR)/4_cts.sha256: $(BACKEND_TOP_DIR)/3_place.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/3_place.odb $(BACKEND_TOP_INPUTS) flow/cnla_top/cts.tcl)
+
+$(BACKEND_TOP_DIR)/4_cts.odb: $(BACKEND_TOP_DIR)/4_cts.sha256
+	$(call backend_stage,cnla_top,cts,4_cts)
+
+$(BACKEND_TOP_DIR)/5_route.sha256: $(BACKEND_TOP_DIR)/4_cts.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/4_cts.odb $(BACKEND_TOP_INPUTS) flow/cnla_top/route.tcl)
+
+$(BACKEND_TOP_DIR)/5_route.odb: $(BACKEND_TOP_DIR)/5_route.sha256
+	$(call backend_stage,cnla_top,route,5_route)
+
+$(BACKEND_TOP_DIR)/6_final.sha256: $(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_PORT_DIR)/final.gds backend-always
+	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_PORT_DIR)/final.gds $(BACKEND_TOP_INPUTS) \
+	  flow/cnla_top/finish.tcl flow/lib/merge_gds.py)
+
+$(BACKEND_TOP_DIR)/final.gds: $(BACKEND_TOP_DIR)/6_final.sha256
+	$(call backend_stage,cnla_top,finish,6_final)
+
+$(BACKEND_TOP_DIR)/6_final.odb $(BACKEND_TOP_DIR)/6_final.def $(BACKEND_TOP_DIR)/6_final.v $(BACKEND_TOP_DIR)/final.def: \
+  $(BACKEND_TOP_DIR)/final.gds
+	@test -f $@
+
+$(BACKEND_TOP_DIR)/6_final.png: $(BACKEND_TOP_DIR)/6_final.def flow/lib/picture.tcl
+	$(call backend_picture,cnla_top,2400)

@@ -4,6 +4,7 @@ source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/cnla_port/settings.tcl
+source $::env(ROUTE_HOOKS)
 set_thread_count $thread_count
 file mkdir $level_dir/reports
 
@@ -30,9 +31,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Repair timing on extracted wires, routing again after each round
 # Hold gets no margin, as at the clock tree stage.
 set hold_margin 0
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
 require_clean_route $level_dir/reports/5_route_check.rpt
 require_clean_antennas $level_dir/reports/5_antenna.rpt
 require_top_layer $top_layer

@@ -22,8 +22,11 @@ set dbu [$block getDbUnitsPerMicron]
 set partition_width [expr {double([[$db findMaster $partition] getWidth]) / $dbu}]
 set partition_height [expr {double([[$db findMaster $partition] getHeight]) / $dbu}]
 set column_width [expr {double([[$db findMaster $tag_sram] getWidth]) / $dbu}]
-set band_height [expr {double([[$db findMaster $tag_sram] getHeight]) / $dbu}]
 set sum_height [expr {double([[$db findMaster $sum_sram] getHeight]) / $dbu}]
+# Stack two short SRAMs a little apart in one column, since abutted their
+# edge pins on M4 leave the router no legal wire between them.
+set stack_offset [expr {$sum_height + $stack_gap}]
+set band_height [expr {max(double([[$db findMaster $tag_sram] getHeight]) / $dbu, $sum_height + $stack_offset)}]
 
 # Find each way's two memories by their common write enable, the two left over hold the histograms
 set ways {}
@@ -85,7 +88,7 @@ set x [expr {$side_margin + [dict get $band_gaps west] * $unit}]
 foreach pair {{0 1} {2 3} histograms {4 5} {6 7}} {
   if {$pair eq "histograms"} {
     set x [expr {$x + [dict get $band_gaps middle] * $unit}]
-    lappend band [list [[lindex $histograms 0] getName] [snap_down $x 0.054] $sum_height R0]
+    lappend band [list [[lindex $histograms 0] getName] [snap_down $x 0.054] $stack_offset R0]
     lappend band [list [[lindex $histograms 1] getName] [snap_down $x 0.054] 0 MY]
     set x [expr {$x + $column_width + [dict get $band_gaps middle] * $unit}]
     continue
@@ -94,7 +97,7 @@ foreach pair {{0 1} {2 3} histograms {4 5} {6 7}} {
   set east_way [lindex $ways [lindex $pair 1]]
   lappend band [list [$west_way getName] [snap_down $x 0.054] 0 MY]
   set x [expr {$x + $column_width + $way_channel}]
-  lappend band [list [[dict get $way_sums [$west_way getName]] getName] [snap_down $x 0.054] $sum_height R0]
+  lappend band [list [[dict get $way_sums [$west_way getName]] getName] [snap_down $x 0.054] $stack_offset R0]
   lappend band [list [[dict get $way_sums [$east_way getName]] getName] [snap_down $x 0.054] 0 MY]
   set x [expr {$x + $column_width + $way_channel}]
   lappend band [list [$east_way getName] [snap_down $x 0.054] 0 R0]

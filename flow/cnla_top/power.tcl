@@ -22,8 +22,10 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
-add_pdn_connect -grid core -layers [list $strap_layer M8]
-add_pdn_connect -grid core -layers {M8 M9}
+# Space the cuts of the stacks up to the mesh wider than the via generator
+# would, since its arrays break the cut spacing rules of V6 and V8.
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # Join the memories' M4 pins to the M5 straps that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $tag_sram $sum_sram] \
@@ -32,7 +34,7 @@ add_pdn_connect -grid memories -layers [list M4 $strap_layer]
 
 # Join the partitions' M5 straps to the mesh from above
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition]
-add_pdn_connect -grid partitions -layers [list $strap_layer M8]
+add_pdn_connect -grid partitions -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch
 pdngen
 
 # Stop on a broken grid

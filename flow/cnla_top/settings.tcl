@@ -10,6 +10,19 @@ set thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) :
 set partition cnla_port
 set partition_dir $build_root/cnla_port
 
+# Views of the memories and the partition at one corner
+# The memories have a typical view alone, which the constraints derate.
+proc corner_views {corners} {
+  set views {}
+  foreach corner $corners {
+    dict set views $corner [list \
+      $::platform_dir/lib/NLDM/fakeram_256x128.lib \
+      $::platform_dir/lib/NLDM/fakeram_256x64.lib \
+      $::partition_dir/${::partition}_$corner.lib]
+  }
+  return $views
+}
+
 # Kit, memories and the hardened partition
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lef_files [list \
@@ -51,6 +64,8 @@ set way_channel 6.0
 # Share the band's spare width in these proportions, at least a micron a share
 set band_gaps {west 1 pair 1 middle 5 east 5}
 set macro_halo 1.0
+# Gap between the two SRAMs of a stacked column, on whole rows and M4 tracks
+set stack_gap 2.16
 
 # Pins
 set outer_pin_layer M5
@@ -78,6 +93,7 @@ set strap_offset 1.08
 set mesh_width 1.6
 set mesh_pitch 25.0
 set mesh_offset 6.0
+set mesh_cut_pitch 0.114
 
 # Scan
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -92,6 +108,17 @@ set scan_buffer BUFx2_ASAP7_75t_R
 set signal_layers M2-M7
 set clock_layers M4-M7
 set placement_density 0.60
+
+# Clock trees
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4f_ASAP7_75t_R
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+# Bound the top's own skew well below the 100 ps across both levels, which
+# also takes the partitions' own skew and their views' spread
+set clock_skew_bound 40
+set hold_margin 0
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Reports
 set report_path_count 10

@@ -20,10 +20,15 @@ proc corner_liberty {platform_dir corner flavours} {
 }
 
 # Open a saved stage timed at several corners
-proc open_stage_at_corners {level_dir stage platform_dir corners flavours dont_use sdc_file} {
+# Views of macros and partitions come in a dictionary from corner to files.
+proc open_stage_at_corners {level_dir stage platform_dir corners flavours dont_use sdc_file {extra_liberty {}}} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach file [corner_liberty $platform_dir $corner $flavours] {
+    set files [corner_liberty $platform_dir $corner $flavours]
+    if {[dict exists $extra_liberty $corner]} {
+      lappend files {*}[dict get $extra_liberty $corner]
+    }
+    foreach file $files {
       read_liberty -corner $corner $file
     }
   }
@@ -213,4 +218,143 @@ proc report_cell_area {moment} {
     $moment $cells $area [expr {100.0 * $area / $core_area}] \
     [expr {100.0 * [dict get $flavours R] / $cells}] [expr {100.0 * [dict get $flavours L] / $cells}] \
     [expr {100.0 * [dict get $flavours SL] / $cells}]]
+}
+
+# Take the clock pins of the named macros off their nets before the tree is built
+# The tree builder would put them on a macro tree of their own, clocked well
+# ahead of the registers that feed them. Returns instance, pin and net names.
+proc detach_clock_pins {masters pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/$pin_name is on no net"
+    }
+    lappend detached [list [$inst getName] $pin_name [$net getName]]
+    $iterm disconnect
+  }
+  puts "Clocks: took [llength $detached] macro clock pins off their nets for the tree"
+  return $detached
+}
+
+# Find the net that a net's tree starts from, through buffers and inverters
+proc tree_root_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV)} [$master getName]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# Hang each detached macro clock pin on the register tree from its old net
+# Each pin gets a buffer of its own beside it, fed from the net one level
+# above the leaf that clocks the nearest register. The pin then sees about
+# the registers' own latency, through a short wire. Gated branches are left
+# out, since their root is a clock gate's output.
+proc attach_clock_pins {detached buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "no cell $buffer_master"
+  }
+
+  # List the register clock pins on leaves of the tree, with their roots
+  set sinks {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set root ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] isBlock]} {
+        continue
+      }
+      if {$root eq ""} {
+        set root [[tree_root_net $net] getName]
+      }
+      lappend sinks [list $root $net {*}[pin_centre $iterm]]
+    }
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set farthest 0.0
+  set count 0
+  foreach entry $detached {
+    lassign $entry inst_name pin_name root_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [pin_centre $iterm] x y
+
+    # Find the nearest register on the same tree
+    set best ""
+    set best_distance 0
+    foreach sink $sinks {
+      lassign $sink root leaf sink_x sink_y
+      if {$root ne $root_name} {
+        continue
+      }
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no register on the tree from $root_name near $inst_name/$pin_name"
+    }
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent ""
+    foreach input [$leaf_driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+
+    # Drive the pin from a buffer of its own on the parent net
+    set name "clock_macro_buffer_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    foreach buffer_pin [$buffer getITerms] {
+      if {[$buffer_pin isInputSignal]} {
+        $buffer_pin connect $parent
+      } elseif {[$buffer_pin isOutputSignal]} {
+        $buffer_pin connect $net
+      }
+    }
+    set_dont_touch [get_cells $name]
+    set farthest [expr {max($farthest, double($best_distance) / $dbu)}]
+    incr count
+  }
+  puts [format "Clocks: hung %d macro clock pins on the register tree, each through its own %s, the farthest %.1f um from a register" \
+    $count $buffer_master $farthest]
+}
+
+# Find the centre of a pin's first shape
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

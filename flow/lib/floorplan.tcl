@@ -16,7 +16,7 @@ proc standard_cell_area {} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
   }

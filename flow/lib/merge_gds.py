@@ -15,6 +15,8 @@ for name in ("def_file", "out_file", "tech_file", "lef_files", "gds_files"):
         print(f"Error: klayout needs -rd {name}=...")
         sys.exit(2)
     settings[name] = globals()[name]
+# Cells that the kit gives as an abstract alone (its SRAMs) may stay without a layout
+abstract_cells = globals().get("abstract_cells", "").split()
 def_file = settings["def_file"]
 out_file = settings["out_file"]
 lef_files = settings["lef_files"].split()
@@ -40,6 +42,10 @@ nwell = layout.find_layer(1, 0)
 masters = [layout.cell(index) for index in top.each_child_cell()]
 masters = [cell for cell in masters if not cell.name.startswith(config.via_cellname_prefix)]
 missing = [cell.name for cell in masters if nwell is None or cell.bbox_per_layer(nwell).empty()]
+abstract = [name for name in missing if name in abstract_cells]
+missing = [name for name in missing if name not in abstract_cells]
+if abstract:
+    print(f"GDS: {len(abstract)} cells keep their LEF abstract, as the kit has no layout: {' '.join(sorted(abstract))}")
 if missing:
     print(f"Error: {len(missing)} cells have no layout in the kit's GDS: {' '.join(sorted(missing)[:8])}")
     sys.exit(1)

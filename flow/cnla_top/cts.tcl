@@ -1,0 +1,65 @@
+# Top clock trees
+
+source flow/lib/flow.tcl
+source flow/lib/clock.tcl
+source flow/cnla_top/settings.tcl
+set_thread_count $thread_count
+file mkdir $level_dir/reports
+
+# Open the placement timed at the slow corner for setup and the fast one for hold
+set corners {SS FF}
+open_stage_at_corners $level_dir 3_place $platform_dir $corners {R L SL} $dont_use $sdc_file [corner_views $corners]
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Price clock wires as M5, where the trunks run
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree builder's view
+set sram_clocks [detach_clock_pins [list $tag_sram $sum_sram] $sram_clock_pin]
+
+# Build the core clock tree from large buffers along the spine
+# The partitions' core_clk pins are sinks whose own insertion comes from
+# their views, so the builder reaches them earlier than the top's registers.
+# Gates in the clock network are not copied, so that the clock keeps its one
+# clock mux and the clock gates that the netlist has.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_bound \
+  -no_gate_clones
+
+# Hang the SRAM clock pins on the register tree
+attach_clock_pins $sram_clocks $sram_clock_buffer
+detailed_placement
+
+# Time the ports against the tree
+read_constraints_on_tree $sdc_file func
+estimate_parasitics -placement
+report_clock_trees "clock tree" $corners $level_dir/reports/4_latencies_built.txt
+report_corner_slack max SS $level_dir/reports/4_setup_built.rpt "clock tree"
+report_corner_slack min FF $level_dir/reports/4_hold_built.rpt "clock tree"
+
+# Repair setup, then hold at both corners
+# The SRAM inputs need about 50 ps of hold at every corner. The kit's hold
+# buffers are freed for this repair alone, so that each input gets a few
+# delay cells rather than chains of small buffers.
+repair_timing -setup
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_buffers
+detailed_placement
+global_connect
+require_connected_supplies
+require_legal_placement $level_dir/reports/4_placement.rpt
+require_clean_setup_on_tree $level_dir/reports/4_setup.rpt $fatal_setup_checks
+require_legal_macros
+
+# Report slack per clock, the trees and the area
+estimate_parasitics -placement
+report_corner_slack max SS $level_dir/reports/4_setup_paths.rpt "after repair"
+report_corner_slack min FF $level_dir/reports/4_hold_paths.rpt "after repair"
+report_corner_slack min SS $level_dir/reports/4_hold_slow_paths.rpt "after repair"
+report_clock_trees "after repair" $corners $level_dir/reports/4_latencies.txt
+report_cell_area "after repair"
+puts [format "Area: after repair, utilisation %.1f%% outside the partitions" [expr {100 * [utilisation [list $partition]]}]]
+
+save_stage $level_dir 4_cts

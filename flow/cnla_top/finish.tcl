@@ -1,0 +1,49 @@
+# Top final layout
+
+source flow/lib/flow.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+source flow/cnla_top/settings.tcl
+set_thread_count $thread_count
+file mkdir $level_dir/reports
+
+# Open the routed stage with the ports timed against the tree
+set corners {SS FF}
+open_stage_at_corners $level_dir 5_route $platform_dir $corners {R L SL} $dont_use $sdc_file [corner_views $corners]
+read_constraints_on_tree $sdc_file func
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# Check the routing once more on the final database
+set top_layer [lindex [split $signal_layers -] end]
+require_legal_placement $level_dir/reports/6_placement.rpt
+require_clean_route $level_dir/reports/6_route_check.rpt
+require_top_layer $top_layer
+require_legal_macros
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches
+# The netlist leaves out fillers and taps, which have no logic.
+save_stage $level_dir 6_final
+write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/6_final.v
+file copy -force $level_dir/6_final.def $level_dir/final.def
+puts "Stage: wrote $level_dir/6_final.v and $level_dir/final.def"
+
+# Merge the cell and partition layouts into the GDS with KLayout
+# The SRAMs keep their LEF abstract, since the kit has no layout of them.
+set klayout [expr {[info exists ::env(KLAYOUT)] ? $::env(KLAYOUT) : "klayout"}]
+set layouts [lmap flavour {R L SL} {file join $platform_dir gds asap7sc7p5t_28_${flavour}_220121a.gds}]
+lappend layouts $partition_dir/final.gds
+exec {*}$klayout -zz -rd def_file=$level_dir/6_final.def -rd out_file=$level_dir/6_final.gds \
+  -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd lef_files=$lef_files -rd gds_files=$layouts \
+  -rd abstract_cells=[list $tag_sram $sum_sram] -r flow/lib/merge_gds.py >@ stdout 2>@ stderr
+file copy -force $level_dir/6_final.gds $level_dir/final.gds
+puts "Stage: wrote $level_dir/final.gds"
+
+# Report slack per clock on extracted wires, the trees and the area
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corner_slack max SS $level_dir/reports/6_setup_paths.rpt "final"
+report_corner_slack min FF $level_dir/reports/6_hold_paths.rpt "final"
+report_corner_slack min SS $level_dir/reports/6_hold_slow_paths.rpt "final"
+report_clock_trees "final" $corners $level_dir/reports/6_latencies.txt
+report_cell_area "final"
+puts [format "Area: final, utilisation %.1f%% outside the partitions" [expr {100 * [utilisation [list $partition]]}]]
