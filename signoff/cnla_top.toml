@@ -1,4 +1,4 @@
-include = "signoff/cnla_top.limits.toml"
+include = ["signoff/cnla_top.limits.toml", "signoff/cnla_top.bumps.toml"]
 design = "designs/cnla_top.json"
 patience = 3
 
