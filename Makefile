@@ -34,7 +34,7 @@ test: tools-check ci-bench unit-port unit-top ci-flow equiv-placed-port ci-early
 
 # Run the bench through sign-off on the RTL
 ci-bench:
-	$(SIGNOFF) run signoff/cnla_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/cnla_top.bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cnla_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/cnla_top.bench -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_port.toml --only lock,design --out $(BUILD)/signoff/cnla_port.design -j $(SIGNOFF_JOBS)
 
 # Judge each level's constraints on its placed database
