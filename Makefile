@@ -15,6 +15,7 @@ include mk/sim.mk
 include mk/model.mk
 include mk/port_unit.mk
 include mk/top_unit.mk
+include mk/scan_sim.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
@@ -26,6 +27,7 @@ help:
 	@echo "               equivalence, early sign-off of both levels, floorplan checks"
 	@echo "make sim       the top-level testbench, every run"
 	@echo "make model     the protocol models (needs rumur)"
+	@echo "make scan-sim  a scan shift through every chain of both levels' netlists"
 	@echo "make signoff   both levels from a clean checkout as far as the flow goes, then sign-off"
 
 # Landing checks, in the order CI runs them
