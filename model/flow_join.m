@@ -119,14 +119,14 @@ begin
   return d > AGE_LIMIT & d <= NEGATIVE_LIMIT;
 end;
 
--- Age a way as the way compare does, a last time newer than the stamp counting as 0
-function way_age(t: Time; last: Time): Time;
+-- Age a way as the way compare does, a last time newer than the stamp counting below 0
+function way_age(t: Time; last: Time): 0 - 1..TIME_COUNT - 1;
 var
   d: Time;
 begin
   d := distance(t, last);
   if is_negative(d) then
-    return 0;
+    return 0 - 1;
   end;
   return d;
 end;
@@ -362,10 +362,10 @@ begin
   truth[f].present := false;
 end;
 
-function youngest_if_negative(d: 0 - LAG_LIMIT..AGE_CAP): Age;
+function below_zero_if_negative(d: 0 - LAG_LIMIT..AGE_CAP): 0 - 1..AGE_CAP;
 begin
   if d < 0 then
-    return 0;
+    return 0 - 1;
   end;
   return d;
 end;
@@ -428,11 +428,10 @@ begin
         end;
       end;
 
-      -- Never evict a flow newer than the stamp while one older than the stamp is held. A flow
-      -- last seen at the stamp itself also has age 0 and ties with the newer one.
+      -- Never evict a flow newer than the stamp while one last seen at or before the stamp is held
       if exact(truth[table[way].tag].last_age, m.lag) < 0 then
         for w: Way do
-          assert exact(truth[table[w].tag].last_age, m.lag) <= 0
+          assert exact(truth[table[w].tag].last_age, m.lag) < 0
             "evicted a flow newer than the stamp while an older one is held";
         end;
       end;
@@ -440,8 +439,8 @@ begin
       -- The reference picks by exact age, way 0 when every flow is newer than the stamp
       best := 0;
       for w: Way do
-        if youngest_if_negative(exact(truth[table[w].tag].last_age, m.lag))
-           > youngest_if_negative(exact(truth[table[best].tag].last_age, m.lag)) then
+        if below_zero_if_negative(exact(truth[table[w].tag].last_age, m.lag))
+           > below_zero_if_negative(exact(truth[table[best].tag].last_age, m.lag)) then
           best := w;
         end;
       end;

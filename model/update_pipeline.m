@@ -308,14 +308,14 @@ end;
 
 -- Choose the victim way
 
--- Age a way against the event's own stamp, a last time newer than the stamp counting as 0
-function way_age(t: Time; last: Time): Time;
+-- Age a way against the event's own stamp, a last time newer than the stamp counting below 0
+function way_age(t: Time; last: Time): 0 - 1..TIME_COUNT - 1;
 var
   d: Time;
 begin
   d := distance(t, last);
   if is_negative(d) then
-    return 0;
+    return 0 - 1;
   end;
   return d;
 end;

@@ -68,8 +68,8 @@ module top_update
   localparam int TIMER_WIDTH = bits_for(SCRUB_INTERVAL);
   localparam logic [TIME_WIDTH-1:0] NEGATIVE_LIMIT = TIME_WIDTH'(7) << (TIME_WIDTH - 3);
 
-  function automatic logic [TIME_WIDTH-1:0] youngest_if_negative(logic [TIME_WIDTH-1:0] age);
-    return (age > NEGATIVE_LIMIT) ? '0 : age;
+  function automatic logic [TIME_WIDTH:0] victim_age(logic [TIME_WIDTH-1:0] difference);
+    return (difference > NEGATIVE_LIMIT) ? '0 : {1'b1, difference};
   endfunction
 
   // Stage A1: decode and hash
@@ -296,7 +296,7 @@ module top_update
   logic [7:0] a3_row_valid;
   logic [7:0] a3_row_hit;
   logic [8*24-1:0] a3_row_tag;
-  logic [8*TIME_WIDTH-1:0] a3_row_age;
+  logic [8*(TIME_WIDTH+1)-1:0] a3_row_age;
   logic [127:0] a3_row_entry;
   logic [63:0] a3_row_sums;
 
@@ -310,7 +310,7 @@ module top_update
       .valid     (a3_row_valid[w]),
       .hit       (a3_row_hit[w]),
       .stored_tag(a3_row_tag[w*24 +: 24]),
-      .age       (a3_row_age[w*TIME_WIDTH +: TIME_WIDTH])
+      .age       (a3_row_age[w*(TIME_WIDTH+1) +: TIME_WIDTH+1])
     );
   end
 
@@ -332,7 +332,7 @@ module top_update
   logic a5_keep_last_time;
   logic [127:0] a7_entry;
   logic [127:0] a9_entry;
-  logic [TIME_WIDTH-1:0] a3_write_age [3];
+  logic [TIME_WIDTH:0] a3_write_age [3];
   logic [2:0] a3_write_tag_match;
   logic [TIME_WIDTH-1:0] a3_stored_difference;
   logic [TIME_WIDTH-1:0] a3_event_difference;
@@ -371,11 +371,11 @@ module top_update
     .difference(a3_a9_difference)
   );
 
-  // Count a last time newer than the event as age zero, as the row ages do
-  assign a3_write_age[0] = a5_keep_last_time ? youngest_if_negative(a3_stored_difference)
-                                             : youngest_if_negative(a3_event_difference);
-  assign a3_write_age[1] = youngest_if_negative(a3_a7_difference);
-  assign a3_write_age[2] = youngest_if_negative(a3_a9_difference);
+  // Rank a last time newer than the event below age zero, as the row ages do
+  assign a3_write_age[0] = a5_keep_last_time ? victim_age(a3_stored_difference)
+                                             : victim_age(a3_event_difference);
+  assign a3_write_age[1] = victim_age(a3_a7_difference);
+  assign a3_write_age[2] = victim_age(a3_a9_difference);
   assign a3_write_tag_match[0] = a3_tag == a5_tag;
   assign a3_write_tag_match[1] = a3_tag == a7_entry[ENTRY_TAG_LO +: 24];
   assign a3_write_tag_match[2] = a3_tag == a9_entry[ENTRY_TAG_LO +: 24];
@@ -393,10 +393,10 @@ module top_update
   logic [7:0] a4_row_valid;
   logic [7:0] a4_row_hit;
   logic [8*24-1:0] a4_row_tag;
-  logic [8*TIME_WIDTH-1:0] a4_row_age;
+  logic [8*(TIME_WIDTH+1)-1:0] a4_row_age;
   logic [127:0] a4_row_entry;
   logic [63:0] a4_row_sums;
-  logic [3*TIME_WIDTH-1:0] a4_write_age;
+  logic [3*(TIME_WIDTH+1)-1:0] a4_write_age;
   logic [2:0] a4_write_tag_match;
 
   always_ff @(posedge clk_a4) begin

@@ -3,29 +3,29 @@
 module top_way_choice #(
   parameter int TIME_WIDTH = 24
 ) (
-  input  logic [7:0]              row_valid,
-  input  logic [7:0]              row_hit,
-  input  logic [8*24-1:0]         row_tag,
-  input  logic [8*TIME_WIDTH-1:0] row_age,
-  input  logic [2:0]              write_active,
-  input  logic [3*8-1:0]          write_mask,
-  input  logic [2:0]              write_valid,
-  input  logic [2:0]              write_tag_match,
-  input  logic [3*24-1:0]         write_tag,
-  input  logic [3*TIME_WIDTH-1:0] write_age,
-  output logic                    hit,
-  output logic [2:0]              hit_source,
-  output logic [7:0]              way,
-  output logic                    victim_valid,
-  output logic [7:0]              idle,
-  output logic [8*24-1:0]         tags
+  input  logic [7:0]                  row_valid,
+  input  logic [7:0]                  row_hit,
+  input  logic [8*24-1:0]             row_tag,
+  input  logic [8*(TIME_WIDTH+1)-1:0] row_age,
+  input  logic [2:0]                  write_active,
+  input  logic [3*8-1:0]              write_mask,
+  input  logic [2:0]                  write_valid,
+  input  logic [2:0]                  write_tag_match,
+  input  logic [3*24-1:0]             write_tag,
+  input  logic [3*(TIME_WIDTH+1)-1:0] write_age,
+  output logic                        hit,
+  output logic [2:0]                  hit_source,
+  output logic [7:0]                  way,
+  output logic                        victim_valid,
+  output logic [7:0]                  idle,
+  output logic [8*24-1:0]             tags
 );
 
   localparam logic [TIME_WIDTH-1:0] IDLE_LIMIT = TIME_WIDTH'(1) << (TIME_WIDTH - 1);
 
   logic [7:0] valid;
   logic [7:0] hits;
-  logic [TIME_WIDTH-1:0] age [8];
+  logic [TIME_WIDTH:0] age [8];
   logic [7:0] free;
   logic [7:0] first_free;
   logic [7:0] oldest;
@@ -46,19 +46,19 @@ module top_way_choice #(
     always_comb begin
       valid[w] = row_valid[w];
       hits[w] = row_hit[w];
-      age[w] = row_age[w*TIME_WIDTH +: TIME_WIDTH];
+      age[w] = row_age[w*(TIME_WIDTH+1) +: TIME_WIDTH+1];
       tags[w*24 +: 24] = row_tag[w*24 +: 24];
       for (int j = 2; j >= 0; j--) begin
         if (select[j]) begin
           valid[w] = write_valid[j];
           hits[w] = write_valid[j] & write_tag_match[j];
-          age[w] = write_age[j*TIME_WIDTH +: TIME_WIDTH];
+          age[w] = write_age[j*(TIME_WIDTH+1) +: TIME_WIDTH+1];
           tags[w*24 +: 24] = write_tag[j*24 +: 24];
         end
       end
     end
 
-    assign idle[w] = valid[w] & (age[w] > IDLE_LIMIT);
+    assign idle[w] = valid[w] & (age[w][TIME_WIDTH-1:0] > IDLE_LIMIT);
   end
 
   // Take the first invalid way
@@ -77,7 +77,7 @@ module top_way_choice #(
         logic equal;
 
         top_time_compare #(
-          .WIDTH(TIME_WIDTH)
+          .WIDTH(TIME_WIDTH + 1)
         ) u_compare (
           .left   (age[w]),
           .right  (age[j]),

@@ -11,13 +11,14 @@ module top_way_compare
   output logic                  valid,
   output logic                  hit,
   output logic [23:0]           stored_tag,
-  output logic [TIME_WIDTH-1:0] age
+  output logic [TIME_WIDTH:0]   age
 );
 
   localparam logic [TIME_WIDTH-1:0] NEGATIVE_LIMIT = TIME_WIDTH'(7) << (TIME_WIDTH - 3);
 
   logic [TIME_WIDTH-1:0] last_time;
   logic [TIME_WIDTH-1:0] difference;
+  logic negative;
 
   // Compare the stored tag
   assign valid = entry[ENTRY_VALID];
@@ -35,8 +36,10 @@ module top_way_compare
     .difference(difference)
   );
 
-  // Count a last time newer than the event as age zero, so that an out-of-order stamp
-  // never makes the most recent flow the oldest, and the scrubber never finds it idle
-  assign age = (difference > NEGATIVE_LIMIT) ? '0 : difference;
+  // Rank a last time newer than the event below age zero. The top bit is set for every age
+  // that is not negative, so a way last seen at the stamp itself stays older than a newer one,
+  // and the cleared lower bits keep the scrubber from finding a newer way idle.
+  assign negative = difference > NEGATIVE_LIMIT;
+  assign age = negative ? '0 : {1'b1, difference};
 
 endmodule

@@ -170,7 +170,7 @@ package top_flow_model_pkg;
       end
 
       // Allocate on a miss: a free way first, else the oldest last time, where a last time
-      // newer than the event counts as the youngest
+      // newer than the event ranks below one at the event's own time
       if (way < 0) begin
         for (int w = 7; w >= 0; w--) begin
           if (!table_model[set][w].valid) begin
@@ -178,11 +178,11 @@ package top_flow_model_pkg;
           end
         end
         if (way < 0) begin
-          best_age = -1;
+          best_age = -2;
           for (int w = 0; w < 8; w++) begin
             d = diff(t, table_model[set][w].last_time);
             if (negative(d)) begin
-              d = 0;
+              d = -1;
             end
             if (d > best_age) begin
               best_age = d;

@@ -16,6 +16,8 @@ module top_update_tb
   localparam longint AGE_LIMIT = TIME_RANGE / 16;
   localparam longint IDLE_LIMIT = TIME_RANGE / 2;
   localparam longint NEGATIVE_LIMIT = TIME_RANGE / 8 * 7;
+  localparam longint HOLD_LIMIT = TIME_RANGE / 16;
+  localparam longint ROUND = 256 * longint'(SCRUB_INTERVAL);
 
   // Clock, reset, DUT
 
@@ -198,6 +200,12 @@ module top_update_tb
   bit hold_scrubs;
   int scrub_evictions;
 
+  // The count without its wrap, and the last scrub grant and event stamp on the same scale
+  longint count_now;
+  longint last_scrub_count;
+  int last_scrub_set;
+  longint last_stamp_count;
+
   // Sweep like the slot control, which also hands its next state to the pipeline
   assign next_sweep_active = !rst_n || (sweep_active && sweep_address != 8'hFF);
   assign next_sweep_address = (rst_n && sweep_active) ? sweep_address + 8'd1 : 8'd0;
@@ -229,6 +237,7 @@ module top_update_tb
     if (!rst_n) begin
       slot_odd <= 1'b0;
       tc <= '0;
+      count_now <= 0;
       a1_event_valid <= 1'b0;
       a1_scrub <= 1'b0;
       a1_event <= '0;
@@ -249,6 +258,8 @@ module top_update_tb
           model.apply_scrub(longint'(tc));
           expect_accesses(model.expected_scrubs[$].set, model.expected_scrubs[$].mask, '0, '0);
           scrubs_granted++;
+          last_scrub_count = count_now;
+          last_scrub_set = model.expected_scrubs[$].set;
         end else if (slots.size() > 0) begin
           s = slots.pop_front();
           next_tc = next_tc + s.jump;
@@ -264,9 +275,11 @@ module top_update_tb
                             pack_sums(model.table_model[model.last_set][model.last_way]));
             events_granted++;
             last_grant_time = t;
+            last_stamp_count = s.absolute ? s.stamp : count_now + next_tc - longint'(tc) - s.lag;
           end
         end
       end
+      count_now <= count_now + next_tc - longint'(tc);
       tc <= TIME_WIDTH'(next_tc);
     end
   end
@@ -768,10 +781,61 @@ module top_update_tb
     check(find_way(newcomer) == 0, "newest way: the new flow takes way 0");
   endtask
 
+  task automatic scenario_tie_at_stamp();
+    bit [63:0] flows [8];
+    bit [63:0] newcomer;
+    longint stamp;
+    int mark;
+    $display("scenario M6: a flow last seen at the stamp goes before a newer flow in a lower way");
+
+    // Fill set 82 in way order, then touch ways 1 to 6 and last of all way 0, so that way 7
+    // holds the oldest flow and way 0 the newest
+    for (int i = 0; i < 8; i++) begin
+      flows[i] = key_in_set(82, 20 + i);
+      push_event(1'b0, 1'b0, 1'b1, flows[i], 3'd1, 40, 0);
+    end
+    for (int i = 1; i < 7; i++) begin
+      push_event(1'b0, 1'b0, 1'b1, flows[i], 3'd1, 40, 0);
+    end
+
+    // Leave the newest flow a pending CNP and a CE mark
+    push_event(1'b1, 1'b0, 1'b0, flows[0], 3'd2, 40, 0);
+    push_event(1'b0, 1'b1, 1'b1, flows[0], 3'd1, 40, 0);
+    drain();
+    check(find_way(flows[0]) == 0 && find_way(flows[7]) == 7, "M6: the newest flow is in way 0, the oldest in way 7");
+    check(stored_entry(flows[0])[ENTRY_CE_VALID] && stored_entry(flows[0])[ENTRY_CNP_VALID],
+          "M6: the newest flow holds a CE mark and a pending CNP");
+
+    // Stamp a new flow exactly at way 7's last time, so that every other way is newer
+    mark = seen_records.size();
+    stamp = stored_last_time(flows[7]);
+    newcomer = key_in_set(82, 40);
+    push_event_at(1'b0, 1'b0, 1'b1, newcomer, 3'd3, stamp);
+    drain();
+    check(count_records(REC_EVICTION, '0, mark) == 1 && tag_evicted(flows[7], mark),
+          "M6: the flow last seen at the stamp is evicted");
+    check(!tag_evicted(flows[0], mark) && find_way(flows[0]) == 0, "M6: the newest flow in the lower way stays");
+    check(stored_entry(flows[0])[ENTRY_CE_VALID] && stored_entry(flows[0])[ENTRY_CNP_VALID],
+          "M6: the newest flow keeps its CE mark and pending CNP");
+    check(find_way(newcomer) == 7, "M6: the new flow takes way 7");
+
+    // The kept CE mark still joins
+    push_event(1'b1, 1'b0, 1'b0, flows[0], 3'd2, 10, 0);
+    drain();
+    check(count_records(REC_JOIN, flows[0], mark) == 1, "M6: a CNP of the newest flow joins its CE mark");
+  endtask
+
+  int claimed_sets [$];
+
   function automatic bit scenario_set(int set);
-    int sets [] = '{5, 9, 17, 33, 40, 50, 52, 60, 61, 70, 80, 81, 90, 91, 100, 101, 102, 103, 104, 105};
+    int sets [] = '{5, 9, 17, 33, 40, 50, 52, 60, 61, 70, 80, 81, 82, 90, 91, 100, 101, 102, 103, 104, 105};
     foreach (sets[i]) begin
       if (sets[i] == set) begin
+        return 1'b1;
+      end
+    end
+    foreach (claimed_sets[i]) begin
+      if (claimed_sets[i] == set) begin
         return 1'b1;
       end
     end
@@ -792,6 +856,7 @@ module top_update_tb
       ahead++;
     end
     set = (model.scrub_set + ahead) % 256;
+    claimed_sets.push_back(set);
     flow = key_in_set(set, 0);
     scrub_mark = scrubs_granted;
     push_event(1'b0, 1'b0, 1'b1, flow, 3'd3, 0, -TIME_RANGE / 16);
@@ -799,6 +864,150 @@ module top_update_tb
     drain();
     check(scrubs_granted - scrub_mark > ahead, $sformatf("scrub newer: set %0d was visited", set));
     check(find_way(flow) >= 0, "scrub newer: the flow stamped ahead of the scrub stays");
+  endtask
+
+  // Latency of the first join of a flow since a record mark, or -1
+  function automatic longint join_latency(bit [63:0] key, int from);
+    for (int i = from; i < seen_records.size(); i++) begin
+      if (seen_records[i][REC_TYPE_LO +: 4] == REC_JOIN && seen_records[i][63:0] == key) begin
+        return longint'(seen_records[i][REC_VALUE_LO +: 24]);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_count(longint target);
+    while (count_now < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_scrub_of(int set);
+    longint mark;
+    forever begin
+      mark = scrubs_granted;
+      @(negedge clk);
+      if (scrubs_granted != mark && last_scrub_set == set) begin
+        break;
+      end
+    end
+  endtask
+
+  // Scrub held off (TB5). A flow's CE mark is exactly at the age limit when the flow is last
+  // touched, right after a scrub of its set. The flow then idles, and the scrubber is held off
+  // within the round in which it would evict the flow, so the next touch, just before that
+  // scrub, reads the CE mark as old as the hold allows.
+  task automatic scenario_scrub_held_off(string name, int holds, longint hold_length);
+    bit [63:0] flow;
+    bit [63:0] sums;
+    bit beyond;
+    int set;
+    int ahead;
+    int mark;
+    longint visit;
+    longint mark_time;
+    longint last_time;
+    longint evicting_visit;
+    longint stamp;
+    longint ce_age;
+    longint last_age;
+    longint slip;
+    longint notify_time;
+    beyond = longint'(holds) * hold_length > HOLD_LIMIT;
+    $display("scenario TB5: scrubber held off %0d x %0d cycles (limit %0d), %s", holds, hold_length, HOLD_LIMIT, name);
+    check(ROUND == TIME_RANGE / 4, $sformatf("TB5 %s: a round of the scrubber is a quarter of the count", name));
+
+    // Take a set whose visit falls just under the age limit after the next scrub
+    @(negedge clk);
+    wait_scrub_of(model.scrub_set);
+    ahead = AGE_LIMIT / SCRUB_INTERVAL + 2;
+    while (scenario_set((last_scrub_set + ahead) % 256)) begin
+      ahead++;
+    end
+    set = (last_scrub_set + ahead) % 256;
+    claimed_sets.push_back(set);
+    visit = last_scrub_count + ahead * SCRUB_INTERVAL;
+    flow = key_in_set(set, 0);
+    mark = seen_records.size();
+
+    // Mark CE so that the mark is exactly at the age limit two counts after the visit
+    mark_time = visit + 2 - AGE_LIMIT;
+    last_time = visit + 2;
+    wait_count(mark_time - 1);
+    push_event_at(1'b0, 1'b1, 1'b1, flow, 3'd4, mark_time);
+    wait_scrub_of(set);
+    check(last_scrub_count == visit, $sformatf("TB5 %s: set %0d visited at count %0d, expected %0d", name, set,
+          last_scrub_count, visit));
+    wait_count(last_time - 1);
+    push_event_at(1'b0, 1'b0, 1'b1, flow, 3'd4, last_time);
+    repeat (16) @(negedge clk);
+    check(stored_entry(flow)[ENTRY_CE_VALID], $sformatf("TB5 %s: the CE mark at the age limit is kept", name));
+
+    // Two scrubs of the set keep the flow; hold the scrubber off in the round after them
+    wait_count(visit + 2 * ROUND + SCRUB_INTERVAL);
+    check(find_way(flow) >= 0, $sformatf("TB5 %s: the flow outlives two scrubs of its set", name));
+    for (int h = 0; h < holds; h++) begin
+      wait_count(visit + 2 * ROUND + ROUND / 8 + h * ROUND / 2);
+      hold_scrubs = 1'b1;
+      wait_count(count_now + hold_length);
+      hold_scrubs = 1'b0;
+    end
+
+    // Touch the flow in the slot right before the scrub that would evict it
+    wait_scrub_of((set + 255) % 256);
+    evicting_visit = last_scrub_count + SCRUB_INTERVAL;
+    wait_count(evicting_visit - 3);
+    push_event(1'b0, 1'b0, 1'b1, flow, 3'd4, 0, 0);
+    wait_scrub_of(set);
+    check(last_scrub_count == evicting_visit, $sformatf("TB5 %s: set %0d visited at count %0d, expected %0d", name,
+          set, last_scrub_count, evicting_visit));
+    stamp = last_stamp_count;
+    drain();
+
+    // Work out the exact ages that the touch read
+    ce_age = stamp - mark_time;
+    last_age = stamp - last_time;
+    slip = evicting_visit - (visit + 3 * ROUND);
+    $display("TB5 %s: round slipped %0d counts, the touch read the CE mark at %0d and the last time at %0d counts",
+             name, slip, ce_age, last_age);
+    if (ce_age > NEGATIVE_LIMIT) begin
+      $display("TB5 %s: that is past the negative limit of %0d counts", name, NEGATIVE_LIMIT);
+    end else begin
+      $display("TB5 %s: that is within the negative limit of %0d counts", name, NEGATIVE_LIMIT);
+    end
+    check(slip <= longint'(holds) * hold_length, $sformatf("TB5 %s: the round slipped no more than the hold", name));
+    check(ce_age > NEGATIVE_LIMIT - 4 * SCRUB_INTERVAL, $sformatf("TB5 %s: the touch came within %0d counts of the limit",
+          name, 4 * SCRUB_INTERVAL));
+    check(find_way(flow) >= 0, $sformatf("TB5 %s: the touched flow stays after the scrub", name));
+
+    // The gap sample takes the exact age of the last time at any hold
+    sums = stored_sums(flow);
+    check(sums[SUMS_N_LO +: 8] == 8'd2 && longint'(sums[SUMS_Y_LO +: 24]) == AGE_LIMIT + last_age
+          && longint'(sums[SUMS_XY_LO +: 32]) == AGE_LIMIT + 2 * last_age,
+          $sformatf("TB5 %s: gap samples n = %0d, sum %0d, expected 2 and %0d", name, sums[SUMS_N_LO +: 8],
+                    sums[SUMS_Y_LO +: 24], AGE_LIMIT + last_age));
+
+    // Within the limit the CE mark expires; beyond it, the mark reads as negative and stays
+    if (!beyond) begin
+      check(ce_age <= NEGATIVE_LIMIT, $sformatf("TB5 %s: the CE mark was read within the negative limit", name));
+      check(!stored_entry(flow)[ENTRY_CE_VALID], $sformatf("TB5 %s: the expired CE mark is cleared", name));
+    end else begin
+      check(ce_age > NEGATIVE_LIMIT, $sformatf("TB5 %s: the CE mark was read past the negative limit", name));
+      check(stored_entry(flow)[ENTRY_CE_VALID], $sformatf("TB5 %s: the expired CE mark is kept", name));
+    end
+
+    // A CNP 16 counts past the mark's wrap joins only a mark that was kept, and then as 16 counts
+    notify_time = mark_time + TIME_RANGE + 16;
+    wait_count(notify_time - 1);
+    push_event_at(1'b1, 1'b0, 1'b0, flow, 3'd5, notify_time);
+    drain();
+    if (!beyond) begin
+      check(join_latency(flow, mark) < 0, $sformatf("TB5 %s: no join to the expired CE mark", name));
+    end else begin
+      $display("TB5 %s: a CNP %0d counts after the CE mark joins with latency %0d", name, notify_time - mark_time,
+               join_latency(flow, mark));
+      check(join_latency(flow, mark) == 16, $sformatf("TB5 %s: the kept CE mark joins across the wrap", name));
+    end
   endtask
 
   task automatic scenario_r9();
@@ -906,6 +1115,9 @@ module top_update_tb
     model = new();
     hold_scrubs = 1'b0;
     scrub_evictions = 0;
+    last_scrub_count = 0;
+    last_scrub_set = -1;
+    last_stamp_count = 0;
     pin_cycles = 0;
     pin_faults = 0;
     announced_reads = 0;
@@ -941,9 +1153,13 @@ module top_update_tb
     if (TIME_WIDTH <= 16) begin
       scenario_r8();
       scenario_scrub_newer();
+      scenario_scrub_held_off("one hold at the limit", 1, HOLD_LIMIT);
+      scenario_scrub_held_off("two holds adding up to the limit", 2, HOLD_LIMIT / 2);
+      scenario_scrub_held_off("one hold past the limit", 1, HOLD_LIMIT + HOLD_LIMIT / 4);
     end
     scenario_expiry();
     scenario_newest_way();
+    scenario_tie_at_stamp();
     scenario_random(RANDOM_EVENTS);
 
     // Tighten the cut settings so that random traffic reaches the slope test often
