@@ -6,13 +6,13 @@ The plan of the CNLA was reviewed twice by working concrete cases through it,
 and its update rules were then model-checked. Each row below is a fault shown
 with a failing case. R1 to R11 come from the first review, S1 to S5 from the
 second, M1 to M6 from the model checks of the update rules, and D1 and D2
-from reading the admission rules of the RTL. Each fault but M6
-was fixed, and the specification and the interface state the rule that
-followed. The last column names the model run, unit bench case or testbench run
-that covers the fault. Unit bench cases are those of the top's update-pipeline
-and core benches and of the partition's bench. Testbench runs are named as the
-testbench names them, and a case that no run carries yet is marked as not
-covered.
+from reading the admission rules of the RTL. Each fault was fixed, and the
+specification states the rule that followed. So does the interface, except
+that it still gives the victim rule from before M6. The last column names the model
+run, unit bench case or testbench run that covers the fault. Unit bench cases
+are those of the top's update-pipeline and core benches and of the
+partition's bench. Testbench runs are named as the testbench names them, and a
+case that no run carries yet is marked as not covered.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,9 @@ covered.
        ``exp_tready`` low to 0.93 ms, alone or added up within 3.7 ms, as a
        condition on the export receiver.
      - Message model run ``join_one_way`` with the scrub held off shows the
-       failure. The limit itself is not covered yet (TB5, a unit bench at a
-       reduced count width, is open).
+       failure. Update-pipeline unit bench at the 14-bit count, case TB5 (the
+       scrubber held off for the limit at once and in two parts, and a quarter
+       past it). The testbench case TB5 is not written yet.
    * - D1
      - A scrub that finds idle ways is granted inside a histogram read-out,
        and ``exp_tready`` is then low for about 16,000 cycles, so the next
@@ -292,11 +293,15 @@ covered.
        the stamp. Both ages read 0, the tie goes to the lower way, and the
        newest flow is evicted with its pending CE and CNP state.
      - low
-     - Not fixed yet. Counting a negative age below 0 (a flag bit above the
-       age) would remove the tie. The case needs all eight ways of one set
-       stamped at or after the event, so it is rare.
-     - Message model run ``join_two_ways`` finds it, and the fault patch
-       ``victim-tie-at-stamp`` keeps the counterexample. No bench case yet.
+     - A negative age ranks below 0. Each age carries a flag bit above it that
+       is 1 when the age is not negative, so a way last seen at the stamp is
+       older than a newer one. The victim compare is one bit wider, and with
+       every way newer than the stamp way 0 is still the victim.
+     - Message model run ``join_two_ways``, which checks the victim against
+       flows last seen at the stamp as well. The fault patch
+       ``victim-tie-at-stamp`` restores the tie and keeps the counterexample.
+       Update-pipeline unit bench at both count widths, case M6. It failed on
+       the former rule.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM

@@ -399,11 +399,16 @@ Victim choice
 On a miss an invalid way is taken first, the lowest index among them.
 Otherwise the way with the greatest age d(last time) against the event's stamp
 is taken, the lowest index on a tie. A way whose last time is newer than the
-stamp (a negative age) counts as age 0, so a stamp that arrives out of order
-never evicts the flow that was active most recently. When every way is newer
-than the stamp, all count as 0 and way 0 is the victim. The ages of the row
-are formed in A3 and those of the writes ahead in A3 as well, so A4 only
-overlays and selects.
+stamp (a negative age) ranks below age 0, so a stamp that arrives out of order
+never evicts a flow active after it while another way was last seen at or
+before the stamp. When every way is newer than the stamp, all tie and way 0 is
+the victim.
+
+Each age is formed with a flag bit above it, which is 1 when the age is not
+negative. A negative age is held as 0 with its flag at 0, so the victim
+compare is one bit wider than the count and all negative ages are equal. The
+ages of the row are formed in A3 and those of the writes ahead in A3 as well,
+so A4 only overlays and selects.
 
 Update hazards
 ~~~~~~~~~~~~~~
@@ -982,10 +987,8 @@ retired word, and corrects a word forwarded from A6 for the cut decided beside
 it, and it writes the registers in the configuration slot's A7. The RTL applies
 the cut in A6 and writes the registers in A5. Both give the same grant order,
 but the RTL's timing of these two steps is checked only by simulation. The
-message model ages the ways
-for the victim against the current count rather than against the event's
-stamp, and it expires CE and CNP times after two steps (2^21 counts), the limit
-before the last fault below lowered it.
+message model ages the ways for the victim against the event's stamp, as the
+RTL does, and expires CE and CNP times after one step (2^20 counts).
 
 The first runs found five faults in the rules as first written. Each fixed
 rule is stated in the interface, and each fault has a row in the review table
@@ -1004,6 +1007,11 @@ rule is stated in the interface, and each fault has a row in the review table
   expiry of CE and CNP times was lowered from 2^21 to 2^20 counts, which leaves
   0.93 ms of margin, and the interface limits a stop of ``exp_tready`` to that
   time.
+
+A later run of the message model, with the victim aged against the stamp,
+found a sixth fault (M6). A way last seen exactly at the stamp and a newer way
+both read age 0, and the lower way was evicted even when it held the newer
+flow. A negative age now ranks below 0.
 
 Each counterexample becomes a testbench case, and the cases below are the ones
 that the testbench must carry.

@@ -141,8 +141,9 @@ the pipeline.
      - update pipeline, out-of-order case (samples before the pending CNP)
    * - TB5
      - planned
-     - open. It needs the update-pipeline bench at a reduced count width with
-       the scrubber held off.
+     - update pipeline at the 14-bit count, where 1,024 cycles stand for the
+       0.93 ms limit, case of the scrubber held off (for the limit at once, in
+       two parts within one round, and a quarter past the limit)
    * - TB6
      - cases (A, B, B, A in one set), and review (A, B, C, A)
      - update pipeline, case R3 (A and B in one set, C in another)
@@ -205,8 +206,8 @@ simulator (``make unit-top``).
   scrubber visits each set in a short run. Its limits scale with the width.
   It checks every SRAM pin in every cycle, each record and the final table
   against its model, with the cases R1, R2, R3, R8, R9, out-of-order stamps,
-  expiry at the limit, the newest way, a way stamped after the scrub's time,
-  and random traffic.
+  expiry at the limit, the newest way, a tie at the stamp (M6), a way stamped
+  after the scrub's time, the scrubber held off (TB5), and random traffic.
 * The core bench drives ``top_core`` with eight event queues and checks the
   sweep, throughput with eight loaded ports, joins under export backpressure,
   rate cuts, each kind of read-out with events offered behind it, random
