@@ -107,7 +107,7 @@ module cnla_top
   logic [8*EVT_W-1:0] evt_data;
   logic [7:0] evt_valid;
   logic [7:0] evt_pop;
-  logic [23:0] tc_gray;
+  logic [8*24-1:0] tc_gray;
 
   cnla_port u_port0 (
     .rx_clk     (rx_clk0),
@@ -123,7 +123,7 @@ module cnla_top
     .evt_data   (evt_data[0*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[0]),
     .evt_pop    (evt_pop[0]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[0*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -145,7 +145,7 @@ module cnla_top
     .evt_data   (evt_data[1*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[1]),
     .evt_pop    (evt_pop[1]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[1*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -167,7 +167,7 @@ module cnla_top
     .evt_data   (evt_data[2*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[2]),
     .evt_pop    (evt_pop[2]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[2*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -189,7 +189,7 @@ module cnla_top
     .evt_data   (evt_data[3*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[3]),
     .evt_pop    (evt_pop[3]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[3*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -211,7 +211,7 @@ module cnla_top
     .evt_data   (evt_data[4*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[4]),
     .evt_pop    (evt_pop[4]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[4*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -233,7 +233,7 @@ module cnla_top
     .evt_data   (evt_data[5*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[5]),
     .evt_pop    (evt_pop[5]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[5*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -255,7 +255,7 @@ module cnla_top
     .evt_data   (evt_data[6*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[6]),
     .evt_pop    (evt_pop[6]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[6*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -277,7 +277,7 @@ module cnla_top
     .evt_data   (evt_data[7*EVT_W +: EVT_W]),
     .evt_valid  (evt_valid[7]),
     .evt_pop    (evt_pop[7]),
-    .tc_gray    (tc_gray),
+    .tc_gray    (tc_gray[7*24 +: 24]),
     .scan_clk   (scan_clk),
     .scan_en    (scan_en),
     .test_mode  (test_mode),

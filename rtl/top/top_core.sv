@@ -9,7 +9,7 @@ module top_core
   input  logic [7:0]         evt_valid,
   input  logic [8*EVT_W-1:0] evt_data,
   output logic [7:0]         evt_pop,
-  output logic [23:0]        tc_gray,
+  output logic [8*24-1:0]    tc_gray,
   input  logic [511:0]       ft_in_data,
   input  logic               ft_in_valid,
   output logic [511:0]       ft_out_data,

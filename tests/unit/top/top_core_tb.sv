@@ -17,6 +17,7 @@ module top_core_tb
   logic [7:0] evt_valid;
   logic [8*EVT_W-1:0] evt_data;
   logic [7:0] evt_pop;
+  logic [8*24-1:0] tc_gray_copies;
   logic [23:0] tc_gray;
   logic [511:0] ft_in_data;
   logic ft_in_valid;
@@ -37,7 +38,7 @@ module top_core_tb
     .evt_valid   (evt_valid),
     .evt_data    (evt_data),
     .evt_pop     (evt_pop),
-    .tc_gray     (tc_gray),
+    .tc_gray     (tc_gray_copies),
     .ft_in_data  (ft_in_data),
     .ft_in_valid (ft_in_valid),
     .ft_out_data (ft_out_data),
@@ -81,9 +82,17 @@ module top_core_tb
     return binary;
   endfunction
 
-  // Check that the Gray count moves by one code every cycle
+  // Take the first partition's copy of the count; the others must equal it
+  assign tc_gray = tc_gray_copies[23:0];
+
+  // Check that the Gray count moves by one code every cycle, in every copy
   always @(posedge clk) begin
     cycle++;
+    for (int copy = 1; copy < 8; copy++) begin
+      if (tc_gray_copies[copy*24 +: 24] !== tc_gray) begin
+        fail($sformatf("copy %0d of the time count reads %h against %h", copy, tc_gray_copies[copy*24 +: 24], tc_gray));
+      end
+    end
     tc_seen = gray_to_binary(tc_gray);
     if (rst_n && tc_started) begin
       if (tc_seen != tc_previous + 24'd1 || $countones(tc_gray ^ (tc_previous ^ (tc_previous >> 1))) != 1) begin
