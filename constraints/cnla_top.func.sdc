@@ -59,12 +59,14 @@ set_input_delay {*}$outside -min 0 [get_ports exp_tready]
 # core_clk, and chains 32 to 35 on the top's own core_clk. In this mode the
 # ports only carry shift data that nothing captures: each gets 40% of its
 # chain's period, and the partition's budget holds a further tenth for the
-# wire from the top's pin.
+# wire from the top's pin. The receive chains' inputs get 30%, because their
+# wire to the far partitions (about 550 ps at SS) and each partition's hold
+# pad on its scan inputs did not fit 40% in the flat timing of both levels.
 set core_chains {32 33 34 35}
 foreach n {0 1 2 3 4 5 6 7} {
   set outside [at_mean_arrival rx_clk$n]
   foreach bit [list [expr {4 * $n}] [expr {4 * $n + 1}] [expr {4 * $n + 2}]] {
-    set_input_delay {*}$outside -max 512 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$outside -max 384 [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]
     set_output_delay {*}$outside -max 512 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$bit\]"]

@@ -11,3 +11,32 @@ unset_case_analysis [get_ports scan_en]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 260 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Scan clock
+# Once the tree stands, free test_mode and add scan_clk beside the functional
+# clocks, at the same ports as the scan mode defines it, so that hold repair
+# also sees the scan mode's paths: the partitions' event outputs into the
+# arbiter and their mac_tready outputs, all on one clock. Placement and the
+# tree builder need only the functional clocks. Sign-off holds test_mode by
+# case analysis in each mode.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  unset_case_analysis [get_ports test_mode]
+  create_clock -name scan_clk -period 5000 -add [get_ports {scan_clk core_clk rx_clk*}]
+  set_clock_uncertainty -setup 35 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+  # Keep scan_clk apart from the functional clocks, since each clock mux
+  # passes only one of them at a time.
+  set_clock_groups -physically_exclusive -group scan_clk -group [get_clocks {core_clk rx_clk*}]
+
+  # Time the data and scan ports on scan_clk too, with the scan mode's
+  # budgets: 2000 ps on each side of the 5000 ps period and a minimum of 0.
+  # The inputs' minimum is taken 5 ps under that, because sign-off's
+  # extraction leaves short paths a few ps shorter than the router's.
+  set outside [at_mean_arrival scan_clk]
+  set scan_inputs [get_ports {mac*_tdata* mac*_tkeep* mac*_tvalid mac*_tlast mac*_tuser ft_in_* exp_tready scan_en scan_in*}]
+  set_input_delay {*}$outside -max 2000 -add_delay $scan_inputs
+  set_input_delay {*}$outside -min -5 -add_delay $scan_inputs
+  set scan_outputs [get_ports {mac*_tready ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
+  set_output_delay {*}$outside -max 2000 -add_delay $scan_outputs
+  set_output_delay {*}$outside -min 0 -add_delay $scan_outputs
+}

@@ -13,6 +13,14 @@ source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Give every port a buffer of its own
+# The MAC inputs and mac_tready would otherwise join the partitions' pins
+# straight from the die edge. Constant inputs and clock roots are left as
+# they are.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+keep_input_buffers
+detailed_placement
+
 # Price clock wires as M5, where the trunks run
 set_wire_rc -clock -layer M5
 
@@ -27,8 +35,10 @@ set sram_clocks [detach_clock_pins [list $tag_sram $sum_sram] $sram_clock_pin]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_bound \
   -no_gate_clones
 
-# Hang the SRAM clock pins on the register tree
-attach_clock_pins $sram_clocks $sram_clock_buffer
+# Hang the SRAM clock pins on the register tree, timed on the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_clock_pins $sram_clocks $sram_clock_buffer core_clk SS $sram_buffer_delay $sram_wire_delay $sram_reach $sram_tolerance
 detailed_placement
 
 # Time the ports against the tree
@@ -41,7 +51,9 @@ report_corner_slack min FF $level_dir/reports/4_hold_built.rpt "clock tree"
 # Repair setup, then hold at both corners
 # The SRAM inputs need about 50 ps of hold at every corner. The kit's hold
 # buffers are freed for this repair alone, so that each input gets a few
-# delay cells rather than chains of small buffers.
+# delay cells rather than chains of small buffers. Hold gets a margin,
+# because sign-off's extraction left the feed-through inputs up to 5 ps
+# shorter than the router's.
 repair_timing -setup
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin

@@ -21,6 +21,9 @@ require_clean_route $level_dir/reports/6_route_check.rpt
 require_top_layer $top_layer
 require_legal_macros
 
+# Check the input buffers, leaving out the clock roots and test_mode, which every mode holds constant
+require_input_buffers {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 scan_clk test_mode}
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 # The netlist leaves out fillers and taps, which have no logic.
 save_stage $level_dir 6_final

@@ -239,4 +239,48 @@ foreach stage $stages fraction $feedthrough_stages number {1 2} {
   puts [format "Regions: feed-through stage %d, %d registers, held at x %.1f um" $number [llength $stage] $centre]
 }
 
+# Hold each partition's copy of the Gray time count beside its time count pins
+for {set column 0} {$column < 8} {incr column} {
+  set inst [$block findInst u_port$column]
+  set registers {}
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {![string match tc_gray* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set register [register_behind [$iterm getNet]]
+    if {$register ni $registers} {
+      lappend registers $register
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2}]
+    incr pins
+  }
+  if {[llength $registers] != 24} {
+    error "[$inst getName]: found [llength $registers] registers behind its time count pins, not 24"
+  }
+  set centre [expr {$pin_x / $pins}]
+  set left [expr {round($centre - $gray_region_width * $dbu / 2)}]
+  set right [expr {round($centre + $gray_region_width * $dbu / 2)}]
+  set box [$inst getBBox]
+  if {[$box yMin] > $spine_bottom_dbu} {
+    set bottom [expr {[$box yMin] - round($gray_region_depth * $dbu)}]
+    set top [$box yMin]
+  } else {
+    set bottom [$box yMax]
+    set top [expr {[$box yMax] + round($gray_region_depth * $dbu)}]
+  }
+  set name "time_count_[$inst getName]"
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  foreach register $registers {
+    $group addInst $register
+  }
+  puts [format "Regions: time count copy of %s, 24 registers, held at x %.1f um beside its pins" \
+    [$inst getName] [expr {double($centre) / $dbu}]]
+}
+
 save_stage $level_dir 1_floorplan

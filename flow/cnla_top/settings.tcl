@@ -6,6 +6,7 @@ set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set level_dir $build_root/cnla_top
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_root/synth/cnla_top/netlist.v"}]
 set sdc_file constraints/cnla_top.sdc
+set model_sdc_file constraints/cnla_top.model.sdc
 set thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 4) : 4}]
 set partition cnla_port
 set partition_dir $build_root/cnla_port
@@ -46,8 +47,9 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 # Outline
 # Count top cells, taps and memories against the die less the partition footprints
 set target_utilisation 0.46
-# Allow for the buffers on the long wires across the spine, which grew the cells by about half at placement
-set growth_allowance 0.50
+# Allow for the buffers on the long wires across the spine, the port buffers
+# and the hold buffers of both modes, which grew the cells by 62% to routing
+set growth_allowance 0.70
 set channel_width 10.0
 set side_margin 5.0
 set outer_margin 1.62
@@ -78,6 +80,10 @@ set control_ports {core_clk core_rst_n scan_clk scan_en test_mode}
 # Feed-through stages
 set feedthrough_stages {0.333 0.667}
 set feedthrough_region 12.0
+
+# Time count copies, each held in a region on the spine beside its partition's pins
+set gray_region_width 12.0
+set gray_region_depth 5.4
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -112,12 +118,19 @@ set placement_density 0.60
 # Clock trees
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4f_ASAP7_75t_R
+# Feed each SRAM's clock buffer from a tree net within reach, allowing the
+# buffer's own delay and the wire to it at SS. The buffer's delay is taken
+# from a run in which the SRAMs came 28 ps later than these figures foretold.
+set sram_buffer_delay 55.0
+set sram_wire_delay 0.3
+set sram_reach 60.0
+set sram_tolerance 15.0
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 # Bound the top's own skew well below the 100 ps across both levels, which
 # also takes the partitions' own skew and their views' spread
 set clock_skew_bound 40
-set hold_margin 0
+set hold_margin 8
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Reports

@@ -265,72 +265,85 @@ proc tree_root_net {net} {
   }
 }
 
+# Find the mean arrival of a clock at one corner, midway between early and late, at a pin
+proc pin_clock_arrival {pin_name clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at $pin_name at $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # Hang each detached macro clock pin on the register tree from its old net
-# Each pin gets a buffer of its own beside it, fed from the net one level
-# above the leaf that clocks the nearest register. The pin then sees about
-# the registers' own latency, through a short wire. Gated branches are left
-# out, since their root is a clock gate's output.
-proc attach_clock_pins {detached buffer_master} {
+# Each pin gets a buffer of its own beside it, fed from the net of the tree
+# whose arrival, plus the buffer and the wire to it, comes nearest the
+# registers' mean latency. Gated branches are left out, since their root is a
+# clock gate's output. The timing must see the built tree, so the clocks are
+# propagated and the wires estimated before this runs.
+proc attach_clock_pins {detached buffer_master clock corner buffer_delay wire_delay reach tolerance} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $buffer_master]
   if {$master eq "NULL"} {
     error "no cell $buffer_master"
   }
 
-  # List the register clock pins on leaves of the tree, with their roots
-  set sinks {}
+  # List the nets of each tree with their drivers' places and arrivals
+  set candidates {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set root ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] isBlock]} {
-        continue
-      }
-      if {$root eq ""} {
-        set root [[tree_root_net $net] getName]
-      }
-      lappend sinks [list $root $net {*}[pin_centre $iterm]]
+    set root [[tree_root_net $net] getName]
+    if {$root eq [$net getName]} {
+      continue
     }
+    lappend candidates [list $root $net {*}[pin_centre $driver] [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   }
 
-  set dbu [$block getDbUnitsPerMicron]
-  set farthest 0.0
+  # Aim at the registers' mean latency
+  set latencies [dict values [register_latencies $clock $corner]]
+  set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
   set count 0
+  set arrivals [dict create]
   foreach entry $detached {
     lassign $entry inst_name pin_name root_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     lassign [pin_centre $iterm] x y
 
-    # Find the nearest register on the same tree
+    # Score each net of the same tree within reach by its arrival and
+    # distance, reaching twice as far while none comes within tolerance
     set best ""
-    set best_distance 0
-    foreach sink $sinks {
-      lassign $sink root leaf sink_x sink_y
-      if {$root ne $root_name} {
-        continue
-      }
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+    set best_score 0
+    for {set within $reach} {($best eq "" || $best_score > $tolerance) && $within <= 8 * $reach} {set within [expr {2 * $within}]} {
+      foreach candidate $candidates {
+        lassign $candidate root net driver_x driver_y driver_pin
+        set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+        if {$root ne $root_name || $distance > $within} {
+          continue
+        }
+        if {![dict exists $arrivals $driver_pin]} {
+          dict set arrivals $driver_pin [pin_clock_arrival $driver_pin $clock $corner]
+        }
+        set expected [expr {[dict get $arrivals $driver_pin] + $buffer_delay + $wire_delay * $distance}]
+        set score [expr {abs($expected - $target)}]
+        if {$best eq "" || $score < $best_score} {
+          set best $net
+          set best_score $score
+          set best_expected $expected
+        }
       }
     }
     if {$best eq ""} {
-      error "no register on the tree from $root_name near $inst_name/$pin_name"
-    }
-    set leaf_driver [[$best getFirstOutput] getInst]
-    set parent ""
-    foreach input [$leaf_driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set parent [$input getNet]
-      }
+      error "no net of the tree from $root_name within [expr {8 * $reach}] um of $inst_name/$pin_name"
     }
 
-    # Drive the pin from a buffer of its own on the parent net
+    # Drive the pin from a buffer of its own on that net
     set name "clock_macro_buffer_$count"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
@@ -340,17 +353,17 @@ proc attach_clock_pins {detached buffer_master} {
     $iterm connect $net
     foreach buffer_pin [$buffer getITerms] {
       if {[$buffer_pin isInputSignal]} {
-        $buffer_pin connect $parent
+        $buffer_pin connect $best
       } elseif {[$buffer_pin isOutputSignal]} {
         $buffer_pin connect $net
       }
     }
     set_dont_touch [get_cells $name]
-    set farthest [expr {max($farthest, double($best_distance) / $dbu)}]
+    puts [format "Clocks: %s on %s, expected at %.1f ps against the registers' %.1f ps at %s" \
+      $inst_name [$best getName] $best_expected $target $corner]
     incr count
   }
-  puts [format "Clocks: hung %d macro clock pins on the register tree, each through its own %s, the farthest %.1f um from a register" \
-    $count $buffer_master $farthest]
+  puts "Clocks: hung $count macro clock pins on the register tree, each through its own $buffer_master"
 }
 
 # Find the centre of a pin's first shape

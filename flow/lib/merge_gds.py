@@ -63,5 +63,8 @@ for number in METAL_LAYERS:
         copied += 1
 print(f"GDS: copied {copied} pin shapes onto drawn metal")
 
-layout.write(out_file)
+# Write without time stamps, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"GDS: wrote {out_file}")

@@ -115,8 +115,9 @@ proc require_input_buffers {exempt} {
     if {[$port getIoType] ne "INPUT" || $name in $exempt || $net eq "NULL" || [$net getITermCount] == 0} {
       continue
     }
+    # Hold repair may put the kit's hold buffers (HB) in front of a port's own buffer
     set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[llength [lsearch -all -inline -not -glob $loads BUF*]] > 0} {
+    if {[llength [lsearch -all -inline -not -regexp $loads {^(BUF|HB)}]] > 0} {
       lappend bare $name
     } else {
       incr buffered
