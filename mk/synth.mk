@@ -30,12 +30,13 @@ TOP_SYNTH_DIR ?= build/synth/cnla_top
 synth-port: $(PORT_SYNTH_DIR)/netlist.v
 synth-top: $(TOP_SYNTH_DIR)/netlist.v
 
-# Record a hash of the inputs' content, renewed only when it changes, so
-# that a new date alone does not start synthesis again
+# Record a hash of the inputs' content and the thread count, renewed only
+# when either changes, so that a new date alone does not start synthesis
+# again. Synthesis repeats exactly only at one thread count.
 # $(1): stamp file, $(2): input files, $(3): settings
 define input_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo "settings: $(3)"; $(SYNTH_VERSION); } > $(1).new
+	@{ sha256sum $(2); echo "settings: $(3)"; echo "threads: $(THREADS)"; $(SYNTH_VERSION); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "synth: inputs of $(dir $(1)) changed"; fi
 endef
 
