@@ -16,6 +16,8 @@ include mk/model.mk
 include mk/port_unit.mk
 include mk/top_unit.mk
 include mk/scan_sim.mk
+include mk/handoff.mk
+include mk/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
@@ -28,6 +30,8 @@ help:
 	@echo "make sim       the top-level testbench, every run"
 	@echo "make model     the protocol models (needs rumur)"
 	@echo "make scan-sim  a scan shift through every chain of both levels' netlists"
+	@echo "make views     the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make checks    the project's own target checks on both levels' sign-off outputs, flat timing included"
 	@echo "make signoff   both levels from a clean checkout as far as the flow goes, then sign-off"
 
 # Landing checks, in the order CI runs them
@@ -44,10 +48,22 @@ ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/cnla_port.toml --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cnla_port.early -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/cnla_top.early -j $(SIGNOFF_JOBS)
 
-# Build every level as far as the flow goes, then run sign-off on each
-signoff: gds-port flow-top
-	$(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS)
+# Build every level to GDS, check the committed bump feed points against the
+# final mesh, then run sign-off on each level and the project's own checks
+signoff: gds-port views-port gds-top
+	python3 scripts/bump_sources.py $(TOP_DIR)/final.def $(BUILD)/cnla_top/bumps.toml
+	cmp $(BUILD)/cnla_top/bumps.toml signoff/cnla_top.bumps.toml \
+	  || { echo "signoff: the mesh moved, run make bumps and commit signoff/cnla_top.bumps.toml"; exit 1; }
+	@status=0; \
+	  $(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) -k checks scan-sim sim-4state || status=1; \
+	  exit $$status
+
+# Write the bump feed points of the final top into the sign-off configuration
+.PHONY: bumps
+bumps: gds-top
+	python3 scripts/bump_sources.py $(TOP_DIR)/final.def signoff/cnla_top.bumps.toml
 
 # Scale the top's placement picture down for the README
 IMAGE_CONVERT ?= /usr/bin/convert

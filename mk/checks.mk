@@ -1,0 +1,79 @@
+# Target checks after sign-off
+
+include tools/tools.mk
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+STA ?= sta
+CHECK_THREADS ?= 1
+CHECK_CORNERS = SS FF
+CHECKS_DIR = $(BUILD)/checks
+PORT_TIMING_CHECKS = $(addprefix checks-port-,$(CHECK_CORNERS))
+FLAT_CHECKS = $(addprefix checks-flat-,$(CHECK_CORNERS))
+
+.PHONY: checks checks-port checks-top checks-port-area checks-top-area checks-placed-top \
+  $(PORT_TIMING_CHECKS) $(FLAT_CHECKS)
+
+# Inputs, by default the sign-off outputs of each level
+PORT_SIGNOFF_DIR ?= $(BUILD)/signoff/cnla_port
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/cnla_top
+CHECK_PORT_LAYOUT ?= $(PORT_SIGNOFF_DIR)/layout/final.def
+CHECK_PORT_NETLIST ?= $(PORT_SIGNOFF_DIR)/layout/final.v
+CHECK_PORT_SPEF_DIR ?= $(PORT_SIGNOFF_DIR)/parasitics
+CHECK_TOP_LAYOUT ?= $(TOP_SIGNOFF_DIR)/layout/final.def
+CHECK_TOP_NETLIST ?= $(TOP_SIGNOFF_DIR)/layout/final.v
+CHECK_TOP_SPEF_DIR ?= $(TOP_SIGNOFF_DIR)/parasitics
+
+# Run one check script, show its verdicts and progress, and pass only on its
+# own count of no failures
+# $(1): log name under CHECKS_DIR, $(2): count name, $(3): command
+define run_check
+	@mkdir -p $(dir $(CHECKS_DIR)/$(1))
+	@echo "checks: $(1), log in $(CHECKS_DIR)/$(1).log"
+	@set -o pipefail; $(3) 2>&1 | tee $(CHECKS_DIR)/$(1).log | grep --line-buffered -E '^(PASS|FAIL|[A-Za-z_ ]+): '
+	@grep -qE '^$(2): [0-9]+ passed, 0 failed$$' $(CHECKS_DIR)/$(1).log \
+	  || { echo "checks: $(1) gave no clean count"; exit 1; }
+endef
+
+checks: checks-port checks-top
+	@echo "checks: every target check passed"
+
+checks-port: checks-port-area $(PORT_TIMING_CHECKS)
+checks-top: checks-top-area $(FLAT_CHECKS)
+
+# Run the router's shell on one thread for the area checks
+checks-port-area checks-top-area checks-placed-top: THREADS = $(CHECK_THREADS)
+
+# Utilisation and SLVT share of each level
+checks-port-area:
+	$(call run_check,cnla_port/area,cnla_port,CHECK_LEVEL=cnla_port CHECK_LAYOUT=$(CHECK_PORT_LAYOUT) \
+	  BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) CHECK_DIR=$(CHECKS_DIR)/cnla_port $(PNR) -exit scripts/level_targets.tcl)
+
+# The whole design's SLVT share takes the partition's counts
+checks-top-area: checks-port-area
+	$(call run_check,cnla_top/area,cnla_top,CHECK_LEVEL=cnla_top CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) \
+	  BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) CHECK_DIR=$(CHECKS_DIR)/cnla_top PORT_CELLS=$(CHECKS_DIR)/cnla_port/cells.txt $(PNR) -exit scripts/level_targets.tcl)
+
+# Partition clock trees and pointer buses, one corner a session
+$(PORT_TIMING_CHECKS): checks-port-%:
+	$(call run_check,cnla_port/$*,port,CHECK_CORNER=$* FLOW_HOME=$(FLOW_HOME) PORT_NETLIST=$(CHECK_PORT_NETLIST) \
+	  PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$*.spef CHECK_DIR=$(CHECKS_DIR)/cnla_port \
+	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/port_timing.tcl)
+
+# Both levels flat, one corner a session
+$(FLAT_CHECKS): checks-flat-%:
+	$(call run_check,flat/$*,flat,CHECK_CORNER=$* FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$*.spef PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$*.spef \
+	  CHECK_DIR=$(CHECKS_DIR)/flat $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
+
+# Write the placed top's netlist and estimated parasitics, to try the flat
+# check before the top is routed:
+# make checks-flat-SS CHECK_TOP_NETLIST=build/checks/placed_top/cnla_top.v CHECK_TOP_SPEF_DIR=build/checks/placed_top
+PLACED_TOP_DB ?= $(BUILD)/cnla_top/3_place.odb
+
+checks-placed-top:
+	@mkdir -p $(CHECKS_DIR)/placed_top
+	@CHECK_DB=$(PLACED_TOP_DB) CHECK_DIR=$(CHECKS_DIR)/placed_top FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR) -exit scripts/estimate_top.tcl > $(CHECKS_DIR)/placed_top/estimate.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/placed_top/estimate.log; exit 1; }
+	@grep -E '^[A-Za-z]+: ' $(CHECKS_DIR)/placed_top/estimate.log
