@@ -7,12 +7,11 @@ and its update rules were then model-checked. Each row below is a fault shown
 with a failing case. R1 to R11 come from the first review, S1 to S5 from the
 second, M1 to M6 from the model checks of the update rules, and D1 and D2
 from reading the admission rules of the RTL. Each fault was fixed, and the
-specification states the rule that followed. So does the interface, except
-that it still gives the victim rule from before M6. The last column names the model
-run, unit bench case or testbench run that covers the fault. Unit bench cases
-are those of the top's update-pipeline and core benches and of the
-partition's bench. Testbench runs are named as the testbench names them, and a
-case that no run carries yet is marked as not covered.
+specification and the interface state the rule that followed. The last column
+names the model run, unit bench case or testbench run that covers the fault.
+Unit bench cases are those of the top's update-pipeline and core benches and
+of the partition's bench. Testbench runs are named as the testbench names
+them, and a case that no run carries yet is marked as not covered.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +187,8 @@ case that no run carries yet is marked as not covered.
        next event that touches the entry. The scrubber then bounds every age
        that an event reads at 13/16 of 2^24, below the 7/8 limit.
      - Update-pipeline unit bench at both count widths, a CE mark at and one
-       count past the limit. The message model checks the rule, but still at
-       the former limit of 2^21.
+       count past the limit. The message model checks the rule at one step
+       of its count (2^20 counts).
    * - S5
      - The port budgets had no stated clock reference. Referenced to the port,
        ``ft_out`` fails. Referenced to the registers, MAC hold fails in silicon
@@ -236,8 +235,8 @@ case that no run carries yet is marked as not covered.
      - medium
      - A negative age counts as 0. If every way is newer than the stamp, way 0
        is the victim.
-     - Message model run ``join_two_ways``, which checks age against the
-       current count instead. Update-pipeline unit bench, case of the newest
+     - Message model run ``join_two_ways``, which ages the ways against the
+       event's stamp. Update-pipeline unit bench, case of the newest
        way (both forms). The testbench case TB3 is in the cases run.
    * - M4
      - A CNP of flow F at count 5,000 is pending. Tracked data of F from
@@ -300,8 +299,9 @@ case that no run carries yet is marked as not covered.
      - Message model run ``join_two_ways``, which checks the victim against
        flows last seen at the stamp as well. The fault patch
        ``victim-tie-at-stamp`` restores the tie and keeps the counterexample.
-       Update-pipeline unit bench at both count widths, case M6. It failed on
-       the former rule.
+       Update-pipeline unit bench at both count widths, case M6. Testbench
+       run cases, case of a way last seen at the stamp. Both failed on the
+       former rule.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM

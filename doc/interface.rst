@@ -539,12 +539,15 @@ data event or a CNP:
 1. Lookup. The event hits the way whose entry is valid and holds its tag.
 2. Allocation. On a miss the event takes the first invalid way (lowest index),
    or else the way with the greatest age d(last time), the lowest index on a
-   tie. A negative age counts as 0 here, so a stamp that arrives out of order
-   never evicts the flow that was active most recently. When every way's last
-   time is newer than t, all count as 0 and way 0 is taken. If the way taken
-   was valid, an eviction record is sent. The new entry has the tag, no CE
-   time, no CNP time, n = 0, both sums 0 and last time t, and has a valid last
-   time only if the event is data.
+   tie. A negative age ranks below every age that is not negative, 0
+   included, and all negative ages tie. A way last seen exactly at t is
+   therefore taken before a way whose last time is newer than t, and a stamp
+   that arrives out of order never evicts a flow that was active after it
+   while another way was last seen at or before t. When every way's last time
+   is newer than t, all tie and way 0 is taken. If the way taken was valid, an
+   eviction record is sent. The new entry has the tag, no CE time, no CNP
+   time, n = 0, both sums 0 and last time t, and has a valid last time only if
+   the event is data.
 3. Expiry. An expired CE time or CNP time of the entry is cleared.
 4. Data event.
 

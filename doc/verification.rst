@@ -267,6 +267,6 @@ through ``sync_2ff``, and each reset through ``reset_sync``.
 Review findings and their tests
 -------------------------------
 
-The review table lists, for each fault R1 to R11, S1 to S5 and M1 to M5, the
-model run, unit bench case or testbench run that covers it, and says where a
-fault is not covered yet.
+The review table lists, for each fault R1 to R11, S1 to S5, M1 to M6, D1 and
+D2, the model run, unit bench case or testbench run that covers it, and says
+where a fault is not covered yet.

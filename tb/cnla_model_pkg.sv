@@ -297,7 +297,8 @@ package cnla_model_pkg;
       bit hit;
       flow_entry_t entry;
       bit [23:0] age;
-      bit [23:0] oldest;
+      bit [24:0] rank;
+      bit [24:0] oldest;
       bit [23:0] difference;
       bit [23:0] gap;
       bit [23:0] latency;
@@ -338,14 +339,14 @@ package cnla_model_pkg;
           if (way < 0 && !ways[set][w].valid) way = w;
         end
         if (way < 0) begin
-          // Count a way stamped after the event as the youngest
+          // Rank every negative age below age 0 and equal to the others
           way = 0;
           oldest = 0;
           for (int w = 0; w < 8; w++) begin
             age = time_difference(t, ways[set][w].last_time);
-            if (is_negative(age)) age = 0;
-            if (age > oldest) begin
-              oldest = age;
+            rank = is_negative(age) ? 25'h0 : {1'b1, age};
+            if (rank > oldest) begin
+              oldest = rank;
               way = w;
             end
           end

@@ -1744,6 +1744,100 @@ module cnla_tb;
     end
   endtask
 
+  // Receive edges of two ports whose frames every live alignment stamps alike
+  task automatic plan_same_stamp(int first_port, longint first_base, int second_port, longint second_base,
+                                 output longint edges[2]);
+    candidate best;
+    longint stamp;
+    bit found;
+    best = board.preferred();
+    found = 0;
+    for (longint first = first_base; first < first_base + 100 && !found; first++) begin
+      stamp = predicted_stamp(best, first_port, first);
+      for (longint second = second_base; second < second_base + 200 && !found; second++) begin
+        if (predicted_stamp(best, second_port, second) != stamp) continue;
+        found = 1;
+        foreach (board.candidates[i]) begin
+          if (board.candidates[i].alive
+              && predicted_stamp(board.candidates[i], first_port, first) != predicted_stamp(board.candidates[i], second_port, second)) begin
+            found = 0;
+          end
+        end
+        if (found) edges = '{first, second};
+      end
+    end
+    if (!found) board.bench_error($sformatf("cases: no receive edges on ports %0d and %0d give one stamp", first_port, second_port));
+  endtask
+
+  // A new flow stamped exactly at one way's last time, every other way of the full set being newer, evicts that
+  // way and not the newest flow in way 0
+  task automatic case_victim_at_stamp();
+    flow_t full[8];
+    flow_t fresh;
+    frame at_stamp;
+    frame arrival;
+    frame newest;
+    bit [127:0] found[$];
+    longint edges[2];
+    int set;
+    int from;
+    int first_bin;
+    int last_bin;
+
+    $display("cases: a victim chosen between a way seen at the stamp and newer ways");
+    set = quiet_set();
+    for (int i = 0; i < 8; i++) begin
+      full[i] = flow_in_set(set);
+      send(3, data_of(full[i], 1, 64), 20);
+    end
+    settle();
+    from = board.record_word_seen.size();
+    block_grants(0, first_bin);
+
+    // Nine events ahead on port 4 keep the new flow's event behind the eight of port 5
+    for (int i = 0; i < 9; i++) send(4, data_of(roomy_flow(0), 1, 64), 0);
+    plan_same_stamp(5, board.rx_edge_ps[5].size() + 8, 4, board.rx_edge_ps[4].size() + 24, edges);
+    fresh = flow_in_set(set);
+    at_stamp = data_of(full[5], 1, 64);
+    arrival = data_of(fresh, 1, 64);
+    fork
+      send_at_edge(5, at_stamp, edges[0]);
+      send_at_edge(4, arrival, edges[1]);
+    join
+
+    // Touch the other seven ways after the stamp, way 0 last
+    for (int i = 1; i < 8; i++) if (i != 5) send(5, data_of(full[i], 1, 64), 0);
+    newest = data_of(full[0], 1, 64);
+    send(5, newest, 0);
+    arrival.after_serial = newest.serial;
+    wait_accepted(newest);
+
+    // Compare the stamps only now, because a frame takes its port when it ends
+    foreach (board.candidates[i]) begin
+      if (board.candidates[i].alive && board.stamp_of(board.candidates[i], at_stamp) != board.stamp_of(board.candidates[i], arrival)) begin
+        board.bench_error($sformatf("cases: stamps %0d and %0d differ (%s)", board.stamp_of(board.candidates[i], at_stamp),
+                                    board.stamp_of(board.candidates[i], arrival), board.candidates[i].name()));
+      end
+    end
+    $display("cases: stamp %0d on ports 5 and 4", stamp_of(arrival));
+    wait_core(20);
+    if (find_bin(first_bin, 255) >= 0) board.bench_error("cases: read-out ended before the newest way's event was queued");
+    wait_bin(first_bin, 255, last_bin);
+    settle();
+    set_evictions(from, set, found);
+    foreach (found[i]) $display("cases: %s", record_text(found[i]));
+    if (found.size() != 1 || found[0][95:72] != tag_of(plain_key(full[5])) || found[0][122:120] != 4) begin
+      board.error($sformatf("cases: %0d evictions in set %0d, expected one of tag %06h from port 4", found.size(), set, tag_of(plain_key(full[5]))));
+    end
+
+    // Check that the newest flow kept its CE mark
+    from = board.record_word_seen.size();
+    send(5, cnp_of(full[0], 64), 4);
+    settle();
+    flow_records(from, RECORD_JOIN, plain_key(full[0]), found);
+    if (found.size() != 1) board.error($sformatf("cases: the newest flow gave %0d joins, one expected", found.size()));
+  endtask
+
   // Data stamped before the pending notification takes samples but gives no rate cut
   task automatic case_data_before_notification();
     flow_t flow;
@@ -1931,6 +2025,7 @@ module cnla_tb;
     case_notification_after_cut();
     case_threshold_after_decision();
     case_victim_out_of_order();
+    case_victim_at_stamp();
     case_data_before_notification();
     case_retired_write();
     case_burst_after_cut();
