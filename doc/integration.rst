@@ -45,11 +45,13 @@ in the repository.
      - constraints for the ``func`` and ``scan`` modes
 
 Timing is signed off at SS (0.63 V, 100 C) with OCV, with hold also at FF.
-Neither level is signed off yet. The partition has been taken through routing
-to GDS, and the top through placement (run records Partition routed: hold on
-the time count and Top through placement). The partition's LEF and its Liberty
-views at SS, TT and FF are written today from its placed database, with
-estimated parasitics, for the top's flow.
+Both levels are routed to GDS (run record Top routed to GDS), and ``make
+views`` gathers the hand-off views of each level in ``build/handoff``. Each
+Liberty view is written from the routed database with extracted parasitics, in
+a session with that corner alone, and from constraints without the ports'
+driving cells, which the view would otherwise count into every arc. The top's
+flow reads the partition's views written the same way. The sign-off status of
+each level is in the README.
 
 
 Clocks
@@ -163,12 +165,11 @@ Two cases show what the balance prevents.
   889 - 445 - 25 - 595 = -176 ps. Counted from the registers, the stage has
   419 ps, but only if the neighbouring block's capture register is also clocked
   about as late after the port as the CNLA's registers.
-* MAC hold. The 60 ps minimum counts from the mean arrival at the partition's
-  registers, about 126 ps (FF) to 231 ps (SS) after the ``rx_clkN`` pin. A MAC
-  clocked at the root of ``rx_clkN`` would have to hold its data for 60 ps plus
-  that latency after its clock edge, which a MAC output does not do.
-  Integration must delay the MAC's launch clock to the partition's ``rx_clk``
-  latency.
+* MAC stream. The top has no register of its own on ``rx_clkN``, so the MAC
+  budgets count from the clock at the ``rx_clkN`` pin of ``cnla_top``, and
+  you can clock the MAC at the root of ``rx_clkN``. Inside, each partition
+  pads its MAC inputs past its own insertion (about 126 ps at FF and 231 ps at
+  SS after its ``rx_clk`` pin), so the 60 ps minimum holds at the top's pins.
 
 
 Port budgets
@@ -196,7 +197,7 @@ timed. ``scan_en`` is held at 0 in ``func`` mode.
      - ``rx_clkN``
      - 580 ps
      - 60 ps
-     - locked
+     - locked, counted from the ``rx_clkN`` pin
    * - ``macN_tready``
      - out
      - ``rx_clkN``
@@ -296,12 +297,15 @@ timing of both levels checks hold across the boundary.
      - ``rx_clk``
      - 610 ps
      - the top's 580 ps and 30 ps for the top's input buffer and about 10 um
-       of wire from the die edge. The minimum stays 60 ps.
+       of wire from the die edge, counted from the partition's ``rx_clk`` pin.
+       The minimum is 10 ps: the top's 60 ps less the top's clock buffer in
+       front of that pin (about 50 ps at FF).
    * - ``mac_tready``
      - out
      - ``rx_clk``
      - 610 ps
-     - the MAC's 580 ps and 30 ps for the top's output buffer
+     - the MAC's 580 ps and 30 ps for the top's output buffer, counted from
+       the partition's ``rx_clk`` pin
    * - ``evt_pop``
      - in
      - ``core_clk``

@@ -229,8 +229,14 @@ Time count and slots
 ~~~~~~~~~~~~~~~~~~~~
 
 The time count tc is a 24-bit binary counter that is 0 while the core reset is
-applied and advances by one in each ``core_clk`` cycle after. A register holds
-its Gray code, which is sent on ``tc_gray`` to the eight partitions. The count
+applied and advances by one in each ``core_clk`` cycle after. Its Gray code is
+registered once for each partition, and each copy drives one partition's
+``tc_gray``. Layout holds each copy in a region of the spine beside that
+partition's ``tc_gray`` pins, so that the bits of one partition travel over
+short, similar wires and the partitions sample the count within the arrival
+spread. A single register in the middle of the spine gave 231 ps of bit skew
+and 285 ps of spread at SS (run record First run of the target checks). The
+count
 wraps every 2^24 counts (14.9 ms). A slot parity toggle, 0 in reset, marks the
 even cycles. Event k is granted in cycle 2k (A0), reads the flow table in cycle
 2k + 2 (A2) and writes it back in cycle 2k + 9 (A9).
@@ -698,10 +704,9 @@ The outline is a rectangle. Four partitions sit on the north edge and four on
 the south edge, with their MAC pins on the outer edge and their core side
 (``evt_*``, ``tc_gray``, ``core_clk``) on the inner edge facing the spine. The
 south partitions are mirrored (MX) copies. The spine between the rows holds the
-top's logic and SRAMs. The outline was derived from the synthesized areas, with
-the partition at 58% and the top at 46%, and the figures below are those of the
-placed design (run records Partition through placement and Top through
-placement).
+top's logic and SRAMs. The final outline is derived at RTL freeze from the
+synthesized areas, with the partition at 58% and the top at 46%, and the
+figures below are those of the routed design (run record Top routed to GDS).
 
 .. list-table::
    :header-rows: 1
@@ -711,54 +716,60 @@ placement).
      - Size
      - Place
    * - die
-     - 293.760 × 282.960 um
+     - 293.760 × 295.920 um
      - width set by the SRAM band, height by the top's utilization
    * - partition
-     - 60.048 × 56.160 um (3,372 um²)
+     - 61.344 × 58.320 um (3,578 um²)
      - north row R0, south row MX, 1.62 um from the die edge
    * - channel
      - 9.94 um
      - between partitions, within the limit of 12 um
    * - spine
-     - 293.760 × 167.40 um
+     - 293.760 × 176.04 um
      - between the rows
    * - SRAM band
-     - 265.36 × 84 um
+     - 265.36 × 86.16 um
      - middle of the spine
    * - strips
-     - 41.6 um (south) and 41.8 um (north)
+     - 43.7 um (south) and 46.1 um (north)
      - above and below the band
 
 Partition area
 ~~~~~~~~~~~~~~
 
 At a depth of 16 the partition synthesizes to 1,406 um² of cells, and the swap
-to scan flip-flops adds 228 um². With 10% for the clock tree and repair, at 58%
-utilization, the core needs 3,100 um². The die keeps the planned aspect of 75
-to 80 and a core margin of 1.08 um, and it is rounded up to whole sites and M5
-tracks across (0.432 um) and whole row pairs up (2.16 um), which gives 60.048
-by 56.160 um. After routing the partition has 9,215 cells in 1,767 um², 56.5%
-of its core (run record Partition routed: hold on the time count).
+to scan flip-flops adds 228 um². The outline allows 15% for the clock tree and
+repair, of which the hold buffers on the MAC inputs take about 5% (section
+Pins), so at 58% utilization the core needs 3,240 um². The die keeps the
+planned aspect of 75 to 80 and a core margin of 1.08 um, and it is rounded up
+to whole sites and M5 tracks across (0.432 um) and whole row pairs up (2.16
+um), which gives 61.344 by 58.320 um. After routing the partition has 10,392
+cells in 1,889 um², 56.8% of its core (run record Top routed to GDS).
 
 Top area
 ~~~~~~~~
 
 The width is set by the SRAM band. Four partitions, three channels and 5 um
-side margins need 280.19 um, and the band of 13 columns and eight way channels
-needs 265.36 um, which with its gaps and margins gives 293.760 um. The die less
-the eight partitions leaves 83,122 - 26,978 = 56,144 um². Utilization of the
-top counts the top's cells and the SRAMs over that area. The eight 256x128
-SRAMs (16.72 × 84 um) and ten 256x64 SRAMs (16.72 × 42 um) take 18,258 um², or
-33%. The top's cells take 4,719 um² with scan as synthesized, and the outline
-allows 50% more for the buffers on the long spine wires, which grew the cells
-by about half at the first placement. The spine height for 46% is then 166.34
-um, and rounding gives a die 282.960 um tall. After placement the top's own
-area is 45.7% used (run record Top through placement).
+side margins need 285.38 um, and the band of 13 columns and eight way channels
+needs 265.36 um, which with its gaps and margins gives 293.760 um. Utilization
+of the top counts the top's cells and the SRAMs over the die less the eight
+partitions. The eight 256x128 SRAMs (16.72 × 84 um) and ten 256x64 SRAMs
+(16.72 × 42 um) take 18,258 um². The top's cells take 4,808 um² with scan as
+synthesized. The outline allows 70% more for the buffers on the long spine
+wires, the port buffers and the hold buffers of both modes, since the cells
+grew by 62% to routing in the run before, and it adds the taps. The spine
+height for 46% is then 175.81 um, and rounding the rows gives a die 295.920 um
+tall. The die less the partitions leaves 86,929 - 28,621 = 58,309 um². The
+utilization after routing is given in section Targets checked by the
+project's scripts.
 
 SRAM band
 ~~~~~~~~~
 
-The 18 SRAMs stand upright in one band of 13 columns of 16.72 um. The kit's
+The 18 SRAMs stand upright in one band of 13 columns of 16.72 um. Where two
+256x64 SRAMs share a column, they stand 2.16 um apart (whole rows and M4
+tracks), because abutted their pins at the shared edge left the router no
+legal wire (run record Top routed to GDS). The kit's
 SRAM pins are all on one edge, on M4, and each way has a channel of 6 um that
 both its SRAMs face with their pins. A macro is mirrored (MY) where its pins
 must face east. West to east the band holds ways 0 and 1 (way 0's 256x128, a
@@ -783,10 +794,11 @@ spine's west and east edges, and its two register stages are held in 12 um
 wide regions of the strips at one third and two thirds of the width (x 97.8 and
 195.9 um). Each stage is then about 98 um from the next register or port. The
 input segment has 889 - 490 - 25 = 374 ps and the output segment 889 - 445 - 25
-= 419 ps for that distance. After placement the worst ``core_clk`` path is a
-feed-through output, at +39.8 ps, and the worst east-west crossing takes 31% of
-the tracks of M2, M4 and M6 at x 140 um, under the 60% target (run record Top
-through placement).
+= 419 ps for that distance. At global route in the final run the worst
+east-west crossing takes 3,043 of 8,536 tracks of M2, M4 and M6 (36%) at x 160
+um, under the 60% target, and the routed top's worst ``core_clk`` path, at
++16.0 ps, runs from the SRAM read data into stage A4 (run record Top routed to
+GDS).
 
 
 Pins
@@ -811,27 +823,48 @@ Clock trees
 
 ``core_clk`` enters in the north middle channel, runs to the centre of the
 spine, and from there in a balanced tree along the spine to the eight
-partitions' ``core_clk`` pins, the SRAMs and the top's registers. The SRAM
-clock pins hang on the register tree, because a separate macro tree clocks the
-SRAMs well ahead of the flip-flops and costs hold buffers. Insertion is at most
-595 ps from the top's port to any register, and skew is at most 100 ps across
-both levels. The top's tree is not built yet.
+partitions' ``core_clk`` pins, the SRAMs and the top's registers. Insertion is
+at most 595 ps from the top's port to any register, and skew is at most 100 ps
+across both levels.
 
-Each partition builds its ``core_clk`` and ``rx_clk`` trees from BUFx12 and
-BUFx12f buffers with a skew bound of 40 ps, and keeps the one clock mux and the
-clock gates of its netlist. The routed partition measures 173.9 ps of
-``core_clk`` insertion with 4.7 ps of skew, and 238.6 ps of ``rx_clk`` insertion
-with 14.0 ps of skew, at SS (run record Partition routed: hold on the time
-count), against caps of 350 ps and 80 ps. The top's tree may therefore take up
-to about 420 ps to the partitions' ``core_clk`` pins. Each ``rx_clkN`` is built
-inside its partition, and the top adds only the short wire from the die edge.
+The top's tree is built from BUFx12 and BUFx12f buffers with a skew bound of
+40 ps, with clock wires priced as M5. The partitions' ``core_clk`` pins are
+sinks whose own insertion (about 170 ps at SS) comes from their timing views,
+so the tree reaches them that much earlier than the top's registers. The SRAM
+clock pins are taken off the net before the tree is built, because the tree
+builder would put them on a macro tree of their own, clocked about 150 ps
+ahead of the registers. Once the tree stands, each SRAM clock pin gets a
+BUFx4f of its own beside it, fed from the tree net one level above the leaf
+that clocks the nearest register. The first attempt, which hung the pins on
+the nearest leaf directly, left a 382 ps clock edge at an SRAM and SRAM clock
+arrivals from 343 to 625 ps (run record Top routed to GDS).
+
+In the routed top at SS the top's 7,666 registers see 426 to 460 ps, the
+partitions' ``core_clk`` pins 280 to 287 ps, and 16 of the 18 SRAM clock pins
+463 to 499 ps. The other two (one histogram and one sums SRAM) are clocked at
+267 and 365 ps, where their buffer's feed sits higher in the tree, and hold
+repair pads their inputs. Each partition builds its ``core_clk`` and
+``rx_clk`` trees from the same buffers with a skew bound of 40 ps, and keeps
+the one clock mux and the clock gates of its netlist. The routed partition
+measures 172.8 ps of ``core_clk`` insertion with 3.9 ps of skew, and 237.8 ps
+of ``rx_clk`` insertion with 11.8 ps of skew, at SS, against caps of 350 ps and
+80 ps. The flat figures across both levels are the project's own check (section
+Targets checked by the project's scripts). Each ``rx_clkN`` is built inside its
+partition, and the top adds one buffer from the die edge (about 50 ps at FF).
 ``scan_clk`` reaches all registers through the same trees behind the clock
 muxes.
 
 Port budgets are counted from the mean clock arrival at the registers, and the
-insertion delay is not charged to them. The integration notes give each
-clock's latency range per corner as a condition that integration must balance
-and check.
+insertion delay is not charged to them. The receive clocks are the exception.
+The top has no register of its own on ``rx_clkN``, so its MAC budgets count
+from the clock at its port, and the partition's insertion (about 130 ps at FF)
+falls on the hold side of every MAC input. The partition therefore times its
+MAC stream from its own ``rx_clk`` pin, with a 10 ps minimum (the top's 60 ps
+less the top's clock buffer in front of the pin, about 50 ps at FF), and its
+hold repair pads each input past its insertion. Before this the routed top
+missed hold by 80 ps at every MAC input (run record Top routed to GDS). The
+integration notes give each clock's latency range per corner as a condition
+that integration must balance and check.
 
 
 Power grid and IR drop
@@ -938,8 +971,9 @@ models.
   record with a reference that applies the same events in grant order at
   write-back, and checks ownership over the overlaid row.
 
-Both are run in five mixes, each kept under five minutes on two threads. The
-figures come from the run record First model check of the update rules.
+Both are run in six mixes, each kept under five minutes on two threads. The
+figures come from the run record Model check of the rules as built. With the
+fix of M6 every run reaches the same number of states, none in more than 70 s.
 
 .. list-table::
    :header-rows: 1
@@ -952,29 +986,34 @@ figures come from the run record First model check of the update rules.
      - Time
    * - ``join_one_way``
      - messages
-     - 2 flows, 1 way, every message
-     - 28,630
-     - 2 s
+     - 2 flows, 1 way, every message, read-out of both kinds, FIFO of 2
+     - 157,646
+     - 3 s
+   * - ``join_readout``
+     - messages
+     - 3 flows, 2 ways, no samples, scrub, read-out of both kinds, FIFO of 3
+     - 2,855,106
+     - 62 s
    * - ``join_two_ways``
      - messages
      - 3 flows, 2 ways, data, notifications, scrub
-     - 489,761
-     - 37 s
+     - 482,466
+     - 27 s
    * - ``pipeline_notification``
      - pipeline
      - 3 flows, 2 ways, CE marks, notifications, scrub
      - 807,100
-     - 69 s
+     - 71 s
    * - ``pipeline_placement``
      - pipeline
-     - 3 flows, 2 ways, tracked data, scrub
-     - 180,702
-     - 10 s
+     - 3 flows, 2 ways, tracked data with stamps one step late, scrub
+     - 1,202,564
+     - 114 s
    * - ``pipeline_regression``
      - pipeline
      - 2 flows, 1 way, CE, data, notifications, configuration
-     - 1,284,398
-     - 116 s
+     - 1,280,086
+     - 128 s
 
 To stay small, the models hold one set with at most two ways and three flows,
 and scale the time count, the age, idle and negative limits and the regression
@@ -1055,6 +1094,12 @@ that the testbench must carry.
      - R2
      - A burst of tracked data of one flow after a cut. Exactly one rate-cut
        record.
+   * - TB8
+     - M6, victim tie at the stamp
+     - A full set in which every way was last seen at or after a new flow's
+       stamp, with a flow seen exactly at the stamp in a higher way than a
+       newer flow. The flow seen at the stamp is evicted, and the newer flow
+       stays and joins its notification.
 
 
 Targets checked by the project's scripts
@@ -1063,8 +1108,9 @@ Targets checked by the project's scripts
 The sign-off command checks timing, the power grid, IR drop, DRC and LVS
 against the specification's limits, and the slack it measures at each corner is
 kept in the run records. The targets below are left to the project's own
-scripts, and their results are kept in the run records. Some of these scripts
-are not written yet, as the last column says.
+scripts, which ``make checks``, ``make scan-sim`` and ``make sim-4state`` run
+after the sign-off command (``make signoff`` runs them all). Their results are
+kept in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1075,25 +1121,34 @@ are not written yet, as the last column says.
      - Check
    * - utilization
      - 58% in the partition, 46% at the top
-     - floorplan check of the placed design
+     - ``make checks``, on each level's final layout. The top counts its cells
+       and SRAMs over the die less the partitions.
    * - clock skew
      - 80 ps per partition domain, 100 ps for ``core_clk`` across both levels
-     - reported by the clock tree stage, no script compares it yet
+     - ``make checks``: each partition clock from its pin, each ``rx_clkN``
+       and ``core_clk`` from the top's port over both levels, SRAM clock pins
+       included
    * - clock insertion
      - 350 ps in a partition, 595 ps for ``core_clk`` from the top
      - as clock skew
-   * - Gray bus bit skew, and time count arrival spread across partitions
-     - 150 ps, and 250 ps
-     - no script yet
+   * - Gray bus delay and bit skew, time count arrival spread
+     - 800 ps and 150 ps, and 250 ps
+     - ``make checks``: the buffer pointers in the partition and the time
+       count over both levels. A bit's delay runs from its register's clock
+       pin to the D pin of the first synchronizer stage, as the constraints
+       bound it. The skew and the spread compare whole arrivals from the
+       source clock's port.
    * - SLVT share
      - 32% of cells
-     - floorplan check of the placed design
+     - ``make checks``, per level and over the whole design
    * - flat timing across both levels
      - no negative slack
-     - no script yet
+     - ``make checks``: the top's netlist with every partition copy's netlist
+       and parasitics, in the functional mode at SS and FF
    * - scan shift through each of the 36 chains
      - the pattern comes out intact
-     - no script yet. The floorplan check counts the chains of each clock.
+     - ``make scan-sim``: each chain is traced in the routed netlist, held to
+       the flow's log and shifted with a random pattern
    * - four-state reset simulation
      - no control output unknown after reset
      - the testbench's four-state run (``make sim-4state``)

@@ -114,7 +114,7 @@ Cases from the model check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each counterexample of the Murphi models becomes a directed case. The
-specification, section Model of the update rules, lists the cases TB1 to TB7
+specification, section Model of the update rules, lists the cases TB1 to TB8
 that the testbench must carry. Each case checks exact records against the
 reference model, and the unit bench case beside it checks the same rule inside
 the pipeline.
@@ -150,6 +150,10 @@ the pipeline.
    * - TB7
      - cases, and review (a burst of one flow after its notification)
      - update pipeline, case R2 (exactly one cut for the burst)
+   * - TB8
+     - cases (one set filled on one port, the newer flow and the flow seen at
+       the stamp stamped alike on two others)
+     - update pipeline at both count widths, case M6
 
 
 Resets
@@ -177,6 +181,16 @@ is unknown after reset. The outputs checked are ``macN_tready``,
 ``exp_tvalid``, ``exp_tlast`` while ``exp_tvalid`` is 1, and, inside,
 ``evt_valid`` and ``evt_pop`` of each partition. ``ft_out_valid`` has no reset
 and must be known two cycles after ``ft_in_valid`` is known.
+
+The run was made to fail on copies of the RTL with one reset removed (run
+record Scan shift through every chain). With the reset of the export's record
+count removed it fails, but through the watchdog and the arbiter's one-grant
+assertion, not through its own check of the outputs. The simulator takes the
+``else`` branch of an ``if`` whose condition is unknown, so the unknown count
+never reached ``exp_tvalid``. The check is therefore weaker than it reads: an
+unknown state behind an ``if`` can stay hidden at the outputs. With the reset
+of ``exp_tvalid`` itself removed the run passes, because the register is
+loaded with 0 during reset while ``exp_tready`` is high.
 
 Netlist runs
 ~~~~~~~~~~~~
