@@ -38,6 +38,12 @@ else
   cp "$netlist" "$work/net.v"
 fi
 
+# Add the netlists of hardened blocks that the netlist instantiates
+for extra in ${EQUIV_EXTRA_NETLISTS:-}; do
+  echo "equiv: adding $extra"
+  cat "$extra" >> "$work/net.v"
+done
+
 # Fill in the job
 quote() { local first=1; for word in "$@"; do [ $first = 1 ] || printf ', '; printf "'%s'" "$word"; first=0; done; }
 sed -e "s|@TOP@|$level|" \
