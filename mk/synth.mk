@@ -70,3 +70,14 @@ equiv-port: $(PORT_SYNTH_DIR)/netlist.v
 	  EQUIV_CLOCKS="rx_clk core_clk scan_clk" EQUIV_PARAMETERS="$(PORT_PARAMETERS)" \
 	  EQUIV_DROP_PORTS="scan_out" EQUIV_BUDGET_S=3600 THREADS=$(THREADS) \
 	  $(call EQUIV_LEVEL,cnla_port,$(PORT_SYNTH_DIR))
+
+# Prove the top's netlist, partitions included, equal to its RTL. The SRAMs
+# are compared at their pins, and scan outputs are left out of both sides.
+TOP_CLOCKS = core_clk $(addprefix rx_clk,0 1 2 3 4 5 6 7) scan_clk
+
+.PHONY: equiv-top
+equiv-top: $(TOP_SYNTH_DIR)/netlist.v $(PORT_SYNTH_DIR)/netlist.v
+	@EQUIV_LIBS="$(strip $(SLOW_LIBS) $(SRAM_LIBS))" EQUIV_SOURCES="$(TOP_RTL)" \
+	  EQUIV_CLOCKS="$(TOP_CLOCKS)" EQUIV_DROP_PORTS="scan_out" EQUIV_BUDGET_S=3600 THREADS=$(THREADS) \
+	  EQUIV_EXTRA_NETLISTS="$(PORT_SYNTH_DIR)/netlist.v" \
+	  $(call EQUIV_LEVEL,cnla_top,$(TOP_SYNTH_DIR))
