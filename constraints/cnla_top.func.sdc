@@ -28,9 +28,13 @@ source [file join $here drive_load.tcl]
 source /opt/signoff/sdc.tcl
 
 # MAC streams
-# macN_tready gets the mirror of the MAC's own 580 ps.
+# The top has no register of its own on a receive clock, so the streams count
+# from the clock at the top's port. Naming the clock alone keeps that meaning
+# in a flat run of both levels, where the partitions' registers would
+# otherwise set the reference. macN_tready gets the mirror of the MAC's own
+# 580 ps.
 foreach n {0 1 2 3 4 5 6 7} {
-  set outside [at_mean_arrival rx_clk$n]
+  set outside [list -clock rx_clk$n]
   set mac_inputs [get_ports "mac${n}_tdata* mac${n}_tkeep* mac${n}_tvalid mac${n}_tlast mac${n}_tuser"]
   set_input_delay {*}$outside -max 580 $mac_inputs
   set_input_delay {*}$outside -min 60 $mac_inputs
@@ -59,12 +63,13 @@ set_input_delay {*}$outside -min 0 [get_ports exp_tready]
 # core_clk, and chains 32 to 35 on the top's own core_clk. In this mode the
 # ports only carry shift data that nothing captures: each gets 40% of its
 # chain's period, and the partition's budget holds a further tenth for the
-# wire from the top's pin. The receive chains' inputs get 30%, because their
-# wire to the far partitions (about 550 ps at SS) and each partition's hold
-# pad on its scan inputs did not fit 40% in the flat timing of both levels.
+# wire from the top's pin. The receive chains' inputs get 30%, which leaves
+# room for their wire to the far partitions (about 550 ps at SS) and each
+# partition's hold pad on its scan inputs. The receive chains count from the
+# clock at the top's port, as the MAC streams do.
 set core_chains {32 33 34 35}
 foreach n {0 1 2 3 4 5 6 7} {
-  set outside [at_mean_arrival rx_clk$n]
+  set outside [list -clock rx_clk$n]
   foreach bit [list [expr {4 * $n}] [expr {4 * $n + 1}] [expr {4 * $n + 2}]] {
     set_input_delay {*}$outside -max 384 [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$bit\]"]

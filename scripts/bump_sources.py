@@ -57,9 +57,16 @@ for rail in ("VDD", "VSS"):
     print(f"bumps: {len(stripes[rail])} {arguments.layer} stripes of {rail}")
 
 # Place each rail's bumps on every second stripe of its own, a pitch apart upwards
-# The ground rows sit half a pitch above the power rows, so that no two pads meet.
+# The ground rows sit half a pitch above the power rows, so that no two pads
+# meet, and the rows of both rails are centred on the die so that each rail
+# gets as many rows as fit.
 die_height = (die[3] - die[1]) / units
 half_pad = arguments.pad / 2
+rows = int((die_height - arguments.pad - arguments.pitch / 2) // arguments.pitch) + 1
+if rows < 1:
+    sys.exit(f"bumps: no row of {arguments.pad:g} um pads fits a die {die_height:g} um tall")
+first_row = (die_height - (rows - 1) * arguments.pitch - arguments.pitch / 2) / 2
+print(f"bumps: {rows} rows of each rail, the first at y {first_row:.2f} um")
 points = {}
 for rail, row_offset in (("VDD", 0.0), ("VSS", arguments.pitch / 2)):
     columns = sorted(stripes[rail])
@@ -67,7 +74,7 @@ for rail, row_offset in (("VDD", 0.0), ("VSS", arguments.pitch / 2)):
     every = max(1, round(arguments.pitch / spacing))
     bumps = 0
     for x, bottom, top in columns[::every]:
-        y = arguments.pitch / 2 + row_offset
+        y = first_row + row_offset
         while y + half_pad <= die_height:
             if y - half_pad >= bottom and y + half_pad <= top:
                 offsets = [step * arguments.step for step in range(-int(half_pad // arguments.step), int(half_pad // arguments.step) + 1)]

@@ -61,3 +61,46 @@ name = "*"
 modes = ["scan"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
+
+# Synthesis moves the histogram's read-out and write-enable registers across
+# their logic (readout_id and a1_readout_id join, hist_enable and hist_write
+# are re-encoded). The equivalence job proves the synthesized top equal to
+# the RTL (make equiv-top), and the sign-off's own equiv proves the final
+# netlist equal to the synthesized one.
+[[retimed]]
+registers = ["u_core.u_histogram.*", "u_core.u_readout.a1_readout_id"]
+reason = "synthesis joins and re-encodes the histogram's read-out id and write enables; proved equal to the RTL by the equivalence job"
+
+# Crossings at the partitions' pins, whose synchronizers stand inside each
+# partition and are judged in the partition's own run
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_q1", "u_core_reset_sync.sync_q2"]
+reason = "core reset, asserted at any time and released through the top's synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_core.u_time_count.tc_gray"]
+to = ["u_port*.tc_gray"]
+reason = "Gray-coded time count, one bit changing per count, into each partition's two-stage synchroniser on its rx_clk"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n*", "core_rst_n"]
+to = ["u_port*.rx_rst_n", "u_port*.core_rst_n"]
+reason = "raw resets into each partition's reset synchronisers, which assert at any time and release on the partition's own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["scan"]
+from = ["rx_rst_n*", "core_rst_n"]
+to = ["u_port*.rx_rst_n", "u_port*.core_rst_n", "u_core_reset_sync.sync_q1", "u_core_reset_sync.sync_q2"]
+reason = "in scan mode test_mode holds every synchronised reset released, so the raw resets reach no scan flip-flop"
+
+# Each SRAM counts with 3.16 to 3.30 mW from its Liberty view in the workload
+# run (1.345 pJ on each clock edge and 0.13 mW of leakage), above the
+# specification's 1.5 mW, so power.macro_mw adds nothing.

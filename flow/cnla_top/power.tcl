@@ -23,8 +23,10 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer]
 # Space the cuts of the stacks up to the mesh wider than the via generator
-# would, since its arrays break the cut spacing rules of V6 and V8.
-add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch
+# would, since its arrays break the cut spacing rules of V6 and V8. Keep each
+# stack from the M5 straps a few rows tall, because a stack as wide as the
+# mesh strap leaves M6 pads taller than M6's 640 nm width limit (M6.W.2).
+add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch -max_rows $mesh_via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # Join the memories' M4 pins to the M5 straps that cross them
@@ -34,7 +36,7 @@ add_pdn_connect -grid memories -layers [list M4 $strap_layer]
 
 # Join the partitions' M5 straps to the mesh from above
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition]
-add_pdn_connect -grid partitions -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch
+add_pdn_connect -grid partitions -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch -max_rows $mesh_via_rows
 pdngen
 
 # Stop on a broken grid

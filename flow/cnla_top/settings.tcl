@@ -96,10 +96,14 @@ set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.08
-set mesh_width 1.6
-set mesh_pitch 25.0
+# A dense mesh, since M9 is thin and the M5 straps take their current from
+# the mesh where they cross it: straps of 1.6 um on a 25 um pitch dropped 2.2%
+# on VDD and 2.7% on VSS against the top's 2%. 2 um is the widest M8 allows.
+set mesh_width 2.0
+set mesh_pitch 12.5
 set mesh_offset 6.0
 set mesh_cut_pitch 0.114
+set mesh_via_rows 4
 
 # Scan
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
