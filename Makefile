@@ -65,9 +65,9 @@ signoff: gds-port views-port gds-top
 bumps: gds-top
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def signoff/cnla_top.bumps.toml
 
-# Scale the top's placement picture down for the README
+# Scale the routed top's picture down for the README
 IMAGE_CONVERT ?= /usr/bin/convert
 
 .PHONY: pictures
-pictures: $(TOP_DIR)/3_place.png
-	$(IMAGE_CONVERT) $(TOP_DIR)/3_place.png -resize 640x640 -colors 64 -strip doc/pictures/cnla_top_placed.png
+pictures: $(TOP_DIR)/6_final.png
+	$(IMAGE_CONVERT) $(TOP_DIR)/6_final.png -resize 640x640 -colors 64 -strip doc/pictures/cnla_top_routed.png

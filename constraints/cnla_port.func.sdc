@@ -30,11 +30,14 @@ source /opt/signoff/sdc.tcl
 # path, so the top's 60 ps minimum leaves 10 ps here, and hold repair pads each
 # input past this tree's insertion. The maximum adds 30 ps to the top's 580 ps
 # for the top's input buffer and about 10 um of wire. mac_tready gets the
-# mirror of the MAC's own 580 ps, plus the same 30 ps.
+# mirror of the MAC's own 580 ps, plus 30 ps for the top's output buffer and
+# 100 ps for the top's clock buffer, which clocks this pin that much after the
+# top's port at SS. With 30 ps alone, the flat timing of both levels missed
+# mac_tready by 53 ps.
 set mac_inputs [get_ports {mac_tdata* mac_tkeep* mac_tvalid mac_tlast mac_tuser}]
 set_input_delay -clock rx_clk -max 610 $mac_inputs
 set_input_delay -clock rx_clk -min 10 $mac_inputs
-set_output_delay -clock rx_clk -max 610 [get_ports mac_tready]
+set_output_delay -clock rx_clk -max 710 [get_ports mac_tready]
 set_output_delay -clock rx_clk -min 0 [get_ports mac_tready]
 
 # Event interface

@@ -12,6 +12,11 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 260 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
+# Slew
+# Aim repair at 280 ps, under the kit's 320 ps, because sign-off's extraction
+# read the feed-through's scan wires up to 56 ps slower than the router's.
+set_max_transition 280 [current_design]
+
 # Scan clock
 # Once the tree stands, free test_mode and add scan_clk beside the functional
 # clocks, at the same ports as the scan mode defines it, so that hold repair

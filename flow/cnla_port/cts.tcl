@@ -42,14 +42,11 @@ report_corner_slack max SS $level_dir/reports/4_setup_built.rpt "clock tree"
 report_corner_slack min FF $level_dir/reports/4_hold_built.rpt "clock tree"
 
 # Repair setup, then hold at both corners
-# Hold gets no margin here, because the buffers that 5 ps ask for (about 900,
-# mostly on scan shift paths) would take the partition over 58% utilisation.
-set hold_margin 0
 repair_timing -setup
 # Free the kit's largest hold buffer (about 34 ps at FF) for this repair
-# alone, since each MAC input misses by about 35 ps at FF in scan mode. Pad
-# only the ends that miss: padding the shift paths that meet took about 560
-# more buffers and the partition over 58%.
+# alone, since each MAC input needs about 130 ps of padding at FF. Pad only
+# the ends that miss the margin: padding every shift path took about 560 more
+# buffers.
 set hold_buffer HB4xp67_ASAP7_75t_R
 unset_dont_use $hold_buffer
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

@@ -29,8 +29,6 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $level_dir/reports/5_route_drc.rpt
 
 # Repair timing on extracted wires, routing again after each round
-# Hold gets no margin, as at the clock tree stage.
-set hold_margin 0
 repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
 require_clean_route $level_dir/reports/5_route_check.rpt
 require_clean_antennas $level_dir/reports/5_antenna.rpt

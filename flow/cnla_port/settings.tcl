@@ -25,9 +25,10 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 
 # Floorplan
 # Size the die with room for the clock tree and repair buffers, which the 58% must still hold
-# The hold buffers on the MAC inputs alone take about 5% of the cell area.
+# The hold buffers on the MAC inputs take about 5% of the cell area, and the
+# hold margin below about 4% more.
 set target_utilisation 0.58
-set growth_allowance 0.15
+set growth_allowance 0.22
 set aspect_ratio [expr {75.0 / 80.0}]
 set core_margin 1.08
 # Keep the die on whole sites and M5 tracks across, whole rows and M4 tracks up
@@ -59,6 +60,11 @@ set scan_chains {rx_clk 3 core_clk 1}
 set scan_first_bit 0
 set scan_band 5.4
 set scan_buffer BUFx2_ASAP7_75t_R
+
+# Hold
+# Leave hold a margin, since the flat timing of both levels read hold inside
+# the partition up to 5 ps worse than the partition's own run.
+set hold_margin 5
 
 # Placement
 set signal_layers M2-M5
