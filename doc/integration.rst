@@ -303,9 +303,10 @@ timing of both levels checks hold across the boundary.
    * - ``mac_tready``
      - out
      - ``rx_clk``
-     - 610 ps
-     - the MAC's 580 ps and 30 ps for the top's output buffer, counted from
-       the partition's ``rx_clk`` pin
+     - 710 ps
+     - the MAC's 580 ps, 30 ps for the top's output buffer and 100 ps for the
+       top's clock buffer in front of the partition's ``rx_clk`` pin, from
+       which it counts
    * - ``evt_pop``
      - in
      - ``core_clk``

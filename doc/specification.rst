@@ -716,41 +716,42 @@ figures below are those of the routed design (run record Top routed to GDS).
      - Size
      - Place
    * - die
-     - 293.760 × 295.920 um
+     - 293.760 × 302.400 um
      - width set by the SRAM band, height by the top's utilization
    * - partition
-     - 61.344 × 58.320 um (3,578 um²)
+     - 63.072 × 60.480 um (3,815 um²)
      - north row R0, south row MX, 1.62 um from the die edge
    * - channel
      - 9.94 um
      - between partitions, within the limit of 12 um
    * - spine
-     - 293.760 × 176.04 um
+     - 293.760 × 178.20 um
      - between the rows
    * - SRAM band
      - 265.36 × 86.16 um
      - middle of the spine
    * - strips
-     - 43.7 um (south) and 46.1 um (north)
+     - 45.9 um (south) and 46.1 um (north)
      - above and below the band
 
 Partition area
 ~~~~~~~~~~~~~~
 
 At a depth of 16 the partition synthesizes to 1,406 um² of cells, and the swap
-to scan flip-flops adds 228 um². The outline allows 15% for the clock tree and
-repair, of which the hold buffers on the MAC inputs take about 5% (section
-Pins), so at 58% utilization the core needs 3,240 um². The die keeps the
-planned aspect of 75 to 80 and a core margin of 1.08 um, and it is rounded up
-to whole sites and M5 tracks across (0.432 um) and whole row pairs up (2.16
-um), which gives 61.344 by 58.320 um. After routing the partition has 10,392
-cells in 1,889 um², 56.8% of its core (run record Top routed to GDS).
+to scan flip-flops adds 228 um². The outline allows 22% for the clock tree and
+repair: the hold buffers on the MAC inputs take about 5% (section Clock
+trees), and a hold margin of 5 ps, which flat timing asks for, about 4%. At
+58% utilization the core then needs 3,438 um². The die keeps the planned
+aspect of 75 to 80 and a core margin of 1.08 um, and it is rounded up to whole
+sites and M5 tracks across (0.432 um) and whole row pairs up (2.16 um), which
+gives 63.072 by 60.480 um. The allowance proved generous: after routing the
+partition has 10,576 cells in 1,900 um², 53.5% of its core.
 
 Top area
 ~~~~~~~~
 
 The width is set by the SRAM band. Four partitions, three channels and 5 um
-side margins need 285.38 um, and the band of 13 columns and eight way channels
+side margins need 292.29 um, and the band of 13 columns and eight way channels
 needs 265.36 um, which with its gaps and margins gives 293.760 um. Utilization
 of the top counts the top's cells and the SRAMs over the die less the eight
 partitions. The eight 256x128 SRAMs (16.72 × 84 um) and ten 256x64 SRAMs
@@ -758,8 +759,8 @@ partitions. The eight 256x128 SRAMs (16.72 × 84 um) and ten 256x64 SRAMs
 synthesized. The outline allows 70% more for the buffers on the long spine
 wires, the port buffers and the hold buffers of both modes, since the cells
 grew by 62% to routing in the run before, and it adds the taps. The spine
-height for 46% is then 175.81 um, and rounding the rows gives a die 295.920 um
-tall. The die less the partitions leaves 86,929 - 28,621 = 58,309 um². The
+height for 46% is then 177.96 um, and rounding the rows gives a die 302.400 um
+tall. The die less the partitions leaves 88,833 - 30,517 = 58,316 um². The
 utilization after routing is given in section Targets checked by the
 project's scripts.
 
@@ -794,11 +795,10 @@ spine's west and east edges, and its two register stages are held in 12 um
 wide regions of the strips at one third and two thirds of the width (x 97.8 and
 195.9 um). Each stage is then about 98 um from the next register or port. The
 input segment has 889 - 490 - 25 = 374 ps and the output segment 889 - 445 - 25
-= 419 ps for that distance. At global route in the final run the worst
-east-west crossing takes 3,043 of 8,536 tracks of M2, M4 and M6 (36%) at x 160
-um, under the 60% target, and the routed top's worst ``core_clk`` path, at
-+16.0 ps, runs from the SRAM read data into stage A4 (run record Top routed to
-GDS).
+= 419 ps for that distance. At placement of the final layout (commit
+107be32) the worst east-west crossing takes 2,677 of 9,142 tracks of M2, M4
+and M6 (29%) at x 140 um, under the 60% target. The sign-off figures of the
+routed top are in the run record Final sign-off of both levels.
 
 
 Pins
@@ -861,7 +861,9 @@ from the clock at its port, and the partition's insertion (about 130 ps at FF)
 falls on the hold side of every MAC input. The partition therefore times its
 MAC stream from its own ``rx_clk`` pin, with a 10 ps minimum (the top's 60 ps
 less the top's clock buffer in front of the pin, about 50 ps at FF), and its
-hold repair pads each input past its insertion. Before this the routed top
+hold repair pads each input past its insertion. For the same reason
+``mac_tready`` gets 710 ps from the pin: the top's 580 ps, 30 ps for the top's
+output buffer and 100 ps for the top's clock buffer at SS. Before this the routed top
 missed hold by 80 ps at every MAC input (run record Top routed to GDS). The
 integration notes give each clock's latency range per corner as a condition
 that integration must balance and check.
@@ -871,29 +873,40 @@ Power grid and IR drop
 ----------------------
 
 Both levels have rails on M1 and M2 and straps on M5 (0.12 um wide, on a 5.4
-um pitch). The top adds a mesh on M8 and M9 (1.6 um wide, on a 25 um pitch),
-fed from bumps on a 50 um pitch for each rail. The SRAMs' M4 power pins join the
-M5 straps that cross them, and the partitions' M5 straps join the mesh from
-above. The drop of a partition adds to the drop of the top above it, so the
-specification's 3% static drop per rail is shared out as 1% in the partition
-and 2% at the top (7 mV and 14 mV of a 0.7 V supply).
+um pitch). The top adds a mesh on M8 and M9, 2.0 um wide on a 12.5 um pitch
+for each rail, fed from bumps on a 50 um pitch for each rail. The SRAMs' M4
+power pins join the M5 straps that cross them, and the partitions' M5 straps
+join the mesh from above. Each via stack from an M5 strap to the mesh is at
+most four cuts tall, with cuts 0.114 um apart, because a stack as tall as the
+mesh strap leaves M6 pads over M6's 640 nm width limit. The drop of a
+partition adds to the drop of the top above it, so the specification's 3%
+static drop per rail is shared out as 1% in the partition and 2% at the top
+(7 mV and 14 mV of a 0.7 V supply).
 
-The analysis takes 1.5 mW for each SRAM, 27 mW for the 18 SRAMs in the spine,
-and this figure is an estimate. The kit's SRAM view is abstract and typical
-only. Note that it charges 1.345 pJ on each clock edge, which with SRAM clocks
-that are not gated comes to about 3.0 mW per SRAM at 1.125 GHz, plus 0.13 mW
-of leakage. If the power analysis takes that figure, the spine's SRAM current is
-about twice the estimate. The power of the logic comes from the workload run.
-No power or drop has been measured yet.
+The bumps of each rail stand on every second M9 strap of that rail, 50 um
+apart, in six rows centred on the die, with the ground rows half a pitch above
+the power rows so that no two 16 um pads meet. The sign-off configuration
+feeds each rail at points 4 um apart along the strap under each pad
+(``signoff/cnla_top.bumps.toml``, written by ``make bumps`` from the final
+DEF, and checked against it by ``make signoff``). The first mesh, 1.6 um wide
+on a 25 um pitch with five rows of ground bumps, dropped 2.2% on VDD and 2.7%
+on VSS (run record First sign-off of the top).
+
+The specification counts each SRAM at no less than 1.5 mW. The kit's SRAM
+view charges 1.345 pJ on each clock edge, and the SRAM clocks are not gated,
+so at 1.125 GHz each SRAM draws about 3.0 mW of internal power plus 0.13 mW
+of leakage from its Liberty view alone. In the workload run of the first top
+sign-off each SRAM counted with 3.16 to 3.30 mW, so ``power.macro_mw`` adds
+nothing and is not set. These figures rest on an abstract, typical-only SRAM
+view and are estimates. The power of the logic comes from the workload run.
 
 
 Cell thresholds
 ---------------
 
 At most 32% of the cells of each level may be SLVT, which bounds the leakage
-of the fastest cells. A project script counts the share on the placed design.
-The first synthesis gave 0.2% in the partition and 8.4% at the top (run record
-First synthesis of both levels).
+of the fastest cells. ``make checks`` counts the share on each level's final
+layout and over the whole design, with the partition counted eight times.
 
 
 Test
@@ -927,10 +940,10 @@ outputs released in scan mode.
    * - top
      - 4
      - ``core_clk``
-     - 1,913 flip-flops (one chain 1,914)
+     - 1,958 flip-flops
 
-The lengths come from the placement runs of both levels (run records Partition
-through placement and Top through placement). Each partition's four chains and
+The lengths are those of the final layouts, traced in the routed netlists by
+the scan shift run (run record Scan shift through every chain). Each partition's four chains and
 the top's four reach top ports, 36 chains in all. The longest chain shifts in
 about 9.6 us at 200 MHz. In RTL the ``scan_out`` ports are tied low, because the
 chains are stitched by the flow.
@@ -941,7 +954,8 @@ In scan mode the partitions' timing views know only their ``core_clk`` and
 ``rx_clkN`` ports as well as at ``scan_clk``, and times each partition on it.
 This assumes that ``scan_clk`` reaches each partition's ``scan_clk`` pin at about
 the time that the top's ``core_clk`` and ``rx_clkN`` nets reach its ``core_clk``
-and ``rx_clk`` pins, which is not checked until the top's clock tree exists.
+and ``rx_clk`` pins. The top's layout adds ``scan_clk`` the same way once its
+tree stands, so that its hold repair covers the scan mode too.
 In scan mode both of the partition's clock trees hang on ``scan_clk``, so the
 receive registers that feed core registers become hold paths that functional
 mode does not time. The partition's layout flow therefore adds ``scan_clk``

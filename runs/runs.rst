@@ -4,8 +4,8 @@ Runs
 Each row is a run that decided something. Slack is the worst setup slack of
 ``core_clk`` at SS with 5% derates and uncertainty, in ps; TNS sums the failing
 endpoints. Hold is the worst hold slack at FF, where the stage has a clock
-tree. Overflow is global-route overflow, DRC the router's violations (the DRC
-deck has not been run yet). Area is standard-cell area without fill. A dash
+tree. Overflow is global-route overflow, DRC the router's violations, or the
+sign-off deck's markers where the row says so. Area is standard-cell area without fill. A dash
 means that the stage does not give the figure.
 
 .. list-table::
@@ -125,6 +125,69 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+     - -
+     - -
+     - -
+   * - ``m6_victim_tie``
+     - top
+     - unit benches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``scan_shift_first``
+     - both
+     - netlist simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ``route_top_first``
+     - both
+     - GDS
+     - +16.0 (top)
+     - 0
+     - +0.2 (top)
+     - 0
+     - 0
+     - 53,852 (top, with partitions and SRAMs)
+   * - ``checks_first``
+     - both
+     - target checks
+     - -49.3 flat (rx_clk7)
+     - -139.6
+     - -3.6 flat
+     - -
+     - -
+     - -
+   * - ``signoff_top_first``
+     - top
+     - sign-off (FAIL)
+     - met
+     - 0
+     - met
+     - 0
+     - 294 (deck, M6.W.2)
+     - -
+   * - ``signoff_final``
+     - both
+     - sign-off (partition PASS, top FAIL on one slack item and record)
+     - -2.3 (top, mac1_tready); +48.0 (partition)
+     - -2.3
+     - +9.8 (top), +4.7 (partition)
+     - 0
+     - 0
+     - 7,797 (top cells); 1,881 (partition)
+   * - ``checks_final``
+     - both
+     - target checks
+     - -53.9 flat (mac1_tready)
+     - -132.9
+     - +4.7 flat
      - -
      - -
      - -

@@ -14,6 +14,13 @@ with the lengths below. The routed netlist carries the clock trees, so the
 buffers and clock gates of both levels' trees were then in the shift path.
 Scan-mode hold is not checked by this run, which has no delays.
 
+The final layouts of both levels (commit 107be32, with the time count copies
+and the partition's hold margin) ran once more, on 23 December at about 15:55
+UTC: the routed partition (SHA-256 ``487b5a6c1fda65b3...``) passed 4 of 4
+chains and the routed top (SHA-256 ``1519c9e6e3822b56...``) 36 of 36. The
+top's chains 32 to 35 now hold 1,958 flip-flops each, since the time count has
+eight copies, and 7,832 scan flip-flops of the top are all on a chain.
+
 Before each run a script traces every chain from its ``scan_in`` bit through
 the SI and QN pins of the scan flip-flops, across buffers, hold buffers and
 inverters, into the partitions and out at a ``scan_out`` bit. It checks that
