@@ -5,8 +5,9 @@ Design review
 The plan of the CNLA was reviewed twice by working concrete cases through it,
 and its update rules were then model-checked. Each row below is a fault shown
 with a failing case. R1 to R11 come from the first review, S1 to S5 from the
-second, M1 to M6 from the model checks of the update rules, and D1 and D2
-from reading the admission rules of the RTL. Each fault was fixed, and the
+second, M1 to M6 from the model checks of the update rules, D1 and D2
+from reading the admission rules of the RTL, and L1 and L2 from the first
+layout of both levels. Each fault was fixed, and the
 specification and the interface state the rule that followed. The last column
 names the model run, unit bench case or testbench run that covers the fault.
 Unit bench cases are those of the top's update-pipeline and core benches and
@@ -302,6 +303,29 @@ them, and a case that no run carries yet is marked as not covered.
        Update-pipeline unit bench at both count widths, case M6. Testbench
        run cases, case of a way last seen at the stamp. Both failed on the
        former rule.
+
+   * - L1
+     - Flat timing of the first routed top: one Gray register in the middle of
+       the spine reached the eight partitions' first synchronizer stages with
+       231 ps of bit skew within one partition and 285 ps of arrival spread
+       across them at SS, against 150 ps and 250 ps.
+     - medium
+     - One Gray register for each partition, held by layout in a region of the
+       spine beside that partition's ``tc_gray`` pins.
+     - Target checks, run record Target checks on the final layouts (45.7 ps
+       and 63.7 ps). Core unit bench: every copy steps with the first.
+   * - L2
+     - The first routed top missed hold by up to 81 ps at every MAC input at
+       FF. The top has no register on a receive clock, so its MAC budgets
+       count from the clock at its port, while the partition had counted its
+       60 ps minimum from its own registers' mean arrival, about 175 ps later.
+     - high
+     - The partition times its MAC stream from its ``rx_clk`` pin (10 ps
+       minimum, 710 ps for ``mac_tready``) and pads its inputs past its own
+       insertion.
+     - Sign-off of the top, hold at FF in both modes (run record Final
+       sign-off of both levels). ``mac_tready`` still misses in flat timing
+       (pending list).
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM
