@@ -58,3 +58,11 @@ from this run. The one slack miss is a ``mac_tready`` output of partition 1,
      - 0, 0
 
 The run took 2,427 s on eight jobs.
+
+``make signoff`` was not run in one piece from a clean checkout. Its steps ran
+one after another on the same build folder: both levels to GDS, the check of
+the bump points, both sign-off runs, ``make checks``, the scan shift and the
+four-state run. The bump script was seen to fail on a bad input: asked for
+stripes on M7, where the mesh has none, it printed ``bumps: no M7 stripes of
+VDD in build/cnla_top/2_power.def`` and exited with 1. ``make views`` then
+gathered both levels' hand-off views in ``build/handoff``.
