@@ -46,6 +46,7 @@ proc layer_level {name} {
 }
 
 # Follow a net through buffers and inverters to the pins that it finally drives
+# The clock-tree kinds count too, since repair also puts them on scan_en.
 proc final_loads {net} {
   set loads {}
   set pending [list $net]
@@ -56,7 +57,7 @@ proc final_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -26,9 +26,10 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 # Floorplan
 # Size the die with room for the clock tree and repair buffers, which the 58% must still hold
 # The hold buffers on the MAC inputs take about 5% of the cell area, and the
-# hold margin below about 4% more.
+# hold margin below about 4% more. An allowance of 22% left the partition 53.5%
+# used after routing and 47.4% at placement, under the floorplan check's band.
 set target_utilisation 0.58
-set growth_allowance 0.22
+set growth_allowance 0.18
 set aspect_ratio [expr {75.0 / 80.0}]
 set core_margin 1.08
 # Keep the die on whole sites and M5 tracks across, whole rows and M4 tracks up
