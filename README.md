@@ -16,7 +16,11 @@ spine](doc/pictures/cnla_top_routed.png)
 floorplan at the real clocks. The partition's whole sign-off run gives
 SIGNOFF PASS. The top's whole sign-off run and the project's own target checks
 are recorded below and in `runs/`, and every miss stands in `signoff/pending`
-with its figure.
+with its figure. The figures are those of the layouts of commit 107be32. The
+last commit sizes the partition with 18% growth instead of 22%, since the
+placed partition fell under the floorplan check's band; that layout and the
+top around it have not been through sign-off yet, so their figures will move
+and `runs/signoff.csv` will need them again.
 
 **RTL freeze:** commit 7d7096a (the time count copies), after the fix of review
 item M6. From then on an RTL change needs a reason from a report, a review or a
