@@ -747,7 +747,7 @@ sites and M5 tracks across (0.432 um) and whole row pairs up (2.16 um), which
 gives 63.072 by 60.480 um. The allowance proved generous: after routing the
 partition has 10,576 cells in 1,900 um², 53.5% of its core, and at placement
 47.4%, under the floorplan check's band of 48% to 58%. The allowance is
-therefore 18% from commit 107be32 on, which places the partition at 50.3%;
+therefore 18% in the commits after 107be32, which places the partition at 50.3%;
 the figures in this section and in the Floorplan table are those of the 22%
 layout, the last one through sign-off.
 
