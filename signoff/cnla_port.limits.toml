@@ -37,3 +37,10 @@ name = "scan_clk"
 modes = ["scan"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline that 58% utilization gives to the design frozen at commit 7d7096a:
+# 1,900 um2 of routed cells over a core of 3,276 um2, with its 1.08 um margin
+# and whole sites and rows
+[[goal]]
+figure = "die_area_um2"
+max = 3580

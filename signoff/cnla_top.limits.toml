@@ -72,3 +72,10 @@ max = 2.0
 [[goal]]
 figure = "bench_deskew_counts"
 max = 3
+
+# outline that 46% utilization gives to the design frozen at commit 7d7096a:
+# 26,360 um2 of top cells and SRAMs over 57,300 um2, plus eight partitions at
+# their own goal, on a die as wide as the SRAM band and whole rows tall
+[[goal]]
+figure = "die_area_um2"
+max = 86400
