@@ -19,8 +19,8 @@ require_clean_setup $level_dir/reports/1_setup.rpt $fatal_setup_checks
 set cell_area [standard_cell_area]
 set scan_growth [scan_area_growth $scan_swap_map $scan_exclude]
 set core_needed [expr {($cell_area + $scan_growth) * (1.0 + $growth_allowance) / $target_utilisation}]
-set die_width [snap_up [expr {sqrt($core_needed / $aspect_ratio) + 2 * $core_margin}] $width_step]
-set die_height [snap_up [expr {$core_needed / ($die_width - 2 * $core_margin) + 2 * $core_margin}] $height_step]
+set die_height [snap_nearest [expr {sqrt($core_needed * $aspect_ratio) + 2 * $core_margin}] $height_step]
+set die_width [snap_up [expr {$core_needed / ($die_height - 2 * $core_margin) + 2 * $core_margin}] $width_step]
 puts [format "Floorplan: synthesized cells %.1f um2, scan swap adds %.1f um2, %.0f%% allowed for tree and repair" \
   $cell_area $scan_growth [expr {100 * $growth_allowance}]]
 puts [format "Floorplan: core needs %.1f um2 at %.0f%%, die %.3f x %.3f um" \

@@ -24,17 +24,17 @@ set site asap7sc7p5t
 set fatal_setup_checks {unconstrained {no clock} loop generated}
 
 # Floorplan
-# Size the die with room for the clock tree and repair buffers, which the 58% must still hold
-# The hold buffers on the MAC inputs take about 5% of the cell area, and the
-# hold margin below about 4% more. An allowance of 22% left the partition 53.5%
-# used after routing and 47.4% at placement, under the floorplan check's band.
+# Size the die for the routed cells, which the 58% must hold
+# The routed partition of commit 107be32 held 1,900.4 um2 of cells against
+# 1,634.3 um2 synthesized with its scan flops, 16.3% more for the clock tree,
+# the port buffers and the hold pads on the MAC inputs.
 set target_utilisation 0.58
-set growth_allowance 0.18
+set growth_allowance 0.163
 set aspect_ratio [expr {75.0 / 80.0}]
 set core_margin 1.08
-# Keep the die on whole sites and M5 tracks across, whole rows and M4 tracks up
-set width_step 0.432
+# Keep the die on whole rows and M4 tracks up, whole sites and M5 tracks across
 set height_step 2.16
+set width_step 0.432
 
 # Pins
 set pin_layer M5

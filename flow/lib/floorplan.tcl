@@ -5,6 +5,11 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+# Round a size to the nearest whole number of steps
+proc snap_nearest {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
 # Round a position down to a whole number of steps
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-9) * $step}]
