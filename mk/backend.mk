@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: cts-port route-port gds-port cts-top route-top gds-top backend-always
+.PHONY: cts-port route-port eco-port gds-port cts-top route-top eco-top gds-top backend-always
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -53,6 +53,7 @@ endef
 # Partition: clock trees, routing and fill, final database and GDS
 cts-port: $(BACKEND_PORT_DIR)/4_cts.odb
 route-port: $(BACKEND_PORT_DIR)/5_route.odb
+eco-port: $(BACKEND_PORT_DIR)/5_eco.odb
 gds-port: $(BACKEND_PORT_DIR)/final.gds $(BACKEND_PORT_DIR)/6_final.png
 
 $(BACKEND_PORT_DIR)/4_cts.sha256: $(BACKEND_PORT_DIR)/3_place.odb backend-always
@@ -67,8 +68,14 @@ $(BACKEND_PORT_DIR)/5_route.sha256: $(BACKEND_PORT_DIR)/4_cts.odb backend-always
 $(BACKEND_PORT_DIR)/5_route.odb: $(BACKEND_PORT_DIR)/5_route.sha256
 	$(call backend_stage,cnla_port,route,5_route)
 
-$(BACKEND_PORT_DIR)/6_final.sha256: $(BACKEND_PORT_DIR)/5_route.odb backend-always
-	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_route.odb $(BACKEND_PORT_INPUTS) \
+$(BACKEND_PORT_DIR)/5_eco.sha256: $(BACKEND_PORT_DIR)/5_route.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_route.odb $(BACKEND_PORT_INPUTS) flow/cnla_port/eco.tcl)
+
+$(BACKEND_PORT_DIR)/5_eco.odb: $(BACKEND_PORT_DIR)/5_eco.sha256
+	$(call backend_stage,cnla_port,eco,5_eco)
+
+$(BACKEND_PORT_DIR)/6_final.sha256: $(BACKEND_PORT_DIR)/5_eco.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_eco.odb $(BACKEND_PORT_INPUTS) \
 	  flow/cnla_port/finish.tcl flow/lib/merge_gds.py)
 
 $(BACKEND_PORT_DIR)/final.gds: $(BACKEND_PORT_DIR)/6_final.sha256
@@ -84,6 +91,7 @@ $(BACKEND_PORT_DIR)/6_final.png: $(BACKEND_PORT_DIR)/6_final.def flow/lib/pictur
 # Top: clock trees, routing and fill, final database and GDS with the partitions' layouts
 cts-top: $(BACKEND_TOP_DIR)/4_cts.odb
 route-top: $(BACKEND_TOP_DIR)/5_route.odb
+eco-top: $(BACKEND_TOP_DIR)/5_eco.odb
 gds-top: $(BACKEND_TOP_DIR)/final.gds $(BACKEND_TOP_DIR)/6_final.png
 
 $(BACKEND_TOP_DIR)/4_cts.sha256: $(BACKEND_TOP_DIR)/3_place.odb backend-always
@@ -98,8 +106,14 @@ $(BACKEND_TOP_DIR)/5_route.sha256: $(BACKEND_TOP_DIR)/4_cts.odb backend-always
 $(BACKEND_TOP_DIR)/5_route.odb: $(BACKEND_TOP_DIR)/5_route.sha256
 	$(call backend_stage,cnla_top,route,5_route)
 
-$(BACKEND_TOP_DIR)/6_final.sha256: $(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_PORT_DIR)/final.gds backend-always
-	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_PORT_DIR)/final.gds $(BACKEND_TOP_INPUTS) \
+$(BACKEND_TOP_DIR)/5_eco.sha256: $(BACKEND_TOP_DIR)/5_route.odb backend-always
+	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_TOP_INPUTS) flow/cnla_top/eco.tcl)
+
+$(BACKEND_TOP_DIR)/5_eco.odb: $(BACKEND_TOP_DIR)/5_eco.sha256
+	$(call backend_stage,cnla_top,eco,5_eco)
+
+$(BACKEND_TOP_DIR)/6_final.sha256: $(BACKEND_TOP_DIR)/5_eco.odb $(BACKEND_PORT_DIR)/final.gds backend-always
+	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/5_eco.odb $(BACKEND_PORT_DIR)/final.gds $(BACKEND_TOP_INPUTS) \
 	  flow/cnla_top/finish.tcl flow/lib/merge_gds.py)
 
 $(BACKEND_TOP_DIR)/final.gds: $(BACKEND_TOP_DIR)/6_final.sha256

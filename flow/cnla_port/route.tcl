@@ -4,7 +4,6 @@ source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/cnla_port/settings.tcl
-source $::env(ROUTE_HOOKS)
 set_thread_count $thread_count
 file mkdir $level_dir/reports
 
@@ -28,19 +27,9 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $level_dir/reports/5_route_drc.rpt
 
-# Repair timing on extracted wires, routing again after each round
-repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
+# Check the routes before the ECO stage repairs on them
 require_clean_route $level_dir/reports/5_route_check.rpt
-require_clean_antennas $level_dir/reports/5_antenna.rpt
 require_top_layer $top_layer
-
-# Fill every gap in the rows with fillers of each threshold flavour
-# Filler cells alone, since decap cells laid after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-require_connected_supplies
-require_legal_placement $level_dir/reports/5_placement.rpt
-require_clean_route $level_dir/reports/5_route_check_filled.rpt
 
 # Save before extraction, which drops the router's patches
 save_stage $level_dir 5_route

@@ -9,7 +9,7 @@ file mkdir $level_dir/reports
 
 # Open the routed stage with the ports timed against the tree
 set corners {SS FF}
-open_stage_at_corners $level_dir 5_route $platform_dir $corners {R L SL} $dont_use $sdc_file [corner_views $corners]
+open_stage_at_corners $level_dir 5_eco $platform_dir $corners {R L SL} $dont_use $sdc_file [corner_views $corners]
 read_constraints_on_tree $sdc_file func
 source $platform_dir/setRC.tcl
 set_extraction_rules_file $platform_dir/rcx_patterns.rules

@@ -128,3 +128,14 @@ proc require_input_buffers {exempt} {
   }
   puts "Ports: each of $buffered loaded inputs drives buffers alone"
 }
+
+# Count slew, capacitance and fanout violations at the loaded corners and write them out
+proc report_electrical {report_file moment} {
+  tee -file $report_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set counts [dict create \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "Electrical: $moment, [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }] violations"
+  return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout]}]
+}

@@ -1,0 +1,61 @@
+# Top ECO
+
+source flow/lib/flow.tcl
+source flow/lib/clock.tcl
+source flow/lib/route.tcl
+source flow/cnla_top/settings.tcl
+source $::env(ROUTE_HOOKS)
+set_thread_count $thread_count
+file mkdir $level_dir/reports
+
+# Open the routed stage with the ports timed against the tree
+set corners {SS FF}
+open_stage_at_corners $level_dir 5_route $platform_dir $corners {R L SL} $dont_use $sdc_file [corner_views $corners]
+read_constraints_on_tree $sdc_file func
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Report what the routes leave on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corner_slack max SS $level_dir/reports/5_eco_setup_before.rpt "before the ECO"
+report_corner_slack min FF $level_dir/reports/5_eco_hold_before.rpt "before the ECO"
+report_electrical $level_dir/reports/5_eco_electrical_before.rpt "before the ECO"
+
+# Repair setup and hold on extracted wires, routing again after each round
+repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
+
+# Repair slew, capacitance and fanout where the rounds left any, and route the changed nets again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+if {[report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the timing rounds"] > 0} {
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $level_dir/reports/5_eco_route_drc.rpt
+}
+require_clean_route $level_dir/reports/5_eco_route_check.rpt
+require_top_layer $top_layer
+
+# Fill every gap in the rows with fillers of each threshold flavour
+# Filler cells alone, since decap cells laid after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+require_connected_supplies
+require_legal_placement $level_dir/reports/5_eco_placement.rpt
+require_clean_route $level_dir/reports/5_eco_route_check_filled.rpt
+
+# Save before extraction, which drops the router's patches
+save_stage $level_dir 5_eco
+
+# Report slack per clock, electrical limits, the trees and the area after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corner_slack max SS $level_dir/reports/5_eco_setup_paths.rpt "after the ECO"
+report_corner_slack min FF $level_dir/reports/5_eco_hold_paths.rpt "after the ECO"
+report_corner_slack min SS $level_dir/reports/5_eco_hold_slow_paths.rpt "after the ECO"
+report_electrical $level_dir/reports/5_eco_electrical.rpt "after the ECO"
+report_clock_trees "after the ECO" $corners $level_dir/reports/5_eco_latencies.txt
+report_cell_area "after the ECO"
