@@ -175,22 +175,120 @@ Each reset is tested in the following ways.
 Four-state reset run
 ~~~~~~~~~~~~~~~~~~~~
 
-A short run of the testbench in the four-state simulator applies the resets at
-their minimum length with all inputs known and checks that no control output
-is unknown after reset. The outputs checked are ``macN_tready``,
-``exp_tvalid``, ``exp_tlast`` while ``exp_tvalid`` is 1, and, inside,
-``evt_valid`` and ``evt_pop`` of each partition. ``ft_out_valid`` has no reset
-and must be known two cycles after ``ft_in_valid`` is known.
+A short run of the testbench in the four-state simulator (``make sim-4state``,
+test ``xcheck``) starts with every register unknown and all inputs known. It
+applies all resets together at their minimum length, then a receive reset and
+the core reset alone in mid-traffic, and reads out both histograms and the drop
+totals at the end.
 
-The run was made to fail on copies of the RTL with one reset removed (run
-record Scan shift through every chain). With the reset of the export's record
-count removed it fails, but through the watchdog and the arbiter's one-grant
-assertion, not through its own check of the outputs. The simulator takes the
-``else`` branch of an ``if`` whose condition is unknown, so the unknown count
-never reached ``exp_tvalid``. The check is therefore weaker than it reads: an
-unknown state behind an ``if`` can stay hidden at the outputs. With the reset
-of ``exp_tvalid`` itself removed the run passes, because the register is
-loaded with 0 during reset while ``exp_tready`` is high.
+The simulator takes the ``else`` branch of an ``if`` whose condition is
+unknown, so an unknown register can stay hidden behind an ``if`` and never
+reach an output. The run therefore binds a checker (``tb/cnla_xcheck.sv``)
+into the RTL modules. Each of its probes watches one control register, or a
+small group of them, at the register's output and at its input, and requires
+every bit to be known at each rising edge from the first edge after its
+domain's reset ends. The input is the register's next-state value, written in
+the checker as a conditional expression, which keeps an unknown condition
+unknown. A qualified probe checks its signal only while the qualifier is 1 (or
+unknown), and the qualifier is watched itself. The checker is compiled into
+this run alone, because the sign-off bench may not reach inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Watched at output and next state
+   * - ``cnla_top``
+     - core reset synchronizer, ``exp_tvalid``, ``exp_tlast`` while valid,
+       both feed-through valid stages
+   * - ``cnla_port``
+     - both reset synchronizers, both flush synchronizers, both pointer
+       synchronizers, ``mac_tready``
+   * - ``port_beat_reg``
+     - ``beat_valid``, last and error flags of a valid beat, the beat load
+   * - ``port_parser``
+     - beat position, discard, frame end, the field load enables, and the
+       header check, UDP port, opcode and length flags at the frame end
+   * - ``port_classify``, ``port_event``
+     - ``class_valid``, ``event_valid``, the filter write, and the type and
+       filter match of a valid class or event
+   * - ``port_filter``
+     - write strobes and entry enables, and the address and QPN registers at
+       their outputs
+   * - ``eb_write``, ``eb_read``
+     - reset delays, indexes, wrap bits and Gray pointers, drop count, head and
+       next valid, load and pop enables, the type of each held event
+   * - ``top_time_count``
+     - time count, its eight Gray copies, slot parity
+   * - ``top_slot_control``
+     - SRAM sweep, admission weights and records in flight, the four grants
+   * - ``top_arbiter``, ``top_core``
+     - round-robin pointer, pops, granted valid, port and type, scrub slot,
+       read-out admission
+   * - ``top_registers``
+     - write selects and their delay, ``CUT_THRESHOLD``, ``CUT_MIN_SAMPLES``,
+       ``HIST_SHIFT``, ``READOUT`` decode
+   * - ``top_readout``, ``top_histogram``
+     - read-out sequencer and stages, histogram SRAM enables and writes, the
+       SRAM address while enabled
+   * - ``top_side_queue``, ``top_drop_totals``
+     - eviction mask and lowest way, drop-total walk, queued count, side
+       writes, total update strobes
+   * - ``top_export``
+     - FIFO pointers and count, write and load, ``exp_tvalid``, ``exp_tlast``
+   * - ``top_update``
+     - scrub timer, request and set, slot kind of every stage, retired write,
+       stage load enables, flow-table SRAM enables and writes, their address
+       while enabled, way choice, hit source and forwarding, record and
+       histogram strobes with their bin
+
+Data payload is left out: event keys, times and drop counts, record words,
+the partitions' synchronized time count and stamps, elastic buffer entries,
+SRAM write and read data, histogram counts, drop totals, regression sums and
+slope rows, the scrub time, eviction tags and the feed-through data. The filter
+addresses and QPNs are watched at their outputs only, because their inputs are
+the frame's value field, loaded under a watched strobe.
+
+The parser's three transport-header load enables index a table by the frame's
+format, which is unknown until the first beat after a receive reset loads it.
+Every format gives 0 in that beat, so the unknown there comes from the index
+alone, and the checker leaves that beat out for these three enables. Without
+this exclusion the run fails in all eight partitions in the first frame after
+power-up (``u_portN.u_parser`` load enables ``11xxx`` at 285 ns). A reset of
+``format`` would let the exclusion go.
+
+The run prints the number of probes at the end of each core reset (542 probes,
+6,620 bits, as built), progress every 1,000 core cycles, and the totals when it
+ends. It passes only when the bench passes and the last line reports samples
+and no unknown.
+
+It was made to fail on copies of the RTL under ``build/``, each with one reset
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Reset removed
+     - Without the checker
+     - With the checker
+   * - filter entry enable (``port_filter``)
+     - passes, since the unknown enable is only ever ANDed with a compare that
+       fails
+     - fails at the first edge after each receive reset (``q_enable`` and
+       ``d_enable`` unknown from 12.96 ns)
+   * - beat position (``port_parser``)
+     - fails through the watchdog, 8 records missing
+     - fails at the first edge after each receive reset (``q_position``)
+   * - export record count (``top_export``)
+     - fails through the arbiter's one-grant assertion
+     - fails at the first edge after the core reset (``q_fifo``, ``d_fifo``,
+       ``d_valid``)
+
+A lost reset that the register's own logic clears during reset is not found.
+With the reset branch of ``exp_tvalid`` removed, both runs pass, because the
+register is loaded with 0 during reset while ``exp_tready`` is high.
 
 Netlist runs
 ~~~~~~~~~~~~

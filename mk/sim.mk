@@ -52,13 +52,20 @@ sim: $(SIM_BUILD)/obj/bench
 	echo "$$failed run(s) failed"; \
 	[ $$failed -eq 0 ]
 
-# Four-state start: no control output may stay unknown once reset has acted
+# Four-state start: no control register, next-state value or control output may be
+# unknown once its domain's reset has ended. The checker is bound into the RTL here only,
+# since the sign-off bench may not reach inside the design.
+SIM_XCHECK := tb/cnla_xcheck.sv
+
 sim-4state: $(SIM_BUILD)/four_state.f
 	@test -n "$(SIM_FOUR_STATE)" || (echo "tools/tools.mk defines no SIM_FOUR_STATE"; exit 1)
-	$(call SIM_FOUR_STATE,$(SIM_BUILD)/four_state.f,cnla_tb,+test=xcheck +seed=11 +period_ns=$(SIM_PERIOD_NS)) \
-	  > $(SIM_BUILD)/four_state.log 2>&1; status=$$?; tail -3 $(SIM_BUILD)/four_state.log; \
-	  grep -q '^BENCH PASS' $(SIM_BUILD)/four_state.log && [ $$status -eq 0 ]
+	@echo "sim-4state: log in $(SIM_BUILD)/four_state.log"
+	@$(call SIM_FOUR_STATE,$(SIM_BUILD)/four_state.f,cnla_tb,+test=xcheck +seed=11 +period_ns=$(SIM_PERIOD_NS)) \
+	  > $(SIM_BUILD)/four_state.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|start-up|resets|xcheck|BENCH|records)' $(SIM_BUILD)/four_state.log | head -40; \
+	  grep -q '^BENCH PASS' $(SIM_BUILD)/four_state.log && [ $$status -eq 0 ] \
+	  && grep -Eq '^xcheck: [1-9][0-9]* probes .* [1-9][0-9]* samples, 0 unknown$$' $(SIM_BUILD)/four_state.log
 
-$(SIM_BUILD)/four_state.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+$(SIM_BUILD)/four_state.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_XCHECK)
 	mkdir -p $(SIM_BUILD)
-	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $@
+	printf '%s\n' $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_XCHECK) > $@

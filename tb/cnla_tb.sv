@@ -2033,10 +2033,30 @@ module cnla_tb;
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
-  // Short run for the four-state start
+  // Short run for the four-state checks, with each reset at its minimum length
   task automatic test_xcheck();
     flow_t flow;
     start_up(16, 8);
+    for (int p = 0; p < 8; p++) begin
+      flow = roomy_flow(0);
+      join_pair(p, flow, 6);
+    end
+    settle();
+
+    // Reset one receive domain, then the core, each alone in mid traffic
+    arm_flows(1);
+    rx_reset_in_traffic(5, 8);
+    arm_flows(1);
+    $display("xcheck: core reset alone, 16 cycles, in mid traffic");
+    start_streams(0);
+    wait_core(200);
+    core_reset(16);
+    stop_streams();
+    for (int p = 0; p < 8; p++) armed[p].delete();
+    foreach (set_load[s]) set_load[s] = 0;
+    wait_core(300);
+    settle();
+
     for (int p = 0; p < 8; p++) begin
       flow = roomy_flow(0);
       join_pair(p, flow, 6);
