@@ -582,20 +582,26 @@ overflow, because each gap stops at 65,535 and n at 255.
 Scrubber
 ~~~~~~~~
 
-Every 16,384 ``core_clk`` cycles the scrubber takes one even slot, in which no
-event is granted, and visits the next set (0 to 255 in turn, each set once
-in 2^22 cycles). Its time t_s is the time count in the cycle in which its slot
-is granted. A valid way whose last time has an age above 2^23 (8,388,608
-counts, 7.46 ms) at t_s is invalidated, and an eviction record is sent for it.
-A negative age counts as 0, so a way stamped after t_s stays. The cycle of the
-first visit after a core reset is not part of the interface.
+The scrubber checks one way of one set at a time, one check every 2,046
+``core_clk`` cycles. It checks the ways of set 0 in way order, then those of
+set 1, and so on, so each way of each set is checked once in 4,190,208 cycles
+(3.72 ms). A check takes its place in grant order. Events granted before the
+cycle in which it is admitted come before it, and events granted in that cycle
+or later come after it. Its time t_s is the time count in that cycle. A valid
+way whose last time has an age above 2^23 (8,388,608 counts, 7.46 ms) at t_s
+is invalidated, and an eviction record is sent for it. A negative age counts
+as 0, so a way stamped after t_s stays. The cycle of the first check after a
+core reset is not part of the interface.
 
-The scrubber's slot comes before read-out slots and events, and a scrub that
-waits for room in the export FIFO holds them off until it is granted. A scrub
-that is still waiting when the next one is due is merged with it, and that
-visit is lost. The scrubber then keeps the bounds of the specification,
-section Scrubber and modular time, only under the limit on ``exp_tready`` in
-section Backpressure.
+A check takes no grant slot unless the events granted in 64 slots in a row
+were all written to the physical way that it waits for (the specification,
+section Victim choice, places flows in physical ways). It then takes one slot,
+in which no event is granted, and never more than one. A check waits for room
+in the export FIFO and for the eviction record of the check before it to be
+sent. A check that is still waiting when the next one is due delays that one
+to the following due time, and the round slips. The scrubber keeps the bounds
+of the specification, section Scrubber and modular time, only under the limit
+on ``exp_tready`` in section Backpressure.
 
 
 Histograms and read-out
@@ -674,9 +680,10 @@ Stream rules and order
 The export stream follows AXI4-Stream. Once ``exp_tvalid`` is 1 it stays 1,
 and ``exp_tdata`` and ``exp_tlast`` hold, until the transfer. Records of events
 and of read-out slots leave in grant order. Eviction records of the scrubber
-and drop totals leave in the order in which they were produced, the evictions
-of one scrub lowest way first, and their order against other records is free,
-except that nothing enters a histogram packet.
+leave in the order of its checks, and drop totals for ports 0 to 7 in order. A
+waiting eviction record goes before the drop totals still waiting, so it can
+fall between two of them. Against records of events and read-out slots the
+place of these records is free, except that nothing enters a histogram packet.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -684,15 +691,16 @@ Backpressure
 No record is lost. The top grants an event only while the export FIFO has room
 for all records that the slots in flight may still produce, so while
 ``exp_tready`` is low the grants stop, the elastic buffers fill, and further
-events are dropped and counted at the buffers. The scrubber stops too, and its
-visits resume when the FIFO has room.
+events are dropped and counted at the buffers. The scrubber's checks wait too,
+and they resume when the FIFO has room.
 
 ``exp_tready`` must not stay low for more than 0.93 ms (2^20 ``core_clk``
 cycles), and its low stretches must not add up to more than that within any
-3.7 ms (2^22 cycles, one round of the scrubber). Beyond that the scrubber falls
-too far behind, an idle entry can outlive 3/4 of 2^24 counts, and a stored
-time can read as negative. The rules of section Flow table then no longer
-hold for that entry. This is a condition on the export receiver.
+3.7 ms (2^22 cycles, a little more than one round of the scrubber). Beyond
+that the scrubber falls too far behind, an idle entry can outlive 3/4 of 2^24
+counts, and a stored time can read as negative. The rules of section Flow
+table then no longer hold for that entry. This is a condition on the export
+receiver.
 
 
 Feed-through
@@ -737,16 +745,16 @@ Where requests meet
    * - A read-out and events on the same bin
      - As in section Histograms and read-out.
    * - The scrubber and events on one set
-     - The visit is applied at its place in the grant order. An event granted
-       after it misses an evicted flow and allocates again.
+     - A check is applied at its place in the grant order, as in section
+       Scrubber. An event granted after it misses an evicted flow and
+       allocates again.
    * - Writes to one top register
      - The last write granted wins. Events see the values in grant order, as in
        section Top registers.
-   * - A scrub, a read-out and events in one slot
-     - The scrub is granted first, then a read-out slot, then an event. A
-       waiting scrub holds the others off until it is granted, except that
-       read-out slots go on while a histogram packet is open and the previous
-       scrub's evictions are still queued.
+   * - The scrubber's slot, a read-out and events in one slot
+     - The scrubber's slot is granted first when the export FIFO has room for
+       it, then a read-out slot, then an event. While it waits for room it
+       holds nothing off.
    * - A ``READOUT`` while a read-out runs
      - Ignored, as in section Histograms and read-out.
    * - Writes to one partition register
@@ -794,7 +802,9 @@ event has not yet been written when its partition sees the core reset, and a
 configuration frame in that position writes its register only if it has passed
 classification. An event granted before the top sees a receive reset is
 processed normally. A core reset can end an export packet early, and the
-receiver must treat the reset as the end of the stream.
+receiver must treat the reset as the end of the stream. A core reset in the
+middle of a check ends it, its eviction record is lost if it has not yet been
+sent, and the table is empty after the SRAM sweep.
 
 .. list-table::
    :header-rows: 1

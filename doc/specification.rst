@@ -247,19 +247,23 @@ Slots and arbiter
 Each even cycle after the SRAM sweep is one slot, and it goes to at most one of
 three users, in this order of priority.
 
-1. The scrubber, which asks for one slot every 16,384 cycles.
+1. The scrubber's fallback slot (a scrub slot or an empty slot), which the
+   scrubber asks for only when traffic has kept one way busy for 64 odd
+   cycles.
 2. A histogram read-out, which asks for one slot for each bin.
 3. The events of the eight ports.
 
-A request of a higher user holds off the lower ones until it is admitted, even
-in a slot where it is not admitted itself. A scrub that waits for room in the
-export FIFO therefore also stops read-out slots and events. The one exception
-keeps the slots from waiting on each other: while a histogram packet is open
-and the previous scrub's evictions are still queued, a waiting scrub cannot be
-admitted before the packet closes, so it lets the read-out slots go on. A histogram
-read-out takes every slot that the scrubber does not take until its bin 255
-has been granted, so events wait at least 512 cycles for each histogram and
-can be dropped at the elastic buffers meanwhile.
+The scrubber takes no slot otherwise, because its steps use odd cycles in which
+a way SRAM is idle (section Scrubber and modular time). A fallback slot is
+granted in the first slot in which it fits the FIFO room of section Export FIFO
+and admission, and an empty slot always fits. It holds nothing off while it
+does not fit. A scrub slot fits whenever an event would, so events never pass
+it, and since it holds nothing off it cannot wait on an open histogram packet
+that waits on it. A read-out request holds off events until it is admitted,
+even in a slot where it is not admitted itself. A histogram read-out takes
+every slot that a fallback does not take until its bin 255 has been granted,
+so events wait at least 512 cycles for each histogram and can be dropped at
+the elastic buffers meanwhile.
 
 In a slot that is left to the events, the arbiter grants one port with
 ``evt_valid`` in round-robin order, and its pointer moves past the granted port.
@@ -283,20 +287,21 @@ Each stage is one ``core_clk`` cycle.
    * - A0
      - slot choice, grant, ``evt_pop``, event register with its port number
    * - A1
-     - hash of the key to set and tag (CRC-32), or the scrubber's set. A
+     - hash of the key to set and tag (CRC-32), or the set of a scrub slot. A
        configuration event is decoded, and a ``READOUT`` command starts the
        read-out. The port's drop total adds the event's drops.
    * - A2
      - read of all eight way pairs at the set (even cycle), and compare of the
-       set with the three slots ahead
+       set with the three slots ahead and with the scrub step's set
    * - A3
      - tag compare and age of the last time beside each way, AND-OR select of
-       the hit way's 192 bits, and the ages and tag compares of the three
-       writes ahead. The results are registered.
+       the hit way's 192 bits, the ages and tag compares of the three writes
+       ahead, and the way ranks of the set. The results are registered.
    * - A4
-     - overlay of the writes in flight to the same set, newest first, then hit
-       and victim choice. A scrub finds its idle ways and hands them to the
-       side queue.
+     - overlay of the writes in flight to the same set, newest first, with a
+       scrub step's pending invalidation at its rank among them, then hit and
+       victim choice. A scrub slot checks its one way and hands an eviction to
+       the side queue.
    * - A5
      - forwarding by set and way, expiry of CE and CNP times, join decision,
        gap, both latencies
@@ -381,34 +386,50 @@ index are functions of n and are not stored.
      - ``sum_xy``, the sum of index times gap
 
 A new entry stores 0 in its CE and CNP time fields unless the event sets them,
-and its last time is the event's time. A scrub writes a zero word to each way
-that it invalidates.
+and its last time is the event's time. An invalidation by the scrubber clears
+the valid bit of its way. The other bits of both words of that way are then
+not defined, because nothing reads them while the way is invalid.
 
 Each way SRAM is single-ported and sees one read and one write per event, so
-reads use even cycles and writes odd cycles. The read data of the kit's SRAM is
-valid only in the cycle after the read edge, because the model reloads its
-output at each enabled edge, writes included, and drives X when not enabled.
+event reads use even cycles and event writes odd cycles. A scrub step reads or
+writes one way in an odd cycle that no event write uses. The read data of the
+kit's SRAM is valid only in the cycle after the read edge, because the model
+reloads its output at each enabled edge, writes included, and drives X when not
+enabled.
 Nothing uses the read data after A3 for that reason, and the A3 registers hold
 what later stages need.
 
 Every pin of the flow-table SRAMs is driven from a register, because the
 controls cross the whole band. The next cycle's enables, write enables,
 address and write data are worked out one cycle ahead (the read of the slot in
-A1, the write of the slot in A8, or the sweep) and registered, with one copy of
-the address and the write data for the west half of the band (ways 0 to 3) and
-one for the east half (ways 4 to 7). The run record Registered SRAM controls
-at the top gives the slack that this recovered.
+A1, the write of the slot in A8, a scrub step's read or invalidation, or the
+sweep) and registered. Each way has its own address register, because a scrub
+step uses one way at another set than the event write beside it. The write
+data has one copy for the west half of the band (ways 0 to 3) and one for the
+east half (ways 4 to 7), except its valid bit (bit 127), which has a register
+for each way and is 0 for an invalidation. The run record Registered SRAM
+controls at the top gives the slack that the registered controls recovered.
 
 Victim choice
 ~~~~~~~~~~~~~
 
-On a miss an invalid way is taken first, the lowest index among them.
+On a miss an invalid way is taken first, the lowest rank among them.
 Otherwise the way with the greatest age d(last time) against the event's stamp
-is taken, the lowest index on a tie. A way whose last time is newer than the
+is taken, the lowest rank on a tie. A way whose last time is newer than the
 stamp (a negative age) ranks below age 0, so a stamp that arrives out of order
 never evicts a flow active after it while another way was last seen at or
-before the stamp. When every way is newer than the stamp, all tie and way 0 is
+before the stamp. When every way is newer than the stamp, all tie and rank 0 is
 the victim.
+
+The ways of set S are ranked from physical way r(S), where r(S) is
+S[2:0] XOR S[5:3] XOR {1'b0, S[7:6]}. Rank i is physical way (i + r(S)) mod 8,
+and the rank is the way index of the interface, so nothing changes at the
+ports. With ranks equal to physical ways, flows that each have a set of their
+own would all sit in way 0, every event write would fall on that one way SRAM,
+and the scrubber could not reach it without a slot. Starting each set at r(S)
+spreads such flows over the eight ways as their sets differ. A3 decodes r(S)
+into the start of the search for an invalid way and into the rank order of each
+pair of ways, and registers both, so the choice in A4 gains one gate.
 
 Each age is formed with a flag bit above it, which is 1 when the age is not
 negative. A negative age is held as 0 with its flag at 0, so the victim
@@ -428,9 +449,10 @@ resolves these hazards by set, not by tag, in three places.
   newest first, before the hit and the victim are chosen. Events k - 1 and
   k - 2 come from their stage registers (way, tag, valid and last time), event
   k - 3 from a retired-write register that holds the last write for two
-  cycles, and a scrub from its invalidation mask. Two new flows in one set
-  therefore cannot take the same way, and an event cannot hit a flow that an
-  older event is evicting.
+  cycles, a scrub slot from its invalidation mask, and a scrub step's pending
+  invalidation from its own register, at the rank given in section Scrubber
+  and modular time. Two new flows in one set therefore cannot take the same
+  way, and an event cannot hit a flow that an older event is evicting.
 * In A5, a hit takes its word from the write that A4 found for it, newest
   first: the A6 result of k - 1, the final write word of k - 2, the retired
   word of k - 3, and otherwise the registered row.
@@ -493,17 +515,17 @@ Scrubber and modular time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Times are compared modulo 2^24, and a difference is exact only while both
-times lie within one wrap. The scrubber keeps them there. Its timer starts when
-the SRAM sweep ends and asks for a slot every 16,384 cycles. The granted scrub
-visits the next set (0 to 255 in turn, each set once in 2^22 cycles, 3.7 ms),
-with the time count of its grant cycle as its time. In A4 it finds the ways
-whose age over the overlaid row is above 2^23 counts (a negative age counts as
-0), hands them to the side queue for their eviction records, and writes a zero
-word to them in A9.
+times lie within one wrap. The scrubber keeps them there without taking an
+event slot. It checks one way of one set at a time, and it reads and writes
+that way in odd cycles in which no event writes it. An odd cycle carries at
+most one event write (A9), so at least seven way SRAM pairs are idle in it.
+
+The bounds hold while every step starts on time and decides within 132 cycles
+of its start (section Waits and fallback below).
 
 * A valid entry's last time is younger than 2^23 + 2^22 = 12,582,912 counts
-  (3/4 of 2^24), because a way that is just under the idle limit at one visit is
-  caught at the next.
+  (3/4 of 2^24), because a way that is just under the idle limit at one check
+  is caught at the next, which comes less than 2^22 cycles later.
 * A CE or CNP time older than 2^20 is cleared by the next event that touches
   its entry. An event that reads such a time therefore reads it at most 2^20
   counts after the last event that touched the entry, plus the longest that the
@@ -514,19 +536,162 @@ word to them in A9.
   come from two ports, or from a long frame committed after a later short one,
   and differ by far less.
 
-The bounds assume that each scrub slot comes on time. A read-out does not
-delay a scrub, because the scrubber comes first. A scrub waits only for room
-for eight records in the export FIFO and for the last scrub's eviction records
-to be sent, and both wait for ``exp_tready``. While ``exp_tready`` is 1 the
-wait is a few cycles. A request that is still waiting when the next interval
-ends merges with it, so one visit is lost and the round of the sets slips by
-the time that the scrubber was held off. The 2^20 counts (0.93 ms) between
-13/16 and 7/8 of 2^24 cover such slips while they add up to less than 0.93 ms
-within one round of 3.7 ms. A longer stop of ``exp_tready`` is outside the
-guarantee. An idle entry can then outlive 3/4 of 2^24, and a stored time can
-read as negative, which keeps a CE or CNP time that should have expired and
-skips a gap sample. The interface states this limit as a condition on the
-export receiver.
+Pacing
+^^^^^^
+
+A step timer runs from the end of the SRAM sweep and starts a step every 2,046
+cycles, always in an even cycle. Step n checks rank n mod 8 (section Victim
+choice) of set n / 8 mod 256, with the quotient rounded down. The eight ways of
+a set are therefore checked in rank order over 16,368 cycles, and every way of
+the table once in a round of 2,048 steps, 4,190,208 cycles (3.72 ms). The round
+is 4,096 cycles shorter than 2^22. That spare covers the lag of a step's
+decision behind its start, so two checks of one way are less than 2^22 cycles
+apart. One step runs at a time, and a start that comes while the step before
+still runs is merged with it (section Slips below).
+
+Step
+^^^^
+
+Let (S, w) be the set and physical way of a step, and R the odd cycle in which
+it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Work
+   * - R - 1 (even)
+     - Admission. The step is ready (the step before has ended and its record
+       has been sent, and the FIFO has room) and way w is not the way that the
+       slot in A8 writes in R. The read controls of way w (enable, address S)
+       are registered, and the time count of this cycle is the step's time t_s.
+   * - R (odd)
+     - Way pair w reads set S, beside the A9 write of another way if there is
+       one.
+   * - R + 1 (even)
+     - The read data is valid. The valid bit, tag and last time of the 128-bit
+       word are registered at the end of the cycle. The 64-bit word is not
+       used.
+   * - R + 2 (odd)
+     - Overlay and idle test. An idle way gives one eviction record to the side
+       queue, and the step posts an invalidation of (S, w).
+   * - from R + 8 (odd)
+     - The invalidation is written in the first odd cycle in which no event
+       writes way w.
+
+The overlay at R + 2 takes in every write that was not yet in the row at R.
+These are the writes of the slots in A9, A7 and A5, which write at R + 2,
+R + 4 and R + 6 and whose ways are known since their A4. Each of them that
+writes (S, w) is laid over the registered word, newest first, as in an event's
+A4. The slot in A9 gives its write word and the slot in A7 its A6 result. For
+the slot in A5 both ages are formed, of its stamp and of the stored last time
+that it may keep, and its keep select comes last. The slot in A3 reads at
+R + 1, after the step. The step is therefore applied after the slots granted
+before its admission cycle and before the slot granted in that cycle.
+
+The overlaid way is idle if it is valid and its age at t_s is above 2^23
+counts, a negative age counting as 0. An idle way gives an eviction record
+with set S, the overlaid tag and t_s. Otherwise the step ends and releases its
+room in the FIFO.
+
+Pending invalidation
+^^^^^^^^^^^^^^^^^^^^
+
+The invalidation is a write in flight like the writes of events.
+
+* Every event that reads set S before the invalidation is written lays it over
+  its row in A4. There it ranks below the writes of slots granted in or after
+  the step's admission cycle and above the writes of slots granted before it,
+  which the step has already taken in. The events' sets are compared with S
+  in A2.
+* It is written in the first odd cycle from R + 8 in which no event writes
+  way w. R + 8 comes after the writes of the three slots that the step took in,
+  so the invalidation never lands before one of them. Way w's address register
+  takes S, its write enables are set, and the valid bit of its write data is 0.
+* From R + 8 on, an event that writes (S, w) was granted after the step. It
+  found the way invalid and allocated it, so its write already carries the
+  invalidation, which is then dropped and not written.
+
+After its write or its drop, the invalidation stays in the overlay for two
+cycles, through the A4 of the last event that read the old row, as the
+retired-write register does.
+
+Waits and fallback
+^^^^^^^^^^^^^^^^^^
+
+Traffic in which every event writes way w keeps a step from reading that way
+and keeps a pending invalidation from being written. Only then does the
+scrubber take a slot, in one of two forms.
+
+* A ready step counts the odd cycles in which the write of way w alone keeps
+  it from reading. After the 64th it asks the arbiter for a scrub slot, the
+  slot that the former scrubber took, in which no event is granted. The scrub
+  slot reads all ways of S in its A2, checks way w alone in its A4 with the
+  overlay of an event, queues at most one eviction record, and writes a zero
+  word to way w in its own A9, a cycle without an event write. Its time t_s is
+  the count of its grant cycle.
+* A pending invalidation counts the odd cycles from R + 8 in which a write of
+  way w keeps it out. After the 64th it asks for an empty slot, in which
+  nothing is granted. The A9 cycle of that slot carries no write, and the
+  invalidation is written then. An empty slot needs no room in the FIFO.
+
+A step uses at most one of the two, so the fallback costs at most one slot for
+each step, or one slot in 1,023. Traffic that stays in one physical way takes
+it only for the steps of that way, one step in eight.
+
+Ordinary traffic never takes a fallback. An odd cycle is free for way w
+whenever the slot granted nine cycles before it writes another way or none,
+which is the case for a slot without a valid port, a configuration event, a
+read-out slot and an event of a flow stored in another way. A fallback
+therefore needs 64 events in a row, over 128 cycles, all of flows that sit in
+physical way w. Flows of one set never share a way, so keys concentrated on a
+few sets spread their writes over the ways. A flow that is alone in its set
+sits at rank 0, physical way r(S), and such flows share a way only where their
+sets share r(S). A single port gives at most one event in about 2.9 cycles, so
+a run of 64 also needs at least two ports whose traffic all falls in that way.
+
+While ``exp_tready`` is 1, every step is ready at its start. The record of the
+step before has left by then, since an open histogram packet holds it back for
+at most one read-out of both histograms (under 1,100 cycles), and the room that
+a step needs (section Export FIFO and admission) is there while the FIFO drains
+a record in each cycle. A step then decides within 132 cycles of its start,
+which are 64 odd cycles of waiting, the scrub slot granted in the next even
+cycle and four cycles to its A4. Its invalidation is written within 271
+cycles of its start, which are a read 127 cycles after the start at the
+latest, 64 odd cycles of waiting from R + 8 and the nine cycles from an empty
+slot's grant to its A9. No (set, way) therefore waits more than
+4,190,208 + 132 = 4,190,340 cycles from one check to the next, which is under
+2^22. A bench at a reduced count width scales the round with the count and
+keeps the start interval longer than the longest step that it drives.
+
+Slips
+^^^^^
+
+A step waits for room in the export FIFO and for the record of the step before
+to be sent, and both wait for ``exp_tready``. A step that waits for room counts
+no odd cycles toward a scrub slot, so backpressure alone never takes a slot. A
+start that comes while a step still runs is merged with it. No way is skipped,
+and the round slips by the time that the scrubber was held off. The 2^20
+counts (0.93 ms) between 13/16 and 7/8 of 2^24 cover such slips while they add
+up to less than 0.93 ms within one round. A longer stop of ``exp_tready`` is
+outside the guarantee. An idle entry can then outlive 3/4 of 2^24, and a stored
+time can read as negative, which keeps a CE or CNP time that should have
+expired and skips a gap sample. The interface states this limit as a condition
+on the export receiver.
+
+Core reset
+^^^^^^^^^^
+
+A core reset clears the step timer and the step count, the step that is
+running (its room, its registered word, its pending invalidation and that
+entry of the overlay, its wait counts and its fallback request), the side queue
+with its eviction record, and the export FIFO. Nothing of the step needs to
+survive, because the sweep that follows writes 0 to every word of every way.
+An invalidation that was pending, or was being written when the reset
+arrived, finds its way invalid after the sweep, and a queued eviction record
+is lost like the records in the FIFO (interface, section Resets). The first
+step starts 2,046 cycles after the sweep ends, at rank 0 of set 0.
 
 Histograms
 ~~~~~~~~~~
@@ -546,12 +711,13 @@ Export FIFO and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The export FIFO holds 16 records of 128 bits, and the output register of the
-stream holds one more. Sixteen is the least depth that works, because a scrub
-needs room for eight evictions while eight drop totals can still be queued.
-With one entry fewer, the messages model finds a scrub that is never admitted. Records of events and read-out slots are written in A9
+stream holds one more. Records of events and read-out slots are written in A9
 (odd cycles). Scrub evictions and drop totals wait in a side queue and are
-written on even cycles. A scrub's evictions enter the queue in its A4 and leave
-lowest way first. Drop totals leave for ports 0 to 7 in order.
+written on even cycles. A scrub step's eviction enters the queue at its
+decision and a scrub slot's in its A4. The queue holds one eviction at most,
+because a step is ready only after the record of the step before has been sent.
+A waiting eviction leaves before waiting drop totals, and drop totals leave for
+ports 0 to 7 in order.
 
 Each slot is admitted against a weight, the most records that it can produce.
 
@@ -572,24 +738,38 @@ Each slot is admitted against a weight, the most records that it can produce.
    * - histogram read-out slot
      - 1
      - one
-   * - scrub
-     - 8
-     - up to eight, one for each way
+   * - scrub slot
+     - 1
+     - at most one eviction
+   * - empty slot
+     - 0
+     - none
 
-The arbiter admits an event or a read-out slot only if the free FIFO entries
-are at least the weights of the slots still in flight, plus the side records
-still queued, plus 1. Inside an open histogram packet a read-out slot leaves the
-queued side records out of that sum, because they cannot leave before the
-packet closes. Counting them stopped the top for good when a scrub inside a
-packet filled the queue to 16. A scrub needs room for 8 instead of 1, and it also waits
-until the previous scrub's evictions have all been sent. A side record is
-written on an even cycle only while the free entries exceed the weights in
-flight and no histogram packet is open, so it never takes room that a slot was
-admitted on, and it never falls inside a histogram packet. The count is
-conservative. A scrub's evictions, for example, count both in its weight and in
-the queue until the scrub retires, which can hold off a slot or two while the
-queue drains. While ``exp_tready`` is 1 the FIFO drains one record per cycle,
-faster than the pipeline fills it, and admission binds only under
+The arbiter admits an event, a read-out slot or a scrub slot only if the free
+FIFO entries are at least the weights of the slots still in flight, plus the
+side records still queued, plus 1. Inside an open histogram packet a read-out
+slot leaves the queued side records out of that sum, because they cannot leave
+before the packet closes. Counting them stopped the top for good when a scrub
+inside a packet filled the queue to 16.
+
+A scrub step is not a slot. It is admitted in the even cycle before its read
+only if the free entries are at least the same sum plus 2, one for its own
+record and one for the slot granted in that cycle. From then until its
+decision it counts as a queued side record, and at its decision it becomes the
+queued eviction or is released. The step is therefore admitted only where the
+slot beside it is admitted as well, it never takes room that a slot was
+admitted on, and it never holds a slot off. The most that admission asks for
+is 14 free entries (four slots in flight, eight drop totals, a step and the
+slot beside it), so the 16 entries, which the former scrubber's eight
+evictions set, leave room to spare.
+
+A side record is written on an even cycle only while the free entries exceed
+the weights in flight and no histogram packet is open, so it never takes room
+that a slot was admitted on, and it never falls inside a histogram packet. The
+count is conservative. A scrub slot's eviction, for example, counts both in its
+weight and in the queue until the slot retires, which can hold off a slot while
+the queue drains. While ``exp_tready`` is 1 the FIFO drains one record per
+cycle, faster than the pipeline fills it, and admission binds only under
 backpressure. Loss therefore happens only at the elastic buffers, where it is
 counted.
 
@@ -607,10 +787,15 @@ slot in flight, and while drop totals are still queued.
 Throughput
 ~~~~~~~~~~
 
-The top takes one event in each even slot, 562.5 million events per second. The
-scrubber takes one slot in 8,192, and a histogram read-out takes 256 slots when
-it is asked for. The workload run counts scrub slots as slots in use when it
-measures cycles per event, and the measured figure is kept in the run records.
+The top takes one event in each even slot, 562.5 million events per second.
+The scrubber takes no slot in ordinary traffic, so a saturated workload
+measures exactly 2.0 core cycles per event, with keys spread over all sets and
+with keys concentrated on a few sets alike. Its fallback costs at most one slot
+in 1,023 (2.002 cycles per event), and traffic that stays in one physical way
+costs one slot in 8,184 (2.00024, the figure of the former scrubber), as
+section Scrubber and modular time derives. A histogram read-out takes 256
+slots when it is asked for. The workload runs count a fallback slot as a slot
+in use, and their measured figures are kept in the run records.
 
 Feed-through
 ~~~~~~~~~~~~
@@ -636,9 +821,9 @@ edge, X otherwise. All RTL and netlist simulations use it.
 
 The SRAMs have no reset. After the core reset is released, a sweep writes zero
 to addresses 0 to 255 of all 18 SRAMs, one address per cycle (256 cycles). No
-event is granted, no scrub runs and no record is sent until it ends, and the
-scrubber's timer starts only then. The sweep also removes entries stamped with
-the time count from before the reset.
+event is granted, no scrub step runs and no record is sent until it ends, and
+the scrubber's step timer starts only then. The sweep also removes entries
+stamped with the time count from before the reset.
 
 
 Resets
@@ -1047,6 +1232,16 @@ but the RTL's timing of these two steps is checked only by simulation. The
 message model ages the ways for the victim against the event's stamp, as the
 RTL does, and expires CE and CNP times after one step (2^20 counts).
 
+The scrubber in these runs is the former one, which took an even slot and
+checked the eight ways of a set at once. The scrub step of section Scrubber and
+modular time replaces it, and both models are to be extended with it before
+its RTL. The pipeline model gets the read of one way in an odd cycle beside the
+write of the slot in A9, the step's overlay, the pending invalidation in the
+overlay of later events with its rank, its write, drop and hold, and both
+fallback slots. The message model gets the step's pacing, its room in the FIFO
+and the one queued eviction. The runs above are then repeated. Until then no
+model run covers the step.
+
 The first runs found five faults in the rules as first written. Each fixed
 rule is stated in the interface, and each fault has a row in the review table
 (M1 to M5).
@@ -1071,7 +1266,10 @@ both read age 0, and the lower way was evicted even when it held the newer
 flow. A negative age now ranks below 0.
 
 Each counterexample becomes a testbench case, and the cases below are the ones
-that the testbench must carry.
+that the testbench must carry. TB9 to TB13 come from the design of the scrub
+step rather than from a counterexample. Each of them drives the top until the
+step in question falls on the set and way of the case, at the start times of
+section Scrubber and modular time.
 
 .. list-table::
    :header-rows: 1
@@ -1094,16 +1292,17 @@ that the testbench must carry.
      - victim with an out-of-order stamp
      - A new flow stamped before the last time of the newest flow of a full
        set. The newest flow stays, and with every way newer than the stamp,
-       way 0 goes.
+       the way of rank 0 goes.
    * - TB4
      - data stamped before the CNP
      - Tracked data stamped before a pending CNP of its flow, with a slope
        above the threshold. No rate cut.
    * - TB5
      - scrub held off
-     - ``exp_tready`` low across a scrub interval with an entry near the idle
-       limit, at a reduced count width. The entry's ages stay exact within the
-       0.93 ms limit.
+     - ``exp_tready`` held low across the start of a step, with an entry near
+       the idle limit, at a reduced count width, once for the limit at once
+       and once in two parts within a round. The step waits, takes no slot, and
+       the entry's ages stay exact within the 0.93 ms limit.
    * - TB6
      - the k - 3 retired write
      - Flows A, B, B and A granted back to back in one set. The second A
@@ -1115,9 +1314,41 @@ that the testbench must carry.
    * - TB8
      - M6, victim tie at the stamp
      - A full set in which every way was last seen at or after a new flow's
-       stamp, with a flow seen exactly at the stamp in a higher way than a
+       stamp, with a flow seen exactly at the stamp in a higher rank than a
        newer flow. The flow seen at the stamp is evicted, and the newer flow
        stays and joins its notification.
+   * - TB9
+     - events in flight on the scrubbed set
+     - A step on an idle way of set S while each of the three slots granted
+       just before its admission writes S, in three forms: a data event that
+       refreshes the way (no eviction), a CNP that hits it and keeps its idle
+       last time (one eviction), and a new flow that takes another way of S.
+       Records and table follow grant order with the step after those slots.
+   * - TB10
+     - a hit on a way that is being invalidated
+     - The idle flow's next event granted in each slot from the step's
+       admission on, while the invalidation is pending, in the cycle of its
+       write and in the two cycles after. The event misses and allocates again,
+       with exactly one eviction record. A new flow that allocates the way
+       before the invalidation is written keeps its entry.
+   * - TB11
+     - eviction records against FIFO room
+     - Steps that find idle ways while the FIFO is nearly full, drop totals are
+       queued and a histogram packet is open. No record is lost, none enters
+       the packet, evictions keep step order and leave before the remaining
+       drop totals.
+   * - TB12
+     - core reset in the middle of a step
+     - A core reset in each cycle of a step, from its admission to the end of
+       its invalidation's hold, with an idle way in the set. No eviction record
+       of the step follows the reset, and the table is empty after the sweep.
+   * - TB13
+     - all traffic in one way
+     - Saturated traffic whose flows all sit in one physical way, the way of an
+       idle entry in the set being checked, in two forms: busy before the read
+       and busy after it. A scrub slot or an empty slot is taken once for that
+       step, the entry is evicted within the bound, and the steps of the other
+       ways take no slot.
 
 
 Targets checked by the project's scripts
