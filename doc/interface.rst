@@ -798,9 +798,9 @@ transfer while the logic behind it is in reset.
 
 Events waiting in a buffer when it is flushed are lost and are not counted as
 drops. The same holds for a frame that has already been committed but whose
-event has not yet been written when its partition sees the core reset, and a
-configuration frame in that position writes its register only if it has passed
-classification. An event granted before the top sees a receive reset is
+event has not yet been written when its partition sees the core reset. Which
+configuration frames around a core reset write their registers is given below.
+An event granted before the top sees a receive reset is
 processed normally. A core reset can end an export packet early, and the
 receiver must treat the reset as the end of the stream. A core reset in the
 middle of a check ends it, its eviction record is lost if it has not yet been
@@ -829,6 +829,40 @@ The resets can be applied alone or together, in any order. A frame that starts
 in the first five ``rx_clk`` cycles after ``core_rst_n`` rises can be either
 discarded or committed. The derivation of these lengths is in the
 specification, section Resets.
+
+A partition sees a core reset in its receive domain from edge k + 1 of
+``rx_clk`` until edge r, exclusive. Edge k is the first rising edge of
+``rx_clk`` after ``core_rst_n`` falls. The reset reaches the partition's core
+side at once, whatever ``core_clk`` does, and crosses into the receive domain
+through a two-stage synchronizer. Edge r is the second rising edge of
+``rx_clk`` after the second rising edge of ``core_clk`` after ``core_rst_n``
+rises, because the release passes two stages on ``core_clk`` and then two on
+``rx_clk``. A configuration frame whose first transfer is accepted at edge s
+and whose last transfer is accepted at edge e then has the following outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edges of the frame
+     - Outcome
+   * - e at most k - 2
+     - committed, writes its register
+   * - e at least k - 1, and s before r
+     - discarded, writes nothing
+   * - s at r or later
+     - committed, writes its register
+
+The register write of a configuration frame is made at edge e + 3, unless the
+partition already sees the reset at edge e + 2. The frame whose last transfer
+is accepted at edge k - 1 is therefore discarded, although it ended before the
+reset reached the partition. If ``core_rst_n`` falls within the setup and hold
+window of a rising edge of ``rx_clk``, k is that edge or the next one. In the
+same way, each of the two edges that give r can be the next edge of its clock
+when ``core_rst_n`` rises at a ``core_clk`` edge, or when the core side's reset
+releases at an ``rx_clk`` edge. Of a frame that ends before the reset, only the
+register write remains, because its event is lost like any other event that
+has not been granted when ``core_rst_n`` falls.
 
 
 Scan mode

@@ -32,9 +32,14 @@ depend on the clock crossings, the testbench never looks inside the design for
 them. The scoreboard keeps every alignment of stamps to clock edges that the
 records seen so far allow, each with its own copy of the model, and drops
 those that a record contradicts. It learns the grant order among ports from
-the records. Frames that end close to a reset are optional, as the interface
-allows. Scrub evictions and drop totals
-are compared as a set, because their place among other records is free.
+the records. Events of frames that end close to a reset are optional, as the
+interface allows. A configuration frame around a core reset is judged exactly
+instead, by the rule of the interface, section Resets, from the receive and
+core clock edges around the reset, so the model's filter takes exactly the
+writes that the partition keeps. Only a clock edge within 2 ps of the change
+that it samples would leave such a frame open, and the testbench then reports
+a bench error. Scrub evictions and drop totals are compared as a set, because
+their place among other records is free.
 
 
 Top-level testbench
@@ -72,8 +77,12 @@ testbench is still being finished, and its runs below are the plan.
    * - resets
      - each receive reset and the core reset alone in mid-traffic, the core
        reset with every port in mid-frame and filter writes inside it, a
-       frame in the first receive cycle after each reset
-     - what each reset clears and keeps, the first joins after a core reset
+       frame in the first receive cycle after each reset, ``core_rst_n``
+       falling in each receive cycle from two before to four after the last
+       beat of a filter write
+     - what each reset clears and keeps, the first joins after a core reset,
+       which of the swept filter writes are kept (through the key of a
+       probe's join, against the model and the expected pattern 0000111)
    * - reset_min
      - power-up from a random state, each reset at its minimum length alone
        and together, and in each cycle of an event crossing
@@ -171,6 +180,9 @@ Each reset is tested in the following ways.
 * At the minimum length (8 receive cycles, 16 core cycles), alone and
   together, from a random start state, and with the assertion placed in each
   cycle of an event's transfer between the clocks.
+* With ``core_rst_n`` falling in each receive cycle from two cycles before to
+  four after the last transfer of a configuration frame on port 0. The filter
+  entry that the frame enables is probed after the reset.
 
 Four-state reset run
 ~~~~~~~~~~~~~~~~~~~~
@@ -355,12 +367,15 @@ more in control logic). Coverage is part of CI from RTL freeze. Mutants are part
 of it from the first landing whose testbench passes, and a surviving mutant
 leads to a better test.
 
-One mutant survives the current draw: in the partition, the flush term of the
-filter write (``~flush`` in ``config_write``) held at 1. It changes the outcome
-only for a configuration frame that ends within the cycle or two in which a
-core reset reaches the receive domain, where the interface leaves the outcome
-open, so no test at the ports can tell it apart. Catching it would need the
-interface to fix that cycle against both clocks.
+Mutant 98 of the current draw, in the partition, holds the flush term of the
+filter write (``~flush`` in ``config_write``) at 1. It changes only a
+configuration frame whose last transfer is accepted at edge k - 1 of the
+interface, section Resets, one receive cycle before the first edge after
+``core_rst_n`` falls. The interface fixes that frame as discarded, the
+scoreboard judges every configuration frame around a core reset by that rule,
+and the filter-write sweep of the ``resets`` run catches the mutant: the frame
+at offset 1 then writes the filter, and the probe's join carries the tracked
+key instead of the plain one. With it, no mutant of the draw survives.
 
 
 Equivalence and crossings

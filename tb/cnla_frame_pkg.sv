@@ -46,7 +46,6 @@ package cnla_frame_pkg;
     longint start_ps = 0;
     longint after_serial = -1;
     bit dropped = 0;
-    bit unchecked = 0;
     int phase = 0;
     int port = 0;
     longint serial = 0;

@@ -50,6 +50,14 @@ package cnla_model_pkg;
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
+  // Whether a frame is taken around one core reset, by the receive edges of its first and last transfers. The
+  // partition sees the reset from the edge after first_edge_after, the first receive edge after core_rst_n falls,
+  // until the edge before release_edge, and a frame's register write is made two edges after its last transfer.
+  function automatic bit taken_around_core_reset(longint first_edge, longint last_edge,
+                                                 longint first_edge_after, longint release_edge);
+    return last_edge <= first_edge_after - 2 || first_edge >= release_edge;
+  endfunction
+
   // Event as the partition forms it
   class port_event;
     bit [1:0] kind = KIND_DATA;
@@ -111,8 +119,9 @@ package cnla_model_pkg;
       return {bytes[offset], bytes[offset + 1], bytes[offset + 2], bytes[offset + 3]};
     endfunction
 
-    // Classify one committed frame, or return null when it gives no event
-    function port_event parse(byte unsigned bytes[$], bit error);
+    // Classify one committed frame, or return null when it gives no event. A configuration frame writes its
+    // register only if commit is 1.
+    function port_event parse(byte unsigned bytes[$], bit error, bit commit = 1);
       int length;
       int l3;
       int udp;
@@ -177,7 +186,7 @@ package cnla_model_pkg;
         result.kind = KIND_CONFIG;
         result.key = {bytes[bth + 12], bytes[bth + 13], bytes[bth + 14], bytes[bth + 15], bytes[bth + 16],
                       bytes[bth + 17], bytes[bth + 18], bytes[bth + 19]};
-        write(result.key[63:48], result.key[47:0]);
+        if (commit) write(result.key[63:48], result.key[47:0]);
         return result;
       end
 

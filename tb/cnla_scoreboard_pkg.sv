@@ -101,6 +101,7 @@ package cnla_scoreboard_pkg;
     longint core_window_ps;
     longint rx_window_ps;
     longint release_window_ps;
+    longint sync_margin_ps;
 
     longint core_edge_ps[$];
     longint rx_edge_ps[8][$];
@@ -119,7 +120,6 @@ package cnla_scoreboard_pkg;
     frame held[8][$];
     bit processed[longint];
     bit tainted[bit [63:0]];
-    bit ignored_key[bit [63:0]];
 
     frame outbox[8][$];
     bit driver_busy[8];
@@ -148,6 +148,7 @@ package cnla_scoreboard_pkg;
       core_window_ps = 80_000;
       rx_window_ps = 60_000;
       release_window_ps = 6_000;
+      sync_margin_ps = 2;
       for (int p = 0; p < 8; p++) begin
         parsers[p] = new();
         drop_count[p] = 0;
@@ -331,15 +332,55 @@ package cnla_scoreboard_pkg;
     function frame_status_e status_of(frame item);
       frame_status_e status;
       longint release_ps;
-      status = FRAME_CERTAIN;
+      status = rx_status(item);
       foreach (core_assert_ps[i]) begin
         release_ps = i < core_release_ps.size() ? core_release_ps[i] : 64'h7FFF_FFFF_FFFF_FFFF;
         if (item.eof_ps >= core_assert_ps[i] && item.sof_ps < release_ps) return FRAME_DISCARDED;
         if (item.eof_ps >= core_assert_ps[i] && item.sof_ps < release_ps + release_window_ps) status = FRAME_OPTIONAL;
         if (item.eof_ps < core_assert_ps[i] && item.eof_ps >= core_assert_ps[i] - core_window_ps) status = FRAME_OPTIONAL;
       end
+      return status;
+    endfunction
+
+    // Events of a frame that ends shortly before a receive reset may be lost
+    function frame_status_e rx_status(frame item);
       foreach (rx_assert_ps[item.port][i]) begin
-        if (item.eof_ps < rx_assert_ps[item.port][i] && item.eof_ps >= rx_assert_ps[item.port][i] - rx_window_ps) status = FRAME_OPTIONAL;
+        if (item.eof_ps < rx_assert_ps[item.port][i] && item.eof_ps >= rx_assert_ps[item.port][i] - rx_window_ps) return FRAME_OPTIONAL;
+      end
+      return FRAME_CERTAIN;
+    endfunction
+
+    // First edge at or after a time, early and late by the margin of a synchronizer's sampling edge
+    function longint edge_after(const ref longint times[$], input longint time_ps, input bit late);
+      return count_below(times, late ? time_ps + sync_margin_ps : time_ps - sync_margin_ps);
+    endfunction
+
+    // Receive edge from which a partition no longer sees a core reset: the second after the second core edge
+    // after the release, or never if the release has not happened or its edges are still to come
+    function longint release_edge(int port, int reset_index, bit late);
+      longint core_index;
+      longint core_second;
+      if (reset_index >= core_release_ps.size()) return 64'h7FFF_FFFF_FFFF_FFFF;
+      core_index = edge_after(core_edge_ps, core_release_ps[reset_index], late) + 1;
+      if (core_index >= core_edge_ps.size()) return 64'h7FFF_FFFF_FFFF_FFFF;
+      core_second = core_edge_ps[core_index];
+      return edge_after(rx_edge_ps[port], core_second + 1, late) + 1;
+    endfunction
+
+    // A configuration frame around a core reset, as the interface gives it. An edge within the margin of the
+    // change it samples leaves the outcome open only where its two readings differ.
+    function frame_status_e config_status(frame item);
+      frame_status_e status;
+      bit taken_early;
+      bit taken_late;
+      status = rx_status(item);
+      foreach (core_assert_ps[i]) begin
+        taken_early = taken_around_core_reset(item.sof_edge, item.eof_edge,
+                                              edge_after(rx_edge_ps[item.port], core_assert_ps[i], 0), release_edge(item.port, i, 0));
+        taken_late = taken_around_core_reset(item.sof_edge, item.eof_edge,
+                                             edge_after(rx_edge_ps[item.port], core_assert_ps[i], 1), release_edge(item.port, i, 1));
+        if (!taken_early && !taken_late) return FRAME_DISCARDED;
+        if (taken_early != taken_late) status = FRAME_OPTIONAL;
       end
       return status;
     endfunction
@@ -426,16 +467,15 @@ package cnla_scoreboard_pkg;
       p = item.port;
       processed[item.serial] = 1;
 
-      // Leave out frames whose outcome the test judges itself
-      if (item.unchecked) return;
-
       // Count a frame that the test filled the buffer against
       if (item.dropped) begin
         drop_count[p] = drop_count[p] == 16'hFFFF ? drop_count[p] : drop_count[p] + 1;
         return;
       end
 
-      status = status_of(item);
+      // Judge a configuration frame by its edges, since its register write outlasts the reset
+      found = parsers[p].parse(item.bytes, item.error, 0);
+      status = (found != null && found.kind == KIND_CONFIG) ? config_status(item) : status_of(item);
       if (status == FRAME_DISCARDED) begin
         discarded_frames++;
         return;
@@ -557,7 +597,6 @@ package cnla_scoreboard_pkg;
 
     function void handle_record(action step);
       int alive;
-      if ((step.word[127:124] == RECORD_JOIN || step.word[127:124] == RECORD_CUT) && ignored_key.exists(step.word[63:0])) return;
       if (lazy) learn_from_record(step.word);
       alive = 0;
       foreach (candidates[i]) begin

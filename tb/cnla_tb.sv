@@ -881,19 +881,18 @@ module cnla_tb;
     settle();
   endtask
 
-  // A filter write whose frame ends around a core reset. With the reset applied in the half cycle before receive edge
-  // E + offset (E takes the last beat), the flush reaches the partition two or three edges later. The write is made
-  // from classification, which holds the frame between E + 2 and E + 3, so offset 0 never writes, offset 1 may
-  // write, and offsets from 2 on always write.
+  // A filter write whose frame ends around a core reset. With core_rst_n falling in the half cycle before receive
+  // edge E + offset, where E takes the last beat, the partition sees the reset from edge E + offset + 1. The write
+  // is made two edges after the last beat, so the interface keeps it from offset 2 on. Offsets below 0 put the
+  // reset inside the frame. The model judges the frame from the same edges, and the probe's join shows the filter.
   task automatic config_flush_sweep();
     flow_t flow;
     frame item;
-    frame probe;
     longint first_edge;
     int from;
     int waited;
     int key_seen;
-    bit wrote[int];
+    bit expected;
     string pattern;
 
     $display("resets: filter write ending at each receive cycle around a core reset");
@@ -903,12 +902,9 @@ module cnla_tb;
     write_register(0, 16'h000E, {flow.rp_qpn, flow.np_qpn});
     write_register(0, 16'h000F, 48'h0);
     settle();
-    board.ignored_key[tracked_key(flow)] = 1;
-    board.ignored_key[plain_key(flow)] = 1;
     pattern = "";
-    for (int offset = 0; offset <= 4; offset++) begin
+    for (int offset = -2; offset <= 4; offset++) begin
       item = builder.configuration(16'h000F, 48'h1, 64);
-      item.unchecked = 1;
       first_edge = board.rx_edge_ps[0].size() + 4;
       send_at_edge(0, item, first_edge, 0);
       while (board.rx_edge_ps[0].size() < first_edge + 1 + offset) @(negedge rx_clk[0]);
@@ -918,12 +914,8 @@ module cnla_tb;
 
       // Probe the entry with a marked data frame and its notification
       from = board.record_word_seen.size();
-      probe = data_of(flow, 1, 64);
-      probe.unchecked = 1;
-      send(0, probe, 4);
-      probe = cnp_of(flow, 64);
-      probe.unchecked = 1;
-      send(0, probe, 8);
+      send(0, data_of(flow, 1, 64), 4);
+      send(0, cnp_of(flow, 64), 8);
       key_seen = 0;
       waited = 0;
       while (key_seen == 0 && waited < 2000) begin
@@ -934,18 +926,20 @@ module cnla_tb;
           if (board.record_word_seen[i][127:124] == RECORD_JOIN && board.record_word_seen[i][63:0] == plain_key(flow)) key_seen = 1;
         end
       end
-      if (key_seen == 0) board.error($sformatf("resets: no join from the probe after offset %0d", offset));
-      wrote[offset] = key_seen == 2;
-      pattern = {pattern, wrote[offset] ? "1" : "0"};
-      if (offset <= 0 && wrote[offset]) board.error($sformatf("resets: filter written with the core reset %0d cycles after the last beat", offset));
-      if (offset >= 2 && !wrote[offset]) board.error($sformatf("resets: filter not written with the core reset %0d cycles after the last beat", offset));
-      if (offset > 0 && wrote[offset - 1] && !wrote[offset]) board.error($sformatf("resets: filter write lost at offset %0d but kept at %0d", offset, offset - 1));
+      expected = offset >= 2;
+      pattern = {pattern, key_seen == 2 ? "1" : (key_seen == 1 ? "0" : "-")};
+      if (key_seen == 0) begin
+        board.error($sformatf("resets: no join from the probe after offset %0d", offset));
+      end else if ((key_seen == 2) != expected) begin
+        board.error($sformatf("resets: filter %0s with core_rst_n falling %0d receive cycles after the last beat",
+                              expected ? "not written" : "written", offset));
+      end
 
-      // Put the entry back the way the model has it
+      // Clear the entry again
       write_register(0, 16'h000F, 48'h0);
       settle();
     end
-    $display("resets: filter written at offsets 0 to 4: %s", pattern);
+    $display("resets: filter written at offsets -2 to 4: %s (expected 0000111)", pattern);
     core_reset(16);
     foreach (set_load[s]) set_load[s] = 0;
     wait_core(300);
