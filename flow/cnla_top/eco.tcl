@@ -37,6 +37,11 @@ if {[report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $level_dir/reports/5_eco_route_drc.rpt
 }
+# Route once more where the rounds left violations, then stop unless none remain
+if {[route_violations $level_dir/reports/5_eco_route_left.rpt] > 0} {
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $level_dir/reports/5_eco_route_drc.rpt
+}
 require_clean_route $level_dir/reports/5_eco_route_check.rpt
 require_top_layer $top_layer
 

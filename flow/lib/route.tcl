@@ -32,8 +32,8 @@ proc global_route_clean {report_file} {
   }
 }
 
-# Count the router's violations that are left, and stop unless there are none
-proc require_clean_route {report_file} {
+# Count the router's violations that are left
+proc route_violations {report_file} {
   tee -variable printed [list detailed_route -check_only -output_drc $report_file]
   set counts [regexp -all -inline {Number of violations = (\d+)} $printed]
   if {[llength $counts] == 0} {
@@ -41,6 +41,12 @@ proc require_clean_route {report_file} {
   }
   set count [lindex $counts end]
   puts "Routing: $count violations left after detailed routing"
+  return $count
+}
+
+# Stop unless the router's check finds no violation
+proc require_clean_route {report_file} {
+  set count [route_violations $report_file]
   if {$count > 0} {
     error "$count routing violations remain, see $report_file"
   }
