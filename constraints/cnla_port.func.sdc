@@ -25,19 +25,17 @@ source /opt/signoff/sdc.tcl
 # MAC stream
 # The MAC launches on rx_clk as it reaches the top's port, where the top has
 # no register of its own on that clock, so the stream is timed from the clock
-# at this pin rather than from the registers' mean arrival. The top's clock
-# path to the pin (its tree buffer, about 50 ps at FF) is longer than its data
-# path, so the top's 60 ps minimum leaves 10 ps here, and hold repair pads each
-# input past this tree's insertion. The maximum adds 30 ps to the top's 580 ps
-# for the top's input buffer and about 10 um of wire. mac_tready gets the
-# mirror of the MAC's own 580 ps, plus 30 ps for the top's output buffer and
-# 100 ps for the top's clock buffer, which clocks this pin that much after the
-# top's port at SS. With 30 ps alone, the flat timing of both levels missed
-# mac_tready by 53 ps.
+# at this pin rather than from the registers' mean arrival. At the top, each
+# MAC port and rx_clk pass one buffer in the row strip between the die edge
+# and this edge, about 2 um of wire each. The maximum adds 20 ps to the top's
+# 580 ps for the data buffer, and the minimum takes 15 ps off the top's 60 ps
+# for a clock buffer faster than the data's. mac_tready gets the mirror of
+# the MAC's own 580 ps, plus 20 ps for the top's clock buffer ahead of this
+# pin, 20 ps for its output buffer and 10 ps of wire.
 set mac_inputs [get_ports {mac_tdata* mac_tkeep* mac_tvalid mac_tlast mac_tuser}]
-set_input_delay -clock rx_clk -max 610 $mac_inputs
-set_input_delay -clock rx_clk -min 10 $mac_inputs
-set_output_delay -clock rx_clk -max 710 [get_ports mac_tready]
+set_input_delay -clock rx_clk -max 600 $mac_inputs
+set_input_delay -clock rx_clk -min 45 $mac_inputs
+set_output_delay -clock rx_clk -max 630 [get_ports mac_tready]
 set_output_delay -clock rx_clk -min 0 [get_ports mac_tready]
 
 # Event interface

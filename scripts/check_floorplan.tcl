@@ -111,8 +111,11 @@ if {$level eq "cnla_port"} {
 
 # Utilisation
 set measured [utilisation $footprint_masters]
-verdict [expr {$measured <= $utilisation_target && $measured >= $utilisation_target - 0.10}] \
-  [format "utilisation %.1f%% within 10 points under the %.0f%% target" [expr {100 * $measured}] [expr {100 * $utilisation_target}]]
+# Placement holds the synthesized, scan and port cells. The clock trees, hold
+# pads and the ECO then add about 6 points in the partition and 1 at the top
+# on the way to the routed target, so the placed figure lies up to 8 under it.
+verdict [expr {$measured <= $utilisation_target && $measured >= $utilisation_target - 0.08}] \
+  [format "utilisation %.1f%% within 8 points under the %.0f%% target" [expr {100 * $measured}] [expr {100 * $utilisation_target}]]
 verdict [expr {abs($target_utilisation - $utilisation_target) < 1e-6}] \
   [format "the flow sizes the die for %.0f%%" [expr {100 * $target_utilisation}]]
 
@@ -262,7 +265,8 @@ if {$level eq "cnla_top"} {
     set boxes [dict get $rows $row]
     verdict [expr {[lsort -integer -index 0 $boxes] eq $boxes}] "the $row row runs west to east"
     set edge_gap [expr {$row eq "north" ? [$die yMax] - [lindex $boxes 0 3] : [lindex $boxes 0 2] - [$die yMin]}]
-    verdict [expr {$edge_gap <= round(2.0 * $dbu)}] "the $row row lies [um $edge_gap] um from the die edge"
+    # The gap holds the core margin and the strip of rows for the MAC port buffers
+    verdict [expr {$edge_gap <= round(3.5 * $dbu)}] "the $row row lies [um $edge_gap] um from the die edge, at most 3.5"
     for {set i 1} {$i < 4} {incr i} {
       set west [lindex $boxes [expr {$i - 1}]]
       set east [lindex $boxes $i]

@@ -35,8 +35,8 @@ reason = "scan flip-flops are swapped in after the floorplan and chained after g
 [[timing.port]]
 name = "mac_t*"
 modes = ["func"]
-input_ns = [0.010, 0.610]
-output_ns = [0.0, 0.610]
+input_ns = [0.045, 0.600]
+output_ns = [0.0, 0.630]
 against = "pin"
 
 [[timing.port]]

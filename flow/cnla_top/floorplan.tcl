@@ -170,18 +170,30 @@ foreach entry $band {
 require_legal_macros
 
 # Keep logic out of the partition rows, channels and side margins included
+# The strips beside the MAC edges keep their rows for the port buffers.
 set spine_bottom_dbu [expr {round($spine_bottom * $dbu)}]
 set spine_top_dbu [expr {round($spine_top * $dbu)}]
+set north_edge [expr {$north_y + $partition_height}]
+set south_edge $south_y
+set row_spans [list [list $spine_bottom $spine_top] [list $north_edge $die_height] [list 0 $south_edge]]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $spine_bottom_dbu || [[$row getBBox] yMax] > $spine_top_dbu} {
+  set bottom [expr {double([[$row getBBox] yMin]) / $dbu}]
+  set top [expr {double([[$row getBBox] yMax]) / $dbu}]
+  set kept 0
+  foreach span $row_spans {
+    if {$bottom >= [lindex $span 0] - 1e-6 && $top <= [lindex $span 1] + 1e-6} {
+      set kept 1
+    }
+  }
+  if {!$kept} {
     odb::dbRow_destroy $row
   }
 }
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
-create_blockage -region [list $core_left [expr {double([$core yMin]) / $dbu}] $core_right $spine_bottom]
-create_blockage -region [list $core_left $spine_top $core_right [expr {double([$core yMax]) / $dbu}]]
+create_blockage -region [list $core_left $south_edge $core_right $spine_bottom]
+create_blockage -region [list $core_left $spine_top $core_right $north_edge]
 
 # Place the MAC streams across from their partitions
 for {set column 0} {$column < 4} {incr column} {

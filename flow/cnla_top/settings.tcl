@@ -48,12 +48,18 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 # Count top cells, taps and memories against the die less the partition footprints
 set target_utilisation 0.46
 # Allow for the buffers on the long wires across the spine, the port buffers
-# and the hold buffers of both modes, which grew the cells by 62% to routing
-set growth_allowance 0.70
+# and the hold buffers of both modes. The routed top of commit 107be32 held
+# 7,736.9 um2 of cells, taps aside, against 4,808.0 um2 synthesized with its
+# scan flops, 61% more.
+set growth_allowance 0.61
 set channel_width 10.0
 set side_margin 5.0
-set outer_margin 1.62
 set core_margin 1.08
+# Keep a strip of rows between the die edge and each partition's MAC edge for
+# the top's buffers on the MAC ports and rx_clk, so that each sits beside its
+# pin. The first four rows from the partition lie under the macro halo.
+set mac_strip_rows 8
+set outer_margin [expr {$core_margin + $mac_strip_rows * 0.27}]
 # Leave each strip beside the band room for half the feed-through and its registers
 set strip_minimum 12.0
 set width_step 0.432
