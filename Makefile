@@ -34,8 +34,17 @@ help:
 	@echo "make checks    the project's own target checks on both levels' sign-off outputs, flat timing included"
 	@echo "make signoff   both levels from a clean checkout as far as the flow goes, then sign-off"
 
-# Landing checks, in the order CI runs them
-test: tools-check ci-bench unit-port unit-top ci-flow equiv-placed-port ci-early ci-check check-top
+# Landing checks. The bench's sign-off runs beside the other checks, which keep
+# their order and take THREADS cores, so that test needs SIGNOFF_JOBS + THREADS.
+CI_CHECKS = unit-port unit-top ci-flow equiv-placed-port ci-early ci-check check-top
+
+test: tools-check
+	@$(MAKE) --no-print-directory ci-bench & bench=$$!; \
+	  $(MAKE) --no-print-directory SIGNOFF_JOBS=$(THREADS) $(CI_CHECKS); checks=$$?; \
+	  wait $$bench; bench_status=$$?; \
+	  [ $$bench_status -eq 0 ] || echo "test: the bench's sign-off failed"; \
+	  [ $$checks -eq 0 ] || echo "test: a check beside the bench failed"; \
+	  [ $$bench_status -eq 0 ] && [ $$checks -eq 0 ]
 	@echo "test: every landing check passed"
 
 # Run the bench through sign-off on the RTL
