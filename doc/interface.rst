@@ -830,8 +830,8 @@ in the first five ``rx_clk`` cycles after ``core_rst_n`` rises can be either
 discarded or committed. The derivation of these lengths is in the
 specification, section Resets.
 
-A partition sees a core reset in its receive domain from edge k + 1 of
-``rx_clk`` until edge r, exclusive. Edge k is the first rising edge of
+A partition sees a core reset in its receive domain at the edges of ``rx_clk``
+from k + 1 to r - 1. Edge k is the first rising edge of
 ``rx_clk`` after ``core_rst_n`` falls. The reset reaches the partition's core
 side at once, whatever ``core_clk`` does, and crosses into the receive domain
 through a two-stage synchronizer. Edge r is the second rising edge of
