@@ -2,13 +2,18 @@
 
 include tools/tools.mk
 
-.PHONY: views views-top handoff-always
+.PHONY: views views-top views-check handoff-always
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-HANDOFF_DIR = $(BUILD)/handoff
+PYTHON_EXE ?= python3
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_LEVELS = cnla_port cnla_top
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func scan
 HANDOFF_SDC = constraints/derates.tcl constraints/drive_load.tcl
+HANDOFF_LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 # Top views: one corner a session, the abstract from the slow one
 views-top: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/cnla_top/cnla_top_$(corner).lib)
@@ -32,26 +37,100 @@ $(BUILD)/cnla_top/cnla_top.lef: $(BUILD)/cnla_top/cnla_top_SS.lib
 	@test -f $@
 
 # Parasitics of each final layout, from the one set of extraction rules that serves every corner
-$(BUILD)/%/6_final.spef: $(BUILD)/%/final.gds flow/handoff/write_spef.tcl
-	@echo "views: $* parasitics, log in $(BUILD)/$*/logs/spef.log"
+$(HANDOFF_WORK)/%.spef: $(BUILD)/%/final.gds flow/handoff/write_spef.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "views: $* parasitics, log in $(HANDOFF_WORK)/logs/$*_spef.log"
 	@FLOW_HOME=$(FLOW_HOME) FINAL_DB=$(BUILD)/$*/6_final.odb FINAL_SPEF=$@ $(PNR) -exit flow/handoff/write_spef.tcl \
-	  > $(BUILD)/$*/logs/spef.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/spef.log; exit 1; }
+	  > $(HANDOFF_WORK)/logs/$*_spef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/$*_spef.log; rm -f $@; exit 1; }
 
-# Gather each level's GDS, LEF, Liberty, netlist, parasitics and constraints
-# $(1): level
-define handoff_level
-	@rm -rf $(HANDOFF_DIR)/$(1)
-	@mkdir -p $(HANDOFF_DIR)/$(1)/constraints
-	@cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	@cp $(BUILD)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
-	@cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	@cp $(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	@cp $(BUILD)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
-	@cp constraints/$(1).func.sdc constraints/$(1).scan.sdc $(HANDOFF_SDC) $(HANDOFF_DIR)/$(1)/constraints/
-	@cd $(HANDOFF_DIR)/$(1) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
-	@echo "views: $(1) in $(HANDOFF_DIR)/$(1): $$(ls $(HANDOFF_DIR)/$(1) | tr '\n' ' ')"
+# Clock latencies of one level at one corner in one mode, on the hand-off parasitics
+# The top adds the partition's own figures behind each copy's clock pin.
+# $(1): level, $(2): corner, $(3): mode, $(4): further inputs
+define handoff_latency
+$(HANDOFF_WORK)/$(1)/latency_$(2)_$(3).txt: $(BUILD)/$(1)/final.gds $(HANDOFF_WORK)/$(1).spef flow/handoff/clock_latency.tcl \
+  constraints/$(1).$(3).sdc $(HANDOFF_SDC) flow/$(1)/settings.tcl $(4)
+	@mkdir -p $(HANDOFF_WORK)/$(1) $(HANDOFF_WORK)/logs
+	@echo "views: $(1) clock latencies at $(2) in $(3) mode, log in $(HANDOFF_WORK)/logs/$(1)_latency_$(2)_$(3).log"
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LATENCY_LEVEL=$(1) LATENCY_CORNER=$(2) LATENCY_MODE=$(3) \
+	  LATENCY_SPEF=$(HANDOFF_WORK)/$(1).spef LATENCY_ROWS=$$@ \
+	  LATENCY_SDC=$(HANDOFF_WORK)/$(1)/$(1).$(3).written.sdc LATENCY_PARTITION=$(HANDOFF_WORK)/cnla_port.clock_latency.txt \
+	  $(PNR) -exit flow/handoff/clock_latency.tcl > $(HANDOFF_WORK)/logs/$(1)_latency_$(2)_$(3).log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(HANDOFF_WORK)/logs/$(1)_latency_$(2)_$(3).log | tail -n 20; rm -f $$@; exit 1; }
 endef
 
-views: gds-port views-port gds-top views-top $(BUILD)/cnla_port/6_final.spef $(BUILD)/cnla_top/6_final.spef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_latency,cnla_port,$(corner),$(mode)))\
+  $(eval $(call handoff_latency,cnla_top,$(corner),$(mode),$(HANDOFF_WORK)/cnla_port.clock_latency.txt $(BUILD)/cnla_port/cnla_port_$(corner).lib))))
+
+# Join a level's rows, functional mode first
+$(HANDOFF_WORK)/%.clock_latency.txt: \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/%/latency_$(corner)_$(mode).txt))
+	@{ echo "# Clock latency of $* from each clock's port, in ps, midway between early and late arrival"; \
+	  echo "# clock   corner mode sinks                   count     min    mean     max"; \
+	  cat $^; } > $@
+	@echo "views: wrote $@"
+
+# The constraints as the timer holds them come from the slow corner's session
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(HANDOFF_WORK)/$(level)/$(level).$(mode).written.sdc: $(HANDOFF_WORK)/$(level)/latency_SS_$(mode).txt ; @test -f $$@)))
+
+# Trace the scan chains in each final netlist and hold them to the flow's log
+$(HANDOFF_WORK)/cnla_port.scan_chains.txt: $(BUILD)/cnla_port/final.gds scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@python3 scripts/scan_chains.py --netlist $(BUILD)/cnla_port/6_final.v --top cnla_port \
+	  --log cnla_port=$(BUILD)/cnla_port/logs/3_place.log --package $(HANDOFF_WORK)/cnla_port_chains_pkg.sv --table $@ \
+	  > $(HANDOFF_WORK)/logs/cnla_port_chains.log || { cat $(HANDOFF_WORK)/logs/cnla_port_chains.log; rm -f $@; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/logs/cnla_port_chains.log
+
+$(HANDOFF_WORK)/cnla_top.scan_chains.txt: $(BUILD)/cnla_top/final.gds $(BUILD)/cnla_port/final.gds scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@python3 scripts/scan_chains.py --netlist $(BUILD)/cnla_top/6_final.v --netlist $(BUILD)/cnla_port/6_final.v \
+	  --top cnla_top --log cnla_top=$(BUILD)/cnla_top/logs/3_place.log --log cnla_port=$(BUILD)/cnla_port/logs/3_place.log \
+	  --package $(HANDOFF_WORK)/cnla_top_chains_pkg.sv --table $@ \
+	  > $(HANDOFF_WORK)/logs/cnla_top_chains.log || { cat $(HANDOFF_WORK)/logs/cnla_top_chains.log; rm -f $@; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/logs/cnla_top_chains.log
+
+# Everything that one level hands off
+# $(1): level
+handoff_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/6_final.v \
+  $(HANDOFF_WORK)/$(1).spef $(HANDOFF_WORK)/$(1).clock_latency.txt $(HANDOFF_WORK)/$(1).scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1).$(mode).written.sdc constraints/$(1).$(mode).sdc) $(HANDOFF_SDC)
+
+# Gather one level's views, with the constraints that sign-off reads and the files they source
+# $(1): level
+define handoff_level
+	@mkdir -p $(HANDOFF_DIR)/$(1)/constraints
+	@cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	@cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
+	@cp $(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	@cp $(HANDOFF_WORK)/$(1).spef $(HANDOFF_WORK)/$(1).clock_latency.txt $(HANDOFF_WORK)/$(1).scan_chains.txt $(HANDOFF_DIR)/$(1)/
+	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1).$(mode).written.sdc) $(HANDOFF_DIR)/$(1)/
+	@cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(1)/constraints/
+	@echo "views: $(1) in $(HANDOFF_DIR)/$(1): $$(cd $(HANDOFF_DIR)/$(1) && find . -type f | sort | sed 's|^\./||' | tr '\n' ' ')"
+endef
+
+# Gather both levels, a README and the checksums, then check the views against each other
+views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) flow/handoff/README.txt
+	@rm -rf $(HANDOFF_DIR)
 	$(call handoff_level,cnla_port)
 	$(call handoff_level,cnla_top)
+	@{ cat flow/handoff/README.txt; echo; \
+	  echo "Built from commit $$(git describe --always --dirty 2>/dev/null || echo unknown) of the repository."; \
+	  } > $(HANDOFF_DIR)/README.txt
+	@cd $(HANDOFF_DIR) && sha256sum README.txt $$(find $(HANDOFF_LEVELS) -type f | sort) > SHA256SUMS
+	@echo "views: $(HANDOFF_DIR)/README.txt and SHA256SUMS"
+	@$(MAKE) --no-print-directory views-check
+
+# Check each level's views against its routed DEF and its sign-off configuration
+# $(1): level, $(2): further options
+check_level = $(PYTHON_EXE) scripts/check_views.py --level $(1) --handoff $(HANDOFF_DIR) --def $(BUILD)/$(1)/final.def \
+  --config signoff/$(1).toml --layer-map $(HANDOFF_LAYER_MAP) $(2) 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1).log
+
+views-check:
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@set -o pipefail; status=0; \
+	  $(call check_level,cnla_port) || status=1; \
+	  $(call check_level,cnla_top,--partition cnla_port) || status=1; \
+	  if [ $$status -ne 0 ]; then echo "views-check: the views disagree or could not be read"; exit 1; fi
+	@echo "views-check: the views of both levels agree"
