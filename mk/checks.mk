@@ -10,9 +10,11 @@ CHECK_CORNERS = SS FF
 CHECKS_DIR = $(BUILD)/checks
 PORT_TIMING_CHECKS = $(addprefix checks-port-,$(CHECK_CORNERS))
 FLAT_CHECKS = $(addprefix checks-flat-,$(CHECK_CORNERS))
+VIEW_CORNERS = SS TT FF
+VIEW_CHECKS = $(addprefix checks-view-,$(VIEW_CORNERS))
 
-.PHONY: checks checks-port checks-top checks-port-area checks-top-area checks-placed-top \
-  $(PORT_TIMING_CHECKS) $(FLAT_CHECKS)
+.PHONY: checks checks-port checks-top checks-view checks-port-area checks-top-area checks-placed-top \
+  $(PORT_TIMING_CHECKS) $(FLAT_CHECKS) $(VIEW_CHECKS)
 
 # Inputs, by default the sign-off outputs of each level
 PORT_SIGNOFF_DIR ?= $(BUILD)/signoff/cnla_port
@@ -23,6 +25,7 @@ CHECK_PORT_SPEF_DIR ?= $(PORT_SIGNOFF_DIR)/parasitics
 CHECK_TOP_LAYOUT ?= $(TOP_SIGNOFF_DIR)/layout/final.def
 CHECK_TOP_NETLIST ?= $(TOP_SIGNOFF_DIR)/layout/final.v
 CHECK_TOP_SPEF_DIR ?= $(TOP_SIGNOFF_DIR)/parasitics
+CHECK_PORT_VIEW_DIR ?= $(BUILD)/cnla_port
 
 # Run one check script, show its verdicts and progress, and pass only on its
 # own count of no failures
@@ -35,11 +38,12 @@ define run_check
 	  || { echo "checks: $(1) gave no clean count"; exit 1; }
 endef
 
-checks: checks-port checks-top
+checks: checks-port checks-top checks-view
 	@echo "checks: every target check passed"
 
 checks-port: checks-port-area $(PORT_TIMING_CHECKS)
 checks-top: checks-top-area $(FLAT_CHECKS)
+checks-view: $(VIEW_CHECKS)
 
 # Run the router's shell on one thread for the area checks
 checks-port-area checks-top-area checks-placed-top: THREADS = $(CHECK_THREADS)
@@ -65,6 +69,18 @@ $(FLAT_CHECKS): checks-flat-%:
 	$(call run_check,flat/$*,flat,CHECK_CORNER=$* FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	  PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$*.spef PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$*.spef \
 	  CHECK_DIR=$(CHECKS_DIR)/flat $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
+
+# The partition's view against flat timing at each partition pin, one corner
+# a target: a flat session writes the pins' figures, and a session of the top
+# with the view compares its own with them
+$(VIEW_CHECKS): checks-view-%:
+	$(call run_check,view/$*_flat,view_flat,CHECK_CORNER=$* VIEW_SIDE=flat FLOW_HOME=$(FLOW_HOME) \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) PORT_NETLIST=$(CHECK_PORT_NETLIST) \
+	  TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$*.spef PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$*.spef \
+	  CHECK_DIR=$(CHECKS_DIR)/view $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/view_timing.tcl)
+	$(call run_check,view/$*,view,CHECK_CORNER=$* VIEW_SIDE=view FLOW_HOME=$(FLOW_HOME) \
+	  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$*.spef PORT_VIEW=$(CHECK_PORT_VIEW_DIR)/cnla_port_$*.lib \
+	  CHECK_DIR=$(CHECKS_DIR)/view $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/view_timing.tcl)
 
 # Write the placed top's netlist and estimated parasitics, to try the flat
 # check before the top is routed:

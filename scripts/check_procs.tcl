@@ -393,3 +393,103 @@ proc judge_bus {name corner arrivals delay_limit skew_limit} {
     [format "%s at %s: skew %.1f ps over %d bits (arrivals %.1f to %.1f ps), limit %.0f ps" \
     $name $corner [expr {$last - $first}] [dict size $arrivals] $first $last $skew_limit]
 }
+
+# Read both levels flat at one corner and return the partition copies
+# The partition's Liberty view is left out, so that each copy links to the
+# partition's netlist, and each copy reads the partition's parasitics.
+proc read_flat_design {platform_dir corner top_netlist port_netlist top_parasitics port_parasitics} {
+  read_corner_views $platform_dir $corner
+  link_netlists cnla_top [list $port_netlist $top_netlist]
+  set copies [lsort [lmap cell [get_cells -filter "ref_name == cnla_port" *] {get_full_name $cell}]]
+  if {$copies ne {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}} {
+    give_up "expected u_port0 to u_port7 as partition copies, found: $copies"
+  }
+  foreach copy $copies {
+    if {[llength [get_cells -quiet $copy/*]] == 0} {
+      give_up "$copy has no cells: the partition netlist does not define cnla_port"
+    }
+  }
+  puts "Design: [llength $copies] partition copies linked to $port_netlist"
+  read_parasitics $top_parasitics
+  foreach copy $copies {
+    read_parasitics $port_parasitics $copy
+  }
+  puts "Parasitics: $top_parasitics, and $port_parasitics under each copy"
+  require_annotation
+  return $copies
+}
+
+# Find the timing vertices that stand for one pin of a partition copy
+# An output is read at the top's loads of its net, which are the same cells
+# in both settings. An input is read at the view's own pin, or in a flat run
+# at the partition's loads on the net inside the copy.
+proc partition_pin_vertices {copy port setting} {
+  set pin [get_pins -quiet $copy/$port]
+  if {[llength $pin] != 1} {
+    give_up "no pin $copy/$port"
+  }
+  set direction [get_property $pin direction]
+  if {$direction ne "output" && $setting eq "view"} {
+    return $pin
+  }
+  set net [expr {$direction eq "output" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $copy/$port]}]
+  set vertices {}
+  foreach load [get_pins -quiet -of_objects $net] {
+    if {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical]} {
+      lappend vertices $load
+    }
+  }
+  if {$direction eq "output"} {
+    lappend vertices {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+  }
+  return $vertices
+}
+
+# Take the worst value of some timing properties over some vertices, or "-" where none is timed
+proc worst_property {vertices properties side} {
+  set worst "-"
+  foreach vertex $vertices {
+    foreach property $properties {
+      set value [get_property $vertex $property]
+      if {![string is double -strict $value] || abs($value) > 1e20} {
+        continue
+      }
+      if {$worst eq "-" || ($side eq "low" ? $value < $worst : $value > $worst)} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+
+# Measure every compared pin of every partition copy
+# Each group is a name, a kind and a list of port patterns. A slack group
+# gives the setup and hold slack of the worst paths through each pin, an
+# arrival group the late arrival at the pin. Returns a dictionary from copy
+# and port to group, kind and the two values.
+proc partition_pin_table {copies groups setting} {
+  set table [dict create]
+  foreach copy $copies {
+    foreach {group kind patterns} $groups {
+      foreach pattern $patterns {
+        set pins [get_pins -quiet $copy/$pattern]
+        if {[llength $pins] == 0} {
+          give_up "no pin of $copy matches $pattern"
+        }
+        foreach pin $pins {
+          set port [string range [get_full_name $pin] [string length $copy/] end]
+          set vertices [partition_pin_vertices $copy $port $setting]
+          if {$kind eq "slack"} {
+            set first [worst_property $vertices slack_max low]
+            set second [worst_property $vertices slack_min low]
+          } else {
+            set first [worst_property $vertices {arrival_max_rise arrival_max_fall} high]
+            set second "-"
+          }
+          dict set table [list $copy $port] [list $group $kind $first $second]
+        }
+      }
+    }
+  }
+  return $table
+}
