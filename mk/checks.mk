@@ -7,14 +7,17 @@ FLOW_HOME ?= /opt/orfs/flow
 STA ?= sta
 CHECK_THREADS ?= 1
 CHECK_CORNERS = SS FF
+FLAT_CORNERS = SS TT FF
+FLAT_MODES = func scan
 CHECKS_DIR = $(BUILD)/checks
 PORT_TIMING_CHECKS = $(addprefix checks-port-,$(CHECK_CORNERS))
-FLAT_CHECKS = $(addprefix checks-flat-,$(CHECK_CORNERS))
-VIEW_CORNERS = SS TT FF
+FLAT_CORNER_CHECKS = $(addprefix checks-flat-,$(FLAT_CORNERS))
+FLAT_CHECKS = $(foreach mode,$(FLAT_MODES),$(addprefix checks-flat-$(mode)-,$(FLAT_CORNERS)))
+VIEW_CORNERS = $(FLAT_CORNERS)
 VIEW_CHECKS = $(addprefix checks-view-,$(VIEW_CORNERS))
 
 .PHONY: checks checks-port checks-top checks-view checks-port-area checks-top-area checks-placed-top \
-  $(PORT_TIMING_CHECKS) $(FLAT_CHECKS) $(VIEW_CHECKS)
+  $(PORT_TIMING_CHECKS) $(FLAT_CORNER_CHECKS) $(FLAT_CHECKS) $(VIEW_CHECKS)
 
 # Inputs, by default the sign-off outputs of each level
 PORT_SIGNOFF_DIR ?= $(BUILD)/signoff/cnla_port
@@ -64,10 +67,14 @@ $(PORT_TIMING_CHECKS): checks-port-%:
 	  PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$*.spef CHECK_DIR=$(CHECKS_DIR)/cnla_port \
 	  $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/port_timing.tcl)
 
-# Both levels flat, one corner a session
+# Both levels flat, one corner and mode a session, such as checks-flat-scan-TT
+# checks-flat-SS runs both modes at SS.
+$(FLAT_CORNER_CHECKS): checks-flat-%: $(foreach mode,$(FLAT_MODES),checks-flat-$(mode)-%)
+
 $(FLAT_CHECKS): checks-flat-%:
-	$(call run_check,flat/$*,flat,CHECK_CORNER=$* FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  PORT_NETLIST=$(CHECK_PORT_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$*.spef PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$*.spef \
+	$(call run_check,flat/$(subst -,_,$*),flat,CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLOW_HOME=$(FLOW_HOME) TOP_NETLIST=$(CHECK_TOP_NETLIST) PORT_NETLIST=$(CHECK_PORT_NETLIST) \
+	  TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef PORT_SPEF=$(CHECK_PORT_SPEF_DIR)/$(word 2,$(subst -, ,$*)).spef \
 	  CHECK_DIR=$(CHECKS_DIR)/flat $(STA) -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl)
 
 # The partition's view against flat timing at each partition pin, one corner

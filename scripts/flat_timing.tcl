@@ -6,15 +6,19 @@ source scripts/check_procs.tcl
 set check_name flat
 
 set corner [setting CHECK_CORNER]
+set mode [setting CHECK_MODE func]
+if {$mode ni {func scan}} {
+  give_up "CHECK_MODE must be func or scan, not $mode"
+}
 set platform_dir [setting FLOW_HOME]/platforms/asap7
 set top_netlist [setting TOP_NETLIST]
 set port_netlist [setting PORT_NETLIST]
 set top_parasitics [setting TOP_SPEF]
 set port_parasitics [setting PORT_SPEF]
-set sdc_file [setting FLAT_SDC constraints/cnla_flat.func.sdc]
+set sdc_file [setting FLAT_SDC constraints/cnla_flat.$mode.sdc]
 set out_dir [setting CHECK_DIR build/checks/flat]
 file mkdir $out_dir
-puts "flat: both levels at $corner, reports in $out_dir"
+puts "flat: both levels at $corner in $mode mode, reports in $out_dir"
 
 # Inputs
 require_file $top_netlist "top netlist"
@@ -24,44 +28,43 @@ require_file $port_parasitics "partition parasitics"
 require_file $sdc_file "flat constraints"
 
 # Read one corner and link the top over the partition's netlist
-# The partition's Liberty view is left out, so that each copy links to its netlist.
-read_corner_views $platform_dir $corner
-link_netlists cnla_top [list $port_netlist $top_netlist]
-set copies [lsort [lmap cell [get_cells -filter "ref_name == cnla_port" *] {get_full_name $cell}]]
-if {$copies ne {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7}} {
-  give_up "expected u_port0 to u_port7 as partition copies, found: $copies"
-}
-foreach copy $copies {
-  if {[llength [get_cells -quiet $copy/*]] == 0} {
-    give_up "$copy has no cells: the partition netlist does not define cnla_port"
-  }
-}
-puts "Design: [llength $copies] partition copies linked to $port_netlist"
-
-# Parasitics of the top and of each copy
-read_parasitics $top_parasitics
-foreach copy $copies {
-  read_parasitics $port_parasitics $copy
-}
-puts "Parasitics: $top_parasitics, and $port_parasitics under each copy"
-require_annotation
-
+set copies [read_flat_design $platform_dir $corner $top_netlist $port_netlist $top_parasitics $port_parasitics]
 read_checked_constraints $sdc_file
 set scene_name [session_scene]
 
 # Slack per clock
-puts "Timing: [expr {$corner eq "SS" ? "setup and hold" : "hold"}] of every clock at $corner"
-set setup_report $out_dir/${corner}_setup.rpt
-set hold_report $out_dir/${corner}_hold.rpt
+puts "Timing: setup and hold of every clock at $corner in $mode mode"
+set setup_report $out_dir/${mode}_${corner}_setup.rpt
+set hold_report $out_dir/${mode}_${corner}_hold.rpt
 close [open $setup_report w]
 close [open $hold_report w]
-if {$corner eq "SS"} {
-  judge_slack max $corner "flat" $setup_report
+judge_slack max $corner "flat $mode" $setup_report
+judge_slack min $corner "flat $mode" $hold_report
+
+# Show the core clock's setup margin
+# In scan mode scan_clk clocks every register, core_clk's among them.
+if {$mode eq "func"} {
+  set found [clock_slack core_clk max]
+  if {[llength $found] == 0} {
+    give_up "no core_clk setup path at $corner"
+  }
+  puts [format "Margin: core_clk setup at %s in func mode: worst slack %+.1f ps at %s" $corner [lindex $found 0] [lindex $found 3]]
+} else {
+  set found [clock_slack scan_clk max]
+  if {[llength $found] == 0} {
+    give_up "no scan_clk setup path at $corner"
+  }
+  puts [format "Margin: core_clk setup at %s in scan mode: no core_clk, scan_clk clocks its registers, worst scan_clk setup slack %+.1f ps at %s" \
+    $corner [lindex $found 0] [lindex $found 3]]
 }
-judge_slack min $corner "flat" $hold_report
+
+# The trees, the time count and its spread are judged in functional mode
+if {$mode eq "scan"} {
+  finish
+}
 
 # Clock trees
-set tree_stream [open $out_dir/${corner}_latencies.txt w]
+set tree_stream [open $out_dir/${mode}_${corner}_latencies.txt w]
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*" *] -filter "name == clk"]
 if {[llength $sram_clocks] != 18} {
   give_up "expected 18 SRAM clock pins, found [llength $sram_clocks]"
@@ -102,7 +105,7 @@ close $tree_stream
 # Time count into each partition
 set delay_limit [limit gray_delay 800]
 set skew_limit [limit gray_skew 150]
-set table [open $out_dir/${corner}_time_count.txt w]
+set table [open $out_dir/${mode}_${corner}_time_count.txt w]
 puts $table "bit [join $copies { }]"
 set by_copy [dict create]
 foreach copy $copies {

@@ -1,0 +1,32 @@
+# Both levels flat, scan mode
+
+set here [file dirname [info script]]
+
+# Top
+# The top's scan constraints define scan_clk at the ports that feed the
+# partitions' clock pins as well. Once the partitions are flat, test_mode
+# holds each partition's clock muxes on its scan_clk pin, so the copies of
+# scan_clk at core_clk and rx_clkN stop at those muxes and at the top's own.
+source [file join $here cnla_top.scan.sdc]
+
+foreach n {0 1 2 3 4 5 6 7} {
+  set port u_port$n
+
+  # Time count
+  # Bound the Gray time count from the top's register through the
+  # partition's pin to its first synchronizer stage at the bus's 800 ps, as
+  # in functional mode. The partition bounds its own 250 ps from the pin in
+  # this mode too.
+  set_max_delay 800 -ignore_clock_latency -through [get_pins $port/tc_gray*]
+  # Drop hold on the time count: its first stage is a synchronizer, where a
+  # value taken one edge early is as good as one taken on time.
+  set_false_path -hold -through [get_pins $port/tc_gray*]
+
+  # Resets
+  # Bound each asynchronous reset from the top's port through the
+  # partition's pin to the clear pins of its synchronizers at 800 ps, the
+  # top's 500 ps and the partition's 300 ps together. Hold is already
+  # dropped from the ports.
+  set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n] -through [get_pins $port/core_rst_n]
+  set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n$n] -through [get_pins $port/rx_rst_n]
+}
