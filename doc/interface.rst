@@ -582,26 +582,27 @@ overflow, because each gap stops at 65,535 and n at 255.
 Scrubber
 ~~~~~~~~
 
-The scrubber checks one way of one set at a time, one check every 2,046
+The scrubber checks one way of one set at a time, one check every 2,040
 ``core_clk`` cycles. It checks the ways of set 0 in way order, then those of
-set 1, and so on, so each way of each set is checked once in 4,190,208 cycles
-(3.72 ms). A check takes its place in grant order. Events granted before the
+set 1, and so on, so each way of each set is checked once in 4,177,920 cycles
+(3.71 ms). A check takes its place in grant order. Events granted before the
 cycle in which it is admitted come before it, and events granted in that cycle
 or later come after it. Its time t_s is the time count in that cycle. A valid
 way whose last time has an age above 2^23 (8,388,608 counts, 7.46 ms) at t_s
-is invalidated, and an eviction record is sent for it. A negative age counts
+is invalidated, and it gives an eviction record. A negative age counts
 as 0, so a way stamped after t_s stays. The cycle of the first check after a
 core reset is not part of the interface.
 
-A check takes no grant slot unless the events granted in 64 slots in a row
-were all written to the physical way that it waits for (the specification,
-section Victim choice, places flows in physical ways). It then takes one slot,
-in which no event is granted, and never more than one. A check waits for room
-in the export FIFO and for the eviction record of the check before it to be
-sent. A check that is still waiting when the next one is due delays that one
-to the following due time, and the round slips. The scrubber keeps the bounds
-of the specification, section Scrubber and modular time, only under the limit
-on ``exp_tready`` in section Backpressure.
+A check takes no grant slot unless, while it waits, the events granted in 64
+slots in a row all write the physical way that it waits for (the
+specification, section Victim choice, places flows in physical ways). It then
+takes the next slot, in which no event is granted, and never more than one
+slot. A check waits until the eviction record of the check before it has been
+written to the export FIFO. Checks that fall due meanwhile are owed and follow
+back to back, so the round slips only while the scrubber is held back and then
+catches up. The scrubber keeps the bounds of the specification, section
+Scrubber and modular time, only under the limit on ``exp_tready`` in section
+Backpressure.
 
 
 Histograms and read-out
@@ -691,12 +692,13 @@ Backpressure
 No record is lost. The top grants an event only while the export FIFO has room
 for all records that the slots in flight may still produce, so while
 ``exp_tready`` is low the grants stop, the elastic buffers fill, and further
-events are dropped and counted at the buffers. The scrubber's checks wait too,
-and they resume when the FIFO has room.
+events are dropped and counted at the buffers. A check of the scrubber waits
+only while the eviction record of the check before it cannot be written to the
+export FIFO, and the checks that fall due meanwhile follow back to back.
 
-``exp_tready`` must not stay low for more than 0.93 ms (2^20 ``core_clk``
-cycles), and its low stretches must not add up to more than that within any
-3.7 ms (2^22 cycles, a little more than one round of the scrubber). Beyond
+The low cycles of ``exp_tready`` must not add up to more than 2^20 (0.93 ms)
+within any 2^22 ``core_clk`` cycles (3.73 ms, a little more than one round of
+the scrubber), so a single low stretch is at most 0.93 ms as well. Beyond
 that the scrubber falls too far behind, an idle entry can outlive 3/4 of 2^24
 counts, and a stored time can read as negative. The rules of section Flow
 table then no longer hold for that entry. This is a condition on the export
@@ -752,9 +754,9 @@ Where requests meet
      - The last write granted wins. Events see the values in grant order, as in
        section Top registers.
    * - The scrubber's slot, a read-out and events in one slot
-     - The scrubber's slot is granted first when the export FIFO has room for
-       it, then a read-out slot, then an event. While it waits for room it
-       holds nothing off.
+     - The scrubber's slot (a scrub slot or an empty slot) is granted first, in
+       the slot after it is asked for, whatever the room in the export FIFO.
+       A read-out slot comes next, then an event.
    * - A ``READOUT`` while a read-out runs
      - Ignored, as in section Histograms and read-out.
    * - Writes to one partition register
@@ -803,8 +805,8 @@ configuration frames around a core reset write their registers is given below.
 An event granted before the top sees a receive reset is
 processed normally. A core reset can end an export packet early, and the
 receiver must treat the reset as the end of the stream. A core reset in the
-middle of a check ends it, its eviction record is lost if it has not yet been
-sent, and the table is empty after the SRAM sweep.
+middle of a check ends it, its eviction record is lost unless it has been
+transferred, and the table is empty after the SRAM sweep.
 
 .. list-table::
    :header-rows: 1

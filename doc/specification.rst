@@ -255,15 +255,16 @@ three users, in this order of priority.
 
 The scrubber takes no slot otherwise, because its steps use odd cycles in which
 a way SRAM is idle (section Scrubber and modular time). A fallback slot is
-granted in the first slot in which it fits the FIFO room of section Export FIFO
-and admission, and an empty slot always fits. It holds nothing off while it
-does not fit. A scrub slot fits whenever an event would, so events never pass
-it, and since it holds nothing off it cannot wait on an open histogram packet
-that waits on it. A read-out request holds off events until it is admitted,
-even in a slot where it is not admitted itself. A histogram read-out takes
-every slot that a fallback does not take until its bin 255 has been granted,
-so events wait at least 512 cycles for each histogram and can be dropped at
-the elastic buffers meanwhile.
+granted in the slot after it is asked for, whatever the room in the export
+FIFO, because a scrub slot's one record goes through the side queue and an
+empty slot has none. Events therefore never pass it, and it never waits on an
+open histogram packet. A read-out request holds off events until it is
+admitted, even in a slot where it is not admitted itself. A histogram read-out
+takes every slot that a fallback does not take until its bin 255 has been
+granted, except that the first bin of each packet waits while the side queue
+holds an eviction (section Export FIFO and admission). Events therefore wait at
+least 512 cycles for each histogram and can be dropped at the elastic buffers
+meanwhile.
 
 In a slot that is left to the events, the arbiter grants one port with
 ``evt_valid`` in round-robin order, and its pointer moves past the granted port.
@@ -520,8 +521,9 @@ event slot. It checks one way of one set at a time, and it reads and writes
 that way in odd cycles in which no event writes it. An odd cycle carries at
 most one event write (A9), so at least seven way SRAM pairs are idle in it.
 
-The bounds hold while every step starts on time and decides within 132 cycles
-of its start (section Waits and fallback below).
+The bounds below hold while two checks of one (set, way) are less than 2^22
+cycles apart, which the pacing gives while every step takes its time within 128
+cycles of its start (section Waits and fallback below).
 
 * A valid entry's last time is younger than 2^23 + 2^22 = 12,582,912 counts
   (3/4 of 2^24), because a way that is just under the idle limit at one check
@@ -539,15 +541,22 @@ of its start (section Waits and fallback below).
 Pacing
 ^^^^^^
 
-A step timer runs from the end of the SRAM sweep and starts a step every 2,046
-cycles, always in an even cycle. Step n checks rank n mod 8 (section Victim
-choice) of set n / 8 mod 256, with the quotient rounded down. The eight ways of
-a set are therefore checked in rank order over 16,368 cycles, and every way of
-the table once in a round of 2,048 steps, 4,190,208 cycles (3.72 ms). The round
-is 4,096 cycles shorter than 2^22. That spare covers the lag of a step's
-decision behind its start, so two checks of one way are less than 2^22 cycles
-apart. One step runs at a time, and a start that comes while the step before
-still runs is merged with it (section Slips below).
+A step timer runs from the end of the SRAM sweep and marks a start every 2,040
+cycles, always in an even cycle. Each start adds one to a count of owed steps,
+and each step takes one off when it is admitted. Step n, the n-th step since
+the sweep, checks rank n mod 8 (section Victim choice) of set n / 8 mod 256,
+with the quotient rounded down. The eight ways of a set are therefore checked
+in rank order over 16,320 cycles, and every way of the table once in a round
+of 2,048 steps, 4,177,920 cycles (3.71 ms). The round is 16,384 cycles shorter
+than 2^22. On time, no (set, way) waits more than 4,177,920 + 128 = 4,178,048
+cycles from one check to the next, and the rest of the spare is margin for the
+slips of section Backpressure and catch-up.
+
+One step runs at a time. A start that comes while a step still runs is owed,
+and owed steps run back to back, each as soon as it is ready, so the scrubber
+skips no way and catches up by itself after it has been held back. The count
+of owed steps is 10 bits wide and saturates at 1,023. Under the export
+receiver's limit it never exceeds 516.
 
 Step
 ^^^^
@@ -562,10 +571,11 @@ it reads.
    * - Cycle
      - Work
    * - R - 1 (even)
-     - Admission. The step is ready (the step before has ended and its record
-       has been sent, and the FIFO has room) and way w is not the way that the
-       slot in A8 writes in R. The read controls of way w (enable, address S)
-       are registered, and the time count of this cycle is the step's time t_s.
+     - Admission. The step is ready (a start is owed, the step before has
+       ended, and the side queue holds no eviction) and way w is not the way
+       that the slot in A8 writes in R. The read controls of way w (enable,
+       address S) are registered, and the time count of this cycle is the
+       step's time t_s.
    * - R (odd)
      - Way pair w reads set S, beside the A9 write of another way if there is
        one.
@@ -575,10 +585,11 @@ it reads.
        used.
    * - R + 2 (odd)
      - Overlay and idle test. An idle way gives one eviction record to the side
-       queue, and the step posts an invalidation of (S, w).
+       queue, and the step posts an invalidation of (S, w). Otherwise the step
+       ends here.
    * - from R + 8 (odd)
      - The invalidation is written in the first odd cycle in which no event
-       writes way w.
+       writes way w, and the step ends.
 
 The overlay at R + 2 takes in every write that was not yet in the row at R.
 These are the writes of the slots in A9, A7 and A5, which write at R + 2,
@@ -592,8 +603,9 @@ before its admission cycle and before the slot granted in that cycle.
 
 The overlaid way is idle if it is valid and its age at t_s is above 2^23
 counts, a negative age counting as 0. An idle way gives an eviction record
-with set S, the overlaid tag and t_s. Otherwise the step ends and releases its
-room in the FIFO.
+with set S, the overlaid tag and t_s. A step needs no room in the export FIFO,
+and its eviction waits in the side queue like a drop total (section Export
+FIFO and admission).
 
 Pending invalidation
 ^^^^^^^^^^^^^^^^^^^^
@@ -613,31 +625,42 @@ The invalidation is a write in flight like the writes of events.
   found the way invalid and allocated it, so its write already carries the
   invalidation, which is then dropped and not written.
 
-After its write or its drop, the invalidation stays in the overlay for two
-cycles, through the A4 of the last event that read the old row, as the
-retired-write register does.
+The step ends when its invalidation is written or dropped, and the next step
+can be admitted in the even cycle after that. The invalidation stays in the
+overlay for two more cycles, through the A4 of the last event that read the
+old row, as the retired-write register does. This hold overlaps the next
+step's admission and read, but it ends before that step's decision, four cycles
+after the write, so the overlay never holds two invalidations. Two steps in a
+row can check one physical way (step 71, rank 7 of set 8, and step 72, rank 0
+of set 9, are both way 0), and the next read never meets a pending write of
+its own way because the step before has ended first.
 
 Waits and fallback
 ^^^^^^^^^^^^^^^^^^
 
 Traffic in which every event writes way w keeps a step from reading that way
 and keeps a pending invalidation from being written. Only then does the
-scrubber take a slot, in one of two forms.
+scrubber take a slot, in one of two forms. Either is granted in the slot after
+it is asked for, ahead of read-outs and events (section Slots and arbiter).
 
-* A ready step counts the odd cycles in which the write of way w alone keeps
-  it from reading. After the 64th it asks the arbiter for a scrub slot, the
-  slot that the former scrubber took, in which no event is granted. The scrub
-  slot reads all ways of S in its A2, checks way w alone in its A4 with the
-  overlay of an event, queues at most one eviction record, and writes a zero
-  word to way w in its own A9, a cycle without an event write. Its time t_s is
-  the count of its grant cycle.
+* A ready step stays ready until it reads, and it reads in the first odd cycle
+  that no write of way w blocks. It counts the odd cycles in which that write
+  keeps it from reading, and the count restarts at any odd cycle that no way-w
+  write blocks, so it always counts odd cycles in a row. After the 64th the
+  step asks for a scrub slot, the slot that the former scrubber took, in which
+  no event is granted. The scrub slot reads all ways of S in its A2, checks way
+  w alone in its A4 with the overlay of an event, and queues at most one
+  eviction record. If the way is idle, it writes a zero word to way w in its
+  own A9, a cycle without an event write, and otherwise it writes nothing,
+  because a data event granted just before it may have refreshed the way. Its
+  time t_s is the count of its grant cycle, and the step ends at its A9.
 * A pending invalidation counts the odd cycles from R + 8 in which a write of
-  way w keeps it out. After the 64th it asks for an empty slot, in which
-  nothing is granted. The A9 cycle of that slot carries no write, and the
-  invalidation is written then. An empty slot needs no room in the FIFO.
+  way w keeps it out, again in a row. After the 64th it asks for an empty
+  slot, in which nothing is granted. The A9 cycle of that slot carries no
+  write, and the invalidation is written then.
 
 A step uses at most one of the two, so the fallback costs at most one slot for
-each step, or one slot in 1,023. Traffic that stays in one physical way takes
+each step, or one slot in 1,020. Traffic that stays in one physical way takes
 it only for the steps of that way, one step in eight.
 
 Ordinary traffic never takes a fallback. An odd cycle is free for way w
@@ -645,53 +668,117 @@ whenever the slot granted nine cycles before it writes another way or none,
 which is the case for a slot without a valid port, a configuration event, a
 read-out slot and an event of a flow stored in another way. A fallback
 therefore needs 64 events in a row, over 128 cycles, all of flows that sit in
-physical way w. Flows of one set never share a way, so keys concentrated on a
-few sets spread their writes over the ways. A flow that is alone in its set
-sits at rank 0, physical way r(S), and such flows share a way only where their
-sets share r(S). A single port gives at most one event in about 2.9 cycles, so
-a run of 64 also needs at least two ports whose traffic all falls in that way.
+physical way w. Flows of one set never share a way, so many keys in a few sets
+fill the ways of those sets and spread their writes over all eight. A flow
+that is alone in its set sits at rank 0, physical way r(S), and such flows
+share a way where their sets share r(S), one pair of sets in eight (sets 0x00
+and 0x09 are both way 0). A single port gives at most one event in about 2.9
+cycles, so a run of 64 also needs at least two ports whose traffic all falls
+in that way, such as two such flows at their peak, or one flow that arrives on
+two ports.
 
-While ``exp_tready`` is 1, every step is ready at its start. The record of the
-step before has left by then, since an open histogram packet holds it back for
-at most one read-out of both histograms (under 1,100 cycles), and the room that
-a step needs (section Export FIFO and admission) is there while the FIFO drains
-a record in each cycle. A step then decides within 132 cycles of its start,
-which are 64 odd cycles of waiting, the scrub slot granted in the next even
-cycle and four cycles to its A4. Its invalidation is written within 271
-cycles of its start, which are a read 127 cycles after the start at the
-latest, 64 odd cycles of waiting from R + 8 and the nine cycles from an empty
-slot's grant to its A9. No (set, way) therefore waits more than
-4,190,208 + 132 = 4,190,340 cycles from one check to the next, which is under
-2^22. A bench at a reduced count width scales the round with the count and
-keeps the start interval longer than the longest step that it drives.
+A ready step takes its time t_s within 128 cycles, which are 64 odd cycles of
+waiting and the scrub slot granted in the next even cycle. Its invalidation is
+written within 271 cycles, which are a read 127 cycles after the step became
+ready at the latest, 64 odd cycles of waiting from R + 8 and the nine cycles
+from an empty slot's grant to its A9. With ``exp_tready`` at 1 its eviction is
+written within 521 cycles of its decision, because a packet that is open then
+closes within the 510 cycles of its bins and the 9 to the last bin's A9, and
+the first bin of the next packet waits for the eviction. A step therefore ends
+within 660 cycles of being ready, well inside the 2,040 cycles between starts,
+so a step that starts on time never finds the step before still running.
+Without a fallback or an open packet, steps run back to back in 4 cycles (way
+not idle) or 10 (idle way, invalidation at R + 8).
 
-Slips
-^^^^^
+Backpressure and catch-up
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A step waits for room in the export FIFO and for the record of the step before
-to be sent, and both wait for ``exp_tready``. A step that waits for room counts
-no odd cycles toward a scrub slot, so backpressure alone never takes a slot. A
-start that comes while a step still runs is merged with it. No way is skipped,
-and the round slips by the time that the scrubber was held off. The 2^20
-counts (0.93 ms) between 13/16 and 7/8 of 2^24 cover such slips while they add
-up to less than 0.93 ms within one round. A longer stop of ``exp_tready`` is
-outside the guarantee. An idle entry can then outlive 3/4 of 2^24, and a stored
-time can read as negative, which keeps a CE or CNP time that should have
-expired and skips a gap sample. The interface states this limit as a condition
-on the export receiver.
+Only an eviction waits for ``exp_tready``. A step needs no room, nor do its
+read, its invalidation or its fallback slots. The next step waits until the
+eviction has been written to the export FIFO, and that needs one transfer at
+the port at most, outside an open histogram packet. At an even cycle the free
+entries are never fewer than the weights W of the slots in flight. While the
+eviction waits, nothing is admitted, because an event or a read-out slot then
+needs W + 2 entries and the eviction needs W + 1. A write of a slot in flight
+takes an entry that W had kept, and a transfer frees one. The first transfer
+therefore makes room, and the eviction is written within two cycles of the
+first cycle in which ``exp_tready`` is 1.
+
+Case A of finding SC1 in the design review shows the difference. The table is full, ports 0
+and 1 send CE-marked data of new keys, so that every event evicts, and
+``exp_tready`` is low in every even cycle and high in every odd one. The former
+rule admitted a step only with W + Q + 2 free entries, while at every even
+cycle the free entries were at most W + Q + 1, and an event took every slot
+that had W + Q + 1. The step never got in. Now a step that is due in even cycle
+c is admitted in c, because the side queue holds no eviction (unless the slot
+in A8 writes way w), and its eviction is queued at c + 3. At c + 4 the free entries are W or W + 1, and no event is
+admitted, since an event needs W + 2. The eviction is written at c + 4, or
+after the transfer of c + 5 at c + 6, and the next step can go on. In case B,
+with drop-total READOUTs from port 0, evicting data from port 1 and
+``exp_tready`` low in cycles 0, 2 and 6 mod 8, the step is admitted in the same
+way at its start, and its eviction is written by c + 6 ahead of the queued
+totals.
+
+After a stall the owed steps run back to back. Each takes at most 660 cycles
+plus the low cycles of ``exp_tready`` that fall while it runs, and the starts
+come 2,040 cycles apart, so every owed step gains at least 1,380 cycles on the
+starts. A step is therefore late, with its t_s after its start, by at most 128
+cycles plus the low cycles since the scrubber last owed nothing. 2^20 low
+cycles are made up within 760 steps, and the scrubber owes steps for at most
+760 × 2,040 + 2^20 + 128 = 2,599,104 cycles, within one window of 2^22 cycles.
+The interface, section Backpressure, allows at most 2^20 low cycles within any
+2^22 cycles. No step is then later than 2^20 + 128 = 1,048,704 cycles, and at
+most 516 steps are owed.
+
+Two checks of one (set, way) are then at most 4,177,920 + 1,048,704 =
+5,226,624 cycles apart. An idle entry can outlive 3/4 of 2^24 by up to
+1,032,320 counts, and an event reads a CE or CNP time at most
+2^20 + 2^23 + 5,226,624 = 14,663,808 counts old, which is 16,256 under 7/8 of
+2^24.
+
+A limit on single stretches alone would not do, because every idle way needs a
+transfer. A receiver that is low for 2^20 - 1 cycles and high for one, over and
+over, lets one eviction out in each 2^20 cycles, and the scrubber falls behind
+without bound. The limit therefore counts low cycles within a window, and
+2^22 cycles holds the longest catch-up. It counts every low cycle, although
+stretches as short as those of cases A and B hold no step back, because a
+histogram packet under backpressure holds an eviction for as long as the
+receiver takes to accept 256 records. Beyond the limit an idle entry can
+outlive the bound above, and a stored time can read as negative, which keeps a
+CE or CNP time that should have expired and skips a gap sample.
+
+Reduced count width
+^^^^^^^^^^^^^^^^^^^
+
+The update-pipeline bench also runs the scrubber at a 19-bit count with a start
+every 62 cycles, so that flows idle across a wrap in a short run. Every limit
+scales with the count. The round is 126,976 cycles, 4,096 under 2^17, the idle
+limit is 2^18, the expiry 2^15, ages above 458,752 are negative, and the
+``exp_tready`` limit is 2^15 low cycles within any 2^17. Two checks are then at
+most 126,976 + 128 + 32,768 = 159,872 cycles apart, and a CE age reads at most
+2^15 + 2^18 + 159,872 = 454,784, which is 3,968 under the negative limit.
+
+The waits that do not scale must stay inside the 62 cycles between starts on
+average. An idle step takes 10 cycles, and the traffic of TB13, in which one
+step in eight takes up to 272 cycles, costs under 43 cycles a step. A step held
+by a fallback makes the next steps late by 210 cycles at most, inside the
+spare. A histogram packet holds an eviction for up to 520 cycles, more than
+eight starts, so TB11 runs at the full 24-bit count. So do the cases that check
+the figures of this section at full size: cases A and B of finding SC1 in the
+design review, and TB5 at the full limit with the stretches of finding SC2.
 
 Core reset
 ^^^^^^^^^^
 
-A core reset clears the step timer and the step count, the step that is
-running (its room, its registered word, its pending invalidation and that
-entry of the overlay, its wait counts and its fallback request), the side queue
-with its eviction record, and the export FIFO. Nothing of the step needs to
-survive, because the sweep that follows writes 0 to every word of every way.
-An invalidation that was pending, or was being written when the reset
-arrived, finds its way invalid after the sweep, and a queued eviction record
-is lost like the records in the FIFO (interface, section Resets). The first
-step starts 2,046 cycles after the sweep ends, at rank 0 of set 0.
+A core reset clears the step timer, the step count and the count of owed
+steps, the step that is running (its registered word, its pending invalidation
+and that entry of the overlay, its wait counts and its fallback request), the
+side queue with its eviction record, and the export FIFO. Nothing of the step
+needs to survive, because the sweep that follows writes 0 to every word of
+every way. An invalidation that was pending, or was being written when the
+reset arrived, finds its way invalid after the sweep, and a queued eviction
+record is lost like the records in the FIFO (interface, section Resets). The
+first step starts 2,040 cycles after the sweep ends, at rank 0 of set 0.
 
 Histograms
 ~~~~~~~~~~
@@ -715,7 +802,8 @@ stream holds one more. Records of events and read-out slots are written in A9
 (odd cycles). Scrub evictions and drop totals wait in a side queue and are
 written on even cycles. A scrub step's eviction enters the queue at its
 decision and a scrub slot's in its A4. The queue holds one eviction at most,
-because a step is ready only after the record of the step before has been sent.
+because a step is ready only after the eviction of the step before has been
+written to the export FIFO.
 A waiting eviction leaves before waiting drop totals, and drop totals leave for
 ports 0 to 7 in order.
 
@@ -739,36 +827,37 @@ Each slot is admitted against a weight, the most records that it can produce.
      - 1
      - one
    * - scrub slot
-     - 1
-     - at most one eviction
+     - 0
+     - at most one eviction, through the side queue
    * - empty slot
      - 0
      - none
 
-The arbiter admits an event, a read-out slot or a scrub slot only if the free
-FIFO entries are at least the weights of the slots still in flight, plus the
-side records still queued, plus 1. Inside an open histogram packet a read-out
-slot leaves the queued side records out of that sum, because they cannot leave
-before the packet closes. Counting them stopped the top for good when a scrub
-inside a packet filled the queue to 16.
+The arbiter admits an event or a read-out slot only if the free FIFO entries
+are at least the weights of the slots still in flight, plus the side records
+still queued, plus 1. Inside an open histogram packet a read-out slot leaves
+the queued side records out of that sum, because they cannot leave before the
+packet closes. Counting them stopped the top for good when a scrub inside a
+packet filled the queue to 16. The first bin of each packet is admitted only
+while the side queue holds no eviction. Without that rule, histogram read-outs
+granted back to back under backpressure could keep an eviction from the free
+even cycles between packets for as long as they went on, and the scrubber
+would fall behind without bound. Fallback slots need no room (section Slots
+and arbiter).
 
-A scrub step is not a slot. It is admitted in the even cycle before its read
-only if the free entries are at least the same sum plus 2, one for its own
-record and one for the slot granted in that cycle. From then until its
-decision it counts as a queued side record, and at its decision it becomes the
-queued eviction or is released. The step is therefore admitted only where the
-slot beside it is admitted as well, it never takes room that a slot was
-admitted on, and it never holds a slot off. The most that admission asks for
-is 14 free entries (four slots in flight, eight drop totals, a step and the
-slot beside it), so the 16 entries, which the former scrubber's eight
-evictions set, leave room to spare.
+A scrub step is not a slot and needs no room. Its eviction counts as a queued
+side record from the step's decision, or from a scrub slot's A4, so side
+writes, which need more free entries than the weights in flight, come before
+events, which need the weights plus the queued records plus 1, at least two
+more than the weights while an eviction waits. The most that admission asks
+for is 14 free entries (four slots in flight, one eviction and eight drop
+totals), so the 16 entries, which the former scrubber's eight evictions set,
+leave room to spare.
 
 A side record is written on an even cycle only while the free entries exceed
 the weights in flight and no histogram packet is open, so it never takes room
-that a slot was admitted on, and it never falls inside a histogram packet. The
-count is conservative. A scrub slot's eviction, for example, counts both in its
-weight and in the queue until the slot retires, which can hold off a slot while
-the queue drains. While ``exp_tready`` is 1 the FIFO drains one record per
+that a slot was admitted on, and it never falls inside a histogram packet.
+While ``exp_tready`` is 1 the FIFO drains one record per
 cycle, faster than the pipeline fills it, and admission binds only under
 backpressure. Loss therefore happens only at the elastic buffers, where it is
 counted.
@@ -789,13 +878,22 @@ Throughput
 
 The top takes one event in each even slot, 562.5 million events per second.
 The scrubber takes no slot in ordinary traffic, so a saturated workload
-measures exactly 2.0 core cycles per event, with keys spread over all sets and
-with keys concentrated on a few sets alike. Its fallback costs at most one slot
-in 1,023 (2.002 cycles per event), and traffic that stays in one physical way
-costs one slot in 8,184 (2.00024, the figure of the former scrubber), as
-section Scrubber and modular time derives. A histogram read-out takes 256
-slots when it is asked for. The workload runs count a fallback slot as a slot
-in use, and their measured figures are kept in the run records.
+measures exactly 2.0 core cycles per event with keys spread over all sets. The
+same holds for many keys in a few sets, because the flows of a set fill its
+ways and spread their writes over all eight way SRAMs. When every saturating
+flow sits in one physical way, each step of that way takes a scrub slot or an
+empty slot. That is one slot in 8 × 1,020 = 8,160, or 16,320 / 8,159 =
+2.000245 cycles per event. Flows that are each alone in sets that share r(S)
+give this (keys in sets 0x00 and 0x09 at the peak of two ports), and so does
+one flow that arrives on two ports. The fallback never costs more than one slot
+for each step, 2,040 / 1,019 = 2.00196 cycles per event (section Scrubber and
+modular time). A histogram read-out takes 256 slots when it is asked for.
+
+The testbench measures three saturated workloads: keys spread over all sets,
+many keys in four sets (all 32 ways used), both expected at 2.0, and one key in
+set 0x00 on port 0 with one in set 0x09 on port 1, both at their peak, expected
+at 2.000245. The runs count a fallback slot as a slot in use, and their
+measured figures are kept in the run records.
 
 Feed-through
 ~~~~~~~~~~~~
@@ -821,9 +919,9 @@ edge, X otherwise. All RTL and netlist simulations use it.
 
 The SRAMs have no reset. After the core reset is released, a sweep writes zero
 to addresses 0 to 255 of all 18 SRAMs, one address per cycle (256 cycles). No
-event is granted, no scrub step runs and no record is sent until it ends, and
-the scrubber's step timer starts only then. The sweep also removes entries
-stamped with the time count from before the reset.
+event is granted, no scrub step runs and no record is written to the export
+FIFO until it ends, and the scrubber's step timer starts only then. The sweep
+also removes entries stamped with the time count from before the reset.
 
 
 Resets
