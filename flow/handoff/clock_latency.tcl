@@ -156,8 +156,8 @@ foreach clock [lsort [lmap item [all_clocks] {get_full_name $item}]] {
 close $rows
 
 # Write the constraints as the timer holds them, once, from the slow corner
-# The port budgets then name their reference pins, so that the file needs no
-# helper procedures.
+# The port budgets then name their reference pins, so that the file needs none
+# of the sign-off kit's procedures.
 if {$corner eq "SS" && [info exists ::env(LATENCY_SDC)]} {
   write_sdc -mode $mode $::env(LATENCY_SDC)
   puts "Latency: wrote $::env(LATENCY_SDC)"
