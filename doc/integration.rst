@@ -2,47 +2,80 @@
 Integration notes
 =================
 
-You integrate the CNLA as one hard macro, ``cnla_top``, which contains eight
-placed copies of the hardened port partition ``cnla_port``. The ASIC carries
-four such macros, each tapping eight 200GbE ports. Each macro takes the receive
-streams of its eight MACs, passes a 512-bit bus of the neighbouring fabric block
-from west to east, and sends records east on an export stream. Its function and
-ports are given in the interface document.
+You integrate the CNLA as one hard macro, ``cnla_top``, 293.760 um wide and
+291.600 um tall, which contains eight placed copies of the port partition
+``cnla_port`` (61.776 × 56.160 um). The ASIC carries four such macros, each
+tapping eight 200GbE ports. Each macro takes the receive streams of its eight
+MACs on its north and south edges, passes a 512-bit bus of the neighbouring
+fabric block from its west edge to its east edge, and sends records east on an
+export stream. Its function and ports are given in the interface document.
+
+Figures marked "layout of the current head" come from the layouts of commit
+24b5391 and from the hand-off files that ``make views`` wrote for them. Those
+layouts have not been through sign-off, and the figures will be replaced by
+those of the signed-off layouts. Every other figure names the run record that
+it comes from.
 
 
 Views
 -----
 
-The hand-off views of both levels are built under ``build/`` and are not kept
-in the repository.
+The hand-off folder, ``build/handoff``, holds a folder for each level, a README
+that lists every file, and a SHA256SUMS. ``make views-check``, which ``make views`` runs last,
+checks the views against each other, as described at the end of this
+section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 26 58
+   :widths: 22 40 38
 
-   * - View
-     - Levels
+   * - File
      - Contents
-   * - GDS
-     - ``cnla_top``, ``cnla_port``
-     - signed-off layout. The top's GDS has the partitions merged in.
-   * - LEF
-     - ``cnla_top``, ``cnla_port``
-     - abstract with signal pins, power pins and obstructions
-   * - Liberty
-     - ``cnla_top``, ``cnla_port``
-     - timing model at SS, TT and FF, each corner written separately from the
-       signed-off layout and its parasitics
-   * - netlist
-     - ``cnla_top``, ``cnla_port``
-     - synthesized and signed-off netlists. The partitions appear in the top's
-       netlist as instances of ``cnla_port``.
-   * - SPEF
-     - ``cnla_top``, ``cnla_port``
-     - extracted parasitics for each corner
-   * - SDC
-     - ``cnla_top``, ``cnla_port``
-     - constraints for the ``func`` and ``scan`` modes
+     - Left out
+   * - ``LEVEL.gds``
+     - final layout with the kit's cells merged in. The top's holds the
+       partition's layout as the cell ``cnla_port``. Pin shapes on each
+       metal's pin datatype (251) and on drawn metal, labels on datatype 2.
+     - the SRAMs' layout (empty cells, since the kit gives only their
+       abstract), bumps and pads
+   * - ``LEVEL.lef``
+     - abstract of the routed level: signal pins, VDD and VSS pins, and
+       obstructions over the whole outline on every layer that the level uses
+     - antenna figures
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), with clock tree arcs on each functional clock pin
+     - the scan mode (``scan_clk`` has no arcs), power, and exactness of arcs
+       through the SRAMs, whose only view is typical (estimates)
+   * - ``LEVEL.v``
+     - netlist written from the final database, with the scan flip-flops and
+       the stitched chains
+     - fillers, taps and supply ports. The top refers to ``cnla_port`` and
+       the SRAMs by name.
+   * - ``LEVEL.spef``
+     - parasitics of the final database. The kit has one set of extraction
+       rules, with no corners, so this one file serves SS, TT and FF.
+     - at the top, the partitions' nets, which you read from the partition's
+       file with the path ``u_portN``
+   * - ``LEVEL.scan_chains.txt``
+     - each chain's length, inversion, clock domain and path, traced in the
+       netlist
+     -
+   * - ``LEVEL.clock_latency.txt``
+     - least, mean and greatest clock arrival at each group of sinks, per
+       clock, corner and mode (section Clock latency)
+     - the clock's latency outside the CNLA
+   * - ``constraints/``
+     - the SDC of each mode that sign-off reads, and the files that they
+       source from the repository, unchanged
+     - the sign-off kit's port budget procedures (``/opt/signoff/sdc.tcl``),
+       which the SDC sources
+   * - ``LEVEL.func.written.sdc``, ``LEVEL.scan.written.sdc``
+     - the same constraints as the timer holds them on the final database at
+       SS, for timing the level alone from its netlist. The budgets that count
+       from the mean clock arrival name their reference pin, so these files
+       need none of those procedures.
+     - nothing, but every port is listed one by one
 
 Timing is signed off at SS (0.63 V, 100 C) with OCV, with hold also at FF.
 Both levels are routed to GDS (run record Top routed to GDS), and ``make
@@ -52,6 +85,146 @@ a session with that corner alone, and from constraints without the ports'
 driving cells, which the view would otherwise count into every arc. The top's
 flow reads the partition's views written the same way. The sign-off status of
 each level is in the README.
+
+``make views-check`` holds the views of each level to each other, and it fails
+where any of them disagree or cannot be read:
+
+* the LEF size and every pin shape (layer and rectangle) against the routed
+  DEF, and against the pin shapes and labels of the GDS. At the top it also
+  holds the partition's LEF to the partition's layout inside the top's GDS.
+* every netlist port against a LEF pin and a Liberty pin of the same
+  direction, and the pins and arcs of the three Liberty corners against each
+  other.
+* every file in ``constraints/`` against the file that the sign-off
+  configuration names for each mode, or that such a file sources.
+
+On the layout of the current head both levels pass every check (24 checks
+for the partition, 27 for the top).
+
+
+Floorplan
+---------
+
+The north row holds ``u_port0`` to ``u_port3`` as drawn (R0), the south row
+``u_port4`` to ``u_port7`` mirrored about the x axis (MX), each row from west to
+east. The partitions' MAC edges face the die edges, and their core edges face
+the spine between the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - Place (layout of the current head)
+   * - partition origins
+     - x 8.640, 80.352, 152.064 and 223.776 um, north row at y 232.200 um,
+       south row at y 3.240 um
+   * - channels between partitions
+     - 9.936 um
+   * - strip beside each MAC edge
+     - 3.240 um between the partition and the die edge: eight rows that hold
+       the top's buffers on the MAC ports and the root buffer of each
+       ``rx_clkN``, and the core margin
+   * - spine
+     - y 59.400 to 232.200 um, with the SRAM band across its middle
+   * - feed-through stages
+     - x 97.8 and 195.9 um, in the strips above and below the band
+
+Signals use M1 to M5 in the partitions and up to M7 at the top. The power mesh
+is on M8 and M9. The top's LEF obstructs every layer from M1 to M9 over the
+whole outline, so no chip wire may cross the macro. The macro is reached only
+at its edge pins and, for power, from bumps over its M9 straps.
+
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.084 um deep, at the die edge. The MAC
+pins of partition N lie on the die edge directly across from the partition's
+own pins, at the same x, about 3.2 um away.
+
+.. list-table:: ``cnla_top`` (layout of the current head)
+   :header-rows: 1
+   :widths: 18 44 10 8 20
+
+   * - Interface
+     - Pins, in order
+     - Edge
+     - Layer
+     - Place (um)
+   * - MAC 0 to 3
+     - ``macN_tdata[0]`` to ``[145]``, ``rx_clkN``, ``rx_rst_nN``,
+       ``macN_tdata[146]`` to ``[255]``, ``macN_tkeep[0]`` to ``[31]``,
+       ``macN_tvalid``, ``macN_tlast``, ``macN_tuser``, ``macN_tready``, west
+       to east (294 pins)
+     - north
+     - M5
+     - x from xN + 1.164 to xN + 60.588, xN the origin of ``u_portN``
+   * - MAC 4 to 7
+     - the same for N = 4 to 7
+     - south
+     - M5
+     - as MAC N - 4
+   * - clocks, resets, test
+     - ``scan_in[0]`` to ``[35]``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
+       ``scan_en``, ``test_mode``, ``scan_out[0]`` to ``[35]``, west to east
+       (77 pins)
+     - north, channel between ``u_port1`` and ``u_port2``
+     - M5
+     - x 142.668 to 151.500
+   * - feed-through in
+     - ``ft_in_data[0]`` to ``[511]``, ``ft_in_valid``, south to north
+     - west
+     - M4
+     - y 60.588 to 231.036, 0.288 um pitch
+   * - feed-through out, lower half
+     - ``ft_out_data[0]`` to ``[255]``, south to north
+     - east
+     - M4
+     - y 60.540 to 128.268
+   * - export
+     - ``exp_tdata[0]`` to ``[127]``, ``exp_tvalid``, ``exp_tlast``,
+       ``exp_tready``, south to north
+     - east
+     - M4
+     - y 128.988 to 160.188
+   * - feed-through out, upper half
+     - ``ft_out_data[256]`` to ``[511]``, ``ft_out_valid``, south to north
+     - east
+     - M4
+     - y 160.956 to 231.084
+   * - power
+     - ``VDD`` and ``VSS``, 23 straps each, 2.0 um wide on a 12.5 um pitch
+       for each rail, from y 1.071 to 290.529
+     -
+     - M9
+     - VDD from x 12.33, VSS from x 6.08
+
+.. list-table:: ``cnla_port``, as drawn (layout of the current head)
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - Edge
+     - Pins, west to east
+     - Layer
+     - Place (um)
+   * - north (MAC)
+     - ``mac_tdata[0]`` to ``[145]``, ``rx_clk``, ``rx_rst_n``,
+       ``mac_tdata[146]`` to ``[255]``, ``mac_tkeep[0]`` to ``[31]``,
+       ``mac_tvalid``, ``mac_tlast``, ``mac_tuser``, ``mac_tready`` (294 pins)
+     - M5
+     - x 1.164 to 60.588
+   * - south (core)
+     - ``tc_gray[0]`` to ``[23]``, ``evt_data[0]`` to ``[55]``, ``evt_pop``,
+       ``core_rst_n``, ``core_clk``, ``evt_valid``, ``evt_data[56]`` to
+       ``[111]``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to
+       ``[3]``, ``scan_out[0]`` to ``[3]`` (151 pins)
+     - M5
+     - x 1.260 to 60.300
+   * - power
+     - ``VDD`` and ``VSS``, 11 straps each, 0.12 um wide on a 5.4 um pitch
+     - M5
+     - the top's grid joins them
 
 
 Clocks
@@ -78,437 +251,408 @@ Clocks
      - tester
      - scan mode only
 
-The receive clocks are asynchronous to each other and to ``core_clk``. Each
-clock must run while its domain is in reset. If a port's recovered clock stops,
-for example when its link goes down, hold ``rx_rst_nN`` low until the clock has
-run again for at least 8 cycles.
+The receive clocks are asynchronous to each other and to ``core_clk``, and no
+clock is divided or generated inside the CNLA. Each clock must run while its
+domain is in reset. Timing uses 25 ps of setup uncertainty on ``core_clk``,
+35 ps on ``rx_clkN`` and ``scan_clk``, 10 ps of hold uncertainty, and 5% cell
+and wire derates each way.
 
 Clock latency
 ~~~~~~~~~~~~~
 
-The partition's figures below are measured on its routed layout (run record
-Partition routed: hold on the time count), from its clock pin to its registers.
-The minimum is the insertion less the skew. TT was not reported. The top's
-``core_clk`` tree is not built yet, so its rows still give the planned caps,
-which hold at each corner.
+The table gives the arrival of each clock at the CNLA's sinks after the
+clock's port of ``cnla_top``, as least / mean / greatest in ps, from
+``cnla_top.clock_latency.txt`` of the layout of the current head. Each figure
+lies midway between the early and late arrival, and the port is driven by a
+BUFx2 as in the constraints. The partitions' registers are counted from each
+copy's clock pin plus the partition's own tree.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 22 12 12 12
+   :widths: 14 28 19 19 20
 
    * - Clock
-     - From
-     - To
-     - SS (ps)
-     - FF (ps)
-     - Skew (ps)
-   * - ``core_clk`` in a partition
-     - ``cnla_port`` pin ``core_clk``
-     - the partition's registers
-     - 169.2 to 173.9, mean 171.3
-     - 90.0 to 94.3, mean 92.0
-     - 4.7 at SS, 4.3 at FF
-   * - ``rx_clk`` in a partition
-     - ``cnla_port`` pin ``rx_clk``
-     - the partition's registers
-     - 224.6 to 238.6, mean 231.3
-     - 120.8 to 129.9, mean 125.8
-     - 14.0 at SS, 9.1 at FF
-   * - ``rx_clkN``
-     - ``cnla_top`` pin ``rx_clkN``
-     - registers of ``u_portN``
-     - the partition's, plus the wire from the die edge (about 1.6 um)
-     - as SS
-     - as above
+     - Sinks
+     - SS
+     - TT
+     - FF
    * - ``core_clk``
-     - ``cnla_top`` pin ``core_clk``
-     - each register and SRAM clock pin of both levels
-     - planned cap 595
-     - planned cap 595
-     - planned cap 100
+     - the top's 7,834 registers
+     - 424.6 / 439.7 / 463.5
+     - 300.7 / 312.0 / 328.9
+     - 230.7 / 239.5 / 252.2
+   * - ``core_clk``
+     - 18 SRAM clock pins
+     - 431.0 / 455.6 / 482.6
+     - 306.4 / 321.1 / 339.8
+     - 235.7 / 244.7 / 258.9
+   * - ``core_clk``
+     - partitions' registers, 8 × 244
+     - 424.8 / 433.5 / 442.5
+     - 304.5 / 311.4 / 318.3
+     - 235.3 / 241.0 / 247.1
+   * - ``rx_clkN``
+     - registers of ``u_portN``, 2,963
+     - 245.9 / 259.3 / 269.7
+     - 172.7 / 181.6 / 188.6
+     - 131.5 / 137.9 / 143.0
    * - ``scan_clk``
-     - ``cnla_top`` pin ``scan_clk``
-     - each register, in scan mode
-     - none planned
-     - none planned
-     - none planned
+     - the top's registers, in scan mode
+     - 433.5 / 448.6 / 472.4
+     - 300.3 / 311.6 / 328.5
+     - 226.1 / 234.8 / 247.6
+   * - ``scan_clk``
+     - partitions' registers, in scan mode, 8 × 3,207
+     - 365.3 / 593.1 / 792.1
+     - 247.0 / 399.6 / 532.1
+     - 180.8 / 292.0 / 387.7
 
-The planned caps inside a partition are 350 ps of insertion and 80 ps of skew
-for each clock. The partition's FF figures come from the log of the same run.
-When the top's clock tree is built, its measured range at SS, TT and FF
-replaces the planned row, and the record of that run gives the figures. Until
-then, plan your ``core_clk`` tree with the caps.
+The eight ``rx_clkN`` rows agree within 0.1 ps, and ``rx_clkN`` reaches its
+partition's pin 32.2 ps (SS), 22.3 ps (TT) and 16.7 ps (FF) after the port.
+From its own pins the partition's registers see ``core_clk`` at 164.0 to 166.8
+ps and ``rx_clk`` at 213.7 to 237.5 ps at SS (``cnla_port.clock_latency.txt``).
+Over both levels ``core_clk`` spans 58.0 ps at SS, against the specification's
+100 ps skew and 595 ps insertion limits.
 
 Balancing
 ~~~~~~~~~
 
-The port budgets below count from the mean clock arrival at the CNLA registers
-that launch or capture each port, which is the sign-off convention. The
-insertion delay is therefore not charged to the budgets, and the register
-outside the CNLA must be clocked so that its latency tracks the CNLA's. As a
-condition of integration, you must build the clock that the outside register
-uses to the CNLA's latency range at each corner, and check setup and hold of
-each interface at SS, TT and FF with the measured ranges.
+The budgets of section Port budgets count from a reference edge. For the
+``core_clk`` interfaces (feed-through, export, the core scan chains) the
+reference is the mean arrival at the top's registers, which is L = 439.7 ps
+(SS), 312.0 ps (TT) and 239.5 ps (FF) after the ``core_clk`` pin in the layout
+of the current head. For the MAC streams and the receive scan chains it is
+``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
+own on a receive clock.
 
-For an input with budget (min m, max M), let L be the CNLA's mean latency at a
-corner, and let the outside register be clocked with latency L_out and reach
-the pin after p_min to p_max. The interface then needs L_out + p_max ≤ L + M
-and L_out + p_min ≥ L + m. For an output with budget (min m, max M), the
-outside capture register needs its path from the pin, plus its setup, to fit
-in M + (L_out - L), and the shortest such path, less its hold time, to be at
-least m + (L_out - L).
+Let Δ be the arrival of the clock at your register less the arrival of the
+reference edge, both counted from the point where your clock tree and the
+CNLA's pin branch. The budget (max M, min m) of a CNLA input then holds when
+your launch path, clock to output plus wire to the pin (d_min to d_max),
+meets
 
-Two cases show what the balance prevents.
+* d_max + Δ ≤ M and d_min + Δ ≥ m.
 
-* Feed-through out. If the 445 ps budget were counted from the ``core_clk``
-  port, the planned 595 ps of insertion would leave the last stage
-  889 - 445 - 25 - 595 = -176 ps. Counted from the registers, the stage has
-  419 ps, but only if the neighbouring block's capture register is also clocked
-  about as late after the port as the CNLA's registers.
-* MAC stream. The top has no register of its own on ``rx_clkN``, so the MAC
-  budgets count from the clock at the ``rx_clkN`` pin of ``cnla_top``, and
-  you can clock the MAC at the root of ``rx_clkN``. Inside, each partition
-  pads its MAC inputs past its own insertion (about 126 ps at FF and 231 ps at
-  SS after its ``rx_clk`` pin), so the 60 ps minimum holds at the top's pins.
+For a CNLA output with budget (M, m), your capture path from the pin meets
+
+* d_max + t_setup ≤ M + Δ and d_min - t_hold ≥ m + Δ.
+
+These conditions must hold at SS, TT and FF with the latencies of that corner,
+because L grows from 239.5 ps at FF to 439.7 ps at SS. You must therefore
+deliver ``core_clk`` to the CNLA's pin about L ahead of the neighbouring
+block's feed-through registers and the export receiver's registers, with a
+tree whose delay tracks the CNLA's across corners. With Δ = 0 the
+neighbouring block has the whole 445 ps of ``ft_out_*`` for its wire and
+setup, and a capture register clocked 100 ps early leaves 345 ps. The MAC is
+simplest clocked from the root of ``rx_clkN``, so that Δ is only the
+difference of the two wires from that root. Inside, each partition pads its
+MAC inputs past its own tree, so that the 60 ps minimum holds at the top's
+pins.
 
 
 Port budgets
 ------------
 
-Each input is assumed to be driven by a BUFx2 and each output to load 5 fF. The
-top's budgets for the MAC, feed-through and export data are the
-specification's locked limits. The other budgets are set by the design and
-derived below. ``test_mode`` is held by case analysis in each mode and is not
-timed. ``scan_en`` is held at 0 in ``func`` mode.
+Each input is assumed to be driven by a BUFx2_ASAP7_75t_R and each output to
+load 5 fF. ``test_mode`` is held by case analysis in each mode and is not
+timed, and ``scan_en`` is held at 0 in ``func`` mode. The MAC, feed-through and
+export data budgets are the specification's limits. The others are set by the
+design and derived in the constraints.
 
 .. list-table:: ``cnla_top``, ``func`` mode
    :header-rows: 1
-   :widths: 34 8 14 11 11 22
+   :widths: 36 8 28 10 10
 
    * - Ports
      - Dir
-     - Clock
-     - Max
-     - Min
-     - Note
+     - Counted from
+     - Max (ps)
+     - Min (ps)
    * - ``macN_tdata``, ``macN_tkeep``, ``macN_tvalid``, ``macN_tlast``,
        ``macN_tuser``
      - in
-     - ``rx_clkN``
-     - 580 ps
-     - 60 ps
-     - locked, counted from the ``rx_clkN`` pin
+     - ``rx_clkN`` at the top's pin
+     - 580
+     - 60
    * - ``macN_tready``
      - out
-     - ``rx_clkN``
-     - 580 ps
-     - 0 ps
-     - mirrors the MAC inputs, changes only around a reset
+     - ``rx_clkN`` at the top's pin
+     - 580
+     - 0
    * - ``ft_in_data``, ``ft_in_valid``
      - in
-     - ``core_clk``
-     - 490 ps
-     - 0 ps
-     - locked
+     - mean ``core_clk`` at the top's registers
+     - 490
+     - 0
    * - ``ft_out_data``, ``ft_out_valid``
      - out
-     - ``core_clk``
-     - 445 ps
-     - 0 ps
-     - locked
+     - mean ``core_clk`` at the top's registers
+     - 445
+     - 0
    * - ``exp_tdata``, ``exp_tvalid``, ``exp_tlast``
      - out
-     - ``core_clk``
-     - 400 ps
-     - 0 ps
-     - locked
+     - mean ``core_clk`` at the top's registers
+     - 400
+     - 0
    * - ``exp_tready``
      - in
-     - ``core_clk``
-     - 400 ps
-     - 0 ps
-     - mirrors the export outputs, and leaves about 460 ps for the FIFO's pop
-       and the output register's load
-   * - ``scan_in``, ``scan_out`` bits 4N to 4N + 2
-     - in, out
-     - ``rx_clkN``
-     - 512 ps
-     - 0 ps
-     - 40% of the period. The chains carry only shift data in this mode.
+     - mean ``core_clk`` at the top's registers
+     - 400
+     - 0
+   * - ``scan_in`` bits 4N to 4N + 2
+     - in
+     - ``rx_clkN`` at the top's pin
+     - 384
+     - 0
+   * - ``scan_out`` bits 4N to 4N + 2
+     - out
+     - ``rx_clkN`` at the top's pin
+     - 512
+     - 0
    * - ``scan_in``, ``scan_out`` bits 4N + 3 and 32 to 35
      - in, out
-     - ``core_clk``
-     - 356 ps
-     - 0 ps
-     - 40% of the period
+     - mean ``core_clk`` at the top's registers
+     - 356
+     - 0
    * - ``core_rst_n``, ``rx_rst_nN``
      - in
-     - asynchronous
-     - 500 ps
+     - none, asynchronous
+     - 500
      -
-     - bound from the port to the top's synchronizer and the partitions' pins,
-       no hold check
+
+The resets are bounded from the pin to the top's synchronizer and to the
+partitions' pins, without a hold check. In ``func`` mode the scan ports carry
+only shift data that nothing captures, and each has 40% of its chain's period
+(30% for the receive chains' inputs, for their wire to the far partitions).
 
 .. list-table:: ``cnla_top``, ``scan`` mode
    :header-rows: 1
-   :widths: 34 8 14 11 11 22
+   :widths: 36 8 28 10 10
 
    * - Ports
      - Dir
-     - Clock
-     - Max
-     - Min
-     - Note
-   * - MAC, feed-through and export data, ``exp_tready``, ``scan_en``,
+     - Counted from
+     - Max (ps)
+     - Min (ps)
+   * - MAC, feed-through and export inputs, ``exp_tready``, ``scan_en``,
        ``scan_in``
      - in
-     - ``scan_clk``
-     - 2,000 ps
-     - 0 ps
-     - the tester's share of the 5 ns period
+     - mean ``scan_clk`` at the top's registers
+     - 2,000
+     - 0
    * - ``macN_tready``, feed-through and export outputs, ``scan_out``
      - out
-     - ``scan_clk``
-     - 2,000 ps
-     - 0 ps
-     - as the inputs
+     - mean ``scan_clk`` at the top's registers
+     - 2,000
+     - 0
    * - ``core_rst_n``, ``rx_rst_nN``
      - in
-     - asynchronous
-     - 500 ps
+     - none, asynchronous
+     - 500
      -
-     - as in ``func`` mode
 
-The partition's budgets are derived from the top's floorplan and are not
-locked. The internal minimums are 0, except at the MAC inputs, because flat
-timing of both levels checks hold across the boundary.
+The partition's own budgets matter only inside the top, whose sign-off times
+them. They count from the partition's ``rx_clk`` pin for the MAC stream
+(inputs 600 ps max and 45 ps min, ``mac_tready`` 630 ps) and from the mean
+``core_clk`` arrival at its registers for the event interface (``evt_pop``
+290 ps, ``evt_data`` and ``evt_valid`` 550 ps). ``tc_gray`` is bounded to 250
+ps from the pin and the resets to 300 ps. In scan mode every data and scan
+port has 2,250 ps.
 
-.. list-table:: ``cnla_port``, ``func`` mode
-   :header-rows: 1
-   :widths: 24 8 14 14 40
-
-   * - Ports
-     - Dir
-     - Clock
-     - Max
-     - Reason
-   * - ``mac_*`` inputs
-     - in
-     - ``rx_clk``
-     - 610 ps
-     - the top's 580 ps and 30 ps for the top's input buffer and about 10 um
-       of wire from the die edge, counted from the partition's ``rx_clk`` pin.
-       The minimum is 10 ps: the top's 60 ps less the top's clock buffer in
-       front of that pin (about 50 ps at FF).
-   * - ``mac_tready``
-     - out
-     - ``rx_clk``
-     - 710 ps
-     - the MAC's 580 ps, 30 ps for the top's output buffer and 100 ps for the
-       top's clock buffer in front of the partition's ``rx_clk`` pin, from
-       which it counts
-   * - ``evt_pop``
-     - in
-     - ``core_clk``
-     - 290 ps
-     - the top's register (about 100 ps), up to 190 um of buffered wire (140
-       ps) and 50 ps of ``core_clk`` skew. The partition keeps about 570 ps
-       for the read pointer and the head select.
-   * - ``evt_data``, ``evt_valid``
-     - out
-     - ``core_clk``
-     - 550 ps
-     - the same wire and skew, the round-robin grant and the event select
-       (about 330 ps) and the setup at the top (30 ps). The partition keeps
-       314 ps.
-   * - ``tc_gray``
-     - in
-     - Gray bus
-     - 250 ps
-     - bound from the pin to the first synchronizer stage, no hold check. The
-       top keeps 550 ps of the 800 ps limit for its register, 190 um of wire
-       and the fan-out to eight partitions.
-   * - ``core_rst_n``, ``rx_rst_n``
-     - in
-     - asynchronous
-     - 300 ps
-     - bound from the pin to the synchronizers, no hold check. The top keeps
-       500 ps of the 800 ps.
-   * - ``scan_in``, ``scan_out`` bits 0 to 2
-     - in, out
-     - ``rx_clk``
-     - 640 ps
-     - half the period, the top's 40% and a tenth for its wire
-   * - ``scan_in``, ``scan_out`` bit 3
-     - in, out
-     - ``core_clk``
-     - 444 ps
-     - half the period, as above
-
-In ``scan`` mode every data and scan port of the partition (``mac_*``,
-``evt_*``, ``tc_gray``, ``scan_en``, ``scan_in``, ``scan_out``) has 2,250 ps on
-``scan_clk``, the top's 2,000 ps and 250 ps for its wire, and the resets keep
-their 300 ps bound. In that mode the top defines ``scan_clk`` at its
-``core_clk`` and ``rx_clkN`` ports as well, because the partition's timing view
-knows only those clock pins. This assumes that ``scan_clk`` reaches each
-partition's ``scan_clk`` pin at about the time that ``core_clk`` and ``rx_clkN``
-reach its clock pins, which is checked only once the top's clock tree exists.
-
-The Gray bus limits of the specification (800 ps delay, 150 ps bit skew) and
-the 250 ps arrival spread of the time count across the partitions are targets
-of the project's own scripts. The constraints bound the delay only.
+The specification's Gray bus limits (800 ps delay, 150 ps bit skew) and the
+250 ps arrival spread of the time count across the partitions lie inside the
+CNLA and are targets of the project's own checks.
 
 
 Resets
 ------
 
 ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n7`` are asynchronous and active
-low. Each can be asserted at any time, alone or with the others, in any order.
-Each is released inside the CNLA through a two-stage synchronizer on the clock
-of its domain. You must provide the following.
+low. Each can be asserted at any time, alone or with the others, in any order,
+and each is released inside the CNLA through a two-stage synchronizer on the
+clock of its domain. The functional registers reset synchronously, so the
+clocks must run during a reset. Apply the resets as follows.
 
-* ``rx_rst_nN`` low for at least 8 ``rx_clkN`` cycles, and ``core_rst_n`` low
-  for at least 16 ``core_clk`` cycles, with all clocks running.
-* At power-up, all resets low until all clocks run, then for at least those
-  lengths.
+#. At power-up, hold all resets low until every clock runs.
+#. Keep ``rx_rst_nN`` low for at least 8 ``rx_clkN`` cycles (10.2 ns) and
+   ``core_rst_n`` low for at least 16 ``core_clk`` cycles (14.2 ns), with the
+   clocks running. These are the specification's minimum lengths, and they
+   cover the flush handshake of the elastic buffers in both directions.
+#. After ``rx_rst_nN`` rises, ``macN_tready`` rises after two ``rx_clkN``
+   cycles, and the first transfer accepted starts a frame.
+#. After ``core_rst_n`` rises, the CNLA grants nothing and sends no record for
+   258 ``core_clk`` cycles, two for the synchronizer and 256 for the sweep
+   that clears the SRAMs.
 
-After ``core_rst_n`` rises, the CNLA sends nothing and grants nothing for 258
-``core_clk`` cycles while it clears its SRAMs. After ``rx_rst_nN`` rises,
-``macN_tready`` rises after two ``rx_clkN`` cycles. A receive reset affects only
-that port. In scan mode, ``test_mode`` holds the reset synchronizers
-released. The derivation of the lengths is in the specification, section Resets.
+While ``rx_rst_nN`` is low, ``macN_tready`` is 0. While ``core_rst_n`` is low,
+``exp_tvalid`` is 0, the ``macN_tready`` stay 1, and the feed-through keeps
+flowing. A receive reset affects only its port. If a port's recovered clock
+stops, for example when its link goes down, hold ``rx_rst_nN`` low until the
+clock has run again for at least 8 cycles. In scan mode ``test_mode`` holds
+every synchronizer released.
 
 
-Pins
-----
+Power
+-----
 
-The top's signal pins lie on its four edges. The MAC groups lie on the outer
-edge directly over or under their partitions, across from the partition's own
-pins, and the wire from the die edge to the partition is about 1.6 um long.
+Both levels have rails on M1 and M2 and straps on M5 (0.12 um on a 5.4 um
+pitch). The top adds a mesh on M8 and M9, 2.0 um wide on a 12.5 um pitch for
+each rail, which the partitions' M5 straps join from above. You feed the mesh
+from bumps on the macro's M9 straps, on a 50 um pitch for each rail, with
+16 um pads. The sign-off configuration feeds the rails at the points below,
+which match the layout of the current head.
 
-.. list-table:: ``cnla_top``
+.. list-table::
    :header-rows: 1
-   :widths: 22 54 10 14
+   :widths: 14 43 43
 
-   * - Edge
-     - Pins
-     - Count
-     - Layer
-   * - north, over partitions 0 to 3
-     - ``macN_*``, ``rx_clkN`` and ``rx_rst_nN`` for N = 0 to 3, each group of
-       294 across from its partition
-     - 1,176
-     - M5
-   * - north, channel between partitions 1 and 2
-     - ``scan_in[35:0]``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
-       ``scan_en``, ``test_mode``, ``scan_out[35:0]``, west to east, over x
-       142.63 to 151.56 um
-     - 77
-     - M5
-   * - south, under partitions 4 to 7
-     - the same for N = 4 to 7
-     - 1,176
-     - M5
-   * - west, spine
-     - ``ft_in_data``, ``ft_in_valid``, spread over the spine (y 58.78 to 224.18
-       um)
-     - 513
-     - M4
-   * - east, spine
-     - ``ft_out_data`` and ``ft_out_valid`` in two halves, with ``exp_tdata``,
-       ``exp_tvalid``, ``exp_tlast`` and ``exp_tready`` between them at the
-       middle of the band (y 125.64 to 157.08 um)
-     - 644
-     - M4
+   * - Rail
+     - Columns (x, um)
+     - Rows (y, um)
+   * - VDD
+     - 13.33, 63.33, 113.33, 163.33, 213.33, 263.33
+     - 58.3, 108.3, 158.3, 208.3, 258.3
+   * - VSS
+     - 7.08, 57.08, 107.08, 157.08, 207.08, 257.08
+     - 33.3, 83.3, 133.3, 183.3, 233.3
 
-.. list-table:: ``cnla_port``, as drawn
-   :header-rows: 1
-   :widths: 18 62 10 10
+That is 30 bumps for each rail. The VSS rows lie halfway between the VDD
+rows, so that no two pads meet.
 
-   * - Edge
-     - Pins
-     - Count
-     - Layer
-   * - outer (north)
-     - ``mac_tdata``, ``mac_tkeep``, ``mac_tvalid``, ``mac_tlast``,
-       ``mac_tuser``, ``mac_tready`` in two halves, with ``rx_clk`` and
-       ``rx_rst_n`` between them
-     - 294
-     - M5
-   * - inner (south)
-     - ``tc_gray`` at the west end, ``evt_data`` in two halves around
-       ``evt_pop``, ``core_rst_n``, ``core_clk`` and ``evt_valid``
-     - 140
-     - M5
-   * - inner (south)
-     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
-       ``scan_out[3:0]`` at the east end
-     - 11
-     - M5
+The specification allows 3% static drop per rail. Because the partition's drop
+adds to the top's, it is shared out as 1% in each partition and 2% at the top
+(7 mV and 14 mV of 0.7 V), measured from the bumps. The chip's own drop up to
+the bumps comes on top of that and is yours to budget. In the run record Final
+sign-off of both levels (layouts of commit 107be32) the top dropped 1.44%
+(10.1 mV) and the partition 0.14%, and the workload run drew 96.3 mW, of which
+69.3 mW in the SRAMs and partitions. The drop has not been measured on the
+layout of the current head.
 
-The partition is 60.048 um wide and 56.160 um tall and uses M1 to M5. Its power
-pins are on M5, where the top's grid joins it. The north partitions are placed
-R0 and the south partitions MX, 1.62 um from the die edge. Channels between
-partitions are 9.94 um wide. The die is 293.760 um by 282.960 um.
-
-
-Feed-through
-------------
-
-The 512-bit bus and its valid bit cross the spine from west to east in two
-``core_clk`` register stages, as the neighbouring block's protocol requires.
-``ft_out_*`` equals ``ft_in_*`` two cycles earlier, with no reset and no other
-logic. The bus keeps flowing through a core reset of the CNLA. The stages lie
-in the strips beside the SRAM band at one third and two thirds of the width
-(x 97.8 and 195.9 um), so each segment is about 98 um long. The neighbouring
-block's launch and capture registers must be balanced to the CNLA's
-``core_clk`` latency, as in section Balancing. In scan mode the stages are part
-of the scan chains, and ``ft_out_*`` shows shift data that the neighbouring
-block must ignore.
+The specification counts each of the 18 SRAMs at 1.5 mW. The SRAMs' view
+charges 1.345 pJ on each clock edge, and their clocks are not gated, so each
+draws about 3.0 mW at 1.125 GHz plus 0.13 mW of leakage. In the workload run
+each SRAM counted with 3.16 to 3.30 mW (specification, section Power grid and
+IR drop). These SRAM figures, the drop and the total power all rest on the
+SRAMs' abstract, typical-only view and are estimates.
 
 
 Export stream
 -------------
 
 The export receiver must honour AXI4-Stream and treat a core reset as the end
-of a stream. It may hold ``exp_tready`` low, and the CNLA then drops events at
-its elastic buffers and counts them. The low stretches must stay within 0.93
-ms (2^20 ``core_clk`` cycles), alone and added up over any 3.7 ms. Beyond that
-the scrubber falls too far behind, and the flow table's time differences are
-no longer exact (interface, section Backpressure).
+of a stream. It may hold ``exp_tready`` low. The CNLA then loses no record, but
+its grants stop, its elastic buffers fill, and further events are dropped and
+counted. ``exp_tready`` must not stay low for more than 0.93 ms (2^20
+``core_clk`` cycles), and its low stretches must not add up to more than that
+within any 3.7 ms (2^22 cycles). Beyond that the scrubber falls too far behind,
+and the flow table's time differences are no longer exact (interface, section
+Backpressure).
 
 
-Power
------
+Feed-through
+------------
 
-The top's mesh is on M8 and M9 (1.6 um straps on a 25 um pitch) and must be fed
-from bumps on a 50 um pitch for each rail. The static drop within the CNLA is
-shared out as 1% of the supply in each partition and 2% at the top, 3% in all.
-The chip's drop up to the bumps comes on top of that. The 18 SRAMs are
-estimated at 1.5 mW each, and the measured power of the workload run will be
-kept in the run records. No power has been measured yet.
+``ft_out_*`` equals ``ft_in_*`` two ``core_clk`` cycles earlier, with no reset
+and no other logic, and the bus keeps flowing through a core reset. The two
+register stages stand at one third and two thirds of the width, so each of the
+three segments is about 98 um long. The neighbouring block's launch and
+capture registers must meet the conditions of section Balancing. In scan mode
+the stages are part of the scan chains, and ``ft_out_*`` shows shift data that
+the neighbouring block must ignore.
 
 
 Scan
 ----
 
-The CNLA has 36 scan chains. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
-belong to ``u_portN``, and ``scan_in[35:32]`` and ``scan_out[35:32]`` to the
-top's chains. Drive ``test_mode`` high and keep it static in scan mode, in
-which all registers are clocked by ``scan_clk``. ``scan_en`` has a buffer
-tree inside the CNLA. Each partition has three chains of 967 flip-flops and one
-of 230, and the top has four of about 1,913, so the longest shift takes about
-9.6 us at 200 MHz (specification, section Test).
+The CNLA has 36 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
+no lock-up latch. The lengths below are traced in the final netlists
+(``cnla_top.scan_chains.txt``, layout of the current head).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 16 34
+
+   * - Chains
+     - Level
+     - Length
+     - Domain
+     - Output
+   * - 4N, 4N + 1, 4N + 2
+     - ``u_portN``
+     - 967
+     - ``rx_clkN``
+     - complemented: a bit that enters at ``scan_in`` leaves inverted
+   * - 4N + 3
+     - ``u_portN``
+     - 230
+     - ``core_clk``
+     - true
+   * - 32 to 35
+     - top
+     - 1,958
+     - ``core_clk``
+     - true
+
+In scan mode every chain shifts on ``scan_clk``, and the longest takes 1,958
+cycles, 9.8 us at 200 MHz. Drive ``test_mode`` to 1 and keep it static, so that
+every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
+``scan_en`` is the shift enable of every chain, with a buffer tree inside the
+CNLA, and it is timed like data. You can connect each chain to your own scan
+logic or join chains in series at chip level. If you join them, allow for the
+inversion of the receive chains, and put a lock-up latch at each join, because
+the partitions' registers see ``scan_clk`` up to about 360 ps later than the
+top's registers (792.1 against 433.5 ps at SS, section Clock latency).
+
+The scan-mode budgets are those of section Port budgets. The partitions'
+timing views know only their ``core_clk`` and ``rx_clk`` pins, so the top's
+scan constraints define ``scan_clk`` at the top's ``core_clk`` and ``rx_clkN``
+ports as well as at ``scan_clk``. If you time the macro in scan mode from its
+Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
+``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
+``core_clk`` and ``rx_clkN`` reach its clock pins. In the layout of the current
+head it does not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 181 to
+538 ps after the port at SS (the south row latest), where ``core_clk`` reaches
+their ``core_clk`` pins at 261 to 276 ps and ``rx_clkN`` their ``rx_clk`` pins at
+32 ps. Scan-mode timing across the boundary is therefore settled only by flat
+timing of both levels in scan mode, which has not been run on this layout.
+
+
+Deskew
+------
+
+One packet driven into all eight MAC ports at one instant, at random phase
+against the receive clocks, gets stamps at most 2 counts apart in the
+testbench's deskew run (run record Testbench and mutants on the RTL), against
+the specification's limit of 3 counts. The specification, section Deskew,
+derives the 2 counts from a sampling window of 1.68 ns: one receive period, the
+250 ps limit on the time count's arrival spread across the partitions and the
+150 ps limit on its bit skew. The result therefore holds under these
+conditions.
+
+* The spread and skew stay within their limits. On the layouts of commit
+  107be32 they measured 63.7 ps and 45.7 ps (run record Target checks on the
+  final layouts). They have not been measured on the layout of the current
+  head.
+* Each receive clock is within ±100 ppm, as the synchronizers' two receive
+  cycles assume.
+* The packet reaches the eight MAC ports of the CNLA at one instant. A stamp
+  is taken in the receive cycle that accepts the frame's first transfer, so
+  any difference that your MACs and SerDes add between the ports widens the
+  window. Up to 0.98 ns of such difference keeps the window under 2.67 ns,
+  three count periods, and the stamps within the limit of 3 counts.
 
 
 What you must provide
 ---------------------
 
-* ``core_clk`` and the eight recovered clocks, balanced to the CNLA's latency
-  ranges as in section Balancing, and ``scan_clk`` in scan mode.
+* ``core_clk`` and the eight recovered clocks, balanced as in section
+  Balancing at SS, TT and FF, and ``scan_clk`` in scan mode.
 * The resets as in section Resets.
-* MAC streams that keep ``tkeep`` all ones except in the ``tlast`` beat and give
-  the frame error on ``tuser`` with ``tlast``. The CNLA does not stall a MAC.
+* MAC streams that keep ``tkeep`` all ones except in the ``tlast`` beat and
+  give the frame error on ``tuser`` with ``tlast``. The CNLA does not stall a
+  MAC.
 * An export receiver as in section Export stream.
 * The neighbouring block's feed-through registers on ``core_clk``.
-* Power bumps on a 50 um pitch for each rail over the M8 and M9 mesh.
+* Power bumps at the places of section Power, and your own share of the drop
+  up to them.
+* Chip wires that reach the macro only at its edge pins.
