@@ -7,12 +7,20 @@ and its update rules were then model-checked. Each row below is a fault shown
 with a failing case. R1 to R11 come from the first review, S1 to S5 from the
 second, M1 to M6 from the model checks of the update rules, D1 and D2
 from reading the admission rules of the RTL, and L1 and L2 from the first
-layout of both levels. Each fault was fixed, and the
-specification and the interface state the rule that followed. The last column
-names the model run, unit bench case or testbench run that covers the fault.
-Unit bench cases are those of the top's update-pipeline and core benches and
-of the partition's bench. Testbench runs are named as the testbench names
-them, and a case that no run carries yet is marked as not covered.
+layout of both levels. Each fault was fixed, and the specification and the
+interface state the rule that followed. The last column names the model run,
+unit bench case or testbench run that covers the fault. Unit bench cases are
+those of the top's update-pipeline and core benches and of the partition's
+bench. Testbench runs are named as the testbench names them, and a case that
+no run carries yet is marked as not covered, or as to be added where the case
+is planned.
+
+The scrubber was later redesigned so that it takes no event slot, and the
+amended scrubber was reviewed in the same way by a reviewer who had no part in
+its design and got only the requirements and the amended specification. SC1 to
+SC7 come from that review. The RTL still has the former scrubber, so rows R8,
+S4, M5, D1 and D2 name the tests of the former one, and the tests of SC1 to
+SC7 are to be added with the new RTL.
 
 .. list-table::
    :header-rows: 1
@@ -326,10 +334,116 @@ them, and a case that no run carries yet is marked as not covered.
      - Sign-off of the top, hold at FF in both modes (run record Final
        sign-off of both levels). ``mac_tready`` still misses in flat timing
        (pending list).
+   * - SC1
+     - A step needed W + Q + 2 free FIFO entries and an event W + Q + 1, and
+       events went first. With the table full, evicting CE data on ports 0
+       and 1 and ``exp_tready`` low in every even cycle (case A), or
+       drop-total READOUTs and evicting data with ``exp_tready`` low at 0, 2
+       and 6 mod 8 (case B), every slot with room admitted an event and the
+       step never got in. Within the receiver limit, case B put two checks
+       6,982,998 cycles apart, and a CE age read as negative.
+     - high
+     - A step needs no room. It is admitted once the side queue holds no
+       eviction, and its eviction waits there like a drop total, counted in
+       Q, so it is written before events and after one transfer at most. In
+       cases A and B each step is admitted at its start and its eviction
+       written by three cycles after its decision.
+     - Core bench, cases A and B of SC1 at the full count (to be added).
+       Testbench run overflow, the same two patterns (to be added). Message
+       model with the step's admission and the queued eviction (to be added).
+   * - SC2
+     - The receiver limit did not bound the slips, because merged starts
+       stretched the time between two checks past 2^22. Two stretches of
+       2^20 - 1 low cycles 2^22 apart gave 6,281,220 cycles between checks and
+       a CE age of 15,717,784, above 7/8 of 2^24. 516 stretches of about
+       2,030 cycles, each merging a start, gave 5,245,944.
+     - high
+     - Starts that come while a step runs are owed and run back to back, and
+       starts are 2,040 cycles apart. A step is late by at most 128 cycles
+       plus the low cycles since the scrubber last owed nothing, so checks are
+       at most 5,226,624 cycles apart and a CE age reads at most 14,663,808.
+       The first bin of a histogram packet waits for a queued eviction. The
+       limit stays a sum within 2^22 cycles, because under a limit on single
+       stretches alone a receiver low for 2^20 - 1 cycles and high for one
+       lets one eviction out in 2^20 cycles.
+     - Core bench, case TB5 at the full count: one stretch of 2^20 low
+       cycles, two stretches of 2^20 - 1 2^22 apart, and 516 stretches of
+       2,030 cycles (to be added). Update-pipeline bench at the reduced width,
+       TB5 in the same forms scaled (to be added). Testbench case TB11 (to be
+       added).
+   * - SC3
+     - The specification claimed exactly 2.0 cycles per event with keys on a
+       few sets. Keys alone in sets 0x00 and 0x09 both sit in physical way 0,
+       and with ports 0 and 1 at their peak every step of that way took a
+       scrub slot, 2.000244 cycles per event.
+     - medium
+     - 2.0 is stated for keys spread over all sets and for many keys in a few
+       sets, and 2.000245 at the 2,040-cycle interval when every saturating
+       flow sits in one physical way, which flows alone in sets that share
+       r(S) or one flow on two ports give.
+     - Testbench run workload in three forms: keys over all sets, 32 keys in
+       four sets, and the keys of sets 0x00 and 0x09 on ports 0 and 1 (to be
+       added).
+   * - SC4
+     - No small count width let the unit bench keep its round under a quarter
+       of the count and its start interval above its longest step, which
+       needed 22 bits for TB13.
+     - low
+     - With owed steps catching up, the interval must exceed only the mean
+       step. The bench runs at 19 bits with a start every 62 cycles (round
+       126,976), and TB11, cases A and B of SC1 and TB5 at the full limit run
+       at 24 bits.
+     - Update-pipeline bench at 19 bits, with TB13 at that width (to be
+       added).
+   * - SC5
+     - A scrub slot wrote a zero word to way w in any case. With a data event
+       that refreshes (S, w) granted two cycles before it, the overlay found
+       the way live, and the zero word removed the flow without an eviction
+       record.
+     - low
+     - The scrub slot writes the zero word only when the way is idle, and
+       nothing otherwise.
+     - Update-pipeline bench, TB13 with a refreshing data event in the slot
+       before the scrub slot (to be added). Pipeline model with the step's
+       fallback slots (to be added).
+   * - SC6
+     - The end of a step was not defined. Steps 71 (set 8, rank 7) and 72
+       (set 9, rank 0) both check physical way 0. Had step 71 ended at its
+       decision, step 72's read and step 71's pending invalidation could take
+       the same odd cycle of way 0, and a second invalidation would need a
+       second overlay entry. The reset rule said "sent" for a record that is
+       lost unless it has been transferred.
+     - low
+     - A step ends when its invalidation is written or dropped, at its
+       decision for a live way and at its scrub slot's A9. The next step may
+       be admitted during the 2-cycle hold, which ends before that step's
+       decision. The documents say written to the export FIFO or transferred.
+     - Update-pipeline bench, TB10 with steps 71 and 72 back to back after a
+       stall, and TB12 (to be added). Pipeline model with the hold (to be
+       added).
+   * - SC7
+     - The fallback count did not restart while the step lacked room. 63
+       writes of way w, a few cycles without room and one more write of way w
+       took a scrub slot although the writes were not 64 in a row. The
+       interface said that the scrubber's slot waits for FIFO room, which an
+       empty slot does not need.
+     - low
+     - A ready step reads in any odd cycle that no write of way w blocks, so
+       the count restarts there and always counts odd cycles in a row. Both
+       fallback slots are granted in the next slot whatever the room, since a
+       scrub slot's one record goes through the side queue.
+     - Update-pipeline bench, TB13 with 63 blocked odd cycles, one free odd
+       cycle and one more blocked (no slot). Core bench, an empty slot and a
+       scrub slot with the FIFO full (both to be added).
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM
 sizes and timing against the kit, the pin pitch on each edge, the east-west M6
 use over the SRAM band (about 430 of 1,312 tracks), the ``core_clk`` insertion
 over the floorplan's distances, the Gray bus skew and arrival spread, the 36
-scan chains and the synchronous resets, and found them sound.
+scan chains and the synchronous resets, and found them sound. The review of
+the amended scrubber found sound the timing of a step beside the event writes,
+the events granted from three slots before a step to two after it, the rank of
+the pending invalidation and its hold, the fallback's one slot for each step,
+the ages without slips, the FIFO size and the core reset in the middle of a
+step.

@@ -66,10 +66,14 @@ testbench is still being finished, and its runs below are the plan.
    * - workload
      - sustained mixed traffic on all eight ports: tracked connections with
        CNPs on their own port and on another, CE marks, untracked frames and
-       filler, after an opening burst held behind a read-out
-     - all records, cycles per event between marker records (goal at most
-       2.0, with scrub slots counted as slots in use), activity for the power
-       analysis
+       filler, after an opening burst held behind a read-out. Three saturated
+       forms, as the specification's section Throughput names them: keys
+       spread over all sets, 32 keys in four sets, and the keys of sets 0x00
+       and 0x09 on ports 0 and 1 at their peak
+     - all records, cycles per event between marker records over whole
+       periods of eight scrubber steps (16,320 cycles), with fallback slots
+       counted as slots in use, against the figure of each form (goal at most
+       2.0 for the first two), activity for the power analysis
    * - deskew
      - one CNP into all eight ports at one instant, repeated at random phases
      - largest stamp difference of one packet (goal at most 3 counts, 2
@@ -90,7 +94,7 @@ testbench is still being finished, and its runs below are the plan.
    * - overflow
      - ``exp_tready`` held low while every port sends back-to-back
        notifications, a receive reset between rounds, random stalls under
-       traffic and read-out
+       traffic and read-out, and cases A and B of review finding SC1 (planned)
      - no record lost, drops and totals against the events sent, totals kept
        over a receive reset
    * - config
@@ -123,8 +127,9 @@ Cases from the model check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each counterexample of the Murphi models becomes a directed case. The
-specification, section Model of the update rules, lists the cases TB1 to TB8
-that the testbench must carry. Each case checks exact records against the
+specification, section Model of the update rules, lists the cases TB1 to TB13
+that the testbench must carry. TB9 to TB13 come from the design of the scrub
+step, and they wait for its RTL. Each case checks exact records against the
 reference model, and the unit bench case beside it checks the same rule inside
 the pipeline.
 
@@ -149,10 +154,12 @@ the pipeline.
      - cases
      - update pipeline, out-of-order case (samples before the pending CNP)
    * - TB5
-     - planned
-     - update pipeline at the 14-bit count, where 1,024 cycles stand for the
-       0.93 ms limit, case of the scrubber held off (for the limit at once, in
-       two parts within one round, and a quarter past the limit)
+     - planned, in the core bench at the full count (see Cases from the
+       scrubber review)
+     - update pipeline at the reduced width of the specification, section
+       Scrubber and modular time, where 2^15 low cycles stand for the 0.93 ms
+       limit, with the stretches of finding SC2 scaled and a quarter past the
+       limit
    * - TB6
      - cases (A, B, B, A in one set), and review (A, B, C, A)
      - update pipeline, case R3 (A and B in one set, C in another)
@@ -163,6 +170,66 @@ the pipeline.
      - cases (one set filled on one port, the newer flow and the flow seen at
        the stamp stamped alike on two others)
      - update pipeline at both count widths, case M6
+   * - TB9
+     - cases (planned)
+     - update pipeline at the reduced width, the three slots before the
+       admission writing the scrubbed set
+   * - TB10
+     - cases (planned)
+     - update pipeline at the reduced width, a hit in each slot from the
+       admission to two cycles after the write, and steps 71 and 72 back to
+       back on physical way 0 after a stall (finding SC6)
+   * - TB11
+     - cases (planned)
+     - core bench at the full count, idle ways against a nearly full FIFO,
+       queued drop totals and open packets, read-outs back to back
+   * - TB12
+     - cases (planned)
+     - update pipeline at the reduced width, a core reset in each cycle of a
+       step
+   * - TB13
+     - cases (planned)
+     - update pipeline at the reduced width, both forms, a refreshing data
+       event in the slot before the scrub slot (finding SC5), and 63 blocked
+       odd cycles, a free one and one more blocked, with no slot taken
+       (finding SC7)
+
+Cases from the scrubber review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of the amended scrubber adds these cases. They run at the full
+24-bit count and the start interval of 2,040 cycles, because they check the
+figures of the specification, section Scrubber and modular time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Case
+     - Stimulus
+     - Check
+   * - SC1 case A
+     - full table, evicting CE data on ports 0 and 1, ``exp_tready`` low in
+       every even cycle for 2^21 cycles
+     - every step admitted at its start (or after the ways it waits for), its
+       eviction written to the FIFO within three cycles of its decision, no
+       record lost
+   * - SC1 case B
+     - drop-total READOUTs on port 0, evicting data on port 1, ``exp_tready``
+       low in cycles 0, 2 and 6 mod 8 for 2,796,200 cycles, entered after a
+       stall of 26 cycles so that the FIFO runs nearly full
+     - as case A, evictions ahead of the queued drop totals
+   * - SC2 stretches (TB5)
+     - one stretch of 2^20 low cycles across a start, two of 2^20 - 1 with
+       2^22 cycles between their starts, and 516 of 2,030 cycles, one every
+       4,080, each with an entry 2^23 counts old at its last check and a CE
+       time 2^20 older
+     - owed steps caught up, no step later than the specification's bound,
+       the entry evicted at the next check, every age exact
+   * - SC3 workload
+     - the three saturated forms of the testbench run workload
+     - cycles per event against the specification's figures, fallback slots
+       counted
 
 
 Resets
@@ -325,17 +392,23 @@ The top has two unit benches, both run in Verilator and in the four-state
 simulator (``make unit-top``).
 
 * The update-pipeline bench drives ``top_update`` directly, once at the full
-  24-bit count with the real scrub interval and once at a 14-bit count with a
-  scrub every 16 cycles, so that a flow can idle across a wrap and the
-  scrubber visits each set in a short run. Its limits scale with the width.
-  It checks every SRAM pin in every cycle, each record and the final table
-  against its model, with the cases R1, R2, R3, R8, R9, out-of-order stamps,
-  expiry at the limit, the newest way, a tie at the stamp (M6), a way stamped
-  after the scrub's time, the scrubber held off (TB5), and random traffic.
+  24-bit count with the real start interval and once at the reduced width of
+  the specification, section Scrubber and modular time, so that a flow can
+  idle across a wrap and the scrubber visits each set in a short run. Its
+  limits scale with the width. It checks every SRAM pin in every cycle, each
+  record and the final table against its model, with the cases R1, R2, R3,
+  R8, R9, out-of-order stamps, expiry at the limit, the newest way, a tie at
+  the stamp (M6), a way stamped after the scrub's time, the scrubber held off
+  (TB5), and random traffic. As built it covers the former scrubber at a
+  14-bit count. The scrub step's cases TB9, TB10, TB12 and TB13 join it at the
+  reduced width with the new RTL.
 * The core bench drives ``top_core`` with eight event queues and checks the
   sweep, throughput with eight loaded ports, joins under export backpressure,
   rate cuts, each kind of read-out with events offered behind it, random
   traffic with register writes under random backpressure, and the scrubber.
+  With the new RTL it takes the full-count cases of the scrubber review
+  (cases A and B of SC1, the stretches of SC2), TB11, and a scrub slot and an
+  empty slot granted with the FIFO full (finding SC7).
 
 
 Scan shift
@@ -394,6 +467,7 @@ through ``sync_2ff``, and each reset through ``reset_sync``.
 Review findings and their tests
 -------------------------------
 
-The review table lists, for each fault R1 to R11, S1 to S5, M1 to M6, D1 and
-D2, the model run, unit bench case or testbench run that covers it, and says
-where a fault is not covered yet.
+The review table lists, for each fault R1 to R11, S1 to S5, M1 to M6, D1, D2,
+L1, L2 and SC1 to SC7, the model run, unit bench case or testbench run that
+covers it, and says where a fault is not covered yet or its case is still to
+be added.
