@@ -80,10 +80,20 @@ section.
 Timing is signed off at SS (0.63 V, 100 C) with OCV, with hold also at FF.
 Both levels are routed to GDS (run record Top routed to GDS), and ``make
 views`` gathers the hand-off views of each level in ``build/handoff``. Each
-Liberty view is written from the routed database with extracted parasitics, in
-a session with that corner alone, and from constraints without the ports'
-driving cells, which the view would otherwise count into every arc. The top's
-flow reads the partition's views written the same way. The sign-off status of
+Liberty view is written from the routed database in a session with that
+corner alone, and from constraints without the ports' driving cells, which the
+view would otherwise count into every arc. The partition's views are timed
+with the parasitics that sign-off reads, from the same extractor run on the
+final DEF. Their arcs are tables over the slew at each input and clock pin and
+the load at each output, so they take the slew of your clock buffer and the
+load of your wire. They hold delays without derates, and your OCV derate
+applies to each arc once, as it does to each cell of the partition in flat
+timing. An output's slew is given at its pin for a lumped load, so behind a
+long wire your first cell sees a slew up to about 10 ps sharper than in flat
+timing. ``make checks-view`` holds the partition's views to flat timing of
+both levels at every partition pin, within 6 ps at SS, TT and FF (run record
+Partition views against flat timing). The top's flow reads the partition's
+views written the same way. The sign-off status of
 each level is in the README.
 
 ``make views-check`` holds the views of each level to each other, and it fails

@@ -191,5 +191,14 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``view_timing_first``
+     - both
+     - target checks (views against flat timing)
+     - -53.9 flat, -49.1 with the new view (mac1_tready)
+     - -132.9 flat
+     - +4.7 flat; -48.0 flat in scan mode
+     - -
+     - -
+     - -
 
 Each run has a record of its own in this folder, under the run's name.
