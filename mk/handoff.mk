@@ -36,11 +36,14 @@ $(BUILD)/cnla_top/cnla_top_%.lib: $(BUILD)/cnla_top/views_%.sha256
 $(BUILD)/cnla_top/cnla_top.lef: $(BUILD)/cnla_top/cnla_top_SS.lib
 	@test -f $@
 
-# Parasitics of each final layout, from the one set of extraction rules that serves every corner
-$(HANDOFF_WORK)/%.spef: $(BUILD)/%/final.gds flow/handoff/write_spef.tcl
+# Parasitics of each final DEF, from the one set of extraction rules that serves every corner
+OPENROAD ?= openroad
+
+$(HANDOFF_WORK)/%.spef: $(BUILD)/%/final.gds flow/handoff/write_spef.tcl flow/%/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "views: $* parasitics, log in $(HANDOFF_WORK)/logs/$*_spef.log"
-	@FLOW_HOME=$(FLOW_HOME) FINAL_DB=$(BUILD)/$*/6_final.odb FINAL_SPEF=$@ $(PNR) -exit flow/handoff/write_spef.tcl \
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) SPEF_LEVEL=$* FINAL_SPEF=$@ \
+	  $(PIN) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff/write_spef.tcl \
 	  > $(HANDOFF_WORK)/logs/$*_spef.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/logs/$*_spef.log; rm -f $@; exit 1; }
 
 # Clock latencies of one level at one corner in one mode, on the hand-off parasitics
