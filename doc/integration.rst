@@ -53,8 +53,9 @@ section.
      - fillers, taps and supply ports. The top refers to ``cnla_port`` and
        the SRAMs by name.
    * - ``LEVEL.spef``
-     - parasitics of the final database. The kit has one set of extraction
-       rules, with no corners, so this one file serves SS, TT and FF.
+     - parasitics of the final DEF, from the same extraction as sign-off's.
+       The kit has one set of extraction rules, with no corners, so this one
+       file serves SS, TT and FF.
      - at the top, the partitions' nets, which you read from the partition's
        file with the path ``u_portN``
    * - ``LEVEL.scan_chains.txt``
@@ -288,40 +289,40 @@ copy's clock pin plus the partition's own tree.
      - FF
    * - ``core_clk``
      - the top's 7,834 registers
-     - 424.6 / 439.7 / 463.5
-     - 300.7 / 312.0 / 328.9
-     - 230.7 / 239.5 / 252.2
+     - 434.4 / 451.8 / 475.4
+     - 311.9 / 324.7 / 341.5
+     - 242.3 / 252.3 / 267.2
    * - ``core_clk``
      - 18 SRAM clock pins
-     - 431.0 / 455.6 / 482.6
-     - 306.4 / 321.1 / 339.8
-     - 235.7 / 244.7 / 258.9
+     - 443.7 / 469.0 / 496.0
+     - 319.2 / 334.6 / 353.7
+     - 248.2 / 258.3 / 273.1
    * - ``core_clk``
      - partitions' registers, 8 × 244
-     - 424.8 / 433.5 / 442.5
-     - 304.5 / 311.4 / 318.3
-     - 235.3 / 241.0 / 247.1
+     - 434.6 / 446.5 / 458.0
+     - 315.3 / 324.9 / 333.8
+     - 246.2 / 254.1 / 261.7
    * - ``rx_clkN``
      - registers of ``u_portN``, 2,963
-     - 245.9 / 259.3 / 269.7
-     - 172.7 / 181.6 / 188.6
-     - 131.5 / 137.9 / 143.0
+     - 248.9 / 261.3 / 271.8
+     - 176.3 / 184.3 / 191.4
+     - 135.3 / 141.0 / 146.1
    * - ``scan_clk``
      - the top's registers, in scan mode
-     - 433.5 / 448.6 / 472.4
-     - 300.3 / 311.6 / 328.5
-     - 226.1 / 234.8 / 247.6
+     - 439.7 / 457.1 / 480.7
+     - 307.8 / 320.5 / 337.4
+     - 234.3 / 244.4 / 259.2
    * - ``scan_clk``
      - partitions' registers, in scan mode, 8 × 3,207
-     - 365.3 / 593.1 / 792.1
-     - 247.0 / 399.6 / 532.1
-     - 180.8 / 292.0 / 387.7
+     - 367.0 / 601.1 / 804.8
+     - 249.4 / 407.4 / 544.0
+     - 183.6 / 299.7 / 399.2
 
 The eight ``rx_clkN`` rows agree within 0.1 ps, and ``rx_clkN`` reaches its
-partition's pin 32.2 ps (SS), 22.3 ps (TT) and 16.7 ps (FF) after the port.
-From its own pins the partition's registers see ``core_clk`` at 164.0 to 166.8
-ps and ``rx_clk`` at 213.7 to 237.5 ps at SS (``cnla_port.clock_latency.txt``).
-Over both levels ``core_clk`` spans 58.0 ps at SS, against the specification's
+partition's pin 32.4 ps (SS), 22.6 ps (TT) and 17.0 ps (FF) after the port.
+From its own pins the partition's registers see ``core_clk`` at 163.5 to 167.2
+ps and ``rx_clk`` at 216.5 to 239.4 ps at SS (``cnla_port.clock_latency.txt``).
+Over both levels ``core_clk`` spans 61.6 ps at SS, against the specification's
 100 ps skew and 595 ps insertion limits.
 
 Balancing
@@ -329,8 +330,8 @@ Balancing
 
 The budgets of section Port budgets count from a reference edge. For the
 ``core_clk`` interfaces (feed-through, export, the core scan chains) the
-reference is the mean arrival at the top's registers, which is L = 439.7 ps
-(SS), 312.0 ps (TT) and 239.5 ps (FF) after the ``core_clk`` pin in the layout
+reference is the mean arrival at the top's registers, which is L = 451.8 ps
+(SS), 324.7 ps (TT) and 252.3 ps (FF) after the ``core_clk`` pin in the layout
 of the current head. For the MAC streams and the receive scan chains it is
 ``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
 own on a receive clock.
@@ -348,7 +349,7 @@ For a CNLA output with budget (M, m), your capture path from the pin meets
 * d_max + t_setup ≤ M + Δ and d_min - t_hold ≥ m + Δ.
 
 These conditions must hold at SS, TT and FF with the latencies of that corner,
-because L grows from 239.5 ps at FF to 439.7 ps at SS. You must therefore
+because L grows from 252.3 ps at FF to 451.8 ps at SS. You must therefore
 deliver ``core_clk`` to the CNLA's pin about L ahead of the neighbouring
 block's feed-through registers and the export receiver's registers, with a
 tree whose delay tracks the CNLA's across corners. With Δ = 0 the
@@ -610,8 +611,8 @@ every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
 CNLA, and it is timed like data. You can connect each chain to your own scan
 logic or join chains in series at chip level. If you join them, allow for the
 inversion of the receive chains, and put a lock-up latch at each join, because
-the partitions' registers see ``scan_clk`` up to about 360 ps later than the
-top's registers (792.1 against 433.5 ps at SS, section Clock latency).
+the partitions' registers see ``scan_clk`` up to about 365 ps later than the
+top's registers (804.8 against 439.7 ps at SS, section Clock latency).
 
 The scan-mode budgets are those of section Port budgets. The partitions'
 timing views know only their ``core_clk`` and ``rx_clk`` pins, so the top's
@@ -620,9 +621,9 @@ ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
 ``core_clk`` and ``rx_clkN`` reach its clock pins. In the layout of the current
-head it does not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 181 to
-538 ps after the port at SS (the south row latest), where ``core_clk`` reaches
-their ``core_clk`` pins at 261 to 276 ps and ``rx_clkN`` their ``rx_clk`` pins at
+head it does not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 184 to
+550 ps after the port at SS (the south row latest), where ``core_clk`` reaches
+their ``core_clk`` pins at 271 to 291 ps and ``rx_clkN`` their ``rx_clk`` pins at
 32 ps. Scan-mode timing across the boundary is therefore settled only by flat
 timing of both levels in scan mode, which has not been run on this layout.
 
