@@ -10,8 +10,9 @@ MACs on its north and south edges, passes a 512-bit bus of the neighbouring
 fabric block from its west edge to its east edge, and sends records east on an
 export stream. Its function and ports are given in the interface document.
 
-Figures marked "layout of the current head" come from the layouts of commit
-24b5391 and from the hand-off files that ``make views`` wrote for them. Those
+Figures marked "layout of the current head" come from the layouts that the
+current head builds and from the hand-off files that ``make views`` wrote for
+them. Those
 layouts have not been through sign-off, and the figures will be replaced by
 those of the signed-off layouts. Every other figure names the run record that
 it comes from.
@@ -289,19 +290,19 @@ copy's clock pin plus the partition's own tree.
      - FF
    * - ``core_clk``
      - the top's 7,834 registers
-     - 434.4 / 451.8 / 475.4
-     - 311.9 / 324.7 / 341.5
-     - 242.3 / 252.3 / 267.2
+     - 417.8 / 434.4 / 472.8
+     - 297.6 / 310.8 / 338.8
+     - 229.0 / 240.8 / 264.0
    * - ``core_clk``
      - 18 SRAM clock pins
-     - 443.7 / 469.0 / 496.0
-     - 319.2 / 334.6 / 353.7
-     - 248.2 / 258.3 / 273.1
+     - 441.2 / 463.5 / 504.6
+     - 317.7 / 329.7 / 353.5
+     - 243.6 / 254.2 / 269.3
    * - ``core_clk``
      - partitions' registers, 8 × 244
-     - 434.6 / 446.5 / 458.0
-     - 315.3 / 324.9 / 333.8
-     - 246.2 / 254.1 / 261.7
+     - 420.3 / 430.9 / 440.7
+     - 302.1 / 310.5 / 319.5
+     - 234.2 / 241.2 / 249.5
    * - ``rx_clkN``
      - registers of ``u_portN``, 2,963
      - 248.9 / 261.3 / 271.8
@@ -309,29 +310,30 @@ copy's clock pin plus the partition's own tree.
      - 135.3 / 141.0 / 146.1
    * - ``scan_clk``
      - the top's registers, in scan mode
-     - 439.7 / 457.1 / 480.7
-     - 307.8 / 320.5 / 337.4
-     - 234.3 / 244.4 / 259.2
+     - 453.6 / 470.2 / 508.6
+     - 317.1 / 330.3 / 358.3
+     - 239.8 / 251.5 / 274.7
    * - ``scan_clk``
      - partitions' registers, in scan mode, 8 × 3,207
-     - 367.0 / 601.1 / 804.8
-     - 249.4 / 407.4 / 544.0
-     - 183.6 / 299.7 / 399.2
+     - 374.0 / 583.8 / 789.9
+     - 254.6 / 396.1 / 533.8
+     - 187.7 / 291.9 / 392.1
 
 The eight ``rx_clkN`` rows agree within 0.1 ps, and ``rx_clkN`` reaches its
 partition's pin 32.4 ps (SS), 22.6 ps (TT) and 17.0 ps (FF) after the port.
 From its own pins the partition's registers see ``core_clk`` at 163.5 to 167.2
 ps and ``rx_clk`` at 216.5 to 239.4 ps at SS (``cnla_port.clock_latency.txt``).
-Over both levels ``core_clk`` spans 61.6 ps at SS, against the specification's
-100 ps skew and 595 ps insertion limits.
+Over both levels ``core_clk`` spans 86.8 ps at SS, from a register of the top at
+417.8 ps to an SRAM clock pin at 504.6 ps, against the specification's limits
+of 100 ps skew and 595 ps insertion.
 
 Balancing
 ~~~~~~~~~
 
 The budgets of section Port budgets count from a reference edge. For the
 ``core_clk`` interfaces (feed-through, export, the core scan chains) the
-reference is the mean arrival at the top's registers, which is L = 451.8 ps
-(SS), 324.7 ps (TT) and 252.3 ps (FF) after the ``core_clk`` pin in the layout
+reference is the mean arrival at the top's registers, which is L = 434.4 ps
+(SS), 310.8 ps (TT) and 240.8 ps (FF) after the ``core_clk`` pin in the layout
 of the current head. For the MAC streams and the receive scan chains it is
 ``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
 own on a receive clock.
@@ -349,7 +351,7 @@ For a CNLA output with budget (M, m), your capture path from the pin meets
 * d_max + t_setup ≤ M + Δ and d_min - t_hold ≥ m + Δ.
 
 These conditions must hold at SS, TT and FF with the latencies of that corner,
-because L grows from 252.3 ps at FF to 451.8 ps at SS. You must therefore
+because L grows from 240.8 ps at FF to 434.4 ps at SS. You must therefore
 deliver ``core_clk`` to the CNLA's pin about L ahead of the neighbouring
 block's feed-through registers and the export receiver's registers, with a
 tree whose delay tracks the CNLA's across corners. With Δ = 0 the
@@ -611,8 +613,8 @@ every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
 CNLA, and it is timed like data. You can connect each chain to your own scan
 logic or join chains in series at chip level. If you join them, allow for the
 inversion of the receive chains, and put a lock-up latch at each join, because
-the partitions' registers see ``scan_clk`` up to about 365 ps later than the
-top's registers (804.8 against 439.7 ps at SS, section Clock latency).
+the partitions' registers see ``scan_clk`` up to about 340 ps later than the
+top's registers (789.9 against 453.6 ps at SS, section Clock latency).
 
 The scan-mode budgets are those of section Port budgets. The partitions'
 timing views know only their ``core_clk`` and ``rx_clk`` pins, so the top's
@@ -621,9 +623,9 @@ ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
 ``core_clk`` and ``rx_clkN`` reach its clock pins. In the layout of the current
-head it does not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 184 to
-550 ps after the port at SS (the south row latest), where ``core_clk`` reaches
-their ``core_clk`` pins at 271 to 291 ps and ``rx_clkN`` their ``rx_clk`` pins at
+head it does not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 191 to
+535 ps after the port at SS (the south row latest), where ``core_clk`` reaches
+their ``core_clk`` pins at 257 to 274 ps and ``rx_clkN`` their ``rx_clk`` pins at
 32 ps. Scan-mode timing across the boundary is therefore settled only by flat
 timing of both levels in scan mode, which has not been run on this layout.
 
