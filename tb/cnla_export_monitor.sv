@@ -22,6 +22,15 @@ module cnla_export_monitor (
   int reset_edges = 0;
   random_source choice;
 
+  // Low cycles of the receiver in the last 2^22 core cycles, which the interface limits to 2^20
+  localparam int LIMIT_WINDOW = 4194304;
+  localparam int LIMIT_LOW = 1048576;
+  bit low_history[LIMIT_WINDOW];
+  int low_count = 0;
+  int low_most = 0;
+  longint window_edge = 0;
+  bit limit_reported = 0;
+
   // Read the time into a variable first: the simulator scales an expression of $realtime as whole units
   function automatic longint now_ps();
     realtime now;
@@ -33,6 +42,7 @@ module cnla_export_monitor (
     case (board.ready_mode)
       0: return 1;
       1: return choice.chance(board.ready_percent);
+      3: return board.ready_pattern[(board.edges_since_release + 1 + board.ready_phase) % 8];
       default: return 0;
     endcase
   endfunction
@@ -52,6 +62,19 @@ module cnla_export_monitor (
       end
       if (tvalid && !test_mode && (reset_edges > 0 || quiet_left > 0)) begin
         board.error($sformatf("exp_tvalid high %0s core reset", reset_edges > 0 ? "during" : "within 258 cycles of"));
+      end
+    end
+
+    // Hold the test to the receiver's limit on low cycles
+    if (checking && core_rst_n && !test_mode) begin
+      low_count += int'(!tready) - int'(low_history[window_edge]);
+      low_history[window_edge] = !tready;
+      window_edge = (window_edge + 1) % LIMIT_WINDOW;
+      if (low_count > low_most) low_most = low_count;
+      if (!tready) board.last_ready_low_ps = now_ps();
+      if (low_count > LIMIT_LOW && !limit_reported) begin
+        limit_reported = 1;
+        board.bench_error($sformatf("exp_tready low for %0d of the last 2^22 cycles, over the interface's limit", low_count));
       end
     end
 

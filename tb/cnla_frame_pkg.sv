@@ -45,6 +45,7 @@ package cnla_frame_pkg;
     int idle_before = 0;
     longint start_ps = 0;
     longint after_serial = -1;
+    longint after_check = -1;
     bit dropped = 0;
     int phase = 0;
     int port = 0;

@@ -16,6 +16,31 @@ package cnla_model_pkg;
   localparam int unsigned NEGATIVE_LIMIT = 14680064;
   localparam int unsigned EXPIRY_LIMIT = 1048576;
   localparam int unsigned GAP_LIMIT = 65535;
+  localparam int unsigned IDLE_LIMIT = 8388608;
+
+  // Scrubber pacing: a start every STEP_INTERVAL cycles, the first that long after the sweep
+  localparam int STEP_INTERVAL = 2040;
+  localparam int STEPS_PER_ROUND = 2048;
+
+  // Physical way of rank 0 in a set
+  function automatic int rank_base(int set);
+    bit [7:0] s;
+    s = set[7:0];
+    return int'(s[2:0] ^ s[5:3] ^ {1'b0, s[7:6]});
+  endfunction
+
+  function automatic int physical_way(int set, int rank);
+    return (rank + rank_base(set)) % 8;
+  endfunction
+
+  // Set and rank that step n checks
+  function automatic int step_set(longint step);
+    return int'((step / 8) % 256);
+  endfunction
+
+  function automatic int step_rank(longint step);
+    return int'(step % 8);
+  endfunction
 
   // Pack a record word
   function automatic bit [127:0] record_word(bit [3:0] kind, bit [2:0] port, bit [23:0] time_value,
@@ -431,6 +456,24 @@ package cnla_model_pkg;
       end
 
       ways[set][way] = entry;
+    endfunction
+
+    // Whether a way is idle at a step's time, a negative age counting as 0
+    function bit idle_at(int set, int rank, bit [23:0] t_s);
+      bit [23:0] age;
+      if (!ways[set][rank].valid) return 0;
+      age = time_difference(t_s, ways[set][rank].last_time);
+      return !is_negative(age) && age > IDLE_LIMIT;
+    endfunction
+
+    // Apply one scrub step in its place in grant order, adding its eviction record to out
+    function void scrub_check(int set, int rank, bit [23:0] t_s, ref model_record out[$]);
+      model_record record;
+      if (!idle_at(set, rank, t_s)) return;
+      record = new();
+      record.word = record_word(RECORD_EVICTION, 3'd0, t_s, ways[set][rank].tag, set[7:0], 64'h0);
+      out.push_back(record);
+      ways[set][rank].valid = 0;
     endfunction
 
     // Build the read-out records in sending order and clear each bin read

@@ -10,7 +10,8 @@ package cnla_scoreboard_pkg;
     ACTION_RECORD,
     ACTION_CORE_ASSERT,
     ACTION_RX_ASSERT,
-    ACTION_LAZY
+    ACTION_LAZY,
+    ACTION_STEP
   } action_kind_e;
 
   typedef enum int {
@@ -27,6 +28,8 @@ package cnla_scoreboard_pkg;
     bit last;
     int port;
     bit flag;
+    longint step;
+    bit [23:0] step_time;
   endclass
 
   class expected_record;
@@ -37,6 +40,9 @@ package cnla_scoreboard_pkg;
     int histogram_id;
     int bin;
     longint window_from_ps;
+    longint time_low;
+    longint time_high;
+    longint deadline_ps;
     string what;
   endclass
 
@@ -48,6 +54,7 @@ package cnla_scoreboard_pkg;
     expected_record pipeline[8][$];
     expected_record histograms[$];
     expected_record drops[$];
+    expected_record evictions[$];
     bit alive;
     string failure;
     int matched;
@@ -66,7 +73,7 @@ package cnla_scoreboard_pkg;
 
     function int outstanding();
       int total;
-      total = histograms.size() + drops.size();
+      total = histograms.size() + drops.size() + evictions.size();
       for (int p = 0; p < 8; p++) begin
         foreach (pipeline[p][i]) if (!pipeline[p][i].optional) total++;
       end
@@ -77,6 +84,7 @@ package cnla_scoreboard_pkg;
       for (int p = 0; p < 8; p++) pipeline[p].delete();
       histograms.delete();
       drops.delete();
+      evictions.delete();
     endfunction
   endclass
 
@@ -143,6 +151,30 @@ package cnla_scoreboard_pkg;
     bit all_dead_reported;
     bit verbose;
 
+    // Scrubber schedule, counted in core edges from the release of the core reset
+    bit core_in_reset;
+    longint release_edge_index;
+    longint edges_since_release;
+    longint next_step;
+    longint next_step_edge;
+    int step_first_edge;
+    int step_time_lag;
+    int step_slip;
+    longint guard_ps;
+    longint check_after[longint];
+    bit checks_applied[longint];
+    action deferred_checks[$];
+    longint last_set_event_ps[256];
+    longint live_check_ps[256];
+    longint live_check_slip_ps[256];
+    int steps_applied;
+    int live_steps;
+    longint last_ready_low_ps;
+
+    // Ready pattern of the export receiver, by core edge
+    bit ready_pattern[8];
+    int ready_phase;
+
     function new();
       delay_ps = 100_000;
       core_window_ps = 80_000;
@@ -159,6 +191,26 @@ package cnla_scoreboard_pkg;
       end
       ready_mode = 0;
       ready_percent = 100;
+      foreach (ready_pattern[i]) ready_pattern[i] = 1;
+      ready_phase = 0;
+      last_ready_low_ps = 0;
+
+      // The first start comes 2,040 cycles after the sweep, which ends 258 cycles after the release
+      core_in_reset = 0;
+      edges_since_release = 0;
+      step_first_edge = 258 + STEP_INTERVAL;
+      step_time_lag = 2;
+      step_slip = 16;
+      guard_ps = 3_000_000;
+      next_step = 0;
+      next_step_edge = step_first_edge;
+      steps_applied = 0;
+      live_steps = 0;
+      foreach (last_set_event_ps[i]) begin
+        last_set_event_ps[i] = -64'sd1_000_000_000;
+        live_check_ps[i] = -64'sd1_000_000_000;
+        live_check_slip_ps[i] = 0;
+      end
       // Keep every alignment of stamps that the records allow, since the sampling edge is not seen at the ports
       for (int back = 0; back <= 3; back++) begin
         for (int offset = 1; offset <= 5; offset++) begin
@@ -191,8 +243,36 @@ package cnla_scoreboard_pkg;
 
     // Clock edges and resets, as the bench drives them
 
+    // Schedule each scrub step at the core edge of its start
     function void core_edge(longint time_ps);
+      action step;
       core_edge_ps.push_back(time_ps);
+      if (core_in_reset) return;
+      edges_since_release++;
+      if (edges_since_release != next_step_edge) return;
+      step = new();
+      step.kind = ACTION_STEP;
+      step.time_ps = time_ps;
+      step.step = next_step;
+      step.step_time = 24'(edges_since_release - step_time_lag);
+      actions.push_back(step);
+      next_step++;
+      next_step_edge += STEP_INTERVAL;
+    endfunction
+
+    // Time count that the scrubber's schedule gives a step
+    function longint step_count(longint step);
+      return step_first_edge + step * STEP_INTERVAL - step_time_lag;
+    endfunction
+
+    // Index of the core edge that starts a step
+    function longint step_edge(longint step);
+      return release_edge_index + step_first_edge + step * STEP_INTERVAL - 1;
+    endfunction
+
+    // Apply a step after the event of a given frame rather than by its time
+    function void place_check(longint step, longint serial);
+      check_after[step] = serial;
     endfunction
 
     function void rx_edge(int port, longint time_ps);
@@ -201,6 +281,7 @@ package cnla_scoreboard_pkg;
 
     function void core_reset_asserted(longint time_ps);
       core_assert_ps.push_back(time_ps);
+      core_in_reset = 1;
     endfunction
 
     // The export registers reset on the first edge, so a record can still leave on it
@@ -214,6 +295,11 @@ package cnla_scoreboard_pkg;
 
     function void core_reset_released(longint time_ps);
       core_release_ps.push_back(time_ps);
+      core_in_reset = 0;
+      release_edge_index = core_edge_ps.size();
+      edges_since_release = 0;
+      next_step = 0;
+      next_step_edge = step_first_edge;
     endfunction
 
     function void rx_reset_asserted(int port, longint time_ps);
@@ -400,6 +486,7 @@ package cnla_scoreboard_pkg;
         if (item.kind == KIND_CONFIG) bench_error($sformatf("configuration frame %0d falls in a reset window", source.serial));
         tainted[item.key] = 1;
       end
+      if (item.kind != KIND_CONFIG) note_set_event(item, source);
 
       foreach (candidates[i]) begin
         candidate c;
@@ -429,6 +516,99 @@ package cnla_scoreboard_pkg;
         end
         if (!optional && c.model.readout_request != 0) add_readout(c, c.model.readout_request, source);
       end
+    endfunction
+
+    // An event whose grant may fall on either side of a step that finds its way idle makes the step's place unknown
+    function void note_set_event(port_event item, frame source);
+      bit [31:0] hash;
+      int set;
+      hash = key_hash(item.key);
+      set = hash[7:0];
+      last_set_event_ps[set] = source.eof_ps;
+      if (source.after_check < 0 && source.eof_ps >= live_check_ps[set] && source.eof_ps < live_check_ps[set] + live_check_slip_ps[set]) begin
+        bench_error($sformatf("frame %0d on set %0d ends %0d ps after a step that finds an idle way", source.serial, set,
+                              source.eof_ps - live_check_ps[set]));
+      end
+    endfunction
+
+    // Apply one scrub step to every live alignment
+    function void apply_step(action step);
+      candidate best;
+      model_record produced[$];
+      expected_record expected;
+      bit [23:0] age;
+      int set;
+      int rank;
+      bit placed;
+      set = step_set(step.step);
+      rank = step_rank(step.step);
+      placed = check_after.exists(step.step);
+      best = preferred();
+
+      // Check that the step's place and time decide its outcome
+      if (best.model.ways[set][rank].valid) begin
+        age = time_difference(step.step_time, best.model.ways[set][rank].last_time);
+        if (!is_negative(age) && age > IDLE_LIMIT - step_slip - 64) begin
+          live_steps++;
+          if (age <= IDLE_LIMIT + 64) bench_error($sformatf("step %0d finds set %0d rank %0d %0d counts from the idle limit", step.step, set, rank,
+                                                           longint'(age) - longint'(IDLE_LIMIT)));
+          if (!placed) begin
+            if (last_set_event_ps[set] > step.time_ps - guard_ps) begin
+              bench_error($sformatf("step %0d on set %0d follows an event of the set by %0d ps", step.step, set, step.time_ps - last_set_event_ps[set]));
+            end
+            live_check_ps[set] = step.time_ps;
+            live_check_slip_ps[set] = longint'((step_slip + 8) * 2.0 * 444.45);
+          end
+        end
+      end
+
+      foreach (candidates[i]) begin
+        candidate c;
+        c = candidates[i];
+        if (!c.alive) continue;
+        produced.delete();
+        c.model.scrub_check(set, rank, step.step_time, produced);
+        foreach (produced[r]) begin
+          expected = new();
+          expected.word = produced[r].word;
+          expected.care = '1;
+          expected.care[119:96] = 0;
+          expected.last = 1;
+          expected.time_low = longint'(step.step_time) - 6;
+          expected.time_high = longint'(step.step_time) + step_slip + 6;
+          expected.deadline_ps = step.time_ps + longint'((step_slip + 40) * 2.0 * 444.45);
+          expected.what = $sformatf("step %0d (set %0d rank %0d, time %0d)", step.step, set, rank, step.step_time);
+          c.evictions.push_back(expected);
+        end
+      end
+      if (verbose && produced.size() > 0) $display("%0d ps: step %0d evicts set %0d rank %0d", step.time_ps, step.step, set, rank);
+      checks_applied[step.step] = 1;
+      steps_applied++;
+    endfunction
+
+    function void handle_step(action step);
+      if (check_after.exists(step.step) && !processed.exists(check_after[step.step])) begin
+        deferred_checks.push_back(step);
+        return;
+      end
+      apply_step(step);
+      release_held();
+    endfunction
+
+    // Steps that wait for the frame they follow
+    function void release_deferred();
+      bit moved;
+      do begin
+        moved = 0;
+        foreach (deferred_checks[i]) begin
+          if (processed.exists(check_after[deferred_checks[i].step])) begin
+            apply_step(deferred_checks[i]);
+            deferred_checks.delete(i);
+            moved = 1;
+            break;
+          end
+        end
+      end while (moved);
     endfunction
 
     function void add_readout(candidate c, bit [2:0] request, frame source);
@@ -539,6 +719,17 @@ package cnla_scoreboard_pkg;
       skipped = null;
       case (word[127:124])
         RECORD_JOIN, RECORD_CUT, RECORD_EVICTION: begin
+          // Evictions of scrub steps leave in step order, and their place among other records is free
+          if (word[127:124] == RECORD_EVICTION && p == 0 && c.evictions.size() > 0 && record_matches(c.evictions[0], word, last)) begin
+            expected = c.evictions[0];
+            if (longint'(seen_time) < expected.time_low || longint'(seen_time) > expected.time_high) begin
+              c.failure = $sformatf("%s from %s: time outside %0d..%0d", record_text(word), expected.what, expected.time_low, expected.time_high);
+              return 0;
+            end
+            void'(c.evictions.pop_front());
+            c.matched++;
+            return 1;
+          end
           while (c.pipeline[p].size() > 0) begin
             expected = c.pipeline[p][0];
             if (record_matches(expected, word, last)) begin
@@ -554,6 +745,9 @@ package cnla_scoreboard_pkg;
             skipped = c.pipeline[p].pop_front();
           end
           c.failure = $sformatf("unexpected record %s", record_text(word));
+          if (word[127:124] == RECORD_EVICTION && c.evictions.size() > 0) begin
+            c.failure = $sformatf("%s (next scrub eviction %s from %s)", c.failure, record_text(c.evictions[0].word), c.evictions[0].what);
+          end
           if (skipped != null) begin
             c.failure = $sformatf("%s (uncertain %s from %s passed over)", c.failure, record_text(skipped.word), skipped.what);
           end
@@ -563,13 +757,8 @@ package cnla_scoreboard_pkg;
           expected = null;
           if (word[127:124] == RECORD_HISTOGRAM) begin
             if (c.histograms.size() > 0) expected = c.histograms.pop_front();
-          end else begin
-            foreach (c.drops[i]) begin
-              if (expected == null && c.drops[i].word[122:120] == p) begin
-                expected = c.drops[i];
-                c.drops.delete(i);
-              end
-            end
+          end else if (c.drops.size() > 0) begin
+            expected = c.drops.pop_front();
           end
           if (expected == null) begin
             c.failure = $sformatf("unexpected record %s", record_text(word));
@@ -624,11 +813,19 @@ package cnla_scoreboard_pkg;
       error($sformatf("record mismatch (%s): %s", best.name(), best.failure));
     endfunction
 
-    function void handle_core_assert();
+    function void handle_core_assert(longint time_ps);
       foreach (candidates[i]) begin
         candidate c;
         c = candidates[i];
         if (!c.alive) continue;
+
+        // A step's eviction is lost in a reset unless it could have been transferred long before
+        foreach (c.evictions[r]) begin
+          if (c.alive && c.evictions[r].deadline_ps < time_ps && last_ready_low_ps < c.evictions[r].deadline_ps) begin
+            c.alive = 0;
+            c.failure = $sformatf("%s from %s not seen before core reset", record_text(c.evictions[r].word), c.evictions[r].what);
+          end
+        end
         for (int p = 0; p < 8; p++) begin
           foreach (c.pipeline[p][r]) begin
             if (!c.pipeline[p][r].optional && c.alive) begin
@@ -646,6 +843,10 @@ package cnla_scoreboard_pkg;
       end
       tainted.delete();
       for (int p = 0; p < 8; p++) pending[p].delete();
+      deferred_checks.delete();
+      check_after.delete();
+      checks_applied.delete();
+      foreach (last_set_event_ps[i]) live_check_ps[i] = -64'sd1_000_000_000;
       if (live_count() == 0) report_all_dead();
     endfunction
 
@@ -657,7 +858,8 @@ package cnla_scoreboard_pkg;
     endfunction
 
     function bit must_wait(frame item);
-      return item.after_serial >= 0 && !processed.exists(item.after_serial);
+      return (item.after_serial >= 0 && !processed.exists(item.after_serial))
+             || (item.after_check >= 0 && !checks_applied.exists(item.after_check));
     endfunction
 
     // Frames that the arbiter is known to take after another port's frame
@@ -673,6 +875,12 @@ package cnla_scoreboard_pkg;
             moved = 1;
           end
         end
+        if (deferred_checks.size() > 0) begin
+          int waiting;
+          waiting = deferred_checks.size();
+          release_deferred();
+          if (deferred_checks.size() != waiting) moved = 1;
+        end
       end while (moved);
     endfunction
 
@@ -687,7 +895,8 @@ package cnla_scoreboard_pkg;
           release_held();
         end
         ACTION_RECORD: handle_record(step);
-        ACTION_CORE_ASSERT: handle_core_assert();
+        ACTION_STEP: handle_step(step);
+        ACTION_CORE_ASSERT: handle_core_assert(step.time_ps);
         ACTION_RX_ASSERT: begin
           parsers[step.port].reset();
           drop_count[step.port] = 0;
@@ -749,6 +958,7 @@ package cnla_scoreboard_pkg;
       end
       if (best.histograms.size() > 0) $display("state: %0d histogram records awaited", best.histograms.size());
       if (best.drops.size() > 0) $display("state: %0d drop total records awaited", best.drops.size());
+      if (best.evictions.size() > 0) $display("state: %0d scrub evictions awaited, first from %s", best.evictions.size(), best.evictions[0].what);
     endfunction
 
     // Final verdict of the records
@@ -778,7 +988,13 @@ package cnla_scoreboard_pkg;
           c.alive = 0;
           c.failure = $sformatf("missing %0d drop total records, first %s", c.drops.size(), record_text(c.drops[0].word));
         end
+        if (c.alive && c.evictions.size() > 0) begin
+          c.alive = 0;
+          c.failure = $sformatf("missing %0d scrub evictions, first %s from %s", c.evictions.size(), record_text(c.evictions[0].word),
+                                c.evictions[0].what);
+        end
       end
+      if (deferred_checks.size() > 0) bench_error($sformatf("%0d steps never placed after their frames", deferred_checks.size()));
       if (live_count() == 0) begin
         report_all_dead();
         return;
@@ -789,6 +1005,7 @@ package cnla_scoreboard_pkg;
                records_seen, best.matched, best.name(), live_count(), optional_events, discarded_frames);
       $display("records: %0d joins, %0d rate cuts, %0d evictions, %0d histogram bins, %0d drop totals",
                kinds[RECORD_JOIN], kinds[RECORD_CUT], kinds[RECORD_EVICTION], kinds[RECORD_HISTOGRAM], kinds[RECORD_DROP]);
+      $display("records: %0d scrub steps applied to the model, %0d of them near or past the idle limit", steps_applied, live_steps);
     endfunction
   endclass
 
