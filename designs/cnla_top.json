@@ -164,6 +164,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
+   "+test=throughput +seed=10",
    "+test=deskew +seed=2",
    "+test=resets +seed=3",
    "+test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4",

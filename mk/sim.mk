@@ -11,6 +11,7 @@ SIM_BENCH := tb/cnla_model_pkg.sv tb/cnla_frame_pkg.sv tb/cnla_scoreboard_pkg.sv
 # One line per run, as the sign-off configuration lists them
 define SIM_RUNS
 +test=workload +seed=1
++test=throughput +seed=10
 +test=deskew +seed=2
 +test=resets +seed=3
 +test=reset_min +seed=4 +verilator+rand+reset+2 +verilator+seed+4

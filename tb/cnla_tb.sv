@@ -570,8 +570,31 @@ module cnla_tb;
 
   // Sustained load on all eight ports, over more than one scrub interval
   localparam int WORK_SLOTS = 1040;
-  localparam int SCRUB_INTERVAL = 16384;
+  localparam int STEP_PERIOD = 8 * STEP_INTERVAL;
   localparam int GUARD_SLOTS = 24;
+
+  // Slots between the first and last records of a saturated window that took no event. Every event of the window is
+  // granted between the two, so the slots beyond one per event went to the scrubber or stood empty.
+  function automatic longint lost_slots(int first_record, int last_record, int events);
+    return (board.record_edge[last_record] - board.record_edge[first_record] - 2 * (events - 1)) / 2;
+  endfunction
+
+  // Report the cycles per event of a saturated window and whether a read-out ran in it
+  function automatic real window_figure(string name, int first_record, int last_record, int events);
+    longint cycles;
+    int bin_records;
+    real per_event;
+    cycles = board.record_edge[last_record] - board.record_edge[first_record];
+    per_event = real'(cycles) / real'(events - 1);
+    bin_records = 0;
+    for (int i = first_record; i <= last_record; i++) if (board.record_word_seen[i][127:124] == RECORD_HISTOGRAM) bin_records++;
+    $display("%s: %0d events granted in %0d core cycles (%0.2f periods of eight steps), %0d records, %0d slots without an event",
+             name, events, cycles, real'(cycles) / STEP_PERIOD, last_record - first_record + 1, lost_slots(first_record, last_record, events));
+    $display("%s: %0d histogram records inside the window, read-outs held before and after it", name, bin_records);
+    if (bin_records > 0) board.error($sformatf("%s: a read-out ran inside the measured window", name));
+    if (cycles < STEP_PERIOD) board.bench_error($sformatf("%s: window of %0d cycles holds no whole period of eight steps", name, cycles));
+    return per_event;
+  endfunction
 
   frame plan[8][WORK_SLOTS];
 
@@ -638,7 +661,6 @@ module cnla_tb;
     int events;
     int used;
     int length;
-    longint cycles;
     real per_event;
     frame item;
 
@@ -722,20 +744,224 @@ module cnla_tb;
       if (!marker_key.exists(board.record_word_seen[last_record][63:0]) || marker_key[board.record_word_seen[last_record][63:0]] != 2) begin
         board.error($sformatf("workload: last record is not a closing marker: %s", record_text(board.record_word_seen[last_record])));
       end
-      cycles = board.record_edge[last_record] - board.record_edge[first_record];
-      per_event = real'(cycles) / real'(events - 1);
-      $display("workload: %0d events granted in %0d core cycles (%0.2f scrub intervals), %0d records", events, cycles,
-               real'(cycles) / SCRUB_INTERVAL, last_record - first_record + 1);
-      if (cycles < SCRUB_INTERVAL) board.bench_error($sformatf("workload: window of %0d cycles holds no whole scrub interval", cycles));
-      $display("FIGURE core_cycles_per_event %0.4f", per_event);
+      per_event = window_figure("workload", first_record, last_record, events);
+      $display("FIGURE core_cycles_per_event %0.6f", per_event);
     end
 
     // Read back the notification histogram and the drop totals
     write_register(0, 16'h0103, 48'h5, 0);
   endtask
 
-  // One frame into all eight ports at once
-  localparam int DESKEW_REPEATS = 20;
+  // Drive planned frames on the ports in use, a first burst queued behind a read-out and the rest one frame every
+  // spacing[i % size] receive cycles, a little faster than the top takes them, so the buffers never run dry
+  task automatic drive_saturated(ref frame plans[8][$], input int spacing[$], input int burst, input int window_phase,
+                                 output int first_record, output int last_record);
+    int first_bin;
+    int last_bin;
+    int count;
+
+    block_grants(0, first_bin);
+    phase = window_phase;
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < burst && i < plans[p].size(); i++) send(p, plans[p][i], 0);
+    end
+    wait_bin(first_bin, 255, last_bin);
+    for (int p = 0; p < 8; p++) begin
+      count = 0;
+      for (int i = burst; i < plans[p].size(); i++) begin
+        send(p, plans[p][i], spacing[count % spacing.size()] - plans[p][i - 1].beats());
+        count++;
+      end
+    end
+    wait_sent(1_000_000);
+    phase = window_phase + 1;
+    settle();
+    first_record = last_bin + 1;
+    last_record = board.record_word_seen.size() - 1;
+  endtask
+
+  // Many keys in four sets, all 32 ways used, on every port: the writes spread over all eight physical ways
+  task automatic few_sets_workload();
+    int sets[4];
+    flow_t flows[4][8];
+    flow_t flow;
+    frame plans[8][$];
+    int spacing[$];
+    int first_record;
+    int last_record;
+    int events;
+    longint lost;
+    real per_event;
+
+    // Take four empty sets other than 0x00 and 0x09, which the one-way form uses
+    for (int i = 0; i < 4; i++) begin
+      do sets[i] = quiet_set(); while (sets[i] == 8'h00 || sets[i] == 8'h09);
+      for (int j = 0; j < 8; j++) flows[i][j] = flow_in_set(sets[i]);
+    end
+    $display("few sets: 32 keys in sets %0d, %0d, %0d and %0d, each key armed with a CE mark", sets[0], sets[1], sets[2], sets[3]);
+    for (int j = 0; j < 8; j++) for (int i = 0; i < 4; i++) send(j, data_of(flows[i][j], 1, 64), 4);
+    settle();
+
+    // Each port carries one key of every set, a notification and a new mark in turn, and begins and ends with a
+    // notification, so the window opens and closes on a join
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 1021; i++) begin
+        flow = flows[(i / 2) % 4][p];
+        plans[p].push_back(i % 2 == 0 ? cnp_of(flow, 64) : data_of(flow, 1, 64));
+      end
+    end
+    spacing = '{11, 11, 11, 11, 11, 11, 11, 11, 11, 12};
+    $display("few sets: 8 ports, 1,021 events each, one every 11.1 receive cycles");
+    drive_saturated(plans, spacing, 5, 11, first_record, last_record);
+
+    events = board.events_by_phase.exists(11) ? board.events_by_phase[11] : 0;
+    if (last_record <= first_record || events != 8 * 1021) begin
+      board.error($sformatf("few sets: %0d events and %0d records to measure", events, last_record - first_record + 1));
+      return;
+    end
+    per_event = window_figure("few sets", first_record, last_record, events);
+    $display("FIGURE core_cycles_per_event_few_sets %0.6f", per_event);
+    lost = lost_slots(first_record, last_record, events);
+    if (lost != 0) board.error($sformatf("few sets: %0d slots without an event, none expected", lost));
+  endtask
+
+  // Slots that a saturated two-port window lost, placed by the records of one flow on each port. The i-th join of a
+  // port is its event 2i, and with both ports always holding an event the arbiter alternates between them.
+  function automatic void place_lost_slots(int first_record, int last_record, ref longint positions[$]);
+    int joins[8];
+    int first_port;
+    int p;
+    longint grant;
+    longint offset;
+    longint lost_before;
+    positions.delete();
+    foreach (joins[i]) joins[i] = 0;
+    first_port = board.record_word_seen[first_record][122:120];
+    lost_before = 0;
+    for (int r = first_record; r <= last_record; r++) begin
+      if (board.record_word_seen[r][127:124] != RECORD_JOIN) continue;
+      p = board.record_word_seen[r][122:120];
+      grant = 2 * (2 * joins[p]) + (p == first_port ? 0 : 1);
+      joins[p]++;
+      offset = board.record_edge[r] - board.record_edge[first_record] - 2 * grant;
+      if (offset % 2 != 0 || offset / 2 < lost_before) begin
+        board.error($sformatf("one way: join %0d of port %0d at core edge %0d does not follow the alternating grants", joins[p] - 1, p,
+                              board.record_edge[r]));
+        return;
+      end
+      while (lost_before < offset / 2) begin
+        positions.push_back(board.record_edge[r]);
+        lost_before++;
+      end
+    end
+  endfunction
+
+  // One key alone in set 0x00 on port 0 and one alone in set 0x09 on port 1, both in physical way 0. Every step of
+  // way 0 then waits 64 odd cycles and takes a scrub slot, and the steps of the other ways take none.
+  task automatic one_way_workload();
+    flow_t flows[2];
+    frame plans[8][$];
+    int spacing[$];
+    int first_record;
+    int last_record;
+    int events;
+    int expected_low;
+    int expected_high;
+    int matched;
+    longint positions[$];
+    longint fallback_edge;
+    longint first_step;
+    longint last_step;
+    real per_event;
+
+    flows[0] = flow_in_set(8'h00);
+    flows[1] = flow_in_set(8'h09);
+    if (physical_way(8'h00, 0) != 0 || physical_way(8'h09, 0) != 0) board.bench_error("one way: sets 0x00 and 0x09 do not start at way 0");
+    $display("one way: keys in sets 0 and 9 on ports 0 and 1, both at rank 0 in physical way 0");
+    for (int p = 0; p < 2; p++) send(p, data_of(flows[p], 1, 64), 4);
+    settle();
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 8161; i++) plans[p].push_back(i % 2 == 0 ? cnp_of(flows[p], 64) : data_of(flows[p], 1, 64));
+    end
+
+    // Nine two-beat frames in 25 receive cycles on each port give one event every two core cycles together
+    spacing = '{3, 3, 3, 3, 3, 3, 3, 2, 2};
+    $display("one way: 2 ports, 8,161 events each, nine in every 25 receive cycles");
+    drive_saturated(plans, spacing, 12, 21, first_record, last_record);
+
+    events = board.events_by_phase.exists(21) ? board.events_by_phase[21] : 0;
+    if (last_record <= first_record || events != 2 * 8161) begin
+      board.error($sformatf("one way: %0d events and %0d records to measure", events, last_record - first_record + 1));
+      return;
+    end
+    per_event = window_figure("one way", first_record, last_record, events);
+    $display("FIGURE core_cycles_per_event_one_way %0.6f", per_event);
+
+    // Predict each way-0 step's scrub slot: 64 odd cycles after its start, and its record nine cycles and the
+    // stream's latency later
+    place_lost_slots(first_record, last_record, positions);
+    expected_low = 0;
+    expected_high = 0;
+    matched = 0;
+    first_step = (board.record_edge[first_record] - board.step_edge(0)) / STEP_INTERVAL - 1;
+    last_step = (board.record_edge[last_record] - board.step_edge(0)) / STEP_INTERVAL + 1;
+    for (longint step = first_step < 0 ? 0 : first_step; step <= last_step; step++) begin
+      if (physical_way(step_set(step), step_rank(step)) != 0) continue;
+      fallback_edge = board.step_edge(step) + 128 + 11;
+      if (fallback_edge > board.record_edge[first_record] + 24 && fallback_edge < board.record_edge[last_record] - 24) expected_low++;
+      if (fallback_edge > board.record_edge[first_record] - 24 && fallback_edge < board.record_edge[last_record] + 24) expected_high++;
+      foreach (positions[i]) begin
+        if (positions[i] >= fallback_edge - 16 && positions[i] <= fallback_edge + 16) begin
+          $display("one way: step %0d (set %0d rank %0d) took the slot before the join at core edge %0d, %0d after its start",
+                   step, step_set(step), step_rank(step), positions[i], positions[i] - board.step_edge(step));
+          matched++;
+        end
+      end
+    end
+    $display("one way: %0d slots without an event, %0d to %0d steps of way 0 in the window, %0d of the slots beside such a step",
+             positions.size(), expected_low, expected_high, matched);
+    if (positions.size() < expected_low || positions.size() > expected_high || matched != positions.size()) begin
+      foreach (positions[i]) $display("one way: slot without an event before the join at core edge %0d", positions[i]);
+      board.error($sformatf("one way: %0d slots without an event, expected one for each of the %0d to %0d steps of way 0",
+                            positions.size(), expected_low, expected_high));
+    end
+  endtask
+
+  // Saturated forms that must keep one event in every two cycles, or lose exactly the slots of physical way 0
+  task automatic test_throughput();
+    watchdog_ns = 150_000;
+    start_up();
+    few_sets_workload();
+    one_way_workload();
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // One frame into all eight ports at once, under several sets of clock phases and offsets
+  localparam int DESKEW_CLOCK_SETS = 8;
+  localparam int DESKEW_REPEATS = 8;
+
+  // Stop every functional clock, then draw new phases and offsets for the next power-up
+  task automatic draw_clocks(int set_index);
+    int ppm;
+    functional_on = 0;
+    #5;
+    core_phase_fs = random.range(1_000, 888_000);
+    for (int p = 0; p < 8; p++) begin
+      ppm = random.range(-100, 100);
+
+      // Put one set at the ends of the offset range, alternating between ports
+      if (set_index == 1) ppm = p % 2 == 0 ? -100 : 100;
+      rx_half_fs[p] = 640_000 + (640_000 * ppm) / 1_000_000;
+      rx_phase_fs[p] = random.range(1_000, 1_279_000);
+    end
+  endtask
+
+  function automatic string clock_text();
+    string text;
+    text = "";
+    for (int p = 0; p < 8; p++) text = {text, $sformatf(" %0d", (rx_half_fs[p] - 640_000) * 1_000_000 / 640_000)};
+    return text;
+  endfunction
 
   task automatic test_deskew();
     flow_t base;
@@ -747,64 +973,74 @@ module cnla_tb;
     int from;
     int waited;
     int worst;
+    int set_worst;
     int low;
     int high;
     bit [23:0] stamp;
     int found;
+    int clock_sets;
 
-    start_up();
-    base = roomy_flow(1);
-    for (int p = 0; p < 8; p++) begin
-      flows[p] = base;
-      flows[p].np_qpn = base.np_qpn ^ (24'h01_0101 * (p + 1));
-      track(p, 0, flows[p]);
-    end
-    settle();
+    if (!$value$plusargs("clock_sets=%d", clock_sets)) clock_sets = DESKEW_CLOCK_SETS;
     worst = 0;
-    for (int repeat_index = 0; repeat_index < DESKEW_REPEATS; repeat_index++) begin
-      for (int p = 0; p < 8; p++) send(p, data_of(flows[p], 1), random.range(0, 30));
-      wait_sent();
-      wait_core(80);
-
-      // Drive the same notification into every port
-      from = board.record_word_seen.size();
-      probe = cnp_of(base);
-      start = now_ps() + random.range(2_000, 12_000);
+    for (int set_index = 0; set_index < clock_sets; set_index++) begin
+      if (set_index > 0) draw_clocks(set_index);
+      foreach (set_load[s]) set_load[s] = 0;
+      start_up();
+      $display("deskew: clock set %0d, receive offsets in ppm%s", set_index, clock_text());
+      base = roomy_flow(1);
       for (int p = 0; p < 8; p++) begin
-        item = probe.copy();
-        item.start_ps = start;
-        send(p, item, 0);
+        flows[p] = base;
+        flows[p].np_qpn = base.np_qpn ^ (24'h01_0101 * (p + 1));
+        track(p, 0, flows[p]);
       end
-      waited = 0;
-      while (count_records(from, RECORD_JOIN) < 8 && waited < 3000) begin
-        wait_core(8);
-        waited += 8;
-      end
+      settle();
+      set_worst = 0;
+      for (int repeat_index = 0; repeat_index < DESKEW_REPEATS; repeat_index++) begin
+        for (int p = 0; p < 8; p++) send(p, data_of(flows[p], 1), random.range(0, 30));
+        wait_sent();
+        wait_core(80);
 
-      // Compare the eight stamps
-      low = 1 << 24;
-      high = -1;
-      found = 0;
-      for (int i = from; i < board.record_word_seen.size(); i++) begin
-        if (board.record_word_seen[i][127:124] != RECORD_JOIN) continue;
-        key = board.record_word_seen[i][63:0];
+        // Drive the same notification into every port
+        from = board.record_word_seen.size();
+        probe = cnp_of(base);
+        start = now_ps() + random.range(2_000, 12_000);
         for (int p = 0; p < 8; p++) begin
-          if (key == tracked_key(flows[p])) begin
-            stamp = board.record_word_seen[i][119:96];
-            found++;
-            if (int'(stamp) < low) low = stamp;
-            if (int'(stamp) > high) high = stamp;
+          item = probe.copy();
+          item.start_ps = start;
+          send(p, item, 0);
+        end
+        waited = 0;
+        while (count_records(from, RECORD_JOIN) < 8 && waited < 3000) begin
+          wait_core(8);
+          waited += 8;
+        end
+
+        // Compare the eight stamps
+        low = 1 << 24;
+        high = -1;
+        found = 0;
+        for (int i = from; i < board.record_word_seen.size(); i++) begin
+          if (board.record_word_seen[i][127:124] != RECORD_JOIN) continue;
+          key = board.record_word_seen[i][63:0];
+          for (int p = 0; p < 8; p++) begin
+            if (key == tracked_key(flows[p])) begin
+              stamp = board.record_word_seen[i][119:96];
+              found++;
+              if (int'(stamp) < low) low = stamp;
+              if (int'(stamp) > high) high = stamp;
+            end
           end
         end
+        if (found != 8) begin
+          board.error($sformatf("deskew: %0d of 8 joins seen in clock set %0d, repeat %0d", found, set_index, repeat_index));
+        end else if (high - low > set_worst) begin
+          set_worst = high - low;
+        end
       end
-      if (found != 8) begin
-        board.error($sformatf("deskew: %0d of 8 joins seen in repeat %0d", found, repeat_index));
-      end else begin
-        if (high - low > worst) worst = high - low;
-        if (repeat_index % 5 == 4) $display("deskew: %0d repeats, largest stamp difference %0d", repeat_index + 1, worst);
-      end
+      settle();
+      $display("deskew: clock set %0d, %0d packets, largest stamp difference %0d", set_index, DESKEW_REPEATS, set_worst);
+      if (set_worst > worst) worst = set_worst;
     end
-    settle();
     $display("FIGURE deskew_counts %0d", worst);
     if (worst > 3) board.error($sformatf("deskew: stamps of one frame differ by %0d counts", worst));
   endtask
@@ -2096,9 +2332,11 @@ module cnla_tb;
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
-  // Watchdog and early stop
+  // Watchdog and early stop. The scrubber's runs at the full count set a longer limit.
+  longint watchdog_ns = 60_000;
+
   initial begin
-    #60_000;
+    while ($realtime < watchdog_ns) #1000;
     $display("ERROR: watchdog after %0t", $realtime);
     board.dump_state();
     $display("BENCH FAIL watchdog");
@@ -2135,6 +2373,7 @@ module cnla_tb;
 
     case (test_name)
       "workload": test_workload();
+      "throughput": test_throughput();
       "deskew": test_deskew();
       "resets": test_resets();
       "reset_min": test_reset_min();
