@@ -9,10 +9,10 @@ TOP_UNIT_UPDATE_LIST := tests/unit/top/top_update.f
 TOP_UNIT_CORE_LIST := tests/unit/top/top_core.f
 TOP_UNIT_SOURCES := $(shell cat $(TOP_UNIT_UPDATE_LIST) $(TOP_UNIT_CORE_LIST) | sort -u)
 
-# Bench settings: the full count width with the real scrub interval, and a
-# 14-bit count with a scrub every 16 cycles so that a wrap fits in a short run
-TOP_UNIT_FULL := TIME_WIDTH=24 SCRUB_INTERVAL=16384
-TOP_UNIT_REDUCED := TIME_WIDTH=14 SCRUB_INTERVAL=16
+# Bench settings: the full count width with the real step interval, and a
+# 19-bit count with a step every 62 cycles so that a wrap fits in a short run
+TOP_UNIT_FULL := TIME_WIDTH=24 STEP_INTERVAL=2040
+TOP_UNIT_REDUCED := TIME_WIDTH=19 STEP_INTERVAL=62
 
 TOP_UNIT_VERILATOR_FLAGS := --binary --timing --assert -j 3 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY --x-assign unique --x-initial unique

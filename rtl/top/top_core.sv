@@ -37,14 +37,16 @@ module top_core
   logic next_sweep_active;
   logic [7:0] next_sweep_address;
   logic scrub_request;
+  logic scrub_slot;
   logic readout_request;
+  logic readout_first;
   logic any_valid;
   logic [4:0] fifo_count;
   logic [4:0] side_queued;
-  logic side_scrub_empty;
+  logic eviction_queued;
   logic hist_open;
   logic grant_enable;
-  logic scrub_grant;
+  logic fallback_grant;
   logic readout_grant;
   logic side_allowed;
 
@@ -52,18 +54,19 @@ module top_core
     .clk               (clk),
     .rst_n             (rst_n),
     .slot_odd          (slot_odd),
-    .scrub_request     (scrub_request),
+    .fallback_request  (scrub_request),
     .readout_request   (readout_request),
+    .readout_first     (readout_first),
     .any_valid         (any_valid),
     .fifo_count        (fifo_count),
     .side_queued       (side_queued),
-    .side_scrub_empty  (side_scrub_empty),
+    .eviction_queued   (eviction_queued),
     .hist_open         (hist_open),
     .sweep_active      (sweep_active),
     .next_sweep_active (next_sweep_active),
     .next_sweep_address(next_sweep_address),
     .grant_enable      (grant_enable),
-    .scrub_grant       (scrub_grant),
+    .fallback_grant    (fallback_grant),
     .readout_grant     (readout_grant),
     .side_allowed      (side_allowed)
   );
@@ -88,20 +91,12 @@ module top_core
     .a1_port       (a1_port)
   );
 
+  // Mark a scrub slot; an empty slot grants nothing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a1_scrub <= 1'b0;
     end else begin
-      a1_scrub <= scrub_grant;
-    end
-  end
-
-  // Keep the count of the scrub's slot as its time
-  logic [23:0] a1_scrub_time;
-
-  always_ff @(posedge clk) begin
-    if (scrub_grant) begin
-      a1_scrub_time <= tc;
+      a1_scrub <= fallback_grant & scrub_slot;
     end
   end
 
@@ -144,8 +139,8 @@ module top_core
   // Flow table update pipeline (A1 to A9)
   logic [7:0] way_enable;
   logic [7:0] way_write;
-  logic [7:0] way_address_west;
-  logic [7:0] way_address_east;
+  logic [8*8-1:0] way_address;
+  logic [7:0] way_entry_valid;
   logic [127:0] way_entry_wdata_west;
   logic [127:0] way_entry_wdata_east;
   logic [63:0] way_sums_wdata_west;
@@ -161,8 +156,7 @@ module top_core
   logic update_record_valid;
   logic [127:0] update_record;
   logic scrub_evict_valid;
-  logic [7:0] scrub_evict_mask;
-  logic [8*24-1:0] scrub_evict_tags;
+  logic [23:0] scrub_evict_tag;
   logic [7:0] scrub_evict_set;
   logic [23:0] scrub_evict_time;
 
@@ -171,7 +165,7 @@ module top_core
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .slot_odd            (slot_odd),
-    .scrub_time          (a1_scrub_time),
+    .tc                  (tc),
     .sweep_active        (sweep_active),
     .next_sweep_active   (next_sweep_active),
     .next_sweep_address  (next_sweep_address),
@@ -180,14 +174,16 @@ module top_core
     .a1_port             (a1_port),
     .a1_scrub            (a1_scrub),
     .scrub_request       (scrub_request),
+    .scrub_slot          (scrub_slot),
+    .eviction_queued     (eviction_queued),
     .cut_threshold       (cut_threshold),
     .cut_min_samples     (cut_min_samples),
     .notify_shift        (notify_shift),
     .react_shift         (react_shift),
     .way_enable          (way_enable),
     .way_write           (way_write),
-    .way_address_west    (way_address_west),
-    .way_address_east    (way_address_east),
+    .way_address         (way_address),
+    .way_entry_valid     (way_entry_valid),
     .way_entry_wdata_west(way_entry_wdata_west),
     .way_entry_wdata_east(way_entry_wdata_east),
     .way_sums_wdata_west (way_sums_wdata_west),
@@ -203,21 +199,21 @@ module top_core
     .record_valid        (update_record_valid),
     .record              (update_record),
     .scrub_evict_valid   (scrub_evict_valid),
-    .scrub_evict_mask    (scrub_evict_mask),
-    .scrub_evict_tags    (scrub_evict_tags),
+    .scrub_evict_tag     (scrub_evict_tag),
     .scrub_evict_set     (scrub_evict_set),
     .scrub_evict_time    (scrub_evict_time)
   );
 
-  // Flow table SRAMs: one 256x128 and one 256x64 per way, ways 0 to 3 on the west
-  // copy of the controls and ways 4 to 7 on the east copy
+  // Flow table SRAMs: one 256x128 and one 256x64 per way, each with its own address and
+  // valid bit, ways 0 to 3 on the west copy of the write data and ways 4 to 7 on the east copy
   for (genvar w = 0; w < 8; w++) begin : way
     logic [7:0] address;
     logic [127:0] entry_wdata;
     logic [63:0] sums_wdata;
 
-    assign address = (w < 4) ? way_address_west : way_address_east;
-    assign entry_wdata = (w < 4) ? way_entry_wdata_west : way_entry_wdata_east;
+    assign address = way_address[w*8 +: 8];
+    assign entry_wdata = (w < 4) ? {way_entry_valid[w], way_entry_wdata_west[126:0]}
+                                 : {way_entry_valid[w], way_entry_wdata_east[126:0]};
     assign sums_wdata = (w < 4) ? way_sums_wdata_west : way_sums_wdata_east;
 
     sram_256x128 u_entry (
@@ -256,6 +252,7 @@ module top_core
     .readout_grant   (readout_grant),
     .readout_busy    (readout_busy),
     .readout_request (readout_request),
+    .readout_first   (readout_first),
     .hist_open       (hist_open),
     .a1_readout_valid(a1_readout_valid),
     .a1_readout_id   (a1_readout_id),
@@ -325,8 +322,7 @@ module top_core
     .scan_en          (scan_en),
     .tc               (tc),
     .scrub_evict_valid(scrub_evict_valid),
-    .scrub_evict_mask (scrub_evict_mask),
-    .scrub_evict_tags (scrub_evict_tags),
+    .scrub_evict_tag  (scrub_evict_tag),
     .scrub_evict_set  (scrub_evict_set),
     .scrub_evict_time (scrub_evict_time),
     .drops_command    (readout_accepted[2]),
@@ -337,7 +333,7 @@ module top_core
     .side_write       (side_write),
     .side_record      (side_record),
     .queued           (side_queued),
-    .scrub_empty      (side_scrub_empty)
+    .eviction_queued  (eviction_queued)
   );
 
   // Merge the records: the pipeline writes on odd cycles, the side queue on even ones

@@ -7,6 +7,7 @@ module top_readout (
   input  logic       readout_grant,
   input  logic       readout_busy,
   output logic       readout_request,
+  output logic       readout_first,
   output logic       hist_open,
   output logic       a1_readout_valid,
   output logic       a1_readout_id,
@@ -24,6 +25,7 @@ module top_readout (
   assign slot_id = active ? active_id : ~pending[0];
   assign slot_bin = active ? bin : 8'd0;
   assign readout_request = active | (|pending);
+  assign readout_first = ~active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,18 +4,19 @@ module top_slot_control (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       slot_odd,
-  input  logic       scrub_request,
+  input  logic       fallback_request,
   input  logic       readout_request,
+  input  logic       readout_first,
   input  logic       any_valid,
   input  logic [4:0] fifo_count,
   input  logic [4:0] side_queued,
-  input  logic       side_scrub_empty,
+  input  logic       eviction_queued,
   input  logic       hist_open,
   output logic       sweep_active,
   output logic       next_sweep_active,
   output logic [7:0] next_sweep_address,
   output logic       grant_enable,
-  output logic       scrub_grant,
+  output logic       fallback_grant,
   output logic       readout_grant,
   output logic       side_allowed
 );
@@ -29,7 +30,6 @@ module top_slot_control (
   logic [6:0] free;
   logic even_slot;
   logic event_room;
-  logic scrub_room;
 
   // Zero every SRAM address once after reset. The next state is an output as well, so that
   // the SRAM controls can be registered and still follow the sweep in the same cycle.
@@ -47,40 +47,35 @@ module top_slot_control (
   assign pending = in_flight + 7'(side_queued);
   assign free = 7'(FIFO_DEPTH) - 7'(fifo_count);
 
-  // Admit an event or read-out slot only if every record it may cause still fits, and a scrub
-  // only with room for eight evictions and an empty eviction queue
+  // Admit an event or read-out slot only if every record it may cause still fits
   assign even_slot = ~slot_odd & ~sweep_active;
   assign event_room = free >= pending + 7'd1;
-  assign scrub_room = free >= pending + 7'd8;
-  assign scrub_grant = even_slot & scrub_request & side_scrub_empty & scrub_room;
 
-  // Let a waiting scrub hold off other slots only while it can still be admitted. The last
-  // scrub's evictions cannot leave while a histogram packet is open, so the read-out must be
-  // let on to close it, or the three rules would wait on each other forever.
-  logic scrub_hold;
-
-  assign scrub_hold = scrub_request & ~(hist_open & ~side_scrub_empty);
+  // Grant the scrubber's fallback slot in the slot after it asks, whatever the room, because a
+  // scrub slot's one record goes through the side queue and an empty slot has none
+  assign fallback_grant = even_slot & fallback_request;
 
   // Leave queued side records out of a read-out slot's room while its packet is open. They
   // cannot leave before the packet closes, so counting them could stop the packet for good.
+  // The first bin of a packet waits for a queued eviction, or read-outs back to back could
+  // keep it out of the even cycles between packets.
   logic readout_room;
 
   assign readout_room = hist_open ? (free > in_flight) : event_room;
-  assign readout_grant = even_slot & ~scrub_hold & readout_request & readout_room;
-  assign grant_enable = even_slot & ~scrub_hold & ~readout_request & event_room;
+  assign readout_grant = even_slot & ~fallback_request & readout_request & readout_room
+                       & ~(readout_first & eviction_queued);
+  assign grant_enable = even_slot & ~fallback_request & ~readout_request & event_room;
 
   // Weigh the slot granted now
   always_comb begin
-    if (scrub_grant) begin
-      slot_weight = 4'd8;
-    end else if (readout_grant || (grant_enable && any_valid)) begin
+    if (readout_grant || (grant_enable && any_valid)) begin
       slot_weight = 4'd1;
     end else begin
       slot_weight = 4'd0;
     end
   end
 
-  // Form the three possible sums from registers and let the grant pick one, so that no adder
+  // Form the two possible sums from registers and let the grant pick one, so that no adder
   // follows the admission
   logic [6:0] retiring;
   logic [6:0] next_in_flight;
@@ -88,9 +83,7 @@ module top_slot_control (
   assign retiring = in_flight - 7'(weight[3]);
 
   always_comb begin
-    if (scrub_grant) begin
-      next_in_flight = retiring + 7'd8;
-    end else if (readout_grant || (grant_enable && any_valid)) begin
+    if (readout_grant || (grant_enable && any_valid)) begin
       next_in_flight = retiring + 7'd1;
     end else begin
       next_in_flight = retiring;

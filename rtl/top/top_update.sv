@@ -4,13 +4,13 @@ module top_update
   import cnla_pkg::*;
 #(
   parameter int TIME_WIDTH = 24,
-  parameter int SCRUB_INTERVAL = 16384
+  parameter int STEP_INTERVAL = 2040
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic                  slot_odd,
-  input  logic [TIME_WIDTH-1:0] scrub_time,
+  input  logic [TIME_WIDTH-1:0] tc,
   input  logic                  sweep_active,
   input  logic                  next_sweep_active,
   input  logic [7:0]            next_sweep_address,
@@ -20,6 +20,8 @@ module top_update
   input  logic [2:0]            a1_port,
   input  logic                  a1_scrub,
   output logic                  scrub_request,
+  output logic                  scrub_slot,
+  input  logic                  eviction_queued,
 
   input  logic [15:0]           cut_threshold,
   input  logic [7:0]            cut_min_samples,
@@ -28,8 +30,8 @@ module top_update
 
   output logic [7:0]            way_enable,
   output logic [7:0]            way_write,
-  output logic [7:0]            way_address_west,
-  output logic [7:0]            way_address_east,
+  output logic [8*8-1:0]        way_address,
+  output logic [7:0]            way_entry_valid,
   output logic [127:0]          way_entry_wdata_west,
   output logic [127:0]          way_entry_wdata_east,
   output logic [63:0]           way_sums_wdata_west,
@@ -48,24 +50,11 @@ module top_update
   output logic [127:0]          record,
 
   output logic                  scrub_evict_valid,
-  output logic [7:0]            scrub_evict_mask,
-  output logic [8*24-1:0]       scrub_evict_tags,
+  output logic [23:0]           scrub_evict_tag,
   output logic [7:0]            scrub_evict_set,
   output logic [23:0]           scrub_evict_time
 );
 
-  function automatic int bits_for(int count);
-    int width;
-    width = 1;
-    for (int i = 0; i < 31; i++) begin
-      if ((1 << width) < count) begin
-        width++;
-      end
-    end
-    return width;
-  endfunction
-
-  localparam int TIMER_WIDTH = bits_for(SCRUB_INTERVAL);
   localparam logic [TIME_WIDTH-1:0] NEGATIVE_LIMIT = TIME_WIDTH'(7) << (TIME_WIDTH - 3);
 
   function automatic logic [TIME_WIDTH:0] victim_age(logic [TIME_WIDTH-1:0] difference);
@@ -81,10 +70,6 @@ module top_update
   logic [31:0] a1_hash;
   logic [7:0] a1_set;
   logic [TIME_WIDTH-1:0] a1_time;
-  logic [TIMER_WIDTH-1:0] scrub_timer;
-  logic scrub_timer_done;
-  logic scrub_pending;
-  logic [7:0] scrub_set;
 
   // Decode the granted slot
   assign a1_data = a1_event_valid & (a1_event[EVT_TYPE_HI:EVT_TYPE_LO] == EVT_DATA);
@@ -98,44 +83,17 @@ module top_update
     .hash(a1_hash)
   );
 
-  // Count the scrub interval once the sweep is over
-  assign scrub_timer_done = scrub_timer == TIMER_WIDTH'(SCRUB_INTERVAL - 1);
+  // Take the set from the hash, or the step's set and time for a scrub slot
+  logic [7:0] step_set;
+  logic [7:0] step_way;
+  logic [TIME_WIDTH-1:0] step_time;
+  logic [7:0] check_set;
+  logic overlay_next;
+  logic [7:0] overlay_way;
+  logic [2:0] overlay_above;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || sweep_active) begin
-      scrub_timer <= '0;
-    end else if (scrub_timer_done) begin
-      scrub_timer <= '0;
-    end else begin
-      scrub_timer <= scrub_timer + 1'b1;
-    end
-  end
-
-  // Hold one scrub request until its slot is granted
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scrub_pending <= 1'b0;
-    end else if (a1_scrub) begin
-      scrub_pending <= 1'b0;
-    end else if (scrub_timer_done && !sweep_active) begin
-      scrub_pending <= 1'b1;
-    end
-  end
-
-  assign scrub_request = scrub_pending;
-
-  // Visit the sets in turn
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scrub_set <= '0;
-    end else if (a1_scrub) begin
-      scrub_set <= scrub_set + 8'd1;
-    end
-  end
-
-  // Take the set from the hash, or from the scrubber with the count of its slot as its time
-  assign a1_set = a1_scrub ? scrub_set : a1_hash[7:0];
-  assign a1_time = a1_scrub ? scrub_time : a1_event[EVT_TIME_LO +: TIME_WIDTH];
+  assign a1_set = a1_scrub ? step_set : a1_hash[7:0];
+  assign a1_time = a1_scrub ? step_time : a1_event[EVT_TIME_LO +: TIME_WIDTH];
 
   // Slot kinds per stage
 
@@ -268,6 +226,11 @@ module top_update
   assign a2_match[1] = a6_slot & (a2_set == a6_set);
   assign a2_match[2] = a8_slot & (a2_set == a8_set);
 
+  // Compare the set with the scrub step's as well
+  logic a2_step_match;
+
+  assign a2_step_match = a2_table & (a2_set == check_set);
+
   // Stage A3: tag compare and select
 
   logic a3_cnp;
@@ -279,6 +242,7 @@ module top_update
   logic [2:0] a3_port;
   logic [63:0] a3_key;
   logic [2:0] a3_match;
+  logic a3_step_match;
 
   always_ff @(posedge clk_a3) begin
     a3_cnp <= a2_cnp;
@@ -290,6 +254,7 @@ module top_update
     a3_port <= a2_port;
     a3_key <= a2_key;
     a3_match <= a2_match;
+    a3_step_match <= a2_step_match;
   end
 
   // Compare every way beside its SRAM
@@ -380,6 +345,34 @@ module top_update
   assign a3_write_tag_match[1] = a3_tag == a7_entry[ENTRY_TAG_LO +: 24];
   assign a3_write_tag_match[2] = a3_tag == a9_entry[ENTRY_TAG_LO +: 24];
 
+  // Rank the ways of the set from physical way r(S), one pair of ways at a time, so that the
+  // victim choice in A4 only reads a registered order
+  logic [2:0] a3_rotation;
+  logic [8*8-1:0] a3_below;
+
+  assign a3_rotation = a3_set[2:0] ^ a3_set[5:3] ^ {1'b0, a3_set[7:6]};
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        a3_below[w*8 + j] = (3'(j) - a3_rotation) < (3'(w) - a3_rotation);
+      end
+    end
+  end
+
+  // Work out where the step's pending invalidation wins over the writes in flight, since the
+  // writes of slots granted after the step's admission lie above it
+  logic [7:0] a3_newer;
+  logic [7:0] a3_invalidate;
+  logic [7:0] a5_way;
+  logic [7:0] a7_way;
+  logic [7:0] a9_way;
+
+  assign a3_newer = (a5_way & {8{a3_match[0] & ~overlay_above[0]}})
+                  | (a7_way & {8{a3_match[1] & ~overlay_above[1]}})
+                  | (a9_way & {8{a3_match[2] & (a9_table | a9_scrub) & ~overlay_above[2]}});
+  assign a3_invalidate = overlay_way & ~a3_newer & {8{overlay_next & a3_step_match}};
+
   // Stage A4: overlay and way choice
 
   logic a4_cnp;
@@ -398,6 +391,8 @@ module top_update
   logic [63:0] a4_row_sums;
   logic [3*(TIME_WIDTH+1)-1:0] a4_write_age;
   logic [2:0] a4_write_tag_match;
+  logic [7:0] a4_invalidate;
+  logic [8*8-1:0] a4_below;
 
   always_ff @(posedge clk_a4) begin
     a4_cnp <= a3_cnp;
@@ -417,6 +412,8 @@ module top_update
     a4_row_sums <= a3_row_sums;
     a4_write_age <= {a3_write_age[2], a3_write_age[1], a3_write_age[0]};
     a4_write_tag_match <= a3_write_tag_match;
+    a4_invalidate <= a3_invalidate;
+    a4_below <= a3_below;
   end
 
   // Lay the writes of the three slots ahead over the row, then choose the way
@@ -454,6 +451,8 @@ module top_update
     .write_tag_match(a4_write_tag_match),
     .write_tag      ({retired_entry[ENTRY_TAG_LO +: 24], a8_entry[ENTRY_TAG_LO +: 24], a6_tag}),
     .write_age      (a4_write_age),
+    .invalidate     (a4_invalidate),
+    .rank_below     (a4_below),
     .hit            (a4_hit),
     .hit_source     (a4_hit_source),
     .way            (a4_way),
@@ -462,12 +461,18 @@ module top_update
     .tags           (a4_tags)
   );
 
-  // Hand the scrubber's idle ways and their tags to the side queue
-  assign scrub_evict_valid = a4_scrub;
-  assign scrub_evict_mask = a4_idle;
-  assign scrub_evict_tags = a4_tags;
-  assign scrub_evict_set = a4_set;
-  assign scrub_evict_time = 24'(a4_time);
+  // Check the step's one way in a scrub slot
+  logic [7:0] a4_scrub_idle;
+  logic [23:0] a4_scrub_tag;
+
+  assign a4_scrub_idle = a4_idle & step_way;
+
+  always_comb begin
+    a4_scrub_tag = '0;
+    for (int w = 0; w < 8; w++) begin
+      a4_scrub_tag = a4_scrub_tag | (a4_tags[w*24 +: 24] & {24{step_way[w]}});
+    end
+  end
 
   // Stage A5: forwarding and event rules
 
@@ -480,7 +485,6 @@ module top_update
   logic [2:0] a5_match;
   logic a5_hit;
   logic [2:0] a5_hit_source;
-  logic [7:0] a5_way;
   logic a5_evict;
   logic [127:0] a5_row_entry;
   logic [63:0] a5_row_sums;
@@ -497,16 +501,14 @@ module top_update
     a5_match <= a4_match;
     a5_hit <= a4_hit;
     a5_hit_source <= a4_hit_source;
-    a5_way <= a4_scrub ? a4_idle : a4_way;
+    a5_way <= a4_scrub ? a4_scrub_idle : a4_way;
     a5_evict <= a4_victim_valid;
     a5_row_entry <= a4_row_entry;
     a5_row_sums <= a4_row_sums;
   end
 
   // Forward by set and way, newest first: the A6 result ahead, the word in A9, the retired write
-  logic [7:0] a7_way;
   logic [63:0] a7_sums;
-  logic [7:0] a9_way;
   logic [63:0] a9_sums;
   logic [2:0] a5_forward;
   logic [127:0] a5_entry;
@@ -896,17 +898,82 @@ module top_update
     retired_sums <= a9_sums;
   end
 
+  // Scrub step
+
+  logic step_eviction;
+  logic [7:0] step_evict_set;
+  logic [23:0] step_evict_tag;
+  logic [TIME_WIDTH-1:0] step_evict_time;
+  logic [7:0] step_read;
+  logic [7:0] step_invalidate;
+
+  top_scrub_step #(
+    .TIME_WIDTH   (TIME_WIDTH),
+    .STEP_INTERVAL(STEP_INTERVAL)
+  ) u_step (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .slot_odd           (slot_odd),
+    .sweep_active       (sweep_active),
+    .tc                 (tc),
+    .eviction_queued    (eviction_queued),
+    .a4_table           (a4_table),
+    .a4_set             (a4_set),
+    .a5_table           (a5_table),
+    .a5_way             (a5_way),
+    .a5_tag             (a5_tag),
+    .a5_time            (a5_time),
+    .a5_stored_last_time(a5_stored_last_time),
+    .a5_keep_last_time  (a5_keep_last_time),
+    .a6_table           (a6_table),
+    .a6_set             (a6_set),
+    .a7_table           (a7_table),
+    .a7_way             (a7_way),
+    .a7_entry           (a7_entry),
+    .a8_slot            (a8_slot),
+    .a8_table           (a8_table),
+    .a8_way             (a8_way),
+    .a8_set             (a8_set),
+    .a9_table           (a9_table),
+    .a9_scrub           (a9_scrub),
+    .a9_way             (a9_way),
+    .a9_entry           (a9_entry),
+    .way_entry_rdata    (way_entry_rdata),
+    .fallback_request   (scrub_request),
+    .fallback_scrub     (scrub_slot),
+    .step_set           (step_set),
+    .step_way           (step_way),
+    .step_time          (step_time),
+    .check_set          (check_set),
+    .read_next          (step_read),
+    .invalidate_next    (step_invalidate),
+    .overlay_next       (overlay_next),
+    .overlay_way        (overlay_way),
+    .overlay_above      (overlay_above),
+    .evict_valid        (step_eviction),
+    .evict_set          (step_evict_set),
+    .evict_tag          (step_evict_tag),
+    .evict_time         (step_evict_time)
+  );
+
+  // Hand an eviction of the step, at its decision or in its scrub slot's A4, to the side queue
+  assign scrub_evict_valid = step_eviction | (a4_scrub & (|a4_scrub_idle));
+  assign scrub_evict_tag = a4_scrub ? a4_scrub_tag : step_evict_tag;
+  assign scrub_evict_set = a4_scrub ? a4_set : step_evict_set;
+  assign scrub_evict_time = 24'(a4_scrub ? a4_time : step_evict_time);
+
   // SRAM ports
 
   // Drive every SRAM pin from a register, because the controls cross the whole band. The
   // controls of the next cycle are worked out here: the read of the slot in A1 falls on the
-  // next even cycle, the write of the slot in A8 on the next odd one, and the sweep takes
-  // every cycle until it ends. Each half of the band has its own copy, ways 0 to 3 west and
-  // ways 4 to 7 east.
+  // next even cycle, the write of the slot in A8 on the next odd one beside the step's read or
+  // invalidation of another way, and the sweep takes every cycle until it ends. Each way has
+  // its own address, because the step uses one way at another set than the event write.
   logic [7:0] next_write_ways;
   logic [7:0] next_enable;
   logic [7:0] next_write;
-  logic [7:0] next_address;
+  logic [7:0] next_address [8];
+  logic [7:0] step_address;
   logic next_write_data;
   logic [127:0] next_entry_wdata;
   logic [63:0] next_sums_wdata;
@@ -915,25 +982,43 @@ module top_update
   logic clk_wdata_east;
 
   assign next_write_ways = a8_way & {8{a8_slot}};
-  assign next_enable = {8{next_sweep_active | a1_slot}} | next_write_ways;
-  assign next_write = {8{next_sweep_active}} | next_write_ways;
-  assign next_address = next_sweep_active ? next_sweep_address : (slot_odd ? a1_set : a8_set);
+  assign next_enable = {8{next_sweep_active | a1_slot}} | next_write_ways | step_read | step_invalidate;
+  assign next_write = {8{next_sweep_active}} | next_write_ways | step_invalidate;
+  assign step_address = (|step_read) ? step_set : check_set;
+
+  for (genvar w = 0; w < 8; w++) begin : address
+    always_comb begin
+      if (next_sweep_active) begin
+        next_address[w] = next_sweep_address;
+      end else if (slot_odd) begin
+        next_address[w] = a1_set;
+      end else if (step_read[w] || step_invalidate[w]) begin
+        next_address[w] = step_address;
+      end else begin
+        next_address[w] = a8_set;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        way_address[w*8 +: 8] <= '0;
+      end else begin
+        way_address[w*8 +: 8] <= next_address[w];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       way_enable <= '1;
       way_write <= '1;
-      way_address_west <= '0;
-      way_address_east <= '0;
     end else begin
       way_enable <= next_enable;
       way_write <= next_write;
-      way_address_west <= next_address;
-      way_address_east <= next_address;
     end
   end
 
-  // Zero the write data for the sweep, which also runs in reset, and for a scrub
+  // Zero the write data for the sweep, which also runs in reset, and for a scrub slot
   assign next_write_data = a8_table & ~next_sweep_active;
   assign next_entry_wdata = a8_write_entry & {128{next_write_data}};
   assign next_sums_wdata = a8_sums & {64{next_write_data}};
@@ -952,28 +1037,33 @@ module top_update
     way_sums_wdata_east <= next_sums_wdata;
   end
 
+  // Give each way its own valid bit, which is 0 for the step's invalidation. The other bits of
+  // an invalidated word are left to the event write beside it, because nothing reads them.
+  always_ff @(posedge clk) begin
+    way_entry_valid <= {8{next_write_data & a8_write_entry[ENTRY_VALID]}} & ~step_invalidate;
+  end
+
   // Checks
 
-  // No SRAM read on an odd cycle and no write on an even one, outside the sweep
-  assert property (@(posedge clk) disable iff (!rst_n) (|(way_enable & ~way_write)) |-> !slot_odd);
+  // Events read on even cycles and write on odd ones; only the step reads on an odd cycle
   assert property (@(posedge clk) disable iff (!rst_n || sweep_active) (|way_write) |-> slot_odd);
+  assert property (@(posedge clk) disable iff (!rst_n || sweep_active)
+                   (slot_odd && (|(way_enable & ~way_write))) |-> $onehot(way_enable & ~way_write));
 
-  // Every way is read at A2 and the chosen ways are written at A9, and nothing else is
-  // accessed. The sweep is part of the sampled condition, not of disable iff, which some
-  // simulators evaluate after the edge that ends the sweep.
+  // Every way is read at A2 and the chosen ways are written at A9. The sweep is part of the
+  // sampled condition, not of disable iff, which some simulators evaluate after the edge that
+  // ends the sweep.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (!sweep_active && a2_slot) |-> way_enable == 8'hFF && way_write == 8'h00
-                                                  && way_address_west == a2_set && way_address_east == a2_set);
+                   (!sweep_active && a2_slot) |-> way_enable == 8'hFF && way_write == 8'h00);
   assert property (@(posedge clk) disable iff (!rst_n)
-                   (!sweep_active && a9_slot) |-> way_enable == a9_way && way_write == a9_way
-                                                  && way_address_west == $past(a8_set)
-                                                  && way_address_east == $past(a8_set)
+                   (!sweep_active && a9_slot) |-> (way_enable & a9_way) == a9_way && (way_write & a9_way) == a9_way
                                                   && way_entry_wdata_west == a9_entry
                                                   && way_entry_wdata_east == a9_entry
                                                   && way_sums_wdata_west == a9_sums
                                                   && way_sums_wdata_east == a9_sums);
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(sweep_active || a2_slot || a9_slot) |-> way_enable == 8'h00);
+
+  // The step's access never falls on the way that an event writes beside it
+  assert property (@(posedge clk) disable iff (!rst_n) !(|((step_read | step_invalidate) & next_write_ways)));
 
   // An event hits one way at most and writes exactly one
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -13,6 +13,8 @@ module top_way_choice #(
   input  logic [2:0]                  write_tag_match,
   input  logic [3*24-1:0]             write_tag,
   input  logic [3*(TIME_WIDTH+1)-1:0] write_age,
+  input  logic [7:0]                  invalidate,
+  input  logic [8*8-1:0]              rank_below,
   output logic                        hit,
   output logic [2:0]                  hit_source,
   output logic [7:0]                  way,
@@ -32,7 +34,8 @@ module top_way_choice #(
   logic [7:0] victim;
   logic [7:0] overlaid [3];
 
-  // Lay the writes in flight over the row, newest first (index 0 is the event just ahead)
+  // Lay the writes in flight over the row, newest first (index 0 is the event just ahead), and
+  // clear the ways where A3 found that the scrub step's pending invalidation wins
   for (genvar w = 0; w < 8; w++) begin : overlay
     logic [2:0] select;
 
@@ -56,16 +59,23 @@ module top_way_choice #(
           tags[w*24 +: 24] = write_tag[j*24 +: 24];
         end
       end
+      if (invalidate[w]) begin
+        valid[w] = 1'b0;
+        hits[w] = 1'b0;
+      end
     end
 
     assign idle[w] = valid[w] & (age[w][TIME_WIDTH-1:0] > IDLE_LIMIT);
   end
 
-  // Take the first invalid way
+  // Take the invalid way of lowest rank
   assign free = ~valid;
-  assign first_free = free & (~free + 8'd1);
 
-  // Otherwise the oldest way, the lowest index on a tie; every pair is compared at once
+  for (genvar w = 0; w < 8; w++) begin : first
+    assign first_free[w] = free[w] & ~(|(free & rank_below[w*8 +: 8]));
+  end
+
+  // Otherwise the oldest way, the lowest rank on a tie; every pair is compared at once
   for (genvar w = 0; w < 8; w++) begin : oldest_way
     logic [7:0] beats;
 
@@ -85,7 +95,7 @@ module top_way_choice #(
           .equal  (equal)
         );
 
-        assign beats[j] = (j < w) ? greater : (greater | equal);
+        assign beats[j] = greater | (equal & ~rank_below[w*8 + j]);
       end
     end
 

@@ -19,6 +19,7 @@ rtl/top/top_way_choice.sv
 rtl/top/top_entry_rules.sv
 rtl/top/top_entry_update.sv
 rtl/top/top_slope_test.sv
+rtl/top/top_scrub_step.sv
 rtl/top/top_update.sv
 rtl/top/top_time_count.sv
 rtl/top/top_arbiter.sv

@@ -158,16 +158,12 @@ module top_core_tb
     end
   endfunction
 
-  // Turn a scrub's idle ways into the eviction records it queues, lowest way first
+  // Turn a step's idle way into the eviction record it queues
   function automatic void take_scrub();
     scrub_t s;
     while (model.expected_scrubs.size() > 0) begin
       s = model.expected_scrubs.pop_front();
-      for (int w = 0; w < 8; w++) begin
-        if (s.mask[w]) begin
-          side_evictions.push_back(make_record(REC_EVICTION, 3'd0, s.time_value, s.tags[w*24 +: 24], s.set, '0));
-        end
-      end
+      side_evictions.push_back(make_record(REC_EVICTION, 3'd0, s.time_value, s.tag, s.set, '0));
     end
   endfunction
 
@@ -178,31 +174,66 @@ module top_core_tb
   longint pops;
   longint pops_in_window;
   longint port_pops [8];
-  longint scrubs;
-  longint last_scrub_cycle;
-  bit last_scrub_in_packet;
-  int last_scrub_idle_ways;
-  bit scrub_due_in_packet;
-  longint last_scrub_due;
-  logic scrub_request_before;
+  // Scrub steps, taken into the model in grant order: a step comes after the slots granted
+  // before its admission and before the slot granted in that cycle. The bench keeps its own
+  // step number and checks the set and way of every step against it.
+  localparam int STEP_INTERVAL = 2040;
+  longint steps;
+  longint step_number;
+  longint scrub_slots;
+  longint empty_slots;
+  longint step_idle_ways;
+  longint last_step_cycle;
+  longint last_start_cycle;
+  longint step_late_most;
+  longint eviction_waits_most;
+  longint eviction_decided_at;
+  bit [7:0] last_step_set;
+  int last_step_way;
 
-  // Note when each scrub comes due, and whether inside a histogram read-out
-  always @(posedge clk) begin
-    if (rst_n && dut.scrub_request && !scrub_request_before) begin
-      scrub_due_in_packet = dut.hist_open && dut.readout_request;
-      last_scrub_due = cycle;
+  function automatic void take_step(longint t);
+    bit [7:0] set;
+    int way;
+    set = 8'((step_number / 8) % 256);
+    way = physical_way(set, int'(step_number % 8));
+    if (dut.u_update.step_set != set || dut.u_update.step_way != 8'(1) << way) begin
+      fail($sformatf("step %0d checks set %0d ways %b, expected set %0d way %0d", step_number, dut.u_update.step_set,
+                     dut.u_update.step_way, set, way));
     end
-    scrub_request_before = rst_n && dut.scrub_request;
-  end
+    if (model.apply_step(set, way, t)) begin
+      step_idle_ways++;
+    end
+    take_scrub();
+    last_step_set = set;
+    last_step_way = way;
+    last_step_cycle = cycle;
+    if (cycle - last_start_cycle > step_late_most && dut.u_update.u_step.owed == 10'd1) begin
+      step_late_most = cycle - last_start_cycle;
+    end
+    step_number++;
+    steps++;
+  endfunction
 
   always @(posedge clk) begin
-    if (rst_n && dut.scrub_grant) begin
-      model.apply_scrub(longint'(dut.tc));
-      last_scrub_idle_ways = $countones(model.expected_scrubs[$].mask);
-      take_scrub();
-      scrubs++;
-      last_scrub_cycle = cycle;
-      last_scrub_in_packet = dut.hist_open && dut.readout_request;
+    if (rst_n && dut.u_update.u_step.start) begin
+      last_start_cycle = cycle + 1;
+    end
+    if (rst_n && dut.u_update.u_step.admit) begin
+      take_step(longint'(dut.tc));
+    end
+    if (rst_n && dut.fallback_grant) begin
+      if (dut.scrub_slot) begin
+        scrub_slots++;
+        take_step(longint'(dut.tc));
+      end else begin
+        empty_slots++;
+      end
+    end
+    if (rst_n && dut.scrub_evict_valid) begin
+      eviction_decided_at = cycle;
+    end
+    if (rst_n && dut.u_side_queue.evict_write && cycle - eviction_decided_at > eviction_waits_most) begin
+      eviction_waits_most = cycle - eviction_decided_at;
     end
     for (int p = 0; p < 8; p++) begin
       if (rst_n && evt_pop[p]) begin
@@ -225,6 +256,7 @@ module top_core_tb
   // Export sink
 
   int ready_percent;
+  int ready_pattern;
   bit hold_ready_low;
   logic held_valid;
   logic [127:0] held_data;
@@ -236,10 +268,13 @@ module top_core_tb
   bit packet_good;
   int packets_done;
 
+  longint records_after_reset;
+
   function automatic void take_record(bit [127:0] r, bit last);
     bit [3:0] kind;
     kind = r[REC_TYPE_LO +: 4];
     records++;
+    records_after_reset++;
     record_counts[kind % 8]++;
 
     // Event records come in grant order; scrub evictions join them from the side queue
@@ -308,7 +343,11 @@ module top_core_tb
     end else begin
       held_valid <= 1'b0;
     end
-    exp_tready <= !hold_ready_low && ($urandom_range(99) < ready_percent);
+    case (ready_pattern)
+      1: exp_tready <= !hold_ready_low && !dut.slot_odd;
+      2: exp_tready <= !hold_ready_low && !((dut.tc + 24'd1) % 8 inside {0, 2, 6});
+      default: exp_tready <= !hold_ready_low && ($urandom_range(99) < ready_percent);
+    endcase
   end
 
   // Feed-through
@@ -350,7 +389,7 @@ module top_core_tb
 
   // Watchdog
 
-  // Stop the bench when work waits and nothing moves for a long stretch: no grant, no scrub and
+  // Stop the bench when work waits and nothing moves for a long stretch: no grant, no step and
   // no record taken. A stall of the export held on purpose does not count.
   localparam int WATCHDOG_CYCLES = 4096;
   int quiet_cycles;
@@ -364,35 +403,18 @@ module top_core_tb
         work_waiting = 1'b1;
       end
     end
-    if (!rst_n || hold_ready_low || !work_waiting || evt_pop != 8'd0 || (exp_tvalid && exp_tready) || dut.scrub_grant) begin
+    if (!rst_n || hold_ready_low || !work_waiting || evt_pop != 8'd0 || (exp_tvalid && exp_tready) || dut.fallback_grant) begin
       quiet_cycles = 0;
     end else begin
       quiet_cycles++;
     end
     if (quiet_cycles == WATCHDOG_CYCLES) begin
-      fail($sformatf("no progress for %0d cycles at cycle %0d: scrub request %0d, read-out request %0d, packet open %0d at bin %0d, side queue %0d (scrub evictions %0d), FIFO %0d, events offered %0d",
+      fail($sformatf("no progress for %0d cycles at cycle %0d: fallback request %0d, read-out request %0d, packet open %0d at bin %0d, side queue %0d (eviction %0d), FIFO %0d, events offered %0d",
                      WATCHDOG_CYCLES, cycle, dut.scrub_request, dut.readout_request, dut.hist_open, packet_bin,
-                     dut.side_queued, !dut.side_scrub_empty, dut.fifo_count,
+                     dut.side_queued, dut.eviction_queued, dut.fifo_count,
                      port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size()
                      + port_queue[4].size() + port_queue[5].size() + port_queue[6].size() + port_queue[7].size()));
       finish_bench();
-    end
-  end
-
-  // Waits that the slot rules must break
-
-  // Note a due scrub that cannot be admitted while a packet is open and the last scrub's
-  // evictions wait behind it, and a packet open with none of the drop totals sent
-  bit scrub_behind_packet_seen;
-  bit drops_behind_packet_seen;
-
-  always @(posedge clk) begin
-    if (rst_n && dut.scrub_request && dut.readout_request && dut.hist_open && !dut.side_scrub_empty) begin
-      scrub_behind_packet_seen = 1'b1;
-    end
-    if (rst_n && dut.readout_request && dut.hist_open && dut.side_scrub_empty && dut.drops_running
-        && dut.drop_port == 3'd0) begin
-      drops_behind_packet_seen = 1'b1;
     end
   end
 
@@ -573,47 +595,9 @@ module top_core_tb
     ready_percent = 100;
   endtask
 
-  // Scrubs inside a histogram packet
+  // Scrub steps
 
-  localparam int SCRUB_INTERVAL = 16384;
-
-  typedef struct {
-    longint scrubs;
-    longint pops;
-    longint scrub_records;
-    int joins;
-    int drops;
-    int packets;
-  } progress_t;
-
-  function automatic progress_t progress_now();
-    progress_t now_seen;
-    now_seen.scrubs = scrubs;
-    now_seen.pops = pops;
-    now_seen.scrub_records = scrub_records;
-    now_seen.joins = record_counts[REC_JOIN];
-    now_seen.drops = record_counts[REC_DROP_TOTAL];
-    now_seen.packets = packets_done;
-    return now_seen;
-  endfunction
-
-  // Find the next scrub due at least 1,000 cycles ahead. The scrubber keeps its own period,
-  // however late its slots are granted.
-  function automatic longint next_scrub_due();
-    longint due;
-    due = last_scrub_due;
-    while (due < cycle + 1000) begin
-      due += SCRUB_INTERVAL;
-    end
-    return due;
-  endfunction
-
-  // Name the set that the scrub due at a cycle visits, one set per interval
-  function automatic int scrub_set_at(longint due);
-    return (model.scrub_set + int'((due - last_scrub_due) / SCRUB_INTERVAL) - 1) % 256;
-  endfunction
-
-  // Leave flows in a set, stamped 9,000,000 counts back, so that its scrub finds them idle
+  // Leave flows in a set, stamped 9,000,000 counts back, so that its steps find them idle
   task automatic place_idle_flows(int count, int set, bit [31:0] key_base);
     for (int f = 0; f < count; f++) begin
       port_queue[f % 7].push_back(make_event(EVT_DATA, 1'b0, 1'b1, now() - 9000000 + f, 16'd0,
@@ -621,118 +605,200 @@ module top_core_tb
     end
   endtask
 
-  // Offer twenty CE marks and their CNPs
-  task automatic offer_joins(bit [31:0] key_base);
-    for (int i = 0; i < 20; i++) begin
-      bit [63:0] key;
-      key = {key_base + 32'(i), 32'h0};
-      port_queue[i % 7].push_back(make_event(EVT_DATA, 1'b1, 1'b0, now() - 200, 16'd0, key));
-      port_queue[i % 7].push_back(make_event(EVT_CNP, 1'b0, 1'b0, now() - 150 + i, 16'd0, key));
+  // Count the side records: a drop total never leaves while an eviction waits
+  longint side_drops_behind_eviction;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.side_write && !dut.u_side_queue.evict_write && dut.eviction_queued) begin
+      side_drops_behind_eviction++;
     end
-  endtask
+  end
 
-  // Hold the export low long enough for the next scrub to come due inside the packet
-  task automatic stall_export(int stall_cycles);
-    longint scrubs_at_stall;
-    scrubs_at_stall = scrubs;
-    hold_ready_low = 1'b1;
-    repeat (stall_cycles) @(posedge clk);
-    check(dut.readout_request && dut.hist_open, $sformatf("the packet is still open after the stall, at bin %0d", packet_bin));
-    check(scrubs == scrubs_at_stall && dut.scrub_request && scrub_due_in_packet,
-          "the next scrub came due inside the packet and waits");
-    $display("export released at cycle %0d with the packet at bin %0d", cycle, packet_bin);
-    hold_ready_low = 1'b0;
-  endtask
-
-  // Check that the packet closed and that everything offered or queued came out
-  task automatic check_outcome(progress_t start, int offered, int evictions, bit [2:0] command, int scrubs_taken);
-    int histograms;
-    histograms = command[0] + command[1];
-    check(packets_done == start.packets + histograms && packet_bin == 0 && expected_packets.size() == 0,
-          $sformatf("%0d histogram packets came out whole (%0d)", histograms, packets_done - start.packets));
-    check(scrub_records == start.scrub_records + evictions && side_evictions.size() == 0,
-          $sformatf("every scrub eviction came out (%0d of %0d)", scrub_records - start.scrub_records, evictions));
-    check(pops == start.pops + offered, $sformatf("every offered event was granted (%0d of %0d)", pops - start.pops, offered));
-    check(record_counts[REC_JOIN] == start.joins + 20, $sformatf("20 joins came out (%0d)", record_counts[REC_JOIN] - start.joins));
-    check(record_counts[REC_DROP_TOTAL] == start.drops + (command[2] ? 8 : 0),
-          $sformatf("the drop totals came out (%0d)", record_counts[REC_DROP_TOTAL] - start.drops));
-    check(model.expected_records.size() == 0, $sformatf("%0d event records never came", model.expected_records.size()));
-    check(scrubs >= start.scrubs + scrubs_taken,
-          $sformatf("the scrub held behind the packet was granted (%0d scrubs)", scrubs - start.scrubs));
-  endtask
-
-  // A scrub finds three idle ways in the middle of a notification read-out, commanded 300
-  // cycles ahead of it, and its evictions wait for bin 255. The export is then stalled until
-  // the next scrub is due with the packet still open.
-  task automatic phase_scrub_behind_packet();
-    longint due;
-    longint scrub_cycle;
-    progress_t start;
-    $display("phase: scrub inside a read-out, export stalled until the next scrub is due");
-    wait_idle();
-    due = next_scrub_due();
-    start = progress_now();
-    scrub_behind_packet_seen = 1'b0;
-    place_idle_flows(3, scrub_set_at(due), 32'h2E2E_0000);
-
-    // Command the read-out 300 cycles before the scrub
-    while (cycle < due - 300) begin
-      @(posedge clk);
-    end
-    port_queue[7].push_back(make_config(REG_READOUT, 48'h1));
-    while (scrubs == start.scrubs && cycle < due + 1000) begin
-      @(posedge clk);
-    end
-    scrub_cycle = last_scrub_cycle;
-    check(scrubs == start.scrubs + 1 && scrub_due_in_packet && last_scrub_in_packet,
-          $sformatf("the scrub due at cycle %0d was granted inside the histogram packet (at %0d)", due, scrub_cycle));
-    check(last_scrub_idle_ways == 3, $sformatf("the scrub found three idle ways (%0d)", last_scrub_idle_ways));
-
-    repeat (8) @(posedge clk);
-    offer_joins(32'h2E2F_0000);
-    stall_export(20000);
-    check(scrub_behind_packet_seen, "the scrub came due behind the packet and the last scrub's evictions");
-    wait_idle();
-    check_outcome(start, 3 + 1 + 40, 3, 3'b001, 2);
-    $display("scrub at cycle %0d, %0d scrubs up to cycle %0d, %0d evictions by the scrubber",
-             scrub_cycle, scrubs - start.scrubs, last_scrub_cycle, scrub_records - start.scrub_records);
-  endtask
-
-  // A read-out of the notification histogram and the drop totals is granted two slots after a
-  // scrub that finds one idle way. That eviction takes the side write of the slot that opens the
-  // packet, so all eight drop totals are still queued inside it. The export is stalled until the
-  // next scrub is due, and that scrub finds all eight ways of its set idle.
-  task automatic phase_drops_behind_packet();
-    longint due;
+  // Let the steps run through a few sets. Three flows in each of the five sets after the step's
+  // set are stamped 9,000,000 counts back, beyond the idle limit, so the steps evict them
+  // through the side queue.
+  task automatic phase_steps();
+    longint start_records;
+    longint start_steps;
     int set;
-    progress_t start;
-    $display("phase: read-out with the drop totals, a scrub of eight idle ways inside the packet");
+    $display("phase: scrub steps through five sets");
     wait_idle();
-    due = next_scrub_due();
-    set = scrub_set_at(due);
-    start = progress_now();
-    drops_behind_packet_seen = 1'b0;
-    place_idle_flows(1, set, 32'h3E3E_0000);
-    place_idle_flows(8, (set + 1) % 256, 32'h3E3F_0000);
+    start_records = scrub_records;
+    start_steps = steps;
+    set = int'((step_number / 8) % 256);
+    for (int s = 1; s <= 5; s++) begin
+      place_idle_flows(3, (set + s) % 256, 32'h1D1D_0000 + 32'(16 * s));
+    end
+    repeat (6 * 8 * STEP_INTERVAL) @(posedge clk);
+    wait_idle();
+    check(steps - start_steps >= 47, $sformatf("a step every %0d cycles (%0d)", STEP_INTERVAL, steps - start_steps));
+    check(scrub_records - start_records >= 15, $sformatf("the steps evicted the idle flows (%0d records)",
+          scrub_records - start_records));
+    check(scrub_slots == 0 && empty_slots == 0, "ordinary traffic takes no fallback slot");
+  endtask
 
-    // Offer the command one cycle after the first scrub's grant is seen
-    while (model.scrub_set != (set + 1) % 256 && cycle < due + 1000) begin
+  // TB11: steps find idle ways while a histogram packet is open with the drop totals queued
+  // and the export stalled. Evictions wait for the packet, keep step order, leave before the
+  // drop totals, and the owed steps catch up.
+  task automatic phase_evictions_behind_packet();
+    longint start_records;
+    longint start_steps;
+    int set;
+    $display("phase TB11: evictions against FIFO room, with drop totals queued and a packet open");
+    wait_idle();
+    start_records = scrub_records;
+    start_steps = steps;
+    side_drops_behind_eviction = 0;
+    set = int'((step_number / 8 + 1) % 256);
+    place_idle_flows(8, set, 32'h2E2E_0000);
+    place_idle_flows(8, (set + 1) % 256, 32'h2E2F_0000);
+    while ((step_number / 8) % 256 != set) begin
       @(posedge clk);
     end
-    start = progress_now();
-    check(model.scrub_set == (set + 1) % 256 && last_scrub_idle_ways == 1,
-          $sformatf("the scrub of set %0d found one idle way (%0d)", set, last_scrub_idle_ways));
-    @(posedge clk);
     port_queue[7].push_back(make_config(REG_READOUT, 48'h5));
-    repeat (16) @(posedge clk);
-    check(drops_behind_packet_seen, "the packet opened with all eight drop totals queued");
-
-    offer_joins(32'h3E40_0000);
-    stall_export(17000);
+    repeat (200) @(posedge clk);
+    hold_ready_low = 1'b1;
+    repeat (10 * STEP_INTERVAL) @(posedge clk);
+    check(dut.hist_open && dut.eviction_queued, "an eviction waits behind the open packet");
+    check(dut.u_update.u_step.owed >= 8, $sformatf("the steps are owed meanwhile (%0d)", dut.u_update.u_step.owed));
+    check(scrub_slots == 0 && empty_slots == 0, "a stalled step takes no slot");
+    hold_ready_low = 1'b0;
+    repeat (8 * STEP_INTERVAL) @(posedge clk);
     wait_idle();
-    check(last_scrub_idle_ways == 8, $sformatf("the second scrub found eight idle ways (%0d)", last_scrub_idle_ways));
-    check_outcome(start, 1 + 40, 1 + 8, 3'b101, 1);
+    check(dut.u_update.u_step.owed <= 1, $sformatf("the owed steps caught up (%0d owed)", dut.u_update.u_step.owed));
+    check(scrub_records - start_records == 16, $sformatf("every idle way gave one eviction (%0d)",
+          scrub_records - start_records));
+    check(side_drops_behind_eviction == 0, "no drop total left while an eviction waited");
+    check(expected_packets.size() == 0 && packet_bin == 0 && side_evictions.size() == 0,
+          "the packet came out whole and every eviction after it");
   endtask
+
+  // SC1 cases A and B: every event evicts, and the export is ready only in some cycles. Each
+  // step is admitted at its start and its eviction is written within three cycles.
+
+  task automatic phase_backpressure_pattern(bit case_b);
+    bit [63:0] key;
+    longint base;
+    longint start_steps;
+    longint start_records;
+    longint start_slots;
+    int set;
+    int full_set;
+    $display("phase SC1 case %s: evicting traffic, export ready %s", case_b ? "B" : "A",
+             case_b ? "except in cycles 0, 2 and 6 mod 8" : "in odd cycles only");
+    wait_idle();
+    set = int'((step_number / 8 + 1) % 256);
+    full_set = (set + 100) % 256;
+    place_idle_flows(8, set, 32'h4A4A_0000 + (case_b ? 32'h100 : 32'h0));
+    base = now() - 20000;
+    for (int f = 0; f < 8; f++) begin
+      port_queue[f % 7].push_back(make_event(EVT_DATA, 1'b0, 1'b1, base - 100 + f, 16'd0,
+                                             key_in_set(32'h4B4B_0000 + 32'(f) + (case_b ? 32'h100 : 32'h0), full_set)));
+    end
+    wait_idle();
+    while ((step_number / 8) % 256 != set || step_number % 8 != 0) begin
+      @(posedge clk);
+    end
+    start_steps = steps;
+    start_records = scrub_records;
+    start_slots = scrub_slots + empty_slots;
+    step_late_most = 0;
+    eviction_waits_most = 0;
+    ready_pattern = case_b ? 2 : 1;
+    for (int i = 0; i < 8 * STEP_INTERVAL / 2; i++) begin
+      key = key_in_set(32'h4C4C_0000 + 32'(i) + (case_b ? 32'h0100_0000 : 32'h0), full_set);
+      if (case_b) begin
+        port_queue[1].push_back(make_event(EVT_DATA, 1'b1, 1'b0, base + i, 16'd0, key));
+        if (i % 4 == 0) begin
+          port_queue[0].push_back(make_config(REG_READOUT, 48'h4));
+        end
+      end else begin
+        port_queue[i % 2].push_back(make_event(EVT_DATA, 1'b1, 1'b0, base + i, 16'd0, key));
+      end
+    end
+    while (steps - start_steps < 8) begin
+      @(posedge clk);
+    end
+    ready_pattern = 0;
+    wait_idle();
+    $display("case %s: 8 steps, a step admitted %0d cycles after its start at most, an eviction written %0d cycles after its decision at most",
+             case_b ? "B" : "A", step_late_most, eviction_waits_most);
+    check(scrub_records - start_records == 8, $sformatf("case %s: each step evicted its idle way (%0d)", case_b ? "B" : "A",
+          scrub_records - start_records));
+    check(step_late_most <= 4, $sformatf("case %s: each step is admitted at its start (late by %0d)", case_b ? "B" : "A",
+          step_late_most));
+    check(scrub_slots + empty_slots == start_slots, $sformatf("case %s: evicting traffic takes no fallback slot",
+          case_b ? "B" : "A"));
+    check(eviction_waits_most <= 3, $sformatf("case %s: each eviction is written within three cycles (%0d)",
+          case_b ? "B" : "A", eviction_waits_most));
+  endtask
+
+  // TB12: a core reset in each cycle of a step on an idle way, from its admission to the end of
+  // its invalidation's hold. No eviction of the step follows the reset, and the table is
+  // empty after the sweep.
+  task automatic phase_reset_in_step();
+    int set;
+    int way;
+    int left;
+    $display("phase TB12: core reset in each cycle of a step on an idle way");
+    for (int delay = 0; delay <= 13; delay++) begin
+      wait_idle();
+      set = int'((step_number / 8) % 256);
+      way = physical_way(8'(set), int'(step_number % 8));
+      place_idle_flows(8, set, 32'h5A5A_0000 + 32'(delay * 16));
+      wait_idle();
+      while (!(dut.u_update.u_step.admit && dut.u_update.u_step.step_way == 8'(1) << way)) begin
+        @(posedge clk);
+      end
+      repeat (delay + 1) @(posedge clk);
+      rst_n <= 1'b0;
+      @(posedge clk);
+      reset_bench();
+      repeat (16) @(posedge clk);
+      rst_n <= 1'b1;
+      @(posedge clk);
+      while (dut.sweep_active !== 1'b0) begin
+        @(posedge clk);
+      end
+      repeat (4) @(posedge clk);
+      left = 0;
+      for (int a = 0; a < 256; a++) begin
+        left += int'(dut.way[0].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[1].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[2].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[3].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[4].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[5].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[6].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+        left += int'(dut.way[7].u_entry.u_macro.mem[a][ENTRY_VALID] !== 1'b0);
+      end
+      check(left == 0, $sformatf("TB12 reset %0d cycles after admission: the table is empty after the sweep (%0d valid)",
+            delay, left));
+      check(!exp_tvalid && records_after_reset == 0 && !dut.eviction_queued,
+            $sformatf("TB12 reset %0d cycles after admission: no record of the step follows the reset", delay));
+    end
+  endtask
+
+  // Clear the bench's view of the core after a core reset
+  function automatic void reset_bench();
+    model = new();
+    side_evictions.delete();
+    expected_packets.delete();
+    expected_packet_id.delete();
+    drops_at_readout.delete();
+    for (int p = 0; p < 8; p++) begin
+      drops_sent[p] = 0;
+      port_queue[p].delete();
+    end
+    for (int b = 0; b < 256; b++) begin
+      hist_count[0][b] = 0;
+      hist_count[1][b] = 0;
+    end
+    packet_bin = 0;
+    packet_good = 1'b1;
+    step_number = 0;
+    records_after_reset = 0;
+  endfunction
 
   // Summary
 
@@ -740,8 +806,10 @@ module top_core_tb
     check(model.expected_records.size() == 0, $sformatf("%0d event records never came", model.expected_records.size()));
     check(side_evictions.size() == 0, $sformatf("%0d scrub evictions never came", side_evictions.size()));
     check(model.errors == 0, "the model never held a tag twice in one set");
-    $display("events %0d, scrubs %0d, records %0d: %0d joins, %0d cuts, %0d evictions (%0d by the scrubber), %0d bins, %0d drop totals",
-             pops, scrubs, records, record_counts[REC_JOIN], record_counts[REC_RATE_CUT], record_counts[REC_EVICTION],
+    $display("steps %0d: %0d idle ways, %0d scrub slots, %0d empty slots; a step late by %0d cycles at most, an eviction written %0d cycles after its decision at most",
+             steps, step_idle_ways, scrub_slots, empty_slots, step_late_most, eviction_waits_most);
+    $display("events %0d, records %0d: %0d joins, %0d cuts, %0d evictions (%0d by the scrubber), %0d bins, %0d drop totals",
+             pops, records, record_counts[REC_JOIN], record_counts[REC_RATE_CUT], record_counts[REC_EVICTION],
              scrub_records, record_counts[REC_HISTOGRAM], record_counts[REC_DROP_TOTAL]);
     $display("top_core bench: %0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0) begin
@@ -762,18 +830,27 @@ module top_core_tb
     checks_failed = 0;
     cycle = 0;
     pops = 0;
-    scrubs = 0;
+    steps = 0;
+    step_number = 0;
+    scrub_slots = 0;
+    empty_slots = 0;
+    step_idle_ways = 0;
+    step_late_most = 0;
+    eviction_waits_most = 0;
+    eviction_decided_at = 0;
+    last_start_cycle = 0;
     records = 0;
     scrub_records = 0;
     packet_bin = 0;
     packet_good = 1'b1;
     packets_done = 0;
-    last_scrub_cycle = 0;
-    last_scrub_due = 0;
     quiet_cycles = 0;
     ready_percent = 100;
+    ready_pattern = 0;
     hold_ready_low = 1'b0;
     tc_started = 1'b0;
+    records_after_reset = 0;
+    side_drops_behind_eviction = 0;
     for (int p = 0; p < 8; p++) begin
       drops_sent[p] = 0;
       record_counts[p] = 0;
@@ -806,30 +883,11 @@ module top_core_tb
     phase_readout(3'b111, "both histograms and the drop totals");
     phase_readout(3'b001, "the cleared notification histogram");
 
-    // Let the scrubber run through a few sets. Three flows in each of the five sets after the
-    // next one are stamped 9,000,000 counts back, beyond the idle limit, so the scrubber
-    // evicts them through the side queue.
-    $display("phase: scrubber");
-    for (int s = 1; s <= 5; s++) begin
-      for (int f = 0; f < 3; f++) begin
-        bit [63:0] key;
-        key = {32'h1D1D_0000 + 32'(3 * s + f), 32'h0};
-        for (int j = 0; j < 100000; j++) begin
-          key[31:0] = 32'(j);
-          if (crc32(key) % 256 == (model.scrub_set + s) % 256) begin
-            break;
-          end
-        end
-        port_queue[f].push_back(make_event(EVT_DATA, 1'b0, 1'b1, now() - 9000000, 16'd0, key));
-      end
-    end
-    repeat (7 * 16384) @(posedge clk);
-    wait_idle();
-    check(scrubs >= 6, $sformatf("the scrubber took its slots (%0d)", scrubs));
-    check(scrub_records >= 15, $sformatf("the scrubber evicted the idle flows (%0d records)", scrub_records));
-
-    phase_scrub_behind_packet();
-    phase_drops_behind_packet();
+    phase_steps();
+    phase_evictions_behind_packet();
+    phase_backpressure_pattern(1'b0);
+    phase_backpressure_pattern(1'b1);
+    phase_reset_in_step();
     finish_bench();
   end
 

@@ -19,11 +19,23 @@ package top_flow_model_pkg;
   } flow_t;
 
   typedef struct {
-    bit [7:0] mask;
-    bit [8*24-1:0] tags;
+    bit [23:0] tag;
     bit [7:0] set;
     longint time_value;
   } scrub_t;
+
+  // Physical way of rank i in set S, starting from r(S)
+  function automatic int rotation(bit [7:0] set);
+    return int'(set[2:0] ^ set[5:3] ^ {1'b0, set[7:6]});
+  endfunction
+
+  function automatic int physical_way(bit [7:0] set, int rank);
+    return (rank + rotation(set)) % 8;
+  endfunction
+
+  function automatic int rank_of(bit [7:0] set, int way);
+    return (way - rotation(set) + 8) % 8;
+  endfunction
 
   // CRC-32 of a key fed from bit 63 down, preset to all ones
   function automatic bit [31:0] crc32(bit [63:0] key);
@@ -90,7 +102,6 @@ package top_flow_model_pkg;
     bit [127:0] expected_records [$];
     bit [8:0] expected_hist [$];
     scrub_t expected_scrubs [$];
-    int scrub_set;
     int last_set;
     int last_way;
     int errors;
@@ -105,7 +116,6 @@ package top_flow_model_pkg;
           table_model[s][w] = '{default: 0};
         end
       end
-      scrub_set = 0;
       last_set = 0;
       last_way = 0;
       errors = 0;
@@ -169,17 +179,20 @@ package top_flow_model_pkg;
         errors++;
       end
 
-      // Allocate on a miss: a free way first, else the oldest last time, where a last time
-      // newer than the event ranks below one at the event's own time
+      // Allocate on a miss: the free way of lowest rank first, else the oldest last time, the
+      // lowest rank on a tie, where a last time newer than the event ranks below one at the
+      // event's own time
       if (way < 0) begin
-        for (int w = 7; w >= 0; w--) begin
-          if (!table_model[set][w].valid) begin
-            way = w;
+        for (int i = 7; i >= 0; i--) begin
+          if (!table_model[set][physical_way(set, i)].valid) begin
+            way = physical_way(set, i);
           end
         end
         if (way < 0) begin
           best_age = -2;
-          for (int w = 0; w < 8; w++) begin
+          for (int i = 0; i < 8; i++) begin
+            int w;
+            w = physical_way(set, i);
             d = diff(t, table_model[set][w].last_time);
             if (negative(d)) begin
               d = -1;
@@ -270,24 +283,21 @@ package top_flow_model_pkg;
       last_way = way;
     endfunction
 
-    // Invalidate the idle ways of the next set; a last time newer than the scrub is not idle
-    function void apply_scrub(longint t);
+    // Check one way for the scrubber at time t: an idle way is invalidated and gives one
+    // eviction record, and a last time newer than t is not idle
+    function bit apply_step(bit [7:0] set, int way, longint t);
       scrub_t s;
-      s.mask = '0;
-      s.tags = '0;
-      s.set = 8'(scrub_set);
-      s.time_value = t;
-      for (int w = 0; w < 8; w++) begin
-        longint d;
-        d = diff(t, table_model[s.set][w].last_time);
-        if (table_model[s.set][w].valid && d > IDLE_LIMIT && !negative(d)) begin
-          s.mask[w] = 1'b1;
-          s.tags[w*24 +: 24] = table_model[s.set][w].tag;
-          table_model[s.set][w] = '{default: 0};
-        end
+      longint d;
+      d = diff(t, table_model[set][way].last_time);
+      if (table_model[set][way].valid && d > IDLE_LIMIT && !negative(d)) begin
+        s.set = set;
+        s.tag = table_model[set][way].tag;
+        s.time_value = t;
+        expected_scrubs.push_back(s);
+        table_model[set][way] = '{default: 0};
+        return 1'b1;
       end
-      expected_scrubs.push_back(s);
-      scrub_set = (scrub_set + 1) % 256;
+      return 1'b0;
     endfunction
 
   endclass

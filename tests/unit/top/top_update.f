@@ -15,6 +15,7 @@ rtl/top/top_way_choice.sv
 rtl/top/top_entry_rules.sv
 rtl/top/top_entry_update.sv
 rtl/top/top_slope_test.sv
+rtl/top/top_scrub_step.sv
 rtl/top/top_update.sv
 tests/unit/top/top_flow_model_pkg.sv
 tests/unit/top/top_update_tb.sv

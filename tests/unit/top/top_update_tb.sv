@@ -7,7 +7,7 @@ module top_update_tb
   import top_flow_model_pkg::*;
 #(
   parameter int TIME_WIDTH = 24,
-  parameter int SCRUB_INTERVAL = 16384,
+  parameter int STEP_INTERVAL = 2040,
   parameter int RANDOM_EVENTS = 3000,
   parameter int SEED = 1
 );
@@ -16,8 +16,8 @@ module top_update_tb
   localparam longint AGE_LIMIT = TIME_RANGE / 16;
   localparam longint IDLE_LIMIT = TIME_RANGE / 2;
   localparam longint NEGATIVE_LIMIT = TIME_RANGE / 8 * 7;
-  localparam longint HOLD_LIMIT = TIME_RANGE / 16;
-  localparam longint ROUND = 256 * longint'(SCRUB_INTERVAL);
+  localparam longint ROUND = 2048 * longint'(STEP_INTERVAL);
+  localparam int WAIT_LIMIT = 64;
 
   // Clock, reset, DUT
 
@@ -25,7 +25,6 @@ module top_update_tb
   logic rst_n;
   logic slot_odd;
   logic [TIME_WIDTH-1:0] tc;
-  logic [TIME_WIDTH-1:0] scrub_time;
   logic sweep_active;
   logic [7:0] sweep_address;
   logic next_sweep_active;
@@ -35,14 +34,16 @@ module top_update_tb
   logic [2:0] a1_port;
   logic a1_scrub;
   logic scrub_request;
+  logic scrub_slot;
+  logic eviction_queued;
   logic [15:0] cut_threshold;
   logic [7:0] cut_min_samples;
   logic [3:0] notify_shift;
   logic [3:0] react_shift;
   logic [7:0] way_enable;
   logic [7:0] way_write;
-  logic [7:0] way_address_west;
-  logic [7:0] way_address_east;
+  logic [8*8-1:0] way_address;
+  logic [7:0] way_entry_valid;
   logic [127:0] way_entry_wdata_west;
   logic [127:0] way_entry_wdata_east;
   logic [63:0] way_sums_wdata_west;
@@ -58,8 +59,7 @@ module top_update_tb
   logic record_valid;
   logic [127:0] record;
   logic scrub_evict_valid;
-  logic [7:0] scrub_evict_mask;
-  logic [8*24-1:0] scrub_evict_tags;
+  logic [23:0] scrub_evict_tag;
   logic [7:0] scrub_evict_set;
   logic [23:0] scrub_evict_time;
 
@@ -67,14 +67,14 @@ module top_update_tb
   always #1 clk = ~clk;
 
   top_update #(
-    .TIME_WIDTH    (TIME_WIDTH),
-    .SCRUB_INTERVAL(SCRUB_INTERVAL)
+    .TIME_WIDTH   (TIME_WIDTH),
+    .STEP_INTERVAL(STEP_INTERVAL)
   ) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (1'b0),
     .slot_odd            (slot_odd),
-    .scrub_time          (scrub_time),
+    .tc                  (tc),
     .sweep_active        (sweep_active),
     .next_sweep_active   (next_sweep_active),
     .next_sweep_address  (next_sweep_address),
@@ -83,14 +83,16 @@ module top_update_tb
     .a1_port             (a1_port),
     .a1_scrub            (a1_scrub),
     .scrub_request       (scrub_request),
+    .scrub_slot          (scrub_slot),
+    .eviction_queued     (eviction_queued),
     .cut_threshold       (cut_threshold),
     .cut_min_samples     (cut_min_samples),
     .notify_shift        (notify_shift),
     .react_shift         (react_shift),
     .way_enable          (way_enable),
     .way_write           (way_write),
-    .way_address_west    (way_address_west),
-    .way_address_east    (way_address_east),
+    .way_address         (way_address),
+    .way_entry_valid     (way_entry_valid),
     .way_entry_wdata_west(way_entry_wdata_west),
     .way_entry_wdata_east(way_entry_wdata_east),
     .way_sums_wdata_west (way_sums_wdata_west),
@@ -106,8 +108,7 @@ module top_update_tb
     .record_valid        (record_valid),
     .record              (record),
     .scrub_evict_valid   (scrub_evict_valid),
-    .scrub_evict_mask    (scrub_evict_mask),
-    .scrub_evict_tags    (scrub_evict_tags),
+    .scrub_evict_tag     (scrub_evict_tag),
     .scrub_evict_set     (scrub_evict_set),
     .scrub_evict_time    (scrub_evict_time)
   );
@@ -129,20 +130,25 @@ module top_update_tb
   // SRAM model
 
   // A write replaces the word; read data is valid only in the cycle after the read edge.
-  // Ways 0 to 3 take the west copy of the controls, ways 4 to 7 the east copy.
+  // Each way has its own address and valid bit, and takes the rest of its write data from the
+  // west copy (ways 0 to 3) or the east copy (ways 4 to 7).
   logic [127:0] entry_memory [8][256];
   logic [63:0] sums_memory [8][256];
   logic [127:0] entry_read [8];
   logic [63:0] sums_read [8];
 
   function automatic logic [7:0] address_of(int w);
-    return (w < 4) ? way_address_west : way_address_east;
+    return way_address[w*8 +: 8];
+  endfunction
+
+  function automatic logic [127:0] entry_data_of(int w);
+    return {way_entry_valid[w], (w < 4) ? way_entry_wdata_west[126:0] : way_entry_wdata_east[126:0]};
   endfunction
 
   always @(posedge clk) begin
     for (int w = 0; w < 8; w++) begin
       if (way_enable[w] && way_write[w]) begin
-        entry_memory[w][address_of(w)] <= (w < 4) ? way_entry_wdata_west : way_entry_wdata_east;
+        entry_memory[w][address_of(w)] <= entry_data_of(w);
         sums_memory[w][address_of(w)] <= (w < 4) ? way_sums_wdata_west : way_sums_wdata_east;
       end
       if (way_enable[w] && !way_write[w]) begin
@@ -164,6 +170,7 @@ module top_update_tb
 
   flow_model #(TIME_WIDTH) model;
   bit [127:0] seen_records [$];
+  bit [127:0] scrub_records [$];
 
   // Slot driver
 
@@ -180,30 +187,26 @@ module top_update_tb
     longint stamp;
   } slot_t;
 
-  // SRAM accesses that the granted slots must make, by cycle
+  // SRAM accesses that the granted slots and the scrub steps must make, by cycle
   typedef struct {
-    longint at;
     bit [7:0] ways;
+    bit write;
+    bit event_write;
+    bit whole_word;
     bit [7:0] set;
     bit [127:0] entry;
     bit [63:0] sums;
   } access_t;
 
-  access_t expected_reads [$];
-  access_t expected_writes [$];
+  access_t accesses [longint][$];
 
   slot_t slots [$];
   longint cycle;
   longint events_granted;
-  longint scrubs_granted;
   longint last_grant_time;
-  bit hold_scrubs;
-  int scrub_evictions;
 
-  // The count without its wrap, and the last scrub grant and event stamp on the same scale
+  // The count without its wrap, and the last event stamp on the same scale
   longint count_now;
-  longint last_scrub_count;
-  int last_scrub_set;
   longint last_stamp_count;
 
   // Sweep like the slot control, which also hands its next state to the pipeline
@@ -215,24 +218,215 @@ module top_update_tb
     sweep_address <= next_sweep_address;
   end
 
-  // Expect a read of every way at A2 and the write at A9 of a slot granted now
-  function automatic void expect_accesses(bit [7:0] set, bit [7:0] ways, bit [127:0] entry, bit [63:0] sums);
+  function automatic void expect_access(longint at, bit [7:0] ways, bit write, bit event_write, bit whole_word,
+                                        bit [7:0] set, bit [127:0] entry, bit [63:0] sums);
     access_t a;
-    a.at = cycle + 1;
-    a.ways = 8'hFF;
-    a.set = set;
-    a.entry = '0;
-    a.sums = '0;
-    expected_reads.push_back(a);
-    a.at = cycle + 8;
     a.ways = ways;
+    a.write = write;
+    a.event_write = event_write;
+    a.whole_word = whole_word;
+    a.set = set;
     a.entry = entry;
     a.sums = sums;
-    expected_writes.push_back(a);
+    accesses[at].push_back(a);
+  endfunction
+
+  // Expect a read of every way at A2 and a write at A9 for a slot granted in cycle g
+  function automatic void expect_slot(longint g, bit [7:0] set, bit [7:0] ways, bit event_write, bit [127:0] entry,
+                                      bit [63:0] sums);
+    expect_access(g + 2, 8'hFF, 1'b0, 1'b0, 1'b0, set, '0, '0);
+    if (ways != 8'd0) begin
+      expect_access(g + 9, ways, 1'b1, event_write, 1'b1, set, entry, sums);
+    end
+  endfunction
+
+  // Find the write of a way in a cycle: 0 none, 1 an event write to the set, 2 any other
+  function automatic int write_of(longint at, int way, bit [7:0] set);
+    if (accesses.exists(at)) begin
+      foreach (accesses[at][i]) begin
+        if (accesses[at][i].write && accesses[at][i].ways[way]) begin
+          return (accesses[at][i].event_write && accesses[at][i].set == set) ? 1 : 2;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Scrub step reference
+
+  // The step follows the rules of the scrubber by its own count: a start every interval from
+  // the end of the sweep, owed starts run back to back, and a step reads its way in the odd
+  // cycle after its admission unless the slot in A8 writes that way. The bench applies the step
+  // to the model at admission, ahead of the slot granted in the same cycle.
+  localparam int STEP_IDLE = 0;
+  localparam int STEP_RUNNING = 1;
+  localparam int STEP_PENDING = 2;
+  localparam int STEP_SLOT = 3;
+
+  int step_phase;
+  longint step_number;
+  longint step_free_at;
+  longint step_pending_from;
+  longint step_admitted_at;
+  int step_waits;
+  bit step_empty_asked;
+  longint owed;
+  longint owed_peak;
+  longint step_timer;
+  longint request_at;
+  bit request_scrub;
+  bit [7:0] step_set_now;
+  int step_way_now;
+
+  // Counts of what the scrubber did
+  longint steps_done;
+  longint step_reads;
+  longint step_evictions;
+  longint invalidations_written;
+  longint invalidations_dropped;
+  longint scrub_slots;
+  longint empty_slots;
+  longint longest_wait;
+
+  // Side queue stand-in: an eviction is written on the even cycle after it arrives, unless held
+  bit side_hold;
+  longint eviction_arrived;
+
+  function automatic bit [7:0] step_set_of(longint n);
+    return 8'((n / 8) % 256);
+  endfunction
+
+  function automatic int step_way_of(longint n);
+    return physical_way(step_set_of(n), int'(n % 8));
+  endfunction
+
+  // Last step of a set and way, with its cycle and time
+  longint checked_at [256][8];
+
+  function automatic void end_step(longint free_at);
+    step_phase = STEP_IDLE;
+    step_free_at = free_at;
+    step_number++;
+    steps_done++;
+    step_waits = 0;
+    step_empty_asked = 1'b0;
+  endfunction
+
+  // Run the step rules for the even cycle e that ends now; returns 1 for a scrub slot granted
+  // in e, 2 for an empty slot
+  function automatic int step_even(longint e, longint t);
+    int kind;
+    int blocking;
+    bit idle;
+    kind = 0;
+    step_set_now = step_set_of(step_number);
+    step_way_now = step_way_of(step_number);
+
+    // The fallback slot asked for is granted now
+    check(scrub_request == (request_at == e) && (request_at != e || scrub_slot == request_scrub),
+          $sformatf("cycle %0d: fallback request %0d kind %0d, expected %0d kind %0d", e, scrub_request, scrub_slot,
+                    request_at == e, request_scrub));
+    if (request_at == e) begin
+      if (request_scrub) begin
+        idle = model.apply_step(step_set_now, step_way_now, t);
+        expect_slot(e, step_set_now, idle ? 8'(1) << step_way_now : 8'd0, 1'b0, '0, '0);
+        checked_at[step_set_now][step_way_now] = e;
+        end_step(e + 10);
+        scrub_slots++;
+        kind = 1;
+        if (idle) begin
+          step_evictions++;
+        end
+      end else begin
+        empty_slots++;
+        kind = 2;
+      end
+    end
+
+    // Admission of a ready step, or its wait for a free odd cycle
+    if (step_phase == STEP_IDLE && e >= step_free_at && owed > 0 && !eviction_queued) begin
+      blocking = write_of(e + 1, step_way_now, step_set_now);
+      if (blocking == 0) begin
+        owed--;
+        step_reads++;
+        if (step_waits > longest_wait) begin
+          longest_wait = step_waits;
+        end
+        step_admitted_at = e;
+        checked_at[step_set_now][step_way_now] = e;
+        expect_access(e + 1, 8'(1) << step_way_now, 1'b0, 1'b0, 1'b0, step_set_now, '0, '0);
+        idle = model.apply_step(step_set_now, step_way_now, t);
+        if (idle) begin
+          step_evictions++;
+          step_phase = STEP_PENDING;
+          step_pending_from = e + 8;
+          step_waits = 0;
+        end else begin
+          end_step(e + 4);
+        end
+      end else begin
+        step_waits++;
+        if (step_waits == WAIT_LIMIT) begin
+          owed--;
+          step_phase = STEP_SLOT;
+          request_at = e + 2;
+          request_scrub = 1'b1;
+          step_waits = 0;
+        end
+      end
+    end else if (step_phase == STEP_PENDING && e >= step_pending_from) begin
+      blocking = write_of(e + 1, step_way_now, step_set_now);
+      if (blocking == 1) begin
+        invalidations_dropped++;
+        end_step(e + 2);
+      end else if (blocking == 2) begin
+        step_waits++;
+        if (step_waits == WAIT_LIMIT && !step_empty_asked) begin
+          step_empty_asked = 1'b1;
+          request_at = e + 2;
+          request_scrub = 1'b0;
+        end
+      end else begin
+        invalidations_written++;
+        expect_access(e + 1, 8'(1) << step_way_now, 1'b1, 1'b0, 1'b0, step_set_now, '0, '0);
+        end_step(e + 2);
+      end
+    end
+    return kind;
+  endfunction
+
+  // Side queue stand-in
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      eviction_queued <= 1'b0;
+    end else if (scrub_evict_valid) begin
+      eviction_queued <= 1'b1;
+    end else if (eviction_queued && !slot_odd && !side_hold) begin
+      eviction_queued <= 1'b0;
+    end
+  end
+
+  // Count the starts after the step rules of the cycle have read the count of owed steps
+  longint next_start_at;
+
+  function automatic void pace();
+    if (sweep_active) begin
+      step_timer = 0;
+    end else if (step_timer == STEP_INTERVAL - 1) begin
+      step_timer = 0;
+      owed++;
+      if (owed > owed_peak) begin
+        owed_peak = owed;
+      end
+    end else begin
+      step_timer++;
+    end
+    next_start_at = cycle + STEP_INTERVAL - step_timer;
   endfunction
 
   always @(posedge clk) begin
     longint next_tc;
+    int fallback;
     slot_t s;
     if (!rst_n) begin
       slot_odd <= 1'b0;
@@ -242,7 +436,6 @@ module top_update_tb
       a1_scrub <= 1'b0;
       a1_event <= '0;
       a1_port <= '0;
-      scrub_time <= '0;
     end else begin
       cycle++;
       slot_odd <= ~slot_odd;
@@ -250,17 +443,12 @@ module top_update_tb
       a1_event_valid <= 1'b0;
       a1_scrub <= 1'b0;
 
-      // Grant at the end of an even cycle: the scrubber first, then the next scripted slot
+      // Run the step rules, then grant the fallback slot or the next scripted slot
       if (!sweep_active && !slot_odd) begin
-        if (scrub_request && !hold_scrubs) begin
+        fallback = step_even(cycle - 1, longint'(tc));
+        if (fallback == 1) begin
           a1_scrub <= 1'b1;
-          scrub_time <= tc;
-          model.apply_scrub(longint'(tc));
-          expect_accesses(model.expected_scrubs[$].set, model.expected_scrubs[$].mask, '0, '0);
-          scrubs_granted++;
-          last_scrub_count = count_now;
-          last_scrub_set = model.expected_scrubs[$].set;
-        end else if (slots.size() > 0) begin
+        end else if (fallback == 0 && slots.size() > 0) begin
           s = slots.pop_front();
           next_tc = next_tc + s.jump;
           if (!s.idle) begin
@@ -270,15 +458,16 @@ module top_update_tb
             a1_event <= {s.is_cnp ? EVT_CNP : EVT_DATA, s.ce & !s.is_cnp, s.tracked, 4'd0, 24'(t), 16'd0, s.key};
             a1_port <= s.port;
             model.apply_event(s.is_cnp, s.ce, s.tracked, t, s.key, s.port);
-            expect_accesses(model.last_set, 8'(1) << model.last_way,
-                            pack_entry(model.table_model[model.last_set][model.last_way]),
-                            pack_sums(model.table_model[model.last_set][model.last_way]));
+            expect_slot(cycle - 1, model.last_set, 8'(1) << model.last_way, 1'b1,
+                        pack_entry(model.table_model[model.last_set][model.last_way]),
+                        pack_sums(model.table_model[model.last_set][model.last_way]));
             events_granted++;
             last_grant_time = t;
             last_stamp_count = s.absolute ? s.stamp : count_now + next_tc - longint'(tc) - s.lag;
           end
         end
       end
+      pace();
       count_now <= count_now + next_tc - longint'(tc);
       tc <= TIME_WIDTH'(next_tc);
     end
@@ -294,16 +483,6 @@ module top_update_tb
 
   always @(posedge clk) begin
     if (rst_n) begin
-      // Reads on even cycles, writes on odd cycles, outside the sweep
-      for (int w = 0; w < 8; w++) begin
-        if (!sweep_active && way_enable[w]) begin
-          if (way_write[w] != slot_odd) begin
-            checks_failed++;
-            $display("FAIL: way %0d accessed on the wrong cycle parity at cycle %0d", w, cycle);
-          end
-        end
-      end
-
       if (record_valid) begin
         seen_records.push_back(record);
         if (model.expected_records.size() == 0) begin
@@ -341,22 +520,16 @@ module top_update_tb
       if (scrub_evict_valid) begin
         if (model.expected_scrubs.size() == 0) begin
           checks_failed++;
-          $display("FAIL: unexpected scrub");
+          $display("FAIL: unexpected scrub eviction of set %0d at cycle %0d", scrub_evict_set, cycle);
         end else begin
           scrub_t expected;
-          bit tags_match;
           expected = model.expected_scrubs.pop_front();
-          tags_match = 1'b1;
-          scrub_evictions += $countones(scrub_evict_mask);
-          for (int w = 0; w < 8; w++) begin
-            if (expected.mask[w] && scrub_evict_tags[w*24 +: 24] != expected.tags[w*24 +: 24]) begin
-              tags_match = 1'b0;
-            end
-          end
-          check(scrub_evict_mask == expected.mask && scrub_evict_set == expected.set && tags_match
+          scrub_records.push_back({REC_EVICTION, 1'b0, 3'd0, scrub_evict_time, scrub_evict_tag, scrub_evict_set, 64'd0});
+          check(scrub_evict_tag == expected.tag && scrub_evict_set == expected.set
                 && scrub_evict_time == 24'(expected.time_value),
-                $sformatf("scrub set %0d mask %b, expected set %0d mask %b", scrub_evict_set, scrub_evict_mask,
-                          expected.set, expected.mask));
+                $sformatf("scrub eviction set %0d tag %h time %0d, expected set %0d tag %h time %0d", scrub_evict_set,
+                          scrub_evict_tag, scrub_evict_time, expected.set, expected.tag, expected.time_value));
+          check(!eviction_queued, "a scrub eviction never finds one queued");
         end
       end
     end
@@ -368,8 +541,9 @@ module top_update_tb
   // SRAM schedule
 
   // Check the SRAM pins in the middle of every cycle: the sweep writes zero at its own
-  // address, a granted slot reads every way at its set in A2 and writes its ways in A9, and
-  // no way is enabled in any other cycle. Only the halves that a write touches are compared.
+  // address, a granted slot reads every way at its set in A2 and writes its way in A9, a step
+  // reads its way in an odd cycle and writes its invalidation in another, and no way is
+  // enabled otherwise. An invalidation is checked by its valid bit alone.
   longint pin_cycles;
   longint pin_faults;
 
@@ -384,7 +558,6 @@ module top_update_tb
   always @(negedge clk) begin
     bit [7:0] expected_enable;
     bit [7:0] expected_write;
-    access_t a;
     if (rst_n) begin
       pin_cycles++;
       expected_enable = '0;
@@ -392,36 +565,41 @@ module top_update_tb
       if (sweep_active) begin
         expected_enable = 8'hFF;
         expected_write = 8'hFF;
-        if (way_address_west !== sweep_address || way_address_east !== sweep_address
-            || way_entry_wdata_west !== '0 || way_entry_wdata_east !== '0
+        for (int w = 0; w < 8; w++) begin
+          if (address_of(w) !== sweep_address) begin
+            pin_fault($sformatf("sweep of address %0d shows address %0d at way %0d", sweep_address, address_of(w), w));
+          end
+        end
+        if (way_entry_valid !== '0 || way_entry_wdata_west !== '0 || way_entry_wdata_east !== '0
             || way_sums_wdata_west !== '0 || way_sums_wdata_east !== '0) begin
-          pin_fault($sformatf("sweep of address %0d shows address %0d/%0d or nonzero data", sweep_address,
-                              way_address_west, way_address_east));
+          pin_fault("sweep writes nonzero data");
         end
       end
-      if (expected_reads.size() > 0 && expected_reads[0].at == cycle) begin
-        a = expected_reads.pop_front();
-        expected_enable = a.ways;
-        if (way_address_west !== a.set || way_address_east !== a.set) begin
-          pin_fault($sformatf("read of set %0d shows address %0d/%0d", a.set, way_address_west, way_address_east));
+      if (accesses.exists(cycle)) begin
+        foreach (accesses[cycle][i]) begin
+          access_t a;
+          a = accesses[cycle][i];
+          expected_enable |= a.ways;
+          if (a.write) begin
+            expected_write |= a.ways;
+          end
+          for (int w = 0; w < 8; w++) begin
+            if (a.ways[w]) begin
+              if (address_of(w) !== a.set) begin
+                pin_fault($sformatf("way %0d shows address %0d, expected %0d", w, address_of(w), a.set));
+              end
+              if (a.write && way_entry_valid[w] !== a.entry[ENTRY_VALID]) begin
+                pin_fault($sformatf("way %0d writes valid bit %0d, expected %0d", w, way_entry_valid[w],
+                                    a.entry[ENTRY_VALID]));
+              end
+              if (a.write && a.whole_word && (entry_data_of(w) !== a.entry
+                  || ((w < 4) ? way_sums_wdata_west : way_sums_wdata_east) !== a.sums)) begin
+                pin_fault($sformatf("way %0d writes %h, expected %h", w, entry_data_of(w), a.entry));
+              end
+            end
+          end
         end
-      end
-      if (expected_writes.size() > 0 && expected_writes[0].at == cycle) begin
-        a = expected_writes.pop_front();
-        expected_enable = a.ways;
-        expected_write = a.ways;
-        if (|a.ways[3:0] && (way_address_west !== a.set || way_entry_wdata_west !== a.entry
-                             || way_sums_wdata_west !== a.sums)) begin
-          pin_fault($sformatf("write of set %0d ways %b: west address %0d, entry %h, sums %h, expected %h %h",
-                              a.set, a.ways, way_address_west, way_entry_wdata_west, way_sums_wdata_west,
-                              a.entry, a.sums));
-        end
-        if (|a.ways[7:4] && (way_address_east !== a.set || way_entry_wdata_east !== a.entry
-                             || way_sums_wdata_east !== a.sums)) begin
-          pin_fault($sformatf("write of set %0d ways %b: east address %0d, entry %h, sums %h, expected %h %h",
-                              a.set, a.ways, way_address_east, way_entry_wdata_east, way_sums_wdata_east,
-                              a.entry, a.sums));
-        end
+        accesses.delete(cycle);
       end
       if (way_enable !== expected_enable || way_write !== expected_write) begin
         pin_fault($sformatf("enable %b write %b, expected %b %b", way_enable, way_write, expected_enable,
@@ -503,6 +681,13 @@ module top_update_tb
       end
     end
     return -1;
+  endfunction
+
+  // Rank of a flow in its set, the way index of the interface
+  function automatic int find_rank(bit [63:0] key);
+    int w;
+    w = find_way(key);
+    return (w < 0) ? -1 : rank_of(8'(crc32(key) % 256), w);
   endfunction
 
   function automatic bit [127:0] stored_entry(bit [63:0] key);
@@ -760,7 +945,7 @@ module top_update_tb
     check(find_way(newcomer) >= 0, "newest way: the new flow holds a way");
 
     // Fill set 81 and stamp a new flow before every last time: all ways count as youngest,
-    // so the lowest way goes
+    // so the way of rank 0 goes
     for (int i = 0; i < 8; i++) begin
       flows[i] = key_in_set(81, 20 + i);
       push_event(1'b0, 1'b0, 1'b1, flows[i], 3'd1, 40, 0);
@@ -769,7 +954,7 @@ module top_update_tb
     mark = seen_records.size();
     in_way_zero = flows[0];
     for (int i = 0; i < 8; i++) begin
-      if (find_way(flows[i]) == 0) begin
+      if (find_rank(flows[i]) == 0) begin
         in_way_zero = flows[i];
       end
     end
@@ -777,8 +962,8 @@ module top_update_tb
     push_event_at(1'b0, 1'b0, 1'b1, newcomer, 3'd2, stored_last_time(flows[0]) - 5);
     drain();
     check(count_records(REC_EVICTION, '0, mark) == 1 && tag_evicted(in_way_zero, mark),
-          "newest way: with every way newer than the stamp, way 0 goes");
-    check(find_way(newcomer) == 0, "newest way: the new flow takes way 0");
+          "newest way: with every way newer than the stamp, rank 0 goes");
+    check(find_rank(newcomer) == 0, "newest way: the new flow takes rank 0");
   endtask
 
   task automatic scenario_tie_at_stamp();
@@ -786,10 +971,10 @@ module top_update_tb
     bit [63:0] newcomer;
     longint stamp;
     int mark;
-    $display("scenario M6: a flow last seen at the stamp goes before a newer flow in a lower way");
+    $display("scenario M6: a flow last seen at the stamp goes before a newer flow of lower rank");
 
-    // Fill set 82 in way order, then touch ways 1 to 6 and last of all way 0, so that way 7
-    // holds the oldest flow and way 0 the newest
+    // Fill set 82 in rank order, then touch ranks 1 to 6 and last of all rank 0, so that rank 7
+    // holds the oldest flow and rank 0 the newest
     for (int i = 0; i < 8; i++) begin
       flows[i] = key_in_set(82, 20 + i);
       push_event(1'b0, 1'b0, 1'b1, flows[i], 3'd1, 40, 0);
@@ -802,11 +987,11 @@ module top_update_tb
     push_event(1'b1, 1'b0, 1'b0, flows[0], 3'd2, 40, 0);
     push_event(1'b0, 1'b1, 1'b1, flows[0], 3'd1, 40, 0);
     drain();
-    check(find_way(flows[0]) == 0 && find_way(flows[7]) == 7, "M6: the newest flow is in way 0, the oldest in way 7");
+    check(find_rank(flows[0]) == 0 && find_rank(flows[7]) == 7, "M6: the newest flow is at rank 0, the oldest at rank 7");
     check(stored_entry(flows[0])[ENTRY_CE_VALID] && stored_entry(flows[0])[ENTRY_CNP_VALID],
           "M6: the newest flow holds a CE mark and a pending CNP");
 
-    // Stamp a new flow exactly at way 7's last time, so that every other way is newer
+    // Stamp a new flow exactly at rank 7's last time, so that every other way is newer
     mark = seen_records.size();
     stamp = stored_last_time(flows[7]);
     newcomer = key_in_set(82, 40);
@@ -814,200 +999,15 @@ module top_update_tb
     drain();
     check(count_records(REC_EVICTION, '0, mark) == 1 && tag_evicted(flows[7], mark),
           "M6: the flow last seen at the stamp is evicted");
-    check(!tag_evicted(flows[0], mark) && find_way(flows[0]) == 0, "M6: the newest flow in the lower way stays");
+    check(!tag_evicted(flows[0], mark) && find_rank(flows[0]) == 0, "M6: the newest flow in the lower rank stays");
     check(stored_entry(flows[0])[ENTRY_CE_VALID] && stored_entry(flows[0])[ENTRY_CNP_VALID],
           "M6: the newest flow keeps its CE mark and pending CNP");
-    check(find_way(newcomer) == 7, "M6: the new flow takes way 7");
+    check(find_rank(newcomer) == 7, "M6: the new flow takes rank 7");
 
     // The kept CE mark still joins
     push_event(1'b1, 1'b0, 1'b0, flows[0], 3'd2, 10, 0);
     drain();
     check(count_records(REC_JOIN, flows[0], mark) == 1, "M6: a CNP of the newest flow joins its CE mark");
-  endtask
-
-  int claimed_sets [$];
-
-  function automatic bit scenario_set(int set);
-    int sets [] = '{5, 9, 17, 33, 40, 50, 52, 60, 61, 70, 80, 81, 82, 90, 91, 100, 101, 102, 103, 104, 105};
-    foreach (sets[i]) begin
-      if (sets[i] == set) begin
-        return 1'b1;
-      end
-    end
-    foreach (claimed_sets[i]) begin
-      if (claimed_sets[i] == set) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  task automatic scenario_scrub_newer();
-    bit [63:0] flow;
-    int set;
-    int ahead;
-    int scrub_mark;
-    $display("scenario: the scrubber keeps a way stamped after its own time");
-
-    // Stamp a flow 1/16 of the count range ahead in a set, clear of the other scenarios, that
-    // the scrubber visits within some 30 of its slots, well before the count gets there
-    ahead = 20;
-    while (scenario_set((model.scrub_set + ahead) % 256)) begin
-      ahead++;
-    end
-    set = (model.scrub_set + ahead) % 256;
-    claimed_sets.push_back(set);
-    flow = key_in_set(set, 0);
-    scrub_mark = scrubs_granted;
-    push_event(1'b0, 1'b0, 1'b1, flow, 3'd3, 0, -TIME_RANGE / 16);
-    push_idle(300);
-    drain();
-    check(scrubs_granted - scrub_mark > ahead, $sformatf("scrub newer: set %0d was visited", set));
-    check(find_way(flow) >= 0, "scrub newer: the flow stamped ahead of the scrub stays");
-  endtask
-
-  // Latency of the first join of a flow since a record mark, or -1
-  function automatic longint join_latency(bit [63:0] key, int from);
-    for (int i = from; i < seen_records.size(); i++) begin
-      if (seen_records[i][REC_TYPE_LO +: 4] == REC_JOIN && seen_records[i][63:0] == key) begin
-        return longint'(seen_records[i][REC_VALUE_LO +: 24]);
-      end
-    end
-    return -1;
-  endfunction
-
-  task automatic wait_count(longint target);
-    while (count_now < target) begin
-      @(negedge clk);
-    end
-  endtask
-
-  task automatic wait_scrub_of(int set);
-    longint mark;
-    forever begin
-      mark = scrubs_granted;
-      @(negedge clk);
-      if (scrubs_granted != mark && last_scrub_set == set) begin
-        break;
-      end
-    end
-  endtask
-
-  // Scrub held off (TB5). A flow's CE mark is exactly at the age limit when the flow is last
-  // touched, right after a scrub of its set. The flow then idles, and the scrubber is held off
-  // within the round in which it would evict the flow, so the next touch, just before that
-  // scrub, reads the CE mark as old as the hold allows.
-  task automatic scenario_scrub_held_off(string name, int holds, longint hold_length);
-    bit [63:0] flow;
-    bit [63:0] sums;
-    bit beyond;
-    int set;
-    int ahead;
-    int mark;
-    longint visit;
-    longint mark_time;
-    longint last_time;
-    longint evicting_visit;
-    longint stamp;
-    longint ce_age;
-    longint last_age;
-    longint slip;
-    longint notify_time;
-    beyond = longint'(holds) * hold_length > HOLD_LIMIT;
-    $display("scenario TB5: scrubber held off %0d x %0d cycles (limit %0d), %s", holds, hold_length, HOLD_LIMIT, name);
-    check(ROUND == TIME_RANGE / 4, $sformatf("TB5 %s: a round of the scrubber is a quarter of the count", name));
-
-    // Take a set whose visit falls just under the age limit after the next scrub
-    @(negedge clk);
-    wait_scrub_of(model.scrub_set);
-    ahead = AGE_LIMIT / SCRUB_INTERVAL + 2;
-    while (scenario_set((last_scrub_set + ahead) % 256)) begin
-      ahead++;
-    end
-    set = (last_scrub_set + ahead) % 256;
-    claimed_sets.push_back(set);
-    visit = last_scrub_count + ahead * SCRUB_INTERVAL;
-    flow = key_in_set(set, 0);
-    mark = seen_records.size();
-
-    // Mark CE so that the mark is exactly at the age limit two counts after the visit
-    mark_time = visit + 2 - AGE_LIMIT;
-    last_time = visit + 2;
-    wait_count(mark_time - 1);
-    push_event_at(1'b0, 1'b1, 1'b1, flow, 3'd4, mark_time);
-    wait_scrub_of(set);
-    check(last_scrub_count == visit, $sformatf("TB5 %s: set %0d visited at count %0d, expected %0d", name, set,
-          last_scrub_count, visit));
-    wait_count(last_time - 1);
-    push_event_at(1'b0, 1'b0, 1'b1, flow, 3'd4, last_time);
-    repeat (16) @(negedge clk);
-    check(stored_entry(flow)[ENTRY_CE_VALID], $sformatf("TB5 %s: the CE mark at the age limit is kept", name));
-
-    // Two scrubs of the set keep the flow; hold the scrubber off in the round after them
-    wait_count(visit + 2 * ROUND + SCRUB_INTERVAL);
-    check(find_way(flow) >= 0, $sformatf("TB5 %s: the flow outlives two scrubs of its set", name));
-    for (int h = 0; h < holds; h++) begin
-      wait_count(visit + 2 * ROUND + ROUND / 8 + h * ROUND / 2);
-      hold_scrubs = 1'b1;
-      wait_count(count_now + hold_length);
-      hold_scrubs = 1'b0;
-    end
-
-    // Touch the flow in the slot right before the scrub that would evict it
-    wait_scrub_of((set + 255) % 256);
-    evicting_visit = last_scrub_count + SCRUB_INTERVAL;
-    wait_count(evicting_visit - 3);
-    push_event(1'b0, 1'b0, 1'b1, flow, 3'd4, 0, 0);
-    wait_scrub_of(set);
-    check(last_scrub_count == evicting_visit, $sformatf("TB5 %s: set %0d visited at count %0d, expected %0d", name,
-          set, last_scrub_count, evicting_visit));
-    stamp = last_stamp_count;
-    drain();
-
-    // Work out the exact ages that the touch read
-    ce_age = stamp - mark_time;
-    last_age = stamp - last_time;
-    slip = evicting_visit - (visit + 3 * ROUND);
-    $display("TB5 %s: round slipped %0d counts, the touch read the CE mark at %0d and the last time at %0d counts",
-             name, slip, ce_age, last_age);
-    if (ce_age > NEGATIVE_LIMIT) begin
-      $display("TB5 %s: that is past the negative limit of %0d counts", name, NEGATIVE_LIMIT);
-    end else begin
-      $display("TB5 %s: that is within the negative limit of %0d counts", name, NEGATIVE_LIMIT);
-    end
-    check(slip <= longint'(holds) * hold_length, $sformatf("TB5 %s: the round slipped no more than the hold", name));
-    check(ce_age > NEGATIVE_LIMIT - 4 * SCRUB_INTERVAL, $sformatf("TB5 %s: the touch came within %0d counts of the limit",
-          name, 4 * SCRUB_INTERVAL));
-    check(find_way(flow) >= 0, $sformatf("TB5 %s: the touched flow stays after the scrub", name));
-
-    // The gap sample takes the exact age of the last time at any hold
-    sums = stored_sums(flow);
-    check(sums[SUMS_N_LO +: 8] == 8'd2 && longint'(sums[SUMS_Y_LO +: 24]) == AGE_LIMIT + last_age
-          && longint'(sums[SUMS_XY_LO +: 32]) == AGE_LIMIT + 2 * last_age,
-          $sformatf("TB5 %s: gap samples n = %0d, sum %0d, expected 2 and %0d", name, sums[SUMS_N_LO +: 8],
-                    sums[SUMS_Y_LO +: 24], AGE_LIMIT + last_age));
-
-    // Within the limit the CE mark expires; beyond it, the mark reads as negative and stays
-    if (!beyond) begin
-      check(ce_age <= NEGATIVE_LIMIT, $sformatf("TB5 %s: the CE mark was read within the negative limit", name));
-      check(!stored_entry(flow)[ENTRY_CE_VALID], $sformatf("TB5 %s: the expired CE mark is cleared", name));
-    end else begin
-      check(ce_age > NEGATIVE_LIMIT, $sformatf("TB5 %s: the CE mark was read past the negative limit", name));
-      check(stored_entry(flow)[ENTRY_CE_VALID], $sformatf("TB5 %s: the expired CE mark is kept", name));
-    end
-
-    // A CNP 16 counts past the mark's wrap joins only a mark that was kept, and then as 16 counts
-    notify_time = mark_time + TIME_RANGE + 16;
-    wait_count(notify_time - 1);
-    push_event_at(1'b1, 1'b0, 1'b0, flow, 3'd5, notify_time);
-    drain();
-    if (!beyond) begin
-      check(join_latency(flow, mark) < 0, $sformatf("TB5 %s: no join to the expired CE mark", name));
-    end else begin
-      $display("TB5 %s: a CNP %0d counts after the CE mark joins with latency %0d", name, notify_time - mark_time,
-               join_latency(flow, mark));
-      check(join_latency(flow, mark) == 16, $sformatf("TB5 %s: the kept CE mark joins across the wrap", name));
-    end
   endtask
 
   task automatic scenario_r9();
@@ -1051,7 +1051,6 @@ module top_update_tb
     bit [63:0] busy_flow;
     bit [63:0] sums;
     int mark;
-    int scrub_mark;
     $display("scenario R8: a flow idled across a count wrap");
     idle_flow = key_in_set(70, 0);
     busy_flow = key_in_set(70, 1);
@@ -1059,7 +1058,6 @@ module top_update_tb
     push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd2, 20, 0);
     push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd2, 20, 0);
     drain();
-    scrub_mark = scrubs_granted;
 
     // Keep the other flow of the set busy across the wrap
     for (int i = 0; i < 2 * TIME_RANGE / 400; i++) begin
@@ -1074,6 +1072,31 @@ module top_update_tb
     sums = stored_sums(idle_flow);
     check(find_way(idle_flow) >= 0 && sums == '0, "R8: the resumed flow starts again with no gap sample");
     check(count_records(REC_EVICTION, '0, mark) == 0, "R8: no event evicted a flow of the set");
+  endtask
+
+  // Steps on four sets filled with flows that the count then leaves idle
+  task automatic scenario_steps();
+    longint mark;
+    longint evictions;
+    int first_set;
+    $display("scenario: scrub steps on four sets of idle flows");
+    mark = steps_done;
+    evictions = step_evictions;
+    first_set = int'(step_set_of(step_number)) + 1;
+    for (int s = 0; s < 4; s++) begin
+      for (int f = 0; f < 8; f++) begin
+        push_event(1'b0, 1'b0, 1'b1, key_in_set((first_set + s) % 256, 200 + f), 3'd1, 0, 0);
+      end
+    end
+    push_event(1'b0, 1'b0, 1'b1, key_in_set((first_set + 4) % 256, 200), 3'd1, IDLE_LIMIT + 1000, 0);
+    while (int'(step_set_of(step_number)) != (first_set + 4) % 256) begin
+      push_idle(1);
+      @(posedge clk);
+    end
+    drain();
+    $display("steps: %0d steps found %0d idle ways", steps_done - mark, step_evictions - evictions);
+    check(step_evictions - evictions >= 32, $sformatf("steps: every way of the four sets was found idle (%0d)",
+          step_evictions - evictions));
   endtask
 
   task automatic scenario_random(int count);
@@ -1111,17 +1134,31 @@ module top_update_tb
     checks_failed = 0;
     cycle = 0;
     events_granted = 0;
-    scrubs_granted = 0;
     model = new();
-    hold_scrubs = 1'b0;
-    scrub_evictions = 0;
-    last_scrub_count = 0;
-    last_scrub_set = -1;
     last_stamp_count = 0;
     pin_cycles = 0;
     pin_faults = 0;
     announced_reads = 0;
     hist_updates = 0;
+    step_phase = STEP_IDLE;
+    step_number = 0;
+    step_free_at = 0;
+    step_waits = 0;
+    step_empty_asked = 1'b0;
+    owed = 0;
+    owed_peak = 0;
+    step_timer = 0;
+    request_at = -1;
+    request_scrub = 1'b0;
+    side_hold = 1'b0;
+    steps_done = 0;
+    step_reads = 0;
+    step_evictions = 0;
+    invalidations_written = 0;
+    invalidations_dropped = 0;
+    scrub_slots = 0;
+    empty_slots = 0;
+    longest_wait = 0;
     cut_threshold = 16'h0100;
     cut_min_samples = 8'd8;
     notify_shift = 4'd6;
@@ -1129,7 +1166,7 @@ module top_update_tb
     model.configure(REG_CUT_THRESHOLD, 48'(cut_threshold));
     model.configure(REG_CUT_MIN_SAMPLES, 48'(cut_min_samples));
     model.configure(REG_HIST_SHIFT, {36'd0, react_shift, 4'd0, notify_shift});
-    $display("top_update bench: count width %0d, scrub interval %0d", TIME_WIDTH, SCRUB_INTERVAL);
+    $display("top_update bench: count width %0d, a step every %0d cycles", TIME_WIDTH, STEP_INTERVAL);
 
     // Check the hash against the published CRC-32/MPEG-2 value of "123456789"
     check(crc32_bytes(72'h31_32_33_34_35_36_37_38_39) == 32'h0376_E6E7, "reference CRC check value");
@@ -1147,19 +1184,13 @@ module top_update_tb
     scenario_r2();
     scenario_r3();
     scenario_out_of_order();
-    if (TIME_WIDTH >= 17) begin
+    if (TIME_WIDTH >= 20) begin
       scenario_r9();
-    end
-    if (TIME_WIDTH <= 16) begin
-      scenario_r8();
-      scenario_scrub_newer();
-      scenario_scrub_held_off("one hold at the limit", 1, HOLD_LIMIT);
-      scenario_scrub_held_off("two holds adding up to the limit", 2, HOLD_LIMIT / 2);
-      scenario_scrub_held_off("one hold past the limit", 1, HOLD_LIMIT + HOLD_LIMIT / 4);
     end
     scenario_expiry();
     scenario_newest_way();
     scenario_tie_at_stamp();
+    scenario_steps();
     scenario_random(RANDOM_EVENTS);
 
     // Tighten the cut settings so that random traffic reaches the slope test often
@@ -1171,18 +1202,27 @@ module top_update_tb
     model.configure(REG_CUT_MIN_SAMPLES, 48'(cut_min_samples));
     model.configure(REG_HIST_SHIFT, {36'd0, react_shift, 4'd0, notify_shift});
     scenario_random(RANDOM_EVENTS);
+    if (TIME_WIDTH <= 19) begin
+      scenario_r8();
+    end
 
-    // Stop the scrubber and let the last slots leave
-    hold_scrubs = 1'b1;
-    repeat (24) @(posedge clk);
+    // Let the last slots and steps leave
+    repeat (40) @(posedge clk);
 
-    // Compare every SRAM word with the model
+    // Compare every SRAM word with the model; an invalid word is compared by its valid bit
     begin
       int mismatches;
       mismatches = 0;
       for (int s = 0; s < 256; s++) begin
         for (int w = 0; w < 8; w++) begin
-          if (entry_memory[w][s] !== pack_entry(model.table_model[s][w]) || sums_memory[w][s] !== pack_sums(model.table_model[s][w])) begin
+          bit same;
+          if (model.table_model[s][w].valid) begin
+            same = entry_memory[w][s] === pack_entry(model.table_model[s][w])
+                   && sums_memory[w][s] === pack_sums(model.table_model[s][w]);
+          end else begin
+            same = entry_memory[w][s][ENTRY_VALID] === 1'b0;
+          end
+          if (!same) begin
             if (mismatches < 8) begin
               $display("FAIL: set %0d way %0d holds %h %h, model %h %h", s, w, entry_memory[w][s], sums_memory[w][s],
                        pack_entry(model.table_model[s][w]), pack_sums(model.table_model[s][w]));
@@ -1195,17 +1235,21 @@ module top_update_tb
     end
     check(model.expected_records.size() == 0, $sformatf("%0d expected records never came", model.expected_records.size()));
     check(model.expected_hist.size() == 0, $sformatf("%0d expected histogram updates never came", model.expected_hist.size()));
-    check(model.expected_scrubs.size() == 0, $sformatf("%0d expected scrubs never came", model.expected_scrubs.size()));
+    check(model.expected_scrubs.size() == 0, $sformatf("%0d expected scrub evictions never came", model.expected_scrubs.size()));
     check(model.errors == 0, "the model never held a tag twice in one set");
-    check(expected_reads.size() == 0 && expected_writes.size() == 0,
-          $sformatf("%0d expected SRAM reads and %0d writes never came", expected_reads.size(), expected_writes.size()));
+    check(accesses.size() == 0, $sformatf("SRAM accesses of %0d cycles never came", accesses.size()));
     check(pin_faults == 0, $sformatf("SRAM pins matched the schedule in %0d cycles (%0d faults)", pin_cycles, pin_faults));
+    check(steps_done > 0 && step_evictions > 0 && invalidations_written > 0,
+          "the scrubber checked ways, evicted idle ones and wrote invalidations");
 
-    $display("events %0d, scrubs %0d, scrub evictions %0d, cycles %0d", events_granted, scrubs_granted, scrub_evictions, cycle);
+    $display("events %0d, cycles %0d", events_granted, cycle);
+    $display("steps %0d: %0d reads, %0d idle ways, %0d invalidations written, %0d dropped, %0d scrub slots, %0d empty slots",
+             steps_done, step_reads, step_evictions, invalidations_written, invalidations_dropped, scrub_slots, empty_slots);
+    $display("steps owed at most %0d, longest wait %0d odd cycles", owed_peak, longest_wait);
     $display("SRAM pins checked in %0d cycles; histogram: %0d updates, %0d reads announced", pin_cycles, hist_updates,
              announced_reads);
-    $display("records: %0d joins, %0d rate cuts, %0d evictions", count_kind(REC_JOIN), count_kind(REC_RATE_CUT),
-             count_kind(REC_EVICTION));
+    $display("records: %0d joins, %0d rate cuts, %0d evictions, %0d scrub evictions", count_kind(REC_JOIN),
+             count_kind(REC_RATE_CUT), count_kind(REC_EVICTION), scrub_records.size());
     $display("top_update bench: %0d passed, %0d failed", checks_passed, checks_failed);
     if (checks_failed == 0) begin
       $display("PASS");
