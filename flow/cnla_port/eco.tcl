@@ -27,16 +27,13 @@ report_electrical $level_dir/reports/5_eco_electrical_before.rpt "before the ECO
 # Repair setup and hold on extracted wires, routing again after each round
 repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
 
-# Repair slew, capacitance and fanout where the rounds left any, and route the changed nets again
+# Report the slew, capacitance and fanout that the rounds leave
+# The rounds repair these limits too and take back a round that breaks a met
+# check. A separate repair of the limits, with incremental global routing,
+# buffered 85 nets over the blocks at the top and lost 90 ps of setup.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-if {[report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the timing rounds"] > 0} {
-  global_route -start_incremental
-  repair_design
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $level_dir/reports/5_eco_route_drc.rpt
-}
+report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the timing rounds"
+
 # Route once more where the rounds left violations, then stop unless none remain
 if {[route_violations $level_dir/reports/5_eco_route_left.rpt] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
