@@ -221,6 +221,29 @@ place_pin_row [lrange $feedthrough $feedthrough_half end] right [expr {$band_mid
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Join the strips to the spine with short empty rows at the core's west edge
+# The placement checker of sign-off indexes rows by height and stops on a band
+# of heights without a row. These rows lie under the partition rows' blockage,
+# so no cell is placed in them, and they are made after the taps, so they get none.
+set row_site [[lindex [$block getRows] 0] getSite]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set row_heights [lsort -integer [dict keys $row_orients]]
+set row_pitch [$row_site getHeight]
+set joining 0
+for {set i 1} {$i < [llength $row_heights]} {incr i} {
+  set below [lindex $row_heights [expr {$i - 1}]]
+  set orient [dict get $row_orients $below]
+  for {set y [expr {$below + $row_pitch}]} {$y < [lindex $row_heights $i]} {incr y $row_pitch} {
+    set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
+    odb::dbRow_create $block joining_row_$joining $row_site [$core xMin] $y $orient HORIZONTAL $joining_row_sites [$row_site getWidth]
+    incr joining
+  }
+}
+puts "Rows: $joining empty rows join the strips to the spine"
+
 # Swap flip-flops for scan flops
 scan_swap $scan_swap_map $scan_exclude $scan_enable
 

@@ -60,6 +60,7 @@ set core_margin 1.08
 # pin. The first four rows from the partition lie under the macro halo.
 set mac_strip_rows 8
 set outer_margin [expr {$core_margin + $mac_strip_rows * 0.27}]
+set joining_row_sites 20
 # Leave each strip beside the band room for half the feed-through and its registers
 set strip_minimum 12.0
 set width_step 0.432
@@ -141,6 +142,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 # also takes the partitions' own skew and their views' spread
 set clock_skew_bound 40
 set hold_margin 8
+set scan_clock_delay_cell HB4xp67_ASAP7_75t_R
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Reports
