@@ -97,7 +97,7 @@ $(PORT_DIR)/3_place.def: $(PORT_DIR)/3_place.odb
 .PRECIOUS: $(PORT_DIR)/views_%.sha256
 
 $(PORT_DIR)/views_%.sha256: $(PORT_DIR)/6_final.odb flow-always
-	$(call flow_stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_MODEL_SDC) $(PORT_SETUP) flow/lib/clock.tcl flow/cnla_port/views.tcl)
+	$(call flow_stamp,$@,$(PORT_DIR)/6_final.odb $(PORT_DIR)/6_final.def $(PORT_MODEL_SDC) $(PORT_SETUP) flow/lib/clock.tcl flow/lib/views.tcl flow/cnla_port/views.tcl)
 
 $(PORT_DIR)/cnla_port_%.lib: $(PORT_DIR)/views_%.sha256
 	$(call flow_stage,cnla_port,views,views_$*,$(PORT_NETLIST),VIEW_CORNER=$*)

@@ -22,8 +22,8 @@ views-top: $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/cnla_top/cnla_top_$(corn
 
 $(BUILD)/cnla_top/views_%.sha256: $(BUILD)/cnla_top/final.gds handoff-always
 	@mkdir -p $(dir $@)
-	@sha256sum $(BUILD)/cnla_top/6_final.odb constraints/cnla_top.model.sdc constraints/cnla_top.func.sdc \
-	  $(HANDOFF_SDC) flow/cnla_top/settings.tcl flow/cnla_top/views.tcl \
+	@sha256sum $(BUILD)/cnla_top/6_final.odb $(BUILD)/cnla_top/6_final.def constraints/cnla_top.model.sdc constraints/cnla_top.func.sdc \
+	  $(HANDOFF_SDC) flow/cnla_top/settings.tcl flow/lib/views.tcl flow/cnla_top/views.tcl \
 	  $(BUILD)/cnla_port/cnla_port_$*.lib > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
+source flow/lib/views.tcl
 source flow/cnla_port/settings.tcl
 set_thread_count $thread_count
 
@@ -14,62 +15,8 @@ set corner_liberty [corner_liberty $platform_dir $corner {R L SL}]
 open_stage $level_dir 6_final $corner_liberty $dont_use $model_sdc_file
 read_constraints_on_tree $model_sdc_file func
 
-# Extract the routed wires as sign-off does
-# The router's extraction reaches the timer only through a parasitics file,
-# and without one the views saw no wires (mac_tready 52 ps early at SS
-# against flat timing). It also reads about 12% more wire capacitance here
-# than the open extractor that sign-off and the flat check run, which left
-# the MAC inputs' checks up to 16 ps off, so that extractor runs on the final
-# DEF, in a session of its own because it cannot read the router's database.
-# Each corner writes files of its own, since the three sessions may run side
-# by side.
-set parasitics_file $level_dir/views_$corner.spef
-set extraction_script $level_dir/views_${corner}_parasitics.tcl
-set stream [open $extraction_script w]
-foreach lef $lef_files {
-  puts $stream [list read_lef $lef]
-}
-puts $stream [list read_def $level_dir/6_final.def]
-# Give the cuts the platform's via resistances in ohms, which the technology
-# LEF lacks, with V9 as V8
-foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  puts $stream "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-}
-puts $stream "define_process_corner -ext_model_index 0 X"
-puts $stream [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
-puts $stream [list write_spef $parasitics_file]
-close $stream
-set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-file mkdir $level_dir/logs
-exec $extractor -no_init -no_splash -threads $thread_count -exit $extraction_script \
-  > $level_dir/logs/views_${corner}_parasitics.log 2>@1
-read_spef $parasitics_file
-
-# Stop where a driver with a load has no parasitics
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {[string match "Found *" $name] || $name eq ""} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {$driver eq ""} {
-    set driver [get_ports -quiet $name]
-  }
-  if {$driver eq ""} {
-    lappend bare $name
-    continue
-  }
-  set net [get_nets -quiet -of_objects $driver]
-  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    lappend bare $name
-  }
-}
-if {[llength $bare] > 0} {
-  error "Views: [llength $bare] drivers with a load have no parasitics: [lrange $bare 0 4]"
-}
-puts "Views: timed with the extracted wires of $parasitics_file"
+# Time the view on sign-off's extraction of the routed wires
+read_signoff_parasitics $level_dir $corner $lef_files $platform_dir $thread_count
 
 # Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner $level_dir/${design}_$corner.lib

@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
+source flow/lib/views.tcl
 source flow/cnla_top/settings.tcl
 set_thread_count $thread_count
 
@@ -10,8 +11,9 @@ set corner $::env(VIEW_CORNER)
 set corner_liberty [concat [corner_liberty $platform_dir $corner {R L SL}] [dict get [corner_views $corner] $corner]]
 open_stage $level_dir 6_final $corner_liberty $dont_use $model_sdc_file
 read_constraints_on_tree $model_sdc_file func
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Time the view on sign-off's extraction of the routed wires
+read_signoff_parasitics $level_dir $corner $lef_files $platform_dir $thread_count
 
 # Write the timing model of this corner
 write_timing_model -library_name ${design}_$corner $level_dir/${design}_$corner.lib
