@@ -17,6 +17,17 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # read the feed-through's scan wires up to 56 ps slower than the router's.
 set_max_transition 280 [current_design]
 
+# Scan clock tree
+# Before the tree is built, define scan_clk at its port alone, so that the
+# tree builder gives the partitions' scan_clk pins a balanced tree of their
+# own. Repair buffers alone brought it to the south partitions up to 340 ps
+# after the north ones, and flat timing in scan mode then missed hold by up to
+# 102 ps into the partitions' elastic buffer read side. test_mode at 0 stops
+# it at the clock muxes.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+}
+
 # Scan clock
 # Once the tree stands, free test_mode and add scan_clk beside the functional
 # clocks, at the same ports as the scan mode defines it, so that hold repair

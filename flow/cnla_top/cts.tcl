@@ -41,6 +41,20 @@ estimate_parasitics -placement
 attach_clock_pins $sram_clocks $sram_clock_buffer core_clk SS $sram_buffer_delay $sram_wire_delay $sram_reach $sram_tolerance
 detailed_placement
 
+# Delay scan_clk at each partition's pin towards its core_clk arrival
+# The builder gives the partitions' scan_clk pins a tree of their own, which
+# reaches them at about 175 ps at SS against about 300 ps for their core_clk
+# pins. In scan mode the partitions then launched early into the top's
+# arbiter, and flat timing missed hold there by 3.3 ps at FF, where the top's
+# own timing, through the partitions' functional views, cannot see it.
+unset_dont_use $scan_clock_delay_cell
+for {set column 0} {$column < 8} {incr column} {
+  insert_buffer -load_pins [get_pins u_port$column/scan_clk] -buffer_cell $scan_clock_delay_cell \
+    -buffer_name scan_clk_delay$column -net_name scan_clk_delayed$column
+}
+set_dont_use $scan_clock_delay_cell
+detailed_placement
+
 # Time the ports against the tree
 read_constraints_on_tree $sdc_file func
 estimate_parasitics -placement
