@@ -69,14 +69,17 @@ puts [format "Area: %d standard cells in %.1f um2, %d fillers left out, die %.1f
 # The partition's core is the box of its rows, which DEF and database give
 # alike. The top's rows leave the partitions out, so the top counts against
 # its die less the partitions' footprints.
+# Hold the routed design to the target within a point, since the outline is
+# sized on whole rows and tracks from the growth of an earlier run
+set utilisation_band 0.01
 if {$level eq "cnla_port"} {
   if {[dict size $blocks] > 0} {
     give_up "the partition holds blocks: [dict keys $blocks]"
   }
   set measured [expr {$area / $core_area}]
-  set ceiling [limit port_utilisation 0.58]
-  verdict [expr {$measured <= $ceiling}] [format "partition utilisation %.1f%% (standard cells over the core of %.1f um2), limit %.0f%%" \
-    [expr {100 * $measured}] $core_area [expr {100 * $ceiling}]]
+  set target [limit port_utilisation 0.58]
+  verdict [expr {abs($measured - $target) <= $utilisation_band}] [format "partition utilisation %.1f%% (standard cells over the core of %.1f um2), target %.0f%% within %.0f point" \
+    [expr {100 * $measured}] $core_area [expr {100 * $target}] [expr {100 * $utilisation_band}]]
 } else {
   if {![dict exists $blocks cnla_port] || [llength [dict get $blocks cnla_port]] != 8} {
     give_up "expected 8 cnla_port instances in $database"
@@ -95,9 +98,9 @@ if {$level eq "cnla_port"} {
   }
   set measured [expr {($area + $memory_area) / ($die_area - $footprint)}]
   puts [format "Area: top cells %.1f um2 and %d SRAMs %.1f um2, 8 partition footprints %.1f um2" $area $memories $memory_area $footprint]
-  set ceiling [limit top_utilisation 0.46]
-  verdict [expr {$measured <= $ceiling}] [format "top utilisation %.1f%% (top cells and SRAMs over the die less the partitions), limit %.0f%%" \
-    [expr {100 * $measured}] [expr {100 * $ceiling}]]
+  set target [limit top_utilisation 0.46]
+  verdict [expr {abs($measured - $target) <= $utilisation_band}] [format "top utilisation %.1f%% (top cells and SRAMs over the die less the partitions), target %.0f%% within %.0f point" \
+    [expr {100 * $measured}] [expr {100 * $target}] [expr {100 * $utilisation_band}]]
 }
 
 # SLVT share of the level
