@@ -48,10 +48,10 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 # Count top cells, taps and memories against the die less the partition footprints
 set target_utilisation 0.46
 # Allow for the buffers on the long wires across the spine, the port buffers
-# and the hold buffers of both modes. The routed top of commit 107be32 held
-# 7,736.9 um2 of cells, taps aside, against 4,808.0 um2 synthesized with its
-# scan flops, 61% more.
-set growth_allowance 0.61
+# and the hold buffers of both modes. The routed top with the scrubber that
+# takes no slot held 7,761.6 um2 of cells, taps aside, against 5,029.2 um2
+# synthesized with its scan flops, 54% more.
+set growth_allowance 0.54
 set channel_width 10.0
 set side_margin 5.0
 set core_margin 1.08
