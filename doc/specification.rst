@@ -987,9 +987,10 @@ The outline is a rectangle. Four partitions sit on the north edge and four on
 the south edge, with their MAC pins on the outer edge and their core side
 (``evt_*``, ``tc_gray``, ``core_clk``) on the inner edge facing the spine. The
 south partitions are mirrored (MX) copies. The spine between the rows holds the
-top's logic and SRAMs. The final outline is derived at RTL freeze from the
-synthesized areas, with the partition at 58% and the top at 46%, and the
-figures below are those of the routed design (run record Top routed to GDS).
+top's logic and SRAMs. The outline is derived from the synthesized areas and
+the growth that the routed cells showed, with the partition at 58% and the top
+at 46%, and it stays under the goals on ``die_area_um2`` of the limits (run
+record Outline goals, the MAC edge and the ECO stage).
 
 .. list-table::
    :header-rows: 1
@@ -999,56 +1000,61 @@ figures below are those of the routed design (run record Top routed to GDS).
      - Size
      - Place
    * - die
-     - 293.760 × 302.400 um
+     - 293.760 × 291.600 um (85,660 um²)
      - width set by the SRAM band, height by the top's utilization
    * - partition
-     - 63.072 × 60.480 um (3,815 um²)
-     - north row R0, south row MX, 1.62 um from the die edge
+     - 61.776 × 56.160 um (3,469 um²)
+     - north row R0, south row MX, 3.24 um from the die edge
+   * - MAC strip
+     - eight rows (2.16 um) beside each partition row
+     - between the core's outer edge and the partitions, for the top's MAC
+       port buffers and ``rx_clkN`` root buffers
    * - channel
      - 9.94 um
      - between partitions, within the limit of 12 um
    * - spine
-     - 293.760 × 178.20 um
+     - 293.760 × 172.80 um
      - between the rows
    * - SRAM band
      - 265.36 × 86.16 um
      - middle of the spine
    * - strips
-     - 45.9 um (south) and 46.1 um (north)
+     - about 43 um each
      - above and below the band
 
 Partition area
 ~~~~~~~~~~~~~~
 
 At a depth of 16 the partition synthesizes to 1,406 um² of cells, and the swap
-to scan flip-flops adds 228 um². The outline allows 22% for the clock tree and
-repair: the hold buffers on the MAC inputs take about 5% (section Clock
-trees), and a hold margin of 5 ps, which flat timing asks for, about 4%. At
-58% utilization the core then needs 3,438 um². The die keeps the planned
-aspect of 75 to 80 and a core margin of 1.08 um, and it is rounded up to whole
-sites and M5 tracks across (0.432 um) and whole row pairs up (2.16 um), which
-gives 63.072 by 60.480 um. The allowance proved generous: after routing the
-partition has 10,576 cells in 1,900 um², 53.5% of its core, and at placement
-47.4%, under the floorplan check's band of 48% to 58%. The allowance is
-therefore 18% in the commits after 107be32, which places the partition at 50.3%;
-the figures in this section and in the Floorplan table are those of the 22%
-layout, the last one through sign-off.
+to scan flip-flops adds 228 um². The clock tree, the port buffers and the hold
+pads on the MAC inputs then add 13.7%, as measured on the routed partition
+once its MAC budgets counted from the top's buffers beside its pins. At 58% the
+core needs 3,204 um². The die keeps the planned aspect of 75 to 80 and a core
+margin of 1.08 um. Its height is rounded to whole row pairs (2.16 um) and its
+width up to whole sites and M5 tracks (0.432 um), which gives 61.776 by
+56.160 um and a core of 3,219 um². The routed partition holds 1,873 um² of
+cells, 58.2% of its core.
 
 Top area
 ~~~~~~~~
 
 The width is set by the SRAM band. Four partitions, three channels and 5 um
-side margins need 292.29 um, and the band of 13 columns and eight way channels
+side margins need 287.10 um, and the band of 13 columns and eight way channels
 needs 265.36 um, which with its gaps and margins gives 293.760 um. Utilization
 of the top counts the top's cells and the SRAMs over the die less the eight
 partitions. The eight 256x128 SRAMs (16.72 × 84 um) and ten 256x64 SRAMs
-(16.72 × 42 um) take 18,258 um². The top's cells take 4,808 um² with scan as
-synthesized. The outline allows 70% more for the buffers on the long spine
-wires, the port buffers and the hold buffers of both modes, since the cells
-grew by 62% to routing in the run before, and it adds the taps. The spine
-height for 46% is then 177.96 um, and rounding the rows gives a die 302.400 um
-tall. The die less the partitions leaves 88,833 - 30,517 = 58,316 um². The
-utilization after routing is given in section Targets checked by the
+(16.72 × 42 um) take 18,258 um². The top's cells take 5,029 um² with scan as
+synthesized, and the outline adds the 54% that the routed cells grew by for
+the buffers on the long spine wires, the port buffers and the hold buffers of
+both modes, and the taps. Each partition row keeps a strip of eight rows
+towards the die edge: the four next to the partition lie under the macro halo,
+and the other four hold the top's MAC port buffers and ``rx_clkN`` root
+buffers beside their pins. Without the strip these buffers stood in the spine,
+about 60 um behind each partition, and each MAC net ran there and back. Short
+empty rows at the core's west edge join the strips to the spine, since the
+sign-off's placement check needs a row at every height. The spine height for
+46% is then about 171 um, and rounding the rows gives a die 291.600 um tall.
+The utilization after routing is given in section Targets checked by the
 project's scripts.
 
 SRAM band
@@ -1468,8 +1474,9 @@ kept in the run records.
      - Check
    * - utilization
      - 58% in the partition, 46% at the top
-     - ``make checks``, on each level's final layout. The top counts its cells
-       and SRAMs over the die less the partitions.
+     - ``make checks``, on each level's final layout, within one point of the
+       target. The top counts its cells and SRAMs over the die less the
+       partitions.
    * - clock skew
      - 80 ps per partition domain, 100 ps for ``core_clk`` across both levels
      - ``make checks``: each partition clock from its pin, each ``rx_clkN``
@@ -1491,7 +1498,12 @@ kept in the run records.
    * - flat timing across both levels
      - no negative slack
      - ``make checks``: the top's netlist with every partition copy's netlist
-       and parasitics, in the functional mode at SS and FF
+       and parasitics, setup and hold in the functional and scan modes at SS,
+       TT and FF
+   * - partition views against flat timing
+     - 6 ps at every partition pin
+     - ``make checks``: the slack at each pin group of the partition in the
+       top's timing with the views and in flat timing, at SS, TT and FF
    * - scan shift through each of the 36 chains
      - the pattern comes out intact
      - ``make scan-sim``: each chain is traced in the routed netlist, held to
