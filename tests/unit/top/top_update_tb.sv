@@ -287,6 +287,7 @@ module top_update_tb
   longint scrub_slots;
   longint empty_slots;
   longint longest_wait;
+  longint step_admitted [longint];
 
   // Side queue stand-in: an eviction is written on the even cycle after it arrives, unless held
   bit side_hold;
@@ -353,6 +354,7 @@ module top_update_tb
           longest_wait = step_waits;
         end
         step_admitted_at = e;
+        step_admitted[step_number] = e;
         checked_at[step_set_now][step_way_now] = e;
         expect_access(e + 1, 8'(1) << step_way_now, 1'b0, 1'b0, 1'b0, step_set_now, '0, '0);
         idle = model.apply_step(step_set_now, step_way_now, t);
@@ -1099,6 +1101,253 @@ module top_update_tb
           step_evictions - evictions));
   endtask
 
+  // Directed step cases
+
+  // Wait for the scrubber to owe nothing, then pick the first step ahead whose set holds no
+  // flow, with rank 0 unless told, at least some cycles away. Its admission falls on its start.
+  longint plan_step;
+  bit [7:0] plan_set;
+  int plan_way;
+  longint plan_at;
+
+  function automatic bit set_empty(int set);
+    for (int w = 0; w < 8; w++) begin
+      if (model.table_model[set][w].valid) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic plan_next_step(int rank, longint margin);
+    longint k;
+    while (!(step_phase == STEP_IDLE && owed == 0 && slots.size() == 0 && !eviction_queued
+             && request_at < cycle)) begin
+      @(negedge clk);
+    end
+    k = 0;
+    forever begin
+      plan_step = step_number + k;
+      plan_set = step_set_of(plan_step);
+      plan_at = next_start_at + k * STEP_INTERVAL;
+      if (plan_step % 8 == rank && plan_at >= cycle + margin && set_empty(plan_set)
+          && set_empty((plan_set + 1) % 256)) begin
+        break;
+      end
+      k++;
+    end
+    plan_way = step_way_of(plan_step);
+  endtask
+
+  // Fill ranks 0 to rank of the planned set and leave them idle by a jump of the count
+  task automatic place_idle(int rank, int key_base, output bit [63:0] key);
+    for (int i = 0; i <= rank; i++) begin
+      key = key_in_set(plan_set, key_base + i);
+      push_event(1'b0, 1'b1, 1'b1, key, 3'd2, 0, 0);
+    end
+    push_idle(1);
+    slots[$].jump = IDLE_LIMIT + 100;
+  endtask
+
+  task automatic wait_cycle(longint at);
+    while (cycle < at) begin
+      @(negedge clk);
+    end
+  endtask
+
+  function automatic int scrub_evictions_of(bit [63:0] key, int from);
+    int count;
+    count = 0;
+    for (int i = from; i < scrub_records.size(); i++) begin
+      if (scrub_records[i][REC_VALUE_LO +: 24] == crc32(key) >> 8) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // TB9: each of the three slots granted just before the step's admission writes the set, and
+  // one of them touches the idle flow: a data event refreshes it, a CNP hits it and keeps its
+  // idle last time, or a new flow takes another way of the set
+  task automatic scenario_step_behind_slots();
+    bit [63:0] idle_flow;
+    bit [63:0] filler [2];
+    bit [63:0] newcomer;
+    int mark;
+    string forms [3] = '{"data refreshes the way", "CNP keeps its idle last time", "new flow takes another way"};
+    for (int form = 0; form < 3; form++) begin
+      for (int position = 1; position <= 3; position++) begin
+        $display("scenario TB9: slot %0d before the step, %s", position, forms[form]);
+        plan_next_step(0, 40);
+        place_idle(0, 300 + 10 * form + position, idle_flow);
+        filler[0] = key_in_set(plan_set, 400);
+        filler[1] = key_in_set(plan_set, 401);
+        newcomer = key_in_set(plan_set, 402);
+        mark = scrub_records.size();
+        wait_cycle(plan_at - 6);
+        for (int slot = 3; slot >= 1; slot--) begin
+          if (slot != position) begin
+            push_event(1'b0, 1'b0, 1'b1, filler[slot == 3 || (slot == 2 && position == 3)], 3'd3, 0, 0);
+          end else if (form == 0) begin
+            push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd4, 0, 0);
+          end else if (form == 1) begin
+            push_event(1'b1, 1'b0, 1'b0, idle_flow, 3'd4, 0, 0);
+          end else begin
+            push_event(1'b0, 1'b1, 1'b1, newcomer, 3'd4, 0, 0);
+          end
+        end
+        drain();
+        check(step_admitted[plan_step] == plan_at, $sformatf("TB9: step %0d admitted at %0d, planned %0d", plan_step,
+              step_admitted[plan_step], plan_at));
+        if (form == 0) begin
+          check(find_way(idle_flow) == plan_way && scrub_evictions_of(idle_flow, mark) == 0,
+                "TB9: the refreshed flow stays, with no eviction");
+        end else begin
+          check(find_way(idle_flow) < 0 && scrub_evictions_of(idle_flow, mark) == 1,
+                "TB9: the idle flow is evicted once by the step");
+        end
+        if (form == 2) begin
+          check(find_way(newcomer) >= 0 && find_way(newcomer) != plan_way, "TB9: the new flow holds another way");
+        end
+      end
+    end
+  endtask
+
+  // TB10: the idle flow's next event, or a new flow, granted in each slot from the step's
+  // admission to two cycles after its invalidation is written
+  task automatic scenario_hit_on_invalidation();
+    bit [63:0] idle_flow;
+    bit [63:0] newcomer;
+    int mark;
+    int record_mark;
+    longint dropped;
+    for (int newer = 0; newer < 2; newer++) begin
+      for (int slot = 0; slot <= 5; slot++) begin
+        $display("scenario TB10: %s granted %0d cycles after the step's admission", newer ? "a new flow" : "the idle flow",
+                 2 * slot);
+        plan_next_step(0, 40);
+        place_idle(0, 500 + 10 * newer + slot, idle_flow);
+        newcomer = key_in_set(plan_set, 520 + slot);
+        mark = scrub_records.size();
+        record_mark = seen_records.size();
+        dropped = invalidations_dropped;
+        wait_cycle(plan_at + 2 * slot);
+        push_event(1'b0, 1'b1, 1'b1, newer ? newcomer : idle_flow, 3'd5, 0, 0);
+        drain();
+        check(step_admitted[plan_step] == plan_at, $sformatf("TB10: step %0d admitted at %0d, planned %0d", plan_step,
+              step_admitted[plan_step], plan_at));
+        check(scrub_evictions_of(idle_flow, mark) == 1 && count_records(REC_EVICTION, '0, record_mark) == 0,
+              "TB10: exactly one eviction record, by the step");
+        if (newer) begin
+          check(find_way(newcomer) >= 0 && find_way(idle_flow) < 0, "TB10: the new flow keeps its entry");
+        end else begin
+          check(find_way(idle_flow) >= 0 && stored_sums(idle_flow) == '0, "TB10: the flow is allocated afresh");
+        end
+        if (slot == 0) begin
+          check(invalidations_dropped == dropped + 1, "TB10: the invalidation is dropped behind the write of its entry");
+        end
+      end
+    end
+  endtask
+
+  // SC6: two steps in a row on one physical way, rank 7 of a set and rank 0 of the next, run
+  // back to back after a stall of the side queue
+  task automatic scenario_same_way_back_to_back();
+    bit [63:0] key;
+    bit [63:0] first_flow;
+    bit [63:0] second_flow;
+    int mark;
+    $display("scenario SC6: steps on one physical way back to back after a stall");
+    forever begin
+      plan_next_step(7, 40 + 8 * STEP_INTERVAL);
+      if (physical_way(plan_set, 7) == physical_way(8'(plan_set + 1), 0)) begin
+        break;
+      end
+      wait_cycle(cycle + STEP_INTERVAL);
+    end
+    $display("SC6: steps %0d and %0d, sets %0d and %0d, physical way %0d", plan_step, plan_step + 1, plan_set,
+             8'(plan_set + 1), plan_way);
+    place_idle(7, 600, first_flow);
+    second_flow = key_in_set(8'(plan_set + 1), 610);
+    slots[$].jump = 0;
+    push_event(1'b0, 1'b1, 1'b1, second_flow, 3'd2, 0, 0);
+    push_idle(1);
+    slots[$].jump = IDLE_LIMIT + 100;
+    mark = scrub_records.size();
+
+    // Hold the eviction of the step before for two intervals, so that both steps are owed
+    wait_cycle(plan_at - STEP_INTERVAL);
+    side_hold = 1'b1;
+    wait_cycle(plan_at + STEP_INTERVAL + 20);
+    check(owed >= 2, $sformatf("SC6: both steps are owed (%0d)", owed));
+    side_hold = 1'b0;
+    wait_cycle(plan_at + 2 * STEP_INTERVAL);
+    drain();
+    check(scrub_evictions_of(first_flow, mark) == 1 && scrub_evictions_of(second_flow, mark) == 1,
+          "SC6: both steps evicted their idle flow");
+    check(step_admitted[plan_step + 1] - step_admitted[plan_step] <= 12,
+          $sformatf("SC6: the second step followed %0d cycles after the first", step_admitted[plan_step + 1]
+                    - step_admitted[plan_step]));
+  endtask
+
+  // TB13: all traffic in one physical way, the way of an idle entry of the step's set, from a
+  // flow alone in another set that starts at the same way. SC5 and SC7 are forms of it.
+  task automatic scenario_one_way_traffic(string form);
+    bit [63:0] idle_flow;
+    bit [63:0] busy_flow;
+    int busy_set;
+    int mark;
+    longint slots_before;
+    longint empty_before;
+    longint reads_before;
+    $display("scenario TB13: all traffic in one way, %s", form);
+    plan_next_step(0, 200);
+    busy_set = (plan_set + 8) % 256;
+    while (rotation(8'(busy_set)) != rotation(plan_set) || !set_empty(busy_set)) begin
+      busy_set = (busy_set + 1) % 256;
+    end
+    place_idle(0, 700, idle_flow);
+    busy_flow = key_in_set(busy_set, 710);
+    push_event(1'b0, 1'b0, 1'b1, busy_flow, 3'd6, 0, 0);
+    mark = scrub_records.size();
+    slots_before = scrub_slots;
+    empty_before = empty_slots;
+    reads_before = step_reads;
+    if (form == "busy after the read") begin
+      wait_cycle(plan_at);
+      for (int i = 0; i < 80; i++) begin
+        push_event(1'b0, 1'b0, 1'b1, busy_flow, 3'(i % 2), 0, 0);
+      end
+    end else begin
+      wait_cycle(plan_at - 8);
+      for (int i = 0; i < 90; i++) begin
+        if (form == "a refreshing event before the scrub slot" && i == 67) begin
+          push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd4, 0, 0);
+        end else if (form == "63 blocked odd cycles, one free, one blocked" && i == 63) begin
+          push_idle(1);
+        end else begin
+          push_event(1'b0, 1'b0, 1'b1, busy_flow, 3'(i % 2), 0, 0);
+        end
+      end
+    end
+    drain();
+    repeat (STEP_INTERVAL) @(posedge clk);
+    if (form == "busy before the read") begin
+      check(scrub_slots == slots_before + 1 && empty_slots == empty_before, "TB13: one scrub slot for the step");
+      check(scrub_evictions_of(idle_flow, mark) == 1 && find_way(idle_flow) < 0, "TB13: the scrub slot evicted the entry");
+    end else if (form == "busy after the read") begin
+      check(empty_slots == empty_before + 1 && scrub_slots == slots_before, "TB13: one empty slot for the invalidation");
+      check(scrub_evictions_of(idle_flow, mark) == 1 && find_way(idle_flow) < 0, "TB13: the step evicted the entry");
+    end else if (form == "a refreshing event before the scrub slot") begin
+      check(scrub_slots == slots_before + 1, "SC5: one scrub slot for the step");
+      check(scrub_evictions_of(idle_flow, mark) == 0 && find_way(idle_flow) == plan_way,
+            "SC5: the refreshed flow stays and the scrub slot writes nothing");
+    end else begin
+      check(scrub_slots == slots_before && empty_slots == empty_before, "SC7: no fallback slot after 63 blocked odd cycles");
+      check(step_reads > reads_before && scrub_evictions_of(idle_flow, mark) == 1, "SC7: the step read in the free odd cycle");
+    end
+  endtask
+
   task automatic scenario_random(int count);
     bit [63:0] keys [64];
     $display("scenario: %0d random events on 64 flows in 6 sets", count);
@@ -1191,6 +1440,13 @@ module top_update_tb
     scenario_newest_way();
     scenario_tie_at_stamp();
     scenario_steps();
+    scenario_step_behind_slots();
+    scenario_hit_on_invalidation();
+    scenario_same_way_back_to_back();
+    scenario_one_way_traffic("busy before the read");
+    scenario_one_way_traffic("busy after the read");
+    scenario_one_way_traffic("a refreshing event before the scrub slot");
+    scenario_one_way_traffic("63 blocked odd cycles, one free, one blocked");
     scenario_random(RANDOM_EVENTS);
 
     // Tighten the cut settings so that random traffic reaches the slope test often
