@@ -1214,10 +1214,12 @@ module top_update_tb
   endtask
 
   // TB10: the idle flow's next event, or a new flow, granted in each slot from the step's
-  // admission to two cycles after its invalidation is written
+  // admission to two cycles after its invalidation is written. The new flow is followed by a
+  // hit on it and by a second new flow, which find its write above the invalidation.
   task automatic scenario_hit_on_invalidation();
     bit [63:0] idle_flow;
     bit [63:0] newcomer;
+    bit [63:0] second;
     int mark;
     int record_mark;
     longint dropped;
@@ -1228,11 +1230,16 @@ module top_update_tb
         plan_next_step(0, 40);
         place_idle(0, 500 + 10 * newer + slot, idle_flow);
         newcomer = key_in_set(plan_set, 520 + slot);
+        second = key_in_set(plan_set, 540 + slot);
         mark = scrub_records.size();
         record_mark = seen_records.size();
         dropped = invalidations_dropped;
         wait_cycle(plan_at + 2 * slot);
         push_event(1'b0, 1'b1, 1'b1, newer ? newcomer : idle_flow, 3'd5, 0, 0);
+        if (newer) begin
+          push_event(1'b0, 1'b0, 1'b1, newcomer, 3'd5, 1, 0);
+          push_event(1'b0, 1'b1, 1'b1, second, 3'd6, 0, 0);
+        end
         drain();
         check(step_admitted[plan_step] == plan_at, $sformatf("TB10: step %0d admitted at %0d, planned %0d", plan_step,
               step_admitted[plan_step], plan_at));
@@ -1240,6 +1247,9 @@ module top_update_tb
               "TB10: exactly one eviction record, by the step");
         if (newer) begin
           check(find_way(newcomer) >= 0 && find_way(idle_flow) < 0, "TB10: the new flow keeps its entry");
+          check(stored_sums(newcomer)[SUMS_N_LO +: 8] == 8'd1 && find_way(second) >= 0
+                && find_way(second) != find_way(newcomer),
+                "TB10: the new flow's next event hits it, and a second new flow takes another way");
         end else begin
           check(find_way(idle_flow) >= 0 && stored_sums(idle_flow) == '0, "TB10: the flow is allocated afresh");
         end
