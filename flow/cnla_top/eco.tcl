@@ -34,10 +34,14 @@ repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the timing rounds"
 
-# Route once more where the rounds left violations, then stop unless none remain
+# Route once more where the rounds left violations, then route the named nets afresh, and stop unless none remain
 if {[route_violations $level_dir/reports/5_eco_route_left.rpt] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $level_dir/reports/5_eco_route_drc.rpt
+}
+if {[route_violations $level_dir/reports/5_eco_route_again.rpt] > 0} {
+  reroute_violating_nets $level_dir/reports/5_eco_route_again.rpt $bottom_layer $top_layer \
+    $level_dir/reports/5_eco_reroute_drc.rpt
 }
 require_clean_route $level_dir/reports/5_eco_route_check.rpt
 require_top_layer $top_layer

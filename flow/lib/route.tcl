@@ -145,3 +145,30 @@ proc report_electrical {report_file moment} {
   puts "Electrical: $moment, [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }] violations"
   return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout]}]
 }
+
+# Take the wires off the nets that the router's report names, and route them again
+# The router keeps a short against a partition's edge through its own
+# repair passes, but routes such a net clean from its guides.
+proc reroute_violating_nets {report_file bottom_layer top_layer drc_file} {
+  set stream [open $report_file]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $stream]]]
+  close $stream
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "Routing: took the wires off $cleared nets that the router's check names, to route them again"
+  if {$cleared == 0} {
+    error "no signal net to route again in $report_file"
+  }
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_file
+}
