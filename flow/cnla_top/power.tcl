@@ -35,7 +35,11 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list $tag_sr
 add_pdn_connect -grid memories -layers [list M4 $strap_layer]
 
 # Join the partitions' M5 straps to the mesh from above
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition]
+# Stop the top's own M5 straps a halo short of the partitions: one that ran
+# up to a partition's edge beside a 24 nm pin left the router no way to the
+# pin on M5, and its via from M6 shorted the partition's obstruction.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [list $partition] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers [list $strap_layer M8] -cut_pitch $mesh_cut_pitch -max_rows $mesh_via_rows
 pdngen
 
