@@ -30,3 +30,8 @@ foreach n {0 1 2 3 4 5 6 7} {
   set_max_delay 800 -ignore_clock_latency -from [get_ports core_rst_n] -through [get_pins $port/core_rst_n]
   set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n$n] -through [get_pins $port/rx_rst_n]
 }
+
+# Hold mac_tready to the scan budget's minimum of 0, which the top's own
+# constraints ease for the views, since flat timing follows the partitions'
+# real scan clock
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports mac*_tready]

@@ -55,6 +55,14 @@ modes = ["func"]
 input_ns = [0.0, 0.356]
 output_ns = [0.0, 0.356]
 
+# Shift mode: mac_tready's minimum is 120 ps where the budget has 0, as the
+# scan constraints explain: the partitions' views read its change early by
+# their later scan clock, and flat timing holds it to 0
+[[timing.port]]
+name = "mac*_tready"
+modes = ["scan"]
+output_ns = [0.120, 2.000]
+
 # Shift mode: every port gets the budget of a 5 ns shift clock
 [[timing.port]]
 name = "*"
