@@ -1168,7 +1168,8 @@ module top_update_tb
 
   // TB9: each of the three slots granted just before the step's admission writes the set, and
   // one of them touches the idle flow: a data event refreshes it, a CNP hits it and keeps its
-  // idle last time, or a new flow takes another way of the set
+  // idle last time, or a new flow takes another way of the set. The idle flow comes back in a
+  // slot after the admission while that write is still in flight, below the invalidation.
   task automatic scenario_step_behind_slots();
     bit [63:0] idle_flow;
     bit [63:0] filler [2];
@@ -1177,37 +1178,43 @@ module top_update_tb
     string forms [3] = '{"data refreshes the way", "CNP keeps its idle last time", "new flow takes another way"};
     for (int form = 0; form < 3; form++) begin
       for (int position = 1; position <= 3; position++) begin
-        $display("scenario TB9: slot %0d before the step, %s", position, forms[form]);
-        plan_next_step(0, 40);
-        place_idle(0, 300 + 10 * form + position, idle_flow);
-        filler[0] = key_in_set(plan_set, 400);
-        filler[1] = key_in_set(plan_set, 401);
-        newcomer = key_in_set(plan_set, 402);
-        mark = scrub_records.size();
-        wait_cycle(plan_at - 6);
-        for (int slot = 3; slot >= 1; slot--) begin
-          if (slot != position) begin
-            push_event(1'b0, 1'b0, 1'b1, filler[slot == 3 || (slot == 2 && position == 3)], 3'd3, 0, 0);
-          end else if (form == 0) begin
-            push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd4, 0, 0);
-          end else if (form == 1) begin
-            push_event(1'b1, 1'b0, 1'b0, idle_flow, 3'd4, 0, 0);
-          end else begin
-            push_event(1'b0, 1'b1, 1'b1, newcomer, 3'd4, 0, 0);
+        for (int after = 0; after <= ((form == 0) ? 0 : 3 - position); after++) begin
+          $display("scenario TB9: slot %0d before the step, %s, the flow back %0d slots after", position, forms[form],
+                   after);
+          plan_next_step(0, 40);
+          place_idle(0, 300 + 10 * form + position + 100 * after, idle_flow);
+          filler[0] = key_in_set(plan_set, 400);
+          filler[1] = key_in_set(plan_set, 401);
+          newcomer = key_in_set(plan_set, 402 + after);
+          mark = scrub_records.size();
+          wait_cycle(plan_at - 6);
+          for (int slot = 3; slot >= 1; slot--) begin
+            if (slot != position) begin
+              push_event(1'b0, 1'b0, 1'b1, filler[slot == 3 || (slot == 2 && position == 3)], 3'd3, 0, 0);
+            end else if (form == 0) begin
+              push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd4, 0, 0);
+            end else if (form == 1) begin
+              push_event(1'b1, 1'b0, 1'b0, idle_flow, 3'd4, 0, 0);
+            end else begin
+              push_event(1'b0, 1'b1, 1'b1, newcomer, 3'd4, 0, 0);
+            end
           end
-        end
-        drain();
-        check(step_admitted[plan_step] == plan_at, $sformatf("TB9: step %0d admitted at %0d, planned %0d", plan_step,
-              step_admitted[plan_step], plan_at));
-        if (form == 0) begin
-          check(find_way(idle_flow) == plan_way && scrub_evictions_of(idle_flow, mark) == 0,
-                "TB9: the refreshed flow stays, with no eviction");
-        end else begin
-          check(find_way(idle_flow) < 0 && scrub_evictions_of(idle_flow, mark) == 1,
-                "TB9: the idle flow is evicted once by the step");
-        end
-        if (form == 2) begin
-          check(find_way(newcomer) >= 0 && find_way(newcomer) != plan_way, "TB9: the new flow holds another way");
+          push_idle(after);
+          push_event(1'b0, 1'b0, 1'b1, idle_flow, 3'd4, 0, 0);
+          drain();
+          check(step_admitted[plan_step] == plan_at, $sformatf("TB9: step %0d admitted at %0d, planned %0d", plan_step,
+                step_admitted[plan_step], plan_at));
+          if (form == 0) begin
+            check(find_way(idle_flow) == plan_way && scrub_evictions_of(idle_flow, mark) == 0,
+                  "TB9: the refreshed flow stays, with no eviction");
+          end else begin
+            check(scrub_evictions_of(idle_flow, mark) == 1 && find_way(idle_flow) >= 0
+                  && stored_sums(idle_flow) == '0, "TB9: the idle flow is evicted once by the step and comes back afresh");
+          end
+          if (form == 2) begin
+            check(find_way(newcomer) >= 0 && find_way(newcomer) != find_way(idle_flow),
+                  "TB9: the new flow holds another way");
+          end
         end
       end
     end
