@@ -35,7 +35,7 @@ set_input_delay {*}$outside -max 2000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports {mac*_tready ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
 set_output_delay {*}$outside -max 2000 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min 0 [get_ports {ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
 # Give mac_tready a minimum of 120 ps where the budget has 0. The partitions'
 # views time it from rx_clkN, which stands for scan_clk in this mode, but the
 # partitions' registers take scan_clk through the top's scan tree, a delay
@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # the views read the output's change that much early. 120 ps stays under the
 # fast figure, so this check is still stricter than the real clocks at every
 # corner, and flat timing in scan mode holds the output to 0 with them.
-set_output_delay {*}$outside -min 120 [get_ports mac*_tready]
+set_output_delay {*}$outside -min 120 -add_delay [get_ports mac*_tready]
 
 # Resets
 # Bound the asynchronous resets as in functional mode.
