@@ -9,7 +9,7 @@ const
   AGE_LIMIT: 1;
   IDLE_LIMIT: 8;
   SCRUB_PERIOD: 4;
-  READ_LIMIT: 13;
+  SLIP_LIMIT: 1;
   NEGATIVE_LIMIT: 14;
   LAG_LIMIT: 1;
   AGE_CAP: 31;
@@ -31,7 +31,6 @@ const
   WITH_CNP: true;
   WITH_CONFIG: true;
   WITH_READOUT: true;
-  SCRUB_HELD_OFF: false;
 
 type
   Way: 0..WAY_COUNT - 1;
@@ -96,7 +95,11 @@ var
   table: array[Way] of Entry;
   truth: array[Flow] of Truth;
   threshold: Threshold;
-  since_scrub: 0..SCRUB_PERIOD;
+  since_due: 0..SCRUB_PERIOD - 1;
+  owed: boolean;
+  late: 0..SLIP_LIMIT;
+  step_rank: Way;
+  slot_asked: boolean;
   records: Records;
   evictions: 0..WAY_COUNT;
   drops_left: 0..DROP_COUNT;
@@ -243,7 +246,7 @@ begin
   -- Expire old marks, within the wrap bound
   if r.ce_valid then
     d := exact(r.ce_age, m.lag);
-    assert d < READ_LIMIT "CE time read at 13/16 of the count or later";
+    assert d <= NEGATIVE_LIMIT "CE time read past 7/8 of the count";
     if d > AGE_LIMIT then
       r.ce_valid := false;
       undefine r.ce_age;
@@ -251,7 +254,7 @@ begin
   end;
   if r.cnp_valid then
     d := exact(r.cnp_age, m.lag);
-    assert d < READ_LIMIT "CNP time read at 13/16 of the count or later";
+    assert d <= NEGATIVE_LIMIT "CNP time read past 7/8 of the count";
     if d > AGE_LIMIT then
       r.cnp_valid := false;
       undefine r.cnp_age;
@@ -351,7 +354,7 @@ begin
     assert held <= 1 "two ways hold one flow";
     assert truth[f].present -> held = 1 "reference flow has no entry";
     if truth[f].present then
-      assert truth[f].last_age <= IDLE_LIMIT + SCRUB_PERIOD "entry older than three quarters of the count";
+      assert truth[f].last_age <= IDLE_LIMIT + SCRUB_PERIOD + SLIP_LIMIT "entry older than the idle limit and one late round";
     end;
   end;
 end;
@@ -508,19 +511,12 @@ end;
 
 function scrub_due(): boolean;
 begin
-  return since_scrub = SCRUB_PERIOD;
+  return owed;
 end;
 
 function free(): Records;
 begin
   return RECORD_DEPTH - records;
-end;
-
--- Hold off other slots for a waiting scrub only while it can still be admitted. The last
--- scrub's evictions cannot leave while a histogram packet is open, so the read-out goes on.
-function scrub_hold(): boolean;
-begin
-  return scrub_due() & !(hist_open() & evictions > 0);
 end;
 
 function event_room(): boolean;
@@ -538,14 +534,16 @@ begin
   return event_room();
 end;
 
-function scrub_admitted(): boolean;
+-- A step is ready once the eviction of the step before has been written to the export FIFO. It
+-- needs no room, because its own eviction waits in the side queue.
+function step_ready(): boolean;
 begin
-  return scrub_due() & evictions = 0 & free() >= evictions + drops_left + WAY_COUNT;
+  return scrub_due() & !slot_asked & evictions = 0;
 end;
 
 function event_granted(): boolean;
 begin
-  return !scrub_hold() & bins_left = 0 & event_room();
+  return bins_left = 0 & event_room();
 end;
 
 -- Send messages
@@ -609,9 +607,10 @@ ruleset setting: Setting do
   end;
 end;
 
--- Read out the bins in consecutive slots, one record each
+-- Read out the bins in consecutive slots, one record each. The first bin of a packet waits while
+-- the side queue holds an eviction.
 rule "read-out bin"
-  bins_left > 0 & !scrub_hold() & readout_room()
+  bins_left > 0 & readout_room() & (bins_left < BIN_COUNT | evictions = 0)
 ==>
 begin
   bins_left := bins_left - 1;
@@ -619,26 +618,57 @@ begin
   assert records <= RECORD_DEPTH "export FIFO overrun";
 end;
 
-rule "scrub"
-  scrub_admitted()
-==>
+-- Check one way of the set, the ways in rank order, and end the visit after the last
+procedure check_way();
+var
+  w: Way;
 begin
-  for w: Way do
-    if table[w].valid then
-      assert truth[table[w].tag].present "scrub found a flow without an entry";
-      if way_age(0, table[w].last_time) > IDLE_LIMIT then
-        assert truth[table[w].tag].last_age > IDLE_LIMIT "scrub evicted a flow that is not idle";
-        drop_truth(table[w].tag);
-        undefine table[w];
-        table[w].valid := false;
-        evictions := evictions + 1;
-      else
-        assert truth[table[w].tag].last_age <= IDLE_LIMIT "scrub kept an idle flow";
-      end;
+  w := step_rank;
+  if table[w].valid then
+    assert truth[table[w].tag].present "scrub found a flow without an entry";
+    if way_age(0, table[w].last_time) > IDLE_LIMIT then
+      assert truth[table[w].tag].last_age > IDLE_LIMIT "scrub evicted a flow that is not idle";
+      drop_truth(table[w].tag);
+      undefine table[w];
+      table[w].valid := false;
+      evictions := evictions + 1;
+      assert evictions <= 1 "two eviction records queued";
+    else
+      assert truth[table[w].tag].last_age <= IDLE_LIMIT "scrub kept an idle flow";
     end;
   end;
-  since_scrub := 0;
+  if step_rank = WAY_COUNT - 1 then
+    step_rank := 0;
+    owed := false;
+    late := 0;
+  else
+    step_rank := step_rank + 1;
+  end;
   check_table();
+end;
+
+-- A scrub step reads its way in an odd cycle and takes no slot
+rule "scrub step"
+  step_ready()
+==>
+begin
+  check_way();
+end;
+
+-- A ready step that traffic keeps from its way asks for a scrub slot, granted whatever the room
+rule "scrub slot asked"
+  step_ready()
+==>
+begin
+  slot_asked := true;
+end;
+
+rule "scrub slot"
+  slot_asked
+==>
+begin
+  slot_asked := false;
+  check_way();
 end;
 
 -- Send the side records between packets, evictions ahead of drop totals
@@ -654,10 +684,11 @@ begin
   records := records + 1;
 end;
 
--- Hold the count while the scrub is due. With SCRUB_HELD_OFF the count runs on while the
--- scrub cannot be admitted, as the hardware count does.
+-- Visits fall due every SCRUB_PERIOD steps of the count. While the set's steps are owed the count
+-- runs on only while an eviction waits for the export stream, and for at most SLIP_LIMIT steps,
+-- the receiver's limit of 2^20 low cycles within 2^22.
 rule "tick"
-  since_scrub < SCRUB_PERIOD | (SCRUB_HELD_OFF & !scrub_admitted())
+  !owed | (late < SLIP_LIMIT & evictions > 0 & !slot_asked)
 ==>
 begin
   for w: Way do
@@ -688,8 +719,15 @@ begin
       end;
     end;
   end;
-  if since_scrub < SCRUB_PERIOD then
-    since_scrub := since_scrub + 1;
+  if owed then
+    late := late + 1;
+  end;
+  if since_due = SCRUB_PERIOD - 1 then
+    assert !owed "visit owed at its next due time";
+    since_due := 0;
+    owed := true;
+  else
+    since_due := since_due + 1;
   end;
   check_table();
 end;
@@ -713,9 +751,18 @@ begin
     drop_truth(f);
   end;
   threshold := THRESHOLD_RESET;
-  since_scrub := 0;
+  since_due := 0;
+  owed := false;
+  late := 0;
+  step_rank := 0;
+  slot_asked := false;
   records := 0;
   evictions := 0;
   drops_left := 0;
   bins_left := 0;
 end;
+
+-- The side queue always lets an owed step go on once the export stream drains. A ready step can
+-- always be taken, so every visit ends.
+liveness "every owed step can go on"
+  !owed | evictions = 0;

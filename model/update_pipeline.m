@@ -16,14 +16,27 @@ const
   WITH_CE: true;
   WITH_TRACKED: true;
   WITH_CNP: true;
-  WITH_SCRUB: false;
   WITH_CONFIG: true;
+
+  -- Scrub step, with events of other sets on the way SRAM ports and an export stream that can
+  -- hold a step's eviction in the side queue
+  WITH_STEP: false;
+  WITH_FOREIGN: false;
+  WITH_BACKPRESSURE: false;
 
   -- Scaled regression limits
   GAP_LIMIT: 1;
   SAMPLE_LIMIT: 2;
   MIN_SAMPLES: 2;
   THRESHOLD_RESET: 256;
+
+  -- Odd cycles of waiting before a fallback, scaled from 64
+  WAIT_LIMIT: 1;
+
+  -- Bounds of section Waits and fallback, in cycles from the cycle in which a step is ready
+  TIME_BOUND: 2 * WAIT_LIMIT;
+  DECIDE_BOUND: 2 * WAIT_LIMIT + 4;
+  WRITE_BOUND: 4 * WAIT_LIMIT + 15;
 
 type
   Way: 0..WAY_COUNT - 1;
@@ -35,7 +48,7 @@ type
   Threshold: 0..THRESHOLD_RESET;
   SlotIndex: 0..SLOT_COUNT - 1;
   Lag: 0..LAG_LIMIT;
-  Kind: enum { EMPTY, DATA, CNP, CONFIG, SCRUB };
+  Kind: enum { EMPTY, DATA, CNP, CONFIG, SCRUB, FOREIGN };
 
   Entry: record
     valid: boolean;
@@ -85,6 +98,13 @@ type
     join: Time;
     cut: Time;
     cut_n: Samples;
+
+    -- Scrub step applied right behind this slot in grant order
+    step_behind: boolean;
+    step_idle: boolean;
+    step_tag: Flow;
+    step_way: Way;
+    step_time: Time;
   end;
 
   Retired: record
@@ -93,6 +113,24 @@ type
     way: Way;
     word: Entry;
     idle: WayMask;
+  end;
+
+  StepPhase: enum { STEP_OFF, STEP_WAIT, STEP_READY, STEP_ASK, STEP_SLOT, STEP_READ, STEP_WORD,
+                    STEP_PENDING, STEP_HOLD };
+  Fallback: enum { NO_FALLBACK, SCRUB_SLOT, EMPTY_SLOT };
+  Cycles: 0..WRITE_BOUND + 1;
+
+  -- Step registers: its time, wait count, registered word and pending invalidation
+  Step: record
+    phase: StepPhase;
+    time: Time;
+    waits: 0..WAIT_LIMIT + 1;
+    valid: boolean;
+    tag: Flow;
+    last: Time;
+    settle: 0..2;
+    later: 0..5;
+    elapsed: Cycles;
   end;
 
 var
@@ -104,6 +142,13 @@ var
 
   reference: Row;
   reference_threshold: Threshold;
+
+  -- The step checks rank step_rank of the set, physical way step_rank
+  step: Step;
+  step_rank: Way;
+  fallback: Fallback;
+  checked: WayMask;
+  queued: boolean;
 
 -- Measure time differences
 
@@ -342,6 +387,31 @@ begin
   return best;
 end;
 
+-- Find the writes that a step shares the way SRAM ports with
+
+function writes_way(s: Slot; w: Way): boolean;
+begin
+  switch s.kind
+  case DATA, CNP, FOREIGN:
+    return s.way = w;
+  case SCRUB:
+    return s.way = w & s.idle[w];
+  else
+    return false;
+  end;
+end;
+
+function writes_entry(s: Slot; w: Way): boolean;
+begin
+  return (s.kind = DATA | s.kind = CNP) & s.way = w;
+end;
+
+-- The step's invalidation is in the reference once the slot ahead of it has been written back
+function invalidation_pending(w: Way): boolean;
+begin
+  return WITH_STEP & step.phase = STEP_PENDING & step.later >= 3 & w = step_rank;
+end;
+
 -- Apply the reference in grant order at write-back
 
 procedure reference_step(s: Slot);
@@ -356,9 +426,10 @@ var
   cut: Time;
   cut_n: Samples;
   idle: boolean;
+  stored: Entry;
 begin
   switch s.kind
-  case EMPTY:
+  case EMPTY, FOREIGN:
 
   case CONFIG:
     reference_threshold := s.threshold;
@@ -366,7 +437,7 @@ begin
   case SCRUB:
     for w: Way do
       idle := false;
-      if reference[w].valid then
+      if reference[w].valid & w = s.way then
         idle := way_age(s.stamp, reference[w].last_time) > IDLE_LIMIT;
       end;
       assert idle = s.idle[w] "scrub invalidated other ways than the reference";
@@ -418,9 +489,59 @@ begin
     reference[way] := e;
   end;
 
-  -- Compare every way after the write-back
+  -- Apply a scrub step that was admitted right after this slot was granted
+  if s.step_behind then
+    idle := false;
+    if reference[s.step_way].valid then
+      idle := way_age(s.step_time, reference[s.step_way].last_time) > IDLE_LIMIT;
+    end;
+    assert idle = s.step_idle "scrub step's idle test differs from the reference";
+    if idle then
+      assert reference[s.step_way].tag = s.step_tag "scrub step's eviction record differs from the reference";
+      clear_entry(reference[s.step_way]);
+    end;
+  end;
+
+  -- Compare every way after the write-back, a pending invalidation taken as written
   for w: Way do
-    assert same_entry(table[w], reference[w]) "stored entry differs from the reference";
+    stored := table[w];
+    if invalidation_pending(w) then
+      clear_entry(stored);
+    end;
+    assert same_entry(stored, reference[w]) "stored entry differs from the reference";
+  end;
+end;
+
+-- Check the bounds of section Waits and fallback while exp_tready stays 1
+
+procedure note_check(w: Way);
+begin
+  if !WITH_BACKPRESSURE then
+    assert step.elapsed <= DECIDE_BOUND "step decided later than its bound";
+  end;
+  assert w = step_rank & !checked[w] "way checked out of rank order";
+  checked[w] := true;
+end;
+
+procedure note_time();
+begin
+  if !WITH_BACKPRESSURE then
+    assert step.elapsed <= TIME_BOUND "step took its time later than its bound";
+  end;
+end;
+
+-- Queue a step's eviction record, the one that the side queue can hold
+procedure queue_eviction();
+begin
+  assert !queued "two evictions in the side queue";
+  queued := true;
+end;
+
+procedure count_cycle();
+begin
+  if WITH_STEP & !WITH_BACKPRESSURE & step.phase != STEP_OFF & step.phase != STEP_WAIT then
+    assert step.elapsed <= WRITE_BOUND "step ran past its bound";
+    step.elapsed := step.elapsed + 1;
   end;
 end;
 
@@ -471,25 +592,50 @@ begin
   end;
 end;
 
+procedure lay_over_invalidation(var valid: WayMask; var tag: WayTags; var last: WayTimes);
+begin
+  valid[step_rank] := false;
+  undefine tag[step_rank];
+  undefine last[step_rank];
+end;
+
 procedure choose_way(var s: Slot);
 var
   valid: WayMask;
   tag: WayTags;
   last: WayTimes;
+  pending: boolean;
 begin
   if s.kind != DATA & s.kind != CNP & s.kind != SCRUB then
     return;
   end;
 
-  -- Lay the in-flight writes over the row, oldest first
+  -- Lay the in-flight writes over the row, oldest first. A step's invalidation goes above the
+  -- writes of slots granted before its admission, of which step.later - 2 are still ahead.
+  pending := WITH_STEP & (step.phase = STEP_PENDING | step.phase = STEP_HOLD);
+  if pending then
+    assert step.later >= 2 "invalidation laid over an event granted before its step";
+  end;
   valid := s.line_valid;
   tag := s.line_tag;
   last := s.line_last;
+  if pending & step.later >= 5 then
+    lay_over_invalidation(valid, tag, last);
+  end;
   if retired.present then
     lay_over(valid, tag, last, retired.kind, retired.way, retired.word, retired.idle);
   end;
+  if pending & step.later = 4 then
+    lay_over_invalidation(valid, tag, last);
+  end;
   lay_over(valid, tag, last, slot[3].kind, slot[3].way, slot[3].word, slot[3].idle);
+  if pending & step.later = 3 then
+    lay_over_invalidation(valid, tag, last);
+  end;
   lay_over(valid, tag, last, slot[2].kind, slot[2].way, slot[2].word, slot[2].idle);
+  if pending & step.later <= 2 then
+    lay_over_invalidation(valid, tag, last);
+  end;
 
   -- Check ownership over the overlaid row
   for a: Way do
@@ -503,9 +649,13 @@ begin
   if s.kind = SCRUB then
     for w: Way do
       s.idle[w] := false;
-      if valid[w] then
+      if valid[w] & w = s.way then
         s.idle[w] := way_age(s.stamp, last[w]) > IDLE_LIMIT;
       end;
+    end;
+    note_check(s.way);
+    if s.idle[s.way] then
+      queue_eviction();
     end;
   else
     s.hit := false;
@@ -603,6 +753,24 @@ begin
   end;
 end;
 
+-- End a step and move to the next rank
+
+procedure end_step();
+begin
+  undefine step;
+  step.phase := STEP_OFF;
+  assert checked[step_rank] "step ended without checking its way";
+  step_rank := (step_rank + 1) % WAY_COUNT;
+
+  -- Start the next round once every rank has been checked
+  if step_rank = 0 then
+    for w: Way do
+      assert checked[w] "round ended with a way left unchecked";
+      checked[w] := false;
+    end;
+  end;
+end;
+
 -- A9 write-back and retired-write register
 
 procedure write_back(var s: Slot);
@@ -632,6 +800,158 @@ begin
       retired.way := s.way;
       retired.word := s.word;
     end;
+  end;
+
+  -- A scrub slot ends its step with its write
+  if s.kind = SCRUB then
+    assert step.phase = STEP_SLOT "scrub slot without its step";
+    end_step();
+  end;
+end;
+
+-- Scrub step: overlay of the registered word at R + 2 and the idle test
+
+procedure decide_step();
+var
+  valid: boolean;
+  tag: Flow;
+  last: Time;
+  idle: boolean;
+begin
+  valid := step.valid;
+  undefine tag;
+  undefine last;
+  if valid then
+    tag := step.tag;
+    last := step.last;
+  end;
+
+  -- Take in the writes of the slots in A9, A7 and A5, oldest first
+  for i := SLOT_COUNT - 1 to 1 by -1 do
+    if writes_entry(slot[i], step_rank) then
+      valid := true;
+      tag := slot[i].word.tag;
+      last := slot[i].word.last_time;
+    end;
+  end;
+
+  idle := false;
+  if valid then
+    idle := way_age(step.time, last) > IDLE_LIMIT;
+  end;
+
+  -- Leave the decision with the slot that the step follows, for the reference
+  assert slot[1].step_behind "step decided away from the slot it follows";
+  slot[1].step_idle := idle;
+  slot[1].step_way := step_rank;
+  slot[1].step_time := step.time;
+  if idle then
+    slot[1].step_tag := tag;
+  end;
+  note_check(step_rank);
+
+  if idle then
+    queue_eviction();
+    step.phase := STEP_PENDING;
+    step.settle := 2;
+    step.waits := 0;
+    undefine step.time;
+    undefine step.valid;
+    undefine step.tag;
+    undefine step.last;
+  else
+    end_step();
+  end;
+end;
+
+-- Pending invalidation: written in a free odd cycle from R + 8, dropped behind an event that
+-- writes its entry
+
+procedure hold_invalidation();
+begin
+  if !WITH_BACKPRESSURE then
+    assert step.elapsed <= WRITE_BOUND "invalidation written later than its bound";
+  end;
+  step.phase := STEP_HOLD;
+  undefine step.settle;
+  undefine step.waits;
+end;
+
+procedure settle_invalidation();
+begin
+  if step.settle > 0 then
+    step.settle := step.settle - 1;
+  elsif writes_entry(slot[3], step_rank) then
+    hold_invalidation();
+  elsif writes_way(slot[3], step_rank) then
+    if step.waits < WAIT_LIMIT then
+      step.waits := step.waits + 1;
+    end;
+  else
+    clear_entry(table[step_rank]);
+    hold_invalidation();
+  end;
+end;
+
+-- Owed steps, admission and fallback requests in the even cycle
+
+procedure run_step_even(drain: boolean; start: boolean);
+begin
+  -- The step ended with its write or drop; its hold lasted through the A4 of this cycle
+  if step.phase = STEP_HOLD then
+    end_step();
+  end;
+
+  -- Owe a step in any even cycle in which none runs
+  if start then
+    assert step.phase = STEP_OFF "step started while the step before still ran";
+    step.phase := STEP_WAIT;
+  end;
+
+  -- Make the step ready once the side queue holds no eviction, and keep it ready until it reads
+  if step.phase = STEP_WAIT & !queued then
+    step.phase := STEP_READY;
+    step.waits := 0;
+    if !WITH_BACKPRESSURE then
+      step.elapsed := 0;
+    end;
+  end;
+
+  -- Write the queued eviction to the export FIFO in this even cycle or a later one
+  if queued & drain then
+    queued := false;
+  end;
+
+  -- Grant a fallback slot in this cycle; the next rule picks it as it reaches A2
+  fallback := NO_FALLBACK;
+  switch step.phase
+  case STEP_READY:
+    if writes_way(slot[3], step_rank) then
+      step.waits := step.waits + 1;
+      if step.waits = WAIT_LIMIT then
+        step.phase := STEP_ASK;
+      end;
+    else
+      -- Register the read controls now for the read in the odd cycle
+      note_time();
+      step.phase := STEP_READ;
+      step.time := 0;
+      step.later := 0;
+      undefine step.waits;
+      slot[0].step_behind := true;
+    end;
+  case STEP_ASK:
+    note_time();
+    fallback := SCRUB_SLOT;
+    step.phase := STEP_SLOT;
+    step.time := 0;
+    undefine step.waits;
+  case STEP_PENDING:
+    if step.waits = WAIT_LIMIT then
+      fallback := EMPTY_SLOT;
+      step.waits := WAIT_LIMIT + 1;
+    end;
+  else
   end;
 end;
 
@@ -663,23 +983,33 @@ begin
   age_entry(retired.word);
   for i: SlotIndex do
     age_time(slot[i].stamp);
+    age_time(slot[i].step_time);
     age_entry(slot[i].read_word);
     age_entry(slot[i].word);
     for w: Way do
       age_time(slot[i].line_last[w]);
     end;
   end;
+  age_time(step.time);
+  age_time(step.last);
 end;
 
 -- Run one even and one odd cycle
 
-procedure run_cycles(s: Slot);
+procedure run_cycles(s: Slot; drain: boolean; start: boolean);
 var
   previous_cut: boolean;
 begin
-  -- Even cycle: A2 read, A4 overlay, A6 fix-up beside the A8 cut it takes
+  -- Even cycle: A2 read, A4 overlay, A6 fix-up beside the A8 cut it takes, step control
+  count_cycle();
   slot[0] := s;
+  slot[0].step_behind := false;
   read_row(slot[0]);
+  if step.phase = STEP_WORD | step.phase = STEP_PENDING | step.phase = STEP_HOLD then
+    if step.later < 5 then
+      step.later := step.later + 1;
+    end;
+  end;
   choose_way(slot[1]);
   previous_cut := false;
   if (slot[2].kind = DATA | slot[2].kind = CNP) & cuts(slot[3]) then
@@ -687,14 +1017,36 @@ begin
   end;
   apply_cut(slot[3]);
   fix_up(slot[2], previous_cut);
+  if WITH_STEP then
+    run_step_even(drain, start);
+  end;
 
-  -- Odd cycle: A5 forwarding, register write, A9 write-back
+  -- Odd cycle: A5 forwarding, register write, step overlay or invalidation, A9 write-back
+  count_cycle();
   forward_and_touch(slot[1]);
 
   -- Write the top registers at the end of the configuration's A5. Events granted before it have
   -- read them in their A6 by then, and every later event reads them after.
   if slot[1].kind = CONFIG then
     threshold := slot[1].threshold;
+  end;
+
+  if WITH_STEP then
+    switch step.phase
+    case STEP_PENDING:
+      settle_invalidation();
+    case STEP_WORD:
+      decide_step();
+    case STEP_READ:
+      -- Read way step_rank beside the A9 write of another way
+      step.valid := table[step_rank].valid;
+      if step.valid then
+        step.tag := table[step_rank].tag;
+        step.last := table[step_rank].last_time;
+      end;
+      step.phase := STEP_WORD;
+    else
+    end;
   end;
   write_back(slot[3]);
 
@@ -710,11 +1062,24 @@ end;
 
 -- Each rule picks the event that was granted two cycles earlier. Nothing in A0 or A1 reads it,
 -- so picking it late explores the same grant sequences with one stage register fewer. A stamp
--- may lag the count, so that events from other ports arrive out of order.
+-- may lag the count, so that events from other ports arrive out of order. A queued eviction is
+-- written to the export FIFO in the even cycle of the rule when drain is set, which is always
+-- without backpressure. A step is owed at start.
 
-ruleset f: Flow; ce: boolean; tracked: boolean; lag: Lag do
+function inputs(drain: boolean; start: boolean): boolean;
+begin
+  return (drain | WITH_BACKPRESSURE)
+       & (!start | WITH_STEP & (step.phase = STEP_OFF | step.phase = STEP_HOLD));
+end;
+
+function open_slot(drain: boolean; start: boolean): boolean;
+begin
+  return fallback = NO_FALLBACK & inputs(drain, start);
+end;
+
+ruleset f: Flow; ce: boolean; tracked: boolean; lag: Lag; drain: boolean; start: boolean do
   rule "data"
-    (ce | tracked) & (!ce | WITH_CE) & (!tracked | WITH_TRACKED)
+    (ce | tracked) & (!ce | WITH_CE) & (!tracked | WITH_TRACKED) & open_slot(drain, start)
   ==>
   var
     s: Slot;
@@ -725,13 +1090,13 @@ ruleset f: Flow; ce: boolean; tracked: boolean; lag: Lag do
     s.stamp := (TIME_COUNT - lag) % TIME_COUNT;
     s.ce := ce;
     s.tracked := tracked;
-    run_cycles(s);
+    run_cycles(s, drain, start);
   end;
 end;
 
-ruleset f: Flow; lag: Lag do
+ruleset f: Flow; lag: Lag; drain: boolean; start: boolean do
   rule "cnp"
-    WITH_CNP
+    WITH_CNP & open_slot(drain, start)
   ==>
   var
     s: Slot;
@@ -740,25 +1105,13 @@ ruleset f: Flow; lag: Lag do
     s.kind := CNP;
     s.flow := f;
     s.stamp := (TIME_COUNT - lag) % TIME_COUNT;
-    run_cycles(s);
+    run_cycles(s, drain, start);
   end;
 end;
 
-rule "scrub"
-  WITH_SCRUB
-==>
-var
-  s: Slot;
-begin
-  undefine s;
-  s.kind := SCRUB;
-  s.stamp := 0;
-  run_cycles(s);
-end;
-
-ruleset low: boolean do
+ruleset low: boolean; drain: boolean; start: boolean do
   rule "configuration"
-    WITH_CONFIG
+    WITH_CONFIG & open_slot(drain, start)
   ==>
   var
     s: Slot;
@@ -770,20 +1123,53 @@ ruleset low: boolean do
     else
       s.threshold := THRESHOLD_RESET;
     end;
-    run_cycles(s);
+    run_cycles(s, drain, start);
   end;
 end;
 
-rule "no event"
-  true
-==>
-var
-  s: Slot;
-begin
-  undefine s;
-  s.kind := EMPTY;
-  run_cycles(s);
-  advance_time();
+-- An event of another set uses only the write port of its way
+ruleset w: Way; drain: boolean; start: boolean do
+  rule "other set"
+    WITH_FOREIGN & open_slot(drain, start)
+  ==>
+  var
+    s: Slot;
+  begin
+    undefine s;
+    s.kind := FOREIGN;
+    s.way := w;
+    run_cycles(s, drain, start);
+  end;
+end;
+
+ruleset drain: boolean; start: boolean do
+  rule "scrub slot"
+    fallback = SCRUB_SLOT & inputs(drain, start)
+  ==>
+  var
+    s: Slot;
+  begin
+    undefine s;
+    s.kind := SCRUB;
+    s.way := step_rank;
+    s.stamp := step.time;
+    undefine step.time;
+    run_cycles(s, drain, start);
+  end;
+end;
+
+ruleset drain: boolean; start: boolean do
+  rule "no event"
+    fallback != SCRUB_SLOT & inputs(drain, start)
+  ==>
+  var
+    s: Slot;
+  begin
+    undefine s;
+    s.kind := EMPTY;
+    run_cycles(s, drain, start);
+    advance_time();
+  end;
 end;
 
 -- Start after the sweep
@@ -793,6 +1179,9 @@ begin
   for i: SlotIndex do
     undefine slot[i];
     slot[i].kind := EMPTY;
+    if i != 0 then
+      slot[i].step_behind := false;
+    end;
   end;
   for w: Way do
     clear_entry(table[w]);
@@ -802,4 +1191,17 @@ begin
   retired.present := false;
   threshold := THRESHOLD_RESET;
   reference_threshold := THRESHOLD_RESET;
+
+  undefine step;
+  step.phase := STEP_OFF;
+  step_rank := 0;
+  fallback := NO_FALLBACK;
+  for w: Way do
+    checked[w] := false;
+  end;
+  queued := false;
 end;
+
+-- A running step comes to an end under backpressure too; without it the bounds above are checked
+liveness "every scrub step ends"
+  !WITH_BACKPRESSURE | step.phase = STEP_OFF;

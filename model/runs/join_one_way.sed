@@ -1,4 +1,4 @@
-# Two flows in one way: every message, read-out packets and FIFO admission, exact ages against the modular count
+# Two flows in one way: every message, read-out packets, FIFO admission and scrub steps that wait for drop totals, exact ages against the modular count
 s/^  FLOW_COUNT: .*/  FLOW_COUNT: 2;/
 s/^  WAY_COUNT: .*/  WAY_COUNT: 1;/
 s/^  GAP_LIMIT: .*/  GAP_LIMIT: 1;/

@@ -1,4 +1,4 @@
-# Three flows in two ways without samples: read-out packets and drop totals beside two-way scrubs, with FIFO room for one scrub and one drop read-out
+# Three flows in two ways without samples: read-out packets and drop totals beside scrub steps, with FIFO room for a step beside a drop read-out
 s/^  FLOW_COUNT: .*/  FLOW_COUNT: 3;/
 s/^  WAY_COUNT: .*/  WAY_COUNT: 2;/
 s/^  GAP_LIMIT: .*/  GAP_LIMIT: 0;/

@@ -1,4 +1,4 @@
-# Three flows in two ways: victim, eviction and scrub beside notifications and samples
+# Three flows in two ways: victim, eviction and scrub steps beside notifications and samples
 s/^  FLOW_COUNT: .*/  FLOW_COUNT: 3;/
 s/^  WAY_COUNT: .*/  WAY_COUNT: 2;/
 s/^  GAP_LIMIT: .*/  GAP_LIMIT: 0;/

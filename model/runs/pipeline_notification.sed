@@ -1,4 +1,4 @@
-# Three flows in two ways: CE marks, joins and notifications beside evictions and scrubs
+# Three flows in two ways: CE marks, joins and notifications beside evictions
 s/^  FLOW_COUNT: .*/  FLOW_COUNT: 3;/
 s/^  WAY_COUNT: .*/  WAY_COUNT: 2;/
 s/^  TIME_COUNT: .*/  TIME_COUNT: 2;/
@@ -11,5 +11,4 @@ s/^  SAMPLE_LIMIT: .*/  SAMPLE_LIMIT: 2;/
 s/^  WITH_CE: .*/  WITH_CE: true;/
 s/^  WITH_TRACKED: .*/  WITH_TRACKED: false;/
 s/^  WITH_CNP: .*/  WITH_CNP: true;/
-s/^  WITH_SCRUB: .*/  WITH_SCRUB: true;/
 s/^  WITH_CONFIG: .*/  WITH_CONFIG: false;/

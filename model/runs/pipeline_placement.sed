@@ -1,4 +1,4 @@
-# Three flows in two ways: overlay, victim, eviction and scrub with stamps out of order, the sample count as a version
+# Three flows in two ways: overlay, victim and eviction with stamps out of order, the sample count as a version
 s/^  FLOW_COUNT: .*/  FLOW_COUNT: 3;/
 s/^  WAY_COUNT: .*/  WAY_COUNT: 2;/
 s/^  TIME_COUNT: .*/  TIME_COUNT: 4;/
@@ -11,5 +11,4 @@ s/^  SAMPLE_LIMIT: .*/  SAMPLE_LIMIT: 4;/
 s/^  WITH_CE: .*/  WITH_CE: false;/
 s/^  WITH_TRACKED: .*/  WITH_TRACKED: true;/
 s/^  WITH_CNP: .*/  WITH_CNP: false;/
-s/^  WITH_SCRUB: .*/  WITH_SCRUB: true;/
 s/^  WITH_CONFIG: .*/  WITH_CONFIG: false;/

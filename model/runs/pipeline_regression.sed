@@ -11,5 +11,4 @@ s/^  SAMPLE_LIMIT: .*/  SAMPLE_LIMIT: 2;/
 s/^  WITH_CE: .*/  WITH_CE: true;/
 s/^  WITH_TRACKED: .*/  WITH_TRACKED: true;/
 s/^  WITH_CNP: .*/  WITH_CNP: true;/
-s/^  WITH_SCRUB: .*/  WITH_SCRUB: false;/
 s/^  WITH_CONFIG: .*/  WITH_CONFIG: true;/
