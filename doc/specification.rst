@@ -1265,26 +1265,38 @@ it seven cycles later, are model-checked in Murphi (``make model``, outside CI,
 with ``make model-faults`` to show each fault below failing). There are two
 models.
 
-* The message model delivers data events, CNPs, configuration writes, scrubs and
-  ticks of the time count to one set, one event at a time, and compares the
-  table with a reference that keeps exact ages. Its count has 16 steps, each
-  standing for 2^20 counts, and a message may be stamped one step late. It
+* The message model delivers data events, CNPs, configuration writes, scrub
+  steps and ticks of the time count to one set, one event at a time, and
+  compares the table with a reference that keeps exact ages. Its count has 16
+  steps, each standing for 2^20 counts, and a message may be stamped one step
+  late. It admits events and read-out slots against the export FIFO and the
+  side queue, with histogram packets and drop totals. The set's steps fall due
+  every four steps of the count and check the ways in rank order, each once the
+  eviction of the step before has been written to the FIFO. A step that waits
+  may take a scrub slot, which needs no room. The first bin of a packet waits
+  while an eviction is queued, and the count runs on for one step at most while
+  an eviction waits, which is the receiver's limit on ``exp_tready``. The model
   checks that no two ways hold one flow, the victim, each join and rate-cut
-  record, the scrub's evictions, the wrap bound and the number of records
-  outstanding.
+  record, each eviction, the one eviction in the side queue, the wrap bound,
+  the number of records outstanding and that every owed step can go on.
 * The pipeline model steps A2 to A9 cycle by cycle, with four slots in flight,
   the A4 overlay, the A5 forwarding, the retired-write register, the fix-up
-  from the event ahead and the register write. It compares each write-back and
-  record with a reference that applies the same events in grant order at
-  write-back, and checks ownership over the overlaid row.
+  from the event ahead and the register write. Its scrub step is admitted
+  beside the slot in A8, reads one way in the odd cycle, lays the writes of the
+  slots in A9, A7 and A5 over the registered word at R + 2, and posts its
+  invalidation, which later events lay over their rows at its rank until it is
+  written from R + 8 or dropped, and for two cycles after. Traffic that keeps
+  the way busy brings in the scrub slot or the empty slot. The model compares
+  each write-back, record and step with a reference that applies the events
+  and steps in grant order, and checks ownership over the overlaid row and the
+  bounds of section Waits and fallback.
 
-Both are run in six mixes, each kept under five minutes on two threads. The
-figures come from the run record Model check of the rules as built. With the
-fix of M6 every run reaches the same number of states, none in more than 70 s.
+Every run is kept under five minutes on two threads. The figures are those of
+the run record Model check of the scrub step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 38 12 12
+   :widths: 24 12 40 12 12
 
    * - Run
      - Model
@@ -1294,57 +1306,126 @@ fix of M6 every run reaches the same number of states, none in more than 70 s.
    * - ``join_one_way``
      - messages
      - 2 flows, 1 way, every message, read-out of both kinds, FIFO of 2
-     - 157,646
+     - 222,851
      - 3 s
    * - ``join_readout``
      - messages
-     - 3 flows, 2 ways, no samples, scrub, read-out of both kinds, FIFO of 3
-     - 2,855,106
-     - 62 s
+     - 3 flows, 2 ways, no samples, read-out of both kinds, FIFO of 3
+     - 5,619,952
+     - 118 s
    * - ``join_two_ways``
      - messages
-     - 3 flows, 2 ways, data, notifications, scrub
-     - 482,466
-     - 27 s
+     - 3 flows, 2 ways, data, notifications
+     - 1,403,345
+     - 89 s
    * - ``pipeline_notification``
      - pipeline
-     - 3 flows, 2 ways, CE marks, notifications, scrub
-     - 807,100
-     - 71 s
+     - 3 flows, 2 ways, CE marks, notifications, no step
+     - 482,429
+     - 34 s
    * - ``pipeline_placement``
      - pipeline
-     - 3 flows, 2 ways, tracked data with stamps one step late, scrub
-     - 1,202,564
-     - 114 s
+     - 3 flows, 2 ways, tracked data with stamps one step late, no step
+     - 685,920
+     - 54 s
    * - ``pipeline_regression``
      - pipeline
-     - 2 flows, 1 way, CE, data, notifications, configuration
+     - 2 flows, 1 way, CE, data, notifications, configuration, no step
      - 1,280,086
-     - 128 s
+     - 99 s
+   * - ``pipeline_scrub_step``
+     - pipeline
+     - 2 flows, 2 ways, data and CNPs, step with a wait of 1
+     - 616,262
+     - 40 s
+   * - ``pipeline_scrub_stamps``
+     - pipeline
+     - 3 flows, 2 ways, data stamped one step late, step
+     - 555,656
+     - 61 s
+   * - ``pipeline_scrub_one_way``
+     - pipeline
+     - 3 flows, 1 way, data and CNPs, every step on one way
+     - 48,215
+     - 4 s
+   * - ``pipeline_scrub_fallback``
+     - pipeline
+     - 3 flows, 2 ways, data, writes of other sets, wait of 2
+     - 139,448
+     - 9 s
+   * - ``pipeline_scrub_backpressure``
+     - pipeline
+     - as ``pipeline_scrub_fallback`` with a wait of 1, evictions held for any
+       time
+     - 134,812
+     - 34 s
+
+The message runs also cover ``exp_tready`` at 0, because the FIFO drains only
+when the model chooses to. The first three pipeline runs leave the step out,
+and the five runs named ``pipeline_scrub`` exercise it. Between them they
+drive writes in flight on the checked way at the decision, CNPs that
+keep an idle last time, hits on a way whose invalidation is pending, written
+or held, new flows in the invalidated way, traffic that keeps the checked way
+busy before and after the read, and evictions that wait in the side queue.
+
+The pipeline model needed these decisions.
+
+* Only one set is held. Events of other sets appear as writes of a physical
+  way in A9 and touch no entry of the set, which is what a step sees of them.
+  Steps of other sets are left out, because they never delay an event and a
+  step of another set behaves as the steps of this one. Rank i is physical way
+  i, since writes of other sets may fall on any way and r(S) then only renames
+  the ports.
+* A step can become owed in any even cycle in which none runs. This covers
+  every start interval and owed steps that run back to back, and it keeps the
+  step timer out of the state. Without backpressure the model checks, in
+  cycles from the cycle in which a step is ready, that it takes its time t_s
+  within 2 × WAIT_LIMIT (128 in the RTL), decides within 4 more and has its
+  invalidation written or dropped within 4 × WAIT_LIMIT + 15 (271). It also
+  checks that the ranks come in order, each once in a round. With the starts
+  of section Pacing these give the bound of 4,178,048 cycles between two checks
+  of one way. Under backpressure a queued eviction leaves in any even cycle or
+  not at all, the bounds are not checked, and every owed step must be able to
+  end.
+* The reference applies a step right after the write-back of the last slot
+  granted before its admission cycle. From then until its write or drop, the
+  table is compared with the invalidation taken as written.
+* WAIT_LIMIT stands for the 64 odd cycles of waiting. A wait of 1 or 2 shows
+  both fallback slots in a few cycles.
+
+The message model needed these decisions.
+
+* A tick stands for 2^20 counts, so a step, a visit and a slip of 128 cycles
+  fall inside one tick. Events are no longer held off while a visit is owed,
+  so an event can read a CE or CNP time 13 steps old before the visit, and 14
+  steps old in a visit made one step late. The model checks that no time is
+  read past 7/8 of the count and that an entry stays within the idle limit
+  plus one round and one step, which is the bound of section Backpressure and
+  catch-up in whole steps.
+* The step and the scrub slot need no room. Only the eviction waits, as a side
+  record that is written outside an open packet.
 
 To stay small, the models hold one set with at most two ways and three flows,
 and scale the time count, the age, idle and negative limits and the regression
-limits down with it. They leave out the hash, the histograms and read-out
-slots, the export FIFO and its admission (the message model only bounds the
-records outstanding), drop totals, the sweep (they start with every way
-invalid), and the partitions with their crossings. The pipeline model takes
-stamps in grant order. It applies the cut of the event ahead in A8, from the
-retired word, and corrects a word forwarded from A6 for the cut decided beside
-it, and it writes the registers in the configuration slot's A7. The RTL applies
-the cut in A6 and writes the registers in A5. Both give the same grant order,
-but the RTL's timing of these two steps is checked only by simulation. The
-message model ages the ways for the victim against the event's stamp, as the
-RTL does, and expires CE and CNP times after one step (2^20 counts).
-
-The scrubber in these runs is the former one, which took an even slot and
-checked the eight ways of a set at once. The scrub step of section Scrubber and
-modular time replaces it, and both models are to be extended with it before
-its RTL. The pipeline model gets the read of one way in an odd cycle beside the
-write of the slot in A9, the step's overlay, the pending invalidation in the
-overlay of later events with its rank, its write, drop and hold, and both
-fallback slots. The message model gets the step's pacing, its room in the FIFO
-and the one queued eviction. The runs above are then repeated. Until then no
-model run covers the step.
+limits down with it. Both leave out the hash, the partitions with their
+crossings, the core reset and the sweep (they start with every way invalid),
+the rotation r(S) and the steps of other sets. A core reset in the middle of a
+step is therefore checked only by TB12. The pipeline model also leaves out the
+histograms, the read-out slots (it treats them as empty slots), the export
+FIFO and its admission, and the drop totals, and it writes only
+``CUT_THRESHOLD`` among the registers, and its stamps lag the count by one
+step at most. It applies the cut of the event ahead in A8, from the retired word, and corrects
+a word forwarded from A6 for the cut decided beside it, and it writes the
+registers in the configuration slot's A7. The RTL applies the cut in A6 and
+writes the registers in A5. Both give the same grant order, but the RTL's
+timing of these two steps is checked only by simulation. The message model
+ages the ways for the victim against the event's stamp, as the RTL does, and
+expires CE and CNP times after one step (2^20 counts). It applies each slot at
+once, so it has no slots in flight. The room that cases A and B of finding SC1
+in the design review turn on (W + 1 entries for the eviction, W + 2 for an
+event) is therefore not modelled, and neither is the first-bin rule against
+read-outs granted back to back, since a model that may choose any order cannot
+show a fixed priority starving a record. TB11 covers both.
 
 The first runs found five faults in the rules as first written. Each fixed
 rule is stated in the interface, and each fault has a row in the review table
@@ -1361,19 +1442,30 @@ rule is stated in the interface, and each fault has a row in the review table
   negative.
 * A scrub can be held off by export backpressure while the count runs on. The
   expiry of CE and CNP times was lowered from 2^21 to 2^20 counts, which leaves
-  0.93 ms of margin, and the interface limits a stop of ``exp_tready`` to that
-  time.
+  0.93 ms of margin, and the interface limits the low cycles of ``exp_tready``
+  to that time.
 
 A later run of the message model, with the victim aged against the stamp,
 found a sixth fault (M6). A way last seen exactly at the stamp and a newer way
 both read age 0, and the lower way was evicted even when it held the newer
 flow. A negative age now ranks below 0.
 
+The scrub step, as specified after findings SC1 to SC7 of the design review,
+passes every run. So did the first text of the step, with its FIFO room, in a
+first version of the models. Each rule of the step that the fault patches
+break gives a counterexample, listed in the run record Model check of the
+scrub step. One of them confirms finding SC5: a scrub slot that wrote its
+zero word to a way that is not idle would erase a flow without an eviction
+record. At the design's sizes the read-out room inside an open packet no
+longer needs to leave out the queued side records to avoid a deadlock
+(4 + 1 + 8 + 1 = 14 entries at most), and the deadlock of that fault appears
+only with the model's FIFO of two.
+
 Each counterexample becomes a testbench case, and the cases below are the ones
-that the testbench must carry. TB9 to TB13 come from the design of the scrub
-step rather than from a counterexample. Each of them drives the top until the
-step in question falls on the set and way of the case, at the start times of
-section Scrubber and modular time.
+that the testbench must carry. TB9 to TB15 come from the scrub step, from its
+design and from the counterexamples of its fault patches. Each of them drives
+the top until the step in question falls on the set and way of the case, at
+the start times of section Scrubber and modular time.
 
 .. list-table::
    :header-rows: 1
@@ -1403,10 +1495,11 @@ section Scrubber and modular time.
        above the threshold. No rate cut.
    * - TB5
      - scrub held off
-     - ``exp_tready`` held low across the start of a step, with an entry near
-       the idle limit, at a reduced count width, once for the limit at once
-       and once in two parts within a round. The step waits, takes no slot, and
-       the entry's ages stay exact within the 0.93 ms limit.
+     - ``exp_tready`` low while a step's eviction waits, with an entry near the
+       idle limit and a notification time kept at the expiry limit in another
+       way of the set, up to 2^20 low cycles within 2^22. The steps that fall
+       due meanwhile follow back to back, take no slot, and the times that
+       events read stay under 7/8 of the count.
    * - TB6
      - the k - 3 retired write
      - Flows A, B, B and A granted back to back in one set. The second A
@@ -1426,21 +1519,27 @@ section Scrubber and modular time.
      - A step on an idle way of set S while each of the three slots granted
        just before its admission writes S, in three forms: a data event that
        refreshes the way (no eviction), a CNP that hits it and keeps its idle
-       last time (one eviction), and a new flow that takes another way of S.
-       Records and table follow grant order with the step after those slots.
+       last time, granted right before the admission cycle so that it writes
+       at R + 6 (one eviction, and the entry is gone afterwards), and a new
+       flow that takes another way of S. Records and table follow grant order
+       with the step after those slots.
    * - TB10
      - a hit on a way that is being invalidated
      - The idle flow's next event granted in each slot from the step's
        admission on, while the invalidation is pending, in the cycle of its
-       write and in the two cycles after. The event misses and allocates again,
+       write and in the two cycles after, also with the flow's own last write
+       still in flight at the decision. The event misses and allocates again,
        with exactly one eviction record. A new flow that allocates the way
-       before the invalidation is written keeps its entry.
+       before the invalidation is written keeps its entry, and its next event,
+       granted before the write, hits it.
    * - TB11
      - eviction records against FIFO room
      - Steps that find idle ways while the FIFO is nearly full, drop totals are
-       queued and a histogram packet is open. No record is lost, none enters
+       queued and a histogram packet is open, with read-outs granted back to
+       back and cases A and B of finding SC1. No record is lost, none enters
        the packet, evictions keep step order and leave before the remaining
-       drop totals.
+       drop totals, and a step waits until the eviction before it has been
+       written.
    * - TB12
      - core reset in the middle of a step
      - A core reset in each cycle of a step, from its admission to the end of
@@ -1450,9 +1549,23 @@ section Scrubber and modular time.
      - all traffic in one way
      - Saturated traffic whose flows all sit in one physical way, the way of an
        idle entry in the set being checked, in two forms: busy before the read
-       and busy after it. A scrub slot or an empty slot is taken once for that
-       step, the entry is evicted within the bound, and the steps of the other
-       ways take no slot.
+       and busy after it, the latter with flows of another set so that the
+       invalidation is not dropped. A scrub slot or an empty slot is taken once
+       for that step, the entry is evicted within the bound with one record,
+       and the steps of the other ways take no slot. A scrub slot on a way
+       that a data event refreshed just before it writes nothing.
+   * - TB14
+     - a read beside the write of the checked way
+     - A step that falls due while the slot in A8 refreshes the idle flow of
+       the checked way. The step reads in a later odd cycle, and the flow
+       stays without a record.
+   * - TB15
+     - two steps in a row on one physical way
+     - Steps 71 and 72 (rank 7 of set 8 and rank 0 of set 9, both way 0), each
+       with an idle entry, and events of both sets around the first
+       invalidation's write. The second step is admitted during the first
+       one's hold, both entries are evicted once, and every event sees its
+       set in grant order.
 
 
 Targets checked by the project's scripts

@@ -200,5 +200,14 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``models_scrub``
+     - update rules
+     - model check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run has a record of its own in this folder, under the run's name.
