@@ -31,7 +31,7 @@ foreach n {0 1 2 3 4 5 6 7} {
   set_max_delay 800 -ignore_clock_latency -from [get_ports rx_rst_n$n] -through [get_pins $port/rx_rst_n]
 }
 
-# Hold mac_tready to the scan budget's minimum of 0, which the top's own
+# Hold mac_tready and the partitions' scan outputs to the scan budget's minimum of 0, which the top's own
 # constraints ease for the views, since flat timing follows the partitions'
 # real scan clock. Beside the views' 120 ps, the 0 is the one that binds.
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [get_ports mac*_tready]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [concat [get_ports mac*_tready] $partition_scan_outputs]

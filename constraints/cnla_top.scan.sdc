@@ -35,15 +35,25 @@ set_input_delay {*}$outside -max 2000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set scan_outputs [get_ports {mac*_tready ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
 set_output_delay {*}$outside -max 2000 $scan_outputs
-set_output_delay {*}$outside -min 0 [get_ports {ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
-# Give mac_tready a minimum of 120 ps where the budget has 0. The partitions'
-# views time it from rx_clkN, which stands for scan_clk in this mode, but the
+set top_scan_outputs {}
+set partition_scan_outputs {}
+for {set bit 0} {$bit < 36} {incr bit} {
+  if {$bit < 32} {
+    lappend partition_scan_outputs [get_ports "scan_out\[$bit\]"]
+  } else {
+    lappend top_scan_outputs [get_ports "scan_out\[$bit\]"]
+  }
+}
+set_output_delay {*}$outside -min 0 [concat [get_ports {ft_out_* exp_tdata* exp_tvalid exp_tlast}] $top_scan_outputs]
+# Give mac_tready and the partitions' scan outputs a minimum of 120 ps where
+# the budget has 0. The partitions' views time them from rx_clkN and
+# core_clk, which stand for scan_clk in this mode, but the
 # partitions' registers take scan_clk through the top's scan tree, a delay
 # cell and their scan_clk pins, about 230 ps later at SS and 125 ps at FF, so
-# the views read the output's change that much early. 120 ps stays under the
+# the views read the outputs' change that much early. 120 ps stays under the
 # fast figure, so this check is still stricter than the real clocks at every
-# corner, and flat timing in scan mode holds the output to 0 with them.
-set_output_delay {*}$outside -min 120 -add_delay [get_ports mac*_tready]
+# corner, and flat timing in scan mode holds the outputs to 0 with them.
+set_output_delay {*}$outside -min 120 -add_delay [concat [get_ports mac*_tready] $partition_scan_outputs]
 
 # Resets
 # Bound the asynchronous resets as in functional mode.

@@ -54,8 +54,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_input_delay {*}$outside -min -5 -add_delay $scan_inputs
   set scan_outputs [get_ports {mac*_tready ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
   set_output_delay {*}$outside -max 2000 -add_delay $scan_outputs
-  set_output_delay {*}$outside -min 0 -add_delay [get_ports {ft_out_* exp_tdata* exp_tvalid exp_tlast scan_out*}]
-  # Give mac_tready a minimum of 120 ps as the scan mode does, since the
-  # views read its change early by the partitions' later scan clock.
-  set_output_delay {*}$outside -min 120 -add_delay [get_ports mac*_tready]
+  set late_scan_outputs [get_ports mac*_tready]
+  set other_scan_outputs [get_ports {ft_out_* exp_tdata* exp_tvalid exp_tlast}]
+  for {set bit 0} {$bit < 36} {incr bit} {
+    if {$bit < 32} {
+      lappend late_scan_outputs [get_ports "scan_out\[$bit\]"]
+    } else {
+      lappend other_scan_outputs [get_ports "scan_out\[$bit\]"]
+    }
+  }
+  set_output_delay {*}$outside -min 0 -add_delay $other_scan_outputs
+  # Give mac_tready and the partitions' scan outputs a minimum of 120 ps as
+  # the scan mode does, since the views read their change early by the
+  # partitions' later scan clock.
+  set_output_delay {*}$outside -min 120 -add_delay $late_scan_outputs
 }

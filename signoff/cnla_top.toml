@@ -55,11 +55,27 @@ modes = ["func"]
 input_ns = [0.0, 0.356]
 output_ns = [0.0, 0.356]
 
-# Shift mode: mac_tready's minimum is 120 ps where the budget has 0, as the
-# scan constraints explain: the partitions' views read its change early by
-# their later scan clock, and flat timing holds it to 0
+# Shift mode: mac_tready's and the partitions' scan outputs' minimum is
+# 120 ps where the budget has 0, as the scan constraints explain: the
+# partitions' views read their change early by the partitions' later scan
+# clock, and flat timing holds them to 0
 [[timing.port]]
 name = "mac*_tready"
+modes = ["scan"]
+output_ns = [0.120, 2.000]
+
+[[timing.port]]
+name = "scan_out[[][0-9]]"
+modes = ["scan"]
+output_ns = [0.120, 2.000]
+
+[[timing.port]]
+name = "scan_out[[][12][0-9]]"
+modes = ["scan"]
+output_ns = [0.120, 2.000]
+
+[[timing.port]]
+name = "scan_out[[]3[01]]"
 modes = ["scan"]
 output_ns = [0.120, 2.000]
 

@@ -65,8 +65,9 @@ set scan_buffer BUFx2_ASAP7_75t_R
 
 # Hold
 # Leave hold a margin, since the flat timing of both levels read hold inside
-# the partition up to 5 ps worse than the partition's own run.
-set hold_margin 5
+# the partition up to 7.7 ps worse than the partition's own run, behind the
+# top's rx_clk buffer in the MAC strip.
+set hold_margin 9
 
 # Placement
 set signal_layers M2-M5
