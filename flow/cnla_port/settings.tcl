@@ -25,12 +25,12 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 
 # Floorplan
 # Size the die for the routed cells, which the 58% must hold
-# The routed partition held 1,858.4 um2 of cells against 1,634.3 um2
-# synthesized with its scan flops, 13.7% more for the clock tree, the port
-# buffers and the hold pads on the MAC inputs, once the MAC budgets counted
-# from the top's buffers beside the pins.
+# The routed partition held 1,909.7 um2 of cells against 1,634.3 um2
+# synthesized with its scan flops, 16.9% more for the clock tree, the port
+# buffers, the hold pads on the MAC inputs and the 9 ps hold margin, with the
+# MAC budgets counted from the top's buffers beside the pins.
 set target_utilisation 0.58
-set growth_allowance 0.137
+set growth_allowance 0.169
 set aspect_ratio [expr {75.0 / 80.0}]
 set core_margin 1.08
 # Keep the die on whole rows and M4 tracks up, whole sites and M5 tracks across
