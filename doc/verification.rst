@@ -337,8 +337,8 @@ this exclusion the run fails in all eight partitions in the first frame after
 power-up (``u_portN.u_parser`` load enables ``11xxx`` at 285 ns). A reset of
 ``format`` would let the exclusion go.
 
-The run prints the number of probes at the end of each core reset (542 probes,
-6,620 bits, as built), progress every 1,000 core cycles, and the totals when it
+The run prints the number of probes at the end of each core reset (563 probes,
+6,861 bits, as built), progress every 1,000 core cycles, and the totals when it
 ends. It passes only when the bench passes and the last line reports samples
 and no unknown.
 

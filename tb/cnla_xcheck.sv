@@ -202,7 +202,7 @@ bind top_slot_control cnla_xcheck_probe #(.WIDTH(23)) d_weights (.clk(clk), .rst
   .value(!rst_n ? 23'd0 : (!slot_odd ? {weight[2], weight[1], weight[0], slot_weight, next_in_flight}
                                      : {weight[3], weight[2], weight[1], weight[0], in_flight})));
 bind top_slot_control cnla_xcheck_probe #(.WIDTH(4)) out_grants (.clk(clk), .rst_n(rst_n), .care(1'b1),
-  .value({grant_enable, scrub_grant, readout_grant, side_allowed}));
+  .value({grant_enable, fallback_grant, readout_grant, side_allowed}));
 
 // Arbiter
 bind top_arbiter cnla_xcheck_probe #(.WIDTH(12)) q_arbiter (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({next_port, evt_pop, a1_event_valid}));
@@ -216,7 +216,7 @@ bind top_arbiter cnla_xcheck_probe #(.WIDTH(5)) d_granted (.clk(clk), .rst_n(rst
 
 // Scrub slot and read-out admission
 bind top_core cnla_xcheck_probe q_a1_scrub (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(a1_scrub));
-bind top_core cnla_xcheck_probe d_a1_scrub (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(!rst_n ? 1'b0 : scrub_grant));
+bind top_core cnla_xcheck_probe d_a1_scrub (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(!rst_n ? 1'b0 : (fallback_grant & scrub_slot)));
 bind top_core cnla_xcheck_probe #(.WIDTH(4)) out_readout (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({readout_running, readout_accepted}));
 
 // Top registers
@@ -243,7 +243,8 @@ bind top_readout cnla_xcheck_probe #(.WIDTH(12)) d_sequence (.clk(clk), .rst_n(r
 bind top_readout cnla_xcheck_probe #(.WIDTH(10)) q_slot (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({a1_readout_valid, a1_readout_id, a1_readout_bin}));
 bind top_readout cnla_xcheck_probe #(.WIDTH(10)) d_slot (.clk(clk), .rst_n(rst_n), .care(1'b1),
   .value(!rst_n ? 10'd0 : {readout_grant, slot_id, slot_bin}));
-bind top_readout cnla_xcheck_probe #(.WIDTH(2)) out_sequence (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({readout_request, hist_open}));
+bind top_readout cnla_xcheck_probe #(.WIDTH(3)) out_sequence (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value({readout_request, readout_first, hist_open}));
 
 // Histograms: read-out stages and SRAM controls, addresses while enabled
 bind top_histogram cnla_xcheck_probe #(.WIDTH(9)) q_stages (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({readout_valid[8:2], a9_valid, a9_readout}));
@@ -261,17 +262,17 @@ bind top_histogram cnla_xcheck_probe #(.WIDTH(8)) d_address (.clk(clk), .rst_n(r
 bind top_histogram cnla_xcheck_probe #(.WIDTH(2)) out_record (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({record_valid, readout_busy}));
 
 // Side record queue
-bind top_side_queue cnla_xcheck_probe #(.WIDTH(16)) q_evictions (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({evict_mask, first_way}));
-bind top_side_queue cnla_xcheck_probe #(.WIDTH(16)) d_evictions (.clk(clk), .rst_n(rst_n), .care(1'b1),
-  .value(!rst_n ? 16'd0 : {next_mask, next_mask & (~next_mask + 8'd1)}));
+bind top_side_queue cnla_xcheck_probe q_eviction (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(eviction_queued));
+bind top_side_queue cnla_xcheck_probe d_eviction (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? 1'b0 : (scrub_evict_valid | (eviction_queued & ~evict_write))));
 bind top_side_queue cnla_xcheck_probe #(.WIDTH(9)) q_drops (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({drops_running, drop_port, queued}));
 bind top_side_queue cnla_xcheck_probe #(.WIDTH(9)) d_drops (.clk(clk), .rst_n(rst_n), .care(1'b1),
   .value(!rst_n ? 9'd0
          : {drops_command ? 4'b1000
             : (drop_write ? {(drop_port == 3'd7) ? 1'b0 : drops_running, drop_port + 3'd1} : {drops_running, drop_port}),
-            queued_next}));
-bind top_side_queue cnla_xcheck_probe #(.WIDTH(4)) out_writes (.clk(clk), .rst_n(rst_n), .care(1'b1),
-  .value({side_write, evict_write, drop_write, scrub_empty}));
+            5'(scrub_evict_valid | (eviction_queued & ~evict_write)) + (drops_running ? 5'd8 - 5'(drop_port) : 5'd0)}));
+bind top_side_queue cnla_xcheck_probe #(.WIDTH(3)) out_writes (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value({side_write, evict_write, drop_write}));
 
 // Drop totals: the update strobes only, since the totals are record data
 bind top_drop_totals cnla_xcheck_probe #(.WIDTH(8)) en_update (.clk(clk), .rst_n(rst_n), .care(1'b1),
@@ -291,14 +292,69 @@ bind top_export cnla_xcheck_probe q_last (.clk(clk), .rst_n(rst_n), .care(exp_tv
 bind top_export cnla_xcheck_probe d_last (.clk(clk), .rst_n(rst_n), .care(load),
   .value(~(head[REC_TYPE_LO +: 4] == REC_HISTOGRAM && head[REC_INDEX_LO +: 8] != 8'hFF)));
 
-// Update pipeline: scrubber, slot kinds, retired write and SRAM controls
-bind top_update cnla_xcheck_probe #(.WIDTH($bits(scrub_timer))) q_scrub_timer (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(scrub_timer));
-bind top_update cnla_xcheck_probe #(.WIDTH($bits(scrub_timer))) d_scrub_timer (.clk(clk), .rst_n(rst_n), .care(1'b1),
-  .value((!rst_n || sweep_active || scrub_timer_done) ? '0 : scrub_timer + 1'b1));
-bind top_update cnla_xcheck_probe #(.WIDTH(9)) q_scrub (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({scrub_pending, scrub_set}));
-bind top_update cnla_xcheck_probe #(.WIDTH(9)) d_scrub (.clk(clk), .rst_n(rst_n), .care(1'b1),
-  .value(!rst_n ? 9'd0
-         : {a1_scrub ? 1'b0 : ((scrub_timer_done && !sweep_active) ? 1'b1 : scrub_pending), a1_scrub ? scrub_set + 8'd1 : scrub_set}));
+// Scrub step: pacing, owed steps, step number and phase
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH($bits(timer))) q_timer (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(timer));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH($bits(timer))) d_timer (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value((!rst_n || sweep_active || start) ? '0 : timer + 1'b1));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(10)) q_owed (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(owed));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(10)) d_owed (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? 10'd0
+         : ((start && !take && owed != 10'h3FF) ? owed + 10'd1 : ((take && !start) ? owed - 10'd1 : owed))));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(19)) q_step (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({step_rank, step_set, step_way}));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(11)) d_step (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? 11'd0
+         : (advance ? {step_rank + 3'd1, (step_rank == 3'd7) ? step_set + 8'd1 : step_set} : {step_rank, step_set})));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(3)) q_phase (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(phase));
+
+// The decision is written out as a chain of conditionals, since the step's own if chain
+// would hide an unknown compare with the slots ahead
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(3)) d_phase (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? STEP_IDLE
+         : (phase == STEP_IDLE) ? (admit ? STEP_READ : (ask_scrub ? STEP_SLOT : STEP_IDLE))
+         : (phase == STEP_READ) ? STEP_WORD
+         : (phase == STEP_WORD) ? STEP_DECIDE
+         : (phase == STEP_DECIDE)
+           ? ((over_a5 ? idle_a5
+               : over_a7 ? idle_age(difference_a7)
+               : over_a9 ? idle_age(difference_a9)
+               : (word_valid & idle_age(difference_word))) ? STEP_PENDING : STEP_IDLE)
+         : (phase == STEP_PENDING) ? (pending_done ? STEP_IDLE : STEP_PENDING)
+         : (phase == STEP_SLOT) ? (scrub_done ? STEP_IDLE : STEP_SLOT)
+         : STEP_IDLE));
+
+// Scrub step: admission, fallback requests, the word read and the pending invalidation
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(9)) en_turns (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value({ready, blocked, admit, ask_scrub, pending_turn, owner_write, way_busy, ask_empty, write_now}));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH($bits(waits))) q_waits (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(waits));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH($bits(waits))) d_waits (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? '0
+         : (slot_odd ? waits
+            : (((ready && blocked) || (pending_turn && way_busy && !owner_write))
+               ? ((waits != WAIT_WIDTH'(WAIT_LIMIT)) ? waits + 1'b1 : waits) : '0))));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(3)) q_fallback (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value({fallback_request, fallback_scrub, empty_asked}));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(3)) d_fallback (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? 3'd0
+         : {(ask_scrub || ask_empty) ? 1'b1 : (!slot_odd ? 1'b0 : fallback_request),
+            (ask_scrub || ask_empty) ? ask_scrub : fallback_scrub,
+            ask_empty ? 1'b1 : ((phase != STEP_PENDING) ? 1'b0 : empty_asked)}));
+bind top_scrub_step cnla_xcheck_probe en_step_time (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(admit || (fallback_request && fallback_scrub && !slot_odd)));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(20)) q_check (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({check_set, check_way, since}));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(20)) d_check (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? 20'd0
+         : (admit ? {step_set, step_way, 4'd1} : {check_set, check_way, (since != 4'hF) ? since + 4'd1 : since})));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(4)) q_word (.clk(clk), .rst_n(rst_n), .care(phase == STEP_DECIDE),
+  .value({word_valid, set_a5, set_a7, set_a9}));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(4)) d_word (.clk(clk), .rst_n(rst_n), .care(phase == STEP_WORD),
+  .value({read_word[ENTRY_VALID], a4_table & (a4_set == check_set), a6_table & (a6_set == check_set),
+          a8_table & (a8_set == check_set)}));
+bind top_scrub_step cnla_xcheck_probe q_hold (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(hold));
+bind top_scrub_step cnla_xcheck_probe d_hold (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(!rst_n ? 1'b0 : (drop_now | write_now)));
+bind top_scrub_step cnla_xcheck_probe #(.WIDTH(23)) out_step (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value({read_next, invalidate_next, evict_valid, advance, overlay_next, overlay_above}));
+
+// Update pipeline: slot kinds, retired write and SRAM controls
 bind top_update cnla_xcheck_probe #(.WIDTH(16)) q_slots (.clk(clk), .rst_n(rst_n), .care(1'b1),
   .value({a2_table, a3_table, a4_table, a5_table, a6_table, a7_table, a8_table, a9_table,
           a2_scrub, a3_scrub, a4_scrub, a5_scrub, a6_scrub, a7_scrub, a8_scrub, a9_scrub}));
@@ -313,11 +369,38 @@ bind top_update cnla_xcheck_probe #(.WIDTH(10)) en_stages (.clk(clk), .rst_n(rst
 bind top_update cnla_xcheck_probe #(.WIDTH(16)) q_way_controls (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({way_enable, way_write}));
 bind top_update cnla_xcheck_probe #(.WIDTH(16)) d_way_controls (.clk(clk), .rst_n(rst_n), .care(1'b1),
   .value(!rst_n ? 16'hFFFF : {next_enable, next_write}));
-bind top_update cnla_xcheck_probe #(.WIDTH(16)) q_way_address (.clk(clk), .rst_n(rst_n), .care(|way_enable),
-  .value({way_address_west, way_address_east}));
-bind top_update cnla_xcheck_probe #(.WIDTH(8)) d_way_address (.clk(clk), .rst_n(rst_n), .care(!rst_n || (|next_enable)),
-  .value(!rst_n ? 8'd0 : next_address));
+
+// Each way's address counts only while that way is enabled, so the others are masked to 0
+bind top_update cnla_xcheck_probe #(.WIDTH(64)) q_way_address (.clk(clk), .rst_n(rst_n), .care(|way_enable),
+  .value(way_address & {{8{way_enable[7]}}, {8{way_enable[6]}}, {8{way_enable[5]}}, {8{way_enable[4]}},
+                        {8{way_enable[3]}}, {8{way_enable[2]}}, {8{way_enable[1]}}, {8{way_enable[0]}}}));
+bind top_update cnla_xcheck_probe #(.WIDTH(64)) d_way_address (.clk(clk), .rst_n(rst_n), .care(!rst_n || (|next_enable)),
+  .value(!rst_n ? 64'd0
+         : {{8{next_enable[7]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[7] || step_invalidate[7]) ? step_address : a8_set))),
+            {8{next_enable[6]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[6] || step_invalidate[6]) ? step_address : a8_set))),
+            {8{next_enable[5]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[5] || step_invalidate[5]) ? step_address : a8_set))),
+            {8{next_enable[4]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[4] || step_invalidate[4]) ? step_address : a8_set))),
+            {8{next_enable[3]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[3] || step_invalidate[3]) ? step_address : a8_set))),
+            {8{next_enable[2]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[2] || step_invalidate[2]) ? step_address : a8_set))),
+            {8{next_enable[1]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[1] || step_invalidate[1]) ? step_address : a8_set))),
+            {8{next_enable[0]}} & (next_sweep_active ? next_sweep_address : (slot_odd ? a1_set
+                                    : ((step_read[0] || step_invalidate[0]) ? step_address : a8_set)))}));
+bind top_update cnla_xcheck_probe #(.WIDTH(8)) q_entry_valid (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(way_entry_valid));
+bind top_update cnla_xcheck_probe #(.WIDTH(8)) d_entry_valid (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value({8{next_write_data & a8_write_entry[ENTRY_VALID]}} & ~step_invalidate));
+
+// Update pipeline: the step's invalidation over A4, way choice, forwarding and outcomes
+bind top_update cnla_xcheck_probe #(.WIDTH(8)) q_a4_invalidate (.clk(clk), .rst_n(rst_n), .care(a4_slot), .value(a4_invalidate));
+bind top_update cnla_xcheck_probe #(.WIDTH(8)) d_a4_invalidate (.clk(clk), .rst_n(rst_n), .care(a3_slot), .value(a3_invalidate));
 bind top_update cnla_xcheck_probe #(.WIDTH(8)) q_a4_way (.clk(clk), .rst_n(rst_n), .care(a4_table), .value(a4_way));
+bind top_update cnla_xcheck_probe #(.WIDTH(8)) q_a4_scrub_way (.clk(clk), .rst_n(rst_n), .care(a4_scrub), .value(a4_scrub_idle));
 bind top_update cnla_xcheck_probe #(.WIDTH(8)) q_a5_rules (.clk(clk), .rst_n(rst_n), .care(a5_table), .value({a5_hit, a5_evict, a5_hit_source, a5_forward}));
 bind top_update cnla_xcheck_probe #(.WIDTH(3)) q_a8_outcome (.clk(clk), .rst_n(rst_n), .care(a8_table), .value({a8_evict, a8_join, a8_cut}));
 bind top_update cnla_xcheck_probe #(.WIDTH(8)) q_a8_way (.clk(clk), .rst_n(rst_n), .care(a8_slot), .value(a8_way));
@@ -327,4 +410,3 @@ bind top_update cnla_xcheck_probe #(.WIDTH(4)) out_strobes (.clk(clk), .rst_n(rs
   .value({hist_read, hist_update, record_valid, scrub_evict_valid}));
 bind top_update cnla_xcheck_probe #(.WIDTH(9)) out_hist_read (.clk(clk), .rst_n(rst_n), .care(hist_read), .value({hist_read_id, hist_read_bin}));
 bind top_update cnla_xcheck_probe #(.WIDTH(9)) out_hist_update (.clk(clk), .rst_n(rst_n), .care(hist_update), .value({hist_id, hist_bin}));
-bind top_update cnla_xcheck_probe #(.WIDTH(8)) out_scrub_mask (.clk(clk), .rst_n(rst_n), .care(scrub_evict_valid), .value(scrub_evict_mask));
