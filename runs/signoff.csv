@@ -1,19 +1,19 @@
 name,figure,value
-cnla_port,bench_core_cycles_per_event,2.0002
+cnla_port,bench_core_cycles_per_event,2
 cnla_port,bench_deskew_counts,2
-cnla_port,cell_area_um2,1855.12
-cnla_port,core_area_um2,3219.26
-cnla_port,die_area_um2,3469.34
+cnla_port,cell_area_um2,1892.64
+cnla_port,core_area_um2,3299.51
+cnla_port,die_area_um2,3552.39
 cnla_port,excepted_endpoints,352
 cnla_port,exceptions,15
-cnla_port,hold_slack_ns,0.006091
+cnla_port,hold_slack_ns,0.008263
 cnla_port,max_delays_ns,1.35
 cnla_port,period_ns,0.8889
-cnla_port,power_mw,1.28124
-cnla_port,setup_slack_ns,0.047719
+cnla_port,power_mw,1.30553
+cnla_port,setup_slack_ns,0.043633
 cnla_port,synth_cells,7666
 cnla_port,timed_endpoints,16148
-cnla_port,wire_length_um,51712
+cnla_port,wire_length_um,52020.6
 cnla_top,bench_core_cycles_per_event,2.0002
 cnla_top,bench_deskew_counts,2
 cnla_top,cell_area_um2,7796.73
