@@ -209,5 +209,14 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``layout_outline_mac_edge``
+     - both
+     - GDS, ECO stage included (final layouts of the closure)
+     - +8.4 (top, flow, scan_out[27]); +32.0 (partition)
+     - 0
+     - +8.1 (top), +9.1 (partition)
+     - 0
+     - 0
+     - 7,775 (top cells, taps included); 1,911 (partition)
 
 Each run has a record of its own in this folder, under the run's name.
