@@ -64,18 +64,10 @@ name = "mac*_tready"
 modes = ["scan"]
 output_ns = [0.120, 2.000]
 
+# The top's own chains, scan_out[32] to [35], keep a minimum of 0 in the
+# constraints, within this bound
 [[timing.port]]
-name = "scan_out[[][0-9]]"
-modes = ["scan"]
-output_ns = [0.120, 2.000]
-
-[[timing.port]]
-name = "scan_out[[][12][0-9]]"
-modes = ["scan"]
-output_ns = [0.120, 2.000]
-
-[[timing.port]]
-name = "scan_out[[]3[01]]"
+name = "scan_out*"
 modes = ["scan"]
 output_ns = [0.120, 2.000]
 
