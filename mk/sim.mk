@@ -27,7 +27,7 @@ SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
   -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: sim sim-build sim-4state
+.PHONY: sim sim-build sim-scrub sim-4state
 
 sim-build: $(SIM_BUILD)/obj/bench
 
@@ -36,9 +36,16 @@ $(SIM_BUILD)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	$(SIM_VERILATOR) --top-module cnla_tb -Mdir $(SIM_BUILD)/obj -o bench $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
 	  > $(SIM_BUILD)/build.log 2>&1 || (tail -20 $(SIM_BUILD)/build.log; exit 1)
 
-# Run every entry as the sign-off does, the core period last
-sim: $(SIM_BUILD)/obj/bench
-	@failed=0; \
+# Full-count runs of the scrub step, too long for the sign-off's bench budget. Each waits
+# about 8.4 million cycles for its entries to become idle, and takes several minutes.
+define SIM_LONG_RUNS
++test=scrub +seed=21
++test=backpressure +seed=22
+endef
+export SIM_LONG_RUNS
+
+# Run each line of a list as the sign-off does, the core period last: $(call SIM_LOOP,list)
+SIM_LOOP = failed=0; \
 	while read -r args; do \
 	  [ -n "$$args" ] || continue; \
 	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
@@ -49,9 +56,15 @@ sim: $(SIM_BUILD)/obj/bench
 	  figures=$$(grep '^FIGURE' $$log | cut -d' ' -f2- | tr '\n' ' '); \
 	  printf '%-60s %-12s %6s s  %s\n' "$$name" "$${verdict:-NO VERDICT}" "$$cpu" "$$figures"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1)); \
-	done <<< "$$SIM_RUNS"; \
+	done <<< "$$$(1)"; \
 	echo "$$failed run(s) failed"; \
 	[ $$failed -eq 0 ]
+
+sim: $(SIM_BUILD)/obj/bench
+	@$(call SIM_LOOP,SIM_RUNS)
+
+sim-scrub: $(SIM_BUILD)/obj/bench
+	@$(call SIM_LOOP,SIM_LONG_RUNS)
 
 # Four-state start: no control register, next-state value or control output may be
 # unknown once its domain's reset has ended. The checker is bound into the RTL here only,

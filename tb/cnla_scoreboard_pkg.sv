@@ -43,6 +43,7 @@ package cnla_scoreboard_pkg;
     longint time_low;
     longint time_high;
     longint deadline_ps;
+    longint step;
     string what;
   endclass
 
@@ -123,6 +124,10 @@ package cnla_scoreboard_pkg;
     candidate candidates[$];
 
     bit lazy;
+    bit lazy_port[8];
+    int drop_slack;
+    bit [31:0] drop_last_seen[8];
+    int optional_drop_groups;
     pending_t pending[8][$];
     bit [15:0] drop_count[8];
     frame held[8][$];
@@ -220,6 +225,10 @@ package cnla_scoreboard_pkg;
         end
       end
       lazy = 0;
+      foreach (lazy_port[p]) lazy_port[p] = 0;
+      drop_slack = 0;
+      optional_drop_groups = 0;
+      foreach (drop_last_seen[p]) drop_last_seen[p] = 0;
       errors = 0;
       bench_errors = 0;
       records_seen = 0;
@@ -316,12 +325,14 @@ package cnla_scoreboard_pkg;
       rx_release_ps[port].push_back(time_ps);
     endfunction
 
-    function void set_lazy(bit on, longint time_ps);
+    // Learn the grant order of some ports from their records, where their buffers drop events
+    function void set_lazy(bit on, longint time_ps, bit [7:0] ports = 8'hFF);
       action step;
       step = new();
       step.kind = ACTION_LAZY;
       step.time_ps = time_ps;
       step.flag = on;
+      step.port = ports;
       actions.push_back(step);
     endfunction
 
@@ -578,7 +589,15 @@ package cnla_scoreboard_pkg;
           expected.time_high = longint'(step.step_time) + step_slip + 6;
           expected.deadline_ps = step.time_ps + longint'((step_slip + 40) * 2.0 * 444.45);
           expected.what = $sformatf("step %0d (set %0d rank %0d, time %0d)", step.step, set, rank, step.step_time);
-          c.evictions.push_back(expected);
+          expected.step = step.step;
+
+          // Keep step order, since a step placed after a frame can be applied after later steps
+          begin
+            int at;
+            at = c.evictions.size();
+            while (at > 0 && c.evictions[at - 1].step > expected.step) at--;
+            c.evictions.insert(at, expected);
+          end
         end
       end
       if (verbose && produced.size() > 0) $display("%0d ps: step %0d evicts set %0d rank %0d", step.time_ps, step.step, set, rank);
@@ -616,8 +635,14 @@ package cnla_scoreboard_pkg;
       model_record drop_records[$];
       expected_record expected;
       bit [127:0] care;
+      bit maybe;
       care = '1;
       care[119:96] = 0;
+
+      // A read-out may still run while its records are awaited, and the new command is then ignored
+      maybe = c.histograms.size() > 0 || c.drops.size() > 0;
+      if (maybe && request[1:0] != 0) bench_error($sformatf("histogram read-out of frame %0d while a read-out may run", source.serial));
+      if (maybe && c == preferred()) optional_drop_groups++;
       c.model.take_readout(request, histogram_records, drop_records);
       foreach (histogram_records[i]) begin
         expected = new();
@@ -634,6 +659,9 @@ package cnla_scoreboard_pkg;
         expected.care = care;
         expected.last = 1;
         expected.window_from_ps = source.eof_ps;
+        expected.optional = maybe;
+        expected.time_low = drop_records[i].word[31:0];
+        if (drop_slack > 0) expected.care[31:0] = 0;
         expected.what = $sformatf("read-out requested by frame %0d", source.serial);
         c.drops.push_back(expected);
       end
@@ -668,7 +696,7 @@ package cnla_scoreboard_pkg;
       if (found == null) return;
       found.port = p;
       if (status == FRAME_CERTAIN) events_by_phase[item.phase] = events_by_phase.exists(item.phase) ? events_by_phase[item.phase] + 1 : 1;
-      if (lazy) begin
+      if (lazy_port[p]) begin
         if (status != FRAME_CERTAIN) bench_error($sformatf("frame %0d is uncertain while grants are learned from records", item.serial));
         entry.item = found;
         entry.source = item;
@@ -687,9 +715,22 @@ package cnla_scoreboard_pkg;
       bit [16:0] dropped;
       pending_t entry;
       p = word[122:120];
-      if (word[127:124] != RECORD_JOIN && word[127:124] != RECORD_CUT) return;
+      if (!lazy_port[p]) return;
       found = -1;
-      foreach (pending[p][i]) if (found < 0 && pending[p][i].item.key == word[63:0]) found = i;
+      if (word[127:124] == RECORD_JOIN || word[127:124] == RECORD_CUT) begin
+        foreach (pending[p][i]) if (found < 0 && pending[p][i].item.key == word[63:0]) found = i;
+      end else if (word[127:124] == RECORD_EVICTION) begin
+        // An event's eviction names its set and carries its stamp, as one of the live alignments gives it
+        foreach (pending[p][i]) begin
+          bit [31:0] hash;
+          hash = key_hash(pending[p][i].item.key);
+          if (found < 0 && hash[7:0] == word[71:64]) begin
+            foreach (candidates[c]) begin
+              if (candidates[c].alive && stamp_of(candidates[c], pending[p][i].source) == word[119:96]) found = i;
+            end
+          end
+        end
+      end
       if (found < 0) return;
       for (int i = 0; i < found; i++) begin
         dropped = {1'b0, drop_count[p]} + 1;
@@ -768,6 +809,17 @@ package cnla_scoreboard_pkg;
             c.failure = $sformatf("expected %s from %s, got %s", record_text(expected.word), expected.what, record_text(word));
             return 0;
           end
+
+          // With drops in flight a total may count events granted after its command
+          if (word[127:124] == RECORD_DROP && drop_slack > 0) begin
+            if (longint'(word[31:0]) < expected.time_low - drop_slack || longint'(word[31:0]) > expected.time_low + drop_slack
+                || word[31:0] < drop_last_seen[p]) begin
+              c.failure = $sformatf("%s from %s: total outside %0d +- %0d or below %0d", record_text(word), expected.what,
+                                    expected.time_low, drop_slack, drop_last_seen[p]);
+              return 0;
+            end
+            if (c == preferred()) drop_last_seen[p] = word[31:0];
+          end
           count_low = time_count_at(c, expected.window_from_ps) - 6;
           count_high = time_count_at(c, time_ps) + 6;
           if (longint'(seen_time) < count_low || longint'(seen_time) > count_high) begin
@@ -786,7 +838,7 @@ package cnla_scoreboard_pkg;
 
     function void handle_record(action step);
       int alive;
-      if (lazy) learn_from_record(step.word);
+      learn_from_record(step.word);
       alive = 0;
       foreach (candidates[i]) begin
         if (!candidates[i].alive) continue;
@@ -834,7 +886,7 @@ package cnla_scoreboard_pkg;
             end
           end
         end
-        if (c.alive && (c.histograms.size() > 0 || c.drops.size() > 0)) begin
+        if (c.alive && (c.histograms.size() > 0 || (c.drops.size() > 0 && !ignored_drops_only(c)))) begin
           c.alive = 0;
           c.failure = "read-out records not seen before core reset";
         end
@@ -846,8 +898,16 @@ package cnla_scoreboard_pkg;
       deferred_checks.delete();
       check_after.delete();
       checks_applied.delete();
+      optional_drop_groups = 0;
+      foreach (drop_last_seen[p]) drop_last_seen[p] = 0;
       foreach (last_set_event_ps[i]) live_check_ps[i] = -64'sd1_000_000_000;
       if (live_count() == 0) report_all_dead();
+    endfunction
+
+    // Totals still awaited that read-outs ignored as a whole account for. Interchangeable groups are matched in
+    // arrival order, so only their number is held.
+    function bit ignored_drops_only(candidate c);
+      return c.drops.size() % 8 == 0 && c.drops.size() / 8 <= optional_drop_groups;
     endfunction
 
     function int live_count();
@@ -903,14 +963,17 @@ package cnla_scoreboard_pkg;
           pending[step.port].delete();
         end
         ACTION_LAZY: begin
-          if (!step.flag) begin
-            for (int p = 0; p < 8; p++) begin
+          for (int p = 0; p < 8; p++) begin
+            if (!step.port[p]) continue;
+            if (!step.flag) begin
               if (verbose && pending[p].size() > 0) $display("grant order: %0d events of port %0d left no record", pending[p].size(), p);
               foreach (pending[p][i]) drop_count[p] = drop_count[p] == 16'hFFFF ? drop_count[p] : drop_count[p] + 1;
               pending[p].delete();
             end
+            lazy_port[p] = step.flag;
           end
-          lazy = step.flag;
+          lazy = 0;
+          foreach (lazy_port[p]) if (lazy_port[p]) lazy = 1;
         end
         default: ;
       endcase
@@ -984,7 +1047,7 @@ package cnla_scoreboard_pkg;
           c.alive = 0;
           c.failure = $sformatf("missing %0d histogram records, first %s", c.histograms.size(), record_text(c.histograms[0].word));
         end
-        if (c.alive && c.drops.size() > 0) begin
+        if (c.alive && c.drops.size() > 0 && !ignored_drops_only(c)) begin
           c.alive = 0;
           c.failure = $sformatf("missing %0d drop total records, first %s", c.drops.size(), record_text(c.drops[0].word));
         end

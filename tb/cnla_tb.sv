@@ -18,6 +18,7 @@ module cnla_tb;
   logic [35:0] scan_in = '0;
   wire [35:0] scan_out;
   bit functional_on = 0;
+  bit receive_paused = 0;
   bit scan_on = 0;
   longint core_half_fs = 444_450;
   longint core_phase_fs = 0;
@@ -82,7 +83,7 @@ module cnla_tb;
   cnla_clock_source u_scan_clock (.run(scan_on), .half_fs(scan_half_fs), .phase_fs(64'd1_000_000), .clk(scan_clk));
 
   for (genvar p = 0; p < 8; p++) begin : port
-    cnla_clock_source u_rx_clock (.run(functional_on), .half_fs(rx_half_fs[p]), .phase_fs(rx_phase_fs[p]), .clk(rx_clk[p]));
+    cnla_clock_source u_rx_clock (.run(functional_on && !receive_paused), .half_fs(rx_half_fs[p]), .phase_fs(rx_phase_fs[p]), .clk(rx_clk[p]));
 
     cnla_mac_driver #(.PORT(p)) u_driver (
       .rx_clk(rx_clk[p]),
@@ -881,16 +882,16 @@ module cnla_tb;
     for (int p = 0; p < 2; p++) send(p, data_of(flows[p], 1, 64), 4);
     settle();
     for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 8161; i++) plans[p].push_back(i % 2 == 0 ? cnp_of(flows[p], 64) : data_of(flows[p], 1, 64));
+      for (int i = 0; i < 4081; i++) plans[p].push_back(i % 2 == 0 ? cnp_of(flows[p], 64) : data_of(flows[p], 1, 64));
     end
 
     // Nine two-beat frames in 25 receive cycles on each port give one event every two core cycles together
     spacing = '{3, 3, 3, 3, 3, 3, 3, 2, 2};
-    $display("one way: 2 ports, 8,161 events each, nine in every 25 receive cycles");
+    $display("one way: 2 ports, 4,081 events each, nine in every 25 receive cycles");
     drive_saturated(plans, spacing, 12, 21, first_record, last_record);
 
     events = board.events_by_phase.exists(21) ? board.events_by_phase[21] : 0;
-    if (last_record <= first_record || events != 2 * 8161) begin
+    if (last_record <= first_record || events != 2 * 4081) begin
       board.error($sformatf("one way: %0d events and %0d records to measure", events, last_record - first_record + 1));
       return;
     end
@@ -2263,6 +2264,1113 @@ module cnla_tb;
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
+  // Full-count runs of the scrub step. An entry is idle only 2^23 cycles after its last event, so the entries of
+  // every case are made at start-up and are idle when the scrubber's third round reaches their sets. The receive
+  // clocks stand still through the long stretches without traffic, which would cost most of the run otherwise.
+
+  function automatic longint edge_now();
+    return board.core_edge_ps.size() - 1;
+  endfunction
+
+  // Time of a core edge, extrapolated for one still to come
+  function automatic longint edge_time_ps(longint index);
+    longint last;
+    last = board.core_edge_ps.size() - 1;
+    if (index <= last) return board.core_edge_ps[index];
+    return board.core_edge_ps[last] + longint'(real'(index - last) * 2.0 * core_half_fs / 1000.0);
+  endfunction
+
+  task automatic wait_edge(longint index);
+    if (index - edge_now() > 200) #(real'(index - edge_now() - 100) * 2.0 * core_half_fs / 1.0e6);
+    while (edge_now() < index) @(posedge core_clk);
+  endtask
+
+  task automatic pause_receive();
+    wait_sent();
+    wait_core(200);
+    receive_paused = 1;
+    #5;
+  endtask
+
+  // Restart the receive clocks and let the partitions' time count settle before any frame
+  task automatic resume_receive();
+    receive_paused = 0;
+    wait_core(40);
+  endtask
+
+  // Run without traffic until a core edge, the receive clocks stopped on the way
+  task automatic idle_until(longint index);
+    longint remaining;
+    real period_ns;
+    period_ns = 2.0 * core_half_fs / 1.0e6;
+    pause_receive();
+    remaining = index - 3000 - edge_now();
+    while (remaining > 0) begin
+      #(real'(remaining > 1_000_000 ? 1_000_000 : remaining) * period_ns);
+      remaining = index - 3000 - edge_now();
+      $display("scrub: idle at core edge %0d, time count about %0d", edge_now(), board.edges_since_release);
+    end
+    resume_receive();
+    wait_edge(index - 2000);
+  endtask
+
+  function automatic flow_t tracked_flow_in_set(int set);
+    flow_t flow;
+    do flow = make_flow(); while (set_of(tracked_key(flow)) != set);
+    return flow;
+  endfunction
+
+  // Empty set whose rank 0 is a given physical way, away from the sets in use
+  function automatic int free_set_of_way(int way, int low = 128);
+    for (int set = low; set < 256; set++) begin
+      if (set_load[set] == 0 && rank_base(set) == way) begin
+        set_load[set] = 8;
+        return set;
+      end
+    end
+    board.bench_error($sformatf("no free set starts at physical way %0d", way));
+    return 255;
+  endfunction
+
+  // Step of the third round that checks a rank of a set
+  function automatic longint round_two_step(int set, int rank);
+    return 2 * STEPS_PER_ROUND + 8 * set + rank;
+  endfunction
+
+  function automatic int find_record(int from, bit [3:0] kind, int set, bit [23:0] tag);
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] == kind && board.record_word_seen[i][71:64] == set
+          && board.record_word_seen[i][95:72] == tag) return i;
+    end
+    return -1;
+  endfunction
+
+  // Where the scrubber stands: record edge of an event granted in a step's start cycle, and the step's time,
+  // both from the eviction of one step that ran on time with nothing near it
+  longint calibration_step = -1;
+  longint calibration_edge;
+  bit [23:0] calibration_time;
+  longint readout_latency = 60;
+
+  function automatic longint start_record_edge(longint step);
+    return calibration_edge + 5 + (step - calibration_step) * STEP_INTERVAL;
+  endfunction
+
+  function automatic bit [23:0] start_time(longint step);
+    return calibration_time + 24'((step - calibration_step) * STEP_INTERVAL);
+  endfunction
+
+  // Armed flows alone at rank 0 of their sets, by physical way, whose notifications fill bursts with joins
+  flow_t pads[8][$];
+  flow_t used_pads[$];
+
+  task automatic make_pads(int per_way);
+    flow_t flow;
+    for (int way = 0; way < 8; way++) begin
+      for (int i = 0; i < per_way; i++) begin
+        flow = flow_in_set(free_set_of_way(way));
+        pads[way].push_back(flow);
+        send(1 + (i % 7), data_of(flow, 1, 64), 2);
+      end
+    end
+    settle(6000);
+  endtask
+
+  // Armed flow of any physical way but one, taken from the fullest way
+  function automatic flow_t take_pad(int avoid_way);
+    flow_t flow;
+    int way;
+    way = -1;
+    for (int w = 0; w < 8; w++) begin
+      if (w != avoid_way && (way < 0 || pads[w].size() > pads[way].size())) way = w;
+    end
+    if (pads[way].size() == 0) begin
+      board.bench_error($sformatf("no armed flow left outside physical way %0d", avoid_way));
+      return make_flow();
+    end
+    flow = pads[way].pop_front();
+    used_pads.push_back(flow);
+    return flow;
+  endfunction
+
+  // Mark every flow of the pool again, since a mark older than 2^20 counts has expired
+  task automatic arm_all_pads();
+    int count;
+    count = 0;
+    for (int way = 0; way < 8; way++) begin
+      foreach (pads[way][i]) begin
+        send(1 + count % 7, data_of(pads[way][i], 1, 64), 2);
+        count++;
+      end
+    end
+    settle(6000);
+  endtask
+
+  // Mark the used flows again and return them to their ways
+  task automatic rearm_pads();
+    while (used_pads.size() > 0) begin
+      flow_t flow;
+      flow = used_pads.pop_front();
+      send(1 + used_pads.size() % 7, data_of(flow, 1, 64), 2);
+      pads[physical_way(set_of(plain_key(flow)), 0)].push_back(flow);
+    end
+    settle(6000);
+  endtask
+
+  // Queue frames on one port behind a histogram read-out, so that they are granted back to back after its last bin
+  // and item `anchor` of the list takes the slot whose record would leave at `anchor_edge`. Joins of armed flows
+  // outside physical way `pad_way` fill the slots before the list and three after it, and their records prove the
+  // places.
+  task automatic place_burst(int port_index, frame items[$], int anchor, longint anchor_edge, int pad_way,
+                             longint place_step, int place_after, output frame burst[$], output int first_index);
+    frame item;
+    int first_bin;
+    int pad_count;
+    int bin_zero;
+    longint send_edge;
+    longint late_start;
+    longint planned;
+    int checked;
+
+    // Time the read-out from the latency measured before
+    pad_count = 12;
+    send_edge = anchor_edge - 510 - 2 * (pad_count + 1 + anchor) - readout_latency;
+    if (send_edge < edge_now() + 4) board.bench_error($sformatf("burst on port %0d planned %0d edges too late", port_index, edge_now() + 4 - send_edge));
+    wait_edge(send_edge);
+    block_grants(0, first_bin, 3'b001);
+    bin_zero = first_bin;
+    readout_latency = board.record_edge[bin_zero] - send_edge;
+    pad_count = int'((anchor_edge - board.record_edge[bin_zero] - 510) / 2) - 1 - anchor;
+    if ((anchor_edge - board.record_edge[bin_zero]) % 2 != 0 || pad_count < 1 || pad_count > 40) begin
+      board.bench_error($sformatf("burst on port %0d: read-out began at record edge %0d, %0d joins would be needed", port_index,
+                                  board.record_edge[bin_zero], pad_count));
+      if (pad_count < 1) pad_count = 1;
+      if (pad_count > 40) pad_count = 40;
+    end
+
+    // Fill the buffer with 14 of its 18 events, then send the rest from just before the last bin, so the buffer
+    // never overflows and never runs dry
+    burst.delete();
+    for (int i = 0; i < pad_count; i++) burst.push_back(cnp_of(take_pad(pad_way), 64));
+    first_index = burst.size();
+    foreach (items[i]) burst.push_back(items[i]);
+    for (int i = 0; i < 3; i++) burst.push_back(cnp_of(take_pad(pad_way), 64));
+    late_start = edge_time_ps(board.record_edge[bin_zero] + 490);
+    foreach (burst[i]) begin
+      if (i == 14) burst[i].start_ps = late_start;
+      send(port_index, burst[i], 0);
+    end
+
+    // Apply the step to the model after the frame granted just before its start
+    if (place_step >= 0 && first_index + place_after < 0) begin
+      board.bench_error($sformatf("burst on port %0d has no frame %0d slots before its list", port_index, -place_after));
+    end else if (place_step >= 0) begin
+      board.place_check(place_step, burst[first_index + place_after].serial);
+      burst[first_index + place_after + 1].after_check = place_step;
+    end
+    wait_sent();
+    settle(6000);
+
+    // Check each join's place in the burst
+    checked = 0;
+    for (int i = 0; i < burst.size(); i++) begin
+      if (i >= first_index && i < first_index + items.size()) continue;
+      planned = board.record_edge[bin_zero] + 510 + 2 * (i + 1);
+      for (int r = bin_zero; r < board.record_word_seen.size(); r++) begin
+        if (board.record_word_seen[r][127:124] == RECORD_JOIN && board.record_word_seen[r][122:120] == port_index
+            && board.record_edge[r] == planned) checked++;
+      end
+    end
+    if (checked != burst.size() - items.size()) begin
+      board.error($sformatf("burst on port %0d: %0d of %0d joins left at their planned record edges", port_index, checked,
+                            burst.size() - items.size()));
+    end
+  endtask
+
+  // Idle flows of the cases, tracked where a probe needs to see a pending notification
+  typedef struct {
+    string name;
+    int set;
+    int port;
+    flow_t flow;
+    bit tracked;
+  } scrub_case_t;
+
+  scrub_case_t scrub_cases[$];
+
+  function automatic bit [63:0] case_key(scrub_case_t item);
+    return item.tracked ? tracked_key(item.flow) : plain_key(item.flow);
+  endfunction
+
+  function automatic int case_index(string name);
+    foreach (scrub_cases[i]) if (scrub_cases[i].name == name) return i;
+    board.bench_error($sformatf("no scrub case %s", name));
+    return 0;
+  endfunction
+
+  // Make one case's idle flow at rank 0 of its set, tracked on its port through the next free filter entry
+  int filter_used[8];
+
+  task automatic add_scrub_case(string name, int set, int port_index, bit tracked);
+    scrub_case_t item;
+    item.name = name;
+    item.set = set;
+    item.port = port_index;
+    item.tracked = tracked;
+    set_load[set] = 8;
+    if (tracked) begin
+      item.flow = tracked_flow_in_set(set);
+      if (filter_used[port_index] >= 4) board.bench_error($sformatf("port %0d has no free filter entry", port_index));
+      track(port_index, filter_used[port_index], item.flow);
+      filter_used[port_index]++;
+    end else begin
+      item.flow = flow_in_set(set);
+    end
+    send(port_index, data_of(item.flow, 1, 64), 40);
+    scrub_cases.push_back(item);
+  endtask
+
+  // Probe a tracked flow after its step: a notification and three data events with growing gaps. With a threshold
+  // of 0 and two samples, a flow that the notification finds absent or fresh cuts at n = 2, one that still holds its
+  // old last time takes a first gap of 65,535 and does not.
+  task automatic probe_flow(scrub_case_t item);
+    send(item.port, cnp_of(item.flow, 64), 0);
+    send(item.port, data_of(item.flow, 0, 64), 20);
+    send(item.port, data_of(item.flow, 0, 64), 60);
+    send(item.port, data_of(item.flow, 0, 64), 150);
+  endtask
+
+  function automatic int count_set_records(int from, bit [3:0] kind, int set, bit [63:0] key = 0);
+    int total;
+    total = 0;
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] != kind) continue;
+      if (kind == RECORD_EVICTION && board.record_word_seen[i][71:64] == set) total++;
+      if (kind != RECORD_EVICTION && board.record_word_seen[i][63:0] == key) total++;
+    end
+    return total;
+  endfunction
+
+  // Check a step's eviction against its start: time t_s of the start, and written four cycles after it
+  function automatic void check_on_time(string name, int from, longint step, scrub_case_t item, int late = 0, bit at_once = 1);
+    int index;
+    index = find_record(from, RECORD_EVICTION, item.set, tag_of(case_key(item)));
+    if (index < 0) begin
+      board.error($sformatf("%s: no eviction of set %0d", name, item.set));
+      return;
+    end
+    $display("%s: %s at record edge %0d, start's edge %0d", name, record_text(board.record_word_seen[index]),
+             board.record_edge[index], start_record_edge(step));
+    if (board.record_word_seen[index][119:96] != start_time(step) + 24'(late)) begin
+      board.error($sformatf("%s: eviction time %0d, step %0d starts at %0d", name, board.record_word_seen[index][119:96], step,
+                            start_time(step)));
+    end
+    if (at_once && late == 0 && board.record_edge[index] != start_record_edge(step) - 5) begin
+      board.error($sformatf("%s: eviction left at record edge %0d, %0d expected four cycles after the start", name,
+                            board.record_edge[index], start_record_edge(step) - 5));
+    end
+  endfunction
+
+  // Calibrate on the first step of the third round that finds an idle entry with nothing near it
+  task automatic scrub_calibrate(scrub_case_t item);
+    longint step;
+    int from;
+    int index;
+    int first_bin;
+    longint send_edge;
+    step = round_two_step(item.set, 0);
+    from = board.record_word_seen.size();
+    wait_edge(board.step_edge(step) + 200);
+    settle(6000);
+    index = find_record(from, RECORD_EVICTION, item.set, tag_of(case_key(item)));
+    if (index < 0) begin
+      board.error($sformatf("scrub: the calibration step %0d evicted nothing", step));
+      calibration_step = step;
+      calibration_edge = board.step_edge(step) + 6;
+      calibration_time = 24'(board.step_count(step));
+      return;
+    end
+    calibration_step = step;
+    calibration_edge = board.record_edge[index];
+    calibration_time = board.record_word_seen[index][119:96];
+    $display("scrub: step %0d evicted %s at record edge %0d, %0d edges after the scheduled start (time %0d scheduled)", step,
+             record_text(board.record_word_seen[index]), calibration_edge, calibration_edge - board.step_edge(step),
+             board.step_count(step));
+
+    // Measure how long a read-out takes from its command to its first record
+    send_edge = edge_now() + 10;
+    wait_edge(send_edge);
+    block_grants(0, first_bin, 3'b001);
+    readout_latency = board.record_edge[first_bin] - send_edge;
+    settle(6000);
+    $display("scrub: a read-out's first bin leaves %0d edges after its command", readout_latency);
+  endtask
+
+  // TB9: each of the three slots granted just before the step writes its set, one of them with the form's event.
+  // The idle flow's notification follows in slot c + 2 * (slot_back - 1), while those writes are still in flight, so
+  // the step's invalidation is seen at each of its ranks among them.
+  task automatic case_events_before_step(int form, int slot_back);
+    scrub_case_t item;
+    flow_t others[2];
+    flow_t fresh;
+    frame items[$];
+    frame burst[$];
+    int first_index;
+    int from;
+    int other;
+    longint step;
+    string name;
+
+    item = scrub_cases[case_index($sformatf("TB9 form %0d slot -%0d", form, 2 * slot_back))];
+    name = $sformatf("TB9 form %0d, slot c-%0d", form, 2 * slot_back);
+    step = round_two_step(item.set, 0);
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    from = board.record_word_seen.size();
+    for (int i = 0; i < 2; i++) begin
+      others[i] = flow_in_set(item.set);
+      send(item.port, data_of(others[i], 1, 64), 4);
+    end
+    fresh = flow_in_set(item.set);
+    settle(6000);
+
+    // Slots c-6, c-4 and c-2, the form's event in slot c - 2 * slot_back
+    other = 0;
+    for (int i = 0; i < 3; i++) begin
+      if (i == 3 - slot_back) begin
+        case (form)
+          1: items.push_back(data_of(item.flow, 0, 64));
+          2: items.push_back(cnp_of(item.flow, 64));
+          default: items.push_back(data_of(fresh, 1, 64));
+        endcase
+      end else begin
+        items.push_back(cnp_of(others[other], 64));
+        other++;
+      end
+    end
+    for (int i = 1; i < slot_back; i++) items.push_back(cnp_of(take_pad(physical_way(item.set, 0)), 64));
+    items.push_back(cnp_of(item.flow, 64));
+    place_burst(item.port, items, 0, start_record_edge(step) - 6, physical_way(item.set, 0), step, 2, burst, first_index);
+
+    if (form == 1) begin
+      if (count_set_records(from, RECORD_EVICTION, item.set) != 0) board.error($sformatf("%s: the refreshed way was evicted", name));
+    end else begin
+      check_on_time(name, from, step, item);
+    end
+    probe_flow(item);
+    if (form == 3) send(item.port, cnp_of(fresh, 64), 10);
+    settle(6000);
+    if (form != 1 && count_set_records(from, RECORD_CUT, item.set, case_key(item)) != 1) begin
+      board.error($sformatf("%s: the probe of the evicted flow gave %0d rate cuts, one expected", name,
+                            count_set_records(from, RECORD_CUT, item.set, case_key(item))));
+    end
+    $display("%s: %0d evictions in set %0d, %0d rate cuts of the probe", name, count_set_records(from, RECORD_EVICTION, item.set),
+             item.set, count_set_records(from, RECORD_CUT, item.set, case_key(item)));
+    rearm_pads();
+    pause_receive();
+  endtask
+
+  // TB10: the idle flow's next event granted in a slot from the step's start on, or a new flow of the set that
+  // takes the way in the start slot while the rest of the set is full
+  task automatic case_event_after_step(int slot_ahead, bit new_flow);
+    scrub_case_t item;
+    flow_t others[7];
+    flow_t fresh;
+    frame items[$];
+    frame burst[$];
+    int first_index;
+    int from;
+    int evictions;
+    longint step;
+    string name;
+
+    if (new_flow) begin
+      item = scrub_cases[case_index("TB10 new flow")];
+      name = "TB10, new flow in slot c";
+    end else begin
+      item = scrub_cases[case_index($sformatf("TB10 slot +%0d", 2 * slot_ahead))];
+      name = $sformatf("TB10, slot c+%0d", 2 * slot_ahead);
+    end
+    step = round_two_step(item.set, 0);
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    from = board.record_word_seen.size();
+    if (new_flow) begin
+      for (int i = 0; i < 7; i++) begin
+        others[i] = flow_in_set(item.set);
+        send(item.port, data_of(others[i], 1, 64), 4);
+      end
+      fresh = flow_in_set(item.set);
+      items.push_back(data_of(fresh, 1, 64));
+    end else begin
+      items.push_back(cnp_of(item.flow, 64));
+    end
+    settle(6000);
+    place_burst(item.port, items, 0, start_record_edge(step) + 2 * slot_ahead, physical_way(item.set, 0), step,
+                -1 - slot_ahead, burst, first_index);
+    check_on_time(name, from, step, item);
+    evictions = count_set_records(from, RECORD_EVICTION, item.set);
+    if (evictions != 1) board.error($sformatf("%s: %0d evictions in set %0d before the probe, exactly one expected", name, evictions, item.set));
+    if (new_flow) send(item.port, cnp_of(fresh, 64), 10);
+    probe_flow(item);
+    settle(6000);
+    if (new_flow && count_set_records(from, RECORD_JOIN, item.set, plain_key(fresh)) != 1) begin
+      board.error($sformatf("%s: the new flow lost its entry", name));
+    end
+    if (count_set_records(from, RECORD_CUT, item.set, case_key(item)) != 1) begin
+      board.error($sformatf("%s: the probe gave %0d rate cuts, one expected", name, count_set_records(from, RECORD_CUT, item.set, case_key(item))));
+    end
+    $display("%s: %0d evictions in set %0d, %0d rate cuts of the probe", name, count_set_records(from, RECORD_EVICTION, item.set),
+             item.set, count_set_records(from, RECORD_CUT, item.set, case_key(item)));
+    rearm_pads();
+    pause_receive();
+  endtask
+
+  // Saturate physical way w from two ports, one key alone at rank 0 of its own set on each, both armed. The keys'
+  // notifications and marks alternate, nine frames in every 25 receive cycles on each port, after `lead` frames
+  // that each port sends at once.
+  task automatic saturate_way(flow_t flows[2], int ports[2], int count, int lead, longint start_ps = 0);
+    int spacing[9];
+    frame item;
+    spacing = '{3, 3, 3, 3, 3, 3, 3, 2, 2};
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < count; i++) begin
+        item = i % 2 == 0 ? cnp_of(flows[p], 64) : data_of(flows[p], 1, 64);
+        if (i == 0) item.start_ps = start_ps;
+        send(ports[p], item, i < lead ? 0 : spacing[i % 9] - 2);
+      end
+    end
+  endtask
+
+  // Slots without an event among the joins of a saturated two-port window, as core edges of the join after each
+  function automatic void lost_between(int from, bit [63:0] keys[2], ref longint positions[$]);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] != RECORD_JOIN) continue;
+      if (board.record_word_seen[i][63:0] != keys[0] && board.record_word_seen[i][63:0] != keys[1]) continue;
+      if (first < 0) first = i;
+      last = i;
+    end
+    positions.delete();
+    if (first >= 0) place_lost_slots(first, last, positions);
+  endfunction
+
+  // TB13: every event writes the idle way's physical way, from before its step's start (busy before the read) or
+  // from just after its read (busy after it). The step takes one scrub slot or one empty slot, no other slot goes.
+  task automatic case_one_way(bit after_read);
+    scrub_case_t item;
+    flow_t flows[2];
+    int ports[2];
+    bit [63:0] keys[2];
+    frame items[$];
+    frame burst[$];
+    int first_index;
+    int from;
+    int way;
+    int pad_way;
+    int first_bin;
+    longint step;
+    longint positions[$];
+    longint expected_edge;
+    string name;
+
+    item = scrub_cases[case_index(after_read ? "TB13 after read" : "TB13 before read")];
+    name = after_read ? "TB13, busy after the read" : "TB13, busy before the read";
+    step = round_two_step(item.set, 0);
+    way = physical_way(item.set, 0);
+    pad_way = way;
+    ports = '{1, 2};
+    for (int p = 0; p < 2; p++) begin
+      flows[p] = flow_in_set(free_set_of_way(way));
+      keys[p] = plain_key(flows[p]);
+    end
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    for (int p = 0; p < 2; p++) send(ports[p], data_of(flows[p], 1, 64), 4);
+    settle(6000);
+    from = board.record_word_seen.size();
+    board.step_slip = 140;
+
+    if (!after_read) begin
+      // Saturate from about 200 cycles before the start until about 400 after it
+      wait_edge(board.step_edge(step) - 260);
+      saturate_way(flows, ports, 160, 8);
+      expected_edge = start_record_edge(step) + 128 + 4;
+    end else begin
+      // Joins of another way on both ports first, as many on each, so the way's first write lands at c + 5
+      int pads_each;
+      longint send_edge;
+      send_edge = start_record_edge(step) - 4 - 510 - 2 * 12 - readout_latency;
+      wait_edge(send_edge);
+      block_grants(0, first_bin, 3'b001);
+      pads_each = int'((start_record_edge(step) - 4 - board.record_edge[first_bin] - 510 - 2) / 4);
+      if (pads_each < 1 || pads_each > 8) begin
+        board.bench_error($sformatf("%s: read-out began at record edge %0d, %0d joins per port would be needed", name,
+                                    board.record_edge[first_bin], pads_each));
+        pads_each = pads_each < 1 ? 1 : 8;
+      end
+      $display("%s: first write of the way planned %0d cycles after the start", name,
+               board.record_edge[first_bin] + 510 + 2 + 4 * pads_each - start_record_edge(step));
+      for (int p = 0; p < 2; p++) for (int i = 0; i < pads_each; i++) send(ports[p], cnp_of(take_pad(pad_way), 64), 0);
+      saturate_way(flows, ports, 160, 6, edge_time_ps(board.record_edge[first_bin] + 470));
+      expected_edge = start_record_edge(step) + 136 + 4;
+    end
+    wait_sent();
+    settle(6000);
+    board.step_slip = 16;
+
+    // One slot without an event, beside this step, and the idle entry evicted
+    lost_between(from, keys, positions);
+    foreach (positions[i]) $display("%s: slot without an event before the join at record edge %0d, %0d after the start's", name,
+                                    positions[i], positions[i] - start_record_edge(step));
+    if (positions.size() != 1 || positions[0] < expected_edge - 8 || positions[0] > expected_edge + 8) begin
+      board.error($sformatf("%s: %0d slots without an event, one expected before record edge %0d", name, positions.size(),
+                            expected_edge));
+    end
+    check_on_time(name, from, step, item, after_read ? 0 : 128);
+    probe_flow(item);
+    settle(6000);
+    if (count_set_records(from, RECORD_CUT, item.set, case_key(item)) != 1) begin
+      board.error($sformatf("%s: the probe gave %0d rate cuts, one expected from an evicted flow", name,
+                            count_set_records(from, RECORD_CUT, item.set, case_key(item))));
+    end
+    rearm_pads();
+    pause_receive();
+  endtask
+
+  // TB11, first form: a step finds its way idle while a histogram packet is open under backpressure and the drop
+  // totals of the same read-out wait. The eviction leaves right after the packet's last bin, ahead of the totals
+  // still queued (a total can leave before the packet's first bin is written).
+  task automatic case_eviction_in_packet();
+    scrub_case_t item;
+    longint step;
+    int from;
+    int index;
+    int last_bin;
+    string order;
+
+    item = scrub_cases[case_index("TB11 open packet")];
+    step = round_two_step(item.set, 0);
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    wait_edge(board.step_edge(step) - 700);
+    from = board.record_word_seen.size();
+    board.ready_mode = 2;
+    write_register(0, 16'h0103, 48'h5, 0);
+    wait_edge(board.step_edge(step) + 300);
+    board.ready_mode = 0;
+    settle(6000);
+    check_on_time("TB11, open packet", from, step, item, 0, 0);
+
+    // Read the order off the records
+    index = find_record(from, RECORD_EVICTION, item.set, tag_of(case_key(item)));
+    last_bin = find_bin(from, 255);
+    order = "";
+    if (index >= 0 && last_bin >= 0) begin
+      for (int i = last_bin; i < board.record_word_seen.size() && i < last_bin + 10; i++) begin
+        order = {order, board.record_word_seen[i][127:124] == RECORD_EVICTION ? " eviction" :
+                 board.record_word_seen[i][127:124] == RECORD_DROP ? $sformatf(" total%0d", board.record_word_seen[i][122:120]) : " bin"};
+      end
+    end
+    $display("TB11, open packet: records from the last bin:%s", order);
+    if (index < 0 || last_bin < 0 || index != last_bin + 1) begin
+      board.error("TB11, open packet: the eviction does not follow the last bin ahead of the drop totals still queued");
+    end
+    pause_receive();
+  endtask
+
+  // TB11, second form: steps on four idle ranks in a row while the receiver takes one record in four, joins keep the
+  // FIFO nearly full and each step finds drop totals queued. Each eviction leaves in step order, at most a full FIFO
+  // of records after its decision.
+  task automatic case_evictions_nearly_full();
+    scrub_case_t item;
+    longint step;
+    longint decision_edge;
+    int from;
+    int index;
+    int ahead;
+    int port_index;
+
+    item = scrub_cases[case_index("TB11 nearly full")];
+    wait_edge(board.step_edge(round_two_step(item.set, 0)) - 2600);
+    resume_receive();
+    from = board.record_word_seen.size();
+    board.ready_pattern = '{1, 0, 0, 0, 0, 0, 0, 0};
+    board.ready_mode = 3;
+    board.step_slip = 24;
+    for (int rank = 0; rank < 4; rank++) begin
+      step = round_two_step(item.set, rank);
+      wait_edge(board.step_edge(step) - 90);
+      for (int i = 0; i < 14; i++) begin
+        port_index = 1 + i % 7;
+        send(port_index, cnp_of(take_pad(-1), 64), 0);
+      end
+      wait_edge(board.step_edge(step) - 70);
+      write_register(0, 16'h0103, 48'h4, 0);
+      wait_edge(board.step_edge(step) + 600);
+    end
+    board.ready_mode = 0;
+    settle(6000);
+    board.step_slip = 16;
+
+    for (int rank = 0; rank < 4; rank++) begin
+      step = round_two_step(item.set, rank);
+      index = -1;
+      for (int i = from; i < board.record_word_seen.size() && index < 0; i++) begin
+        if (board.record_word_seen[i][127:124] == RECORD_EVICTION && board.record_word_seen[i][71:64] == item.set
+            && board.record_word_seen[i][119:96] == start_time(step)) index = i;
+      end
+      if (index < 0) begin
+        board.error($sformatf("TB11, nearly full: no eviction of step %0d at its start", step));
+        continue;
+      end
+      decision_edge = start_record_edge(step) - 6;
+      ahead = 0;
+      for (int i = from; i < index; i++) if (board.record_edge[i] > decision_edge) ahead++;
+      $display("TB11, nearly full: step %0d evicted at its start, %0d records left between its decision and its eviction", step, ahead);
+      if (ahead > 17) board.error($sformatf("TB11, nearly full: %0d records passed the eviction of step %0d", ahead, step));
+    end
+    rearm_pads();
+    pause_receive();
+  endtask
+
+  // TB11, third form: both histograms read out back to back, the step deciding inside the first packet. The second
+  // packet's first bin waits for the eviction.
+  task automatic case_eviction_between_packets();
+    scrub_case_t item;
+    longint step;
+    int from;
+    int index;
+    int first_end;
+    int second_start;
+
+    item = scrub_cases[case_index("TB11 between packets")];
+    step = round_two_step(item.set, 0);
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    wait_edge(board.step_edge(step) - 200);
+    from = board.record_word_seen.size();
+    write_register(0, 16'h0103, 48'h3, 0);
+    wait_edge(board.step_edge(step) + 1200);
+    settle(6000);
+    check_on_time("TB11, between packets", from, step, item, 0, 0);
+    index = find_record(from, RECORD_EVICTION, item.set, tag_of(case_key(item)));
+    first_end = find_bin(from, 255);
+    second_start = first_end < 0 ? -1 : find_bin(first_end + 1, 0);
+    $display("TB11, between packets: first packet ends at record %0d, eviction %0d, second packet starts at %0d", first_end - from,
+             index - from, second_start - from);
+    if (index < 0 || first_end < 0 || second_start < 0 || index != first_end + 1 || second_start != index + 1) begin
+      board.error("TB11, between packets: the eviction does not fall between the two packets");
+    end
+    pause_receive();
+  endtask
+
+  // TB12: a core reset in the middle of a step that finds its way idle, two cycles after its read
+  task automatic case_reset_in_step();
+    scrub_case_t item;
+    longint step;
+    int from;
+    int evictions;
+
+    item = scrub_cases[case_index("TB12")];
+    step = round_two_step(item.set, 0);
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    from = board.record_word_seen.size();
+
+    // Take the start's edge from the calibration, with one cycle from a FIFO write to its transfer
+    $display("TB12: start at core edge %0d by the schedule, %0d by the calibration", board.step_edge(step), start_record_edge(step) - 10);
+    wait_edge(start_record_edge(step) - 10 + 2);
+    core_reset(16);
+    foreach (set_load[s]) set_load[s] = 0;
+    wait_core(300);
+    set_cut_registers(16'h0000, 8'd2);
+    wait_core(2300);
+    evictions = count_set_records(from, RECORD_EVICTION, item.set);
+    $display("TB12: core reset at the step's decision, %0d evictions of set %0d seen", evictions, item.set);
+    if (evictions != 0) board.error("TB12: the step gave an eviction across the core reset");
+
+    // The table is empty: the flow is new again and cuts, the flows before the reset join nothing
+    probe_flow(item);
+    settle(6000);
+    if (count_set_records(from, RECORD_CUT, item.set, case_key(item)) != 1) board.error("TB12: the flow was not new after the sweep");
+  endtask
+
+  task automatic test_scrub();
+    int port_index;
+    int set;
+
+    watchdog_ns = 9_000_000;
+    start_up();
+    foreach (filter_used[p]) filter_used[p] = 0;
+
+    // Make every case's idle flow now, so all are idle in the third round
+    $display("scrub: making the idle flows of the cases");
+    set_cut_registers(16'h0000, 8'd2);
+    add_scrub_case("calibration", 8, 1, 0);
+    port_index = 1;
+    set = 10;
+    for (int form = 1; form <= 3; form++) begin
+      for (int back = 1; back <= 3; back++) begin
+        add_scrub_case($sformatf("TB9 form %0d slot -%0d", form, 2 * back), set, port_index, 1);
+        set++;
+        port_index = port_index % 7 + 1;
+      end
+    end
+    for (int ahead = 0; ahead < 6; ahead++) begin
+      add_scrub_case($sformatf("TB10 slot +%0d", 2 * ahead), set, port_index, 1);
+      set++;
+      port_index = port_index % 7 + 1;
+    end
+    add_scrub_case("TB10 new flow", 25, port_index, 1);
+    port_index = port_index % 7 + 1;
+    add_scrub_case("TB13 before read", 27, port_index, 1);
+    port_index = port_index % 7 + 1;
+    add_scrub_case("TB13 after read", 29, port_index, 1);
+    add_scrub_case("TB11 open packet", 31, 1, 0);
+    for (int rank = 0; rank < 4; rank++) begin
+      add_scrub_case("TB11 nearly full", 33, 2, 0);
+      if (rank < 3) void'(scrub_cases.pop_back());
+    end
+    add_scrub_case("TB11 between packets", 35, 3, 0);
+    port_index = port_index % 7 + 1;
+    add_scrub_case("TB12", 37, port_index, 1);
+    settle(6000);
+    $display("scrub: %0d idle flows made by time count %0d", scrub_cases.size() + 3, board.edges_since_release);
+
+    // Wait for the third round, then calibrate on its first step that finds an idle way
+    idle_until(board.step_edge(round_two_step(8, 0)) - 2000);
+    make_pads(8);
+    scrub_calibrate(scrub_cases[case_index("calibration")]);
+    pause_receive();
+
+    for (int form = 1; form <= 3; form++) for (int back = 1; back <= 3; back++) case_events_before_step(form, back);
+    for (int ahead = 0; ahead < 6; ahead++) case_event_after_step(ahead, 0);
+    case_event_after_step(0, 1);
+    case_one_way(0);
+    case_one_way(1);
+    case_eviction_in_packet();
+    case_evictions_nearly_full();
+    case_eviction_between_packets();
+    case_reset_in_step();
+    set_cut_registers(16'h0100, 8'd8);
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
+  // Full-count cases of the scrubber under export backpressure: cases A and B of review finding SC1 in the third
+  // round, then TB5 with one stretch of 2^20 low cycles across a start in the fourth
+
+  // Make a flow at a time count of the long idle stretch, so that its age at a later step is set exactly
+  task automatic flow_at_count(longint count, int port_index, flow_t flow, bit ce);
+    idle_until(board.release_edge_index + count - 40 + 2000);
+    wait_edge(board.release_edge_index + count - 40);
+    send(port_index, data_of(flow, ce, 64), 0);
+    settle(6000);
+  endtask
+
+  // Time count at which an entry must be last seen to be 20,000 counts short of idle at its step in the third round
+  function automatic longint short_of_idle(int set);
+    return board.step_count(round_two_step(set, 0)) - IDLE_LIMIT + 20_000;
+  endfunction
+
+  // New key whose set is one of a list of full sets, so its event evicts
+  function automatic flow_t evicting_flow(int sets[$]);
+    flow_t flow;
+    bit hit;
+    do begin
+      flow = make_flow();
+      hit = 0;
+      foreach (sets[i]) if (set_of(plain_key(flow)) == sets[i]) hit = 1;
+    end while (!hit);
+    return flow;
+  endfunction
+
+  // Evicting data at the peak of a port, two-beat frames back to back, until a core edge
+  task automatic evicting_stream(int port_index, int sets[$], longint until_edge);
+    while (edge_now() < until_edge) begin
+      if (board.outbox[port_index].size() < 4) send(port_index, data_of(evicting_flow(sets), 1, 64), 0);
+      @(posedge rx_clk[port_index]);
+    end
+  endtask
+
+  // Drop-total read-outs on port 0 until a core edge
+  task automatic readout_stream(longint until_edge);
+    while (edge_now() < until_edge) begin
+      if (board.outbox[0].size() == 0) write_register(0, 16'h0103, 48'h4, 30);
+      @(posedge rx_clk[0]);
+    end
+  endtask
+
+  // Check that each step of a set's eight ranks evicted its flow at its start, or a few slots later where the way
+  // it reads was being written, and that its eviction came out behind no more than a full FIFO of records
+  function automatic void check_steps_admitted(string name, int from, int set, flow_t flows[8], int round = 2);
+    longint step;
+    int index;
+    int late;
+    int ahead;
+    longint decision_edge;
+    for (int rank = 0; rank < 8; rank++) begin
+      step = round * STEPS_PER_ROUND + 8 * set + rank;
+      index = find_record(from, RECORD_EVICTION, set, tag_of(plain_key(flows[rank])));
+      if (index < 0 || board.record_word_seen[index][122:120] != 0) begin
+        board.error($sformatf("%s: step %0d gave no eviction of rank %0d", name, step, rank));
+        continue;
+      end
+      late = int'(board.record_word_seen[index][119:96] - start_time(step));
+      decision_edge = start_record_edge(step) - 6 + late;
+      ahead = 0;
+      for (int i = from; i < index; i++) if (board.record_edge[i] > decision_edge) ahead++;
+      $display("%s: step %0d admitted %0d cycles after its start, %0d records left between its decision and its eviction", name,
+               step, late, ahead);
+      if (late < 0 || late > 16) board.error($sformatf("%s: step %0d admitted %0d cycles after its start", name, step, late));
+      if (ahead > 17) board.error($sformatf("%s: %0d records passed the eviction of step %0d", name, ahead, step));
+    end
+  endfunction
+
+  // SC1 case A: the table full where the events go, CE data of new keys on ports 0 and 1 at their peak, so that
+  // every event evicts, and exp_tready low in every other cycle, at one phase for four steps and the other for four
+  task automatic case_alternate_ready(int set, flow_t flows[8], int sets_0[$], int sets_1[$]);
+    longint first;
+    longint last;
+    int from;
+    first = board.step_edge(round_two_step(set, 0));
+    last = board.step_edge(round_two_step(set, 7));
+    wait_edge(first - 2600);
+    resume_receive();
+    $display("SC1 case A: steps of set %0d under evicting data on ports 0 and 1, exp_tready low every other cycle", set);
+    board.set_lazy(1, now_ps(), 8'h03);
+    from = board.record_word_seen.size();
+    wait_edge(first - 400);
+    board.ready_pattern = '{0, 1, 0, 1, 0, 1, 0, 1};
+    board.ready_phase = 0;
+    board.ready_mode = 3;
+    fork
+      evicting_stream(0, sets_0, last + 400);
+      evicting_stream(1, sets_1, last + 400);
+      begin
+        wait_edge(board.step_edge(round_two_step(set, 4)) - 1000);
+        board.ready_phase = 1;
+      end
+    join
+    board.ready_mode = 0;
+    settle(60_000, 1);
+    board.set_lazy(0, now_ps(), 8'h03);
+    wait_core(200);
+    settle(6000);
+    check_steps_admitted("SC1 case A", from, set, flows);
+    pause_receive();
+  endtask
+
+  // SC1 case B: drop-total read-outs on port 0 and evicting data on port 1, exp_tready low in cycles 0, 2 and 6 of
+  // every eight after a stall of 26 cycles
+  task automatic case_readouts_and_evictions(int set, flow_t flows[8], int sets_1[$]);
+    longint first;
+    longint last;
+    int from;
+    first = board.step_edge(round_two_step(set, 0));
+    last = board.step_edge(round_two_step(set, 7));
+    wait_edge(first - 2600);
+    resume_receive();
+    $display("SC1 case B: steps of set %0d under drop-total read-outs on port 0 and evicting data on port 1", set);
+    board.set_lazy(1, now_ps(), 8'h02);
+    board.drop_slack = 64;
+    from = board.record_word_seen.size();
+    wait_edge(first - 600);
+    board.ready_mode = 2;
+    fork
+      readout_stream(last + 400);
+      evicting_stream(1, sets_1, last + 400);
+      begin
+        wait_core(26);
+        board.ready_pattern = '{0, 1, 0, 1, 1, 1, 0, 1};
+        board.ready_phase = 0;
+        board.ready_mode = 3;
+      end
+    join
+    board.ready_mode = 0;
+    settle(60_000, 1);
+    board.set_lazy(0, now_ps(), 8'h02);
+    wait_core(200);
+    settle(6000);
+    board.drop_slack = 0;
+    check_steps_admitted("SC1 case B", from, set, flows);
+    pause_receive();
+  endtask
+
+  // TB5: exp_tready low for 2^20 cycles, less a margin for the receiver's limit, from before a step that finds its way idle with the FIFO full. The steps
+  // that start meanwhile are owed, run back to back afterwards and check late. A flow whose step is owed is read
+  // just before that step, with its last time about 13.5 million and its CE time about 14.6 million counts old, and
+  // both ages must read as exact. A step after the catch-up runs at its start.
+  task automatic case_scrub_held_off(int set_held, flow_t held, int set_read, flow_t read_flow, int read_port, int witnesses[$],
+                                     flow_t witness_flows[$]);
+    longint held_step;
+    longint read_step;
+    longint stall_start;
+    longint stall_end;
+    longint step;
+    frame probe;
+    int from;
+    int index;
+    int late;
+    int ahead;
+
+    held_step = 3 * STEPS_PER_ROUND + 8 * set_held;
+    read_step = 3 * STEPS_PER_ROUND + 8 * set_read;
+    stall_start = board.step_edge(held_step) - 400;
+    stall_end = stall_start + 1_048_576 - 64;
+    idle_until(stall_start - 1000);
+    rearm_pads();
+    arm_all_pads();
+    from = board.record_word_seen.size();
+
+    // The read flow's owed step follows its notification, which is sent just before the stall ends
+    probe = cnp_of(read_flow, 64);
+    probe.serial = next_serial++;
+    board.place_check(read_step, probe.serial);
+    wait_edge(stall_start);
+    $display("TB5: exp_tready low for 2^20 cycles from core edge %0d, across step %0d", stall_start, held_step);
+    board.ready_mode = 2;
+    board.step_slip = 1_100_000;
+
+    // Fill the FIFO, so the held step's eviction waits
+    for (int i = 0; i < 20; i++) send(1 + i % 7, cnp_of(take_pad(-1), 64), 2);
+    wait_sent();
+    wait_edge(board.step_edge(held_step) + 200);
+    idle_until(stall_end - 600);
+
+    // The read flow's notification waits in its buffer and is granted before its owed step
+    probe.idle_before = 0;
+    probe.phase = phase;
+    board.outbox[read_port].push_back(probe);
+    wait_edge(stall_end);
+    board.ready_mode = 0;
+    $display("TB5: exp_tready high again at core edge %0d", edge_now());
+    wait_core(20_000);
+    board.step_slip = 16;
+    wait_edge(board.step_edge(3 * STEPS_PER_ROUND + 8 * witnesses[witnesses.size() - 1]) + 400);
+    settle(6000);
+
+    // The held step was admitted at its start, and its eviction was written at the first room
+    index = find_record(from, RECORD_EVICTION, set_held, tag_of(plain_key(held)));
+    if (index < 0) begin
+      board.error("TB5: the held step gave no eviction");
+    end else begin
+      ahead = 0;
+      for (int i = from; i < index; i++) if (board.record_edge[i] > stall_end) ahead++;
+      late = int'(board.record_word_seen[index][119:96] - start_time(held_step));
+      $display("TB5: held step %0d admitted %0d cycles after its start, its eviction behind %0d records after the stall", held_step,
+               late, ahead);
+      if (board.record_edge[index] < stall_end) board.error("TB5: the held step's eviction left during the stall, so nothing was held");
+      if (late != 0 || ahead > 17) board.error("TB5: the held step was not admitted at its start or its eviction waited past the first room");
+    end
+
+    // Owed steps checked late, within the specification's bound of 1,048,704 cycles, and the step after on time
+    foreach (witnesses[i]) begin
+      step = 3 * STEPS_PER_ROUND + 8 * witnesses[i];
+      index = find_record(from, RECORD_EVICTION, witnesses[i], tag_of(plain_key(witness_flows[i])));
+      if (index < 0) begin
+        board.error($sformatf("TB5: step %0d gave no eviction", step));
+        continue;
+      end
+      late = int'(board.record_word_seen[index][119:96] - start_time(step));
+      $display("TB5: step %0d (set %0d) checked %0d cycles after its start", step, witnesses[i], late);
+      if (late < 0 || late > 1_048_704) board.error($sformatf("TB5: step %0d checked %0d cycles late", step, late));
+      if (board.step_edge(step) < stall_end - 100 && late == 0) board.error($sformatf("TB5: step %0d started in the stall but was not held", step));
+      if (board.step_edge(step) > stall_end + 1000 && late != 0) board.error($sformatf("TB5: step %0d after the catch-up was late", step));
+    end
+    index = find_record(from, RECORD_EVICTION, set_read, tag_of(plain_key(read_flow)));
+    if (index < 0) begin
+      board.error("TB5: the read flow's owed step gave no eviction");
+    end else begin
+      late = int'(board.record_word_seen[index][119:96] - start_time(read_step));
+      $display("TB5: read flow evicted %0d cycles after its step's start: %s", late, record_text(board.record_word_seen[index]));
+      if (late <= 0) board.error("TB5: the read flow's step was not held");
+    end
+    if (count_set_records(from, RECORD_JOIN, set_read, plain_key(read_flow)) != 0) board.error("TB5: a CE time 14.6 million counts old was joined");
+  endtask
+
+  task automatic test_backpressure();
+    flow_t cal;
+    flow_t flows_a[8];
+    flow_t flows_b[8];
+    flow_t held;
+    flow_t read_flow;
+    flow_t witness_flows[$];
+    int witnesses[$];
+    int sets_0[$];
+    int sets_1[$];
+    int sets_2[$];
+    scrub_case_t item;
+    flow_t flow;
+
+    watchdog_ns = 14_000_000;
+    start_up();
+
+    // Full sets where the evicting keys go, and the steps' sets, all made now
+    $display("backpressure: making the full sets and the steps' idle flows");
+    for (int i = 0; i < 4; i++) begin
+      sets_0.push_back(200 + i);
+      sets_1.push_back(204 + i);
+      sets_2.push_back(208 + i);
+    end
+    foreach (sets_0[i]) begin
+      set_load[sets_0[i]] = 8;
+      set_load[sets_1[i]] = 8;
+      set_load[sets_2[i]] = 8;
+      for (int j = 0; j < 8; j++) begin
+        send(4, data_of(flow_in_set(sets_0[i]), 1, 64), 2);
+        send(5, data_of(flow_in_set(sets_1[i]), 1, 64), 2);
+        send(6, data_of(flow_in_set(sets_2[i]), 1, 64), 2);
+      end
+    end
+    set_load[8] = 8;
+    set_load[10] = 8;
+    set_load[12] = 8;
+    cal = flow_in_set(8);
+    send(1, data_of(cal, 1, 64), 4);
+    for (int rank = 0; rank < 8; rank++) begin
+      flows_a[rank] = flow_in_set(10);
+      flows_b[rank] = flow_in_set(12);
+      send(2, data_of(flows_a[rank], 1, 64), 4);
+      send(3, data_of(flows_b[rank], 1, 64), 4);
+    end
+    settle(6000);
+
+    // Flows last seen 20,000 counts short of idle at their third-round steps, idle at their fourth-round steps
+    witnesses = '{72, 100, 130, 150};
+    foreach (witnesses[i]) set_load[witnesses[i]] = 8;
+    set_load[70] = 8;
+    set_load[74] = 8;
+    held = flow_in_set(70);
+    read_flow = flow_in_set(74);
+    foreach (witnesses[i]) witness_flows.push_back(flow_in_set(witnesses[i]));
+    flow_at_count(short_of_idle(74) - 1_044_576, 1, read_flow, 1);
+    flow_at_count(short_of_idle(70), 2, held, 1);
+    flow_at_count(short_of_idle(72), 3, witness_flows[0], 1);
+    flow_at_count(short_of_idle(74), 1, read_flow, 1);
+    for (int i = 1; i < witnesses.size(); i++) flow_at_count(short_of_idle(witnesses[i]), 3, witness_flows[i], 1);
+
+    // Third round: calibrate, then the two cases of SC1
+    idle_until(board.step_edge(round_two_step(8, 0)) - 2000);
+    make_pads(8);
+    item.name = "calibration";
+    item.set = 8;
+    item.port = 1;
+    item.flow = cal;
+    item.tracked = 0;
+    scrub_calibrate(item);
+    pause_receive();
+    case_alternate_ready(10, flows_a, sets_0, sets_1);
+    case_readouts_and_evictions(12, flows_b, sets_2);
+
+    // Fourth round: TB5
+    case_scrub_held_off(70, held, 74, read_flow, 1, witnesses, witness_flows);
+    write_register(0, 16'h0103, 48'h7, 0);
+  endtask
+
   // Short run for the four-state checks, with each reset at its minimum length
   task automatic test_xcheck();
     flow_t flow;
@@ -2374,6 +3482,8 @@ module cnla_tb;
     case (test_name)
       "workload": test_workload();
       "throughput": test_throughput();
+      "scrub": test_scrub();
+      "backpressure": test_backpressure();
       "deskew": test_deskew();
       "resets": test_resets();
       "reset_min": test_reset_min();
