@@ -38,8 +38,26 @@ instead, by the rule of the interface, section Resets, from the receive and
 core clock edges around the reset, so the model's filter takes exactly the
 writes that the partition keeps. Only a clock edge within 2 ps of the change
 that it samples would leave such a frame open, and the testbench then reports
-a bench error. Scrub evictions and drop totals are compared as a set, because
-their place among other records is free.
+a bench error. Drop totals are compared in port order, and their place among
+other records is free.
+
+The model also runs the scrub step of the specification, section Scrubber and
+modular time. It applies step n at its start, 2,040 (n + 1) cycles after the
+sweep, to rank n mod 8 of set n / 8 mod 256, and evicts the way if it is idle
+at that time. The evictions of steps are expected in step order, with a time
+between the start and the start plus the slip that the test allows (16 cycles
+unless a test waits for a fallback or a stall). A test that puts events of a
+set around that set's step places the step after a given frame, and the step
+then follows exactly the events granted before it. A step that finds an idle
+way with an event of its set near it that no test placed, or an entry within a
+few counts of the idle limit, is a bench error, because its outcome would then
+depend on a grant that the testbench cannot see. A step's eviction that could
+have been transferred long before a core reset and was not is missed. Where a
+buffer drops events, the scoreboard learns the grant order of that port from
+its joins, cuts and evictions, and a drop-total read-out issued while another
+may still run can be ignored as a whole, as the interface allows. The export
+monitor holds every test to the receiver's limit of 2^20 low cycles within
+2^22.
 
 
 Top-level testbench
@@ -49,12 +67,12 @@ The testbench ``cnla_tb`` instantiates ``cnla_top`` with the project's SRAM
 models and drives eight MAC streams on eight receive clocks, each at a random
 phase and a random offset within ±100 ppm. It is written from the interface
 document, independently of the RTL. It runs in Verilator, which is what the
-sign-off command runs it in, and each run takes a test name and a seed
-(``make sim`` runs them all). Besides the records, it checks that
-``exp_tdata`` and ``exp_tlast`` hold while ``exp_tvalid`` is 1 and
+sign-off command runs it in, and each run takes a test name and a seed.
+``make sim`` runs the ones that the sign-off command runs, and ``make
+sim-scrub`` the two full-count runs of the scrubber. Besides the records, it
+checks that ``exp_tdata`` and ``exp_tlast`` hold while ``exp_tvalid`` is 1 and
 ``exp_tready`` is 0, that ``macN_tready`` is 0 in reset, and that the drops
-each port reports match the events that it formed and could not write. The
-testbench is still being finished, and its runs below are the plan.
+each port reports match the events that it formed and could not write.
 
 .. list-table::
    :header-rows: 1
@@ -64,20 +82,29 @@ testbench is still being finished, and its runs below are the plan.
      - Stimulus
      - Checks
    * - workload
-     - sustained mixed traffic on all eight ports: tracked connections with
-       CNPs on their own port and on another, CE marks, untracked frames and
-       filler, after an opening burst held behind a read-out. Three saturated
-       forms, as the specification's section Throughput names them: keys
-       spread over all sets, 32 keys in four sets, and the keys of sets 0x00
-       and 0x09 on ports 0 and 1 at their peak
-     - all records, cycles per event between marker records over whole
-       periods of eight scrubber steps (16,320 cycles), with fallback slots
-       counted as slots in use, against the figure of each form (goal at most
-       2.0 for the first two), activity for the power analysis
+     - sustained mixed traffic on all eight ports with keys spread over all
+       sets: tracked connections with CNPs on their own port and on another,
+       CE marks, untracked frames and filler, after an opening burst held
+       behind a read-out, slightly faster than the top takes it
+     - all records, cycles per event between the first and last records of
+       the loaded window (about 16,640 cycles, more than eight steps), with
+       every slot that takes no event counted, and no read-out in the window
+       (``bench_core_cycles_per_event``), activity for the power analysis
+   * - throughput
+     - the other two saturated forms of the specification, section
+       Throughput: 32 keys in four sets on all eight ports, and keys alone
+       in sets 0x00 and 0x09 on ports 0 and 1 at the rate of the top, both
+       in physical way 0, each window one period of eight steps
+     - no slot without an event for the four sets, and for the one way
+       exactly one slot without an event for each step of way 0 in the
+       window, placed from the join spacing within 16 cycles of that step's
+       start plus 128, and none for the other steps
    * - deskew
-     - one CNP into all eight ports at one instant, repeated at random phases
-     - largest stamp difference of one packet (goal at most 3 counts, 2
-       expected)
+     - one CNP into all eight ports at one instant, 8 times under each of 8
+       sets of receive phases and offsets, one of them at -100 and +100 ppm
+       on alternate ports, each set after its own power-up
+     - largest stamp difference over the 64 packets
+       (``bench_deskew_counts``, at most 3 counts, 2 expected)
    * - resets
      - each receive reset and the core reset alone in mid-traffic, the core
        reset with every port in mid-frame and filter writes inside it, a
@@ -94,7 +121,7 @@ testbench is still being finished, and its runs below are the plan.
    * - overflow
      - ``exp_tready`` held low while every port sends back-to-back
        notifications, a receive reset between rounds, random stalls under
-       traffic and read-out, and cases A and B of review finding SC1 (planned)
+       traffic and read-out
      - no record lost, drops and totals against the events sent, totals kept
        over a receive reset
    * - config
@@ -119,9 +146,32 @@ testbench is still being finished, and its runs below are the plan.
      - functional clocks stopped and ``scan_clk`` selected, resets in test
        mode
      - every domain runs on ``scan_clk``, the resets are held released
+   * - scrub
+     - the full-count cases of the scrub step, TB9 to TB13, in the
+       scrubber's third round
+     - as in section Cases from the model check
+   * - backpressure
+     - cases A and B of review finding SC1 in the third round, and TB5 with
+       one stretch of 2^20 low cycles in the fourth
+     - as in section Cases from the scrubber review
 
 The testbench's four-state run (``make sim-4state``) is described under
 Resets.
+
+An entry is idle only 2^23 counts after its last event, and the testbench
+cannot shorten the count, since it overrides no parameter. The runs scrub and
+backpressure therefore make the entries of their cases at start-up and wait
+until the scrubber's third round reaches them, 8.4 million cycles, and
+backpressure goes on to the fourth round for TB5 (15 million cycles). The
+receive clocks stand still through the stretches without traffic, which cuts
+the run time to about 5 and 8 minutes. The two runs are far outside the
+sign-off command's budget of 40 seconds for all the bench's runs, so they are
+not in its list, and ``make sim-scrub`` runs them instead. Each case is timed
+from the eviction of the first step of the third round, which has nothing near
+it. That eviction gives the record edge of a step's start, and the cases
+queue their events behind a histogram read-out so that they are granted in
+the planned slots around a step. The joins that fill the slots before and after
+the planned events prove each slot from their record edges.
 
 Cases from the model check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,9 +179,8 @@ Cases from the model check
 Each counterexample of the Murphi models becomes a directed case. The
 specification, section Model of the update rules, lists the cases TB1 to TB13
 that the testbench must carry. TB9 to TB13 come from the design of the scrub
-step, and they wait for its RTL. Each case checks exact records against the
-reference model, and the unit bench case beside it checks the same rule inside
-the pipeline.
+step. Each case checks exact records against the reference model, and the unit
+bench case beside it checks the same rule inside the pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +203,7 @@ the pipeline.
      - cases
      - update pipeline, out-of-order case (samples before the pending CNP)
    * - TB5
-     - planned, in the core bench at the full count (see Cases from the
+     - backpressure (one stretch of 2^20 low cycles, see Cases from the
        scrubber review)
      - update pipeline at the reduced width of the specification, section
        Scrubber and modular time, where 2^15 low cycles stand for the 0.93 ms
@@ -171,24 +220,28 @@ the pipeline.
        the stamp stamped alike on two others)
      - update pipeline at both count widths, case M6
    * - TB9
-     - cases (planned)
+     - scrub (each form with its event in slot c - 6, c - 4 and c - 2, the
+       idle flow's notification behind the step)
      - update pipeline at the reduced width, the three slots before the
        admission writing the scrubbed set
    * - TB10
-     - cases (planned)
+     - scrub (the notification in slots c to c + 10, and a new flow in slot
+       c in an otherwise full set)
      - update pipeline at the reduced width, a hit in each slot from the
        admission to two cycles after the write, and steps 71 and 72 back to
        back on physical way 0 after a stall (finding SC6)
    * - TB11
-     - cases (planned)
+     - scrub (an open packet with queued totals, four steps in a row with the
+       FIFO nearly full, and a step inside the first of two packets)
      - core bench at the full count, idle ways against a nearly full FIFO,
        queued drop totals and open packets, read-outs back to back
    * - TB12
-     - cases (planned)
+     - scrub (one reset, two cycles after the read of a step that finds its
+       way idle)
      - update pipeline at the reduced width, a core reset in each cycle of a
        step
    * - TB13
-     - cases (planned)
+     - scrub (both forms)
      - update pipeline at the reduced width, both forms, a refreshing data
        event in the slot before the scrub slot (finding SC5), and 63 blocked
        odd cycles, a free one and one more blocked, with no slot taken
@@ -227,9 +280,27 @@ figures of the specification, section Scrubber and modular time.
      - owed steps caught up, no step later than the specification's bound,
        the entry evicted at the next check, every age exact
    * - SC3 workload
-     - the three saturated forms of the testbench run workload
+     - the three saturated forms of the testbench runs workload and
+       throughput
      - cycles per event against the specification's figures, fallback slots
        counted
+
+The testbench run backpressure carries cases A and B of SC1 over the eight
+steps of one set each, the least time that shows every step admitted at its
+start while events wait in every slot, in place of 2^21 and 2,796,200 cycles.
+Each of its steps must take its time within 16 cycles of its start and its
+eviction must leave behind no more than a full FIFO of records, 17, that were
+written before its decision. The ports send at their peak, so their buffers
+drop events, and the scoreboard follows them as above. Of the stretches of SC2
+it carries the first, 2^20 - 64 low cycles from before a step that finds its
+way idle with the FIFO full. It checks that this step takes its time at its
+start and its eviction leaves at the first room, that the steps that start in
+the stretch check late but within 1,048,704 cycles of their starts, that a step
+after the catch-up runs at its start, and that an owed flow whose CE time is
+about 14.6 million counts old is read as expired. The other two stretches are
+left to the core bench, because each stretch holds a step back only behind a
+waiting eviction and a full FIFO, which at the top would need traffic through
+millions of cycles.
 
 
 Resets
