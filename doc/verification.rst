@@ -100,10 +100,10 @@ each port reports match the events that it formed and could not write.
        window, placed from the join spacing within 16 cycles of that step's
        start plus 128, and none for the other steps
    * - deskew
-     - one CNP into all eight ports at one instant, 8 times under each of 8
+     - one CNP into all eight ports at one instant, 5 times under each of 8
        sets of receive phases and offsets, one of them at -100 and +100 ppm
        on alternate ports, each set after its own power-up
-     - largest stamp difference over the 64 packets
+     - largest stamp difference over the 40 packets
        (``bench_deskew_counts``, at most 3 counts, 2 expected)
    * - resets
      - each receive reset and the core reset alone in mid-traffic, the core

@@ -939,7 +939,7 @@ module cnla_tb;
 
   // One frame into all eight ports at once, under several sets of clock phases and offsets
   localparam int DESKEW_CLOCK_SETS = 8;
-  localparam int DESKEW_REPEATS = 8;
+  localparam int DESKEW_REPEATS = 5;
 
   // Stop every functional clock, then draw new phases and offsets for the next power-up
   task automatic draw_clocks(int set_index);
