@@ -32,6 +32,7 @@ SIM_FOUR_STATE = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 
 
 # Hooks that the layout scripts source for steps that only this router has
 ROUTE_HOOKS = tools/hooks/route_repair.tcl
+CLOCK_HOOKS = tools/hooks/clock_tree.tcl
 
 # Gate-level run of a file list with the cells' specify blocks left out:
 # $(call SIM_NETLIST,list,top,plusargs)
