@@ -12,6 +12,22 @@ set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 260 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
+# Partition scan outputs
+# Ask 15 ps more of the partitions' scan outputs than the functional budget,
+# because sign-off's extraction read their long wires to the north pins up to
+# 9 ps slower than the router's, which left scan_out[18] and scan_out[30] a
+# few ps short at SS once routed.
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {$bit % 4 == 3} {
+    set outside [at_mean_arrival core_clk]
+    set budget 356
+  } else {
+    set outside [list -clock rx_clk[expr {$bit / 4}]]
+    set budget 512
+  }
+  set_output_delay {*}$outside -max [expr {$budget + 15}] [get_ports "scan_out\[$bit\]"]
+}
+
 # Slew
 # Aim repair at 280 ps, under the kit's 320 ps, because sign-off's extraction
 # read the feed-through's scan wires up to 56 ps slower than the router's.
@@ -43,6 +59,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # Keep scan_clk apart from the functional clocks, since each clock mux
   # passes only one of them at a time.
   set_clock_groups -physically_exclusive -group scan_clk -group [get_clocks {core_clk rx_clk*}]
+  # Stop scan_clk at the core clock mux's core_clk input, which test_mode at 1
+  # shuts in scan mode. With test_mode free, the top's registers took scan_clk
+  # by both inputs, and hold repair padded every feed-through input for a
+  # spread of about 108 ps at FF between the two, which the scan mode does not
+  # have. The partitions' core_clk pins, which hang ahead of the mux, keep it.
+  set_sense -stop_propagation -clocks [get_clocks scan_clk] [get_pins u_core_clock_mux.u_mux/A1]
 
   # Time the data and scan ports on scan_clk too, with the scan mode's
   # budgets: 2000 ps on each side of the 5000 ps period and a minimum of 0.

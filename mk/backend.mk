@@ -12,7 +12,7 @@ BACKEND_PORT_DIR = $(BUILD)/cnla_port
 BACKEND_TOP_DIR = $(BUILD)/cnla_top
 
 # Inputs that every stage after placement reads
-BACKEND_LIB = $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk $(ROUTE_HOOKS)
+BACKEND_LIB = $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk $(ROUTE_HOOKS) $(CLOCK_HOOKS)
 BACKEND_SDC_COMMON = constraints/derates.tcl constraints/drive_load.tcl /opt/signoff/sdc.tcl
 BACKEND_PORT_INPUTS = $(BACKEND_LIB) flow/cnla_port/settings.tcl constraints/cnla_port.sdc \
   constraints/cnla_port.func.sdc $(BACKEND_SDC_COMMON)
@@ -34,7 +34,7 @@ endef
 define backend_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "backend: $(1) $(3), log in $(BUILD)/$(1)/logs/$(3).log"
-	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) KLAYOUT="$(KLAYOUT)" ROUTE_HOOKS="$(ROUTE_HOOKS)" \
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) KLAYOUT="$(KLAYOUT)" ROUTE_HOOKS="$(ROUTE_HOOKS)" CLOCK_HOOKS="$(CLOCK_HOOKS)" \
 	  $(PNR) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/$(1)/logs/$(3).log | tail -n 30; rm -f $@; exit 1; }
 	@grep -E '^[A-Z][a-z]+: ' $(BUILD)/$(1)/logs/$(3).log | grep -v '^Note: ' || true

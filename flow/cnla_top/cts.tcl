@@ -3,6 +3,7 @@
 source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/cnla_top/settings.tcl
+source $::env(CLOCK_HOOKS)
 set_thread_count $thread_count
 file mkdir $level_dir/reports
 
@@ -27,12 +28,23 @@ set_wire_rc -clock -layer M5
 # Take the SRAM clock pins off the tree builder's view
 set sram_clocks [detach_clock_pins [list $tag_sram $sum_sram] $sram_clock_pin]
 
+# Aim the feed-through and export registers ahead of the clock's latency
+# Port budgets count from the mean arrival of core_clk at the registers, and
+# the port registers must lie within 5% of the period of it. Built without an
+# aim, the tree clocked the feed-through's first stage in the north strip
+# 48 ps after the mean, on a branch of eight buffers past the clock mux. The
+# builder removes the latencies once it has built them.
+set port_clock_pins [port_register_clock_pins [concat $feedthrough_in exp_tready] \
+  [concat $feedthrough_out [lsearch -all -inline -not $export_ports exp_tready]]]
+set_clock_latency $port_register_aim $port_clock_pins
+puts "Clocks: aimed [llength $port_clock_pins] port registers at $port_register_aim ps"
+
 # Build the core clock tree from large buffers along the spine
 # The partitions' core_clk pins are sinks whose own insertion comes from
 # their views, so the builder reaches them earlier than the top's registers.
 # Gates in the clock network are not copied, so that the clock keeps its one
 # clock mux and the clock gates that the netlist has.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_bound \
+build_clock_tree -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_bound \
   -no_gate_clones
 
 # Hang the SRAM clock pins on the register tree, timed on the built tree

@@ -220,6 +220,34 @@ proc report_cell_area {moment} {
     [expr {100.0 * [dict get $flavours SL] / $cells}]]
 }
 
+# Return the clock pins of the flip-flops that the named ports feed or are fed by
+# Clock gates on these paths are left out, since only the registers carry
+# the port budgets.
+proc port_register_clock_pins {inputs outputs} {
+  set flops [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set flops [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set pins [dict create]
+  foreach port [get_ports $inputs] {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      set name [get_full_name $cell]
+      if {[dict exists $flops $name]} {
+        dict set pins $name [dict get $flops $name]
+      }
+    }
+  }
+  foreach port [get_ports $outputs] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+      set name [get_full_name $cell]
+      if {[dict exists $flops $name]} {
+        dict set pins $name [dict get $flops $name]
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
 # Take the clock pins of the named macros off their nets before the tree is built
 # The tree builder would put them on a macro tree of their own, clocked well
 # ahead of the registers that feed them. Returns instance, pin and net names.
