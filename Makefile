@@ -32,7 +32,7 @@ help:
 	@echo "make scan-sim  a scan shift through every chain of both levels' netlists"
 	@echo "make views     the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make checks    the project's own target checks on both levels' sign-off outputs, flat timing included"
-	@echo "make signoff   both levels from a clean checkout as far as the flow goes, then sign-off"
+	@echo "make signoff   both levels from a clean checkout to GDS, sign-off of each, then every project check"
 
 # Landing checks. The bench's sign-off runs beside the other checks, which keep
 # their order and take THREADS cores, so that test needs SIGNOFF_JOBS + THREADS.
@@ -58,15 +58,21 @@ ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/cnla_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/cnla_top.early -j $(SIGNOFF_JOBS)
 
 # Build every level to GDS, check the committed bump feed points against the
-# final mesh, then run sign-off on each level and the project's own checks
+# final mesh, run sign-off on each level, then the project's own checks, the
+# hand-off views, the scan shift, the four-state run and the long scrub runs.
+# SIGNOFF_RUN_ARGS passes options of the sign-off runs, such as --release.
+SIGNOFF_RUN_ARGS ?=
+
 signoff: gds-port views-port gds-top
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def $(BUILD)/cnla_top/bumps.toml
 	cmp $(BUILD)/cnla_top/bumps.toml signoff/cnla_top.bumps.toml \
 	  || { echo "signoff: the mesh moved, run make bumps and commit signoff/cnla_top.bumps.toml"; exit 1; }
 	@status=0; \
-	  $(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(MAKE) -k checks scan-sim sim-4state || status=1; \
+	  $(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	  $(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	  $(MAKE) -k checks scan-sim sim-4state views sim-scrub || status=1; \
+	  [ $$status -eq 0 ] && echo "signoff: both levels and every project check passed" \
+	    || echo "signoff: a sign-off run or a project check failed"; \
 	  exit $$status
 
 # Write the bump feed points of the final top into the sign-off configuration
