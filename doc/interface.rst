@@ -686,6 +686,11 @@ waiting eviction record goes before the drop totals still waiting, so it can
 fall between two of them. Against records of events and read-out slots the
 place of these records is free, except that nothing enters a histogram packet.
 
+While the export FIFO is empty and ``exp_tready`` is 1, the record of an event
+or of a read-out slot is transferred at the 11th ``core_clk`` edge after the
+edge that ends its grant cycle. A record that finds the FIFO holding others
+leaves after them.
+
 Backpressure
 ~~~~~~~~~~~~
 

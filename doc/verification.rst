@@ -92,13 +92,17 @@ each port reports match the events that it formed and could not write.
        (``bench_core_cycles_per_event``), activity for the power analysis
    * - throughput
      - the other two saturated forms of the specification, section
-       Throughput: 32 keys in four sets on all eight ports, and keys alone
-       in sets 0x00 and 0x09 on ports 0 and 1 at the rate of the top, both
-       in physical way 0, each window one period of eight steps
-     - no slot without an event for the four sets, and for the one way
-       exactly one slot without an event for each step of way 0 in the
-       window, placed from the join spacing within 16 cycles of that step's
-       start plus 128, and none for the other steps
+       Throughput: 32 keys in four sets on all eight ports with a drop-total
+       read-out halfway, and keys alone in sets 0x00 and 0x09 on ports 0 and
+       1 at the rate of the top, both in physical way 0, each window one
+       period of eight steps, then a step of way 0 blocked by the same two
+       keys while a histogram read-out starts
+     - no slot without an event for the four sets, the eight totals inside
+       that window, and for the one way exactly one slot without an event for
+       each step of way 0 in the window, placed from the join spacing within
+       16 cycles of that step's start plus 128, and none for the other steps.
+       The blocked step's scrub slot 128 cycles after its start, ahead of
+       the read-out's bins
    * - deskew
      - one CNP into all eight ports at one instant, 5 times under each of 8
        sets of receive phases and offsets, one of them at -100 and +100 ppm
@@ -511,15 +515,139 @@ more in control logic). Coverage is part of CI from RTL freeze. Mutants are part
 of it from the first landing whose testbench passes, and a surviving mutant
 leads to a better test.
 
-Mutant 98 of the current draw, in the partition, holds the flush term of the
-filter write (``~flush`` in ``config_write``) at 1. It changes only a
-configuration frame whose last transfer is accepted at edge k - 1 of the
-interface, section Resets, one receive cycle before the first edge after
-``core_rst_n`` falls. The interface fixes that frame as discarded, the
-scoreboard judges every configuration frame around a core reset by that rule,
-and the filter-write sweep of the ``resets`` run catches the mutant: the frame
-at offset 1 then writes the filter, and the probe's join carries the tracked
-key instead of the plain one. With it, no mutant of the draw survives.
+The draw on the current RTL holds 30 mutants over all modules and 20 in
+control logic. Five of them survived the testbench as it stood, which still
+met both bars with 29 of 30 and 16 of 20 caught. Two cases added to the run
+``throughput`` catch three of them, and the draw now gives 30 of 30 and 18 of
+20. The other two survive. Mutant 92 needs a full-count run of the scrubber,
+and no test within the interface reaches mutant 108.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 34 12 24
+
+   * - Mutant
+     - Module
+     - Change
+     - Before
+     - Now
+   * - 22
+     - ``top_side_queue``
+     - bit 3 of the 8 in the count of queued drop totals inverted
+     - survived
+     - caught by the drop totals in the few-sets window
+   * - 92
+     - ``top_scrub_step``
+     - ``empty_asked`` set instead of cleared outside a pending
+       invalidation, so the invalidation never asks for an empty slot
+     - survived
+     - survives, caught by the run ``scrub``
+   * - 100
+     - ``top_scrub_step``
+     - ``phase == STEP_SLOT`` inverted in ``scrub_done``, so a step never
+       leaves its scrub slot
+     - survived
+     - caught by the fallback before a read-out
+   * - 108
+     - ``top_scrub_step``
+     - idle test of the stamp of the slot in A5 stuck at 0, where that slot
+       writes the checked way with its own stamp as the last time
+     - survived
+     - survives, not reachable within the interface
+   * - 109
+     - ``top_slot_control``
+     - ``fallback_request`` left out of the read-out grant, so a bin can
+       take the scrubber's fallback slot
+     - survived
+     - caught by the fallback before a read-out
+
+The few-sets window of the run ``throughput`` now carries a drop-total
+``READOUT`` on port 3 halfway through. With ``exp_tready`` at 1 admission
+never binds, so the window must still lose no slot, and its eight totals must
+leave inside it. Mutant 22 counts no queued totals until the first is written
+and then 25 to 31, which holds the events off until the last total has left.
+The window then loses 7 slots.
+
+The second case follows the one-way window. It takes the next step of
+physical way 0 and blocks it with the same two keys on ports 0 and 1, queued
+behind a first read-out so that their events are granted in turn from port 0.
+A histogram ``READOUT`` on port 2 takes the slot after a grant of port 1, four
+or six cycles before the step's scrub slot falls due 128 cycles after its
+start, so the read-out's first bins meet the step's request. The case checks
+that the read-out begins in its planned slot, that no record comes from the
+scrub slot, and that the bins have exactly one gap, at that slot. Mutant 109
+grants bin 1 in the scrub slot. Mutant 100 leaves the scrubber in the scrub
+slot of the one-way window's step for good, so the next step of way 0 never
+asks for one, and the bins again run without a gap.
+
+Mutants 92 and 108 act only on a step whose way is idle, and an entry is idle
+only 2^23 counts after its last event. A test of either needs 8.4 million
+cycles. The run ``scrub`` of ``make sim-scrub`` took 510 and 544 s of CPU
+time with them, far beyond the 40 s of the sign-off's bench runs. The run
+``scrub`` catches mutant 92 in TB13, where the step busy after its read
+never takes its empty slot. It passes with mutant 108. That mutant changes
+the idle test only where the slot in A5 writes the checked way with its own
+stamp as the last time. The stamp is younger than 2^23 counts unless the event
+waited more than 2^23 cycles in its buffer, and grants stop that long only
+when ``exp_tready`` stays low beyond the limit of the interface, section
+Backpressure. No test within the interface reaches mutant 108.
+
+These results come from ``signoff run signoff/cnla_top.toml --only mutants``
+before and after the cases, with the same draw, from ``signoff run
+signoff/cnla_top.toml --only design,bench,coverage`` after them, and from the
+run ``scrub`` built with each of mutants 92 and 108 from the sign-off's
+mutated RTL. The table gives each bench run's CPU time in Verilator, before
+the cases from ``make sim`` and after them from the same runs of the final
+bench. The machine carried other jobs during the second measurement, so the
+runs that did not change took longer as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Before (s)
+     - After (s)
+   * - workload
+     - 2.9
+     - 3.4
+   * - throughput
+     - 5.5
+     - 9.5
+   * - deskew
+     - 2.8
+     - 2.8
+   * - resets
+     - 3.0
+     - 3.1
+   * - reset_min
+     - 2.3
+     - 2.9
+   * - overflow
+     - 2.6
+     - 4.4
+   * - config
+     - 1.5
+     - 2.6
+   * - review
+     - 2.0
+     - 3.6
+   * - cases
+     - 1.8
+     - 2.6
+   * - scan
+     - 1.0
+     - 1.3
+   * - all runs
+     - 25.4
+     - 36.1
+
+Run alone on the build of ``make sim``, ``throughput`` took 8.0 and 8.4 s,
+so the two cases add about 2.7 s to it. The sign-off's own bench check counted
+43 s for all runs under the same load, above its 40 s, and passed with a note.
+The second case waits more than 10,000 cycles for the next step of way 0 with
+the receive clocks running. Stopping them through the wait, as the run
+``scrub`` does, would cut that time.
 
 
 Equivalence and crossings

@@ -793,6 +793,7 @@ module cnla_tb;
     int events;
     longint lost;
     real per_event;
+    int totals;
 
     // Take four empty sets other than 0x00 and 0x09, which the one-way form uses
     for (int i = 0; i < 4; i++) begin
@@ -811,12 +812,16 @@ module cnla_tb;
         plans[p].push_back(i % 2 == 0 ? cnp_of(flow, 64) : data_of(flow, 1, 64));
       end
     end
+
+    // Ask for the drop totals in mid-window. With exp_tready at 1 admission never binds, so the eight side
+    // records must cost no slot beyond the command's own.
+    plans[3].insert(510, builder.configuration(16'h0103, 48'h4, 64));
     spacing = '{11, 11, 11, 11, 11, 11, 11, 11, 11, 12};
-    $display("few sets: 8 ports, 1,021 events each, one every 11.1 receive cycles");
+    $display("few sets: 8 ports, 1,021 events each, one every 11.1 receive cycles, a drop-total read-out on port 3");
     drive_saturated(plans, spacing, 5, 11, first_record, last_record);
 
     events = board.events_by_phase.exists(11) ? board.events_by_phase[11] : 0;
-    if (last_record <= first_record || events != 8 * 1021) begin
+    if (last_record <= first_record || events != 8 * 1021 + 1) begin
       board.error($sformatf("few sets: %0d events and %0d records to measure", events, last_record - first_record + 1));
       return;
     end
@@ -824,6 +829,12 @@ module cnla_tb;
     $display("FIGURE core_cycles_per_event_few_sets %0.6f", per_event);
     lost = lost_slots(first_record, last_record, events);
     if (lost != 0) board.error($sformatf("few sets: %0d slots without an event, none expected", lost));
+
+    // Check that the totals left inside the window
+    totals = 0;
+    for (int r = first_record; r <= last_record; r++) if (board.record_word_seen[r][127:124] == RECORD_DROP) totals++;
+    $display("few sets: %0d drop totals inside the window", totals);
+    if (totals != 8) board.error($sformatf("few sets: %0d drop totals inside the window, 8 expected", totals));
   endtask
 
   // Slots that a saturated two-port window lost, placed by the records of one flow on each port. The i-th join of a
@@ -857,6 +868,8 @@ module cnla_tb;
     end
   endfunction
 
+  flow_t way_zero_flows[2];
+
   // One key alone in set 0x00 on port 0 and one alone in set 0x09 on port 1, both in physical way 0. Every step of
   // way 0 then waits 64 odd cycles and takes a scrub slot, and the steps of the other ways take none.
   task automatic one_way_workload();
@@ -877,6 +890,7 @@ module cnla_tb;
 
     flows[0] = flow_in_set(8'h00);
     flows[1] = flow_in_set(8'h09);
+    way_zero_flows = flows;
     if (physical_way(8'h00, 0) != 0 || physical_way(8'h09, 0) != 0) board.bench_error("one way: sets 0x00 and 0x09 do not start at way 0");
     $display("one way: keys in sets 0 and 9 on ports 0 and 1, both at rank 0 in physical way 0");
     for (int p = 0; p < 2; p++) send(p, data_of(flows[p], 1, 64), 4);
@@ -928,12 +942,134 @@ module cnla_tb;
     end
   endtask
 
+  // Slot timing in core edges, each slot named by the edge that ends its grant cycle. A slot's record leaves
+  // RECORD_LATENCY edges later while the FIFO is empty and exp_tready is 1. A step blocked from its start
+  // asks after its 64th blocked odd cycle and takes its scrub slot 128 cycles after the start cycle.
+  localparam int RECORD_LATENCY = 11;
+  localparam int FALLBACK_AFTER_START = 129;
+
+  // Grant edge of a histogram read-out's bin, from its record
+  function automatic longint bin_grant(int from, int bin);
+    int index;
+    index = find_bin(from, bin);
+    return index < 0 ? -1 : board.record_edge[index] - RECORD_LATENCY;
+  endfunction
+
+  // A step of physical way 0 blocked by the two ports of the one-way form while a histogram read-out starts. A
+  // first read-out holds both ports' events, so that after it they are granted in turn from port 0. A READOUT on
+  // port 2 then takes the slot after one of port 1, in one of the four slots that end the step's 64 blocked odd
+  // cycles, and the scrub slot must come ahead of the bin that asks for its slot.
+  task automatic fallback_before_readout();
+    frame first_command;
+    frame command;
+    frame items[2][$];
+    longint step;
+    longint start_edge;
+    longint fallback_edge;
+    longint first_slot;
+    longint command_slot;
+    longint latency_ps;
+    longint first_grant;
+    longint previous;
+    longint grant;
+    int pairs;
+    int from;
+    int first_bin;
+    int last_bin;
+    int gaps;
+    int gap_bin;
+    int spacing[9] = '{3, 3, 3, 3, 3, 3, 3, 2, 2};
+
+    // Take the next step of physical way 0 that leaves time to set up
+    step = (edge_now() + 1500 - board.step_edge(0)) / STEP_INTERVAL + 1;
+    while (physical_way(step_set(step), step_rank(step)) != 0) step++;
+    start_edge = board.step_edge(step);
+    fallback_edge = start_edge + FALLBACK_AFTER_START;
+    $display("fallback: step %0d (set %0d rank %0d) starts at core edge %0d, its scrub slot is due at %0d", step,
+             step_set(step), step_rank(step), start_edge, fallback_edge);
+
+    // Start the first read-out from port 2 so that it ends shortly before the step's start
+    wait_edge(start_edge - 600);
+    from = board.record_word_seen.size();
+    first_command = builder.configuration(16'h0103, 48'h1, 64);
+    send(2, first_command, 0);
+    wait_bin(from, 0, first_bin);
+    first_grant = board.record_edge[first_bin] - RECORD_LATENCY;
+    latency_ps = edge_time_ps(first_grant - 2) - first_command.sof_ps;
+    first_slot = first_grant + 512;
+
+    // Place the READOUT in the slot after port 1 that is nearest the middle of the four
+    command_slot = (fallback_edge - 6 - first_slot) % 4 == 0 ? fallback_edge - 6 : fallback_edge - 4;
+    pairs = int'((command_slot - first_slot) / 4);
+    $display("fallback: port 2 granted %0d ps after its first transfer, events from core edge %0d, READOUT due at %0d after %0d pairs",
+             latency_ps, first_slot, command_slot, pairs);
+    if (first_slot > start_edge - 16) board.bench_error($sformatf("fallback: events begin at core edge %0d, after the step's start", first_slot));
+
+    // Queue both way-0 flows, a burst now and the rest at the top's rate after the read-out
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < pairs + 12; i++) items[p].push_back(i % 2 == 0 ? data_of(way_zero_flows[p], 1, 64) : cnp_of(way_zero_flows[p], 64));
+    end
+
+    // Aim the READOUT's arrival a cycle and a half before its slot. It must arrive after the slot of port 0
+    // four cycles earlier, which it would otherwise take.
+    command = builder.configuration(16'h0103, 48'h1, 64);
+    command.start_ps = edge_time_ps(command_slot - 2) + core_half_fs / 1000 - latency_ps;
+    send(2, command, 0);
+    for (int p = 0; p < 2; p++) items[p][pairs].after_serial = command.serial;
+    for (int p = 0; p < 2; p++) for (int i = 0; i < 12; i++) send(p, items[p][i], 0);
+    wait_bin(from, 255, last_bin);
+    if (board.record_edge[last_bin] - RECORD_LATENCY != first_slot - 2) begin
+      board.bench_error($sformatf("fallback: the first read-out ended at core edge %0d", board.record_edge[last_bin] - RECORD_LATENCY));
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 12; i < items[p].size(); i++) send(p, items[p][i], spacing[(i - 12) % 9] - items[p][i - 1].beats());
+    end
+
+    // Apply the READOUT to the model after the last event of port 1 ahead of it, now that its serial is known
+    command.after_serial = items[1][pairs - 1].serial;
+    from = last_bin + 1;
+    wait_bin(from, 255, last_bin);
+    settle(6000);
+
+    // Check that the READOUT took its planned slot
+    first_grant = bin_grant(from, 0);
+    $display("fallback: first bin granted at core edge %0d, %0d after the step's start", first_grant, first_grant - start_edge);
+    if (first_grant != command_slot + 2) begin
+      board.bench_error($sformatf("fallback: read-out began at core edge %0d, READOUT planned at %0d", first_grant, command_slot));
+    end
+
+    // Check that the scrub slot went ahead of the bin of its slot and nothing else took it
+    for (int r = from; r < board.record_word_seen.size(); r++) begin
+      if (board.record_edge[r] == fallback_edge + RECORD_LATENCY) begin
+        board.error($sformatf("fallback: %s took the scrub slot at core edge %0d", record_text(board.record_word_seen[r]),
+                              fallback_edge));
+      end
+    end
+    gaps = 0;
+    gap_bin = -1;
+    previous = first_grant;
+    for (int bin = 1; bin < 256; bin++) begin
+      grant = bin_grant(from, bin);
+      if (grant != previous + 2) begin
+        gaps++;
+        gap_bin = bin;
+      end
+      previous = grant;
+    end
+    $display("fallback: %0d gaps between bins, before bin %0d", gaps, gap_bin);
+    if (gaps != 1 || bin_grant(from, gap_bin) != fallback_edge + 2) begin
+      board.error($sformatf("fallback: bins granted with %0d gaps, one expected before the bin at core edge %0d", gaps,
+                            fallback_edge + 2));
+    end
+  endtask
+
   // Saturated forms that must keep one event in every two cycles, or lose exactly the slots of physical way 0
   task automatic test_throughput();
     watchdog_ns = 150_000;
     start_up();
     few_sets_workload();
     one_way_workload();
+    fallback_before_readout();
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
