@@ -649,6 +649,147 @@ The second case waits more than 10,000 cycles for the next step of way 0 with
 the receive clocks running. Stopping them through the wait, as the run
 ``scrub`` does, would cut that time.
 
+The partition's configuration, ``signoff/cnla_port.toml``, draws its own
+mutants over ``rtl/port`` in the instance ``u_port0``, and runs the bench
+without ``throughput``. Its last whole run met both bars and left five
+survivors. Four cases on port 0, three in the run ``config`` and one in the
+run ``resets``, now catch all five, and the same draw gives 30 of 30 and 20 of
+20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 38 12 24
+
+   * - Mutant
+     - Module
+     - Change
+     - Before
+     - Now
+   * - 9
+     - ``port_beat_reg``
+     - bit 17 of the registered ``tkeep`` inverted, which marks byte 81, the
+       last byte of the shortest IPv6 configuration frame without a VLAN tag
+     - survived
+     - caught by the shortest configuration frames
+   * - 28
+     - ``port_parser``
+     - bit 1 of byte 13 stuck at 0 in the VLAN tag test, so that Ethertype
+       0x8102 reads as a tag
+     - survived
+     - caught by the Ethertypes near 0x8100
+   * - 29
+     - ``port_filter``
+     - ``rp_qpn`` of entry 0 resets to 2 instead of 0
+     - survived
+     - caught by the filter reset values
+   * - 91
+     - ``eb_write``
+     - a drop counted while the write side is blocked, so an event that meets
+       a full buffer as the partition first sees a core reset is counted
+     - survived
+     - caught by the full buffer at a core reset
+   * - 93
+     - ``port_filter``
+     - a register clock of entry 2 stopped during a receive reset, so that
+       register keeps its value
+     - survived
+     - caught by the filter reset values
+
+The first case sends a configuration frame of each header format on port 0 at
+its shortest length, which enables filter entry 0, and one a byte shorter,
+which would disable it. A join after each frame shows the entry. With mutant 9
+the frame of 82 bytes writes nothing.
+
+The second case sends marked data frames whose Ethertype is 0x8100 with one of
+its 16 bits changed, each followed by its flow's notification. None of them
+carries a VLAN tag, so no join may follow. Mutant 28 takes 0x8102 for a tag
+and joins the mark.
+
+The third case fills every filter entry of port 0, applies a receive reset,
+and then writes each probed entry except one register, with the probe flow's
+field at 0 in that register. Two rounds probe the rp and np addresses. In the
+other two, a QPN probe has a companion entry above it with the same addresses,
+``rp_qpn`` at 0 and a nonzero ``np_qpn``. A notification that misses the
+probe entry then takes the companion's key, and the join splits. Entry 3 has
+no entry above it, and a ramp of its tracked data shows its QPNs through the
+rate cut. Mutant 29 splits the join of entry 0. Mutant 93 leaves the old
+address or QPNs in entry 2, whichever of its three register clocks it stops.
+The sign-off's run fails at the np address probe.
+
+The fourth case fills the 18 places of port 0's buffer while a histogram
+read-out from port 1 holds the grants. One more frame then ends so that its
+event reaches the write side in the first receive cycle in which the
+partition sees a core reset. The interface loses that event without a drop
+count, and mutant 91 counts it. A first round one cycle earlier has the event
+dropped and counted, which shows that the buffer was full. After each reset an
+event carries port 0's count to the top, and a drop-total read-out shows it.
+The reset ends the histogram packet early, which the interface allows, so the
+scoreboard now lets a reset that the test names cut a read-out short, and it
+takes a record that leaves on the reset's first edge against the count before
+the reset.
+
+Each mutant was also applied to a copy of the RTL, on port 0 alone, and the
+run that holds its case failed with it on the new bench. Mutants 9, 28, 29 and
+93 (with each of the three register clocks) give a wrong or unexpected join in
+``config``, except that a stopped QPN clock holds back the expected join until
+the watchdog ends the run. Mutant 91 gives port 0 a drop total of 1 instead of
+0 in ``resets``.
+
+These results come from ``signoff run signoff/cnla_port.toml --only mutants``
+after the cases, whose draw holds the five survivors under the same numbers
+and changes, and from ``signoff run signoff/cnla_top.toml --only
+design,bench,coverage`` after them.
+
+The table gives each bench run's CPU time in Verilator from ``make sim``,
+before the cases and after them. Other jobs shared the machine during both
+measurements, and the runs that did not change moved by up to about 1 s
+either way. The run ``config`` now simulates 15 us and ``resets`` 14 us. On
+the copy of the RTL that carries the mutants, with all of them off and under
+heavier load, the two runs took 4.3 and 3.7 s. In the sign-off's own bench
+check after the cases, all runs together took 36.2 s, with ``config`` at 3.5 s
+and ``resets`` at 3.0 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Before (s)
+     - After (s)
+   * - workload
+     - 3.6
+     - 4.1
+   * - throughput
+     - 10.6
+     - 9.7
+   * - deskew
+     - 2.3
+     - 1.9
+   * - resets
+     - 3.0
+     - 3.2
+   * - reset_min
+     - 3.9
+     - 2.9
+   * - overflow
+     - 4.8
+     - 3.7
+   * - config
+     - 2.5
+     - 2.5
+   * - review
+     - 3.3
+     - 2.7
+   * - cases
+     - 2.3
+     - 2.5
+   * - scan
+     - 1.2
+     - 1.4
+   * - all runs
+     - 37.5
+     - 34.5
+
 
 Equivalence and crossings
 -------------------------

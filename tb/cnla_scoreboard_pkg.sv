@@ -128,6 +128,7 @@ package cnla_scoreboard_pkg;
     int drop_slack;
     bit [31:0] drop_last_seen[8];
     int optional_drop_groups;
+    longint readout_cut_ps[$];
     pending_t pending[8][$];
     bit [15:0] drop_count[8];
     frame held[8][$];
@@ -296,6 +297,9 @@ package cnla_scoreboard_pkg;
     // The export registers reset on the first edge, so a record can still leave on it
     function void core_reset_applied(longint time_ps);
       action step;
+
+      // End a histogram packet that the reset cuts short, since the reset ends the stream
+      packet_open = 0;
       step = new();
       step.kind = ACTION_CORE_ASSERT;
       step.time_ps = time_ps;
@@ -323,6 +327,11 @@ package cnla_scoreboard_pkg;
 
     function void rx_reset_released(int port, longint time_ps);
       rx_release_ps[port].push_back(time_ps);
+    endfunction
+
+    // Let a core reset asserted at this time end a running histogram read-out, whose later records are then lost
+    function void allow_readout_cut(longint time_ps);
+      readout_cut_ps.push_back(time_ps);
     endfunction
 
     // Learn the grant order of some ports from their records, where their buffers drop events
@@ -423,6 +432,17 @@ package cnla_scoreboard_pkg;
       longint count;
       count = core_count_before(time_ps) - c.count_offset + 1;
       return count < 0 ? 0 : count;
+    endfunction
+
+    // Count that a record leaving at this time can carry at most. A record can still leave on the first edge of a
+    // core reset, where the count of the reset's start applies.
+    function longint record_count_limit(candidate c, longint time_ps);
+      foreach (core_assert_ps[i]) begin
+        if (core_assert_ps[i] <= time_ps && (i >= core_release_ps.size() || core_release_ps[i] > time_ps)) begin
+          return time_count_at(c, core_assert_ps[i] - 1);
+        end
+      end
+      return time_count_at(c, time_ps);
     endfunction
 
     // Whether a frame reaches the top, given the resets around it
@@ -821,7 +841,7 @@ package cnla_scoreboard_pkg;
             if (c == preferred()) drop_last_seen[p] = word[31:0];
           end
           count_low = time_count_at(c, expected.window_from_ps) - 6;
-          count_high = time_count_at(c, time_ps) + 6;
+          count_high = record_count_limit(c, time_ps) + 6;
           if (longint'(seen_time) < count_low || longint'(seen_time) > count_high) begin
             c.failure = $sformatf("%s: time outside %0d..%0d", record_text(word), count_low, count_high);
             return 0;
@@ -866,6 +886,12 @@ package cnla_scoreboard_pkg;
     endfunction
 
     function void handle_core_assert(longint time_ps);
+      bit cut;
+
+      // Find whether the test let this reset end a read-out, asserted at most a core period before it applies
+      cut = 0;
+      foreach (readout_cut_ps[i]) if (readout_cut_ps[i] <= time_ps && time_ps - readout_cut_ps[i] < 2_000) cut = 1;
+
       foreach (candidates[i]) begin
         candidate c;
         c = candidates[i];
@@ -886,7 +912,7 @@ package cnla_scoreboard_pkg;
             end
           end
         end
-        if (c.alive && (c.histograms.size() > 0 || (c.drops.size() > 0 && !ignored_drops_only(c)))) begin
+        if (c.alive && ((c.histograms.size() > 0 && !cut) || (c.drops.size() > 0 && !ignored_drops_only(c)))) begin
           c.alive = 0;
           c.failure = "read-out records not seen before core reset";
         end

@@ -1318,6 +1318,46 @@ module cnla_tb;
     wait_core(300);
   endtask
 
+  // An event that reaches the write side of a full buffer in the first receive cycle in which the partition sees a
+  // core reset. With core_rst_n falling in the half cycle before receive edge E + offset, where E takes the last
+  // beat, the event is written or dropped at edge E + 4 and the partition sees the reset from edge E + offset + 1.
+  // At offset 3 the event is dropped and counted, which shows that the buffer was full. At offset 2 it is lost
+  // without a drop count. Each round carries port 0's count with the first event after the reset and reads the
+  // drop totals. A histogram read-out from port 1 holds the grants while port 0 fills, and the reset ends it.
+  task automatic full_buffer_flush();
+    frame item;
+    longint first_edge;
+    int first_bin;
+
+    for (int offset = 3; offset >= 2; offset--) begin
+      $display("resets: event at a full buffer of port 0, core reset at offset %0d", offset);
+      block_grants(1, first_bin);
+
+      // Fill the head, next and array entries of port 0
+      for (int i = 0; i < 18; i++) send(0, cnp_of(roomy_flow(0), 64), 0);
+      wait_sent();
+      repeat (8) @(negedge rx_clk[0]);
+
+      // Time the last event against the reset
+      item = cnp_of(roomy_flow(0), 64);
+      item.dropped = offset == 3;
+      first_edge = board.rx_edge_ps[0].size() + 4;
+      send_at_edge(0, item, first_edge, 0);
+      while (board.rx_edge_ps[0].size() < first_edge + 1 + offset) @(negedge rx_clk[0]);
+      if (find_bin(first_bin, 255) >= 0) board.bench_error("resets: read-out ended before the core reset");
+      board.allow_readout_cut(now_ps());
+      core_reset(16, 0);
+      foreach (set_load[s]) set_load[s] = 0;
+      wait_core(300);
+
+      // Carry the count and read the totals
+      send(0, data_of(roomy_flow(0), 1), 2);
+      settle();
+      write_register(1, 16'h0103, 48'h4, 0);
+      settle();
+    end
+  endtask
+
   task automatic test_resets();
     int target;
     start_up();
@@ -1343,6 +1383,7 @@ module cnla_tb;
       end
     end
     config_flush_sweep();
+    full_buffer_flush();
     write_register(0, 16'h0103, 48'h7, 0);
   endtask
 
@@ -1594,6 +1635,135 @@ module cnla_tb;
     send(port_index, cnp_of(flow), spacing);
   endtask
 
+  // New tracked flow with one filter field at 0 (rp address, np address, or both QPNs), in a set with room
+  function automatic flow_t zero_field_flow(int field);
+    flow_t flow;
+    int set;
+    int tries;
+    tries = 0;
+    do begin
+      flow = make_flow();
+      case (field)
+        0: flow.rp = host4(32'h0);
+        1: flow.np = host4(32'h0);
+        default: begin
+          flow.rp_qpn = 24'h0;
+          flow.np_qpn = 24'h0;
+        end
+      endcase
+      set = set_of(tracked_key(flow));
+      tries++;
+    end while (set_load[set] >= 5 && tries < 100_000);
+    if (tries >= 100_000) board.bench_error("no set has room for another flow");
+    set_load[set]++;
+    return flow;
+  endfunction
+
+  // Fill every filter entry of port 0, then clear them with a receive reset
+  task automatic stale_filter_reset();
+    for (int entry = 0; entry < 4; entry++) track(0, entry, make_flow());
+    settle();
+    rx_reset(0, 8);
+    wait_core(40);
+  endtask
+
+  // Enable an entry of port 0 and write its registers except one, which keeps its reset value
+  function automatic void track_except(int entry, flow_t flow, int skipped);
+    if (skipped != 0) write_register(0, 16'(4 * entry + 0), {16'h0, host_fold(flow.rp)});
+    if (skipped != 1) write_register(0, 16'(4 * entry + 1), {16'h0, host_fold(flow.np)});
+    if (skipped != 2) write_register(0, 16'(4 * entry + 2), {flow.rp_qpn, flow.np_qpn});
+    write_register(0, 16'(4 * entry + 3), 48'h1);
+  endfunction
+
+  // Probe the reset value of each filter register of port 0. A probe flow matches its entry only if the register
+  // left unwritten after the reset is 0. A QPN probe has a companion entry above it with the same addresses and a
+  // nonzero np_qpn, which takes the notification if the probe entry's rp_qpn is not 0 and so splits the join.
+  // Entry 3 has no entry above it, and its QPN probe shows through the samples of a tracked ramp instead.
+  task automatic filter_reset_values();
+    flow_t probes[4];
+    flow_t companion;
+
+    for (int field = 0; field < 2; field++) begin
+      $display("config: filter %0s address of each port 0 entry reads 0 after a receive reset", field == 0 ? "rp" : "np");
+      stale_filter_reset();
+      for (int entry = 0; entry < 4; entry++) begin
+        probes[entry] = zero_field_flow(field);
+        track_except(entry, probes[entry], field);
+      end
+      settle();
+      for (int entry = 0; entry < 4; entry++) join_pair(0, probes[entry], 8);
+      settle();
+    end
+
+    for (int first = 0; first < 2; first++) begin
+      $display("config: filter QPNs of port 0 entries %0d and %0d read 0 after a receive reset", first, first + 2);
+      stale_filter_reset();
+      for (int entry = first; entry < 4; entry += 2) begin
+        probes[entry] = zero_field_flow(2);
+        track_except(entry, probes[entry], 2);
+        if (entry < 3) begin
+          companion = probes[entry];
+          companion.np_qpn = 24'(random.range(1, 24'hFF_FFFF));
+          track(0, entry + 1, companion);
+        end
+      end
+      settle();
+      for (int entry = first; entry < 3; entry += 2) join_pair(0, probes[entry], 8);
+      if (first == 1) ramp(0, probes[3], 12);
+      settle();
+    end
+
+    // Clear the entries again
+    rx_reset(0, 8);
+    wait_core(40);
+  endtask
+
+  // Configuration frames on port 0 at the shortest length of each header format and one byte short. The first
+  // enables entry 0 and the second would disable it, and a join after each shows the entry.
+  task automatic config_lengths_port_zero();
+    flow_t flow;
+    bit v6;
+    bit vlan;
+    int length;
+
+    flow = roomy_flow(1);
+    track(0, 0, flow, 0);
+    settle();
+    for (int format = 0; format < 4; format++) begin
+      v6 = format[1];
+      vlan = format[0];
+      length = (vlan ? 18 : 14) + (v6 ? 40 : 20) + 8 + 20;
+      $display("config: port 0 configuration frames of %0d and %0d bytes, %0s%0s", length, length - 1, v6 ? "IPv6" : "IPv4",
+               vlan ? " with VLAN tag" : "");
+      send(0, builder.configuration(16'h0003, 48'h1, length, v6, vlan), 2);
+      join_pair(0, flow, 8);
+      send(0, builder.configuration(16'h0003, 48'h0, 0, v6, vlan, FAULT_SHORT), 2);
+      join_pair(0, flow, 8);
+      write_register(0, 16'h0003, 48'h0, 0);
+      settle();
+    end
+  endtask
+
+  // Marked data frames on port 0 whose Ethertype is 0x8100 with one bit changed, each followed by its flow's
+  // notification. None is a VLAN tag, so the marks give no event and the notifications join nothing.
+  task automatic near_vlan_ethertypes();
+    flow_t flow;
+    frame item;
+    bit [15:0] ethertype;
+
+    $display("config: port 0 Ethertypes one bit away from 0x8100 give no event");
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      flow = roomy_flow(0, bit_index % 2);
+      item = builder.data(flow.rp, flow.np, flow.np_qpn, 1, 0, 1);
+      ethertype = 16'h8100 ^ (16'h1 << bit_index);
+      item.bytes[12] = ethertype[15:8];
+      item.bytes[13] = ethertype[7:0];
+      send(0, item, 2);
+      send(0, cnp_of(flow), 6);
+    end
+    settle();
+  endtask
+
   task automatic test_config();
     flow_t first;
     flow_t second;
@@ -1727,6 +1897,10 @@ module cnla_tb;
     join_pair(4, flow, 8);
     write_register(4, 16'h0103, 48'h4, 0);
     settle();
+
+    config_lengths_port_zero();
+    near_vlan_ethertypes();
+    filter_reset_values();
     write_register(0, 16'h0103, 48'h3, 0);
   endtask
 
