@@ -71,6 +71,7 @@
    "rtl/top/top_prefix_adder.sv",
    "rtl/top/top_readout.sv",
    "rtl/top/top_registers.sv",
+   "rtl/top/top_scrub_step.sv",
    "rtl/top/top_side_queue.sv",
    "rtl/top/top_slope_test.sv",
    "rtl/top/top_slot_control.sv",
