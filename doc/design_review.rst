@@ -11,16 +11,24 @@ layout of both levels. Each fault was fixed, and the specification and the
 interface state the rule that followed. The last column names the model run,
 unit bench case or testbench run that covers the fault. Unit bench cases are
 those of the top's update-pipeline and core benches and of the partition's
-bench. Testbench runs are named as the testbench names them, and a case that
-no run carries yet is marked as not covered, or as to be added where the case
-is planned.
+bench. Testbench runs and their cases are named as the testbench names them,
+and a fault, or a form of it, that no test carries is marked as not covered.
 
 The scrubber was later redesigned so that it takes no event slot, and the
 amended scrubber was reviewed in the same way by a reviewer who had no part in
 its design and got only the requirements and the amended specification. SC1 to
-SC7 come from that review. The RTL still has the former scrubber, so rows R8,
-S4, M5, D1 and D2 name the tests of the former one, and the tests of SC1 to
-SC7 are to be added with the new RTL.
+SC7 come from that review. The RTL now has the scrub step of the
+specification, section Scrubber and modular time, and the tests of the former
+scrubber were removed with it. Rows R8, S4, M5, D1 and D2 therefore name the
+tests of the scrub step that bear on them. Both models carry the scrub step,
+all eleven runs pass, and each of the 29 fault patches gives its
+counterexample (run record Model check of the scrub step). The update-pipeline
+bench runs at 24 bits and at a 19-bit count with a step every 62 cycles, and
+the core bench at 24 bits. The testbench carries the scrub step's cases at the
+full count in the runs scrub and backpressure, which ``make sim-scrub`` runs
+outside the sign-off's list. No run record holds a result of the unit benches
+or of these two runs on the design with the scrub step, so the rows name these
+tests without a result.
 
 .. list-table::
    :header-rows: 1
@@ -81,9 +89,11 @@ SC7 are to be added with the new RTL.
        end of A3.
      - Every RTL simulation with the project's SRAM model, which drives X
        outside the valid cycle. The update-pipeline unit bench checks every
-       SRAM pin in every cycle. The top met setup at SS after placement (run
-       record Top through placement). Netlist simulation and signed-off timing
-       are not run yet.
+       SRAM pin in every cycle. The top's sign-off on its aimed layouts passed
+       its slack check, setup at SS included (run record Port registers aimed
+       in the top's clock tree), and its netlist simulation check ran the
+       testbench on the synthesized and final netlists with the project's
+       SRAM model and passed.
    * - R5
      - The kit's SRAM model ORs a write into the word. A way holding tag
        0x00A5C3 overwritten with 0x1B0004 stores 0x1BA5C7, a valid bit never
@@ -130,11 +140,17 @@ SC7 are to be added with the new RTL.
      - A scrubber takes one even slot every 16,384 cycles, visits all 256 sets
        in 2^22 cycles and invalidates ways idle for more than 2^23 counts, with
        an eviction record. Each valid entry is then younger than 3/4 of 2^24.
-     - Model runs with the scrubber (``join_two_ways``,
-       ``pipeline_notification``, ``pipeline_placement``). Update-pipeline unit
-       bench at a 14-bit count, case R8 (a flow idled across a wrap) and the
-       case of a way stamped after the scrub's time. Core unit bench, scrubber
-       phase.
+     - Pipeline model runs ``pipeline_scrub_step``, ``pipeline_scrub_stamps``,
+       ``pipeline_scrub_one_way``, ``pipeline_scrub_fallback`` and
+       ``pipeline_scrub_backpressure``, which check each step's idle test and
+       eviction record, and message model runs ``join_one_way``,
+       ``join_two_ways`` and ``join_readout``, which check the wrap bound.
+       Update-pipeline unit bench at the 19-bit count, case R8 (a flow idled
+       across a wrap), and at both widths the case of scrub steps on four sets
+       of idle flows. Core unit bench, phase of scrub steps through five sets.
+       Testbench run scrub, in which the calibration step, and the step of
+       each case that leaves its entry idle, must evict an entry idle for more
+       than 2^23 counts at the full count.
    * - R9
      - A flow at a steady 100 us spacing has gaps of 112,500 counts. The 24-bit
        gap sum wraps at n = 150 and the slope numerator becomes 1.87e11 instead
@@ -195,9 +211,15 @@ SC7 are to be added with the new RTL.
      - CE and CNP times have valid bits and expire after 2^20 counts at the
        next event that touches the entry. The scrubber then bounds every age
        that an event reads at 13/16 of 2^24, below the 7/8 limit.
-     - Update-pipeline unit bench at both count widths, a CE mark at and one
-       count past the limit. The message model checks the rule at one step
-       of its count (2^20 counts).
+     - Update-pipeline unit bench at both count widths, case of CE times
+       expiring at the age limit (a CNP at the limit joins, one count past it
+       does not). The message model expires CE and CNP times after one step of
+       its count (2^20 counts) and checks in every run that no time is read
+       past 7/8 of the count, and the fault patch ``expiry-two-steps`` fails
+       that check in ``join_two_ways``. Testbench run backpressure, case TB5,
+       which checks that a CE time about 14.6 million counts old reads as
+       expired. No test
+       checks the bound of 13/16 of 2^24 on its own.
    * - S5
      - The port budgets had no stated clock reference. Referenced to the port,
        ``ft_out`` fails. Referenced to the registers, MAC hold fails in silicon
@@ -209,9 +231,11 @@ SC7 are to be added with the new RTL.
        caps of 350 ps and 595 ps until the clock tree run gives the figures.
      - Early sign-off of the port budgets (run record First early sign-off of
        both levels). The partition's measured latencies in the integration
-       notes (run record Partition routed: hold on the time count). The top's
-       latencies wait for its clock tree, and flat timing of both levels is not
-       covered yet.
+       notes (run record Partition routed: hold on the time count). The
+       integration notes, section Clock latency, give the latencies of both
+       levels from the top's layout. The project's flat check of both levels
+       passed in both modes at SS, TT and FF on the closure layouts (run record
+       Outline goals, the MAC edge and the ECO stage).
    * - M1
      - Data event e1 of flow F cuts in its A8. CNP e2 of F, granted in the next
        slot, found the old notification pending in its A5 and kept its time
@@ -268,10 +292,16 @@ SC7 are to be added with the new RTL.
        13/16 of 2^24 and leaves 2^20 counts (0.93 ms). The interface limits
        ``exp_tready`` low to 0.93 ms, alone or added up within 3.7 ms, as a
        condition on the export receiver.
-     - Message model run ``join_one_way`` with the scrub held off shows the
-       failure. Update-pipeline unit bench at the 14-bit count, case TB5 (the
-       scrubber held off for the limit at once and in two parts, and a quarter
-       past it). The testbench case TB5 is not written yet.
+     - Message model run ``join_two_ways`` shows the failure with each of the
+       fault patches ``scrub-held-off``, which lets the count run on for two
+       steps, twice the receiver's limit, and ``expiry-two-steps``, which
+       expires CE and CNP times after 2^21 counts. Every message run passes
+       with the count running on for one step while an eviction waits.
+       Testbench run backpressure, case TB5 (``exp_tready`` low for 2^20 - 64
+       cycles across a step that finds its way idle with the FIFO full). The
+       limit in two parts and a stretch past the limit are not covered,
+       because the update-pipeline unit bench lost its case TB5 with the
+       former scrubber.
    * - D1
      - A scrub that finds idle ways is granted inside a histogram read-out,
        and ``exp_tready`` is then low for about 16,000 cycles, so the next
@@ -282,8 +312,16 @@ SC7 are to be added with the new RTL.
      - high
      - A waiting scrub holds off other slots only while it can still be
        admitted.
-     - Core unit bench, phase of a scrub behind an open packet, with a
-       progress watchdog. It failed at bin 162 with the old rule.
+     - Message model run ``join_one_way`` with the fault patch
+       ``scrub-holds-readout``, which lets an owed step hold off events and
+       read-out slots and deadlocks. Every message run checks that each owed
+       step can go on, and ``pipeline_scrub_backpressure`` checks that each
+       owed step can end while its eviction is held for any time. Core unit
+       bench, phase TB11 (steps that find idle ways while a histogram packet
+       is open, the drop totals are queued and the export is stalled), under
+       the bench's progress watchdog. Testbench run scrub, case TB11 open
+       packet. The core bench's phase of the former scrubber, which failed at
+       bin 162 with the old rule, was removed with that scrubber.
    * - D2
      - A read-out with drop totals is granted two slots after a scrub with one
        idle way, so all eight totals stay queued inside the packet, and a
@@ -293,8 +331,16 @@ SC7 are to be added with the new RTL.
      - high
      - Inside an open packet a read-out slot leaves the queued side records
        out of its room.
-     - Core unit bench, phase of drop totals behind an open packet. It failed
-       at bin 10 before the change.
+     - Message model run ``join_one_way`` with the fault patch
+       ``readout-counts-side-queue``, which deadlocks only because the run's
+       FIFO holds two entries. The failing case needs the former scrubber's
+       eight queued evictions. With the step's one eviction the design's 16
+       entries no longer need the rule (specification, section Model of the
+       update rules), so the failure is not covered at the design's sizes.
+       Core unit bench, phase TB11 (a read-out with the drop totals and steps
+       that find idle ways inside the open packet). Testbench run scrub, case
+       TB11 open packet. The core bench's phase of the former scrubber, which
+       failed at bin 10 before the change, was removed with that scrubber.
    * - M6
      - Every way of a set has a last time at or after an event's stamp, and
        the newest flow sits in a lower way than a flow last seen exactly at
@@ -309,8 +355,8 @@ SC7 are to be added with the new RTL.
        flows last seen at the stamp as well. The fault patch
        ``victim-tie-at-stamp`` restores the tie and keeps the counterexample.
        Update-pipeline unit bench at both count widths, case M6. Testbench
-       run cases, case of a way last seen at the stamp. Both failed on the
-       former rule.
+       run cases, case of a victim chosen between a way seen at the stamp and
+       newer ways. Both failed on the former rule.
 
    * - L1
      - Flat timing of the first routed top: one Gray register in the middle of
@@ -332,8 +378,10 @@ SC7 are to be added with the new RTL.
        minimum, 710 ps for ``mac_tready``) and pads its inputs past its own
        insertion.
      - Sign-off of the top, hold at FF in both modes (run record Final
-       sign-off of both levels). ``mac_tready`` still misses in flat timing
-       (pending list).
+       sign-off of both levels). The project's flat check passed in both modes
+       at SS, TT and FF on the closure layouts, and the top's sign-off on them
+       had no slack item open (run record Outline goals, the MAC edge and the
+       ECO stage).
    * - SC1
      - A step needed W + Q + 2 free FIFO entries and an event W + Q + 1, and
        events went first. With the table full, evicting CE data on ports 0
@@ -348,9 +396,17 @@ SC7 are to be added with the new RTL.
        Q, so it is written before events and after one transfer at most. In
        cases A and B each step is admitted at its start and its eviction
        written by three cycles after its decision.
-     - Core bench, cases A and B of SC1 at the full count (to be added).
-       Testbench run overflow, the same two patterns (to be added). Message
-       model with the step's admission and the queued eviction (to be added).
+     - Core unit bench at the full count, phases SC1 case A and SC1 case B,
+       each over the eight steps of one set (every step admitted at its start,
+       its eviction written within three cycles of its decision, no fallback
+       slot). Testbench run backpressure, cases SC1 case A and SC1 case B,
+       each over the eight steps of one set. The full lengths of 2^21 and
+       2,796,200 cycles are not run. Message model runs ``join_one_way``,
+       ``join_two_ways`` and ``join_readout`` with the step's admission and
+       its queued eviction, where the fault patch ``step-before-record`` fails
+       ``join_two_ways``, and pipeline model run
+       ``pipeline_scrub_backpressure``, where ``ready-beside-eviction`` fails.
+       Neither model holds the FIFO room that cases A and B turn on.
    * - SC2
      - The receiver limit did not bound the slips, because merged starts
        stretched the time between two checks past 2^22. Two stretches of
@@ -366,11 +422,20 @@ SC7 are to be added with the new RTL.
        limit stays a sum within 2^22 cycles, because under a limit on single
        stretches alone a receiver low for 2^20 - 1 cycles and high for one
        lets one eviction out in 2^20 cycles.
-     - Core bench, case TB5 at the full count: one stretch of 2^20 low
-       cycles, two stretches of 2^20 - 1 2^22 apart, and 516 stretches of
-       2,030 cycles (to be added). Update-pipeline bench at the reduced width,
-       TB5 in the same forms scaled (to be added). Testbench case TB11 (to be
-       added).
+     - Testbench run backpressure, case TB5, with one stretch of 2^20 - 64
+       low cycles from before a step that finds its way idle with the FIFO
+       full. The steps owed meanwhile must check within 1,048,704 cycles of
+       their starts, a step after the catch-up must run at its start, and a CE
+       time about 14.6 million counts old must read as expired. Testbench run
+       scrub, case TB11 between packets, for the first bin that waits for a
+       queued eviction. Core unit bench, phase TB11 (owed steps catch up after
+       a stall of ten intervals). Update-pipeline unit bench, case SC6 (two
+       owed steps run back to back after a stall). Message model runs with the
+       count running on for one step while an eviction waits, and
+       ``pipeline_scrub_backpressure``. The two stretches of 2^20 - 1 low
+       cycles 2^22 apart and the 516 stretches of 2,030 cycles are not
+       covered, and the catch-up over many sets and the count of owed steps
+       are not modelled.
    * - SC3
      - The specification claimed exactly 2.0 cycles per event with keys on a
        few sets. Keys alone in sets 0x00 and 0x09 both sit in physical way 0,
@@ -381,9 +446,12 @@ SC7 are to be added with the new RTL.
        sets, and 2.000245 at the 2,040-cycle interval when every saturating
        flow sits in one physical way, which flows alone in sets that share
        r(S) or one flow on two ports give.
-     - Testbench run workload in three forms: keys over all sets, 32 keys in
-       four sets, and the keys of sets 0x00 and 0x09 on ports 0 and 1 (to be
-       added).
+     - Testbench run workload, keys over all sets (figure
+       ``bench_core_cycles_per_event``). Testbench run throughput, the
+       few-sets window (32 keys in four sets on all eight ports, no slot
+       without an event) and the one-way window (keys alone in sets 0x00 and
+       0x09 on ports 0 and 1, one slot without an event for each step of
+       physical way 0 and none for the other steps).
    * - SC4
      - No small count width let the unit bench keep its round under a quarter
        of the count and its start interval above its longest step, which
@@ -393,8 +461,11 @@ SC7 are to be added with the new RTL.
        step. The bench runs at 19 bits with a start every 62 cycles (round
        126,976), and TB11, cases A and B of SC1 and TB5 at the full limit run
        at 24 bits.
-     - Update-pipeline bench at 19 bits, with TB13 at that width (to be
-       added).
+     - Update-pipeline unit bench at 19 bits with a step every 62 cycles,
+       where the cases TB9, TB10, SC6 and the four forms of TB13 run as at
+       24 bits. Core unit bench at 24 bits, phases TB11, SC1 case A and SC1
+       case B. TB5 at the full limit runs only in the testbench run
+       backpressure.
    * - SC5
      - A scrub slot wrote a zero word to way w in any case. With a data event
        that refreshes (S, w) granted two cycles before it, the overlay found
@@ -403,9 +474,12 @@ SC7 are to be added with the new RTL.
      - low
      - The scrub slot writes the zero word only when the way is idle, and
        nothing otherwise.
-     - Update-pipeline bench, TB13 with a refreshing data event in the slot
-       before the scrub slot (to be added). Pipeline model with the step's
-       fallback slots (to be added).
+     - Update-pipeline unit bench at both widths, case TB13 with a refreshing
+       event before the scrub slot (the flow stays and the scrub slot writes
+       nothing). Pipeline model run ``pipeline_scrub_step``, where the fault
+       patch ``scrub-slot-zero-word`` erases a flow without an eviction
+       record, and run ``pipeline_scrub_fallback`` with the step's fallback
+       slots. The testbench has no case of this form.
    * - SC6
      - The end of a step was not defined. Steps 71 (set 8, rank 7) and 72
        (set 9, rank 0) both check physical way 0. Had step 71 ended at its
@@ -418,9 +492,17 @@ SC7 are to be added with the new RTL.
        decision for a live way and at its scrub slot's A9. The next step may
        be admitted during the 2-cycle hold, which ends before that step's
        decision. The documents say written to the export FIFO or transferred.
-     - Update-pipeline bench, TB10 with steps 71 and 72 back to back after a
-       stall, and TB12 (to be added). Pipeline model with the hold (to be
-       added).
+     - Update-pipeline unit bench at both widths, case SC6 (rank 7 of one set
+       and rank 0 of the next on one physical way, back to back after a stall
+       of the side queue), and case TB10 (a hit in each slot from the
+       admission to two cycles after the invalidation's write). Pipeline model
+       run ``pipeline_scrub_step``, where the fault patch
+       ``no-invalidation-hold`` fails, and run ``pipeline_scrub_one_way``, in
+       which every step checks the way of the step before. Core unit bench,
+       phase TB12 (a core reset in each cycle of a step from its admission to
+       the end of its hold). Testbench run scrub, case TB12 (a core reset at
+       the step's decision). The testbench has no case of two steps in a row
+       on one physical way (TB15 of the specification).
    * - SC7
      - The fallback count did not restart while the step lacked room. 63
        writes of way w, a few cycles without room and one more write of way w
@@ -432,9 +514,17 @@ SC7 are to be added with the new RTL.
        the count restarts there and always counts odd cycles in a row. Both
        fallback slots are granted in the next slot whatever the room, since a
        scrub slot's one record goes through the side queue.
-     - Update-pipeline bench, TB13 with 63 blocked odd cycles, one free odd
-       cycle and one more blocked (no slot). Core bench, an empty slot and a
-       scrub slot with the FIFO full (both to be added).
+     - Update-pipeline unit bench at both widths, case TB13 with 63 blocked
+       odd cycles, one free and one more blocked (no fallback slot, and the
+       step reads in the free odd cycle), and in the forms busy before and
+       after the read (one scrub slot, one empty slot). Pipeline model run
+       ``pipeline_scrub_fallback``, where the fault patches ``no-scrub-slot``,
+       ``no-empty-slot`` and ``drop-on-other-set`` fail. Testbench run scrub,
+       cases TB13 before read and TB13 after read. Testbench run throughput,
+       case of the fallback before a read-out (a step of physical way 0
+       blocked while a histogram read-out starts, whose scrub slot comes ahead
+       of the read-out's bins). A scrub
+       slot and an empty slot granted with the FIFO full are not covered.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM
