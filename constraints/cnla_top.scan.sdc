@@ -28,8 +28,14 @@ source /opt/signoff/sdc.tcl
 # Data and scan ports
 # scan_en stays free and is timed like data, so that shift and capture are
 # both checked and the clock gates pass scan_clk. The tester gets 2000 ps of
-# the 5000 ps period on each side.
-set outside [at_mean_arrival scan_clk]
+# the 5000 ps period on each side. The budgets count from the mean arrival
+# at the top's own registers, which flat timing of both levels names through
+# top_scan_reference.
+if {[info procs ::top_scan_reference] ne ""} {
+  set outside [::top_scan_reference]
+} else {
+  set outside [at_mean_arrival scan_clk]
+}
 set scan_inputs [get_ports {mac*_tdata* mac*_tkeep* mac*_tvalid mac*_tlast mac*_tuser ft_in_* exp_tready scan_en scan_in*}]
 set_input_delay {*}$outside -max 2000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
