@@ -209,10 +209,7 @@ bench case beside it checks the same rule inside the pipeline.
    * - TB5
      - backpressure (one stretch of 2^20 low cycles, see Cases from the
        scrubber review)
-     - update pipeline at the reduced width of the specification, section
-       Scrubber and modular time, where 2^15 low cycles stand for the 0.93 ms
-       limit, with the stretches of finding SC2 scaled and a quarter past the
-       limit
+     - none
    * - TB6
      - cases (A, B, B, A in one set), and review (A, B, C, A)
      - update pipeline, case R3 (A and B in one set, C in another)
@@ -242,8 +239,8 @@ bench case beside it checks the same rule inside the pipeline.
    * - TB12
      - scrub (one reset, two cycles after the read of a step that finds its
        way idle)
-     - update pipeline at the reduced width, a core reset in each cycle of a
-       step
+     - core bench at the full count, a core reset in each cycle of a step on
+       an idle way
    * - TB13
      - scrub (both forms)
      - update pipeline at the reduced width, both forms, a refreshing data
@@ -467,33 +464,32 @@ The top has two unit benches, both run in Verilator and in the four-state
 simulator (``make unit-top``).
 
 * The update-pipeline bench drives ``top_update`` directly, once at the full
-  24-bit count with the real start interval and once at the reduced width of
-  the specification, section Scrubber and modular time, so that a flow can
-  idle across a wrap and the scrubber visits each set in a short run. Its
-  limits scale with the width. It checks every SRAM pin in every cycle, each
-  record and the final table against its model, with the cases R1, R2, R3,
-  R8, R9, out-of-order stamps, expiry at the limit, the newest way, a tie at
-  the stamp (M6), a way stamped after the scrub's time, the scrubber held off
-  (TB5), and random traffic. As built it covers the former scrubber at a
-  14-bit count. The scrub step's cases TB9, TB10, TB12 and TB13 join it at the
-  reduced width with the new RTL.
+  24-bit count with the real start interval and once at a 19-bit count with a
+  step every 62 cycles, so that a flow can idle across a wrap and the scrub
+  steps visit each set in a short run. Its limits scale with the width. It
+  checks every SRAM pin in every cycle, each record and the final table
+  against its model, with the cases R1, R2, R3, R8, R9, out-of-order stamps,
+  expiry at the limit, the newest way, a tie at the stamp (M6), the scrub
+  step's cases TB9, TB10 and TB13, steps 71 and 72 back to back (finding
+  SC6), and random traffic.
 * The core bench drives ``top_core`` with eight event queues and checks the
   sweep, throughput with eight loaded ports, joins under export backpressure,
   rate cuts, each kind of read-out with events offered behind it, random
-  traffic with register writes under random backpressure, and the scrubber.
-  With the new RTL it takes the full-count cases of the scrubber review
-  (cases A and B of SC1, the stretches of SC2), TB11, and a scrub slot and an
-  empty slot granted with the FIFO full (finding SC7).
+  traffic with register writes under random backpressure, scrub steps through
+  five sets, TB11, TB12 and cases A and B of SC1 at the full count. No unit
+  bench carries the stretches of SC2 or a scrub slot and an empty slot
+  granted with the FIFO full (finding SC7).
 
 
 Scan shift
 ----------
 
-A project script is to load the scan-stitched netlist of each level in the
-simulator with ``test_mode`` and ``scan_en`` at 1, shift a pattern through each
-of the 36 chains, and check each chain's length and that the pattern comes out
-intact. It is not written yet. The floorplan check counts the chains of each
-clock domain on the placed design.
+``make scan-sim`` loads the routed netlist of each level in the simulator with
+``test_mode`` and ``scan_en`` at 1, shifts a pseudo-random pattern through each
+of the partition's 4 chains and the top's 36, and checks each chain's length
+and that the pattern comes out intact (run record Scan shift through every
+chain). The run has no delays, so scan-mode hold is left to flat timing. The
+floorplan check counts the chains of each clock domain on the placed design.
 
 
 Model checking
