@@ -77,4 +77,4 @@ foreach n {0 1 2 3 4 5 6 7} {
 # Hold mac_tready and the partitions' scan outputs to the scan budget's minimum of 0, which the top's own
 # constraints ease for the views, since flat timing follows the partitions'
 # real scan clock. Beside the views' 120 ps, the 0 is the one that binds.
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay [concat [get_ports mac*_tready] $partition_scan_outputs]
+set_output_delay {*}[::top_scan_reference] -min 0 -add_delay [concat [get_ports mac*_tready] $partition_scan_outputs]

@@ -142,3 +142,52 @@ top's registers from 472.5 ps to 531.1 ps at SS, and the latest register is
 now 564.3 ps after the port against the specification's 595 ps. The
 partition's whole run on the same commit gave SIGNOFF PASS with the figures of
 the closure layouts, which the partition's rebuild reproduced.
+
+Outline at 46%
+--------------
+
+The project's utilisation check reads the aimed top at 44.9% of the die less
+the partitions, against 46% within a point. A run sized from the growth that
+this layout showed (46.3% over the synthesized cells with scan flops, against
+the 54% taken before) gave a die of 293.76 x 289.44 um (85,026 um²), and the
+check then read 46.1%. Its sign-off slack check failed twice::
+
+    fail setup/func/SS: -0.004479 ns (at least 0), u_port4/evt_valid to
+      u_core.u_arbiter.a1_event[44]$_DFF_P_/D; 2 of 19889 endpoints miss
+    fail output_hold/scan/SS: -0.018582 ns (at least 0), u_port5/mac_tready
+      to mac5_tready; 8 of 687 endpoints miss
+
+The second is the scan-mode minimum of 120 ps on the partitions' outputs,
+which the layout's own timing cannot judge, since it reads that hold
+about 77 ps worse than sign-off on every layout. The outline went back to
+293.76 x 293.76 um, and the utilisation stays open in the pending list.
+
+Flat timing in scan mode
+------------------------
+
+On the aimed layouts the project's flat timing failed scan-mode hold by
+31.9 ps at SS, 21.8 ps at TT and 23.2 ps at FF, at the feed-through inputs
+and at ``scan_en``, where the top's own sign-off passed. The flat constraints
+took the reference of the top's scan budgets as the mean arrival of
+``scan_clk`` over both levels, and the partitions' registers, which take it
+about 90 ps earlier at SS, pulled that mean forward. The top's sign-off and
+the integration notes count these budgets from the top's own registers, and
+the flat constraints now name that reference. Flat scan-mode hold then passed
+at SS (+30.4 ps) and TT (+16.5 ps), and missed by 4.8 ps at FF on three paths
+from the elastic buffer of ``u_port2`` into the arbiter::
+
+    FAIL: flat scan hold scan_clk at FF: worst slack -4.8 ps, TNS -6.7 ps over 4
+      endpoints, limit +0.0 ps, at u_core.u_arbiter.a1_event[57]$_DFF_P_/D
+
+The aim moved the top's registers later by about 55 ps, in scan mode as well,
+while the partitions' registers take ``scan_clk`` through the delay cell at
+each partition's pin. A run that gave each pin a second, smaller delay cell
+(HB2xp67 behind the HB4xp67) moved every later stage a little, and its
+sign-off slack check failed in functional mode on the partitions' event
+outputs into the arbiter, which the layout's own timing read 7 ps better::
+
+    fail setup/func/SS: -0.003874 ns (at least 0), u_port4/evt_valid to
+      u_core.u_arbiter.a1_event[46]$_DFF_P_/D; 1 of 19889 endpoints miss
+
+The layout went back to one delay cell, and the flat scan-mode hold at FF
+stays open in the pending list.

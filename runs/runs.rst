@@ -218,5 +218,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,775 (top cells, taps included); 1,911 (partition)
+   * - ``port_skew_aim``
+     - top
+     - GDS, ECO stage included, whole sign-off
+     - +3.1 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 7,413 (top cells, sign-off)
 
 Each run has a record of its own in this folder, under the run's name.
