@@ -3,19 +3,19 @@ Integration notes
 =================
 
 You integrate the CNLA as one hard macro, ``cnla_top``, 293.760 um wide and
-291.600 um tall, which contains eight placed copies of the port partition
-``cnla_port`` (61.776 × 56.160 um). The ASIC carries four such macros, each
+293.760 um tall, which contains eight placed copies of the port partition
+``cnla_port`` (60.912 × 58.320 um). The ASIC carries four such macros, each
 tapping eight 200GbE ports. Each macro takes the receive streams of its eight
 MACs on its north and south edges, passes a 512-bit bus of the neighbouring
 fabric block from its west edge to its east edge, and sends records east on an
 export stream. Its function and ports are given in the interface document.
 
-Figures marked "layout of the current head" come from the layouts that the
-current head builds and from the hand-off files that ``make views`` wrote for
-them. Those
-layouts have not been through sign-off, and the figures will be replaced by
-those of the signed-off layouts. Every other figure names the run record that
-it comes from.
+Figures marked "final layouts" come from the final layouts of the closure
+work, which are built from the committed files, and from the hand-off files
+that ``make views`` wrote for them. The sign-off of these layouts is held in
+the run record ``release_1_0`` in ``runs/``, and the sign-off status of each
+level is in the README. Every other figure names the run record that it comes
+from.
 
 
 Views
@@ -95,8 +95,7 @@ long wire your first cell sees a slew up to about 10 ps sharper than in flat
 timing. ``make checks-view`` holds the partition's views to flat timing of
 both levels at every partition pin, within 6 ps at SS, TT and FF (run record
 Partition views against flat timing). The top's flow reads the partition's
-views written the same way. The sign-off status of
-each level is in the README.
+views written the same way.
 
 ``make views-check`` holds the views of each level to each other, and it fails
 where any of them disagree or cannot be read:
@@ -110,8 +109,8 @@ where any of them disagree or cannot be read:
 * every file in ``constraints/`` against the file that the sign-off
   configuration names for each mode, or that such a file sources.
 
-On the layout of the current head both levels pass every check (24 checks
-for the partition, 27 for the top).
+On the final layouts both levels pass every check (24 checks for the
+partition, 27 for the top).
 
 
 Floorplan
@@ -127,9 +126,9 @@ the spine between the rows.
    :widths: 30 70
 
    * - Object
-     - Place (layout of the current head)
+     - Place (final layouts)
    * - partition origins
-     - x 8.640, 80.352, 152.064 and 223.776 um, north row at y 232.200 um,
+     - x 10.368, 81.216, 152.064 and 222.912 um, north row at y 232.200 um,
        south row at y 3.240 um
    * - channels between partitions
      - 9.936 um
@@ -138,7 +137,7 @@ the spine between the rows.
        the top's buffers on the MAC ports and the root buffer of each
        ``rx_clkN``, and the core margin
    * - spine
-     - y 59.400 to 232.200 um, with the SRAM band across its middle
+     - y 61.560 to 232.200 um, with the SRAM band across its middle
    * - feed-through stages
      - x 97.8 and 195.9 um, in the strips above and below the band
 
@@ -155,7 +154,7 @@ Every signal pin is 0.024 um wide and 0.084 um deep, at the die edge. The MAC
 pins of partition N lie on the die edge directly across from the partition's
 own pins, at the same x, about 3.2 um away.
 
-.. list-table:: ``cnla_top`` (layout of the current head)
+.. list-table:: ``cnla_top`` (final layouts)
    :header-rows: 1
    :widths: 18 44 10 8 20
 
@@ -171,7 +170,7 @@ own pins, at the same x, about 3.2 um away.
        to east (294 pins)
      - north
      - M5
-     - x from xN + 1.164 to xN + 60.588, xN the origin of ``u_portN``
+     - x from xN + 1.164 to xN + 59.724, xN the origin of ``u_portN``
    * - MAC 4 to 7
      - the same for N = 4 to 7
      - south
@@ -188,31 +187,31 @@ own pins, at the same x, about 3.2 um away.
      - ``ft_in_data[0]`` to ``[511]``, ``ft_in_valid``, south to north
      - west
      - M4
-     - y 60.588 to 231.036, 0.288 um pitch
+     - y 62.700 to 231.036, 0.288 or 0.336 um apart
    * - feed-through out, lower half
      - ``ft_out_data[0]`` to ``[255]``, south to north
      - east
      - M4
-     - y 60.540 to 128.268
+     - y 62.700 to 130.428
    * - export
      - ``exp_tdata[0]`` to ``[127]``, ``exp_tvalid``, ``exp_tlast``,
        ``exp_tready``, south to north
      - east
      - M4
-     - y 128.988 to 160.188
+     - y 131.148 to 162.348
    * - feed-through out, upper half
      - ``ft_out_data[256]`` to ``[511]``, ``ft_out_valid``, south to north
      - east
      - M4
-     - y 160.956 to 231.084
+     - y 163.116 to 231.084
    * - power
      - ``VDD`` and ``VSS``, 23 straps each, 2.0 um wide on a 12.5 um pitch
-       for each rail, from y 1.071 to 290.529
+       for each rail, from y 1.071 to 292.689
      -
      - M9
      - VDD from x 12.33, VSS from x 6.08
 
-.. list-table:: ``cnla_port``, as drawn (layout of the current head)
+.. list-table:: ``cnla_port``, as drawn (final layouts)
    :header-rows: 1
    :widths: 18 52 10 20
 
@@ -225,14 +224,14 @@ own pins, at the same x, about 3.2 um away.
        ``mac_tdata[146]`` to ``[255]``, ``mac_tkeep[0]`` to ``[31]``,
        ``mac_tvalid``, ``mac_tlast``, ``mac_tuser``, ``mac_tready`` (294 pins)
      - M5
-     - x 1.164 to 60.588
+     - x 1.164 to 59.724
    * - south (core)
      - ``tc_gray[0]`` to ``[23]``, ``evt_data[0]`` to ``[55]``, ``evt_pop``,
        ``core_rst_n``, ``core_clk``, ``evt_valid``, ``evt_data[56]`` to
        ``[111]``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to
        ``[3]``, ``scan_out[0]`` to ``[3]`` (151 pins)
      - M5
-     - x 1.260 to 60.300
+     - x 1.260 to 59.436
    * - power
      - ``VDD`` and ``VSS``, 11 straps each, 0.12 um wide on a 5.4 um pitch
      - M5
@@ -274,10 +273,12 @@ Clock latency
 
 The table gives the arrival of each clock at the CNLA's sinks after the
 clock's port of ``cnla_top``, as least / mean / greatest in ps, from
-``cnla_top.clock_latency.txt`` of the layout of the current head. Each figure
-lies midway between the early and late arrival, and the port is driven by a
-BUFx2 as in the constraints. The partitions' registers are counted from each
-copy's clock pin plus the partition's own tree.
+``cnla_top.clock_latency.txt`` of the final layouts. Each figure lies midway
+between the early and late arrival, and the port is driven by a BUFx2 as in
+the constraints. The partitions' registers are counted from each copy's clock
+pin plus the partition's own tree. The top's clock tree aims its 1,165 port
+registers (the feed-through stages and the export registers) 20 ps ahead of
+``core_clk``'s latency, and the row of the top's registers includes them.
 
 .. list-table::
    :header-rows: 1
@@ -289,52 +290,53 @@ copy's clock pin plus the partition's own tree.
      - TT
      - FF
    * - ``core_clk``
-     - the top's 7,834 registers
-     - 417.8 / 434.4 / 472.8
-     - 297.6 / 310.8 / 338.8
-     - 229.0 / 240.8 / 264.0
+     - the top's 7,873 registers
+     - 509.4 / 531.1 / 564.3
+     - 365.5 / 381.2 / 407.9
+     - 282.7 / 296.1 / 320.2
    * - ``core_clk``
      - 18 SRAM clock pins
-     - 441.2 / 463.5 / 504.6
-     - 317.7 / 329.7 / 353.5
-     - 243.6 / 254.2 / 269.3
+     - 534.6 / 552.0 / 563.3
+     - 384.0 / 395.6 / 402.8
+     - 296.7 / 307.0 / 313.0
    * - ``core_clk``
      - partitions' registers, 8 × 244
-     - 420.3 / 430.9 / 440.7
-     - 302.1 / 310.5 / 319.5
-     - 234.2 / 241.2 / 249.5
+     - 524.8 / 531.4 / 536.2
+     - 374.9 / 380.1 / 384.3
+     - 288.2 / 292.9 / 297.5
    * - ``rx_clkN``
      - registers of ``u_portN``, 2,963
-     - 248.9 / 261.3 / 271.8
-     - 176.3 / 184.3 / 191.4
-     - 135.3 / 141.0 / 146.1
+     - 252.7 / 258.9 / 266.4
+     - 178.9 / 183.0 / 188.5
+     - 136.8 / 140.3 / 144.4
    * - ``scan_clk``
      - the top's registers, in scan mode
-     - 453.6 / 470.2 / 508.6
-     - 317.1 / 330.3 / 358.3
-     - 239.8 / 251.5 / 274.7
+     - 635.5 / 657.1 / 690.3
+     - 447.9 / 463.6 / 490.3
+     - 340.9 / 354.3 / 378.3
    * - ``scan_clk``
      - partitions' registers, in scan mode, 8 × 3,207
-     - 374.0 / 583.8 / 789.9
-     - 254.6 / 396.1 / 533.8
-     - 187.7 / 291.9 / 392.1
+     - 484.0 / 567.4 / 607.4
+     - 332.8 / 396.8 / 429.7
+     - 247.6 / 300.8 / 329.1
 
-The eight ``rx_clkN`` rows agree within 0.1 ps, and ``rx_clkN`` reaches its
-partition's pin 32.4 ps (SS), 22.6 ps (TT) and 17.0 ps (FF) after the port.
-From its own pins the partition's registers see ``core_clk`` at 163.5 to 167.2
-ps and ``rx_clk`` at 216.5 to 239.4 ps at SS (``cnla_port.clock_latency.txt``).
-Over both levels ``core_clk`` spans 86.8 ps at SS, from a register of the top at
-417.8 ps to an SRAM clock pin at 504.6 ps, against the specification's limits
-of 100 ps skew and 595 ps insertion.
+The ``rx_clkN`` row gives ``rx_clk0``, and the eight ``rx_clkN`` agree within
+0.1 ps. ``rx_clkN`` reaches its partition's pin 32.4 ps (SS), 22.6 to 22.7 ps
+(TT) and 17.0 to 17.1 ps (FF) after the port. From its own pins the
+partition's registers see ``core_clk`` at 167.0 to 172.3 ps and ``rx_clk`` at
+220.3 to 234.0 ps at SS (``cnla_port.clock_latency.txt``). Over both levels
+``core_clk`` spans 54.9 ps at SS, from 509.4 to 564.3 ps, both at registers of
+the top, against the specification's limits of 100 ps skew and 595 ps
+insertion.
 
 Balancing
 ~~~~~~~~~
 
 The budgets of section Port budgets count from a reference edge. For the
 ``core_clk`` interfaces (feed-through, export, the core scan chains) the
-reference is the mean arrival at the top's registers, which is L = 434.4 ps
-(SS), 310.8 ps (TT) and 240.8 ps (FF) after the ``core_clk`` pin in the layout
-of the current head. For the MAC streams and the receive scan chains it is
+reference is the mean arrival at the top's registers, which is L = 531.1 ps
+(SS), 381.2 ps (TT) and 296.1 ps (FF) after the ``core_clk`` pin in the final
+layouts. For the MAC streams and the receive scan chains it is
 ``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
 own on a receive clock.
 
@@ -351,7 +353,7 @@ For a CNLA output with budget (M, m), your capture path from the pin meets
 * d_max + t_setup ≤ M + Δ and d_min - t_hold ≥ m + Δ.
 
 These conditions must hold at SS, TT and FF with the latencies of that corner,
-because L grows from 240.8 ps at FF to 434.4 ps at SS. You must therefore
+because L grows from 296.1 ps at FF to 531.1 ps at SS. You must therefore
 deliver ``core_clk`` to the CNLA's pin about L ahead of the neighbouring
 block's feed-through registers and the export receiver's registers, with a
 tree whose delay tracks the CNLA's across corners. With Δ = 0 the
@@ -453,7 +455,12 @@ only shift data that nothing captures, and each has 40% of its chain's period
      - mean ``scan_clk`` at the top's registers
      - 2,000
      - 0
-   * - ``macN_tready``, feed-through and export outputs, ``scan_out``
+   * - ``macN_tready``, ``scan_out`` bits 0 to 31
+     - out
+     - mean ``scan_clk`` at the top's registers
+     - 2,000
+     - 120
+   * - feed-through and export outputs, ``scan_out`` bits 32 to 35
      - out
      - mean ``scan_clk`` at the top's registers
      - 2,000
@@ -463,6 +470,14 @@ only shift data that nothing captures, and each has 40% of its chain's period
      - none, asynchronous
      - 500
      -
+
+The outputs that the partitions drive (``macN_tready`` and the scan outputs
+of chains 0 to 31) keep a minimum of 120 ps in scan mode. Their timing views
+count these outputs from the partitions' ``core_clk`` and ``rx_clk`` pins,
+while in scan mode the partitions' registers take ``scan_clk`` through the
+top's scan tree and each partition's ``scan_clk`` pin, later than those pins
+(section Clock latency), so the views read the outputs' change early. Flat
+timing of both levels in scan mode holds these outputs to the minimum of 0.
 
 The partition's own budgets matter only inside the top, whose sign-off times
 them. They count from the partition's ``rx_clk`` pin for the MAC stream
@@ -513,7 +528,7 @@ pitch). The top adds a mesh on M8 and M9, 2.0 um wide on a 12.5 um pitch for
 each rail, which the partitions' M5 straps join from above. You feed the mesh
 from bumps on the macro's M9 straps, on a 50 um pitch for each rail, with
 16 um pads. The sign-off configuration feeds the rails at the points below,
-which match the layout of the current head.
+which match the final layouts.
 
 .. list-table::
    :header-rows: 1
@@ -524,28 +539,27 @@ which match the layout of the current head.
      - Rows (y, um)
    * - VDD
      - 13.33, 63.33, 113.33, 163.33, 213.33, 263.33
-     - 58.3, 108.3, 158.3, 208.3, 258.3
+     - 9.38, 59.38, 109.38, 159.38, 209.38, 259.38
    * - VSS
      - 7.08, 57.08, 107.08, 157.08, 207.08, 257.08
-     - 33.3, 83.3, 133.3, 183.3, 233.3
+     - 34.38, 84.38, 134.38, 184.38, 234.38, 284.38
 
-That is 30 bumps for each rail. The VSS rows lie halfway between the VDD
+That is 36 bumps for each rail. The VSS rows lie halfway between the VDD
 rows, so that no two pads meet.
 
 The specification allows 3% static drop per rail. Because the partition's drop
 adds to the top's, it is shared out as 1% in each partition and 2% at the top
 (7 mV and 14 mV of 0.7 V), measured from the bumps. The chip's own drop up to
-the bumps comes on top of that and is yours to budget. In the run record Final
-sign-off of both levels (layouts of commit 107be32) the top dropped 1.44%
-(10.1 mV) and the partition 0.14%, and the workload run drew 96.3 mW, of which
-69.3 mW in the SRAMs and partitions. The drop has not been measured on the
-layout of the current head.
+the bumps comes on top of that and is yours to budget. In the sign-off of the
+final layouts (run record ``release_1_0``) the top dropped 1.33% (9.3 mV, on
+VSS) and the partition 0.15%, and the workload run drew 93.8 mW, of which
+68.7 mW in the SRAMs and partitions.
 
-The specification counts each of the 18 SRAMs at 1.5 mW. The SRAMs' view
-charges 1.345 pJ on each clock edge, and their clocks are not gated, so each
-draws about 3.0 mW at 1.125 GHz plus 0.13 mW of leakage. In the workload run
-each SRAM counted with 3.16 to 3.30 mW (specification, section Power grid and
-IR drop). These SRAM figures, the drop and the total power all rest on the
+The specification counts each of the 18 SRAMs at 1.5 mW (specification,
+section Power grid and IR drop). The SRAMs' view charges 1.345 pJ on each
+clock edge, and their clocks are not gated, so each draws about 3.0 mW at
+1.125 GHz plus 0.13 mW of leakage. In the workload run of the same sign-off
+each SRAM counted with 3.16 to 3.29 mW. These SRAM figures, the drop and the total power all rest on the
 SRAMs' abstract, typical-only view and are estimates.
 
 
@@ -579,7 +593,7 @@ Scan
 
 The CNLA has 36 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, with
 no lock-up latch. The lengths below are traced in the final netlists
-(``cnla_top.scan_chains.txt``, layout of the current head).
+(``cnla_top.scan_chains.txt`` of the final layouts).
 
 .. list-table::
    :header-rows: 1
@@ -600,21 +614,27 @@ no lock-up latch. The lengths below are traced in the final netlists
      - 230
      - ``core_clk``
      - true
-   * - 32 to 35
+   * - 32
      - top
-     - 1,958
+     - 1,967
+     - ``core_clk``
+     - complemented
+   * - 33 to 35
+     - top
+     - 1,968
      - ``core_clk``
      - true
 
-In scan mode every chain shifts on ``scan_clk``, and the longest takes 1,958
+In scan mode every chain shifts on ``scan_clk``, and the longest takes 1,968
 cycles, 9.8 us at 200 MHz. Drive ``test_mode`` to 1 and keep it static, so that
 every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
 ``scan_en`` is the shift enable of every chain, with a buffer tree inside the
 CNLA, and it is timed like data. You can connect each chain to your own scan
 logic or join chains in series at chip level. If you join them, allow for the
-inversion of the receive chains, and put a lock-up latch at each join, because
-the partitions' registers see ``scan_clk`` up to about 340 ps later than the
-top's registers (789.9 against 453.6 ps at SS, section Clock latency).
+inversion of the receive chains and of chain 32, and put a lock-up latch at
+each join, because the partitions' registers see ``scan_clk`` up to 206.3 ps
+earlier than the top's registers (484.0 against 690.3 ps at SS, section Clock
+latency).
 
 The scan-mode budgets are those of section Port budgets. The partitions'
 timing views know only their ``core_clk`` and ``rx_clk`` pins, so the top's
@@ -622,12 +642,12 @@ scan constraints define ``scan_clk`` at the top's ``core_clk`` and ``rx_clkN``
 ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
-``core_clk`` and ``rx_clkN`` reach its clock pins. In the layout of the current
-head it does not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 191 to
-535 ps after the port at SS (the south row latest), where ``core_clk`` reaches
-their ``core_clk`` pins at 257 to 274 ps and ``rx_clkN`` their ``rx_clk`` pins at
-32 ps. Scan-mode timing across the boundary is therefore settled only by flat
-timing of both levels in scan mode, which has not been run on this layout.
+``core_clk`` and ``rx_clkN`` reach its clock pins. In the final layouts it does
+not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 296.6 to 356.1 ps
+after the port at SS, where ``core_clk`` reaches their ``core_clk`` pins at
+357.8 to 363.9 ps and ``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode
+timing across the boundary is therefore settled only by flat timing of both
+levels in scan mode, which has not been run on these layouts.
 
 
 Deskew
@@ -644,8 +664,8 @@ conditions.
 
 * The spread and skew stay within their limits. On the layouts of commit
   107be32 they measured 63.7 ps and 45.7 ps (run record Target checks on the
-  final layouts). They have not been measured on the layout of the current
-  head.
+  final layouts). The sign-off of the final layouts of the closure work does
+  not measure them.
 * Each receive clock is within ±100 ppm, as the synchronizers' two receive
   cycles assume.
 * The packet reaches the eight MAC ports of the CNLA at one instant. A stamp
