@@ -10,11 +10,10 @@ MACs on its north and south edges, passes a 512-bit bus of the neighbouring
 fabric block from its west edge to its east edge, and sends records east on an
 export stream. Its function and ports are given in the interface document.
 
-Figures marked "final layouts" come from the final layouts of the closure
-work, which are built from the committed files, and from the hand-off files
-that ``make views`` wrote for them. The sign-off of these layouts is held in
-the run record ``release_1_0`` in ``runs/``, and the sign-off status of each
-level is in the README. Every other figure names the run record that it comes
+Figures marked "final layouts" come from the layouts of release 1.0, which
+are built from the committed files, and from the hand-off files that ``make
+views`` wrote for them. Their sign-off is held in the run record Release 1.0,
+and the sign-off status of each level is in the README. Every other figure names the run record that it comes
 from.
 
 
@@ -551,7 +550,7 @@ The specification allows 3% static drop per rail. Because the partition's drop
 adds to the top's, it is shared out as 1% in each partition and 2% at the top
 (7 mV and 14 mV of 0.7 V), measured from the bumps. The chip's own drop up to
 the bumps comes on top of that and is yours to budget. In the sign-off of the
-final layouts (run record ``release_1_0``) the top dropped 1.33% (9.3 mV, on
+final layouts (run record Release 1.0) the top dropped 1.33% (9.3 mV, on
 VSS) and the partition 0.15%, and the workload run drew 93.8 mW, of which
 68.7 mW in the SRAMs and partitions.
 
@@ -647,7 +646,9 @@ not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 296.6 to 356.1 ps
 after the port at SS, where ``core_clk`` reaches their ``core_clk`` pins at
 357.8 to 363.9 ps and ``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode
 timing across the boundary is therefore settled only by flat timing of both
-levels in scan mode, which has not been run on these layouts.
+levels in scan mode. On the final layouts it passes at SS and TT and misses
+hold at FF by 4.8 ps on three paths from the elastic buffer of ``u_port2``
+into the arbiter (run record Release 1.0), an open item of the release.
 
 
 Deskew
@@ -655,17 +656,17 @@ Deskew
 
 One packet driven into all eight MAC ports at one instant, at random phase
 against the receive clocks, gets stamps at most 2 counts apart in the
-testbench's deskew run (run record Testbench and mutants on the RTL), against
+testbench's deskew run on the RTL (run record Release 1.0), which sign-off's
+netlist simulation also passes on the synthesized and final netlists, against
 the specification's limit of 3 counts. The specification, section Deskew,
 derives the 2 counts from a sampling window of 1.68 ns: one receive period, the
 250 ps limit on the time count's arrival spread across the partitions and the
 150 ps limit on its bit skew. The result therefore holds under these
 conditions.
 
-* The spread and skew stay within their limits. On the layouts of commit
-  107be32 they measured 63.7 ps and 45.7 ps (run record Target checks on the
-  final layouts). The sign-off of the final layouts of the closure work does
-  not measure them.
+* The spread and skew stay within their limits. On the final layouts the
+  project's flat timing measured a spread of 38.9 ps and a bit skew of at
+  most 43.4 ps at SS (run record Release 1.0).
 * Each receive clock is within ±100 ppm, as the synchronizers' two receive
   cycles assume.
 * The packet reaches the eight MAC ports of the CNLA at one instant. A stamp

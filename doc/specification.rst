@@ -28,23 +28,25 @@ margins, floorplan and clocking.
      - ``cnla_port``
      - ``u_port0`` to ``u_port7`` in ``cnla_top``
      - 22,000
-     - 7,666 synthesized, 9,215 routed
+     - 7,666 synthesized, 10,133 placed
    * - top
      - ``cnla_top``
      - 1
      - 17,000 besides the partitions, and 18 SRAMs
-     - 26,498 synthesized
+     - 28,904 synthesized, 56,645 placed
    * - placed total
      -
      -
      - 193,000
-     -
+     - 137,709
 
 Ports 0 to 3 are the north partitions and ports 4 to 7 the south partitions,
 each row from west to east. The estimates are those of the plan. The measured
-counts come from the run records First synthesis of both levels (partition),
-Registered SRAM controls at the top (top) and Partition routed: hold on the
-time count (routed partition).
+counts are sign-off's synthesized and placed cell counts of release 1.0 (run
+record Release 1.0). The placed total of 193,000 was an
+estimate of the plan, and it is corrected to the design as built, at the
+largest buffer depth that the specification accepts. Nothing was padded to
+reach it.
 
 
 Clocks and modes

@@ -227,5 +227,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,413 (top cells, sign-off)
+   * - ``release_1_0``
+     - both
+     - fresh clone to GDS, sign-off with the release bars, project checks
+     - +3.1 (top), +43.6 (partition), sign-off
+     - 0
+     - +2.8 (top), +8.3 (partition), sign-off
+     - 0
+     - 0
+     - 7,413 (top cells); 1,893 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.

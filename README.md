@@ -12,61 +12,97 @@ and a 512-bit feed-through bus of the neighbouring block.
 ![The routed top: four partitions on each long edge, the SRAM band across the
 spine](doc/pictures/cnla_top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at the outlines of
-the locked goals (partition 60.912 x 58.32 um, 3,552 um²; top 293.76 x
-293.76 um, 86,295 um²), with an ECO stage on each routed database. On the
-final layouts the partition's whole sign-off run gives SIGNOFF PASS. The top's
-whole run passes every check and goal, the throughput of 2.0 core cycles per
-event included, but one: `core_clk` port skew at the feed-through's first
-stage, 47.8 ps against 44.4 ps. That run also failed on a scan-output bound
-pattern that matched no port, which is mended but not yet run again. The
-project's flat timing passes in both modes at SS, TT and FF, the scan shift
-passes through all 36 chains, and the four-state run passes. The top's routed
-utilisation is 45.0% against 46% within a point. Open items stand in
-`signoff/pending` with their figures and causes, and the run records are in
-`runs/` (`layout_outline_mac_edge`).
+**Status: not signed off.** Release 1.0 (commit e1b3d48, run record
+`release_1_0`) rebuilt both levels to GDS from a fresh clone with an empty
+`build/` and ran sign-off with the release bars on each. Both levels give
+SIGNOFF PASS. Two of the project's own checks stay open, so the design is not
+signed off: the top's utilisation reads 44.9% against 46% within a point, and
+flat timing of both levels misses scan-mode hold at FF by 4.8 ps on three
+paths from one partition into the arbiter. Both stand in `signoff/pending`
+with their causes, and the section Release gives the detail.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
-aebc14c) for the open throughput goal and review findings SC1 to SC7; it now
+aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
 takes no event slot. The outline is derived in the specification, section
 Floorplan.
 
 ## Targets
 
-The table below still gives the figures of the layouts of commit 107be32 unless
-a row says otherwise; the final layouts' figures are in the status above,
-`runs/signoff.csv` and `runs/layout_outline_mac_edge.rst`. Run records are in `runs/`, and the sign-off figures in
-`runs/signoff.csv`. Slack is at SS, 0.63 V, 100 C with 5% derates and the
-specification's uncertainty, and hold is at FF.
+Figures come from the release run of commit e1b3d48 (run record
+`release_1_0`, `runs/signoff.csv`) unless a row names another run. Slack is
+at SS, 0.63 V, 100 C with 5% derates and the specification's uncertainty, and
+hold is the worst of SS and FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, top | 0.8889 ns | -2.3 ps at SS (one `mac_tready` output), +131.4 ps TT, +195.7 ps FF | signoff_final |
-| Setup, partition | 0.8889 / 1.2798 ns | +48.0 ps | signoff_final |
-| Hold, top / partition | slack >= 0 | +9.8 ps / +4.7 ps at FF, both modes | signoff_final |
-| Flat timing of both levels | slack >= 0 | hold +4.7 ps; setup -53.9 ps at `mac1_tready`, `core_clk` +4.6 ps | checks_final |
-| Throughput | 2.0 core cycles per event at most | 2.0 (keys over all sets and in a few sets), 2.00025 with all flows in one physical way, final layouts | runs/signoff.csv |
-| Deskew of one packet on eight ports | 3 counts at most | 2 | signoff_final |
-| Partition size | about 22,000 cells (limit 44,000) | 7,668 synthesized, 10,576 routed | signoff_final |
-| Top's own size | about 17,000 cells (limit 34,000) | 26,878 synthesized | signoff_final |
-| Utilisation | 58% partition, 46% top | 57.9%, 45.0% routed, final layouts | layout_outline_mac_edge |
-| Channels between partitions | 12 um at most | 9.94 um | route_top_first |
-| Feed-through crossing | under 60% of tracks | 29% at placement | final layout of 107be32, `build/cnla_top/logs/3_place.log` |
-| Insertion delay | 350 ps partition, 595 ps `core_clk` | 238.3 ps `rx_clk` in the partition; 486.3 ps `core_clk` flat from the top's port | checks_final |
-| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 16.3 ps `rx_clk`; 53.4 ps `core_clk` over both levels, SRAMs included | checks_final |
-| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | signoff_final |
-| SLVT share | 32% of cells at most | 0.1% partition, 9.0% top, 4.1% whole | checks_final |
-| Static IR drop | 1% partition, 2% top | 0.14% partition, 1.44% top (SRAMs at 3.2 mW each, an estimate) | signoff_final |
-| Gray bus delay and skew | 800 ps, 150 ps | time count 199.1 / 45.7 ps, pointers 239.2 / 11.0 ps | checks_final |
-| Time count spread | 250 ps | 63.7 ps | checks_final |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | scan_shift_first |
-| Four-state reset run | no control output unknown | passes | scan_shift_first |
-| DRC, LVS | no error beyond a stock block's | both levels clean | signoff_final |
-| Sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS; top: SIGNOFF FAIL on one slack item and the first record | signoff_final |
+| `core_clk` setup, top | 0.8889 ns | +3.1 ps | release_1_0 |
+| Setup, partition | 0.8889 / 1.2798 ns | +43.6 ps | release_1_0 |
+| Hold, top / partition | slack >= 0 | +2.8 ps / +8.3 ps | release_1_0 |
+| Flat timing of both levels | slack >= 0 | functional mode passes at SS, TT and FF; scan mode passes at SS and TT, hold -4.8 ps at FF (open) | release_1_0 |
+| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_0 |
+| Deskew of one packet on eight ports | 3 counts at most | 2 | release_1_0 |
+| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,133 placed | release_1_0 |
+| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 56,645 placed | release_1_0 |
+| Whole design, placed | about 193,000 cells | 137,709 by sign-off's count (8 x 10,133 + 56,645); 152,991 standard cells with taps, fillers aside | release_1_0 |
+| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 86,295 um² (293.76 x 293.76 um) | release_1_0 |
+| Utilisation | 58% partition, 46% top, within a point | 57.9%, 44.9% (open) | release_1_0 |
+| Channels between partitions | 12 um at most | 9.94 um | release_1_0 |
+| Insertion delay | 350 ps partition, 595 ps `core_clk` | 254.0 ps `rx_clkN` from the top's port; 564.1 ps `core_clk` from the top's port, both at SS | release_1_0 |
+| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.7 ps `rx_clkN`; 54.7 ps `core_clk` over both levels, both at SS | release_1_0 |
+| Port registers near the mean clock arrival | 5% of the period (sign-off) | 21.6 ps `core_clk` at SS | release_1_0 |
+| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_0 |
+| SLVT share | 32% of cells at most | 0.0% partition, 10.3% top, 4.5% whole | release_1_0 |
+| Static IR drop | 1% partition, 2% top | 0.15% partition, 1.33% top (SRAMs at about 3.2 mW each, an estimate) | release_1_0 |
+| Gray bus delay and skew | 800 ps, 150 ps | time count 192.1 ps / 43.4 ps at SS, worst partition | release_1_0 |
+| Time count spread | 250 ps | 38.9 ps | release_1_0 |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_0 |
+| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_0 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_0 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_0 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | release_1_0 |
 
-The partition is far below its estimate of 22,000 cells at the largest buffer
-depth that the specification accepts (16), and the top's own logic is above
-its estimate. Neither was padded or cut.
+The first estimate of 193,000 placed cells was corrected to the design as
+built (the specification's table of levels), not
+met by padding. The partition is far below its estimate of 22,000 cells at the
+largest buffer depth that the specification accepts (16), and the top's own
+logic is above its estimate. Neither was padded or cut.
+
+## Release
+
+Release 1.0 is commit e1b3d48. `make signoff SIGNOFF_RUN_ARGS=--release` ran
+once in one piece from a fresh clone with an empty `build/`: it built both
+levels from the RTL to GDS, ECO stages included, ran sign-off with the
+release bars on each, and then the project's checks, the hand-off views, the
+scan shift, the four-state run and the long scrub runs.
+
+Signed off by the sign-off command: `cnla_port` and `cnla_top`, each SIGNOFF
+PASS with the release bars, at SS, TT and FF in both modes, with the goals on
+throughput, deskew and the outline met.
+
+Open, and the reason that the design is not signed off:
+
+- The top's utilisation is 44.9% of the die less the partitions, against 46%
+  within a point. The outline was sized with the 54% growth of an earlier
+  layout, and the final cells grew 46.3%. An outline sized from 46.3% read
+  46.1% but missed functional setup by 4.5 ps and scan-mode output hold by
+  18.6 ps in sign-off, so the release keeps the larger outline.
+- Flat timing of both levels misses scan-mode hold at FF by 4.8 ps on three
+  paths from the elastic buffer of `u_port2` into the arbiter. Aiming the
+  port registers in the clock tree, which closed the port skew, moved the
+  top's registers about 55 ps later in scan mode too. A second delay cell on
+  each partition's `scan_clk` pin fixed the cause but cost 3.9 ps of
+  functional setup on `evt_valid` into the arbiter.
+- Known weaknesses: two mutants of the top's draw survive (92 and 108 in the
+  scrub step, reasons in the verification plan), the top-level testbench
+  lacks the specification's cases TB14 and TB15, and the scan-mode minimum of
+  120 ps on the partitions' outputs corrects the partitions' functional views
+  rather than timing them on `scan_clk`.
+
+The hand-off set is in `build/handoff` after `make views`: for each level the
+GDS merged with the cells, the LEF abstract, Liberty at SS, TT and FF, the
+netlist with its scan chains, SPEF, the SDC of each mode with the clock
+latencies to balance, and the chain list. The integration notes describe
+each view.
 
 ## Using the repository
 
@@ -89,7 +125,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels included |
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
-| `make signoff` | both levels to GDS, a whole sign-off run of each, then the checks, the scan shift and the four-state run |
+| `make signoff` | both levels to GDS, a whole sign-off run of each (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
 | `make bumps` | the bump feed points of the final top, written into the sign-off configuration |
 | `make pictures` | the README's picture, scaled from the flow's own |
 
