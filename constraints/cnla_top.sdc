@@ -88,6 +88,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_output_delay {*}$outside -min 0 -add_delay $other_scan_outputs
   # Give mac_tready and the partitions' scan outputs a minimum of 120 ps as
   # the scan mode does, since the views read their change early by the
-  # partitions' later scan clock.
-  set_output_delay {*}$outside -min 120 -add_delay $late_scan_outputs
+  # partitions' later scan clock, but ask 80 ps less of them. For an output's
+  # minimum the router's timing takes the reference register's late clock
+  # arrival, where sign-off takes its early one, 87 ps apart at SS on the
+  # layouts of release 1.0, and it read mac_tready 77 ps short where sign-off
+  # passed. The other outputs keep the stricter reading, which they meet.
+  set reference_spread 80
+  set_output_delay {*}$outside -min [expr {120 + $reference_spread}] -add_delay $late_scan_outputs
 }

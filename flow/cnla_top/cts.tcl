@@ -47,6 +47,40 @@ puts "Clocks: aimed [llength $port_clock_pins] port registers at $port_register_
 build_clock_tree -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_bound \
   -no_gate_clones
 
+# Feed the core clock mux's scan input from the root of the scan_clk tree
+# The builder balanced the mux with the partitions' scan_clk pins at the far
+# ends of the rows, about 145 ps after the root at SS. The top's scan budgets
+# count from the registers behind the mux, and that delay made mac_tready's
+# scan-mode minimum ask for hold pads that its functional setup could not
+# spare on an outline of 289.44 um. The partitions' pins are delayed further
+# below, which keeps their side of the boundary late.
+set block [ord::get_db_block]
+set scan_root_net ""
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $clock_root_buffer} {
+    set scan_root_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+if {$scan_root_net eq ""} {
+  error "no $clock_root_buffer at the root of scan_clk"
+}
+set mux_scan_input [[$block findInst u_core_clock_mux.u_mux] findITerm B1]
+set mux_scan_net [[$mux_scan_input getNet] getName]
+$mux_scan_input disconnect
+$mux_scan_input connect $scan_root_net
+puts "Clocks: moved the core clock mux's scan input from $mux_scan_net to [$scan_root_net getName]"
+
+# Remove the tree buffers that now drive nothing
+set net [$block findNet $mux_scan_net]
+while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+  set buffer [[$net getFirstOutput] getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  puts "Clocks: removed [$buffer getName], which drove nothing"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set net $input_net
+}
+
 # Hang the SRAM clock pins on the register tree, timed on the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -25,7 +25,7 @@ report_corner_slack min FF $level_dir/reports/5_eco_hold_before.rpt "before the 
 report_electrical $level_dir/reports/5_eco_electrical_before.rpt "before the ECO"
 
 # Repair setup and hold on extracted wires, routing again after each round
-repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
+repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer $eco_setup_margin
 
 # Report the slew, capacitance and fanout that the rounds leave
 # The rounds repair these limits too and take back a round that breaks a met

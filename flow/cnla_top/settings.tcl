@@ -48,10 +48,9 @@ set fatal_setup_checks {unconstrained {no clock} loop generated}
 # Count top cells, taps and memories against the die less the partition footprints
 set target_utilisation 0.46
 # Allow for the buffers on the long wires across the spine, the port buffers
-# and the hold buffers of both modes. The routed top with the scrubber that
-# takes no slot held 7,761.6 um2 of cells, taps aside, against 5,029.2 um2
-# synthesized with its scan flops, 54% more.
-set growth_allowance 0.54
+# and the hold buffers of both modes. The routed top of release 1.0 held
+# 46.3% more cell area, taps aside, than synthesis with its scan flops.
+set growth_allowance 0.463
 set channel_width 10.0
 set side_margin 5.0
 set core_margin 1.08
@@ -146,6 +145,10 @@ set clock_skew_bound 40
 # against 48 ps without one, and 20 ps centred them with the least insertion.
 set port_register_aim -20
 set hold_margin 8
+# Ask the ECO's rounds for setup slack to spare, since sign-off's extraction
+# read the partitions' event outputs into the arbiter 3.6 to 7 ps later than
+# the router's, mostly on the long core_clk branches to the partitions.
+set eco_setup_margin 6
 set scan_clock_delay_cell HB4xp67_ASAP7_75t_R
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
