@@ -3,7 +3,7 @@ Integration notes
 =================
 
 You integrate the CNLA as one hard macro, ``cnla_top``, 293.760 um wide and
-293.760 um tall, which contains eight placed copies of the port partition
+289.440 um tall, which contains eight placed copies of the port partition
 ``cnla_port`` (60.912 × 58.320 um). The ASIC carries four such macros, each
 tapping eight 200GbE ports. Each macro takes the receive streams of its eight
 MACs on its north and south edges, passes a 512-bit bus of the neighbouring
@@ -14,7 +14,12 @@ Figures marked "final layouts" come from the layouts of release 1.0, which
 are built from the committed files, and from the hand-off files that ``make
 views`` wrote for them. Their sign-off is held in the run record Release 1.0,
 and the sign-off status of each level is in the README. Every other figure names the run record that it comes
-from.
+from. After release 1.0 the top's outline lost 4.32 um of height and its
+``scan_clk`` tree changed (run record Outline at 46% and the scan clock at the
+top). The outline and the scan section follow the new layout. The clock
+latencies, the pin coordinates on the north edge, the bumps, IR drop and power
+still give release 1.0's figures until the views are written again. On the new
+layout the north pins lie 4.32 um lower.
 
 
 Views
@@ -631,9 +636,11 @@ every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
 CNLA, and it is timed like data. You can connect each chain to your own scan
 logic or join chains in series at chip level. If you join them, allow for the
 inversion of the receive chains and of chain 32, and put a lock-up latch at
-each join, because the partitions' registers see ``scan_clk`` up to 206.3 ps
-earlier than the top's registers (484.0 against 690.3 ps at SS, section Clock
-latency).
+each join, because the partitions' registers and the top's see ``scan_clk``
+at different times. ``scan_clk`` reaches the partitions' ``scan_clk`` pins 366.4
+to 416.7 ps after the port at SS, and the top's registers at a mean of
+535.2 ps, as the flow measures them (run record Outline at 46% and the scan
+clock at the top).
 
 The scan-mode budgets are those of section Port budgets. The partitions'
 timing views know only their ``core_clk`` and ``rx_clk`` pins, so the top's
@@ -642,13 +649,13 @@ ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
 ``core_clk`` and ``rx_clkN`` reach its clock pins. In the final layouts it does
-not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 296.6 to 356.1 ps
-after the port at SS, where ``core_clk`` reaches their ``core_clk`` pins at
-357.8 to 363.9 ps and ``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode
-timing across the boundary is therefore settled only by flat timing of both
-levels in scan mode. On the final layouts it passes at SS and TT and misses
-hold at FF by 4.8 ps on three paths from the elastic buffer of ``u_port2``
-into the arbiter (run record Release 1.0), an open item of the release.
+not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 366.4 to 416.7 ps
+after the port at SS, through a tree of its own and two delay cells at each
+pin, where ``core_clk`` reaches their ``core_clk`` pins at about 360 ps and
+``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode timing across the
+boundary is therefore settled only by flat timing of both levels in scan mode,
+which passes at SS, TT and FF with at least 7.7 ps of hold (run record Outline
+at 46% and the scan clock at the top).
 
 
 Deskew

@@ -1002,10 +1002,10 @@ record Outline goals, the MAC edge and the ECO stage).
      - Size
      - Place
    * - die
-     - 293.760 × 291.600 um (85,660 um²)
+     - 293.760 × 289.440 um (85,026 um²)
      - width set by the SRAM band, height by the top's utilization
    * - partition
-     - 61.776 × 56.160 um (3,469 um²)
+     - 60.912 × 58.320 um (3,552 um²)
      - north row R0, south row MX, 3.24 um from the die edge
    * - MAC strip
      - eight rows (2.16 um) beside each partition row
@@ -1015,13 +1015,13 @@ record Outline goals, the MAC edge and the ECO stage).
      - 9.94 um
      - between partitions, within the limit of 12 um
    * - spine
-     - 293.760 × 172.80 um
+     - 293.760 × 166.32 um
      - between the rows
    * - SRAM band
      - 265.36 × 86.16 um
      - middle of the spine
    * - strips
-     - about 43 um each
+     - about 40 um each
      - above and below the band
 
 Partition area
@@ -1029,13 +1029,12 @@ Partition area
 
 At a depth of 16 the partition synthesizes to 1,406 um² of cells, and the swap
 to scan flip-flops adds 228 um². The clock tree, the port buffers and the hold
-pads on the MAC inputs then add 13.7%, as measured on the routed partition
-once its MAC budgets counted from the top's buffers beside its pins. At 58% the
-core needs 3,204 um². The die keeps the planned aspect of 75 to 80 and a core
-margin of 1.08 um. Its height is rounded to whole row pairs (2.16 um) and its
-width up to whole sites and M5 tracks (0.432 um), which gives 61.776 by
-56.160 um and a core of 3,219 um². The routed partition holds 1,873 um² of
-cells, 58.2% of its core.
+pads on the MAC inputs then add 16.9%, as measured on the routed partition
+with its hold margin of 9 ps. At 58% the core needs about 3,294 um². The die
+keeps a core margin of 1.08 um, its height is rounded to whole row pairs and
+its width up to whole sites and M5 tracks (0.432 um), which gives 60.912 by
+58.320 um and a core of 3,299.5 um². The routed partition holds 1,892.6 um²
+of cells, 57.9% of its core (run record Release 1.0).
 
 Top area
 ~~~~~~~~
@@ -1046,8 +1045,8 @@ needs 265.36 um, which with its gaps and margins gives 293.760 um. Utilization
 of the top counts the top's cells and the SRAMs over the die less the eight
 partitions. The eight 256x128 SRAMs (16.72 × 84 um) and ten 256x64 SRAMs
 (16.72 × 42 um) take 18,258 um². The top's cells take 5,029 um² with scan as
-synthesized, and the outline adds the 54% that the routed cells grew by for
-the buffers on the long spine wires, the port buffers and the hold buffers of
+synthesized, and the outline adds the 46.3% that the routed cells of release
+1.0 grew by for the buffers on the long spine wires, the port buffers and the hold buffers of
 both modes, and the taps. Each partition row keeps a strip of eight rows
 towards the die edge: the four next to the partition lie under the macro halo,
 and the other four hold the top's MAC port buffers and ``rx_clkN`` root
@@ -1055,7 +1054,9 @@ buffers beside their pins. Without the strip these buffers stood in the spine,
 about 60 um behind each partition, and each MAC net ran there and back. Short
 empty rows at the core's west edge join the strips to the spine, since the
 sign-off's placement check needs a row at every height. The spine height for
-46% is then about 171 um, and rounding the rows gives a die 291.600 um tall.
+46% is then about 166 um, and rounding to whole row groups (2.16 um) gives a
+die 289.440 um tall (run record Outline at 46% and the scan clock at the
+top).
 The utilization after routing is given in section Targets checked by the
 project's scripts.
 
@@ -1147,7 +1148,12 @@ of ``rx_clk`` insertion with 11.8 ps of skew, at SS, against caps of 350 ps and
 Targets checked by the project's scripts). Each ``rx_clkN`` is built inside its
 partition, and the top adds one buffer from the die edge (about 50 ps at FF).
 ``scan_clk`` reaches all registers through the same trees behind the clock
-muxes.
+muxes. At the top, ``scan_clk`` has a tree of its own to the eight partitions'
+``scan_clk`` pins, each of which gets two delay cells, and the core clock mux
+takes it from the root buffer of that tree. The top's registers then see
+``scan_clk`` early enough for the scan-mode minimum on ``mac_tready``, and the
+partitions' registers see it later than the top's, so that the event outputs
+hold into the arbiter.
 
 Port budgets are counted from the mean clock arrival at the registers, and the
 insertion delay is not charged to them. The receive clocks are the exception.

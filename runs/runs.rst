@@ -236,5 +236,41 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,413 (top cells); 1,893 (partition), sign-off
+   * - ``outline_scan_reference`` (run A)
+     - top
+     - GDS, ECO stage with the second scan delay cell, sign-off slack check
+     - +3.1 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0
+     - 7,713 (top cells, project check)
+   * - ``outline_scan_reference`` (run B)
+     - top
+     - GDS at 289.44 um, sign-off slack check
+     - +9.7 (sign-off)
+     - 0
+     - -20.3 (sign-off, scan mode at SS, mac6_tready)
+     - 0
+     - 0
+     - -
+   * - ``outline_scan_reference`` (291.60 um)
+     - top
+     - global route
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - -
+   * - ``outline_scan_reference`` (run C)
+     - top
+     - GDS at 289.44 um, sign-off slack check, project checks
+     - +9.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 7,868 (top cells, project check)
 
 Each run has a record of its own in this folder, under the run's name.

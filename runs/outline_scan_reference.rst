@@ -1,0 +1,144 @@
+Outline at 46% and the scan clock at the top
+============================================
+
+Release 1.0 left two of the project's checks open: the top's utilisation at
+44.9% against 46% within a point, and flat scan-mode hold at FF at -4.8 ps.
+These runs closed both. Each rebuilt the top from the release's synthesized
+netlists at four threads, and each was judged by sign-off's slack check
+(``signoff run --only slack``) and the project's checks on its output. The
+partition's layout and views stayed byte for byte those of release 1.0.
+
+Flat scan-mode hold at FF
+-------------------------
+
+The aim of the port registers had moved the top's registers about 55 ps later
+in scan mode, and the partitions' event outputs reached the arbiter too soon.
+A second delay cell on each partition's ``scan_clk`` pin fixed this at the
+clock tree stage before, but moved every later stage and cost 3.9 ps of
+functional setup. The cell now goes in at the ECO stage, after the timing
+rounds, and only its nets are routed again. ``scan_clk`` reaches no
+functional register, so functional timing stayed as it was to the tenth of a
+picosecond::
+
+    before: FAIL: flat scan hold scan_clk at FF: worst slack -4.8 ps, TNS -6.7 ps over 4 endpoints
+    after:  PASS: flat scan hold scan_clk at FF: worst slack +6.4 ps, TNS 0.0 ps over 0 endpoints
+
+Sign-off's slack check on this layout gave +3.1 ps of setup and +2.8 ps of
+hold, as on release 1.0 (commit 1d15707).
+
+Outline
+-------
+
+The release outline was sized with a growth of 54% over synthesis, and the
+routed top grew 46.3%. The outline that 46.3% gives, 293.76 x 289.44 um, had
+missed sign-off by 4.5 ps of setup on ``evt_valid`` into the arbiter and by
+18.6 ps of scan-mode hold at ``mac5_tready`` (run record Port registers aimed
+in the clock tree). Both misses had a cause in the layout's own timing:
+
+- Sign-off's extraction reads the long ``core_clk`` branches to the
+  partitions slower than the router's, and ``evt_valid`` into
+  ``a1_event[43]`` had 6.7 ps in the flow against 3.1 ps in sign-off. The
+  launch clock at ``u_port4/core_clk`` arrived at 380.5 ps in the flow and
+  387.5 ps in sign-off.
+- For an output's minimum, the router's timing takes the late clock arrival
+  at the reference register, and sign-off the early one. At SS they were
+  691.5 and 604.1 ps apart on one register, so the flow read ``mac5_tready``
+  77 ps short in scan mode while sign-off passed it by 2.8 ps. This figure
+  also undid the ECO's rounds when they were given a setup margin.
+
+The layout constraints now ask 80 ps less of the scan-mode minimum on
+``mac_tready`` and the partitions' scan outputs, and the top's ECO keeps 6 ps
+of setup in hand. With the outline of 289.44 um (run B), sign-off's setup
+passed at +9.7 ps, and scan-mode hold failed::
+
+    fail output_hold/scan/SS: -0.020336 ns (at least 0), u_port6/mac_tready to
+      mac6_tready; 8 of 687 endpoints miss, by 0.1584 ns in all
+
+Now the flow read the miss too (-38.2 ps at SS), but its hold repair could
+not mend it: ``mac_tready`` had 27.6 ps of functional setup at SS, and the
+path already held 140 ps of hold pads. The scan-mode minimum counts from the
+mean ``scan_clk`` arrival at the top's registers, and the top's registers take
+``scan_clk`` through the core clock mux. The tree builder had balanced the
+mux's scan input with the partitions' ``scan_clk`` pins at the far ends of
+the rows, so the mux saw ``scan_clk`` 212.8 ps after the port at SS and
+every top register about 150 ps later than it needed to. On the smaller
+outline the core tree grew by a level, and the reference moved 40 ps later
+again.
+
+A run at 293.76 x 291.60 um (a growth of 50%) stopped at global routing with
+an overflow of 1 on M6 over the SRAM band at (150.5, 108.3) um. It was not
+carried further.
+
+Run C takes the outline of 289.44 um and feeds the mux's scan input from the
+root buffer of the ``scan_clk`` tree, and the leaf buffer that fed it is
+removed. The partitions' pins keep their tree and both delay cells, so their
+registers now see ``scan_clk`` later than the top's, and every path across the
+boundary in scan mode gains hold from the partition to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Run A (ECO delay cell)
+     - Run B (289.44 um)
+     - Run C (289.44 um, mux at the root)
+   * - Die
+     - 293.76 x 293.76 um, 86,295 um²
+     - same
+     - 293.76 x 289.44 um, 85,026 um²
+     - 293.76 x 289.44 um, 85,026 um²
+   * - Top utilisation (project check)
+     - 44.9%
+     - 44.9%
+     - not run
+     - 46.2%
+   * - Sign-off setup / hold
+     - +3.1 / +2.8 ps
+     - +3.1 / +2.8 ps
+     - +9.7 / -20.3 ps
+     - +9.7 / +7.7 ps
+   * - Flat scan hold at SS / TT / FF
+     - +30.4 / +16.5 / -4.8 ps
+     - +30.4 / +16.5 / +6.4 ps
+     - not run
+     - +19.2 / +14.9 / +7.7 ps
+   * - Flat functional setup at SS
+     - +2.4 ps
+     - +2.4 ps
+     - not run
+     - +9.0 ps
+   * - ``scan_clk`` at the mux's scan input, SS (flow)
+     - 212.8 ps
+     - 212.8 ps
+     - not taken
+     - 72.1 ps
+   * - ``scan_clk`` at the partitions' pins, SS (flow)
+     - 296.6 to 356.1 ps (hand-off, sign-off's extraction)
+     - 372.0 to 439.8 ps
+     - not taken
+     - 366.4 to 416.7 ps
+   * - ``scan_clk`` mean at the top's registers, SS (flow)
+     - 650.9 ps
+     - 650.9 ps
+     - not taken
+     - 535.2 ps
+   * - Top cells (project check)
+     - not taken
+     - 66,927, 7,713.1 um²
+     - not taken
+     - 69,026, 7,868.4 um²
+
+The project's checks on run C passed in full: flat timing in both modes at SS,
+TT and FF, the views against flat timing, the partition's clocks and Gray
+buses, the SLVT share (9.4% at the top, 4.2% over the whole design) and both
+utilisations (57.9% and 46.2%). The layouts of run C are those of commit
+3a04fce.
+
+Not run
+-------
+
+The whole sign-off of each level on commit 3a04fce is recorded in the runs
+table. A fresh release run on that commit was not run in this session, so the
+hand-off views and the integration notes' figures other than the outline and
+the scan clock still come from release 1.0.
