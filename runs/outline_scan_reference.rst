@@ -135,10 +135,29 @@ buses, the SLVT share (9.4% at the top, 4.2% over the whole design) and both
 utilisations (57.9% and 46.2%). The layouts of run C are those of commit
 3a04fce.
 
+Whole sign-off runs
+-------------------
+
+On commit 3a04fce a whole sign-off run of each level with ``--record``, from a
+clean checkout beside the build of run C, renewed ``runs/signoff.csv``::
+
+    PASS  slack        42 of 42 items passed, 649 s
+    PASS  clocks       10 of 10 items passed, 3312 s
+    port_skew/func/SS/core_clk | 0.027488 ns (at most 0.044445); 0 of 1171 port registers over
+    drop/VDD | 1.4276 % (at most 2)
+    drop/VSS | 1.5884 % (at most 2)
+    figures: ... die_area_um2=85026 core_area_um2=83771 cell_area_um2=7572.3 ...
+      setup_slack_ns=0.009721 hold_slack_ns=0.007666
+    SIGNOFF PASS cnla_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's cell area rose 2.2% over release 1.0's recorded figure, more than
+the 2% that the record check allows, so a release run needed the new record.
+The partition's run is given in the runs table.
+
 Not run
 -------
 
-The whole sign-off of each level on commit 3a04fce is recorded in the runs
-table. A fresh release run on that commit was not run in this session, so the
-hand-off views and the integration notes' figures other than the outline and
+A fresh release run on commit 3a04fce was not run, and neither were the
+hand-off views, the scan shift through the routed netlists or the long scrub
+runs on its layouts. The integration notes' figures other than the outline and
 the scan clock still come from release 1.0.

@@ -272,5 +272,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,868 (top cells, project check)
+   * - ``outline_scan_reference`` (whole runs)
+     - both
+     - whole sign-off run of each level on commit 3a04fce, with ``--record``
+     - +9.7 (top, sign-off)
+     - 0
+     - +7.7 (top, sign-off)
+     - 0
+     - 0
+     - 7,572 (top cells, sign-off)
 
 Each run has a record of its own in this folder, under the run's name.

@@ -18,16 +18,16 @@ cnla_top,bench_core_cycles_per_event,2
 cnla_top,bench_core_cycles_per_event_few_sets,2
 cnla_top,bench_core_cycles_per_event_one_way,2.00025
 cnla_top,bench_deskew_counts,2
-cnla_top,cell_area_um2,7412.66
-cnla_top,core_area_um2,85030.6
-cnla_top,die_area_um2,86294.9
+cnla_top,cell_area_um2,7572.34
+cnla_top,core_area_um2,83770.8
+cnla_top,die_area_um2,85025.9
 cnla_top,excepted_endpoints,456
 cnla_top,exceptions,9
-cnla_top,hold_slack_ns,0.002835
+cnla_top,hold_slack_ns,0.007666
 cnla_top,max_delays_ns,1.05
 cnla_top,period_ns,0.8889
-cnla_top,power_mw,93.8017
-cnla_top,setup_slack_ns,0.003054
+cnla_top,power_mw,94.6364
+cnla_top,setup_slack_ns,0.009721
 cnla_top,synth_cells,28904
 cnla_top,timed_endpoints,49065
-cnla_top,wire_length_um,840953
+cnla_top,wire_length_um,851318

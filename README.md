@@ -12,14 +12,15 @@ and a 512-bit feed-through bus of the neighbouring block.
 ![The routed top: four partitions on each long edge, the SRAM band across the
 spine](doc/pictures/cnla_top_routed.png)
 
-**Status: not signed off.** Release 1.0 (commit e1b3d48, run record
-`release_1_0`) rebuilt both levels to GDS from a fresh clone with an empty
-`build/` and ran sign-off with the release bars on each. Both levels give
-SIGNOFF PASS. Two of the project's own checks stay open, so the design is not
-signed off: the top's utilisation reads 44.9% against 46% within a point, and
-flat timing of both levels misses scan-mode hold at FF by 4.8 ps on three
-paths from one partition into the arbiter. Both stand in `signoff/pending`
-with their causes, and the section Release gives the detail.
+**Status: signed off on commit 3a04fce by whole runs, not yet released.**
+Release 1.0 (commit e1b3d48, run record `release_1_0`) gave SIGNOFF PASS at
+both levels with the release bars, but left the top's utilisation (44.9%) and
+flat scan-mode hold at FF (-4.8 ps) open. Commit 3a04fce closed both (run
+record `outline_scan_reference`). On its layouts a whole sign-off run of each
+level with `--record` gives SIGNOFF PASS, and every project check passes. A
+fresh release run (`make signoff SIGNOFF_RUN_ARGS=--release` from a clone)
+has not been run on that commit, so the hand-off set of release 1.0 is the
+last one written.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -28,38 +29,41 @@ Floorplan.
 
 ## Targets
 
-Figures come from the release run of commit e1b3d48 (run record
-`release_1_0`, `runs/signoff.csv`) unless a row names another run. Slack is
+Figures come from the layouts of commit 3a04fce: the whole sign-off runs of
+both levels, recorded in `runs/signoff.csv`, and the project's checks (run
+record `outline_scan_reference`). A row that names `release_1_0` gives a
+figure that the new outline and scan clock did not move, from the release run
+of commit e1b3d48, whose partition layout is byte for byte the same. Slack is
 at SS, 0.63 V, 100 C with 5% derates and the specification's uncertainty, and
 hold is the worst of SS and FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, top | 0.8889 ns | +3.1 ps | release_1_0 |
+| `core_clk` setup, top | 0.8889 ns | +9.7 ps | outline_scan_reference |
 | Setup, partition | 0.8889 / 1.2798 ns | +43.6 ps | release_1_0 |
-| Hold, top / partition | slack >= 0 | +2.8 ps / +8.3 ps | release_1_0 |
-| Flat timing of both levels | slack >= 0 | functional mode passes at SS, TT and FF; scan mode passes at SS and TT, hold -4.8 ps at FF (open) | release_1_0 |
-| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_0 |
-| Deskew of one packet on eight ports | 3 counts at most | 2 | release_1_0 |
+| Hold, top / partition | slack >= 0 | +7.7 ps / +8.3 ps | outline_scan_reference |
+| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.0 ps at SS, hold +7.7 ps at FF in both modes | outline_scan_reference |
+| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | outline_scan_reference |
+| Deskew of one packet on eight ports | 3 counts at most | 2 | outline_scan_reference |
 | Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,133 placed | release_1_0 |
-| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 56,645 placed | release_1_0 |
-| Whole design, placed | about 193,000 cells | 137,709 by sign-off's count (8 x 10,133 + 56,645); 152,991 standard cells with taps, fillers aside | release_1_0 |
-| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 86,295 um² (293.76 x 293.76 um) | release_1_0 |
-| Utilisation | 58% partition, 46% top, within a point | 57.9%, 44.9% (open) | release_1_0 |
+| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,872 placed | outline_scan_reference |
+| Whole design, placed | about 193,000 cells | 139,936 by sign-off's count (8 x 10,133 + 58,872); 155,098 standard cells with taps, fillers aside | outline_scan_reference |
+| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | outline_scan_reference |
+| Utilisation | 58% partition, 46% top, within a point | 57.9%, 46.2% | outline_scan_reference |
 | Channels between partitions | 12 um at most | 9.94 um | release_1_0 |
-| Insertion delay | 350 ps partition, 595 ps `core_clk` | 254.0 ps `rx_clkN` from the top's port; 564.1 ps `core_clk` from the top's port, both at SS | release_1_0 |
-| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.7 ps `rx_clkN`; 54.7 ps `core_clk` over both levels, both at SS | release_1_0 |
-| Port registers near the mean clock arrival | 5% of the period (sign-off) | 21.6 ps `core_clk` at SS | release_1_0 |
+| Insertion delay | 350 ps partition, 595 ps `core_clk` | 254.1 ps `rx_clkN` from the top's port; 565.3 ps `core_clk` from the top's port, both at SS | outline_scan_reference |
+| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.7 ps `rx_clkN`; 54.0 ps `core_clk` over both levels, both at SS | outline_scan_reference |
+| Port registers near the mean clock arrival | 5% of the period (sign-off) | 27.5 ps `core_clk` at SS | outline_scan_reference |
 | Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_0 |
-| SLVT share | 32% of cells at most | 0.0% partition, 10.3% top, 4.5% whole | release_1_0 |
-| Static IR drop | 1% partition, 2% top | 0.15% partition, 1.33% top (SRAMs at about 3.2 mW each, an estimate) | release_1_0 |
-| Gray bus delay and skew | 800 ps, 150 ps | time count 192.1 ps / 43.4 ps at SS, worst partition | release_1_0 |
-| Time count spread | 250 ps | 38.9 ps | release_1_0 |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_0 |
+| SLVT share | 32% of cells at most | 0.0% partition, 9.4% top, 4.2% whole | outline_scan_reference |
+| Static IR drop | 1% partition, 2% top | 0.15% partition (release_1_0), 1.59% top (SRAMs at about 3.2 mW each, an estimate) | outline_scan_reference |
+| Gray bus delay and skew | 800 ps, 150 ps | time count 189.0 ps / 53.7 ps at SS, worst partition | outline_scan_reference |
+| Time count spread | 250 ps | 52.8 ps | outline_scan_reference |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top of release 1.0, not run again on 3a04fce), 4 of 4 (partition) | release_1_0 |
 | Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_0 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_0 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_0 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with the release bars | release_1_0 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | outline_scan_reference |
+| DRC, LVS | no error beyond a stock block's | both levels clean | outline_scan_reference |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in whole runs on commit 3a04fce; with the release bars on release 1.0 | outline_scan_reference |
 
 The first estimate of 193,000 placed cells was corrected to the design as
 built (the specification's table of levels), not
@@ -73,30 +77,28 @@ Release 1.0 is commit e1b3d48. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`: it built both
 levels from the RTL to GDS, ECO stages included, ran sign-off with the
 release bars on each, and then the project's checks, the hand-off views, the
-scan shift, the four-state run and the long scrub runs.
+scan shift, the four-state run and the long scrub runs. Both levels gave
+SIGNOFF PASS, and the top's utilisation (44.9%) and flat scan-mode hold at FF
+(-4.8 ps) stayed open. Commit 3a04fce closed both.
 
 Signed off by the sign-off command: `cnla_port` and `cnla_top`, each SIGNOFF
-PASS with the release bars, at SS, TT and FF in both modes, with the goals on
-throughput, deskew and the outline met.
+PASS in a whole run on commit 3a04fce, at SS, TT and FF in both modes, with
+the goals on throughput, deskew and the outline met. The project's checks
+pass on the same layouts. `signoff/pending` holds no row.
 
-Open, and the reason that the design is not signed off:
+Not done on commit 3a04fce, and listed here for that reason:
 
-- The top's utilisation is 44.9% of the die less the partitions, against 46%
-  within a point. The outline was sized with the 54% growth of an earlier
-  layout, and the final cells grew 46.3%. An outline sized from 46.3% read
-  46.1% but missed functional setup by 4.5 ps and scan-mode output hold by
-  18.6 ps in sign-off, so the release keeps the larger outline.
-- Flat timing of both levels misses scan-mode hold at FF by 4.8 ps on three
-  paths from the elastic buffer of `u_port2` into the arbiter. Aiming the
-  port registers in the clock tree, which closed the port skew, moved the
-  top's registers about 55 ps later in scan mode too. A second delay cell on
-  each partition's `scan_clk` pin fixed the cause but cost 3.9 ps of
-  functional setup on `evt_valid` into the arbiter.
+- The release run with the release bars, the hand-off views, the scan shift
+  through the routed netlists and the long scrub runs were last run for
+  release 1.0. The partition's layout is unchanged since then, and the top's
+  outline and scan clock tree changed.
 - Known weaknesses: two mutants of the top's draw survive (92 and 108 in the
   scrub step, reasons in the verification plan), the top-level testbench
   lacks the specification's cases TB14 and TB15, and the scan-mode minimum of
   120 ps on the partitions' outputs corrects the partitions' functional views
-  rather than timing them on `scan_clk`.
+  rather than timing them on `scan_clk`. The layout constraints ask 80 ps
+  less of that minimum, because the router's timing reads the reference
+  register's late clock arrival where sign-off reads its early one.
 
 The hand-off set is in `build/handoff` after `make views`: for each level the
 GDS merged with the cells, the LEF abstract, Liberty at SS, TT and FF, the
