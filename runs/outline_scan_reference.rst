@@ -152,7 +152,12 @@ clean checkout beside the build of run C, renewed ``runs/signoff.csv``::
 
 The top's cell area rose 2.2% over release 1.0's recorded figure, more than
 the 2% that the record check allows, so a release run needed the new record.
-The partition's run is given in the runs table.
+The partition's run gave its figures of release 1.0 again, so its rows of the
+file did not change::
+
+    figures: ... die_area_um2=3552.4 core_area_um2=3299.5 cell_area_um2=1892.6 ...
+      setup_slack_ns=0.043633 hold_slack_ns=0.008263
+    SIGNOFF PASS cnla_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 Not run
 -------

@@ -275,11 +275,11 @@ means that the stage does not give the figure.
    * - ``outline_scan_reference`` (whole runs)
      - both
      - whole sign-off run of each level on commit 3a04fce, with ``--record``
-     - +9.7 (top, sign-off)
+     - +9.7 (top), +43.6 (partition), sign-off
      - 0
-     - +7.7 (top, sign-off)
+     - +7.7 (top), +8.3 (partition), sign-off
      - 0
      - 0
-     - 7,572 (top cells, sign-off)
+     - 7,572 (top cells); 1,893 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.
