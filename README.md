@@ -59,8 +59,8 @@ hold is the worst of SS and FF in both modes.
 | Static IR drop | 1% partition, 2% top | 0.15% partition (release_1_0), 1.59% top (SRAMs at about 3.2 mW each, an estimate) | outline_scan_reference |
 | Gray bus delay and skew | 800 ps, 150 ps | time count 189.0 ps / 53.7 ps at SS, worst partition | outline_scan_reference |
 | Time count spread | 250 ps | 52.8 ps | outline_scan_reference |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top of release 1.0, not run again on 3a04fce), 4 of 4 (partition) | release_1_0 |
-| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_0 |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | outline_scan_reference |
+| Four-state reset run | no control output unknown | 563 probes, 0 unknown | outline_scan_reference |
 | Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | outline_scan_reference |
 | DRC, LVS | no error beyond a stock block's | both levels clean | outline_scan_reference |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in whole runs on commit 3a04fce; with the release bars on release 1.0 | outline_scan_reference |
@@ -88,9 +88,8 @@ pass on the same layouts. `signoff/pending` holds no row.
 
 Not done on commit 3a04fce, and listed here for that reason:
 
-- The release run with the release bars, the hand-off views, the scan shift
-  through the routed netlists and the long scrub runs were last run for
-  release 1.0. The partition's layout is unchanged since then, and the top's
+- The release run with the release bars, the hand-off views and the long
+  scrub runs were last run for release 1.0. The partition's layout is unchanged since then, and the top's
   outline and scan clock tree changed.
 - Known weaknesses: two mutants of the top's draw survive (92 and 108 in the
   scrub step, reasons in the verification plan), the top-level testbench
