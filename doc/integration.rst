@@ -16,10 +16,11 @@ views`` wrote for them. Their sign-off is held in the run record Release 1.0,
 and the sign-off status of each level is in the README. Every other figure names the run record that it comes
 from. After release 1.0 the top's outline lost 4.32 um of height and its
 ``scan_clk`` tree changed (run record Outline at 46% and the scan clock at the
-top). The outline and the scan section follow the new layout. The clock
-latencies, the pin coordinates on the north edge, the bumps, IR drop and power
-still give release 1.0's figures until the views are written again. On the new
-layout the north pins lie 4.32 um lower.
+top). The outline, the clock latencies, the scan section, the bumps, IR drop
+and power follow the new layout, from its whole sign-off runs and from the
+views that ``make views`` wrote for it. The pin coordinates of section Pins
+are those of release 1.0, and on the new layout the north pins lie 4.32 um
+lower.
 
 
 Views
@@ -295,41 +296,41 @@ registers (the feed-through stages and the export registers) 20 ps ahead of
      - FF
    * - ``core_clk``
      - the top's 7,873 registers
-     - 509.4 / 531.1 / 564.3
-     - 365.5 / 381.2 / 407.9
-     - 282.7 / 296.1 / 320.2
+     - 511.3 / 536.8 / 565.3
+     - 364.3 / 382.3 / 405.6
+     - 279.1 / 294.6 / 314.5
    * - ``core_clk``
      - 18 SRAM clock pins
-     - 534.6 / 552.0 / 563.3
-     - 384.0 / 395.6 / 402.8
-     - 296.7 / 307.0 / 313.0
+     - 542.7 / 550.8 / 557.4
+     - 385.2 / 391.7 / 398.2
+     - 295.8 / 301.4 / 307.6
    * - ``core_clk``
      - partitions' registers, 8 × 244
-     - 524.8 / 531.4 / 536.2
-     - 374.9 / 380.1 / 384.3
-     - 288.2 / 292.9 / 297.5
+     - 534.8 / 546.6 / 556.5
+     - 379.3 / 387.4 / 395.6
+     - 291.1 / 297.1 / 304.2
    * - ``rx_clkN``
      - registers of ``u_portN``, 2,963
-     - 252.7 / 258.9 / 266.4
-     - 178.9 / 183.0 / 188.5
-     - 136.8 / 140.3 / 144.4
+     - 252.8 / 259.0 / 266.5
+     - 179.0 / 183.1 / 188.6
+     - 136.9 / 140.4 / 144.5
    * - ``scan_clk``
      - the top's registers, in scan mode
-     - 635.5 / 657.1 / 690.3
-     - 447.9 / 463.6 / 490.3
-     - 340.9 / 354.3 / 378.3
+     - 511.8 / 537.3 / 565.8
+     - 364.3 / 382.4 / 405.6
+     - 278.8 / 294.2 / 314.1
    * - ``scan_clk``
      - partitions' registers, in scan mode, 8 × 3,207
-     - 484.0 / 567.4 / 607.4
-     - 332.8 / 396.8 / 429.7
-     - 247.6 / 300.8 / 329.1
+     - 556.0 / 636.4 / 670.7
+     - 380.8 / 441.9 / 469.7
+     - 282.7 / 333.1 / 356.9
 
 The ``rx_clkN`` row gives ``rx_clk0``, and the eight ``rx_clkN`` agree within
-0.1 ps. ``rx_clkN`` reaches its partition's pin 32.4 ps (SS), 22.6 to 22.7 ps
+0.1 ps. ``rx_clkN`` reaches its partition's pin 32.5 ps (SS), 22.6 to 22.7 ps
 (TT) and 17.0 to 17.1 ps (FF) after the port. From its own pins the
 partition's registers see ``core_clk`` at 167.0 to 172.3 ps and ``rx_clk`` at
 220.3 to 234.0 ps at SS (``cnla_port.clock_latency.txt``). Over both levels
-``core_clk`` spans 54.9 ps at SS, from 509.4 to 564.3 ps, both at registers of
+``core_clk`` spans 54.0 ps at SS, from 511.3 to 565.3 ps, both at registers of
 the top, against the specification's limits of 100 ps skew and 595 ps
 insertion.
 
@@ -338,9 +339,9 @@ Balancing
 
 The budgets of section Port budgets count from a reference edge. For the
 ``core_clk`` interfaces (feed-through, export, the core scan chains) the
-reference is the mean arrival at the top's registers, which is L = 531.1 ps
-(SS), 381.2 ps (TT) and 296.1 ps (FF) after the ``core_clk`` pin in the final
-layouts. For the MAC streams and the receive scan chains it is
+reference is the mean arrival at the top's registers, which is L = 536.8 ps
+(SS), 382.3 ps (TT) and 294.6 ps (FF) after the ``core_clk`` pin in the layouts of
+commit 3a04fce. For the MAC streams and the receive scan chains it is
 ``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
 own on a receive clock.
 
@@ -357,7 +358,7 @@ For a CNLA output with budget (M, m), your capture path from the pin meets
 * d_max + t_setup ≤ M + Δ and d_min - t_hold ≥ m + Δ.
 
 These conditions must hold at SS, TT and FF with the latencies of that corner,
-because L grows from 296.1 ps at FF to 531.1 ps at SS. You must therefore
+because L grows from 294.6 ps at FF to 536.8 ps at SS. You must therefore
 deliver ``core_clk`` to the CNLA's pin about L ahead of the neighbouring
 block's feed-through registers and the export receiver's registers, with a
 tree whose delay tracks the CNLA's across corners. With Δ = 0 the
@@ -543,27 +544,28 @@ which match the final layouts.
      - Rows (y, um)
    * - VDD
      - 13.33, 63.33, 113.33, 163.33, 213.33, 263.33
-     - 9.38, 59.38, 109.38, 159.38, 209.38, 259.38
+     - 32.22, 82.22, 132.22, 182.22, 232.22
    * - VSS
      - 7.08, 57.08, 107.08, 157.08, 207.08, 257.08
-     - 34.38, 84.38, 134.38, 184.38, 234.38, 284.38
+     - 57.22, 107.22, 157.22, 207.22, 257.22
 
-That is 36 bumps for each rail. The VSS rows lie halfway between the VDD
+That is 30 bumps for each rail. The VSS rows lie halfway between the VDD
 rows, so that no two pads meet.
 
 The specification allows 3% static drop per rail. Because the partition's drop
 adds to the top's, it is shared out as 1% in each partition and 2% at the top
 (7 mV and 14 mV of 0.7 V), measured from the bumps. The chip's own drop up to
-the bumps comes on top of that and is yours to budget. In the sign-off of the
-final layouts (run record Release 1.0) the top dropped 1.33% (9.3 mV, on
-VSS) and the partition 0.15%, and the workload run drew 93.8 mW, of which
-68.7 mW in the SRAMs and partitions.
+the bumps comes on top of that and is yours to budget. In the whole sign-off
+run of commit 3a04fce (run record Outline at 46% and the scan clock at the
+top) the top dropped 1.59% (11.1 mV, on VSS) and 1.43% on VDD, and the
+workload run drew 94.6 mW. The partition dropped 0.15% in its sign-off (run
+record Release 1.0), whose layout is unchanged.
 
 The specification counts each of the 18 SRAMs at 1.5 mW (specification,
 section Power grid and IR drop). The SRAMs' view charges 1.345 pJ on each
 clock edge, and their clocks are not gated, so each draws about 3.0 mW at
 1.125 GHz plus 0.13 mW of leakage. In the workload run of the same sign-off
-each SRAM counted with 3.16 to 3.29 mW. These SRAM figures, the drop and the total power all rest on the
+each SRAM counted with 3.16 to 3.29 mW (release 1.0). These SRAM figures, the drop and the total power all rest on the
 SRAMs' abstract, typical-only view and are estimates.
 
 
@@ -636,11 +638,9 @@ every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
 CNLA, and it is timed like data. You can connect each chain to your own scan
 logic or join chains in series at chip level. If you join them, allow for the
 inversion of the receive chains and of chain 32, and put a lock-up latch at
-each join, because the partitions' registers and the top's see ``scan_clk``
-at different times. ``scan_clk`` reaches the partitions' ``scan_clk`` pins 366.4
-to 416.7 ps after the port at SS, and the top's registers at a mean of
-535.2 ps, as the flow measures them (run record Outline at 46% and the scan
-clock at the top).
+each join, because the partitions' registers see ``scan_clk`` up to 158.9 ps
+later than the top's registers (670.7 against 511.8 ps at SS, section Clock
+latency).
 
 The scan-mode budgets are those of section Port budgets. The partitions'
 timing views know only their ``core_clk`` and ``rx_clk`` pins, so the top's
@@ -649,7 +649,7 @@ ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
 ``core_clk`` and ``rx_clkN`` reach its clock pins. In the final layouts it does
-not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 366.4 to 416.7 ps
+not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 368.6 to 419.4 ps
 after the port at SS, through a tree of its own and two delay cells at each
 pin, where ``core_clk`` reaches their ``core_clk`` pins at about 360 ps and
 ``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode timing across the
