@@ -17,10 +17,11 @@ Release 1.0 (commit e1b3d48, run record `release_1_0`) gave SIGNOFF PASS at
 both levels with the release bars, but left the top's utilisation (44.9%) and
 flat scan-mode hold at FF (-4.8 ps) open. Commit 3a04fce closed both (run
 record `outline_scan_reference`). On its layouts a whole sign-off run of each
-level with `--record` gives SIGNOFF PASS, and every project check passes. A
-fresh release run (`make signoff SIGNOFF_RUN_ARGS=--release` from a clone)
-has not been run on that commit, so the hand-off set of release 1.0 is the
-last one written.
+level with `--record` gives SIGNOFF PASS, and every project check, the
+hand-off views and their checks, the scan shift, the four-state run and the
+long scrub runs pass. A fresh release run (`make signoff
+SIGNOFF_RUN_ARGS=--release` from a clone) has not been finished on that
+commit.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -88,9 +89,13 @@ pass on the same layouts. `signoff/pending` holds no row.
 
 Not done on commit 3a04fce, and listed here for that reason:
 
-- The release run with the release bars, the hand-off views and the long
-  scrub runs were last run for release 1.0. The partition's layout is unchanged since then, and the top's
-  outline and scan clock tree changed.
+- A release run with the release bars (`make signoff
+  SIGNOFF_RUN_ARGS=--release` from a fresh clone) has not been finished on
+  commit 3a04fce. Its pieces were run one by one on the same layouts: the
+  whole sign-off run of each level, the project's checks, the hand-off views
+  and their checks, the scan shift, the four-state run and the long scrub
+  runs (run record `outline_scan_reference`).
+
 - Known weaknesses: two mutants of the top's draw survive (92 and 108 in the
   scrub step, reasons in the verification plan), the top-level testbench
   lacks the specification's cases TB14 and TB15, and the scan-mode minimum of
