@@ -159,12 +159,12 @@ file did not change::
       setup_slack_ns=0.043633 hold_slack_ns=0.008263
     SIGNOFF PASS cnla_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-Not run
--------
+Other checks and what was not run
+---------------------------------
 
 On the same layouts the scan shift passed through all 36 chains of the routed
 top and the 4 of the partition (``make scan-sim``), and the four-state run saw
-no unknown (563 probes over 3,599 core cycles, ``make sim-4state``). A fresh
+no unknown (563 probes over 3,599 core cycles, ``make sim-4state``).
 ``make views`` wrote the hand-off set of the new layouts, and its checks
 passed (24 and 27 checks). The long scrub runs passed (255.9 s and
 460.3 s of run time). A fresh release run on commit 3a04fce
