@@ -167,5 +167,15 @@ top and the 4 of the partition (``make scan-sim``), and the four-state run saw
 no unknown (563 probes over 3,599 core cycles, ``make sim-4state``).
 ``make views`` wrote the hand-off set of the new layouts, and its checks
 passed (24 and 27 checks). The long scrub runs passed (255.9 s and
-460.3 s of run time). A fresh release run on commit 3a04fce
-was started and did not finish in this session.
+460.3 s of run time). ``make signoff SIGNOFF_RUN_ARGS=--release`` ran from a fresh clone of commit
+204b83e, whose layout files are those of 3a04fce, with an empty ``build/``.
+It rebuilt both levels to GDS and gave, with the release bars::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cnla_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cnla_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the figures of the whole runs above (top setup +9.7 ps, hold +7.7 ps).
+The project's checks, views and simulations of that run were still running
+when this record was written, and their outcome is not recorded here.

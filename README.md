@@ -19,9 +19,10 @@ flat scan-mode hold at FF (-4.8 ps) open. Commit 3a04fce closed both (run
 record `outline_scan_reference`). On its layouts a whole sign-off run of each
 level with `--record` gives SIGNOFF PASS, and every project check, the
 hand-off views and their checks, the scan shift, the four-state run and the
-long scrub runs pass. A fresh release run (`make signoff
-SIGNOFF_RUN_ARGS=--release` from a clone) has not been finished on that
-commit.
+long scrub runs pass. `make signoff SIGNOFF_RUN_ARGS=--release` from a fresh
+clone of commit 204b83e (the same layout files) gave SIGNOFF PASS at both
+levels with the release bars. The project's checks of that run had not
+finished when this was written, so that run is not yet a release.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -89,9 +90,10 @@ pass on the same layouts. `signoff/pending` holds no row.
 
 Not done on commit 3a04fce, and listed here for that reason:
 
-- A release run with the release bars (`make signoff
-  SIGNOFF_RUN_ARGS=--release` from a fresh clone) has not been finished on
-  commit 3a04fce. Its pieces were run one by one on the same layouts: the
+- The release run on these layouts (`make signoff
+  SIGNOFF_RUN_ARGS=--release` from a fresh clone of 204b83e) gave SIGNOFF
+  PASS at both levels with the release bars, but its project checks had not
+  finished when this was written. Its pieces were run one by one on the same layouts: the
   whole sign-off run of each level, the project's checks, the hand-off views
   and their checks, the scan shift, the four-state run and the long scrub
   runs (run record `outline_scan_reference`).
