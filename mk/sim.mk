@@ -27,7 +27,7 @@ SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
   -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: sim sim-build sim-scrub sim-4state
+.PHONY: sim sim-build sim-scrub sim-deskew sim-4state
 
 sim-build: $(SIM_BUILD)/obj/bench
 
@@ -65,6 +65,18 @@ sim: $(SIM_BUILD)/obj/bench
 
 sim-scrub: $(SIM_BUILD)/obj/bench
 	@$(call SIM_LOOP,SIM_LONG_RUNS)
+
+# Deskew over more seeds than the sign-off's one, each drawing its own clock offsets and phases
+define SIM_NEWLINE
+
+
+endef
+DESKEW_SEEDS ?= $(shell seq 1 20)
+SIM_DESKEW_RUNS := $(foreach seed,$(DESKEW_SEEDS),+test=deskew +seed=$(seed)$(SIM_NEWLINE))
+export SIM_DESKEW_RUNS
+
+sim-deskew: $(SIM_BUILD)/obj/bench
+	@$(call SIM_LOOP,SIM_DESKEW_RUNS)
 
 # Four-state start: no control register, next-state value or control output may be
 # unknown once its domain's reset has ended. The checker is bound into the RTL here only,
