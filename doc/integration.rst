@@ -10,17 +10,11 @@ MACs on its north and south edges, passes a 512-bit bus of the neighbouring
 fabric block from its west edge to its east edge, and sends records east on an
 export stream. Its function and ports are given in the interface document.
 
-Figures marked "final layouts" come from the layouts of release 1.0, which
+Figures marked "final layouts" come from the layouts of release 1.1, which
 are built from the committed files, and from the hand-off files that ``make
-views`` wrote for them. Their sign-off is held in the run record Release 1.0,
-and the sign-off status of each level is in the README. Every other figure names the run record that it comes
-from. After release 1.0 the top's outline lost 4.32 um of height and its
-``scan_clk`` tree changed (run record Outline at 46% and the scan clock at the
-top). The outline, the clock latencies, the scan section, the bumps, IR drop
-and power follow the new layout, from its whole sign-off runs and from the
-views that ``make views`` wrote for it. The pin coordinates of section Pins
-are those of release 1.0, and on the new layout the north pins lie 4.32 um
-lower.
+views`` wrote for them in the release run. That run and its sign-off are held
+in the run record Release 1.1, and the sign-off status of each level is in the
+README. Every other figure names the run record that it comes from.
 
 
 Views
@@ -192,26 +186,26 @@ own pins, at the same x, about 3.2 um away.
      - ``ft_in_data[0]`` to ``[511]``, ``ft_in_valid``, south to north
      - west
      - M4
-     - y 62.700 to 231.036, 0.288 or 0.336 um apart
+     - y 62.700 to 226.716, 0.288 or 0.336 um apart
    * - feed-through out, lower half
      - ``ft_out_data[0]`` to ``[255]``, south to north
      - east
      - M4
-     - y 62.700 to 130.428
+     - y 62.700 to 128.268
    * - export
      - ``exp_tdata[0]`` to ``[127]``, ``exp_tvalid``, ``exp_tlast``,
        ``exp_tready``, south to north
      - east
      - M4
-     - y 131.148 to 162.348
+     - y 128.988 to 160.188
    * - feed-through out, upper half
      - ``ft_out_data[256]`` to ``[511]``, ``ft_out_valid``, south to north
      - east
      - M4
-     - y 163.116 to 231.084
+     - y 160.956 to 226.764
    * - power
      - ``VDD`` and ``VSS``, 23 straps each, 2.0 um wide on a 12.5 um pitch
-       for each rail, from y 1.071 to 292.689
+       for each rail, from y 1.071 to 289.330
      -
      - M9
      - VDD from x 12.33, VSS from x 6.08
@@ -340,8 +334,8 @@ Balancing
 The budgets of section Port budgets count from a reference edge. For the
 ``core_clk`` interfaces (feed-through, export, the core scan chains) the
 reference is the mean arrival at the top's registers, which is L = 536.8 ps
-(SS), 382.3 ps (TT) and 294.6 ps (FF) after the ``core_clk`` pin in the layouts of
-commit 3a04fce. For the MAC streams and the receive scan chains it is
+(SS), 382.3 ps (TT) and 294.6 ps (FF) after the ``core_clk`` pin in the final
+layouts. For the MAC streams and the receive scan chains it is
 ``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
 own on a receive clock.
 
@@ -555,17 +549,16 @@ rows, so that no two pads meet.
 The specification allows 3% static drop per rail. Because the partition's drop
 adds to the top's, it is shared out as 1% in each partition and 2% at the top
 (7 mV and 14 mV of 0.7 V), measured from the bumps. The chip's own drop up to
-the bumps comes on top of that and is yours to budget. In the whole sign-off
-run of commit 3a04fce (run record Outline at 46% and the scan clock at the
-top) the top dropped 1.59% (11.1 mV, on VSS) and 1.43% on VDD, and the
-workload run drew 94.6 mW. The partition dropped 0.15% in its sign-off (run
-record Release 1.0), whose layout is unchanged.
+the bumps comes on top of that and is yours to budget. In the sign-off of
+the release run (run record Release 1.1) the top dropped 1.59% (11.1 mV, on
+VSS) and 1.43% on VDD, and the workload run drew 94.6 mW. The partition
+dropped 0.15% on VDD and 0.09% on VSS.
 
 The specification counts each of the 18 SRAMs at 1.5 mW (specification,
 section Power grid and IR drop). The SRAMs' view charges 1.345 pJ on each
 clock edge, and their clocks are not gated, so each draws about 3.0 mW at
 1.125 GHz plus 0.13 mW of leakage. In the workload run of the same sign-off
-each SRAM counted with 3.16 to 3.29 mW (release 1.0). These SRAM figures, the drop and the total power all rest on the
+each SRAM counted with 3.16 to 3.29 mW, 58.2 mW for all 18. These SRAM figures, the drop and the total power all rest on the
 SRAMs' abstract, typical-only view and are estimates.
 
 
@@ -654,26 +647,28 @@ after the port at SS, through a tree of its own and two delay cells at each
 pin, where ``core_clk`` reaches their ``core_clk`` pins at about 360 ps and
 ``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode timing across the
 boundary is therefore settled only by flat timing of both levels in scan mode,
-which passes at SS, TT and FF with at least 7.7 ps of hold (run record Outline
-at 46% and the scan clock at the top).
+which passes at SS, TT and FF with at least 7.7 ps of hold (run record
+Release 1.1).
 
 
 Deskew
 ------
 
 One packet driven into all eight MAC ports at one instant, at random phase
-against the receive clocks, gets stamps at most 2 counts apart in the
-testbench's deskew run on the RTL (run record Release 1.0), which sign-off's
-netlist simulation also passes on the synthesized and final netlists, against
-the specification's limit of 3 counts. The specification, section Deskew,
+against the receive clocks, gets stamps at most 2 counts apart, against the specification's limit of 3
+counts. In the release run (run record Release 1.1) the testbench's deskew run
+gave that result on the RTL and, in sign-off's netlist simulation, on the
+synthesized and final netlists of both levels, 18 runs of eight sets of
+receive clocks each. ``make sim-deskew`` gave it again on the RTL over 20
+seeds, each drawing its own clock offsets and phases. The specification, section Deskew,
 derives the 2 counts from a sampling window of 1.68 ns: one receive period, the
 250 ps limit on the time count's arrival spread across the partitions and the
 150 ps limit on its bit skew. The result therefore holds under these
 conditions.
 
 * The spread and skew stay within their limits. On the final layouts the
-  project's flat timing measured a spread of 38.9 ps and a bit skew of at
-  most 43.4 ps at SS (run record Release 1.0).
+  project's flat timing measured a spread of 52.8 ps and a bit skew of at
+  most 53.7 ps at SS (run record Release 1.1).
 * Each receive clock is within ±100 ppm, as the synchronizers' two receive
   cycles assume.
 * The packet reaches the eight MAC ports of the CNLA at one instant. A stamp

@@ -177,5 +177,6 @@ It rebuilt both levels to GDS and gave, with the release bars::
     SIGNOFF PASS cnla_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the figures of the whole runs above (top setup +9.7 ps, hold +7.7 ps).
-The project's checks, views and simulations of that run were still running
-when this record was written, and their outcome is not recorded here.
+That run was stopped while its project checks ran. The release run that
+followed, from a fresh clone of commit bd9db30, is held in the run record
+Release 1.1.

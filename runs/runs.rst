@@ -281,5 +281,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,572 (top cells); 1,893 (partition), sign-off
+   * - ``release_1_1``
+     - both
+     - fresh clone of commit bd9db30 to GDS, sign-off with the release bars, project checks
+     - +9.7 (top), +43.6 (partition), sign-off
+     - 0
+     - +7.7 (top), +8.3 (partition), sign-off
+     - 0
+     - 0
+     - 7,572 (top cells); 1,893 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.

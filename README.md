@@ -12,17 +12,14 @@ and a 512-bit feed-through bus of the neighbouring block.
 ![The routed top: four partitions on each long edge, the SRAM band across the
 spine](doc/pictures/cnla_top_routed.png)
 
-**Status: signed off on commit 3a04fce by whole runs, not yet released.**
-Release 1.0 (commit e1b3d48, run record `release_1_0`) gave SIGNOFF PASS at
-both levels with the release bars, but left the top's utilisation (44.9%) and
-flat scan-mode hold at FF (-4.8 ps) open. Commit 3a04fce closed both (run
-record `outline_scan_reference`). On its layouts a whole sign-off run of each
-level with `--record` gives SIGNOFF PASS, and every project check, the
-hand-off views and their checks, the scan shift, the four-state run and the
-long scrub runs pass. `make signoff SIGNOFF_RUN_ARGS=--release` from a fresh
-clone of commit 204b83e (the same layout files) gave SIGNOFF PASS at both
-levels with the release bars. The project's checks of that run had not
-finished when this was written, so that run is not yet a release.
+**Status: signed off, release 1.1 (commit bd9db30).** `make signoff
+SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone of that commit
+with an empty `build/`. Both levels gave SIGNOFF PASS with the release bars,
+and every project check, the hand-off views and their checks, the scan shift,
+the four-state run and the long scrub runs passed (run record `release_1_1`).
+Release 1.0 (commit e1b3d48) had left the top's utilisation and flat
+scan-mode hold at FF open, and commit 3a04fce closed both (run record
+`outline_scan_reference`).
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -31,41 +28,39 @@ Floorplan.
 
 ## Targets
 
-Figures come from the layouts of commit 3a04fce: the whole sign-off runs of
-both levels, recorded in `runs/signoff.csv`, and the project's checks (run
-record `outline_scan_reference`). A row that names `release_1_0` gives a
-figure that the new outline and scan clock did not move, from the release run
-of commit e1b3d48, whose partition layout is byte for byte the same. Slack is
-at SS, 0.63 V, 100 C with 5% derates and the specification's uncertainty, and
-hold is the worst of SS and FF in both modes.
+Figures come from the release run of release 1.1 (run record `release_1_1`):
+its whole sign-off run of each level, whose main figures `runs/signoff.csv`
+holds, and the project's checks. Slack is at SS, 0.63 V, 100 C with 5%
+derates and the specification's uncertainty, and hold is the worst of SS and
+FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, top | 0.8889 ns | +9.7 ps | outline_scan_reference |
-| Setup, partition | 0.8889 / 1.2798 ns | +43.6 ps | release_1_0 |
-| Hold, top / partition | slack >= 0 | +7.7 ps / +8.3 ps | outline_scan_reference |
-| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.0 ps at SS, hold +7.7 ps at FF in both modes | outline_scan_reference |
-| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | outline_scan_reference |
-| Deskew of one packet on eight ports | 3 counts at most | 2 | outline_scan_reference |
-| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,133 placed | release_1_0 |
-| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,872 placed | outline_scan_reference |
-| Whole design, placed | about 193,000 cells | 139,936 by sign-off's count (8 x 10,133 + 58,872); 155,098 standard cells with taps, fillers aside | outline_scan_reference |
-| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | outline_scan_reference |
-| Utilisation | 58% partition, 46% top, within a point | 57.9%, 46.2% | outline_scan_reference |
-| Channels between partitions | 12 um at most | 9.94 um | release_1_0 |
-| Insertion delay | 350 ps partition, 595 ps `core_clk` | 254.1 ps `rx_clkN` from the top's port; 565.3 ps `core_clk` from the top's port, both at SS | outline_scan_reference |
-| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.7 ps `rx_clkN`; 54.0 ps `core_clk` over both levels, both at SS | outline_scan_reference |
-| Port registers near the mean clock arrival | 5% of the period (sign-off) | 27.5 ps `core_clk` at SS | outline_scan_reference |
-| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_0 |
-| SLVT share | 32% of cells at most | 0.0% partition, 9.4% top, 4.2% whole | outline_scan_reference |
-| Static IR drop | 1% partition, 2% top | 0.15% partition (release_1_0), 1.59% top (SRAMs at about 3.2 mW each, an estimate) | outline_scan_reference |
-| Gray bus delay and skew | 800 ps, 150 ps | time count 189.0 ps / 53.7 ps at SS, worst partition | outline_scan_reference |
-| Time count spread | 250 ps | 52.8 ps | outline_scan_reference |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | outline_scan_reference |
-| Four-state reset run | no control output unknown | 563 probes, 0 unknown | outline_scan_reference |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | outline_scan_reference |
-| DRC, LVS | no error beyond a stock block's | both levels clean | outline_scan_reference |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in whole runs on commit 3a04fce; with the release bars on release 1.0 | outline_scan_reference |
+| `core_clk` setup, top | 0.8889 ns | +9.7 ps | release_1_1 |
+| Setup, partition | 0.8889 / 1.2798 ns | +43.6 ps | release_1_1 |
+| Hold, top / partition | slack >= 0 | +7.7 ps / +8.3 ps | release_1_1 |
+| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.0 ps at SS, hold +7.7 ps at FF in both modes | release_1_1 |
+| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_1 |
+| Deskew of one packet on eight ports | 3 counts at most | 2, the worst of 18 runs on the RTL and the synthesized and routed netlists of both levels, 8 clock sets each | release_1_1 |
+| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,133 placed | release_1_1 |
+| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,872 placed | release_1_1 |
+| Whole design, placed | about 193,000 cells | 139,936 by sign-off's count (8 x 10,133 + 58,872); 155,098 standard cells with taps, fillers aside | release_1_1 |
+| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | release_1_1 |
+| Utilisation | 58% partition, 46% top, within a point | 57.9%, 46.2% | release_1_1 |
+| Channels between partitions | 12 um at most | 9.94 um | release_1_1 |
+| Insertion delay | 350 ps partition, 595 ps `core_clk` | 254.3 ps `rx_clkN` from the top's port (worst of eight); 565.3 ps `core_clk` from the top's port, both at SS | release_1_1 |
+| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.7 ps `rx_clkN`; 54.0 ps `core_clk` over both levels, both at SS | release_1_1 |
+| Port registers near the mean clock arrival | 5% of the period (sign-off) | 27.5 ps `core_clk` at SS | release_1_1 |
+| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_1 |
+| SLVT share | 32% of cells at most | 0.0% partition, 9.4% top, 4.2% whole | release_1_1 |
+| Static IR drop | 1% partition, 2% top | 0.15% partition, 1.59% top (SRAMs at about 3.2 mW each, an estimate) | release_1_1 |
+| Gray bus delay and skew | 800 ps, 150 ps | time count 189.0 ps / 53.7 ps at SS, worst partition | release_1_1 |
+| Time count spread | 250 ps | 52.8 ps | release_1_1 |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_1 |
+| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_1 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_1 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_1 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars, from a fresh clone of commit bd9db30 | release_1_1 |
 
 The first estimate of 193,000 placed cells was corrected to the design as
 built (the specification's table of levels), not
@@ -75,42 +70,45 @@ logic is above its estimate. Neither was padded or cut.
 
 ## Release
 
-Release 1.0 is commit e1b3d48. `make signoff SIGNOFF_RUN_ARGS=--release` ran
+Release 1.1 is commit bd9db30. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`: it built both
-levels from the RTL to GDS, ECO stages included, ran sign-off with the
-release bars on each, and then the project's checks, the hand-off views, the
-scan shift, the four-state run and the long scrub runs. Both levels gave
-SIGNOFF PASS, and the top's utilisation (44.9%) and flat scan-mode hold at FF
-(-4.8 ps) stayed open. Commit 3a04fce closed both.
+levels from the RTL to GDS, ECO stages included, ran sign-off with the release
+bars on each, and then the project's checks, the hand-off views and their
+checks, the scan shift, the four-state run and the long scrub runs. Every one
+of them passed (run record `release_1_1`).
 
-Signed off by the sign-off command: `cnla_port` and `cnla_top`, each SIGNOFF
-PASS in a whole run on commit 3a04fce, at SS, TT and FF in both modes, with
-the goals on throughput, deskew and the outline met. The project's checks
-pass on the same layouts. `signoff/pending` holds no row.
+Signed off: `cnla_port` and `cnla_top`, each SIGNOFF PASS with the release
+bars at SS, TT and FF in both modes, with the goals on throughput, deskew and
+the outline met. The project's checks pass on the same layouts, and
+`signoff/pending` holds no row. The deskew test gave stamps at most 2 counts
+apart in every run.
 
-Not done on commit 3a04fce, and listed here for that reason:
+Open, with its figure and cause:
 
-- The release run on these layouts (`make signoff
-  SIGNOFF_RUN_ARGS=--release` from a fresh clone of 204b83e) gave SIGNOFF
-  PASS at both levels with the release bars, but its project checks had not
-  finished when this was written. Its pieces were run one by one on the same layouts: the
-  whole sign-off run of each level, the project's checks, the hand-off views
-  and their checks, the scan shift, the four-state run and the long scrub
-  runs (run record `outline_scan_reference`).
+- Two mutants of the top's draw survive (92 and 108 in the scrub step, 18 of
+  20 control mutants caught against a bar of 14). Each acts only on an entry
+  idle for 2^23 counts, which the sign-off's short bench runs cannot reach.
+  The long run `scrub` catches mutant 92, and no test within the interface
+  reaches mutant 108 (verification plan, section Coverage and mutants).
+- The top-level testbench lacks the specification's scrub cases TB14 and
+  TB15.
+- The scan-mode minimum of 120 ps on the partitions' outputs corrects the
+  partitions' functional views rather than timing them on `scan_clk`. The
+  layout constraints ask 80 ps less of that minimum, because the router's
+  timing reads the reference register's late clock arrival where sign-off
+  reads its early one.
+- The SRAMs have a typical view only, so the paths through them, their power
+  (about 3.2 mW each) and the IR drop are estimates.
 
-- Known weaknesses: two mutants of the top's draw survive (92 and 108 in the
-  scrub step, reasons in the verification plan), the top-level testbench
-  lacks the specification's cases TB14 and TB15, and the scan-mode minimum of
-  120 ps on the partitions' outputs corrects the partitions' functional views
-  rather than timing them on `scan_clk`. The layout constraints ask 80 ps
-  less of that minimum, because the router's timing reads the reference
-  register's late clock arrival where sign-off reads its early one.
+Hand-off: `make views` writes `build/handoff`, with a folder for each level
+that holds the GDS merged with the cells and SRAMs, the LEF abstract, Liberty
+at SS, TT and FF, the signed-off netlist with its scan chains, SPEF, the SDC
+of each mode with the clock latencies to balance, and the chain list, beside
+a README and SHA256SUMS. The integration notes describe each view.
 
-The hand-off set is in `build/handoff` after `make views`: for each level the
-GDS merged with the cells, the LEF abstract, Liberty at SS, TT and FF, the
-netlist with its scan chains, SPEF, the SDC of each mode with the clock
-latencies to balance, and the chain list. The integration notes describe
-each view.
+Release 1.0 (commit e1b3d48, run record `release_1_0`) gave SIGNOFF PASS at
+both levels, but left the top's utilisation (44.9%) and flat scan-mode hold at
+FF (-4.8 ps) open.
 
 ## Using the repository
 
@@ -133,6 +131,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels included |
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
+| `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
 | `make signoff` | both levels to GDS, a whole sign-off run of each (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
 | `make bumps` | the bump feed points of the final top, written into the sign-off configuration |
 | `make pictures` | the README's picture, scaled from the flow's own |
