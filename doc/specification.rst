@@ -33,17 +33,17 @@ margins, floorplan and clocking.
      - ``cnla_top``
      - 1
      - 17,000 besides the partitions, and 18 SRAMs
-     - 28,904 synthesized, 56,645 placed
+     - 28,904 synthesized, 58,872 placed
    * - placed total
      -
      -
      - 193,000
-     - 137,709
+     - 139,936
 
 Ports 0 to 3 are the north partitions and ports 4 to 7 the south partitions,
 each row from west to east. The estimates are those of the plan. The measured
-counts are sign-off's synthesized and placed cell counts of release 1.0 (run
-record Release 1.0). The placed total of 193,000 was an
+counts are sign-off's synthesized and placed cell counts of release 1.1 (run
+record Release 1.1). The placed total of 193,000 was an
 estimate of the plan, and it is corrected to the design as built, at the
 largest buffer depth that the specification accepts. Nothing was padded to
 reach it.
@@ -1034,7 +1034,7 @@ with its hold margin of 9 ps. At 58% the core needs about 3,294 um². The die
 keeps a core margin of 1.08 um, its height is rounded to whole row pairs and
 its width up to whole sites and M5 tracks (0.432 um), which gives 60.912 by
 58.320 um and a core of 3,299.5 um². The routed partition holds 1,892.6 um²
-of cells, 57.9% of its core (run record Release 1.0).
+of cells, 57.9% of its core (run record Release 1.1).
 
 Top area
 ~~~~~~~~
