@@ -2703,6 +2703,18 @@ module cnla_tb;
     return flow;
   endfunction
 
+  // Armed flow of one physical way
+  function automatic flow_t take_way_pad(int way);
+    flow_t flow;
+    if (pads[way].size() == 0) begin
+      board.bench_error($sformatf("no armed flow left in physical way %0d", way));
+      return make_flow();
+    end
+    flow = pads[way].pop_front();
+    used_pads.push_back(flow);
+    return flow;
+  endfunction
+
   // Mark every flow of the pool again, since a mark older than 2^20 counts has expired
   task automatic arm_all_pads();
     int count;
@@ -2727,6 +2739,23 @@ module cnla_tb;
     settle(6000);
   endtask
 
+  // Joins of a burst granted back to back from the slot after a read-out's last bin, whose record left at
+  // `last_bin_edge`, that left at the record edges of their slots. The items from `skip_from` on give no join.
+  function automatic int joins_in_place(int port_index, int from, longint last_bin_edge, int items, int skip_from, int skip_count);
+    int found;
+    longint planned;
+    found = 0;
+    for (int i = 0; i < items; i++) begin
+      if (i >= skip_from && i < skip_from + skip_count) continue;
+      planned = last_bin_edge + 2 * (i + 1);
+      for (int r = from; r < board.record_word_seen.size(); r++) begin
+        if (board.record_word_seen[r][127:124] == RECORD_JOIN && board.record_word_seen[r][122:120] == port_index
+            && board.record_edge[r] == planned) found++;
+      end
+    end
+    return found;
+  endfunction
+
   // Queue frames on one port behind a histogram read-out, so that they are granted back to back after its last bin
   // and item `anchor` of the list takes the slot whose record would leave at `anchor_edge`. Joins of armed flows
   // outside physical way `pad_way` fill the slots before the list and three after it, and their records prove the
@@ -2739,7 +2768,6 @@ module cnla_tb;
     int bin_zero;
     longint send_edge;
     longint late_start;
-    longint planned;
     int checked;
 
     // Time the read-out from the latency measured before
@@ -2782,15 +2810,7 @@ module cnla_tb;
     settle(6000);
 
     // Check each join's place in the burst
-    checked = 0;
-    for (int i = 0; i < burst.size(); i++) begin
-      if (i >= first_index && i < first_index + items.size()) continue;
-      planned = board.record_edge[bin_zero] + 510 + 2 * (i + 1);
-      for (int r = bin_zero; r < board.record_word_seen.size(); r++) begin
-        if (board.record_word_seen[r][127:124] == RECORD_JOIN && board.record_word_seen[r][122:120] == port_index
-            && board.record_edge[r] == planned) checked++;
-      end
-    end
+    checked = joins_in_place(port_index, bin_zero, board.record_edge[bin_zero] + 510, burst.size(), first_index, items.size());
     if (checked != burst.size() - items.size()) begin
       board.error($sformatf("burst on port %0d: %0d of %0d joins left at their planned record edges", port_index, checked,
                             burst.size() - items.size()));
@@ -3309,6 +3329,187 @@ module cnla_tb;
     if (count_set_records(from, RECORD_CUT, item.set, case_key(item)) != 1) board.error("TB12: the flow was not new after the sweep");
   endtask
 
+  // TB14: the idle flow's own event granted in slot c - 8, whose write-back falls in the odd cycle after the start,
+  // so the step is admitted a slot late and reads after that write. A marked data event refreshes the flow, which
+  // stays and joins a later notification. A notification keeps the idle last time, and the step then evicts with
+  // the time of the cycle two after its start.
+  task automatic case_read_beside_write(bit refresh);
+    scrub_case_t item;
+    frame items[$];
+    frame burst[$];
+    int first_index;
+    int from;
+    int index;
+    int evictions;
+    int found;
+    longint step;
+    string name;
+
+    item = scrub_cases[case_index(refresh ? "TB14 refresh" : "TB14 notification")];
+    name = refresh ? "TB14, refresh in slot c-8" : "TB14, notification in slot c-8";
+    step = round_two_step(item.set, 0);
+    wait_edge(board.step_edge(step) - 2600);
+    resume_receive();
+    from = board.record_word_seen.size();
+    items.push_back(refresh ? data_of(item.flow, 1, 64) : cnp_of(item.flow, 64));
+    place_burst(item.port, items, 0, start_record_edge(step) - 8, physical_way(item.set, 0), step, 0, burst, first_index);
+    evictions = count_set_records(from, RECORD_EVICTION, item.set);
+
+    if (refresh) begin
+      if (evictions != 0) board.error($sformatf("%s: %0d evictions in set %0d, none expected", name, evictions, item.set));
+      send(item.port, cnp_of(item.flow, 64), 0);
+      settle(6000);
+      found = count_set_records(from, RECORD_JOIN, item.set, case_key(item));
+      if (found != 1) board.error($sformatf("%s: the notification gave %0d joins, one expected with the refresh's mark", name, found));
+      $display("%s: %0d evictions in set %0d, %0d joins of the notification after it", name, evictions, item.set, found);
+    end else begin
+      // Admitted two cycles late
+      check_on_time(name, from, step, item, 2, 0);
+      index = find_record(from, RECORD_EVICTION, item.set, tag_of(case_key(item)));
+      if (index >= 0 && board.record_edge[index] != start_record_edge(step) - 3) begin
+        board.error($sformatf("%s: eviction left at record edge %0d, %0d expected from a read two cycles after the start", name,
+                              board.record_edge[index], start_record_edge(step) - 3));
+      end
+      if (evictions != 1) board.error($sformatf("%s: %0d evictions in set %0d, exactly one expected", name, evictions, item.set));
+      probe_flow(item);
+      settle(6000);
+      found = count_set_records(from, RECORD_CUT, item.set, case_key(item));
+      if (found != 1) board.error($sformatf("%s: the probe of the evicted flow gave %0d rate cuts, one expected", name, found));
+      $display("%s: %0d evictions in set %0d, %0d rate cuts of the probe", name, evictions, item.set, found);
+    end
+    rearm_pads();
+    pause_receive();
+  endtask
+
+  // TB15: steps 4167 and 4168, rank 7 of set 8 and rank 0 of set 9, both in physical way 0, back to back on two
+  // idle entries. Step 4166 finds its way idle inside a histogram packet that the receiver holds open across both
+  // starts, so its eviction waits and both steps are owed. Slots are counted from the packet's last bin. Joins of
+  // way-0 flows in slots 1 to 5 keep step 4167 from reading until it is admitted in slot 10, its invalidation is
+  // written at W, nine cycles later, and step 4168 is admitted at W + 1 in slot 15, within the hold. The set-8
+  // flow's notification in slot 13 reads the old row at W - 1. The set-9 flow's notifications in slots 14 and 15
+  // fall on either side of step 4168, and the second one's write drops that step's invalidation.
+  task automatic case_steps_back_to_back();
+    scrub_case_t first;
+    scrub_case_t second;
+    frame burst[$];
+    longint held_step;
+    longint step;
+    longint start_edge;
+    longint last_bin_edge;
+    bit [23:0] first_time;
+    bit [127:0] word;
+    int from;
+    int bin_zero;
+    int last_bin;
+    int first_index;
+    int second_index;
+    int placed;
+    int evictions[2];
+    int cuts[2];
+
+    first = scrub_cases[case_index("TB15 set 8")];
+    second = scrub_cases[case_index("TB15 set 9")];
+    held_step = round_two_step(8, 6);
+    step = round_two_step(8, 7);
+    if (physical_way(8, 7) != 0 || physical_way(9, 0) != 0 || first.port != second.port) begin
+      board.bench_error("TB15: the two flows are not both in physical way 0 on one port");
+    end
+    start_edge = board.step_edge(held_step);
+    wait_edge(start_edge - 2600);
+    resume_receive();
+    from = board.record_word_seen.size();
+
+    // Open the packet before step 4166 and hold it until step 4168 is owed
+    wait_edge(start_edge - 300);
+    block_grants(0, bin_zero, 3'b001);
+    board.ready_mode = 2;
+    $display("TB15: packet open from record edge %0d, receiver stopped, step %0d starts at core edge %0d", board.record_edge[bin_zero],
+             held_step, start_edge);
+
+    // Queue the burst behind the packet once step 4166 has decided
+    wait_edge(start_edge + 60);
+    for (int i = 0; i < 5; i++) burst.push_back(cnp_of(take_way_pad(0), 64));
+    for (int i = 0; i < 7; i++) burst.push_back(cnp_of(take_pad(0), 64));
+    burst.push_back(cnp_of(first.flow, 64));
+    burst.push_back(cnp_of(second.flow, 64));
+    burst.push_back(cnp_of(second.flow, 64));
+    burst.push_back(cnp_of(take_pad(0), 64));
+    foreach (burst[i]) send(first.port, burst[i], 0);
+
+    // Apply each step after the frame of the slot before its admission
+    board.place_check(step, burst[8].serial);
+    burst[9].after_check = step;
+    board.place_check(step + 1, burst[13].serial);
+    burst[14].after_check = step + 1;
+
+    // Widen the model's window for the two late steps only after step 4166 has been applied on time
+    wait_edge(start_edge + 200);
+    board.step_slip = 2 * STEP_INTERVAL;
+    wait_edge(start_edge + 2 * STEP_INTERVAL + 100);
+    board.ready_mode = 0;
+    wait_bin(bin_zero, 255, last_bin);
+    settle(6000);
+    board.step_slip = 16;
+    if (last_bin < 0) begin
+      rearm_pads();
+      pause_receive();
+      return;
+    end
+    last_bin_edge = board.record_edge[last_bin];
+
+    // Step 4166's eviction right after the packet, ahead of the burst
+    word = last_bin + 1 < board.record_word_seen.size() ? board.record_word_seen[last_bin + 1] : '0;
+    $display("TB15: last bin at record edge %0d, then %s", last_bin_edge, record_text(word));
+    if (word[127:124] != RECORD_EVICTION || word[71:64] != 8 || word[119:96] != start_time(held_step)) begin
+      board.error($sformatf("TB15: the eviction of step %0d at time %0d does not follow the packet's last bin", held_step,
+                            start_time(held_step)));
+    end
+    placed = joins_in_place(first.port, last_bin, last_bin_edge, burst.size(), 12, 3);
+    if (placed != burst.size() - 3) begin
+      board.error($sformatf("TB15: %0d of %0d joins left at their planned record edges", placed, burst.size() - 3));
+    end
+
+    // One eviction of each entry, step 4167 at slot 10 and step 4168 ten cycles after it
+    evictions = '{0, 0};
+    for (int i = from; i < board.record_word_seen.size(); i++) begin
+      if (board.record_word_seen[i][127:124] != RECORD_EVICTION) continue;
+      if (board.record_word_seen[i][71:64] == 8 && board.record_word_seen[i][95:72] == tag_of(case_key(first))) evictions[0]++;
+      if (board.record_word_seen[i][71:64] == 9 && board.record_word_seen[i][95:72] == tag_of(case_key(second))) evictions[1]++;
+    end
+    if (evictions[0] != 1 || evictions[1] != 1) begin
+      board.error($sformatf("TB15: %0d evictions of the set-8 entry and %0d of the set-9 entry, one each expected", evictions[0],
+                            evictions[1]));
+    end
+    first_time = start_time(step) + 24'(last_bin_edge + 20 - start_record_edge(step));
+    first_index = find_record(from, RECORD_EVICTION, 8, tag_of(case_key(first)));
+    second_index = find_record(from, RECORD_EVICTION, 9, tag_of(case_key(second)));
+    if (first_index >= 0 && second_index >= 0) begin
+      $display("TB15: step %0d evicted at time %0d (slot 10 at %0d), step %0d at time %0d, %0d cycles later", step,
+               board.record_word_seen[first_index][119:96], first_time, step + 1, board.record_word_seen[second_index][119:96],
+               board.record_word_seen[second_index][119:96] - board.record_word_seen[first_index][119:96]);
+      if (board.record_word_seen[first_index][119:96] != first_time) begin
+        board.error($sformatf("TB15: step %0d took time %0d, %0d expected from its admission in slot 10", step,
+                              board.record_word_seen[first_index][119:96], first_time));
+      end
+      if (board.record_word_seen[second_index][119:96] != board.record_word_seen[first_index][119:96] + 24'd10) begin
+        board.error($sformatf("TB15: step %0d was admitted %0d cycles after step %0d, 10 expected within the hold", step + 1,
+                              board.record_word_seen[second_index][119:96] - board.record_word_seen[first_index][119:96], step));
+      end
+    end
+
+    // Each flow's first notification after its step allocated it again
+    probe_flow(first);
+    probe_flow(second);
+    settle(6000);
+    cuts[0] = count_set_records(from, RECORD_CUT, 8, case_key(first));
+    cuts[1] = count_set_records(from, RECORD_CUT, 9, case_key(second));
+    $display("TB15: %0d and %0d evictions, %0d and %0d rate cuts of the probes in sets 8 and 9", evictions[0], evictions[1],
+             cuts[0], cuts[1]);
+    if (cuts[0] != 1 || cuts[1] != 1) board.error($sformatf("TB15: the probes gave %0d and %0d rate cuts, one each expected", cuts[0], cuts[1]));
+    rearm_pads();
+    pause_receive();
+  endtask
+
   task automatic test_scrub();
     int port_index;
     int set;
@@ -3320,7 +3521,14 @@ module cnla_tb;
     // Make every case's idle flow now, so all are idle in the third round
     $display("scrub: making the idle flows of the cases");
     set_cut_registers(16'h0000, 8'd2);
-    add_scrub_case("calibration", 8, 1, 0);
+
+    // TB15 needs rank 7 of set 8, the calibration's set. Six more flows follow the calibration flow on port 7, which
+    // tracks both of the case's flows, so that the calibration still finds its flow at rank 0 and the case's flow
+    // lands at rank 7. Steps 4161 to 4166 evict them on time, and the case holds back the eviction of the last.
+    add_scrub_case("calibration", 8, 7, 0);
+    for (int rank = 1; rank < 7; rank++) send(7, data_of(flow_in_set(8), 1, 64), 40);
+    add_scrub_case("TB15 set 8", 8, 7, 1);
+    add_scrub_case("TB15 set 9", 9, 7, 1);
     port_index = 1;
     set = 10;
     for (int form = 1; form <= 3; form++) begin
@@ -3336,6 +3544,8 @@ module cnla_tb;
       port_index = port_index % 7 + 1;
     end
     add_scrub_case("TB10 new flow", 25, port_index, 1);
+    add_scrub_case("TB14 refresh", 26, 6, 1);
+    add_scrub_case("TB14 notification", 28, 6, 1);
     port_index = port_index % 7 + 1;
     add_scrub_case("TB13 before read", 27, port_index, 1);
     port_index = port_index % 7 + 1;
@@ -3349,7 +3559,7 @@ module cnla_tb;
     port_index = port_index % 7 + 1;
     add_scrub_case("TB12", 37, port_index, 1);
     settle(6000);
-    $display("scrub: %0d idle flows made by time count %0d", scrub_cases.size() + 3, board.edges_since_release);
+    $display("scrub: %0d idle flows made by time count %0d", scrub_cases.size() + 9, board.edges_since_release);
 
     // Wait for the third round, then calibrate on its first step that finds an idle way
     idle_until(board.step_edge(round_two_step(8, 0)) - 2000);
@@ -3357,10 +3567,13 @@ module cnla_tb;
     scrub_calibrate(scrub_cases[case_index("calibration")]);
     pause_receive();
 
+    case_steps_back_to_back();
     for (int form = 1; form <= 3; form++) for (int back = 1; back <= 3; back++) case_events_before_step(form, back);
     for (int ahead = 0; ahead < 6; ahead++) case_event_after_step(ahead, 0);
     case_event_after_step(0, 1);
+    case_read_beside_write(1);
     case_one_way(0);
+    case_read_beside_write(0);
     case_one_way(1);
     case_eviction_in_packet();
     case_evictions_nearly_full();
