@@ -501,8 +501,9 @@ tests without a result.
        which every step checks the way of the step before. Core unit bench,
        phase TB12 (a core reset in each cycle of a step from its admission to
        the end of its hold). Testbench run scrub, case TB12 (a core reset at
-       the step's decision). The testbench has no case of two steps in a row
-       on one physical way (TB15 of the specification).
+       the step's decision), and case TB15 (steps 4167 and 4168 back to back
+       on physical way 0 after step 4166's eviction waited behind a held
+       histogram packet, the second admitted within the first one's hold).
    * - SC7
      - The fallback count did not restart while the step lacked room. 63
        writes of way w, a few cycles without room and one more write of way w

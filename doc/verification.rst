@@ -151,7 +151,7 @@ each port reports match the events that it formed and could not write.
        mode
      - every domain runs on ``scan_clk``, the resets are held released
    * - scrub
-     - the full-count cases of the scrub step, TB9 to TB13, in the
+     - the full-count cases of the scrub step, TB9 to TB15, in the
        scrubber's third round
      - as in section Cases from the model check
    * - backpressure
@@ -175,14 +175,15 @@ from the eviction of the first step of the third round, which has nothing near
 it. That eviction gives the record edge of a step's start, and the cases
 queue their events behind a histogram read-out so that they are granted in
 the planned slots around a step. The joins that fill the slots before and after
-the planned events prove each slot from their record edges.
+the planned events prove each slot from their record edges. TB15 is timed from
+the last bin of a read-out instead, because its steps run late.
 
 Cases from the model check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each counterexample of the Murphi models becomes a directed case. The
-specification, section Model of the update rules, lists the cases TB1 to TB13
-that the testbench must carry. TB9 to TB13 come from the design of the scrub
+specification, section Model of the update rules, lists the cases TB1 to TB15
+that the testbench must carry. TB9 to TB15 come from the design of the scrub
 step. Each case checks exact records against the reference model, and the unit
 bench case beside it checks the same rule inside the pipeline.
 
@@ -247,6 +248,76 @@ bench case beside it checks the same rule inside the pipeline.
        event in the slot before the scrub slot (finding SC5), and 63 blocked
        odd cycles, a free one and one more blocked, with no slot taken
        (finding SC7)
+   * - TB14
+     - scrub (the idle flow's own event in slot c - 8: marked data that
+       refreshes it, and in another set a notification that keeps its idle
+       last time)
+     - none
+   * - TB15
+     - scrub (steps 4167 and 4168, rank 7 of set 8 and rank 0 of set 9, back
+       to back in physical way 0, with notifications of both flows around the
+       first invalidation's write)
+     - update pipeline at both widths, case SC6 (the same pair of ranks back
+       to back after a stall of the side queue)
+
+TB14 sends the idle flow's own event so that it is granted in slot c - 8. Its
+write-back then falls in the odd cycle after the start, in which the step
+would read. In set 26 the event is marked data. The step must not evict the
+refreshed flow, and a notification sent after it must join the mark. In set
+28 the event is a notification, which keeps the idle last time. The step must
+then evict the flow with the time of cycle c + 2, and its record must leave two
+edges later than that of a step admitted at its start. Only the second form
+shows the later read, because a refreshed flow gives no record.
+
+TB15 runs steps 4167 and 4168 of the third round, which check the same ranks
+as steps 71 and 72 of the specification two rounds later. Set 8 is also the
+calibration's set, so six more flows follow the calibration flow on port 7 at
+start-up, the calibration still finds its flow at rank 0, and the case's flow
+takes rank 7. A histogram read-out starts before step 4166, and
+``exp_tready`` is held low until step 4168 has started, about 4,400 cycles.
+The packet stays open, step 4166's eviction waits behind it, and both steps
+are owed. Slots are counted from the packet's last bin. Joins of flows in
+physical way 0 fill slots 1 to 5 and keep step 4167 from reading until it is
+admitted in slot 10. Its invalidation is written nine cycles later (cycle W),
+and step 4168 must be admitted at W + 1, within the hold. The set-8 flow's
+notification in slot 13 reads the old row at W - 1 and must miss through the
+hold. The set-9 flow's notifications in slots 14 and 15 fall on either side of
+step 4168's admission, and the second one's write drops that step's
+invalidation. The case checks that step 4166's eviction follows the last bin,
+that every join leaves at its planned record edge, that each entry is evicted
+once, step 4167 with the time of slot 10 and step 4168 ten cycles later, and
+that a probe of each flow finds it allocated again (one rate cut each).
+
+The checks of both cases were seen to fail on copies of the RTL under
+``build/``, each with one rule of the scrub step changed, in the run scrub of
+the final bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Change
+     - Result
+   * - admission ignores the way that the slot in A8 writes
+     - TB14 fails in both forms. In set 26 the step gives an eviction, and
+       the notification after it joins nothing. In set 28 the step gives
+       no eviction, and the probe gives no rate cut. TB15 and TB13 busy
+       before the read fail as well. The RTL's own assertion that a step's
+       access never meets an event write of its way stops the run in TB15
+       first, so it was removed from this copy.
+   * - a step is admitted only once the hold of the invalidation before it
+       has ended
+     - TB15 fails with step 4168 admitted 12 cycles after step 4167, and the
+       set-9 probe cuts at the latency of the probe's own notification (340
+       counts instead of 5,410). Every other case passes.
+   * - no hold, so that the invalidation leaves the overlay when it is written
+     - TB15 fails. The probe of the set-8 flow gives no rate cut, so its
+       notification in slot 13 found the evicted entry. TB10 fails in slot
+       c + 6 as well.
+
+The run scrub took 256 s of CPU time in Verilator with both cases and 233 s
+without them, measured side by side on the same machine while it carried
+other jobs. Another run of the final bench took 248 s.
 
 Cases from the scrubber review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -90,8 +90,6 @@ Open, with its figure and cause:
   idle for 2^23 counts, which the sign-off's short bench runs cannot reach.
   The long run `scrub` catches mutant 92, and no test within the interface
   reaches mutant 108 (verification plan, section Coverage and mutants).
-- The top-level testbench lacks the specification's scrub cases TB14 and
-  TB15.
 - The scan-mode minimum of 120 ps on the partitions' outputs corrects the
   partitions' functional views rather than timing them on `scan_clk`. The
   layout constraints ask 80 ps less of that minimum, because the router's
@@ -99,6 +97,14 @@ Open, with its figure and cause:
   reads its early one.
 - The SRAMs have a typical view only, so the paths through them, their power
   (about 3.2 mW each) and the IR drop are estimates.
+
+The release's testbench lacked the specification's scrub cases TB14 and TB15.
+They were added to the run `scrub` after the release, with the RTL unchanged.
+That run (seed 21, one of the two runs of `make sim-scrub`) passes with them
+in 256 s of CPU time, against 233 s without them side by side, and the run
+`backpressure` and every run of `make sim` still pass. Each new check was seen
+to fail on a copy of the RTL with one rule of the scrub step changed
+(verification plan, section Cases from the model check).
 
 Hand-off: `make views` writes `build/handoff`, with a folder for each level
 that holds the GDS merged with the cells and SRAMs, the LEF abstract, Liberty
