@@ -319,6 +319,21 @@ The run scrub took 256 s of CPU time in Verilator with both cases and 233 s
 without them, measured side by side on the same machine while it carried
 other jobs. Another run of the final bench took 248 s.
 
+The two cases leave these gaps:
+
+* With the admission rule changed, the step reads the way beside the event's
+  write and gets an unknown word from the SRAM model. The bench catches that,
+  but it does not show the fault that the model's patch describes, a read of
+  the word from before the refresh.
+* TB15 assumes that step 4166's eviction is written within a few cycles after
+  the packet closes, so that step 4167 is ready by slot 10. The specification
+  implies this without giving the cycle, and the case has 3 slots of margin.
+  A slower design would fail TB15 on timing, not on a bench error.
+* No set-9 event reaches A4 while step 4167's invalidation is pending or held,
+  so a fault that laid set 8's invalidation over another set's events would
+  pass TB15.
+* Both cases run with one seed, and TB14 has no unit bench case.
+
 Cases from the scrubber review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
