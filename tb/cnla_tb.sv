@@ -3385,12 +3385,15 @@ module cnla_tb;
   // idle entries. Step 4166 finds its way idle inside a histogram packet that the receiver holds open across both
   // starts, so its eviction waits and both steps are owed. Slots are counted from the packet's last bin. Joins of
   // way-0 flows in slots 1 to 5 keep step 4167 from reading until it is admitted in slot 10, its invalidation is
-  // written at W, nine cycles later, and step 4168 is admitted at W + 1 in slot 15, within the hold. The set-8
-  // flow's notification in slot 13 reads the old row at W - 1. The set-9 flow's notifications in slots 14 and 15
-  // fall on either side of step 4168, and the second one's write drops that step's invalidation.
+  // written at W, nine cycles later, and step 4168 is admitted at W + 1 in slot 15, within the hold. Set 9 has its
+  // A4 in slots 10 to 12 while that invalidation is pending, and must still find its idle flow in physical way 0
+  // there: two new flows take ranks 1 and 2, and the idle flow's notification hits rank 0. The set-8 flow's
+  // notification in slot 13 reads the old row at W - 1. The set-9 flow's notifications in slots 14 and 15 fall on
+  // either side of step 4168, and the second one's write drops that step's invalidation.
   task automatic case_steps_back_to_back();
     scrub_case_t first;
     scrub_case_t second;
+    flow_t newcomers[2];
     frame burst[$];
     longint held_step;
     longint step;
@@ -3406,6 +3409,8 @@ module cnla_tb;
     int placed;
     int evictions[2];
     int cuts[2];
+    int joins[2];
+    int set_nine_evictions;
 
     first = scrub_cases[case_index("TB15 set 8")];
     second = scrub_cases[case_index("TB15 set 9")];
@@ -3428,8 +3433,11 @@ module cnla_tb;
 
     // Queue the burst behind the packet once step 4166 has decided
     wait_edge(start_edge + 60);
+    foreach (newcomers[i]) newcomers[i] = flow_in_set(9);
     for (int i = 0; i < 5; i++) burst.push_back(cnp_of(take_way_pad(0), 64));
-    for (int i = 0; i < 7; i++) burst.push_back(cnp_of(take_pad(0), 64));
+    for (int i = 0; i < 4; i++) burst.push_back(cnp_of(take_pad(0), 64));
+    foreach (newcomers[i]) burst.push_back(data_of(newcomers[i], 1, 64));
+    burst.push_back(cnp_of(second.flow, 64));
     burst.push_back(cnp_of(first.flow, 64));
     burst.push_back(cnp_of(second.flow, 64));
     burst.push_back(cnp_of(second.flow, 64));
@@ -3464,9 +3472,9 @@ module cnla_tb;
       board.error($sformatf("TB15: the eviction of step %0d at time %0d does not follow the packet's last bin", held_step,
                             start_time(held_step)));
     end
-    placed = joins_in_place(first.port, last_bin, last_bin_edge, burst.size(), 12, 3);
-    if (placed != burst.size() - 3) begin
-      board.error($sformatf("TB15: %0d of %0d joins left at their planned record edges", placed, burst.size() - 3));
+    placed = joins_in_place(first.port, last_bin, last_bin_edge, burst.size(), 9, 6);
+    if (placed != burst.size() - 6) begin
+      board.error($sformatf("TB15: %0d of %0d joins left at their planned record edges", placed, burst.size() - 6));
     end
 
     // One eviction of each entry, step 4167 at slot 10 and step 4168 ten cycles after it
@@ -3500,12 +3508,30 @@ module cnla_tb;
     // Each flow's first notification after its step allocated it again
     probe_flow(first);
     probe_flow(second);
+    foreach (newcomers[i]) send(first.port, cnp_of(newcomers[i], 64), 10);
     settle(6000);
     cuts[0] = count_set_records(from, RECORD_CUT, 8, case_key(first));
     cuts[1] = count_set_records(from, RECORD_CUT, 9, case_key(second));
     $display("TB15: %0d and %0d evictions, %0d and %0d rate cuts of the probes in sets 8 and 9", evictions[0], evictions[1],
              cuts[0], cuts[1]);
     if (cuts[0] != 1 || cuts[1] != 1) board.error($sformatf("TB15: the probes gave %0d and %0d rate cuts, one each expected", cuts[0], cuts[1]));
+
+    // Set 9 beside step 4167's invalidation: the new flows kept their marks in ranks of their own, and rank 0 still
+    // held the idle flow for step 4168, so set 9's one eviction is that step's
+    foreach (newcomers[i]) joins[i] = count_set_records(from, RECORD_JOIN, 9, plain_key(newcomers[i]));
+    set_nine_evictions = count_set_records(from, RECORD_EVICTION, 9);
+    $display("TB15: set 9 in slots 10 to 12 beside step %0d's invalidation: %0d and %0d joins of the new flows, %0d evictions in the set",
+             step, joins[0], joins[1], set_nine_evictions);
+    if (joins[0] != 1 || joins[1] != 1) begin
+      board.error($sformatf("TB15: the new set-9 flows of slots 10 and 11 gave %0d and %0d joins, one each expected", joins[0], joins[1]));
+    end
+    if (set_nine_evictions != 1 || second_index < 0) begin
+      board.error($sformatf("TB15: %0d evictions in set 9 while its events passed step %0d's invalidation, only step %0d's eviction of the idle flow expected",
+                            set_nine_evictions, step, step + 1));
+    end else if (board.record_word_seen[second_index][122:120] != 0) begin
+      board.error($sformatf("TB15: set 9's eviction came from an event, not from step %0d: %s", step + 1,
+                            record_text(board.record_word_seen[second_index])));
+    end
     rearm_pads();
     pause_receive();
   endtask
