@@ -610,6 +610,20 @@ module top_update_tb
     end
   end
 
+  // First read of one way at one set without the other ways, the form of a step's read
+  longint lone_read_from;
+  longint lone_read_at;
+  bit [7:0] lone_read_set;
+  int lone_read_way;
+
+  always @(negedge clk) begin
+    if (rst_n && !sweep_active && lone_read_at < 0 && lone_read_from >= 0 && cycle >= lone_read_from
+        && way_enable[lone_read_way] === 1'b1 && way_write[lone_read_way] === 1'b0 && way_enable !== 8'hFF
+        && address_of(lone_read_way) === lone_read_set) begin
+      lone_read_at = cycle;
+    end
+  end
+
   // Scenario tasks
 
   function automatic bit [63:0] key_in_set(int set, int index);
@@ -1267,6 +1281,71 @@ module top_update_tb
     end
   endtask
 
+  // TB14: the idle flow's own event granted eight cycles before the step's start, so that its
+  // write in A9 falls on the odd cycle after the start. The step must read in the next odd
+  // cycle that no write of its way blocks, two cycles late, and take its time there.
+  task automatic scenario_read_beside_write();
+    bit [63:0] idle_flow;
+    int mark;
+    int record_mark;
+    longint late_count;
+    longint seen_time;
+    bit refresh;
+    for (int form = 0; form < 2; form++) begin
+      refresh = form == 0;
+      if (refresh) begin
+        $display("scenario TB14: marked data of the idle flow writes the step's way beside its start");
+      end else begin
+        $display("scenario TB14: a CNP of the idle flow writes the step's way beside its start");
+      end
+      // Leave an idle flow at rank 0 of the next empty set
+      plan_next_step(0, 40);
+      place_idle(0, 800 + refresh, idle_flow);
+      mark = scrub_records.size();
+      record_mark = seen_records.size();
+      lone_read_set = plan_set;
+      lone_read_way = plan_way;
+      lone_read_at = -1;
+      lone_read_from = plan_at - 8;
+
+      // Grant the flow's event in the slot that is in A8 at the start
+      wait_cycle(plan_at - 8);
+      push_event(!refresh, refresh, refresh, idle_flow, 3'd4, 0, 0);
+
+      // Take the count of the late admission, and answer the refresh's mark with a CNP
+      wait_cycle(plan_at + 2);
+      late_count = longint'(tc);
+      if (refresh) begin
+        push_event(1'b1, 1'b0, 1'b0, idle_flow, 3'd4, 0, 0);
+      end
+      drain();
+      lone_read_from = -1;
+
+      // Check the read cycle, then what the step did with the flow
+      $display("TB14: step %0d due at cycle %0d read set %0d way %0d in cycle %0d", plan_step, plan_at, plan_set, plan_way,
+               lone_read_at);
+      check(lone_read_at == plan_at + 3, $sformatf("TB14: the step read set %0d way %0d in cycle %0d, expected %0d",
+            plan_set, plan_way, lone_read_at, plan_at + 3));
+      if (refresh) begin
+        check(scrub_evictions_of(idle_flow, mark) == 0 && find_way(idle_flow) == plan_way,
+              "TB14: the refreshed flow stays in its way without a record");
+        check(count_records(REC_JOIN, idle_flow, record_mark) == 1, "TB14: a CNP after the step joins the refresh's mark");
+      end else begin
+        seen_time = -1;
+        for (int i = scrub_records.size() - 1; i >= mark; i--) begin
+          if (scrub_records[i][REC_VALUE_LO +: 24] == crc32(idle_flow) >> 8) begin
+            seen_time = longint'(scrub_records[i][REC_TIME_LO +: 24]);
+          end
+        end
+        check(scrub_evictions_of(idle_flow, mark) == 1 && find_way(idle_flow) < 0,
+              "TB14: the step evicts the flow that the CNP left idle");
+        check(seen_time == late_count,
+              $sformatf("TB14: eviction time %0d, expected %0d from the admission two cycles after the start",
+                        seen_time, late_count));
+      end
+    end
+  endtask
+
   // SC6: two steps in a row on one physical way, rank 7 of a set and rank 0 of the next, run
   // back to back after a stall of the side queue
   task automatic scenario_same_way_back_to_back();
@@ -1417,6 +1496,8 @@ module top_update_tb
     request_at = -1;
     request_scrub = 1'b0;
     side_hold = 1'b0;
+    lone_read_from = -1;
+    lone_read_at = -1;
     steps_done = 0;
     step_reads = 0;
     step_evictions = 0;
@@ -1459,6 +1540,7 @@ module top_update_tb
     scenario_steps();
     scenario_step_behind_slots();
     scenario_hit_on_invalidation();
+    scenario_read_beside_write();
     scenario_same_way_back_to_back();
     scenario_one_way_traffic("busy before the read");
     scenario_one_way_traffic("busy after the read");
