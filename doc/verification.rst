@@ -252,11 +252,15 @@ bench case beside it checks the same rule inside the pipeline.
      - scrub (the idle flow's own event in slot c - 8: marked data that
        refreshes it, and in another set a notification that keeps its idle
        last time)
-     - none
+     - update pipeline at both widths, both forms, each checking that the
+       step reads its way three cycles after its start, and in the
+       notification form that the eviction carries the count of the cycle
+       two after the start
    * - TB15
      - scrub (steps 4167 and 4168, rank 7 of set 8 and rank 0 of set 9, back
        to back in physical way 0, with notifications of both flows around the
-       first invalidation's write)
+       first invalidation's write, and three set-9 events that pass the
+       overlay while that invalidation is pending)
      - update pipeline at both widths, case SC6 (the same pair of ranks back
        to back after a stall of the side queue)
 
@@ -268,6 +272,14 @@ refreshed flow, and a notification sent after it must join the mark. In set
 then evict the flow with the time of cycle c + 2, and its record must leave two
 edges later than that of a step admitted at its start. Only the second form
 shows the later read, because a refreshed flow gives no record.
+
+The update-pipeline unit bench carries both forms of TB14 at both count
+widths, on rank 0 of an empty set, with the flow's event granted in cycle
+c - 8. There the read itself is visible. The case watches the SRAM pins and
+checks that the step reads its way alone first at c + 3. In the data form the
+flow must stay in its way without a record, and a CNP granted at c + 2 must
+join the new mark. In the CNP form the step must evict the flow with the count
+of cycle c + 2 and leave its way invalid.
 
 TB15 runs steps 4167 and 4168 of the third round, which check the same ranks
 as steps 71 and 72 of the specification two rounds later. Set 8 is also the
@@ -288,9 +300,21 @@ that every join leaves at its planned record edge, that each entry is evicted
 once, step 4167 with the time of slot 10 and step 4168 ten cycles later, and
 that a probe of each flow finds it allocated again (one rate cut each).
 
+Slots 10 to 12 carry events of set 9, whose A4 falls at R + 3, R + 5 and
+R + 7 of step 4167, while its invalidation of physical way 0 is pending. Two
+new flows of set 9 send marked data in slots 10 and 11. They must take ranks 1
+and 2, since rank 0 (also physical way 0) still holds the idle set-9 flow, and
+their writes at W and W + 2 then fall on other ways, which keeps the timing of
+both steps. The idle flow's notification in slot 12 must hit rank 0 and keep
+its idle last time. Its write at W + 4 is the A9 write that step 4168 takes
+into its overlay. The case checks that a notification of each new flow, sent
+after the probes, joins its mark, and that set 9 gives exactly one eviction,
+which is step 4168's record of the idle flow.
+
 The checks of both cases were seen to fail on copies of the RTL under
 ``build/``, each with one rule of the scrub step changed, in the run scrub of
-the final bench.
+the bench with the set-9 events of TB15. The first two changes were also run
+in the update-pipeline unit bench at both count widths.
 
 .. list-table::
    :header-rows: 1
@@ -302,37 +326,61 @@ the final bench.
      - TB14 fails in both forms. In set 26 the step gives an eviction, and
        the notification after it joins nothing. In set 28 the step gives
        no eviction, and the probe gives no rate cut. TB15 and TB13 busy
-       before the read fail as well. The RTL's own assertion that a step's
+       before the read fail as well. In TB15 neither step gives an eviction,
+       so its set-9 check fails too. The RTL's own assertion that a step's
        access never meets an event write of its way stops the run in TB15
-       first, so it was removed from this copy.
+       first, so it was removed from this copy. In the unit bench TB14 fails
+       at both widths: no read of the way alone comes at c + 3, and in the
+       notification form the step gives no eviction. At the full width TB14
+       is the first case to fail, and TB13 busy before the read, SC5 and SC7
+       follow. At the reduced width most cases fail before it.
+   * - the pending invalidation matches the row of every set, not only its
+       own
+     - TB15 fails. Step 4168 gives no eviction, because the new flow of slot
+       10 took rank 0 of set 9 over the idle flow without a record. The
+       set-9 probe cuts 8 counts later than the model expects (11,258 against
+       11,250), and TB13 busy after the read fails as well. Every other case
+       passes. In the unit bench TB13 busy after the read fails at both
+       widths, where the busy flow's events meet the pending invalidation
+       in their way, and the words written and the records that follow
+       differ from the model.
    * - a step is admitted only once the hold of the invalidation before it
        has ended
-     - TB15 fails with step 4168 admitted 12 cycles after step 4167, and the
-       set-9 probe cuts at the latency of the probe's own notification (340
-       counts instead of 5,410). Every other case passes.
+     - TB15 fails with step 4168 admitted 14 cycles after step 4167 (12 on
+       the bench before the set-9 events, whose write of way 0 at W + 4
+       keeps the late admission back by one more slot), and the set-9 probe
+       cuts at the latency of the probe's own notification (340 counts
+       instead of 5,410). Every other case passes.
    * - no hold, so that the invalidation leaves the overlay when it is written
      - TB15 fails. The probe of the set-8 flow gives no rate cut, so its
        notification in slot 13 found the evicted entry. TB10 fails in slot
-       c + 6 as well.
+       c + 6 as well. The set-9 check of TB15 passes, because its events
+       meet the invalidation only while it is pending.
 
 The run scrub took 256 s of CPU time in Verilator with both cases and 233 s
 without them, measured side by side on the same machine while it carried
-other jobs. Another run of the final bench took 248 s.
+other jobs, and another run of that bench took 248 s. With the set-9 events of
+TB15 it took 294 s and 271 s in two runs, each with builds of the bench
+running beside it on the same machine. The figures spread with the load, and
+no run was made on an idle machine.
 
 The two cases leave these gaps:
 
 * With the admission rule changed, the step reads the way beside the event's
-  write and gets an unknown word from the SRAM model. The bench catches that,
-  but it does not show the fault that the model's patch describes, a read of
-  the word from before the refresh.
+  write and gets an unknown word from the SRAM model, in the testbench and in
+  the unit bench alike. Both catch that, but neither shows the fault that the
+  model's patch describes, a read of the word from before the refresh.
 * TB15 assumes that step 4166's eviction is written within a few cycles after
   the packet closes, so that step 4167 is ready by slot 10. The specification
   implies this without giving the cycle, and the case has 3 slots of margin.
   A slower design would fail TB15 on timing, not on a bench error.
-* No set-9 event reaches A4 while step 4167's invalidation is pending or held,
-  so a fault that laid set 8's invalidation over another set's events would
-  pass TB15.
-* Both cases run with one seed, and TB14 has no unit bench case.
+* Only one event has its A4 in the hold of step 4167's invalidation (at
+  W + 1), and in TB15 that is the set-8 notification. An event of another set
+  meets that invalidation only while it is pending.
+* The testbench cannot read the table, so TB15 infers the ranks of the new
+  set-9 flows from step 4168's eviction and from their joins. A fault that
+  put a new flow in another free rank of set 9 would pass.
+* Both cases run with one seed at the top level.
 
 Cases from the scrubber review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,8 +604,8 @@ simulator (``make unit-top``).
   checks every SRAM pin in every cycle, each record and the final table
   against its model, with the cases R1, R2, R3, R8, R9, out-of-order stamps,
   expiry at the limit, the newest way, a tie at the stamp (M6), the scrub
-  step's cases TB9, TB10 and TB13, steps 71 and 72 back to back (finding
-  SC6), and random traffic.
+  step's cases TB9, TB10, TB13 and TB14, steps 71 and 72 back to back
+  (finding SC6), and random traffic.
 * The core bench drives ``top_core`` with eight event queues and checks the
   sweep, throughput with eight loaded ports, joins under export backpressure,
   rate cuts, each kind of read-out with events offered behind it, random

@@ -104,7 +104,9 @@ That run (seed 21, one of the two runs of `make sim-scrub`) passes with them
 in 256 s of CPU time, against 233 s without them side by side, and the run
 `backpressure` and every run of `make sim` still pass. Each new check was seen
 to fail on a copy of the RTL with one rule of the scrub step changed
-(verification plan, section Cases from the model check).
+(verification plan, section Cases from the model check). TB15 now also sends
+events of set 9 while the invalidation of set 8 in the same physical way is
+pending, and the update-pipeline unit bench carries TB14 at both count widths.
 
 Hand-off: `make views` writes `build/handoff`, with a folder for each level
 that holds the GDS merged with the cells and SRAMs, the LEF abstract, Liberty
