@@ -361,8 +361,9 @@ The run scrub took 256 s of CPU time in Verilator with both cases and 233 s
 without them, measured side by side on the same machine while it carried
 other jobs, and another run of that bench took 248 s. With the set-9 events of
 TB15 it took 294 s and 271 s in two runs, each with builds of the bench
-running beside it on the same machine. The figures spread with the load, and
-no run was made on an idle machine.
+running beside it on the same machine. The figures spread with the load. On
+commit 4c68267, with no other job on the machine, ``make sim-scrub`` passed
+both runs: ``scrub`` in 267.0 s and ``backpressure`` in 456.0 s.
 
 The two cases leave these gaps:
 
