@@ -362,7 +362,7 @@ without them, measured side by side on the same machine while it carried
 other jobs, and another run of that bench took 248 s. With the set-9 events of
 TB15 it took 294 s and 271 s in two runs, each with builds of the bench
 running beside it on the same machine. The figures spread with the load. On
-commit 4c68267, with no other job on the machine, ``make sim-scrub`` passed
+commit 4c68267, with no other job of the project running, ``make sim-scrub`` passed
 both runs: ``scrub`` in 267.0 s and ``backpressure`` in 456.0 s.
 
 The two cases leave these gaps:
