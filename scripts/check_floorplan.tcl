@@ -431,6 +431,9 @@ set synchronizer_scan {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
+  if {[string match "${spare_prefix}*" $name]} {
+    continue
+  }
   if {[string match SDF* $master]} {
     if {[matches_any $name $scan_exclude]} {
       lappend synchronizer_scan $name
@@ -441,7 +444,8 @@ foreach inst [$block getInsts] {
     lappend plain $name
   }
 }
-verdict [expr {[llength $unchained] == 0}] "every scan flop is on a chain ([llength $unchained] left) [lrange $unchained 0 2]"
+# Spare flip-flops and clock gates stay off the chains, tied low
+verdict [expr {[llength $unchained] == 0}] "every scan flop but the spares is on a chain ([llength $unchained] left) [lrange $unchained 0 2]"
 verdict [expr {[llength $plain] == 0}] "every register but the synchronizers is a scan flop ([llength $plain] left) [lrange $plain 0 2]"
 verdict [expr {[llength $synchronizer_scan] == 0}] "no synchronizer stage is a scan flop [lrange $synchronizer_scan 0 2]"
 set enable_loads [dict create]
@@ -453,13 +457,13 @@ foreach load [final_loads [[$block findBTerm $scan_enable] getNet]] {
 set enable_faults 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master] || [string match ICG* $master]} {
+  if {([string match SDF* $master] || [string match ICG* $master]) && ![string match "${spare_prefix}*" [$inst getName]]} {
     if {![dict exists $enable_loads [$inst getName]/SE]} {
       incr enable_faults
     }
   }
 }
-verdict [expr {$enable_faults == 0}] "every scan flop and clock gate takes $scan_enable ($enable_faults do not)"
+verdict [expr {$enable_faults == 0}] "every scan flop and clock gate but the spares takes $scan_enable ($enable_faults do not)"
 
 puts "check: $passed passed, $failed failed"
 if {$failed > 0} {

@@ -302,6 +302,7 @@ def main():
     parser.add_argument("--log", action="append", default=[], metavar="MODULE=LOG", help="the flow's log with the module's chain lines")
     parser.add_argument("--package", required=True, help="SystemVerilog package to write")
     parser.add_argument("--table", required=True, help="text table to write")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which no chain takes")
     arguments = parser.parse_args()
     if os.path.exists(arguments.package):
         os.remove(arguments.package)
@@ -379,7 +380,9 @@ def main():
     for name, module in modules.items():
         if name != arguments.top and not any(part[1] == name for _, result in results for part in result["parts"]):
             continue
-        scan_flops = {instance.name for instance in module.instances if kind_of(instance.cell) == "flop"}
+        # Spare flip-flops stay off the chains, their inputs tied low
+        scan_flops = {instance.name for instance in module.instances
+                      if kind_of(instance.cell) == "flop" and not instance.name.startswith(arguments.spare_prefix)}
         loose = scan_flops - chained[name]
         print(f"Chains: {name}: {len(scan_flops)} scan flip-flops, {len(loose)} on no chain")
         if loose:

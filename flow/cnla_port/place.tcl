@@ -13,6 +13,17 @@ global_placement -timing_driven -routability_driven -density $placement_density
 # Stitch the scan chains by location
 scan_stitch $scan_chains $scan_first_bit $scan_band $scan_buffer
 
+# Place the spare islands on their grid over the core, clear of the MAC strip
+# They come after the stitch, so that no spare flip-flop joins a chain.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
+lassign $core_box core_left core_bottom core_right core_top
+set mac_strip [list $core_left [expr {$core_top - $spare_mac_strip}] $core_right $core_top]
+place_spare_islands $spare_prefix $spare_island $spare_sequential $core_box $spare_grid [list $mac_strip] 0 \
+  $level_dir/reports/3_spares.tsv
+
 # Report slack as placed, for the logic's own paths
 estimate_parasitics -placement
 report_clock_slack $level_dir/reports/3_global_paths.rpt $report_path_count "global placement"

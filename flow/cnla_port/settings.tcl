@@ -63,6 +63,44 @@ set scan_first_bit 0
 set scan_band 5.4
 set scan_buffer BUFx2_ASAP7_75t_R
 
+# Spares
+# An island holds one cell of each function that a small logic fix needs,
+# its inputs tied low through its own tie cells and its outputs open. The
+# specification, section Spare and decoupling cells, derives the grid.
+set spare_prefix spare_
+set spare_island {
+  {{tie_logic TIELOx1_ASAP7_75t_R {}} {inv_small INVx1_ASAP7_75t_R tie_logic} {inv_large INVx4_ASAP7_75t_R tie_logic}
+   {buf_small BUFx2_ASAP7_75t_R tie_logic} {buf_large BUFx4_ASAP7_75t_R tie_logic}}
+  {{nand2 NAND2x1_ASAP7_75t_R tie_logic} {nor2 NOR2x1_ASAP7_75t_R tie_logic} {aoi22 AOI22x1_ASAP7_75t_R tie_logic}}
+  {{oai22 OAI22x1_ASAP7_75t_R tie_logic} {xor2 XOR2x1_ASAP7_75t_R tie_logic}}
+  {{tie_register TIELOx1_ASAP7_75t_R {}} {flop SDFHx1_ASAP7_75t_R tie_register}}
+  {{clock_gate ICGx2_ASAP7_75t_R tie_register}}
+}
+set spare_sequential {flop clock_gate}
+# A 4 by 2 grid: 104 cells, 1.0% of the placed cells, and no row point
+# farther than 15.8 um from an island. Islands keep out of the strip along the
+# MAC edge, where the input buffers and their hold pads sit.
+set spare_grid {4 2}
+set spare_mac_strip 5.4
+
+# Decoupling
+# The kit's decap cells carry the gates of its inverters of the same fins,
+# whose input pin is 0.62 fF for 6 fins in the typical view: about 0.1 fF a fin.
+set decap_prefix decap_
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 6.20
+  DECAPx6_ASAP7_75t_R 3.72
+  DECAPx4_ASAP7_75t_R 2.48
+  DECAPx2_ASAP7_75t_R 1.24
+  DECAPx1_ASAP7_75t_R 0.62
+}
+# The edge charge of the partition's clock trees and registers at the
+# workload's power, less its quiet nets' own capacitance
+set decap_budget_ff 6900
+set decap_reach 10.0
+set decap_gap_share 0.5
+set decap_gap_keep 0.54
+
 # Hold
 # Leave hold a margin, since the flat timing of both levels read hold inside
 # the partition up to 7.7 ps worse than the partition's own run, behind the

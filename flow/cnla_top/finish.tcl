@@ -25,9 +25,10 @@ require_legal_macros
 require_input_buffers {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 scan_clk test_mode}
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
-# The netlist leaves out fillers and taps, which have no logic.
+# The netlist leaves out fillers, decoupling cells and taps, which have no logic.
 save_stage $level_dir 6_final
-write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/6_final.v
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $level_dir/6_final.v
+write_spare_list $spare_prefix $level_dir/spares.tsv
 file copy -force $level_dir/6_final.def $level_dir/final.def
 puts "Stage: wrote $level_dir/6_final.v and $level_dir/final.def"
 

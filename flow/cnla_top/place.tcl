@@ -13,6 +13,29 @@ global_placement -timing_driven -routability_driven -density $placement_density
 # Stitch the scan chains by location
 scan_stitch $scan_chains $scan_first_bit $scan_band $scan_buffer
 
+# Place the spare islands on their grid over the spine, between the partition rows
+# They come after the stitch, so that no spare flip-flop joins a chain.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+  }
+}
+set spine [lmap value [list [$core xMin] $spine_bottom [$core xMax] $spine_top] {expr {double($value) / $dbu}}]
+puts [format "Spares: spine from y %.3f to %.3f um" [lindex $spine 1] [lindex $spine 3]]
+place_spare_islands $spare_prefix $spare_island $spare_sequential $spine $spare_grid {} $macro_halo \
+  $level_dir/reports/3_spares.tsv
+
 # Report slack as placed, for the logic's own paths
 estimate_parasitics -placement
 report_clock_slack $level_dir/reports/3_global_paths.rpt $report_path_count "global placement"

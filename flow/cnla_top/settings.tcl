@@ -152,6 +152,47 @@ set eco_setup_margin 6
 set scan_clock_delay_cell HB4xp67_ASAP7_75t_R
 set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Spares
+# An island holds one cell of each function that a small logic fix needs,
+# its inputs tied low through its own tie cells and its outputs open. The
+# specification, section Spare and decoupling cells, derives the grid.
+set spare_prefix spare_
+set spare_island {
+  {{tie_logic TIELOx1_ASAP7_75t_R {}} {inv_small INVx1_ASAP7_75t_R tie_logic} {inv_large INVx4_ASAP7_75t_R tie_logic}
+   {buf_small BUFx2_ASAP7_75t_R tie_logic} {buf_large BUFx4_ASAP7_75t_R tie_logic}}
+  {{nand2 NAND2x1_ASAP7_75t_R tie_logic} {nor2 NOR2x1_ASAP7_75t_R tie_logic} {aoi22 AOI22x1_ASAP7_75t_R tie_logic}}
+  {{oai22 OAI22x1_ASAP7_75t_R tie_logic} {xor2 XOR2x1_ASAP7_75t_R tie_logic}}
+  {{tie_register TIELOx1_ASAP7_75t_R {}} {flop SDFHx1_ASAP7_75t_R tie_register}}
+  {{clock_gate ICGx2_ASAP7_75t_R tie_register}}
+}
+set spare_sequential {flop clock_gate}
+# A 9 by 5 grid over the spine: 585 cells, 1.0% of the placed cells, and no
+# row point of the spine farther than 23.2 um from a grid point. Islands keep
+# a macro halo from every SRAM and partition and out of the feed-through and
+# time count regions.
+set spare_grid {9 5}
+
+# Decoupling
+# The kit's decap cells carry the gates of its inverters of the same fins,
+# whose input pin is 0.62 fF for 6 fins in the typical view: about 0.1 fF a fin.
+set decap_prefix decap_
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 6.20
+  DECAPx6_ASAP7_75t_R 3.72
+  DECAPx4_ASAP7_75t_R 2.48
+  DECAPx2_ASAP7_75t_R 1.24
+  DECAPx1_ASAP7_75t_R 0.62
+}
+# The edge charge of the top's clock tree and registers at the workload's
+# power, less its quiet nets' own capacitance
+set decap_budget_ff 88000
+set decap_reach 10.0
+set decap_gap_share 0.5
+set decap_gap_keep 0.54
+set decap_groups {feedthrough_stage1 feedthrough_stage2}
+set decap_cells_near {u_core.u_arbiter.*}
+set decap_pin_step 5.4
+
 # Reports
 set report_path_count 10
 set congestion_iterations 10
