@@ -34,7 +34,16 @@ repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the timing rounds"
 
-# Route once more where the rounds left violations, then route the named nets afresh, and stop unless none remain
+# Place decoupling cells in the gaps nearest the clock trees' buffers, ahead of the last routing pass
+# The repair rounds lay the rows' spacer cells again with the masters that
+# they find there. Decap cells are all of an even number of sites and cannot
+# fill an odd gap, so with decaps in place every round was undone.
+place_decaps $decap_prefix $decap_cells $decap_budget_ff [clock_tree_points] $decap_reach \
+  $decap_gap_share $decap_gap_keep $level_dir/reports/5_eco_decap.tsv
+global_connect
+require_legal_placement $level_dir/reports/5_eco_decap_placement.rpt
+
+# Route once more where the rounds and the decap cells left violations, then route the named nets afresh, and stop unless none remain
 if {[route_violations $level_dir/reports/5_eco_route_left.rpt] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $level_dir/reports/5_eco_route_drc.rpt

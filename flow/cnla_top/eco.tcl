@@ -54,7 +54,19 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $level_dir/reports/5_eco_scan_delay_drc.rpt
 puts "Clocks: delayed scan_clk at the 8 partitions' pins by a second [string map {_ASAP7_75t_R {}} $scan_clock_delay_cell]"
 
-# Route once more where the rounds left violations, then route the named nets afresh, and stop unless none remain
+# Place decoupling cells in the gaps nearest the clock tree's buffers, the
+# feed-through stages, the arbiter and the SRAM pins, ahead of the last routing pass
+# The repair rounds lay the rows' spacer cells again with the masters that
+# they find there. Decap cells are all of an even number of sites and cannot
+# fill an odd gap, so with decaps in place every round was undone.
+set decap_points [concat [clock_tree_points] [group_points $decap_groups] [instance_points $decap_cells_near] \
+  [macro_pin_points [list $tag_sram $sum_sram] $decap_pin_step]]
+place_decaps $decap_prefix $decap_cells $decap_budget_ff $decap_points $decap_reach \
+  $decap_gap_share $decap_gap_keep $level_dir/reports/5_eco_decap.tsv
+global_connect
+require_legal_placement $level_dir/reports/5_eco_decap_placement.rpt
+
+# Route once more where the rounds and the decap cells left violations, then route the named nets afresh, and stop unless none remain
 if {[route_violations $level_dir/reports/5_eco_route_left.rpt] > 0} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $level_dir/reports/5_eco_route_drc.rpt

@@ -16,16 +16,6 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Place decoupling cells in the gaps nearest the clock tree's buffers, the
-# feed-through stages, the arbiter and the SRAM pins, ahead of routing
-set decap_points [concat [clock_tree_points] [group_points $decap_groups] [instance_points $decap_cells_near] \
-  [macro_pin_points [list $tag_sram $sum_sram] $decap_pin_step]]
-place_decaps $decap_prefix $decap_cells $decap_budget_ff $decap_points $decap_reach \
-  $decap_gap_share $decap_gap_keep $level_dir/reports/5_decap.tsv
-global_connect
-require_connected_supplies
-require_legal_placement $level_dir/reports/5_decap_placement.rpt
-
 # Route globally and time the routes
 global_route_clean $level_dir/reports/5_global_route.rpt
 estimate_parasitics -global_routing

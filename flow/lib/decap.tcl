@@ -178,10 +178,10 @@ proc place_decaps {prefix cells budget_ff points reach share keep report_file} {
   }
   close $report
   puts [format "Decap: %d cells, %.1f pF against %.1f pF, in %d of %d gaps in reach, each within %.1f um of one of %d points" \
-    $count [expr {$total / 1000}] [expr {$budget_ff / 1000}] $used [llength $gaps] $farthest [llength $points]]
+    $count [expr {$total / 1000.0}] [expr {$budget_ff / 1000.0}] $used [llength $gaps] $farthest [llength $points]]
   if {$total < $budget_ff} {
     error [format "only %.1f pF of decoupling fits within %.1f um of the points, against %.1f pF" \
-      [expr {$total / 1000}] $reach [expr {$budget_ff / 1000}]]
+      [expr {$total / 1000.0}] $reach [expr {$budget_ff / 1000.0}]]
   }
   return $total
 }
