@@ -1097,6 +1097,156 @@ and M6 (29%) at x 140 um, under the 60% target. The sign-off figures of the
 routed top are in the run record Final sign-off of both levels.
 
 
+Spare and decoupling cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level carries islands of spare cells, so that a small logic fix found
+after hand-off can be made by a metal-only change, and decap cells that add to
+the decoupling of the rails.
+
+An island holds one cell of each function that a small fix on this design
+needs, in five abutted rows 1.512 um wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Function
+     - Cell
+     - Inputs tied to
+   * - inverters
+     - INVx1, INVx4
+     - ``tie_logic``
+   * - buffers
+     - BUFx2, BUFx4
+     - ``tie_logic``
+   * - gates
+     - NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1
+     - ``tie_logic``
+   * - scan flip-flop
+     - SDFHx1
+     - ``tie_register``
+   * - clock gate
+     - ICGx2 (the design's own clock gate)
+     - ``tie_register``
+   * - tie cells
+     - two TIELOx1
+     - (none)
+
+All cells are RVT, as are 99.8% of the partition's cells. The instances are
+named ``spare_N_FUNCTION`` with N the island's number, for example
+``spare_3_nand2``. Every input is tied low through one of the island's own
+tie cells, so that a fix connects only the cells that it uses and leaves the
+rest tied. The outputs are left open. An island is 13 cells and 1.68 um² of
+cell area.
+
+The islands stand on a grid that leaves no point of a standard-cell row
+farther than 20 um from an island in the partition, and 30 um in the top's
+spine, and that makes the spares about 1% of the level's placed cells (run
+record Release 1.1: 10,133 in the partition, 58,872 at the top). Where the
+distance alone needs fewer islands than the share, the share sets the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Distance alone
+     - 1% of the placed cells
+     - Grid
+   * - partition
+     - 3 × 2 over the core of 58.75 × 56.16 um (pitch under 28.3 um)
+     - 101 cells, 7.8 islands
+     - 4 × 2, 8 islands, 104 cells (1.0%), 15.8 um from a grid point to
+       the corner of its cell
+   * - top
+     - 7 × 4 over the spine of 291.6 × 166.3 um (pitch under 42.4 um)
+     - 589 cells, 45.3 islands
+     - 9 × 5, 45 islands, 585 cells (1.0%), 23.2 um from a grid point to
+       the corner of its cell
+
+Each island takes the free place nearest its grid point. No island stands in
+the strip of 5.4 um along the partition's MAC edge, where the input buffers
+and their hold pads sit, nor in the top's MAC strips (outside the spine), in
+the feed-through or time count regions, or within the 1 um halo of an SRAM or
+a partition. In the top's band most grid points fall on an SRAM, and those
+islands stand in the way channels and gaps beside it. The measured distances
+are given in section Targets checked by the project's scripts.
+
+The layout flow creates the islands after global placement and the scan
+stitch, and fixes them in place before legalization and repair. The gates,
+tie cells and tie nets are kept from repair (``dont_touch``). The flip-flop
+and the clock gate are not, since the clock tree builder stops on fixed
+registers, and the spares check of section Targets checked by the project's
+scripts shows that no stage changes them. The final database of each level,
+which ``make`` rebuilds from the release commit alone, is the start of any
+metal-only change (see the integration notes).
+
+**Decoupling.** A cycle's edge draws the charge of the clock tree and of the
+registers that it clocks within a short time after the edge, faster than the
+bumps and the mesh can follow, so that charge comes from the capacitance on
+the rails near the switching cells. The quiet nets and the input pins of the
+level's cells supply most of it, and decap cells supply the rest. The charge
+is the power of the clock and sequential groups of the workload run divided
+by the supply and the clock (the partition is counted at its receive clock,
+which gives it the larger charge). The quiet capacitance is the pin and wire
+capacitance of every net but the clock nets in the typical view. The droop
+allowed is 7% of the supply (49 mV): 10% for all supply noise, less the 3%
+of static drop. The figures come from release 1.1 (run record Release 1.1,
+its sign-off's power groups and the typical parasitics of its views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - clock and sequential power
+     - 0.32 + 0.51 mW
+     - 5.50 + 6.62 mW
+   * - charge at each edge
+     - 1.53 pC (at 781.25 MHz)
+     - 15.39 pC (at 1.125 GHz)
+   * - quiet capacitance (pins and wire)
+     - 24.3 pF (17.5 + 6.8)
+     - 225.9 pF (88.9 + 137.0)
+   * - droop from the quiet capacitance alone
+     - 63 mV (9.0%)
+     - 68 mV (9.7%)
+   * - capacitance for 49 mV
+     - 31.2 pF
+     - 314.1 pF
+   * - decap cells
+     - 6.9 pF
+     - 88.0 pF
+
+The kit's decap cells carry the gates of its inverters of the same fin
+count, whose input pin is 0.62 fF for six fins in the typical view. A
+DECAPx10 is then 6.2 fF on 1.188 um of row, and 88 pF takes about 14,200 of
+them (4,560 um², about 15% of the free area of the spine). The cells go into
+the free gaps nearest the places where the edge's charge is drawn: the clock
+tree's buffers and clock gates at both levels, and at the top also the
+feed-through stages, the arbiter and the SRAMs' signal pins (one point every
+5.4 um along each pin edge). A gap is used only within 10 um of such a point,
+and keeps half its width, and at least 0.54 um, free for the cells of a later
+change. The layout flow places them after the ECO stage's repair rounds and
+before its last routing pass, then the fillers as before. The rounds lay the
+rows' spacer cells again with the masters that they find there, and decap
+cells, whose widths are all an even number of sites, cannot fill an odd gap.
+
+No check of the sign-off judges dynamic drop, so the decoupling figure rests
+on this derivation alone. The static drop of section Power grid and IR drop
+is unchanged by it.
+
+**Utilization.** The utilization targets count the spares, because they are
+logic cells that a later fix uses, and they add about 0.4 points in the
+partition and 0.1 at the top. Decap cells count as fill, like the fillers,
+because they only take the free area that the target leaves and their amount
+follows from the derivation above rather than from the logic. The outlines
+stay as in release 1.1, under the locked goals on ``die_area_um2`` (3,580 um²
+and 86,400 um²).
+
 Pins
 ----
 
@@ -1248,6 +1398,11 @@ the scan shift run (run record Scan shift through every chain). Each partition's
 the top's four reach top ports, 36 chains in all. The longest chain shifts in
 about 9.6 us at 200 MHz. In RTL the ``scan_out`` ports are tied low, because the
 chains are stitched by the flow.
+
+The spare flip-flops stay off the chains, with every input tied low. Their
+clock pin is tied, so they could not shift, and a spare on a chain would have
+to be cut out of it before a fix could use it. The 36 chains are therefore
+the same as without the spares.
 
 In scan mode the partitions' timing views know only their ``core_clk`` and
 ``rx_clk`` pins, while inside each partition its clock muxes pass its own
