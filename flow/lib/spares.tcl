@@ -159,7 +159,8 @@ proc place_spare_islands {prefix island sequential area grid keepouts halo repor
             lappend untouched $inst
           }
           if {$tie eq ""} {
-            set net [odb::dbNet_create $block $name]
+            # Name the net apart from the cell, since a Verilog netlist cannot hold both
+            set net [odb::dbNet_create $block "${prefix}${number}_low_[string map {tie_ {}} $function]"]
             foreach iterm [$inst getITerms] {
               if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
                 $iterm connect $net
