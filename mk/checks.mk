@@ -17,6 +17,7 @@ VIEW_CORNERS = $(FLAT_CORNERS)
 VIEW_CHECKS = $(addprefix checks-view-,$(VIEW_CORNERS))
 
 .PHONY: checks checks-port checks-top checks-view checks-port-area checks-top-area checks-placed-top \
+  checks-spares-port checks-spares-top \
   $(PORT_TIMING_CHECKS) $(FLAT_CORNER_CHECKS) $(FLAT_CHECKS) $(VIEW_CHECKS)
 
 # Inputs, by default the sign-off outputs of each level
@@ -41,7 +42,7 @@ define run_check
 	  || { echo "checks: $(1) gave no clean count"; exit 1; }
 endef
 
-checks: checks-port checks-top checks-view
+checks: checks-port checks-top checks-view checks-spares-port checks-spares-top
 	@echo "checks: every target check passed"
 
 checks-port: checks-port-area $(PORT_TIMING_CHECKS)
@@ -100,3 +101,35 @@ checks-placed-top:
 	  $(PNR) -exit scripts/estimate_top.tcl > $(CHECKS_DIR)/placed_top/estimate.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_DIR)/placed_top/estimate.log; exit 1; }
 	@grep -E '^[A-Za-z]+: ' $(CHECKS_DIR)/placed_top/estimate.log
+
+# Spare islands of each level against the place stage's list, with the
+# specification's island count and farthest row point from an island
+SPARES_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+SPARES_CELL_LEFS = $(foreach flavour,R L SL,$(SPARES_LEF_DIR)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SPARES_LIBERTY = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*))
+SPARES_KIT = $(addprefix --lef ,$(SPARES_CELL_LEFS)) $(addprefix --liberty ,$(SPARES_LIBERTY))
+SPARES_PORT_DEF ?= $(BUILD)/cnla_port/6_final.def
+SPARES_PORT_NETLIST ?= $(BUILD)/cnla_port/6_final.v
+SPARES_PORT_LIST ?= $(BUILD)/cnla_port/reports/3_spares.tsv
+SPARES_PORT_ISLANDS = 8
+SPARES_PORT_BOUND = 20
+SPARES_PORT_MAC_STRIP = 5.4
+SPARES_TOP_DEF ?= $(BUILD)/cnla_top/6_final.def
+SPARES_TOP_NETLIST ?= $(BUILD)/cnla_top/6_final.v
+SPARES_TOP_LIST ?= $(BUILD)/cnla_top/reports/3_spares.tsv
+SPARES_TOP_ISLANDS = 45
+SPARES_TOP_BOUND = 30
+SPARES_TOP_HALO = 1.0
+SPARES_TOP_LEFS = $(SPARES_LEF_DIR)/fakeram_256x128.lef $(SPARES_LEF_DIR)/fakeram_256x64.lef $(BUILD)/cnla_port/cnla_port.lef
+
+# An empty netlist variable has the connections read from the DEF's nets
+checks-spares-port:
+	$(call run_check,cnla_port/spares,spares,python3 scripts/check_spares.py --level cnla_port \
+	  --def $(SPARES_PORT_DEF) $(if $(SPARES_PORT_NETLIST),--netlist $(SPARES_PORT_NETLIST)) --spares $(SPARES_PORT_LIST) \
+	  --islands $(SPARES_PORT_ISLANDS) --bound $(SPARES_PORT_BOUND) --mac-strip $(SPARES_PORT_MAC_STRIP) $(SPARES_KIT))
+
+checks-spares-top:
+	$(call run_check,cnla_top/spares,spares,python3 scripts/check_spares.py --level cnla_top \
+	  --def $(SPARES_TOP_DEF) $(if $(SPARES_TOP_NETLIST),--netlist $(SPARES_TOP_NETLIST)) --spares $(SPARES_TOP_LIST) \
+	  --islands $(SPARES_TOP_ISLANDS) --bound $(SPARES_TOP_BOUND) --halo $(SPARES_TOP_HALO) \
+	  $(SPARES_KIT) $(addprefix --lef ,$(SPARES_TOP_LEFS)))
