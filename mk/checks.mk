@@ -17,7 +17,7 @@ VIEW_CORNERS = $(FLAT_CORNERS)
 VIEW_CHECKS = $(addprefix checks-view-,$(VIEW_CORNERS))
 
 .PHONY: checks checks-port checks-top checks-view checks-port-area checks-top-area checks-placed-top \
-  checks-spares-port checks-spares-top \
+  checks-spares-port checks-spares-top checks-spares-fail \
   $(PORT_TIMING_CHECKS) $(FLAT_CORNER_CHECKS) $(FLAT_CHECKS) $(VIEW_CHECKS)
 
 # Inputs, by default the sign-off outputs of each level
@@ -133,3 +133,11 @@ checks-spares-top:
 	  --def $(SPARES_TOP_DEF) $(if $(SPARES_TOP_NETLIST),--netlist $(SPARES_TOP_NETLIST)) --spares $(SPARES_TOP_LIST) \
 	  --islands $(SPARES_TOP_ISLANDS) --bound $(SPARES_TOP_BOUND) --halo $(SPARES_TOP_HALO) \
 	  $(SPARES_KIT) $(addprefix --lef ,$(SPARES_TOP_LEFS)))
+
+# Require the spare check to fail on changed copies of the partition's final
+# DEF, netlist and spare list, one fault a copy, and to pass on the files as built
+checks-spares-fail:
+	$(call run_check,spares_fail/cases,spares_fail,python3 tests/checks/spares_fail.py --level cnla_port \
+	  --def $(SPARES_PORT_DEF) --netlist $(SPARES_PORT_NETLIST) --spares $(SPARES_PORT_LIST) \
+	  --islands $(SPARES_PORT_ISLANDS) --bound $(SPARES_PORT_BOUND) --out $(CHECKS_DIR)/spares_fail \
+	  --mac-strip $(SPARES_PORT_MAC_STRIP) $(SPARES_KIT))
