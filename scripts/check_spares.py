@@ -605,8 +605,13 @@ def main():
             continue
         listed[spare["island"]][found.group(2)] = spare
     islands = sorted(listed)
-    unlike = [f"island {island}: {sorted(set(FUNCTIONS) ^ set(cells))[:3]} or other cells" for island, cells in sorted(listed.items())
-              if set(cells) != set(FUNCTIONS) or any(cells[function]["cell"] != FUNCTIONS[function][0] for function in cells)]
+    unlike = []
+    for island, cells in sorted(listed.items()):
+        lacking = sorted(set(FUNCTIONS) - set(cells))
+        other = sorted(function for function in cells if cells[function]["cell"] != FUNCTIONS[function][0])
+        if lacking or other:
+            unlike.append(f"island {island}: lacks {', '.join(lacking) or 'nothing'}, "
+                          f"another cell for {', '.join(other) or 'nothing'}")
     numbered = islands == list(range(len(islands)))
     checks.verdict(not misnamed and not unlike and numbered and len(islands) == arguments.islands,
                    f"the place list holds {len(islands)} islands numbered from 0, {arguments.islands} expected, "
