@@ -18,6 +18,7 @@ include mk/top_unit.mk
 include mk/scan_sim.mk
 include mk/handoff.mk
 include mk/checks.mk
+include mk/growth.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
