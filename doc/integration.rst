@@ -50,8 +50,8 @@ section.
    * - ``LEVEL.v``
      - netlist written from the final database, with the scan flip-flops and
        the stitched chains
-     - fillers, taps and supply ports. The top refers to ``cnla_port`` and
-       the SRAMs by name.
+     - fillers, decap cells, taps and supply ports. The top refers to
+       ``cnla_port`` and the SRAMs by name.
    * - ``LEVEL.spef``
      - parasitics of the final DEF, from the same extraction as sign-off's.
        The kit has one set of extraction rules, with no corners, so this one
@@ -62,6 +62,10 @@ section.
      - each chain's length, inversion, clock domain and path, traced in the
        netlist
      -
+   * - ``LEVEL.spares.tsv``
+     - each spare cell of the final layout: instance, cell, lower left corner
+       in um and orientation (section Spare and decoupling cells)
+     - the decap cells
    * - ``LEVEL.clock_latency.txt``
      - least, mean and greatest clock arrival at each group of sinks, per
        clock, corner and mode (section Clock latency)

@@ -97,7 +97,7 @@ $(HANDOFF_WORK)/cnla_top.scan_chains.txt: $(BUILD)/cnla_top/final.gds $(BUILD)/c
 # $(1): level
 handoff_inputs = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/6_final.v \
-  $(HANDOFF_WORK)/$(1).spef $(HANDOFF_WORK)/$(1).clock_latency.txt $(HANDOFF_WORK)/$(1).scan_chains.txt \
+  $(HANDOFF_WORK)/$(1).spef $(HANDOFF_WORK)/$(1).clock_latency.txt $(HANDOFF_WORK)/$(1).scan_chains.txt $(BUILD)/$(1)/spares.tsv \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1).$(mode).written.sdc constraints/$(1).$(mode).sdc) $(HANDOFF_SDC)
 
 # Gather one level's views, with the constraints that sign-off reads and the files they source
@@ -108,6 +108,7 @@ define handoff_level
 	@cp $(BUILD)/$(1)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	@cp $(BUILD)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	@cp $(HANDOFF_WORK)/$(1).spef $(HANDOFF_WORK)/$(1).clock_latency.txt $(HANDOFF_WORK)/$(1).scan_chains.txt $(HANDOFF_DIR)/$(1)/
+	@cp $(BUILD)/$(1)/spares.tsv $(HANDOFF_DIR)/$(1)/$(1).spares.tsv
 	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1).$(mode).written.sdc) $(HANDOFF_DIR)/$(1)/
 	@cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(1)/constraints/
 	@echo "views: $(1) in $(HANDOFF_DIR)/$(1): $$(cd $(HANDOFF_DIR)/$(1) && find . -type f | sort | sed 's|^\./||' | tr '\n' ' ')"

@@ -506,7 +506,7 @@ def main():
     corners = ("SS", "TT", "FF")
     modes = ("func", "scan")
     expected = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.spef", f"{level}.clock_latency.txt",
-                f"{level}.scan_chains.txt"] + [f"{level}_{corner}.lib" for corner in corners] + \
+                f"{level}.scan_chains.txt", f"{level}.spares.tsv"] + [f"{level}_{corner}.lib" for corner in corners] + \
         [f"{level}.{mode}.written.sdc" for mode in modes]
     absent = [name for name in expected if not os.path.isfile(os.path.join(folder, name))]
     checks.verdict(not absent, f"{len(expected) - len(absent)} of {len(expected)} view files present", absent)
