@@ -566,6 +566,60 @@ each SRAM counted with 3.16 to 3.29 mW, 58.2 mW for all 18. These SRAM figures, 
 SRAMs' abstract, typical-only view and are estimates.
 
 
+Spare and decoupling cells
+--------------------------
+
+Both levels carry islands of spare cells for a metal-only fix and decap cells
+on the rails. The specification, section Spare and decoupling cells, derives
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Partition (each copy)
+     - Top
+   * - islands
+     - 8 on a 4 × 2 grid over the core
+     - 45 on a 9 × 5 grid over the spine
+   * - spare cells
+     - 104, 1.02% of 10,189 placed cells
+     - 585, 0.99% of 58,968 placed cells
+   * - farthest row point from an island
+     - 15.96 um (limit 20 um)
+     - 28.89 um (limit 30 um)
+   * - decap cells
+     - 2,121, 387 um² of rows
+     - 21,687, 4,771 um² of rows
+   * - decap capacitance
+     - 6.9 pF
+     - 88.0 pF
+
+An island holds two inverters (INVx1, INVx4), two buffers (BUFx2, BUFx4),
+NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, a scan flip-flop (SDFHx1) and a
+clock gate (ICGx2), all RVT, and two TIELOx1 cells. The instances are named
+``spare_N_FUNCTION``, and ``LEVEL.spares.tsv`` lists each with its cell,
+place and orientation. Every input is tied low to the net
+``spare_N_low_logic`` or ``spare_N_low_register`` of its island, and every
+output is open. The spare flip-flops and clock gates are on no scan chain.
+
+To make a metal-only change, you rebuild the level's final database with
+``make`` from the release commit, which gives the same DEF byte for byte,
+and start from ``build/LEVEL/6_final.odb``. For each spare that the fix uses,
+disconnect its inputs from the tie net, connect them and its output to the
+fix's nets, and route those nets again incrementally. The other spares keep
+their ties. The sign-off configuration can then freeze the base layers
+against the release's final DEF (``[frozen]`` with ``keep = ["base_layers"]``),
+so that sign-off shows that no cell was added, moved or removed.
+
+The decap cells stand in the gaps nearest the clock tree's buffers, the
+feed-through stages, the arbiter and the SRAM pins, within 10 um of them, and
+every gap keeps half its width free. They add no logic and are left out of
+the netlists, like the fillers. No sign-off check judges dynamic drop, so the
+decoupling rests on the specification's derivation alone. The static drop
+figures of section Power are those of the layouts with the decap cells.
+
 Export stream
 -------------
 

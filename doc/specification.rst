@@ -1391,12 +1391,12 @@ outputs released in scan mode.
    * - top
      - 4
      - ``core_clk``
-     - 1,958 flip-flops
+     - 1,967 to 1,968 flip-flops
 
 The lengths are those of the final layouts, traced in the routed netlists by
 the scan shift run (run record Scan shift through every chain). Each partition's four chains and
 the top's four reach top ports, 36 chains in all. The longest chain shifts in
-about 9.6 us at 200 MHz. In RTL the ``scan_out`` ports are tied low, because the
+about 9.8 us at 200 MHz. In RTL the ``scan_out`` ports are tied low, because the
 chains are stitched by the flow.
 
 The spare flip-flops stay off the chains, with every input tied low. Their
@@ -1787,3 +1787,10 @@ kept in the run records.
    * - four-state reset simulation
      - no control output unknown after reset
      - the testbench's four-state run (``make sim-4state``)
+   * - spare islands
+     - the grid complete, inputs tied, outputs open, sites kept, 20 um and 30 um
+     - ``make checks``: each level's final DEF and netlist against the place
+       stage's spare list, with 8 islands in the partition and 45 at the top.
+       The distance runs from every point of every row (the partition's core,
+       the top's spine) to the centre of the nearest island.
+       ``make checks-spares-fail`` shows the check failing on changed copies.
