@@ -1,33 +1,33 @@
 name,figure,value
 cnla_port,bench_core_cycles_per_event,2
 cnla_port,bench_deskew_counts,2
-cnla_port,cell_area_um2,1892.64
+cnla_port,cell_area_um2,1902.28
 cnla_port,core_area_um2,3299.51
 cnla_port,die_area_um2,3552.39
 cnla_port,excepted_endpoints,352
 cnla_port,exceptions,15
-cnla_port,hold_slack_ns,0.008263
+cnla_port,hold_slack_ns,0.00865
 cnla_port,max_delays_ns,1.35
 cnla_port,period_ns,0.8889
-cnla_port,power_mw,1.30553
-cnla_port,setup_slack_ns,0.043633
+cnla_port,power_mw,1.29277
+cnla_port,setup_slack_ns,0.04323
 cnla_port,synth_cells,7666
 cnla_port,timed_endpoints,16148
-cnla_port,wire_length_um,52020.6
+cnla_port,wire_length_um,52288.9
 cnla_top,bench_core_cycles_per_event,2
 cnla_top,bench_core_cycles_per_event_few_sets,2
 cnla_top,bench_core_cycles_per_event_one_way,2.00025
 cnla_top,bench_deskew_counts,2
-cnla_top,cell_area_um2,7572.34
+cnla_top,cell_area_um2,7628.66
 cnla_top,core_area_um2,83770.8
 cnla_top,die_area_um2,85025.9
 cnla_top,excepted_endpoints,456
 cnla_top,exceptions,9
-cnla_top,hold_slack_ns,0.007666
+cnla_top,hold_slack_ns,0.010035
 cnla_top,max_delays_ns,1.05
 cnla_top,period_ns,0.8889
-cnla_top,power_mw,94.6364
-cnla_top,setup_slack_ns,0.009721
+cnla_top,power_mw,93.9053
+cnla_top,setup_slack_ns,0.009937
 cnla_top,synth_cells,28904
 cnla_top,timed_endpoints,49065
-cnla_top,wire_length_um,851318
+cnla_top,wire_length_um,828234

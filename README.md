@@ -137,7 +137,9 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make flow-top`, `make gds-top` | the top through placement, then to a routed database and GDS |
 | `make equiv-port`, `make equiv-top` | proofs of each level's synthesized netlist against its RTL |
 | `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels included |
+| `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels and the spare islands included |
+| `make checks-spares-fail` | the spare check on changed copies of the partition's final DEF and netlist, each of which must fail it |
+| `make cell-growth` | each level's placed cells by class at every stage from synthesis, in `build/checks` |
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
 | `make signoff` | both levels to GDS, a whole sign-off run of each (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
