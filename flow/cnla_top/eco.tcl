@@ -34,26 +34,6 @@ repair_on_routes $hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $to
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_electrical $level_dir/reports/5_eco_electrical_rounds.rpt "after the timing rounds"
 
-# Delay scan_clk once more at each partition's pin
-# The port registers' aim moved the top's registers about 55 ps later in
-# scan mode as well, and flat timing then missed scan-mode hold at FF by
-# 4.8 ps from the partitions' event outputs into the arbiter. The cells go in
-# after the timing rounds, since scan_clk reaches no functional register and
-# an earlier change would move every later stage. Only their nets are routed
-# again.
-global_route -start_incremental
-unset_dont_use $scan_clock_delay_cell
-for {set column 0} {$column < 8} {incr column} {
-  insert_buffer -load_pins [get_pins u_port$column/scan_clk] -buffer_cell $scan_clock_delay_cell \
-    -buffer_name scan_clk_delay_eco$column -net_name scan_clk_delayed_eco$column
-}
-set_dont_use $scan_clock_delay_cell
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $level_dir/reports/5_eco_scan_delay_drc.rpt
-puts "Clocks: delayed scan_clk at the 8 partitions' pins by a second [string map {_ASAP7_75t_R {}} $scan_clock_delay_cell]"
-
 # Place decoupling cells in the gaps nearest the clock tree's buffers, the
 # feed-through stages, the arbiter and the SRAM pins, ahead of the last routing pass
 # The repair rounds lay the rows' spacer cells again with the masters that
