@@ -1299,11 +1299,14 @@ Targets checked by the project's scripts). Each ``rx_clkN`` is built inside its
 partition, and the top adds one buffer from the die edge (about 50 ps at FF).
 ``scan_clk`` reaches all registers through the same trees behind the clock
 muxes. At the top, ``scan_clk`` has a tree of its own to the eight partitions'
-``scan_clk`` pins, each of which gets two delay cells, and the core clock mux
+``scan_clk`` pins, each of which gets a delay cell, and the core clock mux
 takes it from the root buffer of that tree. The top's registers then see
 ``scan_clk`` early enough for the scan-mode minimum on ``mac_tready``, and the
 partitions' registers see it later than the top's, so that the event outputs
-hold into the arbiter.
+hold into the arbiter. Release 1.1 had a second delay cell at each pin. With
+the spares, the tree reached the top's registers about 55 ps earlier at SS,
+and flat timing with the second cell missed scan-mode hold into the
+partitions by 50.7 ps at SS (run record Release 1.2).
 
 Port budgets are counted from the mean clock arrival at the registers, and the
 insertion delay is not charged to them. The receive clocks are the exception.
