@@ -700,13 +700,13 @@ ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
 ``core_clk`` and ``rx_clkN`` reach its clock pins. In the final layouts it does
-not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 368.6 to 419.4 ps
-after the port at SS, through a tree of its own and two delay cells at each
-pin, where ``core_clk`` reaches their ``core_clk`` pins at about 360 ps and
-``rx_clkN`` their ``rx_clk`` pins at 32 ps. Scan-mode timing across the
-boundary is therefore settled only by flat timing of both levels in scan mode,
-which passes at SS, TT and FF with at least 7.7 ps of hold (run record
-Release 1.1).
+not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 284.8 to 331.6 ps
+after the port at SS, through a tree of its own and a delay cell at each
+pin, where ``core_clk`` reaches their ``core_clk`` pins at 301.7 to 306.2 ps
+and ``rx_clkN`` their ``rx_clk`` pins at 32 ps (the top's timing of the final
+layouts with the router's extraction). Scan-mode timing across the boundary is
+therefore settled only by flat timing of both levels in scan mode (run record
+Scan-mode hold into the partitions with the spares).
 
 
 Deskew

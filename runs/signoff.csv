@@ -18,7 +18,7 @@ cnla_top,bench_core_cycles_per_event,2
 cnla_top,bench_core_cycles_per_event_few_sets,2
 cnla_top,bench_core_cycles_per_event_one_way,2.00025
 cnla_top,bench_deskew_counts,2
-cnla_top,cell_area_um2,7628.66
+cnla_top,cell_area_um2,7627.85
 cnla_top,core_area_um2,83770.8
 cnla_top,die_area_um2,85025.9
 cnla_top,excepted_endpoints,456
@@ -30,4 +30,4 @@ cnla_top,power_mw,93.9053
 cnla_top,setup_slack_ns,0.009937
 cnla_top,synth_cells,28904
 cnla_top,timed_endpoints,49065
-cnla_top,wire_length_um,828234
+cnla_top,wire_length_um,828218
