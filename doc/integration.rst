@@ -10,10 +10,10 @@ MACs on its north and south edges, passes a 512-bit bus of the neighbouring
 fabric block from its west edge to its east edge, and sends records east on an
 export stream. Its function and ports are given in the interface document.
 
-Figures marked "final layouts" come from the layouts of release 1.1, which
+Figures marked "final layouts" come from the layouts of release 1.2, which
 are built from the committed files, and from the hand-off files that ``make
 views`` wrote for them in the release run. That run and its sign-off are held
-in the run record Release 1.1, and the sign-off status of each level is in the
+in the run record Release 1.2, and the sign-off status of each level is in the
 README. Every other figure names the run record that it comes from.
 
 
@@ -131,7 +131,7 @@ the spine between the rows.
    * - Object
      - Place (final layouts)
    * - partition origins
-     - x 10.368, 81.216, 152.064 and 222.912 um, north row at y 232.200 um,
+     - x 10.368, 81.216, 152.064 and 222.912 um, north row at y 227.880 um,
        south row at y 3.240 um
    * - channels between partitions
      - 9.936 um
@@ -140,7 +140,7 @@ the spine between the rows.
        the top's buffers on the MAC ports and the root buffer of each
        ``rx_clkN``, and the core margin
    * - spine
-     - y 61.560 to 232.200 um, with the SRAM band across its middle
+     - y 61.560 to 227.880 um, with the SRAM band across its middle
    * - feed-through stages
      - x 97.8 and 195.9 um, in the strips above and below the band
 
@@ -294,41 +294,41 @@ registers (the feed-through stages and the export registers) 20 ps ahead of
      - FF
    * - ``core_clk``
      - the top's 7,873 registers
-     - 511.3 / 536.8 / 565.3
-     - 364.3 / 382.3 / 405.6
-     - 279.1 / 294.6 / 314.5
+     - 463.3 / 484.8 / 509.2
+     - 327.4 / 342.8 / 357.9
+     - 250.3 / 262.8 / 276.2
    * - ``core_clk``
      - 18 SRAM clock pins
-     - 542.7 / 550.8 / 557.4
-     - 385.2 / 391.7 / 398.2
-     - 295.8 / 301.4 / 307.6
+     - 479.3 / 499.4 / 505.6
+     - 338.6 / 350.7 / 356.3
+     - 259.4 / 267.1 / 272.2
    * - ``core_clk``
      - partitions' registers, 8 × 244
-     - 534.8 / 546.6 / 556.5
-     - 379.3 / 387.4 / 395.6
-     - 291.1 / 297.1 / 304.2
+     - 481.3 / 487.9 / 492.8
+     - 337.2 / 344.2 / 350.9
+     - 255.1 / 262.3 / 269.8
    * - ``rx_clkN``
      - registers of ``u_portN``, 2,963
-     - 252.8 / 259.0 / 266.5
-     - 179.0 / 183.1 / 188.6
-     - 136.9 / 140.4 / 144.5
+     - 252.6 / 260.2 / 266.0
+     - 179.9 / 183.9 / 188.0
+     - 137.2 / 140.9 / 144.6
    * - ``scan_clk``
      - the top's registers, in scan mode
-     - 511.8 / 537.3 / 565.8
-     - 364.3 / 382.4 / 405.6
-     - 278.8 / 294.2 / 314.1
+     - 459.0 / 480.5 / 504.9
+     - 324.6 / 340.0 / 355.1
+     - 247.9 / 260.4 / 273.8
    * - ``scan_clk``
      - partitions' registers, in scan mode, 8 × 3,207
-     - 556.0 / 636.4 / 670.7
-     - 380.8 / 441.9 / 469.7
-     - 282.7 / 333.1 / 356.9
+     - 475.9 / 555.9 / 589.8
+     - 327.2 / 388.5 / 416.1
+     - 243.7 / 294.3 / 318.4
 
 The ``rx_clkN`` row gives ``rx_clk0``, and the eight ``rx_clkN`` agree within
-0.1 ps. ``rx_clkN`` reaches its partition's pin 32.5 ps (SS), 22.6 to 22.7 ps
-(TT) and 17.0 to 17.1 ps (FF) after the port. From its own pins the
-partition's registers see ``core_clk`` at 167.0 to 172.3 ps and ``rx_clk`` at
-220.3 to 234.0 ps at SS (``cnla_port.clock_latency.txt``). Over both levels
-``core_clk`` spans 54.0 ps at SS, from 511.3 to 565.3 ps, both at registers of
+0.1 ps. ``rx_clkN`` reaches its partition's pin 32.5 to 32.7 ps (SS), 22.7 to
+22.8 ps (TT) and 17.1 to 17.2 ps (FF) after the port. From its own pins the
+partition's registers see ``core_clk`` at 169.6 to 173.1 ps and ``rx_clk`` at
+220.0 to 233.4 ps at SS (``cnla_port.clock_latency.txt``). Over both levels
+``core_clk`` spans 45.9 ps at SS, from 463.3 to 509.2 ps, both at registers of
 the top, against the specification's limits of 100 ps skew and 595 ps
 insertion.
 
@@ -337,8 +337,8 @@ Balancing
 
 The budgets of section Port budgets count from a reference edge. For the
 ``core_clk`` interfaces (feed-through, export, the core scan chains) the
-reference is the mean arrival at the top's registers, which is L = 536.8 ps
-(SS), 382.3 ps (TT) and 294.6 ps (FF) after the ``core_clk`` pin in the final
+reference is the mean arrival at the top's registers, which is L = 484.8 ps
+(SS), 342.8 ps (TT) and 262.8 ps (FF) after the ``core_clk`` pin in the final
 layouts. For the MAC streams and the receive scan chains it is
 ``rx_clkN`` at the top's pin, L = 0, because the top has no register of its
 own on a receive clock.
@@ -356,7 +356,7 @@ For a CNLA output with budget (M, m), your capture path from the pin meets
 * d_max + t_setup ≤ M + Δ and d_min - t_hold ≥ m + Δ.
 
 These conditions must hold at SS, TT and FF with the latencies of that corner,
-because L grows from 294.6 ps at FF to 536.8 ps at SS. You must therefore
+because L grows from 262.8 ps at FF to 484.8 ps at SS. You must therefore
 deliver ``core_clk`` to the CNLA's pin about L ahead of the neighbouring
 block's feed-through registers and the export receiver's registers, with a
 tree whose delay tracks the CNLA's across corners. With Δ = 0 the
@@ -554,15 +554,15 @@ The specification allows 3% static drop per rail. Because the partition's drop
 adds to the top's, it is shared out as 1% in each partition and 2% at the top
 (7 mV and 14 mV of 0.7 V), measured from the bumps. The chip's own drop up to
 the bumps comes on top of that and is yours to budget. In the sign-off of
-the release run (run record Release 1.1) the top dropped 1.59% (11.1 mV, on
-VSS) and 1.43% on VDD, and the workload run drew 94.6 mW. The partition
-dropped 0.15% on VDD and 0.09% on VSS.
+the release run (run record Release 1.2) the top dropped 1.58% (11.1 mV, on
+VSS) and 1.47% on VDD, and the workload run drew 93.9 mW. The partition
+dropped 0.12% on VDD and 0.10% on VSS.
 
 The specification counts each of the 18 SRAMs at 1.5 mW (specification,
 section Power grid and IR drop). The SRAMs' view charges 1.345 pJ on each
 clock edge, and their clocks are not gated, so each draws about 3.0 mW at
 1.125 GHz plus 0.13 mW of leakage. In the workload run of the same sign-off
-each SRAM counted with 3.16 to 3.29 mW, 58.2 mW for all 18. These SRAM figures, the drop and the total power all rest on the
+each SRAM counted with 3.16 to 3.30 mW, 58.3 mW for all 18. These SRAM figures, the drop and the total power all rest on the
 SRAMs' abstract, typical-only view and are estimates.
 
 
@@ -585,13 +585,13 @@ both.
      - 45 on a 9 × 5 grid over the spine
    * - spare cells
      - 104, 1.02% of 10,189 placed cells
-     - 585, 0.99% of 58,968 placed cells
+     - 585, 0.99% of 58,960 placed cells
    * - farthest row point from an island
      - 15.96 um (limit 20 um)
      - 28.89 um (limit 30 um)
    * - decap cells
      - 2,121, 387 um² of rows
-     - 21,687, 4,771 um² of rows
+     - 21,691, 4,772 um² of rows
    * - decap capacitance
      - 6.9 pF
      - 88.0 pF
@@ -689,8 +689,8 @@ every clock mux passes ``scan_clk`` and the reset synchronizers stay released.
 CNLA, and it is timed like data. You can connect each chain to your own scan
 logic or join chains in series at chip level. If you join them, allow for the
 inversion of the receive chains and of chain 32, and put a lock-up latch at
-each join, because the partitions' registers see ``scan_clk`` up to 158.9 ps
-later than the top's registers (670.7 against 511.8 ps at SS, section Clock
+each join, because the partitions' registers see ``scan_clk`` up to 130.8 ps
+later than the top's registers (589.8 against 459.0 ps at SS, section Clock
 latency).
 
 The scan-mode budgets are those of section Port budgets. The partitions'
@@ -700,11 +700,11 @@ ports as well as at ``scan_clk``. If you time the macro in scan mode from its
 Liberty views, define ``scan_clk`` at those pins in the same way. This rests on
 ``scan_clk`` reaching each partition's ``scan_clk`` pin at about the time that
 ``core_clk`` and ``rx_clkN`` reach its clock pins. In the final layouts it does
-not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 284.8 to 331.6 ps
+not: ``scan_clk`` reaches the partitions' ``scan_clk`` pins 285.8 to 339.9 ps
 after the port at SS, through a tree of its own and a delay cell at each
-pin, where ``core_clk`` reaches their ``core_clk`` pins at 301.7 to 306.2 ps
-and ``rx_clkN`` their ``rx_clk`` pins at 32 ps (the top's timing of the final
-layouts with the router's extraction). Scan-mode timing across the boundary is
+pin, where ``core_clk`` reaches their ``core_clk`` pins at 311.7 to 319.7 ps
+and ``rx_clkN`` their ``rx_clk`` pins at 32.5 to 32.7 ps
+(``cnla_top.clock_latency.txt``). Scan-mode timing across the boundary is
 therefore settled only by flat timing of both levels in scan mode (run record
 Scan-mode hold into the partitions with the spares).
 
@@ -714,7 +714,7 @@ Deskew
 
 One packet driven into all eight MAC ports at one instant, at random phase
 against the receive clocks, gets stamps at most 2 counts apart, against the specification's limit of 3
-counts. In the release run (run record Release 1.1) the testbench's deskew run
+counts. In the release run (run record Release 1.2) the testbench's deskew run
 gave that result on the RTL and, in sign-off's netlist simulation, on the
 synthesized and final netlists of both levels, 18 runs of eight sets of
 receive clocks each. ``make sim-deskew`` gave it again on the RTL over 20
@@ -725,8 +725,8 @@ derives the 2 counts from a sampling window of 1.68 ns: one receive period, the
 conditions.
 
 * The spread and skew stay within their limits. On the final layouts the
-  project's flat timing measured a spread of 52.8 ps and a bit skew of at
-  most 53.7 ps at SS (run record Release 1.1).
+  project's flat timing measured a spread of 49.6 ps and a bit skew of at
+  most 43.9 ps at SS (run record Release 1.2).
 * Each receive clock is within ±100 ppm, as the synchronizers' two receive
   cycles assume.
 * The packet reaches the eight MAC ports of the CNLA at one instant. A stamp

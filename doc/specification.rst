@@ -28,22 +28,22 @@ margins, floorplan and clocking.
      - ``cnla_port``
      - ``u_port0`` to ``u_port7`` in ``cnla_top``
      - 22,000
-     - 7,666 synthesized, 10,133 placed
+     - 7,666 synthesized, 10,189 placed
    * - top
      - ``cnla_top``
      - 1
      - 17,000 besides the partitions, and 18 SRAMs
-     - 28,904 synthesized, 58,872 placed
+     - 28,904 synthesized, 58,960 placed
    * - placed total
      -
      -
      - 193,000
-     - 139,936
+     - 140,472
 
 Ports 0 to 3 are the north partitions and ports 4 to 7 the south partitions,
 each row from west to east. The estimates are those of the plan. The measured
-counts are sign-off's synthesized and placed cell counts of release 1.1 (run
-record Release 1.1). The placed total of 193,000 was an
+counts are sign-off's synthesized and placed cell counts of release 1.2 (run
+record Release 1.2), spare cells included. The placed total of 193,000 was an
 estimate of the plan, and it is corrected to the design as built, at the
 largest buffer depth that the specification accepts. Nothing was padded to
 reach it.
@@ -1033,8 +1033,8 @@ pads on the MAC inputs then add 16.9%, as measured on the routed partition
 with its hold margin of 9 ps. At 58% the core needs about 3,294 um². The die
 keeps a core margin of 1.08 um, its height is rounded to whole row pairs and
 its width up to whole sites and M5 tracks (0.432 um), which gives 60.912 by
-58.320 um and a core of 3,299.5 um². The routed partition holds 1,892.6 um²
-of cells, 57.9% of its core (run record Release 1.1).
+58.320 um and a core of 3,299.5 um². The routed partition holds 1,902.3 um²
+of cells, its spares included, 58.2% of its core (run record Release 1.2).
 
 Top area
 ~~~~~~~~
@@ -1170,8 +1170,10 @@ the strip of 5.4 um along the partition's MAC edge, where the input buffers
 and their hold pads sit, nor in the top's MAC strips (outside the spine), in
 the feed-through or time count regions, or within the 1 um halo of an SRAM or
 a partition. In the top's band most grid points fall on an SRAM, and those
-islands stand in the way channels and gaps beside it. The measured distances
-are given in section Targets checked by the project's scripts.
+islands stand in the way channels and gaps beside it, up to 9.8 um from their
+grid points. In release 1.2 the farthest point of a row lies 15.96 um from the
+centre of the nearest island in the partition and 28.89 um in the top's spine,
+at the spine's west edge beside the band (run record Release 1.2).
 
 The layout flow creates the islands after global placement and the scan
 stitch, and fixes them in place before legalization and repair. The gates,
@@ -1235,6 +1237,10 @@ before its last routing pass, then the fillers as before. The rounds lay the
 rows' spacer cells again with the masters that they find there, and decap
 cells, whose widths are all an even number of sites, cannot fill an odd gap.
 
+In release 1.2 the partition holds 2,121 decap cells (6.9 pF, 387 um² of
+rows) and the top 21,691 (88.0 pF, 4,772 um²), in gaps within 7.8 um and
+9.0 um of a point.
+
 No check of the sign-off judges dynamic drop, so the decoupling figure rests
 on this derivation alone. The static drop of section Power grid and IR drop
 is unchanged by it.
@@ -1285,15 +1291,14 @@ that clocks the nearest register. The first attempt, which hung the pins on
 the nearest leaf directly, left a 382 ps clock edge at an SRAM and SRAM clock
 arrivals from 343 to 625 ps (run record Top routed to GDS).
 
-In the routed top at SS the top's 7,666 registers see 426 to 460 ps, the
-partitions' ``core_clk`` pins 280 to 287 ps, and 16 of the 18 SRAM clock pins
-463 to 499 ps. The other two (one histogram and one sums SRAM) are clocked at
-267 and 365 ps, where their buffer's feed sits higher in the tree, and hold
-repair pads their inputs. Each partition builds its ``core_clk`` and
+In the final top at SS the top's 7,873 registers see 463.3 to 509.2 ps, the
+partitions' ``core_clk`` pins 311.7 to 319.7 ps, and the 18 SRAM clock pins
+479.3 to 505.6 ps (run record Release 1.2, the hand-off's clock latencies).
+Each partition builds its ``core_clk`` and
 ``rx_clk`` trees from the same buffers with a skew bound of 40 ps, and keeps
-the one clock mux and the clock gates of its netlist. The routed partition
-measures 172.8 ps of ``core_clk`` insertion with 3.9 ps of skew, and 237.8 ps
-of ``rx_clk`` insertion with 11.8 ps of skew, at SS, against caps of 350 ps and
+the one clock mux and the clock gates of its netlist. The final partition
+measures 173.3 ps of ``core_clk`` insertion with 3.5 ps of skew, and 233.8 ps
+of ``rx_clk`` insertion with 13.4 ps of skew, at SS, against caps of 350 ps and
 80 ps. The flat figures across both levels are the project's own check (section
 Targets checked by the project's scripts). Each ``rx_clkN`` is built inside its
 partition, and the top adds one buffer from the die edge (about 50 ps at FF).
@@ -1306,7 +1311,8 @@ partitions' registers see it later than the top's, so that the event outputs
 hold into the arbiter. Release 1.1 had a second delay cell at each pin. With
 the spares, the tree reached the top's registers about 55 ps earlier at SS,
 and flat timing with the second cell missed scan-mode hold into the
-partitions by 50.7 ps at SS (run record Release 1.2).
+partitions by 50.7 ps at SS (run record Scan-mode hold
+into the partitions with the spares).
 
 Port budgets are counted from the mean clock arrival at the registers, and the
 insertion delay is not charged to them. The receive clocks are the exception.
