@@ -290,5 +290,41 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,572 (top cells); 1,893 (partition), sign-off
+   * - ``decap_rounds`` (decaps before routing)
+     - partition
+     - GDS, ECO stage with its repair rounds undone
+     - +17.6 (router)
+     - 0
+     - +5.5 (router)
+     - 0
+     - 0
+     - -
+   * - ``decap_rounds`` (decaps after the rounds)
+     - partition
+     - GDS, ECO stage with its rounds kept
+     - +17.6 (router)
+     - 0
+     - +9.1 (router)
+     - 0
+     - 0
+     - 1,920.5 (router, with spares)
+   * - ``scan_delay_spares`` (whole runs, two delay cells)
+     - both
+     - whole sign-off run of each level on the layouts of commit 386e5bb, with ``--record``, project checks
+     - +9.9 (top), +43.2 (partition), sign-off
+     - 0
+     - +10.0 (top), +8.7 (partition), sign-off; flat scan hold -50.7 at SS (failed)
+     - 0
+     - 0
+     - 7,629 (top cells); 1,902 (partition), sign-off
+   * - ``scan_delay_spares`` (one delay cell)
+     - top
+     - GDS, sign-off slack, placement, routing and power with ``--record``, project checks
+     - +9.9 (sign-off)
+     - 0
+     - +10.0 (sign-off); flat scan hold +8.6 at FF
+     - 0
+     - 0
+     - 7,628 (top cells, sign-off)
 
 Each run has a record of its own in this folder, under the run's name.

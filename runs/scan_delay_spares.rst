@@ -1,7 +1,7 @@
 Scan-mode hold into the partitions with the spares
 ==================================================
 
-The first whole runs with spares and decap cells (commit 445d17a) gave SIGNOFF
+The first whole runs with spares and decap cells (layouts of commit 386e5bb) gave SIGNOFF
 PASS at both levels, but flat timing of both levels missed scan-mode hold at
 every corner, always into a partition from a top input or a top register::
 
