@@ -1157,13 +1157,13 @@ distance alone needs fewer islands than the share, the share sets the grid.
    * - partition
      - 3 × 2 over the core of 58.75 × 56.16 um (pitch under 28.3 um)
      - 101 cells, 7.8 islands
-     - 4 × 2, 8 islands, 104 cells (1.0%), 15.8 um from a grid point to
-       the corner of its cell
+     - 4 × 2 at a pitch of 14.69 × 28.08 um, 8 islands, 104 cells (1.0%),
+       15.8 um from a grid point to the corner of its cell
    * - top
      - 7 × 4 over the spine of 291.6 × 166.3 um (pitch under 42.4 um)
      - 589 cells, 45.3 islands
-     - 9 × 5, 45 islands, 585 cells (1.0%), 23.2 um from a grid point to
-       the corner of its cell
+     - 9 × 5 at a pitch of 32.40 × 33.26 um, 45 islands, 585 cells (1.0%),
+       23.2 um from a grid point to the corner of its cell
 
 Each island takes the free place nearest its grid point. No island stands in
 the strip of 5.4 um along the partition's MAC edge, where the input buffers
