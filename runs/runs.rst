@@ -326,5 +326,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,628 (top cells, sign-off)
+   * - ``release_1_2``
+     - both
+     - fresh clone of commit 89c28af to GDS, sign-off with the release bars, project checks
+     - +9.9 (top), +43.2 (partition), sign-off
+     - 0
+     - +10.0 (top), +8.7 (partition), sign-off
+     - 0
+     - 0
+     - 7,628 (top cells); 1,902 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.

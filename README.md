@@ -12,14 +12,14 @@ and a 512-bit feed-through bus of the neighbouring block.
 ![The routed top: four partitions on each long edge, the SRAM band across the
 spine](doc/pictures/cnla_top_routed.png)
 
-**Status: signed off, release 1.1 (commit bd9db30).** `make signoff
+**Status: signed off, release 1.2 (commit 89c28af).** `make signoff
 SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone of that commit
 with an empty `build/`. Both levels gave SIGNOFF PASS with the release bars,
-and every project check, the hand-off views and their checks, the scan shift,
-the four-state run and the long scrub runs passed (run record `release_1_1`).
-Release 1.0 (commit e1b3d48) had left the top's utilisation and flat
-scan-mode hold at FF open, and commit 3a04fce closed both (run record
-`outline_scan_reference`).
+and every project check, the spare check among them, the hand-off views and
+their checks, the scan shift, the four-state run and the long scrub runs
+passed (run record `release_1_2`). Release 1.2 adds spare cells and decap
+cells to both levels of release 1.1 (commit bd9db30), whose function, outline
+and pins it keeps.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -28,39 +28,41 @@ Floorplan.
 
 ## Targets
 
-Figures come from the release run of release 1.1 (run record `release_1_1`):
-its whole sign-off run of each level, whose main figures `runs/signoff.csv`
-holds, and the project's checks. Slack is at SS, 0.63 V, 100 C with 5%
-derates and the specification's uncertainty, and hold is the worst of SS and
-FF in both modes.
+Figures come from the release run of release 1.2 (run record `release_1_2`):
+its sign-off run of each level with the release bars, whose main figures match
+`runs/signoff.csv`, and the project's checks. Slack is at SS, 0.63 V, 100 C
+with 5% derates and the specification's uncertainty, and hold is the worst of
+SS and FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, top | 0.8889 ns | +9.7 ps | release_1_1 |
-| Setup, partition | 0.8889 / 1.2798 ns | +43.6 ps | release_1_1 |
-| Hold, top / partition | slack >= 0 | +7.7 ps / +8.3 ps | release_1_1 |
-| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.0 ps at SS, hold +7.7 ps at FF in both modes | release_1_1 |
-| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_1 |
-| Deskew of one packet on eight ports | 3 counts at most | 2, the worst of 18 runs on the RTL and the synthesized and routed netlists of both levels, 8 clock sets each | release_1_1 |
-| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,133 placed | release_1_1 |
-| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,872 placed | release_1_1 |
-| Whole design, placed | about 193,000 cells | 139,936 by sign-off's count (8 x 10,133 + 58,872); 155,098 standard cells with taps, fillers aside | release_1_1 |
-| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | release_1_1 |
-| Utilisation | 58% partition, 46% top, within a point | 57.9%, 46.2% | release_1_1 |
-| Channels between partitions | 12 um at most | 9.94 um | release_1_1 |
-| Insertion delay | 350 ps partition, 595 ps `core_clk` | 254.3 ps `rx_clkN` from the top's port (worst of eight); 565.3 ps `core_clk` from the top's port, both at SS | release_1_1 |
-| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.7 ps `rx_clkN`; 54.0 ps `core_clk` over both levels, both at SS | release_1_1 |
-| Port registers near the mean clock arrival | 5% of the period (sign-off) | 27.5 ps `core_clk` at SS | release_1_1 |
-| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_1 |
-| SLVT share | 32% of cells at most | 0.0% partition, 9.4% top, 4.2% whole | release_1_1 |
-| Static IR drop | 1% partition, 2% top | 0.15% partition, 1.59% top (SRAMs at about 3.2 mW each, an estimate) | release_1_1 |
-| Gray bus delay and skew | 800 ps, 150 ps | time count 189.0 ps / 53.7 ps at SS, worst partition | release_1_1 |
-| Time count spread | 250 ps | 52.8 ps | release_1_1 |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_1 |
-| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_1 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_1 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_1 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars, from a fresh clone of commit bd9db30 | release_1_1 |
+| `core_clk` setup, top | 0.8889 ns | +9.9 ps | release_1_2 |
+| Setup, partition | 0.8889 / 1.2798 ns | +43.2 ps | release_1_2 |
+| Hold, top / partition | slack >= 0 | +10.0 ps / +8.7 ps | release_1_2 |
+| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.9 ps at SS, hold +8.6 ps at FF in both modes | release_1_2 |
+| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_2 |
+| Deskew of one packet on eight ports | 3 counts at most | 2, the worst of 18 runs on the RTL and the synthesized and routed netlists of both levels, 8 clock sets each | release_1_2 |
+| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,189 placed (104 spares) | release_1_2 |
+| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,960 placed (585 spares) | release_1_2 |
+| Whole design, placed | about 193,000 cells | 140,472 by sign-off's count (8 x 10,189 + 58,960); 155,634 standard cells with taps, fillers and decap cells aside | release_1_2 |
+| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | release_1_2 |
+| Utilisation | 58% partition, 46% top, within a point | 58.2%, 46.3%, spares counted and decap cells not | release_1_2 |
+| Channels between partitions | 12 um at most | 9.94 um | release_1_2 |
+| Insertion delay | 350 ps partition, 595 ps `core_clk` | 253.0 ps `rx_clkN` from the top's port (worst of eight); 509.4 ps `core_clk` from the top's port, both at SS | release_1_2 |
+| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.4 ps `rx_clkN`; 45.9 ps `core_clk` over both levels, both at SS | release_1_2 |
+| Port registers near the mean clock arrival | 5% of the period (sign-off) | 21.4 ps `core_clk` at SS | release_1_2 |
+| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_2 |
+| SLVT share | 32% of cells at most | 0.0% partition, 9.3% top, 4.1% whole | release_1_2 |
+| Static IR drop | 1% partition, 2% top | 0.12% partition, 1.58% top (SRAMs at about 3.2 mW each, an estimate) | release_1_2 |
+| Gray bus delay and skew | 800 ps, 150 ps | time count 193.8 ps / 43.9 ps at SS, worst partition | release_1_2 |
+| Time count spread | 250 ps | 49.6 ps | release_1_2 |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_2 |
+| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_2 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_2 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_2 |
+| Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.02%), 15.96 um; 45 islands, 585 cells (0.99%), 28.89 um; the spare check passes | release_1_2 |
+| Decoupling | 6.9 pF partition, 88 pF top (derived in the specification) | 6.9 pF in 2,121 cells, 88.0 pF in 21,691 cells; dynamic drop is not judged | release_1_2 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars, from a fresh clone of commit 89c28af | release_1_2 |
 
 The first estimate of 193,000 placed cells was corrected to the design as
 built (the specification's table of levels), not
@@ -70,12 +72,36 @@ logic is above its estimate. Neither was padded or cut.
 
 ## Release
 
-Release 1.1 is commit bd9db30. `make signoff SIGNOFF_RUN_ARGS=--release` ran
+Release 1.2 is commit 89c28af. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`: it built both
 levels from the RTL to GDS, ECO stages included, ran sign-off with the release
 bars on each, and then the project's checks, the hand-off views and their
 checks, the scan shift, the four-state run and the long scrub runs. Every one
-of them passed (run record `release_1_1`).
+of them passed, and the final DEFs came out byte for byte as in the whole runs
+before it (run record `release_1_2`).
+
+What 1.2 adds over 1.1 (commit bd9db30):
+
+- Spare cells for metal-only fixes: islands of 13 cells (inverters and
+  buffers of two strengths, NAND2, NOR2, AOI22, OAI22, XOR2, a scan flip-flop,
+  a clock gate and two tie cells) on a grid, 8 in the partition and 45 in the
+  top's spine, with every input tied low and every output open, off the scan
+  chains. Each level's spare list is a hand-off view, and `make checks` holds
+  the final layouts to the grid, the ties, the open outputs and the sites.
+- Decap cells near the clock trees' buffers and, at the top, the feed-through
+  stages, the arbiter and the SRAM pins: 6.9 pF in the partition and 88.0 pF
+  at the top, derived in the specification, section Spare and decoupling
+  cells. No check judges dynamic drop.
+- One `scan_clk` delay cell at each partition's pin instead of two, since
+  the top's tree came out about 55 ps faster with the spares (run record
+  `scan_delay_spares`).
+- A count of each level's cells by class from synthesis to the final layout
+  (`make cell-growth`, tables in the run record `release_1_2`).
+
+The function, the outline, the pins and the partition views' interface are
+those of release 1.1. A later metal-only change starts from the final database
+that `make` rebuilds from commit 89c28af (integration notes, section Spare and
+decoupling cells).
 
 Signed off: `cnla_port` and `cnla_top`, each SIGNOFF PASS with the release
 bars at SS, TT and FF in both modes, with the goals on throughput, deskew and
@@ -97,26 +123,25 @@ Open, with its figure and cause:
   reads its early one.
 - The SRAMs have a typical view only, so the paths through them, their power
   (about 3.2 mW each) and the IR drop are estimates.
+- The decoupling rests on the specification's derivation alone, because no
+  check judges dynamic drop. The top's spare grid leaves 1.1 um of its 30 um
+  bound, at the spine's west edge beside the band.
 
-The release's testbench lacked the specification's scrub cases TB14 and TB15.
-They were added to the run `scrub` after the release, with the RTL unchanged.
-That run (seed 21, one of the two runs of `make sim-scrub`) passes with them
-in 256 s of CPU time, against 233 s without them side by side, and the run
-`backpressure` and every run of `make sim` still pass. Each new check was seen
-to fail on a copy of the RTL with one rule of the scrub step changed
-(verification plan, section Cases from the model check). TB15 now also sends
-events of set 9 while the invalidation of set 8 in the same physical way is
-pending, and the update-pipeline unit bench carries TB14 at both count widths.
+The testbench carries the scrub cases TB14 and TB15, which were added after
+release 1.1 with the RTL unchanged (verification plan, section Cases from the
+model check).
 
 Hand-off: `make views` writes `build/handoff`, with a folder for each level
 that holds the GDS merged with the cells and SRAMs, the LEF abstract, Liberty
 at SS, TT and FF, the signed-off netlist with its scan chains, SPEF, the SDC
-of each mode with the clock latencies to balance, and the chain list, beside
-a README and SHA256SUMS. The integration notes describe each view.
+of each mode with the clock latencies to balance, the chain list and the
+spare cell list, beside a README and SHA256SUMS. The integration notes
+describe each view.
 
-Release 1.0 (commit e1b3d48, run record `release_1_0`) gave SIGNOFF PASS at
-both levels, but left the top's utilisation (44.9%) and flat scan-mode hold at
-FF (-4.8 ps) open.
+Release 1.1 (commit bd9db30, run record `release_1_1`) and release 1.0
+(commit e1b3d48, run record `release_1_0`) gave SIGNOFF PASS at both levels
+without spare or decap cells. Release 1.0 left the top's utilisation (44.9%)
+and flat scan-mode hold at FF (-4.8 ps) open.
 
 ## Using the repository
 
