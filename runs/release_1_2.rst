@@ -14,8 +14,8 @@ against the final mesh, ran the sign-off command with the release bars on the
 partition and then on the top, and then the project's own checks (the spare
 check among them), the hand-off views and their checks, the scan shift, the
 four-state run and the long scrub runs. The final DEF of each level came out
-byte for byte as in the whole runs before it, whose main figures
-``runs/signoff.csv`` holds.
+byte for byte as in the runs before it from the same files, whose main
+figures ``runs/signoff.csv`` holds.
 
 Those whole runs were made on the way to this commit. The partition's whole
 sign-off run with ``--record`` passed on its final layout. The top's passed on

@@ -77,8 +77,8 @@ once in one piece from a fresh clone with an empty `build/`: it built both
 levels from the RTL to GDS, ECO stages included, ran sign-off with the release
 bars on each, and then the project's checks, the hand-off views and their
 checks, the scan shift, the four-state run and the long scrub runs. Every one
-of them passed, and the final DEFs came out byte for byte as in the whole runs
-before it (run record `release_1_2`).
+of them passed, and the final DEFs came out byte for byte as in the runs
+before it from the same files (run record `release_1_2`).
 
 What 1.2 adds over 1.1 (commit bd9db30):
 
