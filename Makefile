@@ -9,6 +9,7 @@ export TMPDIR ?= /tmp
 
 include tools/tools.mk
 include mk/synth.mk
+include mk/eco.mk
 include mk/flow.mk
 -include mk/backend.mk
 include mk/sim.mk
