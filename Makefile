@@ -9,9 +9,9 @@ export TMPDIR ?= /tmp
 
 include tools/tools.mk
 include mk/synth.mk
-include mk/eco.mk
 include mk/flow.mk
 -include mk/backend.mk
+include mk/eco.mk
 include mk/sim.mk
 include mk/model.mk
 include mk/port_unit.mk

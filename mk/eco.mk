@@ -42,3 +42,103 @@ $(ECO_PORT_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied.txt synth-always
 
 $(ECO_PORT_SYNTH_DIR)/netlist.v: $(ECO_PORT_SYNTH_DIR)/inputs.sha256
 	$(call synthesize,cnla_port,$(ECO_PORT_SYNTH_DIR),$(PORT_PARAMETERS),$(SLOW_LIBS),$(ECO_PORT_RTL))
+
+# Prove the resynthesized netlist equal to the patched RTL
+.PHONY: equiv-port-eco
+equiv-port-eco: $(ECO_PORT_SYNTH_DIR)/netlist.v
+	@EQUIV_LIBS="$(strip $(SLOW_LIBS))" EQUIV_SOURCES="$(ECO_PORT_RTL)" \
+	  EQUIV_CLOCKS="rx_clk core_clk scan_clk" EQUIV_PARAMETERS="$(PORT_PARAMETERS)" \
+	  EQUIV_DROP_PORTS="scan_out" EQUIV_BUDGET_S=3600 THREADS=$(THREADS) \
+	  $(call EQUIV_LEVEL,cnla_port,$(ECO_PORT_SYNTH_DIR))
+
+# ECO stages on release 1.2's final partition
+ECO_PORT_DIR = $(BUILD)/cnla_port_$(ECO_NAME)
+ECO_FLOW = flow/cnla_port_$(ECO_NAME)
+ECO_PORT_INPUTS = $(sort $(wildcard flow/lib/*.tcl)) tools/tools.mk flow/cnla_port/settings.tcl $(ECO_FLOW)/settings.tcl
+ECO_LIBERTY_TT = $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+
+.PHONY: eco-trace eco-patch equiv-patch-eco
+eco-trace: $(ECO_PORT_DIR)/tag_test.tsv
+eco-patch: $(ECO_PORT_DIR)/5_patch.odb
+
+# Trace the tag test from the beat-0 registers of release 1.2's final netlist
+$(ECO_PORT_DIR)/tag_test.tsv: $(PORT_DIR)/6_final.v scripts/trace_tag_test.py
+	@mkdir -p $(ECO_PORT_DIR)/logs
+	@echo "eco: tracing the tag test in $(PORT_DIR)/6_final.v"
+	@python3 scripts/trace_tag_test.py --netlist $(PORT_DIR)/6_final.v $(addprefix --liberty ,$(ECO_LIBERTY_TT)) \
+	  --registers 52 --out $@.new > $(ECO_PORT_DIR)/logs/trace.log 2>&1 \
+	  || { cat $(ECO_PORT_DIR)/logs/trace.log; rm -f $@.new; exit 1; }
+	@grep -E '^(PASS|FAIL|trace: [0-9]+ (registers|roots)|trace: root)' $(ECO_PORT_DIR)/logs/trace.log
+	@mv $@.new $@
+
+# Reconnect the spares on the release's final database
+$(ECO_PORT_DIR)/5_patch.sha256: $(PORT_DIR)/6_final.odb $(ECO_PORT_DIR)/tag_test.tsv eco-always
+	$(call backend_stamp,$@,$(PORT_DIR)/6_final.odb $(ECO_PORT_DIR)/tag_test.tsv $(ECO_PORT_INPUTS) $(ECO_FLOW)/patch.tcl \
+	  $(ECO_FLOW)/endpoints.tcl $(PORT_SDC))
+
+$(ECO_PORT_DIR)/5_patch.odb: $(ECO_PORT_DIR)/5_patch.sha256
+	$(call backend_stage,cnla_port_$(ECO_NAME),patch,5_patch)
+
+$(ECO_PORT_DIR)/5_patch.v $(ECO_PORT_DIR)/5_patch.def $(ECO_PORT_DIR)/used_spares.tsv $(ECO_PORT_DIR)/touched_nets.txt: \
+  $(ECO_PORT_DIR)/5_patch.odb
+	@test -f $@
+
+# Prove the patched netlist equal to the patched RTL before any routing,
+# with the resynthesis's stage hints relating the registers
+ECO_PATCH_EQUIV_DIR = $(ECO_PORT_DIR)/equiv_patch
+
+equiv-patch-eco: $(ECO_PORT_DIR)/5_patch.v $(ECO_PORT_SYNTH_DIR)/netlist.v
+	@rm -rf $(ECO_PATCH_EQUIV_DIR)
+	@mkdir -p $(ECO_PATCH_EQUIV_DIR)
+	@cp $(ECO_PORT_DIR)/5_patch.v $(ECO_PATCH_EQUIV_DIR)/netlist.v
+	@cp -r $(ECO_PORT_SYNTH_DIR)/stages $(ECO_PATCH_EQUIV_DIR)/stages
+	@EQUIV_LIBS="$(strip $(SLOW_LIBS))" EQUIV_SOURCES="$(ECO_PORT_RTL)" \
+	  EQUIV_CLOCKS="rx_clk core_clk scan_clk" EQUIV_PARAMETERS="$(PORT_PARAMETERS)" \
+	  EQUIV_DROP_PORTS="scan_out" EQUIV_BUDGET_S=3600 THREADS=$(THREADS) \
+	  $(call EQUIV_LEVEL,cnla_port,$(ECO_PATCH_EQUIV_DIR))
+
+# Route the patch with every other wire held, in a session of its own
+ECO_LEFS = $(addprefix --lef ,$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef))
+ECO_WIRES = python3 flow/lib/eco_wires.py --def $(ECO_PORT_DIR)/5_patch.def $(ECO_LEFS) \
+  --touched $(ECO_PORT_DIR)/touched_nets.txt --keep-layers "V3 M4 V4 M5" --reroute 'spare_*_low_*' \
+  --routes $(ECO_PORT_DIR)/route_nets.txt --report $(ECO_PORT_DIR)/reports/5_wires.tsv
+
+$(ECO_PORT_DIR)/5_held.def: $(ECO_PORT_DIR)/5_patch.odb flow/lib/eco_wires.py
+	@echo "eco: holding the untouched wires, log in $(ECO_PORT_DIR)/logs/5_held.log"
+	@$(ECO_WIRES) hold --held $@ > $(ECO_PORT_DIR)/logs/5_held.log 2>&1 || { cat $(ECO_PORT_DIR)/logs/5_held.log; rm -f $@; exit 1; }
+	@grep '^eco: ' $(ECO_PORT_DIR)/logs/5_held.log
+
+$(ECO_PORT_DIR)/5_branches.sha256: $(ECO_PORT_DIR)/5_held.def eco-always
+	$(call backend_stamp,$@,$(ECO_PORT_DIR)/5_held.def $(ECO_PORT_INPUTS) $(ECO_FLOW)/route.tcl)
+
+$(ECO_PORT_DIR)/5_branches.def: $(ECO_PORT_DIR)/5_branches.sha256
+	$(call backend_stage,cnla_port_$(ECO_NAME),route,5_branches)
+
+$(ECO_PORT_DIR)/5_spliced.def: $(ECO_PORT_DIR)/5_branches.def flow/lib/eco_wires.py
+	@echo "eco: splicing the routed wires into the patched layout"
+	@$(ECO_WIRES) splice --routed $(ECO_PORT_DIR)/5_branches.def --out $@ > $(ECO_PORT_DIR)/logs/5_spliced.log 2>&1 \
+	  || { cat $(ECO_PORT_DIR)/logs/5_spliced.log; rm -f $@; exit 1; }
+	@grep '^eco: ' $(ECO_PORT_DIR)/logs/5_spliced.log
+
+$(ECO_PORT_DIR)/6_final.sha256: $(ECO_PORT_DIR)/5_spliced.def eco-always
+	$(call backend_stamp,$@,$(ECO_PORT_DIR)/5_spliced.def $(ECO_PORT_INPUTS) $(ECO_FLOW)/finish.tcl \
+	  $(ECO_FLOW)/endpoints.tcl flow/lib/merge_gds.py $(PORT_SDC))
+
+$(ECO_PORT_DIR)/final.gds: $(ECO_PORT_DIR)/6_final.sha256
+	$(call backend_stage,cnla_port_$(ECO_NAME),finish,6_final)
+
+$(ECO_PORT_DIR)/6_final.odb $(ECO_PORT_DIR)/6_final.def $(ECO_PORT_DIR)/6_final.v $(ECO_PORT_DIR)/final.def \
+  $(ECO_PORT_DIR)/spares.tsv: $(ECO_PORT_DIR)/final.gds
+	@test -f $@
+
+$(ECO_PORT_DIR)/6_final.png: $(ECO_PORT_DIR)/6_final.def flow/lib/picture.tcl
+	$(call backend_picture,cnla_port_$(ECO_NAME),800)
+
+.PHONY: gds-port-eco
+gds-port-eco: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/6_final.png
