@@ -142,3 +142,51 @@ $(ECO_PORT_DIR)/6_final.png: $(ECO_PORT_DIR)/6_final.def flow/lib/picture.tcl
 
 .PHONY: gds-port-eco
 gds-port-eco: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/6_final.png
+
+# Compare each layer of the ECO's GDS with the release's: the changed layers
+# are the masks that the change renews
+PYTHON_EXE ?= python3
+ECO_LAYER_TABLE = $(ECO_PORT_DIR)/reports/layers.tsv
+
+.PHONY: eco-layers
+eco-layers: $(ECO_LAYER_TABLE)
+
+$(ECO_LAYER_TABLE): $(PORT_DIR)/final.gds $(ECO_PORT_DIR)/final.gds scripts/compare_layers.py
+	@echo "eco: comparing the layers of $(PORT_DIR)/final.gds and $(ECO_PORT_DIR)/final.gds"
+	@$(PYTHON_EXE) scripts/compare_layers.py --start $(PORT_DIR)/final.gds --final $(ECO_PORT_DIR)/final.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $@.new > $(ECO_PORT_DIR)/logs/layers.log 2>&1 \
+	  || { cat $(ECO_PORT_DIR)/logs/layers.log; rm -f $@.new; exit 1; }
+	@grep -E 'changed$$|layers changed' $(ECO_PORT_DIR)/logs/layers.log
+	@mv $@.new $@
+
+# Timing views and abstract of the changed partition, one corner a session
+ECO_PORT_VIEWS = $(ECO_PORT_DIR)/cnla_port.lef $(foreach corner,SS TT FF,$(ECO_PORT_DIR)/cnla_port_$(corner).lib)
+
+.PHONY: views-port-eco
+views-port-eco: $(ECO_PORT_VIEWS)
+
+.PRECIOUS: $(ECO_PORT_DIR)/views_%.sha256
+
+$(ECO_PORT_DIR)/views_%.sha256: $(ECO_PORT_DIR)/final.gds eco-always
+	$(call flow_stamp,$@,$(ECO_PORT_DIR)/6_final.odb $(ECO_PORT_DIR)/6_final.def $(PORT_MODEL_SDC) $(ECO_PORT_INPUTS) \
+	  flow/lib/clock.tcl flow/lib/views.tcl $(ECO_FLOW)/views.tcl)
+
+$(ECO_PORT_DIR)/cnla_port_%.lib: $(ECO_PORT_DIR)/views_%.sha256
+	$(call flow_stage,cnla_port_$(ECO_NAME),views,views_$*,$(PORT_NETLIST),VIEW_CORNER=$*)
+
+$(ECO_PORT_DIR)/cnla_port.lef: $(ECO_PORT_DIR)/cnla_port_SS.lib
+	@test -f $@
+
+# The top's GDS: release 1.2's top layout with the changed partition merged in
+ECO_TOP_DIR = $(BUILD)/cnla_top_$(ECO_NAME)
+ECO_TOP_FLOW = flow/cnla_top_$(ECO_NAME)
+
+.PHONY: gds-top-eco
+gds-top-eco: $(ECO_TOP_DIR)/final.gds
+
+$(ECO_TOP_DIR)/merge.sha256: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port.lef $(TOP_DIR)/final.gds eco-always
+	$(call backend_stamp,$@,$(TOP_DIR)/6_final.def $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port.lef \
+	  flow/cnla_top/settings.tcl $(ECO_TOP_FLOW)/settings.tcl $(ECO_TOP_FLOW)/merge.tcl flow/lib/merge_gds.py)
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merge.sha256
+	$(call backend_stage,cnla_top_$(ECO_NAME),merge,6_final)

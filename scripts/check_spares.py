@@ -190,6 +190,23 @@ def read_liberty(paths, cells):
 
 
 # Place stage's spare list: one row a spare, in microns
+def read_used_list(path):
+    """Used spares: instance -> {pin: net}, an empty net for an open pin"""
+    used = collections.defaultdict(dict)
+    text = read_text(path)
+    lines = [line for line in text.split("\n") if line.strip()]
+    if not lines or lines[0].split("\t")[:4] != ["instance", "cell", "pin", "net"]:
+        raise Unreadable(f"{path} does not begin with the columns instance, cell, pin, net")
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise Unreadable(f"{path}:{number}: {len(fields)} columns, 4 expected")
+        used[fields[0]][fields[2]] = fields[3]
+    if not used:
+        raise Unreadable(f"{path} lists no spare")
+    return used
+
+
 def read_place_list(path):
     lines = read_text(path).splitlines()
     if not lines or lines[0].split("\t") != PLACE_COLUMNS:
@@ -553,6 +570,7 @@ def main():
     parser.add_argument("--halo", type=float, help="halo of the top's SRAMs and partitions, in um")
     parser.add_argument("--partition", default="cnla_port", help="cell of the top's partitions")
     parser.add_argument("--prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--used", help="spares that an ECO took, with the net of each pin; the others stay tied")
     arguments = parser.parse_args()
     level = arguments.level
     if (arguments.mac_strip if level == "cnla_port" else arguments.halo) is None:
@@ -573,6 +591,9 @@ def main():
             raise Unreadable(f"no LEF macro or Liberty pins for {', '.join(lacking)}")
         place = read_place_list(arguments.spares)
         progress(f"{arguments.spares}: {len(place)} spares")
+        used = read_used_list(arguments.used) if arguments.used else {}
+        if arguments.used:
+            progress(f"{arguments.used}: {len(used)} spares used")
         layout = read_def(arguments.def_file, with_nets=arguments.netlist is None)
         progress(f"{arguments.def_file}: {layout.design}, {len(layout.components)} components, {len(layout.rows)} rows, "
                  f"{len(layout.regions)} regions")
@@ -693,6 +714,12 @@ def main():
             if name not in present:
                 continue
             pins = connections.pins.get(name, {})
+            if name in used:
+                # A used input left on its tie net stays expected there
+                for pin, net in used[name].items():
+                    if ties.get(tie) is not None and net == ties[tie]:
+                        expected[tie].add((name, pin))
+                continue
             for pin, direction in sorted(directions[cell].items()):
                 nets = pins.get(pin, [])
                 if direction == "input" and tie is not None:
@@ -720,6 +747,29 @@ def main():
                    f"{len(untied)} of {inputs} inputs not", untied)
     checks.verdict(tie_nets > 0 and not stray, f"each of the {tie_nets} tie nets reaches only its own island's spare inputs: {len(stray)} reach more", stray)
     checks.verdict(outputs > 0 and not loaded, f"no spare output drives a net: {len(loaded)} of {outputs} outputs connected", loaded)
+
+    # Used spares connected as the ECO lists them
+    if arguments.used:
+        unlisted = sorted(name for name in used if name not in place)
+        wrong = []
+        pins_checked = 0
+        for name, listed_pins in sorted(used.items()):
+            if name not in place:
+                continue
+            cell = place[name]["cell"]
+            pins = connections.pins.get(name, {})
+            for pin in sorted(directions[cell]):
+                pins_checked += 1
+                nets = [net for net in pins.get(pin, []) if net != "<constant>"]
+                want = listed_pins.get(pin)
+                if want is None:
+                    wrong.append(f"{name}/{pin} is not in the used list")
+                elif nets != ([want] if want else []):
+                    wrong.append(f"{name}/{pin} on {', '.join(nets) or 'nothing'}, listed on {want or 'nothing'}")
+        checks.verdict(pins_checked > 0 and not wrong and not unlisted,
+                       f"each of the {len(used)} used spares is connected as the used list says: "
+                       f"{len(wrong)} of {pins_checked} pins not, {len(unlisted)} listed spares not in the place list",
+                       wrong + [f"not a spare: {name}" for name in unlisted[:4]])
 
     # Island boxes from the cells of the DEF
     boxes = {}

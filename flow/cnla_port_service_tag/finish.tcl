@@ -39,7 +39,7 @@ puts "Stage: wrote $level_dir/6_final.v and $level_dir/final.def"
 
 # Write the spare list with the patch's spares marked
 set stream [open $level_dir/used_spares.tsv]
-set used [lmap line [lrange [split [read $stream] "\n"] 1 end] {lindex [split $line "\t"] 0}]
+set used [lsort -unique [lmap line [lrange [split [read $stream] "\n"] 1 end] {lindex [split $line "\t"] 0}]]
 close $stream
 write_spare_list $spare_prefix $level_dir/spares_all.tsv
 set in [open $level_dir/spares_all.tsv]

@@ -187,11 +187,18 @@ set inverter [take_spare $merge_island inv_large]
 join_pin $inverter A $no_tag
 [$inverter findITerm Y] connect $root
 
-# Write the used spares and the nets that the patch touched
+# Write the used spares, with the net of each pin, and the nets that the patch touched
 set stream [open $level_dir/used_spares.tsv w]
-puts $stream "instance\tcell"
+puts $stream "instance\tcell\tpin\tnet"
 foreach entry $used {
-  puts $stream [join $entry "\t"]
+  lassign $entry name master
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    puts $stream [join [list $name $master [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]] "\t"]
+  }
 }
 close $stream
 set touched {}

@@ -577,7 +577,7 @@ def main():
     report_path = options.report or "/dev/null"
     with open(report_path, "w" if options.step == "hold" else "a") as report:
         cut_lines, extended, routed = plan(design, widths, vias, cells, touched, keep_layers, options.reroute, report)
-    print(f"eco: {len(cut_lines)} wiring lines cut, {len(routed)} nets to route, {len(extended)} of them with their wires")
+    print(f"eco: {len(cut_lines)} wiring lines cut, {len(routed)} nets routed whole, {len(extended)} nets joined by branches")
 
     if options.step == "hold":
         with open(report_path, "a") as report:
