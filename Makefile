@@ -11,7 +11,6 @@ include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
 -include mk/backend.mk
-include mk/eco.mk
 include mk/sim.mk
 include mk/model.mk
 include mk/port_unit.mk
@@ -20,6 +19,7 @@ include mk/scan_sim.mk
 include mk/handoff.mk
 include mk/checks.mk
 include mk/growth.mk
+include mk/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)

@@ -111,6 +111,7 @@ SPARES_KIT = $(addprefix --lef ,$(SPARES_CELL_LEFS)) $(addprefix --liberty ,$(SP
 SPARES_PORT_DEF ?= $(BUILD)/cnla_port/6_final.def
 SPARES_PORT_NETLIST ?= $(BUILD)/cnla_port/6_final.v
 SPARES_PORT_LIST ?= $(BUILD)/cnla_port/reports/3_spares.tsv
+SPARES_PORT_USED ?=
 SPARES_PORT_ISLANDS = 8
 SPARES_PORT_BOUND = 20
 SPARES_PORT_MAC_STRIP = 5.4
@@ -126,6 +127,7 @@ SPARES_TOP_LEFS = $(SPARES_LEF_DIR)/fakeram_256x128.lef $(SPARES_LEF_DIR)/fakera
 checks-spares-port:
 	$(call run_check,cnla_port/spares,spares,python3 scripts/check_spares.py --level cnla_port \
 	  --def $(SPARES_PORT_DEF) $(if $(SPARES_PORT_NETLIST),--netlist $(SPARES_PORT_NETLIST)) --spares $(SPARES_PORT_LIST) \
+	  $(if $(SPARES_PORT_USED),--used $(SPARES_PORT_USED)) \
 	  --islands $(SPARES_PORT_ISLANDS) --bound $(SPARES_PORT_BOUND) --mac-strip $(SPARES_PORT_MAC_STRIP) $(SPARES_KIT))
 
 checks-spares-top:

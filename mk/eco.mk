@@ -190,3 +190,123 @@ $(ECO_TOP_DIR)/merge.sha256: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merge.sha256
 	$(call backend_stage,cnla_top_$(ECO_NAME),merge,6_final)
+
+# The project's target checks on the ECO's sign-off outputs: both levels'
+# areas, clock trees and Gray buses, flat timing in both modes, the
+# partition's views against flat timing, and the spare check with the used list
+ECO_PORT_SIGNOFF_DIR = $(BUILD)/signoff/cnla_port_$(ECO_NAME)
+ECO_TOP_SIGNOFF_DIR = $(BUILD)/signoff/cnla_top_$(ECO_NAME)
+ECO_CHECK_SETTINGS = PORT_SIGNOFF_DIR=$(ECO_PORT_SIGNOFF_DIR) TOP_SIGNOFF_DIR=$(ECO_TOP_SIGNOFF_DIR) \
+  CHECKS_DIR=$(BUILD)/checks_$(ECO_NAME) CHECK_PORT_VIEW_DIR=$(ECO_PORT_DIR) \
+  SPARES_PORT_DEF=$(ECO_PORT_DIR)/6_final.def SPARES_PORT_NETLIST=$(ECO_PORT_DIR)/6_final.v \
+  SPARES_PORT_USED=$(ECO_PORT_DIR)/used_spares.tsv \
+  SPARES_TOP_DEF=$(TOP_DIR)/6_final.def SPARES_TOP_NETLIST=$(TOP_DIR)/6_final.v
+
+.PHONY: checks-eco checks-spares-eco-fail scan-sim-eco sim-4state-eco
+checks-eco:
+	@$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) checks
+
+# Require the spare check to fail when the used list lacks one used spare
+checks-spares-eco-fail: $(ECO_PORT_DIR)/used_spares.tsv
+	@mkdir -p $(BUILD)/checks_$(ECO_NAME)/spares_fail
+	@spare=$$(awk -F'\t' 'NR == 2 {print $$1}' $(ECO_PORT_DIR)/used_spares.tsv); \
+	  awk -F'\t' -v spare=$$spare '$$1 != spare' $(ECO_PORT_DIR)/used_spares.tsv \
+	    > $(BUILD)/checks_$(ECO_NAME)/spares_fail/used_spares.tsv; \
+	  echo "checks-spares-eco-fail: the used list without $$spare"; \
+	  if $(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) CHECKS_DIR=$(BUILD)/checks_$(ECO_NAME)/spares_fail \
+	      SPARES_PORT_USED=$(BUILD)/checks_$(ECO_NAME)/spares_fail/used_spares.tsv checks-spares-port \
+	      > $(BUILD)/checks_$(ECO_NAME)/spares_fail/run.log 2>&1; then \
+	    echo "checks-spares-eco-fail: the spare check passed without $$spare in the used list"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL: .*" $(BUILD)/checks_$(ECO_NAME)/spares_fail/cnla_port/spares.log \
+	    && grep -q "$$spare/" $(BUILD)/checks_$(ECO_NAME)/spares_fail/cnla_port/spares.log \
+	    || { echo "checks-spares-eco-fail: the check failed, but not on $$spare"; exit 1; }; \
+	  grep '^FAIL' $(BUILD)/checks_$(ECO_NAME)/spares_fail/cnla_port/spares.log; \
+	  echo "checks-spares-eco-fail: the spare check failed on $$spare, as it must"
+
+# Shift through every chain of the ECO netlists, the top's around the changed partition
+scan-sim-eco:
+	@$(MAKE) --no-print-directory SCAN_PORT_NETLIST=$(ECO_PORT_DIR)/6_final.v SCAN_PORT_DIR=$(BUILD)/scan_sim/port_$(ECO_NAME) \
+	  SCAN_TOP_NETLIST=$(TOP_DIR)/6_final.v SCAN_TOP_PORT_NETLIST=$(ECO_PORT_DIR)/6_final.v \
+	  SCAN_TOP_DIR=$(BUILD)/scan_sim/top_$(ECO_NAME) scan-sim
+
+# Four-state run of the patched RTL and bench
+ECO_SIM_RTL = $(addprefix $(ECO_SRC)/,rtl/cnla_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv)))
+ECO_SIM_BENCH = $(addprefix $(ECO_SRC)/,tb/cnla_model_pkg.sv tb/cnla_frame_pkg.sv tb/cnla_scoreboard_pkg.sv \
+  tb/cnla_clock_source.sv tb/cnla_mac_driver.sv tb/cnla_export_monitor.sv tb/cnla_feedthrough_check.sv tb/cnla_tb.sv)
+
+sim-4state-eco: $(ECO_SRC)/applied.txt
+	@$(MAKE) --no-print-directory SIM_BUILD=$(BUILD)/sim_$(ECO_NAME) SIM_RTL="$(ECO_SIM_RTL)" \
+	  SIM_BENCH="$(ECO_SIM_BENCH)" SIM_XCHECK=$(ECO_SRC)/tb/cnla_xcheck.sv sim-4state
+
+# Release 1.3 hand-off: the changed partition's views, gathered as release
+# 1.2's, and the top's views with the merged GDS
+ECO_HANDOFF_DIR = $(HANDOFF_DIR)/release_1_3
+ECO_LEVEL = cnla_port_$(ECO_NAME)
+
+# Clock latencies of the changed partition at one corner in one mode
+# $(1): corner, $(2): mode
+define eco_latency
+$(HANDOFF_WORK)/$(ECO_LEVEL)/latency_$(1)_$(2).txt: $(ECO_PORT_DIR)/final.gds $(HANDOFF_WORK)/$(ECO_LEVEL).spef \
+  flow/handoff/clock_latency.tcl constraints/cnla_port.$(2).sdc $(HANDOFF_SDC) $(ECO_FLOW)/settings.tcl
+	@mkdir -p $(HANDOFF_WORK)/$(ECO_LEVEL) $(HANDOFF_WORK)/logs
+	@echo "views: $(ECO_LEVEL) clock latencies at $(1) in $(2) mode, log in $(HANDOFF_WORK)/logs/$(ECO_LEVEL)_latency_$(1)_$(2).log"
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) LATENCY_LEVEL=$(ECO_LEVEL) LATENCY_CORNER=$(1) LATENCY_MODE=$(2) \
+	  LATENCY_SPEF=$(HANDOFF_WORK)/$(ECO_LEVEL).spef LATENCY_ROWS=$$@ \
+	  LATENCY_SDC=$(HANDOFF_WORK)/$(ECO_LEVEL)/cnla_port.$(2).written.sdc \
+	  $(PNR) -exit flow/handoff/clock_latency.tcl > $(HANDOFF_WORK)/logs/$(ECO_LEVEL)_latency_$(1)_$(2).log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(HANDOFF_WORK)/logs/$(ECO_LEVEL)_latency_$(1)_$(2).log | tail -n 20; rm -f $$@; exit 1; }
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call eco_latency,$(corner),$(mode)))))
+
+$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(HANDOFF_WORK)/$(ECO_LEVEL)/cnla_port.$(mode).written.sdc: $(HANDOFF_WORK)/$(ECO_LEVEL)/latency_SS_$(mode).txt ; @test -f $$@))
+
+$(HANDOFF_WORK)/$(ECO_LEVEL).scan_chains.txt: $(ECO_PORT_DIR)/final.gds scripts/scan_chains.py
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@python3 scripts/scan_chains.py --netlist $(ECO_PORT_DIR)/6_final.v --top cnla_port \
+	  --log cnla_port=$(BUILD)/cnla_port/logs/3_place.log --package $(HANDOFF_WORK)/$(ECO_LEVEL)_chains_pkg.sv --table $@ \
+	  > $(HANDOFF_WORK)/logs/$(ECO_LEVEL)_chains.log || { cat $(HANDOFF_WORK)/logs/$(ECO_LEVEL)_chains.log; rm -f $@; exit 1; }
+	@tail -n 1 $(HANDOFF_WORK)/logs/$(ECO_LEVEL)_chains.log
+
+ECO_HANDOFF_INPUTS = $(ECO_PORT_DIR)/final.gds $(ECO_PORT_VIEWS) $(ECO_PORT_DIR)/6_final.v $(ECO_PORT_DIR)/spares.tsv \
+  $(HANDOFF_WORK)/$(ECO_LEVEL).spef $(HANDOFF_WORK)/$(ECO_LEVEL).clock_latency.txt $(HANDOFF_WORK)/$(ECO_LEVEL).scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(ECO_LEVEL)/cnla_port.$(mode).written.sdc) \
+  $(ECO_TOP_DIR)/final.gds flow/handoff/README_1_3.txt flow/handoff/README.txt
+
+# Gather release 1.3 beside release 1.2's folders, which views writes first
+.PHONY: views-eco views-check-eco
+views-eco: $(ECO_HANDOFF_INPUTS)
+	@test -d $(HANDOFF_DIR)/cnla_top || { echo "views-eco: release 1.2's views are not gathered yet, run make views"; exit 1; }
+	@rm -rf $(ECO_HANDOFF_DIR)
+	@mkdir -p $(ECO_HANDOFF_DIR)/cnla_port/constraints
+	@cp $(ECO_PORT_DIR)/final.gds $(ECO_HANDOFF_DIR)/cnla_port/cnla_port.gds
+	@cp $(ECO_PORT_VIEWS) $(ECO_HANDOFF_DIR)/cnla_port/
+	@cp $(ECO_PORT_DIR)/6_final.v $(ECO_HANDOFF_DIR)/cnla_port/cnla_port.v
+	@cp $(HANDOFF_WORK)/$(ECO_LEVEL).spef $(ECO_HANDOFF_DIR)/cnla_port/cnla_port.spef
+	@cp $(HANDOFF_WORK)/$(ECO_LEVEL).clock_latency.txt $(ECO_HANDOFF_DIR)/cnla_port/cnla_port.clock_latency.txt
+	@cp $(HANDOFF_WORK)/$(ECO_LEVEL).scan_chains.txt $(ECO_HANDOFF_DIR)/cnla_port/cnla_port.scan_chains.txt
+	@cp $(ECO_PORT_DIR)/spares.tsv $(ECO_HANDOFF_DIR)/cnla_port/cnla_port.spares.tsv
+	@cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(ECO_LEVEL)/cnla_port.$(mode).written.sdc) $(ECO_HANDOFF_DIR)/cnla_port/
+	@cp $(foreach mode,$(HANDOFF_MODES),constraints/cnla_port.$(mode).sdc) $(HANDOFF_SDC) $(ECO_HANDOFF_DIR)/cnla_port/constraints/
+	@cp -r $(HANDOFF_DIR)/cnla_top $(ECO_HANDOFF_DIR)/cnla_top
+	@cp $(ECO_TOP_DIR)/final.gds $(ECO_HANDOFF_DIR)/cnla_top/cnla_top.gds
+	@{ cat flow/handoff/README_1_3.txt; echo; cat flow/handoff/README.txt; echo; \
+	  echo "Built from commit $$(git describe --always --dirty 2>/dev/null || echo unknown) of the repository."; \
+	  } > $(ECO_HANDOFF_DIR)/README.txt
+	@cd $(ECO_HANDOFF_DIR) && sha256sum README.txt $$(find cnla_port cnla_top -type f | sort) > SHA256SUMS
+	@echo "views: release 1.3 in $(ECO_HANDOFF_DIR): $$(cd $(ECO_HANDOFF_DIR) && find . -type f | wc -l) files"
+
+views-check-eco:
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@set -o pipefail; status=0; \
+	  $(PYTHON_EXE) scripts/check_views.py --level cnla_port --handoff $(ECO_HANDOFF_DIR) --def $(ECO_PORT_DIR)/final.def \
+	    --config signoff/cnla_port_$(ECO_NAME).toml --layer-map $(HANDOFF_LAYER_MAP) 2>&1 \
+	    | tee $(HANDOFF_WORK)/logs/check_release_1_3_cnla_port.log || status=1; \
+	  $(PYTHON_EXE) scripts/check_views.py --level cnla_top --handoff $(ECO_HANDOFF_DIR) --def $(TOP_DIR)/final.def \
+	    --config signoff/cnla_top_$(ECO_NAME).toml --layer-map $(HANDOFF_LAYER_MAP) --partition cnla_port 2>&1 \
+	    | tee $(HANDOFF_WORK)/logs/check_release_1_3_cnla_top.log || status=1; \
+	  if [ $$status -ne 0 ]; then echo "views-check-eco: release 1.3's views disagree or could not be read"; exit 1; fi
+	@echo "views-check-eco: release 1.3's views of both levels agree"

@@ -121,11 +121,13 @@ names = ["mac_tkeep"]
 reason = "tkeep is contiguous from byte 0, so the parser reads only the bits that mark the last byte of the transport header and of the configuration payload in each header format"
 
 # Metal-only change of release 1.2's final layout: every cell keeps its
-# master and place, and only the listed layers are held unchanged
+# master and place, and the listed layers keep their wires and vias. M1 is
+# not among them, because the new V1 vias' enclosures count as M1 objects,
+# although the merged M1 of the GDS is unchanged.
 [frozen]
 start = "build/cnla_port/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V3", "M4", "V4", "M5"]
+layers = ["V3", "M4", "V4", "M5"]
 reason = "the service-tag change reconnects spare cells of release 1.2's layout and reroutes only the nets it touches"
 
 [[goal]]
