@@ -240,9 +240,14 @@ Headers
 
 Offsets are bytes from the start of the frame, and multi-byte fields are
 big-endian. The layer-3 offset L3 is 14, or 18 when the Ethertype at bytes 12
-and 13 is 0x8100 (one VLAN tag, with the inner Ethertype at bytes 16 and 17).
-An Ethertype other than 0x0800 (IPv4) and 0x86DD (IPv6), after at most one
-VLAN tag, gives no event. This includes 0x88A8 and a second 0x8100.
+and 13 is a tag, with the inner Ethertype at bytes 16 and 17. A tag is
+0x8100 (customer tag, IEEE 802.1Q) or 0x88A8 (service tag, IEEE 802.1ad). The
+rule is the same for data frames, CNPs and configuration frames, so a
+configuration frame behind a service tag writes the partition's and the top's
+registers as an untagged one does. An Ethertype other than 0x0800 (IPv4) and
+0x86DD (IPv6), after at most one tag, gives no event. This includes a second
+tag of either kind behind the first (0x8100 or 0x88A8 at bytes 16 and 17) and
+any other tag Ethertype, such as 0x9100.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +297,7 @@ must be at least B+12 bytes long, and a configuration frame at least B+20.
      - 42
      - 54
      - 62
-   * - IPv4 with VLAN tag
+   * - IPv4 with one tag (0x8100 or 0x88A8)
      - 18
      - 38
      - 46
@@ -304,7 +309,7 @@ must be at least B+12 bytes long, and a configuration frame at least B+20.
      - 62
      - 74
      - 82
-   * - IPv6 with VLAN tag
+   * - IPv6 with one tag (0x8100 or 0x88A8)
      - 18
      - 58
      - 66
@@ -315,6 +320,12 @@ No checksum, length field or fragment bit is checked.
 
 Addresses are folded to 32 bits before use. An IPv4 address is used as its
 32-bit value. An IPv6 address folds to the XOR of its four 32-bit words.
+
+Taking 0x88A8 as a tag is the service-tag change of release 1.3, made because
+some switches of the fabric tag the tapped links with a service tag. A frame
+with either tag has the offsets and shortest lengths of the tagged rows.
+Release 1.2 takes only 0x8100 as a tag, so in that release a frame with 0x88A8
+at bytes 12 and 13 gives no event and writes no register.
 
 Classification
 ~~~~~~~~~~~~~~
