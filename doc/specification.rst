@@ -118,13 +118,30 @@ The receive pipeline runs on ``rx_clk`` in five steps.
 1. Beat register of the MAC stream (291 bits).
 2. Header capture of beats 0 to 2, with the start-of-frame stamp taken from the
    synchronized time count.
-3. Field extraction, with offsets selected by the VLAN tag and the IP version,
+3. Field extraction, with offsets selected by the tag test and the IP version,
    the filter match, the flow key and the classification.
 4. Event formation, committed at ``tlast`` only if ``tuser`` is 0.
 5. Elastic buffer write.
 
+The layout is selected from beat 0. The tag test on bytes 12 and 13 is true
+for 0x8100 (``customer_tag``) or 0x88A8 (``service_tag``), and their OR
+(``vlan_now``) moves the layer-3 offset L3 of the interface, section Headers,
+from 14 to 18. The IP version is bit 7 of the Ethertype's first byte, byte 16
+when the test is true and byte 12 otherwise. The test and the version form the
+layout number that the beat-0 register ``format`` holds. The headers of all
+four layouts are checked side by side, a tagged layout passes only while the
+test is true, and ``header_ok`` is the OR of the four. The Ethertype at L3 - 2
+must be 0x0800 or 0x86DD, so a second tag or any other tag Ethertype fails
+every layout and gives no event.
+
+The service-tag change of release 1.3 added ``service_tag`` to the test. It
+changes only this test in the partition's parser, and the top is unchanged.
+Release 1.2 compared bytes 12 and 13 with 0x8100 alone, so a frame with 0x88A8
+there took the untagged layout, failed the Ethertype check, gave no event and
+wrote no register.
+
 All fields lie in the first three beats, because the last byte that the parser
-reads is byte 85 (a VLAN-tagged IPv6 configuration frame). Configuration frames
+reads is byte 85 (a tagged IPv6 configuration frame). Configuration frames
 also write the partition's tracking filter, in the ``rx_clk`` domain. The write
 is made from the classification stage, one cycle before the event register, so
 a frame that starts in the cycle after the configuration frame's last beat is
