@@ -30,6 +30,11 @@ outside the sign-off's list. No run record holds a result of the unit benches
 or of these two runs on the design with the scrub step, so the rows name these
 tests without a result.
 
+E1 to E5 come from the review of the service-tag ECO of the partition for
+release 1.3 (interface, section Headers). Their fixes are in the ECO's flow and
+sign-off configurations. The ECO has no run record yet, so these rows name
+their checks without a result.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -526,6 +531,72 @@ tests without a result.
        blocked while a histogram read-out starts, whose scrub slot comes ahead
        of the read-out's bins). A scrub
        slot and an empty slot granted with the FIFO full are not covered.
+   * - E1
+     - The tag test is not one net of release 1.2's final netlist. A
+       CE-marked IPv4 data frame has 0x88A8 at bytes 12 and 13. With only the
+       test's true net patched and its complement built apart, ``format[1]``
+       reads 1, the frame parses as tagged IPv6 and gives no event. 52
+       registers depend on the test
+       (``format``, ``header_ok``, ``ce``, ``source_fold`` and
+       ``destination_fold[31:16]``).
+     - high
+     - The test is traced back from the 52 registers in release 1.2's final
+       netlist, and every net that carries the test or its complement is
+       patched at the root of each buffer tree and clone. The patched netlist
+       is proved equal to the resynthesized RTL before routing.
+     - The trace (``make eco-trace``), which must find one root, the
+       complement only behind an inverter of it, and 52 registers. The
+       equivalence check of the patched netlist before routing (``make
+       equiv-patch-eco``) and in the ECO's sign-off. The testbench's
+       service-tag cases on the ECO's netlist.
+   * - E2
+     - The spare budget counted every gate. Only NAND2, NOR2, AOI22 and OAI22
+       form an AND, 32 gates in the eight islands. A compare of 16 literals
+       needs at least 15 two-input gates and the beat flip-flops give only
+       QN, so the compare uses up every such gate of several islands. An x1
+       merge gate that drives the root's load rises slowly at SS.
+     - medium
+     - Only the AND-capable gates are counted. The old root is driven through
+       the island's INVx4 or BUFx4, and the islands nearest the beat
+       registers and the root are used first.
+     - The ECO's spare count in its run record (12 gates of three islands and
+       one INVx4, sharing the existing product of the high nibble of byte
+       12). The partition's setup slack at SS on those endpoints in the ECO's
+       sign-off.
+   * - E3
+     - ECO configurations that reuse the release's names share its build
+       folders and rows of ``runs/signoff.csv``, and they break each other's
+       record and the top's levels check. A top that reads the new partition
+       views but lists the unpatched parser RTL fails the levels check and
+       never sees a service-tagged frame.
+     - high
+     - Each ECO configuration has its own name (``cnla_port_service_tag``,
+       ``cnla_top_service_tag``) and includes its level's locked limits. The
+       top's configuration uses a design list with the patched partition RTL
+       and bench, and points its ``cnla_port`` macro at the ECO's views and
+       report.
+     - All four configurations signed off in one ``make signoff`` run.
+   * - E4
+     - The ``layers`` key of ``[frozen]`` names the layers that stay. Listing
+       the changed layers there (M2, V1) fails the check on the first
+       rerouted net.
+     - medium
+     - ``layers`` names the layers left alone (M1, V3, M4, V4 and M5). The
+       changed layers are a figure of their own, from a comparison of the
+       two layouts layer by layer (``make eco-layers``).
+     - The frozen check of the ECO's sign-off. The layer comparison in the
+       ECO's run record.
+   * - E5
+     - The fallback could not pass. New cells placed with every old cell in
+       place fail ``keep = ["base_layers"]``.
+     - medium
+     - Whether the ECO is metal-only is decided before routing, from the
+       traced netlist and the spare count. An ECO that holds the placement
+       instead would get keeps that state what it holds (placement, ports,
+       pins, pin order and outline), and the README would say that the
+       base-layer masks change.
+     - The decision and its count in the ECO's run record (metal-only, the
+       spares carry the patch).
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM
