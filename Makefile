@@ -34,7 +34,8 @@ help:
 	@echo "make scan-sim  a scan shift through every chain of both levels' netlists"
 	@echo "make views     the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make checks    the project's own target checks on both levels' sign-off outputs, flat timing included"
-	@echo "make signoff   both levels from a clean checkout to GDS, sign-off of each, then every project check"
+	@echo "make signoff   both levels from a clean checkout to GDS, the service-tag ECO too, sign-off of all"
+	@echo "               four configurations, then every project check"
 
 # Landing checks. The bench's sign-off runs beside the other checks, which keep
 # their order and take THREADS cores, so that test needs SIGNOFF_JOBS + THREADS.
@@ -49,31 +50,40 @@ test: tools-check
 	  [ $$bench_status -eq 0 ] && [ $$checks -eq 0 ]
 	@echo "test: every landing check passed"
 
-# Run the bench through sign-off on the RTL
+# Run the bench through sign-off on the RTL, then the service-tag ECO's
+# bench on the patched copy
 ci-bench:
 	$(SIGNOFF) run signoff/cnla_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/cnla_top.bench -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_port.toml --only lock,design --out $(BUILD)/signoff/cnla_port.design -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/cnla_port_service_tag.toml --only lock,design,bench --out $(BUILD)/signoff/cnla_port_service_tag.bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/cnla_top_service_tag.toml --only lock,design,bench --out $(BUILD)/signoff/cnla_top_service_tag.bench -j $(SIGNOFF_JOBS)
 
 # Judge each level's constraints on its placed database
 ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/cnla_port.toml --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cnla_port.early -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/cnla_top.early -j $(SIGNOFF_JOBS)
 
-# Build every level to GDS, check the committed bump feed points against the
-# final mesh, run sign-off on each level, then the project's own checks, the
-# hand-off views, the scan shift, the four-state run and the long scrub runs.
+# Build every level to GDS, the service-tag ECO on release 1.2's partition
+# included, check the committed bump feed points against the final mesh, run
+# sign-off on release 1.2's two configurations and the ECO's two, then the
+# project's own checks on both releases' layouts, the hand-off views of both
+# releases, the scan shift, the four-state run and the long scrub runs.
 # SIGNOFF_RUN_ARGS passes options of the sign-off runs, such as --release.
 SIGNOFF_RUN_ARGS ?=
 
-signoff: gds-port views-port gds-top
+signoff: gds-port views-port gds-top eco-sources synth-port-eco gds-port-eco views-port-eco gds-top-eco eco-layers
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def $(BUILD)/cnla_top/bumps.toml
 	cmp $(BUILD)/cnla_top/bumps.toml signoff/cnla_top.bumps.toml \
 	  || { echo "signoff: the mesh moved, run make bumps and commit signoff/cnla_top.bumps.toml"; exit 1; }
 	@status=0; \
 	  $(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	  $(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	  $(SIGNOFF) run signoff/cnla_port_service_tag.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	  $(SIGNOFF) run signoff/cnla_top_service_tag.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	  $(MAKE) -k checks scan-sim sim-4state views sim-scrub || status=1; \
-	  [ $$status -eq 0 ] && echo "signoff: both levels and every project check passed" \
+	  $(MAKE) -k checks-eco checks-spares-eco-fail scan-sim-eco sim-4state-eco equiv-patch-eco || status=1; \
+	  [ $$status -eq 0 ] && echo "signoff: all four configurations and every project check passed" \
 	    || echo "signoff: a sign-off run or a project check failed"; \
 	  exit $$status
 
