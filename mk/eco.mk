@@ -310,3 +310,24 @@ views-check-eco:
 	    | tee $(HANDOFF_WORK)/logs/check_release_1_3_cnla_top.log || status=1; \
 	  if [ $$status -ne 0 ]; then echo "views-check-eco: release 1.3's views disagree or could not be read"; exit 1; fi
 	@echo "views-check-eco: release 1.3's views of both levels agree"
+
+# Require the same proof not to pass on release 1.2's final netlist, which
+# lacks the change. Only exit 0 passes the proof, and here the checker ends
+# with no answer (exit 2) after about five minutes, as it may on a real difference.
+ECO_RELEASE_EQUIV_DIR = $(ECO_PORT_DIR)/equiv_release
+
+.PHONY: equiv-patch-eco-fail
+equiv-patch-eco-fail: $(PORT_DIR)/6_final.v $(ECO_PORT_SYNTH_DIR)/netlist.v
+	@rm -rf $(ECO_RELEASE_EQUIV_DIR)
+	@mkdir -p $(ECO_RELEASE_EQUIV_DIR)
+	@cp $(PORT_DIR)/6_final.v $(ECO_RELEASE_EQUIV_DIR)/netlist.v
+	@cp -r $(ECO_PORT_SYNTH_DIR)/stages $(ECO_RELEASE_EQUIV_DIR)/stages
+	@if EQUIV_LIBS="$(strip $(SLOW_LIBS))" EQUIV_SOURCES="$(ECO_PORT_RTL)" \
+	    EQUIV_CLOCKS="rx_clk core_clk scan_clk" EQUIV_PARAMETERS="$(PORT_PARAMETERS)" \
+	    EQUIV_DROP_PORTS="scan_out" EQUIV_BUDGET_S=3600 THREADS=$(THREADS) \
+	    $(call EQUIV_LEVEL,cnla_port,$(ECO_RELEASE_EQUIV_DIR)) > $(ECO_RELEASE_EQUIV_DIR)/run.log 2>&1; then \
+	  cat $(ECO_RELEASE_EQUIV_DIR)/run.log; echo "equiv-patch-eco-fail: release 1.2's netlist was proved equal to the patched RTL"; exit 1; \
+	fi
+	@grep -E 'Verdict' $(ECO_RELEASE_EQUIV_DIR)/run.log \
+	  || { cat $(ECO_RELEASE_EQUIV_DIR)/run.log; echo "equiv-patch-eco-fail: the check gave no verdict"; exit 1; }
+	@echo "equiv-patch-eco-fail: the proof does not pass on release 1.2's netlist, as it must not"

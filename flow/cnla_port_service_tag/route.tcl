@@ -54,9 +54,12 @@ set_routing_layers -signal $eco_layers
 global_route -verbose
 lassign [split $eco_layers -] bottom_layer top_layer
 detailed_route -output_drc $level_dir/reports/5_branches_drc.rpt -verbose 1 \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -skip_antennas
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
-# Count the router's violations on the patch's nets
+# Stop where a net of the patch has no wires. A branch and the segment of its
+# parent that it lands on are two nets here and one net after the splice, so
+# the router counts violations between them that it cannot mend; the final
+# stage checks the spliced layout instead.
 set unrouted {}
 foreach name $route_names {
   set net [$block findNet $name]
