@@ -620,6 +620,58 @@ the netlists, like the fillers. No sign-off check judges dynamic drop, so the
 decoupling rests on the specification's derivation alone. The static drop
 figures of section Power are those of the layouts with the decap cells.
 
+Release 1.3: service-tag change
+-------------------------------
+
+Release 1.3 changes the partition's parser so that a frame with an 802.1ad
+service tag (0x88A8 at bytes 12 and 13) is parsed as one with a 0x8100 tag
+(interface, section Headers). The change is metal-only: it connects 13 spare
+cells of three islands in release 1.2's final partition layout, and every
+cell keeps its master, place and orientation. The top's own layout, netlist
+and clock tree are release 1.2's, and the eight copies of the partition all
+take the changed layout.
+
+The masks to renew are those of the layers that differ between the two
+partition GDS files, layer by layer (run record Service-tag ECO):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - State in release 1.3
+   * - V1, M2, V2, M3
+     - changed: the patch's wires and vias, and the cut stub of the old root
+   * - M1
+     - unchanged, because the new V1 vias' M1 enclosures lie inside cell pins
+   * - V3, M4, V4, M5
+     - unchanged
+   * - all base layers (well, fin, gate, active, select, LIG, LISD, V0, thresholds)
+     - unchanged
+
+The partition's pins, pin shapes, outline, LEF abstract and clock trees are
+those of release 1.2, so the top's floorplan, routing and power grid need no
+change. The partition's Liberty views are written again from the changed
+layout. At SS, 55 of their arcs differ from release 1.2's by more than
+0.5 ps, all of them setup and hold arcs of ``mac_tdata`` bits whose routes
+pass beside the new wires, by 9.1 ps at most (``mac_tdata[227]``). Of the partition's
+104 spare cells, 91 remain, with their inputs tied low as before, and islands
+0 to 3 and 7 keep all their cells.
+
+``make views`` writes the release 1.3 views into ``build/handoff/release_1_3``
+beside release 1.2's folders. Its ``cnla_port`` folder holds the full set of
+partition views from the changed layout, and ``cnla_port.spares.tsv`` has a
+``use`` column, ``service_tag`` for the 13 used cells and ``spare`` for the
+others. Its ``cnla_top`` folder holds the top's merged GDS with the changed
+partition, and release 1.2's other top views, which the change leaves as they
+were. ``make views-check`` checks both releases.
+
+``make`` rebuilds release 1.2's final partition database from the release's
+files and then the change on it (``make gds-port-eco``), so the changed
+layout is rebuilt from committed files like every other result. A further
+metal-only change can start from ``build/cnla_port_service_tag/6_final.odb``
+with the remaining spares.
+
 Export stream
 -------------
 

@@ -186,7 +186,7 @@ gds-top-eco: $(ECO_TOP_DIR)/final.gds
 
 $(ECO_TOP_DIR)/merge.sha256: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port.lef $(TOP_DIR)/final.gds eco-always
 	$(call backend_stamp,$@,$(TOP_DIR)/6_final.def $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port.lef \
-	  flow/cnla_top/settings.tcl $(ECO_TOP_FLOW)/settings.tcl $(ECO_TOP_FLOW)/merge.tcl flow/lib/merge_gds.py)
+	  $(TOP_DIR)/6_final.v flow/cnla_top/settings.tcl $(ECO_TOP_FLOW)/settings.tcl $(ECO_TOP_FLOW)/merge.tcl flow/lib/merge_gds.py)
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merge.sha256
 	$(call backend_stage,cnla_top_$(ECO_NAME),merge,6_final)
@@ -331,3 +331,6 @@ equiv-patch-eco-fail: $(PORT_DIR)/6_final.v $(ECO_PORT_SYNTH_DIR)/netlist.v
 	@grep -E 'Verdict' $(ECO_RELEASE_EQUIV_DIR)/run.log \
 	  || { cat $(ECO_RELEASE_EQUIV_DIR)/run.log; echo "equiv-patch-eco-fail: the check gave no verdict"; exit 1; }
 	@echo "equiv-patch-eco-fail: the proof does not pass on release 1.2's netlist, as it must not"
+
+$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/6_final.v: $(ECO_TOP_DIR)/final.gds
+	@test -f $@

@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/synth/cnla_top/netlist.v"
-def = "build/cnla_top/final.def"
+def = "build/cnla_top_service_tag/final.def"
 gds = "build/cnla_top_service_tag/final.gds"
 
 [[mode]]

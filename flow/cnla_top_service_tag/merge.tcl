@@ -13,3 +13,9 @@ exec {*}$klayout -zz -rd def_file=$start_dir/6_final.def -rd out_file=$level_dir
   -rd abstract_cells=[list $tag_sram $sum_sram] -r flow/lib/merge_gds.py >@ stdout 2>@ stderr
 file copy -force $level_dir/6_final.gds $level_dir/final.gds
 puts "Stage: wrote $level_dir/final.gds from $start_dir/6_final.def and $partition_dir/final.gds"
+
+# Keep the top's DEF and netlist beside it, as the ECO's final layout, which
+# sign-off holds to release 1.2's
+file copy -force $start_dir/6_final.def $level_dir/final.def
+file copy -force $start_dir/6_final.v $level_dir/6_final.v
+puts "Stage: wrote $level_dir/final.def and 6_final.v, release 1.2's top unchanged"
