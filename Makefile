@@ -20,6 +20,7 @@ include mk/handoff.mk
 include mk/checks.mk
 include mk/growth.mk
 include mk/eco.mk
+include mk/eco_bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
