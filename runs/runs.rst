@@ -335,5 +335,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,628 (top cells); 1,902 (partition), sign-off
+   * - ``eco_service_tag_bench``
+     - both
+     - RTL simulation of the service-tag bench on the patched RTL and on release 1.2's, sign-off bench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run has a record of its own in this folder, under the run's name.
