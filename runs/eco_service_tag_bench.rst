@@ -125,7 +125,8 @@ those targets. Both passed::
     eco-bench-release: release 1.2 fails every positive case and passes every negative one
 
 On release 1.2 every positive case failed and every negative case passed. The
-tagged deskew run saw none of its eight joins and ended at the watchdog.
+tagged deskew run saw none of its eight joins and ended at the watchdog. A
+second ``make eco-bench`` took 28.6 s for the 12 runs.
 
 The sign-off's lock, design and bench checks passed on both service-tag
 configurations, and its bench, mutants and coverage on the top's::
@@ -171,11 +172,31 @@ A copy of the patched RTL whose service-tag test ignored byte 13 gave one
 failed case, ``ethertype_88a9`` with one join, so the negative checks are seen
 to fail.
 
+Four-state runs
+---------------
+
+``make sim-4state-eco`` passed with the patched bench (0 unknown in 1,349,083
+samples). The service-tag run in the four-state simulator passed all 33 cases
+on the patched RTL and failed the 16 positive ones on release 1.2, as in
+Verilator. With the four-state probes bound as well, it failed on the patched
+RTL with two unknowns::
+
+    ERROR: xcheck: cnla_tb.dut.u_port6.u_parser.q_frame_fields is 00001001111010111xxxxxxxx00 at 291.383 ns
+    ERROR: xcheck: cnla_tb.dut.u_port6.u_classify.d_class is xx0000 at 291.383 ns
+
+The frame is the first on port 6, 64 bytes behind 0x88A8 and 0x88A8. The set
+top bit of byte 16 selects the tagged IPv6 layout, whose opcode lies in beat
+2, and the frame ends in beat 1, so the opcode register still holds its
+start-up value at the end of the frame. ``header_ok`` is 0 and no event
+forms, so the unknown is in the probe's care term and not in an event. By the
+same layout selection, release 1.2 would show it for 0x8100 followed by
+0x88A8 as the first frame of a port. The probes were not changed, and the
+four-state target still runs ``+test=xcheck`` only.
+
 Not checked
 -----------
 
 * The sign-off's netlist runs (gatesim) of the new runs, and the partition's
   own mutant draw in ``u_port0``.
 * The existing runs with the patched bench on release 1.2's RTL.
-* The four-state run and the partition's unit bench, which still use the
-  release's files.
+* The partition's unit bench, which still uses the release's files.
