@@ -145,10 +145,10 @@ configurations, and its bench, mutants and coverage on the top's::
      - Service tag
    * - Partition's bench runs, simulation time
      - 9, 32.1 s
-     - 11, 26.1 s
+     - 11, 26.1 s and 27.9 s
    * - Top's bench runs, simulation time
      - 10, 39.3 s
-     - 12, 34.1 s (35.4 s in the mutant run)
+     - 12, 34.1 s and 40.1 s (35.4 s in the mutant run)
    * - Mutants over all modules (26 of 30 needed)
      - 30 of 30
      - 30 of 30
@@ -162,7 +162,14 @@ configurations, and its bench, mutants and coverage on the top's::
 Simulation times are those that the sign-off reports, and they move with
 the load on the machine. The release's were taken in its release run. The
 top's ten release runs took 30.6 s together in ``make sim`` on this
-machine. The draw over all modules took one mutant on the new tag test
+machine. The second sign-off bench run of the top was made while other jobs
+loaded the machine (load average 7.4), and passed with a note::
+
+    note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+
+The two new runs took 2.5 s of that, 2.0 s of it in the tagged deskew run.
+Under the same load that run took 2.8 s with its eight clock sets and 1.0 s
+with ``+clock_sets=3``, which the list does not use. The draw over all modules took one mutant on the new tag test
 (``customer_tag`` inverted in port 1), which the service-tag run catches, and
 lost one of the release's, a constant bit of the IPv4 protocol test in the
 parser. The mutant list names the service-tag run for 27 of the 48 caught
