@@ -575,7 +575,8 @@ def main():
         sys.exit(1)
     keep_layers = set(options.keep_layers.split()) if options.keep_layers else set()
     report_path = options.report or "/dev/null"
-    with open(report_path, "w" if options.step == "hold" else "a") as report:
+    # The splice plans again, with the hold step's report already written
+    with open(report_path if options.step == "hold" else "/dev/null", "w") as report:
         cut_lines, extended, routed = plan(design, widths, vias, cells, touched, keep_layers, options.reroute, report)
     print(f"eco: {len(cut_lines)} wiring lines cut, {len(routed)} nets routed whole, {len(extended)} nets joined by branches")
 
