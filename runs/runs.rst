@@ -344,5 +344,14 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``service_tag_eco``
+     - partition
+     - metal-only ECO on release 1.2's final layout to GDS, layer comparison, sign-off of both ECO configurations
+     - +43.2 (partition), sign-off; tag-test registers +495.8 to +352.6, flow
+     - 0
+     - +8.7 (partition), sign-off
+     - -
+     - 0
+     - 1,902 (partition), no cell added or removed
 
 Each run has a record of its own in this folder, under the run's name.

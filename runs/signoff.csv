@@ -14,6 +14,21 @@ cnla_port,setup_slack_ns,0.04323
 cnla_port,synth_cells,7666
 cnla_port,timed_endpoints,16148
 cnla_port,wire_length_um,52288.9
+cnla_port_service_tag,bench_core_cycles_per_event,2
+cnla_port_service_tag,bench_deskew_counts,2
+cnla_port_service_tag,cell_area_um2,1902.28
+cnla_port_service_tag,core_area_um2,3299.51
+cnla_port_service_tag,die_area_um2,3552.39
+cnla_port_service_tag,excepted_endpoints,352
+cnla_port_service_tag,exceptions,15
+cnla_port_service_tag,hold_slack_ns,0.00865
+cnla_port_service_tag,max_delays_ns,1.35
+cnla_port_service_tag,period_ns,0.8889
+cnla_port_service_tag,power_mw,1.29874
+cnla_port_service_tag,setup_slack_ns,0.04323
+cnla_port_service_tag,synth_cells,7688
+cnla_port_service_tag,timed_endpoints,16148
+cnla_port_service_tag,wire_length_um,52779.8
 cnla_top,bench_core_cycles_per_event,2
 cnla_top,bench_core_cycles_per_event_few_sets,2
 cnla_top,bench_core_cycles_per_event_one_way,2.00025

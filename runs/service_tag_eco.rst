@@ -1,0 +1,157 @@
+Service-tag ECO of the partition
+================================
+
+The change of release 1.3 starts from release 1.2's final partition
+database, which ``make`` rebuilds from that release's files byte for byte,
+and ends in ``build/cnla_port_service_tag``. Every figure here comes from the
+stages of ``make gds-port-eco`` and ``make eco-layers`` on commit 8fd3ae2
+and the sign-off runs named below, except the routing trials, which ran on
+earlier forms of the routing stage.
+
+Patch point
+-----------
+
+``make eco-trace`` evaluates every net of release 1.2's final netlist that
+is a function of bytes 12 and 13 alone, over all 65,536 values::
+
+    trace: 56 nets are functions of bytes 12 and 13 alone, 2 carry the test
+    trace: 52 registers depend on the test
+    trace:   u_parser.ce: 1
+    trace:   u_parser.destination_fold: 16
+    trace:   u_parser.format: 2
+    trace:   u_parser.header_ok: 1
+    trace:   u_parser.source_fold: 32
+    trace: root _05192_ (test) driven by _09651_ (AND3x1_ASAP7_75t_R/Y), 6 loads
+    PASS: 1 roots carry the test to 52 registers
+
+The second carrier is the complement, the output of an INVx1 on the root, so
+the root is the only patch point. The AND3x1's inputs are the products of
+byte 12's low nibble (0x1), its high nibble (0x8) and byte 13 (0x00). The
+high nibble is 0x8 in the service tag too, so the compare shares that product.
+
+Spares and the decision
+-----------------------
+
+The patch takes the four AND-capable gates (NAND2, NOR2, AOI22, OAI22) of
+islands 4, 5 and 6 and the INVx4 of island 5: 12 of the 32 AND-capable gates
+and 13 of the 104 spares. The merge stands in island 5, 11.4 um from the
+AND3x1. The spares carry the patch, so the change is metal-only, decided
+before any routing. ``make equiv-patch-eco`` proved the patched netlist equal
+to the patched RTL, with the resynthesis's stage hints (EQUIVALENT, exit 0),
+and ``make equiv-port-eco`` the resynthesized netlist. The same proof on
+release 1.2's netlist (``make equiv-patch-eco-fail``) does not pass: it ends
+with no answer (exit 2) after 5 min 20 s.
+
+Routing
+-------
+
+The patch touches 30 nets: 13 new nets between the spares, the AND3x1's new
+net, the three islands' tie nets, the 12 beat-register QN nets and the
+high-nibble net that gain a load, and the old root. Every other net is held
+as special wiring in a scratch session of its own. Four ways of routing the
+touched nets were tried, each judged by ``detailed_route -check_only`` on the
+spliced layout and by a comparison of its wiring with release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Method
+     - Layers with changed wiring
+     - Violations of the spliced layout
+   * - every touched net routed whole, M2 and M3
+     - M1 to M5 and V1 to V4: the 13 nets that gain a load lose their M4 and
+       M5 wires
+     - 0
+   * - nets that gain a load keep their wires, router's span M2 to M5
+     - M2 to M5 and V1 to V4: the new connections go up to M5
+     - not judged
+   * - branch net from the new pins to the parent's driver pin, M2 and M3
+     - V1, M2, V2, M3
+     - 21 (end-of-line, spacing and 3 shorts at the beat register's pins)
+   * - branch net to a pin drawn over the parent's longest M2 or M3 segment,
+       M2 and M3
+     - V1, M2, V2, M3
+     - 0, once branch runs along the landing segment are left out (27
+       overlaps and 2 same-net cut shorts before)
+
+The last method is the routing stage. The old root loses 5 wires on M2, M3,
+V1 and V2 to the AND3x1, and its V3 via, which the cut leaves as a dead end,
+is where the INVx4's branch lands. The router's session ends with 81
+violations between branches and their own landing segments, which are
+separate nets there; the spliced layout has none. The tool notes keep the
+router's lines of each trial.
+
+Layers
+------
+
+``make eco-layers`` compares the two GDS files, each layer merged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes in 1.2
+     - Added
+     - Removed
+     - State
+   * - M2
+     - 54,592
+     - 221
+     - 17
+     - changed
+   * - V1
+     - 423,088
+     - 36
+     - 23
+     - changed
+   * - V2
+     - 51,755
+     - 423
+     - 18
+     - changed
+   * - M3
+     - 27,229
+     - 208
+     - 4
+     - changed
+   * - M1, V3, M4, V4, M5 and every base layer
+     - 
+     - 0
+     - 0
+     - unchanged
+
+The masks to renew are V1, M2, V2 and M3. The sign-off's frozen check also
+counts the new V1 vias' M1 enclosures as changes on M1 (26 of them in the
+first whole run), although they lie inside cell pins and leave the merged M1
+as it was, so the configuration holds V3, M4, V4 and M5.
+
+Timing
+------
+
+The 52 tag-test registers, timed by the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - worst setup slack at SS
+     - +495.8 ps
+     - +352.6 ps
+   * - worst hold slack at FF
+     - +53.0 ps
+     - +53.0 ps
+
+The worst path still ends at ``source_fold[27]``, now through the compare,
+and the rest of the partition is as in release 1.2. The first whole sign-off
+of the partition's ECO configuration gave setup +43.2 ps and hold +8.7 ps,
+release 1.2's figures, with 23 checks passed. It failed the bench, gatesim,
+coverage and mutants on release 1.2's bench, whose ``config`` run sends a
+bare 0x88A8 as a header fault and then sees an event (the bench patch now
+puts a second tag behind it), the frozen layer M1 (above) and the record,
+which had no row. The first whole run of the top's ECO configuration failed
+frozen (its start was its final DEF itself, so the top now keeps a copy of
+release 1.2's DEF as its own) and levels, besides the same bench checks, and
+passed slack, IR drop, DRC and LVS with the changed partition inside.
