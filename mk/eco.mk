@@ -186,7 +186,8 @@ gds-top-eco: $(ECO_TOP_DIR)/final.gds
 
 $(ECO_TOP_DIR)/merge.sha256: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port.lef $(TOP_DIR)/final.gds eco-always
 	$(call backend_stamp,$@,$(TOP_DIR)/6_final.def $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port.lef \
-	  $(TOP_DIR)/6_final.v flow/cnla_top/settings.tcl $(ECO_TOP_FLOW)/settings.tcl $(ECO_TOP_FLOW)/merge.tcl flow/lib/merge_gds.py)
+	  $(TOP_DIR)/6_final.v flow/cnla_top/settings.tcl $(ECO_TOP_FLOW)/settings.tcl $(ECO_TOP_FLOW)/merge.tcl flow/lib/merge_gds.py \
+	  $(sort $(wildcard flow/lib/*.tcl)))
 
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merge.sha256
 	$(call backend_stage,cnla_top_$(ECO_NAME),merge,6_final)
@@ -333,4 +334,7 @@ equiv-patch-eco-fail: $(PORT_DIR)/6_final.v $(ECO_PORT_SYNTH_DIR)/netlist.v
 	@echo "equiv-patch-eco-fail: the proof does not pass on release 1.2's netlist, as it must not"
 
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/6_final.v: $(ECO_TOP_DIR)/final.gds
+	@test -f $@
+
+$(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/final.gds
 	@test -f $@

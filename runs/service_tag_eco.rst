@@ -155,3 +155,22 @@ which had no row. The first whole run of the top's ECO configuration failed
 frozen (its start was its final DEF itself, so the top now keeps a copy of
 release 1.2's DEF as its own) and levels, besides the same bench checks, and
 passed slack, IR drop, DRC and LVS with the changed partition inside.
+
+Sign-off
+--------
+
+With the bench patch in the design lists and M1 off the held layers, the
+partition's configuration gave, in a whole run with ``--record``::
+
+    PASS  frozen       9 of 9 items passed, 36 s
+    PASS  slack        36 of 36 items passed, 40 s
+    PASS  equiv        5 of 5 items passed, 56 s
+    PASS  bench        16 of 16 items passed, 584 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS cnla_port_service_tag: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Its frozen figures are 0 cells added, removed, resized or moved and 30 nets
+rerouted, the patch's own. Against release 1.2's row of ``runs/signoff.csv``
+the wire length rose from 52,288.9 um to 52,779.8 um and the power from
+1.2984 mW to 1.2987 mW; setup (+43.2 ps), hold (+8.7 ps) and cell area
+(1,902.3 um²) are unchanged.
