@@ -616,6 +616,28 @@ simulator (``make unit-top``).
   granted with the FIFO full (finding SC7).
 
 
+Service-tag bench
+-----------------
+
+Release 1.3's bench is release 1.2's with ``eco/service_tag/tb.patch``
+applied, which ``make eco-sources`` does on a copy. The patch brings the
+reference model and the frame builder to the service-tag rule and adds two
+runs to both service-tag designs: ``+test=service_tag +seed=11``, with 16
+positive and 17 negative cases, and a deskew run whose packet carries a
+service tag (``+test=deskew +seed=12 +service_tag``, on three clock sets at
+the top). Each case judges the records of its own flows and prints its
+verdict. ``make eco-bench`` requires every case to pass on the patched RTL,
+and ``make eco-bench-release`` requires exactly the positive cases and the
+tagged deskew run to fail on release 1.2's RTL (run record Service-tag
+bench, which lists the cases). The builder's double-tag header fault of
+release 1.2 wrote a bare 0x88A8, which is a valid tag in release 1.3, so the
+patch puts a second tag behind it. The partition's unit bench is release
+1.2's and still expects 0x88A8 to give no event, so it runs on release 1.2's
+RTL only. The four-state run of the service-tag run, with the probes bound,
+reads port 6's opcode register as unknown after a 64-byte frame behind two
+tags, which forms no event; no target runs that combination.
+
+
 Scan shift
 ----------
 
