@@ -174,3 +174,20 @@ rerouted, the patch's own. Against release 1.2's row of ``runs/signoff.csv``
 the wire length rose from 52,288.9 um to 52,779.8 um and the power from
 1.2984 mW to 1.2987 mW; setup (+43.2 ps), hold (+8.7 ps) and cell area
 (1,902.3 um²) are unchanged.
+
+The top's configuration, with the ECO top's DEF written by the layout tool
+and the partition's report of that run, gave in a whole run with
+``--record``::
+
+    PASS  frozen       7 of 7 items passed, 199 s
+    PASS  slack        42 of 42 items passed, 178 s
+    PASS  power        11 of 11 items passed, 619 s
+    PASS  drc          3 of 3 items passed, 1088 s
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS cnla_top_service_tag: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its recorded figures equal release 1.2's top row but for power, 93.95 mW
+against 93.91 mW, with the workload's service-tag bench: setup +9.9 ps, hold
++10.0 ps, 28,904 cells synthesized. An earlier top run failed power and IR
+drop, because it started while the partition's run was still writing the
+report that both read; the runs are now made one after the other.

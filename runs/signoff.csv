@@ -46,3 +46,20 @@ cnla_top,setup_slack_ns,0.009937
 cnla_top,synth_cells,28904
 cnla_top,timed_endpoints,49065
 cnla_top,wire_length_um,828218
+cnla_top_service_tag,bench_core_cycles_per_event,2
+cnla_top_service_tag,bench_core_cycles_per_event_few_sets,2
+cnla_top_service_tag,bench_core_cycles_per_event_one_way,2.00025
+cnla_top_service_tag,bench_deskew_counts,2
+cnla_top_service_tag,cell_area_um2,7627.85
+cnla_top_service_tag,core_area_um2,83770.8
+cnla_top_service_tag,die_area_um2,85025.9
+cnla_top_service_tag,excepted_endpoints,456
+cnla_top_service_tag,exceptions,9
+cnla_top_service_tag,hold_slack_ns,0.010035
+cnla_top_service_tag,max_delays_ns,1.05
+cnla_top_service_tag,period_ns,0.8889
+cnla_top_service_tag,power_mw,93.9534
+cnla_top_service_tag,setup_slack_ns,0.009937
+cnla_top_service_tag,synth_cells,28904
+cnla_top_service_tag,timed_endpoints,49065
+cnla_top_service_tag,wire_length_um,828218
