@@ -187,7 +187,25 @@ and the partition's report of that run, gave in a whole run with
     SIGNOFF PASS cnla_top_service_tag: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Its recorded figures equal release 1.2's top row but for power, 93.95 mW
-against 93.91 mW, with the workload's service-tag bench: setup +9.9 ps, hold
+against 93.91 mW, since each copy counts the changed partition's power: setup +9.9 ps, hold
 +10.0 ps, 28,904 cells synthesized. An earlier top run failed power and IR
 drop, because it started while the partition's run was still writing the
 report that both read; the runs are now made one after the other.
+
+Project checks
+--------------
+
+On those two runs' outputs, ``make checks-eco`` passed every target check:
+flat timing of both levels in both modes at SS, TT and FF (functional setup
++9.9 ps at SS, hold +8.6 ps at FF in both modes), ``core_clk`` 509.4 ps of
+insertion and 45.9 ps of skew, ``rx_clkN`` at most 253.0 ps and 13.5 ps, the
+partition's views against flat timing at every corner, and the spare check
+with the used list (10 passed). ``make checks-spares-eco-fail`` saw that
+check fail when the list lacks ``spare_6_nand2``. ``make scan-sim-eco``
+shifted 4 of 4 chains of the changed partition and 36 of 36 of the top
+around it, and ``make sim-4state-eco`` ended with 563 probes and 0 unknown.
+``make views-eco`` and ``make views-check-eco`` wrote release 1.3's views and
+found them consistent (24 and 27 checks passed).
+
+Not run yet: the release run of 1.3 from a fresh clone, which builds both
+releases from empty and signs off all four configurations in one piece.

@@ -21,6 +21,17 @@ passed (run record `release_1_2`). Release 1.2 adds spare cells and decap
 cells to both levels of release 1.1 (commit bd9db30), whose function, outline
 and pins it keeps.
 
+**Release 1.3 in progress: the service-tag change.** The parser of release
+1.3 also takes an 802.1ad service tag (0x88A8) as one tag. It is made as a
+metal-only ECO of release 1.2's final partition with 13 of its spare cells,
+and only the masks V1, M2, V2 and M3 change (run record `service_tag_eco`).
+Both ECO configurations, `cnla_port_service_tag` and `cnla_top_service_tag`,
+gave SIGNOFF PASS in whole runs on the working build, and the service-tag
+cases pass on the patched RTL and fail on release 1.2's (run record
+`eco_service_tag_bench`). The release run of 1.3, `make signoff` with the
+release bars from a fresh clone, has not been made yet, so release 1.2
+remains the signed-off release.
+
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
 takes no event slot. The outline is derived in the specification, section
@@ -161,13 +172,17 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make flow-port`, `make gds-port` | the partition through placement, then to a routed database and GDS |
 | `make flow-top`, `make gds-top` | the top through placement, then to a routed database and GDS |
 | `make equiv-port`, `make equiv-top` | proofs of each level's synthesized netlist against its RTL |
-| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, and release 1.3's in `build/handoff/release_1_3` |
 | `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels and the spare islands included |
 | `make checks-spares-fail` | the spare check on changed copies of the partition's final DEF and netlist, each of which must fail it |
 | `make cell-growth` | each level's placed cells by class at every stage from synthesis, in `build/checks` |
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
-| `make signoff` | both levels to GDS, a whole sign-off run of each (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
+| `make signoff` | both levels to GDS and the service-tag ECO, a whole sign-off run of all four configurations (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks of both releases, the hand-off views, the scan shift, the four-state runs and the long scrub runs |
+| `make gds-port-eco`, `make gds-top-eco` | the service-tag ECO on release 1.2's final partition, and the top's GDS with the changed partition |
+| `make eco-layers`, `make equiv-patch-eco` | the layer-by-layer comparison of the ECO's GDS with release 1.2's, and the proof of the patched netlist before routing |
+| `make eco-bench`, `make eco-bench-release` | the service-tag bench on the patched RTL, and on release 1.2's, where its positive cases must fail |
+| `make checks-eco`, `make scan-sim-eco`, `make sim-4state-eco` | the project's checks, scan shift and four-state run on the ECO's layouts and sources |
 | `make bumps` | the bump feed points of the final top, written into the sign-off configuration |
 | `make pictures` | the README's picture, scaled from the flow's own |
 
@@ -179,6 +194,7 @@ Each stage is redone only when the content of its inputs changes, so one
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
+| `eco/` | the service-tag change as patches of the RTL and the bench, applied to a copy |
 | `tb/`, `tests/` | the top-level testbench and its reference model, unit benches |
 | `model/` | Murphi models of the flow-table rules |
 | `constraints/` | SDC of each level in functional and scan mode |
