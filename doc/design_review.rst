@@ -32,8 +32,9 @@ tests without a result.
 
 E1 to E5 come from the review of the service-tag ECO of the partition for
 release 1.3 (interface, section Headers). Their fixes are in the ECO's flow and
-sign-off configurations. The ECO has no run record yet, so these rows name
-their checks without a result.
+sign-off configurations, and the run record Service-tag ECO of the
+partition gives the results of their checks. The check that E3 names, one
+``make signoff`` run of all four configurations, has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +582,11 @@ their checks without a result.
        the changed layers there (M2, V1) fails the check on the first
        rerouted net.
      - medium
-     - ``layers`` names the layers left alone (M1, V3, M4, V4 and M5). The
+     - ``layers`` names the layers left alone (V3, M4, V4 and M5). M1 is
+       not among them, because the check counts the new V1 vias' M1
+       enclosures, although the merged M1 of the GDS is unchanged. The
        changed layers are a figure of their own, from a comparison of the
-       two layouts layer by layer (``make eco-layers``).
+       two layouts layer by layer (``make eco-layers``: V1, M2, V2 and M3).
      - The frozen check of the ECO's sign-off. The layer comparison in the
        ECO's run record.
    * - E5
