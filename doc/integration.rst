@@ -664,7 +664,14 @@ partition views from the changed layout, and ``cnla_port.spares.tsv`` has a
 ``use`` column, ``service_tag`` for the 13 used cells and ``spare`` for the
 others. Its ``cnla_top`` folder holds the top's merged GDS with the changed
 partition, and release 1.2's other top views, which the change leaves as they
-were. ``make views-check`` checks both releases.
+were. ``make views`` checks both releases at its end (``make views-check``
+and ``make views-check-eco``).
+
+The changed partition keeps release 1.2's sign-off slack, setup +43.2 ps
+and hold +8.7 ps, and the top's is +9.9 ps and +10.0 ps as before. The
+compare lengthens the paths into the 52 registers that the tag test selects
+for, whose worst setup slack at SS falls from +495.8 ps to +352.6 ps (the
+flow's own extraction, run record Service-tag ECO).
 
 ``make`` rebuilds release 1.2's final partition database from the release's
 files and then the change on it (``make gds-port-eco``), so the changed
