@@ -93,9 +93,13 @@ signoff: gds-port views-port gds-top eco-sources synth-port-eco gds-port-eco vie
 bumps: gds-top
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def signoff/cnla_top.bumps.toml
 
-# Scale the routed top's picture down for the README
+# Scale the routed top's picture down for the README,
 IMAGE_CONVERT ?= /usr/bin/convert
 
+# and draw the service-tag ECO's new wires over the partition for the integration notes
 .PHONY: pictures
-pictures: $(TOP_DIR)/6_final.png
+pictures: $(TOP_DIR)/6_final.png $(PORT_DIR)/final.gds $(BUILD)/cnla_port_service_tag/final.gds scripts/eco_picture.py
 	$(IMAGE_CONVERT) $(TOP_DIR)/6_final.png -resize 640x640 -colors 64 -strip doc/pictures/cnla_top_routed.png
+	$(PYTHON_EXE) scripts/eco_picture.py --start $(PORT_DIR)/final.gds --final $(BUILD)/cnla_port_service_tag/final.gds \
+	  --out $(BUILD)/cnla_port_service_tag/eco_wires.png --width 640
+	$(IMAGE_CONVERT) $(BUILD)/cnla_port_service_tag/eco_wires.png -colors 64 -strip doc/pictures/cnla_port_service_tag_wires.png

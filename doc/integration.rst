@@ -649,6 +649,13 @@ partition GDS files, layer by layer (run record Service-tag ECO):
    * - all base layers (well, fin, gate, active, select, LIG, LISD, V0, thresholds)
      - unchanged
 
+.. figure:: pictures/cnla_port_service_tag_wires.png
+   :width: 480
+
+   The changed partition's metal, with the new M2 wires in red and M3 wires in
+   yellow between the beat register's bits 96 to 111 and the spare islands 4,
+   5 and 6 (``make pictures``).
+
 The partition's pins, pin shapes, outline, LEF abstract and clock trees are
 those of release 1.2, so the top's floorplan, routing and power grid need no
 change. The partition's Liberty views are written again from the changed
