@@ -207,5 +207,11 @@ around it, and ``make sim-4state-eco`` ended with 563 probes and 0 unknown.
 ``make views-eco`` and ``make views-check-eco`` wrote release 1.3's views and
 found them consistent (24 and 27 checks passed).
 
+From a fresh clone of commit 5efb0be with an empty ``build/``, ``make
+gds-port-eco eco-layers`` rebuilt release 1.2's partition and the change in
+about ten minutes, and release 1.2's final DEF, the ECO's final DEF, netlist
+and used-spare list and the layer table came out byte for byte as in the
+working build.
+
 Not run yet: the release run of 1.3 from a fresh clone, which builds both
 releases from empty and signs off all four configurations in one piece.
