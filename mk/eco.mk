@@ -192,6 +192,23 @@ $(ECO_TOP_DIR)/merge.sha256: $(ECO_PORT_DIR)/final.gds $(ECO_PORT_DIR)/cnla_port
 $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/merge.sha256
 	$(call backend_stage,cnla_top_$(ECO_NAME),merge,6_final)
 
+# The top's timing views around the changed partition, one corner a session.
+# Release 1.2's abstract serves, since the partition's abstract is unchanged.
+ECO_TOP_VIEWS = $(foreach corner,SS TT FF,$(ECO_TOP_DIR)/cnla_top_$(corner).lib)
+
+.PHONY: views-top-eco
+views-top-eco: $(ECO_TOP_VIEWS)
+
+.PRECIOUS: $(ECO_TOP_DIR)/views_%.sha256
+
+$(ECO_TOP_DIR)/views_%.sha256: $(ECO_TOP_DIR)/final.gds $(ECO_PORT_VIEWS) eco-always
+	$(call flow_stamp,$@,$(ECO_TOP_DIR)/6_final.def $(ECO_PORT_VIEWS) constraints/cnla_top.model.sdc constraints/cnla_top.func.sdc \
+	  $(SDC_COMMON) flow/cnla_top/settings.tcl $(ECO_TOP_FLOW)/settings.tcl $(ECO_TOP_FLOW)/views.tcl \
+	  flow/lib/clock.tcl flow/lib/views.tcl)
+
+$(ECO_TOP_DIR)/cnla_top_%.lib: $(ECO_TOP_DIR)/views_%.sha256
+	$(call flow_stage,cnla_top_$(ECO_NAME),views,views_$*,$(TOP_NETLIST),VIEW_CORNER=$*)
+
 # The project's target checks on the ECO's sign-off outputs: both levels'
 # areas, clock trees and Gray buses, flat timing in both modes, the
 # partition's views against flat timing, and the spare check with the used list
@@ -275,7 +292,7 @@ $(HANDOFF_WORK)/$(ECO_LEVEL).scan_chains.txt: $(ECO_PORT_DIR)/final.gds scripts/
 ECO_HANDOFF_INPUTS = $(ECO_PORT_DIR)/final.gds $(ECO_PORT_VIEWS) $(ECO_PORT_DIR)/6_final.v $(ECO_PORT_DIR)/spares.tsv \
   $(HANDOFF_WORK)/$(ECO_LEVEL).spef $(HANDOFF_WORK)/$(ECO_LEVEL).clock_latency.txt $(HANDOFF_WORK)/$(ECO_LEVEL).scan_chains.txt \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(ECO_LEVEL)/cnla_port.$(mode).written.sdc) \
-  $(ECO_TOP_DIR)/final.gds flow/handoff/README_1_3.txt flow/handoff/README.txt
+  $(ECO_TOP_DIR)/final.gds $(ECO_TOP_VIEWS) flow/handoff/README_1_3.txt flow/handoff/README.txt
 
 # Gather release 1.3 beside release 1.2's folders, which views writes first
 .PHONY: views-eco views-check-eco
@@ -294,6 +311,7 @@ views-eco: $(ECO_HANDOFF_INPUTS)
 	@cp $(foreach mode,$(HANDOFF_MODES),constraints/cnla_port.$(mode).sdc) $(HANDOFF_SDC) $(ECO_HANDOFF_DIR)/cnla_port/constraints/
 	@cp -r $(HANDOFF_DIR)/cnla_top $(ECO_HANDOFF_DIR)/cnla_top
 	@cp $(ECO_TOP_DIR)/final.gds $(ECO_HANDOFF_DIR)/cnla_top/cnla_top.gds
+	@cp $(ECO_TOP_VIEWS) $(ECO_HANDOFF_DIR)/cnla_top/
 	@{ cat flow/handoff/README_1_3.txt; echo; cat flow/handoff/README.txt; echo; \
 	  echo "Built from commit $$(git describe --always --dirty 2>/dev/null || echo unknown) of the repository."; \
 	  } > $(ECO_HANDOFF_DIR)/README.txt
