@@ -353,5 +353,14 @@ means that the stage does not give the figure.
      - -
      - 0
      - 1,902 (partition), no cell added or removed
+   * - ``release_1_3``
+     - both
+     - fresh clone of commit 2439d5b: both releases to GDS, sign-off of all four configurations with the release bars, project checks of both
+     - +9.9 (top), +43.2 (partition), sign-off, both releases
+     - 0
+     - +10.0 (top), +8.7 (partition), sign-off, both releases
+     - 0
+     - 0
+     - 7,628 (top cells); 1,902 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.
