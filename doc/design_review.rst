@@ -34,7 +34,8 @@ E1 to E5 come from the review of the service-tag ECO of the partition for
 release 1.3 (interface, section Headers). Their fixes are in the ECO's flow and
 sign-off configurations, and the run record Service-tag ECO of the
 partition gives the results of their checks. The check that E3 names, one
-``make signoff`` run of all four configurations, has not been made yet.
+``make signoff`` run of all four configurations, is release 1.3's release
+run, in which all four gave SIGNOFF PASS (run record Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +577,8 @@ partition gives the results of their checks. The check that E3 names, one
        top's configuration uses a design list with the patched partition RTL
        and bench, and points its ``cnla_port`` macro at the ECO's views and
        report.
-     - All four configurations signed off in one ``make signoff`` run.
+     - All four configurations signed off in one ``make signoff`` run,
+       release 1.3's release run.
    * - E4
      - The ``layers`` key of ``[frozen]`` names the layers that stay. Listing
        the changed layers there (M2, V1) fails the check on the first

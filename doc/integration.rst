@@ -661,7 +661,12 @@ those of release 1.2, so the top's floorplan, routing and power grid need no
 change. The partition's Liberty views are written again from the changed
 layout. At SS, 55 of their arcs differ from release 1.2's by more than
 0.5 ps, all of them setup and hold arcs of ``mac_tdata`` bits whose routes
-pass beside the new wires, by 9.1 ps at most (``mac_tdata[227]``). Of the partition's
+pass beside the new wires, by 9.1 ps at most (``mac_tdata[227]``). The
+top's Liberty views are written again around the changed partition's, so
+that the setup arcs of ``macN_tdata`` at the top's ports follow them, by up
+to 9.1 ps at SS, while their hold arcs ease by up to 8.3 ps or tighten by
+0.2 ps at most. The partition's clock-tree arcs move by 0.14 ps at most, so
+the top's clock latencies and its abstract stay release 1.2's. Of the partition's
 104 spare cells, 91 remain, with their inputs tied low as before, and islands
 0 to 3 and 7 keep all their cells.
 
@@ -670,8 +675,9 @@ beside release 1.2's folders. Its ``cnla_port`` folder holds the full set of
 partition views from the changed layout, and ``cnla_port.spares.tsv`` has a
 ``use`` column, ``service_tag`` for the 13 used cells and ``spare`` for the
 others. Its ``cnla_top`` folder holds the top's merged GDS with the changed
-partition, and release 1.2's other top views, which the change leaves as they
-were. ``make views`` checks both releases at its end (``make views-check``
+partition, the top's Liberty views at SS, TT and FF written around the
+changed partition, and release 1.2's other top views, which the change leaves
+as they were. ``make views`` checks both releases at its end (``make views-check``
 and ``make views-check-eco``).
 
 The changed partition keeps release 1.2's sign-off slack, setup +43.2 ps

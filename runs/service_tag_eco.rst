@@ -172,7 +172,7 @@ partition's configuration gave, in a whole run with ``--record``::
 Its frozen figures are 0 cells added, removed, resized or moved and 30 nets
 rerouted, the patch's own. Against release 1.2's row of ``runs/signoff.csv``
 the wire length rose from 52,288.9 um to 52,779.8 um and the power from
-1.2984 mW to 1.2987 mW; setup (+43.2 ps), hold (+8.7 ps) and cell area
+1.2928 mW to 1.2987 mW; setup (+43.2 ps), hold (+8.7 ps) and cell area
 (1,902.3 um²) are unchanged.
 
 The top's configuration, with the ECO top's DEF written by the layout tool
@@ -213,5 +213,6 @@ about ten minutes, and release 1.2's final DEF, the ECO's final DEF, netlist
 and used-spare list and the layer table came out byte for byte as in the
 working build.
 
-Not run yet: the release run of 1.3 from a fresh clone, which builds both
-releases from empty and signs off all four configurations in one piece.
+The release run of 1.3 then built both releases from a fresh clone with an
+empty ``build/`` and signed off all four configurations in one piece, with
+the figures above (run record Release 1.3).

@@ -12,25 +12,21 @@ and a 512-bit feed-through bus of the neighbouring block.
 ![The routed top: four partitions on each long edge, the SRAM band across the
 spine](doc/pictures/cnla_top_routed.png)
 
-**Status: signed off, release 1.2 (commit 89c28af).** `make signoff
+**Status: signed off, release 1.3 (commit 2439d5b).** `make signoff
 SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone of that commit
-with an empty `build/`. Both levels gave SIGNOFF PASS with the release bars,
-and every project check, the spare check among them, the hand-off views and
-their checks, the scan shift, the four-state run and the long scrub runs
-passed (run record `release_1_2`). Release 1.2 adds spare cells and decap
-cells to both levels of release 1.1 (commit bd9db30), whose function, outline
-and pins it keeps.
+with an empty `build/`. It built release 1.2 and the service-tag change on it,
+and all four configurations gave SIGNOFF PASS with the release bars:
+`cnla_port` and `cnla_top` of release 1.2, and `cnla_port_service_tag` and
+`cnla_top_service_tag` of release 1.3. Every project check of both releases,
+the hand-off views of both and their checks, the scan shifts, the four-state
+runs and the long scrub runs passed (run record `release_1_3`).
 
-**Release 1.3 in progress: the service-tag change.** The parser of release
-1.3 also takes an 802.1ad service tag (0x88A8) as one tag. It is made as a
-metal-only ECO of release 1.2's final partition with 13 of its spare cells,
-and only the masks V1, M2, V2 and M3 change (run record `service_tag_eco`).
-Both ECO configurations, `cnla_port_service_tag` and `cnla_top_service_tag`,
-gave SIGNOFF PASS in whole runs on the working build, and the service-tag
-cases pass on the patched RTL and fail on release 1.2's (run record
-`eco_service_tag_bench`). The release run of 1.3, `make signoff` with the
-release bars from a fresh clone, has not been made yet, so release 1.2
-remains the signed-off release.
+Release 1.3 changes the parser so that it also takes an 802.1ad service tag
+(0x88A8) as one tag. The change is a metal-only ECO of release 1.2's final
+partition with 13 of its spare cells, and only the masks V1, M2, V2 and M3
+change (run record `service_tag_eco`). Release 1.2 (commit 89c28af) added
+spare and decap cells to release 1.1 (commit bd9db30) and stays buildable and
+signed off from the same checkout.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -39,41 +35,44 @@ Floorplan.
 
 ## Targets
 
-Figures come from the release run of release 1.2 (run record `release_1_2`):
-its sign-off run of each level with the release bars, whose main figures match
-`runs/signoff.csv`, and the project's checks. Slack is at SS, 0.63 V, 100 C
+Figures come from the release run of release 1.3 (run record `release_1_3`):
+its sign-off runs of release 1.2's two configurations and release 1.3's two
+with the release bars, whose main figures match `runs/signoff.csv`, and the
+project's checks of both releases. Where release 1.3 gives another figure than
+release 1.2, it follows in parentheses. Slack is at SS, 0.63 V, 100 C
 with 5% derates and the specification's uncertainty, and hold is the worst of
 SS and FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, top | 0.8889 ns | +9.9 ps | release_1_2 |
-| Setup, partition | 0.8889 / 1.2798 ns | +43.2 ps | release_1_2 |
-| Hold, top / partition | slack >= 0 | +10.0 ps / +8.7 ps | release_1_2 |
-| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.9 ps at SS, hold +8.6 ps at FF in both modes | release_1_2 |
-| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_2 |
-| Deskew of one packet on eight ports | 3 counts at most | 2, the worst of 18 runs on the RTL and the synthesized and routed netlists of both levels, 8 clock sets each | release_1_2 |
-| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized, 10,189 placed (104 spares) | release_1_2 |
-| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,960 placed (585 spares) | release_1_2 |
-| Whole design, placed | about 193,000 cells | 140,472 by sign-off's count (8 x 10,189 + 58,960); 155,634 standard cells with taps, fillers and decap cells aside | release_1_2 |
-| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | release_1_2 |
-| Utilisation | 58% partition, 46% top, within a point | 58.2%, 46.3%, spares counted and decap cells not | release_1_2 |
+| `core_clk` setup, top | 0.8889 ns | +9.9 ps | release_1_3 |
+| Setup, partition | 0.8889 / 1.2798 ns | +43.2 ps | release_1_3 |
+| Hold, top / partition | slack >= 0 | +10.0 ps / +8.7 ps | release_1_3 |
+| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.9 ps at SS, hold +8.6 ps at FF in both modes | release_1_3 |
+| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_3 |
+| Deskew of one packet on eight ports | 3 counts at most | 2 in the sign-off bench of every configuration, on the RTL and the synthesized and final netlists, also with a service-tagged packet | release_1_3 |
+| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized (7,688 patched), 10,189 placed (104 spares, 13 of them used in 1.3) | release_1_3 |
+| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,960 placed (585 spares) | release_1_3 |
+| Whole design, placed | about 193,000 cells | 140,472 by sign-off's count (8 x 10,189 + 58,960); 155,634 standard cells with taps, fillers and decap cells aside | release_1_3 |
+| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | release_1_3 |
+| Utilisation | 58% partition, 46% top, within a point | 58.2%, 46.3%, spares counted and decap cells not | release_1_3 |
 | Channels between partitions | 12 um at most | 9.94 um | release_1_2 |
-| Insertion delay | 350 ps partition, 595 ps `core_clk` | 253.0 ps `rx_clkN` from the top's port (worst of eight); 509.4 ps `core_clk` from the top's port, both at SS | release_1_2 |
-| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.4 ps `rx_clkN`; 45.9 ps `core_clk` over both levels, both at SS | release_1_2 |
-| Port registers near the mean clock arrival | 5% of the period (sign-off) | 21.4 ps `core_clk` at SS | release_1_2 |
-| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_2 |
-| SLVT share | 32% of cells at most | 0.0% partition, 9.3% top, 4.1% whole | release_1_2 |
-| Static IR drop | 1% partition, 2% top | 0.12% partition, 1.58% top (SRAMs at about 3.2 mW each, an estimate) | release_1_2 |
-| Gray bus delay and skew | 800 ps, 150 ps | time count 193.8 ps / 43.9 ps at SS, worst partition | release_1_2 |
-| Time count spread | 250 ps | 49.6 ps | release_1_2 |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_2 |
-| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_2 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_2 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_2 |
-| Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.02%), 15.96 um; 45 islands, 585 cells (0.99%), 28.89 um; the spare check passes | release_1_2 |
-| Decoupling | 6.9 pF partition, 88 pF top (derived in the specification) | 6.9 pF in 2,121 cells, 88.0 pF in 21,691 cells; dynamic drop is not judged | release_1_2 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars, from a fresh clone of commit 89c28af | release_1_2 |
+| Insertion delay | 350 ps partition, 595 ps `core_clk` | 253.0 ps (253.1) `rx_clkN` from the top's port (worst of eight); 509.4 ps `core_clk` from the top's port, both at SS | release_1_3 |
+| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.4 ps (13.5) `rx_clkN`; 45.9 ps `core_clk` over both levels, both at SS | release_1_3 |
+| Port registers near the mean clock arrival | 5% of the period (sign-off) | 21.4 ps `core_clk` at SS | release_1_3 |
+| Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_3 |
+| SLVT share | 32% of cells at most | 0.0% partition, 9.3% top, 4.1% whole | release_1_3 |
+| Static IR drop | 1% partition, 2% top | 0.12% partition, 1.58% top (SRAMs at about 3.2 mW each, an estimate) | release_1_3 |
+| Gray bus delay and skew | 800 ps, 150 ps | time count 193.8 ps / 43.9 ps at SS, worst partition | release_1_3 |
+| Time count spread | 250 ps | 49.6 ps | release_1_3 |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_3 |
+| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_3 |
+| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_3 |
+| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_3 |
+| Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.02%), 15.96 um; 45 islands, 585 cells (0.99%), 28.89 um; the spare check passes (in 1.3 with its list of 13 used spares) | release_1_3 |
+| Decoupling | 6.9 pF partition, 88 pF top (derived in the specification) | 6.9 pF in 2,121 cells, 88.0 pF in 21,691 cells; dynamic drop is not judged | release_1_3 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels of both releases with the release bars, from a fresh clone of commit 2439d5b | release_1_3 |
+| Service-tag change (release 1.3) | metal-only, no cell added or removed | 0 cells added, removed or moved, 13 spares used, 30 nets rerouted; masks V1, M2, V2 and M3 change | release_1_3 |
 
 The first estimate of 193,000 placed cells was corrected to the design as
 built (the specification's table of levels), not
@@ -82,6 +81,55 @@ largest buffer depth that the specification accepts (16), and the top's own
 logic is above its estimate. Neither was padded or cut.
 
 ## Release
+
+Release 1.3 is commit 2439d5b. `make signoff SIGNOFF_RUN_ARGS=--release` ran
+once in one piece from a fresh clone with an empty `build/`, in 3 hours 30
+minutes. It built release 1.2's two levels to GDS, made the service-tag change
+on release 1.2's final partition, merged the changed partition into the top's
+GDS, ran sign-off with the release bars on all four configurations, and then
+the project's checks of both releases, the hand-off views of both and their
+checks, the scan shifts, the four-state runs, the long scrub runs and the
+proof of the patched netlist. Every one of them passed (run record
+`release_1_3`).
+
+What 1.3 changes over 1.2:
+
+- The parser takes a frame whose Ethertype at bytes 12 and 13 is 0x88A8 (an
+  802.1ad service tag) as it takes one with 0x8100, for data frames, CNPs and
+  configuration frames (interface, section Headers). Two tags in a row and
+  any other tag Ethertype still give no event. Release 1.2 gave no event for
+  a service-tagged frame.
+- The change is a metal-only ECO of release 1.2's final partition. It ORs a
+  0x88A8 compare into the one root of the tag test with 12 AND-capable spare
+  gates of islands 4, 5 and 6 and island 5's INVx4, and reroutes 30 nets on M2
+  and M3. No cell is added, removed or moved, and the masks to renew are V1,
+  M2, V2 and M3 (run record `service_tag_eco`). The top's own layout, netlist
+  and clock tree are release 1.2's.
+- The model and the testbench carry the service-tag cases as a patch in
+  `eco/service_tag/`, with a deskew run whose packet carries a service tag.
+  Their positive cases pass on the patched RTL and fail on release 1.2's (run
+  record `eco_service_tag_bench`).
+- `make views` also writes release 1.3's views into
+  `build/handoff/release_1_3`, with the used spares marked in the partition's
+  spare list.
+
+Signed off: `cnla_port_service_tag` and `cnla_top_service_tag`, each SIGNOFF
+PASS with the release bars, and release 1.2's `cnla_port` and `cnla_top` again
+from the same checkout. Sign-off's frozen check held the partition's base
+layers, ports, pins, pin order, outline and the layers V3 to M5, and the top's
+netlist, placement, base layers, clock tree, pins, pin order and outline, to
+release 1.2's layouts. `signoff/pending` holds no row.
+
+Open, besides release 1.2's items below:
+
+- The release run's hand-off of 1.3 carried release 1.2's top Liberty views.
+  The top's `macN_tdata` setup arcs at SS are up to 9.1 ps tighter around the
+  changed partition, so `make views` now writes the top's Liberty views again
+  around it (integration notes, section Release 1.3: service-tag change). The
+  signed-off layouts and sign-off figures do not depend on those views.
+- The four-state run of the service-tag bench, with the probes bound, reads
+  port 6's opcode register as unknown after a 64-byte frame behind two tags,
+  which forms no event (verification plan, section Service-tag bench).
 
 Release 1.2 is commit 89c28af. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`: it built both
