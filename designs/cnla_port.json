@@ -103,7 +103,9 @@
    "+test=config +seed=6",
    "+test=review +seed=7",
    "+test=cases +seed=8",
-   "+test=scan +seed=9"
+   "+test=scan +seed=9",
+   "+test=service_tag +seed=11",
+   "+test=deskew +seed=12 +service_tag"
   ]
  },
  "spec": "doc/interface.rst",

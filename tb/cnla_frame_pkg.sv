@@ -89,6 +89,10 @@ package cnla_frame_pkg;
     return host;
   endfunction
 
+  // Tag Ethertypes at bytes 12 and 13
+  localparam bit [15:0] CUSTOMER_TAG = 16'h8100;
+  localparam bit [15:0] SERVICE_TAG = 16'h88A8;
+
   // Header faults that must give no event
   typedef enum int {
     FAULT_NONE,
@@ -105,6 +109,8 @@ package cnla_frame_pkg;
     host_t source;
     host_t destination;
     bit vlan;
+    bit [15:0] tag_type;
+    bit [15:0] second_tag;
     bit [1:0] ecn;
     bit [7:0] opcode;
     bit [23:0] queue_pair;
@@ -127,6 +133,8 @@ package cnla_frame_pkg;
       spec.source = host4(32'h0A00_0001);
       spec.destination = host4(32'h0A00_0002);
       spec.vlan = 0;
+      spec.tag_type = CUSTOMER_TAG;
+      spec.second_tag = 0;
       spec.ecn = 2'b00;
       spec.opcode = 8'h0A;
       spec.queue_pair = 24'h00_0011;
@@ -145,10 +153,16 @@ package cnla_frame_pkg;
       bytes[offset + 3] = value[7:0];
     endfunction
 
+    // Offset of the network header behind the tags
+    function int network_offset(frame_spec_t spec);
+      if (!spec.vlan) return 14;
+      return spec.second_tag != 0 ? 22 : 18;
+    endfunction
+
     // Smallest length that still gives an event of this kind
     function int minimum_length(frame_spec_t spec);
       int bth;
-      bth = (spec.vlan ? 18 : 14) + (spec.source.v6 ? 40 : 20) + 8;
+      bth = network_offset(spec) + (spec.source.v6 ? 40 : 20) + 8;
       return bth + (spec.opcode == 8'hC0 ? 20 : 12);
     endfunction
 
@@ -168,27 +182,37 @@ package cnla_frame_pkg;
       if (spec.fault == FAULT_SHORT) length = needed - 1;
       for (int i = 0; i < length; i++) result.bytes.push_back(random.range(0, 255));
 
-      // Ethernet and VLAN
+      // Ethernet and tags
       put_word(result.bytes, 0, 32'h0200_0000 | random.range(0, 255));
       put_word(result.bytes, 4, 32'h0000_0200);
       result.bytes[8] = 8'h00;
       result.bytes[9] = 8'h00;
       result.bytes[10] = 8'h00;
       result.bytes[11] = 8'h01;
-      l3 = 14;
+      l3 = network_offset(spec);
       if (spec.vlan) begin
-        result.bytes[12] = 8'h81;
-        result.bytes[13] = 8'h00;
+        result.bytes[12] = spec.tag_type[15:8];
+        result.bytes[13] = spec.tag_type[7:0];
         result.bytes[14] = 8'h20;
         result.bytes[15] = 8'h05;
-        l3 = 18;
+      end
+      if (spec.vlan && spec.second_tag != 0) begin
+        result.bytes[16] = spec.second_tag[15:8];
+        result.bytes[17] = spec.second_tag[7:0];
+        result.bytes[18] = 8'h20;
+        result.bytes[19] = 8'h06;
       end
       result.bytes[l3 - 2] = spec.source.v6 ? 8'h86 : 8'h08;
       result.bytes[l3 - 1] = spec.source.v6 ? 8'hDD : 8'h00;
       if (spec.fault == FAULT_ETHERTYPE) result.bytes[l3 - 2] = 8'h89;
+
+      // Put a customer tag behind a service tag. Without a tag of its own the frame loses bytes 16 and 17 of its
+      // network header, which no check reads.
       if (spec.fault == FAULT_QINQ) begin
-        result.bytes[12] = 8'h88;
-        result.bytes[13] = 8'hA8;
+        result.bytes[12] = SERVICE_TAG[15:8];
+        result.bytes[13] = SERVICE_TAG[7:0];
+        result.bytes[16] = CUSTOMER_TAG[15:8];
+        result.bytes[17] = CUSTOMER_TAG[7:0];
       end
 
       // Network header
@@ -234,7 +258,8 @@ package cnla_frame_pkg;
 
     // Data packet from source to destination, queue pair of the receiver
     function frame data(host_t source, host_t destination, bit [23:0] queue_pair, bit ce, int length = 0, bit vlan = 0,
-                        fault_e fault = FAULT_NONE, bit [1:0] ecn = 2'b00, bit error = 0);
+                        fault_e fault = FAULT_NONE, bit [1:0] ecn = 2'b00, bit error = 0,
+                        bit [15:0] tag_type = CUSTOMER_TAG, bit [15:0] second_tag = 0);
       frame_spec_t spec;
       spec = blank();
       spec.fault = fault;
@@ -246,11 +271,14 @@ package cnla_frame_pkg;
       spec.opcode = random.chance(50) ? 8'h0A : 8'h04;
       spec.length = length;
       spec.vlan = vlan;
+      spec.tag_type = tag_type;
+      spec.second_tag = second_tag;
       return build(spec);
     endfunction
 
     // Congestion notification from the notification point back to the sender
-    function frame cnp(host_t source, host_t destination, bit [23:0] queue_pair, int length = 0, bit vlan = 0);
+    function frame cnp(host_t source, host_t destination, bit [23:0] queue_pair, int length = 0, bit vlan = 0,
+                       bit [15:0] tag_type = CUSTOMER_TAG, bit [15:0] second_tag = 0);
       frame_spec_t spec;
       spec = blank();
       spec.source = source;
@@ -260,11 +288,14 @@ package cnla_frame_pkg;
       spec.opcode = 8'h81;
       spec.length = length;
       spec.vlan = vlan;
+      spec.tag_type = tag_type;
+      spec.second_tag = second_tag;
       return build(spec);
     endfunction
 
     function frame configuration(bit [15:0] address, bit [47:0] value, int length = 0, bit v6 = 0, bit vlan = 0,
-                                 fault_e fault = FAULT_NONE, bit error = 0);
+                                 fault_e fault = FAULT_NONE, bit error = 0, bit [15:0] tag_type = CUSTOMER_TAG,
+                                 bit [15:0] second_tag = 0);
       frame_spec_t spec;
       spec = blank();
       spec.fault = fault;
@@ -276,6 +307,8 @@ package cnla_frame_pkg;
         spec.destination.address = {random.word(), random.word(), random.word(), random.word()};
       end
       spec.vlan = vlan;
+      spec.tag_type = tag_type;
+      spec.second_tag = second_tag;
       spec.opcode = 8'hC0;
       spec.ecn = 2'(random.range(0, 3));
       spec.register_address = address;

@@ -164,7 +164,9 @@ package cnla_model_pkg;
       if (error || length < 18) return null;
       ethertype = {bytes[12], bytes[13]};
       l3 = 14;
-      if (ethertype == 16'h8100) begin
+
+      // Step over one customer or service tag. A second tag of either kind is not an IP Ethertype.
+      if (ethertype == 16'h8100 || ethertype == 16'h88A8) begin
         ethertype = {bytes[16], bytes[17]};
         l3 = 18;
       end
