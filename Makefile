@@ -19,8 +19,6 @@ include mk/scan_sim.mk
 include mk/handoff.mk
 include mk/checks.mk
 include mk/growth.mk
-include mk/eco.mk
-include mk/eco_bench.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
@@ -35,8 +33,8 @@ help:
 	@echo "make scan-sim  a scan shift through every chain of both levels' netlists"
 	@echo "make views     the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC"
 	@echo "make checks    the project's own target checks on both levels' sign-off outputs, flat timing included"
-	@echo "make signoff   both levels from a clean checkout to GDS, the service-tag ECO too, sign-off of all"
-	@echo "               four configurations, then every project check"
+	@echo "make signoff   both levels from a clean checkout to GDS, sign-off of every configuration,"
+	@echo "               then every project check"
 
 # Landing checks. The bench's sign-off runs beside the other checks, which keep
 # their order and take THREADS cores, so that test needs SIGNOFF_JOBS + THREADS.
@@ -51,40 +49,34 @@ test: tools-check
 	  [ $$bench_status -eq 0 ] && [ $$checks -eq 0 ]
 	@echo "test: every landing check passed"
 
-# Run the bench through sign-off on the RTL, then the service-tag ECO's
-# bench on the patched copy
+# Run the bench through sign-off on the RTL
 ci-bench:
 	$(SIGNOFF) run signoff/cnla_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/cnla_top.bench -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_port.toml --only lock,design --out $(BUILD)/signoff/cnla_port.design -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF) run signoff/cnla_port_service_tag.toml --only lock,design,bench --out $(BUILD)/signoff/cnla_port_service_tag.bench -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/cnla_top_service_tag.toml --only lock,design,bench --out $(BUILD)/signoff/cnla_top_service_tag.bench -j $(SIGNOFF_JOBS)
 
 # Judge each level's constraints on its placed database
 ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/cnla_port.toml --early $(PORT_DIR)/3_place.def --out $(BUILD)/signoff/cnla_port.early -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/cnla_top.toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/cnla_top.early -j $(SIGNOFF_JOBS)
 
-# Build every level to GDS, the service-tag ECO on release 1.2's partition
-# included, check the committed bump feed points against the final mesh, run
-# sign-off on release 1.2's two configurations and the ECO's two, then the
-# project's own checks on both releases' layouts, the hand-off views of both
-# releases, the scan shift, the four-state run and the long scrub runs.
-# SIGNOFF_RUN_ARGS passes options of the sign-off runs, such as --release.
+# Build every level to GDS, check the committed bump feed points against the
+# final mesh, run sign-off on every configuration, then the project's own
+# checks, the hand-off views, the scan shift, the four-state runs and the long
+# scrub runs. SIGNOFF_RUN_ARGS passes options of the sign-off runs, such as
+# --release.
 SIGNOFF_RUN_ARGS ?=
+SIGNOFF_CONFIGS = signoff/cnla_port.toml signoff/cnla_top.toml
 
-signoff: gds-port views-port gds-top eco-sources synth-port-eco gds-port-eco views-port-eco gds-top-eco eco-layers
+signoff: gds-port views-port gds-top
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def $(BUILD)/cnla_top/bumps.toml
 	cmp $(BUILD)/cnla_top/bumps.toml signoff/cnla_top.bumps.toml \
 	  || { echo "signoff: the mesh moved, run make bumps and commit signoff/cnla_top.bumps.toml"; exit 1; }
 	@status=0; \
-	  $(SIGNOFF) run signoff/cnla_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	  $(SIGNOFF) run signoff/cnla_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	  $(SIGNOFF) run signoff/cnla_port_service_tag.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	  $(SIGNOFF) run signoff/cnla_top_service_tag.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	  done; \
 	  $(MAKE) -k checks scan-sim sim-4state views sim-scrub || status=1; \
-	  $(MAKE) -k checks-eco checks-spares-eco-fail scan-sim-eco sim-4state-eco equiv-patch-eco || status=1; \
-	  [ $$status -eq 0 ] && echo "signoff: all four configurations and every project check passed" \
+	  [ $$status -eq 0 ] && echo "signoff: every configuration and every project check passed" \
 	    || echo "signoff: a sign-off run or a project check failed"; \
 	  exit $$status
 
@@ -93,13 +85,9 @@ signoff: gds-port views-port gds-top eco-sources synth-port-eco gds-port-eco vie
 bumps: gds-top
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def signoff/cnla_top.bumps.toml
 
-# Scale the routed top's picture down for the README,
+# Scale the routed top's picture down for the README
 IMAGE_CONVERT ?= /usr/bin/convert
 
-# and draw the service-tag ECO's new wires over the partition for the integration notes
 .PHONY: pictures
-pictures: $(TOP_DIR)/6_final.png $(PORT_DIR)/final.gds $(BUILD)/cnla_port_service_tag/final.gds scripts/eco_picture.py
+pictures: $(TOP_DIR)/6_final.png
 	$(IMAGE_CONVERT) $(TOP_DIR)/6_final.png -resize 640x640 -colors 64 -strip doc/pictures/cnla_top_routed.png
-	$(PYTHON_EXE) scripts/eco_picture.py --start $(PORT_DIR)/final.gds --final $(BUILD)/cnla_port_service_tag/final.gds \
-	  --out $(BUILD)/cnla_port_service_tag/eco_wires.png --width 640
-	$(IMAGE_CONVERT) $(BUILD)/cnla_port_service_tag/eco_wires.png -colors 64 -strip doc/pictures/cnla_port_service_tag_wires.png

@@ -649,13 +649,6 @@ partition GDS files, layer by layer (run record Service-tag ECO):
    * - all base layers (well, fin, gate, active, select, LIG, LISD, V0, thresholds)
      - unchanged
 
-.. figure:: pictures/cnla_port_service_tag_wires.png
-   :width: 480
-
-   The changed partition's metal, with the new M2 wires in red and M3 wires in
-   yellow between the beat register's bits 96 to 111 and the spare islands 4,
-   5 and 6 (``make pictures``).
-
 The partition's pins, pin shapes, outline, LEF abstract and clock trees are
 those of release 1.2, so the top's floorplan, routing and power grid need no
 change. The partition's Liberty views are written again from the changed
@@ -670,27 +663,14 @@ the top's clock latencies and its abstract stay release 1.2's. Of the partition'
 104 spare cells, 91 remain, with their inputs tied low as before, and islands
 0 to 3 and 7 keep all their cells.
 
-``make views`` writes the release 1.3 views into ``build/handoff/release_1_3``
-beside release 1.2's folders. Its ``cnla_port`` folder holds the full set of
-partition views from the changed layout, and ``cnla_port.spares.tsv`` has a
-``use`` column, ``service_tag`` for the 13 used cells and ``spare`` for the
-others. Its ``cnla_top`` folder holds the top's merged GDS with the changed
-partition, the top's Liberty views at SS, TT and FF written around the
-changed partition, and release 1.2's other top views, which the change leaves
-as they were. ``make views`` checks both releases at its end (``make views-check``
-and ``make views-check-eco``).
+The changed partition kept release 1.2's sign-off slack, setup +43.2 ps
+and hold +8.7 ps, and the top's was +9.9 ps and +10.0 ps as before (run
+record Release 1.3).
 
-The changed partition keeps release 1.2's sign-off slack, setup +43.2 ps
-and hold +8.7 ps, and the top's is +9.9 ps and +10.0 ps as before. The
-compare lengthens the paths into the 52 registers that the tag test selects
-for, whose worst setup slack at SS falls from +495.8 ps to +352.6 ps (the
-flow's own extraction, run record Service-tag ECO).
-
-``make`` rebuilds release 1.2's final partition database from the release's
-files and then the change on it (``make gds-port-eco``), so the changed
-layout is rebuilt from committed files like every other result. A further
-metal-only change can start from ``build/cnla_port_service_tag/6_final.odb``
-with the remaining spares.
+Release 1.3's views are built from its own commit (2439d5b), where ``make
+views`` writes them into ``build/handoff/release_1_3``. From release 1.4 the
+service tag stands in the partition's RTL, and ``make views`` writes one set
+of views of each level.
 
 Export stream
 -------------

@@ -321,11 +321,11 @@ No checksum, length field or fragment bit is checked.
 Addresses are folded to 32 bits before use. An IPv4 address is used as its
 32-bit value. An IPv6 address folds to the XOR of its four 32-bit words.
 
-Taking 0x88A8 as a tag is the service-tag change of release 1.3, made because
-some switches of the fabric tag the tapped links with a service tag. A frame
-with either tag has the offsets and shortest lengths of the tagged rows.
-Release 1.2 takes only 0x8100 as a tag, so in that release a frame with 0x88A8
-at bytes 12 and 13 gives no event and writes no register.
+A frame with either tag has the offsets and shortest lengths of the tagged
+rows. Some switches of the fabric tag the tapped links with a service tag,
+which is why 0x88A8 is taken. Releases up to 1.2 take only 0x8100 as a tag,
+so in those releases a frame with 0x88A8 at bytes 12 and 13 gives no event
+and writes no register. Release 1.3 takes both.
 
 Classification
 ~~~~~~~~~~~~~~

@@ -134,11 +134,11 @@ test is true, and ``header_ok`` is the OR of the four. The Ethertype at L3 - 2
 must be 0x0800 or 0x86DD, so a second tag or any other tag Ethertype fails
 every layout and gives no event.
 
-The service-tag change of release 1.3 added ``service_tag`` to the test. It
-changes only this test in the partition's parser, and the top is unchanged.
-Release 1.2 compared bytes 12 and 13 with 0x8100 alone, so a frame with 0x88A8
-there took the untagged layout, failed the Ethertype check, gave no event and
-wrote no register.
+Releases up to 1.2 compared bytes 12 and 13 with 0x8100 alone, so a frame
+with 0x88A8 there took the untagged layout, failed the Ethertype check, gave
+no event and wrote no register. Release 1.3 added ``service_tag`` to the test
+as a metal-only change (section Service-tag change of release 1.3), and from
+release 1.4 the test stands in the RTL as above.
 
 All fields lie in the first three beats, because the last byte that the parser
 reads is byte 85 (a tagged IPv6 configuration frame). Configuration frames
@@ -1757,108 +1757,15 @@ the start times of section Scrubber and modular time.
        set in grant order.
 
 
-Service-tag change
-------------------
+Service-tag change of release 1.3
+---------------------------------
 
-Release 1.3 adds the service tag to the parser's tag test (section Parser) as
-a metal-only change of release 1.2's partition. The change connects spare
-cells of the partition's islands in release 1.2's final layout, so every cell
-keeps its master, place and orientation, and only metal and via layers are
-drawn again. The top's layout, netlist and clock tree are release 1.2's, and
-all eight copies of the partition take the one changed layout.
-
-Patch point
-~~~~~~~~~~~
-
-The patch point is found in release 1.2's final netlist by evaluating every
-net that is a function of bytes 12 and 13 of the beat register alone over all
-65,536 values of those bytes (``make eco-trace``). Of the 56 such nets, one
-carries the test in its true polarity at its root, the output of an AND3x1 of
-three products: byte 12's low nibble equal to 0x1, its high nibble equal to
-0x8, and byte 13 equal to 0x00. The complement exists only behind an INVx1 of
-that root, so no second root needs a patch. Exactly 52 beat-0 registers depend
-on the root: ``format`` (2), ``header_ok``, ``ce``, ``source_fold`` (32) and
-``destination_fold[31:16]`` (16).
-
-The change moves the AND3x1 onto a net of its own and drives the old root
-from an INVx4, whose input is an AOI22 that gives the complement of the old
-test or the high-nibble product and a compare of the other 12 bits with their
-0x88A8 values. The high nibble of byte 12 is 0x8 in both tags, so the compare
-shares release 1.2's product of it and needs 11 gates instead of 15. The beat
-flip-flops give only QN, so the compare takes a zero bit's QN directly into a
-NAND and a one bit's QN into a NOR.
-
-Spare cells used
-~~~~~~~~~~~~~~~~
-
-Only NAND2, NOR2, AOI22 and OAI22 can form an AND, 4 gates in each island and
-32 in all. The change uses every such gate of three islands and the INVx4 of
-one, 13 of the partition's 104 spares. The merge stands in the island nearest
-the AND3x1 (11.4 um from it), and the two halves of the compare in the next
-two islands. An OAI22 with A2 and B2 left tied low serves as a NAND of A1 and
-B1, and an AOI22 with each pair of inputs joined serves as a NOR.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 20 64
-
-   * - Island
-     - Cell
-     - Use
-   * - 6
-     - NAND2, OAI22, NOR2
-     - product of the zero bits 96, 97, 98 and 104
-   * - 6
-     - AOI22
-     - product of the one bits 99 and 107
-   * - 4
-     - NAND2, OAI22, NOR2
-     - product of the zero bits 105, 106, 108 and 110
-   * - 4
-     - AOI22
-     - product of the one bits 109 and 111
-   * - 5
-     - NAND2, OAI22, NOR2
-     - the 12-bit compare from the four products
-   * - 5
-     - AOI22
-     - complement of the old test or the high nibble and the compare
-   * - 5
-     - INVx4
-     - the old root, with its six loads and the inverter behind it
-
-Bits are beat-register bits, 96 to 103 for byte 12 and 104 to 111 for byte 13.
-The other 91 spares keep their inputs tied low. The spare list of the
-hand-off marks the 13 cells in its ``use`` column.
-
-Layers
-~~~~~~
-
-The new wires run on M2 and M3 only, the lowest routing layers that reach
-the cells' M1 pins, with V1 and V2 between them. Every net that the change
-does not touch keeps its wires exactly, and so do the 13 nets that only gain
-a load: each keeps its release 1.2 wires, M4 and M5 included, and gains a
-branch from its new pin to one of its own segments. The old root loses only
-its stub to the AND3x1 on M2 and M3, and the INVx4's branch lands on the V3
-via where the stub ended. The three islands' tie nets are drawn again.
-
-The layer-by-layer comparison of the two GDS files (``make eco-layers``)
-finds V1, M2, V2 and M3 changed and every other layer equal, base layers
-included, so those four are the masks to renew. The merged M1 is unchanged,
-because each new V1 via's M1 enclosure lies inside a cell pin. The sign-off's
-frozen check counts those enclosures as objects on M1, so its held layers
-are V3, M4, V4 and M5.
-
-Metal-only or placement-held
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The choice is made from the trace and the spare count before any routing. A
-change that needs more than the islands hold is made with new cells, every
-start cell kept in place, and then renews the base layers too. The patch
-needs 12 of the 32 AND-capable gates and one of the 8 INVx4, so the change is
-metal-only. The patched netlist is proved equal to the patched RTL before
-routing (``make equiv-patch-eco``), and the resynthesized patched RTL is the
-netlist that sign-off's equivalence check compares with the final one.
+Release 1.3 added the service tag to the tag test as a metal-only change of
+release 1.2's final partition, with 13 spare cells and new wires on M2 and M3
+only (run record Service-tag ECO). From release 1.4 the test stands in the
+RTL (section Parser), and the partition is built from it like any other
+logic. The change's scripts, configurations and patches are kept at release
+1.3's commit, from which the README tells you how to rebuild it.
 
 Targets checked by the project's scripts
 ----------------------------------------

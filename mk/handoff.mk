@@ -124,8 +124,7 @@ views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) flow/h
 	  } > $(HANDOFF_DIR)/README.txt
 	@cd $(HANDOFF_DIR) && sha256sum README.txt $$(find $(HANDOFF_LEVELS) -type f | sort) > SHA256SUMS
 	@echo "views: $(HANDOFF_DIR)/README.txt and SHA256SUMS"
-	@$(MAKE) --no-print-directory views-eco
-	@$(MAKE) --no-print-directory views-check views-check-eco
+	@$(MAKE) --no-print-directory views-check
 
 # Check each level's views against its routed DEF and its sign-off configuration
 # $(1): level, $(2): further options

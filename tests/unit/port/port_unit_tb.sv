@@ -234,7 +234,7 @@ module port_unit_tb;
     end
     l3 = 14;
     ethertype = {byte_at(frame, 12), byte_at(frame, 13)};
-    if (ethertype == 16'h8100) begin
+    if (ethertype == 16'h8100 || ethertype == 16'h88A8) begin
       l3 = 18;
       ethertype = {byte_at(frame, 16), byte_at(frame, 17)};
     end
@@ -518,7 +518,7 @@ module port_unit_tb;
     add(1, 1, 128'h1, 128'h2, 2'b00, 8'h81, 24'h00_0000, 0);
     drain();
 
-    $display("port unit: errored, short and malformed frames");
+    $display("port unit: errored, short and malformed frames, service and double tags");
     add(0, 0, 128'h1, 128'h2, 2'b11, 8'h0A, 24'h1, 100);
     pending[$].error = 1'b1;
     for (int format = 0; format < 4; format++) begin
@@ -537,6 +537,10 @@ module port_unit_tb;
     patch_last(36, 2, 16'd4792);
     add(1, 0, 128'h5, 128'h6, 2'b11, 8'h0A, 24'h3, 100);
     patch_last(12, 2, 16'h88A8);
+    add(1, 0, 128'h5, 128'h6, 2'b11, 8'h0A, 24'h3, 100);
+    patch_last(12, 2, 16'h9100);
+    add(1, 0, 128'h5, 128'h6, 2'b11, 8'h0A, 24'h3, 100);
+    patch_last(16, 2, 16'h8100);
     add(0, 1, 128'h5, 128'h6, 2'b11, 8'h0A, 24'h3, 100);
     patch_last(14, 1, 16'h40);
     add(0, 0, 128'h5, 128'h6, 2'b11, 8'h0A, 24'h3, 20);
