@@ -27,7 +27,7 @@ SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
   -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: sim sim-build sim-scrub sim-deskew sim-4state
+.PHONY: sim sim-build sim-scrub sim-deskew sim-4state sim-4state-tag
 
 sim-build: $(SIM_BUILD)/obj/bench
 
@@ -83,14 +83,21 @@ sim-deskew: $(SIM_BUILD)/obj/bench
 # since the sign-off bench may not reach inside the design.
 SIM_XCHECK := tb/cnla_xcheck.sv
 
+# Run one test with the checker bound and require every probe known: $(call SIM_XCHECK_RUN,log,plusargs)
+SIM_XCHECK_RUN = $(if $(value SIM_FOUR_STATE),,echo "tools/tools.mk defines no SIM_FOUR_STATE"; exit 1;) \
+	echo "$@: log in $(1)"; \
+	$(call SIM_FOUR_STATE,$(SIM_BUILD)/four_state.f,cnla_tb,$(2) +period_ns=$(SIM_PERIOD_NS)) > $(1) 2>&1; status=$$?; \
+	grep -E '^(ERROR|start-up|resets|xcheck|BENCH|records)' $(1) | head -40; \
+	grep -q '^BENCH PASS' $(1) && [ $$status -eq 0 ] \
+	&& grep -Eq '^xcheck: [1-9][0-9]* probes .* [1-9][0-9]* samples, 0 unknown$$' $(1)
+
 sim-4state: $(SIM_BUILD)/four_state.f
-	@test -n "$(SIM_FOUR_STATE)" || (echo "tools/tools.mk defines no SIM_FOUR_STATE"; exit 1)
-	@echo "sim-4state: log in $(SIM_BUILD)/four_state.log"
-	@$(call SIM_FOUR_STATE,$(SIM_BUILD)/four_state.f,cnla_tb,+test=xcheck +seed=11 +period_ns=$(SIM_PERIOD_NS)) \
-	  > $(SIM_BUILD)/four_state.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|start-up|resets|xcheck|BENCH|records)' $(SIM_BUILD)/four_state.log | head -40; \
-	  grep -q '^BENCH PASS' $(SIM_BUILD)/four_state.log && [ $$status -eq 0 ] \
-	  && grep -Eq '^xcheck: [1-9][0-9]* probes .* [1-9][0-9]* samples, 0 unknown$$' $(SIM_BUILD)/four_state.log
+	@$(call SIM_XCHECK_RUN,$(SIM_BUILD)/four_state.log,+test=xcheck +seed=11)
+
+# Check the service-tag run the same way. It fails with two unknowns, because port 6's
+# first frame ends before its opcode's beat and leaves that register at its start-up value.
+sim-4state-tag: $(SIM_BUILD)/four_state.f
+	@$(call SIM_XCHECK_RUN,$(SIM_BUILD)/four_state_tag.log,+test=service_tag +seed=11)
 
 $(SIM_BUILD)/four_state.f: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_XCHECK)
 	mkdir -p $(SIM_BUILD)
