@@ -633,9 +633,49 @@ bench, which lists the cases). The builder's double-tag header fault of
 release 1.2 wrote a bare 0x88A8, which is a valid tag in release 1.3, so the
 patch puts a second tag behind it. The partition's unit bench is release
 1.2's and still expects 0x88A8 to give no event, so it runs on release 1.2's
-RTL only. The four-state run of the service-tag run, with the probes bound,
-reads port 6's opcode register as unknown after a 64-byte frame behind two
-tags, which forms no event; no target runs that combination.
+RTL only.
+
+``make sim-4state-tag`` runs ``+test=service_tag +seed=11`` in the four-state
+simulator with the checker bound, and judges it as ``make sim-4state``. It
+fails with two unknowns at the end of the first frame on port 6, which is 64
+bytes long and carries two service tags::
+
+   ERROR: xcheck: cnla_tb.dut.u_port6.u_parser.q_frame_fields is 00001001111010111xxxxxxxx00 at 291.383 ns
+   ERROR: xcheck: cnla_tb.dut.u_port6.u_classify.d_class is xx0000 at 291.383 ns
+
+The unknown bits are the opcode register and the class decoded from it. The
+top bit of byte 16, the inner tag's first byte, is set, so the parser takes
+the frame for the tagged IPv6 layout, whose opcode is byte 66 in beat 2. The
+frame ends in beat 1, the opcode register is not loaded, and it still holds
+its start-up value. The MAC driver fills the bytes past a frame's end with
+known noise, so no unknown comes from there.
+
+The unknown reaches no control output, and the finding is listed rather than
+fixed. A frame commits only when the length flag of its class is set. Both
+flags are cleared in beat 0, and each is loaded from the ``tkeep`` bit of byte
+B+11 or B+19 (interface, section Headers) in the beat that holds that byte,
+which is the opcode's beat or a later one. A committing frame has therefore loaded its own opcode, and in this frame
+``header_ok`` and both length flags are 0, so ``class_valid`` stays 0.
+``port_event`` uses the class fields only under ``class_valid``, and the next
+frame on port 6 loads the opcode register again. The run shows this as well.
+Every other probe stays known, including ``class_valid``, ``event_valid`` and
+the filter write, and the 33 cases and 544 records pass.
+
+Further runs of the same test support this and rule out a small fix.
+
+* With ``port_parser`` started in two states (all 0, all 1 and three random
+  draws), the run passes with no unknown and prints the same log each time.
+* With every opcode register preset to the CNP opcode (0x81) and to the
+  configuration opcode (0xC0), the run passes with the same 544 records.
+* Loading the opcode under its byte's ``tkeep`` or under the format does not
+  help, because the register is not loaded in this frame at all. On a copy
+  of the RTL under ``build/``, a reset of the opcode register alone left the
+  same two unknowns, since in a port's first beat the gate's enable indexes
+  its table with ``format`` still unknown and loads an unknown. Only resets
+  of both registers would clear it, and they would change no output.
+
+``make sim-4state-tag`` is therefore expected to fail with these two unknowns
+and no other. Any other unknown in its log is a new finding.
 
 
 Scan shift

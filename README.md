@@ -127,9 +127,12 @@ Open, besides release 1.2's items below:
   changed partition, so `make views` now writes the top's Liberty views again
   around it (integration notes, section Release 1.3: service-tag change). The
   signed-off layouts and sign-off figures do not depend on those views.
-- The four-state run of the service-tag bench, with the probes bound, reads
-  port 6's opcode register as unknown after a 64-byte frame behind two tags,
-  which forms no event (verification plan, section Service-tag bench).
+- `make sim-4state-tag`, the four-state run of the service-tag bench with the
+  probes bound, fails on port 6's opcode register. Its first frame, 64 bytes
+  behind two tags, ends before the opcode's beat, so the register keeps its
+  start-up value. The frame cannot commit and the next frame reloads the
+  register, so no control output sees it (verification plan, section
+  Service-tag bench).
 
 Release 1.2 is commit 89c28af. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`: it built both
@@ -225,6 +228,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make checks-spares-fail` | the spare check on changed copies of the partition's final DEF and netlist, each of which must fail it |
 | `make cell-growth` | each level's placed cells by class at every stage from synthesis, in `build/checks` |
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
+| `make sim-4state-tag` | the service-tag run with the four-state probes, expected to fail on port 6's opcode register (Open, above) |
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
 | `make signoff` | both levels to GDS and the service-tag ECO, a whole sign-off run of all four configurations (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks of both releases, the hand-off views, the scan shift, the four-state runs and the long scrub runs |
 | `make gds-port-eco`, `make gds-top-eco` | the service-tag ECO on release 1.2's final partition, and the top's GDS with the changed partition |
