@@ -21,6 +21,7 @@ include mk/checks.mk
 include mk/growth.mk
 include mk/eco.mk
 include mk/eco_bench.mk
+include mk/power.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
