@@ -653,8 +653,10 @@ class Level:
                 f"netlist (registers, logic, clock gates and muxes, resized in place) and {self.removed:,} were removed "
                 f"by the flow (placed cells grew by {kept + added + data['spares']['count'] - synth_cells:,}); "
                 f"the flow added {added:,} cells of function (clock tree, repair, hold, port buffers, "
-                f"tie copies), besides spares, taps, decap and fill. Partitions count with their own sign-off "
-                f"run's {self.partition_mw:.4f} mW each. Toggle rate is the mean of each cell's output, MHz.")
+                f"tie copies), besides spares, taps, decap and fill. "
+                + (f"Partitions count with their own sign-off run's {self.partition_mw:.4f} mW each. "
+                   if self.partition_mw else "")
+                + "Toggle rate is the mean over the cells of each one's fastest output, MHz.")
         self.class_data = data
         return rst_table(f"{self.name}: power by class of cell",
                          ["Class", "Cells", "Area (um²)", "Internal mW", "Switching mW", "Leakage mW", "Total mW",
@@ -824,12 +826,16 @@ class Level:
         candidates = [row[1] for row in rows if len(row[1]) and row[1][1] >= 8 and row[2] is not None and row[2] < 0.05]
         ungated_power = sum(row[0] for row in rows)
         text += "\n" + rst_table(
+            f"{self.name}: the ungated register groups of most power, whatever their rate",
+            ["Register group", "Bits", "Clock", "Output changes per cycle", "Enable in RTL", "mW"],
+            [row[1] for row in rows[:8]])
+        text += "\n" + rst_table(
             f"{self.name}: ungated register groups of 8 bits or more whose outputs change on under 5% of their "
             f"clock's cycles (candidates for a clock gate), by power",
             ["Register group", "Bits", "Clock", "Output changes per cycle", "Enable in RTL", "mW"],
             candidates[:25],
             f"{len(ungated):,} registers are not behind a clock gate, drawing {ungated_power * 1e3:.3f} mW in "
-            f"{len(groups)} groups; {len(candidates)} groups fit the rule, the 25 of most power listed. Output "
+            f"{len(groups)} groups; {len(candidates)} groups fit the rule, at most 25 of most power listed. Output "
             f"changes per cycle bounds the load rate from below (a load of the same value does not show).")
         return text
 
