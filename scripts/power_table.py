@@ -975,8 +975,11 @@ class Level:
                 leaf = "launched at a port"
             elif self.cls[driver[0]] == "partitions":
                 leaf = "launched in a partition"
-            elif not captures:
+            elif not captures and any(instance is None or self.cls[instance] == "partitions"
+                                      for instance, _pin in sinks):
                 leaf = "captured outside the level"
+            elif not captures:
+                leaf = "capture behind logic, not traced"
             elif not launches:
                 leaf = "no launch register found"
             else:
