@@ -362,5 +362,14 @@ means that the stage does not give the figure.
      - 0
      - 0
      - 7,628 (top cells); 1,902 (partition), sign-off
+   * - ``power_recovery_before``
+     - both
+     - measurement of release 1.3's sign-off power (TT, workload) by group, class of cell, SRAM access and cause; no layout run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,628 (top cells); 1,902 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.
