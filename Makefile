@@ -19,6 +19,7 @@ include mk/scan_sim.mk
 include mk/handoff.mk
 include mk/checks.mk
 include mk/growth.mk
+include mk/power.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
