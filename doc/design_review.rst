@@ -35,7 +35,10 @@ release 1.3 (interface, section Headers). Their fixes are in the ECO's flow and
 sign-off configurations, and the run record Service-tag ECO of the
 partition gives the results of their checks. The check that E3 names, one
 ``make signoff`` run of all four configurations, is release 1.3's release
-run, in which all four gave SIGNOFF PASS (run record Release 1.3).
+run, in which all four gave SIGNOFF PASS (run record Release 1.3). The make
+targets that these rows name stand at release 1.3's commit (2439d5b), since
+the ECO's flow left the main line when release 1.4 took the change into the
+RTL.
 
 .. list-table::
    :header-rows: 1

@@ -619,21 +619,18 @@ simulator (``make unit-top``).
 Service-tag bench
 -----------------
 
-Release 1.3's bench is release 1.2's with ``eco/service_tag/tb.patch``
-applied, which ``make eco-sources`` does on a copy. The patch brings the
-reference model and the frame builder to the service-tag rule and adds two
-runs to both service-tag designs: ``+test=service_tag +seed=11``, with 16
+The bench takes 0x88A8 as a tag, as the interface does, and two of its runs
+cover the rule in both designs: ``+test=service_tag +seed=11``, with 16
 positive and 17 negative cases, and a deskew run whose packet carries a
 service tag (``+test=deskew +seed=12 +service_tag``, on three clock sets at
 the top). Each case judges the records of its own flows and prints its
-verdict. ``make eco-bench`` requires every case to pass on the patched RTL,
-and ``make eco-bench-release`` requires exactly the positive cases and the
-tagged deskew run to fail on release 1.2's RTL (run record Service-tag
-bench, which lists the cases). The builder's double-tag header fault of
-release 1.2 wrote a bare 0x88A8, which is a valid tag in release 1.3, so the
-patch puts a second tag behind it. The partition's unit bench is release
-1.2's and still expects 0x88A8 to give no event, so it runs on release 1.2's
-RTL only.
+verdict. The frame builder's double-tag header fault puts a second tag
+behind a 0x88A8, since a bare 0x88A8 is a valid tag. In release 1.3 these
+runs came as a patch to release 1.2's bench, and the positive cases and the
+tagged deskew run were seen to fail on release 1.2's RTL (run record
+Service-tag bench, which lists the cases). The partition's unit bench also
+takes a 0x88A8 frame as tagged and expects no event from a 0x9100 tag or from
+a second tag.
 
 ``make sim-4state-tag`` runs ``+test=service_tag +seed=11`` in the four-state
 simulator with the checker bound, and judges it as ``make sim-4state``. It
@@ -654,7 +651,8 @@ The unknown reaches no control output, and the finding is listed rather than
 fixed. A frame commits only when the length flag of its class is set. Both
 flags are cleared in beat 0, and each is loaded from the ``tkeep`` bit of byte
 B+11 or B+19 (interface, section Headers) in the beat that holds that byte,
-which is the opcode's beat or a later one. A committing frame has therefore loaded its own opcode, and in this frame
+which is the opcode's beat or a later one. A committing frame has therefore
+loaded its own opcode, and in this frame
 ``header_ok`` and both length flags are 0, so ``class_valid`` stays 0.
 ``port_event`` uses the class fields only under ``class_valid``, and the next
 frame on port 6 loads the opcode register again. The run shows this as well.

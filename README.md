@@ -12,21 +12,21 @@ and a 512-bit feed-through bus of the neighbouring block.
 ![The routed top: four partitions on each long edge, the SRAM band across the
 spine](doc/pictures/cnla_top_routed.png)
 
-**Status: signed off, release 1.3 (commit 2439d5b).** `make signoff
-SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone of that commit
-with an empty `build/`. It built release 1.2 and the service-tag change on it,
-and all four configurations gave SIGNOFF PASS with the release bars:
-`cnla_port` and `cnla_top` of release 1.2, and `cnla_port_service_tag` and
-`cnla_top_service_tag` of release 1.3. Every project check of both releases,
-the hand-off views of both and their checks, the scan shifts, the four-state
-runs and the long scrub runs passed (run record `release_1_3`).
+**Status: release 1.3 (commit 2439d5b) is signed off. The main line is
+release 1.4, a power recovery, in progress and not signed off.** Release 1.3's
+`make signoff SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone
+of its commit and gave SIGNOFF PASS in all four of its configurations with the
+release bars (run record `release_1_3`). Release 1.3 takes an 802.1ad service
+tag (0x88A8) as one tag, made as a metal-only ECO of release 1.2's final
+partition (run record `service_tag_eco`).
 
-Release 1.3 changes the parser so that it also takes an 802.1ad service tag
-(0x88A8) as one tag. The change is a metal-only ECO of release 1.2's final
-partition with 13 of its spare cells, and only the masks V1, M2, V2 and M3
-change (run record `service_tag_eco`). Release 1.2 (commit 89c28af) added
-spare and decap cells to release 1.1 (commit bd9db30) and stays buildable and
-signed off from the same checkout.
+Release 1.4 keeps release 1.3's function, outline, pins and partition places,
+and cuts the top's power on the workload from 93.95 mW to at most 80 mW. The
+service-tag change now stands in the parser's RTL, the model and the
+testbench, so the main line builds release 1.3's function from the RTL, and
+the ECO's configurations, flow and patches are kept at release 1.3's commit.
+Where the power goes before any change is in the run record
+`power_recovery_before`.
 
 **RTL freeze:** commit 7d7096a. The scrubber was changed after freeze (commit
 aebc14c) for the open throughput goal and review findings SC1 to SC7, and it
@@ -39,9 +39,10 @@ Figures come from the release run of release 1.3 (run record `release_1_3`):
 its sign-off runs of release 1.2's two configurations and release 1.3's two
 with the release bars, whose main figures match `runs/signoff.csv`, and the
 project's checks of both releases. Where release 1.3 gives another figure than
-release 1.2, it follows in parentheses. Slack is at SS, 0.63 V, 100 C
-with 5% derates and the specification's uncertainty, and hold is the worst of
-SS and FF in both modes.
+release 1.2, it follows in parentheses. Release 1.4 has not been run to
+sign-off yet, so its two power goals stand against release 1.3's figures.
+Slack is at SS, 0.63 V, 100 C with 5% derates and the specification's
+uncertainty, and hold is the worst of SS and FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -71,6 +72,8 @@ SS and FF in both modes.
 | DRC, LVS | no error beyond a stock block's | both levels clean | release_1_3 |
 | Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.02%), 15.96 um; 45 islands, 585 cells (0.99%), 28.89 um; the spare check passes (in 1.3 with its list of 13 used spares) | release_1_3 |
 | Decoupling | 6.9 pF partition, 88 pF top (derived in the specification) | 6.9 pF in 2,121 cells, 88.0 pF in 21,691 cells; dynamic drop is not judged | release_1_3 |
+| Top power on the workload (release 1.4 goal) | 80 mW at most | 93.95 mW in release 1.3, an estimate (typical-only SRAM view); not met yet | power_recovery_before |
+| Partition power on the workload (release 1.4 goal) | 1.312 mW at most | 1.2987 mW in release 1.3 | power_recovery_before |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels of both releases with the release bars, from a fresh clone of commit 2439d5b | release_1_3 |
 | Service-tag change (release 1.3) | metal-only, no cell added or removed | 0 cells added, removed or moved, 13 spares used, 30 nets rerouted; masks V1, M2, V2 and M3 change | release_1_3 |
 
@@ -81,6 +84,44 @@ largest buffer depth that the specification accepts (16), and the top's own
 logic is above its estimate. Neither was padded or cut.
 
 ## Release
+
+### Release 1.4, in progress
+
+What the main line changes over 1.3 so far:
+
+- The service-tag rule stands in the parser's RTL (`rtl/port/port_parser.sv`),
+  in the reference model and in the testbench. Both designs' benches run the
+  service-tag cases and the deskew run with a tagged packet, 12 runs in all.
+  The partition's unit bench takes 0x88A8 as a tag.
+- The service-tag ECO's configurations, flow, patches and make targets are
+  gone from the main line, and `make signoff` signs off `cnla_port` and
+  `cnla_top` built from the RTL.
+- `make power-table` gives each level's power by group, cell class and cause
+  from a build's sign-off results (run record `power_recovery_before`).
+
+### Rebuilding releases 1.2 and 1.3
+
+Each release is rebuilt from its own commit, in a clone of its own with an
+empty `build/`:
+
+    git clone REPOSITORY cnla-1.3
+    cd cnla-1.3
+    git checkout 2439d5b
+    make signoff SIGNOFF_RUN_ARGS=--release
+
+At commit 2439d5b this builds release 1.2's two levels to GDS, makes the
+service-tag change on release 1.2's final partition, signs off all four
+configurations and runs the project's checks of both releases, as in the run
+record `release_1_3`. Check out edc1450 in place of 2439d5b for hand-off
+views whose top Liberty is written around the changed partition (Release 1.3,
+below); every other file is as at 2439d5b. For release 1.2 alone, check out
+89c28af. The
+sign-off's lock check now compares the testbench too, which holds release
+1.3's service-tag cases, so at either commit that one check fails on
+`tb/cnla_frame_pkg.sv`, `tb/cnla_model_pkg.sv` and `tb/cnla_tb.sv`. The
+layouts, views and every other check are rebuilt as they were.
+
+### Release 1.3
 
 Release 1.3 is commit 2439d5b. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`, in 3 hours 30
@@ -105,34 +146,31 @@ What 1.3 changes over 1.2:
   and M3. No cell is added, removed or moved, and the masks to renew are V1,
   M2, V2 and M3 (run record `service_tag_eco`). The top's own layout, netlist
   and clock tree are release 1.2's.
-- The model and the testbench carry the service-tag cases as a patch in
-  `eco/service_tag/`, with a deskew run whose packet carries a service tag.
-  Their positive cases pass on the patched RTL and fail on release 1.2's (run
-  record `eco_service_tag_bench`).
-- `make views` also writes release 1.3's views into
-  `build/handoff/release_1_3`, with the used spares marked in the partition's
-  spare list.
+- The model and the testbench carried the service-tag cases as a patch, with
+  a deskew run whose packet carries a service tag. Their positive cases
+  passed on the patched RTL and failed on release 1.2's (run record
+  `eco_service_tag_bench`).
 
 Signed off: `cnla_port_service_tag` and `cnla_top_service_tag`, each SIGNOFF
 PASS with the release bars, and release 1.2's `cnla_port` and `cnla_top` again
 from the same checkout. Sign-off's frozen check held the partition's base
 layers, ports, pins, pin order, outline and the layers V3 to M5, and the top's
 netlist, placement, base layers, clock tree, pins, pin order and outline, to
-release 1.2's layouts. `signoff/pending` holds no row.
+release 1.2's layouts. `signoff/pending` held no row.
 
 Open, besides release 1.2's items below:
 
 - The release run's hand-off of 1.3 carried release 1.2's top Liberty views.
   The top's `macN_tdata` setup arcs at SS are up to 9.1 ps tighter around the
-  changed partition, so `make views` now writes the top's Liberty views again
-  around it (integration notes, section Release 1.3: service-tag change). The
-  signed-off layouts and sign-off figures do not depend on those views.
+  changed partition. Commit e8ee5eb, after the release commit, writes the
+  top's Liberty views again around it. The signed-off layouts and sign-off
+  figures do not depend on those views.
 - `make sim-4state-tag`, the four-state run of the service-tag bench with the
   probes bound, fails on port 6's opcode register. Its first frame, 64 bytes
   behind two tags, ends before the opcode's beat, so the register keeps its
   start-up value. The frame cannot commit and the next frame reloads the
   register, so no control output sees it (verification plan, section
-  Service-tag bench).
+  Service-tag bench). The row `sim-4state-tag` of `signoff/pending` lists it.
 
 Release 1.2 is commit 89c28af. `make signoff SIGNOFF_RUN_ARGS=--release` ran
 once in one piece from a fresh clone with an empty `build/`: it built both
@@ -223,18 +261,15 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make flow-port`, `make gds-port` | the partition through placement, then to a routed database and GDS |
 | `make flow-top`, `make gds-top` | the top through placement, then to a routed database and GDS |
 | `make equiv-port`, `make equiv-top` | proofs of each level's synthesized netlist against its RTL |
-| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, and release 1.3's in `build/handoff/release_1_3` |
+| `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels and the spare islands included |
 | `make checks-spares-fail` | the spare check on changed copies of the partition's final DEF and netlist, each of which must fail it |
 | `make cell-growth` | each level's placed cells by class at every stage from synthesis, in `build/checks` |
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
-| `make sim-4state-tag` | the service-tag run with the four-state probes, expected to fail on port 6's opcode register (Open, above) |
+| `make sim-4state-tag` | the service-tag run with the four-state probes, which fails on port 6's opcode register (listed in `signoff/pending`) |
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
-| `make signoff` | both levels to GDS and the service-tag ECO, a whole sign-off run of all four configurations (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the checks of both releases, the hand-off views, the scan shift, the four-state runs and the long scrub runs |
-| `make gds-port-eco`, `make gds-top-eco` | the service-tag ECO on release 1.2's final partition, and the top's GDS with the changed partition |
-| `make eco-layers`, `make equiv-patch-eco` | the layer-by-layer comparison of the ECO's GDS with release 1.2's, and the proof of the patched netlist before routing |
-| `make eco-bench`, `make eco-bench-release` | the service-tag bench on the patched RTL, and on release 1.2's, where its positive cases must fail |
-| `make checks-eco`, `make scan-sim-eco`, `make sim-4state-eco` | the project's checks, scan shift and four-state run on the ECO's layouts and sources |
+| `make signoff` | both levels to GDS, a whole sign-off run of every configuration (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the project's checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
+| `make power-table` | each level's power by group, cell class and cause from a build's sign-off results, with the SRAM accesses of the workload by kind, in `build/power` |
 | `make bumps` | the bump feed points of the final top, written into the sign-off configuration |
 | `make pictures` | the README's picture, scaled from the flow's own |
 
@@ -246,8 +281,7 @@ Each stage is redone only when the content of its inputs changes, so one
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` the partition, `top/` the top |
-| `eco/` | the service-tag change as patches of the RTL and the bench, applied to a copy |
-| `tb/`, `tests/` | the top-level testbench and its reference model, unit benches |
+| `tb/`, `tests/` | the top-level testbench and its reference model, unit benches, the SRAM access counters of the power tables |
 | `model/` | Murphi models of the flow-table rules |
 | `constraints/` | SDC of each level in functional and scan mode |
 | `flow/` | the layout flow: a Tcl library and the stage scripts of each level |
