@@ -66,7 +66,7 @@ ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 # scrub runs. SIGNOFF_RUN_ARGS passes options of the sign-off runs, such as
 # --release.
 SIGNOFF_RUN_ARGS ?=
-SIGNOFF_CONFIGS = signoff/cnla_port.toml signoff/cnla_top.toml
+SIGNOFF_CONFIGS = signoff/cnla_port.toml signoff/cnla_top.toml signoff/cnla_top_ir.toml
 
 signoff: gds-port views-port gds-top
 	python3 scripts/bump_sources.py $(TOP_DIR)/final.def $(BUILD)/cnla_top/bumps.toml

@@ -621,12 +621,18 @@ def main():
         checks.verdict(False, "Liberty corners compared: a corner could not be read")
 
     # Constraints: the files that sign-off reads, with every file they source
-    try:
-        with open(arguments.config, "rb") as stream:
-            config = tomllib.load(stream)
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        checks.give_up(f"cannot read {arguments.config}: {error}")
-    config_modes = config.get("mode", [])
+    config_modes = []
+    config_files = [arguments.config]
+    while config_files:
+        path = config_files.pop(0)
+        try:
+            with open(path, "rb") as stream:
+                config = tomllib.load(stream)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            checks.give_up(f"cannot read {path}: {error}")
+        config_modes += config.get("mode", [])
+        included = config.get("include", [])
+        config_files += [included] if isinstance(included, str) else included
     if not config_modes:
         checks.give_up(f"{arguments.config} names no [[mode]]")
     readme_path = os.path.join(arguments.handoff, "README.txt")

@@ -118,3 +118,10 @@ reason = "reserved bits of the event word, 0 by the interface and not stored in 
 what = "unread_input"
 names = ["mac_tkeep"]
 reason = "tkeep is contiguous from byte 0, so the parser reads only the bits that mark the last byte of the transport header and of the configuration payload in each header format"
+
+# Power on the top's workload, at most 1% over release 1.3's 1.2987 mW. The
+# partition counts eight times in the top's figure, and a rebuild from the
+# RTL moves it by about that much.
+[[goal]]
+figure = "power_mw"
+max = 1.312
