@@ -221,3 +221,136 @@ proc scan_stitch {chains first_bit band buffer_name} {
   }
   puts "Scan: removed [remove_unread_ties $block] unread tie cells"
 }
+
+# Follow a scan net through buffers to the next scan input or output port
+# The search runs through every buffer, since repair may have split a flop's
+# output into several buffered nets, and only one of them reaches the next
+# scan input. Returns the kind, the SI pin or the port, and the buffers
+# passed on the way.
+proc scan_next {net} {
+  set queue [list [list $net {}]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net buffers
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [list port $bterm $buffers]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $iterm $buffers]
+      }
+      if {[$iterm isInputSignal] && [string match BUF* $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [concat $buffers [list $inst]]]
+      }
+    }
+  }
+  error "a scan net reaches no scan input and no output port"
+}
+
+# Order each chain by clock leaf, then by its order along the chain
+# A hop between flops on different leaves of a tree needs a hold pad that a
+# hop within one leaf does not. Each chain keeps its flops and its ends, and
+# its leaves follow one another as their flops did along the location order.
+proc scan_order_by_leaf {first_bit count} {
+  set block [ord::get_db_block]
+  set hops_before 0
+  set hops_after 0
+  set passed {}
+  for {set bit $first_bit} {$bit < $first_bit + $count} {incr bit} {
+
+    # Trace the chain from its input port
+    set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set flops {}
+    set head ""
+    while {1} {
+      lassign [scan_next $net] kind object buffers
+      lappend passed {*}$buffers
+      if {$kind eq "port"} {
+        break
+      }
+      if {$head eq ""} {
+        set head [$object getNet]
+      }
+      set inst [$object getInst]
+      lappend flops $inst
+      set net [[$inst findITerm QN] getNet]
+    }
+    set out_buffer [$block findInst "scan_out_${bit}_buffer"]
+    if {[llength $flops] == 0 || $out_buffer eq "NULL"} {
+      error "chain $bit has no flops or no scan_out_${bit}_buffer"
+    }
+
+    # Group the flops by the net on their clock pin
+    set leaves [dict create]
+    set index 0
+    set previous ""
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf [list $index $inst]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr hops_before
+      }
+      set previous $leaf
+      incr index
+    }
+
+    # Place each leaf at the mean position of its flops along the chain
+    set keyed {}
+    dict for {leaf entries} $leaves {
+      set sum 0
+      foreach entry $entries {
+        incr sum [lindex $entry 0]
+      }
+      lappend keyed [list [expr {double($sum) / [llength $entries]}] $leaf]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $keyed] {
+      foreach member [lsort -integer -index 0 [dict get $leaves [lindex $entry 1]]] {
+        lappend order [lindex $member 1]
+      }
+    }
+    incr hops_after [expr {[llength $keyed] - 1}]
+
+    # Stitch the flops again from the old head net to the output port's buffer
+    set net $head
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    set out_input [$out_buffer findITerm A]
+    $out_input disconnect
+    $out_input connect $net
+    set tail [[lindex $order end] getLocation]
+    $out_buffer setLocation [lindex $tail 0] [lindex $tail 1]
+    puts "Scan: chain $bit ordered by leaf, [llength $order] flops on [llength $keyed] leaves"
+  }
+  puts "Scan: hops between leaves went from $hops_before to $hops_after"
+
+  # Remove the chains' old buffers that now drive nothing, from the far end back
+  set names {}
+  foreach inst $passed {
+    if {[$inst getName] ni $names} {
+      lappend names [$inst getName]
+    }
+  }
+  set removed 0
+  foreach name [lreverse $names] {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  puts "Scan: removed $removed buffers of the old chains that drove nothing"
+}
