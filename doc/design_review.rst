@@ -40,6 +40,11 @@ targets that these rows name stand at release 1.3's commit (2439d5b), since
 the ECO's flow left the main line when release 1.4 took the change into the
 RTL.
 
+P1 to P5 come from the review of the power recovery of release 1.4, which
+gates each SRAM's clock by its chip enable and removes hold pads and repair
+cells at their cause. The rows say which run of release 1.4 covers each, and
+which of those runs has not been made yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 27 25
@@ -605,6 +610,72 @@ RTL.
        base-layer masks change.
      - The decision and its count in the ECO's run record (metal-only, the
        spares carry the patch).
+   * - P1
+     - Gated histogram SRAMs draw less than the required 1.5 mW in the
+       workload. ``power.macro_mw`` adds its figure to every instance of a
+       master, and the histograms share ``fakeram_256x64`` with the eight sums
+       SRAMs, so raising them adds up to about 14 mW to ``power_mw`` and takes
+       the top over 80 mW. Leaving it out breaks the IR rule.
+     - high
+     - The drop is judged in a second top configuration, ``cnla_top_ir``,
+       which includes the locked limits and adds 1.5 mW to each SRAM master.
+       The power goal is judged in ``cnla_top``, which adds nothing. Both
+       sign off the same layout.
+     - Both top configurations in release 1.4's release run (not run yet).
+   * - P2
+     - The top stands at 46.3% of 56,607 um², so removing about 740 um² of
+       cells takes it below 45%, while its repair cells and hold pads hold
+       about 1,800 to 2,100 um². The partition, at 58.2% of 3,299.5 um², falls
+       below 57% after about 40 um².
+     - high
+     - Removal is bounded to about 700 um² at the top and 35 um² in the
+       partition, less the new gates, and spent on the cells that toggle
+       most. Cells shown to be unneeded beyond that are listed with their
+       area for a later area recovery with a smaller outline.
+     - The utilization check on release 1.4's layouts and the removal table
+       in its run record (not run yet). Ordering the partition's chains by
+       leaf at the tree cut its hold pads at that stage from 1,434 to 929
+       and its cell area by 41 um² (run record ``power_recovery_before``
+       gives the causes).
+   * - P3
+     - The SRAM pins see 479.3 to 505.6 ps at SS and the registers up to
+       509.4 ps. Within the 100 ps skew the earliest SRAM pin can move about
+       70 ps earlier at SS, which is only about 38 ps at FF, where the 50 ps
+       SRAM hold binds. Removing every SRAM input pad would need about 92 ps
+       at SS and a skew of 122 ps.
+     - medium
+     - The SRAM clock gates are hung on the tree 35 ps ahead of the
+       registers' mean at SS (about 19 ps at FF), the offset is stated at both
+       corners, and the SRAM input pads stay for the hold that remains.
+     - The project's skew check with the SRAM pins included, and hold at FF
+       in sign-off, on release 1.4's layouts (not run yet).
+   * - P4
+     - Release 1.2 met the top's 314.1 pF with 225.9 pF of quiet pins and
+       wire and 88.0 pF of cells, with no margin. Removing 8,000 buffers and
+       pads takes about 4 pF of input pins, and the droop at 15.39 pC per
+       edge becomes 49.7 mV, over the 49 mV allowed. No sign-off check judges
+       dynamic drop.
+     - medium
+     - Each level's decap is derived again from its quiet capacitance in
+       release 1.4 and the clock and sequential charge of the edge on which
+       every gate opens, not from the gated workload's average.
+     - The derivation in the specification and the decap figure of each
+       level in release 1.4's release run (not run yet).
+   * - P5
+     - The partition drew 1.2987 mW against a target of 1.30 mW. The 13-cell
+       metal change of release 1.3 moved it by 5.9 uW, and release 1.4
+       rebuilds the partition from the RTL. About 900 of its 1,641 pads were
+       thought to sit on MAC inputs and about 370 on receive-to-core scan
+       paths.
+     - medium
+     - The partition is held to 1% over release 1.3 (``power_mw`` at most
+       1.312 in its configuration), its pads and repair cells are counted by
+       cause before the change, and a partition lever is taken only if it is
+       shown at placement to save more than the rebuild spread.
+     - The partition's power goal in release 1.4's release run (not run
+       yet), and the count by cause in the run record
+       ``power_recovery_before``, which found 812 pads on MAC inputs and none
+       on receive-to-core scan paths.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM
