@@ -20,6 +20,7 @@ include mk/handoff.mk
 include mk/checks.mk
 include mk/growth.mk
 include mk/power.mk
+include mk/decap.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
