@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: decap-budget-port decap-budget-top
+.PHONY: decap-budget-port decap-budget-top decap-budget-fail-check
 
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -37,3 +37,29 @@ decap-budget-port: $(call decap_inputs,cnla_port)
 
 decap-budget-top: $(call decap_inputs,cnla_top) $(if $(filter $(BUILD),$(DECAP_BUILD)),$(DECAP_BUILD)/cnla_port/cnla_port_$(DECAP_CORNER).lib)
 	$(call decap_budget,cnla_top,$(DECAP_STAGE),$(DECAP_CORNER),$(call decap_parasitics,cnla_top),$(DECAP_OUT)/cnla_top_$(DECAP_STAGE))
+
+# Show that the budget stops on bad inputs: a stage that the build lacks, the
+# slow corner, and a parasitics file that is not there must each fail with a
+# message naming the fault and write no budget
+DECAP_FAIL := $(DECAP_OUT)/fail_check
+
+# Run the partition's budget and require it to fail
+# $(1): run name, $(2): stage, $(3): corner, $(4): parasitics, $(5): expected message
+define decap_must_fail
+	@echo "decap-budget-fail-check: $(1) run"
+	@if BUILD=$(DECAP_BUILD) FLOW_HOME=$(FLOW_HOME) DECAP_LEVEL=cnla_port DECAP_STAGE=$(2) DECAP_CORNER=$(3) \
+	    DECAP_PARASITICS=$(4) DECAP_OUT=$(DECAP_FAIL)/$(1).txt $(PNR) -exit $(DECAP_SCRIPT) > $(DECAP_FAIL)/$(1).log 2>&1; then \
+	  echo "decap-budget-fail-check: the $(1) run passed"; exit 1; fi
+	@grep '^Error: decap budget' $(DECAP_FAIL)/$(1).log \
+	  || { echo "decap-budget-fail-check: the $(1) run failed without the script's message"; exit 1; }
+	@grep -q '^Error: decap budget: .*$(5)' $(DECAP_FAIL)/$(1).log \
+	  || { echo "decap-budget-fail-check: the $(1) run gave no error saying: $(5)"; exit 1; }
+	@[ ! -e $(DECAP_FAIL)/$(1).txt ] || { echo "decap-budget-fail-check: the $(1) run wrote a budget"; exit 1; }
+endef
+
+decap-budget-fail-check: $(call decap_inputs,cnla_port)
+	@rm -rf $(DECAP_FAIL) && mkdir -p $(DECAP_FAIL)
+	$(call decap_must_fail,missing,9_absent,TT,placement,database is missing)
+	$(call decap_must_fail,slow,$(DECAP_STAGE),SS,placement,but the budget is taken at the typical corner)
+	$(call decap_must_fail,spef,$(DECAP_STAGE),TT,$(DECAP_FAIL)/none.spef,parasitics file is missing)
+	@echo "decap-budget-fail-check: the budget stopped on a missing stage, the slow corner and a missing parasitics file"
