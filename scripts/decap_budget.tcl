@@ -308,6 +308,7 @@ dict for {clock capacitance} $clock_capacitance {
   lappend rows [list "clock network $clock ([llength [dict get $clock_nets $clock]] nets)" \
     [format "%.2f pF" [expr {$capacitance * 1e12}]]]
 }
+lappend rows [list "clock network" [format "%.2f pF" [expr {[tcl::mathop::+ 0.0 {*}[dict values $clock_capacitance]] * 1e12}]]]
 lappend rows [list "clock network charge" [format "%.2f pC" [expr {$network_charge * 1e12}]]]
 foreach class $classes {
   if {$class in {SRAMs partitions} && [dict get $class_cells $class] == 0} {
