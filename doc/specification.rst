@@ -1201,44 +1201,171 @@ scripts shows that no stage changes them. The final database of each level,
 which ``make`` rebuilds from the release commit alone, is the start of any
 metal-only change (see the integration notes).
 
-**Decoupling.** A cycle's edge draws the charge of the clock tree and of the
-registers that it clocks within a short time after the edge, faster than the
+**Decoupling.** A clock edge draws the charge of the clock network and of the
+cells that it clocks within a short time after the edge, faster than the
 bumps and the mesh can follow, so that charge comes from the capacitance on
 the rails near the switching cells. The quiet nets and the input pins of the
-level's cells supply most of it, and decap cells supply the rest. The charge
-is the power of the clock and sequential groups of the workload run divided
-by the supply and the clock (the partition is counted at its receive clock,
-which gives it the larger charge). The quiet capacitance is the pin and wire
-capacitance of every net but the clock nets in the typical view. The droop
-allowed is 7% of the supply (49 mV): 10% for all supply noise, less the 3%
-of static drop. The figures come from release 1.1 (run record Release 1.1,
-its sign-off's power groups and the typical parasitics of its views).
+level's cells supply most of it, and decap cells supply the rest. The droop
+allowed is 7% of the supply (49 mV): 10% for all supply noise, less the 3% of
+static drop.
 
-.. list-table::
+The budget covers the edge on which every clock gate opens at once. Its
+charge is the capacitance of the whole clock network times the supply, plus
+the internal energy of every cell on a clock net divided by the supply. The
+clock network is every net that a clock reaches, the outputs of the clock
+gates and clock buffers included, with its pins and wire. The cells are the
+flip-flops, the clock gates, the clock buffers and the clock muxes, each run
+at its clock's full rate with the data held still. The power engine averages a
+clock pin's energy over its rise and fall, so the whole cycle's energy is
+charged to the edge, which bounds the edge from above. The edges of all of a
+level's clocks are taken to coincide. The quiet capacitance is the
+pin and wire capacitance of every other net, supply nets aside. All figures
+are taken in the typical view (TT, 0.70 V, 25 C), with the outputs' external
+load left out. The capacitance needed is the charge over 49 mV, and the decap
+cells make up what the quiet capacitance lacks, rounded up to 100 fF.
+
+The SRAMs' clock energy is reported but not counted. Their view draws
+1.345 pJ on each clock edge inside the macro, 34.6 pC an edge for all 18,
+which the level's decap cells cannot decouple. The partitions' views carry no
+energy at the top, and each partition has a budget of its own.
+
+Releases 1.1 and 1.2 took the charge as the clock and sequential power of the
+workload run divided by the supply and the clock (the partition at its
+receive clock). That weights every gated net and register by how often its
+gate was open in that run, so the charge falls as gating grows, and it left
+no margin. Release 1.4 gates every SRAM clock and removes about 8,000 buffers
+and pads, so that the old derivation no longer holds. On release 1.3's
+sign-off power groups the old method gives 14.66 pC at the top and 1.52 pC in
+the partition, against 26.46 pC and 8.92 pC for the edge on which every gate
+opens.
+
+You derive a level's figures with ``make decap-budget-port`` or ``make
+decap-budget-top``. ``DECAP_STAGE`` picks the database, ``4_cts`` (the
+default, with wires estimated from placement) or ``6_final`` (with the typical
+parasitics of the hand-off views), and ``DECAP_BUILD`` names another build
+folder to read, such as a copy of a release's. The table goes to
+``build/decap/LEVEL_STAGE.txt``. The script stops on a missing database, view
+or parasitics file and on any corner but the typical one, which ``make
+decap-budget-fail-check`` shows. It also holds its sums against the power
+engine's clock and sequential groups at the same activity and stops on a
+difference of more than 1%.
+
+.. list-table:: Partition
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Partition
-     - Top
+     - Release 1.1, workload
+     - Release 1.3, tree stage
+     - Release 1.3, final
+     - Release 1.4
    * - clock and sequential power
      - 0.32 + 0.51 mW
-     - 5.50 + 6.62 mW
+     - 5.16 mW at full rate
+     - 5.04 mW at full rate
+     -
+   * - clock network
+     -
+     - 3.45 pF
+     - 3.13 pF
+     -
+   * - internal charge of the clocked cells
+     -
+     - 6.73 pC
+     - 6.73 pC
+     -
    * - charge at each edge
      - 1.53 pC (at 781.25 MHz)
-     - 15.39 pC (at 1.125 GHz)
+     - 9.14 pC
+     - 8.92 pC
+     -
    * - quiet capacitance (pins and wire)
      - 24.3 pF (17.5 + 6.8)
-     - 225.9 pF (88.9 + 137.0)
+     - 24.4 pF (17.5 + 6.9)
+     - 24.4 pF (17.6 + 6.8)
+     -
    * - droop from the quiet capacitance alone
-     - 63 mV (9.0%)
-     - 68 mV (9.7%)
+     - 63 mV
+     - 375 mV
+     - 365 mV
+     -
    * - capacitance for 49 mV
      - 31.2 pF
-     - 314.1 pF
+     - 186.6 pF
+     - 182.0 pF
+     -
    * - decap cells
      - 6.9 pF
+     - 162.3 pF
+     - 157.6 pF
+     - derived from release 1.4's tree stage by ``make decap-budget-port``
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Release 1.1, workload
+     - Release 1.3, tree stage
+     - Release 1.3, final
+     - Release 1.4
+   * - clock and sequential power
+     - 5.50 + 6.62 mW
+     - 21.14 mW at full rate
+     - 20.80 mW at full rate
+     -
+   * - clock network
+     -
+     - 11.12 pF
+     - 10.51 pF
+     -
+   * - internal charge of the clocked cells
+     -
+     - 19.11 pC
+     - 19.10 pC
+     -
+   * - charge at each edge
+     - 15.39 pC (at 1.125 GHz)
+     - 26.90 pC
+     - 26.46 pC
+     -
+   * - quiet capacitance (pins and wire)
+     - 225.9 pF (88.9 + 137.0)
+     - 220.0 pF (87.8 + 132.2)
+     - 219.8 pF (89.2 + 130.6)
+     -
+   * - droop from the quiet capacitance alone
+     - 68 mV
+     - 122 mV
+     - 120 mV
+     -
+   * - capacitance for 49 mV
+     - 314.1 pF
+     - 548.9 pF
+     - 540.0 pF
+     -
+   * - decap cells
      - 88.0 pF
+     - 329.0 pF
+     - 320.2 pF
+     - derived from release 1.4's tree stage by ``make decap-budget-top``
+
+The release 1.1 figures come from its sign-off's power groups and the typical
+parasitics of its views (run record Release 1.1). The release 1.3 figures come
+from its tree stage and final databases, before the service-tag change. The
+tree stage reads the quiet capacitance within 0.2 pF of the final database
+and the charge up to 2.5% higher, because the placement estimate prices the
+clock wires higher than extraction, so the tree stage gives a budget before
+routing with a little to spare.
+
+On release 1.3 the new budgets do not fit. 157.6 pF of DECAPx10 cells would
+take about 8,200 um² in the partition, more than twice its die, and 320.2 pF
+about 16,600 um² at the top, more than half of the spine's free area, where
+the flow leaves half of each gap free. About three quarters of each charge is
+internal energy. If only half of that were drawn at the rising edge, the
+partition would still need 89 pF and the top 125 pF. The ``decap_budget_ff`` settings of both
+levels keep release 1.1's 6.9 and 88.0 pF until release 1.4's figures are
+derived.
 
 The kit's decap cells carry the gates of its inverters of the same fin
 count, whose input pin is 0.62 fF for six fins in the typical view. A
@@ -1259,8 +1386,8 @@ rows) and the top 21,691 (88.0 pF, 4,772 um²), in gaps within 7.8 um and
 9.0 um of a point.
 
 No check of the sign-off judges dynamic drop, so the decoupling figure rests
-on this derivation alone. The static drop of section Power grid and IR drop
-is unchanged by it.
+on this derivation alone, and no check holds the placed decap cells to the
+budget. The static drop of section Power grid and IR drop is unchanged by it.
 
 **Utilization.** The utilization targets count the spares, because they are
 logic cells that a later fix uses, and they add about 0.4 points in the

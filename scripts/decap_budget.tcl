@@ -258,7 +258,7 @@ dict for {name clock} $cell_clock {
   dict set class_energy $class [expr {[dict get $class_energy $class] + $power * [dict get $periods $clock]}]
 }
 
-# Add up the edge's charge, taking the edges of every clock as falling together
+# Add up the edge's charge, taking the edges of every clock to coincide
 set network_charge 0.0
 set switching_power 0.0
 dict for {clock capacitance} $clock_capacitance {
