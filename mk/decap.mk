@@ -40,14 +40,16 @@ decap-budget-top: $(call decap_inputs,cnla_top) $(if $(filter $(BUILD),$(DECAP_B
 
 # Show that the budget stops on bad inputs: a stage that the build lacks, the
 # slow corner, and a parasitics file that is not there must each fail with a
-# message naming the fault and write no budget
+# message naming the fault and write no budget. A tolerance of 0.01% on the
+# Liberty views' cycle energy against the power engine's must stop it too.
 DECAP_FAIL := $(DECAP_OUT)/fail_check
 
 # Run the partition's budget and require it to fail
-# $(1): run name, $(2): stage, $(3): corner, $(4): parasitics, $(5): expected message
+# $(1): run name, $(2): stage, $(3): corner, $(4): parasitics, $(5): expected message,
+# $(6): further settings
 define decap_must_fail
 	@echo "decap-budget-fail-check: $(1) run"
-	@if BUILD=$(DECAP_BUILD) FLOW_HOME=$(FLOW_HOME) DECAP_LEVEL=cnla_port DECAP_STAGE=$(2) DECAP_CORNER=$(3) \
+	@if $(6) BUILD=$(DECAP_BUILD) FLOW_HOME=$(FLOW_HOME) DECAP_LEVEL=cnla_port DECAP_STAGE=$(2) DECAP_CORNER=$(3) \
 	    DECAP_PARASITICS=$(4) DECAP_OUT=$(DECAP_FAIL)/$(1).txt $(PNR) -exit $(DECAP_SCRIPT) > $(DECAP_FAIL)/$(1).log 2>&1; then \
 	  echo "decap-budget-fail-check: the $(1) run passed"; exit 1; fi
 	@grep '^Error: decap budget' $(DECAP_FAIL)/$(1).log \
@@ -62,4 +64,5 @@ decap-budget-fail-check: $(call decap_inputs,cnla_port)
 	$(call decap_must_fail,missing,9_absent,TT,placement,database is missing)
 	$(call decap_must_fail,slow,$(DECAP_STAGE),SS,placement,but the budget is taken at the typical corner)
 	$(call decap_must_fail,spef,$(DECAP_STAGE),TT,$(DECAP_FAIL)/none.spef,parasitics file is missing)
-	@echo "decap-budget-fail-check: the budget stopped on a missing stage, the slow corner and a missing parasitics file"
+	$(call decap_must_fail,liberty,$(DECAP_STAGE),TT,placement,but the power engine,DECAP_LIBERTY_TOLERANCE=0.0001)
+	@echo "decap-budget-fail-check: the budget stopped on a missing stage, the slow corner, a missing parasitics file and a Liberty sum off the power engine's"

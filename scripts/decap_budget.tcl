@@ -42,6 +42,33 @@ proc liberty_attribute {path name} {
   return $value
 }
 
+# Describe a clocked cell for the Liberty reader
+# The clock buffers, muxes and gates add their output's energy, the flip-flops
+# none, since their data is held still.
+proc clocked_row {name class master clock_pin} {
+  set cell [get_cells $name]
+  set output "-"
+  set load 0.0
+  if {$class ne "flip-flops"} {
+    set output_pin [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    set output [get_property $output_pin lib_pin_name]
+    set net [get_nets -of_objects $output_pin]
+    set load [expr {[$net pin_capacitance $::scene max] + [$net wire_capacitance $::scene max]}]
+  }
+  set held {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+      lappend held "[get_property $pin lib_pin_name]=$value"
+    }
+  }
+  return [join [list $name $class $master [get_property $clock_pin lib_pin_name] \
+    [sta::time_ui_sta [get_property $clock_pin slew_max_rise]] \
+    [sta::time_ui_sta [get_property $clock_pin slew_max_fall]] $output [format %.6e $load] \
+    [expr {$held eq "" ? "-" : [join $held ,]}] \
+    [get_property [get_lib_cells -of_objects $cell] filename]] "\t"]
+}
+
 # Pick the level's settings and inputs
 set level [setting DECAP_LEVEL]
 if {$level ni {cnla_port cnla_top}} {
@@ -55,6 +82,7 @@ source flow/$level/settings.tcl
 set_thread_count $thread_count
 set output_file [setting DECAP_OUT $level_dir/decap_budget_$stage.txt]
 set droop [setting DECAP_DROOP 0.049]
+set liberty_tolerance [setting DECAP_LIBERTY_TOLERANCE 0.03]
 set supply_nominal 0.70
 set temperature_nominal 25.0
 
@@ -213,6 +241,7 @@ dict for {clock entries} $clock_nets {
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {![dict exists $cell_clock $cell]} {
           dict set cell_clock $cell $clock
+          dict set cell_clock_pin $cell $pin
         }
       }
     }
@@ -222,17 +251,18 @@ dict for {clock entries} $clock_nets {
 }
 
 # Sort the clocked cells and take each one's internal energy per cycle
-# The views split a clock pin's energy between rise and fall by supply pin and
-# state, which the power engine averages, so the whole cycle's energy is
-# charged to the edge as an upper bound. SRAMs and partitions are listed but
-# not counted: an SRAM draws its 1.345 pJ an edge inside the macro, where the
-# level's cells cannot decouple it, and each partition has a budget of its own.
+# The power engine averages a clock pin's rise and fall energy, so its figure
+# is the whole cycle's and bounds the rising edge from above. SRAMs and
+# partitions are listed but not counted: an SRAM draws its 1.345 pJ an edge
+# inside the macro, where the level's cells cannot decouple it, and each
+# partition has a budget of its own.
 set block [ord::get_db_block]
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
 set classes {flip-flops {clock gates} {clock buffers and muxes} SRAMs partitions}
+set clocked_rows {}
 foreach class $classes {
   dict set class_cells $class 0
   dict set class_energy $class 0.0
@@ -253,9 +283,42 @@ dict for {name clock} $cell_clock {
   set power [lindex [sta::instance_power [get_cells $name]] 0]
   if {$class ni {SRAMs partitions}} {
     set counted_power [expr {$counted_power + $power}]
+    lappend clocked_rows [clocked_row $name $class $master_name [dict get $cell_clock_pin $name]]
   }
   dict incr class_cells $class
   dict set class_energy $class [expr {[dict get $class_energy $class] + $power * [dict get $periods $clock]}]
+}
+
+# Read each clocked cell's rising edge and cycle energy from its Liberty view
+set clocked_file [file rootname $output_file]_clocked.tsv
+set energy_file [file rootname $output_file]_energy.tsv
+set stream [open $clocked_file w]
+puts $stream [join $clocked_rows "\n"]
+close $stream
+puts "Decap: wrote [llength $clocked_rows] clocked cells to $clocked_file"
+if {[catch {exec python3 [file dirname [info script]]/clock_edge_energy.py \
+    --cells $clocked_file --out $energy_file 2>@1} printed]} {
+  puts $printed
+  give_up "the Liberty reader failed on $clocked_file"
+}
+puts $printed
+foreach class $classes {
+  dict set class_edge $class 0.0
+  dict set class_rise $class 0.0
+  dict set class_fall $class 0.0
+}
+set stream [open $energy_file]
+set read_count 0
+while {[gets $stream line] >= 0} {
+  lassign [split $line "\t"] name class edge rise fall
+  dict set class_edge $class [expr {[dict get $class_edge $class] + $edge}]
+  dict set class_rise $class [expr {[dict get $class_rise $class] + $rise}]
+  dict set class_fall $class [expr {[dict get $class_fall $class] + $fall}]
+  incr read_count
+}
+close $stream
+if {$read_count != [llength $clocked_rows]} {
+  give_up "the Liberty reader gave $read_count energies for [llength $clocked_rows] clocked cells"
 }
 
 # Add up the edge's charge, taking the edges of every clock to coincide
@@ -266,14 +329,61 @@ dict for {clock capacitance} $clock_capacitance {
   set switching_power [expr {$switching_power + $capacitance * $supply * $supply / [dict get $periods $clock]}]
 }
 set counted_energy 0.0
+set edge_energy 0.0
+set liberty_rise 0.0
+set liberty_fall 0.0
 foreach class {flip-flops {clock gates} {clock buffers and muxes}} {
   set counted_energy [expr {$counted_energy + [dict get $class_energy $class]}]
+  set edge_energy [expr {$edge_energy + [dict get $class_edge $class]}]
+  set liberty_rise [expr {$liberty_rise + [dict get $class_rise $class]}]
+  set liberty_fall [expr {$liberty_fall + [dict get $class_fall $class]}]
 }
-set edge_charge [expr {$network_charge + $counted_energy / $supply}]
+set edge_charge [expr {$network_charge + $edge_energy / $supply}]
+set cycle_charge [expr {$network_charge + $counted_energy / $supply}]
 set quiet [expr {$quiet_pins + $quiet_wire}]
 set needed [expr {$edge_charge / $droop}]
 set decap_ff [expr {max(0, int(ceil(($needed - $quiet) * 1e15 / 100.0 - 1e-9)) * 100)}]
 set quiet_droop [expr {$edge_charge / $quiet}]
+set cycle_needed [expr {$cycle_charge / $droop}]
+set cycle_decap_ff [expr {max(0, int(ceil(($cycle_needed - $quiet) * 1e15 / 100.0 - 1e-9)) * 100)}]
+set liberty_cycle [expr {$liberty_rise + $liberty_fall}]
+set liberty_difference [expr {abs($liberty_cycle - $counted_energy) / max($counted_energy, 1e-30)}]
+
+# Measure the free rows, with the spares counted as cells and the decap and fill cells left out
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set largest_decap [lindex $decap_cells 0]
+set largest_master [[ord::get_db] findMaster $largest_decap]
+set largest_area [expr {[$largest_master getWidth] * $row_height / double($dbu * $dbu)}]
+set narrowest_width [[[ord::get_db] findMaster [lindex $decap_cells end-1]] getWidth]
+set occupied [placement_obstacles 0 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [dict exists $decap_cells [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+set free [free_row_intervals [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $occupied]
+set free_length 0
+set open_length 0
+set keep_dbu [expr {round($decap_gap_keep * $dbu)}]
+dict for {y entry} $free {
+  foreach interval [lindex $entry 2] {
+    set length [expr {[lindex $interval 1] - [lindex $interval 0]}]
+    incr free_length $length
+    set usable [expr {$length - max($keep_dbu, round($length * (1.0 - $decap_gap_share)))}]
+    if {$usable >= $narrowest_width} {
+      incr open_length $usable
+    }
+  }
+}
+set free_area [expr {$free_length * $row_height / double($dbu * $dbu)}]
+set open_area [expr {$open_length * $row_height / double($dbu * $dbu)}]
+set decap_area [expr {ceil($decap_ff / [dict get $decap_cells $largest_decap]) * $largest_area}]
+set cycle_decap_area [expr {ceil($cycle_decap_ff / [dict get $decap_cells $largest_decap]) * $largest_area}]
 
 # Count the decap cells that the stage already holds
 set placed_ff 0.0
@@ -314,16 +424,31 @@ foreach class $classes {
   if {$class in {SRAMs partitions} && [dict get $class_cells $class] == 0} {
     continue
   }
-  set note [expr {$class in {SRAMs partitions} ? ", not counted" : ""}]
-  lappend rows [list "internal energy, [dict get $class_cells $class] $class$note" \
-    [format "%.3f pJ" [expr {[dict get $class_energy $class] * 1e12}]]]
+  if {$class in {SRAMs partitions}} {
+    lappend rows [list "cycle energy, [dict get $class_cells $class] $class, not counted" \
+      [format "%.3f pJ" [expr {[dict get $class_energy $class] * 1e12}]]]
+    continue
+  }
+  lappend rows [list "rising edge energy, [dict get $class_cells $class] $class" \
+    [format "%.3f pJ" [expr {[dict get $class_edge $class] * 1e12}]]]
 }
-lappend rows [list "internal charge" [format "%.2f pC" [expr {$counted_energy / $supply * 1e12}]]]
-lappend rows [list "charge at the edge" [format "%.2f pC" [expr {$edge_charge * 1e12}]]]
+lappend rows [list "rising edge internal charge" [format "%.2f pC" [expr {$edge_energy / $supply * 1e12}]]]
+lappend rows [list "charge at the rising edge" [format "%.2f pC" [expr {$edge_charge * 1e12}]]]
 lappend rows [list "droop from the quiet capacitance alone" [format "%.0f mV" [expr {$quiet_droop * 1e3}]]]
 lappend rows [list [format "capacitance for %.0f mV" [expr {$droop * 1e3}]] [format "%.1f pF" [expr {$needed * 1e12}]]]
 lappend rows [list "decap needed" [format "%d fF" $decap_ff]]
+lappend rows [list "decap needed in $largest_decap cells" [format "%.0f um2" $decap_area]]
+lappend rows [list "free rows, spares counted, decap and fill not" [format "%.0f um2" $free_area]]
+lappend rows [list [format "free rows, %.0f%% of each gap" [expr {$decap_gap_share * 100}]] [format "%.0f um2" $open_area]]
 lappend rows [list "decap cells in the stage, $placed_count cells" [format "%.0f fF" $placed_ff]]
+lappend rows [list "whole cycle internal energy, power engine" [format "%.3f pJ" [expr {$counted_energy * 1e12}]]]
+lappend rows [list "whole cycle internal energy, Liberty rise + fall" \
+  [format "%.3f + %.3f pJ" [expr {$liberty_rise * 1e12}] [expr {$liberty_fall * 1e12}]]]
+lappend rows [list "rising edge share of the engine's cycle energy" [format "%.1f%%" [expr {100.0 * $edge_energy / $counted_energy}]]]
+lappend rows [list "rise share of the Liberty cycle energy" [format "%.1f%%" [expr {100.0 * $liberty_rise / $liberty_cycle}]]]
+lappend rows [list "whole cycle bound, charge" [format "%.2f pC" [expr {$cycle_charge * 1e12}]]]
+lappend rows [list "whole cycle bound, decap needed" [format "%d fF" $cycle_decap_ff]]
+lappend rows [list "whole cycle bound, in $largest_decap cells" [format "%.0f um2" $cycle_decap_area]]
 lappend rows [list "power engine, clock and sequential at full rate" [format "%.3f mW" [expr {$engine_power * 1e3}]]]
 lappend rows [list "clock nets' switching and counted cells' internal" [format "%.3f mW" [expr {$script_power * 1e3}]]]
 
@@ -338,6 +463,12 @@ foreach row $rows {
 if {$difference > 0.01} {
   give_up [format "the clock nets and counted cells draw %.3f mW, but the power engine's clock and sequential groups %.3f mW" \
     [expr {$script_power * 1e3}] [expr {$engine_power * 1e3}]]
+}
+
+# Stop where the Liberty tables and the power engine disagree on the cycle
+if {$liberty_difference > $liberty_tolerance} {
+  give_up [format "the Liberty views give %.3f pJ a cycle to the clocked cells, but the power engine %.3f pJ" \
+    [expr {$liberty_cycle * 1e12}] [expr {$counted_energy * 1e12}]]
 }
 
 # Write the budget
