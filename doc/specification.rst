@@ -1209,20 +1209,35 @@ level's cells supply most of it, and decap cells supply the rest. The droop
 allowed is 7% of the supply (49 mV): 10% for all supply noise, less the 3% of
 static drop.
 
-The budget covers the edge on which every clock gate opens at once. Its
-charge is the capacitance of the whole clock network times the supply, plus
-the internal energy of every cell on a clock net divided by the supply. The
-clock network is every net that a clock reaches, the outputs of the clock
-gates and clock buffers included, with its pins and wire. The cells are the
-flip-flops, the clock gates, the clock buffers and the clock muxes, each run
-at its clock's full rate with the data held still. The power engine averages a
-clock pin's energy over its rise and fall, so the whole cycle's energy is
-charged to the edge, which bounds the edge from above. The edges of all of a
-level's clocks are taken to coincide. The quiet capacitance is the
-pin and wire capacitance of every other net, supply nets aside. All figures
-are taken in the typical view (TT, 0.70 V, 25 C), with the outputs' external
-load left out. The capacitance needed is the charge over 49 mV, and the decap
-cells make up what the quiet capacitance lacks, rounded up to 100 fF.
+The budget covers the rising edge on which every clock gate opens at once.
+Its charge is the capacitance of the whole clock network times the supply,
+plus the energy that the clocked cells draw on that edge divided by the
+supply. The clock network is every net that a clock reaches, the outputs of
+the clock gates and clock buffers included, with its pins and wire. The cells
+are the flip-flops, the clock gates, the clock buffers and the clock muxes.
+Each one's energy comes from the rise_power tables of its Liberty view, with
+the VDD and VSS groups added, at the slew of its clock pin and the load of
+its output as the timer sees them. A flip-flop's clock pin is taken in the
+states where its data is held still, so its output does not switch. A clock
+buffer, mux or gate adds the rise energy of its output. Pins that the
+functional constraints hold, such as ``scan_en``, keep their value. The edges
+of all of a level's clocks are taken to coincide. The quiet capacitance is
+the pin and wire capacitance of every other net, supply nets aside. All
+figures are taken in the typical view (TT, 0.70 V, 25 C), with the outputs'
+external load left out. The capacitance needed is the charge over 49 mV, and
+the decap cells make up what the quiet capacitance lacks, rounded up to
+100 fF.
+
+The power engine averages each clock pin's rise and fall energy, so its clock
+and sequential groups at full rate give the whole cycle. That cycle charged
+to one edge is an upper bound, and the tables below keep it as a second line.
+The rising edge draws 52% of the engine's cycle energy in both levels. The
+kit's views put a flip-flop's energy on the rise only where the data holds,
+and none on an open ICGx2, whose clock pin and output carry all their energy
+on the fall. The script also adds the rise and fall tables in the states that
+the engine weighs, and stops if that sum differs from the engine's by more
+than 3%. On release 1.3 it lies 0.7% above it in the partition and 0.6% at
+the top, and the rise tables hold 32% and 34% of it.
 
 The SRAMs' clock energy is reported but not counted. Their view draws
 1.345 pJ on each clock edge inside the macro, 34.6 pC an edge for all 18,
@@ -1236,19 +1251,24 @@ gate was open in that run, so the charge falls as gating grows, and it left
 no margin. Release 1.4 gates every SRAM clock and removes about 8,000 buffers
 and pads, so that the old derivation no longer holds. On release 1.3's
 sign-off power groups the old method gives 14.66 pC at the top and 1.52 pC in
-the partition, against 26.46 pC and 8.92 pC for the edge on which every gate
-opens.
+the partition, against 17.28 pC and 5.73 pC for the rising edge on which
+every gate opens.
 
 You derive a level's figures with ``make decap-budget-port`` or ``make
 decap-budget-top``. ``DECAP_STAGE`` picks the database, ``4_cts`` (the
 default, with wires estimated from placement) or ``6_final`` (with the typical
 parasitics of the hand-off views), and ``DECAP_BUILD`` names another build
 folder to read, such as a copy of a release's. The table goes to
-``build/decap/LEVEL_STAGE.txt``. The script stops on a missing database, view
-or parasitics file and on any corner but the typical one, which ``make
-decap-budget-fail-check`` shows. It also holds its sums against the power
-engine's clock and sequential groups at the same activity and stops on a
-difference of more than 1%.
+``build/decap/LEVEL_STAGE.txt``, beside the clocked cells and their energies.
+The script stops on a missing database, view or parasitics file, on any
+corner but the typical one, and on a Liberty cycle energy off the power
+engine's, which ``make decap-budget-fail-check`` shows. It also holds the
+clock nets' switching and the cells' power against the engine's clock and
+sequential groups at the same activity and stops on a difference of more
+than 1%. The free rows are the core's rows less every standard cell, spares
+counted and decap and fill cells not, and the gap share is the part of each
+gap that the flow may fill (``decap_gap_share`` and ``decap_gap_keep``),
+without its 10 um reach.
 
 .. list-table:: Partition
    :header-rows: 1
@@ -1269,15 +1289,15 @@ difference of more than 1%.
      - 3.45 pF
      - 3.13 pF
      -
-   * - internal charge of the clocked cells
+   * - rising edge charge of the clocked cells
      -
-     - 6.73 pC
-     - 6.73 pC
+     - 3.54 pC
+     - 3.54 pC
      -
-   * - charge at each edge
-     - 1.53 pC (at 781.25 MHz)
-     - 9.14 pC
-     - 8.92 pC
+   * - charge at the rising edge
+     - 1.53 pC (each edge, at 781.25 MHz)
+     - 5.96 pC
+     - 5.73 pC
      -
    * - quiet capacitance (pins and wire)
      - 24.3 pF (17.5 + 6.8)
@@ -1286,19 +1306,39 @@ difference of more than 1%.
      -
    * - droop from the quiet capacitance alone
      - 63 mV
-     - 375 mV
-     - 365 mV
+     - 244 mV
+     - 234 mV
      -
    * - capacitance for 49 mV
      - 31.2 pF
-     - 186.6 pF
-     - 182.0 pF
+     - 121.5 pF
+     - 116.9 pF
      -
    * - decap cells
      - 6.9 pF
-     - 162.3 pF
-     - 157.6 pF
+     - 97.2 pF
+     - 92.5 pF
      - derived from release 1.4's tree stage by ``make decap-budget-port``
+   * - rows for them in DECAPx10
+     -
+     - 5,029 um²
+     - 4,786 um²
+     -
+   * - free rows
+     -
+     - 1,394 um²
+     - 1,379 um²
+     -
+   * - half of each gap
+     -
+     - 547 um²
+     - 536 um²
+     -
+   * - whole cycle bound: charge, decap cells
+     -
+     - 9.14 pC, 162.3 pF
+     - 8.92 pC, 157.6 pF
+     -
 
 .. list-table:: Top
    :header-rows: 1
@@ -1319,15 +1359,15 @@ difference of more than 1%.
      - 11.12 pF
      - 10.51 pF
      -
-   * - internal charge of the clocked cells
+   * - rising edge charge of the clocked cells
      -
-     - 19.11 pC
-     - 19.10 pC
+     - 9.93 pC
+     - 9.93 pC
      -
-   * - charge at each edge
-     - 15.39 pC (at 1.125 GHz)
-     - 26.90 pC
-     - 26.46 pC
+   * - charge at the rising edge
+     - 15.39 pC (each edge, at 1.125 GHz)
+     - 17.72 pC
+     - 17.28 pC
      -
    * - quiet capacitance (pins and wire)
      - 225.9 pF (88.9 + 137.0)
@@ -1336,41 +1376,77 @@ difference of more than 1%.
      -
    * - droop from the quiet capacitance alone
      - 68 mV
-     - 122 mV
-     - 120 mV
+     - 81 mV
+     - 79 mV
      -
    * - capacitance for 49 mV
      - 314.1 pF
-     - 548.9 pF
-     - 540.0 pF
+     - 361.6 pF
+     - 352.7 pF
      -
    * - decap cells
      - 88.0 pF
-     - 329.0 pF
-     - 320.2 pF
+     - 141.7 pF
+     - 133.0 pF
      - derived from release 1.4's tree stage by ``make decap-budget-top``
+   * - rows for them in DECAPx10
+     -
+     - 7,331 um²
+     - 6,881 um²
+     -
+   * - free rows
+     -
+     - 19,901 um²
+     - 19,689 um²
+     -
+   * - half of each gap
+     -
+     - 8,905 um²
+     - 8,797 um²
+     -
+   * - whole cycle bound: charge, decap cells
+     -
+     - 26.90 pC, 329.0 pF
+     - 26.46 pC, 320.2 pF
+     -
 
 The release 1.1 figures come from its sign-off's power groups and the typical
 parasitics of its views (run record Release 1.1). The release 1.3 figures come
 from its tree stage and final databases, before the service-tag change. The
 tree stage reads the quiet capacitance within 0.2 pF of the final database
-and the charge up to 2.5% higher, because the placement estimate prices the
+and the charge up to 4% higher, because the placement estimate prices the
 clock wires higher than extraction, so the tree stage gives a budget before
 routing with a little to spare.
 
-On release 1.3 the new budgets do not fit. 157.6 pF of DECAPx10 cells would
-take about 8,200 um² in the partition, more than twice its die, and 320.2 pF
-about 16,600 um² at the top, more than half of the spine's free area, where
-the flow leaves half of each gap free. About three quarters of each charge is
-internal energy. If only half of that were drawn at the rising edge, the
-partition would still need 89 pF and the top 125 pF. The ``decap_budget_ff`` settings of both
-levels keep release 1.1's 6.9 and 88.0 pF until release 1.4's figures are
-derived.
+On release 1.3 the partition's need does not fit, and the top's does:
+
+.. list-table:: Fit of the rising edge's decap cells in DECAPx10, release 1.3 final
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Rows for the decap cells
+     - Share of the free rows
+     - Share of the half of each gap
+   * - partition
+     - 4,786 um²
+     - 347%, does not fit
+     - 893%, does not fit
+   * - top
+     - 6,881 um²
+     - 35%, fits
+     - 78%, fits
+
+The partition would need about 3.5 times its free rows. The top fits within
+the half of each gap that the flow fills, but the flow also keeps to gaps
+within 10 um of a point, which these shares leave out. The
+``decap_budget_ff`` settings of both levels keep release 1.1's 6.9 and
+88.0 pF until release 1.4's figures are derived.
 
 The kit's decap cells carry the gates of its inverters of the same fin
 count, whose input pin is 0.62 fF for six fins in the typical view. A
 DECAPx10 is then 6.2 fF on 1.188 um of row, and 88 pF takes about 14,200 of
-them (4,560 um², about 15% of the free area of the spine). The cells go into
+them (4,560 um², about 23% of the top's free rows). The cells go into
 the free gaps nearest the places where the edge's charge is drawn: the clock
 tree's buffers and clock gates at both levels, and at the top also the
 feed-through stages, the arbiter and the SRAMs' signal pins (one point every
