@@ -270,7 +270,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
 | `make signoff` | both levels to GDS, a whole sign-off run of every configuration (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the project's checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
 | `make power-table` | each level's power by group, cell class and cause from a build's sign-off results, with the SRAM accesses of the workload by kind, in `build/power` |
-| `make decap-budget-port`, `make decap-budget-top` | each level's decoupling budget for the edge on which every clock gate opens, from its tree stage or final database (`DECAP_STAGE`, `DECAP_BUILD`), in `build/decap`; `make decap-budget-fail-check` shows that it stops on bad inputs |
+| `make decap-budget-port`, `make decap-budget-top` | each level's decoupling budget for the rising edge on which every clock gate opens, from the clocked cells' Liberty rise energy and its tree stage or final database (`DECAP_STAGE`, `DECAP_BUILD`), in `build/decap`; `make decap-budget-fail-check` shows that it stops on bad inputs |
 | `make bumps` | the bump feed points of the final top, written into the sign-off configuration |
 | `make pictures` | the README's picture, scaled from the flow's own |
 
