@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: views views-top views-check handoff-always
+.PHONY: views views-top views-fresh views-check handoff-always
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -27,11 +27,19 @@ $(BUILD)/cnla_top/views_%.sha256: $(BUILD)/cnla_top/final.gds handoff-always
 	  $(BUILD)/cnla_port/cnla_port_$*.lib > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Write the top's views at one corner
+# $(1): corner, $(2): log name, $(3): further settings
+define top_views
+	@mkdir -p $(BUILD)/cnla_top/logs
+	@echo "views: cnla_top $(1), log in $(BUILD)/cnla_top/logs/$(2).log"
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) $(3) $(PNR) -exit flow/cnla_top/views.tcl \
+	  > $(BUILD)/cnla_top/logs/$(2).log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/cnla_top/logs/$(2).log | tail -n 20; exit 1; }
+	@grep -E '^Views: ' $(BUILD)/cnla_top/logs/$(2).log || true
+endef
+
 $(BUILD)/cnla_top/cnla_top_%.lib: $(BUILD)/cnla_top/views_%.sha256
-	@echo "views: cnla_top $*, log in $(BUILD)/cnla_top/logs/views_$*.log"
-	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* $(PNR) -exit flow/cnla_top/views.tcl \
-	  > $(BUILD)/cnla_top/logs/views_$*.log 2>&1 \
-	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/cnla_top/logs/views_$*.log | tail -n 20; exit 1; }
+	$(call top_views,$*,views_$*)
 
 $(BUILD)/cnla_top/cnla_top.lef: $(BUILD)/cnla_top/cnla_top_SS.lib
 	@test -f $@
@@ -125,6 +133,23 @@ views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) flow/h
 	@cd $(HANDOFF_DIR) && sha256sum README.txt $$(find $(HANDOFF_LEVELS) -type f | sort) > SHA256SUMS
 	@echo "views: $(HANDOFF_DIR)/README.txt and SHA256SUMS"
 	@$(MAKE) --no-print-directory views-check
+
+# Liberty views written again from each final database, one corner a session
+# They are written on every run, so that a view left from an earlier database
+# cannot stand in for one. The top's sessions read the partition's views in
+# the build, as the top's own views do.
+HANDOFF_FRESH ?= $(HANDOFF_WORK)/fresh
+HANDOFF_FRESH_LIBS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FRESH)/$(level)/$(level)_$(corner).lib))
+
+views-fresh: $(HANDOFF_FRESH_LIBS)
+
+$(HANDOFF_FRESH)/cnla_port/cnla_port_%.lib: $(BUILD)/cnla_port/final.gds handoff-always
+	@rm -f $@
+	$(call flow_stage,cnla_port,views,views_fresh_$*,$(PORT_NETLIST),VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_FRESH)/cnla_port)
+
+$(HANDOFF_FRESH)/cnla_top/cnla_top_%.lib: $(BUILD)/cnla_top/final.gds $(BUILD)/cnla_port/cnla_port_%.lib $(BUILD)/cnla_port/cnla_port.lef handoff-always
+	@rm -f $@
+	$(call top_views,$*,views_fresh_$*,VIEW_DIR=$(HANDOFF_FRESH)/cnla_top)
 
 # Check each level's views against its routed DEF and its sign-off configuration
 # $(1): level, $(2): further options

@@ -12,15 +12,19 @@ set corner_liberty [concat [corner_liberty $platform_dir $corner {R L SL}] [dict
 open_stage $level_dir 6_final $corner_liberty $dont_use $model_sdc_file
 read_constraints_on_tree $model_sdc_file func
 
+# Write into VIEW_DIR where it is given, beside the level's database otherwise
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $level_dir}]
+file mkdir $view_dir
+
 # Time the view on sign-off's extraction of the routed wires
-read_signoff_parasitics $level_dir $corner $lef_files $platform_dir $thread_count
+read_signoff_parasitics $level_dir $view_dir $corner $lef_files $platform_dir $thread_count
 
 # Write the timing model of this corner
-write_timing_model -library_name ${design}_$corner $level_dir/${design}_$corner.lib
-puts "Views: wrote $level_dir/${design}_$corner.lib from the routed top"
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+puts "Views: wrote $view_dir/${design}_$corner.lib from the routed top"
 
 # Write the abstract once, from the slow session
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/$design.lef
-  puts "Views: wrote $level_dir/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  puts "Views: wrote $view_dir/$design.lef"
 }

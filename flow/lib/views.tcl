@@ -7,11 +7,11 @@
 # than the open extractor that sign-off and the flat check run, which left
 # the MAC inputs' checks up to 16 ps off, so that extractor runs on the final
 # DEF, in a session of its own because it cannot read the router's database.
-# Each corner writes files of its own, since the three sessions may run side
-# by side.
-proc read_signoff_parasitics {level_dir corner lef_files platform_dir thread_count} {
-  set parasitics_file $level_dir/views_$corner.spef
-  set extraction_script $level_dir/views_${corner}_parasitics.tcl
+# Each corner writes files of its own into the session's view folder, since
+# the sessions may run side by side.
+proc read_signoff_parasitics {level_dir view_dir corner lef_files platform_dir thread_count} {
+  set parasitics_file $view_dir/views_$corner.spef
+  set extraction_script $view_dir/views_${corner}_parasitics.tcl
   set stream [open $extraction_script w]
   foreach lef $lef_files {
     puts $stream [list read_lef $lef]
@@ -27,9 +27,9 @@ proc read_signoff_parasitics {level_dir corner lef_files platform_dir thread_cou
   puts $stream [list write_spef $parasitics_file]
   close $stream
   set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-  file mkdir $level_dir/logs
+  file mkdir $view_dir/logs
   exec $extractor -no_init -no_splash -threads $thread_count -exit $extraction_script \
-    > $level_dir/logs/views_${corner}_parasitics.log 2>@1
+    > $view_dir/logs/views_${corner}_parasitics.log 2>@1
   read_spef $parasitics_file
 
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
