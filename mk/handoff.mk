@@ -151,12 +151,14 @@ $(HANDOFF_FRESH)/cnla_top/cnla_top_%.lib: $(BUILD)/cnla_top/final.gds $(BUILD)/c
 	@rm -f $@
 	$(call top_views,$*,views_fresh_$*,VIEW_DIR=$(HANDOFF_FRESH)/cnla_top)
 
-# Check each level's views against its routed DEF and its sign-off configuration
+# Check each level's views against its routed DEF, its sign-off configuration
+# and its Liberty views written afresh
 # $(1): level, $(2): further options
 check_level = $(PYTHON_EXE) scripts/check_views.py --level $(1) --handoff $(HANDOFF_DIR) --def $(BUILD)/$(1)/final.def \
-  --config signoff/$(1).toml --layer-map $(HANDOFF_LAYER_MAP) $(2) 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1).log
+  --config signoff/$(1).toml --layer-map $(HANDOFF_LAYER_MAP) --fresh $(HANDOFF_FRESH)/$(1) $(2) 2>&1 \
+  | tee $(HANDOFF_WORK)/logs/check_$(1).log
 
-views-check:
+views-check: $(HANDOFF_FRESH_LIBS)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@set -o pipefail; status=0; \
 	  $(call check_level,cnla_port) || status=1; \

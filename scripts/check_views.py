@@ -11,6 +11,8 @@ import tomllib
 
 import klayout.db as kdb
 
+import liberty_values
+
 
 class Checks:
     def __init__(self, name):
@@ -496,6 +498,7 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration of the level")
     parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology file")
     parser.add_argument("--partition", help="design name of a partition whose layout the level's GDS holds")
+    parser.add_argument("--fresh", required=True, help="folder of the level's Liberty views written afresh from the final database")
     arguments = parser.parse_args()
     level = arguments.level
     folder = os.path.join(arguments.handoff, level)
@@ -619,6 +622,17 @@ def main():
                            [f"missing {arc}" for arc in lost[:3]] + [f"added {arc}" for arc in gained[:3]])
     else:
         checks.verdict(False, "Liberty corners compared: a corner could not be read")
+
+    # Liberty values against views written afresh from the final database
+    for corner in corners:
+        fresh = os.path.join(arguments.fresh, f"{level}_{corner}.lib")
+        print(f"check_views: {corner} Liberty values against {fresh}")
+        try:
+            result = liberty_values.compare(os.path.join(folder, f"{level}_{corner}.lib"), fresh)
+        except liberty_values.Unreadable as error:
+            checks.verdict(False, f"{corner} Liberty values: {error}")
+            continue
+        liberty_values.report(result, lambda ok, text, details: checks.verdict(ok, f"{corner} Liberty values: {text}", details))
 
     # Constraints: the files that sign-off reads, with every file they source
     config_modes = []
