@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: views views-top views-fresh views-check handoff-always
+.PHONY: views views-top views-fresh views-check views-check-fail handoff-always
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -165,3 +165,24 @@ views-check: $(HANDOFF_FRESH_LIBS)
 	  $(call check_level,cnla_top,--partition cnla_port) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "views-check: the views disagree or could not be read"; exit 1; fi
 	@echo "views-check: the views of both levels agree"
+
+# Move one entry of one setup table of the top's SS view by 5 ps, and see the
+# value comparison fail on that arc and pass on the unchanged copy
+VIEWS_FAIL_DIR = $(HANDOFF_WORK)/views_fail
+VIEWS_FAIL_PIN = mac1_tdata[227]
+VIEWS_FAIL_ARC = arc $(VIEWS_FAIL_PIN) setup_rising from rx_clk1 rise_constraint
+
+views-check-fail: $(HANDOFF_FRESH)/cnla_top/cnla_top_SS.lib
+	@rm -rf $(VIEWS_FAIL_DIR)
+	@mkdir -p $(VIEWS_FAIL_DIR)
+	@cp $(HANDOFF_DIR)/cnla_top/cnla_top_SS.lib $(VIEWS_FAIL_DIR)/unchanged.lib
+	@echo "views-check-fail: the unchanged copy of $(HANDOFF_DIR)/cnla_top/cnla_top_SS.lib"
+	@$(PYTHON_EXE) scripts/liberty_values.py compare $(VIEWS_FAIL_DIR)/unchanged.lib $< | tee $(VIEWS_FAIL_DIR)/unchanged.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "views-check-fail: the unchanged copy does not pass"; exit 1; }
+	@$(PYTHON_EXE) scripts/liberty_values.py shift $(VIEWS_FAIL_DIR)/unchanged.lib $(VIEWS_FAIL_DIR)/shifted.lib \
+	  --pin '$(VIEWS_FAIL_PIN)' --timing-type setup_rising --table rise_constraint --by 5
+	@$(PYTHON_EXE) scripts/liberty_values.py compare $(VIEWS_FAIL_DIR)/shifted.lib $< | tee $(VIEWS_FAIL_DIR)/shifted.log; \
+	  [ $${PIPESTATUS[0]} -ne 0 ] || { echo "views-check-fail: the shifted copy passed"; exit 1; }
+	@grep -q -F ' 1 beyond' $(VIEWS_FAIL_DIR)/shifted.log && grep -q -F '  $(VIEWS_FAIL_ARC) values[0][0]' $(VIEWS_FAIL_DIR)/shifted.log \
+	  || { echo "views-check-fail: the comparison did not name $(VIEWS_FAIL_ARC) values[0][0] alone"; exit 1; }
+	@echo "views-check-fail: the comparison failed on $(VIEWS_FAIL_ARC) values[0][0] alone and passed on the unchanged copy"

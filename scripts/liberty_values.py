@@ -416,14 +416,50 @@ def compare(checked_path, fresh_path):
     return Comparison(View(checked_path), View(fresh_path))
 
 
+# Shift one entry of one table, to see the comparison fail on it
+def shift(source, target, pin, timing_type, table, amount):
+    with open(source, encoding="utf-8") as stream:
+        lines = stream.readlines()
+    state = "pin"
+    for number, line in enumerate(lines):
+        stripped = line.strip()
+        if state == "pin" and stripped == f'pin("{pin}") {{':
+            state = "timing"
+        elif state != "pin" and stripped.startswith("pin("):
+            break
+        elif state == "timing" and stripped == f"timing_type : {timing_type};":
+            state = "table"
+        elif state == "table" and stripped.startswith(f"{table}("):
+            state = "values"
+        elif state == "values" and stripped.startswith('values("'):
+            head, first, rest = re.match(r'(\s*values\(")([-0-9.eE+]+)(.*)', line, re.S).groups()
+            lines[number] = f"{head}{float(first) + amount:g}{rest}"
+            with open(target, "w", encoding="utf-8") as stream:
+                stream.writelines(lines)
+            print(f"liberty_values: {target} has arc {pin} {timing_type} {table}[0][0] "
+                  f"at {float(first) + amount:g} in place of {first}")
+            return
+    raise SystemExit(f"liberty_values: {source} has no {table} table of a {timing_type} arc of pin {pin}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     compare_command = commands.add_parser("compare", help="hold a hand-off Liberty to a fresh view")
     compare_command.add_argument("checked")
     compare_command.add_argument("fresh")
+    shift_command = commands.add_parser("shift", help="copy a Liberty with one table entry moved")
+    shift_command.add_argument("source")
+    shift_command.add_argument("target")
+    shift_command.add_argument("--pin", required=True)
+    shift_command.add_argument("--timing-type", required=True)
+    shift_command.add_argument("--table", required=True)
+    shift_command.add_argument("--by", type=float, required=True, help="ps")
     arguments = parser.parse_args()
 
+    if arguments.command == "shift":
+        shift(arguments.source, arguments.target, arguments.pin, arguments.timing_type, arguments.table, arguments.by)
+        return
     print(f"liberty_values: {arguments.checked} against {arguments.fresh}")
     try:
         result = compare(arguments.checked, arguments.fresh)
