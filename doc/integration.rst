@@ -111,9 +111,27 @@ where any of them disagree or cannot be read:
   other.
 * every file in ``constraints/`` against the file that the sign-off
   configuration names for each mode, or that such a file sources.
+* every value of the three Liberty views against a view written again from
+  the final database, with the same scripts and constraints, in a session of
+  its own for each corner. ``make views-fresh`` writes these views into
+  ``build/handoff_work/fresh``, and ``make views-check`` writes them anew on
+  every run. Delays, transitions, constraints and their table indices may
+  differ by 1% or 0.5 ps, whichever is larger, as sign-off allows for rebuilt
+  views, and capacitances and the area by 1%. An arc, table or attribute that
+  only one of the two views holds fails the check, and so does any construct
+  that the check does not read. A failure lists the worst arcs.
 
-On the final layouts both levels pass every check (24 checks for the
-partition, 27 for the top).
+On release 1.2's final layouts both levels pass every check (30 checks for
+the partition, 33 for the top), and each view written afresh equals the
+hand-off's byte for byte. Release 1.3's views pass the same way against
+release 1.3's final layouts. Release 1.2's top views, which release 1.3 first
+handed on around the changed partition, fail against views written afresh
+from release 1.3's layouts, with 334 arcs beyond the tolerance at SS and the
+setup arcs of ``macN_tdata[227]`` off by up to 9.13 ps.
+
+``make views-check-fail`` moves one entry of the rise setup table of
+``mac1_tdata[227]`` by 5 ps in a copy of the top's SS view. The value
+comparison must fail on that entry alone and pass on the unchanged copy.
 
 
 Floorplan

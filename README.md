@@ -262,6 +262,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make flow-top`, `make gds-top` | the top through placement, then to a routed database and GDS |
 | `make equiv-port`, `make equiv-top` | proofs of each level's synthesized netlist against its RTL |
 | `make views` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views-check-fail` | the Liberty value comparison on a copy of the top's SS view with one setup entry moved by 5 ps, which must fail it |
 | `make checks` | the project's own target checks on both levels' sign-off outputs, flat timing of both levels and the spare islands included |
 | `make checks-spares-fail` | the spare check on changed copies of the partition's final DEF and netlist, each of which must fail it |
 | `make cell-growth` | each level's placed cells by class at every stage from synthesis, in `build/checks` |
