@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: views views-top views-check handoff-always
+.PHONY: views views-top views-fresh views-check views-check-fail handoff-always
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -27,11 +27,19 @@ $(BUILD)/cnla_top/views_%.sha256: $(BUILD)/cnla_top/final.gds handoff-always
 	  $(BUILD)/cnla_port/cnla_port_$*.lib > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Write the top's views at one corner
+# $(1): corner, $(2): log name, $(3): further settings
+define top_views
+	@mkdir -p $(BUILD)/cnla_top/logs
+	@echo "views: cnla_top $(1), log in $(BUILD)/cnla_top/logs/$(2).log"
+	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) $(3) $(PNR) -exit flow/cnla_top/views.tcl \
+	  > $(BUILD)/cnla_top/logs/$(2).log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/cnla_top/logs/$(2).log | tail -n 20; exit 1; }
+	@grep -E '^Views: ' $(BUILD)/cnla_top/logs/$(2).log || true
+endef
+
 $(BUILD)/cnla_top/cnla_top_%.lib: $(BUILD)/cnla_top/views_%.sha256
-	@echo "views: cnla_top $*, log in $(BUILD)/cnla_top/logs/views_$*.log"
-	@BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$* $(PNR) -exit flow/cnla_top/views.tcl \
-	  > $(BUILD)/cnla_top/logs/views_$*.log 2>&1 \
-	  || { grep -E '^(Error|\[ERROR)' $(BUILD)/cnla_top/logs/views_$*.log | tail -n 20; exit 1; }
+	$(call top_views,$*,views_$*)
 
 $(BUILD)/cnla_top/cnla_top.lef: $(BUILD)/cnla_top/cnla_top_SS.lib
 	@test -f $@
@@ -126,15 +134,55 @@ views: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) flow/h
 	@echo "views: $(HANDOFF_DIR)/README.txt and SHA256SUMS"
 	@$(MAKE) --no-print-directory views-check
 
-# Check each level's views against its routed DEF and its sign-off configuration
+# Liberty views written again from each final database, one corner a session
+# They are written on every run, so that a view left from an earlier database
+# cannot stand in for one. The top's sessions read the partition's views in
+# the build, as the top's own views do.
+HANDOFF_FRESH ?= $(HANDOFF_WORK)/fresh
+HANDOFF_FRESH_LIBS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FRESH)/$(level)/$(level)_$(corner).lib))
+
+views-fresh: $(HANDOFF_FRESH_LIBS)
+
+$(HANDOFF_FRESH)/cnla_port/cnla_port_%.lib: $(BUILD)/cnla_port/final.gds handoff-always
+	@rm -f $@
+	$(call flow_stage,cnla_port,views,views_fresh_$*,$(PORT_NETLIST),VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_FRESH)/cnla_port)
+
+$(HANDOFF_FRESH)/cnla_top/cnla_top_%.lib: $(BUILD)/cnla_top/final.gds $(BUILD)/cnla_port/cnla_port_%.lib $(BUILD)/cnla_port/cnla_port.lef handoff-always
+	@rm -f $@
+	$(call top_views,$*,views_fresh_$*,VIEW_DIR=$(HANDOFF_FRESH)/cnla_top)
+
+# Check each level's views against its routed DEF, its sign-off configuration
+# and its Liberty views written afresh
 # $(1): level, $(2): further options
 check_level = $(PYTHON_EXE) scripts/check_views.py --level $(1) --handoff $(HANDOFF_DIR) --def $(BUILD)/$(1)/final.def \
-  --config signoff/$(1).toml --layer-map $(HANDOFF_LAYER_MAP) $(2) 2>&1 | tee $(HANDOFF_WORK)/logs/check_$(1).log
+  --config signoff/$(1).toml --layer-map $(HANDOFF_LAYER_MAP) --fresh $(HANDOFF_FRESH)/$(1) $(2) 2>&1 \
+  | tee $(HANDOFF_WORK)/logs/check_$(1).log
 
-views-check:
+views-check: $(HANDOFF_FRESH_LIBS)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@set -o pipefail; status=0; \
 	  $(call check_level,cnla_port) || status=1; \
 	  $(call check_level,cnla_top,--partition cnla_port) || status=1; \
 	  if [ $$status -ne 0 ]; then echo "views-check: the views disagree or could not be read"; exit 1; fi
 	@echo "views-check: the views of both levels agree"
+
+# Move one entry of one setup table of the top's SS view by 5 ps, and see the
+# value comparison fail on that arc and pass on the unchanged copy
+VIEWS_FAIL_DIR = $(HANDOFF_WORK)/views_fail
+VIEWS_FAIL_PIN = mac1_tdata[227]
+VIEWS_FAIL_ARC = arc $(VIEWS_FAIL_PIN) setup_rising from rx_clk1 rise_constraint
+
+views-check-fail: $(HANDOFF_FRESH)/cnla_top/cnla_top_SS.lib
+	@rm -rf $(VIEWS_FAIL_DIR)
+	@mkdir -p $(VIEWS_FAIL_DIR)
+	@cp $(HANDOFF_DIR)/cnla_top/cnla_top_SS.lib $(VIEWS_FAIL_DIR)/unchanged.lib
+	@echo "views-check-fail: the unchanged copy of $(HANDOFF_DIR)/cnla_top/cnla_top_SS.lib"
+	@$(PYTHON_EXE) scripts/liberty_values.py compare $(VIEWS_FAIL_DIR)/unchanged.lib $< | tee $(VIEWS_FAIL_DIR)/unchanged.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "views-check-fail: the unchanged copy does not pass"; exit 1; }
+	@$(PYTHON_EXE) scripts/liberty_values.py shift $(VIEWS_FAIL_DIR)/unchanged.lib $(VIEWS_FAIL_DIR)/shifted.lib \
+	  --pin '$(VIEWS_FAIL_PIN)' --timing-type setup_rising --table rise_constraint --by 5
+	@$(PYTHON_EXE) scripts/liberty_values.py compare $(VIEWS_FAIL_DIR)/shifted.lib $< | tee $(VIEWS_FAIL_DIR)/shifted.log; \
+	  [ $${PIPESTATUS[0]} -ne 0 ] || { echo "views-check-fail: the shifted copy passed"; exit 1; }
+	@grep -q -F ' 1 beyond' $(VIEWS_FAIL_DIR)/shifted.log && grep -q -F '  $(VIEWS_FAIL_ARC) values[0][0]' $(VIEWS_FAIL_DIR)/shifted.log \
+	  || { echo "views-check-fail: the comparison did not name $(VIEWS_FAIL_ARC) values[0][0] alone"; exit 1; }
+	@echo "views-check-fail: the comparison failed on $(VIEWS_FAIL_ARC) values[0][0] alone and passed on the unchanged copy"
