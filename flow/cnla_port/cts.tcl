@@ -33,8 +33,8 @@ set clock_skew_bound 40
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_bound \
   -no_gate_clones
 
-# Order each chain by clock leaf
-scan_order_by_leaf $scan_first_bit [tcl::mathop::+ {*}[dict values $scan_chains]]
+# Order the chains by clock leaf
+scan_order_by_leaf $scan_leaf_chains
 detailed_placement
 
 # Time the ports against the tree

@@ -60,6 +60,12 @@ set scan_exclude {*sync_q1* *sync_q2*}
 set scan_enable scan_en
 set scan_chains {rx_clk 3 core_clk 1}
 set scan_first_bit 0
+# Order chains 0, 1 and 3 by clock leaf after the tree, not chain 2. With all
+# four the tree stage took 505 hold pads off the scan hops (41 um² of cells),
+# and the partition came out at 56.9%, below its band around 58%. Chain 2's
+# flops toggled least in release 1.3's workload (16.1 MHz on average against
+# 17.0 to 20.4), so its hops keep their pads.
+set scan_leaf_chains {0 1 3}
 set scan_band 5.4
 set scan_buffer BUFx2_ASAP7_75t_R
 

@@ -251,16 +251,16 @@ proc scan_next {net} {
   error "a scan net reaches no scan input and no output port"
 }
 
-# Order each chain by clock leaf, then by its order along the chain
+# Order the named chains by clock leaf, then by their order along the chain
 # A hop between flops on different leaves of a tree needs a hold pad that a
 # hop within one leaf does not. Each chain keeps its flops and its ends, and
 # its leaves follow one another as their flops did along the location order.
-proc scan_order_by_leaf {first_bit count} {
+proc scan_order_by_leaf {bits} {
   set block [ord::get_db_block]
   set hops_before 0
   set hops_after 0
   set passed {}
-  for {set bit $first_bit} {$bit < $first_bit + $count} {incr bit} {
+  foreach bit $bits {
 
     # Trace the chain from its input port
     set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
