@@ -2,6 +2,7 @@
 
 module sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -9,12 +10,22 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic clk_macro;
+
+  // Clock the macro only in cycles that access it
+  clock_gate u_gate (
+    .clk    (clk),
+    .en     (ce),
+    .test_en(scan_en),
+    .gclk   (clk_macro)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out (rdata),
     .addr_in(addr),
     .we_in  (we),
     .wd_in  (wdata),
-    .clk    (clk),
+    .clk    (clk_macro),
     .ce_in  (ce)
   );
 

@@ -217,21 +217,23 @@ module top_core
     assign sums_wdata = (w < 4) ? way_sums_wdata_west : way_sums_wdata_east;
 
     sram_256x128 u_entry (
-      .clk  (clk),
-      .ce   (way_enable[w]),
-      .we   (way_write[w]),
-      .addr (address),
-      .wdata(entry_wdata),
-      .rdata(way_entry_rdata[w*128 +: 128])
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (way_enable[w]),
+      .we     (way_write[w]),
+      .addr   (address),
+      .wdata  (entry_wdata),
+      .rdata  (way_entry_rdata[w*128 +: 128])
     );
 
     sram_256x64 u_sums (
-      .clk  (clk),
-      .ce   (way_enable[w]),
-      .we   (way_write[w]),
-      .addr (address),
-      .wdata(sums_wdata),
-      .rdata(way_sums_rdata[w*64 +: 64])
+      .clk    (clk),
+      .scan_en(scan_en),
+      .ce     (way_enable[w]),
+      .we     (way_write[w]),
+      .addr   (address),
+      .wdata  (sums_wdata),
+      .rdata  (way_sums_rdata[w*64 +: 64])
     );
   end
 
@@ -295,21 +297,23 @@ module top_core
   );
 
   sram_256x64 u_hist_notify (
-    .clk  (clk),
-    .ce   (hist_enable[0]),
-    .we   (hist_write[0]),
-    .addr (hist_address),
-    .wdata(hist_wdata),
-    .rdata(hist_rdata[0 +: 64])
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (hist_enable[0]),
+    .we     (hist_write[0]),
+    .addr   (hist_address),
+    .wdata  (hist_wdata),
+    .rdata  (hist_rdata[0 +: 64])
   );
 
   sram_256x64 u_hist_react (
-    .clk  (clk),
-    .ce   (hist_enable[1]),
-    .we   (hist_write[1]),
-    .addr (hist_address),
-    .wdata(hist_wdata),
-    .rdata(hist_rdata[64 +: 64])
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (hist_enable[1]),
+    .we     (hist_write[1]),
+    .addr   (hist_address),
+    .wdata  (hist_wdata),
+    .rdata  (hist_rdata[64 +: 64])
   );
 
   // Side records: scrub evictions and drop totals

@@ -83,7 +83,8 @@ module top_histogram
 
   // Register the SRAM controls, worked out a cycle ahead: the read of the slot in A7 on the
   // next even cycle, the write of the slot in A8 on the next odd one, or the sweep. An event
-  // that may cut reads its bin whether or not it cuts, because the cut is decided in A8.
+  // that may cut reads its bin whether or not it cuts, because the cut is decided in A8. Each
+  // enable also gates its SRAM's clock, so an access left out of it is lost.
   logic next_read_valid;
   logic next_read_id;
   logic [7:0] next_read_bin;

@@ -968,7 +968,8 @@ module top_update
   // controls of the next cycle are worked out here: the read of the slot in A1 falls on the
   // next even cycle, the write of the slot in A8 on the next odd one beside the step's read or
   // invalidation of another way, and the sweep takes every cycle until it ends. Each way has
-  // its own address, because the step uses one way at another set than the event write.
+  // its own address, because the step uses one way at another set than the event write. The
+  // enable also gates the way pair's SRAM clocks, so an access left out of it is lost.
   logic [7:0] next_write_ways;
   logic [7:0] next_enable;
   logic [7:0] next_write;
