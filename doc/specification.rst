@@ -412,12 +412,11 @@ not defined, because nothing reads them while the way is invalid.
 
 Each way SRAM is single-ported and sees one read and one write per event, so
 event reads use even cycles and event writes odd cycles. A scrub step reads or
-writes one way in an odd cycle that no event write uses. The read data of the
-kit's SRAM is valid only in the cycle after the read edge, because the model
-reloads its output at each enabled edge, writes included, and drives X when not
-enabled.
-Nothing uses the read data after A3 for that reason, and the A3 registers hold
-what later stages need.
+writes one way in an odd cycle that no event write uses. The read data of an
+SRAM is valid only in the cycle after the read edge, because the model reloads
+its output at each edge, writes included, and a gated SRAM holds a stale output
+through its idle cycles (section Memories and wrappers). Nothing uses the read
+data after A3 for that reason, and the A3 registers hold what later stages need.
 
 Every pin of the flow-table SRAMs is driven from a register, because the
 controls cross the whole band. The next cycle's enables, write enables,
@@ -928,13 +927,48 @@ Memories and wrappers
 
 SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers are used
 only through the wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate``,
-``clock_mux``, ``sync_2ff`` and ``reset_sync``. SRAM clocks are not gated.
+``clock_mux``, ``sync_2ff`` and ``reset_sync``. The SRAM wrappers are the only
+place where a macro is named, and ``clock_gate`` the only place for the clock
+gate cell.
+
+Each SRAM wrapper clocks its macro through a ``clock_gate`` of its own. The
+gate's enable is the wrapper's ``ce``, the registered chip enable of the cycle,
+which also drives the macro's ``ce_in``, and its test enable is ``scan_en``, as
+for every other clock gate. An access of any kind sets the chip enable and
+therefore clocks the macro, so no separate enable can miss one. An access that
+is left out of the chip enable where it is formed (``top_update`` for the ways,
+``top_histogram`` for the histograms) is lost. In scan shift the gates are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - SRAMs
+     - Clocked for
+     - Cycles clocked, at one event every two cycles
+   * - ``u_entry`` and ``u_sums`` of each way
+     - the read in A2 of every data event, CNP and scrub slot, the write of
+       the hit or victim way in A9, a scrub step's read and invalidation, the
+       sweep
+     - 9 of 16
+   * - ``u_hist_notify``, ``u_hist_react``
+     - the bin read in A8 and write in A9 of an event that joins or may cut, a
+       read-out slot, the sweep
+     - only for joins, possible cuts and read-outs
+
+At one event every two cycles the 16 way SRAMs are clocked 18 times for each
+event instead of 32, which saves about 21 mW of internal power at 1.125 GHz
+by the charge of the SRAM view (section Power grid and IR drop).
 
 The kit's SRAM model ORs the write data into the word. A tag 0x00A5C3
 overwritten with 0x1B0004 would read back 0x1BA5C7 and a valid bit could not
-clear. It also drives X when not enabled. The project's model of each SRAM
-replaces the word on a write and gives read data only in the cycle after a read
-edge, X otherwise. All RTL and netlist simulations use it.
+clear. It also drives X at an edge where it is not enabled. The project's model
+of each SRAM replaces the word on a write and gives read data only in the cycle
+after a read edge, and X after any other edge. All RTL and netlist simulations
+use it. A gated macro sees no edge in an idle cycle, so its output holds the
+last read, or X after a write, until it is clocked again. Nothing reads an SRAM
+output later than the cycle after its read (A3 for an event, R + 1 for a scrub
+step, A9 for a histogram bin), so the held value is not used.
 
 The SRAMs have no reset. After the core reset is released, a sweep writes zero
 to addresses 0 to 255 of all 18 SRAMs, one address per cycle (256 cycles). No
@@ -1292,25 +1326,37 @@ Clock trees
 
 ``core_clk`` enters in the north middle channel, runs to the centre of the
 spine, and from there in a balanced tree along the spine to the eight
-partitions' ``core_clk`` pins, the SRAMs and the top's registers. Insertion is
-at most 595 ps from the top's port to any register, and skew is at most 100 ps
-across both levels.
+partitions' ``core_clk`` pins, the SRAMs' clock gates and the top's registers.
+Insertion is at most 595 ps from the top's port to any register, and skew is at
+most 100 ps across both levels.
 
 The top's tree is built from BUFx12 and BUFx12f buffers with a skew bound of
 40 ps, with clock wires priced as M5. The partitions' ``core_clk`` pins are
 sinks whose own insertion (about 170 ps at SS) comes from their timing views,
-so the tree reaches them that much earlier than the top's registers. The SRAM
-clock pins are taken off the net before the tree is built, because the tree
-builder would put them on a macro tree of their own, clocked about 150 ps
-ahead of the registers. Once the tree stands, each SRAM clock pin gets a
-BUFx4f of its own beside it, fed from the tree net one level above the leaf
-that clocks the nearest register. The first attempt, which hung the pins on
-the nearest leaf directly, left a 382 ps clock edge at an SRAM and SRAM clock
-arrivals from 343 to 625 ps (run record Top routed to GDS).
+so the tree reaches them that much earlier than the top's registers.
 
-In the final top at SS the top's 7,873 registers see 463.3 to 509.2 ps, the
-partitions' ``core_clk`` pins 311.7 to 319.7 ps, and the 18 SRAM clock pins
-479.3 to 505.6 ps (run record Release 1.2, the hand-off's clock latencies).
+Each SRAM clock pin is behind a clock gate of its SRAM wrapper (section
+Memories and wrappers), and the gate is placed beside its SRAM, so that the
+gated net is a short stub from the gate to the one pin. The gates are sinks of
+the register tree, and the tree is balanced through them: it reaches a gate
+earlier than the registers by the gate's delay and its stub, so that the SRAM
+clock pin sees the edge with the registers. The gate's enable is checked at the
+gate's clock pin, which the edge reaches one gate delay before the macro's. The
+enable's path from its register therefore has that delay less of the cycle
+than the macro's other inputs, which are checked at the macro's clock pin.
+
+Up to release 1.3 the SRAM clocks were not gated. Their pins were taken off the
+net before the tree was built, because the tree builder would have put them on
+a macro tree of their own, clocked about 150 ps ahead of the registers. Once
+the tree stood, each SRAM clock pin got a BUFx4f of its own beside it, fed from
+the tree net one level above the leaf that clocks the nearest register. An
+earlier attempt, which hung the pins on the nearest leaf directly, left a
+382 ps clock edge at an SRAM and SRAM clock arrivals from 343 to 625 ps (run
+record Top routed to GDS). In release 1.2's final top at SS the top's 7,873
+registers see 463.3 to 509.2 ps, the partitions' ``core_clk`` pins 311.7 to
+319.7 ps, and the 18 SRAM clock pins 479.3 to 505.6 ps (run record Release
+1.2, the hand-off's clock latencies).
+
 Each partition builds its ``core_clk`` and
 ``rx_clk`` trees from the same buffers with a skew bound of 40 ps, and keeps
 the one clock mux and the clock gates of its netlist. The final partition
@@ -1370,12 +1416,17 @@ on a 25 um pitch with five rows of ground bumps, dropped 2.2% on VDD and 2.7%
 on VSS (run record First sign-off of the top).
 
 The specification counts each SRAM at no less than 1.5 mW. The kit's SRAM
-view charges 1.345 pJ on each clock edge, and the SRAM clocks are not gated,
-so at 1.125 GHz each SRAM draws about 3.0 mW of internal power plus 0.13 mW
-of leakage from its Liberty view alone. In the workload run of the first top
-sign-off each SRAM counted with 3.16 to 3.30 mW, so ``power.macro_mw`` adds
-nothing and is not set. These figures rest on an abstract, typical-only SRAM
-view and are estimates. The power of the logic comes from the workload run.
+view charges 1.345 pJ on each clock edge, so at 1.125 GHz an SRAM clocked in
+every cycle draws about 3.0 mW of internal power plus 0.13 mW of leakage from
+its Liberty view alone. Up to release 1.3 the SRAM clocks were not gated, and
+in the workload run of the first top sign-off each SRAM counted with 3.16 to
+3.30 mW, so ``power.macro_mw`` added nothing and was not set. With the gates a
+way SRAM draws about 1.8 mW at one event every two cycles, and a histogram
+SRAM, clocked only for joins, possible cuts and read-outs, stays well under
+1.5 mW. ``power.macro_mw`` must therefore make up the histogram SRAMs' share
+before the top is signed off again. These figures rest on an abstract,
+typical-only SRAM view and are estimates. The power of the logic comes from
+the workload run.
 
 
 Cell thresholds
