@@ -9,6 +9,7 @@ module top_scrub_step
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  slot_odd,
   input  logic                  sweep_active,
   input  logic [TIME_WIDTH-1:0] tc,
@@ -97,11 +98,19 @@ module top_scrub_step
     end
   end
 
-  // Count the owed steps, saturating
+  // Count the owed steps, saturating. Each gated group of the step keeps its load condition in
+  // its block as well, because Verilator clocks a gated register after a reset release that a
+  // bench drives on the clock edge, and the register must hold there.
   logic [9:0] owed;
   logic take;
+  logic owed_load;
+  logic clk_owed;
 
-  always_ff @(posedge clk) begin
+  assign owed_load = !rst_n || (start && !take && owed != 10'h3FF) || (take && !start);
+
+  clock_gate u_gate_owed (.clk(clk), .en(owed_load), .test_en(scan_en), .gclk(clk_owed));
+
+  always_ff @(posedge clk_owed) begin
     if (!rst_n) begin
       owed <= '0;
     end else if (start && !take && owed != 10'h3FF) begin
@@ -117,11 +126,16 @@ module top_scrub_step
   logic [2:0] rotation;
   logic [2:0] physical;
   logic advance;
+  logic step_load;
+  logic clk_step;
 
   assign rotation = step_set[2:0] ^ step_set[5:3] ^ {1'b0, step_set[7:6]};
   assign physical = step_rank + rotation;
+  assign step_load = !rst_n || advance;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_step (.clk(clk), .en(step_load), .test_en(scan_en), .gclk(clk_step));
+
+  always_ff @(posedge clk_step) begin
     if (!rst_n) begin
       step_rank <= '0;
       step_set <= '0;
@@ -209,14 +223,26 @@ module top_scrub_step
   end
 
   // Take the step's time at its admission, or at the grant of its scrub slot
-  always_ff @(posedge clk) begin
-    if (admit || (fallback_request && fallback_scrub && !slot_odd)) begin
-      step_time <= tc;
-    end
+  logic time_load;
+  logic clk_time;
+
+  assign time_load = admit || (fallback_request && fallback_scrub && !slot_odd);
+
+  clock_gate u_gate_time (.clk(clk), .en(time_load), .test_en(scan_en), .gclk(clk_time));
+
+  always_ff @(posedge clk_time) begin
+    step_time <= tc;
   end
 
   // Keep the set and way of the admitted step for the invalidation and the events' compares
-  always_ff @(posedge clk) begin
+  logic check_load;
+  logic clk_check;
+
+  assign check_load = !rst_n || admit;
+
+  clock_gate u_gate_check (.clk(clk), .en(check_load), .test_en(scan_en), .gclk(clk_check));
+
+  always_ff @(posedge clk_check) begin
     if (!rst_n) begin
       check_set <= '0;
       check_way <= '0;
@@ -246,6 +272,7 @@ module top_scrub_step
   logic set_a5;
   logic set_a7;
   logic set_a9;
+  logic clk_word;
 
   always_comb begin
     read_word = '0;
@@ -254,15 +281,15 @@ module top_scrub_step
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == STEP_WORD) begin
-      word_valid <= read_word[ENTRY_VALID];
-      word_tag <= read_word[ENTRY_TAG_LO +: 24];
-      word_last <= read_word[ENTRY_LAST_TIME_LO +: TIME_WIDTH];
-      set_a5 <= a4_table & (a4_set == check_set);
-      set_a7 <= a6_table & (a6_set == check_set);
-      set_a9 <= a8_table & (a8_set == check_set);
-    end
+  clock_gate u_gate_word (.clk(clk), .en(phase == STEP_WORD), .test_en(scan_en), .gclk(clk_word));
+
+  always_ff @(posedge clk_word) begin
+    word_valid <= read_word[ENTRY_VALID];
+    word_tag <= read_word[ENTRY_TAG_LO +: 24];
+    word_last <= read_word[ENTRY_LAST_TIME_LO +: TIME_WIDTH];
+    set_a5 <= a4_table & (a4_set == check_set);
+    set_a7 <= a6_table & (a6_set == check_set);
+    set_a9 <= a8_table & (a8_set == check_set);
   end
 
   // Decide at R + 2 over the writes of the slots in A9, A7 and A5, newest first

@@ -913,6 +913,7 @@ module top_update
   ) u_step (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .slot_odd           (slot_odd),
     .sweep_active       (sweep_active),
     .tc                 (tc),
