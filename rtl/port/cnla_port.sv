@@ -275,6 +275,7 @@ module cnla_port
   ) u_eb_write (
     .clk           (rx_clk_mux),
     .rst_n         (rx_rst_n_sync),
+    .scan_en       (scan_en),
     .core_flush    (core_flush),
     .event_valid   (event_valid),
     .event_type    (event_type),

@@ -7,6 +7,7 @@ module eb_write
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          core_flush,
   input  logic                          event_valid,
   input  logic [1:0]                    event_type,
@@ -37,6 +38,8 @@ module eb_write
   logic [POINTER_W-1:0] full_gray;
   logic [POINTER_W-1:0] full_gray_next;
   logic [15:0]          drops;
+  logic                 drops_load;
+  logic                 drops_clk;
 
   // Clear the pointer only one cycle into a receive reset. One receive period exceeds one core
   // period, so the read side sees the reset level before the pointer jump and ignores the jump.
@@ -93,7 +96,16 @@ module eb_write
   end
 
   // Count drops until the next written event carries them
-  always_ff @(posedge clk) begin
+  assign drops_load = ~rst_n | write | (drop & (drops != 16'hFFFF));
+
+  clock_gate u_drops_gate (
+    .clk    (clk),
+    .en     (drops_load),
+    .test_en(scan_en),
+    .gclk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
     if (!rst_n) begin
       drops <= '0;
     end else if (write) begin
