@@ -578,10 +578,17 @@ dropped 0.12% on VDD and 0.10% on VSS.
 
 The specification counts each of the 18 SRAMs at 1.5 mW (specification,
 section Power grid and IR drop). The SRAMs' view charges 1.345 pJ on each
-clock edge, and their clocks are not gated, so each draws about 3.0 mW at
-1.125 GHz plus 0.13 mW of leakage. In the workload run of the same sign-off
-each SRAM counted with 3.16 to 3.30 mW, 58.3 mW for all 18. These SRAM figures, the drop and the total power all rest on the
-SRAMs' abstract, typical-only view and are estimates.
+clock edge. Up to release 1.3 their clocks were not gated, so each drew
+about 3.0 mW at 1.125 GHz plus 0.13 mW of leakage, 58.3 mW for all 18 in the
+workload run. From release 1.4 each SRAM's clock passes a clock gate of its
+own, enabled by the SRAM's chip enable, so an SRAM draws clock energy only in
+the cycles in which it is read or written. In the workload the way SRAMs are
+enabled in about half the cycles and the histogram SRAMs in 6 to 24% (run
+record ``power_recovery_before``). The top's power figure counts the SRAMs
+with their own view, and a second sign-off configuration of the same layout
+(``cnla_top_ir``) judges the static drop with every SRAM at 1.5 mW. These SRAM
+figures, the drop and the total power all rest on the SRAMs' abstract,
+typical-only view and are estimates.
 
 
 Spare and decoupling cells

@@ -676,6 +676,36 @@ Further runs of the same test support this and rule out a small fix.
 and no other. Any other unknown in its log is a new finding.
 
 
+Lost SRAM accesses
+------------------
+
+Each SRAM's clock passes a clock gate enabled by the SRAM's chip enable, so
+an access kind left out of an enable is lost rather than made without a
+clock. Two faults of the sign-off configuration plant such a loss in a copy
+of the RTL (``tests/faults/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Access lost
+     - Caught by
+   * - ``sram_sweep_lost``
+     - the initialization sweep of the notification histogram SRAM
+     - the bench's runs ``resets`` and ``reset_min``, which read out bins
+       that were never cleared
+   * - ``sram_step_lost``
+     - the scrub step's read and invalidation on way 0's SRAM pair
+     - the update pipeline's unit bench (``make unit-top``), whose reduced
+       count width takes entries past the idle limit
+
+The bench does not catch the second fault. No scrub step of its twelve runs
+finds an entry near the idle limit, so a step that decides on a stale word
+and writes no invalidation gives the same records. The long scrub run
+(``make sim-scrub``) also catches it, but it is not one of the sign-off
+runs.
+
 Scan shift
 ----------
 
