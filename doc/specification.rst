@@ -942,6 +942,71 @@ event is granted, no scrub step runs and no record is written to the export
 FIFO until it ends, and the scrubber's step timer starts only then. The sweep
 also removes entries stamped with the time count from before the reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads in few cycles takes its clock from a
+``clock_gate`` whose enable is the group's load condition and whose test enable
+is ``scan_en``. A group that resets has the reset in its enable, because the
+reset is synchronous and needs the clock. Groups of fewer than 8 bits, and
+groups whose enable is high in most cycles, stay on the free-running clock.
+Each new gated block below also keeps its load condition inside the block.
+Verilator clocks a gated register after a reset release that a bench drives on
+the clock edge, and the register must hold there as it does in hardware.
+
+Release 1.4 gates the following groups, which release 1.3 clocked in every
+cycle. The saving is an estimate from release 1.3's workload power per
+register (run record Power recovery: where release 1.3's power goes, section
+Clock-gating coverage), less about 0.4 uW for each new gate at the top and 0.5
+uW in the partition. The drop count still takes its clock on every written
+event, about 8% of the receive cycles in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 34 16
+
+   * - Level
+     - Registers
+     - Bits
+     - Enable
+     - Saving (mW)
+   * - top
+     - ``u_update.u_step.owed``
+     - 10
+     - reset, or a step falls due (below saturation) or is taken, but not both
+     - 0.013
+   * - top
+     - ``u_update.u_step.step_rank``, ``step_set``
+     - 11
+     - reset, or the step advances
+     - 0.014
+   * - top
+     - ``u_update.u_step.step_time``
+     - 24
+     - admission, or the grant of the step's scrub slot
+     - 0.034
+   * - top
+     - ``u_update.u_step.check_set``, ``check_way``
+     - 16
+     - reset, or admission
+     - 0.021
+   * - top
+     - ``u_update.u_step.word_*``, ``set_a5``, ``set_a7``, ``set_a9``
+     - 52
+     - the step's word phase (R + 1)
+     - 0.071
+   * - partition
+     - ``u_eb_write.drops``
+     - 16
+     - reset, a written event, or a drop below saturation
+     - 0.013 each
+
+With these, 6,237 of the top's 7,873 registers (79.2%) and 3,088 of the
+partition's 3,207 (96.3%) are behind a clock gate. The histogram's read-out bin
+stages (56 bits), the top registers' settings (32 bits) and the read-out
+sequencer's bins (16 bits) still run on the free-running clock, because their
+modules take no ``scan_en``.
+
 
 Resets
 ------
