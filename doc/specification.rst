@@ -1605,19 +1605,31 @@ so the tree reaches them that much earlier than the top's registers.
 
 Each SRAM clock pin is behind a clock gate of its SRAM wrapper (section
 Memories and wrappers), and the gate is placed beside its SRAM, so that the
-gated net is a short stub from the gate to the one pin. The gates are sinks of
-the register tree, and the tree is balanced through them: it reaches a gate
-earlier than the registers by the gate's delay and its stub, so that the SRAM
-clock pin sees the edge with the registers. The gate's enable is checked at the
-gate's clock pin, which the edge reaches one gate delay before the macro's. The
-enable's path from its register therefore has that delay less of the cycle
-than the macro's other inputs, which are checked at the macro's clock pin.
+gated net is a short stub from the gate to the one pin. The flow takes the
+gates' clock pins off the net before the tree is built, since the builder
+would put them on a macro tree of their own. Once the tree stands, it moves
+each gate beside its SRAM's clock pin, sizes it up to an ICGx4 for the pin's
+load, and feeds it from the tree net whose arrival, plus the gate and its
+wire, comes nearest the registers' mean latency less an offset. The gate's
+enable is checked at the gate's clock pin, which the edge reaches one gate
+delay before the macro's. The enable's path from its register therefore has
+that delay less of the cycle than the macro's other inputs, which are
+checked at the macro's clock pin.
+
+The offset clocks the SRAMs 20 ps ahead of the registers' mean at SS, which
+the tree's delay scales to about 11 ps at FF. It gives the flow-table reads
+into A3, the tightest paths of release 1.3's placed top (3.6 to 48 ps of
+setup slack at SS), that much more time, and it takes as much from the SRAM
+inputs' setup, which had 42 ps or more, and from their hold need of about
+50 ps. The SRAM inputs keep hold pads for the rest. An offset of 35 ps put the
+SRAM pins 110 ps before the latest registers of release 1.4's first tree,
+over the 100 ps of skew that the SRAM pins count in (run record Power
+recovery: layout trials of release 1.4).
 
 Up to release 1.3 the SRAM clocks were not gated. Their pins were taken off the
-net before the tree was built, because the tree builder would have put them on
-a macro tree of their own, clocked about 150 ps ahead of the registers. Once
-the tree stood, each SRAM clock pin got a BUFx4f of its own beside it, fed from
-the tree net one level above the leaf that clocks the nearest register. An
+net before the tree was built, for the same reason. Once the tree stood, each
+SRAM clock pin got a BUFx4f of its own beside it, fed from the tree net one
+level above the leaf that clocks the nearest register. An
 earlier attempt, which hung the pins on the nearest leaf directly, left a
 382 ps clock edge at an SRAM and SRAM clock arrivals from 343 to 625 ps (run
 record Top routed to GDS). In release 1.2's final top at SS the top's 7,873
@@ -1716,6 +1728,19 @@ up one half of its strip and back down the other, so that both of its ends sit
 at the south end of the strip (the inner edge of the partition). Clock gates
 take ``scan_en`` as their test enable, and the reset synchronizers hold their
 outputs released in scan mode.
+
+Once the clock tree is built, the flow orders each chain again by the clock
+leaf of its flops. A shift hop between flops on different leaves needs a hold
+pad that a hop within one leaf does not. Each chain keeps its flops and its
+ports, the leaves follow one another in the order in which their flops stood
+along the stitch, and each leaf keeps its flops in that order. The leaves of
+the stitch's first and last flops stay at the chain's ends, so that the chain
+still starts and ends near its ports. The top's four chains and the
+partition's chains 0, 1 and 3 are ordered so. The partition's chain 2 keeps
+the stitch's order, because ordering all four took 44.7 um² of hold pads out
+of the partition and left it at 56.9%, below its band around 58% (run record
+Power recovery: layout trials of release 1.4). Its flops toggled least of the
+three receive chains in release 1.3's workload.
 
 .. list-table::
    :header-rows: 1

@@ -69,7 +69,7 @@ $(BACKEND_PORT_DIR)/5_route.odb: $(BACKEND_PORT_DIR)/5_route.sha256
 	$(call backend_stage,cnla_port,route,5_route)
 
 $(BACKEND_PORT_DIR)/5_eco.sha256: $(BACKEND_PORT_DIR)/5_route.odb backend-always
-	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_route.odb $(BACKEND_PORT_INPUTS) flow/cnla_port/eco.tcl)
+	$(call backend_stamp,$@,$(BACKEND_PORT_DIR)/5_route.odb $(BACKEND_PORT_INPUTS) flow/cnla_port/eco.tcl flow/cnla_port/decap.tcl)
 
 $(BACKEND_PORT_DIR)/5_eco.odb: $(BACKEND_PORT_DIR)/5_eco.sha256
 	$(call backend_stage,cnla_port,eco,5_eco)
@@ -107,7 +107,7 @@ $(BACKEND_TOP_DIR)/5_route.odb: $(BACKEND_TOP_DIR)/5_route.sha256
 	$(call backend_stage,cnla_top,route,5_route)
 
 $(BACKEND_TOP_DIR)/5_eco.sha256: $(BACKEND_TOP_DIR)/5_route.odb backend-always
-	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_TOP_INPUTS) flow/cnla_top/eco.tcl)
+	$(call backend_stamp,$@,$(BACKEND_TOP_DIR)/5_route.odb $(BACKEND_TOP_INPUTS) flow/cnla_top/eco.tcl flow/cnla_top/decap.tcl)
 
 $(BACKEND_TOP_DIR)/5_eco.odb: $(BACKEND_TOP_DIR)/5_eco.sha256
 	$(call backend_stage,cnla_top,eco,5_eco)

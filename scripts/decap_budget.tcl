@@ -78,7 +78,9 @@ set stage [setting DECAP_STAGE]
 set corner [setting DECAP_CORNER TT]
 set parasitics [setting DECAP_PARASITICS placement]
 require_file flow/$level/settings.tcl "settings"
+require_file flow/$level/decap.tcl "decoupling settings"
 source flow/$level/settings.tcl
+source flow/$level/decap.tcl
 set_thread_count $thread_count
 set output_file [setting DECAP_OUT $level_dir/decap_budget_$stage.txt]
 set droop [setting DECAP_DROOP 0.049]

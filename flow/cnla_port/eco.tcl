@@ -4,6 +4,7 @@ source flow/lib/flow.tcl
 source flow/lib/clock.tcl
 source flow/lib/route.tcl
 source flow/cnla_port/settings.tcl
+source flow/cnla_port/decap.tcl
 source $::env(ROUTE_HOOKS)
 set_thread_count $thread_count
 file mkdir $level_dir/reports

@@ -89,24 +89,6 @@ set spare_sequential {flop clock_gate}
 set spare_grid {4 2}
 set spare_mac_strip 5.4
 
-# Decoupling
-# The kit's decap cells carry the gates of its inverters of the same fins,
-# whose input pin is 0.62 fF for 6 fins in the typical view: about 0.1 fF a fin.
-set decap_prefix decap_
-set decap_cells {
-  DECAPx10_ASAP7_75t_R 6.20
-  DECAPx6_ASAP7_75t_R 3.72
-  DECAPx4_ASAP7_75t_R 2.48
-  DECAPx2_ASAP7_75t_R 1.24
-  DECAPx1_ASAP7_75t_R 0.62
-}
-# The edge charge of the partition's clock trees and registers at the
-# workload's power, less its quiet nets' own capacitance
-set decap_budget_ff 6900
-set decap_reach 10.0
-set decap_gap_share 0.5
-set decap_gap_keep 0.54
-
 # Hold
 # Leave hold a margin, since the flat timing of both levels read hold inside
 # the partition up to 7.7 ps worse than the partition's own run, behind the

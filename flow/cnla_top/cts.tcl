@@ -25,8 +25,8 @@ detailed_placement
 # Price clock wires as M5, where the trunks run
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree builder's view
-set sram_clocks [detach_clock_pins [list $tag_sram $sum_sram] $sram_clock_pin]
+# Take the SRAM clock gates off the tree builder's view
+set sram_gates [detach_gate_clock_pins [list $tag_sram $sum_sram] $sram_clock_pin $sram_gate_clock_pin]
 
 # Aim the feed-through and export registers ahead of the clock's latency
 # Port budgets count from the mean arrival of core_clk at the registers, and
@@ -81,10 +81,13 @@ while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBT
   set net $input_net
 }
 
-# Hang the SRAM clock pins on the register tree, timed on the built tree
+# Hang the SRAM clock gates on the register tree beside their SRAMs, timed on the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-attach_clock_pins $sram_clocks $sram_clock_buffer core_clk SS $sram_buffer_delay $sram_wire_delay $sram_reach $sram_tolerance
+attach_gate_clock_pins $sram_gates $sram_gate_master core_clk SS $sram_gate_delay $sram_wire_delay $sram_reach $sram_tolerance $sram_clock_offset
+
+# Order the top's own chains by clock leaf
+scan_order_by_leaf $scan_leaf_chains
 detailed_placement
 
 # Delay scan_clk at each partition's pin towards its core_clk arrival

@@ -117,6 +117,7 @@ set scan_exclude {*sync_q1* *sync_q2*}
 set scan_enable scan_en
 set scan_chains {core_clk 4}
 set scan_first_bit 32
+set scan_leaf_chains {32 33 34 35}
 set scan_band 5.4
 set scan_buffer BUFx2_ASAP7_75t_R
 
@@ -127,14 +128,23 @@ set placement_density 0.60
 
 # Clock trees
 set sram_clock_pin clk
-set sram_clock_buffer BUFx4f_ASAP7_75t_R
-# Feed each SRAM's clock buffer from a tree net within reach, allowing the
-# buffer's own delay and the wire to it at SS. The buffer's delay is taken
-# from a run in which the SRAMs came 28 ps later than these figures foretold.
-set sram_buffer_delay 55.0
+set sram_gate_clock_pin CLK
+# Drive each SRAM clock pin from an ICGx4. The design's ICGx2 gave the pin a
+# slew of 148 ps at SS and about 110 ps of delay, against 55 ps foretold.
+set sram_gate_master ICGx4_ASAP7_75t_R
+# Feed each SRAM's clock gate from a tree net within reach, allowing the
+# gate's own delay and the wire to it at SS.
+set sram_gate_delay 80.0
 set sram_wire_delay 0.3
 set sram_reach 60.0
 set sram_tolerance 15.0
+# Clock the SRAMs this much ahead of the registers' mean at SS (about 11 ps
+# at FF). On release 1.3's placed top the flow-table reads into A3 had 3.6 to
+# 48 ps of setup slack at SS and the SRAM inputs 42 ps or more, so the offset
+# moves time to the reads and cuts the SRAM inputs' hold need. At 35 ps the
+# SRAM pins came 478 to 522 ps against registers up to 588 ps, 110 ps apart,
+# over the 100 ps of skew allowed across both levels.
+set sram_clock_offset 20.0
 set clock_buffers {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 # Bound the top's own skew well below the 100 ps across both levels, which
@@ -171,27 +181,6 @@ set spare_sequential {flop clock_gate}
 # a macro halo from every SRAM and partition and out of the feed-through and
 # time count regions.
 set spare_grid {9 5}
-
-# Decoupling
-# The kit's decap cells carry the gates of its inverters of the same fins,
-# whose input pin is 0.62 fF for 6 fins in the typical view: about 0.1 fF a fin.
-set decap_prefix decap_
-set decap_cells {
-  DECAPx10_ASAP7_75t_R 6.20
-  DECAPx6_ASAP7_75t_R 3.72
-  DECAPx4_ASAP7_75t_R 2.48
-  DECAPx2_ASAP7_75t_R 1.24
-  DECAPx1_ASAP7_75t_R 0.62
-}
-# The edge charge of the top's clock tree and registers at the workload's
-# power, less its quiet nets' own capacitance
-set decap_budget_ff 88000
-set decap_reach 10.0
-set decap_gap_share 0.5
-set decap_gap_keep 0.54
-set decap_groups {feedthrough_stage1 feedthrough_stage2}
-set decap_cells_near {u_core.u_arbiter.*}
-set decap_pin_step 5.4
 
 # Reports
 set report_path_count 10

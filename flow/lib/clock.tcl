@@ -248,27 +248,6 @@ proc port_register_clock_pins {inputs outputs} {
   return [dict values $pins]
 }
 
-# Take the clock pins of the named macros off their nets before the tree is built
-# The tree builder would put them on a macro tree of their own, clocked well
-# ahead of the registers that feed them. Returns instance, pin and net names.
-proc detach_clock_pins {masters pin_name} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ni $masters} {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "[$inst getName]/$pin_name is on no net"
-    }
-    lappend detached [list [$inst getName] $pin_name [$net getName]]
-    $iterm disconnect
-  }
-  puts "Clocks: took [llength $detached] macro clock pins off their nets for the tree"
-  return $detached
-}
-
 # Find the net that a net's tree starts from, through buffers and inverters
 proc tree_root_net {net} {
   while {1} {
@@ -304,18 +283,44 @@ proc pin_clock_arrival {pin_name clock corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Hang each detached macro clock pin on the register tree from its old net
-# Each pin gets a buffer of its own beside it, fed from the net of the tree
-# whose arrival, plus the buffer and the wire to it, comes nearest the
-# registers' mean latency. Gated branches are left out, since their root is a
-# clock gate's output. The timing must see the built tree, so the clocks are
-# propagated and the wires estimated before this runs.
-proc attach_clock_pins {detached buffer_master clock corner buffer_delay wire_delay reach tolerance} {
+# Take the clock pins of the gates that drive the named macros off their nets
+# Each macro's clock comes through a clock gate of its own, which the tree
+# builder would otherwise treat as a register of the tree. Returns for each
+# gate its instance, its clock pin, its clock net, and the macro and its pin.
+proc detach_gate_clock_pins {masters pin_name gate_pin} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "[$inst getName]/$pin_name has no driver"
+    }
+    set gate [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/$pin_name is not driven by a clock gate of its own"
+    }
+    set iterm [$gate findITerm $gate_pin]
+    lappend detached [list [$gate getName] $gate_pin [[$iterm getNet] getName] [$inst getName] $pin_name]
+    $iterm disconnect
+  }
+  puts "Clocks: took the clock pins of [llength $detached] macro clock gates off their nets for the tree"
+  return $detached
+}
+
+# Hang each detached gate clock pin on the register tree
+# Each gate is sized up, moved beside its macro's clock pin and fed from the net of
+# the tree whose arrival, plus the gate and the wire to it, comes nearest
+# the registers' mean latency less the offset. Gated branches are left out,
+# since their root is a clock gate's output. The timing must see the built
+# tree, so the clocks are propagated and the wires estimated before this runs.
+proc attach_gate_clock_pins {detached gate_master clock corner gate_delay wire_delay reach tolerance offset} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_master]
+  set master [[ord::get_db] findMaster $gate_master]
   if {$master eq "NULL"} {
-    error "no cell $buffer_master"
+    error "no cell $gate_master"
   }
 
   # List the nets of each tree with their drivers' places and arrivals
@@ -332,17 +337,16 @@ proc attach_clock_pins {detached buffer_master clock corner buffer_delay wire_de
     lappend candidates [list $root $net {*}[pin_centre $driver] [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   }
 
-  # Aim at the registers' mean latency
+  # Aim at the registers' mean latency less the offset
   set latencies [dict values [register_latencies $clock $corner]]
-  set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set target [expr {$mean - $offset}]
 
-  set count 0
   set arrivals [dict create]
   foreach entry $detached {
-    lassign $entry inst_name pin_name root_name
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm $pin_name]
-    lassign [pin_centre $iterm] x y
+    lassign $entry gate_name gate_pin root_name macro_name macro_pin
+    set gate [$block findInst $gate_name]
+    lassign [pin_centre [[$block findInst $macro_name] findITerm $macro_pin]] x y
 
     # Score each net of the same tree within reach by its arrival and
     # distance, reaching twice as far while none comes within tolerance
@@ -358,7 +362,7 @@ proc attach_clock_pins {detached buffer_master clock corner buffer_delay wire_de
         if {![dict exists $arrivals $driver_pin]} {
           dict set arrivals $driver_pin [pin_clock_arrival $driver_pin $clock $corner]
         }
-        set expected [expr {[dict get $arrivals $driver_pin] + $buffer_delay + $wire_delay * $distance}]
+        set expected [expr {[dict get $arrivals $driver_pin] + $gate_delay + $wire_delay * $distance}]
         set score [expr {abs($expected - $target)}]
         if {$best eq "" || $score < $best_score} {
           set best $net
@@ -368,30 +372,18 @@ proc attach_clock_pins {detached buffer_master clock corner buffer_delay wire_de
       }
     }
     if {$best eq ""} {
-      error "no net of the tree from $root_name within [expr {8 * $reach}] um of $inst_name/$pin_name"
+      error "no net of the tree from $root_name within [expr {8 * $reach}] um of $macro_name/$macro_pin"
     }
 
-    # Drive the pin from a buffer of its own on that net
-    set name "clock_macro_buffer_$count"
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $iterm connect $net
-    foreach buffer_pin [$buffer getITerms] {
-      if {[$buffer_pin isInputSignal]} {
-        $buffer_pin connect $best
-      } elseif {[$buffer_pin isOutputSignal]} {
-        $buffer_pin connect $net
-      }
-    }
-    set_dont_touch [get_cells $name]
-    puts [format "Clocks: %s on %s, expected at %.1f ps against the registers' %.1f ps at %s" \
-      $inst_name [$best getName] $best_expected $target $corner]
-    incr count
+    # Move the gate beside the macro's pin, size it for the pin and feed it from that net
+    $gate swapMaster $master
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm $gate_pin] connect $best
+    puts [format "Clocks: %s beside %s on %s, expected at %.1f ps against the registers' %.1f ps less %.1f ps at %s" \
+      $gate_name $macro_name [$best getName] $best_expected $mean $offset $corner]
   }
-  puts "Clocks: hung $count macro clock pins on the register tree, each through its own $buffer_master"
+  puts "Clocks: hung [llength $detached] macro clock gates on the register tree"
 }
 
 # Find the centre of a pin's first shape

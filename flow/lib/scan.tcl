@@ -268,10 +268,11 @@ proc scan_order_by_leaf {bits} {
     set head ""
     while {1} {
       lassign [scan_next $net] kind object buffers
-      lappend passed {*}$buffers
       if {$kind eq "port"} {
+        set tail_buffers $buffers
         break
       }
+      lappend passed {*}$buffers
       if {$head eq ""} {
         set head [$object getNet]
       }
@@ -279,10 +280,25 @@ proc scan_order_by_leaf {bits} {
       lappend flops $inst
       set net [[$inst findITerm QN] getNet]
     }
-    set out_buffer [$block findInst "scan_out_${bit}_buffer"]
-    if {[llength $flops] == 0 || $out_buffer eq "NULL"} {
-      error "chain $bit has no flops or no scan_out_${bit}_buffer"
+    # Find the buffer that starts the chain's own run to the output port
+    # Repair may have renamed the stitch's buffer or shared the run's first
+    # buffers with the last flop's logic, so the run is taken as traced from
+    # the last buffer that drives more than the next one.
+    if {[llength $flops] == 0} {
+      error "chain $bit has no flops"
     }
+    set out_buffer ""
+    foreach buffer [lreverse $tail_buffers] {
+      set net [[$buffer findITerm Y] getNet]
+      if {[$net getITermCount] - 1 + [$net getBTermCount] != 1} {
+        break
+      }
+      set out_buffer $buffer
+    }
+    if {$out_buffer eq ""} {
+      error "chain $bit has no buffer of its own before scan_out\[$bit\]"
+    }
+    lappend passed {*}[lrange $tail_buffers 0 [expr {[lsearch -exact $tail_buffers $out_buffer] - 1}]]
 
     # Group the flops by the net on their clock pin
     set leaves [dict create]
@@ -299,13 +315,23 @@ proc scan_order_by_leaf {bits} {
     }
 
     # Place each leaf at the mean position of its flops along the chain
+    # The leaves of the old first and last flops stay at the chain's ends, so
+    # that the chain still starts and ends near its ports.
+    set first_leaf [[[[lindex $flops 0] findITerm CLK] getNet] getName]
+    set last_leaf [[[[lindex $flops end] findITerm CLK] getNet] getName]
     set keyed {}
     dict for {leaf entries} $leaves {
       set sum 0
       foreach entry $entries {
         incr sum [lindex $entry 0]
       }
-      lappend keyed [list [expr {double($sum) / [llength $entries]}] $leaf]
+      set key [expr {double($sum) / [llength $entries]}]
+      if {$leaf eq $first_leaf} {
+        set key -1.0
+      } elseif {$leaf eq $last_leaf} {
+        set key [llength $flops]
+      }
+      lappend keyed [list $key $leaf]
     }
     set order {}
     foreach entry [lsort -real -index 0 $keyed] {

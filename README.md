@@ -92,12 +92,39 @@ What the main line changes over 1.3 so far:
 - The service-tag rule stands in the parser's RTL (`rtl/port/port_parser.sv`),
   in the reference model and in the testbench. Both designs' benches run the
   service-tag cases and the deskew run with a tagged packet, 12 runs in all.
-  The partition's unit bench takes 0x88A8 as a tag.
-- The service-tag ECO's configurations, flow, patches and make targets are
-  gone from the main line, and `make signoff` signs off `cnla_port` and
-  `cnla_top` built from the RTL.
+  The partition's unit bench takes 0x88A8 as a tag. The ECO's
+  configurations, flow, patches and make targets are gone from the main
+  line.
+- Each SRAM wrapper gates its macro's clock by the chip enable, with
+  `scan_en` as test enable (specification, section Memories and wrappers).
+  Two faults of the top's configuration drop the sweep and the scrub step
+  from one SRAM's enable. The bench catches the first, and the update
+  pipeline's unit bench the second, which no run of the locked bench
+  reaches (verification plan, section Lost SRAM accesses).
+- Six more register groups load behind clock gates: five in the scrub step
+  (113 bits) and the partition's drop count (16 bits).
+- The flow hangs each SRAM's clock gate on the tree beside its SRAM, sized up
+  to an ICGx4 and aimed 20 ps ahead of the registers' mean at SS, and orders
+  the scan chains by clock leaf once the tree stands (all four of the top's,
+  and chains 0, 1 and 3 of the partition's). At the tree stage this took the
+  top's hold pads from 4,886 to 1,412 and the partition's from 1,434 to
+  1,181 (run record `power_recovery_layout`).
+- The top has a power goal of 80 mW and the partition one of 1.312 mW. A
+  second top configuration, `cnla_top_ir`, signs off the same layout with
+  1.5 mW added to every SRAM, for the IR drop.
+- `make views` also holds every value of the hand-off Liberty to views
+  written afresh from the final layout, within 1% or 0.5 ps, and
+  `make views-check-fail` shows it failing on one changed arc.
+- The decap budget is derived from the rising edge on which every clock
+  gate opens (`make decap-budget-port`, `make decap-budget-top`). The
+  partition needs 92.8 pF beyond its quiet capacitance, and its rows hold
+  9.5 pF, which the flow places. `signoff/pending` lists the shortfall.
 - `make power-table` gives each level's power by group, cell class and cause
   from a build's sign-off results (run record `power_recovery_before`).
+
+Release 1.4 has not been signed off. The partition's sign-off power on the
+workload read 1.3067 mW on a working build (goal 1.312 mW), and the top has
+not yet been routed with these changes.
 
 ### Rebuilding releases 1.2 and 1.3
 
