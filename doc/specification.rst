@@ -1377,67 +1377,67 @@ without its 10 um reach.
      - Release 1.1, workload
      - Release 1.3, tree stage
      - Release 1.3, final
-     - Release 1.4
+     - Release 1.4, final
    * - clock and sequential power
      - 0.32 + 0.51 mW
      - 5.16 mW at full rate
      - 5.04 mW at full rate
-     -
+     - 5.07 mW at full rate
    * - clock network
      -
      - 3.45 pF
      - 3.13 pF
-     -
+     - 3.15 pF
    * - rising edge charge of the clocked cells
      -
      - 3.54 pC
      - 3.54 pC
-     -
+     - 3.56 pC
    * - charge at the rising edge
      - 1.53 pC (each edge, at 781.25 MHz)
      - 5.96 pC
      - 5.73 pC
-     -
+     - 5.76 pC
    * - quiet capacitance (pins and wire)
      - 24.3 pF (17.5 + 6.8)
      - 24.4 pF (17.5 + 6.9)
      - 24.4 pF (17.6 + 6.8)
-     -
+     - 24.9 pF (17.4 + 7.5)
    * - droop from the quiet capacitance alone
      - 63 mV
      - 244 mV
      - 234 mV
-     -
+     - 232 mV
    * - capacitance for 49 mV
      - 31.2 pF
      - 121.5 pF
      - 116.9 pF
-     -
+     - 117.6 pF
    * - decap cells
      - 6.9 pF
      - 97.2 pF
      - 92.5 pF
-     - derived from release 1.4's tree stage by ``make decap-budget-port``
+     - 92.8 pF needed, 9.5 pF placed
    * - rows for them in DECAPx10
      -
      - 5,029 um²
      - 4,786 um²
-     -
+     - 4,801 um²
    * - free rows
      -
      - 1,394 um²
      - 1,379 um²
-     -
+     - 1,406 um²
    * - half of each gap
      -
      - 547 um²
      - 536 um²
-     -
+     - 558 um²
    * - whole cycle bound: charge, decap cells
      -
      - 9.14 pC, 162.3 pF
      - 8.92 pC, 157.6 pF
-     -
+     - 8.98 pC, 158.4 pF
 
 .. list-table:: Top
    :header-rows: 1
@@ -1447,67 +1447,67 @@ without its 10 um reach.
      - Release 1.1, workload
      - Release 1.3, tree stage
      - Release 1.3, final
-     - Release 1.4
+     - Release 1.4, tree stage
    * - clock and sequential power
      - 5.50 + 6.62 mW
      - 21.14 mW at full rate
      - 20.80 mW at full rate
-     -
+     - 21.28 mW at full rate
    * - clock network
      -
      - 11.12 pF
      - 10.51 pF
-     -
+     - 11.28 pF
    * - rising edge charge of the clocked cells
      -
      - 9.93 pC
      - 9.93 pC
-     -
+     - 9.94 pC
    * - charge at the rising edge
      - 15.39 pC (each edge, at 1.125 GHz)
      - 17.72 pC
      - 17.28 pC
-     -
+     - 17.84 pC
    * - quiet capacitance (pins and wire)
      - 225.9 pF (88.9 + 137.0)
      - 220.0 pF (87.8 + 132.2)
      - 219.8 pF (89.2 + 130.6)
-     -
+     - 222.2 pF (86.8 + 135.4)
    * - droop from the quiet capacitance alone
      - 68 mV
      - 81 mV
      - 79 mV
-     -
+     - 80 mV
    * - capacitance for 49 mV
      - 314.1 pF
      - 361.6 pF
      - 352.7 pF
-     -
+     - 364.0 pF
    * - decap cells
      - 88.0 pF
      - 141.7 pF
      - 133.0 pF
-     - derived from release 1.4's tree stage by ``make decap-budget-top``
+     - 141.9 pF
    * - rows for them in DECAPx10
      -
      - 7,331 um²
      - 6,881 um²
-     -
+     - 7,342 um²
    * - free rows
      -
      - 19,901 um²
      - 19,689 um²
-     -
+     - 20,057 um²
    * - half of each gap
      -
      - 8,905 um²
      - 8,797 um²
-     -
+     - 8,981 um²
    * - whole cycle bound: charge, decap cells
      -
      - 26.90 pC, 329.0 pF
      - 26.46 pC, 320.2 pF
-     -
+     - 27.07 pC, 330.3 pF
 
 The release 1.1 figures come from its sign-off's power groups and the typical
 parasitics of its views (run record Release 1.1). The release 1.3 figures come
@@ -1538,9 +1538,13 @@ On release 1.3 the partition's need does not fit, and the top's does:
 
 The partition would need about 3.5 times its free rows. The top fits within
 the half of each gap that the flow fills, but the flow also keeps to gaps
-within 10 um of a point, which these shares leave out. The
-``decap_budget_ff`` settings of both levels keep release 1.1's 6.9 and
-88.0 pF until release 1.4's figures are derived.
+within a reach of the points, which these shares leave out.
+
+Release 1.4 places 141.9 pF at the top, from its tree stage, and reaches
+20 um from the points for it. In the partition the half of each free gap
+holds 9.55 pF, so the flow places 9.5 pF, reaching over the whole core, and
+the remaining 83 pF stand as an open item in ``signoff/pending``. The
+settings are in each level's ``decap.tcl``, which only the ECO stage reads.
 
 The kit's decap cells carry the gates of its inverters of the same fin
 count, whose input pin is 0.62 fF for six fins in the typical view. A
@@ -1549,7 +1553,7 @@ them (4,560 um², about 23% of the top's free rows). The cells go into
 the free gaps nearest the places where the edge's charge is drawn: the clock
 tree's buffers and clock gates at both levels, and at the top also the
 feed-through stages, the arbiter and the SRAMs' signal pins (one point every
-5.4 um along each pin edge). A gap is used only within 10 um of such a point,
+5.4 um along each pin edge). A gap is used only within reach of such a point,
 and keeps half its width, and at least 0.54 um, free for the cells of a later
 change. The layout flow places them after the ECO stage's repair rounds and
 before its last routing pass, then the fillers as before. The rounds lay the

@@ -371,5 +371,14 @@ means that the stage does not give the figure.
      - -
      - -
      - -
+   * - ``power_recovery_layout``
+     - both
+     - release 1.4's main line to the tree stage (top) and to GDS (partition), three trials of the SRAM clock gates and two of the chain order
+     - -36.1 (top, tree stage, after repair)
+     - -110.1
+     - +8.4 (top, tree stage)
+     - -
+     - -
+     - 54,233 (top with partitions' footprints, tree stage); 1,893 (partition, final)
 
 Each run has a record of its own in this folder, under the run's name.
