@@ -134,3 +134,23 @@ The partition's rows hold 9.55 pF in half of each gap, and the flow places
 9.5 pF, against 6.9 pF in release 1.3. The rest stands in
 ``signoff/pending``. The top's budget takes about 7,300 um² of rows, so the
 flow reaches 20 um from the points instead of 10 um.
+
+Working build to GDS and the partition's sign-off
+-------------------------------------------------
+
+The top then went on to GDS with the partition as above. The flow's own
+timing at its final stage read ``core_clk`` setup +10.7 ps and hold +10.8 ps
+at FF, and the cells took 47.1% of the top outside the partitions by the
+flow's count (47.3% in release 1.3 by the same count). The ECO stage placed
+31,953 decap cells, 141.9 pF, in gaps within 18.3 um of a point.
+
+A whole sign-off run of ``cnla_port`` on this build passed every check but
+``record``, whose wire length moved by more than its 2% (56,108 um against
+52,289 um recorded)::
+
+   figures: ... power_mw=1.3033 period_ns=0.8889 setup_slack_ns=0.044368 hold_slack_ns=0.008687 ...
+   SIGNOFF FAIL cnla_port (not signed off): 27 passed; failed: record
+
+The partition's power on the top's workload is 1.3033 mW, within its goal of
+1.312 mW, with setup +44.4 ps and hold +8.7 ps. The figures are recorded
+again at the release.
