@@ -122,9 +122,12 @@ What the main line changes over 1.3 so far:
 - `make power-table` gives each level's power by group, cell class and cause
   from a build's sign-off results (run record `power_recovery_before`).
 
-Release 1.4 has not been signed off. The partition's sign-off power on the
-workload read 1.3067 mW on a working build (goal 1.312 mW), and the top has
-not yet been routed with these changes.
+Release 1.4 has not been signed off, and its release run is still to make.
+On a working build of the main line both levels were built to GDS, and a
+whole sign-off run of `cnla_port` passed every check but `record`, whose
+figures are recorded again at the release: power 1.3033 mW on the top's
+workload (goal 1.312 mW), setup +44.4 ps, hold +8.7 ps (run record
+`power_recovery_layout`).
 
 ### Rebuilding releases 1.2 and 1.3
 
