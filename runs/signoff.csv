@@ -13,7 +13,7 @@ cnla_port,power_mw,1.29277
 cnla_port,setup_slack_ns,0.04323
 cnla_port,synth_cells,7666
 cnla_port,timed_endpoints,16148
-cnla_port,wire_length_um,52288.9
+cnla_port,wire_length_um,56108.2
 cnla_port_service_tag,bench_core_cycles_per_event,2
 cnla_port_service_tag,bench_deskew_counts,2
 cnla_port_service_tag,cell_area_um2,1902.28
@@ -41,11 +41,11 @@ cnla_top,exceptions,9
 cnla_top,hold_slack_ns,0.010035
 cnla_top,max_delays_ns,1.05
 cnla_top,period_ns,0.8889
-cnla_top,power_mw,93.9053
+cnla_top,power_mw,62.8734
 cnla_top,setup_slack_ns,0.009937
 cnla_top,synth_cells,28904
 cnla_top,timed_endpoints,49065
-cnla_top,wire_length_um,828218
+cnla_top,wire_length_um,858922
 cnla_top_service_tag,bench_core_cycles_per_event,2
 cnla_top_service_tag,bench_core_cycles_per_event_few_sets,2
 cnla_top_service_tag,bench_core_cycles_per_event_one_way,2.00025
