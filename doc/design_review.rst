@@ -622,6 +622,9 @@ which of those runs has not been made yet.
        The power goal is judged in ``cnla_top``, which adds nothing. Both
        sign off the same layout.
      - Both top configurations in release 1.4's release run (not run yet).
+       On the working build the top's own configuration read 62.873 mW
+       against its goal of 80 mW (run record ``power_recovery_layout``);
+       ``cnla_top_ir`` has not been run.
    * - P2
      - The top stands at 46.3% of 56,607 um², so removing about 740 um² of
        cells takes it below 45%, while its repair cells and hold pads hold
@@ -633,10 +636,10 @@ which of those runs has not been made yet.
        most. Cells shown to be unneeded beyond that are listed with their
        area for a later area recovery with a smaller outline.
      - The utilization check on release 1.4's layouts and the removal table
-       in its run record (not run yet). Ordering the partition's chains by
-       leaf at the tree cut its hold pads at that stage from 1,434 to 929
-       and its cell area by 41 um² (run record ``power_recovery_before``
-       gives the causes).
+       in its run record. On the working build the check passes at 57.4% in
+       the partition and 46.0% at the top, after ordering all four partition
+       chains by leaf had left the partition at 56.9% (run record
+       ``power_recovery_layout``). The release run is still to make.
    * - P3
      - The SRAM pins see 479.3 to 505.6 ps at SS and the registers up to
        509.4 ps. Within the 100 ps skew the earliest SRAM pin can move about
@@ -644,11 +647,15 @@ which of those runs has not been made yet.
        SRAM hold binds. Removing every SRAM input pad would need about 92 ps
        at SS and a skew of 122 ps.
      - medium
-     - The SRAM clock gates are hung on the tree 35 ps ahead of the
-       registers' mean at SS (about 19 ps at FF), the offset is stated at both
-       corners, and the SRAM input pads stay for the hold that remains.
+     - The SRAM clock gates are hung on the tree 20 ps ahead of the
+       registers' mean at SS, the offset is stated at both corners, and the
+       SRAM input pads stay for the hold that remains. On the working build
+       the SRAM pins come 22.1 ps ahead of the registers' mean at SS and
+       12.3 ps at FF.
      - The project's skew check with the SRAM pins included, and hold at FF
-       in sign-off, on release 1.4's layouts (not run yet).
+       in sign-off. On the working build the skew of ``core_clk`` over both
+       levels is 71.4 ps at SS with the SRAM pins, and sign-off's hold slack
+       +9.9 ps (run record ``power_recovery_layout``).
    * - P4
      - Release 1.2 met the top's 314.1 pF with 225.9 pF of quiet pins and
        wire and 88.0 pF of cells, with no margin. Removing 8,000 buffers and
@@ -659,8 +666,10 @@ which of those runs has not been made yet.
      - Each level's decap is derived again from its quiet capacitance in
        release 1.4 and the clock and sequential charge of the edge on which
        every gate opens, not from the gated workload's average.
-     - The derivation in the specification and the decap figure of each
-       level in release 1.4's release run (not run yet).
+     - The derivation in the specification (``make decap-budget-port``,
+       ``make decap-budget-top``) and the decap placed on the working build:
+       141.9 pF at the top, and 9.5 pF in the partition against 92.8 pF
+       needed, which ``signoff/pending`` lists.
    * - P5
      - The partition drew 1.2987 mW against a target of 1.30 mW. The 13-cell
        metal change of release 1.3 moved it by 5.9 uW, and release 1.4
@@ -672,10 +681,11 @@ which of those runs has not been made yet.
        1.312 in its configuration), its pads and repair cells are counted by
        cause before the change, and a partition lever is taken only if it is
        shown at placement to save more than the rebuild spread.
-     - The partition's power goal in release 1.4's release run (not run
-       yet), and the count by cause in the run record
-       ``power_recovery_before``, which found 812 pads on MAC inputs and none
-       on receive-to-core scan paths.
+     - The partition's power goal, which the working build's whole sign-off
+       run of the partition met at 1.3033 mW, and the count by cause in the
+       run record ``power_recovery_before``, which found 812 pads on MAC
+       inputs and none on receive-to-core scan paths. No partition lever was
+       taken.
 
 The first review also checked the deskew bound, the slot parity of reads and
 writes, the nine cycles from grant to write-back, the word widths, the SRAM

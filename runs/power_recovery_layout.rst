@@ -154,3 +154,39 @@ A whole sign-off run of ``cnla_port`` on this build passed every check but
 The partition's power on the top's workload is 1.3033 mW, within its goal of
 1.312 mW, with setup +44.4 ps and hold +8.7 ps. The figures are recorded
 again at the release.
+
+The top's whole sign-off run and the project's checks
+-----------------------------------------------------
+
+A whole sign-off run of ``cnla_top`` on the same build passed 29 checks,
+``goals`` and ``faults`` among them, and failed ``levels``, because the
+partition's run had failed ``record``, and ``record`` itself::
+
+   record {'name': 'power_mw', 'status': 'fail', 'text': '62.873, recorded as 93.905 (within 1.88)'}
+   record {'name': 'wire_length_um', 'status': 'fail', 'text': '8.5892e+05, recorded as 8.2822e+05 (within 1.66e+04)'}
+   figures: ... power_mw=62.873 period_ns=0.8889 setup_slack_ns=0.00066 hold_slack_ns=0.009944 ...
+   SIGNOFF FAIL cnla_top (not signed off): 29 passed; failed: levels, record
+
+The top draws 62.873 mW on the workload against 93.95 mW in release 1.3, an
+estimate because the SRAM view is typical-only. Its setup slack is +0.66 ps
+at SS, against +9.9 ps in release 1.3, and hold +9.9 ps. Runs of the routing
+and power checks with ``--record`` then wrote the moved figures into
+``runs/signoff.csv``. ``cnla_top_ir`` was not run.
+
+``make checks`` on these results gave, among its items:
+
+============================================ ============ ============
+Check                                        Release 1.3  Working build
+============================================ ============ ============
+utilization, partition / top                 58.2% / 46.3% 57.4% / 46.0%
+``core_clk`` insertion from the top at SS    509.4 ps     555.9 ps
+``core_clk`` skew over both levels at SS     45.9 ps      71.4 ps
+SRAM pins ahead of the registers' mean, SS   -            22.1 ps
+SRAM pins ahead of the registers' mean, FF   -            12.3 ps
+flat functional setup at SS                  +9.9 ps      +7.8 ps
+SLVT share, whole design                     4.1%         3.9%
+time count spread                            49.6 ps      61.3 ps
+============================================ ============ ============
+
+``make sim-deskew`` over its 20 seeds passed on the RTL with stamps at most
+2 counts apart in every run.

@@ -72,8 +72,8 @@ uncertainty, and hold is the worst of SS and FF in both modes.
 | DRC, LVS | no error beyond a stock block's | both levels clean | release_1_3 |
 | Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.02%), 15.96 um; 45 islands, 585 cells (0.99%), 28.89 um; the spare check passes (in 1.3 with its list of 13 used spares) | release_1_3 |
 | Decoupling | 6.9 pF partition, 88 pF top (derived in the specification) | 6.9 pF in 2,121 cells, 88.0 pF in 21,691 cells; dynamic drop is not judged | release_1_3 |
-| Top power on the workload (release 1.4 goal) | 80 mW at most | 93.95 mW in release 1.3, an estimate (typical-only SRAM view); not met yet | power_recovery_before |
-| Partition power on the workload (release 1.4 goal) | 1.312 mW at most | 1.2987 mW in release 1.3 | power_recovery_before |
+| Top power on the workload (release 1.4 goal) | 80 mW at most | 93.95 mW in release 1.3; 62.873 mW on release 1.4's working build, not yet released; estimates (typical-only SRAM view) | power_recovery_layout |
+| Partition power on the workload (release 1.4 goal) | 1.312 mW at most | 1.2987 mW in release 1.3; 1.3033 mW on release 1.4's working build | power_recovery_layout |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels of both releases with the release bars, from a fresh clone of commit 2439d5b | release_1_3 |
 | Service-tag change (release 1.3) | metal-only, no cell added or removed | 0 cells added, removed or moved, 13 spares used, 30 nets rerouted; masks V1, M2, V2 and M3 change | release_1_3 |
 
@@ -124,10 +124,16 @@ What the main line changes over 1.3 so far:
 
 Release 1.4 has not been signed off, and its release run is still to make.
 On a working build of the main line both levels were built to GDS, and a
-whole sign-off run of `cnla_port` passed every check but `record`, whose
-figures are recorded again at the release: power 1.3033 mW on the top's
-workload (goal 1.312 mW), setup +44.4 ps, hold +8.7 ps (run record
-`power_recovery_layout`).
+whole sign-off run of each level passed every check but `record` (and, at
+the top, `levels`, which follows the partition's verdict), since the power
+and wire length moved past their recorded figures. Those figures are now
+recorded. The top drew 62.873 mW on the workload (goal 80 mW, release 1.3
+93.95 mW), with setup +0.66 ps and hold +9.9 ps, and the partition
+1.3033 mW (goal 1.312 mW), with setup +44.4 ps and hold +8.7 ps. The
+project's checks gave 57.4% and 46.0% utilization and 71.4 ps of
+`core_clk` skew with the SRAM pins counted, and `make sim-deskew` passed
+its 20 seeds (run record `power_recovery_layout`). `cnla_top_ir` has not
+been run.
 
 ### Rebuilding releases 1.2 and 1.3
 
