@@ -135,6 +135,23 @@ project's checks gave 57.4% and 46.0% utilization and 71.4 ps of
 its 20 seeds (run record `power_recovery_layout`). `cnla_top_ir` has not
 been run.
 
+Open in release 1.4 so far:
+
+- The release run, `make signoff SIGNOFF_RUN_ARGS=--release` from a fresh
+  clone, and any whole run of `cnla_top_ir`.
+- The top's sign-off setup slack is +0.66 ps at SS on the working build.
+- The partition's decap is 9.5 pF against 92.8 pF that the rising edge with
+  every gate open asks for (`signoff/pending`, row `decap-port`).
+- The locked bench does not catch a scrub step lost from an SRAM's enable.
+  The update pipeline's unit bench and the long scrub run do, and the fault
+  `sram_step_lost` uses the unit bench.
+- The partition's chain 2 keeps its stitched order, so about 250 hold pads
+  (about 20 um²) that ordering it would remove stay, for a later area
+  recovery with a smaller outline.
+- The histogram's read-out bins (56 bits), the top registers' settings
+  (32 bits) and the read-out sequencer's bins (16 bits) still load on the
+  free-running clock.
+
 ### Rebuilding releases 1.2 and 1.3
 
 Each release is rebuilt from its own commit, in a clone of its own with an
