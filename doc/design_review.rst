@@ -623,8 +623,10 @@ which of those runs has not been made yet.
        sign off the same layout.
      - Both top configurations in release 1.4's release run (not run yet).
        On the working build the top's own configuration read 62.873 mW
-       against its goal of 80 mW (run record ``power_recovery_layout``);
-       ``cnla_top_ir`` has not been run.
+       against its goal of 80 mW, and the power and IR checks of
+       ``cnla_top_ir`` read a drop of 1.30% on VDD and 1.56% on VSS (run
+       record ``power_recovery_layout``). No whole run of ``cnla_top_ir``
+       has been made.
    * - P2
      - The top stands at 46.3% of 56,607 um², so removing about 740 um² of
        cells takes it below 45%, while its repair cells and hold pads hold

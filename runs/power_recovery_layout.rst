@@ -171,7 +171,16 @@ The top draws 62.873 mW on the workload against 93.95 mW in release 1.3, an
 estimate because the SRAM view is typical-only. Its setup slack is +0.66 ps
 at SS, against +9.9 ps in release 1.3, and hold +9.9 ps. Runs of the routing
 and power checks with ``--record`` then wrote the moved figures into
-``runs/signoff.csv``. ``cnla_top_ir`` was not run.
+``runs/signoff.csv``.
+
+A run of the power and IR checks of ``cnla_top_ir`` on the same layout,
+which adds 1.5 mW to every SRAM, read 89.873 mW and a static drop of 1.30%
+on VDD and 1.56% on VSS, within the top's 2%::
+
+   {'name': 'drop/VDD', 'status': 'pass', 'text': '1.3011 % (at most 2), 9.11 mV at clkbuf_leaf_5__10459_ (242.568, 157.41)'}
+   {'name': 'drop/VSS', 'status': 'pass', 'text': '1.5597 % (at most 2), 10.9 mV at clkbuf_0_rx_clk0 (40.77, 287.82)'}
+
+No whole run of ``cnla_top_ir`` was made.
 
 ``make checks`` on these results gave, among its items:
 
@@ -190,3 +199,14 @@ time count spread                            49.6 ps      61.3 ps
 
 ``make sim-deskew`` over its 20 seeds passed on the RTL with stamps at most
 2 counts apart in every run.
+
+Of the 302 items of ``make checks``, 7 failed, all in the comparison of the
+partition's timing views with flat timing, whose tolerance is 6 ps::
+
+   FAIL: evt_pop setup at SS, view against flat: worst difference -13.7 ps over 8 pins at u_port6/evt_pop (view 186.3, flat 200.1 ps), tolerance 6.0 ps
+   FAIL: scan_inputs hold at SS, view against flat: worst difference +7.3 ps over 32 pins at u_port2/scan_in[3] (view 157.4, flat 150.1 ps), tolerance 6.0 ps
+
+The other five are ``evt_pop`` setup at TT (-9.4 ps) and FF (-6.8 ps) and
+the scan pins' setup and hold at SS (6.1 to 7.0 ps). Release 1.3 passed this
+comparison. The cause is not found yet, and ``signoff/pending`` lists it
+(row ``checks-view``).

@@ -132,13 +132,19 @@ recorded. The top drew 62.873 mW on the workload (goal 80 mW, release 1.3
 1.3033 mW (goal 1.312 mW), with setup +44.4 ps and hold +8.7 ps. The
 project's checks gave 57.4% and 46.0% utilization and 71.4 ps of
 `core_clk` skew with the SRAM pins counted, and `make sim-deskew` passed
-its 20 seeds (run record `power_recovery_layout`). `cnla_top_ir` has not
-been run.
+its 20 seeds (run record `power_recovery_layout`). A run of the power and
+IR checks of `cnla_top_ir`, with 1.5 mW added to every SRAM, read a drop of
+1.30% on VDD and 1.56% on VSS (limit 2%). Seven items of `make checks` fail:
+the partition's timing views miss flat timing by up to 13.7 ps at
+`evt_pop` and 7.3 ps at the scan pins, against a tolerance of 6 ps, which
+release 1.3 met (row `checks-view` of `signoff/pending`).
 
 Open in release 1.4 so far:
 
 - The release run, `make signoff SIGNOFF_RUN_ARGS=--release` from a fresh
   clone, and any whole run of `cnla_top_ir`.
+- The partition's views against flat timing at `evt_pop` and the scan pins
+  (`signoff/pending`, row `checks-view`).
 - The top's sign-off setup slack is +0.66 ps at SS on the working build.
 - The partition's decap is 9.5 pF against 92.8 pF that the rising edge with
   every gate open asks for (`signoff/pending`, row `decap-port`).
