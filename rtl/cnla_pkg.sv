@@ -8,12 +8,17 @@ package cnla_pkg;
   localparam int EVT_TYPE_LO = 110;
   localparam int EVT_CE = 109;
   localparam int EVT_TRACKED = 108;
+  localparam int EVT_DROPS_UPPER_HI = 107;
+  localparam int EVT_DROPS_UPPER_LO = 104;
   localparam int EVT_TIME_HI = 103;
   localparam int EVT_TIME_LO = 80;
   localparam int EVT_DROPS_HI = 79;
   localparam int EVT_DROPS_LO = 64;
   localparam int EVT_KEY_HI = 63;
   localparam int EVT_KEY_LO = 0;
+
+  // Drop count: the lower 16 bits in [79:64] and the upper 4 in [107:104]
+  localparam int DROPS_W = 20;
 
   // Event types
   localparam logic [1:0] EVT_DATA = 2'b00;

@@ -26,7 +26,7 @@ module cnla_port
   output logic [3:0]        scan_out
 );
 
-  localparam int ENTRY_W = EVT_W - 4;
+  localparam int ENTRY_W = EVT_W;
   localparam int INDEX_W = $clog2(EB_DEPTH);
   localparam int POINTER_W = $clog2(2 * EB_DEPTH);
 

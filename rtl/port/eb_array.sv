@@ -8,12 +8,12 @@ module eb_array
   input  logic                        clk,
   input  logic                        scan_en,
   input  logic [EB_DEPTH-1:0]         entry_write,
-  input  logic [EVT_W-5:0]            entry_data,
+  input  logic [EVT_W-1:0]            entry_data,
   input  logic [$clog2(EB_DEPTH)-1:0] read_index,
-  output logic [EVT_W-5:0]            read_data
+  output logic [EVT_W-1:0]            read_data
 );
 
-  localparam int ENTRY_W = EVT_W - 4;
+  localparam int ENTRY_W = EVT_W;
   localparam int INDEX_W = $clog2(EB_DEPTH);
 
   logic [EB_DEPTH-1:0][ENTRY_W-1:0] selected;

@@ -10,7 +10,7 @@ module eb_read
   input  logic                          scan_en,
   input  logic                          rx_flush,
   input  logic [$clog2(2*EB_DEPTH)-1:0] write_gray_sync,
-  input  logic [EVT_W-5:0]              read_data,
+  input  logic [EVT_W-1:0]              read_data,
   input  logic                          evt_pop,
   output logic [$clog2(EB_DEPTH)-1:0]   read_index,
   output logic [$clog2(2*EB_DEPTH)-1:0] read_gray,
@@ -18,7 +18,7 @@ module eb_read
   output logic [EVT_W-1:0]              evt_data
 );
 
-  localparam int ENTRY_W = EVT_W - 4;
+  localparam int ENTRY_W = EVT_W;
   localparam int INDEX_W = $clog2(EB_DEPTH);
   localparam int POINTER_W = $clog2(2 * EB_DEPTH);
 
@@ -127,7 +127,6 @@ module eb_read
     read_gray <= read_gray_next;
   end
 
-  // Put back the reserved bits
-  assign evt_data = {head[ENTRY_W-1:ENTRY_W-4], 4'b0000, head[ENTRY_W-5:0]};
+  assign evt_data = head;
 
 endmodule

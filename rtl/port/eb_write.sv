@@ -17,7 +17,7 @@ module eb_write
   input  logic [63:0]                   event_key,
   input  logic [$clog2(2*EB_DEPTH)-1:0] read_gray_sync,
   output logic [EB_DEPTH-1:0]           entry_write,
-  output logic [EVT_W-5:0]              entry_data,
+  output logic [EVT_W-1:0]              entry_data,
   output logic [$clog2(2*EB_DEPTH)-1:0] write_gray
 );
 
@@ -37,7 +37,8 @@ module eb_write
   logic [POINTER_W-1:0] write_gray_next;
   logic [POINTER_W-1:0] full_gray;
   logic [POINTER_W-1:0] full_gray_next;
-  logic [15:0]          drops;
+  logic [DROPS_W-1:0]   drops;
+  logic                 drops_full;
   logic                 drops_load;
   logic                 drops_clk;
 
@@ -95,8 +96,9 @@ module eb_write
     full_gray <= full_gray_next;
   end
 
-  // Count drops until the next written event carries them
-  assign drops_load = ~rst_n | write | (drop & (drops != 16'hFFFF));
+  // Count drops until the next written event carries them, saturating at all ones
+  assign drops_full = &drops;
+  assign drops_load = ~rst_n | write | (drop & ~drops_full);
 
   clock_gate u_drops_gate (
     .clk    (clk),
@@ -110,8 +112,8 @@ module eb_write
       drops <= '0;
     end else if (write) begin
       drops <= '0;
-    end else if (drop && drops != 16'hFFFF) begin
-      drops <= drops + 16'd1;
+    end else if (drop && !drops_full) begin
+      drops <= drops + 1'b1;
     end
   end
 
@@ -119,6 +121,7 @@ module eb_write
     assign entry_write[entry] = write & (index == INDEX_W'(entry));
   end
 
-  assign entry_data = {event_type, event_ce, event_tracked, event_time, drops, event_key};
+  assign entry_data = {event_type, event_ce, event_tracked, drops[DROPS_W-1:16], event_time, drops[15:0],
+                       event_key};
 
 endmodule

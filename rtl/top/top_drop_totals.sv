@@ -14,15 +14,15 @@ module top_drop_totals
 );
 
   logic [31:0] total [8];
-  logic [15:0] drops;
+  logic [DROPS_W-1:0] drops;
   logic [31:0] selected;
   logic [32:0] sum;
   logic [31:0] saturated;
 
   // Add the drops that the event reports to its port's total, saturating at all ones
-  assign drops = a1_event[EVT_DROPS_HI:EVT_DROPS_LO];
+  assign drops = {a1_event[EVT_DROPS_UPPER_HI:EVT_DROPS_UPPER_LO], a1_event[EVT_DROPS_HI:EVT_DROPS_LO]};
   assign selected = total[a1_port];
-  assign sum = {1'b0, selected} + {17'd0, drops};
+  assign sum = {1'b0, selected} + 33'(drops);
   assign saturated = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
 
   for (genvar p = 0; p < 8; p++) begin : port
@@ -30,7 +30,7 @@ module top_drop_totals
     logic clk_total;
     logic [31:0] stored;
 
-    assign update = (a1_event_valid && a1_port == 3'(p) && drops != 16'd0) || !rst_n;
+    assign update = (a1_event_valid && a1_port == 3'(p) && drops != '0) || !rst_n;
 
     clock_gate u_gate (.clk(clk), .en(update), .test_en(scan_en), .gclk(clk_total));
 
