@@ -639,7 +639,8 @@ A ``READOUT`` write starts a read-out of what its bits ask for.
 * Drop totals give eight records, for ports 0 to 7 in that order. A total is
   the 32-bit saturating sum of the drops reported by that port's granted
   events, including configuration events. It counts all of that port's events
-  granted before the ``READOUT`` event and may count those granted after it.
+  granted up to and including the ``READOUT`` event and may count those
+  granted after it.
   Totals are not cleared by a read-out.
 * A ``READOUT`` write that arrives while a read-out is running is ignored as a
   whole. A read-out is running from the grant of a ``READOUT`` until its last
@@ -812,7 +813,10 @@ transfer while the logic behind it is in reset.
        sees the reset. An event already formed but not yet written is lost,
        without a drop count.
      - partition filter registers and drop counts, the feed-through
-     - ``exp_tvalid`` = 0, ``evt_valid`` = 0. ``macN_tready`` stays 1.
+     - ``exp_tvalid`` = 0, ``evt_valid`` = 0. ``exp_tvalid`` and
+       ``evt_valid`` fall at the first ``core_clk`` edge at which
+       ``core_rst_n`` is low, and a record can still be transferred at that
+       edge. ``macN_tready`` stays 1.
 
 Events waiting in a buffer when it is flushed are lost and are not counted as
 drops. The same holds for a frame that has already been committed but whose
