@@ -80,14 +80,28 @@ modes = ["scan"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
 
-# Synthesis moves the histogram's read-out and write-enable registers across
-# their logic (readout_id and a1_readout_id join, hist_enable and hist_write
-# are re-encoded). The equivalence job proves the synthesized top equal to
-# the RTL (make equiv-top), and the sign-off's own equiv proves the final
-# netlist equal to the synthesized one.
+# Synthesis re-encodes the histogram's read-out id stages of A2 to A7, and
+# with them the A9 id and the SRAM enables and write enables that are worked
+# out from them. These eleven are the registers whose next states the
+# sign-off finds to differ from the RTL, or to have no partner, without this
+# entry. make signoff proves the synthesized top equal to the RTL (make
+# equiv-top), and the sign-off's own equiv proves the final netlist equal to
+# the synthesized one.
 [[retimed]]
-registers = ["u_core.u_histogram.*", "u_core.u_readout.a1_readout_id"]
-reason = "synthesis joins and re-encodes the histogram's read-out id and write enables; proved equal to the RTL by the equivalence job"
+registers = [
+  "u_core.u_histogram.readout_id[2]",
+  "u_core.u_histogram.readout_id[3]",
+  "u_core.u_histogram.readout_id[4]",
+  "u_core.u_histogram.readout_id[5]",
+  "u_core.u_histogram.readout_id[6]",
+  "u_core.u_histogram.readout_id[7]",
+  "u_core.u_histogram.a9_id",
+  "u_core.u_histogram.hist_enable[0]",
+  "u_core.u_histogram.hist_enable[1]",
+  "u_core.u_histogram.hist_write[0]",
+  "u_core.u_histogram.hist_write[1]",
+]
+reason = "synthesis re-encodes the histogram's read-out id stages, and the A9 id, SRAM enables and write enables worked out from them; make signoff proves the synthesized top equal to the RTL with make equiv-top"
 
 # Crossings at the partitions' pins, whose synchronizers stand inside each
 # partition and are judged in the partition's own run
