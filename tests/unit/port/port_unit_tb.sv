@@ -9,13 +9,13 @@ module port_unit_tb;
   typedef byte unsigned frame_t[$];
 
   typedef struct {
-    logic [1:0]        event_type;
-    logic              ce;
-    logic              tracked;
-    logic [63:0]       key;
-    logic [15:0]       drops;
-    logic [TIME_W-1:0] time_low;
-    logic [TIME_W-1:0] time_high;
+    logic [1:0]         event_type;
+    logic               ce;
+    logic               tracked;
+    logic [63:0]        key;
+    logic [DROPS_W-1:0] drops;
+    logic [TIME_W-1:0]  time_low;
+    logic [TIME_W-1:0]  time_high;
   } expected_t;
 
   typedef struct {
@@ -102,6 +102,8 @@ module port_unit_tb;
   int        failed = 0;
   int        received = 0;
 
+  logic [DROPS_W-1:0] last_drops = '0;
+
   // Sample and drive between edges to keep clear of the clock muxes
   always @(negedge core_clk) begin
     evt_pop = grant;
@@ -131,22 +133,24 @@ module port_unit_tb;
   endtask
 
   task automatic check_event(input logic [EVT_W-1:0] word);
-    expected_t want;
-    logic [TIME_W-1:0] stamp;
+    expected_t          want;
+    logic [TIME_W-1:0]  stamp;
+    logic [DROPS_W-1:0] drops;
     if (expected.size() == 0) begin
       check(1'b0, $sformatf("unexpected event %h", word));
       return;
     end
     want = expected.pop_front();
     stamp = word[EVT_TIME_HI:EVT_TIME_LO];
+    drops = {word[EVT_DROPS_UPPER_HI:EVT_DROPS_UPPER_LO], word[EVT_DROPS_HI:EVT_DROPS_LO]};
+    last_drops = drops;
     check(word[EVT_TYPE_HI:EVT_TYPE_LO] == want.event_type
           && word[EVT_CE] == want.ce
           && word[EVT_TRACKED] == want.tracked
-          && word[107:104] == 4'b0000
           && word[EVT_KEY_HI:EVT_KEY_LO] == want.key
-          && word[EVT_DROPS_HI:EVT_DROPS_LO] == want.drops,
-          $sformatf("event %h, expected type %0d ce %0d tracked %0d drops %0d key %h",
-                    word, want.event_type, want.ce, want.tracked, want.drops, want.key));
+          && drops == want.drops,
+          $sformatf("event %h carrying %0d drops, expected type %0d ce %0d tracked %0d drops %0d key %h",
+                    word, drops, want.event_type, want.ce, want.tracked, want.drops, want.key));
     check(stamp - want.time_low <= want.time_high - want.time_low,
           $sformatf("stamp %0d outside %0d..%0d", stamp, want.time_low, want.time_high));
   endtask
@@ -432,6 +436,34 @@ module port_unit_tb;
     expected.delete();
   endtask
 
+  // Hold the buffer full through a run of dropped events, then let the next event carry the count
+  task automatic drop_run(input int dropped, input logic [DROPS_W-1:0] carried, input logic [31:0] base);
+    int received_before;
+    pop_hold = 1'b1;
+    for (int index = 0; index < EB_DEPTH + 2 + dropped; index++) begin
+      add(0, 0, 128'(base), 128'(index), 2'b11, 8'h0A, 24'h8, 0);
+      pending[$].keep = index < EB_DEPTH + 2;
+      send_pending();
+      if (index > 0 && index % 262144 == 0) begin
+        $display("port unit: %0d frames sent", index);
+      end
+    end
+    repeat (40) @(negedge core_clk);
+    received_before = received;
+    pop_hold = 1'b0;
+    repeat (4 * EB_DEPTH + 40) @(negedge core_clk);
+    check(received - received_before == EB_DEPTH + 2,
+          $sformatf("%0d events held, expected %0d", received - received_before, EB_DEPTH + 2));
+
+    // Carry the count in the next event written
+    add(0, 0, 128'(base) + 128'd1, 128'hA, 2'b11, 8'h0A, 24'h9, 0);
+    send_pending();
+    expected[$].drops = carried;
+    drain();
+    $display("port unit: %0d dropped, the next event carried %0d (upper %h, lower %h)", dropped, last_drops,
+             last_drops[DROPS_W-1:16], last_drops[15:0]);
+  endtask
+
   // Pulse the core reset while a frame is being sent
   bit core_reset_request = 1'b0;
 
@@ -561,8 +593,14 @@ module port_unit_tb;
           $sformatf("%0d events held, expected %0d", received - received_before, EB_DEPTH + 2));
     add(0, 0, 128'h9, 128'hA, 2'b11, 8'h0A, 24'h5, 60);
     send_pending();
-    expected[$].drops = 16'd5;
+    expected[$].drops = DROPS_W'(5);
     drain();
+
+    $display("port unit: drop count beyond 16 bits");
+    drop_run(65635, DROPS_W'(65635), 32'h1000_0000);
+
+    $display("port unit: drop count saturation");
+    drop_run(2 ** DROPS_W + 100, '1, 32'h2000_0000);
 
     $display("port unit: core reset in mid-frame");
     pop_hold = 1'b1;
@@ -619,9 +657,9 @@ module port_unit_tb;
     $finish;
   end
 
-  // Stop a hung run
+  // Stop a hung run. The saturation run alone sends over a million frames, 2.7 ms of receive time.
   initial begin
-    #200us;
+    #4ms;
     $fatal(1, "port unit bench timed out");
   end
 
