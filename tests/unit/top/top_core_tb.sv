@@ -137,7 +137,12 @@ module top_core_tb
     bit [1:0] kind;
     bit [15:0] address;
     kind = e[EVT_TYPE_HI:EVT_TYPE_LO];
-    drops_sent[port] += e[EVT_DROPS_HI:EVT_DROPS_LO];
+
+    // Add the whole count to the port's total, which saturates at 32 bits
+    drops_sent[port] += {e[EVT_DROPS_UPPER_HI:EVT_DROPS_UPPER_LO], e[EVT_DROPS_HI:EVT_DROPS_LO]};
+    if (drops_sent[port] > longint'(32'hFFFF_FFFF)) begin
+      drops_sent[port] = longint'(32'hFFFF_FFFF);
+    end
     if (kind == EVT_DATA || kind == EVT_CNP) begin
       model.apply_event(kind == EVT_CNP, e[EVT_CE], e[EVT_TRACKED], e[EVT_TIME_LO +: 24], e[EVT_KEY_HI:EVT_KEY_LO], 3'(port));
       take_hist_updates();
@@ -269,6 +274,7 @@ module top_core_tb
   int packets_done;
 
   longint records_after_reset;
+  longint drop_total_seen [8];
 
   function automatic void take_record(bit [127:0] r, bit last);
     bit [3:0] kind;
@@ -312,6 +318,7 @@ module top_core_tb
         end
       end
     end else if (kind == REC_DROP_TOTAL) begin
+      drop_total_seen[r[REC_PORT_LO +: 3]] = longint'(r[31:0]);
       check(drops_at_readout.size() > 0 && longint'(r[31:0]) == drops_at_readout[0][r[REC_PORT_LO +: 3]],
             $sformatf("drop total of port %0d is %0d", r[REC_PORT_LO +: 3], r[31:0]));
       check(last, "a drop total ends its packet");
@@ -420,13 +427,13 @@ module top_core_tb
 
   // Common tasks
 
-  function automatic bit [EVT_W-1:0] make_event(bit [1:0] kind, bit ce, bit tracked, longint t, bit [15:0] drops,
+  function automatic bit [EVT_W-1:0] make_event(bit [1:0] kind, bit ce, bit tracked, longint t, bit [DROPS_W-1:0] drops,
                                                 bit [63:0] key);
-    return {kind, ce, tracked, 4'd0, 24'(t), drops, key};
+    return {kind, ce, tracked, drops[DROPS_W-1:16], 24'(t), drops[15:0], key};
   endfunction
 
-  function automatic bit [EVT_W-1:0] make_config(bit [15:0] address, bit [47:0] value);
-    return make_event(EVT_CONFIG, 1'b0, 1'b0, 0, 16'd0, {address, value});
+  function automatic bit [EVT_W-1:0] make_config(bit [15:0] address, bit [47:0] value, bit [DROPS_W-1:0] drops = '0);
+    return make_event(EVT_CONFIG, 1'b0, 1'b0, 0, drops, {address, value});
   endfunction
 
   function automatic longint now();
@@ -593,6 +600,48 @@ module top_core_tb
       wait_idle();
     end
     ready_percent = 100;
+  endtask
+
+  // Wide drop counts
+
+  localparam longint FULL_COUNT = (longint'(1) << DROPS_W) - 1;
+  localparam longint TOTAL_LIMIT = longint'(32'hFFFF_FFFF);
+
+  // Drop counts above 16 bits, whose upper bits the events carry in [107:104]. One of port 3's
+  // counts is 65,536, whose lower half is 0. Port 6 then sends type 2'b11 events at the full
+  // count until its total saturates.
+  task automatic phase_wide_drops();
+    longint start_total;
+    longint wanted_total;
+    $display("phase: drop counts above 16 bits and a saturated total");
+    wait_idle();
+    start_total = drops_sent[3];
+    wanted_total = start_total + 65635 + FULL_COUNT + 65536;
+    for (int p = 0; p < 8; p++) begin
+      drop_total_seen[p] = -1;
+    end
+
+    // Carry wide counts on a data event, a CNP and a configuration event, then read the totals
+    port_queue[3].push_back(make_event(EVT_DATA, 1'b1, 1'b0, now(), DROPS_W'(65635), 64'h3A3A_0001_0000_0001));
+    port_queue[3].push_back(make_event(EVT_CNP, 1'b0, 1'b0, now(), DROPS_W'(FULL_COUNT), 64'h3A3A_0001_0000_0002));
+    port_queue[3].push_back(make_config(16'h0200, 48'h0, DROPS_W'(65536)));
+    port_queue[3].push_back(make_config(REG_READOUT, 48'h4));
+    wait_idle();
+    $display("port 3: total %0d before, %0d read out, %0d expected", start_total, drop_total_seen[3], wanted_total);
+    check(drop_total_seen[3] == wanted_total,
+          $sformatf("port 3's drop total adds 65,635, 1,048,575 and 65,536 (%0d, expected %0d)", drop_total_seen[3],
+                    wanted_total));
+
+    // Saturate port 6's total with events that only add their drops
+    for (int i = 0; i <= TOTAL_LIMIT / FULL_COUNT; i++) begin
+      port_queue[6].push_back(make_event(2'b11, 1'b0, 1'b0, 0, DROPS_W'(FULL_COUNT), 64'h0));
+    end
+    port_queue[6].push_back(make_config(REG_READOUT, 48'h4));
+    wait_idle();
+    $display("port 6: %0d events of %0d drops, total %0d read out", TOTAL_LIMIT / FULL_COUNT + 1, FULL_COUNT,
+             drop_total_seen[6]);
+    check(drop_total_seen[6] == TOTAL_LIMIT, $sformatf("port 6's drop total saturates at all ones (%0d)", drop_total_seen[6]));
+    check(drop_total_seen[3] == wanted_total, $sformatf("port 3's drop total holds (%0d)", drop_total_seen[3]));
   endtask
 
   // Scrub steps
@@ -882,6 +931,7 @@ module top_core_tb
     phase_random(RANDOM_EVENTS);
     phase_readout(3'b111, "both histograms and the drop totals");
     phase_readout(3'b001, "the cleared notification histogram");
+    phase_wide_drops();
 
     phase_steps();
     phase_evictions_behind_packet();
