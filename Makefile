@@ -12,6 +12,7 @@ include mk/synth.mk
 include mk/flow.mk
 -include mk/backend.mk
 include mk/sim.mk
+include mk/drop_stall.mk
 include mk/model.mk
 include mk/port_unit.mk
 include mk/top_unit.mk
