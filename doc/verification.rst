@@ -592,8 +592,13 @@ receive and core clocks and at the depth set for the build (16 by default). It
 covers configuration frames, IPv4, IPv6 and VLAN data, CNPs, errored, short
 and malformed frames, a full buffer with its drop count (``EB_DEPTH`` + 2 events
 held), a core reset in mid-frame, a receive reset that clears the filter, and a
-configuration frame that applies to the next frame. Other depths and random
-clock ratios are planned.
+configuration frame that applies to the next frame. It reads the drop count of
+every event from both parts of the field, [107:104] and [79:64]. Two runs hold
+the buffer full for longer: 65,635 events are dropped between two written
+events and the next one must carry 65,635, and 1,048,676 are dropped and the
+count must stop at 1,048,575. The second sends over a million frames and takes
+most of the bench's 80 s or so. Other depths and random clock ratios are
+planned.
 
 The top has two unit benches, both run in Verilator and in the four-state
 simulator (``make unit-top``).
@@ -610,10 +615,40 @@ simulator (``make unit-top``).
 * The core bench drives ``top_core`` with eight event queues and checks the
   sweep, throughput with eight loaded ports, joins under export backpressure,
   rate cuts, each kind of read-out with events offered behind it, random
-  traffic with register writes under random backpressure, scrub steps through
-  five sets, TB11, TB12 and cases A and B of SC1 at the full count. No unit
+  traffic with register writes under random backpressure, wide drop counts,
+  scrub steps through five sets, TB11, TB12 and cases A and B of SC1 at the
+  full count. In the wide drop counts, port 3's events carry 65,635,
+  1,048,575 and 65,536 (lower half 0) and its total must read their sum, and
+  4,097 events of type 2'b11 at 1,048,575 each must leave port 6's total at
+  all ones. No unit
   bench carries the stretches of SC2 or a scrub slot and an empty slot
   granted with the FIFO full (finding SC7).
+
+
+Drop count under a long stall
+-----------------------------
+
+``make sim-drop-stall`` runs one directed case at the top, outside the locked
+bench, because the bench's reference model counts drops in 16 bits. It takes
+the locked bench's frame builder, clock sources and MAC drivers unchanged,
+with its own export receiver. The port under test is 3 (``DROP_STALL_PORT``
+picks another).
+
+After the start-up sweep the port writes ``READOUT`` = 1 with ``exp_tready``
+held at 0, so the notification packet fills the export FIFO and the grants
+stop. 400 cycles later it receives 65,653 minimum-length CE-marked IPv4 data
+frames, each with its own key, the first 20 after 30 idle cycles each and the
+rest back to back. The buffer holds 18 of them and drops 65,635. When the last
+frame is in, ``exp_tready`` goes to 1 after about 190,350 low cycles, within
+the limit of the interface (section Backpressure). 2,000 cycles later the port
+sends one more data frame and ``READOUT`` = 4.
+
+The run checks that no event of the port is granted during the stall, that 18
+drain after it with the 256 bins, that the next event carries 65,635 in both
+parts of its drop field as the arbiter hands it to A1, that no other event of
+the port carries drops, and that the eight drop totals leave in port order with
+65,635 for the port and 0 for the others. A missing record or the 400 us time
+limit fails the run. It builds in about 36 s and runs in about 12 s.
 
 
 Service-tag bench

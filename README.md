@@ -328,6 +328,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make scan-sim`, `make sim-4state` | a scan shift through every chain of both routed netlists, and the four-state reset run |
 | `make sim-4state-tag` | the service-tag run with the four-state probes, which fails on port 6's opcode register (listed in `signoff/pending`) |
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
+| `make sim-drop-stall` | a directed top-level run in which one port drops 65,635 events under a long export stall, then carries and totals the count (`DROP_STALL_PORT`, 3 by default) |
 | `make signoff` | both levels to GDS, a whole sign-off run of every configuration (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the project's checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
 | `make power-table` | each level's power by group, cell class and cause from a build's sign-off results, with the SRAM accesses of the workload by kind, in `build/power` |
 | `make decap-budget-port`, `make decap-budget-top` | each level's decoupling budget for the rising edge on which every clock gate opens, from the clocked cells' Liberty rise energy and its tree stage or final database (`DECAP_STAGE`, `DECAP_BUILD`), in `build/decap`; `make decap-budget-fail-check` shows that it stops on bad inputs |
