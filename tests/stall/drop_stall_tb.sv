@@ -168,6 +168,10 @@ module drop_stall_tb;
     bit [127:0] record;
 
     void'($value$plusargs("port=%d", port));
+    if (port < 0 || port > 7) begin
+      check(1'b0, $sformatf("no port %0d", port));
+      finish_run();
+    end
     random = new(64'd31);
     builder = new(random);
     $display("drop stall: port %0d, %0d frames, %0d to be dropped", port, FRAMES, DROPPED);
