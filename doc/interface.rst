@@ -410,12 +410,12 @@ Event word
    * - [108]
      - ``tracked`` (data and CNP, 0 for configuration)
    * - [107:104]
-     - 0
+     - drops, upper 4 bits
    * - [103:80]
      - time, 24 bits binary
    * - [79:64]
-     - drops: events this port dropped since the last event written, saturating
-       at 65,535
+     - drops, lower 16 bits. The 20-bit count gives the events this port
+       dropped since the last event written, saturating at 1,048,575.
    * - [63:0]
      - flow key. For configuration, [63:48] is the register address and [47:0]
        the value.

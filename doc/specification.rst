@@ -154,8 +154,8 @@ filter. Untracked traffic is keyed by the address pair alone.
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The buffer holds ``EB_DEPTH`` entries of 108 bits in flip-flops (the four
-reserved event bits are not stored). It is written on ``rx_clk`` and read on
+The buffer holds ``EB_DEPTH`` entries of 112 bits in flip-flops, the whole
+event word. It is written on ``rx_clk`` and read on
 ``core_clk``. ``EB_DEPTH`` is even, from 8 to 16, and the plan was to set it
 after the first synthesis to the value that brings the partition nearest 22,000
 cells. That synthesis gave 7,666 cells at a depth of 16 and 6,211 at a depth of
@@ -176,6 +176,48 @@ be granted in consecutive even slots.
 The drop count of the write side is receive-domain state. It is cleared by a
 receive reset and by the write of the event that carries it, and it survives a
 core reset.
+
+Drop count
+^^^^^^^^^^
+
+The count must not saturate in any stall that the interface allows, because a
+port's drop total is the sum of the counts that its events carry. A busy port
+receives at most one minimum frame of two beats every two ``rx_clk`` cycles,
+one event every 2.56 ns. While the port is not granted, its buffer stays full
+and each of these events is dropped. The longest time without a grant to one
+port is the sum below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Cause
+     - ``core_clk`` cycles
+   * - ``exp_tready`` low, at most 2^20 cycles within any 2^22 (interface,
+       section Backpressure), so a gap shorter than 2^22 cycles holds no more
+     - 1,048,576
+   * - Read-outs of both histograms started by ``READOUT`` events of the seven
+       other ports, one between two grants of the port in round-robin order,
+       512 even slots each
+     - 7,168
+   * - Seven other events granted ahead of the port, one even slot each
+     - 14
+   * - Room in the export FIFO after the stall, 14 free entries at most
+       (section Export FIFO and admission), one record leaving a cycle
+     - 15
+   * - Fallback slots in the high cycles above, one slot in 64 at most
+     - 113
+   * - The pointer crossing back to the write side (section Gray pointer
+       crossing), three ``rx_clk`` cycles
+     - 5
+   * - Total
+     - 1,055,891
+
+This is 938.6 us at 1.125 GHz, in which a busy port drops up to 366,629
+events, so the count needs 19 bits. It has 20, carried in bits [79:64] and
+[107:104] of the event word (interface, section Event word), and saturates at
+1,048,575. That is a factor of 2.8 above the bound, for a receiver that holds
+``exp_tready`` low for longer than the interface allows.
 
 Gray pointer crossing
 ^^^^^^^^^^^^^^^^^^^^^
@@ -1031,7 +1073,7 @@ event, about 8% of the receive cycles in that run.
      - 0.071
    * - partition
      - ``u_eb_write.drops``
-     - 16
+     - 20
      - reset, a written event, or a drop below saturation
      - 0.013 each
 
@@ -1382,62 +1424,62 @@ without its 10 um reach.
      - 0.32 + 0.51 mW
      - 5.16 mW at full rate
      - 5.04 mW at full rate
-     - 5.07 mW at full rate
+     - 5.24 mW at full rate
    * - clock network
      -
      - 3.45 pF
      - 3.13 pF
-     - 3.15 pF
+     - 3.29 pF
    * - rising edge charge of the clocked cells
      -
      - 3.54 pC
      - 3.54 pC
-     - 3.56 pC
+     - 3.67 pC
    * - charge at the rising edge
      - 1.53 pC (each edge, at 781.25 MHz)
      - 5.96 pC
      - 5.73 pC
-     - 5.76 pC
+     - 5.97 pC
    * - quiet capacitance (pins and wire)
      - 24.3 pF (17.5 + 6.8)
      - 24.4 pF (17.5 + 6.9)
      - 24.4 pF (17.6 + 6.8)
-     - 24.9 pF (17.4 + 7.5)
+     - 25.6 pF (17.8 + 7.8)
    * - droop from the quiet capacitance alone
      - 63 mV
      - 244 mV
      - 234 mV
-     - 232 mV
+     - 233 mV
    * - capacitance for 49 mV
      - 31.2 pF
      - 121.5 pF
      - 116.9 pF
-     - 117.6 pF
+     - 121.9 pF
    * - decap cells
      - 6.9 pF
      - 97.2 pF
      - 92.5 pF
-     - 92.8 pF needed, 9.5 pF placed
+     - 96.3 pF needed, 9.4 pF placed
    * - rows for them in DECAPx10
      -
      - 5,029 um²
      - 4,786 um²
-     - 4,801 um²
+     - 4,982 um²
    * - free rows
      -
      - 1,394 um²
      - 1,379 um²
-     - 1,406 um²
+     - 1,418 um²
    * - half of each gap
      -
      - 547 um²
      - 536 um²
-     - 558 um²
+     - 555 um²
    * - whole cycle bound: charge, decap cells
      -
      - 9.14 pC, 162.3 pF
      - 8.92 pC, 157.6 pF
-     - 8.98 pC, 158.4 pF
+     - 9.29 pC, 164.0 pF
 
 .. list-table:: Top
    :header-rows: 1
@@ -1452,62 +1494,62 @@ without its 10 um reach.
      - 5.50 + 6.62 mW
      - 21.14 mW at full rate
      - 20.80 mW at full rate
-     - 21.28 mW at full rate
+     - 23.06 mW at full rate
    * - clock network
      -
      - 11.12 pF
      - 10.51 pF
-     - 11.28 pF
+     - 11.83 pF
    * - rising edge charge of the clocked cells
      -
      - 9.93 pC
      - 9.93 pC
-     - 9.94 pC
+     - 10.82 pC
    * - charge at the rising edge
      - 15.39 pC (each edge, at 1.125 GHz)
      - 17.72 pC
      - 17.28 pC
-     - 17.84 pC
+     - 19.09 pC
    * - quiet capacitance (pins and wire)
      - 225.9 pF (88.9 + 137.0)
      - 220.0 pF (87.8 + 132.2)
      - 219.8 pF (89.2 + 130.6)
-     - 222.2 pF (86.8 + 135.4)
+     - 224.2 pF (87.4 + 136.8)
    * - droop from the quiet capacitance alone
      - 68 mV
      - 81 mV
      - 79 mV
-     - 80 mV
+     - 85 mV
    * - capacitance for 49 mV
      - 314.1 pF
      - 361.6 pF
      - 352.7 pF
-     - 364.0 pF
+     - 389.7 pF
    * - decap cells
      - 88.0 pF
      - 141.7 pF
      - 133.0 pF
-     - 141.9 pF
+     - 165.5 pF
    * - rows for them in DECAPx10
      -
      - 7,331 um²
      - 6,881 um²
-     - 7,342 um²
+     - 8,562 um²
    * - free rows
      -
      - 19,901 um²
      - 19,689 um²
-     - 20,057 um²
+     - 20,551 um²
    * - half of each gap
      -
      - 8,905 um²
      - 8,797 um²
-     - 8,981 um²
+     - 9,278 um²
    * - whole cycle bound: charge, decap cells
      -
      - 26.90 pC, 329.0 pF
      - 26.46 pC, 320.2 pF
-     - 27.07 pC, 330.3 pF
+     - 29.33 pC, 374.4 pF
 
 The release 1.1 figures come from its sign-off's power groups and the typical
 parasitics of its views (run record Release 1.1). The release 1.3 figures come
@@ -1540,10 +1582,11 @@ The partition would need about 3.5 times its free rows. The top fits within
 the half of each gap that the flow fills, but the flow also keeps to gaps
 within a reach of the points, which these shares leave out.
 
-Release 1.4 places 141.9 pF at the top, from its tree stage, and reaches
-20 um from the points for it. In the partition the half of each free gap
-holds 9.55 pF, so the flow places 9.5 pF, reaching over the whole core, and
-the remaining 83 pF stand as an open item in ``signoff/pending``. The
+Release 1.4 places 165.0 pF at the top, from its tree stage, and reaches
+30 um from the points for it, within which half of each gap holds 165.1 pF
+of the 165.5 pF asked for. In the partition the half of each free gap holds
+9.49 pF, so the flow places 9.4 pF, reaching over the whole core, and the
+remaining 87 pF stand as an open item in ``signoff/pending``. The
 settings are in each level's ``decap.tcl``, which only the ECO stage reads.
 
 The kit's decap cells carry the gates of its inverters of the same fin

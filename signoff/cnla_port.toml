@@ -110,11 +110,6 @@ reason = "in scan mode test_mode holds every synchronised reset released, so the
 
 # Structure
 [[allow]]
-what = "constant_output"
-names = ["evt_data[104]", "evt_data[105]", "evt_data[106]", "evt_data[107]"]
-reason = "reserved bits of the event word, 0 by the interface and not stored in the buffer"
-
-[[allow]]
 what = "unread_input"
 names = ["mac_tkeep"]
 reason = "tkeep is contiguous from byte 0, so the parser reads only the bits that mark the last byte of the transport header and of the configuration payload in each header format"
