@@ -41,7 +41,7 @@ help:
 
 # Landing checks. The bench's sign-off runs beside the other checks, which keep
 # their order and take THREADS cores, so that test needs SIGNOFF_JOBS + THREADS.
-CI_CHECKS = unit-port unit-top ci-flow equiv-placed-port ci-early ci-check check-top
+CI_CHECKS = unit-port unit-top sim-drop-stall ci-flow equiv-placed-port ci-early ci-check check-top
 
 test: tools-check
 	@$(MAKE) --no-print-directory ci-bench & bench=$$!; \
@@ -65,8 +65,8 @@ ci-early: views-port $(PORT_DIR)/3_place.def $(TOP_DIR)/3_place.def
 # Build every level to GDS, check the committed bump feed points against the
 # final mesh, run sign-off on every configuration, then the project's own
 # checks, the top's equivalence proof against the RTL, the hand-off views, the
-# scan shift, the four-state runs and the long scrub runs. SIGNOFF_RUN_ARGS
-# passes options of the sign-off runs, such as --release.
+# scan shift, the four-state runs, the long-stall run and the long scrub runs.
+# SIGNOFF_RUN_ARGS passes options of the sign-off runs, such as --release.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_CONFIGS = signoff/cnla_port.toml signoff/cnla_top.toml signoff/cnla_top_ir.toml
 
@@ -78,7 +78,7 @@ signoff: gds-port views-port gds-top
 	  for config in $(SIGNOFF_CONFIGS); do \
 	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	  done; \
-	  $(MAKE) -k equiv-top checks scan-sim sim-4state views sim-scrub || status=1; \
+	  $(MAKE) -k equiv-top checks scan-sim sim-4state sim-drop-stall views sim-scrub || status=1; \
 	  [ $$status -eq 0 ] && echo "signoff: every configuration and every project check passed" \
 	    || echo "signoff: a sign-off run or a project check failed"; \
 	  exit $$status

@@ -193,9 +193,13 @@ which of those runs has not been made yet.
        tracked frames receives 390 events, 16 fit, 374 are dropped, and a 3-bit
        count in the next event reports 7.
      - medium
-     - The drop count is 16 bits and saturates, and the top keeps a total for
-       each port.
-     - Testbench run overflow.
+     - The drop count is 20 bits, sized for the longest stall that the
+       interface allows (specification, section Drop count), and saturates.
+       The top keeps a total for each port.
+     - Testbench run overflow. The partition's unit bench carries 65,635
+       drops and the saturation at 1,048,575, the top's core bench adds
+       counts above 65,535, and ``make sim-drop-stall`` drops 65,635 events
+       of one port in a 190,000-cycle stall and reads them in its total.
    * - S1
      - A packet both CE-marked and tracked had only one event type. Either
        its gap was counted twice or its CE time was lost.

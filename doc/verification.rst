@@ -1053,7 +1053,11 @@ Equivalence and crossings
 In CI, the equivalence checker proves the last netlist of the flow (the
 partition through global placement) equal to its RTL, with ``scan_en`` held at
 0 and the scan outputs left out. At sign-off, the final netlist of each level is
-proved equal to the synthesized one and to the RTL.
+proved equal to the synthesized one and compared with the RTL register by
+register. At the top, eleven registers of the histogram that synthesis
+re-encodes are listed as retimed, and what they feed rests on random runs in
+that comparison, so ``make signoff`` also proves the synthesized top,
+partitions included, equal to its RTL (``make equiv-top``).
 
 The sign-off command also checks that each clock-domain crossing has a listed
 scheme and the structure of that scheme: the Gray pointers and ``tc_gray``

@@ -312,7 +312,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks that CI runs: the testbench, its mutants and coverage through sign-off, both unit benches, the partition through placement and the proof of its placed netlist against the RTL, the early sign-off of both placed levels and the floorplan checks |
+| `make test` | the landing checks that CI runs: the testbench, its mutants and coverage through sign-off, both unit benches, the long-stall run, the partition through placement and the proof of its placed netlist against the RTL, the early sign-off of both placed levels and the floorplan checks |
 | `make sim` | every run of the top-level testbench in Verilator |
 | `make unit-port`, `make unit-top` | the unit benches of the partition and of the top's update pipeline |
 | `make model` | the Murphi models of the flow-table rules (outside CI) |
@@ -329,7 +329,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | `make sim-4state-tag` | the service-tag run with the four-state probes, which fails on port 6's opcode register (listed in `signoff/pending`) |
 | `make sim-scrub`, `make sim-deskew` | the long scrub runs, and the deskew test over 20 seeds |
 | `make sim-drop-stall` | a directed top-level run in which one port drops 65,635 events under a long export stall, then carries and totals the count (`DROP_STALL_PORT`, 3 by default) |
-| `make signoff` | both levels to GDS, a whole sign-off run of every configuration (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the project's checks, the hand-off views, the scan shift, the four-state run and the long scrub runs |
+| `make signoff` | both levels to GDS, a whole sign-off run of every configuration (`SIGNOFF_RUN_ARGS=--release` for the release bars), then the project's checks, the top's equivalence proof against its RTL, the hand-off views, the scan shift, the four-state run, the long-stall run and the long scrub runs |
 | `make power-table` | each level's power by group, cell class and cause from a build's sign-off results, with the SRAM accesses of the workload by kind, in `build/power` |
 | `make decap-budget-port`, `make decap-budget-top` | each level's decoupling budget for the rising edge on which every clock gate opens, from the clocked cells' Liberty rise energy and its tree stage or final database (`DECAP_STAGE`, `DECAP_BUILD`), in `build/decap`; `make decap-budget-fail-check` shows that it stops on bad inputs |
 | `make bumps` | the bump feed points of the final top, written into the sign-off configuration |
