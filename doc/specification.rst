@@ -1191,8 +1191,18 @@ pads on the MAC inputs then add 16.9%, as measured on the routed partition
 with its hold margin of 9 ps. At 58% the core needs about 3,294 um². The die
 keeps a core margin of 1.08 um, its height is rounded to whole row pairs and
 its width up to whole sites and M5 tracks (0.432 um), which gives 60.912 by
-58.320 um and a core of 3,299.5 um². The routed partition holds 1,902.3 um²
-of cells, its spares included, 58.2% of its core (run record Release 1.2).
+58.320 um and a core of 3,299.5 um². The routed partition of release 1.2 held
+1,902.3 um² of cells, its spares included, 58.2% of its core (run record
+Release 1.2).
+
+The top's floorplan and the partition's pins rest on this outline, so it is
+held from then on. From release 1.4 the 20-bit drop count widens the buffer's
+entries, and the partition synthesizes to 1,435 um², with 234 um² for the
+scan swap. The same allowance at 58% would ask for 3,363 um² of core and a
+die over the goal of 3,580 um², so the core runs fuller instead (59.1%
+foreseen). A larger die also lengthens the receive clock tree and the MAC
+wires, and a trial at 62.208 × 58.320 um drew 1.395 mW on the workload
+against 1.268 mW at the held outline.
 
 Top area
 ~~~~~~~~
@@ -1424,62 +1434,62 @@ without its 10 um reach.
      - 0.32 + 0.51 mW
      - 5.16 mW at full rate
      - 5.04 mW at full rate
-     - 5.24 mW at full rate
+     - 5.14 mW at full rate
    * - clock network
      -
      - 3.45 pF
      - 3.13 pF
-     - 3.29 pF
+     - 3.22 pF
    * - rising edge charge of the clocked cells
      -
      - 3.54 pC
      - 3.54 pC
-     - 3.67 pC
+     - 3.60 pC
    * - charge at the rising edge
      - 1.53 pC (each edge, at 781.25 MHz)
      - 5.96 pC
      - 5.73 pC
-     - 5.97 pC
+     - 5.86 pC
    * - quiet capacitance (pins and wire)
      - 24.3 pF (17.5 + 6.8)
      - 24.4 pF (17.5 + 6.9)
      - 24.4 pF (17.6 + 6.8)
-     - 25.6 pF (17.8 + 7.8)
+     - 25.4 pF (17.8 + 7.7)
    * - droop from the quiet capacitance alone
      - 63 mV
      - 244 mV
      - 234 mV
-     - 233 mV
+     - 230 mV
    * - capacitance for 49 mV
      - 31.2 pF
      - 121.5 pF
      - 116.9 pF
-     - 121.9 pF
+     - 119.6 pF
    * - decap cells
      - 6.9 pF
      - 97.2 pF
      - 92.5 pF
-     - 96.3 pF needed, 9.4 pF placed
+     - 94.2 pF needed, 9.0 pF placed
    * - rows for them in DECAPx10
      -
      - 5,029 um²
      - 4,786 um²
-     - 4,982 um²
+     - 4,874 um²
    * - free rows
      -
      - 1,394 um²
      - 1,379 um²
-     - 1,418 um²
+     - 1,366 um²
    * - half of each gap
      -
      - 547 um²
      - 536 um²
-     - 555 um²
+     - 533 um²
    * - whole cycle bound: charge, decap cells
      -
      - 9.14 pC, 162.3 pF
      - 8.92 pC, 157.6 pF
-     - 9.29 pC, 164.0 pF
+     - 9.10 pC, 160.4 pF
 
 .. list-table:: Top
    :header-rows: 1
@@ -1585,8 +1595,8 @@ within a reach of the points, which these shares leave out.
 Release 1.4 places 165.0 pF at the top, from its tree stage, and reaches
 30 um from the points for it, within which half of each gap holds 165.1 pF
 of the 165.5 pF asked for. In the partition the half of each free gap holds
-9.49 pF, so the flow places 9.4 pF, reaching over the whole core, and the
-remaining 87 pF stand as an open item in ``signoff/pending``. The
+9.1 pF, so the flow places 9.0 pF, reaching over the whole core, and the
+remaining 85 pF stand as an open item in ``signoff/pending``. The
 settings are in each level's ``decap.tcl``, which only the ECO stage reads.
 
 The kit's decap cells carry the gates of its inverters of the same fin

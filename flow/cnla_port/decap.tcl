@@ -10,11 +10,11 @@ set decap_cells {
   DECAPx2_ASAP7_75t_R 1.24
   DECAPx1_ASAP7_75t_R 0.62
 }
-# The rising edge with every gate open needs 96.3 pF beyond the quiet
+# The rising edge with every gate open needs 94.2 pF beyond the quiet
 # capacitance (make decap-budget-port on release 1.4's final partition), far
-# more than the rows hold. Half of each free gap takes 9.49 pF, so the flow
-# places 9.4 pF, reaching over the whole core.
-set decap_budget_ff 9400
+# more than the rows hold. Half of each free gap takes 9.1 pF, so the flow
+# places 9.0 pF, reaching over the whole core.
+set decap_budget_ff 9000
 set decap_reach 30.0
 set decap_gap_share 0.5
 set decap_gap_keep 0.54

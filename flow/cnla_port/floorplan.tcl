@@ -15,16 +15,16 @@ source $platform_dir/setRC.tcl
 # Stop on untimed paths
 require_clean_setup $level_dir/reports/1_setup.rpt $fatal_setup_checks
 
-# Size the die from the synthesized area
+# Report what the synthesized area asks of the held die
 set cell_area [standard_cell_area]
 set scan_growth [scan_area_growth $scan_swap_map $scan_exclude]
 set core_needed [expr {($cell_area + $scan_growth) * (1.0 + $growth_allowance) / $target_utilisation}]
-set die_height [snap_nearest [expr {sqrt($core_needed * $aspect_ratio) + 2 * $core_margin}] $height_step]
-set die_width [snap_up [expr {$core_needed / ($die_height - 2 * $core_margin) + 2 * $core_margin}] $width_step]
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
 puts [format "Floorplan: synthesized cells %.1f um2, scan swap adds %.1f um2, %.0f%% allowed for tree and repair" \
   $cell_area $scan_growth [expr {100 * $growth_allowance}]]
-puts [format "Floorplan: core needs %.1f um2 at %.0f%%, die %.3f x %.3f um" \
-  $core_needed [expr {100 * $target_utilisation}] $die_width $die_height]
+puts [format "Floorplan: core needs %.1f um2 at %.0f%%, die %.3f x %.3f um holds %.1f um2, %.1f%% foreseen" \
+  $core_needed [expr {100 * $target_utilisation}] $die_width $die_height $core_area \
+  [expr {100 * $target_utilisation * $core_needed / $core_area}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -24,18 +24,18 @@ set site asap7sc7p5t
 set fatal_setup_checks {unconstrained {no clock} loop generated}
 
 # Floorplan
-# Size the die for the routed cells, which the 58% must hold
 # The routed partition held 1,909.7 um2 of cells against 1,634.3 um2
 # synthesized with its scan flops, 16.9% more for the clock tree, the port
 # buffers, the hold pads on the MAC inputs and the 9 ps hold margin, with the
 # MAC budgets counted from the top's buffers beside the pins.
 set target_utilisation 0.58
 set growth_allowance 0.169
-set aspect_ratio [expr {75.0 / 80.0}]
 set core_margin 1.08
-# Keep the die on whole rows and M4 tracks up, whole sites and M5 tracks across
-set height_step 2.16
-set width_step 0.432
+# Hold the die that release 1.2 derived for 58%, on which the top's floorplan
+# and the partition's pins rest. The 20-bit drop count's wider buffer entries
+# would derive a die over the 3,580 um2 goal, so the core runs fuller instead.
+set die_width 60.912
+set die_height 58.320
 
 # Pins
 set pin_layer M5
