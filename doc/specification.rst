@@ -1504,62 +1504,62 @@ without its 10 um reach.
      - 5.50 + 6.62 mW
      - 21.14 mW at full rate
      - 20.80 mW at full rate
-     - 23.06 mW at full rate
+     - 22.30 mW at full rate
    * - clock network
      -
      - 11.12 pF
      - 10.51 pF
-     - 11.83 pF
+     - 11.96 pF
    * - rising edge charge of the clocked cells
      -
      - 9.93 pC
      - 9.93 pC
-     - 10.82 pC
+     - 10.34 pC
    * - charge at the rising edge
      - 15.39 pC (each edge, at 1.125 GHz)
      - 17.72 pC
      - 17.28 pC
-     - 19.09 pC
+     - 18.70 pC
    * - quiet capacitance (pins and wire)
      - 225.9 pF (88.9 + 137.0)
      - 220.0 pF (87.8 + 132.2)
      - 219.8 pF (89.2 + 130.6)
-     - 224.2 pF (87.4 + 136.8)
+     - 224.4 pF (88.4 + 136.0)
    * - droop from the quiet capacitance alone
      - 68 mV
      - 81 mV
      - 79 mV
-     - 85 mV
+     - 83 mV
    * - capacitance for 49 mV
      - 314.1 pF
      - 361.6 pF
      - 352.7 pF
-     - 389.7 pF
+     - 381.7 pF
    * - decap cells
      - 88.0 pF
      - 141.7 pF
      - 133.0 pF
-     - 165.5 pF
+     - 157.3 pF
    * - rows for them in DECAPx10
      -
      - 7,331 um²
      - 6,881 um²
-     - 8,562 um²
+     - 8,138 um²
    * - free rows
      -
      - 19,901 um²
      - 19,689 um²
-     - 20,551 um²
+     - 19,956 um²
    * - half of each gap
      -
      - 8,905 um²
      - 8,797 um²
-     - 9,278 um²
+     - 8,967 um²
    * - whole cycle bound: charge, decap cells
      -
      - 26.90 pC, 329.0 pF
      - 26.46 pC, 320.2 pF
-     - 29.33 pC, 374.4 pF
+     - 28.36 pC, 354.4 pF
 
 The release 1.1 figures come from its sign-off's power groups and the typical
 parasitics of its views (run record Release 1.1). The release 1.3 figures come
@@ -1592,9 +1592,8 @@ The partition would need about 3.5 times its free rows. The top fits within
 the half of each gap that the flow fills, but the flow also keeps to gaps
 within a reach of the points, which these shares leave out.
 
-Release 1.4 places 165.0 pF at the top, from its tree stage, and reaches
-30 um from the points for it, within which half of each gap holds 165.1 pF
-of the 165.5 pF asked for. In the partition the half of each free gap holds
+Release 1.4 places 157.3 pF at the top, from its tree stage, and reaches
+30 um from the points for it. In the partition the half of each free gap holds
 9.1 pF, so the flow places 9.0 pF, reaching over the whole core, and the
 remaining 85 pF stand as an open item in ``signoff/pending``. The
 settings are in each level's ``decap.tcl``, which only the ECO stage reads.

@@ -10,12 +10,11 @@ set decap_cells {
   DECAPx2_ASAP7_75t_R 1.24
   DECAPx1_ASAP7_75t_R 0.62
 }
-# The rising edge with every gate open needs 165.5 pF beyond the quiet
+# The rising edge with every gate open needs 157.3 pF beyond the quiet
 # capacitance (make decap-budget-top on release 1.4's tree stage). Release
-# 1.2's 88 pF came within 9 um of the points, and this takes about 8,560 um²
-# of the 9,280 um² that half of each gap gives, so the reach is wider. Within
-# 30 um the gaps hold 165.1 pF, so the flow places 165.0 pF.
-set decap_budget_ff 165000
+# 1.2's 88 pF came within 9 um of the points, and this takes about 8,140 um²
+# of the 8,970 um² that half of each gap gives, so the reach is wider.
+set decap_budget_ff 157300
 set decap_reach 30.0
 set decap_gap_share 0.5
 set decap_gap_keep 0.54
