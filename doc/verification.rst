@@ -857,6 +857,19 @@ the cases from ``make sim`` and after them from the same runs of the final
 bench. The machine carried other jobs during the second measurement, so the
 runs that did not change took longer as well.
 
+With the 20-bit drop count the top's draw holds other mutants, and the
+whole sign-off run of ``cnla_top`` on that RTL caught 29 of 30 over all
+modules and 18 of 20 in control logic. The control survivors are 92 and 109,
+the latter the idle test of mutant 108 above under a new number. The new
+survivor, 29, inverts the update condition of port 5's drop total in
+``top_drop_totals``, so that the total takes another port's sum in every
+cycle without a drop of its own. The sign-off's runs of the bench did not
+catch it, and why the run ``overflow`` passes with it was not traced. The
+core bench of ``make unit-top`` fails with it (port 5's total read 597, 1,077 and
+1,180,850), and so does ``make sim-drop-stall`` (port 5's total read 65,635
+against 0), both run on the mutated RTL by hand. The locked bench cannot
+carry a case for it.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
