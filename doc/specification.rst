@@ -1077,8 +1077,8 @@ event, about 8% of the receive cycles in that run.
      - reset, a written event, or a drop below saturation
      - 0.013 each
 
-With these, 6,237 of the top's 7,873 registers (79.2%) and 3,088 of the
-partition's 3,207 (96.3%) are behind a clock gate. The histogram's read-out bin
+With these, 6,241 of the top's 7,877 registers (79.2%) and 3,164 of the
+partition's 3,283 (96.4%) are behind a clock gate. The histogram's read-out bin
 stages (56 bits), the top registers' settings (32 bits) and the read-out
 sequencer's bins (16 bits) still run on the free-running clock, because their
 modules take no ``scan_en``.

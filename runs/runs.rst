@@ -380,5 +380,14 @@ means that the stage does not give the figure.
      - -
      - -
      - 54,233 (top with partitions' footprints, tree stage); 1,893 (partition, final)
+   * - ``drop_count_stall``
+     - both
+     - the 20-bit drop count from the RTL to GDS at both levels, the partition's die held, whole sign-off runs of all three configurations and the project's checks
+     - +11.9 (top), +46.2 (partition), sign-off
+     - 0
+     - +9.9 (top), +8.7 (partition), sign-off
+     - -
+     - 0
+     - 7,562 (top cells); 1,915 (partition), sign-off
 
 Each run has a record of its own in this folder, under the run's name.
