@@ -625,12 +625,11 @@ which of those runs has not been made yet.
        which includes the locked limits and adds 1.5 mW to each SRAM master.
        The power goal is judged in ``cnla_top``, which adds nothing. Both
        sign off the same layout.
-     - Both top configurations in release 1.4's release run (not run yet).
-       On the working build the top's own configuration read 62.873 mW
-       against its goal of 80 mW, and the power and IR checks of
-       ``cnla_top_ir`` read a drop of 1.30% on VDD and 1.56% on VSS (run
-       record ``power_recovery_layout``). No whole run of ``cnla_top_ir``
-       has been made.
+     - Both top configurations, in whole sign-off runs on the layouts of the
+       20-bit drop count: the top's own configuration read 63.119 mW against
+       its goal of 80 mW, and ``cnla_top_ir``, with every SRAM 1.5 mW higher (90.119 mW), a drop of
+       1.35% on VDD and 1.61% on VSS (run record
+       ``drop_count_stall``). Release 1.4's release run is still to make.
    * - P2
      - The top stands at 46.3% of 56,607 um², so removing about 740 um² of
        cells takes it below 45%, while its repair cells and hold pads hold
@@ -642,10 +641,12 @@ which of those runs has not been made yet.
        most. Cells shown to be unneeded beyond that are listed with their
        area for a later area recovery with a smaller outline.
      - The utilization check on release 1.4's layouts and the removal table
-       in its run record. On the working build the check passes at 57.4% in
-       the partition and 46.0% at the top, after ordering all four partition
-       chains by leaf had left the partition at 56.9% (run record
-       ``power_recovery_layout``). The release run is still to make.
+       in its run record. On the layouts of the 20-bit drop count the check
+       passes at 58.6% in the partition, whose die is held while its buffer
+       entries grew, and 46.1% at the top (run record ``drop_count_stall``).
+       Ordering all four partition chains by leaf had left the partition at
+       56.9% (run record ``power_recovery_layout``). The release run is still
+       to make.
    * - P3
      - The SRAM pins see 479.3 to 505.6 ps at SS and the registers up to
        509.4 ps. Within the 100 ps skew the earliest SRAM pin can move about
@@ -655,13 +656,13 @@ which of those runs has not been made yet.
      - medium
      - The SRAM clock gates are hung on the tree 20 ps ahead of the
        registers' mean at SS, the offset is stated at both corners, and the
-       SRAM input pads stay for the hold that remains. On the working build
-       the SRAM pins come 22.1 ps ahead of the registers' mean at SS and
-       12.3 ps at FF.
+       SRAM input pads stay for the hold that remains. On the layouts of the
+       20-bit drop count the SRAM pins come 19.0 ps ahead of the top
+       registers' mean at SS and 12.4 ps at FF.
      - The project's skew check with the SRAM pins included, and hold at FF
-       in sign-off. On the working build the skew of ``core_clk`` over both
-       levels is 71.4 ps at SS with the SRAM pins, and sign-off's hold slack
-       +9.9 ps (run record ``power_recovery_layout``).
+       in sign-off. On the layouts of the 20-bit drop count the skew of
+       ``core_clk`` over both levels is 74.2 ps at SS with the SRAM pins, and
+       sign-off's hold slack +9.9 ps (run record ``drop_count_stall``).
    * - P4
      - Release 1.2 met the top's 314.1 pF with 225.9 pF of quiet pins and
        wire and 88.0 pF of cells, with no margin. Removing 8,000 buffers and
@@ -673,9 +674,9 @@ which of those runs has not been made yet.
        release 1.4 and the clock and sequential charge of the edge on which
        every gate opens, not from the gated workload's average.
      - The derivation in the specification (``make decap-budget-port``,
-       ``make decap-budget-top``) and the decap placed on the working build:
-       141.9 pF at the top, and 9.5 pF in the partition against 92.8 pF
-       needed, which ``signoff/pending`` lists.
+       ``make decap-budget-top``) and the decap placed on the layouts of the
+       20-bit drop count: 157.3 pF at the top, and 9.0 pF in the partition
+       against 94.2 pF needed, which ``signoff/pending`` lists.
    * - P5
      - The partition drew 1.2987 mW against a target of 1.30 mW. The 13-cell
        metal change of release 1.3 moved it by 5.9 uW, and release 1.4
@@ -687,8 +688,9 @@ which of those runs has not been made yet.
        1.312 in its configuration), its pads and repair cells are counted by
        cause before the change, and a partition lever is taken only if it is
        shown at placement to save more than the rebuild spread.
-     - The partition's power goal, which the working build's whole sign-off
-       run of the partition met at 1.3033 mW, and the count by cause in the
+     - The partition's power goal, which the whole sign-off run of the
+       partition with the 20-bit drop count met at 1.2679 mW (run record
+       ``drop_count_stall``), and the count by cause in the
        run record ``power_recovery_before``, which found 812 pads on MAC
        inputs and none on receive-to-core scan paths. No partition lever was
        taken.

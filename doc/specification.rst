@@ -1673,9 +1673,10 @@ that delay less of the cycle than the macro's other inputs, which are
 checked at the macro's clock pin.
 
 The offset clocks the SRAMs 20 ps ahead of the registers' mean at SS, which
-the tree's delay scales to about 11 ps at FF. On release 1.4's working build
-the SRAM pins came 22.1 ps ahead of the registers' mean at SS and 12.3 ps at
-FF (run record Power recovery: layout trials of release 1.4). It gives the flow-table reads
+the tree's delay scales to about 11 ps at FF. On the layouts of the 20-bit
+drop count the SRAM pins came 19.0 ps ahead of the top registers' mean at SS
+and 12.4 ps at FF, by the flat check's latencies (run record Drop count under
+a long stall, and the top's retimed registers). It gives the flow-table reads
 into A3, the tightest paths of release 1.3's placed top (3.6 to 48 ps of
 setup slack at SS), that much more time, and it takes as much from the SRAM
 inputs' setup, which had 42 ps or more, and from their hold need of about

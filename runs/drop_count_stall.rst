@@ -90,10 +90,12 @@ for. The top's tree stage asks for 157.3 pF, which the flow places within
 Sign-off
 --------
 
-Whole runs of both levels' configurations, with ``--record``::
+Whole runs of the three configurations, one after the other, with
+``--record``::
 
    SIGNOFF PASS cnla_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS cnla_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS cnla_top_ir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 =============================== ============ ============
 Figure                          cnla_port    cnla_top
@@ -106,6 +108,10 @@ synthesized cells               7,820        28,880
 mutants, all / control          30/30, 20/20 29/30, 18/20
 =============================== ============ ============
 
+The top's static drop was 1.24% on VDD and 1.60% on VSS with the SRAMs'
+own view, and ``cnla_top_ir``, with 1.5 mW added to every SRAM (90.119 mW),
+read 1.35% and 1.61% (limit 2%). The partition dropped 0.14% and 0.11%.
+
 The top's new survivor, mutant 29, inverts port 5's drop-total update. The
 core bench and the long-stall run catch it (verification plan, section
 Coverage and mutants).
@@ -116,6 +122,9 @@ hold read 6.8, 6.7 and 6.9 ps less slack with the view than flat, and at FF
 ``mac_tready`` hold 7.8 ps less, against a tolerance of 6 ps. TT passed, and
 no pin was more optimistic with the view than 2.4 ps (row ``checks-view``).
 Utilization came to 58.6% and 46.1%, ``core_clk`` insertion to 560.0 ps and
-its skew over both levels, SRAM pins counted, to 74.2 ps at SS. The scan
+its skew over both levels, SRAM pins counted, to 74.2 ps at SS. By the flat
+check's latencies the SRAM clock pins came 19.0 ps ahead of the top
+registers' mean at SS (485.8 to 523.1 ps against 525.6 ps) and 12.4 ps at
+FF. The scan
 shift passed on 36 of 36 and 4 of 4 chains, the four-state run watched 563
 probes with none unknown, and ``make views`` passed on both levels.

@@ -46,6 +46,23 @@ cnla_top,setup_slack_ns,0.011882
 cnla_top,synth_cells,28880
 cnla_top,timed_endpoints,49154
 cnla_top,wire_length_um,861544
+cnla_top_ir,bench_core_cycles_per_event,2
+cnla_top_ir,bench_core_cycles_per_event_few_sets,2
+cnla_top_ir,bench_core_cycles_per_event_one_way,2.00025
+cnla_top_ir,bench_deskew_counts,2
+cnla_top_ir,cell_area_um2,7561.48
+cnla_top_ir,core_area_um2,83770.8
+cnla_top_ir,die_area_um2,85025.9
+cnla_top_ir,excepted_endpoints,456
+cnla_top_ir,exceptions,9
+cnla_top_ir,hold_slack_ns,0.009875
+cnla_top_ir,max_delays_ns,1.05
+cnla_top_ir,period_ns,0.8889
+cnla_top_ir,power_mw,90.1187
+cnla_top_ir,setup_slack_ns,0.011882
+cnla_top_ir,synth_cells,28880
+cnla_top_ir,timed_endpoints,49154
+cnla_top_ir,wire_length_um,861544
 cnla_top_service_tag,bench_core_cycles_per_event,2
 cnla_top_service_tag,bench_core_cycles_per_event_few_sets,2
 cnla_top_service_tag,bench_core_cycles_per_event_one_way,2.00025

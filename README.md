@@ -13,15 +13,19 @@ and a 512-bit feed-through bus of the neighbouring block.
 spine](doc/pictures/cnla_top_routed.png)
 
 **Status: release 1.3 (commit 2439d5b) is signed off. The main line is
-release 1.4, a power recovery, in progress and not signed off.** Release 1.3's
+release 1.4, a power recovery with a 20-bit drop count, not yet released. Its
+working build gave SIGNOFF PASS in all three configurations (run record
+`drop_count_stall`).** Release 1.3's
 `make signoff SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone
 of its commit and gave SIGNOFF PASS in all four of its configurations with the
 release bars (run record `release_1_3`). Release 1.3 takes an 802.1ad service
 tag (0x88A8) as one tag, made as a metal-only ECO of release 1.2's final
 partition (run record `service_tag_eco`).
 
-Release 1.4 keeps release 1.3's function, outline, pins and partition places,
-and cuts the top's power on the workload from 93.95 mW to at most 80 mW. The
+Release 1.4 keeps release 1.3's outline, pins and partition places, and its
+function but for the drop count, which grows from 16 to 20 bits so that a
+stall of the export within the interface's limits loses no count. It cuts
+the top's power on the workload from 93.95 mW to at most 80 mW. The
 service-tag change now stands in the parser's RTL, the model and the
 testbench, so the main line builds release 1.3's function from the RTL, and
 the ECO's configurations, flow and patches are kept at release 1.3's commit.
@@ -35,46 +39,46 @@ Floorplan.
 
 ## Targets
 
-Figures come from the release run of release 1.3 (run record `release_1_3`):
-its sign-off runs of release 1.2's two configurations and release 1.3's two
-with the release bars, whose main figures match `runs/signoff.csv`, and the
-project's checks of both releases. Where release 1.3 gives another figure than
-release 1.2, it follows in parentheses. Release 1.4 has not been run to
-sign-off yet, so its two power goals stand against release 1.3's figures.
+Figures come from the main line of release 1.4 with the 20-bit drop count
+(run record `drop_count_stall`): its sign-off runs of `cnla_port`,
+`cnla_top` and `cnla_top_ir`, whose main figures are those of
+`runs/signoff.csv`, and the project's checks on the same layouts. Rows that
+this change leaves alone name the run of their figure.
 Slack is at SS, 0.63 V, 100 C with 5% derates and the specification's
 uncertainty, and hold is the worst of SS and FF in both modes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk` setup, top | 0.8889 ns | +9.9 ps | release_1_3 |
-| Setup, partition | 0.8889 / 1.2798 ns | +43.2 ps | release_1_3 |
-| Hold, top / partition | slack >= 0 | +10.0 ps / +8.7 ps | release_1_3 |
-| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +9.9 ps at SS, hold +8.6 ps at FF in both modes | release_1_3 |
-| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.00025 with all flows in one physical way | release_1_3 |
-| Deskew of one packet on eight ports | 3 counts at most | 2 in the sign-off bench of every configuration, on the RTL and the synthesized and final netlists, also with a service-tagged packet | release_1_3 |
-| Partition size | about 22,000 cells (limit 44,000) | 7,666 synthesized (7,688 patched), 10,189 placed (104 spares, 13 of them used in 1.3) | release_1_3 |
-| Top's own size | about 17,000 cells (limit 34,000) | 28,904 synthesized, 58,960 placed (585 spares) | release_1_3 |
-| Whole design, placed | about 193,000 cells | 140,472 by sign-off's count (8 x 10,189 + 58,960); 155,634 standard cells with taps, fillers and decap cells aside | release_1_3 |
-| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | release_1_3 |
-| Utilisation | 58% partition, 46% top, within a point | 58.2%, 46.3%, spares counted and decap cells not | release_1_3 |
+| `core_clk` setup, top | 0.8889 ns | +11.9 ps | drop_count_stall |
+| Setup, partition | 0.8889 / 1.2798 ns | +46.2 ps | drop_count_stall |
+| Hold, top / partition | slack >= 0 | +9.9 ps / +8.7 ps | drop_count_stall |
+| Flat timing of both levels | slack >= 0 | passes in both modes at SS, TT and FF: functional setup +12.5 ps at SS, hold +8.7 ps at FF in both modes | drop_count_stall |
+| Throughput | 2.0 core cycles per event at most | 2.0 with keys over all sets and in a few sets, 2.0002 with all flows in one physical way | drop_count_stall |
+| Deskew of one packet on eight ports | 3 counts at most | 2 in the sign-off bench of both levels, on the RTL and the synthesized and final netlists, also with a service-tagged packet | drop_count_stall |
+| Partition size | about 22,000 cells (limit 44,000) | 7,820 synthesized, 10,042 placed (104 spares) | drop_count_stall |
+| Top's own size | about 17,000 cells (limit 34,000) | 28,880 synthesized, 56,605 placed (585 spares) | drop_count_stall |
+| Whole design, placed | about 193,000 cells | 136,941 (8 x 10,042 + 56,605), taps, fillers and decap cells aside | drop_count_stall |
+| Outline (locked goals) | 3,580 um² partition, 86,400 um² top | 3,552 um² (60.912 x 58.32 um), 85,026 um² (293.76 x 289.44 um) | drop_count_stall |
+| Utilisation | 58% partition, 46% top, within a point | 58.6%, 46.1%, spares counted and decap cells not | drop_count_stall |
 | Channels between partitions | 12 um at most | 9.94 um | release_1_2 |
-| Insertion delay | 350 ps partition, 595 ps `core_clk` | 253.0 ps (253.1) `rx_clkN` from the top's port (worst of eight); 509.4 ps `core_clk` from the top's port, both at SS | release_1_3 |
-| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 13.4 ps (13.5) `rx_clkN`; 45.9 ps `core_clk` over both levels, both at SS | release_1_3 |
-| Port registers near the mean clock arrival | 5% of the period (sign-off) | 21.4 ps `core_clk` at SS | release_1_3 |
+| Insertion delay | 350 ps partition, 595 ps `core_clk` | 258.3 ps `rx_clkN` from the top's port (worst of eight); 560.0 ps `core_clk` from the top's port, both at SS | drop_count_stall |
+| Clock skew | 80 ps per partition domain, 100 ps `core_clk` | 18.6 ps `rx_clkN`; 74.2 ps `core_clk` over both levels with the SRAM clock pins, both at SS | drop_count_stall |
+| Port registers near the mean clock arrival | 5% of the period (sign-off) | 24.8 ps `core_clk` at SS | drop_count_stall |
 | Routing layers | M1-M5 partition, M7 top, power M8-M9 | held by the flow and sign-off | release_1_3 |
-| SLVT share | 32% of cells at most | 0.0% partition, 9.3% top, 4.1% whole | release_1_3 |
-| Static IR drop | 1% partition, 2% top | 0.12% partition, 1.58% top (SRAMs at about 3.2 mW each, an estimate) | release_1_3 |
-| Gray bus delay and skew | 800 ps, 150 ps | time count 193.8 ps / 43.9 ps at SS, worst partition | release_1_3 |
-| Time count spread | 250 ps | 49.6 ps | release_1_3 |
-| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | release_1_3 |
-| Four-state reset run | no control output unknown | 563 probes, 0 unknown | release_1_3 |
-| Mutants | 85% of 30, 70% of 20 | top 30 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | release_1_3 |
-| DRC, LVS | no error beyond a stock block's | both levels clean | release_1_3 |
-| Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.02%), 15.96 um; 45 islands, 585 cells (0.99%), 28.89 um; the spare check passes (in 1.3 with its list of 13 used spares) | release_1_3 |
-| Decoupling | 6.9 pF partition, 88 pF top (derived in the specification) | 6.9 pF in 2,121 cells, 88.0 pF in 21,691 cells; dynamic drop is not judged | release_1_3 |
-| Top power on the workload (release 1.4 goal) | 80 mW at most | 93.95 mW in release 1.3; 62.873 mW on release 1.4's working build, not yet released; estimates (typical-only SRAM view) | power_recovery_layout |
-| Partition power on the workload (release 1.4 goal) | 1.312 mW at most | 1.2987 mW in release 1.3; 1.3033 mW on release 1.4's working build | power_recovery_layout |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels of both releases with the release bars, from a fresh clone of commit 2439d5b | release_1_3 |
+| SLVT share | 32% of cells at most | 0.0% partition, 16.0% top, 7.1% whole | drop_count_stall |
+| Static IR drop | 1% partition, 2% top | 0.14% partition; top 1.24% VDD and 1.60% VSS with the SRAMs' view, 1.35% and 1.61% with every SRAM 1.5 mW higher (`cnla_top_ir`) | drop_count_stall |
+| Gray bus delay and skew | 800 ps, 150 ps | time count 210.5 ps / 65.9 ps at SS, worst partition | drop_count_stall |
+| Time count spread | 250 ps | 62.5 ps at SS | drop_count_stall |
+| Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | drop_count_stall |
+| Four-state reset run | no control output unknown | 563 probes, 0 unknown (the drop count's upper 4 bits unwatched, `signoff/pending`) | drop_count_stall |
+| Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | drop_count_stall |
+| DRC, LVS | no error beyond a stock block's | both levels clean | drop_count_stall |
+| Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.04%), 15.96 um; 45 islands, 585 cells (1.03%), 28.89 um | drop_count_stall |
+| Decoupling | the rising edge with every clock gate open (derived in the specification) | 9.0 pF placed in the partition against 94.2 pF asked for (`signoff/pending`); 157.3 pF at the top, as asked for; dynamic drop is not judged | drop_count_stall |
+| Top power on the workload (release 1.4 goal) | 80 mW at most | 63.119 mW (93.95 mW in release 1.3); estimates (typical-only SRAM view) | drop_count_stall |
+| Partition power on the workload (release 1.4 goal) | 1.312 mW at most | 1.2679 mW (1.2987 mW in release 1.3) | drop_count_stall |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS of `cnla_port`, `cnla_top` and `cnla_top_ir` | drop_count_stall |
+| Drop count through a stall within the interface | every drop counted | 65,635 of 65,635 drops carried and totalled in `make sim-drop-stall`; the 20-bit count saturates at 1,048,575, above the 366,629 of the longest stall | drop_count_stall |
 | Service-tag change (release 1.3) | metal-only, no cell added or removed | 0 cells added, removed or moved, 13 spares used, 30 nets rerouted; masks V1, M2, V2 and M3 change | release_1_3 |
 
 The first estimate of 193,000 placed cells was corrected to the design as
@@ -87,8 +91,19 @@ logic is above its estimate. Neither was padded or cut.
 
 ### Release 1.4, in progress
 
-What the main line changes over 1.3 so far:
+What the main line changes over 1.3:
 
+- The drop count that an event carries is 20 bits, in event bits [79:64]
+  and [107:104], and saturates at 1,048,575. The longest stall of the export
+  that the interface allows makes a busy port drop up to 366,629 events
+  (specification, section Drop count), which the former 16 bits cut at
+  65,535 with nothing to show it. The partition's buffer entries hold all
+  112 bits of the event word, and the top's drop totals add the whole count.
+  The partition's unit bench, the top's core bench and `make sim-drop-stall`
+  carry counts above 65,535 and fail on release 1.3's RTL.
+- The top's `[[retimed]]` entry names the eleven histogram registers that
+  synthesis re-encodes, in place of the whole histogram, and `make signoff`
+  proves the synthesized top equal to the RTL (`make equiv-top`).
 - The service-tag rule stands in the parser's RTL (`rtl/port/port_parser.sv`),
   in the reference model and in the testbench. Both designs' benches run the
   service-tag cases and the deskew run with a tagged packet, 12 runs in all.
@@ -102,13 +117,17 @@ What the main line changes over 1.3 so far:
   pipeline's unit bench the second, which no run of the locked bench
   reaches (verification plan, section Lost SRAM accesses).
 - Six more register groups load behind clock gates: five in the scrub step
-  (113 bits) and the partition's drop count (16 bits).
+  (113 bits) and the partition's drop count (20 bits).
 - The flow hangs each SRAM's clock gate on the tree beside its SRAM, sized up
   to an ICGx4 and aimed 20 ps ahead of the registers' mean at SS, and orders
   the scan chains by clock leaf once the tree stands (all four of the top's,
   and chains 0, 1 and 3 of the partition's). At the tree stage this took the
   top's hold pads from 4,886 to 1,412 and the partition's from 1,434 to
   1,181 (run record `power_recovery_layout`).
+- The partition's die stays at release 1.2's 60.912 x 58.320 um, which the
+  top's floorplan and the pins rest on, rather than following the
+  synthesized area, which the wider buffer entries would take over the
+  3,580 um² goal (specification, section Partition area).
 - The top has a power goal of 80 mW and the partition one of 1.312 mW. A
   second top configuration, `cnla_top_ir`, signs off the same layout with
   1.5 mW added to every SRAM, for the IR drop.
@@ -116,38 +135,35 @@ What the main line changes over 1.3 so far:
   written afresh from the final layout, within 1% or 0.5 ps, and
   `make views-check-fail` shows it failing on one changed arc.
 - The decap budget is derived from the rising edge on which every clock
-  gate opens (`make decap-budget-port`, `make decap-budget-top`). The
-  partition needs 92.8 pF beyond its quiet capacitance, and its rows hold
-  9.5 pF, which the flow places. `signoff/pending` lists the shortfall.
+  gate opens (`make decap-budget-port`, `make decap-budget-top`). The top's
+  157.3 pF is placed. The partition needs 94.2 pF beyond its quiet
+  capacitance, and its rows hold 9.1 pF, of which the flow places 9.0 pF.
+  `signoff/pending` lists the shortfall.
 - `make power-table` gives each level's power by group, cell class and cause
   from a build's sign-off results (run record `power_recovery_before`).
 
-Release 1.4 has not been signed off, and its release run is still to make.
-On a working build of the main line both levels were built to GDS, and a
-whole sign-off run of each level passed every check but `record` (and, at
-the top, `levels`, which follows the partition's verdict), since the power
-and wire length moved past their recorded figures. Those figures are now
-recorded. The top drew 62.873 mW on the workload (goal 80 mW, release 1.3
-93.95 mW), with setup +0.66 ps and hold +9.9 ps, and the partition
-1.3033 mW (goal 1.312 mW), with setup +44.4 ps and hold +8.7 ps. The
-project's checks gave 57.4% and 46.0% utilization and 71.4 ps of
-`core_clk` skew with the SRAM pins counted, and `make sim-deskew` passed
-its 20 seeds (run record `power_recovery_layout`). A run of the power and
-IR checks of `cnla_top_ir`, with 1.5 mW added to every SRAM, read a drop of
-1.30% on VDD and 1.56% on VSS (limit 2%). Seven items of `make checks` fail:
-the partition's timing views miss flat timing by up to 13.7 ps at
-`evt_pop` and 7.3 ps at the scan pins, against a tolerance of 6 ps, which
-release 1.3 met (row `checks-view` of `signoff/pending`).
+Release 1.4 has not been released. On a working build of the main line at
+the 20-bit drop count, both levels were built to GDS and whole sign-off runs
+of `cnla_port`, `cnla_top` and `cnla_top_ir` each gave SIGNOFF PASS (run
+record `drop_count_stall`). The top drew 63.119 mW on the workload (goal
+80 mW), with setup +11.9 ps and hold +9.9 ps, and the partition 1.2679 mW
+(goal 1.312 mW), with setup +46.2 ps and hold +8.7 ps. The project's checks
+passed on the same layouts but for the views' comparison with flat timing
+(below).
 
-Open in release 1.4 so far:
+Open in release 1.4:
 
-- The release run, `make signoff SIGNOFF_RUN_ARGS=--release` from a fresh
-  clone, and any whole run of `cnla_top_ir`.
-- The partition's views against flat timing at `evt_pop` and the scan pins
-  (`signoff/pending`, row `checks-view`).
-- The top's sign-off setup slack is +0.66 ps at SS on the working build.
-- The partition's decap is 9.5 pF against 92.8 pF that the rising edge with
+- The partition's timing views are more pessimistic than flat timing by up
+  to 7.8 ps, over the check's tolerance of 6 ps, at `evt_pop`, `mac_tvalid`
+  and `mac_tready` (`signoff/pending`, row `checks-view`).
+- The partition's decap is 9.0 pF against 94.2 pF that the rising edge with
   every gate open asks for (`signoff/pending`, row `decap-port`).
+- The locked bench's reference model counts drops in 16 bits, so no run of
+  the locked bench carries more than 65,535 drops between two events, and
+  the locked four-state probes watch only the count's lower 16 bits
+  (`signoff/pending`, row `xcheck-drops`). The new top mutant 29, port 5's
+  drop-total update inverted, survives the locked bench and is caught by the
+  core bench and `make sim-drop-stall`.
 - The locked bench does not catch a scrub step lost from an SRAM's enable.
   The update pipeline's unit bench and the long scrub run do, and the fault
   `sram_step_lost` uses the unit bench.
@@ -157,6 +173,8 @@ Open in release 1.4 so far:
 - The histogram's read-out bins (56 bits), the top registers' settings
   (32 bits) and the read-out sequencer's bins (16 bits) still load on the
   free-running clock.
+- `make sim` lists ten of the twelve bench runs that the designs hold, and
+  leaves out the two service-tag runs, which the sign-off's bench runs.
 
 ### Rebuilding releases 1.2 and 1.3
 
@@ -313,7 +331,7 @@ rumur`). `build/` holds every result and may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks that CI runs: the testbench, its mutants and coverage through sign-off, both unit benches, the long-stall run, the partition through placement and the proof of its placed netlist against the RTL, the early sign-off of both placed levels and the floorplan checks |
-| `make sim` | every run of the top-level testbench in Verilator |
+| `make sim` | ten of the top-level testbench's twelve runs in Verilator, all but the two service-tag runs |
 | `make unit-port`, `make unit-top` | the unit benches of the partition and of the top's update pipeline |
 | `make model` | the Murphi models of the flow-table rules (outside CI) |
 | `make synth-port`, `make synth-top` | synthesis of each level |
