@@ -629,7 +629,8 @@ which of those runs has not been made yet.
        20-bit drop count: the top's own configuration read 63.119 mW against
        its goal of 80 mW, and ``cnla_top_ir``, with every SRAM 1.5 mW higher (90.119 mW), a drop of
        1.35% on VDD and 1.61% on VSS (run record
-       ``drop_count_stall``). Release 1.4's release run is still to make.
+       ``drop_count_stall``), the same in the release flow's run of commit
+       c03be45.
    * - P2
      - The top stands at 46.3% of 56,607 um², so removing about 740 um² of
        cells takes it below 45%, while its repair cells and hold pads hold
@@ -645,8 +646,7 @@ which of those runs has not been made yet.
        passes at 58.6% in the partition, whose die is held while its buffer
        entries grew, and 46.1% at the top (run record ``drop_count_stall``).
        Ordering all four partition chains by leaf had left the partition at
-       56.9% (run record ``power_recovery_layout``). The release run is still
-       to make.
+       56.9% (run record ``power_recovery_layout``).
    * - P3
      - The SRAM pins see 479.3 to 505.6 ps at SS and the registers up to
        509.4 ps. Within the 100 ps skew the earliest SRAM pin can move about

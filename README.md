@@ -13,9 +13,10 @@ and a 512-bit feed-through bus of the neighbouring block.
 spine](doc/pictures/cnla_top_routed.png)
 
 **Status: release 1.3 (commit 2439d5b) is signed off. The main line is
-release 1.4, a power recovery with a 20-bit drop count, not yet released. Its
-working build gave SIGNOFF PASS in all three configurations (run record
-`drop_count_stall`).** Release 1.3's
+release 1.4, a power recovery with a 20-bit drop count, not yet released.
+`make signoff SIGNOFF_RUN_ARGS=--release` from a fresh clone of commit
+c03be45 gave SIGNOFF PASS in all three of its configurations with the
+release bars (run record `drop_count_stall`).** Release 1.3's
 `make signoff SIGNOFF_RUN_ARGS=--release` ran in one piece from a fresh clone
 of its commit and gave SIGNOFF PASS in all four of its configurations with the
 release bars (run record `release_1_3`). Release 1.3 takes an 802.1ad service
@@ -142,14 +143,17 @@ What the main line changes over 1.3:
 - `make power-table` gives each level's power by group, cell class and cause
   from a build's sign-off results (run record `power_recovery_before`).
 
-Release 1.4 has not been released. On a working build of the main line at
-the 20-bit drop count, both levels were built to GDS and whole sign-off runs
-of `cnla_port`, `cnla_top` and `cnla_top_ir` each gave SIGNOFF PASS (run
-record `drop_count_stall`). The top drew 63.119 mW on the workload (goal
-80 mW), with setup +11.9 ps and hold +9.9 ps, and the partition 1.2679 mW
-(goal 1.312 mW), with setup +46.2 ps and hold +8.7 ps. The project's checks
-passed on the same layouts but for the views' comparison with flat timing
-(below).
+Release 1.4 has not been released. `make signoff SIGNOFF_RUN_ARGS=--release`
+ran once in one piece from a fresh clone of commit c03be45 with an empty
+`build/`. It built both levels from the RTL to GDS, byte for byte as the
+working build before it, and `cnla_port`, `cnla_top` and `cnla_top_ir` each
+gave SIGNOFF PASS with the release bars, their figures matching
+`runs/signoff.csv` (run record `drop_count_stall`). The top draws 63.119 mW
+on the workload (goal 80 mW), with setup +11.9 ps and hold +9.9 ps, and the
+partition 1.2679 mW (goal 1.312 mW), with setup +46.2 ps and hold +8.7 ps.
+The run then proved the synthesized top equal to its RTL and ran the
+project's checks, which passed but for the views' comparison with flat
+timing (below), so the run ended with make's error status.
 
 Open in release 1.4:
 
