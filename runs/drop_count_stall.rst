@@ -125,6 +125,40 @@ Utilization came to 58.6% and 46.1%, ``core_clk`` insertion to 560.0 ps and
 its skew over both levels, SRAM pins counted, to 74.2 ps at SS. By the flat
 check's latencies the SRAM clock pins came 19.0 ps ahead of the top
 registers' mean at SS (485.8 to 523.1 ps against 525.6 ps) and 12.4 ps at
-FF. The scan
-shift passed on 36 of 36 and 4 of 4 chains, the four-state run watched 563
-probes with none unknown, and ``make views`` passed on both levels.
+FF. The scan shift passed on 36 of 36 and 4 of 4 chains, the four-state run
+watched 563 probes with none unknown, and ``make views`` passed on both
+levels.
+
+Release flow from a fresh clone
+-------------------------------
+
+A fresh clone of commit c03be45, with an empty ``build/``, then ran::
+
+    make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_JOBS=11 THREADS=4
+
+It synthesized both levels, built each to GDS, whose final DEFs and the top's
+GDS came out byte for byte as in the working build, checked the bump feed
+points, and ran the three configurations with the release bars. Each
+``record`` check matched ``runs/signoff.csv``::
+
+   SIGNOFF PASS cnla_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cnla_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS cnla_top_ir: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Then it proved the synthesized top equal to its RTL (``make equiv-top``,
+EQUIVALENT, verdict lines in ``tools/logs/equiv_top.txt``) and ran the
+project's checks. Every check passed but the four items of the partition's
+views against flat timing given above, the same four as in the working build::
+
+   FAIL: evt_pop setup at SS, view against flat: worst difference -6.8 ps over 8 pins at u_port7/evt_pop (view 204.5, flat 211.3 ps), tolerance 6.0 ps
+   FAIL: mac_tready hold at FF, view against flat: worst difference -7.8 ps over 8 pins at u_port5/mac_tready (view 194.0, flat 201.8 ps), tolerance 6.0 ps
+
+The scan shift passed on 4 of 4 and 36 of 36 chains, the four-state run
+watched 563 probes with none unknown, the long-stall run carried and
+totalled 65,635 drops, the hand-off views of both levels and their checks
+passed, and the long scrub runs passed (``scrub`` in 197 s and
+``backpressure`` in 358 s of CPU time). The run took 2 hours 31 minutes
+(05:53 to 08:24 UTC) and ended with make's error status, from the views'
+comparison alone::
+
+   signoff: a sign-off run or a project check failed
