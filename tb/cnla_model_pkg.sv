@@ -88,7 +88,7 @@ package cnla_model_pkg;
     bit [1:0] kind = KIND_DATA;
     bit ce = 0;
     bit tracked = 0;
-    bit [15:0] drops = 0;
+    bit [19:0] drops = 0;
     bit [63:0] key = 0;
     int port = 0;
 
@@ -341,7 +341,7 @@ package cnla_model_pkg;
       model_record record;
 
       readout_request = 0;
-      drop_total[event_in.port] = add_saturated(drop_total[event_in.port], {16'h0, event_in.drops});
+      drop_total[event_in.port] = add_saturated(drop_total[event_in.port], {12'h0, event_in.drops});
 
       // Write top registers
       if (event_in.kind == KIND_CONFIG) begin

@@ -130,7 +130,7 @@ package cnla_scoreboard_pkg;
     int optional_drop_groups;
     longint readout_cut_ps[$];
     pending_t pending[8][$];
-    bit [15:0] drop_count[8];
+    bit [19:0] drop_count[8];
     frame held[8][$];
     bit processed[longint];
     bit tainted[bit [63:0]];
@@ -697,7 +697,7 @@ package cnla_scoreboard_pkg;
 
       // Count a frame that the test filled the buffer against
       if (item.dropped) begin
-        drop_count[p] = drop_count[p] == 16'hFFFF ? drop_count[p] : drop_count[p] + 1;
+        drop_count[p] = drop_count[p] == 20'hF_FFFF ? drop_count[p] : drop_count[p] + 1;
         return;
       end
 
@@ -732,7 +732,7 @@ package cnla_scoreboard_pkg;
     function void learn_from_record(bit [127:0] word);
       int p;
       int found;
-      bit [16:0] dropped;
+      bit [20:0] dropped;
       pending_t entry;
       p = word[122:120];
       if (!lazy_port[p]) return;
@@ -754,7 +754,7 @@ package cnla_scoreboard_pkg;
       if (found < 0) return;
       for (int i = 0; i < found; i++) begin
         dropped = {1'b0, drop_count[p]} + 1;
-        drop_count[p] = dropped[16] ? 16'hFFFF : dropped[15:0];
+        drop_count[p] = dropped[20] ? 20'hF_FFFF : dropped[19:0];
         void'(pending[p].pop_front());
       end
       entry = pending[p].pop_front();
@@ -993,7 +993,7 @@ package cnla_scoreboard_pkg;
             if (!step.port[p]) continue;
             if (!step.flag) begin
               if (verbose && pending[p].size() > 0) $display("grant order: %0d events of port %0d left no record", pending[p].size(), p);
-              foreach (pending[p][i]) drop_count[p] = drop_count[p] == 16'hFFFF ? drop_count[p] : drop_count[p] + 1;
+              foreach (pending[p][i]) drop_count[p] = drop_count[p] == 20'hF_FFFF ? drop_count[p] : drop_count[p] + 1;
               pending[p].delete();
             end
             lazy_port[p] = step.flag;

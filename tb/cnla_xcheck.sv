@@ -166,9 +166,9 @@ bind eb_write cnla_xcheck_probe #(.WIDTH($bits({index, wrap, write_gray, full_gr
   .value({index, wrap, write_gray, full_gray}));
 bind eb_write cnla_xcheck_probe #(.WIDTH($bits({index, wrap, write_gray, full_gray}))) d_pointer (.clk(clk), .rst_n(rst_n), .care(1'b1),
   .value({index_next, wrap_next, write_gray_next, full_gray_next}));
-bind eb_write cnla_xcheck_probe #(.WIDTH(16)) q_drops (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(drops));
-bind eb_write cnla_xcheck_probe #(.WIDTH(16)) d_drops (.clk(clk), .rst_n(rst_n), .care(1'b1),
-  .value(!rst_n ? 16'd0 : (write ? 16'd0 : ((drop && drops != 16'hFFFF) ? drops + 16'd1 : drops))));
+bind eb_write cnla_xcheck_probe #(.WIDTH(20)) q_drops (.clk(clk), .rst_n(rst_n), .care(1'b1), .value(drops));
+bind eb_write cnla_xcheck_probe #(.WIDTH(20)) d_drops (.clk(clk), .rst_n(rst_n), .care(1'b1),
+  .value(!rst_n ? 20'd0 : (write ? 20'd0 : ((drop && drops != 20'hF_FFFF) ? drops + 20'd1 : drops))));
 bind eb_write cnla_xcheck_probe #(.WIDTH(EB_DEPTH + 3)) en_write (.clk(clk), .rst_n(rst_n), .care(1'b1), .value({write, drop, full, entry_write}));
 
 // Elastic buffer, read side
