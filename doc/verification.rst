@@ -545,7 +545,7 @@ power-up (``u_portN.u_parser`` load enables ``11xxx`` at 285 ns). A reset of
 ``format`` would let the exclusion go.
 
 The run prints the number of probes at the end of each core reset (563 probes,
-6,861 bits, as built), progress every 1,000 core cycles, and the totals when it
+6,925 bits, as built), progress every 1,000 core cycles, and the totals when it
 ends. It passes only when the bench passes and the last line reports samples
 and no unknown.
 
@@ -629,10 +629,11 @@ Drop count under a long stall
 -----------------------------
 
 ``make sim-drop-stall`` runs one directed case at the top, outside the locked
-bench, because the bench's reference model counts drops in 16 bits. It takes
-the locked bench's frame builder, clock sources and MAC drivers unchanged,
-with its own export receiver. The port under test is 3 (``DROP_STALL_PORT``
-picks another).
+bench, because the project cannot add a run to the locked files. The bench's
+own runs drop far fewer events (20 a port in the stalled round of
+``overflow``). The case takes the locked bench's frame builder, clock sources
+and MAC drivers unchanged, with its own export receiver. The port under test is
+3 (``DROP_STALL_PORT`` picks another).
 
 After the start-up sweep the port writes ``READOUT`` = 1 with ``exp_tready``
 held at 0, so the notification packet fills the export FIFO and the grants

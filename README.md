@@ -71,7 +71,7 @@ uncertainty, and hold is the worst of SS and FF in both modes.
 | Gray bus delay and skew | 800 ps, 150 ps | time count 210.5 ps / 65.9 ps at SS, worst partition | drop_count_stall |
 | Time count spread | 250 ps | 62.5 ps at SS | drop_count_stall |
 | Scan shift, 36 chains | every pattern intact | 36 of 36 (routed top), 4 of 4 (partition) | drop_count_stall |
-| Four-state reset run | no control output unknown | 563 probes, 0 unknown (the drop count's upper 4 bits unwatched, `signoff/pending`) | drop_count_stall |
+| Four-state reset run | no control output unknown | 563 probes of 6,925 bits, 0 unknown | locked_drop_count |
 | Mutants | 85% of 30, 70% of 20 | top 29 of 30 and 18 of 20, partition 30 of 30 and 20 of 20 | drop_count_stall |
 | DRC, LVS | no error beyond a stock block's | both levels clean | drop_count_stall |
 | Spare islands | about 1% of placed cells, every row point within 20 um (partition) and 30 um (top) | 8 islands, 104 cells (1.04%), 15.96 um; 45 islands, 585 cells (1.03%), 28.89 um | drop_count_stall |
@@ -153,7 +153,12 @@ on the workload (goal 80 mW), with setup +11.9 ps and hold +9.9 ps, and the
 partition 1.2679 mW (goal 1.312 mW), with setup +46.2 ps and hold +8.7 ps.
 The run then proved the synthesized top equal to its RTL and ran the
 project's checks, which passed but for the views' comparison with flat
-timing (below), so the run ended with make's error status.
+timing (below), so the run ended with make's error status. The locked
+testbench has since taken the 20-bit drop count into its reference model,
+scoreboard and four-state probes, so at commit c03be45 the lock check fails
+on those three files. The main line carries them, and its lock check, the
+bench of every configuration and the four-state run pass (run record
+`locked_drop_count`).
 
 Open in release 1.4:
 
@@ -162,12 +167,10 @@ Open in release 1.4:
   and `mac_tready` (`signoff/pending`, row `checks-view`).
 - The partition's decap is 9.0 pF against 94.2 pF that the rising edge with
   every gate open asks for (`signoff/pending`, row `decap-port`).
-- The locked bench's reference model counts drops in 16 bits, so no run of
-  the locked bench carries more than 65,535 drops between two events, and
-  the locked four-state probes watch only the count's lower 16 bits
-  (`signoff/pending`, row `xcheck-drops`). The new top mutant 29, port 5's
-  drop-total update inverted, survives the locked bench and is caught by the
-  core bench and `make sim-drop-stall`.
+- The top mutant 29, port 5's drop-total update inverted, survived the
+  locked bench in the mutant run of `drop_count_stall`, which used the
+  bench's earlier 16-bit drop count. The core bench and
+  `make sim-drop-stall` catch it. No mutant run has used the present bench.
 - The locked bench does not catch a scrub step lost from an SRAM's enable.
   The update pipeline's unit bench and the long scrub run do, and the fault
   `sram_step_lost` uses the unit bench.
@@ -198,8 +201,9 @@ views whose top Liberty is written around the changed partition (Release 1.3,
 below); every other file is as at 2439d5b. For release 1.2 alone, check out
 89c28af. The
 sign-off's lock check now compares the testbench too, which holds release
-1.3's service-tag cases, so at either commit that one check fails on
-`tb/cnla_frame_pkg.sv`, `tb/cnla_model_pkg.sv` and `tb/cnla_tb.sv`. The
+1.3's service-tag cases and the 20-bit drop count, so at either commit that
+one check fails on `tb/cnla_frame_pkg.sv`, `tb/cnla_model_pkg.sv`,
+`tb/cnla_scoreboard_pkg.sv`, `tb/cnla_tb.sv` and `tb/cnla_xcheck.sv`. The
 layouts, views and every other check are rebuilt as they were.
 
 ### Release 1.3
