@@ -389,5 +389,14 @@ means that the stage does not give the figure.
      - -
      - 0
      - 7,562 (top cells); 1,915 (partition), sign-off
+   * - ``locked_drop_count``
+     - both
+     - RTL simulation: lock and bench checks of all three configurations, the four-state run, the long-stall run and the top's mutants with the locked testbench's 20-bit drop count
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Each run has a record of its own in this folder, under the run's name.

@@ -167,10 +167,9 @@ Open in release 1.4:
   and `mac_tready` (`signoff/pending`, row `checks-view`).
 - The partition's decap is 9.0 pF against 94.2 pF that the rising edge with
   every gate open asks for (`signoff/pending`, row `decap-port`).
-- The top mutant 29, port 5's drop-total update inverted, survived the
-  locked bench in the mutant run of `drop_count_stall`, which used the
-  bench's earlier 16-bit drop count. The core bench and
-  `make sim-drop-stall` catch it. No mutant run has used the present bench.
+- The top mutant 29, port 5's drop-total update inverted, survives the
+  locked bench, with its 20-bit drop count too (run record
+  `locked_drop_count`). The core bench and `make sim-drop-stall` catch it.
 - The locked bench does not catch a scrub step lost from an SRAM's enable.
   The update pipeline's unit bench and the long scrub run do, and the fault
   `sram_step_lost` uses the unit bench.
